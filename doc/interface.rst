@@ -1,0 +1,393 @@
+Interface
+=========
+
+This chapter specifies what is seen at the ports and registers of ``qrx``.
+It is complete enough to build a port-level testbench from. Cycle numbers
+count rising edges of ``clk_smp`` unless another clock is named. A signal
+that is captured at edge ``n`` is driven in cycle ``n-1``, and a register
+output that changes at edge ``n`` is seen in cycle ``n``.
+
+Ports
+-----
+
+The parameter ``TONES`` (3 or 4, default 4) sets the width of the result
+ports. Tone 0 is the least significant bit or field of each result bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - clock
+     - description
+   * - ``clk_smp``
+     - in
+     - 
+     - sample clock, 1.1 GHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``sample0[11:0]``
+     - in
+     - clk_smp
+     - earlier converter sample of the pair, two's complement
+   * - ``sample1[11:0]``
+     - in
+     - clk_smp
+     - later converter sample of the pair
+   * - ``shot_start``
+     - in
+     - clk_smp
+     - one-cycle request for a window
+   * - ``shot_label[1:0]``
+     - in
+     - clk_smp
+     - label of the shot, valid with ``shot_start``: 0 live, 1 ground,
+       2 excited, 3 taken as live
+   * - ``res_valid[TONES-1:0]``
+     - out
+     - clk_smp
+     - one-cycle pulse per tone when its result registers are loaded
+   * - ``res_state[TONES-1:0]``
+     - out
+     - clk_smp
+     - state decision of the last window, held until the next result
+   * - ``res_integral[24*TONES-1:0]``
+     - out
+     - clk_smp
+     - bits 39 to 16 of the window sum (two's complement), held
+   * - ``hclk``
+     - in
+     - 
+     - fabric clock, 400 MHz, asynchronous to ``clk_smp``
+   * - ``hresetn``
+     - in
+     - hclk
+     - fabric reset, active low; assertion may be asynchronous, release is
+       synchronous to ``hclk``
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - hclk
+     - kernel refresh interrupt, level, active high
+   * - ``scan_clk``
+     - in
+     - 
+     - scan shift clock, 100 MHz
+   * - ``scan_mode``
+     - in
+     - static
+     - 1 selects ``scan_clk`` for every clock root and bypasses the dividers
+   * - ``scan_en``
+     - in
+     - scan_clk
+     - shift enable; also the test enable of every clock gate
+   * - ``scan_in[15:0]``
+     - in
+     - scan_clk
+     - scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - scan_clk
+     - scan chain outputs; driven low in functional mode before stitching
+
+In functional mode ``scan_mode`` and ``scan_en`` are held at 0.
+
+Samples and windows
+-------------------
+
+Samples are numbered in time order. The pair captured at edge ``n`` holds
+sample ``2n`` on ``sample0`` and sample ``2n+1`` on ``sample1``.
+
+A ``shot_start`` captured at edge ``s`` is accepted when the core is ready
+and no window is open, or when ``s`` is the last edge of the open window's
+shot period. The shot period of a window accepted at edge ``s`` is the
+``16W`` edges ``s`` to ``s+16W-1``, where ``W`` is the window length in bins
+that is active at ``s``. A ``shot_start`` at any other edge of a shot period
+is ignored, counted in ``SHOT_IGNORED`` and flagged in ``STATUS``; its window
+does not exist. So a ``shot_start`` every ``16W`` cycles gives back-to-back
+windows with no dead time, and the interval between results of one tone is
+``16W`` cycles (2,048 at ``W`` = 128). While the core is not ready, shot
+control is ignored and not counted.
+
+The window of a shot accepted at edge ``s`` contains the ``32W`` samples of
+the pairs captured at edges ``s+8`` to ``s+8+16W-1``. Bin ``b`` (0 to
+``W-1``) holds samples ``32b`` to ``32b+31`` of the window.
+
+The result of the window is loaded into ``res_state``, ``res_integral`` and
+``res_valid`` at edge ``e+13``, where ``e = s+8+16W-1`` is the edge that
+captures the window's last sample pair. ``res_valid`` is high for the one
+cycle that follows. All tones load their results at the same edge. The
+decision latency is therefore 13 cycles (limit 14).
+
+Settings (frequencies, phase offsets, ``W``, ``N`` and the weight scales) are
+taken from the last completed register copy at the edge that accepts a
+shot, except during a calibration, which keeps the values that its first
+shot latched until its solve ends or it is abandoned.
+
+Signal processing
+-----------------
+
+The arithmetic below is exact. Every result is a function of the samples,
+the settings and the stored kernel, so the reference model reproduces each
+output bit. Integer division ``/`` truncates toward zero, ``>>>`` is an
+arithmetic shift right (floor), and ``sat16(x)`` limits ``x`` to -32,767 to
+32,767.
+
+Oscillator. For tone ``t`` with frequency word ``F`` and phase offset ``P``
+the phase of window sample ``i`` is ``p(i) = (P + i*F) mod 2^32``. The
+10-bit index ``a = p(i)[31:22]`` selects a quadrant ``q = a[9:8]`` and a
+position ``j = a[7:0]``. With the quarter-wave table
+``T[j] = round(2047 * sin(2*pi*(j + 0.5)/1024))`` for ``j`` = 0 to 255
+(values 6 to 2,047):
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - sin(i)
+   * - 0
+     - ``T[j]``
+   * - 1
+     - ``T[255-j]``
+   * - 2
+     - ``-T[j]``
+   * - 3
+     - ``-T[255-j]``
+
+and ``cos(i)`` is ``sin`` of index ``a + 256`` (mod 1,024).
+
+Mixing and bins. With ``x(i)`` the sample,
+``I_b = sum over the 32 samples of x(i)*cos(i)`` and
+``Q_b = sum of x(i)*sin(i)``, exactly (28 bits). The bin is
+``bI = sat16((I_b + 1024) >>> 11)`` and likewise ``bQ``.
+
+Integration. With the live kernel weights ``wI[b]``, ``wQ[b]`` and the live
+threshold ``T`` bound to the window at its start, the window sum is
+``S = sum over b < W of (bI*wI[b] + bQ*wQ[b])`` in 40-bit two's complement
+(it cannot overflow). ``res_state = 1`` when ``S > T``, else 0.
+``res_integral = S[39:16]``. Before the first solve, and until a solved
+kernel is bound to a window, every weight and the threshold are 0, so
+``res_state`` is 0 and ``res_integral`` is 0.
+
+Calibration
+-----------
+
+A calibration collects ``N = 2^k`` shots labelled ground (1) and ``N``
+labelled excited (2), in any order, for every tone at once, and then solves
+a new kernel and threshold for each tone.
+
+Accepted shots. A labelled shot whose window is accepted is a calibration
+shot if no solve is pending or running and fewer than ``N`` shots of its
+state have been taken. The first calibration shot latches ``F``, ``P`` and
+``SCALE`` of every tone, ``W`` and ``N`` (the calibration is then active).
+Any other labelled shot is refused: it is counted in ``SHOT_REFUSED``,
+flagged in ``STATUS``, and integrated as a live shot. Every accepted
+window, labelled or not, produces a result.
+
+Statistics. For each bin ``b < W`` of a calibration shot of state ``s``
+(0 ground, 1 excited) the sums ``SI[s][b] += bI``, ``SQ[s][b] += bQ`` and
+``PW[s][b] += bI^2 + bQ^2`` are kept exactly; the first shot of each state
+loads them instead. ``SI`` and ``SQ`` fit in 32 bits signed and ``PW`` in
+48 bits unsigned at ``N = 2^16``.
+
+Solve. The solve starts after the last bin of the ``2N``-th calibration
+shot has been accumulated. For every tone and each bin ``b < W``:
+
+* ``V[s] = (PW[s][b] << k) - (SI[s][b]^2 + SQ[s][b]^2)``, unsigned and
+  never negative
+* ``D = max(V[0] + V[1], 2^(2k+1))``, which floors the pooled variance at
+  one LSB squared
+* ``wI[b] = sat16(((SI[1][b] - SI[0][b]) << (k+1+SCALE)) / D)``, likewise
+  ``wQ[b]`` from ``SQ``
+* ``mI[b] = (SI[0][b] + SI[1][b]) >>> (k+1)``, likewise ``mQ[b]``
+
+and the threshold is ``T = sum over b < W of (wI[b]*mI[b] + wQ[b]*mQ[b])``.
+Words ``b >= W`` get zero weights. The solver writes all 128 words of the
+idle kernel half and the threshold, and the tone's statistics for
+``KSTAT``: the number of significant bits of the largest ``|w|`` over both
+components and bins ``b < W`` (0 when all are zero), the count of bins
+``b < W`` in which either quotient was saturated, and the count of bins
+``b < W`` in which both weights are zero.
+
+End of the solve. When every tone's kernel half and threshold are written,
+``IRQ.KERNEL`` is set, the calibration ends (its counts clear and its
+settings are released), and labelled shots are taken again. The new
+kernels and thresholds are bound to the first window accepted after that,
+so the window in flight finishes with the old ones. ``refresh_cycles`` is
+the number of ``clk_qtr`` cycles from the capture of the last sample of the
+last calibration shot to the rise of ``irq`` and is at most 4,096.
+
+Abandon. Writing ``CTRL.ABANDON`` ends an active calibration before its
+solve starts: its counts clear and its latched settings are released at the
+next edge at which no window is open or a window is accepted, and the shot
+accepted at that edge is judged after the abandon. The live kernels and
+thresholds are kept. A solve that has started is not abandoned. The first
+register copy after an ``hresetn`` carries an abandon, so a calibration
+that was active across an ``hclk`` reset is dropped.
+
+Registers
+---------
+
+The registers sit on the AHB-Lite slave at ``haddr[11:0]``. Only aligned
+32-bit transfers are supported. Any other size, a misaligned address or an
+unmapped address gives a two-cycle ERROR response and has no effect.
+Reserved bits read 0 and ignore writes. The per-tone block of tone ``t``
+sits at ``0x100 + 0x20*t``; blocks of tones at or beyond ``TONES`` are
+unmapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 10 54
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5152_000T
+     - [3:0] ``TONES``, [31:16] 0x5152
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``IRQ_EN``; [8] ``ABANDON`` (write 1, reads 0); [9]
+       ``CLEAR`` (write 1 clears ``SHOT_IGNORED``, ``SHOT_REFUSED`` and
+       the status flags, reads 0)
+   * - 0x008
+     - ``STATUS``
+     - RO, core
+     - 
+     - [0] ``READY``; [1] ``CAL_ACTIVE``; [2] ``SOLVING``; [3]
+       ``IGNORED`` (sticky); [4] ``REFUSED`` (sticky); [15:8] ground shots
+       taken (saturates at 255); [23:16] excited shots taken (saturates at
+       255)
+   * - 0x00C
+     - ``IRQ``
+     - W1C
+     - 0
+     - [0] ``KERNEL``, set at the end of every solve
+   * - 0x010
+     - ``CAL``
+     - RW
+     - 0x0000_017F
+     - [6:0] ``WIN_M1`` (``W`` - 1); [12:8] ``SHOTS_LOG2`` (``k``; a
+       write of 0 stores 1, a write over 16 stores 16)
+   * - 0x014
+     - ``SHOT_IGNORED``
+     - RO, core
+     - 
+     - [15:0] shots ignored since the core reset or ``CTRL.CLEAR``,
+       saturating
+   * - 0x018
+     - ``SHOT_REFUSED``
+     - RO, core
+     - 
+     - [15:0] labelled shots refused, saturating
+   * - 0x100 + 0x20t
+     - ``FREQ``
+     - RW
+     - 0
+     - [31:0] ``F`` of tone ``t``
+   * - 0x104 + 0x20t
+     - ``PHASE``
+     - RW
+     - 0
+     - [31:0] ``P`` of tone ``t``
+   * - 0x108 + 0x20t
+     - ``SCALE``
+     - RW
+     - 0
+     - [4:0] weight scale of tone ``t``
+   * - 0x10C + 0x20t
+     - ``THRESH``
+     - RO, core
+     - 
+     - [31:0] bits 39 to 8 of the live threshold of tone ``t``
+   * - 0x110 + 0x20t
+     - ``KSTAT``
+     - RO, core
+     - 
+     - [3:0] significant bits of the largest weight (0 to 15); [15:8]
+       saturated bins; [23:16] zero bins; all of the last completed solve
+
+``irq`` is ``IRQ.KERNEL`` and ``CTRL.IRQ_EN``.
+
+Register copy. The register file lives in the ``hclk`` domain. After a write
+to ``CTRL``, ``CAL``, ``FREQ``, ``PHASE`` or ``SCALE``, after ``hresetn``
+and after the core leaves reset, the whole register file is copied to the
+core through a request and acknowledge handshake. A write during a copy is
+kept and copied by the next one. The core uses a copy from the next
+accepted shot on (see Samples and windows).
+
+Core registers. An access marked core reads a value from the core through a
+second handshake, with wait states (about 8 ``hclk`` cycles). While the core
+is not ready it ends with ERROR at once. A core access that is waiting when
+``rst_n`` asserts ends with ERROR, or with OKAY and the value that the core
+returned before its reset; the order is free. A write to a core register is
+ignored with OKAY.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - two AHB writes to a latched setting during a calibration
+     - the register reads back the last write at once; the calibration keeps
+       its latched value, and the last write takes effect at the first shot
+       accepted after the calibration ends
+   * - kernel word read by the integrator and written by the solver at one
+       edge
+     - the solver holds its write for one ``clk_qtr`` cycle, and the read
+       gets the old word
+   * - ``shot_start`` during a window
+     - ignored and counted, except at the last edge of the shot period
+   * - labelled shot beyond ``N`` for its state, or during a solve
+     - refused, counted, flagged, and integrated as live
+   * - ``THRESH`` read during a kernel swap
+     - returns the whole threshold before or after the swap; the order is
+       free
+   * - any core access while the core is not ready
+     - ERROR, with no effect
+   * - ``CTRL.ABANDON`` during a solve
+     - no effect on the solve
+   * - ``IRQ`` write of 1 in the cycle in which a solve ends
+     - the solve's set wins, and ``IRQ.KERNEL`` stays 1
+
+Resets
+------
+
+``rst_n`` resets the core (``clk_smp``, ``clk_half`` and ``clk_qtr``
+domains). It must stay low for at least 16 ``clk_smp`` cycles and at least 4
+``hclk`` cycles. While it is low the dividers stop, shot control is ignored,
+``res_valid`` is 0 and core accesses end with ERROR. It clears the
+calibration, the counts, the flags and the kernel state, so the live
+kernels read as zero again, and it keeps the register file. The core is
+ready about 40 ``hclk`` cycles after release, once the first register copy
+has arrived, and ``STATUS.READY`` then reads 1.
+
+``hresetn`` resets the ``hclk`` domain. It must stay low for at least 4
+``hclk`` cycles. It returns every register to its reset value, ends a
+waiting transfer without a response, and clears ``IRQ``. The core keeps
+integrating with its last copy until the copy of the reset values arrives,
+which abandons an active calibration. An AHB transfer whose address phase
+is in the first cycle after release is accepted and answered after the
+slave's own reset has ended, with ``ahb_hreadyout`` low in between.

@@ -111,15 +111,18 @@ Samples are numbered in time order. The pair captured at edge ``n`` holds
 sample ``2n`` on ``sample0`` and sample ``2n+1`` on ``sample1``.
 
 A ``shot_start`` captured at edge ``s`` is accepted when the core is ready
-and no window is open, or when ``s`` is the last edge of the open window's
-shot period. The shot period of a window accepted at edge ``s`` is the
-``16W`` edges ``s`` to ``s+16W-1``, where ``W`` is the window length in bins
-that is active at ``s``. A ``shot_start`` at any other edge of a shot period
-is ignored, counted in ``SHOT_IGNORED`` and flagged in ``STATUS``; its window
-does not exist. So a ``shot_start`` every ``16W`` cycles gives back-to-back
-windows with no dead time, and the interval between results of one tone is
-``16W`` cycles (2,048 at ``W`` = 128). While the core is not ready, shot
-control is ignored and not counted.
+and no window is open. The shot period of a window accepted at edge ``s`` is
+the ``16W`` edges ``s`` to ``s+16W-1``, where ``W`` is the window length in
+bins that is active at ``s``. A ``shot_start`` at any edge of a shot period,
+its last edge included, is ignored, counted in ``SHOT_IGNORED`` and flagged
+in ``STATUS``; its window does not exist. A ``shot_start`` driven in the last
+cycle of a shot period is captured at the edge after it and accepted, so a
+``shot_start`` every ``16W`` cycles gives back-to-back windows with no dead
+time, and the interval between results of one tone is ``16W`` cycles (2,048
+at ``W`` = 128). A shot accepted at the last edge of a shot period would
+share its first sample pair with the last pair of the open window, which is
+why that edge is not an exception. While the core is not ready, shot control
+is ignored and not counted.
 
 The window of a shot accepted at edge ``s`` contains the ``32W`` samples of
 the pairs captured at edges ``s+8`` to ``s+8+16W-1``. Bin ``b`` (0 to
@@ -359,7 +362,7 @@ Where requests meet
      - the solver holds its write for one ``clk_qtr`` cycle, and the read
        gets the old word
    * - ``shot_start`` during a window
-     - ignored and counted, except at the last edge of the shot period
+     - ignored and counted, at the last edge of the shot period too
    * - labelled shot beyond ``N`` for its state, or during a solve
      - refused, counted, flagged, and integrated as live
    * - ``THRESH`` read during a kernel swap
@@ -380,7 +383,8 @@ domains). It must stay low for at least 16 ``clk_smp`` cycles and at least 4
 ``hclk`` cycles. While it is low the dividers stop, shot control is ignored,
 ``res_valid`` is 0 and core accesses end with ERROR. It clears the
 calibration, the counts, the flags and the kernel state, so the live
-kernels read as zero again, and it keeps the register file. The core is
+kernels read as zero again and ``KSTAT`` reads 0 until the next solve ends,
+and it keeps the register file. The core is
 ready about 40 ``hclk`` cycles after release, once the first register copy
 has arrived, and ``STATUS.READY`` then reads 1.
 

@@ -1,0 +1,189 @@
+Design review
+=============
+
+The architecture was reviewed before design work from the requirements and
+the architecture description alone. Concrete cases were worked through it in
+ordinary operation, at its limits and in its budgets, and only faults that
+could be shown with a failing case were kept (R1 to R13). Later changes to
+the architecture were reviewed in the same way and gave the cases C1 to C6,
+which the Interface chapter settles. Testbench runs are named by their
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 32 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A counter divider makes ``clk_qtr`` rise where ``clk_half`` falls.
+       The constraints assume aligned edges, so the solver and statistics
+       crossing is timed with 1,818 ps where the silicon has 909 ps.
+     - serious
+     - ``clk_half`` toggles every cycle and ``clk_qtr`` toggles only where
+       ``clk_half`` is low, so both rise on one ``clk_smp`` edge.
+     - assertion ``a_divider_aligned`` in all RTL and gate-level runs, the
+       crossing report
+   * - R2
+     - The core reset stops the divided clocks, so from a random start the
+       solver's kernel-ready signal survives the reset and ``irq`` can rise
+       with no kernel written. After release ``clk_smp`` reads divided-domain
+       outputs that are not yet reset.
+     - serious
+     - Synchronizers that assert asynchronously in each domain. The divider
+       runs until the divided domains have clocked the reset in, those
+       domains take three edges in reset after it restarts, ``clk_smp``
+       leaves reset last, and a core status bit qualifies the core signals
+       in ``hclk``.
+     - ``test=reset_core``, ``test=reset_both``, gate-level runs from
+       random starts, the four-state run
+   * - R3
+     - A threshold read waiting for the core when ``rst_n`` falls ends OKAY
+       with data from after the reset. A read issued between ``hclk`` seeing
+       ``rst_n`` high and ``clk_qtr`` leaving reset is accepted while the
+       logic behind it is in reset.
+     - serious
+     - A waiting core access ends when the core reset asserts. Core accesses
+       get ERROR until the core is ready.
+     - ``test=reset_core``
+   * - R4
+     - A change of ``W`` or ``N`` in mid-calibration, by a write or by
+       ``hresetn``, adds to statistics words not yet written or divides by the
+       wrong shot count. A labelled shot during the solve rewrites bins not
+       yet read, and a shot beyond 2^16 overflows ``SI``.
+     - serious
+     - The first calibration shot latches all settings until the solve
+       ends. Labelled shots beyond ``N`` for their state, or from the last
+       shot until the solve ends, are refused, counted and flagged.
+     - ``test=calibration``, ``test=reset_fabric``
+   * - R5
+     - With ``N`` = 1 all variances are zero, a bin saturated in all shots
+       has zero variance, and variance from shifted means can turn negative
+       and flip the weight's sign.
+     - serious
+     - Variance sums exact in 64 bits unsigned, pooled variance floored at
+       one LSB², ``N`` from 2 to 2^16, weights saturated.
+     - ``test=variance``, ``test=wide``
+   * - R6
+     - A strong quiet tone and a weak noisy one need weights 2^15.8 apart,
+       more than a 16-bit field holds, so one fixed binary point zeroes one
+       kernel or saturates the other.
+     - serious
+     - A per-tone power-of-two scale from a register, latched with the
+       calibration. The solver reports the largest weight exponent and counts
+       saturated and zero bins. A second normalizing pass was not taken,
+       because one pass is required.
+     - ``test=scale``
+   * - R7
+     - With ``W`` = 1 and back-to-back shots the integrator reads word 0 in
+       each bin. A rule that holds back any write to the word being read
+       then never writes word 0, and ``irq`` does not rise.
+     - serious
+     - A write is held only at the edge that carries the integrator's read
+       of that word, at most once per word, which costs at most 128 cycles
+       of the refresh.
+     - ``test=short_window``, the kernel model's X on a read and write at
+       one edge
+   * - R8
+     - In back-to-back windows the last bin of a window is weighted and
+       compared after the boundary, so a swap at the boundary gives it the
+       new weight and threshold, one wrong state bit per refresh.
+     - serious
+     - A kernel half and its threshold are bound to a window at its start.
+       The first window accepted after the solve ends uses the new kernel.
+     - ``test=swap``, ``test=workload``
+   * - R9
+     - A calibration at ``W`` = 64 followed by integration at ``W`` = 128
+       reads words 64 to 127 of the live half, which hold X or an older
+       kernel.
+     - minor
+     - The solver writes zero weights to the words from ``W`` to 127.
+     - ``test=calibration``
+   * - R10
+     - A ``clk_smp`` stage of about 30 gate levels would need 23 ps a level,
+       where an LVT NAND2 takes 33 ps at the slow corner.
+     - serious
+     - Budget of about 690 ps, 14 RVT or 18 LVT levels. The oscillator
+       lookup and the bin rounding get separate stages. The decision
+       latency is recounted to 13 of 14 cycles.
+     - placed timing at the slow corner with scan, clock gates and
+       derates, recorded in runs, and sign-off timing
+   * - R11
+     - With supply pins on M6 the SoC's via stacks can land only in the
+       reserved M7 columns. Two landings per column leave 918 of 3,218
+       tracks (28.5%), under a third.
+     - serious
+     - Narrow M7 VDD and VSS straps in the block's share of M7 carry the
+       supply pins, and the IR feed points are placed on them.
+     - the floorplan check in CI, sign-off IR drop with those feed points,
+       the hand-off LEF
+   * - R12
+     - About 1,170 macro inputs need 50 ps of hold against 34 to 42 ps of
+       clock-to-output at the fast corner, about one buffer each.
+     - minor
+     - About 1,500 hold cells are included in the cell estimate and the
+       utilization.
+     - placed cell count after clock tree synthesis and hold repair,
+       recorded in runs
+   * - R13
+     - Counted from the clock port, late result flip-flops would give
+       1.05 x (350 + 127) = 501 ps against the 427 ps left of the output
+       budget. Counted from the mean clock arrival, a late or distant result
+       flip-flop still uses up the margin.
+     - minor
+     - LVT result flip-flops at the east pins, clocked at or before the
+       mean, using about 200 of the 427 ps.
+     - sign-off output budget and port skew at the slow and fast corners
+   * - C1
+     - A new calibration could start before the previous solve had ended
+       for all tones, so its first shots overwrite statistics that a solver
+       is still reading.
+     - serious
+     - Labelled shots are refused until the solves of all tones have ended and
+       its last kernel word and threshold are written.
+     - ``test=calibration``
+   * - C2
+     - After a core reset, a ready bit raised by the first register copy
+       blocks the handshake that carries that copy, and a ready bit raised on
+       leaving reset admits shots with default settings.
+     - serious
+     - Two status bits. ``core_up`` is raised on leaving reset and qualifies
+       the crossing signals, and ``READY`` is raised after the first register
+       copy.
+     - ``test=reset_core``, ``test=reset_both``
+   * - C3
+     - A synchronous reset asserted asynchronously in mid-cycle can clear a
+       unit's state while its valid flag still loads, giving a valid result
+       from the wrong state.
+     - serious
+     - A plain retiming flip-flop after each domain's synchronizer makes
+       both edges of the reset synchronous.
+     - ``test=reset_core``, ``test=reset_both``, gate-level runs from
+       random starts
+   * - C4
+     - A reset on one side of a handshake changes the held data while the
+       other side is capturing it.
+     - serious
+     - Holding registers have no reset and are not loaded while their
+       domain is in reset, in both directions.
+     - ``test=reset_core``, ``test=reset_fabric``, with the reset in each
+       cycle of a register copy and a readback
+   * - C5
+     - A calibration interrupted by an ``hclk`` reset or by software keeps
+       its latched settings and cannot be ended short of its remaining
+       shots.
+     - serious
+     - ``CTRL.ABANDON`` ends a calibration whose solve has not started, and
+       the first register copy after ``hresetn`` carries an abandon.
+     - ``test=calibration``, ``test=reset_fabric``
+   * - C6
+     - An AHB write whose address phase is in the first cycle after
+       ``hresetn`` is lost, because the slave is still in its synchronized
+       reset.
+     - serious
+     - The address phase capture is reset directly by ``hresetn``, and
+       ``ahb_hreadyout`` stays low until the register file has left reset.
+     - ``test=reset_fabric``

@@ -1,0 +1,14 @@
+calistoga-qrx
+=============
+
+``qrx`` is a four-tone qubit readout receiver with adaptive matched-kernel
+training, in ASAP7 at 1.1 GHz.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   units
+   integration
+   design_review

@@ -1,0 +1,811 @@
+Specification
+=============
+
+``qrx`` is a four-tone qubit readout receiver for one feedline. It takes a
+pair of 12-bit converter samples in each ``clk_smp`` cycle, mixes them down
+for each tone, sums 32 samples into a complex 16-bit bin and weights each bin
+by the tone's kernel to decide the qubit state at the end of each window.
+Shots that the sequencer labels ground or excited are accumulated per bin and
+per state in SRAM. After the last of them a solver computes a new matched
+kernel and threshold for each tone and writes them into the idle half of the
+tone's kernel memory, while live integration goes on with the other half.
+
+The block is one flat level in ASAP7 at 1.1 GHz, with about 52,000 placed
+cells and 12 SRAM macros. The parameter ``TONES`` (default 4, accepted 3 or
+4) sets the number of tones. Each per-tone unit and macro is inside one tone
+slice (``qrx_tone``), so the parameter scales the block without changing any
+unit. The ports, registers and exact arithmetic are given in the Interface
+chapter, and the module structure in the Units chapter.
+
+Data flow
+---------
+
+The samples enter on the west edge and are registered at their pins. Each
+tone's oscillator produces two phases per cycle, and four mixers multiply the
+two samples by the cosine and the sine. The boxcar sums 16 cycles of products
+into one bin, so each tone delivers one bin every 16 ``clk_smp`` cycles and
+the four tones run side by side without dead time. Each bin goes east to the
+live integrator and to the calibration unit of its tone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 11 35 7 5
+
+   * - unit
+     - module
+     - clock
+     - function
+     - cells
+     - count
+   * - sample input
+     - ``qrx_sample_input``
+     - clk_smp
+     - registers ``sample0`` and ``sample1`` at the west pins
+     - 100
+     - 1
+   * - window control
+     - ``qrx_window_ctrl``
+     - clk_smp
+     - registers shot control at the east pins, counts bins and windows,
+       issues the window start and end strobes
+     - 400
+     - 1
+   * - oscillator
+     - ``qrx_nco``
+     - clk_smp
+     - 32-bit phase accumulator with two phases per cycle, quarter-wave
+       lookup in separate stages, phase reload at each window start
+     - 1,900
+     - TONES
+   * - mixer
+     - ``qrx_mixer``
+     - clk_smp
+     - signed 12 x 12 multiply in two stages, four per tone
+     - 450
+     - 4 x TONES
+   * - boxcar
+     - ``qrx_boxcar``
+     - clk_smp
+     - sums 32 products, then rounds and saturates to a 16-bit bin in a
+       separate stage
+     - 400
+     - TONES
+   * - live integrator
+     - ``qrx_integrator``
+     - clk_smp
+     - kernel product, 40-bit window sum, compare with the live threshold,
+       result registers
+     - 2,300
+     - TONES
+   * - statistics unit
+     - ``qrx_stats``
+     - clk_half
+     - read-modify-write of the two statistics memories, one bin every 8
+       cycles
+     - 1,800
+     - TONES
+   * - kernel solver
+     - ``qrx_solver``
+     - clk_qtr
+     - one pass over the bins, writes the idle kernel half and the shadow
+       threshold
+     - 3,500
+     - TONES
+   * - AHB slave and registers
+     - ``qrx_ahb_regs``
+     - hclk
+     - AHB-Lite slave, register file, interrupt
+     - 1,500
+     - 1
+   * - clock and reset
+     - ``qrx_clock_reset``
+     - all
+     - clock muxes, divider, reset synchronizers
+     - 100
+     - 1
+   * - core link
+     - ``qrx_core_link``
+     - hclk, clk_smp
+     - register copy and readback handshakes, ready status
+     - 800
+     - 1
+
+At ``TONES`` = 4 the units add up to 49,700 cells. Clock tree synthesis and
+setup repair are expected to add about 2,300 cells, and hold repair about
+1,500, mostly at the macro inputs. The planned total is therefore about
+53,500 placed cells, of which about 7,600 are flip-flops. These counts are
+estimates. The trial synthesis replaces them, and ``TONES`` is then set to
+the value whose placed cell count lies nearest 52,000.
+
+Pipeline and decision latency
+-----------------------------
+
+The decision latency is counted from edge ``e``, at which the input register
+captures the last pair of a window, to the edge that loads
+``res_state``. The limit is 14 ``clk_smp`` cycles. The pipeline is planned as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - stage
+     - cycles
+     - loaded at edge
+   * - input register at the pins
+     - 
+     - e
+   * - distribution to the four tone bands
+     - 1
+     - e+1
+   * - mixer product
+     - 2
+     - e+3
+   * - boxcar sum
+     - 2
+     - e+5
+   * - rounding and saturation of the bin
+     - 1
+     - e+6
+   * - transfer to the east zone
+     - 1
+     - e+7
+   * - kernel products, ``bI*wI + bQ*wQ``
+     - 3
+     - e+10
+   * - window sum
+     - 1
+     - e+11
+   * - compare with the threshold
+     - 1
+     - e+12
+   * - result registers at the east pins
+     - 1
+     - e+13
+
+The result is therefore loaded 13 cycles after the last sample is captured,
+one cycle inside the limit. The kernel word of each bin is read from the
+kernel memory with its address issued two cycles ahead of the bin and its
+data registered beside the macro.
+
+Arithmetic widths
+-----------------
+
+The accumulators are wide enough for their worst case, so nothing in the
+datapath wraps. The bounds use a sample magnitude of at most 2,048, a table
+value of at most 2,047, bins and weights of at most 32,767 after saturation,
+at most 128 bins and at most ``N`` = 2^16 shots per state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - quantity
+     - width
+     - bound
+   * - mixer product
+     - 24 bits signed
+     - 2,048 x 2,047 = 4,192,256 < 2^22
+   * - bin sum ``I_b``, ``Q_b``
+     - 28 bits signed
+     - 32 x 4,192,256 = 134,152,192 < 2^27
+   * - bin ``bI``, ``bQ``
+     - 16 bits signed
+     - saturated to 32,767
+   * - kernel weight ``wI``, ``wQ``
+     - 16 bits signed
+     - saturated to 32,767
+   * - window sum ``S``
+     - 40 bits signed
+     - 128 x 2 x 32,767^2 = 274,861,129,984 < 2^38
+   * - threshold ``T``
+     - 40 bits signed
+     - same bound, with means of at most 32,767
+   * - state sums ``SI``, ``SQ``
+     - 32 bits signed
+     - 2^16 x 32,767 < 2^31
+   * - power sum ``PW``
+     - 48 bits unsigned
+     - 2^16 x 2 x 32,767^2 < 2^47
+   * - variance sum ``V[s]``
+     - 64 bits unsigned
+     - ``N*PW`` < 2^63, and not negative because ``N*PW`` is at least
+       ``SI^2 + SQ^2`` (Cauchy-Schwarz)
+   * - pooled denominator ``D``
+     - 64 bits unsigned
+     - ``V[0] + V[1]`` < 2^64
+   * - divide numerator
+     - 81 bits signed
+     - a 33-bit difference of state sums shifted left by
+       ``k + 1 + SCALE``, at most 16 + 1 + 31 = 48
+   * - means ``mI``, ``mQ``
+     - 16 bits signed
+     - the mean of saturated bins
+
+The integral on ``res_integral`` is bits 39 to 16 of ``S``, and ``THRESH``
+reads bits 39 to 8 of ``T``.
+
+Calibration and kernel refresh
+------------------------------
+
+A calibration is ``N`` shots of each state, with ``N`` a power of two from 2
+to 2^16. The first accepted calibration shot latches the settings of all
+tones, and they stay fixed until the solve ends. For each bin of a
+calibration shot the statistics unit reads the tone's sum and power words,
+adds the bin and writes them back in 3 ``clk_half`` cycles, with the macro
+pins registered. One bin arrives every 8 ``clk_half`` cycles, so the loop has
+5 cycles to spare. The first shot of each state writes its words instead of
+adding to them, because memory contents are not trusted after reset.
+
+The solve starts after the last bin of the last calibration shot has been
+accumulated. The solver makes one pass over all 128 kernel words. It takes 24
+``clk_qtr`` cycles per bin, with the divide of one bin running while the
+products of the next are formed. A kernel write is held for one ``clk_qtr``
+cycle when the integrator reads the same word at that edge, and a held write
+cannot meet the next read of that word, which comes at least 16 ``clk_smp``
+cycles later. Each word therefore costs at most 25 cycles. The refresh time
+from the last calibration sample to ``irq`` is bounded as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - part
+     - clk_qtr cycles
+   * - 128 words at 24 cycles, each held at most once
+     - 128 x 25 = 3,200
+   * - last statistics update, solver fill and drain, threshold, crossing
+       into ``hclk`` and the interrupt register
+     - 150
+   * - total
+     - 3,350
+   * - limit
+     - 4,096
+
+The margin is 746 cycles (18%). Calibration shots and the solve do not use a
+statistics memory port in the same cycle, because labelled shots are refused
+from the last calibration shot until the solves of all tones have ended.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 16 30
+
+   * - instance
+     - macro
+     - size (um)
+     - clocks
+     - word
+   * - sum memory, one per tone
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - clk_half
+     - address ``{state, bin}``, ``SI`` in [31:0], ``SQ`` in [63:32]
+   * - power memory, one per tone
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - clk_half
+     - address ``{state, bin}``, ``PW`` in [47:0]
+   * - kernel memory, one per tone
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - write clk_qtr, read clk_smp
+     - address ``bin``, half 0 in [31:0] and half 1 in [63:32], each
+       ``{wQ, wI}``
+
+Each macro is instantiated behind a wrapper (``qrx_stat_mem``,
+``qrx_kernel_mem``) and has a simulation model written for the project. The
+kit's statistics model ORs successive writes into a word, and its register
+file model has the wrong ports, so neither is used. The kernel model returns
+X for a read of a word that is written at the same edge.
+
+Memory contents are never trusted after reset. A kernel half is used only
+after the solver has written all 128 of its words, with zero weights for the
+bins beyond the window. Until then the weights and the threshold read as
+zero. A statistics word is written by the first shot of its state before
+anything is added to it.
+
+The macros have typical-corner Liberty views only, with a clock-to-output
+delay of 218 ps and setup and hold of 50 ps at all corners. The constraints
+derate the macro arcs by 10% instead of 5% for this reason. All figures that
+depend on these views are estimates. They include the slack of paths into
+and out of the macros, the hold buffers at the macro inputs, the macro power
+used for the IR analysis and the block's Liberty arcs through the macros. The
+macros have 1,168 data and control inputs (74 on each statistics memory and
+144 on each kernel memory), and each is expected to need about one hold
+buffer at the fast corner.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 14 36
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``clk_smp``
+     - port, from the converter
+     - 909 ps
+     - front end, integrator, window control
+   * - ``clk_half``
+     - divider, divide by 2 from ``clk_smp``
+     - 1,818 ps
+     - statistics unit and memories
+   * - ``clk_qtr``
+     - divider, divide by 4 from ``clk_smp``
+     - 3,636 ps
+     - solver, kernel memory write port
+   * - ``hclk``
+     - port, from the fabric
+     - 2,500 ps
+     - AHB slave, register file, ``hclk`` side of the core link
+   * - ``scan_clk``
+     - port
+     - 10 ns
+     - all registers in shift mode
+
+The divider is two flip-flops on the ``clk_smp`` root. The ``clk_half``
+flip-flop toggles at each edge, and the ``clk_qtr`` flip-flop toggles at the
+edges where ``clk_half`` is low. Each rising edge of ``clk_qtr`` is then
+also a rising edge of ``clk_half`` and of ``clk_smp``, which is what the
+constraints' divide-by-2 and divide-by-4 clocks assume. A counter divider
+would make ``clk_qtr`` rise on a falling edge of ``clk_half`` and halve the
+real time on those crossings. A testbench assertion checks the edge
+alignment. While ``rst_n`` is low, the divider runs until the ``clk_half`` and
+``clk_qtr`` synchronizers have clocked the reset in, and then stops with both
+clocks low. It restarts from zero, so both divided clocks rise at its first
+edge.
+
+Each of the four functional roots (``clk_smp``, ``clk_half``, ``clk_qtr``,
+``hclk``) passes through a clock mux (``qrx_clock_mux``) that selects
+``scan_clk`` when ``scan_mode`` is 1, so the dividers are bypassed in shift.
+``clk_half`` and ``clk_qtr`` are generated clocks defined on their mux
+outputs, because a generated clock on a register output stops the tree
+builder. The two modes have separate constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_smp``, ``clk_half``, ``clk_qtr``, ``hclk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk``
+
+``clk_smp`` and ``scan_clk`` enter at mid-height on the west edge and run on
+a buffered trunk of about 100 um to the clock unit at the centre of the
+core, where the three synchronous trees start. The dividers are at the tree
+root. ``hclk`` enters on the north edge beside the AHB pins and feeds a separate
+tree over the north-west corner. Clock wires use M5 and M6, with
+BUFx12 buffers. The macro clock pins join the register trees after clock
+tree synthesis.
+
+The divider flip-flops are clocked at the ``clk_smp`` root and kept out of
+the balancing of its tree. The divided clocks still leave the clock unit
+later than ``clk_smp`` by the divider's clock-to-output delay and a second
+mux, about 105 ps at the slow corner, which alone would exceed the 80 ps skew
+limit at the crossing registers. The clock script therefore delays the
+``clk_smp`` tree by about 60 ps after its branch to the divider. The planned
+insertion delays at the slow corner are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - segment
+     - clk_smp (ps)
+     - clk_half, clk_qtr (ps)
+   * - west pin to the clock unit, two buffers on the trunk
+     - 70
+     - 70
+   * - ``clk_smp`` mux
+     - 25
+     - 25
+   * - divider clock-to-output
+     - 
+     - 80
+   * - divided clock mux
+     - 
+     - 25
+   * - delay of the ``clk_smp`` tree
+     - 60
+     - 
+   * - tree from the centre, four buffer levels and wire
+     - 160
+     - 160
+   * - total
+     - 315
+     - 360
+   * - limit
+     - 350
+     - 420
+
+This leaves about 45 ps between the mean arrivals of ``clk_smp`` and a
+divided clock, and about 35 ps of the 80 ps crossing skew for the spread of
+the tree leaves. A project script checks the skew at each
+crossing register pair after clock tree synthesis. These figures are
+planned, and the clock tree reports replace them.
+
+Resets
+------
+
+The block has two resets, both active low. ``rst_n`` resets the core
+(``clk_smp``, ``clk_half``, ``clk_qtr``) and ``hresetn`` resets the ``hclk``
+domain. Each of the four domains has a synchronizer (``qrx_reset_sync``) whose
+first two flip-flops assert asynchronously and release on the domain
+clock, followed by a plain retiming flip-flop. The retiming flip-flop makes
+both edges of the domain's reset synchronous. Without it, an asynchronous
+assertion in mid-cycle could leave a valid flag set next to state that had
+already been reset. The domain's registers use the retimed output as a
+synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
+reset. Clock gate enables include the domain's reset, so gated registers see
+edges while in reset. Registers of the datapath and the holding registers of
+the crossings have no reset. A holding register is not loaded while its
+domain is in reset, so a reset on one side cannot change data that the
+other side is capturing.
+
+Release of the core reset. The ``clk_smp`` synchronizer releases first and
+restarts the divider. The ``clk_half`` and ``clk_qtr`` domains then take
+three edges of their clock in reset and leave it. The ``clk_smp`` domain
+reset is the registered OR of the three synchronizer outputs, so it leaves
+last, and no core unit reads an output of a divided domain that has not been
+reset. The core then raises its first status bit (``core_up``), which reaches
+``hclk`` through a synchronizer and qualifies all signals from the core
+there. The first register copy after that raises ``STATUS.READY``, and shots
+and core register accesses are accepted only from then on. Two bits are
+needed. A bit raised on leaving reset alone would admit shots before the
+settings have arrived, and a bit raised by the copy alone could not qualify
+the handshake that carries the copy.
+
+Core reset alone. The core returns to its reset state, including the
+calibration, the counts, the flags and the kernel state, so the live kernels
+read as zero until the next solve. The register file keeps its values and
+copies them to the core when it leaves reset. Shot control is ignored and
+``res_valid`` stays 0. A core access that is waiting when ``rst_n`` asserts
+ends as the Interface chapter describes, and core accesses get an ERROR
+response until the core is ready.
+
+Fabric reset alone. All registers return to their reset values, a waiting
+transfer ends without a response and ``IRQ`` is cleared. The core keeps
+integrating with its last copy. The first copy after ``hresetn`` carries the
+reset values and an abandon, which drops an active calibration. The AHB
+address phase capture is reset directly by ``hresetn``, so a transfer whose
+address phase is in the first cycle after release is kept. It is answered
+once the register file has left reset, with ``ahb_hreadyout`` low until then.
+
+``rst_n`` must stay low for at least 16 ``clk_smp`` cycles and at least 4
+``hclk`` cycles, and ``hresetn`` for at least 4 ``hclk`` cycles. These minimum
+lengths are part of the Interface chapter, section Resets. They are long
+enough for the clocks, pipelines and handshakes that the reset must clear, as
+the table shows for each item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - item cleared
+     - what it needs while the reset is asserted
+     - covered by
+   * - ``clk_smp`` registers
+     - one edge for the retiming flip-flop, one for the OR register and one
+       with the reset asserted
+     - 3 of 16 ``clk_smp`` cycles
+   * - divided clocks
+     - one ``clk_qtr`` edge to clock the reset into its retiming flip-flop
+       (up to 4 ``clk_smp`` cycles), one cycle to see all three resets and
+       one to stop the divider
+     - 6 of 16 ``clk_smp`` cycles
+   * - ``clk_smp`` datapath, which has no reset
+     - the input register and 13 stages refilled, so that no value from
+       before the reset is left when it ends
+     - 14 of 16 ``clk_smp`` cycles
+   * - ``clk_half`` and ``clk_qtr`` registers
+     - nothing while asserted, because their clocks may stop first. They are
+       cleared after release by three edges of their clock before
+       ``clk_smp`` leaves reset
+     - release sequence
+   * - core side of the handshakes
+     - cleared with the ``clk_smp`` registers, while the holding registers
+       keep their data
+     - 3 of 16 ``clk_smp`` cycles
+   * - ``hclk`` side of the core link and a waiting core access
+     - the core status bit drops within three ``clk_smp`` cycles and stays
+       low until the core has left reset. One ``hclk`` edge may miss it, two
+       more pass it through the synchronizer and one ends the access
+     - 4 ``hclk`` cycles
+   * - ``hclk`` registers on ``hresetn``
+     - one edge for the retiming flip-flop and one with the reset asserted
+     - 2 of 4 ``hclk`` cycles
+   * - core side on ``hresetn``
+     - nothing, because the core keeps running and is updated by the first
+       copy after release
+     - not needed
+
+Timing budgets
+--------------
+
+The budgets are at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
+variation. Hold is checked at the slow and fast corners with 8 ps of
+uncertainty.
+
+Stage budget. A ``clk_smp`` stage has about 690 ps for logic and wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - period
+     - 909
+   * - setup uncertainty, 3% of the period
+     - -27
+   * - clock-to-output of an RVT scan flip-flop
+     - -80
+   * - setup
+     - -27
+   * - clock derate on the uncommon part of the tree, 5% of about 250 ps on
+       each side
+     - -25
+   * - local skew
+     - -25
+   * - left before the 5% data derate
+     - 725
+   * - logic and wire, 725 / 1.05
+     - 690
+
+At the slow corner a loaded LVT NAND2 takes about 33 ps and an XOR2 about
+41 ps, so a stage holds about 18 LVT or 14 RVT gate levels. The oscillator
+lookup and the bin rounding have separate stages, and the multipliers
+take two or three stages. Synthesis maps to RVT and LVT cells. SLVT cells
+come only from repair, and a project script holds their share
+to the limit of 32% of cells.
+
+Port paths. The port budgets are given in the Integration chapter. They are
+counted from the mean clock arrival at the block's registers, so the
+insertion delay cancels, and the registers of each port are placed at its
+pins and clocked near that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - port group
+     - left inside the block
+     - planned use
+   * - ``sample0``, ``sample1``
+     - 909 - 360 - 27 - 27 = 495 ps to the input register
+     - under 100 ps
+   * - ``shot_start``, ``shot_label``
+     - 909 - 410 - 27 - 27 = 445 ps to the input register
+     - under 100 ps
+   * - ``res_valid``, ``res_state``, ``res_integral``
+     - 909 - 455 - 27 = 427 ps from the clock to the pin
+     - about 200 ps, with LVT result flip-flops at the east pins clocked at
+       or before the mean
+   * - AHB inputs
+     - 2,500 - 1,250 - 75 - 27 = 1,148 ps
+     - address and write data registers near the north pins
+   * - AHB outputs and ``irq``
+     - 2,500 - 1,100 - 75 = 1,325 ps
+     - read data mux and registers
+   * - all ports in shift mode
+     - 10,000 - 3,000 - 300 = 6,700 ps
+     - first and last flip-flop of each chain
+
+Kernel read. The kernel memory is read at 1.1 GHz. Its 218 ps clock-to-output
+delay, derated by 10%, leaves 909 - 27 - 240 - 27 = 615 ps to the register
+beside the macro.
+
+Crossings between the synchronous clocks. The paths among ``clk_smp``,
+``clk_half`` and ``clk_qtr`` are timed in both directions, with no false path
+or clock group among them. Each crossing is launched and captured by a
+register, and its data is held for at least one period of the slower clock.
+Because the rising edges coincide, the same-edge hold check at the common
+edges is real. It is hardest from the solver and the statistics unit into the
+faster domains at the fast corner, where it is repaired. A multicycle path is
+used only with a written reason and a testbench assertion that checks it.
+
+Crossings into and out of ``hclk``. Each such crossing is a request and
+acknowledge handshake through two-flop synchronizers (``qrx_sync``) with held
+data. The paths are bounded to one ``clk_smp`` period with
+``set_max_delay -ignore_clock_latency``, which keeps the data ahead of its
+synchronized request, and hold is not checked on them.
+
+Clock gating and scan
+---------------------
+
+Clock gates are the kit's ICG cells behind ``qrx_clock_gate``. Their test
+enable is ``scan_en``, so all gates are open in shift. They are used on
+register banks with a load enable and on the units that are idle for long
+stretches, chiefly the statistics units and the solvers outside a
+calibration.
+
+The block has full scan with 16 chains, each inside one clock domain. The
+chains are divided among the four functional domains in proportion to
+their flip-flop counts after synthesis, with at least one chain per domain.
+With about 7,600 flip-flops a chain holds about 475, which takes 4.75 us to
+load at 100 MHz. The flip-flops are swapped for scan flip-flops after the
+floorplan and stitched by location after global placement. The first two
+stages of each reset synchronizer are kit flip-flops with an asynchronous
+set or reset, and they stay out of the chains. ``scan_in``
+and ``scan_out`` are on the south edge. Before stitching, ``scan_out`` is
+driven low. In functional mode the scan ports carry a false path, because
+``scan_en`` is 0 and they carry no functional data. ``scan_en`` reaches all
+flip-flops and clock gates, so it gets a buffer tree and is timed in shift
+mode.
+
+Floorplan
+---------
+
+Outline. The core area follows from the standard-cell and macro area at the
+starting utilization of 53%, counted after the scan flip-flops are swapped
+in, with an aspect ratio of about 1.6. The planned figures are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - planned area (um²)
+   * - 7,600 scan flip-flops (SDFHx1, 0.3645 um²)
+     - 2,770
+   * - 45,900 other cells at an assumed average of 0.0875 um²
+     - 4,016
+   * - 8 statistics macros (16.72 x 42.0 um)
+     - 5,618
+   * - 4 kernel macros (8.36 x 33.6 um)
+     - 1,124
+   * - total
+     - 13,528
+
+The core area is ``A = 13,528 / 0.53 = 25,524 um²``, and its width is
+``sqrt(1.6 * A) = 202 um`` and its height ``A / 202 = 126 um``. The planned
+core is 202 x 126 um (25,452 um², 53.2% utilized). The die adds a 2 um margin
+on each side and is 206 x 130 um (1.58:1). The exact outline is set from the
+trial synthesis with the same formula, rounded to the ASAP7 row height of
+0.27 um and site width of 0.054 um, and is fixed at RTL freeze.
+
+Zones. The data flow runs from west to east. The coordinates below are core
+coordinates with the origin at the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - zone
+     - contents
+   * - west, x 0 to 54 um
+     - sample registers at the pins, and the oscillator, mixers and boxcar of
+       each tone in horizontal bands, tone 0 southmost
+   * - north-west
+     - AHB slave, register file and the ``hclk`` side of the core link,
+       under the AHB pins
+   * - centre rows, x 54 to 151 um
+     - statistics memory pairs flush with the south edge (tones 0 and 1) and
+       the north edge (tones 2 and 3), each tone's statistics unit in the
+       channel of its pair
+   * - centre band, y 42 to 84 um
+     - the four solvers, the clock unit at the core centre and the bin buses
+       to the east
+   * - east, x 151 to 202 um
+     - kernel memory pairs flush with the south edge (tones 0 and 1) and the
+       north edge (tones 2 and 3), the integrators between them, window
+       control and result registers at the east pins
+
+Macro placement. In each statistics pair the sum memory (MY, pins east) and
+the power memory (R0, pins west) face each other across a 14 um channel. The
+channel holds the statistics unit (about 250 um² of cells in 588 um²) and
+the hold buffers at both macros' pins. The kernel memories of two tones
+face each other in the same way across a 20 um channel, which holds the read
+data registers and first product stages of both integrators. The rest of
+each integrator is placed north of its kernel pair. Macros that stand back
+to back have no pins on the facing edges and are kept 2 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 16 24 24
+
+   * - macro
+     - orient.
+     - x (um)
+     - y south row (um)
+     - y north row (um)
+   * - sum memory, tone 0 or 2
+     - MY
+     - 54.00 to 70.72
+     - 0 to 42.0
+     - 84.0 to 126.0
+   * - power memory, tone 0 or 2
+     - R0
+     - 84.72 to 101.44
+     - 0 to 42.0
+     - 84.0 to 126.0
+   * - sum memory, tone 1 or 3
+     - MY
+     - 103.44 to 120.16
+     - 0 to 42.0
+     - 84.0 to 126.0
+   * - power memory, tone 1 or 3
+     - R0
+     - 134.16 to 150.88
+     - 0 to 42.0
+     - 84.0 to 126.0
+   * - kernel memory, tone 0 or 2
+     - MY
+     - 156.00 to 164.36
+     - 0 to 33.6
+     - 92.4 to 126.0
+   * - kernel memory, tone 1 or 3
+     - R0
+     - 184.36 to 192.72
+     - 0 to 33.6
+     - 92.4 to 126.0
+
+The south row holds tones 0 and 1 and the north row tones 2 and 3. The
+kernel pairs leave a strip 9.3 um wide at the east edge for the result and
+shot control registers. These positions are planned and move with the exact
+outline. The floorplan script finds the macros by query and places them by
+these rules.
+
+Pins. Pins on the west and east edges are on M4, and pins on the north and
+south edges on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 10 20
+
+   * - edge
+     - ports
+     - pins
+     - placement
+   * - west
+     - ``clk_smp``, ``scan_clk``, ``sample0``, ``sample1``, ``rst_n``,
+       ``scan_mode``
+     - 28
+     - clocks at mid-height, samples around them
+   * - east
+     - ``shot_start``, ``shot_label``, ``res_valid``, ``res_state``,
+       ``res_integral``
+     - 107
+     - result pins grouped by tone, tone 0 southmost, shot control at
+       mid-height
+   * - north
+     - ``hclk``, ``hresetn``, AHB ports, ``irq``
+     - 89
+     - between x 5 and 55 um of the die
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+     - spread along the edge
+
+M7 reservation. M7 is vertical with a 0.064 um pitch, so the 206 um die
+width holds 3,218 tracks. A third of them is kept free for the SoC's buses
+that cross the block. Routing blockages 4.096 um wide (64 tracks) repeat
+every 12.288 um (192 tracks) over the whole height, the first one starting
+within 5 um of the west die edge. Seventeen columns fit, because the first
+and the last are 16 x 12.288 + 4.096 = 200.7 um apart at their outer edges,
+and they give 1,088 tracks (33.8%, against 1,073 for a third). The columns hold no block metal and are also left open in the
+hand-off LEF. Signals and clocks route on M1 to M7 in the other two thirds.
+
+Power grid. The grid has M1 and M2 followpins on the rows, M5 and M6 straps,
+and M4 to M5 grids over the macros. In each of the 16 gaps between the
+reserved columns, one narrow VDD strap and one VSS strap run on M7 over the M6
+straps, and they carry the supply pins. The SoC's via stacks land on these
+straps without using a reserved track. Static IR drop is analysed with feed
+points on the M7 straps at the SoC's via positions, not spread over whole straps,
+with 1.5 mW per statistics memory and 2.5 mW per kernel memory. The limit is
+3% per rail within the block, counted from those feed points.

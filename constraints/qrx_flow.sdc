@@ -1,0 +1,36 @@
+# Constraints for placement, clock tree and repair. They are the functional ones with
+# scan_mode and scan_en left free and scan_clk added, so that the stitched shift paths
+# are timed and get hold repair in the same run. Sign-off holds both ports by mode.
+
+# The flow reads a copy of this file from its results folder, so the functional file is
+# looked for beside the original as well.
+set constraints [file dirname [info script]]
+if {![file exists [file join $constraints qrx_func.sdc]] && [info exists ::env(SDC_FILE)]} {
+    set constraints [file dirname $::env(SDC_FILE)]
+}
+source [file join $constraints qrx_func.sdc]
+
+# free the scan controls
+unset_case_analysis [get_ports {scan_mode scan_en}]
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+
+# scan clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks scan_clk]
+}
+
+# scan_clk and the functional clocks share every tree behind the root muxes but never run together
+set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
+    -group [get_clocks {clk_smp clk_half clk_qtr hclk}]
+
+# scan ports, 30% of the scan period
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 3000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$scan_outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$scan_outside -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,102 @@
+# functional mode, times in ps and loads in fF
+
+# sample clock
+create_clock -name clk_smp -period 909 [get_ports clk_smp]
+set_clock_uncertainty -setup 27.3 [get_clocks clk_smp]
+set_clock_uncertainty -hold 8 [get_clocks clk_smp]
+
+# divided clocks
+# Both are defined on the clock mux outputs, not on the divider flip-flops, because a
+# generated clock on a register output stops the tree builder. Every clk_half and clk_qtr
+# rising edge coincides with a clk_smp rising edge, as -divide_by assumes.
+create_generated_clock -name clk_half -source [get_ports clk_smp] -divide_by 2 \
+    [get_pins {u_clock_reset/u_mux_half/u_cell/Y}]
+set_clock_uncertainty -setup 54.5 [get_clocks clk_half]
+set_clock_uncertainty -hold 8 [get_clocks clk_half]
+
+# divide by 4 on the mux output, for the same reason
+create_generated_clock -name clk_qtr -source [get_ports clk_smp] -divide_by 4 \
+    [get_pins {u_clock_reset/u_mux_qtr/u_cell/Y}]
+set_clock_uncertainty -setup 109 [get_clocks clk_qtr]
+set_clock_uncertainty -hold 8 [get_clocks clk_qtr]
+
+# fabric clock
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# mode
+# scan_mode 0 selects the functional clock at every root mux and keeps scan_clk out
+set_case_analysis 0 [get_ports scan_mode]
+# scan_en 0 holds the flip-flops on their data inputs and the clock gates on their enables
+set_case_analysis 0 [get_ports scan_en]
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+# 5% on cells and nets, 10% on the memories, whose Liberty has a typical corner only
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+
+# port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+set smp_outside [at_mean_arrival clk_smp]
+set sample_ports [get_ports {sample0[*] sample1[*]}]
+set_input_delay {*}$smp_outside -max 360 $sample_ports
+set_input_delay {*}$smp_outside -min 0 $sample_ports
+
+set shot_ports [get_ports {shot_start shot_label[*]}]
+set_input_delay {*}$smp_outside -max 410 $shot_ports
+set_input_delay {*}$smp_outside -min 0 $shot_ports
+
+set result_ports [get_ports {res_valid[*] res_state[*] res_integral[*]}]
+set_output_delay {*}$smp_outside -max 455 $result_ports
+set_output_delay {*}$smp_outside -min 0 $result_ports
+
+# hresetn is released on hclk and the slave samples it directly, so it is timed with the bus
+set h_outside [at_mean_arrival hclk]
+set ahb_inputs [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
+    ahb_hwdata[*] ahb_hready}]
+set_input_delay {*}$h_outside -max 1250 $ahb_inputs
+set_input_delay {*}$h_outside -min 0 $ahb_inputs
+
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+set_output_delay {*}$h_outside -max 1100 $ahb_outputs
+set_output_delay {*}$h_outside -min 0 $ahb_outputs
+
+# core reset
+# rst_n is asynchronous and reaches only the first two stages of the reset synchronizers,
+# which resolve any arrival. The wire is still bounded to one clk_smp period so that the
+# reset reaches the three core domains within one cycle.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+# an asynchronous reset has no hold relation to any clock
+set_false_path -hold -from [get_ports rst_n]
+
+# hclk crossings
+# hclk is asynchronous to the core clocks. Every crossing is a request and acknowledge
+# handshake through two-flop synchronizers, with the data held until the synchronized
+# request takes it. The paths are bounded to one clk_smp period, which keeps the data ahead
+# of its request by more than one capturing cycle.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks {clk_smp clk_half clk_qtr}]
+# unrelated clocks have no hold relation
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks {clk_smp clk_half clk_qtr}]
+# acknowledges and readback data leave the core the same way
+set_max_delay 909 -ignore_clock_latency -from [get_clocks {clk_smp clk_half clk_qtr}] -to [get_clocks hclk]
+# unrelated clocks have no hold relation
+set_false_path -hold -from [get_clocks {clk_smp clk_half clk_qtr}] -to [get_clocks hclk]
+
+# scan ports
+# The chains are not shifted in functional mode, so scan_in reaches only scan data inputs
+# that scan_en = 0 deselects.
+set_false_path -from [get_ports {scan_in[*]}]
+# scan_out carries the last flip-flop of each chain, which is no functional output
+set_false_path -to [get_ports {scan_out[*]}]

@@ -105,7 +105,7 @@ module qrx_clock_reset (
   // every clk_qtr rise is a clk_half rise
   a_divider_aligned : assert property (
     @(posedge root_smp) disable iff (scan_mode)
-    $rose(div_qtr) |-> $rose(div_half)
+    !div_qtr |=> !div_qtr || $rose(div_half)
   );
 
 endmodule

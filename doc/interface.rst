@@ -338,11 +338,13 @@ kept and copied by the next one. The core uses a copy from the next
 accepted shot on (see Samples and windows).
 
 Core registers. An access marked core reads a value from the core through a
-second handshake, with wait states (about 8 ``hclk`` cycles). While the core
-is not ready it ends with ERROR at once. A core access that is waiting when
-``rst_n`` asserts ends with ERROR, or with OKAY and the value that the core
-returned before its reset; the order is free. A write to a core register is
-ignored with OKAY.
+second handshake, with 4 or 5 wait states, or up to 7 when it directly
+follows another core read. While the core is not ready it ends with ERROR at
+once. A core access that is waiting when ``rst_n`` asserts ends with ERROR,
+or with OKAY and the value that the core returned before its reset; the
+order is free. A write to a core register is ignored, with OKAY while the
+core is ready and ERROR while it is not. Every other register answers
+without wait states.
 
 Where requests meet
 -------------------
@@ -385,8 +387,9 @@ domains). It must stay low for at least 16 ``clk_smp`` cycles and at least 4
 calibration, the counts, the flags and the kernel state, so the live
 kernels read as zero again and ``KSTAT`` reads 0 until the next solve ends,
 and it keeps the register file. The core is
-ready about 40 ``hclk`` cycles after release, once the first register copy
-has arrived, and ``STATUS.READY`` then reads 1.
+ready at the 15th ``clk_smp`` edge after release, once the first register
+copy has arrived, and ``STATUS.READY`` then reads 1. Core accesses are
+accepted from at most 10 ``hclk`` cycles after release.
 
 ``hresetn`` resets the ``hclk`` domain. It must stay low for at least 4
 ``hclk`` cycles. It returns every register to its reset value, ends a
@@ -394,4 +397,5 @@ waiting transfer without a response, and clears ``IRQ``. The core keeps
 integrating with its last copy until the copy of the reset values arrives,
 which abandons an active calibration. An AHB transfer whose address phase
 is in the first cycle after release is accepted and answered after the
-slave's own reset has ended, with ``ahb_hreadyout`` low in between.
+slave's own reset has ended, with ``ahb_hreadyout`` low in between (3 wait
+states, plus those of a core read).

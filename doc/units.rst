@@ -65,12 +65,29 @@ flip-flops of ``qrx_reset_sync`` use one.
 
 Clock gates are instances of ``qrx_clock_gate`` with the test enable on
 ``scan_en``. Every gate's enable includes its domain's reset, so gated
-registers see edges while in reset.
+registers see edges while in reset. The gate of a register without a reset
+(a holding register of a crossing) is enabled by its load alone, so that the
+register is never loaded in reset.
 
 Every crossing between the three synchronous clocks is launched from a
 register and captured by a register, with the data held for at least one
 period of the slower clock. Every crossing into or out of ``hclk`` goes
 through ``qrx_sync`` with held data.
+
+``clk_half`` and ``clk_qtr`` come from divider flip-flops, so in zero-delay
+simulation, RTL and netlist alike, they rise after the ``clk_smp`` registers
+of the same edge have taken their new values, whereas the silicon captures
+the old ones. A ``clk_smp`` register that is captured in ``clk_half`` or
+``clk_qtr`` must therefore change only at ``clk_smp`` edges that the
+capturing clock does not share, so that both see the same value. Crossings
+from the divided clocks into ``clk_smp``, and between ``clk_half`` and
+``clk_qtr``, have no such restriction.
+
+On release of ``rst_n`` the divider restarts with ``clk_half`` and
+``clk_qtr`` rising on the same edge. ``half_rst`` and ``qtr_rst`` hold
+their domains in reset for the first three edges of their own clock, and
+``smp_rst`` falls one ``clk_smp`` cycle after ``qtr_rst``, at the 14th
+``clk_smp`` edge after release.
 
 Core boundary
 -------------

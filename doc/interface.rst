@@ -236,7 +236,10 @@ Abandon. Writing ``CTRL.ABANDON`` ends an active calibration before its
 solve starts: its counts clear and its latched settings are released at the
 next edge at which no window is open or a window is accepted, and the shot
 accepted at that edge is judged after the abandon. The live kernels and
-thresholds are kept. A solve that has started is not abandoned. The first
+thresholds are kept. A solve that has started is not abandoned, and for
+this rule the solve counts as started at the edge that accepts the ``2N``-th
+calibration shot, because the bins of that shot are already on their way to
+the statistics unit. The first
 register copy after an ``hresetn`` carries an abandon, so a calibration
 that was active across an ``hclk`` reset is dropped.
 

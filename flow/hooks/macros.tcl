@@ -1,0 +1,83 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set step_y [expr { 8 * [$site getHeight] }]
+
+# memories by wrapper and tone
+set memories [dict create]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set name [$inst getName]
+  if { ![regexp {u_(sum|power|kernel)_mem} $name -> kind] } {
+    error "macro $name belongs to no sum, power or kernel memory"
+  }
+  if { ![regexp {tone[^[:alnum:]]*([0-9]+)} $name -> tone] && ![regexp {\[([0-9]+)\]} $name -> tone] } {
+    error "macro $name has no tone index"
+  }
+  if { [dict exists $memories $kind $tone] } {
+    error "two $kind memories for tone $tone"
+  }
+  dict set memories $kind $tone $inst
+}
+set tones [dict size [dict get $memories kernel]]
+foreach kind {sum power} {
+  if { [dict size [dict get $memories $kind]] != $tones } {
+    error "[dict size [dict get $memories $kind]] $kind memories for $tones tones"
+  }
+}
+
+proc place_memory { inst x y orientation } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set x [expr { [$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width }]
+  set dbu [$block getDefUnits]
+  place_macro -macro_name [$inst getName] -location [list [expr { $x / double($dbu) }] \
+    [expr { $y / double($dbu) }]] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# pairs face each other across a channel that holds the tone's own logic: the lower
+# memory is mirrored so that its pins, on the west edge in R0, turn east.
+set channel [expr { 14 * $dbu }]
+set stats_west [expr { [$core xMin] + 55 * $dbu }]
+set kernel_zone [expr { 52 * $dbu }]
+
+foreach tone [dict keys [dict get $memories sum]] {
+  set sum [dict get $memories sum $tone]
+  set power [dict get $memories power $tone]
+  set width [[$sum getMaster] getWidth]
+  set height [[$sum getMaster] getHeight]
+  set x [expr { $stats_west + ($tone % 2) * (2 * $width + $channel) }]
+  if { $tone < 2 } {
+    set y [$core yMin]
+  } else {
+    set y [expr { [$core yMin] + (([$core yMax] - $height - [$core yMin]) / $step_y) * $step_y }]
+  }
+  place_memory $sum $x $y MY
+  place_memory $power [expr { $x + $width + $channel }] $y R0
+}
+
+# kernel pairs: the lower tone mirrored on the west, the upper tone on the east
+foreach {lower upper} {0 1 2 3} {
+  if { ![dict exists $memories kernel $lower] } {
+    continue
+  }
+  set first [dict get $memories kernel $lower]
+  set width [[$first getMaster] getWidth]
+  set height [[$first getMaster] getHeight]
+  set x [expr { [$core xMax] - $kernel_zone / 2 - $width - $channel / 2 }]
+  if { $lower < 2 } {
+    set y [$core yMin]
+  } else {
+    set y [expr { [$core yMin] + (([$core yMax] - $height - [$core yMin]) / $step_y) * $step_y }]
+  }
+  place_memory $first $x $y MY
+  if { [dict exists $memories kernel $upper] } {
+    place_memory [dict get $memories kernel $upper] [expr { $x + $width + $channel }] $y R0
+  }
+}

@@ -1,0 +1,506 @@
+# run from the repository root: openroad -exit scripts/check_floorplan.tcl
+# RESULTS_DIR may name another folder that holds 2_floorplan.def and 3_place.def
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set results [expr { [info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) :
+  "$root/build/flow/results/asap7/qrx/base" }]
+set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
+
+# flow settings
+set settings [dict create]
+set config [open $root/flow/config.mk]
+foreach line [split [read $config] \n] {
+  if { [regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
+    dict set settings $name $value
+  }
+}
+close $config
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_def $results/3_place.def
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc report { ok name detail } {
+  global failures
+  puts [format "%s %-22s %s" [expr { $ok ? "PASS" : "FAIL" }] $name $detail]
+  if { !$ok } {
+    incr failures
+  }
+}
+
+proc um { value } {
+  return [expr { $value / double([[ord::get_db_block] getDefUnits]) }]
+}
+
+proc overlaps { box area } {
+  lassign $area left bottom right top
+  return [expr { [$box xMin] < $right && $left < [$box xMax] && [$box yMin] < $top && $bottom < [$box yMax] }]
+}
+
+# utilization at the floorplan, after the scan swap, from its own DEF
+set area 0.0
+set floorplan [open $results/2_floorplan.def]
+set in_components 0
+foreach line [split [read $floorplan] \n] {
+  if { [regexp {^COMPONENTS} $line] } {
+    set in_components 1
+  } elseif { [regexp {^END COMPONENTS} $line] } {
+    break
+  } elseif { $in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name] } {
+    set master [[ord::get_db] findMaster $name]
+    if { $master != "NULL" && [$master getType] != "CORE_WELLTAP" } {
+      set area [expr { $area + double([$master getWidth]) * [$master getHeight] }]
+    }
+  }
+}
+close $floorplan
+set core_area [expr { double([$core dx]) * [$core dy] }]
+set utilization [expr { 100.0 * $area / $core_area }]
+set target [dict get $settings CORE_UTILIZATION]
+report [expr { abs($utilization - $target) <= 0.5 }] utilization \
+  [format "%.2f%% of the core at the floorplan, target %s%% within 0.5" $utilization $target]
+
+set ratio [expr { double([$die dx]) / [$die dy] }]
+report [expr { $ratio >= 1.5 && $ratio <= 1.7 }] outline \
+  [format "die %.3f x %.3f um, %.2f:1 east to west, target 1.6:1 within 0.1" [um [$die dx]] [um [$die dy]] $ratio]
+
+# memories
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [regexp {u_(sum|power|kernel)_mem} [$inst getName] -> kind]
+    && ([regexp {tone[^[:alnum:]]*([0-9]+)} [$inst getName] -> tone] || [regexp {\[([0-9]+)\]} [$inst getName] -> tone]) } {
+    dict set macros $kind $tone $inst
+  }
+}
+set count 0
+dict for {kind tones} $macros {
+  incr count [dict size $tones]
+}
+report [expr { $count == 12 }] macro_count "$count memories found by their wrappers, 12 expected"
+
+set site [[lindex [$block getRows] 0] getSite]
+set offgrid {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if { ([$inst getPlacementStatus] ni {FIRM LOCKED COVER})
+    || ($x - [$core xMin]) % [$site getWidth] != 0 || ($y - [$core yMin]) % [$site getHeight] != 0 } {
+    lappend offgrid [$inst getName]
+  }
+}
+report [expr { [llength $offgrid] == 0 }] macro_grid \
+  "[llength $offgrid] memories off the site grid or not fixed [lrange $offgrid 0 3]"
+
+# statistics pairs: sum MY west of power R0 across 14 um, tones 0 and 1 on the south edge
+set faults {}
+set top_step [expr { 8 * [$site getHeight] }]
+foreach tone [dict keys [dict get $macros sum]] {
+  set sum [dict get $macros sum $tone]
+  set power [dict get $macros power $tone]
+  set channel [expr { [[$power getBBox] xMin] - [[$sum getBBox] xMax] }]
+  if { [$sum getOrient] ne "MY" || [$power getOrient] ne "R0" } {
+    lappend faults "tone $tone orientation [$sum getOrient]/[$power getOrient]"
+  }
+  if { abs($channel - 14 * $dbu) > 0.06 * $dbu } {
+    lappend faults "tone $tone channel [um $channel] um"
+  }
+  foreach inst [list $sum $power] {
+    set box [$inst getBBox]
+    set flush [expr { $tone < 2 ? [$box yMin] == [$core yMin] : [$core yMax] - [$box yMax] < $top_step }]
+    if { !$flush } {
+      lappend faults "tone $tone not on its edge"
+    }
+  }
+}
+report [expr { [llength $faults] == 0 }] statistics_pairs \
+  "sum MY and power R0 across 14 um, tones 0-1 south and 2-3 north: [join $faults {, }]"
+
+set faults {}
+set stats_east 0
+dict for {kind tones} $macros {
+  if { $kind ne "kernel" } {
+    dict for {tone inst} $tones {
+      set stats_east [expr { max($stats_east, [[$inst getBBox] xMax]) }]
+    }
+  }
+}
+foreach {lower upper} {0 1 2 3} {
+  set west [dict get $macros kernel $lower]
+  set east [dict get $macros kernel $upper]
+  set channel [expr { [[$east getBBox] xMin] - [[$west getBBox] xMax] }]
+  if { [$west getOrient] ne "MY" || [$east getOrient] ne "R0" } {
+    lappend faults "tones $lower-$upper orientation [$west getOrient]/[$east getOrient]"
+  }
+  if { abs($channel - 14 * $dbu) > 0.06 * $dbu } {
+    lappend faults "tones $lower-$upper channel [um $channel] um"
+  }
+  foreach inst [list $west $east] {
+    set box [$inst getBBox]
+    if { [$box xMin] < $stats_east } {
+      lappend faults "[$inst getName] west of the statistics memories"
+    }
+    set flush [expr { $lower < 2 ? [$box yMin] == [$core yMin] : [$core yMax] - [$box yMax] < $top_step }]
+    if { !$flush } {
+      lappend faults "tones $lower-$upper not on their edge"
+    }
+  }
+}
+report [expr { [llength $faults] == 0 }] kernel_pairs \
+  "east of the statistics, lower tone MY and upper R0 across 14 um: [join $faults {, }]"
+
+# keep-outs
+set halo_x [expr { round([dict get $settings MACRO_ROWS_HALO_X] * $dbu) }]
+set halo_y [expr { round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu) }]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr { [$box xMin] - $halo_x }] [expr { [$box yMin] - $halo_y }] \
+      [expr { [$box xMax] + $halo_x }] [expr { [$box yMax] + $halo_y }]]
+  }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    if { [overlaps $box $keepout] } {
+      incr intruders
+      break
+    }
+  }
+}
+report [expr { $intruders == 0 }] keepouts \
+  "$intruders cells inside the [um $halo_x] x [um $halo_y] um keep-outs around the memories"
+
+# pins
+proc pin_centre { name } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if { $bterm == "NULL" || [llength [$bterm getBPins]] == 0 } {
+    return {}
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+proc bits { name } {
+  set list {}
+  for { set bit 0 } { [[ord::get_db_block] findBTerm "${name}\[$bit\]"] != "NULL" } { incr bit } {
+    lappend list "${name}\[$bit\]"
+  }
+  return $list
+}
+proc on_edge { names edge } {
+  set die [[ord::get_db_block] getDieArea]
+  set along {}
+  foreach name $names {
+    lassign [pin_centre $name] x y
+    if { $x eq "" } {
+      return {}
+    }
+    switch $edge {
+      west { set ok [expr { $x - [$die xMin] < 1000 }]; set position $y }
+      east { set ok [expr { [$die xMax] - $x < 1000 }]; set position $y }
+      south { set ok [expr { $y - [$die yMin] < 1000 }]; set position $x }
+      north { set ok [expr { [$die yMax] - $y < 1000 }]; set position $x }
+    }
+    if { !$ok } {
+      return {}
+    }
+    lappend along $position
+  }
+  return $along
+}
+proc ascending { values } {
+  return [expr { [llength $values] > 0 && $values eq [lsort -integer $values] }]
+}
+
+set tones [llength [bits res_valid]]
+set west [concat [bits sample0] rst_n clk_smp scan_clk scan_mode [bits sample1]]
+set along [on_edge $west west]
+set middle [expr { ([$die yMin] + [$die yMax]) / 2 }]
+set clocks_mid [expr { [llength $along] > 0 && abs([lindex [pin_centre clk_smp] 1] - $middle) < 0.1 * [$die dy]
+  && abs([lindex [pin_centre scan_clk] 1] - $middle) < 0.1 * [$die dy] }]
+report [expr { [ascending $along] && $clocks_mid }] pins_west \
+  "samples, rst_n, scan_mode and the clocks at mid-height, in order from the south"
+
+set east {}
+for { set tone 0 } { $tone < $tones } { incr tone } {
+  lappend east "res_valid\[$tone\]" "res_state\[$tone\]" \
+    {*}[lrange [bits res_integral] [expr { 24 * $tone }] [expr { 24 * $tone + 23 }]]
+}
+set along [on_edge $east east]
+set shot [on_edge [concat shot_start [bits shot_label]] east]
+report [expr { [ascending $along] && [llength $shot] == 3 }] pins_east \
+  "shot control and results, tone 0 southmost"
+
+set north [concat hclk hresetn ahb_hsel [bits ahb_htrans] ahb_hwrite [bits ahb_hsize] [bits ahb_haddr] \
+  [bits ahb_hwdata] ahb_hready ahb_hreadyout ahb_hresp [bits ahb_hrdata] irq]
+set along [on_edge $north north]
+set inside [expr { [llength $along] > 0 && [lindex [lsort -integer $along] 0] >= 5 * $dbu
+  && [lindex [lsort -integer $along] end] <= 55 * $dbu }]
+report [expr { [llength $along] == [llength $north] && $inside }] pins_north \
+  "AHB, hclk, hresetn and irq between x 5 and 55 um"
+
+set south [list scan_en]
+foreach input [bits scan_in] output [bits scan_out] {
+  lappend south $input $output
+}
+set along [on_edge $south south]
+report [expr { [ascending $along] }] pins_south "scan_en, then scan_in and scan_out by chain from the west"
+
+set stray 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [llength [$bterm getBPins]] == 0 } {
+    incr stray
+  }
+}
+report [expr { $stray == 0 }] pins_placed "$stray signal ports without a pin"
+
+# chains, followed pin to pin from each scan_in through buffers
+proc loads { net } {
+  set result {}
+  if { $net == "NULL" } {
+    return $result
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "OUTPUT" } {
+      lappend result $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] } {
+          lappend result {*}[loads [$out getNet]]
+        }
+      }
+    } else {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+# the clock root of a register: the first cell behind its clock pin that is no buffer,
+# inverter or clock gate
+proc clock_root { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net != "NULL" } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      return "none"
+    }
+    set master [[$driver getMaster] getName]
+    if { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      set pin A
+    } elseif { [regexp {^ICG} $master] } {
+      set pin CLK
+    } else {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm $pin] getNet]
+  }
+  return "none"
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] findMTerm SI] != "NULL" } {
+    incr scan_flops
+  }
+}
+set chained 0
+set chain_faults {}
+set index 0
+set lengths {}
+foreach input [bits scan_in] output [bits scan_out] {
+  set net [[$block findBTerm $input] getNet]
+  set roots {}
+  set length 0
+  set end ""
+  while { $length <= $scan_flops } {
+    set scan_pins {}
+    set ports {}
+    foreach term [loads $net] {
+      if { [string match *dbBTerm* $term] } {
+        lappend ports [$term getName]
+      } elseif { [[$term getMTerm] getName] eq "SI" } {
+        lappend scan_pins $term
+      }
+    }
+    if { [llength $scan_pins] == 1 } {
+      set flop [[lindex $scan_pins 0] getInst]
+      dict set roots [clock_root $flop] 1
+      incr length
+      set net [[$flop findITerm QN] getNet]
+    } else {
+      set end $ports
+      break
+    }
+  }
+  lappend lengths $length
+  incr chained $length
+  if { $output ni $end } {
+    lappend chain_faults "$input ends at '$end'"
+  }
+  if { [dict size $roots] != 1 } {
+    lappend chain_faults "$input crosses [dict size $roots] clock roots"
+  }
+}
+report [expr { [llength [bits scan_in]] == 16 && [llength $chain_faults] == 0 }] chains \
+  "[llength [bits scan_in]] chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end] flops, each in one clock domain: [join [lrange $chain_faults 0 3] {, }]"
+report [expr { $chained == $scan_flops }] chain_coverage "$chained of $scan_flops scan flops on a chain"
+
+# routing layers
+set max_layer [dict get $settings MAX_ROUTING_LAYER]
+set top_level [[$tech findLayer $max_layer] getRoutingLevel]
+set above 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if { [$wire isVia] } {
+        continue
+      }
+      set layer [$wire getTechLayer]
+      if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level } {
+        incr above
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if { [[$box getTechLayer] getRoutingLevel] > $top_level } {
+        incr above
+      }
+    }
+  }
+}
+report [expr { $max_layer eq "M7" && $above == 0 }] routing_layers \
+  "MAX_ROUTING_LAYER $max_layer, $above pin or supply shapes above it"
+
+# M7 reservation
+set m7 [$tech findLayer M7]
+set pitch [$m7 getPitch]
+set columns {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [$box getTechLayer] == $m7 } {
+    lappend columns [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+set columns [lsort -integer -index 0 $columns]
+set shape_faults {}
+foreach column $columns {
+  lassign $column left right bottom top
+  if { $right - $left != 64 * $pitch || $bottom > [$die yMin] || $top < [$die yMax] } {
+    lappend shape_faults "[um $left] um"
+  }
+}
+for { set index 1 } { $index < [llength $columns] } { incr index } {
+  if { [lindex $columns $index 0] - [lindex $columns [expr { $index - 1 }] 0] != 192 * $pitch } {
+    lappend shape_faults "period at [um [lindex $columns $index 0]] um"
+  }
+}
+set grid [$block findTrackGrid $m7]
+set tracks [$grid getGridX]
+set reserved 0
+foreach track $tracks {
+  foreach column $columns {
+    if { $track > [lindex $column 0] && $track < [lindex $column 1] } {
+      incr reserved
+      break
+    }
+  }
+}
+set share [expr { [llength $tracks] ? double($reserved) / [llength $tracks] : 0 }]
+set first [expr { [llength $columns] ? [um [lindex $columns 0 0]] : "none" }]
+report [expr { [llength $columns] > 0 && [llength $shape_faults] == 0 && $first <= 5.0 }] m7_columns \
+  "[llength $columns] columns of 64 tracks every 192 over the full height, the first at $first um: [join $shape_faults {, }]"
+report [expr { $share >= 1.0 / 3 - 1e-9 }] m7_share \
+  [format "%d of %d M7 tracks reserved (%.2f%%), a third needed" $reserved [llength $tracks] [expr { 100 * $share }]]
+
+# M7 metal: supply straps and pins only between the columns
+set inside 0
+set straps [dict create]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if { [$wire isVia] || [$wire getTechLayer] != $m7 } {
+        continue
+      }
+      dict incr straps [$net getSigType]
+      foreach column $columns {
+        lassign $column left right
+        if { [$wire xMin] < $right && [$wire xMax] > $left } {
+          incr inside
+          break
+        }
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if { [$box getTechLayer] != $m7 } {
+        continue
+      }
+      foreach column $columns {
+        lassign $column left right
+        if { [$box xMin] < $right && [$box xMax] > $left } {
+          incr inside
+          break
+        }
+      }
+    }
+  }
+}
+report [expr { $inside == 0 }] m7_columns_empty "$inside block shapes on M7 inside the reserved columns"
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict set supply_pins [$bterm getSigType] [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+}
+set pin_layers [lsort -unique [concat {*}[lmap {type layers} $supply_pins { dict keys $layers }]]]
+report [expr { [dict exists $straps POWER] && [dict exists $straps GROUND] && $pin_layers eq "M7" }] m7_supply \
+  "[expr { [dict exists $straps POWER] ? [dict get $straps POWER] : 0 }] VDD and [expr { [dict exists $straps GROUND] ? [dict get $straps GROUND] : 0 }] VSS shapes on M7 outside the columns, supply pins on [join $pin_layers ,]"
+
+puts "[expr { $failures ? "FAIL" : "PASS" }]: $failures of the floorplan and scan checks missed"
+exit [expr { $failures ? 1 : 0 }]

@@ -1,0 +1,23 @@
+# run from the repository root: QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
+# the image is drawn without -gui, because save_image under -gui wrote no file here
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set results [expr { [info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) :
+  "$root/build/flow/results/asap7/qrx/base" }]
+set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_def $results/3_place.def
+
+# cells, memories, M7 columns and supply straps, without the lower grid
+file mkdir $root/doc/images
+save_image -width 640 \
+  -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+  -display_option {Layers/M5 false} -display_option {Layers/M6 false} \
+  -display_option {Misc/Instances/names false} \
+  $root/doc/images/qrx_placed.png

@@ -1,0 +1,39 @@
+QRX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+-include $(QRX_ROOT)/tools/synth/synth.mk
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_WORK    := $(QRX_ROOT)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/qrx/base
+FLOW_NETLIST ?= $(QRX_ROOT)/build/synth/qrx.v
+FLOW_SDC     ?= $(QRX_ROOT)/build/synth/qrx.sdc
+FLOW_CORES   ?= 8
+
+# laypnr runs every OpenROAD stage of the stock flow. The synthesized netlist is copied in
+# by hand and marked old with -o, so the flow never starts its own synthesis.
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(QRX_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(shell command -v laypnr) \
+	NUM_CORES=$(FLOW_CORES) \
+	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
+	SDC_FILE=$(FLOW_SDC) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# -o also hides a new netlist from make, so its copy removes the database read from the old one
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+.PHONY: flow-floorplan flow-place flow-clean
+flow-floorplan flow-place: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) $(patsubst flow-%,%,$@)
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

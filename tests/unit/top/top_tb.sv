@@ -260,6 +260,21 @@ module top_tb;
     end
   end
 
+  // After 8 cycles of rst_n low the divided domains are in reset and their
+  // clocks stand low. The crossings take nothing while clk_smp is in reset.
+  int low_cycles = 0;
+
+  always @(negedge clk_smp) begin
+    if (rst_n)
+      low_cycles = 0;
+    else
+      low_cycles++;
+    if (low_cycles >= 8 && !(half_rst && qtr_rst && !root_half && !root_qtr))
+      fail("divided domains not held in reset");
+    if (smp_rst && (u_core_link.copy_take || u_core_link.read_take))
+      fail("crossing loaded in reset");
+  end
+
   // The holding register of a copy must stay put from launch until the
   // acknowledge is back in hclk.
   logic [64*TONES+5*TONES+11:0] hold_launched;
@@ -821,8 +836,8 @@ module top_tb;
     logic [31:0] expected;
 
     $display("test: rst_n during core reads");
-    expected = st_threshold[40*(TONES-1)+8 +: 32];
     for (int delay = 0; delay < 12; delay++) begin
+      expected = st_threshold[40*(TONES-1)+8 +: 32];
       queue.delete();
       push(1'b0, tone_addr(TONES - 1, 'hc), 32'h0);
       push(1'b0, ID_ADDR, 32'h0);
@@ -832,16 +847,20 @@ module top_tb;
           wait_hclk(delay);
           #($urandom_range(HCLK_PERIOD));
           rst_n = 1'b0;
-          wait_smp(16 + $urandom_range(3));
+          wait_smp(2);
+          st_threshold[40*(TONES-1) +: 40] = {8'(delay), $urandom()};
+          wait_smp(14 + $urandom_range(3));
           rst_n = 1'b1;
         end
       join
+      if (queue[0].waits > 16)
+        fail("core read cut by reset waited for the core to return");
       if (!queue[0].error && queue[0].rdata !== expected)
         fail($sformatf("core read cut by reset at %0d returned %08h", delay, queue[0].rdata));
       if (queue[1].error || queue[1].rdata !== {16'h5152, 12'h000, 4'(TONES)})
         fail("access after a cut core read");
       wait_ready();
-      expect_read(tone_addr(TONES - 1, 'hc), expected);
+      expect_read(tone_addr(TONES - 1, 'hc), st_threshold[40*(TONES-1)+8 +: 32]);
       check_copy();
     end
   endtask
@@ -922,6 +941,7 @@ module top_tb;
         fail("first-cycle access answered with ERROR");
       if (queue[0].waits < 1)
         fail("first-cycle access answered during the register reset");
+      $display("FIGURE first_cycle_waits %0d", queue[0].waits);
       if (kind == 0 && queue[1].rdata !== 32'h0bad_cafe)
         fail("first-cycle write lost");
       if (kind == 1 && queue[0].rdata !== 32'h0000_017f)
@@ -930,6 +950,30 @@ module top_tb;
         model_freq[0] = 32'h0bad_cafe;
       check_copy();
     end
+  endtask
+
+  // The core leaves reset while hclk is still in reset, so no copy can
+  // arrive and READY must wait for it.
+  task automatic test_ready_needs_copy();
+    int abandons;
+
+    $display("test: READY waits for the first copy");
+    abandons = abandon_count;
+    @(negedge hclk);
+    hresetn = 1'b0;
+    rst_n = 1'b0;
+    wait_smp(16);
+    rst_n = 1'b1;
+    wait_smp(40);
+    if (core_ready)
+      fail("READY without a register copy");
+    @(negedge hclk);
+    hresetn = 1'b1;
+    model_reset();
+    wait_ready();
+    check_copy();
+    if (abandon_count != abandons + 1)
+      fail("first copy after hresetn carried no abandon");
   endtask
 
   // minimum-length resets, alone and together, at random phases
@@ -982,6 +1026,7 @@ module top_tb;
     test_core_reset_in_copy();
     test_hclk_reset();
     test_first_cycle();
+    test_ready_needs_copy();
     test_min_resets();
     if (errors == 0 && take_count > 0)
       $display("BENCH PASS");

@@ -25,6 +25,20 @@ module qrx_boxcar (
     end
   endfunction
 
+  logic first_local;
+  logic last_local;
+
+  // strobes from window control
+  always_ff @(posedge clk_smp) begin
+    if (smp_rst) begin
+      first_local <= 1'b0;
+      last_local  <= 1'b0;
+    end else begin
+      first_local <= first;
+      last_local  <= last;
+    end
+  end
+
   logic signed [24:0] pair_i;
   logic signed [24:0] pair_q;
   logic signed [27:0] sum_i;
@@ -38,15 +52,15 @@ module qrx_boxcar (
 
   // running sum over the bin
   always_ff @(posedge clk_smp) begin
-    sum_i <= (first ? 28'sd0 : sum_i) + 28'(pair_i);
-    sum_q <= (first ? 28'sd0 : sum_q) + 28'(pair_q);
+    sum_i <= (first_local ? 28'sd0 : sum_i) + 28'(pair_i);
+    sum_q <= (first_local ? 28'sd0 : sum_q) + 28'(pair_q);
   end
 
   logic round_clk;
 
   qrx_clock_gate u_round_gate (
     .clk         (clk_smp),
-    .enable      (last | smp_rst),
+    .enable      (last_local | smp_rst),
     .test_enable (scan_en),
     .gated_clk   (round_clk)
   );

@@ -36,10 +36,10 @@ module qrx_core #(
   output logic                kernel_done_toggle
 );
 
-  logic [11:0] sample0_aligned;
-  logic [11:0] sample1_aligned;
+  logic [12*TONES-1:0] sample0_aligned;
+  logic [12*TONES-1:0] sample1_aligned;
 
-  qrx_sample_input u_sample_input (
+  qrx_sample_input #(.TONES(TONES)) u_sample_input (
     .clk_smp     (clk_smp),
     .sample0     (sample0),
     .sample1     (sample1),
@@ -126,8 +126,8 @@ module qrx_core #(
       .half_rst         (half_rst),
       .qtr_rst          (qtr_rst),
       .scan_en          (scan_en),
-      .sample0          (sample0_aligned),
-      .sample1          (sample1_aligned),
+      .sample0          (sample0_aligned[12*t +: 12]),
+      .sample1          (sample1_aligned[12*t +: 12]),
       .freq             (use_freq[32*t +: 32]),
       .phase            (use_phase[32*t +: 32]),
       .scale            (use_scale[5*t +: 5]),

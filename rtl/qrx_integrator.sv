@@ -160,10 +160,12 @@ module qrx_integrator (
   logic               product_clk;
   logic signed [15:0] weight_i;
   logic signed [15:0] weight_q;
-  logic signed [23:0] part_i_low;
-  logic signed [23:0] part_i_high;
-  logic signed [23:0] part_q_low;
-  logic signed [23:0] part_q_high;
+  logic signed [21:0] part_i0;
+  logic signed [20:0] part_i1;
+  logic signed [20:0] part_i2;
+  logic signed [21:0] part_q0;
+  logic signed [20:0] part_q1;
+  logic signed [20:0] part_q2;
   logic signed [31:0] product_i;
   logic signed [31:0] product_q;
   logic signed [32:0] product_sum;
@@ -179,18 +181,20 @@ module qrx_integrator (
     .gated_clk   (product_clk)
   );
 
-  // partial products on the weight bytes
+  // partial products on weight bits 5:0, 10:6 and 15:11
   always_ff @(posedge product_clk) begin
-    part_i_low  <= bin_i * $signed({1'b0, weight_i[7:0]});
-    part_i_high <= bin_i * $signed(weight_i[15:8]);
-    part_q_low  <= bin_q * $signed({1'b0, weight_q[7:0]});
-    part_q_high <= bin_q * $signed(weight_q[15:8]);
+    part_i0 <= bin_i * $signed({1'b0, weight_i[5:0]});
+    part_i1 <= bin_i * $signed({1'b0, weight_i[10:6]});
+    part_i2 <= bin_i * $signed(weight_i[15:11]);
+    part_q0 <= bin_q * $signed({1'b0, weight_q[5:0]});
+    part_q1 <= bin_q * $signed({1'b0, weight_q[10:6]});
+    part_q2 <= bin_q * $signed(weight_q[15:11]);
   end
 
   // recombine
   always_ff @(posedge product_clk) begin
-    product_i <= (32'(part_i_high) <<< 8) + 32'(part_i_low);
-    product_q <= (32'(part_q_high) <<< 8) + 32'(part_q_low);
+    product_i <= (32'(part_i2) <<< 11) + (32'(part_i1) <<< 6) + 32'(part_i0);
+    product_q <= (32'(part_q2) <<< 11) + (32'(part_q1) <<< 6) + 32'(part_q0);
   end
 
   // real part of bin times conjugate weight

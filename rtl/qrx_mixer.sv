@@ -5,18 +5,20 @@ module qrx_mixer (
   output logic signed [23:0] product
 );
 
-  logic signed [17:0] low_part;
-  logic signed [17:0] high_part;
+  logic signed [15:0] part0;
+  logic signed [15:0] part1;
+  logic signed [15:0] part2;
 
-  // partial products on the two halves of the carrier
+  // partial products on the carrier nibbles
   always_ff @(posedge clk_smp) begin
-    low_part  <= sample * $signed({1'b0, carrier[5:0]});
-    high_part <= sample * $signed(carrier[11:6]);
+    part0 <= sample * $signed({1'b0, carrier[3:0]});
+    part1 <= sample * $signed({1'b0, carrier[7:4]});
+    part2 <= sample * $signed(carrier[11:8]);
   end
 
   // recombine
   always_ff @(posedge clk_smp) begin
-    product <= (24'(high_part) <<< 6) + 24'(low_part);
+    product <= (24'(part2) <<< 8) + (24'(part1) <<< 4) + 24'(part0);
   end
 
 endmodule

@@ -16,6 +16,17 @@ module qrx_nco (
     fold = {angle[9], angle[8] ? ~angle[7:0] : angle[7:0]};
   endfunction
 
+  logic reload_local;
+
+  // strobe from window control
+  always_ff @(posedge clk_smp) begin
+    if (smp_rst) begin
+      reload_local <= 1'b0;
+    end else begin
+      reload_local <= reload;
+    end
+  end
+
   logic        freq_clk;
   logic [31:0] step_freq;
   logic [31:0] phase0;
@@ -24,7 +35,7 @@ module qrx_nco (
   // frequency of the running window
   qrx_clock_gate u_freq_gate (
     .clk         (clk_smp),
-    .enable      (reload | smp_rst),
+    .enable      (reload_local | smp_rst),
     .test_enable (scan_en),
     .gated_clk   (freq_clk)
   );
@@ -35,7 +46,7 @@ module qrx_nco (
 
   // phase of the even sample, two steps a cycle
   always_ff @(posedge clk_smp) begin
-    if (reload) begin
+    if (reload_local) begin
       phase0 <= phase;
     end else begin
       phase0 <= phase0 + {step_freq[30:0], 1'b0};

@@ -112,33 +112,43 @@ module qrx_window_ctrl #(
   logic [16:0] excited_count;
   logic        abandon_now;
   logic        cal_live;
-  logic [16:0] ground_now;
-  logic [16:0] excited_now;
   logic [16:0] shots_mask;
+  logic [16:0] below_mask;
+  logic        ground_full;
+  logic        excited_full;
+  logic        ground_almost;
+  logic        excited_almost;
   logic        labelled;
   logic        label_excited;
-  logic [16:0] count_this;
-  logic [16:0] count_other;
-  logic [16:0] count_next;
+  logic        this_full;
+  logic        this_almost;
+  logic        other_full;
+  logic        this_zero;
   logic        cal_shot;
   logic        refused;
   logic        final_shot;
   logic        first_shot;
 
+  // count flags from registers only, so they settle while the shot is judged
+  assign shots_mask     = 17'd1 << use_shots_log2;
+  assign below_mask     = shots_mask - 17'd1;
+  assign ground_full    = |(ground_count & shots_mask);
+  assign excited_full   = |(excited_count & shots_mask);
+  assign ground_almost  = (ground_count & below_mask) == below_mask;
+  assign excited_almost = (excited_count & below_mask) == below_mask;
+
   assign abandon_now   = (abandon_pending || cfg_abandon) && cal_active && !solving && !window_open;
   assign cal_live      = cal_active && !abandon_now;
-  assign ground_now    = cal_live ? ground_count : '0;
-  assign excited_now   = cal_live ? excited_count : '0;
-  assign shots_mask    = 17'd1 << (cal_live ? use_shots_log2 : cfg_shots_log2);
   assign labelled      = label_pin == 2'd1 || label_pin == 2'd2;
   assign label_excited = label_pin[1];
-  assign count_this    = label_excited ? excited_now : ground_now;
-  assign count_other   = label_excited ? ground_now : excited_now;
-  assign count_next    = count_this + 17'd1;
-  assign cal_shot      = accept && labelled && !(|(count_this & shots_mask));
+  assign this_full     = label_excited ? excited_full : ground_full;
+  assign this_almost   = label_excited ? excited_almost : ground_almost;
+  assign other_full    = label_excited ? ground_full : excited_full;
+  assign this_zero     = label_excited ? excited_count == '0 : ground_count == '0;
+  assign cal_shot      = accept && labelled && !(cal_live && this_full);
   assign refused       = accept && labelled && !cal_shot;
-  assign final_shot    = cal_shot && |(count_other & shots_mask) && |(count_next & shots_mask);
-  assign first_shot    = count_this == '0;
+  assign final_shot    = cal_shot && cal_live && this_almost && other_full;
+  assign first_shot    = !cal_live || this_zero;
 
   always_ff @(posedge clk_smp) begin
     if (smp_rst || done_now) begin
@@ -151,8 +161,8 @@ module qrx_window_ctrl #(
       cal_active      <= cal_live || cal_shot;
       solving         <= solving || final_shot;
       abandon_pending <= (abandon_pending || cfg_abandon) && cal_active && !solving && !abandon_now;
-      ground_count    <= cal_shot && !label_excited ? count_next : ground_now;
-      excited_count   <= cal_shot && label_excited ? count_next : excited_now;
+      ground_count    <= (cal_live ? ground_count : '0) + 17'(cal_shot && !label_excited);
+      excited_count   <= (cal_live ? excited_count : '0) + 17'(cal_shot && label_excited);
     end
   end
 
@@ -213,7 +223,7 @@ module qrx_window_ctrl #(
     end
   end
 
-  // pair counter, running three cycles behind the sample pins
+  // pair counter, two cycles behind the sample pins
   logic       sample_start;
   logic       sample_active;
   logic [3:0] sample_pair;
@@ -229,7 +239,7 @@ module qrx_window_ctrl #(
   logic       sample_valid;
   logic       sample_swap;
 
-  assign sample_start   = window_open && period_count == 11'd9;
+  assign sample_start   = window_open && period_count == 11'd8;
   assign bin_end        = sample_active && sample_pair == 4'hf;
   assign bin_end_window = sample_bin == sample_win_m1;
 
@@ -264,22 +274,24 @@ module qrx_window_ctrl #(
     end
   end
 
-  // strobes for the tones
+  // strobes for the tones; the west units register theirs once more on arrival
+  logic [3:0] bin_end_delay;
+
   always_ff @(posedge clk_smp) begin
     if (smp_rst) begin
-      nco_reload     <= 1'b0;
-      box_first      <= 1'b0;
-      kernel_request <= 1'b0;
-      box_last       <= 1'b0;
-      bin_present    <= 1'b0;
+      nco_reload    <= 1'b0;
+      box_first     <= 1'b0;
+      bin_end_delay <= '0;
     end else begin
-      nco_reload     <= window_open && period_count == 11'd3;
-      box_first      <= sample_active && sample_pair == 4'h0;
-      kernel_request <= bin_end;
-      box_last       <= kernel_request;
-      bin_present    <= box_last;
+      nco_reload    <= window_open && period_count == 11'd2;
+      box_first     <= sample_active && sample_pair == 4'h0;
+      bin_end_delay <= {bin_end_delay[2:0], bin_end};
     end
   end
+
+  assign box_last       = bin_end_delay[1];
+  assign kernel_request = bin_end_delay[1];
+  assign bin_present    = bin_end_delay[3];
 
   logic tag_clk;
 

@@ -401,4 +401,5 @@ integrating with its last copy until the copy of the reset values arrives,
 which abandons an active calibration. An AHB transfer whose address phase
 is in the first cycle after release is accepted and answered after the
 slave's own reset has ended, with ``ahb_hreadyout`` low in between (3 wait
-states, plus those of a core read).
+states, plus those of a core read). A transfer that ends with ERROR gets its
+two-cycle response at once, during that reset too.

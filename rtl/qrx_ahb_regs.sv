@@ -94,10 +94,10 @@ module qrx_ahb_regs #(
     input logic write,
     input logic ready
   );
-    if (in_reset)
-      return RESET_WAIT;
-    else if (error || (core && !ready))
+    if (error || (core && !ready))
       return ERROR_WAIT;
+    else if (in_reset)
+      return RESET_WAIT;
     else if (core && !write)
       return CORE_WAIT;
     else
@@ -125,7 +125,8 @@ module qrx_ahb_regs #(
 
   // address phase
   // Reset by hresetn itself rather than h_rst, so that a transfer in the
-  // first cycle after release is captured and held in RESET_WAIT.
+  // first cycle after release is captured and held in RESET_WAIT. An ERROR
+  // has no effect, so it is given at once even then.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       dp_write <= 1'b0;

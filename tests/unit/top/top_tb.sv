@@ -950,6 +950,30 @@ module top_tb;
         model_freq[0] = 32'h0bad_cafe;
       check_copy();
     end
+
+    // an ERROR is not held back by the register reset
+    for (int kind = 0; kind < 2; kind++) begin
+      @(negedge hclk);
+      hresetn = 1'b0;
+      if (kind == 1)
+        rst_n = 1'b0;
+      repeat (6) @(negedge hclk);
+      model_reset();
+      queue.delete();
+      if (kind == 0)
+        push(1'b1, 12'h040, 32'h0);
+      else
+        push(1'b0, STATUS_ADDR, 32'h0);
+      push(1'b0, ID_ADDR, 32'h0);
+      run_queue(1'b1);
+      if (!queue[0].error || queue[0].waits != 1)
+        fail("first-cycle ERROR held back");
+      if (queue[1].error || queue[1].rdata !== {16'h5152, 12'h000, 4'(TONES)})
+        fail("access behind a first-cycle ERROR");
+      rst_n = 1'b1;
+      wait_ready();
+      check_copy();
+    end
   endtask
 
   // The core leaves reset while hclk is still in reset, so no copy can

@@ -116,31 +116,34 @@ foreach chain $chains {
     incr stage
   }
 
-  # the tie that held scan_out low gives way to the last stage
-  set tie [scan_source [$scan_output getNet]]
-  if { $tie != "NULL" && [regexp {^TIE} [[$tie getMaster] getName]] } {
-    foreach iterm [$tie getITerms] {
+  # the tie that held scan_out low gives way to the last stage, behind any port buffer
+  set sink $scan_output
+  set net [$scan_output getNet]
+  while { 1 } {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
-        set tie_net [$iterm getNet]
+        set driver [$iterm getInst]
       }
     }
-    foreach iterm [$tie_net getITerms] {
+    if { $driver == "NULL" || [regexp {^TIE} [[$driver getMaster] getName]] } {
+      break
+    }
+    if { ![scan_is_buffer $driver] } {
+      error "[$scan_output getName] is driven by [$driver getName], not by a tie cell"
+    }
+    foreach iterm [$driver getITerms] {
       if { [$iterm isInputSignal] } {
-        $iterm disconnect
-        $iterm connect $previous
+        set sink $iterm
       }
     }
-    foreach bterm [$tie_net getBTerms] {
-      $bterm disconnect
-      $bterm connect $previous
-    }
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $tie_net
-  } elseif { $tie == "NULL" } {
-    $scan_output disconnect
-    $scan_output connect $previous
-  } else {
-    error "[$scan_output getName] is driven by [$tie getName], not by a tie cell"
+    set net [$sink getNet]
+  }
+  $sink disconnect
+  $sink connect $previous
+  if { $driver != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
   }
   puts [format "scan chain %2d: %-8s %4d flops, mean x %.1f um" $index $clock [llength $members] \
     [expr { $mean_x / [$block getDefUnits] }]]

@@ -1,13 +1,10 @@
-source [file join [file dirname [info script]] scan_domains.tcl]
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set domains [scan_clock_domains]
 
-# choose before editing, because the domain map holds the old instances
+# the first stage of every synchronizer is the register first_stage of its wrapper, and stays plain
 set swaps {}
-set kept {}
+set kept 0
 foreach inst [$block getInsts] {
   if { ![regexp {^DFFHQNx([0-9]+)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> drive suffix] } {
     continue
@@ -16,15 +13,15 @@ foreach inst [$block getInsts] {
   if { $twin == "NULL" } {
     continue
   }
-  if { [scan_is_sync_first_stage $inst $domains] } {
-    lappend kept [$inst getName]
+  if { [string match {*first_stage*} [$inst getName]] } {
+    incr kept
     continue
   }
   lappend swaps $inst $twin
 }
 
 # swap by rebuilding, since the scan flop has two more pins
-# SI stays open until the chains are stitched after global placement.
+# SI stays open until the chains are stitched after global placement
 foreach {inst twin} $swaps {
   set name [$inst getName]
   set scan_flop [odb::dbInst_create $block $twin ${name}_scan]
@@ -39,7 +36,4 @@ foreach {inst twin} $swaps {
   $scan_flop rename $name
 }
 
-puts "scan swap: [expr { [llength $swaps] / 2 }] flip-flops swapped, [llength $kept] synchronizer first stages kept plain"
-foreach name $kept {
-  puts "  kept $name"
-}
+puts "scan swap: [expr { [llength $swaps] / 2 }] flip-flops swapped, $kept synchronizer first stages kept plain"

@@ -8,12 +8,12 @@ set constraints [file dirname [info script]]
 if {![file exists [file join $constraints qrx_func.sdc]] && [info exists ::env(SDC_FILE)]} {
     set constraints [file dirname $::env(SDC_FILE)]
 }
+set scan_ports_free 1
 source [file join $constraints qrx_func.sdc]
+unset scan_ports_free
 
 # free the scan controls
 unset_case_analysis [get_ports {scan_mode scan_en}]
-unset_path_exceptions -from [get_ports {scan_in[*]}]
-unset_path_exceptions -to [get_ports {scan_out[*]}]
 
 # scan clock
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]

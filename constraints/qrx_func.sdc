@@ -62,10 +62,9 @@ set result_ports [get_ports {res_valid[*] res_state[*] res_integral[*]}]
 set_output_delay {*}$smp_outside -max 455 $result_ports
 set_output_delay {*}$smp_outside -min 0 $result_ports
 
-# hresetn is released on hclk and the slave samples it directly, so it is timed with the bus
 set h_outside [at_mean_arrival hclk]
-set ahb_inputs [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
-    ahb_hwdata[*] ahb_hready}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*]
+    ahb_hready}]
 set_input_delay {*}$h_outside -max 1250 $ahb_inputs
 set_input_delay {*}$h_outside -min 0 $ahb_inputs
 
@@ -73,13 +72,16 @@ set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
 set_output_delay {*}$h_outside -max 1100 $ahb_outputs
 set_output_delay {*}$h_outside -min 0 $ahb_outputs
 
-# core reset
+# resets
 # rst_n is asynchronous and reaches only the first two stages of the reset synchronizers,
 # which resolve any arrival. The wire is still bounded to one clk_smp period so that the
 # reset reaches the three core domains within one cycle.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
-# an asynchronous reset has no hold relation to any clock
-set_false_path -hold -from [get_ports rst_n]
+# hresetn asserts asynchronously but also releases the AHB slave directly on hclk, so its
+# wire gets the share of the hclk period that the bus inputs leave inside the block.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports hresetn]
+# asynchronous resets have no hold relation to any clock
+set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # hclk crossings
 # hclk is asynchronous to the core clocks. Every crossing is a request and acknowledge
@@ -95,8 +97,16 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks {clk_smp clk_half clk_
 set_false_path -hold -from [get_clocks {clk_smp clk_half clk_qtr}] -to [get_clocks hclk]
 
 # scan ports
-# The chains are not shifted in functional mode, so scan_in reaches only scan data inputs
-# that scan_en = 0 deselects.
-set_false_path -from [get_ports {scan_in[*]}]
-# scan_out carries the last flip-flop of each chain, which is no functional output
-set_false_path -to [get_ports {scan_out[*]}]
+# The flow mode times these on scan_clk and sets scan_ports_free to keep them out of here.
+if {![info exists scan_ports_free]} {
+    # Both get a delay only so that they count as constrained, and the false paths below take
+    # every path off them.
+    set_input_delay {*}$smp_outside 0 [get_ports {scan_in[*]}]
+    set_output_delay {*}$smp_outside 0 [get_ports {scan_out[*]}]
+
+    # The chains are not shifted in functional mode, so scan_in reaches only scan data
+    # inputs that scan_en = 0 deselects.
+    set_false_path -from [get_ports {scan_in[*]}]
+    # scan_out carries the last flip-flop of each chain, which is no functional output
+    set_false_path -to [get_ports {scan_out[*]}]
+}

@@ -31,17 +31,18 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 source /opt/signoff/sdc.tcl
 
 set scan_outside [at_mean_arrival scan_clk]
-set data_inputs [get_ports {sample0[*] sample1[*] shot_start shot_label[*] hresetn ahb_hsel
-    ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[*]}]
+set data_inputs [get_ports {sample0[*] sample1[*] shot_start shot_label[*] ahb_hsel ahb_haddr[*]
+    ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[*]}]
 set_input_delay {*}$scan_outside -max 3000 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
 
 set_output_delay {*}$scan_outside -max 3000 [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
 
-# core reset
-# rst_n is asynchronous and reaches only the first two stages of the reset synchronizers,
-# which resolve any arrival, so the wire is bounded to the port budget of this mode.
-set_max_delay 3000 -ignore_clock_latency -from [get_ports rst_n]
-# an asynchronous reset has no hold relation to any clock
-set_false_path -hold -from [get_ports rst_n]
+# resets
+# rst_n and hresetn are asynchronous and reach the first two stages of the reset
+# synchronizers, which resolve any arrival, so their wires are bounded to the port budget of
+# this mode.
+set_max_delay 3000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# asynchronous resets have no hold relation to any clock
+set_false_path -hold -from [get_ports {rst_n hresetn}]

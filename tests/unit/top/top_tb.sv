@@ -275,6 +275,17 @@ module top_tb;
       fail("crossing loaded in reset");
   end
 
+  // no control signal is unknown once both resets have acted
+  always @(negedge root_hclk) begin
+    if (checking && $isunknown({ahb_hreadyout, ahb_hresp, irq, link_ready, kernel_done, read_done, read_error}))
+      fail("unknown control output in hclk");
+  end
+
+  always @(negedge root_smp) begin
+    if (checking && $isunknown({core_ready, cfg_abandon, cfg_clear, smp_rst, half_rst, qtr_rst, root_half, root_qtr}))
+      fail("unknown control output in clk_smp");
+  end
+
   // The holding register of a copy must stay put from launch until the
   // acknowledge is back in hclk.
   logic [64*TONES+5*TONES+11:0] hold_launched;

@@ -67,8 +67,9 @@ report_results > $out/results.txt
 report_cell_usage > $out/cells_by_unit.txt
 report_cell_usage -flat > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt
+# every path repeats over the tones and the bits of a word, so many endpoints are kept
 foreach clock {clk_smp clk_half clk_qtr hclk} {
-    report_checks -path_count 10 -to [all_registers -clock $clock -data_pins] > $out/paths_$clock.txt
+    report_checks -path_count 400 -to [all_registers -clock $clock -data_pins] > $out/paths_$clock.txt
 }
 write_register_record -flat $out/registers.tsv
 write_netlist -flat -paths $out/qrx.v

@@ -18,13 +18,19 @@ synth_comma := ,
 
 .PHONY: synth eqcheck
 
-synth: $(SYNTH_DIR)/qrx.v
+synth: $(SYNTH_DIR)/qrx.v $(SYNTH_DIR)/qrx.sdc
 
 $(SYNTH_DIR)/qrx.v: design.json $(SYNTH_SOURCES) constraints/qrx_func.sdc tools/synth/qrx_synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth/qrx_synth.tcl $(SYNTH_DIR) $(TONES) \
 		$(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|FLOW-046|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# The flow copies its constraints into folders of its own, so it gets a file that sources
+# the flow mode by absolute path.
+$(SYNTH_DIR)/qrx.sdc: constraints/qrx_flow.sdc constraints/qrx_func.sdc
+	mkdir -p $(SYNTH_DIR)
+	echo "source $(abspath constraints/qrx_flow.sdc)" > $@
 
 # The reference and a copy of the netlist lose scan_out, which the chains drive after
 # stitching and which the RTL ties low.

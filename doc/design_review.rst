@@ -66,7 +66,9 @@ plusargs.
      - serious
      - Variance sums exact in 64 bits unsigned, pooled variance floored at
        one LSB², ``N`` from 2 to 2^16, weights saturated.
-     - ``test=variance``, ``test=wide``
+     - ``test=variance`` (identical shots, saturated bins, ``N`` = 2),
+       ``test=wide`` (``N`` = 2^16, outside the sign-off set because it
+       runs for 2.6 ms of simulated time)
    * - R6
      - A strong quiet tone and a weak noisy one need weights 2^15.8 apart,
        more than a 16-bit field holds, so one fixed binary point zeroes one
@@ -85,8 +87,8 @@ plusargs.
      - A write is held only at the edge that carries the integrator's read
        of that word, at most once per word, which costs at most 128 cycles
        of the refresh.
-     - ``test=short_window``, the kernel model's X on a read and write at
-       one edge
+     - ``test=swap`` (``W`` = 1 back-to-back through a solve), the kernel
+       model's X on a read and write at one edge
    * - R8
      - In back-to-back windows the last bin of a window is weighted and
        compared after the boundary, so a swap at the boundary gives it the
@@ -94,14 +96,15 @@ plusargs.
      - serious
      - A kernel half and its threshold are bound to a window at its start.
        The first window accepted after the solve ends uses the new kernel.
-     - ``test=swap``, ``test=workload``
+     - every run, whose checker compares each result around a swap with
+       the model, and ``test=swap``
    * - R9
      - A calibration at ``W`` = 64 followed by integration at ``W`` = 128
        reads words 64 to 127 of the live half, which hold X or an older
        kernel.
      - minor
      - The solver writes zero weights to the words from ``W`` to 127.
-     - ``test=calibration``
+     - ``test=swap``
    * - R10
      - A ``clk_smp`` stage of about 30 gate levels would need 23 ps a level,
        where an LVT NAND2 takes 33 ps at the slow corner.
@@ -144,7 +147,7 @@ plusargs.
      - serious
      - Labelled shots are refused until the solves of all tones have ended and
        its last kernel word and threshold are written.
-     - ``test=calibration``
+     - ``test=calibration``, ``test=swap``
    * - C2
      - After a core reset, a ready bit raised by the first register copy
        blocks the handshake that carries that copy, and a ready bit raised on
@@ -153,7 +156,8 @@ plusargs.
      - Two status bits. ``core_up`` is raised on leaving reset and qualifies
        the crossing signals, and ``READY`` is raised after the first register
        copy.
-     - ``test=reset_core``, ``test=reset_both``
+     - ``test=reset_core`` (the first shot after a core reset takes the
+       programmed settings), ``test=reset_both``
    * - C3
      - A synchronous reset asserted asynchronously in mid-cycle can clear a
        unit's state while its valid flag still loads, giving a valid result
@@ -169,8 +173,8 @@ plusargs.
      - serious
      - Holding registers have no reset and are not loaded while their
        domain is in reset, in both directions.
-     - ``test=reset_core``, ``test=reset_fabric``, with the reset in each
-       cycle of a register copy and a readback
+     - ``test=reset_core`` and ``test=reset_fabric``, each with its reset
+       in each cycle of a register copy and of a core read
    * - C5
      - A calibration interrupted by an ``hclk`` reset or by software keeps
        its latched settings and cannot be ended short of its remaining

@@ -4,7 +4,8 @@ Integration notes
 ``qrx`` is delivered as a hard block, one per readout feedline. It is placed
 with its west edge towards the converter, its east edge towards the feedback
 sequencer and its north edge towards the AHB fabric. The planned die is
-206 x 130 um, and the exact outline is fixed at RTL freeze. The block routes
+208.9 x 129.1 um, and the exact outline is fixed at RTL freeze. Its width is
+a whole number of M7 reservation periods. The block routes
 on M1 to M7 and leaves M8 and above to the SoC, apart from the supply
 landings described below.
 
@@ -82,11 +83,11 @@ The two resets are independent and can be applied in any order. A core
 reset alone keeps the register file and copies it to the core again. A
 fabric reset alone returns the registers to their reset values while the
 core keeps integrating, and drops a calibration whose solve has not
-started. After ``rst_n`` is released the core is ready about 40 ``hclk``
-cycles later, and until then shots are ignored and core register accesses
-end with ERROR. The full behaviour is given in the Interface chapter,
-section Resets, and the reasons for the minimum lengths in the
-Specification chapter, section Resets.
+started. After ``rst_n`` is released, shots are ignored and core register
+accesses end with ERROR until the core is ready. The full behaviour and the
+time to ready are given in the Interface chapter, section Resets, and the
+reasons for the minimum lengths in the Specification chapter, section
+Resets.
 
 Port budgets
 ------------
@@ -148,9 +149,10 @@ M7 reservation
 
 A third of the M7 tracks over the block is left to the SoC's buses that
 cross it. The reserved columns are 4.096 um (64 tracks) wide and repeat every
-12.288 um (192 tracks) over the whole height, the first starting within 5 um
-of the west die edge. At the planned width 17 columns fit, 1,088 of 3,218
-tracks. The hand-off LEF has no obstruction in these columns, and the block
+12.288 um (192 tracks) over the whole height, the first starting 64 tracks
+in from the west die edge (x 4.08 um). The die width is a whole number of
+these periods, so the columns take exactly a third of the tracks (17
+columns, 1,088 of 3,264 tracks, at the planned width). The hand-off LEF has no obstruction in these columns, and the block
 puts no metal in them. Outside the columns the LEF obstructs M1 to M7 over
 the whole block. The SoC can route M7 only in the columns, and M8 and above
 freely.
@@ -158,10 +160,10 @@ freely.
 Supply
 ------
 
-The supply pins ``VDD`` and ``VSS`` are narrow vertical M7 straps, one of
-each in the gaps between the reserved columns. They are placed over the
-block's M6 straps, so the SoC's via stacks from M8 land on them without using
-a reserved track. The SoC should land its vias on each strap.
+The supply pins ``VDD`` and ``VSS`` are vertical M7 straps 0.288 um wide,
+one of each in every open stretch between two reserved columns, a quarter
+and three quarters of the way across. They cross the block's M6 straps, so
+the SoC's via stacks from M8 land on them without using a reserved track. The SoC should land its vias on each strap.
 
 The block's static IR drop is at most 3% per rail, counted from feed points
 on the M7 straps at the SoC's via positions. The drop in the SoC grid

@@ -238,13 +238,17 @@ pins registered. One bin arrives every 8 ``clk_half`` cycles, so the loop has
 adding to them, because memory contents are not trusted after reset.
 
 The solve starts after the last bin of the last calibration shot has been
-accumulated. The solver makes one pass over all 128 kernel words. It takes 24
-``clk_qtr`` cycles per bin, with the divide of one bin running while the
-products of the next are formed. A kernel write is held for one ``clk_qtr``
-cycle when the integrator reads the same word at that edge, and a held write
-cannot meet the next read of that word, which comes at least 16 ``clk_smp``
-cycles later. Each word therefore costs at most 25 cycles. The refresh time
-from the last calibration sample to ``irq`` is bounded as follows.
+accumulated. The solver of each tone makes one pass over the ``W`` calibrated
+bins in slots of 18 ``clk_qtr`` cycles. In each slot it reads the four
+statistics words of one bin and forms its variance sums, while the two
+dividers (``wI`` and ``wQ``, one quotient bit per cycle) work on the bin
+before. The pass takes ``W + 2`` slots to drain, and the solver then writes
+zero weights to the words from ``W`` to 127 at one word per cycle. A kernel
+write is held for one ``clk_qtr`` cycle when the integrator reads the same
+word at that edge. A held write cannot meet the next read of that word,
+which comes at least 16 ``clk_smp`` cycles later, so each word is held at
+most once. The refresh time from the last calibration sample to ``irq`` is
+bounded as follows, for the worst case ``W`` = 128.
 
 .. list-table::
    :header-rows: 1
@@ -252,19 +256,28 @@ from the last calibration sample to ``irq`` is bounded as follows.
 
    * - part
      - clk_qtr cycles
-   * - 128 words at 24 cycles, each held at most once
-     - 128 x 25 = 3,200
-   * - last statistics update, solver fill and drain, threshold, crossing
-       into ``hclk`` and the interrupt register
+   * - ``W + 2`` slots of 18 cycles
+     - 130 x 18 = 2,340
+   * - held writes, at most one per word
+     - 128
+   * - zero words, at most 2 cycles each for the ``128 - W`` words
+     - 0
+   * - last statistics update, start of the solve, end of the last tone's
+       solve, crossing into ``hclk`` and the interrupt register
      - 150
    * - total
-     - 3,350
+     - 2,618
    * - limit
      - 4,096
 
-The margin is 746 cycles (18%). Calibration shots and the solve do not use a
-statistics memory port in the same cycle, because labelled shots are refused
-from the last calibration shot until the solves of all tones have ended.
+The margin is 1,478 cycles (36%). A shorter window does not take longer,
+because each bin taken from the pass saves 18 cycles and adds at most 2 in
+the zero words. The pass, its held writes and the zero words together take
+at most ``17W + 292`` cycles.
+
+Calibration shots and the solve do not use a statistics memory port in the
+same cycle, because labelled shots are refused from the last calibration
+shot until the solves of all tones have ended.
 
 Memories
 --------
@@ -389,8 +402,8 @@ builder. The two modes have separate constraints.
 a buffered trunk of about 100 um to the clock unit at the centre of the
 core, where the three synchronous trees start. The dividers are at the tree
 root. ``hclk`` enters on the north edge beside the AHB pins and feeds a separate
-tree over the north-west corner. Clock wires use M5 and M6, with
-BUFx12 buffers. The macro clock pins join the register trees after clock
+tree over the north-west corner. Clock wires are planned on M5 and M6,
+with BUFx12 buffers. The macro clock pins join the register trees after clock
 tree synthesis.
 
 The divider flip-flops are clocked at the ``clk_smp`` root and kept out of
@@ -615,8 +628,9 @@ Crossings between the synchronous clocks. The paths among ``clk_smp``,
 or clock group among them. Each crossing is launched and captured by a
 register, and its data is held for at least one period of the slower clock.
 Because the rising edges coincide, the same-edge hold check at the common
-edges is real. It is hardest from the solver and the statistics unit into the
-faster domains at the fast corner, where it is repaired. A multicycle path is
+edges is real. It is hardest where a faster clock launches into a slower one
+(bins into the statistics units, statistics words into the solvers), because
+the slower clocks arrive later, and it is repaired at the fast corner. A multicycle path is
 used only with a written reason and a testbench assertion that checks it.
 
 Crossings into and out of ``hclk``. Each such crossing is a request and
@@ -653,7 +667,7 @@ Floorplan
 
 Outline. The core area follows from the standard-cell and macro area at the
 starting utilization of 53%, counted after the scan flip-flops are swapped
-in, with an aspect ratio of about 1.6. The planned figures are these.
+in, with an aspect ratio of 1.6. The planned figures are these.
 
 .. list-table::
    :header-rows: 1
@@ -672,15 +686,43 @@ in, with an aspect ratio of about 1.6. The planned figures are these.
    * - total
      - 13,528
 
-The core area is ``A = 13,528 / 0.53 = 25,524 um²``, and its width is
-``sqrt(1.6 * A) = 202 um`` and its height ``A / 202 = 126 um``. The planned
-core is 202 x 126 um (25,452 um², 53.2% utilized). The die adds a 2 um margin
-on each side and is 206 x 130 um (1.58:1). The exact outline is set from the
-trial synthesis with the same formula, rounded to the ASAP7 row height of
-0.27 um and site width of 0.054 um, and is fixed at RTL freeze.
+The core area is ``A = 13,528 / 0.53 = 25,524 um²``, its width
+``sqrt(1.6 * A) = 202 um`` and its height ``A / 202 = 126 um``. With a margin
+of about 2 um on each side the die is about 206 x 130 um (1.58:1).
+
+The floorplan script then rounds the die width to a whole number of M7
+reservation periods of 12.288 um, so that the reserved columns take exactly
+a third of the M7 tracks. The x margin is 2.052 um (38 sites) and the y margin
+2.16 um (8 rows), which keeps the macros' M4 pins on the row grid. The core
+height is the area divided by the core width, rounded to whole rows of
+0.27 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step
+     - planned result
+   * - die width, ``round((202.1 + 2 * 2.052) / 12.288)`` periods
+     - 17 x 12.288 = 208.896 um
+   * - core width, die width less the margins, in whole sites
+     - 204.768 um
+   * - core height, ``25,524 / 204.768 / 0.27`` rounded to whole rows
+     - 462 rows, 124.74 um
+   * - die height
+     - 129.06 um
+   * - aspect ratio
+     - 1.62:1
+   * - utilization of the core
+     - 53.0%
+
+These are planned figures. The exact outline follows the trial synthesis by
+the same rules, is reported by the floorplan step, and is fixed at RTL
+freeze.
 
 Zones. The data flow runs from west to east. The coordinates below are core
-coordinates with the origin at the south-west corner.
+coordinates with the origin at the south-west corner, for the planned
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -688,32 +730,37 @@ coordinates with the origin at the south-west corner.
 
    * - zone
      - contents
-   * - west, x 0 to 54 um
+   * - west, x 0 to 55 um
      - sample registers at the pins, and the oscillator, mixers and boxcar of
        each tone in horizontal bands, tone 0 southmost
    * - north-west
      - AHB slave, register file and the ``hclk`` side of the core link,
        under the AHB pins
-   * - centre rows, x 54 to 151 um
-     - statistics memory pairs flush with the south edge (tones 0 and 1) and
-       the north edge (tones 2 and 3), each tone's statistics unit in the
+   * - centre rows, x 55 to 150 um
+     - statistics memory pairs on the south edge (tones 0 and 1) and the
+       north edge (tones 2 and 3), each tone's statistics unit in the
        channel of its pair
-   * - centre band, y 42 to 84 um
+   * - centre band, y 42 to 82 um
      - the four solvers, the clock unit at the core centre and the bin buses
        to the east
-   * - east, x 151 to 202 um
-     - kernel memory pairs flush with the south edge (tones 0 and 1) and the
-       north edge (tones 2 and 3), the integrators between them, window
-       control and result registers at the east pins
+   * - east, x 150 to 205 um
+     - kernel memory pairs on the south edge (tones 0 and 1) and the north
+       edge (tones 2 and 3), the integrators between and north of them,
+       window control and result registers at the east pins
 
 Macro placement. In each statistics pair the sum memory (MY, pins east) and
-the power memory (R0, pins west) face each other across a 14 um channel. The
-channel holds the statistics unit (about 250 um² of cells in 588 um²) and
-the hold buffers at both macros' pins. The kernel memories of two tones
-face each other in the same way across a 20 um channel, which holds the read
-data registers and first product stages of both integrators. The rest of
-each integrator is placed north of its kernel pair. Macros that stand back
-to back have no pins on the facing edges and are kept 2 um apart.
+the power memory (R0, pins west) face each other across a 14 um channel. With
+the 2 um keep-out at each macro, 10 um of the channel takes cells. It holds
+the statistics unit (about 250 um² of cells in 420 um²) and the hold buffers
+at the pins of both macros. The two pairs of a row start 55 um from the west
+core edge and abut back to back, where neither macro has pins. The kernel
+memories of tones 0 and 1, and of tones 2 and 3, face each other in the same
+way (MY west, R0 east) across a 14 um channel that holds the read data
+registers and the first product stage of both integrators. Each kernel pair
+is centred 26 um from the east core edge, which leaves a strip about 10.6 um
+wide for the result and shot control registers. The south row is flush with
+the south core edge, and the north row is within one 2.16 um step of the
+north core edge.
 
 .. list-table::
    :header-rows: 1
@@ -722,44 +769,41 @@ to back have no pins on the facing edges and are kept 2 um apart.
    * - macro
      - orient.
      - x (um)
-     - y south row (um)
-     - y north row (um)
+     - y, tones 0 and 1 (um)
+     - y, tones 2 and 3 (um)
    * - sum memory, tone 0 or 2
      - MY
-     - 54.00 to 70.72
+     - 55.00 to 71.72
      - 0 to 42.0
-     - 84.0 to 126.0
+     - 82.08 to 124.08
    * - power memory, tone 0 or 2
      - R0
-     - 84.72 to 101.44
+     - 85.72 to 102.44
      - 0 to 42.0
-     - 84.0 to 126.0
+     - 82.08 to 124.08
    * - sum memory, tone 1 or 3
      - MY
-     - 103.44 to 120.16
+     - 102.44 to 119.16
      - 0 to 42.0
-     - 84.0 to 126.0
+     - 82.08 to 124.08
    * - power memory, tone 1 or 3
      - R0
-     - 134.16 to 150.88
+     - 133.16 to 149.88
      - 0 to 42.0
-     - 84.0 to 126.0
+     - 82.08 to 124.08
    * - kernel memory, tone 0 or 2
      - MY
-     - 156.00 to 164.36
+     - 163.40 to 171.76
      - 0 to 33.6
-     - 92.4 to 126.0
+     - 90.72 to 124.32
    * - kernel memory, tone 1 or 3
      - R0
-     - 184.36 to 192.72
+     - 185.76 to 194.12
      - 0 to 33.6
-     - 92.4 to 126.0
+     - 90.72 to 124.32
 
-The south row holds tones 0 and 1 and the north row tones 2 and 3. The
-kernel pairs leave a strip 9.3 um wide at the east edge for the result and
-shot control registers. These positions are planned and move with the exact
-outline. The floorplan script finds the macros by query and places them by
-these rules.
+The macro script finds the memories by their wrapper and tone and places them
+by these rules, so the positions follow the exact outline.
 
 Pins. Pins on the west and east edges are on M4, and pins on the north and
 south edges on M5.
@@ -773,16 +817,16 @@ south edges on M5.
      - pins
      - placement
    * - west
-     - ``clk_smp``, ``scan_clk``, ``sample0``, ``sample1``, ``rst_n``,
-       ``scan_mode``
+     - ``sample0``, ``rst_n``, ``clk_smp``, ``scan_clk``, ``scan_mode``,
+       ``sample1``
      - 28
-     - clocks at mid-height, samples around them
+     - in this order from south to north, centred on mid-height
    * - east
-     - ``shot_start``, ``shot_label``, ``res_valid``, ``res_state``,
-       ``res_integral``
+     - ``res_valid``, ``res_state`` and ``res_integral`` of each tone,
+       ``shot_start``, ``shot_label``
      - 107
-     - result pins grouped by tone, tone 0 southmost, shot control at
-       mid-height
+     - grouped by tone, tone 0 southmost, shot control between tones 1
+       and 2, from 5% to 95% of the height
    * - north
      - ``hclk``, ``hresetn``, AHB ports, ``irq``
      - 89
@@ -792,20 +836,23 @@ south edges on M5.
      - 33
      - spread along the edge
 
-M7 reservation. M7 is vertical with a 0.064 um pitch, so the 206 um die
-width holds 3,218 tracks. A third of them is kept free for the SoC's buses
-that cross the block. Routing blockages 4.096 um wide (64 tracks) repeat
-every 12.288 um (192 tracks) over the whole height, the first one starting
-within 5 um of the west die edge. Seventeen columns fit, because the first
-and the last are 16 x 12.288 + 4.096 = 200.7 um apart at their outer edges,
-and they give 1,088 tracks (33.8%, against 1,073 for a third). The columns hold no block metal and are also left open in the
-hand-off LEF. Signals and clocks route on M1 to M7 in the other two thirds.
+M7 reservation. M7 is vertical with a 0.064 um pitch, so the planned die
+width of 208.896 um holds 3,264 tracks. A third of them is kept free for the
+SoC's buses that cross the block. Routing blockages 4.096 um wide (64 tracks)
+repeat every 12.288 um (192 tracks) over the whole height, the first one
+starting 64 tracks in from the west die edge (x 4.08 um, within the 5 um
+allowed). One column per period gives 17 columns and 1,088 tracks, exactly a
+third. The columns hold no block metal and are also left open in the
+hand-off LEF. Signals and clocks use the other two thirds of M7.
 
-Power grid. The grid has M1 and M2 followpins on the rows, M5 and M6 straps,
-and M4 to M5 grids over the macros. In each of the 16 gaps between the
-reserved columns, one narrow VDD strap and one VSS strap run on M7 over the M6
-straps, and they carry the supply pins. The SoC's via stacks land on these
-straps without using a reserved track. Static IR drop is analysed with feed
-points on the M7 straps at the SoC's via positions, not spread over whole straps,
-with 1.5 mW per statistics memory and 2.5 mW per kernel memory. The limit is
-3% per rail within the block, counted from those feed points.
+Power grid. The grid has M1 and M2 followpins on the rows, M5 straps 0.12 um
+wide and M6 straps 0.288 um wide, both at a 5.4 um pitch, and the macros' M4
+rails joined to the M5 straps that cross them. In each open stretch between
+two reserved columns, one VDD strap and one VSS strap run on M7, 0.288 um
+wide and centred on tracks a quarter and three quarters of the way across.
+They cross the M6 straps and carry the supply pins, so the SoC's via stacks
+land on them without using a reserved track. Static IR drop is analysed with
+feed points on the M7 straps at the SoC's via positions, not spread over
+whole straps, with 1.5 mW per statistics memory and 2.5 mW per kernel
+memory. The limit is 3% per rail within the block, counted from those feed
+points.

@@ -12,7 +12,7 @@ module qrx_boxcar (
   output logic signed [15:0] bin_q
 );
 
-  // round half up at bit 10, then limit to +-32767
+  // round at bit 10 and saturate to a symmetric +-32767
   function automatic logic signed [15:0] round_bin(input logic signed [27:0] sum);
     logic signed [16:0] shifted;
     shifted = 17'((sum + 28'sd1024) >>> 11);

@@ -173,7 +173,7 @@ module qrx_integrator (
   assign weight_i = kernel_word[15:0];
   assign weight_q = kernel_word[31:16];
 
-  // the product stages load for three cycles, so the last load sees settled inputs
+  // The product stages load on three edges in a row, and only the last one sees every stage settled.
   qrx_clock_gate u_product_gate (
     .clk         (clk_smp),
     .enable      (stage[1] | stage[2] | stage[3] | smp_rst),

@@ -11,7 +11,7 @@ module qrx_nco (
   output logic signed [11:0] sin1
 );
 
-  // quadrant fold: sign from q[1], mirrored position when q[0] is set
+  // fold the angle into the first quadrant
   function automatic logic [8:0] fold(input logic [9:0] angle);
     fold = {angle[9], angle[8] ? ~angle[7:0] : angle[7:0]};
   endfunction

@@ -63,7 +63,7 @@ module qrx_window_ctrl #(
     label_pin <= shot_label;
   end
 
-  // shot period: edges s to s+16W-1 of a shot accepted at edge s
+  // shot period of 16W edges
   logic        window_open;
   logic [10:0] period_count;
   logic        period_end;
@@ -87,7 +87,7 @@ module qrx_window_ctrl #(
     end
   end
 
-  // end of a solve: every tone has moved its kernel_seq
+  // end of a solve, once every tone has moved its kernel_seq
   logic [TONES-1:0] kernel_seq_sampled;
   logic [TONES-1:0] kernel_seq_seen;
   logic             done_now;
@@ -274,7 +274,8 @@ module qrx_window_ctrl #(
     end
   end
 
-  // strobes for the tones; the west units register theirs once more on arrival
+  // strobes for the tones
+  // The NCO and boxcar register their strobes once more on arrival, so these leave one cycle early.
   logic [3:0] bin_end_delay;
 
   always_ff @(posedge clk_smp) begin

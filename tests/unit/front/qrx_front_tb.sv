@@ -41,7 +41,7 @@ module qrx_front_tb;
 
   qrx_core #(.TONES(TONES)) dut (.*);
 
-  // clocks with aligned rising edges; edge counts clk_smp rising edges
+  // clocks with aligned rising edges, counted in edge_count
   int edge_count = 0;
 
   initial begin
@@ -467,7 +467,8 @@ module qrx_front_tb;
 
   end
 
-  // inputs as the design samples them: the shot at its edge, settings and pulses at the next one
+  // inputs as the design samples them
+  // The shot is taken at its own edge, while settings and pulses are taken at the next one.
   logic shot_captured = 1'b0;
   logic [1:0] label_captured = '0;
 

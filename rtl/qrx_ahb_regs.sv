@@ -49,6 +49,8 @@ module qrx_ahb_regs #(
   localparam logic [2:0] STATUS_OFFSET = 3'd2;
   localparam logic [2:0] IRQ_OFFSET    = 3'd3;
   localparam logic [2:0] CAL_OFFSET    = 3'd4;
+  localparam logic [2:0] IGNORED_OFFSET = 3'd5;
+  localparam logic [2:0] REFUSED_OFFSET = 3'd6;
   localparam logic [2:0] FREQ_OFFSET   = 3'd0;
   localparam logic [2:0] PHASE_OFFSET  = 3'd1;
   localparam logic [2:0] SCALE_OFFSET  = 3'd2;
@@ -113,8 +115,8 @@ module qrx_ahb_regs #(
     bus_mapped = 1'b0;
     bus_core = 1'b0;
     if (bus_global_block) begin
-      bus_mapped = ahb_haddr[4:2] != 3'd7;
-      bus_core = ahb_haddr[4:2] == STATUS_OFFSET || ahb_haddr[4:2] == 3'd5 || ahb_haddr[4:2] == 3'd6;
+      bus_mapped = ahb_haddr[4:2] <= REFUSED_OFFSET;
+      bus_core = ahb_haddr[4:2] == STATUS_OFFSET || ahb_haddr[4:2] == IGNORED_OFFSET || ahb_haddr[4:2] == REFUSED_OFFSET;
     end else if (bus_tone_block) begin
       bus_mapped = ahb_haddr[4:2] <= KSTAT_OFFSET;
       bus_core = ahb_haddr[4:2] == THRESH_OFFSET || ahb_haddr[4:2] == KSTAT_OFFSET;

@@ -46,6 +46,11 @@ module qrx_core_link #(
 
   localparam int SETTINGS = 64 * TONES + 5 * TONES + 12;
 
+  // read_select is {tone block, word offset, tone}
+  localparam logic [2:0] STATUS_OFFSET  = 3'd2;
+  localparam logic [2:0] IGNORED_OFFSET = 3'd5;
+  localparam logic [2:0] THRESH_OFFSET  = 3'd3;
+
   // hclk side
   logic                copy_pending;
   logic                abandon_pending;
@@ -232,7 +237,7 @@ module qrx_core_link #(
     if (read_hold[5]) begin
       for (int t = 0; t < TONES; t++) begin
         if (32'(read_hold[1:0]) == t) begin
-          if (read_hold[4:2] == 3'd3)
+          if (read_hold[4:2] == THRESH_OFFSET)
             readback_value = st_threshold[40*t+8 +: 32];
           else
             readback_value = {8'd0, st_kstat[24*t +: 24]};
@@ -240,8 +245,8 @@ module qrx_core_link #(
       end
     end else begin
       case (read_hold[4:2])
-        3'd2: readback_value = {8'd0, st_excited_count, st_ground_count, 3'd0, st_refused, st_ignored, st_solving, st_cal_active, core_ready};
-        3'd5: readback_value = {16'd0, st_ignored_count};
+        STATUS_OFFSET: readback_value = {8'd0, st_excited_count, st_ground_count, 3'd0, st_refused, st_ignored, st_solving, st_cal_active, core_ready};
+        IGNORED_OFFSET: readback_value = {16'd0, st_ignored_count};
         default: readback_value = {16'd0, st_refused_count};
       endcase
     end

@@ -564,10 +564,20 @@ module top_tb;
     rst_n = 1'b1;
     fork
       begin
+        int edges = 0;
+        int reset_edges = 0;
         while (!core_ready) begin
           @(posedge clk_smp);
-          smp_cycles++;
+          edges++;
+          #1;
+          if (smp_rst)
+            reset_edges = edges;
+          if (core_ready)
+            smp_cycles = edges;
         end
+        $display("FIGURE smp_rst_edges %0d", reset_edges + 1);
+        if (reset_edges + 1 != 14)
+          fail("smp_rst did not fall at the 14th edge");
       end
       begin
         while (!link_ready) begin
@@ -578,8 +588,8 @@ module top_tb;
     join
     $display("FIGURE ready_smp_cycles %0d", smp_cycles);
     $display("FIGURE ready_hclk_cycles %0d", hclk_cycles);
-    if (smp_cycles > 16)
-      fail("core_ready late");
+    if (smp_cycles != 15)
+      fail("core_ready not at the 15th edge");
     if (half_edges_in_reset < 2 || qtr_edges_in_reset < 2)
       fail("divided domains skipped their reset");
   endtask

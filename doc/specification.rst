@@ -164,7 +164,9 @@ follows.
      - e+13
 
 The result is therefore loaded 13 cycles after the last sample is captured,
-one cycle inside the limit. The kernel word of each bin is read from the
+one cycle inside the limit. The workload run of the testbench
+(``test=workload``) reports this latency as the figure ``decision_cycles``
+and the largest interval between one tone's results as ``window_cycles``. The kernel word of each bin is read from the
 kernel memory with its address issued two cycles ahead of the bin and its
 data registered beside the macro.
 
@@ -270,7 +272,8 @@ bounded as follows, for the worst case ``W`` = 128.
    * - limit
      - 4,096
 
-The margin is 1,478 cycles (36%). A shorter window does not take longer,
+The margin is 1,478 cycles (36%). The workload run reports the measured time
+as the figure ``refresh_cycles``. A shorter window does not take longer,
 because each bin taken from the pass saves 18 cycles and adds at most 2 in
 the zero words. The pass, its held writes and the zero words together take
 at most ``17W + 292`` cycles.
@@ -655,7 +658,8 @@ With about 7,600 flip-flops a chain holds about 475, which takes 4.75 us to
 load at 100 MHz. The flip-flops are swapped for scan flip-flops after the
 floorplan and stitched by location after global placement. The first two
 stages of each reset synchronizer are kit flip-flops with an asynchronous
-set or reset, and they stay out of the chains. ``scan_in``
+set or reset, and they stay out of the chains, as does the first stage of
+each two-flop synchronizer. ``scan_in``
 and ``scan_out`` are on the south edge. Before stitching, ``scan_out`` is
 driven low. In functional mode the scan ports carry a false path, because
 ``scan_en`` is 0 and they carry no functional data. ``scan_en`` reaches all

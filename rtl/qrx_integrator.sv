@@ -160,12 +160,12 @@ module qrx_integrator (
   logic               product_clk;
   logic signed [15:0] weight_i;
   logic signed [15:0] weight_q;
-  logic signed [21:0] part_i0;
+  logic signed [20:0] part_i0;
   logic signed [20:0] part_i1;
-  logic signed [20:0] part_i2;
-  logic signed [21:0] part_q0;
+  logic signed [21:0] part_i2;
+  logic signed [20:0] part_q0;
   logic signed [20:0] part_q1;
-  logic signed [20:0] part_q2;
+  logic signed [21:0] part_q2;
   logic signed [31:0] product_i;
   logic signed [31:0] product_q;
   logic signed [32:0] product_sum;
@@ -181,20 +181,20 @@ module qrx_integrator (
     .gated_clk   (product_clk)
   );
 
-  // partial products on weight bits 5:0, 10:6 and 15:11
+  // partial products on weight bits 4:0, 9:5 and 15:10
   always_ff @(posedge product_clk) begin
-    part_i0 <= bin_i * $signed({1'b0, weight_i[5:0]});
-    part_i1 <= bin_i * $signed({1'b0, weight_i[10:6]});
-    part_i2 <= bin_i * $signed(weight_i[15:11]);
-    part_q0 <= bin_q * $signed({1'b0, weight_q[5:0]});
-    part_q1 <= bin_q * $signed({1'b0, weight_q[10:6]});
-    part_q2 <= bin_q * $signed(weight_q[15:11]);
+    part_i0 <= bin_i * $signed({1'b0, weight_i[4:0]});
+    part_i1 <= bin_i * $signed({1'b0, weight_i[9:5]});
+    part_i2 <= bin_i * $signed(weight_i[15:10]);
+    part_q0 <= bin_q * $signed({1'b0, weight_q[4:0]});
+    part_q1 <= bin_q * $signed({1'b0, weight_q[9:5]});
+    part_q2 <= bin_q * $signed(weight_q[15:10]);
   end
 
   // recombine
   always_ff @(posedge product_clk) begin
-    product_i <= (32'(part_i2) <<< 11) + (32'(part_i1) <<< 6) + 32'(part_i0);
-    product_q <= (32'(part_q2) <<< 11) + (32'(part_q1) <<< 6) + 32'(part_q0);
+    product_i <= (32'(part_i2) <<< 10) + (32'(part_i1) <<< 5) + 32'(part_i0);
+    product_q <= (32'(part_q2) <<< 10) + (32'(part_q1) <<< 5) + 32'(part_q0);
   end
 
   // real part of bin times conjugate weight

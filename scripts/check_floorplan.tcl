@@ -39,6 +39,10 @@ proc report { ok name detail } {
   }
 }
 
+proc with_faults { detail faults } {
+  return [expr { [llength $faults] ? "$detail: [join [lrange $faults 0 3] {, }]" : $detail }]
+}
+
 proc um { value } {
   return [expr { $value / double([[ord::get_db_block] getDefUnits]) }]
 }
@@ -102,7 +106,7 @@ foreach inst [$block getInsts] {
   }
 }
 report [expr { [llength $offgrid] == 0 }] macro_grid \
-  "[llength $offgrid] memories off the site grid or not fixed [lrange $offgrid 0 3]"
+  [with_faults "[llength $offgrid] memories off the site grid or not fixed" $offgrid]
 
 # statistics pairs: sum MY west of power R0 across 14 um, tones 0 and 1 on the south edge
 set faults {}
@@ -126,7 +130,7 @@ foreach tone [dict keys [dict get $macros sum]] {
   }
 }
 report [expr { [llength $faults] == 0 }] statistics_pairs \
-  "sum MY and power R0 across 14 um, tones 0-1 south and 2-3 north: [join $faults {, }]"
+  [with_faults "sum MY and power R0 across 14 um, tones 0-1 south and 2-3 north" $faults]
 
 set faults {}
 set stats_east 0
@@ -159,7 +163,7 @@ foreach {lower upper} {0 1 2 3} {
   }
 }
 report [expr { [llength $faults] == 0 }] kernel_pairs \
-  "east of the statistics, lower tone MY and upper R0 across 14 um: [join $faults {, }]"
+  [with_faults "east of the statistics, lower tone MY and upper R0 across 14 um" $faults]
 
 # keep-outs
 set halo_x [expr { round([dict get $settings MACRO_ROWS_HALO_X] * $dbu) }]
@@ -378,8 +382,18 @@ foreach input [bits scan_in] output [bits scan_out] {
   }
 }
 report [expr { [llength [bits scan_in]] == 16 && [llength $chain_faults] == 0 }] chains \
-  "[llength [bits scan_in]] chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end] flops, each in one clock domain: [join [lrange $chain_faults 0 3] {, }]"
+  [with_faults "[llength [bits scan_in]] chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end] flops, each in one clock domain" $chain_faults]
 report [expr { $chained == $scan_flops }] chain_coverage "$chained of $scan_flops scan flops on a chain"
+
+# flops left plain: only the first stages of the synchronizer wrappers
+set plain {}
+foreach inst [$block getInsts] {
+  if { [regexp {^DFFHQN} [[$inst getMaster] getName]] && ![string match {*first_stage*} [$inst getName]] } {
+    lappend plain [$inst getName]
+  }
+}
+report [expr { [llength $plain] == 0 }] plain_flops \
+  [with_faults "[llength $plain] scan-capable flops left out of the chains besides synchronizer first stages" $plain]
 
 # routing layers
 set max_layer [dict get $settings MAX_ROUTING_LAYER]
@@ -447,7 +461,7 @@ foreach track $tracks {
 set share [expr { [llength $tracks] ? double($reserved) / [llength $tracks] : 0 }]
 set first [expr { [llength $columns] ? [um [lindex $columns 0 0]] : "none" }]
 report [expr { [llength $columns] > 0 && [llength $shape_faults] == 0 && $first <= 5.0 }] m7_columns \
-  "[llength $columns] columns of 64 tracks every 192 over the full height, the first at $first um: [join $shape_faults {, }]"
+  [with_faults "[llength $columns] columns of 64 tracks every 192 over the full height, the first at $first um" $shape_faults]
 report [expr { $share >= 1.0 / 3 - 1e-9 }] m7_share \
   [format "%d of %d M7 tracks reserved (%.2f%%), a third needed" $reserved [llength $tracks] [expr { 100 * $share }]]
 

@@ -15,9 +15,13 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $results/3_place.def
 
 # cells, memories, M7 columns and supply straps, without the lower grid
-file mkdir $root/doc/images
-save_image -width 640 \
+# Cells vanish from the picture below about 900 pixels across, and at that size the full
+# colour image is twice the size allowed in doc/, so it is written again with a few colours.
+set full $results/3_place_full.png
+save_image -width 900 \
   -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
   -display_option {Layers/M5 false} -display_option {Layers/M6 false} \
   -display_option {Misc/Instances/names false} \
-  $root/doc/images/qrx_placed.png
+  $full
+file mkdir $root/doc/images
+exec python3 $root/scripts/png_palette.py $full $root/doc/images/qrx_placed.png 4

@@ -335,7 +335,9 @@ package qrx_ref_pkg;
     endfunction
 
     function int cosine(logic [31:0] phase);
-      return table_sine(phase[31:22] + 10'd256, sine_values);
+      logic [9:0] index;
+      index = phase[31:22] + 10'd256;
+      return table_sine(index, sine_values);
     endfunction
 
     function logic [31:0] sample_phase(logic [31:0] freq, logic [31:0] phase, int index);
@@ -347,15 +349,21 @@ package qrx_ref_pkg;
                           output int bin_q);
       longint sum_i;
       longint sum_q;
-      int index;
+      longint sample;
+      int position;
+      int cos_value;
+      int sin_value;
       logic [31:0] p;
       sum_i = 0;
       sum_q = 0;
       for (int n = 0; n < SAMPLES_PER_BIN; n++) begin
-        index = SAMPLES_PER_BIN * bin + n;
-        p = sample_phase(freq, phase, index);
-        sum_i += longint'(samples[first + index]) * cosine(p);
-        sum_q += longint'(samples[first + index]) * sine(p);
+        position = SAMPLES_PER_BIN * bin + n;
+        p = sample_phase(freq, phase, position);
+        cos_value = cosine(p);
+        sin_value = sine(p);
+        sample = longint'(samples[first + position]);
+        sum_i = sum_i + sample * longint'(cos_value);
+        sum_q = sum_q + sample * longint'(sin_value);
       end
       bin_i = sat16((sum_i + 1024) >>> 11);
       bin_q = sat16((sum_q + 1024) >>> 11);

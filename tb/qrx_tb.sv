@@ -90,6 +90,7 @@ module qrx_tb;
   int error_count;
   bit checks_on;
   bit verbose;
+  bit finished;
   qrx_ref_model model;
 
   // clk_smp side
@@ -163,15 +164,21 @@ module qrx_tb;
   int decision_cycles;
   int live_decisions;
   int correct_decisions;
-  int refused_expected;
+  int results_checked;
+  int transfers_checked;
+  int errors_seen;
+  int solves_seen;
 
   assign ahb_hready = phantom_busy ? phantom_ready : ahb_hreadyout;
 
   // reporting
   function automatic void fail(string message);
+    if (finished)
+      return;
     error_count++;
     $display("%0.3f ns ERROR %s", $realtime, message);
     if (error_count >= 20) begin
+      finished = 1'b1;
       $display("BENCH FAIL");
       $finish;
     end
@@ -182,6 +189,9 @@ module qrx_tb;
   endfunction
 
   task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -221,6 +231,7 @@ module qrx_tb;
   // start state of the bench
   initial begin
     error_count = 0;
+    finished = 1'b0;
     checks_on = 1'b0;
     model = new(TONES);
     edge_index = 0;
@@ -278,7 +289,10 @@ module qrx_tb;
     decision_cycles = 0;
     live_decisions = 0;
     correct_decisions = 0;
-    refused_expected = 0;
+    results_checked = 0;
+    transfers_checked = 0;
+    errors_seen = 0;
+    solves_seen = 0;
 
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -302,8 +316,7 @@ module qrx_tb;
     #0.001;
     case (test_name)
       "workload": watchdog_ns = 90_000;
-      "wide": watchdog_ns = 2_600_000;
-      default: watchdog_ns = 60_000;
+      default: watchdog_ns = 150_000;
     endcase
     fork
       begin
@@ -325,12 +338,11 @@ module qrx_tb;
       "variance": test_variance();
       "scale": test_scale();
       "swap": test_swap();
-      "short_window": test_short_window();
-      "wide": test_wide();
       default: fail({"unknown test ", test_name});
     endcase
     wait_quiet();
-    $display("test %s done at %0.1f ns after %0d clk_smp cycles", test_name, $realtime, edge_index);
+    $display("test %s done at %0.1f ns after %0d clk_smp cycles: %0d results, %0d transfers (%0d ERROR), %0d solves",
+             test_name, $realtime, edge_index, results_checked, transfers_checked, errors_seen, solves_seen);
     finish_run();
   end
 
@@ -443,6 +455,8 @@ module qrx_tb;
     end_possible = solve_active && !end_known && $realtime >= solve_lo;
     if (end_possible && (shot_label == 2'd1 || shot_label == 2'd2))
       stimulus_fault($sformatf("labelled shot at edge %0d while the solve may be ending", n));
+    if (end_possible && !same_settings(model.latched, model.registers))
+      stimulus_fault($sformatf("shot at edge %0d may take either the latched or the new settings", n));
     w.kind = model.accept_shot(shot_label, model.registers, first);
     w.settings = model.settings(model.registers).copy();
     w.win = w.settings.win();
@@ -469,6 +483,15 @@ module qrx_tb;
     if (verbose)
       $display("%0.3f ns edge %0d accepted label %0d kind %s W %0d%s", $realtime, n, w.label,
                w.kind.name(), w.win, w.ambiguous ? " (kernel either)" : "");
+  endfunction
+
+  function automatic bit same_settings(qrx_ref_settings a, qrx_ref_settings b);
+    if (a.win_m1 != b.win_m1)
+      return 1'b0;
+    for (int t = 0; t < TONES; t++)
+      if (a.freq[t] != b.freq[t] || a.phase[t] != b.phase[t] || a.scale[t] != b.scale[t])
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic void complete_window(qrx_window w, longint n);
@@ -531,14 +554,14 @@ module qrx_tb;
       w = expected.pop_front();
     if (w != null) begin
       if (res_valid !== '1) begin
-        if (!w.optional)
+        if (!w.optional && rst_n === 1'b1)
           fail($sformatf("no result at edge %0d for the window accepted at edge %0d (res_valid %b)",
                          d, w.accept_edge, res_valid));
       end else
         check_window_result(w, d);
     end else if (res_valid !== '0) begin
       fail($sformatf("res_valid %b at edge %0d with no window due", res_valid, d));
-    end else if (d > change_allowed_until
+    end else if (d > change_allowed_until && rst_n === 1'b1
                  && (res_state !== last_state || res_integral !== last_integral)) begin
       fail($sformatf("result outputs changed at edge %0d without res_valid", d));
     end
@@ -567,6 +590,7 @@ module qrx_tb;
                        w.ambiguous ? $sformatf(" or %b %06h", w.state_new[t], w.integral_new[t]) : ""));
     end
     w.checked = 1'b1;
+    results_checked++;
     w.matched_old = ok_old;
     w.matched_new = ok_new;
     if (w.ambiguous) begin
@@ -649,6 +673,8 @@ module qrx_tb;
     logic [11:0] addr;
     qrx_ahb_transfer probe;
     rst_fall_time = $realtime;
+    if (verbose)
+      $display("%0.3f ns rst_n falls after edge %0d", $realtime, edge_index);
     hclk_ready_known = 1'b0;
     smp_ready = READY_NO;
     pre_reset_values.delete();
@@ -728,6 +754,7 @@ module qrx_tb;
 
   function automatic void solve_ended();
     end_known = 1'b1;
+    solves_seen++;
     if (refresh_observable) begin
       last_refresh = int'((irq_rise_time - solve_e_time) / (4.0 * smp_period) + 0.999999);
       $display("%0.3f ns solve ended, refresh %0d clk_qtr cycles", $realtime, last_refresh);
@@ -747,11 +774,6 @@ module qrx_tb;
   function automatic void ahb_edge();
     bit ready_now;
     if (hresetn !== 1'b1) begin
-      if (addr_slot != null) begin
-        addr_slot.dropped = 1'b1;
-        addr_slot.done = 1'b1;
-        addr_slot = null;
-      end
       if (data_slot != null) begin
         data_slot.dropped = 1'b1;
         data_slot.done = 1'b1;
@@ -794,8 +816,7 @@ module qrx_tb;
         data_slot = null;
         phantom_busy = 1'b0;
       end
-      if (checks_on && $realtime > hreset_rise_time + HCLK_PERIOD
-          && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      if (checks_on && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
         fail($sformatf("idle slave gives hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
     end
 
@@ -894,6 +915,9 @@ module qrx_tb;
     tr.rdata = rdata;
     tr.error = error;
     tr.done = 1'b1;
+    transfers_checked++;
+    if (error)
+      errors_seen++;
     remove_core_read(tr);
     if (irq_write(tr))
       irq_writes--;
@@ -934,6 +958,9 @@ module qrx_tb;
       return;
     end
     if (!tr.write) begin
+      if (tr.addr == ADDR_IRQ && rdata === 32'h1 && !model.irq_kernel && solve_active && !end_known
+          && tr.accepted_at >= solve_lo)
+        solve_ended();
       value = model.read_local(tr.addr);
       if (rdata !== value)
         fail($sformatf("read of %03h returned %08h, model %08h", tr.addr, rdata, value));
@@ -977,7 +1004,7 @@ module qrx_tb;
       return 0;
     value = 0;
     for (int i = 0; i < 4; i++)
-      value += int'($urandom_range(2 * level)) - level;
+      value = value + int'($urandom_range(2 * level)) - level;
     return value / 2;
   endfunction
 
@@ -1015,7 +1042,7 @@ module qrx_tb;
       value += int'(part >>> 11);
     end
     if (signal_mode == SIGNAL_TONES)
-      value += noise(noise_level);
+      value = value + noise(noise_level);
     return clip12(value);
   endfunction
 
@@ -1059,6 +1086,7 @@ module qrx_tb;
   // shots every spacing edges from the next edge on; returns the last shot's edge
   task automatic shot_train(int labels [$], int spacing, output longint last);
     longint start;
+    wait_copy();
     start = edge_index + 3;
     foreach (labels[i])
       plan_shot(start + i * spacing, labels[i], random_states());
@@ -1125,6 +1153,24 @@ module qrx_tb;
     end
   endtask
 
+  // waits for IRQ.KERNEL with the interrupt masked
+  task automatic poll_irq();
+    logic [31:0] data;
+    bit error;
+    realtime start;
+    start = $realtime;
+    forever begin
+      #(200.0);
+      reg_read(ADDR_IRQ, data, error);
+      if (data[0] === 1'b1)
+        break;
+      if ($realtime > start + 4.0 * REFRESH_LIMIT * smp_period + 400.0) begin
+        fail("IRQ.KERNEL not set 4096 clk_qtr cycles after the last calibration shot");
+        break;
+      end
+    end
+  endtask
+
   task automatic set_cal(int win, int shots_log2);
     reg_write(ADDR_CAL, {19'd0, 5'(shots_log2), 1'b0, 7'(win - 1)});
   endtask
@@ -1150,7 +1196,7 @@ module qrx_tb;
   task automatic wait_solve();
     realtime start;
     start = $realtime;
-    while (solve_active && !end_known) begin
+    while (model.solve_pending) begin
       @(posedge hclk);
       if ($realtime > start + 5.0 * REFRESH_LIMIT * smp_period * 4.0) begin
         fail("solve did not end");
@@ -1251,34 +1297,798 @@ module qrx_tb;
     $display("live decisions %0d of %0d match the prepared state", correct_decisions, live_decisions);
   endtask
 
+  // back-to-back shots in the background, with labels taken from a queue
+  bit stream_on;
+  bit stream_running;
+  int stream_labels [$];
+
+  function automatic bit label_may_wait(int label, longint at_edge);
+    realtime at;
+    if (label != 1 && label != 2)
+      return 1'b0;
+    if (!(solve_active && !end_known))
+      return 1'b0;
+    at = $realtime + real'(at_edge - edge_index) * smp_period;
+    return at >= solve_lo - 20.0 * smp_period;
+  endfunction
+
+  function automatic bit shot_may_wait(longint at_edge);
+    realtime at;
+    at = $realtime + real'(at_edge - edge_index) * smp_period;
+    if (at < copy_changed_time + COPY_MARGIN + smp_period || hresetn !== 1'b1)
+      return 1'b1;
+    if (abandon_pending && at < abandon_time + COPY_MARGIN + smp_period)
+      return 1'b1;
+    if (clear_pending && at < clear_time + COPY_MARGIN + smp_period)
+      return 1'b1;
+    if (solve_active && !end_known && !same_settings(model.latched, model.registers)
+        && at >= solve_lo - 20.0 * smp_period)
+      return 1'b1;
+    return smp_ready != READY_YES;
+  endfunction
+
+  task automatic stream_process();
+    longint target;
+    int label;
+    stream_running = 1'b1;
+    while (stream_on) begin
+      if (open_window != null && window_open(edge_index + 3))
+        target = open_window.accept_edge + CYCLES_PER_BIN * open_window.win;
+      else
+        target = edge_index + 3;
+      while (edge_index < target - 3)
+        @(posedge clk_smp);
+      if (!stream_on)
+        break;
+      if (shot_may_wait(target)) begin
+        @(posedge clk_smp);
+        continue;
+      end
+      label = 0;
+      if (stream_labels.size() > 0 && !label_may_wait(stream_labels[0], target))
+        label = stream_labels.pop_front();
+      plan_shot(target, label, random_states());
+      while (edge_index < target + 1)
+        @(posedge clk_smp);
+    end
+    stream_running = 1'b0;
+  endtask
+
+  task automatic stream_start();
+    stream_on = 1'b1;
+    fork
+      stream_process();
+    join_none
+    wait_edges(2);
+  endtask
+
+  task automatic stream_stop();
+    stream_on = 1'b0;
+    stream_labels.delete();
+    while (stream_running)
+      @(posedge clk_smp);
+    wait_windows();
+  endtask
+
+  task automatic stream_labels_done();
+    while (stream_labels.size() > 0)
+      @(posedge clk_smp);
+    wait_edges(4);
+  endtask
+
+  // resets
+  function automatic realtime core_reset_min();
+    realtime length;
+    length = 16.0 * smp_period;
+    if (4.0 * HCLK_PERIOD > length)
+      length = 4.0 * HCLK_PERIOD;
+    return length + 0.01;
+  endfunction
+
+  task automatic core_reset(realtime length);
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset(int cycles);
+    hresetn = 1'b0;
+    repeat (cycles)
+      @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+  endtask
+
+  // puts a transfer on the bus for the next rising edge of hclk
+  task automatic present_next(qrx_ahb_transfer tr);
+    while (addr_slot != null || data_slot != null || ahb_pending.size() > 0)
+      @(posedge hclk);
+    #0.1;
+    addr_slot = tr;
+  endtask
+
+  task automatic wait_transfer(qrx_ahb_transfer tr);
+    while (!tr.done)
+      @(posedge hclk);
+  endtask
+
+  task automatic wait_copy();
+    while (shot_may_wait(edge_index + 3))
+      @(posedge clk_smp);
+  endtask
+
+  task automatic ignored_shots(int count);
+    longint target;
+    wait_windows();
+    wait_copy();
+    target = edge_index + 3;
+    plan_shot(target, 0, random_states());
+    for (int i = 1; i <= count; i++)
+      plan_shot(target + 2 * i, $urandom_range(3), random_states());
+    wait_windows();
+  endtask
+
+  // traffic from a random start: settings, shots of any label at any spacing
+  task automatic random_traffic(int shots);
+    longint target;
+    int label;
+    if ($urandom_range(1)) begin
+      set_cal($urandom_range(1, 12), $urandom_range(1, 2));
+      set_scale($urandom_range(TONES - 1), $urandom_range(12, 20));
+    end
+    settle();
+    for (int i = 0; i < shots; i++) begin
+      target = edge_index + 3;
+      label = $urandom_range(3);
+      if ((solve_active && !end_known) || model.irq_kernel)
+        label = 0;
+      if (smp_ready != READY_YES || shot_may_wait(target))
+        wait_edges(8);
+      else begin
+        plan_shot(target, label, random_states());
+        wait_edges($urandom_range(4, 160));
+      end
+    end
+  endtask
+
+  task automatic quick_calibration(int win, int shots_log2);
+    set_cal(win, shots_log2);
+    reg_write(ADDR_IRQ, 32'h1);
+    settle();
+    calibrate(win, shots_log2, 0);
+  endtask
+
   task automatic test_registers();
+    logic [31:0] data;
+    bit error;
+    qrx_ahb_transfer tr;
+    qrx_ahb_transfer burst [$];
+    logic [11:0] unmapped [$];
+
+    // reset values
+    for (int a = 0; a < 12'h1A0; a += 4)
+      if (register_kind(12'(a), TONES) != REG_UNMAPPED)
+        reg_check(12'(a));
+
+    // read and write every register
+    reg_write(ADDR_CTRL, 32'hFFFF_FCFE);
+    reg_check(ADDR_CTRL);
+    reg_write(ADDR_CTRL, 32'h0000_0001);
+    reg_check(ADDR_CTRL);
+    for (int k = 0; k < 32; k++) begin
+      reg_write(ADDR_CAL, {$urandom} & 32'hFFFF_E0FF | (32'(k) << 8));
+      reg_check(ADDR_CAL);
+    end
+    reg_write(ADDR_CAL, 32'hFFFF_FFFF);
+    reg_check(ADDR_CAL);
+    for (int t = 0; t < TONES; t++) begin
+      reg_write(ADDR_TONE_BASE + TONE_STRIDE * 12'(t) + 12'(OFFSET_FREQ), $urandom);
+      reg_write(ADDR_TONE_BASE + TONE_STRIDE * 12'(t) + 12'(OFFSET_PHASE), $urandom);
+      reg_write(ADDR_TONE_BASE + TONE_STRIDE * 12'(t) + 12'(OFFSET_SCALE), $urandom);
+      reg_write(ADDR_TONE_BASE + TONE_STRIDE * 12'(t) + 12'(OFFSET_THRESH), $urandom);
+      reg_write(ADDR_TONE_BASE + TONE_STRIDE * 12'(t) + 12'(OFFSET_KSTAT), $urandom);
+    end
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_SHOT_IGNORED, 32'hFFFF_FFFF);
+    reg_write(ADDR_SHOT_REFUSED, 32'hFFFF_FFFF);
+    for (int a = 0; a < 12'h1A0; a += 4)
+      if (register_kind(12'(a), TONES) != REG_UNMAPPED)
+        reg_check(12'(a));
+
+    // pipelined transfers mixed with another slave's, and IDLE and BUSY transfers
+    for (int i = 0; i < 40; i++) begin
+      logic [11:0] addr;
+      addr = 12'($urandom_range(12'h19C)) & 12'hFFC;
+      case ($urandom_range(5))
+        0: tr = new(1'b0, 12'($urandom), 1'($urandom_range(1)), $urandom);
+        1: tr = new(1'b1, addr, 1'b0, '0, 3'd2, 2'($urandom_range(1)));
+        2: tr = new(1'b1, addr, 1'b1, $urandom, 3'd2, 2'd3);
+        default: tr = new(1'b1, addr, 1'($urandom_range(1)) & (register_kind(addr, TONES) == REG_LOCAL),
+                          $urandom, 3'd2, 2'd2);
+      endcase
+      if (tr.write && (tr.addr == ADDR_CTRL))
+        tr.wdata[9:8] = 2'b00;
+      burst.push_back(tr);
+      ahb_pending.push_back(tr);
+    end
+    foreach (burst[i])
+      wait_transfer(burst[i]);
+    burst.delete();
+
+    // ERROR responses: sizes, misaligned and unmapped addresses, with no effect
+    unmapped = '{12'h01C, 12'h020, 12'h0FC, 12'h114, 12'h118, 12'h11C, 12'h134, 12'h17C,
+                 12'h180, 12'h190, 12'h200, 12'h7FC, 12'hFFC};
+    foreach (unmapped[i]) begin
+      tr = new(1'b1, unmapped[i], 1'($urandom_range(1)), $urandom);
+      ahb_run(tr);
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      tr = new(1'b1, ADDR_TONE_BASE, 1'b1, $urandom, 3'(size));
+      ahb_run(tr);
+      tr = new(1'b1, ADDR_CAL, 1'b0, '0, 3'(size));
+      ahb_run(tr);
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      tr = new(1'b1, ADDR_CAL + 12'(offset), 1'b1, $urandom);
+      ahb_run(tr);
+      tr = new(1'b1, ADDR_STATUS + 12'(offset), 1'b0, '0);
+      ahb_run(tr);
+    end
+    for (int i = 0; i < 12; i++) begin
+      tr = new(1'b1, (i % 3 == 0) ? unmapped[i] : ADDR_CAL + 12'(i % 3), 1'($urandom_range(1)), $urandom,
+               (i % 2) ? 3'd2 : 3'd1);
+      ahb_pending.push_back(tr);
+      burst.push_back(tr);
+      tr = new(1'b1, ADDR_TONE_BASE + 12'(4 * (i % 3)), 1'b0, '0);
+      ahb_pending.push_back(tr);
+      burst.push_back(tr);
+    end
+    foreach (burst[i])
+      wait_transfer(burst[i]);
+    burst.delete();
+    for (int a = 0; a < 12'h1A0; a += 4)
+      if (register_kind(12'(a), TONES) == REG_LOCAL)
+        reg_check(12'(a));
+
+    // writes during a register copy: the last one is used
+    for (int t = 0; t < TONES; t++)
+      set_tone(t, 32'h0800_0000 * (t + 1), '0, 0);
+    for (int w = 9; w > 3; w--) begin
+      tr = new(1'b1, ADDR_CAL, 1'b1, {19'd0, 5'd1, 1'b0, 7'(w - 1)});
+      ahb_pending.push_back(tr);
+    end
+    settle();
+    ignored_shots(5);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_SHOT_IGNORED);
+
+    // labelled shots, counts in STATUS that saturate at 255, refusals and CTRL.CLEAR
+    set_cal(1, 9);
+    settle();
+    for (int i = 0; i < 300; i++)
+      stream_labels.push_back(1);
+    for (int i = 0; i < 4; i++)
+      stream_labels.push_back(0);
+    stream_start();
+    while (stream_labels.size() > 250)
+      @(posedge clk_smp);
+    reg_check(ADDR_STATUS);
+    stream_labels_done();
+    stream_stop();
+    read_tone_status();
+    reg_check(ADDR_SHOT_REFUSED);
+    reg_write(ADDR_CTRL, 32'h0000_0301);
+    settle();
+    read_tone_status();
+    reg_check(ADDR_SHOT_REFUSED);
+    reg_check(ADDR_SHOT_IGNORED);
+
+    // core accesses while the core is in reset, and settings written meanwhile
+    rst_n = 1'b0;
+    wait_hclk(10);
+    for (int a = 0; a < 12'h1A0; a += 4)
+      if (register_kind(12'(a), TONES) == REG_CORE) begin
+        tr = new(1'b1, 12'(a), 1'($urandom_range(1)), $urandom);
+        ahb_run(tr);
+      end
+    set_cal(3, 1);
+    for (int t = 0; t < TONES; t++)
+      set_tone(t, 32'h0321_0000 * (t + 3), 32'h1000_0000 * t, 16 + t);
+    reg_check(ADDR_CAL);
+    rst_n = 1'b1;
+    wait_ready();
+    reg_check(ADDR_STATUS);
+    read_tone_status();
+
+    // a solve with the interrupt masked, then IRQ_EN and the W1C clear
+    reg_write(ADDR_CTRL, 32'h0);
+    signal_mode = SIGNAL_TONES;
+    default_tones_signal();
+    begin
+      int labels [$];
+      longint last;
+      calibration_labels(1, labels);
+      shot_train(labels, CYCLES_PER_BIN * 3, last);
+      wait_windows();
+    end
+    poll_irq();
+    reg_write(ADDR_IRQ, 32'h0);
+    reg_check(ADDR_IRQ);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_hclk(3);
+    reg_check(ADDR_IRQ);
+    read_tone_status();
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_hclk(3);
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_write(ADDR_IRQ, 32'h1);
+    wait_hclk(3);
+    reg_check(ADDR_IRQ);
+    ignored_shots(3);
+    reg_check(ADDR_SHOT_IGNORED);
+  endtask
+
+  task automatic default_tones_signal();
+    for (int t = 0; t < TONES; t++) begin
+      signal_amplitude[t][0] = 300 + 40 * t;
+      signal_amplitude[t][1] = 260 + 40 * t;
+      signal_offset[t][0] = 32'h0000_0000 + (32'(t) << 27);
+      signal_offset[t][1] = 32'h3000_0000 + (32'(t) << 27);
+    end
   endtask
 
   task automatic test_reset_core();
+    qrx_ahb_transfer tr;
+    qrx_ahb_transfer local_read;
+    realtime length;
+
+    default_tones(18);
+    reg_write(ADDR_CTRL, 32'h1);
+    quick_calibration(4, 1);
+    set_cal(6, 1);
+    settle();
+
+    // a core reset in each cycle of a register copy, with an access in the first cycle after it
+    for (int i = 0; i < 14; i++) begin
+      stream_start();
+      wait_edges($urandom_range(10, 60));
+      stream_stop();
+      reg_write(ADDR_CAL, {19'd0, 5'd1, 1'b0, 7'(2 + i % 5)});
+      wait_hclk(i);
+      #(real'($urandom_range(99)) / 100.0 * HCLK_PERIOD);
+      length = (i % 3 == 0) ? core_reset_min() : core_reset_min() + real'($urandom_range(40));
+      rst_n = 1'b0;
+      #(length);
+      @(negedge hclk);
+      tr = new(1'b1, (i % 2) ? ADDR_STATUS : ADDR_TONE_BASE + 12'(OFFSET_THRESH), 1'b0, '0);
+      local_read = new(1'b1, ADDR_CAL, 1'b0, '0);
+      addr_slot = tr;
+      ahb_pending.push_back(local_read);
+      #0.2;
+      rst_n = 1'b1;
+      wait_transfer(local_read);
+      wait_ready();
+      stream_start();
+      wait_edges(200);
+      stream_stop();
+    end
+
+    // a core reset in each cycle of a core read
+    for (int i = 0; i < 12; i++) begin
+      ignored_shots(1 + i % 4);
+      tr = new(1'b1, (i % 3 == 0) ? ADDR_STATUS : ADDR_SHOT_IGNORED, 1'b0, '0);
+      ahb_pending.push_back(tr);
+      while (tr.accepted_at == 0)
+        @(posedge hclk);
+      wait_hclk(i);
+      #(real'($urandom_range(99)) / 100.0 * HCLK_PERIOD);
+      core_reset(core_reset_min());
+      wait_transfer(tr);
+      wait_ready();
+    end
+
+    // mid-traffic, from a random start, in calibration and in a solve
+    reg_write(ADDR_CTRL, 32'h1);
+    for (int i = 0; i < 6; i++) begin
+      random_traffic(6);
+      stream_start();
+      if (i % 2)
+        for (int j = 0; j < 5; j++)
+          stream_labels.push_back(1 + $urandom_range(1));
+      wait_edges($urandom_range(20, 400));
+      core_reset(core_reset_min() + real'($urandom_range(20)));
+      stream_stop();
+      wait_ready();
+      reg_check(ADDR_STATUS);
+    end
+    set_cal(2, 1);
+    reg_write(ADDR_IRQ, 32'h1);
+    settle();
+    begin
+      int labels [$];
+      longint last;
+      calibration_labels(1, labels);
+      shot_train(labels, CYCLES_PER_BIN * 2, last);
+      wait_windows();
+    end
+    #(real'($urandom_range(1000, 4000)) * smp_period);
+    core_reset(core_reset_min());
+    wait_ready();
+    read_tone_status();
+    #(12000.0 * smp_period);
+    reg_check(ADDR_IRQ);
+
+    // the first shot after a core reset takes the programmed settings
+    for (int t = 0; t < TONES; t++)
+      set_tone(t, 32'h0512_3456 * (t + 1), 32'h4000_0000 * t, 17);
+    set_cal(3, 1);
+    reg_write(ADDR_IRQ, 32'h1);
+    rst_n = 1'b0;
+    #(core_reset_min());
+    rst_n = 1'b1;
+    wait_ready();
+    calibrate(3, 1, 6);
+    read_tone_status();
+    stream_start();
+    wait_edges(300);
+    stream_stop();
   endtask
 
   task automatic test_reset_fabric();
+    qrx_ahb_transfer tr;
+    qrx_ahb_transfer first_write;
+
+    default_tones(18);
+    reg_write(ADDR_CTRL, 32'h1);
+    quick_calibration(8, 1);
+
+    // an hclk reset in each cycle of a register copy, with a write in the first cycle after it
+    set_cal(40, 1);
+    settle();
+    stream_start();
+    for (int i = 0; i < 14; i++) begin
+      while (!(open_window != null && edge_index == open_window.accept_edge + 1))
+        @(posedge clk_smp);
+      reg_write(ADDR_TONE_BASE + 12'(OFFSET_FREQ), $urandom);
+      wait_hclk(i);
+      #(real'($urandom_range(99)) / 100.0 * HCLK_PERIOD);
+      hresetn = 1'b0;
+      wait_hclk(4 + i % 2);
+      first_write = new(1'b1, (i % 2) ? ADDR_CAL : ADDR_TONE_BASE + 12'(OFFSET_PHASE), 1'b1,
+                        (i % 2) ? {19'd0, 5'd1, 1'b0, 7'(35 + i)} : $urandom);
+      #0.1;
+      addr_slot = first_write;
+      @(negedge hclk);
+      hresetn = 1'b1;
+      wait_transfer(first_write);
+      reg_check(first_write.addr);
+      reg_write(ADDR_CTRL, 32'h1);
+      wait_ready();
+    end
+    stream_stop();
+
+    // an hclk reset in each cycle of a core read
+    for (int i = 0; i < 12; i++) begin
+      tr = new(1'b1, (i % 2) ? ADDR_TONE_BASE + 12'(OFFSET_THRESH) : ADDR_STATUS, 1'b0, '0);
+      ahb_pending.push_back(tr);
+      while (tr.accepted_at == 0)
+        @(posedge hclk);
+      wait_hclk(i);
+      #(real'($urandom_range(99)) / 100.0 * HCLK_PERIOD);
+      fabric_reset(4);
+      wait_transfer(tr);
+      reg_check(ADDR_CAL);
+      wait_ready();
+    end
+
+    // an hclk reset in the middle of a calibration drops it
+    for (int t = 0; t < TONES; t++)
+      set_tone(t, 32'h0712_0000 * (t + 2), 32'h2000_0000 * t, 17);
+    reg_write(ADDR_CTRL, 32'h1);
+    set_cal(24, 2);
+    reg_write(ADDR_IRQ, 32'h1);
+    settle();
+    for (int i = 0; i < 3; i++)
+      stream_labels.push_back(1 + i % 2);
+    stream_start();
+    stream_labels_done();
+    while (!(open_window != null && edge_index == open_window.accept_edge + 20))
+      @(posedge clk_smp);
+    fabric_reset(6);
+    #(COPY_MARGIN);
+    wait_ready();
+    reg_check(ADDR_STATUS);
+    stream_stop();
+
+    // a solve that has started goes on through an hclk reset
+    set_cal(6, 1);
+    for (int t = 0; t < TONES; t++)
+      set_tone(t, 32'h0812_0000 * (t + 1), 32'h1000_0000 * t, 17);
+    settle();
+    begin
+      int labels [$];
+      longint last;
+      calibration_labels(1, labels);
+      shot_train(labels, CYCLES_PER_BIN * 6, last);
+      wait_windows();
+    end
+    wait_edges(600);
+    fabric_reset(5);
+    poll_irq();
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_hclk(3);
+    read_tone_status();
+    set_cal(6, 1);
+    settle();
+    stream_start();
+    wait_edges(400);
+    stream_stop();
   endtask
 
   task automatic test_reset_both();
+    realtime core_length;
+    realtime fabric_length;
+    realtime offset;
+    default_tones(18);
+    reg_write(ADDR_CTRL, 32'h1);
+    quick_calibration(5, 1);
+    for (int i = 0; i < 12; i++) begin
+      random_traffic(4);
+      stream_start();
+      wait_edges($urandom_range(10, 300));
+      core_length = core_reset_min() + ((i % 3 == 0) ? 0.0 : real'($urandom_range(30)));
+      fabric_length = 4.0 * HCLK_PERIOD + ((i % 3 == 1) ? 0.0 : real'($urandom_range(30)));
+      offset = real'($urandom_range(20));
+      fork
+        begin
+          if (i % 2)
+            #(offset);
+          core_reset(core_length);
+        end
+        begin
+          if (!(i % 2))
+            #(offset);
+          hresetn = 1'b0;
+          #(fabric_length);
+          @(negedge hclk);
+          hresetn = 1'b1;
+        end
+      join
+      stream_stop();
+      reg_check(ADDR_CAL);
+      reg_write(ADDR_CTRL, 32'h1);
+      wait_ready();
+      reg_check(ADDR_STATUS);
+      read_tone_status();
+    end
+    for (int t = 0; t < TONES; t++)
+      set_tone(t, 32'h0612_0000 * (t + 1), 32'h1000_0000 * t, 17);
+    quick_calibration(4, 1);
+    read_tone_status();
+    stream_start();
+    wait_edges(300);
+    stream_stop();
   endtask
 
   task automatic test_calibration();
+    default_tones(17);
+    reg_write(ADDR_CTRL, 32'h1);
+    set_cal(20, 2);
+    reg_write(ADDR_IRQ, 32'h1);
+    settle();
+
+    // settings written during a calibration wait for its end
+    stream_labels = '{1, 2, 0, 2};
+    stream_start();
+    stream_labels_done();
+    wait_edges(20);
+    set_cal(32, 3);
+    set_tone(0, 32'h0999_0000, 32'h1234_5678, 19);
+    reg_write(ADDR_TONE_BASE + 12'(OFFSET_SCALE), 32'd18);
+    set_cal(36, 4);
+    reg_check(ADDR_CAL);
+    reg_check(ADDR_TONE_BASE + 12'(OFFSET_SCALE));
+    wait_edges(400);
+    reg_check(ADDR_STATUS);
+
+    // shots beyond N for their state are refused, and so are shots during the solve
+    stream_labels = '{2, 2, 2, 0, 1, 1, 1, 1};
+    stream_labels_done();
+    wait_windows();
+    stream_labels = '{1, 2, 3, 2};
+    while (!solve_active)
+      @(posedge clk_smp);
+    stream_labels_done();
+    reg_write(ADDR_CTRL, 32'h101);
+    wait_edges(100);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_SHOT_REFUSED);
+    wait_solve();
+    wait_edges(200);
+    read_tone_status();
+
+    // CTRL.ABANDON during a calibration, at the next accepted shot
+    stream_stop();
+    set_cal(40, 3);
+    reg_write(ADDR_IRQ, 32'h1);
+    settle();
+    stream_labels = '{1, 1, 2, 2, 1};
+    stream_start();
+    stream_labels_done();
+    while (!(open_window != null && edge_index == open_window.accept_edge + 2))
+      @(posedge clk_smp);
+    set_cal(12, 1);
+    reg_write(ADDR_CTRL, 32'h101);
+    stream_labels = '{2, 1, 1};
+    stream_labels_done();
+    wait_edges(300);
+    reg_check(ADDR_STATUS);
+    stream_stop();
+    reg_write(ADDR_CTRL, 32'h101);
+    settle();
+    reg_check(ADDR_STATUS);
+
+    // a full calibration after the abandon, with CTRL.CLEAR on the way
+    reg_write(ADDR_CTRL, 32'h201);
+    settle();
+    reg_check(ADDR_SHOT_REFUSED);
+    calibrate(12, 1, 0);
+    read_tone_status();
+    stream_start();
+    wait_edges(800);
+    stream_stop();
   endtask
 
   task automatic test_variance();
+    // identical shots: every variance is zero and the floor holds
+    default_tones(0);
+    reg_write(ADDR_CTRL, 32'h1);
+    signal_mode = SIGNAL_IDENTICAL;
+    quick_calibration(8, 1);
+    read_tone_status();
+    stream_start();
+    wait_edges(500);
+    stream_stop();
+
+    // saturated bins
+    signal_mode = SIGNAL_FULL_SCALE;
+    for (int t = 0; t < TONES; t++)
+      set_scale(t, 3 * t);
+    quick_calibration(4, 1);
+    read_tone_status();
+    stream_start();
+    wait_edges(300);
+    stream_stop();
+
+    // N = 2 with noise, then large scales
+    signal_mode = SIGNAL_TONES;
+    noise_level = 400;
+    for (int t = 0; t < TONES; t++)
+      set_scale(t, 20 + 3 * t);
+    quick_calibration(6, 1);
+    read_tone_status();
+
+    // random full-scale samples with the largest scale
+    signal_mode = SIGNAL_RANDOM;
+    for (int t = 0; t < TONES; t++)
+      set_scale(t, 31 - t);
+    quick_calibration(2, 4);
+    read_tone_status();
+    stream_start();
+    wait_edges(300);
+    stream_stop();
+
+    // N = 2^16 takes 2^21 cycles, so the widest sums are reached with N = 2^10, full-scale
+    // samples and the largest scales, which leaves the top five bits of SI and PW unexercised
+    signal_mode = SIGNAL_FULL_SCALE;
+    for (int t = 0; t < TONES; t++)
+      set_scale(t, 31 - 2 * t);
+    quick_calibration(1, 10);
+    read_tone_status();
+    stream_start();
+    wait_edges(200);
+    stream_stop();
   endtask
 
   task automatic test_scale();
+    int bits [TONES_MAX];
+    logic [31:0] data;
+    bit error;
+    // strong quiet tone 0, weak noisy tone 3
+    default_tones(0);
+    signal_amplitude[0][0] = 700;
+    signal_amplitude[0][1] = 700;
+    signal_offset[0][1] = 32'h8000_0000;
+    signal_amplitude[3][0] = 12;
+    signal_amplitude[3][1] = 12;
+    signal_offset[3][1] = 32'h6000_0000;
+    noise_level = 300;
+    reg_write(ADDR_CTRL, 32'h1);
+    for (int pass = 0; pass < 3; pass++) begin
+      quick_calibration(16, 2);
+      for (int t = 0; t < TONES; t++) begin
+        reg_read(ADDR_TONE_BASE + TONE_STRIDE * 12'(t) + 12'(OFFSET_KSTAT), data, error);
+        bits[t] = int'(data[3:0]);
+      end
+      read_tone_status();
+      stream_start();
+      wait_edges(600);
+      stream_stop();
+      for (int t = 0; t < TONES; t++) begin
+        logic [31:0] scale;
+        reg_read(ADDR_TONE_BASE + TONE_STRIDE * 12'(t) + 12'(OFFSET_SCALE), scale, error);
+        if (pass == 0)
+          set_scale(t, (bits[t] == 0) ? 24 : int'(scale) + 14 - bits[t]);
+        else
+          set_scale(t, 31);
+      end
+    end
   endtask
 
   task automatic test_swap();
-  endtask
+    // calibration at W = 64, integration at W = 128, shots right after the solve
+    default_tones(18);
+    reg_write(ADDR_CTRL, 32'h1);
+    set_cal(64, 1);
+    reg_write(ADDR_IRQ, 32'h1);
+    settle();
+    stream_labels = '{1, 2, 2, 1, 1};
+    stream_start();
+    stream_labels_done();
+    wait_solve();
+    reg_write(ADDR_IRQ, 32'h1);
+    set_cal(128, 1);
+    wait_edges(400);
+    read_tone_status();
+    stream_labels = '{1, 2, 1, 2};
+    stream_labels_done();
+    wait_solve();
+    wait_edges(4200);
+    stream_stop();
 
-  task automatic test_short_window();
-  endtask
+    // W = 1 back-to-back through a solve, from every phase of the stream against the solver
+    set_cal(1, 1);
+    settle();
+    for (int gap = 0; gap < 16; gap++) begin
+      int labels [$];
+      longint last;
+      wait_solve();
+      reg_write(ADDR_IRQ, 32'h1);
+      settle();
+      calibration_labels(1, labels);
+      shot_train(labels, CYCLES_PER_BIN, last);
+      labels.delete();
+      for (int i = 0; i < 160; i++)
+        labels.push_back(0);
+      plan_shot(last + CYCLES_PER_BIN + gap, 0, random_states());
+      while (edge_index < last + CYCLES_PER_BIN + gap)
+        @(posedge clk_smp);
+      shot_train(labels, CYCLES_PER_BIN, last);
+      wait_solve();
+      wait_windows();
+    end
 
-  task automatic test_wide();
+    // labelled shots in the solve, a new calibration right after it
+    set_cal(1, 1);
+    reg_write(ADDR_IRQ, 32'h1);
+    for (int t = 0; t < TONES; t++)
+      set_scale(t, 20);
+    settle();
+    stream_labels = '{2, 1, 1, 2, 0, 1, 0, 2, 0, 1};
+    stream_start();
+    while (!solve_active)
+      @(posedge clk_smp);
+    wait_solve();
+    reg_write(ADDR_IRQ, 32'h1);
+    stream_labels = '{1, 2, 2, 1};
+    stream_labels_done();
+    wait_solve();
+    wait_edges(200);
+    read_tone_status();
+    stream_stop();
   endtask
 
 endmodule

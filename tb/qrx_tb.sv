@@ -110,6 +110,11 @@ module qrx_tb;
 
   // register copy and pulses
   realtime copy_changed_time;
+  realtime copy_window_open;
+  bit copy_dirty;
+  bit copy_pending_at_reset;
+  int writes_in_flight;
+  qrx_ref_settings core_copy;
   bit abandon_pending;
   realtime abandon_time;
   bit clear_pending;
@@ -247,6 +252,11 @@ module qrx_tb;
     last_state = '0;
     last_integral = '0;
     copy_changed_time = 0;
+    copy_window_open = 0;
+    copy_dirty = 1'b0;
+    copy_pending_at_reset = 1'b0;
+    writes_in_flight = 0;
+    core_copy = model.registers.copy();
     abandon_pending = 1'b0;
     abandon_time = 0;
     clear_pending = 1'b0;
@@ -361,9 +371,32 @@ module qrx_tb;
     return n <= open_window.accept_edge + CYCLES_PER_BIN * open_window.win - 1;
   endfunction
 
+  // the settings that the core holds, once no copy can still be on its way
+  function automatic void settle_copy();
+    if (copy_dirty && writes_in_flight == 0 && hresetn === 1'b1
+        && $realtime >= copy_changed_time + COPY_MARGIN) begin
+      core_copy = model.registers.copy();
+      copy_dirty = 1'b0;
+    end
+  endfunction
+
+  function automatic bit copy_ambiguous(realtime at);
+    if (!copy_dirty)
+      return 1'b0;
+    if (at < copy_window_open)
+      return 1'b0;
+    if (hresetn !== 1'b1)
+      return copy_pending_at_reset;
+    if (writes_in_flight == 0 && at >= copy_changed_time + COPY_MARGIN)
+      return 1'b0;
+    return !same_settings(core_copy, model.registers)
+           || core_copy.shots_log2 != model.registers.shots_log2;
+  endfunction
+
   function automatic void core_edge(longint n);
     bit accept;
     bit was_active;
+    settle_copy();
     sample_ring[(2 * n) % SAMPLE_RING] = int'($signed(sample0));
     sample_ring[(2 * n + 1) % SAMPLE_RING] = int'($signed(sample1));
 
@@ -450,15 +483,16 @@ module qrx_tb;
     w.accept_edge = n;
     w.accept_time = $realtime;
     w.label = shot_label;
-    if ($realtime < copy_changed_time + COPY_MARGIN || hresetn !== 1'b1)
-      stimulus_fault($sformatf("shot at edge %0d while a register copy may be in flight", n));
+    if (copy_ambiguous($realtime))
+      stimulus_fault($sformatf("shot at edge %0d while a register copy may be in flight (%0d writes, copy at %0.1f ns)",
+                               n, writes_in_flight, copy_changed_time));
     end_possible = solve_active && !end_known && $realtime >= solve_lo;
     if (end_possible && (shot_label == 2'd1 || shot_label == 2'd2))
       stimulus_fault($sformatf("labelled shot at edge %0d while the solve may be ending", n));
-    if (end_possible && !same_settings(model.latched, model.registers))
+    if (end_possible && !same_settings(model.latched, core_copy))
       stimulus_fault($sformatf("shot at edge %0d may take either the latched or the new settings", n));
-    w.kind = model.accept_shot(shot_label, model.registers, first);
-    w.settings = model.settings(model.registers).copy();
+    w.kind = model.accept_shot(shot_label, core_copy, first);
+    w.settings = model.settings(core_copy).copy();
     w.win = w.settings.win();
     w.last_edge = n + WINDOW_DELAY + CYCLES_PER_BIN * w.win - 1;
     w.generation = generation;
@@ -701,13 +735,16 @@ module qrx_tb;
   always @(negedge hresetn) begin
     hreset_fall_time = $realtime;
     model.fabric_reset();
-    copy_changed_time = $realtime;
+    copy_pending_at_reset = copy_dirty;
+    copy_dirty = 1'b1;
+    writes_in_flight = 0;
     hclk_ready_known = 1'b0;
   end
 
   always @(posedge hresetn) begin
     hreset_rise_time = $realtime;
-    copy_changed_time = $realtime;
+    copy_window_open = $realtime + 2.0 * HCLK_PERIOD;
+    copy_changed_time = copy_window_open;
     abandon_pending = 1'b1;
     abandon_time = $realtime;
   end
@@ -870,10 +907,22 @@ module qrx_tb;
   endfunction
 
   // the slave may apply a write in any cycle of its data phase
+  function automatic bit copy_write(qrx_ahb_transfer tr);
+    return tr.select && tr.write && tr.trans[1] && tr.size == 3'd2
+           && register_kind(tr.addr, TONES) == REG_LOCAL && tr.addr != ADDR_ID && tr.addr != ADDR_IRQ;
+  endfunction
+
   function automatic void accept_transfer(qrx_ahb_transfer tr);
     tr.accepted_at = $realtime;
     if (irq_write(tr))
       irq_writes++;
+    if (copy_write(tr)) begin
+      settle_copy();
+      if (!copy_dirty)
+        copy_window_open = $realtime;
+      copy_dirty = 1'b1;
+      writes_in_flight++;
+    end
     if (!tr.select || !tr.trans[1] || !transfer_valid(tr))
       return;
     if (register_kind(tr.addr, TONES) != REG_CORE)
@@ -921,6 +970,8 @@ module qrx_tb;
     remove_core_read(tr);
     if (irq_write(tr))
       irq_writes--;
+    if (copy_write(tr))
+      writes_in_flight--;
     if (!tr.trans[1]) begin
       if (error || tr.waits != 0)
         fail($sformatf("IDLE or BUSY transfer at %03h got wait states or ERROR", tr.addr));
@@ -969,6 +1020,7 @@ module qrx_tb;
     copy = model.write_local(tr.addr, tr.wdata, abandon, clear);
     if (copy)
       copy_changed_time = $realtime;
+    settle_copy();
     if (tr.addr == ADDR_CTRL && tr.wdata[0])
       irq_enable_time = $realtime;
     if (abandon) begin
@@ -1314,14 +1366,14 @@ module qrx_tb;
 
   function automatic bit shot_may_wait(longint at_edge);
     realtime at;
-    at = $realtime + real'(at_edge - edge_index) * smp_period;
-    if (at < copy_changed_time + COPY_MARGIN + smp_period || hresetn !== 1'b1)
+    at = $realtime + real'(at_edge - edge_index - 1) * smp_period;
+    if (writes_in_flight > 0 || copy_ambiguous(at) || copy_ambiguous(at + 4.0 * HCLK_PERIOD))
       return 1'b1;
     if (abandon_pending && at < abandon_time + COPY_MARGIN + smp_period)
       return 1'b1;
     if (clear_pending && at < clear_time + COPY_MARGIN + smp_period)
       return 1'b1;
-    if (solve_active && !end_known && !same_settings(model.latched, model.registers)
+    if (solve_active && !end_known && !same_settings(model.latched, core_copy)
         && at >= solve_lo - 20.0 * smp_period)
       return 1'b1;
     return smp_ready != READY_YES;

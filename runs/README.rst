@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is one run that decided something. Its record gives the reports, the
+diagnosis and what followed. Slack and area at synthesis are estimates before
+placement, and all figures rest on the typical-only memory views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um²)
+   * - `First synthesis <first_synthesis.rst>`_, TONES = 4
+     - synthesis
+     - -0.238
+     - -113.4
+     - not timed
+     - 
+     - 
+     - 15,264
+   * - `First synthesis <first_synthesis.rst>`_, TONES = 3
+     - synthesis
+     - -0.157
+     - -11.1
+     - not timed
+     - 
+     - 
+     - 11,343

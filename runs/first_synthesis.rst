@@ -8,7 +8,8 @@ once at the default TONES = 4 and once with ``TONES=3`` on the make command line
 The target ``eqcheck`` proved each netlist equal to the RTL, with scan_en and scan_mode
 held at 0 and scan_out left out of both designs. Wires are estimated before
 placement and the memories have typical views only, so every timing and area figure
-here is an estimate.
+here is an estimate. The log lines of both runs are kept in
+``tools/synth/first_synthesis.log``.
 
 Results
 -------

@@ -398,8 +398,9 @@ accepted from at most 10 ``hclk`` cycles after release.
 ``hclk`` cycles. Its release must arrive within the AHB input budget, 1.25 ns
 after a rising edge of ``hclk`` as for the bus inputs. The specification's
 limits give ``hresetn`` no port budget of its own, so the constraints bound
-its path inside the block to 1.25 ns and do not check its hold. It returns every register to its reset value, ends a
-waiting transfer without a response, and clears ``IRQ``. The core keeps
+its path inside the block to 1.25 ns and do not check its hold. It returns
+every register to its reset value, ends a waiting transfer without a
+response, and clears ``IRQ``. The core keeps
 integrating with its last copy until the copy of the reset values arrives,
 which abandons an active calibration. An AHB transfer whose address phase
 is in the first cycle after release is accepted and answered after the

@@ -24,9 +24,12 @@ module qrx_solver (
   output logic [7:0]  kstat_zero
 );
 
-  // one bin every 18 cycles: reads in steps 0 and 1, squares in 3 to 11,
-  // the previous bin's divide in 0 to 16 and its threshold products in 17 and 0
+  // one bin every 18 cycles: reads in steps 0 and 1, the variance sum in 2 to
+  // 15, the divisor in 16 and the numerators in 16 and 17; the previous bin is
+  // divided meanwhile, its means are taken in 0 and 1 and its threshold
+  // products in 17 and 0, added in 0 and 1
   localparam logic [4:0] LAST_STEP = 5'd17;
+  localparam logic [4:0] HOLD_STEP = 5'd14;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -36,50 +39,65 @@ module qrx_solver (
   } solver_state_t;
 
   logic               clk;
+  logic               clk_compute;
+  logic               clk_ground;
+  logic               clk_excited;
+  logic               clk_power;
+  logic               clk_divisor;
+  logic               clk_result;
   solver_state_t      state;
   logic               solve_seen;
   logic               start;
-  logic               clock_enable;
   logic [4:0]         step;
   logic [7:0]         slot;
   logic               advance;
   logic               in_bins;
   logic               slot_last_step;
+  logic               bin_write;
   logic [4:0]         shots_log2;
   logic [6:0]         win_m1;
   logic [5:0]         numerator_shift;
-  logic [5:0]         floor_shift;
   logic               idle_half;
 
   logic [63:0]        sum_ground;
   logic [63:0]        sum_excited;
   logic [47:0]        power_held;
-  logic [63:0]        power_shifted;
   logic [63:0]        variance_sum;
+  logic [63:0]        floor_value;
+  logic [63:0]        divisor;
+
+  logic               numerator_phase;
+  logic               mean_phase;
+  logic               q_half;
+  logic [31:0]        lower_sum;
+  logic [31:0]        upper_sum;
+  logic [32:0]        pair_result;
+  logic               difference_negative;
+  logic [32:0]        difference_magnitude;
+  logic [47:0]        shift_input;
+  logic [5:0]         shift_amount;
+  logic [79:0]        shifted;
+
   logic [31:0]        square_source;
+  logic [1:0]         square_part;
+  logic [1:0]         product_part;
+  logic signed [16:0] square_low;
+  logic signed [16:0] square_high;
   logic signed [16:0] multiplier_a;
-  logic signed [31:0] multiplier_b;
-  logic signed [48:0] product;
-  logic [63:0]        product_wide;
-  logic signed [32:0] pair_sum_i;
-  logic signed [32:0] pair_sum_q;
-  logic signed [32:0] mean_wide_i;
-  logic signed [32:0] mean_wide_q;
+  logic signed [16:0] multiplier_b;
+  logic signed [33:0] product_next;
+  logic signed [33:0] product;
+  logic [63:0]        square_term;
+
   logic signed [16:0] mean_i;
   logic signed [16:0] mean_q;
 
-  logic [31:0]        lower_sum;
-  logic [31:0]        upper_sum;
-  logic [32:0]        sum_difference;
-  logic [32:0]        difference_magnitude;
-  logic [79:0]        numerator;
-  logic [63:0]        floor_value;
-  logic [63:0]        divisor;
   logic               load_i;
   logic               load_q;
-  logic               divide_test;
-  logic               divide_step;
-  logic               divide_finish;
+  logic               test_i;
+  logic               test_q;
+  logic               finish_i;
+  logic               finish_q;
   logic signed [15:0] weight_i;
   logic signed [15:0] weight_q;
   logic               saturated_i;
@@ -95,37 +113,78 @@ module qrx_solver (
 
   logic               write_pending;
   logic [6:0]         write_address;
-  logic [31:0]        write_word;
+  logic               write_zero;
   logic [7:0]         zero_address;
   logic               collision;
   logic               write_free;
-  logic               bin_write;
 
   assign start = (state == IDLE) && (solve_toggle != solve_seen);
-  assign clock_enable = qtr_rst || (state != IDLE) || start;
+  assign in_bins = (state == BINS);
+  assign slot_last_step = (step == LAST_STEP);
 
-  qrx_clock_gate u_clock_gate (
+  // A kernel word is written from the weight registers, so a write still
+  // held in step 14 stops the slot before the next weights replace it.
+  assign advance = !(step == HOLD_STEP && write_pending);
+
+  assign bin_write = in_bins && slot_last_step && advance && (slot != 8'd0);
+
+  // clock gates: sequence, bin arithmetic (stopped with the slot), and one
+  // for each register group that loads in a single step
+  qrx_clock_gate u_gate_sequence (
     .clk         (clk_qtr),
-    .enable      (clock_enable),
+    .enable      (qtr_rst || start || (state != IDLE)),
     .test_enable (scan_en),
     .gated_clk   (clk)
   );
 
-  assign in_bins = (state == BINS);
-  assign slot_last_step = (step == LAST_STEP);
+  qrx_clock_gate u_gate_compute (
+    .clk         (clk_qtr),
+    .enable      (qtr_rst || start || (in_bins && advance)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_compute)
+  );
 
-  // a write still held at the last step stops the slot, so that the next
-  // bin's write cannot overtake it
-  assign advance = !(slot_last_step && write_pending);
+  qrx_clock_gate u_gate_ground (
+    .clk         (clk_qtr),
+    .enable      (qtr_rst || (in_bins && step == 5'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_ground)
+  );
 
-  assign bin_write = in_bins && slot_last_step && advance && (slot != 8'd0);
+  qrx_clock_gate u_gate_excited (
+    .clk         (clk_qtr),
+    .enable      (qtr_rst || (in_bins && step == 5'd2)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_excited)
+  );
+
+  qrx_clock_gate u_gate_power (
+    .clk         (clk_qtr),
+    .enable      (qtr_rst || (in_bins && (step == 5'd1 || step == 5'd2))),
+    .test_enable (scan_en),
+    .gated_clk   (clk_power)
+  );
+
+  qrx_clock_gate u_gate_divisor (
+    .clk         (clk_qtr),
+    .enable      (qtr_rst || (in_bins && step == 5'd16)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_divisor)
+  );
+
+  qrx_clock_gate u_gate_result (
+    .clk         (clk_qtr),
+    .enable      (qtr_rst || (state == DONE)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_result)
+  );
 
   // kernel write port and the collision hold
   assign collision = kr_en && (kr_addr == write_address);
   assign write_free = !write_pending || !collision;
   assign kernel_write_enable = write_pending && !collision;
   assign kernel_write_address = write_address;
-  assign kernel_write_data = {write_word, write_word};
+  assign kernel_write_data = write_zero ? 64'd0 : {weight_q, weight_i, weight_q, weight_i};
   assign kernel_write_mask = idle_half ? {32'hffff_ffff, 32'h0000_0000} : {32'h0000_0000, 32'hffff_ffff};
 
   // sequence
@@ -138,9 +197,6 @@ module qrx_solver (
       stat_read <= 1'b0;
       write_pending <= 1'b0;
       kernel_seq <= 1'b0;
-      kstat_bits <= 4'd0;
-      kstat_saturated <= 8'd0;
-      kstat_zero <= 8'd0;
     end else begin
       case (state)
         IDLE: begin
@@ -160,7 +216,7 @@ module qrx_solver (
           end
           if (step == 5'd1)
             stat_read <= 1'b0;
-          if (slot_last_step && advance)
+          if (slot_last_step)
             stat_read <= (slot < {1'b0, win_m1});
           if (step == 5'd1 && slot == {1'b0, win_m1} + 8'd2)
             state <= ZEROS;
@@ -176,21 +232,12 @@ module qrx_solver (
               state <= DONE;
           end
         end
-        DONE: begin
+        default: begin
           state <= IDLE;
           kernel_seq <= ~kernel_seq;
-          kstat_bits <= largest_bits;
-          kstat_saturated <= saturated_count;
-          kstat_zero <= zero_count;
         end
-        default: state <= IDLE;
       endcase
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state == DONE)
-      shadow_threshold <= threshold;
   end
 
   // settings stay steady through the solve and are copied at its start, so
@@ -200,133 +247,162 @@ module qrx_solver (
       shots_log2 <= cal_k;
       win_m1 <= cal_win_m1;
       numerator_shift <= 6'(cal_k) + 6'(cal_scale) + 6'd1;
-      floor_shift <= {cal_k, 1'b1};
       idle_half <= !live_half;
     end
   end
 
   // statistics memory reads, ground then excited
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_compute) begin
     if (start)
       stat_address <= 8'd0;
-    else if (in_bins && step == 5'd0)
+    else if (step == 5'd0)
       stat_address <= {1'b1, slot[6:0]};
-    else if (in_bins && slot_last_step && advance)
+    else if (slot_last_step)
       stat_address <= {1'b0, slot[6:0] + 7'd1};
   end
 
-  always_ff @(posedge clk) begin
-    if (in_bins && step == 5'd1) begin
-      sum_ground <= read_sum;
-      power_held <= read_power;
-    end
-    if (in_bins && step == 5'd2) begin
-      sum_excited <= read_sum;
-      power_held <= read_power;
-    end
+  always_ff @(posedge clk_ground) begin
+    sum_ground <= read_sum;
   end
 
-  // variance sum of both states: N sum(I^2 + Q^2) less the squared sums
-  assign power_shifted = {16'd0, power_held} << shots_log2;
-  assign product_wide = 64'(product);
-
-  always_ff @(posedge clk) begin
-    if (in_bins && step == 5'd2)
-      variance_sum <= power_shifted;
-    else if (in_bins && step == 5'd3)
-      variance_sum <= variance_sum + power_shifted;
-    else if (in_bins && step >= 5'd4 && step <= 5'd11)
-      variance_sum <= variance_sum - (step[0] ? product_wide << 16 : product_wide);
+  always_ff @(posedge clk_excited) begin
+    sum_excited <= read_sum;
   end
 
-  // shared 17 x 32 multiplier: each square as low and high halves, then the threshold products
+  always_ff @(posedge clk_power) begin
+    power_held <= read_power;
+  end
+
+  // One left shifter serves three uses. The mean floor(pair / 2^(k+1))
+  // appears in bits 64 to 48 after a shift of the sign-extended pair sum by
+  // 47 - k, in steps 0 (I) and 1 (Q). The power sums are shifted by k in steps
+  // 2 and 3, and |excited - ground| by k + 1 + scale in 16 (I) and 17 (Q).
+  assign mean_phase = (step <= 5'd1);
+  assign numerator_phase = (step == 5'd16) || slot_last_step;
+  assign q_half = (step == 5'd1) || slot_last_step;
+  assign lower_sum = q_half ? sum_ground[63:32] : sum_ground[31:0];
+  assign upper_sum = q_half ? sum_excited[63:32] : sum_excited[31:0];
+  assign pair_result = mean_phase ? {upper_sum[31], upper_sum} + {lower_sum[31], lower_sum} :
+                                    {upper_sum[31], upper_sum} - {lower_sum[31], lower_sum};
+  assign difference_negative = pair_result[32];
+  assign difference_magnitude = difference_negative ? -pair_result : pair_result;
+
   always_comb begin
-    case (step[3:1])
-      3'd1: square_source = sum_ground[31:0];
-      3'd2: square_source = (step[0] ? sum_ground[63:32] : sum_ground[31:0]);
-      3'd3: square_source = (step[0] ? sum_excited[31:0] : sum_ground[63:32]);
-      3'd4: square_source = (step[0] ? sum_excited[63:32] : sum_excited[31:0]);
+    if (mean_phase) begin
+      shift_input = {{15{pair_result[32]}}, pair_result};
+      shift_amount = 6'd47 - 6'(shots_log2);
+    end else if (numerator_phase) begin
+      shift_input = {16'd0, difference_magnitude[31:0]};
+      shift_amount = numerator_shift;
+    end else begin
+      shift_input = power_held;
+      shift_amount = {1'b0, shots_log2};
+    end
+  end
+
+  assign shifted = 80'(shift_input) << shift_amount;
+
+  // squares as low x low, high x low (doubled) and high x high halves,
+  // multiplied in steps 3 to 14 and added one step later
+  always_comb begin
+    case (step)
+      5'd3, 5'd4, 5'd5: square_source = sum_ground[31:0];
+      5'd6, 5'd7, 5'd8: square_source = sum_ground[63:32];
+      5'd9, 5'd10, 5'd11: square_source = sum_excited[31:0];
       default: square_source = sum_excited[63:32];
+    endcase
+    case (step)
+      5'd3, 5'd6, 5'd9, 5'd12: square_part = 2'd0;
+      5'd4, 5'd7, 5'd10, 5'd13: square_part = 2'd1;
+      default: square_part = 2'd2;
     endcase
   end
 
+  assign square_low = {1'b0, square_source[15:0]};
+  assign square_high = {square_source[31], square_source[31:16]};
+
+  // shared 17 x 17 multiplier
   always_comb begin
-    if (step == 5'd0) begin
-      multiplier_a = 17'(weight_q);
-      multiplier_b = 32'(mean_q);
-    end else if (slot_last_step) begin
+    if (slot_last_step) begin
       multiplier_a = 17'(weight_i);
-      multiplier_b = 32'(mean_i);
-    end else if (step[0]) begin
-      multiplier_a = {1'b0, square_source[15:0]};
-      multiplier_b = square_source;
+      multiplier_b = mean_i;
+    end else if (step == 5'd0) begin
+      multiplier_a = 17'(weight_q);
+      multiplier_b = mean_q;
     end else begin
-      multiplier_a = {square_source[31], square_source[31:16]};
-      multiplier_b = square_source;
+      multiplier_a = (square_part == 2'd0) ? square_low : square_high;
+      multiplier_b = (square_part == 2'd2) ? square_high : square_low;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_bins && (step <= 5'd10 && step != 5'd1 && step != 5'd2 || slot_last_step))
-      product <= multiplier_a * multiplier_b;
+  assign product_next = multiplier_a * multiplier_b;
+
+  always_ff @(posedge clk_compute) begin
+    product <= product_next;
+    product_part <= square_part;
   end
 
-  // means of the bin whose sums are held, loaded before they are replaced
-  assign pair_sum_i = $signed({sum_ground[31], sum_ground[31:0]}) + $signed({sum_excited[31], sum_excited[31:0]});
-  assign pair_sum_q = $signed({sum_ground[63], sum_ground[63:32]}) + $signed({sum_excited[63], sum_excited[63:32]});
-  assign mean_wide_i = pair_sum_i >>> (shots_log2 + 5'd1);
-  assign mean_wide_q = pair_sum_q >>> (shots_log2 + 5'd1);
-
-  always_ff @(posedge clk) begin
-    if (in_bins && step == 5'd1) begin
-      mean_i <= mean_wide_i[16:0];
-      mean_q <= mean_wide_q[16:0];
-    end
+  always_comb begin
+    case (product_part)
+      2'd0: square_term = 64'(product);
+      2'd1: square_term = 64'(product) << 17;
+      default: square_term = 64'(product) << 32;
+    endcase
   end
 
-  // numerators |excited - ground| << (k + 1 + scale), I in step 16 and Q in step 17
-  assign lower_sum = slot_last_step ? sum_ground[63:32] : sum_ground[31:0];
-  assign upper_sum = slot_last_step ? sum_excited[63:32] : sum_excited[31:0];
-  assign sum_difference = {upper_sum[31], upper_sum} - {lower_sum[31], lower_sum};
-  assign difference_magnitude = sum_difference[32] ? -sum_difference : sum_difference;
-  assign numerator = 80'(difference_magnitude[31:0]) << numerator_shift;
+  // variance sum of both states: N sum(I^2 + Q^2) less the squared sums
+  always_ff @(posedge clk_compute) begin
+    if (step == 5'd2)
+      variance_sum <= shifted[63:0];
+    else if (step == 5'd3)
+      variance_sum <= variance_sum + shifted[63:0];
+    else if (step >= 5'd4 && step <= 5'd15)
+      variance_sum <= variance_sum - square_term;
+  end
 
   // pooled variance floored at one LSB squared
-  assign floor_value = 64'd1 << floor_shift;
+  assign floor_value = 64'd1 << {shots_log2, 1'b1};
 
-  always_ff @(posedge clk) begin
-    if (in_bins && slot_last_step && advance)
-      divisor <= (variance_sum < floor_value) ? floor_value : variance_sum;
+  always_ff @(posedge clk_divisor) begin
+    divisor <= (variance_sum < floor_value) ? floor_value : variance_sum;
   end
 
-  assign load_i = in_bins && step == 5'd16;
-  assign load_q = in_bins && slot_last_step && advance;
-  assign divide_test = in_bins && step == 5'd0;
-  assign divide_step = in_bins && step >= 5'd1 && step <= 5'd15;
-  assign divide_finish = in_bins && step == 5'd16;
+  // means of the bin whose sums are held, before the sums are replaced
+  always_ff @(posedge clk_compute) begin
+    if (step == 5'd0)
+      mean_i <= shifted[64:48];
+    if (step == 5'd1)
+      mean_q <= shifted[64:48];
+  end
+
+  // I divides in steps 17 to 14 and Q in steps 0 to 15
+  assign load_i = (step == 5'd16);
+  assign test_i = slot_last_step;
+  assign finish_i = (step == 5'd15);
+  assign load_q = slot_last_step;
+  assign test_q = (step == 5'd0);
+  assign finish_q = (step == 5'd16);
 
   qrx_divider u_divider_i (
-    .clk       (clk),
+    .clk       (clk_compute),
     .load      (load_i),
-    .numerator (numerator),
-    .negative  (sum_difference[32]),
+    .numerator (shifted),
+    .negative  (difference_negative),
     .divisor   (divisor),
-    .test      (divide_test),
-    .step      (divide_step),
-    .finish    (divide_finish),
+    .test      (test_i),
+    .finish    (finish_i),
     .weight    (weight_i),
     .saturated (saturated_i)
   );
 
   qrx_divider u_divider_q (
-    .clk       (clk),
+    .clk       (clk_compute),
     .load      (load_q),
-    .numerator (numerator),
-    .negative  (sum_difference[32]),
+    .numerator (shifted),
+    .negative  (difference_negative),
     .divisor   (divisor),
-    .test      (divide_test),
-    .step      (divide_step),
-    .finish    (divide_finish),
+    .test      (test_q),
+    .finish    (finish_q),
     .weight    (weight_q),
     .saturated (saturated_q)
   );
@@ -335,14 +411,14 @@ module qrx_solver (
   assign magnitude_i = weight_i[15] ? 15'(-weight_i) : weight_i[14:0];
   assign magnitude_q = weight_q[15] ? 15'(-weight_q) : weight_q[14:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_compute) begin
     if (start) begin
       threshold <= 40'd0;
       magnitude_or <= 15'd0;
       saturated_count <= 8'd0;
       zero_count <= 8'd0;
     end else begin
-      if (in_bins && step <= 5'd1 && slot >= 8'd2)
+      if (step <= 5'd1 && slot >= 8'd2)
         threshold <= threshold + 40'(product);
       if (bin_write) begin
         magnitude_or <= magnitude_or | magnitude_i | magnitude_q;
@@ -359,16 +435,32 @@ module qrx_solver (
         largest_bits = 4'(bit_index + 1);
   end
 
+  always_ff @(posedge clk_result) begin
+    if (qtr_rst) begin
+      kstat_bits <= 4'd0;
+      kstat_saturated <= 8'd0;
+      kstat_zero <= 8'd0;
+    end else begin
+      kstat_bits <= largest_bits;
+      kstat_saturated <= saturated_count;
+      kstat_zero <= zero_count;
+    end
+  end
+
+  always_ff @(posedge clk_result) begin
+    shadow_threshold <= threshold;
+  end
+
   // kernel words: computed bins, then zero words for bins W to 127
   always_ff @(posedge clk) begin
     if (start)
       zero_address <= 8'(cal_win_m1) + 8'd1;
     if (bin_write) begin
       write_address <= slot[6:0] - 7'd1;
-      write_word <= {weight_q, weight_i};
+      write_zero <= 1'b0;
     end else if (state == ZEROS && write_free && !zero_address[7]) begin
       write_address <= zero_address[6:0];
-      write_word <= 32'd0;
+      write_zero <= 1'b1;
       zero_address <= zero_address + 8'd1;
     end
   end

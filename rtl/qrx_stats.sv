@@ -24,15 +24,18 @@ module qrx_stats (
   input  logic [63:0] power_read_data
 );
 
-  logic        clk;
+  logic        clk_bin;
+  logic        clk_square;
+  logic        clk_read;
+  logic        clk_write;
   logic        toggle_seen;
   logic [4:0]  stage;
   logic [1:0]  solver_read_delay;
-  logic        clock_enable;
   logic [15:0] held_i;
   logic [15:0] held_q;
   logic        held_first;
   logic        held_last;
+  logic [15:0] square_source;
   logic [15:0] square_operand;
   logic [31:0] square;
   logic [30:0] square_i;
@@ -60,56 +63,68 @@ module qrx_stats (
     end
   end
 
-  assign clock_enable = half_rst || (|stage[3:0]) || solver_read || (|solver_read_delay);
-
-  qrx_clock_gate u_clock_gate (
+  // one clock gate for each register group
+  qrx_clock_gate u_gate_bin (
     .clk         (clk_half),
-    .enable      (clock_enable),
+    .enable      (half_rst || stage[0] || solver_read),
     .test_enable (scan_en),
-    .gated_clk   (clk)
+    .gated_clk   (clk_bin)
   );
 
-  // bin capture and macro address
-  always_ff @(posedge clk) begin
-    if (stage[0]) begin
-      held_i <= bin_i;
-      held_q <= bin_q;
-      held_first <= bin_first;
-      held_last <= bin_last;
-      mem_address <= {bin_state, bin_index};
-    end else if (solver_read) begin
-      mem_address <= solver_address;
-    end
+  qrx_clock_gate u_gate_square (
+    .clk         (clk_half),
+    .enable      (half_rst || stage[0] || stage[1] || stage[2]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_square)
+  );
+
+  qrx_clock_gate u_gate_read (
+    .clk         (clk_half),
+    .enable      (half_rst || stage[2] || (|solver_read_delay)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_read)
+  );
+
+  qrx_clock_gate u_gate_write (
+    .clk         (clk_half),
+    .enable      (half_rst || stage[3]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_write)
+  );
+
+  // bin capture and macro address; the fields also load during solver
+  // reads, when no bin is in progress
+  always_ff @(posedge clk_bin) begin
+    held_i <= bin_i;
+    held_q <= bin_q;
+    held_first <= bin_first;
+    held_last <= bin_last;
+    mem_address <= stage[0] ? {bin_state, bin_index} : solver_address;
   end
 
-  // shared squarer, I then Q
-  assign square_operand = stage[1] ? held_i : held_q;
-  assign square = $signed(square_operand) * $signed(square_operand);
+  // shared squarer, I then Q, squaring a registered magnitude
+  assign square_source = stage[0] ? bin_i : held_q;
+  assign square = square_operand * square_operand;
 
-  always_ff @(posedge clk) begin
-    if (stage[1])
-      square_i <= square[30:0];
-    if (stage[2])
-      square_q <= square[30:0];
+  always_ff @(posedge clk_square) begin
+    square_operand <= square_source[15] ? -square_source : square_source;
+    square_q <= square[30:0];
+    square_i <= square_q;
   end
 
   // read data beside the macros
-  always_ff @(posedge clk) begin
-    if (stage[2] || (|solver_read_delay)) begin
-      read_sum <= sum_read_data;
-      read_power <= power_read_data[47:0];
-    end
+  always_ff @(posedge clk_read) begin
+    read_sum <= sum_read_data;
+    read_power <= power_read_data[47:0];
   end
 
   // the first shot of a state loads instead of adding
   assign power_sum = (held_first ? 48'd0 : read_power) + 48'(square_i) + 48'(square_q);
 
-  always_ff @(posedge clk) begin
-    if (stage[3]) begin
-      sum_write_data[31:0] <= (held_first ? 32'd0 : read_sum[31:0]) + 32'($signed(held_i));
-      sum_write_data[63:32] <= (held_first ? 32'd0 : read_sum[63:32]) + 32'($signed(held_q));
-      power_word <= power_sum;
-    end
+  always_ff @(posedge clk_write) begin
+    sum_write_data[31:0] <= (held_first ? 32'd0 : read_sum[31:0]) + 32'($signed(held_i));
+    sum_write_data[63:32] <= (held_first ? 32'd0 : read_sum[63:32]) + 32'($signed(held_q));
+    power_word <= power_sum;
   end
 
   assign power_write_data = {16'd0, power_word};

@@ -40,7 +40,6 @@ export MACRO_ROWS_HALO_Y    = 2
 export TAPCELL_TCL          = $(QRX_HOOKS)/tapcell.tcl
 export PDN_TCL              = $(QRX_HOOKS)/pdn.tcl
 export POST_PDN_TCL         = $(QRX_HOOKS)/floorplan_def.tcl
-export SKIP_REPAIR_TIE_FANOUT = 0
 
 # routing layers
 export MIN_ROUTING_LAYER     = M2
@@ -53,3 +52,10 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(QRX_HOOKS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(QRX_HOOKS)/placed.tcl
+
+# a changed hook restarts the flow at the stage that runs it
+QRX_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+$(QRX_RESULTS)/2_1_floorplan.odb: $(QRX_HOOKS)/floorplan.tcl $(QRX_HOOKS)/scan_swap.tcl
+$(QRX_RESULTS)/2_4_floorplan_pdn.odb: $(QRX_HOOKS)/floorplan_def.tcl
+$(QRX_RESULTS)/3_3_place_gp.odb: $(QRX_HOOKS)/scan_stitch.tcl $(QRX_HOOKS)/scan_domains.tcl
+$(QRX_RESULTS)/3_5_place_dp.odb: $(QRX_HOOKS)/placed.tcl

@@ -39,7 +39,8 @@ set vss_centre [expr { $vdd_centre + $open_width / 2 }]
 set offset [expr { $vdd_centre - $strap_width / 2 - [[$block getCoreArea] xMin] }]
 add_pdn_stripe -grid core -layer M7 -width [expr { $strap_width / double($dbu) }] \
   -spacing [expr { ($vss_centre - $vdd_centre - $strap_width) / double($dbu) }] \
-  -pitch [expr { $period / double($dbu) }] -offset [expr { $offset / double($dbu) }] -starts_with POWER
+  -pitch [expr { $period / double($dbu) }] -offset [expr { $offset / double($dbu) }] -starts_with POWER \
+  -number_of_straps [expr { [llength $columns] - 1 }]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

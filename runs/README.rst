@@ -32,3 +32,19 @@ placement, and all figures rest on the typical-only memory views.
      - 
      - 
      - 11,343
+   * - `Synthesis after the calibration rework <rework_synthesis.rst>`_, TONES = 4
+     - synthesis
+     - -0.118
+     - -54.0
+     - not timed
+     - 
+     - 
+     - 14,255
+   * - `Synthesis after the calibration rework <rework_synthesis.rst>`_, TONES = 3
+     - synthesis
+     - -0.114
+     - -23.4
+     - not timed
+     - 
+     - 
+     - 10,820

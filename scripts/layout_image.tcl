@@ -16,7 +16,7 @@ read_def $results/3_place.def
 
 # cells, memories, M7 columns and supply straps, without the lower grid
 # Cells vanish from the picture below about 900 pixels across, and at that size the full
-# colour image is twice the size allowed in doc/, so it is written again with a few colours.
+# colour image is twice the size allowed in doc/, so it is written again with a few colours
 set full $results/3_place_full.png
 save_image -width 900 \
   -display_option {Layers/M1 false} -display_option {Layers/M2 false} \

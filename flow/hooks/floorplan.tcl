@@ -17,13 +17,13 @@ set core_area [expr { $cell_area * 100.0 / $::env(CORE_UTILIZATION) }]
 set core_width [expr { sqrt($core_area / $::env(CORE_ASPECT_RATIO)) }]
 
 # the die width is a whole number of M7 reservation periods, so the reserved columns
-# take exactly a third of the tracks and sit symmetrically.
+# take exactly a third of the tracks and sit symmetrically
 set m7 [$tech findLayer M7]
 set m7_pitch [$m7 getPitch]
 set m7_reserved [expr { 64 * $m7_pitch }]
 set m7_period [expr { 192 * $m7_pitch }]
 
-# macro pins sit on M4 every 48 nm and rows every 270 nm, so y margins are whole 2.16 um steps.
+# macro pins sit on M4 every 48 nm and rows every 270 nm, so y margins are whole 2.16 um steps
 set margin [expr { round($::env(CORE_MARGIN) * $dbu) }]
 set step_y [expr { 8 * $row_height }]
 set margin_y [expr { int(ceil(double($margin) / $step_y)) * $step_y }]
@@ -50,7 +50,7 @@ puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, %d rows, utiliza
   [expr { 100.0 * $cell_area / (double($core_width) * $core_height) }]]
 
 # M7 reservation
-# each column covers 64 whole M7 tracks, the first starting 64 tracks in from the west edge.
+# each column covers 64 whole M7 tracks, the first starting 64 tracks in from the west edge
 set m7_grid [$block findTrackGrid $m7]
 set m7_first_track [lindex [$m7_grid getGridX] 0]
 set column_left [expr { $m7_first_track + 64 * $m7_pitch - $m7_pitch / 2 }]
@@ -62,7 +62,7 @@ puts [format "M7 reservation: %d columns of %.3f um every %.3f um from x %.3f um
   $periods [microns $m7_reserved] [microns $m7_period] [microns $column_left]]
 
 # pins
-# west and east pins go on M4 and north and south pins on M5, each on its own track.
+# west and east pins go on M4 and north and south pins on M5, each on its own track
 proc pin_row { names edge from to } {
   set block [ord::get_db_block]
   set die [$block getDieArea]

@@ -42,7 +42,7 @@ proc place_memory { inst x y orientation } {
 }
 
 # pairs face each other across a channel that holds the tone's own logic: the lower
-# memory is mirrored so that its pins, on the west edge in R0, turn east.
+# memory is mirrored so that its pins, on the west edge in R0, turn east
 set channel [expr { 14 * $dbu }]
 set stats_west [expr { [$core xMin] + 55 * $dbu }]
 set kernel_zone [expr { 52 * $dbu }]

@@ -12,7 +12,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # M7 supply straps between the reserved columns
 # one VDD and one VSS strap sit a quarter of the way in from each side of every open
-# stretch, centred on a track, so the SoC can drop its supply vias onto them.
+# stretch, centred on a track, so the SoC can drop its supply vias onto them
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set m7 [[[ord::get_db] getTech] findLayer M7]

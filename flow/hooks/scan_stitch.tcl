@@ -61,7 +61,7 @@ while { [share_total $shares] != $chain_total } {
 }
 
 # each clock's flops are cut into strips along x, one a chain. A chain climbs the west half
-# of its strip and comes back down the east half, so both ends lie near the south scan pins.
+# of its strip and comes back down the east half, so both ends lie near the south scan pins
 set chains {}
 dict for {clock members} $flops {
   set members [lsort -integer -index 1 $members]

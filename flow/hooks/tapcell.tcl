@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set tap [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 
-# taps every 25 um keep each cell well inside 30 um of one along its row.
+# taps every 25 um keep each cell well inside 30 um of one along its row
 tapcell -distance 25 -tapcell_master [$tap getName] -endcap_master [$tap getName] \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 

@@ -122,8 +122,8 @@ module qrx_solver (
   assign in_bins = (state == BINS);
   assign slot_last_step = (step == LAST_STEP);
 
-  // A kernel word is written from the weight registers, so a write still
-  // held in step 14 stops the slot before the next weights replace it.
+  // kernel words are written from the weight registers, so a write still
+  // held in step 14 stops the slot before the next weights replace them
   assign advance = !(step == HOLD_STEP && write_pending);
 
   assign bin_write = in_bins && slot_last_step && advance && (slot != 8'd0);
@@ -273,10 +273,10 @@ module qrx_solver (
     power_held <= read_power;
   end
 
-  // One left shifter serves three uses. The mean floor(pair / 2^(k+1))
-  // appears in bits 64 to 48 after a shift of the sign-extended pair sum by
-  // 47 - k, in steps 0 (I) and 1 (Q). The power sums are shifted by k in steps
-  // 2 and 3, and |excited - ground| by k + 1 + scale in 16 (I) and 17 (Q).
+  // one left shifter for three uses: the sign-extended pair sum by 47 - k in
+  // steps 0 (I) and 1 (Q), which leaves floor(pair / 2^(k+1)) in bits 64 to
+  // 48; the power sums by k in 2 and 3; |excited - ground| by k + 1 + scale in
+  // 16 (I) and 17 (Q)
   assign mean_phase = (step <= 5'd1);
   assign numerator_phase = (step == 5'd16) || slot_last_step;
   assign q_half = (step == 5'd1) || slot_last_step;

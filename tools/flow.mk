@@ -5,8 +5,9 @@ QRX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    := $(QRX_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/qrx/base
-FLOW_NETLIST ?= $(QRX_ROOT)/build/synth/qrx.v
-FLOW_SDC     ?= $(QRX_ROOT)/build/synth/qrx.sdc
+# the same relative names as the synthesis rules, so that make finds those rules
+FLOW_NETLIST ?= build/synth/qrx.v
+FLOW_SDC     ?= build/synth/qrx.sdc
 FLOW_CORES   ?= 8
 
 # laypnr runs every OpenROAD stage of the stock flow. The synthesized netlist is copied in
@@ -16,8 +17,8 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(shell command -v laypnr) \
 	NUM_CORES=$(FLOW_CORES) \
-	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
-	SDC_FILE=$(FLOW_SDC) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+	SDC_FILE=$(abspath $(FLOW_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # -o also hides a new netlist from make, so its copy removes the database read from the old one

@@ -162,6 +162,10 @@ module qrx_tb;
   int signal_amplitude [TONES_MAX][2];
   logic [31:0] signal_offset [TONES_MAX][2];
 
+  bit stream_on;
+  bit stream_running;
+  int stream_labels [$];
+
   // figures
   bit measure_intervals;
   longint last_result_edge;
@@ -285,6 +289,8 @@ module qrx_tb;
     phantom_wait = 0;
     phantom_ready = 1'b1;
     driven_states = '0;
+    stream_on = 1'b0;
+    stream_running = 1'b0;
     signal_mode = SIGNAL_TONES;
     noise_level = 120;
     background_level = 60;
@@ -436,7 +442,7 @@ module qrx_tb;
         if (was_active && !model.cal_active)
           generation++;
         abandon_pending = 1'b0;
-      end else if (accept)
+      end else if (accept && $realtime >= abandon_time)
         stimulus_fault("shot accepted while an abandon may be arriving");
     end
     if (clear_pending && $realtime >= clear_time + COPY_MARGIN) begin
@@ -458,7 +464,7 @@ module qrx_tb;
     core_in_reset = 1'b1;
     reset_first_edge = n;
     for (int i = expected.size() - 1; i >= 0; i--) begin
-      if (expected[i].due_edge > n + 1)
+      if (expected[i].due_edge > n + 2)
         expected.delete(i);
       else
         expected[i].optional = 1'b1;
@@ -746,7 +752,7 @@ module qrx_tb;
     copy_window_open = $realtime + 2.0 * HCLK_PERIOD;
     copy_changed_time = copy_window_open;
     abandon_pending = 1'b1;
-    abandon_time = $realtime;
+    abandon_time = copy_window_open;
   end
 
   always @(posedge irq)
@@ -1350,9 +1356,6 @@ module qrx_tb;
   endtask
 
   // back-to-back shots in the background, with labels taken from a queue
-  bit stream_on;
-  bit stream_running;
-  int stream_labels [$];
 
   function automatic bit label_may_wait(int label, longint at_edge);
     realtime at;
@@ -1453,8 +1456,9 @@ module qrx_tb;
 
   // puts a transfer on the bus for the next rising edge of hclk
   task automatic present_next(qrx_ahb_transfer tr);
-    while (addr_slot != null || data_slot != null || ahb_pending.size() > 0)
+    do
       @(posedge hclk);
+    while (addr_slot != null || data_slot != null || ahb_pending.size() > 0);
     #0.1;
     addr_slot = tr;
   endtask
@@ -1617,6 +1621,18 @@ module qrx_tb;
     reg_check(ADDR_STATUS);
     reg_check(ADDR_SHOT_IGNORED);
 
+    // a shot at the last edge of a shot period is ignored, one at the edge after it is accepted
+    for (int i = 0; i < 3; i++) begin
+      longint start;
+      wait_windows();
+      start = edge_index + 3;
+      plan_shot(start, 0, random_states());
+      plan_shot(start + CYCLES_PER_BIN * 4 - 1, 0, random_states());
+      plan_shot(start + CYCLES_PER_BIN * 4, 0, random_states());
+      wait_windows();
+    end
+    reg_check(ADDR_SHOT_IGNORED);
+
     // labelled shots, counts in STATUS that saturate at 255, refusals and CTRL.CLEAR
     set_cal(1, 9);
     settle();
@@ -1714,11 +1730,11 @@ module qrx_tb;
       length = (i % 3 == 0) ? core_reset_min() : core_reset_min() + real'($urandom_range(40));
       rst_n = 1'b0;
       #(length);
-      @(negedge hclk);
       tr = new(1'b1, (i % 2) ? ADDR_STATUS : ADDR_TONE_BASE + 12'(OFFSET_THRESH), 1'b0, '0);
       local_read = new(1'b1, ADDR_CAL, 1'b0, '0);
-      addr_slot = tr;
+      present_next(tr);
       ahb_pending.push_back(local_read);
+      @(negedge hclk);
       #0.2;
       rst_n = 1'b1;
       wait_transfer(local_read);
@@ -1746,6 +1762,8 @@ module qrx_tb;
     reg_write(ADDR_CTRL, 32'h1);
     for (int i = 0; i < 6; i++) begin
       random_traffic(6);
+      wait_solve();
+      reg_write(ADDR_IRQ, 32'h1);
       stream_start();
       if (i % 2)
         for (int j = 0; j < 5; j++)

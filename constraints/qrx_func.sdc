@@ -99,14 +99,15 @@ set_false_path -hold -from [get_clocks {clk_smp clk_half clk_qtr}] -to [get_cloc
 # scan ports
 # The flow mode times these on scan_clk and sets scan_ports_free to keep them out of here.
 if {![info exists scan_ports_free]} {
-    # Both get a delay only so that they count as constrained, and the false paths below take
-    # every path off them.
-    set_input_delay {*}$smp_outside 0 [get_ports {scan_in[*]}]
-    set_output_delay {*}$smp_outside 0 [get_ports {scan_out[*]}]
+    # scan_in reaches only the scan data input of the first flip-flop of each chain, which
+    # scan_en = 0 deselects. The chains start in every domain, so the port is bounded like an
+    # asynchronous input rather than timed on one clock.
+    set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    # the chains stand still, so scan_in has no hold relation to the functional clocks
+    set_false_path -hold -from [get_ports {scan_in[*]}]
 
-    # The chains are not shifted in functional mode, so scan_in reaches only scan data
-    # inputs that scan_en = 0 deselects.
-    set_false_path -from [get_ports {scan_in[*]}]
+    # scan_out gets a delay only so that it counts as constrained
+    set_output_delay {*}$smp_outside 0 [get_ports {scan_out[*]}]
     # scan_out carries the last flip-flop of each chain, which is no functional output
     set_false_path -to [get_ports {scan_out[*]}]
 }

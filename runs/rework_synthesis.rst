@@ -152,3 +152,17 @@ The mixer stages now miss from the NCO outputs rather than from the shared sampl
 registers, the statistics square and the solver's variance sum and divider step still
 miss in one cycle of their clocks, and the shot counters of window control are
 unchanged. What the first synthesis left unchecked is unchecked here too.
+
+Constraints on the placed layout
+--------------------------------
+
+The early sign-off run on the flow's placed and stitched layout of this netlist
+(55,411 cells) failed its constrained check with the line::
+
+  fail crossings/func: clk_smp to hclk: no bound on the paths to u_core_link/copy_hold[186]$_DFF_P_/SI
+
+scan_in carried a delay on clk_smp, and the chain that it feeds starts in the hclk
+domain, so its false path left a crossing without a bound. scan_in is now bounded by
+set_max_delay like the asynchronous inputs, and the same run then passed lock,
+placement, constrained, sdc and exceptions. Slack, clocks and the other checks need
+the routed layout and were not run.

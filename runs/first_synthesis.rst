@@ -2,15 +2,13 @@ First synthesis
 ===============
 
 The whole RTL at commit 3d1b02e was synthesized by the make target ``synth``
-(``tools/synth/synth.mk``) at the slow
-corner (SS, 0.63 V, 100 C) with RVT and LVT cells and the functional constraints,
-once at the default TONES = 4 and once with ``TONES=3`` on the make command line.
-The equivalence check of the same make include proved each netlist equal to the RTL,
-with scan_en and scan_mode
-held at 0 and scan_out left out of both designs. Wires are estimated before
-placement and the memories have typical views only, so every timing and area figure
-here is an estimate. The log lines of both runs are kept in
-``tools/synth/first_synthesis.log``.
+(``tools/synth/synth.mk``) at the slow corner (SS, 0.63 V, 100 C) with RVT and LVT
+cells and the functional constraints, once at the default TONES = 4 and once with
+``TONES=3`` on the make command line. The equivalence check of the same make include
+proved each netlist equal to the RTL, with scan_en and scan_mode held at 0 and
+scan_out left out of both designs. Wires are estimated before placement and the
+memories have typical views only, so every timing and area figure here is an
+estimate. The log lines of both runs are kept in ``tools/synth/first_synthesis.log``.
 
 Results
 -------

@@ -218,7 +218,7 @@ package qrx_ref_pkg;
     endfunction
   endclass
 
-  // weight of one component: sat16(((excited - ground) << shift) / divisor)
+  // one weight component, sat16(((excited - ground) << shift) / divisor)
   function automatic int solve_weight(longint ground, longint excited, int shift,
                                       logic [64:0] divisor, output bit saturated);
     logic signed [127:0] numerator;
@@ -356,6 +356,8 @@ package qrx_ref_pkg;
       logic [31:0] p;
       sum_i = 0;
       sum_q = 0;
+      // cosine and sine go through locals, because one simulator drops a compound assignment
+      // whose operand calls a function
       for (int n = 0; n < SAMPLES_PER_BIN; n++) begin
         position = SAMPLES_PER_BIN * bin + n;
         p = sample_phase(freq, phase, position);

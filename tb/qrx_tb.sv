@@ -362,7 +362,7 @@ module qrx_tb;
     finish_run();
   end
 
-  // clk_smp edge: check what the last edge loaded, then take this edge's inputs
+  // check what the last edge loaded, then take this edge's inputs
   always @(posedge clk_smp) begin
     edge_index++;
     if (checks_on)
@@ -482,13 +482,13 @@ module qrx_tb;
   endfunction
 
   function automatic void accept_shot(longint n);
-    qrx_window w;
+    qrx_window window;
     bit first;
     bit end_possible;
-    w = new();
-    w.accept_edge = n;
-    w.accept_time = $realtime;
-    w.label = shot_label;
+    window = new();
+    window.accept_edge = n;
+    window.accept_time = $realtime;
+    window.label = shot_label;
     if (copy_ambiguous($realtime))
       stimulus_fault($sformatf("shot at edge %0d while a register copy may be in flight (%0d writes, copy at %0.1f ns)",
                                n, writes_in_flight, copy_changed_time));
@@ -497,32 +497,32 @@ module qrx_tb;
       stimulus_fault($sformatf("labelled shot at edge %0d while the solve may be ending", n));
     if (end_possible && !same_settings(model.latched, core_copy))
       stimulus_fault($sformatf("shot at edge %0d may take either the latched or the new settings", n));
-    w.kind = model.accept_shot(shot_label, core_copy, first);
-    w.settings = model.settings(core_copy).copy();
-    w.win = w.settings.win();
-    w.last_edge = n + WINDOW_DELAY + CYCLES_PER_BIN * w.win - 1;
-    w.generation = generation;
-    w.ambiguous = end_possible;
+    window.kind = model.accept_shot(shot_label, core_copy, first);
+    window.settings = model.settings(core_copy).copy();
+    window.win = window.settings.win();
+    window.last_edge = n + WINDOW_DELAY + CYCLES_PER_BIN * window.win - 1;
+    window.generation = generation;
+    window.ambiguous = end_possible;
     for (int t = 0; t < TONES_MAX; t++) begin
-      w.old_kernel[t] = model.live[t];
-      w.new_kernel[t] = model.solved[t];
+      window.old_kernel[t] = model.live[t];
+      window.new_kernel[t] = model.solved[t];
     end
     if (shot_label == 2'd1 || shot_label == 2'd2) begin
-      w.state = (shot_label == 2'd2) ? 1 : 0;
-      w.tone_state = (shot_label == 2'd2) ? '1 : '0;
+      window.state = (shot_label == 2'd2) ? 1 : 0;
+      window.tone_state = (shot_label == 2'd2) ? '1 : '0;
     end else
-      w.tone_state = driven_states;
-    if (w.kind == SHOT_CAL) begin
-      w.first_of_state = first;
-      w.last_of_cal = model.solve_pending;
+      window.tone_state = driven_states;
+    if (window.kind == SHOT_CAL) begin
+      window.first_of_state = first;
+      window.last_of_cal = model.solve_pending;
     end
-    if (w.kind == SHOT_REFUSED && clear_pending)
+    if (window.kind == SHOT_REFUSED && clear_pending)
       stimulus_fault("refused shot while CTRL.CLEAR may be arriving");
-    open_window = w;
-    inflight.push_back(w);
+    open_window = window;
+    inflight.push_back(window);
     if (verbose)
-      $display("%0.3f ns edge %0d accepted label %0d kind %s W %0d%s", $realtime, n, w.label,
-               w.kind.name(), w.win, w.ambiguous ? " (kernel either)" : "");
+      $display("%0.3f ns edge %0d accepted label %0d kind %s W %0d%s", $realtime, n, window.label,
+               window.kind.name(), window.win, window.ambiguous ? " (kernel either)" : "");
   endfunction
 
   function automatic bit same_settings(qrx_ref_settings a, qrx_ref_settings b);
@@ -534,14 +534,14 @@ module qrx_tb;
     return 1'b1;
   endfunction
 
-  function automatic void complete_window(qrx_window w, longint n);
+  function automatic void complete_window(qrx_window window, longint n);
     int samples [];
     int bins_i [BINS];
     int bins_q [BINS];
     longint sum;
     longint first;
-    samples = new[SAMPLES_PER_BIN * w.win];
-    first = 2 * (w.accept_edge + WINDOW_DELAY);
+    samples = new[SAMPLES_PER_BIN * window.win];
+    first = 2 * (window.accept_edge + WINDOW_DELAY);
     foreach (samples[i])
       samples[i] = sample_ring[(first + i) % SAMPLE_RING];
     for (int t = 0; t < TONES; t++) begin
@@ -549,23 +549,23 @@ module qrx_tb;
         bins_i[b] = 0;
         bins_q[b] = 0;
       end
-      for (int b = 0; b < w.win; b++)
-        model.mix_bin(samples, 0, w.settings.freq[t], w.settings.phase[t], b, bins_i[b], bins_q[b]);
-      sum = model.window_sum(bins_i, bins_q, w.old_kernel[t], w.win);
-      w.state_old[t] = model.decide(sum, w.old_kernel[t]);
-      w.integral_old[t] = model.integral_field(sum);
-      if (w.ambiguous) begin
-        sum = model.window_sum(bins_i, bins_q, w.new_kernel[t], w.win);
-        w.state_new[t] = model.decide(sum, w.new_kernel[t]);
-        w.integral_new[t] = model.integral_field(sum);
+      for (int b = 0; b < window.win; b++)
+        model.mix_bin(samples, 0, window.settings.freq[t], window.settings.phase[t], b, bins_i[b], bins_q[b]);
+      sum = model.window_sum(bins_i, bins_q, window.old_kernel[t], window.win);
+      window.state_old[t] = model.decide(sum, window.old_kernel[t]);
+      window.integral_old[t] = model.integral_field(sum);
+      if (window.ambiguous) begin
+        sum = model.window_sum(bins_i, bins_q, window.new_kernel[t], window.win);
+        window.state_new[t] = model.decide(sum, window.new_kernel[t]);
+        window.integral_new[t] = model.integral_field(sum);
       end
-      if (w.kind == SHOT_CAL && w.generation == generation)
-        for (int b = 0; b < w.win; b++)
-          model.stats[t].add_bin(w.state, b, bins_i[b], bins_q[b], w.first_of_state);
+      if (window.kind == SHOT_CAL && window.generation == generation)
+        for (int b = 0; b < window.win; b++)
+          model.stats[t].add_bin(window.state, b, bins_i[b], bins_q[b], window.first_of_state);
     end
-    w.due_edge = n + DECISION_CYCLES;
-    expected.push_back(w);
-    if (w.last_of_cal && w.generation == generation) begin
+    window.due_edge = n + DECISION_CYCLES;
+    expected.push_back(window);
+    if (window.last_of_cal && window.generation == generation) begin
       model.solve_all();
       if (model.irq_kernel)
         stimulus_fault("IRQ.KERNEL must be clear before a solve ends");
@@ -582,8 +582,8 @@ module qrx_tb;
 
   // results
   function automatic void check_results(longint d);
-    qrx_window w;
-    w = null;
+    qrx_window window;
+    window = null;
     while (expected.size() > 0 && expected[0].due_edge < d) begin
       if (!expected[0].optional)
         fail($sformatf("result of the window accepted at edge %0d was not checked",
@@ -591,14 +591,14 @@ module qrx_tb;
       void'(expected.pop_front());
     end
     if (expected.size() > 0 && expected[0].due_edge == d)
-      w = expected.pop_front();
-    if (w != null) begin
+      window = expected.pop_front();
+    if (window != null) begin
       if (res_valid !== '1) begin
-        if (!w.optional && rst_n === 1'b1)
+        if (!window.optional && rst_n === 1'b1)
           fail($sformatf("no result at edge %0d for the window accepted at edge %0d (res_valid %b)",
-                         d, w.accept_edge, res_valid));
+                         d, window.accept_edge, res_valid));
       end else
-        check_window_result(w, d);
+        check_window_result(window, d);
     end else if (res_valid !== '0) begin
       fail($sformatf("res_valid %b at edge %0d with no window due", res_valid, d));
     end else if (d > change_allowed_until && rst_n === 1'b1
@@ -609,43 +609,43 @@ module qrx_tb;
     last_integral = res_integral;
   endfunction
 
-  function automatic void check_window_result(qrx_window w, longint d);
+  function automatic void check_window_result(qrx_window window, longint d);
     bit ok_old;
     bit ok_new;
     logic [23:0] got;
     ok_old = 1'b1;
-    ok_new = w.ambiguous;
+    ok_new = window.ambiguous;
     for (int t = 0; t < TONES; t++) begin
       got = res_integral[24*t +: 24];
-      if (res_state[t] !== w.state_old[t] || got !== w.integral_old[t])
+      if (res_state[t] !== window.state_old[t] || got !== window.integral_old[t])
         ok_old = 1'b0;
-      if (res_state[t] !== w.state_new[t] || got !== w.integral_new[t])
+      if (res_state[t] !== window.state_new[t] || got !== window.integral_new[t])
         ok_new = 1'b0;
     end
     if (!ok_old && !ok_new) begin
       for (int t = 0; t < TONES; t++)
         fail($sformatf("tone %0d window at edge %0d (W %0d, label %0d): state %b integral %06h, model %b %06h%s",
-                       t, w.accept_edge, w.win, w.label, res_state[t], res_integral[24*t +: 24],
-                       w.state_old[t], w.integral_old[t],
-                       w.ambiguous ? $sformatf(" or %b %06h", w.state_new[t], w.integral_new[t]) : ""));
+                       t, window.accept_edge, window.win, window.label, res_state[t], res_integral[24*t +: 24],
+                       window.state_old[t], window.integral_old[t],
+                       window.ambiguous ? $sformatf(" or %b %06h", window.state_new[t], window.integral_new[t]) : ""));
     end
-    w.checked = 1'b1;
+    window.checked = 1'b1;
     results_checked++;
-    w.matched_old = ok_old;
-    w.matched_new = ok_new;
-    if (w.ambiguous) begin
-      ambiguous_windows.push_back(w);
+    window.matched_old = ok_old;
+    window.matched_new = ok_new;
+    if (window.ambiguous) begin
+      ambiguous_windows.push_back(window);
       check_swap_order();
     end
-    if (int'(d - w.last_edge) > decision_cycles)
-      decision_cycles = int'(d - w.last_edge);
+    if (int'(d - window.last_edge) > decision_cycles)
+      decision_cycles = int'(d - window.last_edge);
     if (measure_intervals && last_result_edge >= 0 && int'(d - last_result_edge) > window_cycles)
       window_cycles = int'(d - last_result_edge);
     last_result_edge = d;
-    if (w.kind == SHOT_LIVE && w.label == 2'd0 && model.live[0].threshold != 0) begin
+    if (window.kind == SHOT_LIVE && window.label == 2'd0 && model.live[0].threshold != 0) begin
       for (int t = 0; t < TONES; t++) begin
         live_decisions++;
-        if (res_state[t] == w.tone_state[t])
+        if (res_state[t] == window.tone_state[t])
           correct_decisions++;
       end
     end
@@ -658,48 +658,48 @@ module qrx_tb;
       return;
     seen_new = 1'b0;
     foreach (ambiguous_windows[i]) begin
-      qrx_window w;
-      w = ambiguous_windows[i];
-      if (!w.checked)
+      qrx_window window;
+      window = ambiguous_windows[i];
+      if (!window.checked)
         continue;
-      if (w.accept_time < solve_lo && !w.matched_old)
+      if (window.accept_time < solve_lo && !window.matched_old)
         fail($sformatf("window at edge %0d used the new kernel before the solve ended",
-                       w.accept_edge));
-      if (seen_new && !w.matched_new)
-        fail($sformatf("window at edge %0d went back to the old kernel", w.accept_edge));
-      if (w.matched_new && !w.matched_old)
+                       window.accept_edge));
+      if (seen_new && !window.matched_new)
+        fail($sformatf("window at edge %0d went back to the old kernel", window.accept_edge));
+      if (window.matched_new && !window.matched_old)
         seen_new = 1'b1;
     end
   endfunction
 
   // core register values that a read may return now
-  function automatic void allow_core_values(qrx_ahb_transfer tr);
+  function automatic void allow_core_values(qrx_ahb_transfer transfer);
     int t;
     bit solving_either;
     logic [31:0] value;
     solving_either = model.solve_pending && !(solve_active && edge_index >= solve_sure_edge);
-    tr.allow(model.read_core(tr.addr, model.solve_pending));
+    transfer.allow(model.read_core(transfer.addr, model.solve_pending));
     if (solving_either)
-      tr.allow(model.read_core(tr.addr, 1'b0));
-    t = register_tone(tr.addr);
+      transfer.allow(model.read_core(transfer.addr, 1'b0));
+    t = register_tone(transfer.addr);
     if (solve_active && !end_known && $realtime >= solve_lo) begin
-      case (tr.addr)
+      case (transfer.addr)
         ADDR_STATUS: begin
-          value = model.read_core(tr.addr, 1'b0);
+          value = model.read_core(transfer.addr, 1'b0);
           value[1] = 1'b0;
           value[23:8] = '0;
-          tr.allow(value);
+          transfer.allow(value);
         end
         ADDR_SHOT_IGNORED, ADDR_SHOT_REFUSED: ;
         default:
-          if (register_offset(tr.addr) == OFFSET_THRESH)
-            tr.allow(model.solved[t].thresh_register());
+          if (register_offset(transfer.addr) == OFFSET_THRESH)
+            transfer.allow(model.solved[t].thresh_register());
           else
-            tr.allow(model.solved[t].kstat());
+            transfer.allow(model.solved[t].kstat());
       endcase
     end
-    if (model.bind_pending && tr.addr >= ADDR_TONE_BASE && register_offset(tr.addr) == OFFSET_THRESH)
-      tr.allow(model.solved[t].thresh_register());
+    if (model.bind_pending && transfer.addr >= ADDR_TONE_BASE && register_offset(transfer.addr) == OFFSET_THRESH)
+      transfer.allow(model.solved[t].thresh_register());
   endfunction
 
   function automatic void track_core_reads();
@@ -808,7 +808,7 @@ module qrx_tb;
     check_swap_order();
   endfunction
 
-  // AHB master: sample at the rising edge, drive at the falling edge
+  // AHB master, sampling at the rising edge and driving at the falling edge
   always @(posedge hclk) begin
     hclk_cycle++;
     ahb_edge();
@@ -903,107 +903,107 @@ module qrx_tb;
       phantom_ready <= 1'b1;
   end
 
-  function automatic bit transfer_valid(qrx_ahb_transfer tr);
-    return tr.size == 3'd2 && register_kind(tr.addr, TONES) != REG_UNMAPPED;
+  function automatic bit transfer_valid(qrx_ahb_transfer transfer);
+    return transfer.size == 3'd2 && register_kind(transfer.addr, TONES) != REG_UNMAPPED;
   endfunction
 
-  function automatic bit irq_write(qrx_ahb_transfer tr);
-    return tr.select && tr.write && tr.trans[1] && tr.size == 3'd2
-           && (tr.addr == ADDR_CTRL || tr.addr == ADDR_IRQ);
+  function automatic bit irq_write(qrx_ahb_transfer transfer);
+    return transfer.select && transfer.write && transfer.trans[1] && transfer.size == 3'd2
+           && (transfer.addr == ADDR_CTRL || transfer.addr == ADDR_IRQ);
   endfunction
 
   // the slave may apply a write in any cycle of its data phase
-  function automatic bit copy_write(qrx_ahb_transfer tr);
-    return tr.select && tr.write && tr.trans[1] && tr.size == 3'd2
-           && register_kind(tr.addr, TONES) == REG_LOCAL && tr.addr != ADDR_ID && tr.addr != ADDR_IRQ;
+  function automatic bit copy_write(qrx_ahb_transfer transfer);
+    return transfer.select && transfer.write && transfer.trans[1] && transfer.size == 3'd2
+           && register_kind(transfer.addr, TONES) == REG_LOCAL && transfer.addr != ADDR_ID && transfer.addr != ADDR_IRQ;
   endfunction
 
-  function automatic void accept_transfer(qrx_ahb_transfer tr);
-    tr.accepted_at = $realtime;
-    if (irq_write(tr))
+  function automatic void accept_transfer(qrx_ahb_transfer transfer);
+    transfer.accepted_at = $realtime;
+    if (irq_write(transfer))
       irq_writes++;
-    if (copy_write(tr)) begin
+    if (copy_write(transfer)) begin
       settle_copy();
       if (!copy_dirty)
         copy_window_open = $realtime;
       copy_dirty = 1'b1;
       writes_in_flight++;
     end
-    if (!tr.select || !tr.trans[1] || !transfer_valid(tr))
+    if (!transfer.select || !transfer.trans[1] || !transfer_valid(transfer))
       return;
-    if (register_kind(tr.addr, TONES) != REG_CORE)
+    if (register_kind(transfer.addr, TONES) != REG_CORE)
       return;
-    tr.core = 1'b1;
+    transfer.core = 1'b1;
     if (rst_n !== 1'b1) begin
-      tr.reset_seen = 1'b1;
+      transfer.reset_seen = 1'b1;
       if ($realtime < rst_fall_time + 8 * HCLK_PERIOD) begin
-        tr.expected = EXPECT_EITHER;
-        if (pre_reset_values.exists(tr.addr))
-          tr.allowed = pre_reset_values[tr.addr];
+        transfer.expected = EXPECT_EITHER;
+        if (pre_reset_values.exists(transfer.addr))
+          transfer.allowed = pre_reset_values[transfer.addr];
       end else
-        tr.expected = EXPECT_ERROR;
+        transfer.expected = EXPECT_ERROR;
     end else if ($realtime < rst_rise_time + 2 * HCLK_PERIOD)
-      tr.expected = EXPECT_ERROR;
+      transfer.expected = EXPECT_ERROR;
     else if (hclk_ready_known)
-      tr.expected = EXPECT_OKAY;
+      transfer.expected = EXPECT_OKAY;
     else
-      tr.expected = EXPECT_EITHER;
-    if (!tr.write && !tr.reset_seen) begin
-      allow_core_values(tr);
-      core_reads.push_back(tr);
+      transfer.expected = EXPECT_EITHER;
+    if (!transfer.write && !transfer.reset_seen) begin
+      allow_core_values(transfer);
+      core_reads.push_back(transfer);
     end
   endfunction
 
-  function automatic void remove_core_read(qrx_ahb_transfer tr);
+  function automatic void remove_core_read(qrx_ahb_transfer transfer);
     foreach (core_reads[i])
-      if (core_reads[i] == tr) begin
+      if (core_reads[i] == transfer) begin
         core_reads.delete(i);
         return;
       end
   endfunction
 
-  function automatic void finish_transfer(qrx_ahb_transfer tr, logic [31:0] rdata, bit error);
+  function automatic void finish_transfer(qrx_ahb_transfer transfer, logic [31:0] rdata, bit error);
     bit copy;
     bit abandon;
     bit clear;
     logic [31:0] value;
-    tr.rdata = rdata;
-    tr.error = error;
-    tr.done = 1'b1;
+    transfer.rdata = rdata;
+    transfer.error = error;
+    transfer.done = 1'b1;
     transfers_checked++;
     if (error)
       errors_seen++;
-    remove_core_read(tr);
-    if (irq_write(tr))
+    remove_core_read(transfer);
+    if (irq_write(transfer))
       irq_writes--;
-    if (copy_write(tr))
+    if (copy_write(transfer))
       writes_in_flight--;
-    if (!tr.trans[1]) begin
-      if (error || tr.waits != 0)
-        fail($sformatf("IDLE or BUSY transfer at %03h got wait states or ERROR", tr.addr));
+    if (!transfer.trans[1]) begin
+      if (error || transfer.waits != 0)
+        fail($sformatf("IDLE or BUSY transfer at %03h got wait states or ERROR", transfer.addr));
       return;
     end
-    if (!transfer_valid(tr)) begin
+    if (!transfer_valid(transfer)) begin
       if (!error)
-        fail($sformatf("transfer at %03h size %0d ended OKAY, expected ERROR", tr.addr, tr.size));
-      else if (tr.waits != 0)
-        fail($sformatf("ERROR at %03h came after %0d wait states", tr.addr, tr.waits));
+        fail($sformatf("transfer at %03h size %0d ended OKAY, expected ERROR", transfer.addr, transfer.size));
+      else if (transfer.waits != 0)
+        fail($sformatf("ERROR at %03h came after %0d wait states", transfer.addr, transfer.waits));
       return;
     end
-    if (tr.core) begin
+    if (transfer.core) begin
       if (error) begin
-        if (tr.expected == EXPECT_OKAY && !tr.reset_seen)
-          fail($sformatf("core access at %03h ended ERROR while the core was ready", tr.addr));
-        if (tr.expected == EXPECT_ERROR && tr.waits != 0)
+        if (transfer.expected == EXPECT_OKAY && !transfer.reset_seen)
+          fail($sformatf("core access at %03h ended ERROR while the core was ready", transfer.addr));
+        if (transfer.expected == EXPECT_ERROR && transfer.waits != 0)
           fail($sformatf("core access at %03h while not ready got %0d wait states before ERROR",
-                         tr.addr, tr.waits));
+                         transfer.addr, transfer.waits));
       end else begin
-        if (tr.expected == EXPECT_ERROR)
-          fail($sformatf("core access at %03h ended OKAY while the core was not ready", tr.addr));
-        else if (!tr.write && !tr.is_allowed(rdata))
-          fail($sformatf("read of %03h returned %08h, model %08h (%0d values allowed)", tr.addr,
-                         rdata, tr.allowed.size() > 0 ? tr.allowed[0] : 32'h0, tr.allowed.size()));
-        if (!tr.reset_seen && rst_n === 1'b1) begin
+        if (transfer.expected == EXPECT_ERROR)
+          fail($sformatf("core access at %03h ended OKAY while the core was not ready", transfer.addr));
+        else if (!transfer.write && !transfer.is_allowed(rdata))
+          fail($sformatf("read of %03h returned %08h, model %08h (%0d values allowed)", transfer.addr,
+                         rdata, transfer.allowed.size() > 0 ? transfer.allowed[0] : 32'h0, transfer.allowed.size()));
+        if (!transfer.reset_seen && rst_n === 1'b1) begin
           hclk_ready_known = 1'b1;
           smp_ready = READY_YES;
         end
@@ -1011,23 +1011,23 @@ module qrx_tb;
       return;
     end
     if (error) begin
-      fail($sformatf("access to %03h ended ERROR", tr.addr));
+      fail($sformatf("access to %03h ended ERROR", transfer.addr));
       return;
     end
-    if (!tr.write) begin
-      if (tr.addr == ADDR_IRQ && rdata === 32'h1 && !model.irq_kernel && solve_active && !end_known
-          && tr.accepted_at >= solve_lo)
+    if (!transfer.write) begin
+      if (transfer.addr == ADDR_IRQ && rdata === 32'h1 && !model.irq_kernel && solve_active && !end_known
+          && transfer.accepted_at >= solve_lo)
         solve_ended();
-      value = model.read_local(tr.addr);
+      value = model.read_local(transfer.addr);
       if (rdata !== value)
-        fail($sformatf("read of %03h returned %08h, model %08h", tr.addr, rdata, value));
+        fail($sformatf("read of %03h returned %08h, model %08h", transfer.addr, rdata, value));
       return;
     end
-    copy = model.write_local(tr.addr, tr.wdata, abandon, clear);
+    copy = model.write_local(transfer.addr, transfer.wdata, abandon, clear);
     if (copy)
       copy_changed_time = $realtime;
     settle_copy();
-    if (tr.addr == ADDR_CTRL && tr.wdata[0])
+    if (transfer.addr == ADDR_CTRL && transfer.wdata[0])
       irq_enable_time = $realtime;
     if (abandon) begin
       abandon_pending = 1'b1;
@@ -1074,7 +1074,7 @@ module qrx_tb;
     return value;
   endfunction
 
-  function automatic int window_sample(qrx_window w, int index);
+  function automatic int window_sample(qrx_window window, int index);
     int value;
     int bin;
     logic [31:0] p;
@@ -1084,7 +1084,7 @@ module qrx_tb;
       SIGNAL_RANDOM:
         return int'($urandom_range(4095)) - 2048;
       SIGNAL_FULL_SCALE: begin
-        p = model.sample_phase(w.settings.freq[0], w.settings.phase[0], index);
+        p = model.sample_phase(window.settings.freq[0], window.settings.phase[0], index);
         return (model.cosine(p) >= 0) ? 2047 : -2048;
       end
       default: ;
@@ -1092,8 +1092,8 @@ module qrx_tb;
     bin = index / SAMPLES_PER_BIN;
     value = 0;
     for (int t = 0; t < TONES; t++) begin
-      state = int'(w.tone_state[t]);
-      p = model.sample_phase(w.settings.freq[t], w.settings.phase[t], index) + signal_offset[t][state];
+      state = int'(window.tone_state[t]);
+      p = model.sample_phase(window.settings.freq[t], window.settings.phase[t], index) + signal_offset[t][state];
       part = longint'(signal_amplitude[t][state]) * model.cosine(p);
       if (signal_mode == SIGNAL_TONES && bin < ramp_bins)
         part = part * (bin + 1) / ramp_bins;
@@ -1105,20 +1105,20 @@ module qrx_tb;
   endfunction
 
   function automatic void drive_samples(longint next);
-    qrx_window w;
+    qrx_window window;
     int index;
-    w = null;
+    window = null;
     foreach (inflight[i])
       if (next >= inflight[i].accept_edge + WINDOW_DELAY && next <= inflight[i].last_edge)
-        w = inflight[i];
-    if (w == null) begin
+        window = inflight[i];
+    if (window == null) begin
       sample0 <= 12'(noise(background_level));
       sample1 <= 12'(noise(background_level));
       return;
     end
-    index = int'(2 * (next - w.accept_edge - WINDOW_DELAY));
-    sample0 <= 12'(window_sample(w, index));
-    sample1 <= 12'(window_sample(w, index + 1));
+    index = int'(2 * (next - window.accept_edge - WINDOW_DELAY));
+    sample0 <= 12'(window_sample(window, index));
+    sample1 <= 12'(window_sample(window, index + 1));
   endfunction
 
   // stimulus helpers
@@ -1165,24 +1165,24 @@ module qrx_tb;
       @(posedge hclk);
   endtask
 
-  task automatic ahb_run(qrx_ahb_transfer tr);
-    ahb_pending.push_back(tr);
-    while (!tr.done)
+  task automatic ahb_run(qrx_ahb_transfer transfer);
+    ahb_pending.push_back(transfer);
+    while (!transfer.done)
       @(posedge hclk);
   endtask
 
   task automatic reg_write(logic [11:0] addr, logic [31:0] data);
-    qrx_ahb_transfer tr;
-    tr = new(1'b1, addr, 1'b1, data);
-    ahb_run(tr);
+    qrx_ahb_transfer transfer;
+    transfer = new(1'b1, addr, 1'b1, data);
+    ahb_run(transfer);
   endtask
 
   task automatic reg_read(logic [11:0] addr, output logic [31:0] data, output bit error);
-    qrx_ahb_transfer tr;
-    tr = new(1'b1, addr, 1'b0, '0);
-    ahb_run(tr);
-    data = tr.rdata;
-    error = tr.error;
+    qrx_ahb_transfer transfer;
+    transfer = new(1'b1, addr, 1'b0, '0);
+    ahb_run(transfer);
+    data = transfer.rdata;
+    error = transfer.error;
   endtask
 
   task automatic reg_check(logic [11:0] addr);
@@ -1455,16 +1455,16 @@ module qrx_tb;
   endtask
 
   // puts a transfer on the bus for the next rising edge of hclk
-  task automatic present_next(qrx_ahb_transfer tr);
+  task automatic present_next(qrx_ahb_transfer transfer);
     do
       @(posedge hclk);
     while (addr_slot != null || data_slot != null || ahb_pending.size() > 0);
     #0.1;
-    addr_slot = tr;
+    addr_slot = transfer;
   endtask
 
-  task automatic wait_transfer(qrx_ahb_transfer tr);
-    while (!tr.done)
+  task automatic wait_transfer(qrx_ahb_transfer transfer);
+    while (!transfer.done)
       @(posedge hclk);
   endtask
 
@@ -1484,7 +1484,7 @@ module qrx_tb;
     wait_windows();
   endtask
 
-  // traffic from a random start: settings, shots of any label at any spacing
+  // traffic from a random start, with settings and shots of any label at any spacing
   task automatic random_traffic(int shots);
     longint target;
     int label;
@@ -1517,7 +1517,7 @@ module qrx_tb;
   task automatic test_registers();
     logic [31:0] data;
     bit error;
-    qrx_ahb_transfer tr;
+    qrx_ahb_transfer transfer;
     qrx_ahb_transfer burst [$];
     logic [11:0] unmapped [$];
 
@@ -1557,50 +1557,50 @@ module qrx_tb;
       logic [11:0] addr;
       addr = 12'($urandom_range(12'h19C)) & 12'hFFC;
       case ($urandom_range(5))
-        0: tr = new(1'b0, 12'($urandom), 1'($urandom_range(1)), $urandom);
-        1: tr = new(1'b1, addr, 1'b0, '0, 3'd2, 2'($urandom_range(1)));
-        2: tr = new(1'b1, addr, 1'b1, $urandom, 3'd2, 2'd3);
-        default: tr = new(1'b1, addr, 1'($urandom_range(1)) & (register_kind(addr, TONES) == REG_LOCAL),
+        0: transfer = new(1'b0, 12'($urandom), 1'($urandom_range(1)), $urandom);
+        1: transfer = new(1'b1, addr, 1'b0, '0, 3'd2, 2'($urandom_range(1)));
+        2: transfer = new(1'b1, addr, 1'b1, $urandom, 3'd2, 2'd3);
+        default: transfer = new(1'b1, addr, 1'($urandom_range(1)) & (register_kind(addr, TONES) == REG_LOCAL),
                           $urandom, 3'd2, 2'd2);
       endcase
-      if (tr.write && (tr.addr == ADDR_CTRL))
-        tr.wdata[9:8] = 2'b00;
-      burst.push_back(tr);
-      ahb_pending.push_back(tr);
+      if (transfer.write && (transfer.addr == ADDR_CTRL))
+        transfer.wdata[9:8] = 2'b00;
+      burst.push_back(transfer);
+      ahb_pending.push_back(transfer);
     end
     foreach (burst[i])
       wait_transfer(burst[i]);
     burst.delete();
 
-    // ERROR responses: sizes, misaligned and unmapped addresses, with no effect
+    // ERROR responses to sizes, misaligned and unmapped addresses, with no effect
     unmapped = '{12'h01C, 12'h020, 12'h0FC, 12'h114, 12'h118, 12'h11C, 12'h134, 12'h17C,
                  12'h180, 12'h190, 12'h200, 12'h7FC, 12'hFFC};
     foreach (unmapped[i]) begin
-      tr = new(1'b1, unmapped[i], 1'($urandom_range(1)), $urandom);
-      ahb_run(tr);
+      transfer = new(1'b1, unmapped[i], 1'($urandom_range(1)), $urandom);
+      ahb_run(transfer);
     end
     for (int size = 0; size < 8; size++) begin
       if (size == 2)
         continue;
-      tr = new(1'b1, ADDR_TONE_BASE, 1'b1, $urandom, 3'(size));
-      ahb_run(tr);
-      tr = new(1'b1, ADDR_CAL, 1'b0, '0, 3'(size));
-      ahb_run(tr);
+      transfer = new(1'b1, ADDR_TONE_BASE, 1'b1, $urandom, 3'(size));
+      ahb_run(transfer);
+      transfer = new(1'b1, ADDR_CAL, 1'b0, '0, 3'(size));
+      ahb_run(transfer);
     end
     for (int offset = 1; offset < 4; offset++) begin
-      tr = new(1'b1, ADDR_CAL + 12'(offset), 1'b1, $urandom);
-      ahb_run(tr);
-      tr = new(1'b1, ADDR_STATUS + 12'(offset), 1'b0, '0);
-      ahb_run(tr);
+      transfer = new(1'b1, ADDR_CAL + 12'(offset), 1'b1, $urandom);
+      ahb_run(transfer);
+      transfer = new(1'b1, ADDR_STATUS + 12'(offset), 1'b0, '0);
+      ahb_run(transfer);
     end
     for (int i = 0; i < 12; i++) begin
-      tr = new(1'b1, (i % 3 == 0) ? unmapped[i] : ADDR_CAL + 12'(i % 3), 1'($urandom_range(1)), $urandom,
+      transfer = new(1'b1, (i % 3 == 0) ? unmapped[i] : ADDR_CAL + 12'(i % 3), 1'($urandom_range(1)), $urandom,
                (i % 2) ? 3'd2 : 3'd1);
-      ahb_pending.push_back(tr);
-      burst.push_back(tr);
-      tr = new(1'b1, ADDR_TONE_BASE + 12'(4 * (i % 3)), 1'b0, '0);
-      ahb_pending.push_back(tr);
-      burst.push_back(tr);
+      ahb_pending.push_back(transfer);
+      burst.push_back(transfer);
+      transfer = new(1'b1, ADDR_TONE_BASE + 12'(4 * (i % 3)), 1'b0, '0);
+      ahb_pending.push_back(transfer);
+      burst.push_back(transfer);
     end
     foreach (burst[i])
       wait_transfer(burst[i]);
@@ -1612,9 +1612,9 @@ module qrx_tb;
     // writes during a register copy: the last one is used
     for (int t = 0; t < TONES; t++)
       set_tone(t, 32'h0800_0000 * (t + 1), '0, 0);
-    for (int w = 9; w > 3; w--) begin
-      tr = new(1'b1, ADDR_CAL, 1'b1, {19'd0, 5'd1, 1'b0, 7'(w - 1)});
-      ahb_pending.push_back(tr);
+    for (int length = 9; length > 3; length--) begin
+      transfer = new(1'b1, ADDR_CAL, 1'b1, {19'd0, 5'd1, 1'b0, 7'(length - 1)});
+      ahb_pending.push_back(transfer);
     end
     settle();
     ignored_shots(5);
@@ -1659,8 +1659,8 @@ module qrx_tb;
     wait_hclk(10);
     for (int a = 0; a < 12'h1A0; a += 4)
       if (register_kind(12'(a), TONES) == REG_CORE) begin
-        tr = new(1'b1, 12'(a), 1'($urandom_range(1)), $urandom);
-        ahb_run(tr);
+        transfer = new(1'b1, 12'(a), 1'($urandom_range(1)), $urandom);
+        ahb_run(transfer);
       end
     set_cal(3, 1);
     for (int t = 0; t < TONES; t++)
@@ -1709,7 +1709,7 @@ module qrx_tb;
   endtask
 
   task automatic test_reset_core();
-    qrx_ahb_transfer tr;
+    qrx_ahb_transfer transfer;
     qrx_ahb_transfer local_read;
     realtime length;
 
@@ -1730,9 +1730,9 @@ module qrx_tb;
       length = (i % 3 == 0) ? core_reset_min() : core_reset_min() + real'($urandom_range(40));
       rst_n = 1'b0;
       #(length);
-      tr = new(1'b1, (i % 2) ? ADDR_STATUS : ADDR_TONE_BASE + 12'(OFFSET_THRESH), 1'b0, '0);
+      transfer = new(1'b1, (i % 2) ? ADDR_STATUS : ADDR_TONE_BASE + 12'(OFFSET_THRESH), 1'b0, '0);
       local_read = new(1'b1, ADDR_CAL, 1'b0, '0);
-      present_next(tr);
+      present_next(transfer);
       ahb_pending.push_back(local_read);
       @(negedge hclk);
       #0.2;
@@ -1747,14 +1747,14 @@ module qrx_tb;
     // a core reset in each cycle of a core read
     for (int i = 0; i < 12; i++) begin
       ignored_shots(1 + i % 4);
-      tr = new(1'b1, (i % 3 == 0) ? ADDR_STATUS : ADDR_SHOT_IGNORED, 1'b0, '0);
-      ahb_pending.push_back(tr);
-      while (tr.accepted_at == 0)
+      transfer = new(1'b1, (i % 3 == 0) ? ADDR_STATUS : ADDR_SHOT_IGNORED, 1'b0, '0);
+      ahb_pending.push_back(transfer);
+      while (transfer.accepted_at == 0)
         @(posedge hclk);
       wait_hclk(i);
       #(real'($urandom_range(99)) / 100.0 * HCLK_PERIOD);
       core_reset(core_reset_min());
-      wait_transfer(tr);
+      wait_transfer(transfer);
       wait_ready();
     end
 
@@ -1808,7 +1808,7 @@ module qrx_tb;
   endtask
 
   task automatic test_reset_fabric();
-    qrx_ahb_transfer tr;
+    qrx_ahb_transfer transfer;
     qrx_ahb_transfer first_write;
 
     default_tones(18);
@@ -1842,14 +1842,14 @@ module qrx_tb;
 
     // an hclk reset in each cycle of a core read
     for (int i = 0; i < 12; i++) begin
-      tr = new(1'b1, (i % 2) ? ADDR_TONE_BASE + 12'(OFFSET_THRESH) : ADDR_STATUS, 1'b0, '0);
-      ahb_pending.push_back(tr);
-      while (tr.accepted_at == 0)
+      transfer = new(1'b1, (i % 2) ? ADDR_TONE_BASE + 12'(OFFSET_THRESH) : ADDR_STATUS, 1'b0, '0);
+      ahb_pending.push_back(transfer);
+      while (transfer.accepted_at == 0)
         @(posedge hclk);
       wait_hclk(i);
       #(real'($urandom_range(99)) / 100.0 * HCLK_PERIOD);
       fabric_reset(4);
-      wait_transfer(tr);
+      wait_transfer(transfer);
       reg_check(ADDR_CAL);
       wait_ready();
     end
@@ -2013,7 +2013,7 @@ module qrx_tb;
   endtask
 
   task automatic test_variance();
-    // identical shots: every variance is zero and the floor holds
+    // identical shots, so every variance is zero and the floor holds
     default_tones(0);
     reg_write(ADDR_CTRL, 32'h1);
     signal_mode = SIGNAL_IDENTICAL;
@@ -2067,21 +2067,23 @@ module qrx_tb;
     int bits [TONES_MAX];
     logic [31:0] data;
     bit error;
-    // strong quiet tone 0, weak noisy tone 3
-    default_tones(0);
-    signal_amplitude[0][0] = 700;
-    signal_amplitude[0][1] = 700;
+    // strong tone 0 and weak tone 3 in the same noise, scales set from the reported weight size
+    default_tones(12);
+    signal_amplitude[0][0] = 800;
+    signal_amplitude[0][1] = 800;
     signal_offset[0][1] = 32'h8000_0000;
-    signal_amplitude[3][0] = 12;
-    signal_amplitude[3][1] = 12;
+    signal_amplitude[3][0] = 3;
+    signal_amplitude[3][1] = 3;
     signal_offset[3][1] = 32'h6000_0000;
-    noise_level = 300;
+    noise_level = 60;
     reg_write(ADDR_CTRL, 32'h1);
     for (int pass = 0; pass < 3; pass++) begin
-      quick_calibration(16, 2);
+      quick_calibration(16, 4);
       for (int t = 0; t < TONES; t++) begin
         reg_read(ADDR_TONE_BASE + TONE_STRIDE * 12'(t) + 12'(OFFSET_KSTAT), data, error);
         bits[t] = int'(data[3:0]);
+        $display("calibration %0d tone %0d: largest weight %0d bits, %0d saturated and %0d zero bins",
+                 pass, t, bits[t], data[15:8], data[23:16]);
       end
       read_tone_status();
       stream_start();
@@ -2091,7 +2093,7 @@ module qrx_tb;
         logic [31:0] scale;
         reg_read(ADDR_TONE_BASE + TONE_STRIDE * 12'(t) + 12'(OFFSET_SCALE), scale, error);
         if (pass == 0)
-          set_scale(t, (bits[t] == 0) ? 24 : int'(scale) + 14 - bits[t]);
+          set_scale(t, (bits[t] == 0) ? int'(scale) + 15 : int'(scale) + 14 - bits[t]);
         else
           set_scale(t, 31);
       end

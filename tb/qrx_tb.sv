@@ -8,8 +8,10 @@ module qrx_tb;
   localparam realtime HCLK_PERIOD = 2.5;
   localparam realtime COPY_MARGIN = 250.0;
   localparam realtime IRQ_LATENCY = 50.0;
+  localparam realtime HRESET_DELAY = 0.4;
   localparam int SAMPLE_RING = 16384;
-  localparam int READY_EDGE_MIN = 6;
+  localparam int READY_EDGE = 15;
+  localparam int READY_HCLK = 11;
   localparam int REFRESH_LIMIT = 4096;
   localparam int SOLVE_MIN_QTR = 128;
 
@@ -141,6 +143,7 @@ module qrx_tb;
   realtime irq_enable_time;
   bit hclk_ready_known;
   int irq_writes;
+  realtime last_core_read_end;
   logic [31:0] pre_reset_values [logic [11:0]][$];
   qrx_ahb_transfer ahb_pending [$];
   qrx_ahb_transfer addr_slot;
@@ -282,6 +285,7 @@ module qrx_tb;
     irq_enable_time = 0;
     hclk_ready_known = 1'b0;
     irq_writes = 0;
+    last_core_read_end = -1.0;
     addr_slot = null;
     data_slot = null;
     error_first = 1'b0;
@@ -418,8 +422,10 @@ module qrx_tb;
       release_edge = n;
       change_allowed_until = n + 10;
     end
-    if (smp_ready == READY_NO && n >= release_edge + READY_EDGE_MIN)
+    if (smp_ready == READY_NO && n >= release_edge + READY_EDGE - 2)
       smp_ready = READY_UNKNOWN;
+    if (smp_ready == READY_UNKNOWN && n >= release_edge + READY_EDGE && fabric_up_at_release())
+      smp_ready = READY_YES;
 
     // shot control
     accept = 1'b0;
@@ -731,6 +737,11 @@ module qrx_tb;
       core_reads[i].reset_seen = 1'b1;
   end
 
+  // the times to ready count from the release of rst_n only when the register copy can start
+  function automatic bit fabric_up_at_release();
+    return hresetn === 1'b1 && hreset_rise_time + 8.0 * HCLK_PERIOD < rst_rise_time;
+  endfunction
+
   function automatic bit model_core_ready();
     return !core_in_reset;
   endfunction
@@ -744,7 +755,6 @@ module qrx_tb;
     copy_pending_at_reset = copy_dirty;
     copy_dirty = 1'b1;
     writes_in_flight = 0;
-    hclk_ready_known = 1'b0;
   end
 
   always @(posedge hresetn) begin
@@ -920,6 +930,10 @@ module qrx_tb;
 
   function automatic void accept_transfer(qrx_ahb_transfer transfer);
     transfer.accepted_at = $realtime;
+    transfer.reset_waits = 3 - $rtoi(($realtime - hreset_rise_time) / HCLK_PERIOD);
+    if (transfer.reset_waits < 0)
+      transfer.reset_waits = 0;
+    transfer.follows_core_read = last_core_read_end == $realtime;
     if (irq_write(transfer))
       irq_writes++;
     if (copy_write(transfer)) begin
@@ -944,7 +958,8 @@ module qrx_tb;
         transfer.expected = EXPECT_ERROR;
     end else if ($realtime < rst_rise_time + 2 * HCLK_PERIOD)
       transfer.expected = EXPECT_ERROR;
-    else if (hclk_ready_known)
+    else if (hclk_ready_known
+             || ($realtime >= rst_rise_time + READY_HCLK * HCLK_PERIOD && fabric_up_at_release()))
       transfer.expected = EXPECT_OKAY;
     else
       transfer.expected = EXPECT_EITHER;
@@ -952,6 +967,20 @@ module qrx_tb;
       allow_core_values(transfer);
       core_reads.push_back(transfer);
     end
+  endfunction
+
+  // 4 or 5 wait states for a core read, up to 7 right after another, plus those of the
+  // slave's own reset, which ends 3 cycles after the first cycle after hresetn
+  function automatic void check_core_waits(qrx_ahb_transfer transfer);
+    int least;
+    int most;
+    least = transfer.write ? 0 : 4;
+    most = (transfer.follows_core_read || transfer.write) ? 7 : 5;
+    least += transfer.reset_waits;
+    most += transfer.reset_waits;
+    if (transfer.waits < least || transfer.waits > most)
+      fail($sformatf("core %s of %03h took %0d wait states", transfer.write ? "write" : "read",
+                     transfer.addr, transfer.waits));
   endfunction
 
   function automatic void remove_core_read(qrx_ahb_transfer transfer);
@@ -991,6 +1020,10 @@ module qrx_tb;
       return;
     end
     if (transfer.core) begin
+      if (!error && !transfer.reset_seen)
+        check_core_waits(transfer);
+      if (!error && !transfer.write)
+        last_core_read_end = $realtime;
       if (error) begin
         if (transfer.expected == EXPECT_OKAY && !transfer.reset_seen)
           fail($sformatf("core access at %03h ended ERROR while the core was ready", transfer.addr));
@@ -1014,6 +1047,9 @@ module qrx_tb;
       fail($sformatf("access to %03h ended ERROR", transfer.addr));
       return;
     end
+    if (transfer.waits != transfer.reset_waits)
+      fail($sformatf("access to %03h took %0d wait states, expected %0d", transfer.addr,
+                     transfer.waits, transfer.reset_waits));
     if (!transfer.write) begin
       if (transfer.addr == ADDR_IRQ && rdata === 32'h1 && !model.irq_kernel && solve_active && !end_known
           && transfer.accepted_at >= solve_lo)
@@ -1302,7 +1338,8 @@ module qrx_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
     #(16.0 * smp_period + 0.1);
-    @(negedge hclk);
+    @(posedge hclk);
+    #(HRESET_DELAY);
     hresetn = 1'b1;
     #(0.37);
     rst_n = 1'b1;
@@ -1450,7 +1487,8 @@ module qrx_tb;
     hresetn = 1'b0;
     repeat (cycles)
       @(posedge hclk);
-    @(negedge hclk);
+    @(posedge hclk);
+    #(HRESET_DELAY);
     hresetn = 1'b1;
   endtask
 
@@ -1831,7 +1869,7 @@ module qrx_tb;
                         (i % 2) ? {19'd0, 5'd1, 1'b0, 7'(35 + i)} : $urandom);
       #0.1;
       addr_slot = first_write;
-      @(negedge hclk);
+      #(HRESET_DELAY - 0.1);
       hresetn = 1'b1;
       wait_transfer(first_write);
       reg_check(first_write.addr);
@@ -1923,7 +1961,8 @@ module qrx_tb;
             #(offset);
           hresetn = 1'b0;
           #(fabric_length);
-          @(negedge hclk);
+          @(posedge hclk);
+          #(HRESET_DELAY);
           hresetn = 1'b1;
         end
       join

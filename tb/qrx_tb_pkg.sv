@@ -21,6 +21,8 @@ package qrx_tb_pkg;
     response_e expected;
     bit core;
     bit reset_seen;
+    int reset_waits;
+    bit follows_core_read;
     logic [31:0] allowed [$];
 
     function new(bit select, logic [11:0] addr, bit write, logic [31:0] wdata,
@@ -40,6 +42,8 @@ package qrx_tb_pkg;
       expected = EXPECT_OKAY;
       core = 1'b0;
       reset_seen = 1'b0;
+      reset_waits = 0;
+      follows_core_read = 1'b0;
     endfunction
 
     function void allow(logic [31:0] value);

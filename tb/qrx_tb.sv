@@ -1754,6 +1754,8 @@ module qrx_tb;
     default_tones(18);
     reg_write(ADDR_CTRL, 32'h1);
     quick_calibration(4, 1);
+    set_tone(1, 32'h0C00_0000, 32'h0, 18);
+    quick_calibration(8, 1);
     set_cal(6, 1);
     settle();
 
@@ -1829,20 +1831,27 @@ module qrx_tb;
     #(12000.0 * smp_period);
     reg_check(ADDR_IRQ);
 
-    // the first shot after a core reset takes the programmed settings
+    // both kernel halves written before a core reset, so that neither is used after it until
+    // a solve has rewritten it
     for (int t = 0; t < TONES; t++)
       set_tone(t, 32'h0512_3456 * (t + 1), 32'h4000_0000 * t, 17);
+    quick_calibration(5, 1);
+    quick_calibration(7, 1);
+
+    // the first shot after a core reset takes the programmed settings, and live shots go on
+    // through the solve
     set_cal(3, 1);
     reg_write(ADDR_IRQ, 32'h1);
     rst_n = 1'b0;
     #(core_reset_min());
     rst_n = 1'b1;
-    wait_ready();
-    calibrate(3, 1, 6);
-    read_tone_status();
+    stream_labels = '{1, 2, 2, 1};
     stream_start();
+    stream_labels_done();
+    wait_solve();
     wait_edges(300);
     stream_stop();
+    read_tone_status();
   endtask
 
   task automatic test_reset_fabric();

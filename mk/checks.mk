@@ -1,0 +1,70 @@
+# the project's own sign-off scripts, run from the repository root
+
+include tools/checks.mk
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_RESULTS ?= build/flow/results/asap7/qrx/base
+SIGNOFF_OUT  ?= build/signoff/qrx
+CHECK_DIR    ?= build/checks
+
+# the routed layout once it exists, else the clock tree database
+FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_DB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/4_cts.odb)
+
+# sign-off's SPEF of a corner is used only where it is newer than the database
+find_spef = spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; test -f $$spef -a $$spef -nt $(1) || spef=
+
+# the final netlist, else one written from the placed database
+SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(CHECK_DIR)/netlist/3_place.v)
+
+CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+	asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+MACRO_MODELS = rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_128x64.sv
+
+# A run passes when it exits 0 and prints its closing PASS line, so a crash that exits 0 still fails.
+check_log = grep -E '^(PASS|FAIL)' $(1); grep -q '^PASS: ' $(1)
+
+.PHONY: checks check-clocks check-vt check-scan check-xprop crossing-report
+
+checks: check-clocks check-vt check-scan check-xprop crossing-report
+
+check-clocks:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for corner in SS FF; do \
+	  $(call find_spef,$(CLOCK_DB)); \
+	  CHECK_DB=$(CLOCK_DB) CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
+	    $(call run_layout_script,scripts/check_clocks.tcl) > $(CHECK_DIR)/clocks_$$corner.log 2>&1 || status=1; \
+	  { $(call check_log,$(CHECK_DIR)/clocks_$$corner.log); } || status=1; \
+	done; exit $$status
+
+check-vt:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DB=$(FINAL_DB) $(call run_layout_script,scripts/check_vt.tcl) > $(CHECK_DIR)/vt.log 2>&1; \
+	  status=$$?; $(call check_log,$(CHECK_DIR)/vt.log) && exit $$status
+
+$(CHECK_DIR)/netlist/3_place.v: $(FLOW_RESULTS)/3_place.odb scripts/write_netlist.tcl scripts/read_layout.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$< CHECK_NETLIST=$@ $(call run_layout_script,scripts/write_netlist.tcl) > $(@D)/write.log 2>&1 \
+	  || { tail -5 $(@D)/write.log; exit 1; }
+
+# The platform has behavioural models of the RVT cells only. LVT and SLVT cells have the same
+# function, so a copy of the netlist names the RVT models for them.
+$(CHECK_DIR)/netlist/qrx_sim.v: $(SCAN_NETLIST)
+	@mkdir -p $(@D)
+	sed -E 's/(_ASAP7_75t)_S?L\b/\1_R/g' $< > $@
+
+$(CHECK_DIR)/scan/chains.mem: $(SCAN_NETLIST) scripts/scan_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py $< $@
+
+check-scan: $(CHECK_DIR)/netlist/qrx_sim.v $(CHECK_DIR)/scan/chains.mem
+	@$(call run_netlist_bench,scan_shift_tb,$(CELL_MODELS) $(MACRO_MODELS) $< tests/scan/scan_shift_tb.sv \
+	  +chains=$(CHECK_DIR)/scan/chains.mem) > $(CHECK_DIR)/scan/shift.log 2>&1; \
+	  status=$$?; $(call check_log,$(CHECK_DIR)/scan/shift.log) && exit $$status
+
+check-xprop: $(CHECK_DIR)/netlist/qrx_sim.v
+	@mkdir -p $(CHECK_DIR)/xprop
+	@$(call run_netlist_bench,xprop_tb,$(CELL_MODELS) $(MACRO_MODELS) $< tests/xprop/xprop_tb.sv) \
+	  > $(CHECK_DIR)/xprop/xprop.log 2>&1; \
+	  status=$$?; $(call check_log,$(CHECK_DIR)/xprop/xprop.log) && exit $$status

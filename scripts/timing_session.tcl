@@ -1,0 +1,85 @@
+# sourced by check_clocks.tcl and crossing_report.tcl, one corner a session
+# CHECK_DB names a .odb or .def, CHECK_CORNER is SS or FF, CHECK_SPEF is optional
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
+
+foreach name {CHECK_DB CHECK_CORNER} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    error "$name is not set"
+  }
+}
+set database $::env(CHECK_DB)
+set corner $::env(CHECK_CORNER)
+if { $corner ni {SS FF} } {
+  error "CHECK_CORNER is $corner, not SS or FF"
+}
+
+# libraries of this corner only
+set library_dir $platform/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach library [list \
+      asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+      asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+    read_liberty $library_dir/$library
+  }
+}
+# the memories have a typical view only, which the constraints derate by 10%
+read_liberty $library_dir/fakeram_256x64.lib
+read_liberty $library_dir/fakeregfile_128x64.lib
+
+source $root/scripts/read_layout.tcl
+
+set ::clock_tree_built 1
+read_sdc $root/constraints/qrx_func.sdc
+
+# parasitics: the given SPEF, else extraction of a routed layout, else placement estimates
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getWire] != "NULL" } {
+    set routed 1
+    break
+  }
+}
+if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "" } {
+  if { ![file exists $::env(CHECK_SPEF)] } {
+    error "no SPEF $::env(CHECK_SPEF)"
+  }
+  read_spef $::env(CHECK_SPEF)
+  set parasitics "read from [file tail $::env(CHECK_SPEF)]"
+} elseif { $routed } {
+  source $platform/setRC.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set parasitics "extracted from the routed wires"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+puts "timing: [file tail $database] at $corner, parasitics $parasitics"
+
+sta::find_timing
+
+# late arrival of the rising clock edge, in ps from the clk_smp port edge
+proc clock_arrival { pin } {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if { $path eq "NULL" } {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr { [$path arrival] * 1e12 }]
+}
+
+# register and memory clock pins of one clock
+proc clock_sinks { clock } {
+  set sinks [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*"]] {
+    if { [get_property $pin direction] eq "input" && $clock in [lmap c [get_property $pin clocks] { get_name $c }] } {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}

@@ -98,7 +98,6 @@ module qrx_tb;
   // clk_smp side
   longint edge_index;
   bit core_in_reset;
-  longint reset_first_edge;
   longint release_edge;
   longint change_allowed_until;
   int smp_ready;
@@ -135,7 +134,6 @@ module qrx_tb;
   qrx_window ambiguous_windows [$];
 
   // hclk side
-  longint hclk_cycle;
   realtime rst_fall_time;
   realtime rst_rise_time;
   realtime hreset_fall_time;
@@ -248,7 +246,6 @@ module qrx_tb;
     model = new(TONES);
     edge_index = 0;
     core_in_reset = 1'b1;
-    reset_first_edge = 0;
     release_edge = 0;
     change_allowed_until = 0;
     smp_ready = READY_NO;
@@ -277,7 +274,6 @@ module qrx_tb;
     refresh_observable = 1'b0;
     refresh_reported = 1'b0;
     last_refresh = 0;
-    hclk_cycle = 0;
     rst_fall_time = 0;
     rst_rise_time = 0;
     hreset_fall_time = 0;
@@ -468,7 +464,6 @@ module qrx_tb;
 
   function automatic void enter_core_reset(longint n);
     core_in_reset = 1'b1;
-    reset_first_edge = n;
     for (int i = expected.size() - 1; i >= 0; i--) begin
       if (expected[i].due_edge > n + 2)
         expected.delete(i);
@@ -728,7 +723,7 @@ module qrx_tb;
       addr = 12'(a);
       if (register_kind(addr, TONES) == REG_CORE) begin
         probe = new(1'b1, addr, 1'b0, '0);
-        if (model_core_ready())
+        if (!core_in_reset)
           allow_core_values(probe);
         pre_reset_values[addr] = probe.allowed;
       end
@@ -740,10 +735,6 @@ module qrx_tb;
   // the times to ready count from the release of rst_n only when the register copy can start
   function automatic bit fabric_up_at_release();
     return hresetn === 1'b1 && hreset_rise_time + 8.0 * HCLK_PERIOD < rst_rise_time;
-  endfunction
-
-  function automatic bit model_core_ready();
-    return !core_in_reset;
   endfunction
 
   always @(posedge rst_n)
@@ -819,10 +810,8 @@ module qrx_tb;
   endfunction
 
   // AHB master, sampling at the rising edge and driving at the falling edge
-  always @(posedge hclk) begin
-    hclk_cycle++;
+  always @(posedge hclk)
     ahb_edge();
-  end
 
   function automatic void ahb_edge();
     bit ready_now;

@@ -64,7 +64,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 4,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -3,15 +3,19 @@ include tools/flow.mk
 CONFIG := signoff/qrx.toml
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: all ci bench mutants place check-floorplan early
+.PHONY: all ci bench function mutants place check-floorplan early
 
 all: ci
 
 # landing checks
-ci: bench place check-floorplan early
+ci: function place check-floorplan eqcheck-placed early
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# the bench with its coverage and mutants
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants

@@ -516,5 +516,24 @@ set pin_layers [lsort -unique [concat {*}[lmap {type layers} $supply_pins { dict
 report [expr { [dict exists $straps POWER] && [dict exists $straps GROUND] && $pin_layers eq "M7" }] m7_supply \
   "[expr { [dict exists $straps POWER] ? [dict get $straps POWER] : 0 }] VDD and [expr { [dict exists $straps GROUND] ? [dict get $straps GROUND] : 0 }] VSS shapes on M7 outside the columns, supply pins on [join $pin_layers ,]"
 
+# supply connections
+set unconnected 0
+set supply_insts 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type ni {POWER GROUND} } {
+      continue
+    }
+    incr supply_insts
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne $type } {
+      incr unconnected
+    }
+  }
+}
+report [expr { $supply_insts > 0 && $unconnected == 0 }] supply_pins \
+  "$unconnected of $supply_insts cell and macro supply pins not on a supply net of their kind"
+
 puts "[expr { $failures ? "FAIL" : "PASS" }]: $failures of the floorplan and scan checks missed"
 exit [expr { $failures ? 1 : 0 }]

@@ -32,9 +32,18 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
-.PHONY: flow-floorplan flow-place flow-clean
-flow-floorplan flow-place: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+.PHONY: flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish flow-clean
+flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) $(patsubst flow-%,%,$@)
+
+# hand-off LEF, written by laypnr because the final database is its own
+.PHONY: flow-lef
+flow-lef: $(FLOW_RESULTS)/qrx.lef
+
+$(FLOW_RESULTS)/qrx.lef: $(FLOW_RESULTS)/6_final.odb scripts/handoff_lef.tcl
+	RESULTS_DIR=$(FLOW_RESULTS) laypnr -threads $(FLOW_CORES) -exit scripts/handoff_lef.tcl
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+-include $(QRX_ROOT)/tools/eqcheck/placed.mk

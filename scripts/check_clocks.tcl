@@ -15,6 +15,8 @@ proc report { ok name value limit detail } {
 
 # arrivals at every sink
 # The skew of a domain is the spread over all its sinks, which bounds every launch and capture pair.
+# The divider flops are clocked near the root on purpose and are left out.
+puts "clock generators left out: [join [lsort [dict keys $clock_generators]] {, }]"
 set arrival [dict create]
 set domain [dict create]
 foreach clock {clk_smp clk_half clk_qtr hclk} {
@@ -37,8 +39,8 @@ foreach clock {clk_smp clk_half clk_qtr hclk} {
   }
   set skew [expr { [lindex $latest 0] - [lindex $earliest 0] }]
   report [expr { $skew <= $skew_limit }] "skew_${clock}_$corner" $skew $skew_limit \
-    [format "%d sinks, %.1f to %.1f ps, latest %s" [llength $sinks] [lindex $earliest 0] [lindex $latest 0] \
-      [lindex $latest 1]]
+    [format "%d sinks, %.1f to %.1f ps, earliest %s, latest %s" [llength $sinks] [lindex $earliest 0] \
+      [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1]]
   if { [dict exists $insertion_limits $clock] } {
     set limit [dict get $insertion_limits $clock]
     report [expr { [lindex $latest 0] <= $limit }] "insertion_${clock}_$corner" [lindex $latest 0] $limit \

@@ -54,6 +54,13 @@ if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "" } {
   source $platform/setRC.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # The router's timer sees an extraction only once it is read back as SPEF, so it goes
+  # through a scratch file, which OpenROAD's timer reads the same way.
+  set extracted [file join $root build checks parasitics [pid]_$corner.spef]
+  file mkdir [file dirname $extracted]
+  write_spef $extracted
+  read_spef $extracted
+  file delete $extracted
   set parasitics "extracted from the routed wires"
 } else {
   source $platform/setRC.tcl
@@ -73,13 +80,32 @@ proc clock_arrival { pin } {
   return [expr { [$path arrival] * 1e12 }]
 }
 
-# register and memory clock pins of one clock
-proc clock_sinks { clock } {
-  set sinks [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]
-  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*"]] {
-    if { [get_property $pin direction] eq "input" && $clock in [lmap c [get_property $pin clocks] { get_name $c }] } {
-      lappend sinks $pin
+# registers that generate a divided clock belong to the tree above it
+set clock_generators [dict create]
+foreach clock [all_clocks] {
+  if { [get_property $clock is_generated] } {
+    foreach source [get_property $clock sources] {
+      foreach start [sta::get_fanin -to $source -startpoints_only -flat] {
+        dict set clock_generators [get_full_name $start] 1
+      }
     }
   }
-  return $sinks
+}
+
+# register and memory clock pins of one clock, clock generators aside
+proc clock_sinks { clock } {
+  global clock_generators
+  set sinks [dict create]
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*"]] {
+    if { [get_property $pin direction] eq "input" && $clock in [lmap c [get_property $pin clocks] { get_name $c }] } {
+      lappend pins $pin
+    }
+  }
+  foreach pin $pins {
+    if { ![dict exists $clock_generators [get_full_name $pin]] } {
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+  return [dict values $sinks]
 }

@@ -68,3 +68,14 @@ check-xprop: $(CHECK_DIR)/netlist/qrx_sim.v
 	@$(call run_netlist_bench,xprop_tb,$(CELL_MODELS) $(MACRO_MODELS) $< tests/xprop/xprop_tb.sv) \
 	  > $(CHECK_DIR)/xprop/xprop.log 2>&1; \
 	  status=$$?; $(call check_log,$(CHECK_DIR)/xprop/xprop.log) && exit $$status
+
+# each corner in a session of its own, then the document from both tables
+crossing-report:
+	@mkdir -p $(CHECK_DIR)/crossings
+	@for corner in SS FF; do \
+	  $(call find_spef,$(FINAL_DB)); \
+	  CROSSING_DIR=$(CHECK_DIR)/crossings CHECK_DB=$(FINAL_DB) CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
+	    $(call run_layout_script,scripts/crossing_report.tcl) > $(CHECK_DIR)/crossings/$$corner.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/crossings/$$corner.log; exit 1; }; \
+	done
+	@CROSSING_DIR=$(CHECK_DIR)/crossings CROSSING_DOC=doc/crossing_report.rst tclsh scripts/crossing_report.tcl

@@ -42,6 +42,7 @@ export PDN_TCL              = $(QRX_HOOKS)/pdn.tcl
 export POST_PDN_TCL         = $(QRX_HOOKS)/floorplan_def.tcl
 
 # routing layers
+# M1 holds the cell pins and the followpins, so routing starts on M2
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
@@ -50,12 +51,34 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY          = 0.58
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(QRX_HOOKS)/clock_unit.tcl
 export POST_GLOBAL_PLACE_TCL  = $(QRX_HOOKS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(QRX_HOOKS)/placed.tcl
+
+# clock tree
+export PRE_CTS_TCL            = $(QRX_HOOKS)/clock_tree.tcl
+export QRX_CLOCK_DELAY_CELL   = BUFx4f_ASAP7_75t_L
+export QRX_DIVIDER_DRIVE      = 4
+export QRX_MEMORY_CLOCK_CELL  = BUFx6f_ASAP7_75t_L
+export CTS_ARGS               = -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 \
+                                -buf_list {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+# repair after the tree, with the constraints read again under a name the stage keeps
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(QRX_HOOKS)/clock_repair.tcl
+export QRX_SDC_FILE          := $(SDC_FILE)
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL   = $(QRX_HOOKS)/route_layers.tcl
 
 # a changed hook restarts the flow at the stage that runs it
 QRX_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(QRX_RESULTS)/2_1_floorplan.odb: $(QRX_HOOKS)/floorplan.tcl $(QRX_HOOKS)/scan_swap.tcl
 $(QRX_RESULTS)/2_4_floorplan_pdn.odb: $(QRX_HOOKS)/floorplan_def.tcl
-$(QRX_RESULTS)/3_3_place_gp.odb: $(QRX_HOOKS)/scan_stitch.tcl $(QRX_HOOKS)/scan_domains.tcl
+$(QRX_RESULTS)/3_3_place_gp.odb: $(QRX_HOOKS)/scan_stitch.tcl $(QRX_HOOKS)/scan_domains.tcl \
+  $(QRX_HOOKS)/clock_unit.tcl $(QRX_HOOKS)/clock_query.tcl
 $(QRX_RESULTS)/3_5_place_dp.odb: $(QRX_HOOKS)/placed.tcl
+$(QRX_RESULTS)/4_1_cts.odb: $(QRX_HOOKS)/clock_tree.tcl $(QRX_HOOKS)/clock_repair.tcl $(QRX_HOOKS)/clock_query.tcl
+$(QRX_RESULTS)/5_1_grt.odb: $(QRX_HOOKS)/route_layers.tcl

@@ -1,5 +1,6 @@
 # run from the repository root: QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
 # the image is drawn without -gui, because save_image under -gui wrote no file here
+# LAYOUT_STAGE=routed draws the routed layout instead of the placed one
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results [expr { [info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) :
@@ -12,16 +13,18 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
-read_def $results/3_place.def
+set stage [expr { [info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "placed" }]
+set def [dict get {placed 3_place.def routed 6_final.def} $stage]
+read_def $results/$def
 
 # cells, memories, M7 columns and supply straps, without the lower grid
 # Cells vanish from the picture below about 900 pixels across, and at that size the full
 # colour image is twice the size allowed in doc/, so it is written again with a few colours
-set full $results/3_place_full.png
+set full $results/qrx_${stage}_full.png
 save_image -width 900 \
   -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
   -display_option {Layers/M5 false} -display_option {Layers/M6 false} \
   -display_option {Misc/Instances/names false} \
   $full
 file mkdir $root/doc/images
-exec python3 $root/scripts/png_palette.py $full $root/doc/images/qrx_placed.png 4
+exec python3 $root/scripts/png_palette.py $full $root/doc/images/qrx_$stage.png 4

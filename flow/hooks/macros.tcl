@@ -52,7 +52,10 @@ foreach tone [dict keys [dict get $memories sum]] {
   set power [dict get $memories power $tone]
   set width [[$sum getMaster] getWidth]
   set height [[$sum getMaster] getHeight]
-  set x [expr { $stats_west + ($tone % 2) * (2 * $width + $channel) }]
+  # The two pairs abut back to back. A memory is no whole number of sites wide, so the
+  # second pair moves one site further east, which opens the 20 nm gap that rounding left
+  # between them to 74 nm and clears the M4 spacing and corner rules.
+  set x [expr { $stats_west + ($tone % 2) * (2 * $width + $channel + $site_width) }]
   if { $tone < 2 } {
     set y [$core yMin]
   } else {

@@ -1,6 +1,3 @@
-# With CHECK_CORNER set, runs in the timer and writes that corner's paths to CROSSING_DIR.
-# Without it, runs in tclsh and writes CROSSING_DOC from the SS and FF tables.
-
 set clocks {clk_smp clk_half clk_qtr}
 set worst_listed 3
 
@@ -9,6 +6,8 @@ if { ![info exists ::env(CROSSING_DIR)] || $::env(CROSSING_DIR) eq "" } {
 }
 set table_dir $::env(CROSSING_DIR)
 
+# Each corner is timed in a session of its own and leaves a table. A last run in tclsh,
+# without CHECK_CORNER, writes the document from both tables.
 if { [info exists ::env(CHECK_CORNER)] && $::env(CHECK_CORNER) ne "" } {
   source [file join [file dirname [info script]] timing_session.tcl]
 

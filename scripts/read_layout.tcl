@@ -1,4 +1,4 @@
-# reads $database, a .odb or a .def, with the platform's LEF views for a DEF
+# a DEF needs the platform's LEF views, a database holds its own
 
 if { ![file exists $database] } {
   error "no database $database"

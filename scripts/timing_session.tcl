@@ -1,6 +1,3 @@
-# sourced by check_clocks.tcl and crossing_report.tcl, one corner a session
-# CHECK_DB names a .odb or .def, CHECK_CORNER is SS or FF, CHECK_SPEF is optional
-
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
 

@@ -48,3 +48,11 @@ placement, and all figures rest on the typical-only memory views.
      - 
      - 
      - 10,820
+   * - `Trial placement <trial_placement.rst>`_, TONES = 4
+     - detailed placement
+     - +0.029
+     - 0
+     - not timed
+     - 
+     - 
+     - 15,480

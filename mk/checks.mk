@@ -6,6 +6,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_RESULTS ?= build/flow/results/asap7/qrx/base
 SIGNOFF_OUT  ?= build/signoff/qrx
 CHECK_DIR    ?= build/checks
+CROSSING_DOC ?= doc/crossing_report.rst
 
 # the routed layout once it exists, else the clock tree database
 FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
@@ -78,4 +79,4 @@ crossing-report:
 	    $(call run_layout_script,scripts/crossing_report.tcl) > $(CHECK_DIR)/crossings/$$corner.log 2>&1 \
 	    || { tail -5 $(CHECK_DIR)/crossings/$$corner.log; exit 1; }; \
 	done
-	@CROSSING_DIR=$(CHECK_DIR)/crossings CROSSING_DOC=doc/crossing_report.rst tclsh scripts/crossing_report.tcl
+	@CROSSING_DIR=$(CHECK_DIR)/crossings CROSSING_DOC=$(CROSSING_DOC) tclsh scripts/crossing_report.tcl

@@ -155,6 +155,9 @@ append text [paragraph "The three synchronous clocks ([literal clk_smp], [litera
   path to it. Slack is in ps."]
 if { $ss_parasitics eq $ff_parasitics } {
   set parasitics_text "Parasitics were $ss_parasitics at both corners."
+} elseif { !$estimate } {
+  set parasitics_text "Parasitics were read from the sign-off extraction\
+    ([literal [string range $ss_parasitics 10 end]] and [literal [string range $ff_parasitics 10 end]])."
 } else {
   set parasitics_text "Parasitics were $ss_parasitics at SS and $ff_parasitics at FF."
 }

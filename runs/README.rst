@@ -56,3 +56,11 @@ placement, and all figures rest on the typical-only memory views.
      - 
      - 
      - 15,480
+   * - `First routed layout and sign-off <first_signoff.rst>`_
+     - sign-off, routed
+     - +0.036
+     - 0.0
+     - -0.052 (shift), +0.007 (func)
+     - 0
+     - 0
+     - 15,815

@@ -372,10 +372,9 @@ also a rising edge of ``clk_half`` and of ``clk_smp``, which is what the
 constraints' divide-by-2 and divide-by-4 clocks assume. A counter divider
 would make ``clk_qtr`` rise on a falling edge of ``clk_half`` and halve the
 real time on those crossings. A testbench assertion checks the edge
-alignment. While ``rst_n`` is low, the divider runs until the ``clk_half`` and
-``clk_qtr`` synchronizers have clocked the reset in, and then stops with both
-clocks low. It restarts from zero, so both divided clocks rise at its first
-edge.
+alignment. While the ``clk_smp`` domain's reset is asserted, the divider is
+held with both clocks low. It restarts from zero, so both divided clocks rise
+at its first edge.
 
 Each of the four functional roots (``clk_smp``, ``clk_half``, ``clk_qtr``,
 ``hclk``) passes through a clock mux (``qrx_clock_mux``) that selects
@@ -474,11 +473,14 @@ domain is in reset, so a reset on one side cannot change data that the
 other side is capturing.
 
 Release of the core reset. The ``clk_smp`` synchronizer releases first and
-restarts the divider. The ``clk_half`` and ``clk_qtr`` domains then take
-three edges of their clock in reset and leave it. The ``clk_smp`` domain
-reset is the registered OR of the three synchronizer outputs, so it leaves
-last, and no core unit reads an output of a divided domain that has not been
-reset. The core then raises its first status bit (``core_up``), which reaches
+restarts the divider. The resets of the ``clk_half`` and ``clk_qtr`` domains
+are registers on ``clk_smp`` driven by that synchronizer and a release
+counter, so they are known from the first ``clk_smp`` edge of a reset, even
+from a power-up state in which the divided clocks are unknown. They fall at
+the 9th ``clk_smp`` edge after release, a falling edge of ``clk_half``, after
+three ``clk_half`` and two ``clk_qtr`` edges in reset. The ``clk_smp``
+domain's reset falls at the 14th edge, so it leaves last, and no core unit
+reads an output of a divided domain that has not been reset. The core then raises its first status bit (``core_up``), which reaches
 ``hclk`` through a synchronizer and qualifies all signals from the core
 there. The first register copy after that raises ``STATUS.READY``, and shots
 and core register accesses are accepted only from then on. Two bits are
@@ -520,10 +522,8 @@ the table shows for each item.
        with the reset asserted
      - 3 of 16 ``clk_smp`` cycles
    * - divided clocks
-     - one ``clk_qtr`` edge to clock the reset into its retiming flip-flop
-       (up to 4 ``clk_smp`` cycles), one cycle to see all three resets and
-       one to stop the divider
-     - 6 of 16 ``clk_smp`` cycles
+     - one edge for the retiming flip-flop and one to stop the divider
+     - 2 of 16 ``clk_smp`` cycles
    * - ``clk_smp`` datapath, which has no reset
      - the input register and 13 stages refilled, so that no value from
        before the reset is left when it ends

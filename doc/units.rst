@@ -49,7 +49,7 @@ Hierarchy
      - any
      - two-flop synchronizer wrapper
    * - ``qrx_reset_sync``
-     - any
+     - clk_smp, hclk
      - reset synchronizer: asynchronous assertion, release on its clock,
        then one retiming flip-flop
 
@@ -83,11 +83,13 @@ capturing clock does not share, so that both see the same value. Crossings
 from the divided clocks into ``clk_smp``, and between ``clk_half`` and
 ``clk_qtr``, have no such restriction.
 
-On release of ``rst_n`` the divider restarts with ``clk_half`` and
-``clk_qtr`` rising on the same edge. ``half_rst`` and ``qtr_rst`` hold
-their domains in reset for the first three edges of their own clock, and
-``smp_rst`` falls one ``clk_smp`` cycle after ``qtr_rst``, at the 14th
-``clk_smp`` edge after release.
+While ``rst_n`` is low the divider is held with both clocks low. On release
+it restarts at the 4th ``clk_smp`` edge with ``clk_half`` and ``clk_qtr``
+rising on the same edge. ``half_rst`` and ``qtr_rst`` are ``clk_smp``
+registers, so they are known from the first edge of a reset. They fall at
+the 9th edge after release, where ``clk_half`` falls, after three
+``clk_half`` and two ``clk_qtr`` edges in reset. ``smp_rst`` falls at the
+14th ``clk_smp`` edge after release.
 
 Core boundary
 -------------

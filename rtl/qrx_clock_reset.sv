@@ -17,7 +17,7 @@ module qrx_clock_reset (
 
   logic div_half;
   logic div_qtr;
-  logic div_run;
+  logic [3:0] release_count;
   logic core_rst;
 
   // functional roots
@@ -37,13 +37,13 @@ module qrx_clock_reset (
 
   // divider
   always_ff @(posedge root_smp) begin
-    if (div_run) begin
+    if (core_rst) begin
+      div_half <= 1'b0;
+      div_qtr <= 1'b0;
+    end else begin
       div_half <= !div_half;
       if (!div_half)
         div_qtr <= !div_qtr;
-    end else begin
-      div_half <= 1'b0;
-      div_qtr <= 1'b0;
     end
   end
 
@@ -68,18 +68,6 @@ module qrx_clock_reset (
     .rst       (core_rst)
   );
 
-  qrx_reset_sync u_sync_half (
-    .clk       (root_half),
-    .raw_rst_n (rst_n),
-    .rst       (half_rst)
-  );
-
-  qrx_reset_sync u_sync_qtr (
-    .clk       (root_qtr),
-    .raw_rst_n (rst_n),
-    .rst       (qtr_rst)
-  );
-
   qrx_reset_sync u_sync_hclk (
     .clk       (root_hclk),
     .raw_rst_n (hresetn),
@@ -87,19 +75,22 @@ module qrx_clock_reset (
   );
 
   // reset sequencing
-  // The divider keeps running in reset until clk_half and clk_qtr have
-  // clocked their reset in, because the retiming flops need an edge.
-  // It restarts from zero, so both divided clocks rise on the first edge.
+  // The divided domains take their reset from clk_smp registers, so it is
+  // known from the first clk_smp edge of a reset, whatever state the divider
+  // powered up in. The divider restarts from zero at release, and half_rst
+  // and qtr_rst fall at an edge where clk_half falls, after three clk_half
+  // and two clk_qtr edges in reset. clk_smp leaves reset last.
   always_ff @(posedge root_smp) begin
-    if (core_rst && half_rst && qtr_rst)
-      div_run <= 1'b0;
-    else
-      div_run <= 1'b1;
+    if (core_rst)
+      release_count <= 4'd0;
+    else if (release_count != 4'd10)
+      release_count <= release_count + 4'd1;
   end
 
-  // clk_smp leaves reset after both divided domains
   always_ff @(posedge root_smp) begin
-    smp_rst <= core_rst || half_rst || qtr_rst;
+    half_rst <= core_rst || release_count < 4'd5;
+    qtr_rst <= core_rst || release_count < 4'd5;
+    smp_rst <= core_rst || release_count < 4'd10;
   end
 
   // every clk_qtr rise is a clk_half rise

@@ -332,6 +332,7 @@ module qrx_tb;
     #0.001;
     case (test_name)
       "workload": watchdog_ns = 90_000;
+      "wide": watchdog_ns = 2_600_000;
       default: watchdog_ns = 150_000;
     endcase
     fork
@@ -354,6 +355,7 @@ module qrx_tb;
       "variance": test_variance();
       "scale": test_scale();
       "swap": test_swap();
+      "wide": test_wide();
       default: fail({"unknown test ", test_name});
     endcase
     wait_quiet();
@@ -1109,7 +1111,10 @@ module qrx_tb;
       SIGNAL_RANDOM:
         return int'($urandom_range(4095)) - 2048;
       SIGNAL_FULL_SCALE: begin
+        // square wave on tone 0, inverted for the excited state so that its bins saturate low
         p = model.sample_phase(window.settings.freq[0], window.settings.phase[0], index);
+        if (window.tone_state[0])
+          return (model.cosine(p) >= 0) ? -2048 : 2047;
         return (model.cosine(p) >= 0) ? 2047 : -2048;
       end
       default: ;
@@ -2088,12 +2093,35 @@ module qrx_tb;
     wait_edges(300);
     stream_stop();
 
-    // N = 2^16 takes 2^21 cycles, so the widest sums are reached with N = 2^10, full-scale
-    // samples and the largest scales, which leaves the top five bits of SI and PW unexercised
+    // the sign-off runs stop at N = 2^10 with full-scale samples and the largest scales, and
+    // test=wide and the calibration unit bench reach the top five bits of SI and PW
     signal_mode = SIGNAL_FULL_SCALE;
     for (int t = 0; t < TONES; t++)
       set_scale(t, 31 - 2 * t);
     quick_calibration(1, 10);
+    read_tone_status();
+    stream_start();
+    wait_edges(200);
+    stream_stop();
+  endtask
+
+  // N = 2^16 takes about 2.1 million cycles, far longer than the sign-off runs, so this run is
+  // started by hand
+  task automatic test_wide();
+    // tone 0 near full scale with opposite phases for the two states, so that SI and PW come
+    // close to their widths
+    default_tones(16);
+    for (int t = 1; t < TONES; t++) begin
+      signal_amplitude[t][0] = 80;
+      signal_amplitude[t][1] = 80;
+    end
+    signal_amplitude[0][0] = 1700;
+    signal_amplitude[0][1] = 1700;
+    signal_offset[0][1] = 32'h8000_0000;
+    noise_level = 150;
+    ramp_bins = 0;
+    reg_write(ADDR_CTRL, 32'h1);
+    quick_calibration(1, 16);
     read_tone_status();
     stream_start();
     wait_edges(200);
@@ -2197,6 +2225,20 @@ module qrx_tb;
     wait_solve();
     wait_edges(200);
     read_tone_status();
+    stream_stop();
+
+    // first swap after a core reset, W = 1 back-to-back
+    // both halves still hold kernels from before the reset, so the window accepted just before
+    // the swap shows whether it was bound at its own start or at the end of its first bin
+    core_reset(core_reset_min());
+    wait_ready();
+    reg_write(ADDR_IRQ, 32'h1);
+    settle();
+    stream_labels = '{1, 2, 1, 2};
+    stream_start();
+    stream_labels_done();
+    wait_solve();
+    wait_edges(200);
     stream_stop();
   endtask
 

@@ -3,9 +3,11 @@ include tools/flow.mk
 CONFIG := signoff/qrx.toml
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: all ci bench function mutants place check-floorplan early
+.PHONY: all ci bench function mutants place check-floorplan early signoff
 
 all: ci
+
+include mk/checks.mk
 
 # landing checks
 ci: function place check-floorplan eqcheck-placed early
@@ -27,3 +29,8 @@ check-floorplan: flow-place
 
 early: flow-place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# every stage to GDS and the hand-off LEF, the whole sign-off, then the project's own scripts
+signoff: flow-finish flow-lef
+	signoff run $(CONFIG) --out build/signoff/qrx; status=$$?; \
+	  $(MAKE) checks SIGNOFF_OUT=build/signoff/qrx || status=1; exit $$status

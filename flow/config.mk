@@ -58,6 +58,7 @@ export POST_DETAIL_PLACE_TCL  = $(QRX_HOOKS)/placed.tcl
 # clock tree
 export PRE_CTS_TCL            = $(QRX_HOOKS)/clock_tree.tcl
 export QRX_CLOCK_DELAY_CELL   = BUFx4f_ASAP7_75t_L
+export QRX_CLOCK_SMP_LAG      = 40
 export QRX_DIVIDER_DRIVE      = 4
 export QRX_MEMORY_CLOCK_CELL  = BUFx6f_ASAP7_75t_L
 export CTS_ARGS               = -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 \
@@ -68,7 +69,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(QRX_HOOKS)/clock_repair.tcl
 export QRX_SDC_FILE          := $(SDC_FILE)
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 10
+export SKIP_BUFFER_REMOVAL    = 1
+# the first routed run missed hold by up to 31 ps at FF where the flow's estimate had 10 ps
+export HOLD_SLACK_MARGIN      = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL   = $(QRX_HOOKS)/route_layers.tcl

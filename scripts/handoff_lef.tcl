@@ -1,9 +1,12 @@
 # run from the repository root with the router, which reads the flow's final database
-# RESULTS_DIR may name another folder that holds 6_final.odb
+# RESULTS_DIR may name another folder that holds 6_final.odb, and HANDOFF_DIR the folder
+# for the LEF, which stays out of the results because the GDS merge reads every LEF there
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results [expr { [info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) :
   "$root/build/flow/results/asap7/qrx/base" }]
+set handoff [expr { [info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$root/build/flow/handoff" }]
+file mkdir $handoff
 
 read_db $results/6_final.odb
 set block [ord::get_db_block]
@@ -26,7 +29,7 @@ if { [llength $columns] == 0 } {
 
 # The abstract obstructs every layer in use over the whole die. Its M7 rectangle is
 # replaced by one rectangle for each stretch between two columns, so the columns stay open.
-set abstract $results/qrx_abstract.lef
+set abstract $handoff/qrx_abstract.lef
 write_abstract_lef -bloat_occupied_layers $abstract
 
 proc microns { value } {
@@ -105,7 +108,7 @@ foreach column $columns {
   }
 }
 
-set lef $results/qrx.lef
+set lef $handoff/qrx.lef
 set file [open $lef w]
 puts $file [join $text \n]
 close $file

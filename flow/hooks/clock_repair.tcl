@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] clock_query.tcl]
 
 set block [ord::get_db_block]
-
 set db [ord::get_db]
 set dbu [$block getDefUnits]
+set core [$block getCoreArea]
 
 # dividers back on the clk_smp mux output, ahead of the delay cell
 set root_net [[[$block findInst clk_smp_delay] findITerm A] getNet]
@@ -112,15 +112,16 @@ proc mean_latency { clock } {
 }
 
 # clk_smp delay
-# Cells go behind the delay cell until the clk_smp mean arrival is within half a cell
-# of the divided clocks' mean, which keeps every crossing pair inside the skew limit.
+# Cells go behind the delay cell until the clk_smp mean arrival is within half a cell of
+# the divided clocks' mean plus QRX_CLOCK_SMP_LAG. The lag makes up for the divided clocks,
+# which came out about 45 ps later after routing than the placement estimate gave them.
 set ::clock_tree_built 1
 source $::env(QRX_SDC_FILE)
 estimate_parasitics -placement
-set target [expr { ([mean_latency clk_half] + [mean_latency clk_qtr]) / 2 }]
+set target [expr { ([mean_latency clk_half] + [mean_latency clk_qtr]) / 2 + $::env(QRX_CLOCK_SMP_LAG) }]
 for { set step 0 } { $step < 12 } { incr step } {
   set gap [expr { $target - [mean_latency clk_smp] }]
-  puts [format "clock tree: clk_smp %.1f ps ahead of the divided clocks" $gap]
+  puts [format "clock tree: clk_smp %.1f ps short of its aim" $gap]
   if { $gap < 12 } {
     break
   }
@@ -141,6 +142,54 @@ for { set step 0 } { $step < 12 } { incr step } {
   set ::clock_delay_net $net
   estimate_parasitics -placement
 }
+detailed_placement
+
+# input port buffers
+# The scan stitch joins most scan inputs straight to the first flip-flop of their chain.
+# A buffer of their own gives hold repair a net to pad in shift mode.
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [lsearch $clock_ports [$bterm getName]] >= 0 } {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] { $iterm getInst }]
+  if { [llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getMaster] getName]] } {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -net [$net getName] -buffer_name port_buffer -net_name port_net
+}
+
+# output port buffers
+# A chain can end on a flip-flop whose output also feeds logic, and repair takes out the
+# port buffer that placement put there, so each such port gets a kept buffer of its own.
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "OUTPUT" || $net == "NULL" } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]] } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(HOLD_BUF_CELL)] output_buffer_$index]
+  set port_net [odb::dbNet_create $block output_$index]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  $buffer setLocation [expr { max([$core xMin], min([$pin xMin], [$core xMax] - 2 * $dbu)) }] \
+    [expr { max([$core yMin], min([$pin yMin], [$core yMax] - $dbu)) }]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr index
+}
+puts "port buffers: $index outputs given a buffer of their own"
 detailed_placement
 
 # constraints again, now with propagated clocks and port budgets at the mean arrival

@@ -38,10 +38,10 @@ flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish: $(FLOW_RESUL
 
 # hand-off LEF, written by laypnr because the final database is its own
 .PHONY: flow-lef
-flow-lef: $(FLOW_RESULTS)/qrx.lef
+flow-lef: $(FLOW_WORK)/handoff/qrx.lef
 
-$(FLOW_RESULTS)/qrx.lef: $(FLOW_RESULTS)/6_final.odb scripts/handoff_lef.tcl
-	RESULTS_DIR=$(FLOW_RESULTS) laypnr -threads $(FLOW_CORES) -exit scripts/handoff_lef.tcl
+$(FLOW_WORK)/handoff/qrx.lef: $(FLOW_RESULTS)/6_final.odb scripts/handoff_lef.tcl
+	RESULTS_DIR=$(FLOW_RESULTS) HANDOFF_DIR=$(@D) laypnr -threads $(FLOW_CORES) -exit scripts/handoff_lef.tcl
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

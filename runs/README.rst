@@ -64,3 +64,11 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 15,815
+   * - `Surviving mutants <mutants.rst>`_
+     - RTL bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

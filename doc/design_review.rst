@@ -87,8 +87,12 @@ plusargs.
      - A write is held only at the edge that carries the integrator's read
        of that word, at most once per word, which costs at most 128 cycles
        of the refresh.
-     - ``test=swap`` (``W`` = 1 back-to-back through a solve), the kernel
-       model's X on a read and write at one edge
+     - ``test=swap`` (``W`` = 1 back-to-back through a solve, ``irq``
+       rises). The hold itself is covered by the calibration unit bench in
+       ``tests/unit/calib``, which raises the three clocks in one step, so
+       a missing hold reads the kernel model's X. The top-level runs cannot
+       show a collision, because in zero-delay simulation ``clk_qtr`` rises
+       after the ``clk_smp`` registers of the same edge have changed.
    * - R8
      - In back-to-back windows the last bin of a window is weighted and
        compared after the boundary, so a swap at the boundary gives it the

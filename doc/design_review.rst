@@ -68,7 +68,7 @@ plusargs.
        one LSB², ``N`` from 2 to 2^16, weights saturated.
      - ``test=variance`` (identical shots, saturated bins, ``N`` = 2),
        ``test=wide`` (``N`` = 2^16, outside the sign-off set because it
-       runs for 2.6 ms of simulated time)
+       runs for 1.91 ms of simulated time, about 13 s)
    * - R6
      - A strong quiet tone and a weak noisy one need weights 2^15.8 apart,
        more than a 16-bit field holds, so one fixed binary point zeroes one

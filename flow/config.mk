@@ -76,6 +76,10 @@ export HOLD_SLACK_MARGIN      = 20
 # routing
 export PRE_GLOBAL_ROUTE_TCL   = $(QRX_HOOKS)/route_layers.tcl
 
+# hold ECO on the routed database, timed in shift mode on its extracted parasitics
+export QRX_ECO_SDC_FILE       = $(QRX_ROOT)/constraints/qrx_shift.sdc
+export QRX_ECO_HOLD_MARGIN    = 5
+
 # a changed hook restarts the flow at the stage that runs it
 QRX_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(QRX_RESULTS)/2_1_floorplan.odb: $(QRX_HOOKS)/floorplan.tcl $(QRX_HOOKS)/scan_swap.tcl

@@ -1,0 +1,97 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# the layout is loaded under the shift constraints alone
+set file [open $::env(RESULTS_DIR)/6_0_shift.sdc w]
+puts $file "set ::clock_tree_built 1"
+puts $file "source $::env(QRX_ECO_SDC_FILE)"
+close $file
+load_design 6_0_routed.odb 6_0_shift.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# timing of the shift mode on the extracted parasitics
+# The flow times both modes in one set of constraints, in which scan_clk reaches the
+# registers beside the functional clocks, and there the scan inputs met hold. On their
+# own, the shift constraints put the mean scan_clk arrival later, and the chain heads
+# missed by up to 29 ps. The functional mode met hold at every corner, and its input
+# paths keep over 240 ps of setup slack for the cells added here.
+proc read_parasitics { spef } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics $::env(RESULTS_DIR)/6_0_routed.spef
+set ::clock_tree_built 1
+source $::env(QRX_ECO_SDC_FILE)
+report_worst_slack -min
+report_tns -min
+
+# the pins of a net and where they stand
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]]
+  }
+  return [lsort $pins]
+}
+
+# hold repair
+# Fill gives way while the standing cells are locked, so that only the new hold cells
+# are legalized.
+remove_fillers
+set before [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+set standing {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    lappend standing $inst
+  }
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(QRX_ECO_HOLD_MARGIN) -verbose
+foreach inst $standing {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $standing {
+  $inst setPlacementStatus PLACED
+}
+
+# nets whose pins changed or moved lose their wires and are routed again
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] } {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "hold ECO: $rerouted nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# extracted again on the new wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+read_parasitics $::env(RESULTS_DIR)/6_0_eco.spef
+report_worst_slack -min
+report_tns -min
+report_worst_slack -max
+
+# the final report times the flow's constraints again
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

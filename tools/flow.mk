@@ -36,12 +36,25 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) $(patsubst flow-%,%,$@)
 
-# hand-off LEF, written by laypnr because the final database is its own
+# hold ECO on the routed database, in a flow variant of its own that ends in its own GDS
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/qrx/eco
+.PHONY: flow-eco
+flow-eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(QRX_ROOT)/flow/hooks/eco.tcl
+	mkdir -p $(@D)
+	for suffix in odb sdc spef; do cp $(FLOW_RESULTS)/6_final.$$suffix $(@D)/6_0_routed.$$suffix; done
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(QRX_ROOT)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# hand-off LEF of the layout after the ECO, written by laypnr because the database is its own
 .PHONY: flow-lef
 flow-lef: $(FLOW_WORK)/handoff/qrx.lef
 
-$(FLOW_WORK)/handoff/qrx.lef: $(FLOW_RESULTS)/6_final.odb scripts/handoff_lef.tcl
-	RESULTS_DIR=$(FLOW_RESULTS) HANDOFF_DIR=$(@D) laypnr -threads $(FLOW_CORES) -exit scripts/handoff_lef.tcl
+$(FLOW_WORK)/handoff/qrx.lef: $(ECO_RESULTS)/6_final.gds scripts/handoff_lef.tcl
+	RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(@D) laypnr -threads $(FLOW_CORES) -exit scripts/handoff_lef.tcl
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

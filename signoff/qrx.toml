@@ -7,8 +7,8 @@ related_clocks = [["clk_smp", "clk_half", "clk_qtr"]]
 
 [files]
 synth = "build/synth/qrx.v"
-def = "build/flow/results/asap7/qrx/base/6_final.def"
-gds = "build/flow/results/asap7/qrx/base/6_final.gds"
+def = "build/flow/results/asap7/qrx/eco/6_final.def"
+gds = "build/flow/results/asap7/qrx/eco/6_final.gds"
 
 # Supply feed points where the SoC's via stacks land on the M7 straps. Its M8 supply
 # rails are taken to cross the block every 24.576 um, twice the M7 column period, centred

@@ -58,7 +58,7 @@ export POST_DETAIL_PLACE_TCL  = $(QRX_HOOKS)/placed.tcl
 # clock tree
 export PRE_CTS_TCL            = $(QRX_HOOKS)/clock_tree.tcl
 export QRX_CLOCK_DELAY_CELL   = BUFx4f_ASAP7_75t_L
-export QRX_CLOCK_SMP_LAG      = 40
+export QRX_CLOCK_SMP_LAG      = 25
 export QRX_DIVIDER_DRIVE      = 4
 export QRX_MEMORY_CLOCK_CELL  = BUFx6f_ASAP7_75t_L
 export CTS_ARGS               = -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 \

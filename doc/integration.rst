@@ -3,9 +3,9 @@ Integration notes
 
 ``qrx`` is delivered as a hard block, one per readout feedline. It is placed
 with its west edge towards the converter, its east edge towards the feedback
-sequencer and its north edge towards the AHB fabric. The planned die is
-208.9 x 129.1 um, and the exact outline is fixed at RTL freeze. Its width is
-a whole number of M7 reservation periods. The block routes
+sequencer and its north edge towards the AHB fabric. The die is
+221.184 x 136.080 um and the core 217.080 x 131.760 um, fixed at RTL freeze.
+The die width is a whole number of M7 reservation periods. The block routes
 on M1 to M7 and leaves M8 and above to the SoC, apart from the supply
 landings described below.
 
@@ -151,8 +151,8 @@ A third of the M7 tracks over the block is left to the SoC's buses that
 cross it. The reserved columns are 4.096 um (64 tracks) wide and repeat every
 12.288 um (192 tracks) over the whole height, the first starting 64 tracks
 in from the west die edge (x 4.08 um). The die width is a whole number of
-these periods, so the columns take exactly a third of the tracks (17
-columns, 1,088 of 3,264 tracks, at the planned width). The hand-off LEF has no obstruction in these columns, and the block
+these periods, so the columns take exactly a third of the tracks (18
+columns, 1,152 of 3,456 tracks). The hand-off LEF has no obstruction in these columns, and the block
 puts no metal in them. Outside the columns the LEF obstructs M1 to M7 over
 the whole block. The SoC can route M7 only in the columns, and M8 and above
 freely.

@@ -721,8 +721,27 @@ height is the area divided by the core width, rounded to whole rows of
      - 53.0%
 
 These are planned figures. The exact outline follows the trial synthesis by
-the same rules, is reported by the floorplan step, and is fixed at RTL
-freeze.
+the same rules and is reported by the floorplan step. The netlist of the RTL
+freeze (54,004 cells, 10,452 of them registers) gave the outline below, which
+is fixed from the freeze on. Its cell area is larger than the estimate, so
+the die is 18 periods wide instead of 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - frozen outline
+   * - die
+     - 221.184 x 136.080 um (18 x 12.288 um wide), 30,098.7 um²
+   * - core
+     - 217.080 x 131.760 um, 28,602.5 um²
+   * - aspect ratio
+     - 1.63:1
+   * - utilization at the floorplan, after the scan swap
+     - 52.97%
+   * - M7 tracks and reserved columns
+     - 3,456 tracks, 18 columns of 64, 1,152 tracks (a third)
 
 Zones. The data flow runs from west to east. The coordinates below are core
 coordinates with the origin at the south-west corner, for the planned

@@ -72,3 +72,27 @@ placement, and all figures rest on the typical-only memory views.
      - 
      - 
      - 
+   * - `Port buffers and the hold ECO <hold_eco.rst>`_, second layout
+     - sign-off, routed
+     - +0.031
+     - 0.0
+     - -0.029 (shift)
+     - 0
+     - 0
+     - 16,067
+   * - `Port buffers and the hold ECO <hold_eco.rst>`_, after the ECO
+     - sign-off pass
+     - +0.031
+     - 0.0
+     - +0.016
+     - 0
+     - 0
+     - 16,099
+   * - `Port buffers and the hold ECO <hold_eco.rst>`_, clk_smp aimed 25 ps late
+     - sign-off pass
+     - +0.033
+     - 0.0
+     - +0.015
+     - 0
+     - 0
+     - 16,000

@@ -3,20 +3,22 @@
 include tools/checks.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_RESULTS ?= build/flow/results/asap7/qrx/base
+# sign-off reads the layout after the hold ECO
+CHECK_RESULTS ?= build/flow/results/asap7/qrx/eco
+PLACE_RESULTS ?= build/flow/results/asap7/qrx/base
 SIGNOFF_OUT  ?= build/signoff/qrx
 CHECK_DIR    ?= build/checks
 CROSSING_DOC ?= doc/crossing_report.rst
 
 # the routed layout once it exists, else the clock tree database
-FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
-CLOCK_DB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/4_cts.odb)
+FINAL_DB ?= $(CHECK_RESULTS)/6_final.odb
+CLOCK_DB ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.odb) $(PLACE_RESULTS)/4_cts.odb)
 
 # sign-off's SPEF of a corner is used only where it is newer than the database
 find_spef = spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; test -f $$spef -a $$spef -nt $(1) || spef=
 
 # the final netlist, else one written from the placed database
-SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(CHECK_DIR)/netlist/3_place.v)
+SCAN_NETLIST ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.v) $(CHECK_DIR)/netlist/3_place.v)
 
 CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
 	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
@@ -44,7 +46,7 @@ check-vt:
 	@CHECK_DB=$(FINAL_DB) $(call run_layout_script,scripts/check_vt.tcl) > $(CHECK_DIR)/vt.log 2>&1; \
 	  status=$$?; $(call check_log,$(CHECK_DIR)/vt.log) && exit $$status
 
-$(CHECK_DIR)/netlist/3_place.v: $(FLOW_RESULTS)/3_place.odb scripts/write_netlist.tcl scripts/read_layout.tcl
+$(CHECK_DIR)/netlist/3_place.v: $(PLACE_RESULTS)/3_place.odb scripts/write_netlist.tcl scripts/read_layout.tcl
 	@mkdir -p $(@D)
 	CHECK_DB=$< CHECK_NETLIST=$@ $(call run_layout_script,scripts/write_netlist.tcl) > $(@D)/write.log 2>&1 \
 	  || { tail -5 $(@D)/write.log; exit 1; }

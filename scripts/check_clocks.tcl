@@ -49,6 +49,7 @@ foreach clock {clk_smp clk_half clk_qtr hclk} {
 }
 
 # crossing pairs
+set paired_directions 0
 # Endpoints come from the timer, which knows the capture clock. Their launch registers come
 # from a structural fan-in search, because one path an endpoint would hide the others. The
 # endpoints are copied out first, since a fan-in search frees the timer's path objects.
@@ -85,15 +86,26 @@ foreach launch $synchronous {
       }
     }
     set name "skew_${launch}_to_${capture}_$corner"
+    # A direction that the timer finds no path in has nothing to measure. Endpoints that the
+    # fan-in search cannot pair mean the search failed, and that fails the check.
     if { [dict size $pairs] == 0 } {
-      report 0 $name 0 $skew_limit "no register pairs found"
+      set timed [expr { [llength $endpoints] - $gates }]
+      report [expr { $timed == 0 }] $name 0 $skew_limit \
+        [expr { $timed == 0 ? "no timed path from $launch to $capture, $gates gate enables left out" :
+          "no register pairs found for $timed endpoints" }]
       continue
     }
+    incr paired_directions
     lassign $worst skew start_name capture_name
     report [expr { abs($skew) <= $skew_limit }] $name [expr { abs($skew) }] $skew_limit \
       [format "%d pairs, %d gate enables left out, launch clocked %.1f ps %s capture: %s to %s" [dict size $pairs] $gates \
         [expr { abs($skew) }] [expr { $skew < 0 ? "before" : "after" }] $start_name $capture_name]
   }
+}
+
+if { $paired_directions == 0 } {
+  puts "FAIL crossing_directions_$corner no direction between the synchronous clocks has register pairs"
+  incr failures
 }
 
 puts "[expr { $failures ? "FAIL" : "PASS" }]: $failures clock figures missed at $corner"

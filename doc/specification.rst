@@ -796,36 +796,40 @@ north core edge.
      - y, tones 2 and 3 (um)
    * - sum memory, tone 0 or 2
      - MY
-     - 55.00 to 71.72
+     - 55.026 to 71.746
      - 0 to 42.0
-     - 82.08 to 124.08
+     - 88.56 to 130.56
    * - power memory, tone 0 or 2
      - R0
-     - 85.72 to 102.44
+     - 85.698 to 102.418
      - 0 to 42.0
-     - 82.08 to 124.08
+     - 88.56 to 130.56
    * - sum memory, tone 1 or 3
      - MY
-     - 102.44 to 119.16
+     - 102.492 to 119.212
      - 0 to 42.0
-     - 82.08 to 124.08
+     - 88.56 to 130.56
    * - power memory, tone 1 or 3
      - R0
-     - 133.16 to 149.88
+     - 133.218 to 149.938
      - 0 to 42.0
-     - 82.08 to 124.08
+     - 88.56 to 130.56
    * - kernel memory, tone 0 or 2
      - MY
-     - 163.40 to 171.76
+     - 175.716 to 184.076
      - 0 to 33.6
-     - 90.72 to 124.32
+     - 97.20 to 130.80
    * - kernel memory, tone 1 or 3
      - R0
-     - 185.76 to 194.12
+     - 198.072 to 206.432
      - 0 to 33.6
-     - 90.72 to 124.32
+     - 97.20 to 130.80
 
-The macro script finds the memories by their wrapper and tone and places them
+The table gives the positions in the frozen outline, read from the
+signed-off layout. The second statistics pair of each row starts one site
+(0.054 um) east of where it would abut the first, because a memory is no
+whole number of sites wide and abutting left a 20 nm M4 gap that broke the
+spacing rule. The macro script finds the memories by their wrapper and tone and places them
 by these rules, so the positions follow the exact outline.
 
 Pins. Pins on the west and east edges are on M4, and pins on the north and

@@ -56,6 +56,41 @@ flow-lef: $(FLOW_WORK)/handoff/qrx.lef
 $(FLOW_WORK)/handoff/qrx.lef: $(ECO_RESULTS)/6_final.gds scripts/handoff_lef.tcl
 	RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(@D) laypnr -threads $(FLOW_CORES) -exit scripts/handoff_lef.tcl
 
+# hand-off views of the signed-off layout
+HANDOFF := $(QRX_ROOT)/build/handoff
+HANDOFF_FILES := qrx.gds qrx.lef qrx.v qrx_SS.spef qrx_FF.spef qrx_func.sdc qrx_shift.sdc \
+	qrx_SS.lib qrx_FF.lib
+
+.PHONY: handoff
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	HANDOFF_DIR=$(HANDOFF) sta -no_init -no_splash -threads 1 -exit scripts/check_views.tcl
+
+# the netlist and parasitics are written with the GDS, which stands for the whole layout
+$(HANDOFF)/qrx.gds: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/qrx.v: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.v $@
+
+$(HANDOFF)/qrx_SS.spef $(HANDOFF)/qrx_FF.spef: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.spef $@
+
+$(HANDOFF)/qrx.lef: $(FLOW_WORK)/handoff/qrx.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/qrx_%.sdc: $(QRX_ROOT)/constraints/qrx_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# one laypnr session for each corner, because a second corner in the session gives the FF
+# view the SS clock-to-output delays
+$(HANDOFF)/qrx_%.lib: $(ECO_RESULTS)/6_final.gds $(QRX_ROOT)/constraints/qrx_func.sdc scripts/timing_view.tcl
+	VIEW_CORNER=$* RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(@D) laypnr -threads 4 -exit scripts/timing_view.tcl
+
 flow-clean:
 	rm -rf $(FLOW_WORK)
 

@@ -96,3 +96,11 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 16,000
+   * - `Clean rebuild and sign-off <clean_rebuild.rst>`_
+     - sign-off, routed, after the hold ECO
+     - +0.033
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 16,000

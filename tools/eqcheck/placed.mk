@@ -29,3 +29,7 @@ eqcheck-placed: $(FLOW_RESULTS)/3_place.odb $(SYNTH_DIR)/qrx.v
 		tools/eqcheck/qrx.job > $(PLACED_EQ_DIR)/eq/qrx.job
 	cd $$(realpath $(PLACED_EQ_DIR)) && eqcheck --config eq/qrx.job > eq/eqcheck.log 2>&1; \
 		status=$$?; tail -3 eq/eqcheck.log; exit $$status
+
+# the name that the top Makefile uses
+.PHONY: equivalence-placed
+equivalence-placed: eqcheck-placed

@@ -10,7 +10,7 @@ all: ci
 include mk/checks.mk
 
 # landing checks
-ci: function place check-floorplan eqcheck-placed early
+ci: function place check-floorplan equivalence-placed early
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench

@@ -169,8 +169,11 @@ plusargs.
      - serious
      - A plain retiming flip-flop after each domain's synchronizer makes
        both edges of the reset synchronous.
-     - ``test=reset_core``, ``test=reset_both``, gate-level runs from
-       random starts
+     - The race itself can't occur in zero-delay simulation. With the fix
+       every reset path starts at a flip-flop and is timed by the sign-off
+       ``slack`` check, and the divided domains' resets are ``clk_smp``
+       registers too. ``test=reset_core``, ``test=reset_both`` and the
+       gate-level runs from random starts check the behaviour around it.
    * - C4
      - A reset on one side of a handshake changes the held data while the
        other side is capturing it.

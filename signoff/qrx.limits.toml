@@ -90,3 +90,8 @@ max = 14
 [[goal]]
 figure = "bench_refresh_cycles"
 max = 4096
+
+# outline fixed at RTL freeze: die 221.184 x 136.080 um, 1.63:1, 53% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 30099

@@ -29,9 +29,10 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export CORE_UTILIZATION  = 53
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN       = 2
+# outline fixed at RTL freeze, 53% utilization then; the die is 18 M7 reservation periods wide
+# and the core margins are 38 sites and 8 rows
+export DIE_AREA  = 0 0 221.184 136.080
+export CORE_AREA = 2.052 2.160 219.132 133.920
 export POST_FLOORPLAN_TCL   = $(QRX_HOOKS)/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(QRX_HOOKS)/macros.tcl
 export MACRO_PLACE_HALO     = 2 2

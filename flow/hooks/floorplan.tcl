@@ -7,47 +7,43 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
-# outline from the netlist after the scan swap
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] }]
+proc microns { value } {
+  return [expr { $value / double([[ord::get_db_block] getDefUnits]) }]
 }
-set core_area [expr { $cell_area * 100.0 / $::env(CORE_UTILIZATION) }]
-set core_width [expr { sqrt($core_area / $::env(CORE_ASPECT_RATIO)) }]
 
-# the die width is a whole number of M7 reservation periods, so the reserved columns
+# the outline is the frozen one from DIE_AREA and CORE_AREA, and the M7 columns, pins and
+# memories are derived from it
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [$die dx]
+set die_height [$die dy]
+
+# the die width must be a whole number of M7 reservation periods, so the reserved columns
 # take exactly a third of the tracks and sit symmetrically
 set m7 [$tech findLayer M7]
 set m7_pitch [$m7 getPitch]
 set m7_reserved [expr { 64 * $m7_pitch }]
 set m7_period [expr { 192 * $m7_pitch }]
+if { $die_width % $m7_period != 0 } {
+  error [format "die width %.3f um is not a whole number of %.3f um M7 periods" \
+    [microns $die_width] [microns $m7_period]]
+}
+set periods [expr { $die_width / $m7_period }]
 
 # macro pins sit on M4 every 48 nm and rows every 270 nm, so y margins are whole 2.16 um steps
-set margin [expr { round($::env(CORE_MARGIN) * $dbu) }]
-set step_y [expr { 8 * $row_height }]
-set margin_y [expr { int(ceil(double($margin) / $step_y)) * $step_y }]
-set margin_x [expr { int(ceil(double($margin) / $site_width)) * $site_width }]
-
-set periods [expr { max(1, round(($core_width + 2 * $margin_x) / $m7_period)) }]
-set die_width [expr { $periods * $m7_period }]
-set core_width [expr { (($die_width - 2 * $margin_x) / $site_width) * $site_width }]
-set rows [expr { round($core_area / $core_width / $row_height) }]
-set core_height [expr { $rows * $row_height }]
-set die_height [expr { $core_height + 2 * $margin_y }]
-
-proc microns { value } {
-  return [expr { $value / double([[ord::get_db_block] getDefUnits]) }]
+if { [$core yMin] % (8 * $row_height) != 0 || [$core xMin] % $site_width != 0 } {
+  error "core origin is off the 2.16 um row step or the site grid"
 }
-initialize_floorplan -site [$site getName] \
-  -die_area [list 0 0 [microns $die_width] [microns $die_height]] \
-  -core_area [list [microns $margin_x] [microns $margin_y] \
-    [microns [expr { $margin_x + $core_width }]] [microns [expr { $margin_y + $core_height }]]]
-source $::env(MAKE_TRACKS)
 
+# utilization is reported, not used
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] }]
+}
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, %d rows, utilization %.2f%%" \
-  [microns $die_width] [microns $die_height] [microns $core_width] [microns $core_height] $rows \
-  [expr { 100.0 * $cell_area / (double($core_width) * $core_height) }]]
+  [microns $die_width] [microns $die_height] [microns [$core dx]] [microns [$core dy]] \
+  [llength [$block getRows]] [expr { 100.0 * $cell_area / (double([$core dx]) * [$core dy]) }]]
 
 # M7 reservation
 # each column covers 64 whole M7 tracks, the first starting 64 tracks in from the west edge

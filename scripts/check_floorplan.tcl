@@ -52,32 +52,66 @@ proc overlaps { box area } {
   return [expr { [$box xMin] < $right && $left < [$box xMax] && [$box yMin] < $top && $bottom < [$box yMax] }]
 }
 
-# utilization at the floorplan, after the scan swap, from its own DEF
-set area 0.0
-set floorplan [open $results/2_floorplan.def]
-set in_components 0
-foreach line [split [read $floorplan] \n] {
-  if { [regexp {^COMPONENTS} $line] } {
-    set in_components 1
-  } elseif { [regexp {^END COMPONENTS} $line] } {
-    break
-  } elseif { $in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name] } {
-    set master [[ord::get_db] findMaster $name]
-    if { $master != "NULL" && [$master getType] != "CORE_WELLTAP" } {
-      set area [expr { $area + double([$master getWidth]) * [$master getHeight] }]
+# outline frozen at RTL freeze, in the flow settings and in the placed layout
+set frozen_die {0 0 221.184 136.080}
+set frozen_core {2.052 2.160 219.132 133.920}
+set placed_die [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set placed_core [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+proc same_box { first second } {
+  if { [llength $first] != 4 || [llength $second] != 4 } {
+    return 0
+  }
+  foreach a $first b $second {
+    if { ![string is double -strict $a] || ![string is double -strict $b] || abs($a - $b) > 0.0005 } {
+      return 0
     }
   }
+  return 1
 }
-close $floorplan
-set core_area [expr { double([$core dx]) * [$core dy] }]
-set utilization [expr { 100.0 * $area / $core_area }]
-set target [dict get $settings CORE_UTILIZATION]
-report [expr { abs($utilization - $target) <= 0.5 }] utilization \
-  [format "%.2f%% of the core at the floorplan, target %s%% within 0.5" $utilization $target]
+set settings_die [expr { [dict exists $settings DIE_AREA] ? [dict get $settings DIE_AREA] : {} }]
+set settings_core [expr { [dict exists $settings CORE_AREA] ? [dict get $settings CORE_AREA] : {} }]
+report [expr { [same_box $settings_die $frozen_die] && [same_box $settings_core $frozen_core]
+  && ![dict exists $settings CORE_UTILIZATION] }] outline_settings \
+  "DIE_AREA {$settings_die} CORE_AREA {$settings_core}, frozen {$frozen_die} {$frozen_core}"
+report [expr { [same_box $placed_die $frozen_die] && [same_box $placed_core $frozen_core] }] outline \
+  [format "die %.3f x %.3f um, core %.3f x %.3f um at %.3f %.3f, %.2f:1 east to west" \
+    [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] [um [$core xMin]] [um [$core yMin]] \
+    [expr { double([$die dx]) / [$die dy] }]]
 
-set ratio [expr { double([$die dx]) / [$die dy] }]
-report [expr { $ratio >= 1.5 && $ratio <= 1.7 }] outline \
-  [format "die %.3f x %.3f um, %.2f:1 east to west, target 1.6:1 within 0.1" [um [$die dx]] [um [$die dy]] $ratio]
+# utilization is reported, not set: 53% at the floorplan at RTL freeze. A netlist that moves
+# it by more than 3 points no longer fits the frozen outline's plan, so it fails.
+proc def_cell_area { path } {
+  set area 0.0
+  set file [open $path]
+  set in_components 0
+  foreach line [split [read $file] \n] {
+    if { [regexp {^COMPONENTS} $line] } {
+      set in_components 1
+    } elseif { [regexp {^END COMPONENTS} $line] } {
+      break
+    } elseif { $in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name] } {
+      set master [[ord::get_db] findMaster $name]
+      if { $master == "NULL" } {
+        error "$path: cell $name has no LEF"
+      }
+      if { [$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![string match FILLER* [$master getName]]
+        && ![string match DECAP* [$master getName]] } {
+        set area [expr { $area + double([$master getWidth]) * [$master getHeight] }]
+      }
+    }
+  }
+  close $file
+  return $area
+}
+set core_area [expr { double([$core dx]) * [$core dy] }]
+set utilization [expr { 100.0 * [def_cell_area $results/2_floorplan.def] / $core_area }]
+report [expr { $utilization >= 50.0 && $utilization <= 56.0 }] utilization \
+  [format "%.2f%% of the core at the floorplan, after the scan swap, 53%% at freeze within 3" $utilization]
+if { [info exists ::env(ROUTED_DEF)] } {
+  set routed [expr { 100.0 * [def_cell_area $::env(ROUTED_DEF)] / $core_area }]
+  puts [format "INFO utilization_routed    %.2f%% of the core in %s, without taps, fill and decap" \
+    $routed [file tail $::env(ROUTED_DEF)]]
+}
 
 # memories
 set macros [dict create]

@@ -82,3 +82,18 @@ crossing-report:
 	    || { tail -5 $(CHECK_DIR)/crossings/$$corner.log; exit 1; }; \
 	done
 	@CROSSING_DIR=$(CHECK_DIR)/crossings CROSSING_DOC=$(CROSSING_DOC) tclsh scripts/crossing_report.tcl
+
+# hold cells by class, with the stage that added each, for the run record
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(CHECK_DIR)/hold
+	@for stage in 4_cts 5_1_grt; do \
+	  CHECK_DB=$(PLACE_RESULTS)/$$stage.odb HOLD_LIST=$(CHECK_DIR)/hold/$$stage.txt \
+	    $(call run_layout_script,scripts/hold_classes.tcl) > $(CHECK_DIR)/hold/$$stage.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/hold/$$stage.log; exit 1; }; \
+	done
+	@CHECK_DB=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) CLASS_DIR=$(CHECK_DIR)/hold \
+	  STAGE_LISTS="tree $(CHECK_DIR)/hold/4_cts.txt global_route $(CHECK_DIR)/hold/5_1_grt.txt" \
+	  $(call run_layout_script,scripts/hold_classes.tcl) > $(CHECK_DIR)/hold/classes.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/hold/classes.log; exit 1; }
+	@tail -1 $(CHECK_DIR)/hold/classes.log

@@ -69,17 +69,23 @@ export CTS_ARGS               = -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(QRX_HOOKS)/clock_repair.tcl
 export QRX_SDC_FILE          := $(SDC_FILE)
+# repair and the ECO time each mode with its own constraints
+export QRX_FUNC_SDC_FILE      = $(QRX_ROOT)/constraints/qrx_func.sdc
+export QRX_SHIFT_SDC_FILE     = $(QRX_ROOT)/constraints/qrx_shift.sdc
 export SETUP_SLACK_MARGIN     = 10
 export SKIP_BUFFER_REMOVAL    = 1
-# the first routed run missed hold by up to 31 ps at FF where the flow's estimate had 10 ps
-export HOLD_SLACK_MARGIN      = 20
+# Hold is repaired to 2 ps in each mode, the most by which a session of one corner read hold
+# better than sign-off on its parasitics. The margin stands in the clocks' hold uncertainty
+# (flow/hooks/modes.tcl), with 7 ps more on paths that the divided clocks launch, and the
+# repair's own margin sits just below 0, where it pads no end that already meets it.
+export QRX_HOLD_MARGIN        = 2
+export HOLD_SLACK_MARGIN      = -0.01
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL   = $(QRX_HOOKS)/route_layers.tcl
 
-# hold ECO on the routed database, timed in shift mode on its extracted parasitics
-export QRX_ECO_SDC_FILE       = $(QRX_ROOT)/constraints/qrx_shift.sdc
-export QRX_ECO_HOLD_MARGIN    = 5
+# hold ECO on the routed database, in both modes on its extracted parasitics
+export QRX_ECO_HOLD_MARGIN    = -0.01
 
 # a changed hook restarts the flow at the stage that runs it
 QRX_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
@@ -88,5 +94,6 @@ $(QRX_RESULTS)/2_4_floorplan_pdn.odb: $(QRX_HOOKS)/floorplan_def.tcl
 $(QRX_RESULTS)/3_3_place_gp.odb: $(QRX_HOOKS)/scan_stitch.tcl $(QRX_HOOKS)/scan_domains.tcl \
   $(QRX_HOOKS)/clock_unit.tcl $(QRX_HOOKS)/clock_query.tcl
 $(QRX_RESULTS)/3_5_place_dp.odb: $(QRX_HOOKS)/placed.tcl
-$(QRX_RESULTS)/4_1_cts.odb: $(QRX_HOOKS)/clock_tree.tcl $(QRX_HOOKS)/clock_repair.tcl $(QRX_HOOKS)/clock_query.tcl
-$(QRX_RESULTS)/5_1_grt.odb: $(QRX_HOOKS)/route_layers.tcl
+$(QRX_RESULTS)/4_1_cts.odb: $(QRX_HOOKS)/clock_tree.tcl $(QRX_HOOKS)/clock_repair.tcl $(QRX_HOOKS)/clock_query.tcl \
+  $(QRX_HOOKS)/modes.tcl
+$(QRX_RESULTS)/5_1_grt.odb: $(QRX_HOOKS)/route_layers.tcl $(QRX_HOOKS)/modes.tcl

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] clock_query.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -34,24 +35,6 @@ foreach iterm $::divider_clock_pins {
   $buffer setPlacementStatus PLACED
 }
 
-# nets of a tree that drive buffers, down to the leaves but not through clock gates
-proc tree_branches { net } {
-  set branches {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] } {
-      if { [lsearch $branches $net] < 0 } {
-        lappend branches $net
-      }
-      set output [[$inst getFirstOutput] getNet]
-      if { $output != "NULL" } {
-        lappend branches {*}[tree_branches $output]
-      }
-    }
-  }
-  return $branches
-}
-
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -62,14 +45,56 @@ proc net_driver { net } {
 }
 
 # memory clock pins
-# Each gets a leaf buffer of its own beside the pin, fed from the nearest branch of its
-# tree that no clock gate follows, so it is clocked like the registers at that level.
+# Each gets a buffer of its own beside the pin, fed from the nearest net of its tree some
+# levels above the leaves, so that it is clocked ahead of the registers that write it. Hung
+# on leaf nets, the statistics memories came out 14 ps after their write registers, which
+# sit behind clock gates, and took about 1,100 hold cells at their 50 ps pin hold. They go
+# two levels above the leaves. The kernel memories go one level up, because their read
+# address comes from clk_smp registers at the leaves.
+proc branch_depths { net depth } {
+  set depths [list $net $depth]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] } {
+      set output [[$inst getFirstOutput] getNet]
+      if { $output != "NULL" } {
+        lappend depths {*}[branch_depths $output [expr { $depth + 1 }]]
+      }
+    }
+  }
+  return $depths
+}
+
+set candidates [dict create]
+foreach entry $::memory_clock_pins {
+  lassign $entry iterm root
+  set levels_up [expr { [[[$iterm getInst] getMaster] getName] eq "fakeram_256x64" ? 2 : 1 }]
+  set key [list $root $levels_up]
+  if { [dict exists $candidates $key] } {
+    continue
+  }
+  set depths [branch_depths $root 0]
+  set deepest 0
+  foreach {net depth} $depths {
+    set deepest [expr { max($deepest, $depth) }]
+  }
+  set wanted [expr { max(0, $deepest - $levels_up) }]
+  set nets {}
+  foreach {net depth} $depths {
+    if { $depth == $wanted } {
+      lappend nets $net
+    }
+  }
+  dict set candidates $key $nets
+}
+
 set index 0
 foreach entry $::memory_clock_pins {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
+  set levels_up [expr { [[[$iterm getInst] getMaster] getName] eq "fakeram_256x64" ? 2 : 1 }]
   set best ""
-  foreach branch [tree_branches $root] {
+  foreach branch [dict get $candidates [list $root $levels_up]] {
     lassign [[net_driver $branch] getLocation] x y
     set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
     if { $best == "" || $distance < $best_distance } {
@@ -192,8 +217,96 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: $index outputs given a buffer of their own"
 detailed_placement
 
-# constraints again, now with propagated clocks and port budgets at the mean arrival
-source $::env(QRX_SDC_FILE)
+# both modes, now with propagated clocks and port budgets at the mean arrival
+set domain_pins [dict create]
+foreach clock {clk_smp clk_half clk_qtr hclk} {
+  dict set domain_pins $clock [all_registers -clock $clock -clock_pins -edge_triggered]
+}
+# the hclk mux stands behind the buffer that the tree builder put on the port
+set hclk_mux [port_load hclk]
+while { [regexp {^BUF} [[$hclk_mux getMaster] getName]] } {
+  foreach iterm [[[$hclk_mux getFirstOutput] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set hclk_mux [$iterm getInst]
+      break
+    }
+  }
+}
+set scan_muxes [list clk_half [clock_root clk_half] clk_qtr [clock_root clk_qtr] hclk $hclk_mux]
+load_timing_modes
+estimate_parasitics -placement
+
+# scan clock branches
+# In shift mode scan_clk reaches the divided and hclk trees straight through their muxes,
+# while the clk_smp tree keeps its delay cells behind its own mux, so it came out about
+# 60 ps after the others, and the paths into it from them took about 1,300 hold cells.
+# Each other mux takes scan_clk behind cells of its own until its mean shift-mode arrival
+# is no more than 3 ps ahead of the clk_smp one. Most shift-mode paths between these
+# trees run into clk_smp (the register copy from hclk alone has over 300 bits), so a tree
+# that ends a little late costs fewer hold cells than one a little early.
+proc mean_arrival { pins } {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival != "" } {
+      set sum [expr { $sum + $arrival }]
+      incr count
+    }
+  }
+  return [expr { $sum / max(1, $count) }]
+}
+
+proc comes_from_port { net port } {
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] eq $port } {
+        return 1
+      }
+    }
+    set driver [net_driver $net]
+    if { $driver == "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set_mode shift
+foreach {clock mux} $scan_muxes {
+  set scan_pin "NULL"
+  foreach iterm [$mux getITerms] {
+    if { [$iterm isInputSignal] && [comes_from_port [$iterm getNet] scan_clk] } {
+      set scan_pin $iterm
+    }
+  }
+  if { $scan_pin == "NULL" } {
+    error "no scan_clk input found on [$mux getName]"
+  }
+  for { set step 0 } { $step < 12 } { incr step } {
+    set gap [expr { [mean_arrival [dict get $domain_pins clk_smp]] - [mean_arrival [dict get $domain_pins $clock]] }]
+    puts [format "scan clock: %s %.1f ps ahead of clk_smp in shift mode" $clock $gap]
+    if { $gap <= 3 } {
+      break
+    }
+    set cell [odb::dbInst_create $block [$db findMaster $::env(QRX_CLOCK_DELAY_CELL)] scan_clk_delay_${clock}_$step]
+    set net [odb::dbNet_create $block scan_clk_${clock}_$step]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect [$scan_pin getNet]
+    $mux setDoNotTouch 0
+    $scan_pin disconnect
+    $scan_pin connect $net
+    $mux setDoNotTouch 1
+    [$cell findITerm Y] connect $net
+    $cell setLocation {*}[$mux getLocation]
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    estimate_parasitics -placement
+  }
+}
+set_mode func
+detailed_placement
 estimate_parasitics -placement
 
 report_clock_latency
@@ -206,3 +319,4 @@ estimate_parasitics -placement
 
 report_clock_skew
 report_clock_skew -hold
+report_mode_hold "after the tree"

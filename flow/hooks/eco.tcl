@@ -1,30 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] modes.tcl]
 
-# the layout is loaded under the shift constraints alone
-set file [open $::env(RESULTS_DIR)/6_0_shift.sdc w]
-puts $file "set ::clock_tree_built 1"
-puts $file "source $::env(QRX_ECO_SDC_FILE)"
-close $file
-load_design 6_0_routed.odb 6_0_shift.sdc
+# both modes on the extracted parasitics
+load_design 6_0_routed.odb 6_0_routed.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-
-# timing of the shift mode on the extracted parasitics
-# The flow times both modes in one set of constraints, in which scan_clk reaches the
-# registers beside the functional clocks, and there the scan inputs met hold. On their
-# own, the shift constraints put the mean scan_clk arrival later, and the chain heads
-# missed by up to 29 ps. The functional mode met hold at every corner, and its input
-# paths keep over 240 ps of setup slack for the cells added here.
-proc read_parasitics { spef } {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-read_parasitics $::env(RESULTS_DIR)/6_0_routed.spef
-set ::clock_tree_built 1
-source $::env(QRX_ECO_SDC_FILE)
-report_worst_slack -min
-report_tns -min
+load_timing_modes
+read_spef $::env(RESULTS_DIR)/6_0_routed.spef
+report_mode_hold "routed"
+report_worst_slack -max
 
 # the pins of a net and where they stand
 proc net_pins { net } {
@@ -87,9 +71,8 @@ check_placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-read_parasitics $::env(RESULTS_DIR)/6_0_eco.spef
-report_worst_slack -min
-report_tns -min
+read_spef $::env(RESULTS_DIR)/6_0_eco.spef
+report_mode_hold "after the ECO"
 report_worst_slack -max
 
 # the final report times the flow's constraints again

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] modes.tcl]
+
 # The placer keeps the platform settings, and these apply from global routing on.
 # The first global route used the stock 25% cut on every layer. No gcell overflowed, every
 # layer stayed under 27% of its capacity, and the tightest gcells (92%) lay at the pin
@@ -8,3 +10,6 @@ set_global_routing_layer_adjustment M7 0.10
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# repair after global routing times both modes
+load_timing_modes

@@ -1,0 +1,48 @@
+# Repair times the functional and shift constraints as two modes, each at both corners.
+# The flow's own constraints merge them, with scan_clk beside the functional clocks and the
+# scan controls free, and there shift-mode hold read up to 29 ps better than sign-off's
+# shift mode on the same parasitics. The two modes read within 6 ps of sign-off.
+proc load_timing_modes {} {
+  set ::clock_tree_built 1
+
+  set_mode func
+  uplevel #0 [list source $::env(QRX_FUNC_SDC_FILE)]
+  repair_hold_margins {clk_smp clk_half clk_qtr hclk}
+
+  # The divided clocks take the slow corner's latency up to their dividers at the fast
+  # corner too, so paths that they launch read up to 6.2 ps better than sign-off at FF.
+  foreach launch {clk_half clk_qtr} {
+    foreach capture {clk_smp clk_half clk_qtr} {
+      if { $launch ne $capture } {
+        set_clock_uncertainty -hold [expr { 8 + $::env(QRX_HOLD_MARGIN) + 7 }] \
+          -from [get_clocks $launch] -to [get_clocks $capture]
+      }
+    }
+  }
+
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+  uplevel #0 [list source $::env(QRX_SHIFT_SDC_FILE)]
+  repair_hold_margins {scan_clk}
+
+  set_mode func
+}
+
+# The repair's hold margin is held in the clocks' hold uncertainty, on top of the 8 ps of
+# the constraints, because the repair pads every end that meets hold narrowly once its own
+# margin is 0 or more. Sign-off reads the constraints as they are.
+proc repair_hold_margins { clocks } {
+  foreach clock $clocks {
+    set_clock_uncertainty -hold [expr { 8 + $::env(QRX_HOLD_MARGIN) }] [get_clocks $clock]
+  }
+}
+
+# worst hold slack of each mode at the fast corner
+proc report_mode_hold { label } {
+  foreach {mode scene} {func fast shift shift_fast} {
+    set ends [find_timing_paths -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+    set slack [expr { [llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none" }]
+    puts "$label: $mode hold at FF $slack ps"
+  }
+}

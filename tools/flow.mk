@@ -41,7 +41,8 @@ ECO_RESULTS := $(FLOW_WORK)/results/asap7/qrx/eco
 .PHONY: flow-eco
 flow-eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(QRX_ROOT)/flow/hooks/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(QRX_ROOT)/flow/hooks/eco.tcl \
+  $(QRX_ROOT)/flow/hooks/modes.tcl
 	mkdir -p $(@D)
 	for suffix in odb sdc spef; do cp $(FLOW_RESULTS)/6_final.$$suffix $(@D)/6_0_routed.$$suffix; done
 	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(QRX_ROOT)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run

@@ -160,6 +160,15 @@ module qrx_calib_tb;
   logic        seq_seen;
   longint      last_bin_qtr;
   longint      solve_cycles;
+  logic [7:0]  access_address [$];
+  bit          access_read [2];
+  bit          access_write [2];
+  bit          access_checks;
+  bit          solve_running;
+  int          solve_bins;
+  int          bin_accesses;
+  int          solver_reads;
+  int          held_steps;
 
   task automatic fail(string message);
     errors++;
@@ -183,6 +192,18 @@ module qrx_calib_tb;
     bin_last <= last;
     if (last)
       last_bin_qtr = qtr_cycle;
+    if (cal) begin
+      if (access_address.size() > 0)
+        fail($sformatf("calibration bin at %h was not read and written once in each statistics memory",
+                       access_address[0]));
+      access_address = '{{1'(state), 7'(index)}};
+      access_read = '{1'b0, 1'b0};
+      access_write = '{1'b0, 1'b0};
+    end
+    if (cal && last) begin
+      solve_running = 1'b1;
+      solve_bins = int'(cal_win_m1) + 1;
+    end
     repeat (15)
       @(posedge clk_smp);
   endtask
@@ -235,7 +256,77 @@ module qrx_calib_tb;
     if (kernel_seq !== seq_seen) begin
       seq_seen = kernel_seq;
       solve_cycles = qtr_cycle - last_bin_qtr;
+      solve_running = 1'b0;
     end
+  end
+
+  // statistics memory pins as the macros take them
+  logic       stat_enable [2];
+  logic       stat_write [2];
+  logic [7:0] stat_pin_address [2];
+
+  assign stat_enable[0]      = dut.u_sum_mem.u_macro.ce_in;
+  assign stat_write[0]       = dut.u_sum_mem.u_macro.we_in;
+  assign stat_pin_address[0] = dut.u_sum_mem.u_macro.addr_in;
+  assign stat_enable[1]      = dut.u_power_mem.u_macro.ce_in;
+  assign stat_write[1]       = dut.u_power_mem.u_macro.we_in;
+  assign stat_pin_address[1] = dut.u_power_mem.u_macro.addr_in;
+
+  // Each calibration bin is read once and written once at its own word in both memories,
+  // and the solver only reads words of calibrated bins. In every other cycle the enables
+  // must be low, so that the macros draw no read power.
+  task automatic check_access(int memory);
+    string name;
+    name = (memory == 0) ? "sum" : "power";
+    if (stat_enable[memory] === 1'b0)
+      return;
+    if (stat_enable[memory] !== 1'b1) begin
+      fail($sformatf("%s memory enable is %b", name, stat_enable[memory]));
+      return;
+    end
+    if (access_address.size() > 0 && stat_pin_address[memory] === access_address[0]) begin
+      if (stat_write[memory] === 1'b0 && !access_read[memory]) begin
+        access_read[memory] = 1'b1;
+        bin_accesses++;
+        return;
+      end
+      if (stat_write[memory] === 1'b1 && access_read[memory] && !access_write[memory]) begin
+        access_write[memory] = 1'b1;
+        bin_accesses++;
+        return;
+      end
+    end
+    if (solve_running && stat_write[memory] === 1'b0 && int'(stat_pin_address[memory][6:0]) < solve_bins) begin
+      solver_reads++;
+      return;
+    end
+    fail($sformatf("%s memory enabled at word %h (write %b) with no access due", name,
+                   stat_pin_address[memory], stat_write[memory]));
+  endtask
+
+  always @(posedge clk_half) begin
+    if (access_checks) begin
+      check_access(0);
+      check_access(1);
+    end
+    if (access_address.size() > 0 && access_write[0] && access_write[1])
+      access_address.delete();
+  end
+
+  // the variance sum of a bin is formed in steps 2 to 15 and held from step 16 until the
+  // next bin loads it, so the divisor can take it in step 16 alone
+  logic [63:0] variance_before;
+  logic [4:0]  step_before;
+
+  always @(negedge clk_qtr) begin
+    if (access_checks && (step_before < 5'd2 || step_before > 5'd15)) begin
+      held_steps++;
+      if (dut.u_solver.variance_sum !== variance_before)
+        fail($sformatf("variance sum changed from %h to %h in step %0d", variance_before,
+                       dut.u_solver.variance_sum, step_before));
+    end
+    variance_before = dut.u_solver.variance_sum;
+    step_before = dut.u_solver.step;
   end
 
   // the solve written out from the arithmetic of the interface
@@ -473,6 +564,8 @@ module qrx_calib_tb;
       @(posedge clk_smp);
     half_rst <= 1'b0;
     qtr_rst <= 1'b0;
+    access_address.delete();
+    solve_running = 1'b0;
     @(posedge clk_qtr);
     #1;
     if (kernel_seq !== 1'b0 || kstat_bits !== 4'd0 || kstat_saturated !== 8'd0 || kstat_zero !== 8'd0)
@@ -529,10 +622,17 @@ module qrx_calib_tb;
     seq_seen = 1'b0;
     known_valid[0] = 1'b0;
     known_valid[1] = 1'b0;
+    access_checks = 1'b0;
+    solve_running = 1'b0;
+    solve_bins = 0;
+    bin_accesses = 0;
+    solver_reads = 0;
+    held_steps = 0;
     repeat (16)
       @(posedge clk_smp);
     half_rst <= 1'b0;
     qtr_rst <= 1'b0;
+    access_checks = 1'b1;
     repeat (8)
       @(posedge clk_smp);
 
@@ -556,7 +656,12 @@ module qrx_calib_tb;
     if (!quick)
       calibrate("full-scale sums", 16, 1, 4, DATA_FULL_SCALE, READ_WINDOW, 0);
 
+    if (access_address.size() > 0)
+      fail($sformatf("last calibration bin at %h was not read and written once in each statistics memory",
+                     access_address[0]));
     $display("kernel reads checked: %0d", checked_reads);
+    $display("statistics accesses checked: %0d for bins, %0d solver reads; variance sum held in %0d clk_qtr cycles",
+             bin_accesses, solver_reads, held_steps);
     if (errors == 0)
       $display("BENCH PASS");
     else

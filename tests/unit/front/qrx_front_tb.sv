@@ -467,6 +467,30 @@ module qrx_front_tb;
 
   end
 
+  // The window control takes the kernel half of a window at its first sample pair and keeps
+  // it until the next window's first pair. Its bin tags only copy it at the end of each bin,
+  // so a register that moved in between would still give the right tags.
+  logic half_before;
+  logic live_before;
+  logic start_before;
+  int   halves_checked = 0;
+
+  always @(negedge clk_smp) begin
+    if (!smp_rst && edge_count > 40) begin
+      if (start_before && dut.u_window_ctrl.sample_half !== live_before)
+        fail($sformatf("window took kernel half %b at its first pair, live half %b", dut.u_window_ctrl.sample_half, live_before));
+      if (!start_before && dut.u_window_ctrl.sample_half !== half_before)
+        fail($sformatf("window kernel half changed to %b between first pairs", dut.u_window_ctrl.sample_half));
+      if (start_before && windows.size() > 0 && dut.u_window_ctrl.sample_half !== windows[windows.size() - 1].half)
+        fail($sformatf("window at edge %0d sampled with kernel half %b, bound to %b", windows[windows.size() - 1].start,
+                       dut.u_window_ctrl.sample_half, windows[windows.size() - 1].half));
+      halves_checked++;
+    end
+    half_before = dut.u_window_ctrl.sample_half;
+    live_before = dut.u_window_ctrl.live_half;
+    start_before = dut.u_window_ctrl.sample_start;
+  end
+
   // inputs as the design samples them
   // The shot is taken at its own edge, while settings and pulses are taken at the next one.
   logic shot_captured = 1'b0;
@@ -620,6 +644,7 @@ module qrx_front_tb;
     if (weighted_results < 20 || states_high == 0) fail("too few results with solved kernels");
     $display("windows %0d, calibration windows %0d, bins %0d, results %0d (%0d weighted, %0d high), swaps %0d, abandons %0d, ignored %0d, refused %0d",
              accepted, cal_windows, bins_checked, results_checked, weighted_results, states_high, swaps_checked, abandons, model_ignored, model_refused);
+    $display("window kernel half checked at %0d edges", halves_checked);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

@@ -3,14 +3,14 @@ include tools/flow.mk
 CONFIG := signoff/qrx.toml
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: all ci bench function mutants place check-floorplan early signoff
+.PHONY: all ci bench function mutants units place check-floorplan early signoff
 
 all: ci
 
 include mk/checks.mk
 
 # landing checks
-ci: function place check-floorplan equivalence-placed early
+ci: function units place check-floorplan equivalence-placed early
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -21,6 +21,23 @@ function:
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
+
+# unit testbenches on the RTL; a bench passes only when its last line is BENCH PASS
+UNITS = calib front top
+unit_top_calib = qrx_calib_tb
+unit_files_calib = tests/unit/calib/calib.f
+unit_top_front = qrx_front_tb
+unit_files_front = tests/unit/front/files.f
+unit_top_top = top_tb
+unit_files_top = tests/unit/top/files.f
+
+units: $(addprefix unit-,$(UNITS))
+
+unit-%:
+	@mkdir -p build/units
+	@$(call run_unit_bench,$(unit_top_$*),$(unit_files_$*)) > build/units/$*.log 2>&1; \
+	  status=$$?; last=$$(tail -n 1 build/units/$*.log); echo "unit $*: $$last"; \
+	  test "$$last" = "BENCH PASS" && exit $$status
 
 place: flow-place
 

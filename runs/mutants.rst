@@ -5,8 +5,10 @@ The function check (bench, coverage and mutants on the RTL) at commit 8501df4 pa
 with five survivors among the 50 drawn mutants. Each survivor was followed from its
 place in the RTL to the ports of ``qrx``, in every cycle and whether or not a result is
 valid. One of them can be seen at the ports and is now caught by a new section of
-``test=swap``. The other four change no port in any cycle, so no test can catch them,
-and they stay as survivors within the bars.
+``test=swap``. The other four change no port in any cycle, so no test of the ports can
+catch them. Each of the four breaks a behaviour of its own unit that can be stated, and
+the unit testbenches now check those behaviours and fail on each mutant (section Unit
+checks). The sign-off still counts the four as survivors within the bars.
 
 .. code-block:: text
 
@@ -36,16 +38,16 @@ Verdicts
      - ``sample_half`` is loaded with the inverse of its next value in every
        cycle
      - no
-     - survivor
+     - front unit bench, caught there; survivor in the sign-off
    * - 1, 107
      - the solver's variance sum is also decremented in steps 16, 17, 0 and 1
        (107: in steps 0 and 1)
      - no
-     - survivor
+     - calibration unit bench, caught there; survivors in the sign-off
    * - 12
      - the power memory of tone 0 reads in every cycle without a write
      - no
-     - survivor
+     - calibration unit bench, caught there; survivor in the sign-off
 
 Mutant 95
 ---------
@@ -115,6 +117,58 @@ where the two can capture different words, but ``read_power`` is loaded again be
 use, by the bin's own read or by the solver's. The reads that the mutant adds are never
 used. The sign-off sets such mutants aside ("reads that no output uses"), but its
 analysis does not finish on this design.
+
+Unit checks
+-----------
+
+The sign-off's mutant runs simulate the design as Yosys flattens it, in which only the
+macro instances keep their names, with the top-level testbench alone, and its rules keep
+that testbench at the ports. A check on a unit's own signals can therefore not count
+there. The unit testbenches instantiate the units as written and can state what each
+survivor breaks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 18 30
+
+   * - mutant
+     - behaviour checked
+     - bench
+     - signals
+   * - 26
+     - the window control takes the kernel half of a window at its first sample
+       pair and holds it until the next window's first pair
+     - ``tests/unit/front``
+     - ``sample_half``, ``sample_start``, ``live_half``
+   * - 1, 107
+     - the variance sum of a bin changes only at ``clk_qtr`` edges in steps 2 to
+       15, so it is held from step 16 until the next bin loads it
+     - ``tests/unit/calib``
+     - ``variance_sum``, ``step``
+   * - 12
+     - each calibration bin is read once and written once at its word
+       ``{state, bin}`` in both statistics memories, the solver only reads words
+       of calibrated bins, and in every other cycle the chip enables are low
+     - ``tests/unit/calib``
+     - ``ce_in``, ``we_in`` and ``addr_in`` of both macros
+
+``make units`` runs the three unit benches in the four-state simulator, and CI runs it.
+Each mutant was written into a copy of the RTL outside the repository (mutant 12 as the
+power memory's enable tied to 1 in ``qrx_calib``, which covers every tone). The unit
+benches before these checks pass on all four copies. With the checks, each copy fails its
+bench, and the RTL passes all three benches. The first lines of each failing run:
+
+.. code-block:: text
+
+   26   ERROR at edge 90: window took kernel half 1 at its first pair, live half 0
+   1    ERROR at 7532429: variance sum changed from 0000000000aa7113 to ffffffff00aa7113 in step 16
+   107  ERROR at 7539701: variance sum changed from 0000000000aa7113 to xxxxxxxxxxxxxxxx in step 0
+        ERROR at 7605149: variance sum changed from 000000000022b33f to 00eef8300022b33f in step 0
+   12   ERROR at 14999: power memory enabled at word 80 (write 0) with no access due
+
+On the RTL the calibration bench checks 592,824 statistics accesses of bins, 7,840
+solver reads and 10,277 ``clk_qtr`` cycles of the held variance sum, and the front bench
+checks the kernel half at 25,046 edges.
 
 What was tried
 --------------
@@ -200,8 +254,36 @@ passed.
 Before and after
 ----------------
 
-Figures from ``signoff run signoff/qrx.toml --only lock,design,bench,coverage,mutants -j
-8``. The mutant figures before are those of the check at commit 8501df4. The coverage
+The unit checks leave the sign-off's figures as they were, because it runs only the
+top-level testbench. Figures from ``signoff run signoff/qrx.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the RTL of commit 45d6180, before the unit
+checks (commit e935b7d) and with them (commit f63d8fb):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - mutants caught, all
+     - 27 of 30
+     - 27 of 30
+   * - mutants caught, control
+     - 19 of 20
+     - 19 of 20
+   * - survivors that a unit bench catches
+     - 0 of 4
+     - 4 of 4
+   * - line coverage
+     - 959 of 959 (100%)
+     - 959 of 959 (100%)
+   * - branch coverage
+     - 555 of 558 (99.46%)
+     - 555 of 558 (99.46%)
+
+The first round of this record, which added the last section of ``test=swap``, gave the
+figures below, from the same command with ``-j 8``. The mutant figures before are those
+of the check at commit 8501df4. The coverage
 and run time before were measured on the RTL of commit 45d6180 with the bench of that
 commit, which is also the RTL of the figures after.
 
@@ -240,5 +322,7 @@ row. A collision during the zero words would need a live window wider than the l
 Not checked
 -----------
 
-The four survivors are argued, not proved. The collision hold rests on the unit bench,
+The four survivors are argued, not proved, to change no port. The unit checks show that
+each of them breaks a stated behaviour of its unit, but the sign-off does not run the
+unit benches, so it still counts all four. The collision hold rests on the unit bench,
 and ``test=wide`` is not part of the sign-off runs.

@@ -12,6 +12,7 @@ module qrx_tb;
   localparam int SAMPLE_RING = 16384;
   localparam int READY_EDGE = 15;
   localparam int READY_HCLK = 11;
+  localparam int ACCEPT_HCLK = 10;
   localparam int REFRESH_LIMIT = 4096;
   localparam int SOLVE_MIN_QTR = 128;
 
@@ -982,6 +983,15 @@ module qrx_tb;
       end
   endfunction
 
+  // While the core is not ready as seen on hclk, STATUS answers OKAY at once with every field
+  // 0. Until that answer replaces the ERROR of other core accesses in the RTL, the runs
+  // accept either, and only the poll in test=reset_core insists on it.
+  function automatic bit status_not_ready(qrx_ahb_transfer transfer, logic [31:0] rdata, bit error);
+    return transfer.addr == ADDR_STATUS && !transfer.write && !error && rdata === 32'h0
+           && transfer.expected != EXPECT_OKAY
+           && (transfer.waits == 0 || transfer.waits == transfer.reset_waits);
+  endfunction
+
   function automatic void finish_transfer(qrx_ahb_transfer transfer, logic [31:0] rdata, bit error);
     bit copy;
     bit abandon;
@@ -1011,6 +1021,8 @@ module qrx_tb;
       return;
     end
     if (transfer.core) begin
+      if (status_not_ready(transfer, rdata, error))
+        return;
       if (!error && !transfer.reset_seen)
         check_core_waits(transfer);
       if (!error && !transfer.write)
@@ -1740,6 +1752,81 @@ module qrx_tb;
     end
   endtask
 
+  // STATUS polled at every hclk edge from the 8th of a core reset until it reads READY.
+  // Every read must end OKAY, with 0 at once while the core is not ready, and with READY = 1
+  // from the 10th hclk edge after release on, when core accesses are accepted.
+  bit        poll_released;
+  realtime   poll_release_at;
+  bit        poll_ready_seen;
+  int        poll_ready_edge;
+
+  function automatic void check_status_poll(qrx_ahb_transfer transfer);
+    int after;
+    if (!poll_released || transfer.accepted_at < poll_release_at) begin
+      if (transfer.error || transfer.rdata !== 32'h0 || transfer.waits != 0)
+        fail($sformatf("STATUS read during a core reset ended %s after %0d wait states, expected OKAY with 0 at once",
+                       transfer.error ? "ERROR" : $sformatf("OKAY with %08h", transfer.rdata), transfer.waits));
+      return;
+    end
+    after = int'($ceil((transfer.accepted_at - poll_release_at) / HCLK_PERIOD - 0.0001));
+    if (transfer.error)
+      fail($sformatf("STATUS read at hclk edge %0d after the core reset ended ERROR", after));
+    else if (transfer.rdata[0] === 1'b1) begin
+      if (!poll_ready_seen)
+        poll_ready_edge = after;
+      poll_ready_seen = 1'b1;
+    end else if (poll_ready_seen)
+      fail($sformatf("STATUS.READY fell back to 0 at hclk edge %0d after the core reset", after));
+    else if (transfer.rdata !== 32'h0 || transfer.waits != 0)
+      fail($sformatf("STATUS read at hclk edge %0d after the core reset returned %08h after %0d wait states",
+                     after, transfer.rdata, transfer.waits));
+    else if (after >= ACCEPT_HCLK)
+      fail($sformatf("STATUS.READY still 0 at hclk edge %0d after the core reset", after));
+  endfunction
+
+  task automatic status_poll(realtime length);
+    qrx_ahb_transfer transfer;
+    qrx_ahb_transfer polls [$];
+    realtime start;
+    int count;
+    rst_n = 1'b0;
+    poll_released = 1'b0;
+    poll_release_at = 0;
+    poll_ready_seen = 1'b0;
+    poll_ready_edge = -1;
+    count = 0;
+    start = $realtime;
+    fork
+      begin
+        #(length);
+        rst_n = 1'b1;
+        poll_release_at = $realtime;
+        poll_released = 1'b1;
+      end
+      begin
+        wait_hclk(8);
+        while (!poll_ready_seen && $realtime < start + length + 4.0 * ACCEPT_HCLK * HCLK_PERIOD) begin
+          transfer = new(1'b1, ADDR_STATUS, 1'b0, '0);
+          ahb_pending.push_back(transfer);
+          polls.push_back(transfer);
+          count++;
+          while (transfer.accepted_at == 0)
+            @(posedge hclk);
+          while (polls.size() > 0 && polls[0].done)
+            check_status_poll(polls.pop_front());
+        end
+        foreach (polls[i]) begin
+          wait_transfer(polls[i]);
+          check_status_poll(polls[i]);
+        end
+        if (!poll_ready_seen)
+          fail("STATUS.READY not seen after the core reset");
+      end
+    join
+    $display("%0.3f ns STATUS.READY at hclk edge %0d after a core reset of %0.2f ns (%0d reads)", $realtime,
+             poll_ready_edge, length, count);
+  endtask
+
   task automatic test_reset_core();
     qrx_ahb_transfer transfer;
     qrx_ahb_transfer local_read;
@@ -1790,6 +1877,13 @@ module qrx_tb;
       core_reset(core_reset_min());
       wait_transfer(transfer);
       wait_ready();
+    end
+
+    // STATUS polled through core resets released at any hclk phase
+    for (int i = 0; i < 6; i++) begin
+      ignored_shots(1 + i % 3);
+      status_poll(10.0 * HCLK_PERIOD + real'($urandom_range(3000)) / 100.0);
+      reg_check(ADDR_STATUS);
     end
 
     // mid-traffic, from a random start, in calibration and in a solve

@@ -83,8 +83,9 @@ The two resets are independent and can be applied in any order. A core
 reset alone keeps the register file and copies it to the core again. A
 fabric reset alone returns the registers to their reset values while the
 core keeps integrating, and drops a calibration whose solve has not
-started. After ``rst_n`` is released, shots are ignored and core register
-accesses end with ERROR until the core is ready. The full behaviour and the
+started. After ``rst_n`` is released, shots are ignored until the core is
+ready. Software can poll ``STATUS.READY``, which reads 0 meanwhile, and every
+other core register access ends with ERROR. The full behaviour and the
 time to ready are given in the Interface chapter, section Resets, and the
 reasons for the minimum lengths in the Specification chapter, section
 Resets.

@@ -281,7 +281,7 @@ unmapped.
      - [0] ``READY``; [1] ``CAL_ACTIVE``; [2] ``SOLVING``; [3]
        ``IGNORED`` (sticky); [4] ``REFUSED`` (sticky); [15:8] ground shots
        taken (saturates at 255); [23:16] excited shots taken (saturates at
-       255)
+       255); every field reads 0 while the core is not ready
    * - 0x00C
      - ``IRQ``
      - W1C
@@ -342,12 +342,16 @@ accepted shot on (see Samples and windows).
 
 Core registers. An access marked core reads a value from the core through a
 second handshake, with 4 or 5 wait states, or up to 7 when it directly
-follows another core read. While the core is not ready it ends with ERROR at
-once. A core access that is waiting when ``rst_n`` asserts ends with ERROR,
-or with OKAY and the value that the core returned before its reset; the
-order is free. A write to a core register is ignored, with OKAY while the
-core is ready and ERROR while it is not. Every other register answers
-without wait states.
+follows another core read. The slave takes the core as ready while the
+core's ready status, which reaches ``hclk`` through a synchronizer, is set.
+It looks at that status when it captures the address phase, and again when
+its own reset ends for a transfer that the reset has held (see Resets).
+While the core is not ready, a ``STATUS`` read ends with OKAY at once and
+reads 0 in every field, ``READY`` included. It is answered by the slave
+alone, without wait states and without a core access. Every other core
+access, a ``STATUS`` write included, ends with ERROR at once while the core
+is not ready. A write to a core register is ignored, with OKAY while the
+core is ready. Every other register answers without wait states.
 
 Where requests meet
 -------------------
@@ -373,8 +377,16 @@ Where requests meet
    * - ``THRESH`` read during a kernel swap
      - returns the whole threshold before or after the swap; the order is
        free
-   * - any core access while the core is not ready
+   * - ``STATUS`` read while the core is not ready
+     - OKAY without wait states, reads 0, no core access
+   * - any other core access while the core is not ready
      - ERROR, with no effect
+   * - ``STATUS`` read waiting for the core when ``rst_n`` asserts
+     - OKAY, with the value that the core returned before its reset or 0;
+       the order is free
+   * - any other core read waiting for the core when ``rst_n`` asserts
+     - ERROR, or OKAY with the value that the core returned before its
+       reset; the order is free
    * - ``CTRL.ABANDON`` during a solve
      - no effect on the solve
    * - ``IRQ`` write of 1 in the cycle in which a solve ends
@@ -386,13 +398,41 @@ Resets
 ``rst_n`` resets the core (``clk_smp``, ``clk_half`` and ``clk_qtr``
 domains). It must stay low for at least 16 ``clk_smp`` cycles and at least 4
 ``hclk`` cycles. While it is low the dividers stop, shot control is ignored,
-``res_valid`` is 0 and core accesses end with ERROR. It clears the
-calibration, the counts, the flags and the kernel state, so the live
-kernels read as zero again and ``KSTAT`` reads 0 until the next solve ends,
-and it keeps the register file. The core is
-ready at the 15th ``clk_smp`` edge after release, once the first register
-copy has arrived, and ``STATUS.READY`` then reads 1. Core accesses are
-accepted from at most 10 ``hclk`` cycles after release.
+``res_valid`` is 0, ``STATUS`` reads 0 and every other core access ends with
+ERROR. It clears the calibration, the counts, the flags and the kernel
+state, so the live kernels read as zero again and ``KSTAT`` reads 0 until the
+next solve ends, and it keeps the register file. The core is ready at the
+15th ``clk_smp`` edge after release, once the first register copy has
+arrived.
+
+The slave sees both edges of ``rst_n`` late, through the synchronizer of
+the core's ready status. The bounds below count rising edges of ``hclk``,
+edge 1 being the first after the edge of ``rst_n`` named, and apply to the
+edge that captures the address phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - ``STATUS`` read captured at
+     - returns
+   * - edge 1 to 4 after ``rst_n`` falls
+     - the value before the reset, with ``READY`` = 1, or 0
+   * - edge 5 after ``rst_n`` falls to edge 6 after it rises
+     - 0
+   * - edge 7 to 9 after ``rst_n`` rises
+     - 0, or the core's value with ``READY`` = 1
+   * - edge 10 after ``rst_n`` rises, or later
+     - the core's value with ``READY`` = 1
+
+Every one of these reads ends with OKAY. A read captured at edge 1 to 4
+after the fall can still be sent to the core, and it then ends as a read
+that was waiting when ``rst_n`` asserted (see Where requests meet). Neither
+takes more wait states than a core read. The other core accesses follow the
+same bounds, with ERROR where ``STATUS`` reads 0, so core accesses are
+accepted from edge 10 after release. A release of ``hresetn`` that comes
+later than that of ``rst_n`` delays the first register copy, and the 10
+edges then count from the release of ``hresetn``.
 
 ``hresetn`` resets the ``hclk`` domain. It must stay low for at least 4
 ``hclk`` cycles. Its release must arrive within the AHB input budget, 1.25 ns
@@ -406,4 +446,5 @@ which abandons an active calibration. An AHB transfer whose address phase
 is in the first cycle after release is accepted and answered after the
 slave's own reset has ended, with ``ahb_hreadyout`` low in between (3 wait
 states, plus those of a core read). A transfer that ends with ERROR gets its
-two-cycle response at once, during that reset too.
+two-cycle response at once, during that reset too, and a ``STATUS`` read
+while the core is not ready gets its OKAY at once.

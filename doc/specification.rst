@@ -493,8 +493,9 @@ calibration, the counts, the flags and the kernel state, so the live kernels
 read as zero until the next solve. The register file keeps its values and
 copies them to the core when it leaves reset. Shot control is ignored and
 ``res_valid`` stays 0. A core access that is waiting when ``rst_n`` asserts
-ends as the Interface chapter describes, and core accesses get an ERROR
-response until the core is ready.
+ends as the Interface chapter describes. Until the core is ready, a
+``STATUS`` read is answered by the slave alone with 0, and every other core
+access gets an ERROR response.
 
 Fabric reset alone. All registers return to their reset values, a waiting
 transfer ends without a response and ``IRQ`` is cleared. The core keeps

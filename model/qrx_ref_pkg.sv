@@ -7,6 +7,11 @@ package qrx_ref_pkg;
   localparam int WINDOW_DELAY = 8;
   localparam int DECISION_CYCLES = 13;
 
+  // hclk edges after rst_n that bound what STATUS reads
+  localparam int STATUS_ZERO_AFTER_FALL = 5;
+  localparam int STATUS_ZERO_AFTER_RISE = 6;
+  localparam int STATUS_READY_AFTER_RISE = 10;
+
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -91,6 +96,11 @@ package qrx_ref_pkg;
       default:
         return REG_UNMAPPED;
     endcase
+  endfunction
+
+  // the slave answers a STATUS read by itself while the core is not ready
+  function automatic bit answered_while_not_ready(logic [11:0] addr, logic write);
+    return addr == ADDR_STATUS && !write;
   endfunction
 
   function automatic int register_tone(logic [11:0] addr);
@@ -562,9 +572,11 @@ package qrx_ref_pkg;
       end_calibration();
     endfunction
 
-    function logic [31:0] status(bit solving);
+    function logic [31:0] status(bit solving, bit ready = 1'b1);
       logic [31:0] value;
       value = '0;
+      if (!ready)
+        return value;
       value[0] = 1'b1;
       value[1] = cal_active;
       value[2] = solving;
@@ -575,10 +587,10 @@ package qrx_ref_pkg;
       return value;
     endfunction
 
-    function logic [31:0] read_core(logic [11:0] addr, bit solving);
+    function logic [31:0] read_core(logic [11:0] addr, bit solving, bit ready = 1'b1);
       int t;
       case (addr)
-        ADDR_STATUS: return status(solving);
+        ADDR_STATUS: return status(solving, ready);
         ADDR_SHOT_IGNORED: return 32'(ignored_count);
         ADDR_SHOT_REFUSED: return 32'(refused_count);
         default: ;

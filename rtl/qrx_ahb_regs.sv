@@ -65,6 +65,7 @@ module qrx_ahb_regs #(
   logic             bus_global_block;
   logic             bus_mapped;
   logic             bus_core;
+  logic             bus_status;
   logic             bus_error;
 
   logic             dp_write;
@@ -72,6 +73,7 @@ module qrx_ahb_regs #(
   logic [1:0]       dp_tone;
   logic [2:0]       dp_offset;
   logic             dp_core;
+  logic             dp_status;
   logic             dp_error;
 
   logic             write_phase;
@@ -93,11 +95,14 @@ module qrx_ahb_regs #(
     input logic in_reset,
     input logic error,
     input logic core,
+    input logic status,
     input logic write,
     input logic ready
   );
-    if (error || (core && !ready))
+    if (error || (core && !ready && (write || !status)))
       return ERROR_WAIT;
+    else if (core && !ready)
+      return OKAY;
     else if (in_reset)
       return RESET_WAIT;
     else if (core && !write)
@@ -123,6 +128,7 @@ module qrx_ahb_regs #(
     end
   end
 
+  assign bus_status = bus_global_block && ahb_haddr[4:2] == STATUS_OFFSET;
   assign bus_error = ahb_hsize != 3'b010 || ahb_haddr[1:0] != 2'b00 || !bus_mapped;
 
   // address phase
@@ -147,7 +153,12 @@ module qrx_ahb_regs #(
     end
   end
 
+  assign dp_status = !dp_tone_block && dp_offset == STATUS_OFFSET;
+
   // response
+  // A STATUS read while the core is not ready, or one whose core read is cut
+  // off by a core reset, ends OKAY here with the local read data, which is 0
+  // at that offset.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       state <= IDLE;
@@ -155,11 +166,13 @@ module qrx_ahb_regs #(
       case (state)
         RESET_WAIT: begin
           if (!h_rst)
-            state <= respond(1'b0, dp_error, dp_core, dp_write, link_ready);
+            state <= respond(1'b0, dp_error, dp_core, dp_status, dp_write, link_ready);
         end
         CORE_WAIT: begin
           if (read_done)
             state <= CORE_DONE;
+          else if (read_error && dp_status)
+            state <= OKAY;
           else if (read_error)
             state <= ERROR_WAIT;
         end
@@ -168,7 +181,7 @@ module qrx_ahb_regs #(
         end
         default: begin
           if (bus_transfer)
-            state <= respond(h_rst, bus_error, bus_core, ahb_hwrite, link_ready);
+            state <= respond(h_rst, bus_error, bus_core, bus_status, ahb_hwrite, link_ready);
           else
             state <= IDLE;
         end

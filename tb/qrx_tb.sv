@@ -11,8 +11,6 @@ module qrx_tb;
   localparam realtime HRESET_DELAY = 0.4;
   localparam int SAMPLE_RING = 16384;
   localparam int READY_EDGE = 15;
-  localparam int READY_HCLK = 11;
-  localparam int ACCEPT_HCLK = 10;
   localparam int REFRESH_LIMIT = 4096;
   localparam int SOLVE_MIN_QTR = 128;
 
@@ -139,6 +137,9 @@ module qrx_tb;
   realtime rst_rise_time;
   realtime hreset_fall_time;
   realtime hreset_rise_time;
+  int hclk_after_fall;
+  int hclk_after_rise;
+  int hclk_after_hreset;
   realtime irq_enable_time;
   bit hclk_ready_known;
   int irq_writes;
@@ -279,6 +280,9 @@ module qrx_tb;
     rst_rise_time = 0;
     hreset_fall_time = 0;
     hreset_rise_time = 0;
+    hclk_after_fall = 0;
+    hclk_after_rise = 0;
+    hclk_after_hreset = 0;
     irq_enable_time = 0;
     hclk_ready_known = 1'b0;
     irq_writes = 0;
@@ -717,6 +721,7 @@ module qrx_tb;
     logic [11:0] addr;
     qrx_ahb_transfer probe;
     rst_fall_time = $realtime;
+    hclk_after_fall = 0;
     if (verbose)
       $display("%0.3f ns rst_n falls after edge %0d", $realtime, edge_index);
     hclk_ready_known = 1'b0;
@@ -740,8 +745,10 @@ module qrx_tb;
     return hresetn === 1'b1 && hreset_rise_time + 8.0 * HCLK_PERIOD < rst_rise_time;
   endfunction
 
-  always @(posedge rst_n)
+  always @(posedge rst_n) begin
     rst_rise_time = $realtime;
+    hclk_after_rise = 0;
+  end
 
   always @(negedge hresetn) begin
     hreset_fall_time = $realtime;
@@ -753,6 +760,7 @@ module qrx_tb;
 
   always @(posedge hresetn) begin
     hreset_rise_time = $realtime;
+    hclk_after_hreset = 0;
     copy_window_open = $realtime + 2.0 * HCLK_PERIOD;
     copy_changed_time = copy_window_open;
     abandon_pending = 1'b1;
@@ -818,6 +826,9 @@ module qrx_tb;
 
   function automatic void ahb_edge();
     bit ready_now;
+    hclk_after_fall++;
+    hclk_after_rise++;
+    hclk_after_hreset++;
     if (hresetn !== 1'b1) begin
       if (data_slot != null) begin
         data_slot.dropped = 1'b1;
@@ -940,22 +951,24 @@ module qrx_tb;
     if (register_kind(transfer.addr, TONES) != REG_CORE)
       return;
     transfer.core = 1'b1;
-    if (rst_n !== 1'b1) begin
-      transfer.reset_seen = 1'b1;
-      if ($realtime < rst_fall_time + 8 * HCLK_PERIOD) begin
+    transfer.in_core_reset = rst_n !== 1'b1;
+    transfer.after_fall = hclk_after_fall;
+    transfer.after_release = (hreset_rise_time > rst_rise_time) ? hclk_after_hreset : hclk_after_rise;
+    if (transfer.in_core_reset) begin
+      if (hclk_after_fall < STATUS_ZERO_AFTER_FALL) begin
+        transfer.reset_seen = 1'b1;
         transfer.expected = EXPECT_EITHER;
         if (pre_reset_values.exists(transfer.addr))
           transfer.allowed = pre_reset_values[transfer.addr];
       end else
         transfer.expected = EXPECT_ERROR;
-    end else if ($realtime < rst_rise_time + 2 * HCLK_PERIOD)
+    end else if (hclk_after_rise <= STATUS_ZERO_AFTER_RISE)
       transfer.expected = EXPECT_ERROR;
-    else if (hclk_ready_known
-             || ($realtime >= rst_rise_time + READY_HCLK * HCLK_PERIOD && fabric_up_at_release()))
+    else if (hclk_ready_known || transfer.after_release >= STATUS_READY_AFTER_RISE)
       transfer.expected = EXPECT_OKAY;
     else
       transfer.expected = EXPECT_EITHER;
-    if (!transfer.write && !transfer.reset_seen) begin
+    if (!transfer.write && !transfer.reset_seen && transfer.expected != EXPECT_ERROR) begin
       allow_core_values(transfer);
       core_reads.push_back(transfer);
     end
@@ -963,13 +976,15 @@ module qrx_tb;
 
   // 4 or 5 wait states for a core read, up to 7 right after another, plus those of the
   // slave's own reset, which ends 3 cycles after the first cycle after hresetn
+  function automatic int most_core_waits(qrx_ahb_transfer transfer);
+    return ((transfer.follows_core_read || transfer.write) ? 7 : 5) + transfer.reset_waits;
+  endfunction
+
   function automatic void check_core_waits(qrx_ahb_transfer transfer);
     int least;
     int most;
-    least = transfer.write ? 0 : 4;
-    most = (transfer.follows_core_read || transfer.write) ? 7 : 5;
-    least += transfer.reset_waits;
-    most += transfer.reset_waits;
+    least = (transfer.write ? 0 : 4) + transfer.reset_waits;
+    most = most_core_waits(transfer);
     if (transfer.waits < least || transfer.waits > most)
       fail($sformatf("core %s of %03h took %0d wait states", transfer.write ? "write" : "read",
                      transfer.addr, transfer.waits));
@@ -983,13 +998,53 @@ module qrx_tb;
       end
   endfunction
 
-  // While the core is not ready as seen on hclk, STATUS answers OKAY at once with every field
-  // 0. Until that answer replaces the ERROR of other core accesses in the RTL, the runs
-  // accept either, and only the poll in test=reset_core insists on it.
-  function automatic bit status_not_ready(qrx_ahb_transfer transfer, logic [31:0] rdata, bit error);
-    return transfer.addr == ADDR_STATUS && !transfer.write && !error && rdata === 32'h0
-           && transfer.expected != EXPECT_OKAY
-           && (transfer.waits == 0 || transfer.waits == transfer.reset_waits);
+  // A core that is not ready answers STATUS reads with OKAY and 0, and every other core
+  // access with ERROR, at once. A read cut off by a core reset may also return the value
+  // from before it.
+  function automatic void finish_core_transfer(qrx_ahb_transfer transfer, logic [31:0] rdata, bit error);
+    bit status_read;
+    bit not_ready;
+    status_read = answered_while_not_ready(transfer.addr, transfer.write);
+    not_ready = status_read ? !error && rdata === 32'h0 : error;
+    if (status_read && error) begin
+      fail($sformatf("STATUS read ended ERROR (hclk edge %0d after rst_n fell, %0d after release)",
+                     transfer.after_fall, transfer.after_release));
+      return;
+    end
+    if (transfer.reset_seen) begin
+      if (transfer.waits > most_core_waits(transfer))
+        fail($sformatf("core %s of %03h cut off by a core reset took %0d wait states",
+                       transfer.write ? "write" : "read", transfer.addr, transfer.waits));
+      if (!error && !transfer.write) begin
+        last_core_read_end = $realtime;
+        if (!transfer.is_allowed(rdata) && !(status_read && rdata === 32'h0))
+          fail($sformatf("read of %03h cut off by a core reset returned %08h (%0d values allowed)",
+                         transfer.addr, rdata, transfer.allowed.size()));
+      end
+      return;
+    end
+    if (not_ready) begin
+      if (transfer.expected == EXPECT_OKAY)
+        fail($sformatf("core access at %03h answered as not ready at hclk edge %0d after release", transfer.addr,
+                       transfer.after_release));
+      if (transfer.waits != 0)
+        fail($sformatf("core access at %03h while not ready got %0d wait states before its answer",
+                       transfer.addr, transfer.waits));
+      return;
+    end
+    if (transfer.expected == EXPECT_ERROR)
+      fail($sformatf("core access at %03h ended OKAY while the core was not ready (hclk edge %0d after release)",
+                     transfer.addr, transfer.after_release));
+    else if (!transfer.write && !transfer.is_allowed(rdata))
+      fail($sformatf("read of %03h returned %08h, model %08h (%0d values allowed)", transfer.addr,
+                     rdata, transfer.allowed.size() > 0 ? transfer.allowed[0] : 32'h0, transfer.allowed.size()));
+    check_core_waits(transfer);
+    if (!transfer.write)
+      last_core_read_end = $realtime;
+    if (rst_n === 1'b1) begin
+      hclk_ready_known = 1'b1;
+      smp_ready = READY_YES;
+    end
   endfunction
 
   function automatic void finish_transfer(qrx_ahb_transfer transfer, logic [31:0] rdata, bit error);
@@ -1021,29 +1076,7 @@ module qrx_tb;
       return;
     end
     if (transfer.core) begin
-      if (status_not_ready(transfer, rdata, error))
-        return;
-      if (!error && !transfer.reset_seen)
-        check_core_waits(transfer);
-      if (!error && !transfer.write)
-        last_core_read_end = $realtime;
-      if (error) begin
-        if (transfer.expected == EXPECT_OKAY && !transfer.reset_seen)
-          fail($sformatf("core access at %03h ended ERROR while the core was ready", transfer.addr));
-        if (transfer.expected == EXPECT_ERROR && transfer.waits != 0)
-          fail($sformatf("core access at %03h while not ready got %0d wait states before ERROR",
-                         transfer.addr, transfer.waits));
-      end else begin
-        if (transfer.expected == EXPECT_ERROR)
-          fail($sformatf("core access at %03h ended OKAY while the core was not ready", transfer.addr));
-        else if (!transfer.write && !transfer.is_allowed(rdata))
-          fail($sformatf("read of %03h returned %08h, model %08h (%0d values allowed)", transfer.addr,
-                         rdata, transfer.allowed.size() > 0 ? transfer.allowed[0] : 32'h0, transfer.allowed.size()));
-        if (!transfer.reset_seen && rst_n === 1'b1) begin
-          hclk_ready_known = 1'b1;
-          smp_ready = READY_YES;
-        end
-      end
+      finish_core_transfer(transfer, rdata, error);
       return;
     end
     if (error) begin
@@ -1752,36 +1785,31 @@ module qrx_tb;
     end
   endtask
 
-  // STATUS polled at every hclk edge from the 8th of a core reset until it reads READY.
-  // Every read must end OKAY, with 0 at once while the core is not ready, and with READY = 1
-  // from the 10th hclk edge after release on, when core accesses are accepted.
-  bit        poll_released;
-  realtime   poll_release_at;
-  bit        poll_ready_seen;
-  int        poll_ready_edge;
+  // STATUS polled at every hclk edge from the 5th of a core reset until it reads READY. Every
+  // read must end OKAY, with 0 at once until the 6th edge after release and with READY from
+  // the 10th on.
+  bit poll_ready_seen;
+  int poll_ready_edge;
 
   function automatic void check_status_poll(qrx_ahb_transfer transfer);
-    int after;
-    if (!poll_released || transfer.accepted_at < poll_release_at) begin
-      if (transfer.error || transfer.rdata !== 32'h0 || transfer.waits != 0)
-        fail($sformatf("STATUS read during a core reset ended %s after %0d wait states, expected OKAY with 0 at once",
-                       transfer.error ? "ERROR" : $sformatf("OKAY with %08h", transfer.rdata), transfer.waits));
-      return;
-    end
-    after = int'($ceil((transfer.accepted_at - poll_release_at) / HCLK_PERIOD - 0.0001));
+    string at;
+    at = transfer.in_core_reset ? $sformatf("hclk edge %0d of a core reset", transfer.after_fall)
+                                : $sformatf("hclk edge %0d after a core reset", transfer.after_release);
     if (transfer.error)
-      fail($sformatf("STATUS read at hclk edge %0d after the core reset ended ERROR", after));
+      fail($sformatf("STATUS read at %s ended ERROR", at));
     else if (transfer.rdata[0] === 1'b1) begin
+      if (transfer.in_core_reset || transfer.after_release <= STATUS_ZERO_AFTER_RISE)
+        fail($sformatf("STATUS read at %s returned READY", at));
       if (!poll_ready_seen)
-        poll_ready_edge = after;
+        poll_ready_edge = transfer.after_release;
       poll_ready_seen = 1'b1;
-    end else if (poll_ready_seen)
-      fail($sformatf("STATUS.READY fell back to 0 at hclk edge %0d after the core reset", after));
-    else if (transfer.rdata !== 32'h0 || transfer.waits != 0)
-      fail($sformatf("STATUS read at hclk edge %0d after the core reset returned %08h after %0d wait states",
-                     after, transfer.rdata, transfer.waits));
-    else if (after >= ACCEPT_HCLK)
-      fail($sformatf("STATUS.READY still 0 at hclk edge %0d after the core reset", after));
+    end else if (transfer.rdata !== 32'h0 || transfer.waits != 0)
+      fail($sformatf("STATUS read at %s returned %08h after %0d wait states, expected 0 at once", at,
+                     transfer.rdata, transfer.waits));
+    else if (poll_ready_seen)
+      fail($sformatf("STATUS.READY fell back to 0 at %s", at));
+    else if (!transfer.in_core_reset && transfer.after_release >= STATUS_READY_AFTER_RISE)
+      fail($sformatf("STATUS.READY still 0 at %s", at));
   endfunction
 
   task automatic status_poll(realtime length);
@@ -1790,22 +1818,18 @@ module qrx_tb;
     realtime start;
     int count;
     rst_n = 1'b0;
-    poll_released = 1'b0;
-    poll_release_at = 0;
+    start = $realtime;
     poll_ready_seen = 1'b0;
     poll_ready_edge = -1;
     count = 0;
-    start = $realtime;
     fork
       begin
         #(length);
         rst_n = 1'b1;
-        poll_release_at = $realtime;
-        poll_released = 1'b1;
       end
       begin
-        wait_hclk(8);
-        while (!poll_ready_seen && $realtime < start + length + 4.0 * ACCEPT_HCLK * HCLK_PERIOD) begin
+        wait_hclk(STATUS_ZERO_AFTER_FALL - 1);
+        while (!poll_ready_seen && $realtime < start + length + 4.0 * STATUS_READY_AFTER_RISE * HCLK_PERIOD) begin
           transfer = new(1'b1, ADDR_STATUS, 1'b0, '0);
           ahb_pending.push_back(transfer);
           polls.push_back(transfer);

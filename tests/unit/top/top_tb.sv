@@ -832,6 +832,9 @@ module top_tb;
     rst_n = 1'b0;
     wait_hclk(6);
     read_reg(STATUS_ADDR, value, error, waits);
+    if (error || value !== 32'h0 || waits != 0)
+      fail("STATUS read in reset not an immediate OKAY with 0");
+    read_reg(tone_addr(0, 'hc), value, error, waits);
     if (!error || waits != 1)
       fail("core read in reset not an immediate ERROR");
     expect_error(1'b1, STATUS_ADDR);
@@ -841,12 +844,17 @@ module top_tb;
     model_freq[1] = 32'h7777_0001;
     wait_smp(16);
 
-    // first cycle after release
+    // first cycle after release, and the cycle after it
     @(negedge clk_smp);
     rst_n = 1'b1;
-    read_reg(STATUS_ADDR, value, error, waits);
-    if (!error)
-      fail("core read in the first cycle after rst_n accepted");
+    queue.delete();
+    push(1'b0, STATUS_ADDR, 32'h0);
+    push(1'b0, tone_addr(0, 'hc), 32'h0);
+    run_queue();
+    if (queue[0].error || queue[0].rdata !== 32'h0 || queue[0].waits != 0)
+      fail("STATUS read in the first cycle after rst_n not an immediate OKAY with 0");
+    if (!queue[1].error)
+      fail("core read right after rst_n accepted");
     wait_ready();
     expect_read(STATUS_ADDR, 32'h00a5_5a0b);
     check_copy();
@@ -857,18 +865,21 @@ module top_tb;
     logic [31:0] expected;
 
     $display("test: rst_n during core reads");
-    for (int delay = 0; delay < 12; delay++) begin
-      expected = st_threshold[40*(TONES-1)+8 +: 32];
+    for (int delay = 0; delay < 24; delay++) begin
+      expected = (delay % 2) ? 32'h00a5_5a0b : st_threshold[40*(TONES-1)+8 +: 32];
       queue.delete();
-      push(1'b0, tone_addr(TONES - 1, 'hc), 32'h0);
+      push(1'b0, (delay % 2) ? STATUS_ADDR : tone_addr(TONES - 1, 'hc), 32'h0);
       push(1'b0, ID_ADDR, 32'h0);
       fork
         run_queue();
         begin
-          wait_hclk(delay);
+          wait_hclk(delay / 2);
           #($urandom_range(HCLK_PERIOD));
           rst_n = 1'b0;
           wait_smp(2);
+          // the core's value changes after the edge, as a register output does, so that the
+          // readback register never races it
+          @(negedge clk_smp);
           st_threshold[40*(TONES-1) +: 40] = {8'(delay), $urandom()};
           wait_smp(14 + $urandom_range(3));
           rst_n = 1'b1;
@@ -876,8 +887,10 @@ module top_tb;
       join
       if (queue[0].waits > 16)
         fail("core read cut by reset waited for the core to return");
-      if (!queue[0].error && queue[0].rdata !== expected)
-        fail($sformatf("core read cut by reset at %0d returned %08h", delay, queue[0].rdata));
+      if (delay % 2 && queue[0].error)
+        fail($sformatf("STATUS read cut by reset at %0d ended ERROR", delay / 2));
+      else if (!queue[0].error && queue[0].rdata !== expected && !(delay % 2 && queue[0].rdata === 32'h0))
+        fail($sformatf("core read cut by reset at %0d returned %08h", delay / 2, queue[0].rdata));
       if (queue[1].error || queue[1].rdata !== {16'h5152, 12'h000, 4'(TONES)})
         fail("access after a cut core read");
       wait_ready();
@@ -972,23 +985,28 @@ module top_tb;
       check_copy();
     end
 
-    // an ERROR is not held back by the register reset
-    for (int kind = 0; kind < 2; kind++) begin
+    // an ERROR, or the OKAY of a STATUS read while the core is not ready, is not held back
+    // by the register reset
+    for (int kind = 0; kind < 3; kind++) begin
       @(negedge hclk);
       hresetn = 1'b0;
-      if (kind == 1)
+      if (kind > 0)
         rst_n = 1'b0;
       repeat (6) @(negedge hclk);
       model_reset();
       queue.delete();
       if (kind == 0)
         push(1'b1, 12'h040, 32'h0);
+      else if (kind == 1)
+        push(1'b0, tone_addr(0, 'hc), 32'h0);
       else
         push(1'b0, STATUS_ADDR, 32'h0);
       push(1'b0, ID_ADDR, 32'h0);
       run_queue(1'b1);
-      if (!queue[0].error || queue[0].waits != 1)
+      if (kind < 2 && (!queue[0].error || queue[0].waits != 1))
         fail("first-cycle ERROR held back");
+      if (kind == 2 && (queue[0].error || queue[0].rdata !== 32'h0 || queue[0].waits != 0))
+        fail("first-cycle STATUS read while the core is not ready held back");
       if (queue[1].error || queue[1].rdata !== {16'h5152, 12'h000, 4'(TONES)})
         fail("access behind a first-cycle ERROR");
       rst_n = 1'b1;

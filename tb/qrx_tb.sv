@@ -1964,6 +1964,36 @@ module qrx_tb;
     wait_edges(300);
     stream_stop();
     read_tone_status();
+
+    // core reads captured at hclk edges 1 to 5 after rst_n falls; up to edge 4 a read can still
+    // be sent to the core and is then cut off by the reset
+    for (int i = 0; i < 10; i++) begin
+      int edge_after;
+      realtime fall;
+      edge_after = 1 + i / 2;
+      ignored_shots(1 + i % 4);
+      transfer = new(1'b1, (i % 2) ? ADDR_STATUS : ADDR_SHOT_IGNORED, 1'b0, '0);
+      if (edge_after == 1) begin
+        present_next(transfer);
+        #(real'($urandom_range(90)) / 100.0 * HCLK_PERIOD);
+        rst_n = 1'b0;
+        fall = $realtime;
+      end else begin
+        #(real'($urandom_range(99)) / 100.0 * HCLK_PERIOD);
+        rst_n = 1'b0;
+        fall = $realtime;
+        wait_hclk(edge_after - 2);
+        present_next(transfer);
+      end
+      wait_transfer(transfer);
+      if (transfer.after_fall != edge_after)
+        stimulus_fault($sformatf("core read captured at hclk edge %0d after rst_n fell, planned %0d",
+                                 transfer.after_fall, edge_after));
+      if ($realtime < fall + core_reset_min())
+        #(fall + core_reset_min() - $realtime);
+      rst_n = 1'b1;
+      wait_ready();
+    end
   endtask
 
   task automatic test_reset_fabric();

@@ -281,6 +281,11 @@ checks (commit e935b7d) and with them (commit f63d8fb):
      - 555 of 558 (99.46%)
      - 555 of 558 (99.46%)
 
+The same check at commit a98dc7c, on the RTL with the change of the AHB slave that
+answers ``STATUS`` while the core is not ready, catches the same mutants with the same four
+survivors, and the survivor 26 is drawn there as number 27. Coverage is 961 of 961 lines
+and 556 of 559 branches, the three solver branches named below.
+
 The first round of this record, which added the last section of ``test=swap``, gave the
 figures below, from the same command with ``-j 8``. The mutant figures before are those
 of the check at commit 8501df4. The coverage

@@ -1965,8 +1965,8 @@ module qrx_tb;
     stream_stop();
     read_tone_status();
 
-    // core reads captured at hclk edges 1 to 5 after rst_n falls; up to edge 4 a read can still
-    // be sent to the core and is then cut off by the reset
+    // core reads captured at hclk edges 1 to 5 after rst_n falls
+    // Up to edge 4 a read can still be sent to the core, and the reset then cuts it off.
     for (int i = 0; i < 10; i++) begin
       int edge_after;
       realtime fall;

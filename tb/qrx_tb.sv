@@ -11,7 +11,6 @@ module qrx_tb;
   localparam realtime HRESET_DELAY = 0.4;
   localparam int SAMPLE_RING = 16384;
   localparam int READY_EDGE = 15;
-  localparam int READY_HCLK = 11;
   localparam int REFRESH_LIMIT = 4096;
   localparam int SOLVE_MIN_QTR = 128;
 
@@ -138,6 +137,9 @@ module qrx_tb;
   realtime rst_rise_time;
   realtime hreset_fall_time;
   realtime hreset_rise_time;
+  int hclk_after_fall;
+  int hclk_after_rise;
+  int hclk_after_hreset;
   realtime irq_enable_time;
   bit hclk_ready_known;
   int irq_writes;
@@ -278,6 +280,9 @@ module qrx_tb;
     rst_rise_time = 0;
     hreset_fall_time = 0;
     hreset_rise_time = 0;
+    hclk_after_fall = 0;
+    hclk_after_rise = 0;
+    hclk_after_hreset = 0;
     irq_enable_time = 0;
     hclk_ready_known = 1'b0;
     irq_writes = 0;
@@ -716,6 +721,7 @@ module qrx_tb;
     logic [11:0] addr;
     qrx_ahb_transfer probe;
     rst_fall_time = $realtime;
+    hclk_after_fall = 0;
     if (verbose)
       $display("%0.3f ns rst_n falls after edge %0d", $realtime, edge_index);
     hclk_ready_known = 1'b0;
@@ -739,8 +745,10 @@ module qrx_tb;
     return hresetn === 1'b1 && hreset_rise_time + 8.0 * HCLK_PERIOD < rst_rise_time;
   endfunction
 
-  always @(posedge rst_n)
+  always @(posedge rst_n) begin
     rst_rise_time = $realtime;
+    hclk_after_rise = 0;
+  end
 
   always @(negedge hresetn) begin
     hreset_fall_time = $realtime;
@@ -752,6 +760,7 @@ module qrx_tb;
 
   always @(posedge hresetn) begin
     hreset_rise_time = $realtime;
+    hclk_after_hreset = 0;
     copy_window_open = $realtime + 2.0 * HCLK_PERIOD;
     copy_changed_time = copy_window_open;
     abandon_pending = 1'b1;
@@ -817,6 +826,9 @@ module qrx_tb;
 
   function automatic void ahb_edge();
     bit ready_now;
+    hclk_after_fall++;
+    hclk_after_rise++;
+    hclk_after_hreset++;
     if (hresetn !== 1'b1) begin
       if (data_slot != null) begin
         data_slot.dropped = 1'b1;
@@ -939,22 +951,24 @@ module qrx_tb;
     if (register_kind(transfer.addr, TONES) != REG_CORE)
       return;
     transfer.core = 1'b1;
-    if (rst_n !== 1'b1) begin
-      transfer.reset_seen = 1'b1;
-      if ($realtime < rst_fall_time + 8 * HCLK_PERIOD) begin
+    transfer.in_core_reset = rst_n !== 1'b1;
+    transfer.after_fall = hclk_after_fall;
+    transfer.after_release = (hreset_rise_time > rst_rise_time) ? hclk_after_hreset : hclk_after_rise;
+    if (transfer.in_core_reset) begin
+      if (hclk_after_fall < STATUS_ZERO_AFTER_FALL) begin
+        transfer.reset_seen = 1'b1;
         transfer.expected = EXPECT_EITHER;
         if (pre_reset_values.exists(transfer.addr))
           transfer.allowed = pre_reset_values[transfer.addr];
       end else
         transfer.expected = EXPECT_ERROR;
-    end else if ($realtime < rst_rise_time + 2 * HCLK_PERIOD)
+    end else if (hclk_after_rise <= STATUS_ZERO_AFTER_RISE)
       transfer.expected = EXPECT_ERROR;
-    else if (hclk_ready_known
-             || ($realtime >= rst_rise_time + READY_HCLK * HCLK_PERIOD && fabric_up_at_release()))
+    else if (hclk_ready_known || transfer.after_release >= STATUS_READY_AFTER_RISE)
       transfer.expected = EXPECT_OKAY;
     else
       transfer.expected = EXPECT_EITHER;
-    if (!transfer.write && !transfer.reset_seen) begin
+    if (!transfer.write && !transfer.reset_seen && transfer.expected != EXPECT_ERROR) begin
       allow_core_values(transfer);
       core_reads.push_back(transfer);
     end
@@ -962,13 +976,15 @@ module qrx_tb;
 
   // 4 or 5 wait states for a core read, up to 7 right after another, plus those of the
   // slave's own reset, which ends 3 cycles after the first cycle after hresetn
+  function automatic int most_core_waits(qrx_ahb_transfer transfer);
+    return ((transfer.follows_core_read || transfer.write) ? 7 : 5) + transfer.reset_waits;
+  endfunction
+
   function automatic void check_core_waits(qrx_ahb_transfer transfer);
     int least;
     int most;
-    least = transfer.write ? 0 : 4;
-    most = (transfer.follows_core_read || transfer.write) ? 7 : 5;
-    least += transfer.reset_waits;
-    most += transfer.reset_waits;
+    least = (transfer.write ? 0 : 4) + transfer.reset_waits;
+    most = most_core_waits(transfer);
     if (transfer.waits < least || transfer.waits > most)
       fail($sformatf("core %s of %03h took %0d wait states", transfer.write ? "write" : "read",
                      transfer.addr, transfer.waits));
@@ -980,6 +996,55 @@ module qrx_tb;
         core_reads.delete(i);
         return;
       end
+  endfunction
+
+  // A core that is not ready answers STATUS reads with OKAY and 0, and every other core
+  // access with ERROR, at once. A read cut off by a core reset may also return the value
+  // from before it.
+  function automatic void finish_core_transfer(qrx_ahb_transfer transfer, logic [31:0] rdata, bit error);
+    bit status_read;
+    bit not_ready;
+    status_read = answered_while_not_ready(transfer.addr, transfer.write);
+    not_ready = status_read ? !error && rdata === 32'h0 : error;
+    if (status_read && error) begin
+      fail($sformatf("STATUS read ended ERROR (hclk edge %0d after rst_n fell, %0d after release)",
+                     transfer.after_fall, transfer.after_release));
+      return;
+    end
+    if (transfer.reset_seen) begin
+      if (transfer.waits > most_core_waits(transfer))
+        fail($sformatf("core %s of %03h cut off by a core reset took %0d wait states",
+                       transfer.write ? "write" : "read", transfer.addr, transfer.waits));
+      if (!error && !transfer.write) begin
+        last_core_read_end = $realtime;
+        if (!transfer.is_allowed(rdata) && !(status_read && rdata === 32'h0))
+          fail($sformatf("read of %03h cut off by a core reset returned %08h (%0d values allowed)",
+                         transfer.addr, rdata, transfer.allowed.size()));
+      end
+      return;
+    end
+    if (not_ready) begin
+      if (transfer.expected == EXPECT_OKAY)
+        fail($sformatf("core access at %03h answered as not ready at hclk edge %0d after release", transfer.addr,
+                       transfer.after_release));
+      if (transfer.waits != 0)
+        fail($sformatf("core access at %03h while not ready got %0d wait states before its answer",
+                       transfer.addr, transfer.waits));
+      return;
+    end
+    if (transfer.expected == EXPECT_ERROR)
+      fail($sformatf("core access at %03h ended OKAY while the core was not ready (hclk edge %0d after release)",
+                     transfer.addr, transfer.after_release));
+    else if (!transfer.write && !transfer.is_allowed(rdata))
+      fail($sformatf("read of %03h returned %08h, model %08h (%0d values allowed)", transfer.addr,
+                     rdata, transfer.allowed.size() > 0 ? transfer.allowed[0] : 32'h0, transfer.allowed.size()));
+    check_core_waits(transfer);
+    if (!transfer.write)
+      last_core_read_end = $realtime;
+    if (rst_n === 1'b1) begin
+      hclk_ready_known = 1'b1;
+      smp_ready = READY_YES;
+    end
   endfunction
 
   function automatic void finish_transfer(qrx_ahb_transfer transfer, logic [31:0] rdata, bit error);
@@ -1011,27 +1076,7 @@ module qrx_tb;
       return;
     end
     if (transfer.core) begin
-      if (!error && !transfer.reset_seen)
-        check_core_waits(transfer);
-      if (!error && !transfer.write)
-        last_core_read_end = $realtime;
-      if (error) begin
-        if (transfer.expected == EXPECT_OKAY && !transfer.reset_seen)
-          fail($sformatf("core access at %03h ended ERROR while the core was ready", transfer.addr));
-        if (transfer.expected == EXPECT_ERROR && transfer.waits != 0)
-          fail($sformatf("core access at %03h while not ready got %0d wait states before ERROR",
-                         transfer.addr, transfer.waits));
-      end else begin
-        if (transfer.expected == EXPECT_ERROR)
-          fail($sformatf("core access at %03h ended OKAY while the core was not ready", transfer.addr));
-        else if (!transfer.write && !transfer.is_allowed(rdata))
-          fail($sformatf("read of %03h returned %08h, model %08h (%0d values allowed)", transfer.addr,
-                         rdata, transfer.allowed.size() > 0 ? transfer.allowed[0] : 32'h0, transfer.allowed.size()));
-        if (!transfer.reset_seen && rst_n === 1'b1) begin
-          hclk_ready_known = 1'b1;
-          smp_ready = READY_YES;
-        end
-      end
+      finish_core_transfer(transfer, rdata, error);
       return;
     end
     if (error) begin
@@ -1740,6 +1785,72 @@ module qrx_tb;
     end
   endtask
 
+  // STATUS polled at every hclk edge from the 5th of a core reset until it reads READY. Every
+  // read must end OKAY, with 0 at once until the 6th edge after release and with READY from
+  // the 10th on.
+  bit poll_ready_seen;
+  int poll_ready_edge;
+
+  function automatic void check_status_poll(qrx_ahb_transfer transfer);
+    string at;
+    at = transfer.in_core_reset ? $sformatf("hclk edge %0d of a core reset", transfer.after_fall)
+                                : $sformatf("hclk edge %0d after a core reset", transfer.after_release);
+    if (transfer.error)
+      fail($sformatf("STATUS read at %s ended ERROR", at));
+    else if (transfer.rdata[0] === 1'b1) begin
+      if (transfer.in_core_reset || transfer.after_release <= STATUS_ZERO_AFTER_RISE)
+        fail($sformatf("STATUS read at %s returned READY", at));
+      if (!poll_ready_seen)
+        poll_ready_edge = transfer.after_release;
+      poll_ready_seen = 1'b1;
+    end else if (transfer.rdata !== 32'h0 || transfer.waits != 0)
+      fail($sformatf("STATUS read at %s returned %08h after %0d wait states, expected 0 at once", at,
+                     transfer.rdata, transfer.waits));
+    else if (poll_ready_seen)
+      fail($sformatf("STATUS.READY fell back to 0 at %s", at));
+    else if (!transfer.in_core_reset && transfer.after_release >= STATUS_READY_AFTER_RISE)
+      fail($sformatf("STATUS.READY still 0 at %s", at));
+  endfunction
+
+  task automatic status_poll(realtime length);
+    qrx_ahb_transfer transfer;
+    qrx_ahb_transfer polls [$];
+    realtime start;
+    int count;
+    rst_n = 1'b0;
+    start = $realtime;
+    poll_ready_seen = 1'b0;
+    poll_ready_edge = -1;
+    count = 0;
+    fork
+      begin
+        #(length);
+        rst_n = 1'b1;
+      end
+      begin
+        wait_hclk(STATUS_ZERO_AFTER_FALL - 1);
+        while (!poll_ready_seen && $realtime < start + length + 4.0 * STATUS_READY_AFTER_RISE * HCLK_PERIOD) begin
+          transfer = new(1'b1, ADDR_STATUS, 1'b0, '0);
+          ahb_pending.push_back(transfer);
+          polls.push_back(transfer);
+          count++;
+          while (transfer.accepted_at == 0)
+            @(posedge hclk);
+          while (polls.size() > 0 && polls[0].done)
+            check_status_poll(polls.pop_front());
+        end
+        foreach (polls[i]) begin
+          wait_transfer(polls[i]);
+          check_status_poll(polls[i]);
+        end
+        if (!poll_ready_seen)
+          fail("STATUS.READY not seen after the core reset");
+      end
+    join
+    $display("%0.3f ns STATUS.READY at hclk edge %0d after a core reset of %0.2f ns (%0d reads)", $realtime,
+             poll_ready_edge, length, count);
+  endtask
+
   task automatic test_reset_core();
     qrx_ahb_transfer transfer;
     qrx_ahb_transfer local_read;
@@ -1790,6 +1901,13 @@ module qrx_tb;
       core_reset(core_reset_min());
       wait_transfer(transfer);
       wait_ready();
+    end
+
+    // STATUS polled through core resets released at any hclk phase
+    for (int i = 0; i < 6; i++) begin
+      ignored_shots(1 + i % 3);
+      status_poll(10.0 * HCLK_PERIOD + real'($urandom_range(3000)) / 100.0);
+      reg_check(ADDR_STATUS);
     end
 
     // mid-traffic, from a random start, in calibration and in a solve
@@ -1846,6 +1964,36 @@ module qrx_tb;
     wait_edges(300);
     stream_stop();
     read_tone_status();
+
+    // core reads captured at hclk edges 1 to 5 after rst_n falls
+    // Up to edge 4 a read can still be sent to the core, and the reset then cuts it off.
+    for (int i = 0; i < 10; i++) begin
+      int edge_after;
+      realtime fall;
+      edge_after = 1 + i / 2;
+      ignored_shots(1 + i % 4);
+      transfer = new(1'b1, (i % 2) ? ADDR_STATUS : ADDR_SHOT_IGNORED, 1'b0, '0);
+      if (edge_after == 1) begin
+        present_next(transfer);
+        #(real'($urandom_range(90)) / 100.0 * HCLK_PERIOD);
+        rst_n = 1'b0;
+        fall = $realtime;
+      end else begin
+        #(real'($urandom_range(99)) / 100.0 * HCLK_PERIOD);
+        rst_n = 1'b0;
+        fall = $realtime;
+        wait_hclk(edge_after - 2);
+        present_next(transfer);
+      end
+      wait_transfer(transfer);
+      if (transfer.after_fall != edge_after)
+        stimulus_fault($sformatf("core read captured at hclk edge %0d after rst_n fell, planned %0d",
+                                 transfer.after_fall, edge_after));
+      if ($realtime < fall + core_reset_min())
+        #(fall + core_reset_min() - $realtime);
+      rst_n = 1'b1;
+      wait_ready();
+    end
   endtask
 
   task automatic test_reset_fabric();

@@ -107,9 +107,9 @@ reason = "the SoC releases hresetn synchronously to hclk, as AHB-Lite requires, 
 
 [[crossing]]
 scheme = "other"
-from = ["u_core_link.read_hold"]
+from = ["*"]
 to = ["scan_out"]
-reason = "the scan chain that ends on this register reaches scan_out, which carries no function outside shift mode"
+reason = "each scan chain ends on scan_out, which carries no function outside shift mode; the functional constraints give it a clk_smp output delay only so that it counts as constrained, and the chain that ends there depends on the stitch order, so any register may be its last"
 
 [[mode]]
 name = "func"

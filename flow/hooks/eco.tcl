@@ -5,8 +5,9 @@ source [file join [file dirname [info script]] modes.tcl]
 load_design 6_0_routed.odb 6_0_routed.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-load_timing_modes
+define_timing_modes
 read_spef $::env(RESULTS_DIR)/6_0_routed.spef
+source_timing_modes
 report_mode_hold "routed"
 report_worst_slack -max
 

@@ -3,6 +3,24 @@
 # scan controls free, and there shift-mode hold read up to 29 ps better than sign-off's
 # shift mode on the same parasitics. The two modes read within 6 ps of sign-off.
 proc load_timing_modes {} {
+  define_timing_modes
+  estimate_parasitics -placement
+  source_timing_modes
+}
+
+# The scenes come first and their parasitics next, because the constraints place the port
+# budgets at the register that has the mean clock arrival when they are read. Read on other
+# parasitics than sign-off's, a scan input's budget came out 3.5 ps later and its chain head
+# missed hold by 1.8 ps at sign-off.
+proc define_timing_modes {} {
+  set_mode func
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+  set_mode func
+}
+
+proc source_timing_modes {} {
   set ::clock_tree_built 1
 
   set_mode func
@@ -21,8 +39,6 @@ proc load_timing_modes {} {
   }
 
   set_mode shift
-  define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
-  define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
   uplevel #0 [list source $::env(QRX_SHIFT_SDC_FILE)]
   repair_hold_margins {scan_clk}
 

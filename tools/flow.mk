@@ -58,11 +58,13 @@ $(FLOW_WORK)/handoff/qrx.lef: $(ECO_RESULTS)/6_final.gds scripts/handoff_lef.tcl
 
 # hand-off views of the signed-off layout
 HANDOFF := $(QRX_ROOT)/build/handoff
-HANDOFF_FILES := qrx.gds qrx.lef qrx.v qrx_SS.spef qrx_FF.spef qrx_func.sdc qrx_shift.sdc \
-	qrx_SS.lib qrx_FF.lib
+HANDOFF_FILES := qrx.gds qrx.lef qrx.v qrx_SS.spef qrx_FF.spef qrx_SS.lib qrx_FF.lib
+
+# the constraints of each mode and corner and their check against sign-off, in mk/handoff.mk
+include $(QRX_ROOT)/mk/handoff.mk
 
 .PHONY: handoff
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES) $(HANDOFF_SDC)) check-handoff-sdc
 	HANDOFF_DIR=$(HANDOFF) sta -no_init -no_splash -threads 1 -exit scripts/check_views.tcl
 
 # the netlist and parasitics are written with the GDS, which stands for the whole layout
@@ -79,10 +81,6 @@ $(HANDOFF)/qrx_SS.spef $(HANDOFF)/qrx_FF.spef: $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_final.spef $@
 
 $(HANDOFF)/qrx.lef: $(FLOW_WORK)/handoff/qrx.lef
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/qrx_%.sdc: $(QRX_ROOT)/constraints/qrx_%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 

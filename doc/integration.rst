@@ -195,13 +195,34 @@ Hand-off views
    * - netlist
      - final Verilog netlist with the scan chains stitched
    * - SPEF
-     - extracted parasitics at each corner
+     - parasitics of the final layout as the router extracted them. The kit
+       has one set of RC rules, so ``qrx_SS.spef`` and ``qrx_FF.spef`` are
+       the same file
    * - SDC
-     - functional mode and shift mode, as used for sign-off
+     - one file for each mode and corner (``qrx_func_SS.sdc``,
+       ``qrx_func_FF.sdc``, ``qrx_shift_SS.sdc``, ``qrx_shift_FF.sdc``),
+       written from the sign-off constraints with every port budget
+       resolved to a delay, so that no other file is needed
 
 The Liberty views are written from constraints without the driving cell
 lines, because a driving cell from the slow library would be counted into
 each arc of the model.
+
+The sign-off constraints count the port budgets from the clock arrival at
+the register nearest the mean arrival of each clock. The hand-off SDC files
+replace that arrival by its value at their corner, the late one for maximum
+delays and the early one for minimum delays, and say in a comment which
+register it was. They therefore hold only for this layout and for the corner
+in their name. Read alone with the final netlist, they give sign-off's setup
+and hold slack of their mode and corner within 1 ps for every clock, port
+group and endpoint, with two conditions. The parasitics must be sign-off's
+own extraction, which differs from the hand-off SPEF by up to 11 ps of slack
+in a path group. The sequential libraries must have no ``when`` condition
+on the clock arc of the ICG cells, as in sign-off's copies of them. With
+the kit's own files, OpenSTA passes no clock through a clock gate whose SE
+input is held at 1, so in shift mode about three quarters of the endpoint
+checks are lost. The run record Stand-alone hand-off constraints gives the
+figures.
 
 Estimates
 ---------

@@ -104,3 +104,11 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 16,000
+   * - `Stand-alone hand-off constraints <handoff_constraints.rst>`_
+     - hand-off constraints, on the signed-off layout
+     - +0.033
+     - 0
+     - +0.015
+     - 
+     - 
+     - 

@@ -191,7 +191,6 @@ foreach clock [all_clocks] {
   }
 }
 
-# rows of {name setup hold} for each side
 proc least { values } {
   expr { [llength $values] ? [tcl::mathfunc::min {*}$values] : "" }
 }
@@ -218,6 +217,7 @@ proc port_worst { ends side direction clock } {
   least $values
 }
 
+# rows of {name, sign-off setup, hand-off setup, sign-off hold, hand-off hold}
 set rows {}
 set groups [lsort -unique [concat [dict keys [dict get $signoff_groups max]] [dict keys [dict get $signoff_groups min]] \
   [dict keys [dict get $handoff_groups max]] [dict keys [dict get $handoff_groups min]]]]

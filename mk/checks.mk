@@ -28,7 +28,7 @@ MACRO_MODELS = rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_128x64.sv
 # A run passes when it exits 0 and prints its closing PASS line, so a crash that exits 0 still fails.
 check_log = grep -E '^(PASS|FAIL)' $(1); grep -q '^PASS: ' $(1)
 
-.PHONY: checks check-clocks check-vt check-scan check-xprop crossing-report
+.PHONY: checks check-clocks check-vt check-scan check-xprop crossing-report check-views
 
 checks: check-clocks check-vt check-scan check-xprop crossing-report
 
@@ -82,3 +82,26 @@ crossing-report:
 	    || { tail -5 $(CHECK_DIR)/crossings/$$corner.log; exit 1; }; \
 	done
 	@CROSSING_DIR=$(CHECK_DIR)/crossings CROSSING_DOC=$(CROSSING_DOC) tclsh scripts/crossing_report.tcl
+
+# each hand-off Liberty view against flat timing of the hand-off netlist, per mode and corner
+VIEWS_DIR ?= $(CHECK_DIR)/views
+VIEW_MODES := func
+VIEW_CORNERS := SS FF
+view_file = $(HANDOFF)/$(if $(filter func,$(1)),qrx_$(2).lib,qrx_$(1)_$(2).lib)
+
+check-views: $(HANDOFF)/qrx.v $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/qrx_$(corner).spef) \
+		$(foreach mode,$(VIEW_MODES),$(HANDOFF)/qrx_$(mode).sdc \
+		  $(foreach corner,$(VIEW_CORNERS),$(call view_file,$(mode),$(corner))))
+	@mkdir -p $(VIEWS_DIR)
+	@$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  table=$(VIEWS_DIR)/$(mode)_$(corner); rm -f $${table}_flat.tsv $${table}_view.tsv; \
+	  PORT_SIDE=flat PORT_CORNER=$(corner) PORT_TABLE=$${table}_flat.tsv PORT_NETLIST=$(HANDOFF)/qrx.v \
+	    PORT_SPEF=$(HANDOFF)/qrx_$(corner).spef PORT_SDC=$(HANDOFF)/qrx_$(mode).sdc \
+	    sta -no_init -no_splash -threads 4 -exit scripts/port_timing.tcl > $${table}_flat.log 2>&1 \
+	    || tail -3 $${table}_flat.log; \
+	  PORT_SIDE=view PORT_CORNER=$(corner) PORT_TABLE=$${table}_view.tsv PORT_VIEW=$(call view_file,$(mode),$(corner)) \
+	    PORT_FLAT=$${table}_flat.tsv sta -no_init -no_splash -threads 4 -exit scripts/port_timing.tcl \
+	    > $${table}_view.log 2>&1 || tail -3 $${table}_view.log;))
+	@tclsh scripts/compare_views.tcl $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  "$(mode) $(corner)" $(VIEWS_DIR)/$(mode)_$(corner)_flat.tsv $(VIEWS_DIR)/$(mode)_$(corner)_view.tsv)) \
+	  > $(VIEWS_DIR)/compare.log; status=$$?; cat $(VIEWS_DIR)/compare.log; exit $$status

@@ -56,8 +56,9 @@ flow-lef: $(FLOW_WORK)/handoff/qrx.lef
 $(FLOW_WORK)/handoff/qrx.lef: $(ECO_RESULTS)/6_final.gds scripts/handoff_lef.tcl
 	RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(@D) laypnr -threads $(FLOW_CORES) -exit scripts/handoff_lef.tcl
 
-# hand-off views of the signed-off layout
+# hand-off views of the signed-off layout, with the parasitics that sign-off extracted
 HANDOFF := $(QRX_ROOT)/build/handoff
+SIGNOFF_OUT ?= build/signoff/qrx
 HANDOFF_FILES := qrx.gds qrx.lef qrx.v qrx_SS.spef qrx_FF.spef qrx_func.sdc qrx_shift.sdc \
 	qrx_SS.lib qrx_FF.lib
 
@@ -65,7 +66,7 @@ HANDOFF_FILES := qrx.gds qrx.lef qrx.v qrx_SS.spef qrx_FF.spef qrx_func.sdc qrx_
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	HANDOFF_DIR=$(HANDOFF) sta -no_init -no_splash -threads 1 -exit scripts/check_views.tcl
 
-# the netlist and parasitics are written with the GDS, which stands for the whole layout
+# the netlist is written with the GDS, which stands for the whole layout
 $(HANDOFF)/qrx.gds: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
@@ -74,22 +75,28 @@ $(HANDOFF)/qrx.v: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $(ECO_RESULTS)/6_final.v $@
 
-$(HANDOFF)/qrx_SS.spef $(HANDOFF)/qrx_FF.spef: $(ECO_RESULTS)/6_final.gds
+# sign-off's own extraction, refused when it is older than the layout
+$(HANDOFF)/qrx_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef $(ECO_RESULTS)/6_final.gds
+	test $< -nt $(ECO_RESULTS)/6_final.odb || { echo "$< is older than the layout"; exit 1; }
 	mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.spef $@
+	cp $< $@
 
 $(HANDOFF)/qrx.lef: $(FLOW_WORK)/handoff/qrx.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/qrx_%.sdc: $(QRX_ROOT)/constraints/qrx_%.sdc
+$(HANDOFF)/qrx_func.sdc $(HANDOFF)/qrx_shift.sdc: $(HANDOFF)/%.sdc: $(QRX_ROOT)/constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-# one laypnr session for each corner, because a second corner in the session gives the FF
-# view the SS clock-to-output delays
-$(HANDOFF)/qrx_%.lib: $(ECO_RESULTS)/6_final.gds $(QRX_ROOT)/constraints/qrx_func.sdc scripts/timing_view.tcl
-	VIEW_CORNER=$* RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(@D) laypnr -threads 4 -exit scripts/timing_view.tcl
+# one laypnr session for each corner, because a second corner in the session gives
+# the FF view the SS clock-to-output delays
+VIEW_RULE = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(HANDOFF)/qrx_$(1).sdc VIEW_SPEF=$(HANDOFF)/qrx_$(2).spef \
+	RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(HANDOFF) laypnr -threads 4 -exit scripts/timing_view.tcl
+
+$(HANDOFF)/qrx_SS.lib $(HANDOFF)/qrx_FF.lib: $(HANDOFF)/qrx_%.lib: $(HANDOFF)/qrx_func.sdc $(HANDOFF)/qrx_%.spef \
+		$(ECO_RESULTS)/6_final.gds scripts/timing_view.tcl
+	$(call VIEW_RULE,func,$*)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

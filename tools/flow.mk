@@ -60,7 +60,7 @@ $(FLOW_WORK)/handoff/qrx.lef: $(ECO_RESULTS)/6_final.gds scripts/handoff_lef.tcl
 HANDOFF := $(QRX_ROOT)/build/handoff
 SIGNOFF_OUT ?= build/signoff/qrx
 HANDOFF_FILES := qrx.gds qrx.lef qrx.v qrx_SS.spef qrx_FF.spef qrx_func.sdc qrx_shift.sdc \
-	qrx_SS.lib qrx_FF.lib
+	qrx_SS.lib qrx_FF.lib qrx_shift_SS.lib qrx_shift_FF.lib
 
 .PHONY: handoff
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
@@ -89,7 +89,7 @@ $(HANDOFF)/qrx_func.sdc $(HANDOFF)/qrx_shift.sdc: $(HANDOFF)/%.sdc: $(QRX_ROOT)/
 	mkdir -p $(@D)
 	cp $< $@
 
-# one laypnr session for each corner, because a second corner in the session gives
+# one laypnr session for each mode and corner, because a second corner in the session gives
 # the FF view the SS clock-to-output delays
 VIEW_RULE = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(HANDOFF)/qrx_$(1).sdc VIEW_SPEF=$(HANDOFF)/qrx_$(2).spef \
 	RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(HANDOFF) laypnr -threads 4 -exit scripts/timing_view.tcl
@@ -97,6 +97,10 @@ VIEW_RULE = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(HANDOFF)/qrx_$(1).sdc VIE
 $(HANDOFF)/qrx_SS.lib $(HANDOFF)/qrx_FF.lib: $(HANDOFF)/qrx_%.lib: $(HANDOFF)/qrx_func.sdc $(HANDOFF)/qrx_%.spef \
 		$(ECO_RESULTS)/6_final.gds scripts/timing_view.tcl
 	$(call VIEW_RULE,func,$*)
+
+$(HANDOFF)/qrx_shift_SS.lib $(HANDOFF)/qrx_shift_FF.lib: $(HANDOFF)/qrx_shift_%.lib: $(HANDOFF)/qrx_shift.sdc \
+		$(HANDOFF)/qrx_%.spef $(ECO_RESULTS)/6_final.gds scripts/timing_view.tcl
+	$(call VIEW_RULE,shift,$*)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

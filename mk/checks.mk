@@ -85,7 +85,7 @@ crossing-report:
 
 # each hand-off Liberty view against flat timing of the hand-off netlist, per mode and corner
 VIEWS_DIR ?= $(CHECK_DIR)/views
-VIEW_MODES := func
+VIEW_MODES := func shift
 VIEW_CORNERS := SS FF
 view_file = $(HANDOFF)/$(if $(filter func,$(1)),qrx_$(2).lib,qrx_$(1)_$(2).lib)
 

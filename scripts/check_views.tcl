@@ -1,29 +1,35 @@
-# run in OpenSTA after both timing views are written
-# HANDOFF_DIR may name the folder that holds qrx_SS.lib and qrx_FF.lib
+# run in OpenSTA after the timing views of both modes are written
+# HANDOFF_DIR may name the folder that holds qrx_SS.lib, qrx_FF.lib, qrx_shift_SS.lib and qrx_shift_FF.lib
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set handoff [expr { [info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$root/build/handoff" }]
 
 # read back
+set views {func {qrx_SS qrx_FF} shift {qrx_shift_SS qrx_shift_FF}}
 set ports {}
-foreach corner {SS FF} {
-  set path $handoff/qrx_$corner.lib
-  if { ![file exists $path] } {
-    puts "no timing view $path"
-    exit 1
+dict for {mode names} $views {
+  foreach name $names {
+    set path $handoff/$name.lib
+    if { ![file exists $path] } {
+      puts "no timing view $path"
+      exit 1
+    }
+    read_liberty $path
+    set cell [get_lib_cells -quiet $name/qrx]
+    if { $cell eq "" } {
+      puts "$path has no cell qrx"
+      exit 1
+    }
+    dict set ports $name [lsort [lmap pin [get_lib_pins $name/qrx/*] { get_name $pin }]]
+    puts "read $path: [llength [dict get $ports $name]] pins"
   }
-  read_liberty $path
-  set cell [get_lib_cells -quiet qrx_$corner/qrx]
-  if { $cell eq "" } {
-    puts "$path has no cell qrx"
-    exit 1
-  }
-  dict set ports $corner [lsort [lmap pin [get_lib_pins qrx_$corner/qrx/*] { get_name $pin }]]
-  puts "read $path: [llength [dict get $ports $corner]] pins"
 }
-if { [dict get $ports SS] ne [dict get $ports FF] } {
-  puts "the two views differ in their pins"
-  exit 1
+set reference [lindex [dict values $ports] 0]
+dict for {name pins} $ports {
+  if { $pins ne $reference } {
+    puts "the views differ in their pins ($name)"
+    exit 1
+  }
 }
 
 # clock-to-output tables as {pin clock edge early table} -> {least greatest}
@@ -67,43 +73,45 @@ proc clock_to_output { path } {
   return $arcs
 }
 
-set slow [clock_to_output $handoff/qrx_SS.lib]
-set fast [clock_to_output $handoff/qrx_FF.lib]
-if { [dict size $slow] == 0 } {
-  puts "no clock-to-output arcs in the SS view"
-  exit 1
-}
-if { [lsort [dict keys $slow]] ne [lsort [dict keys $fast]] } {
-  puts "the two views differ in their clock-to-output arcs"
-  exit 1
-}
-
-# every FF table must lie below its SS table, at both ends
-set failed 0
-set worst_ratio 0.0
-foreach key [dict keys $slow] {
-  lassign [dict get $slow $key] slow_least slow_greatest
-  lassign [dict get $fast $key] fast_least fast_greatest
-  if { $fast_least >= $slow_least || $fast_greatest >= $slow_greatest } {
-    puts "not faster at FF: $key, SS $slow_least to $slow_greatest ps, FF $fast_least to $fast_greatest ps"
-    incr failed
-  }
-  set ratio [expr { $fast_least / $slow_least }]
-  if { $ratio > $worst_ratio } {
-    set worst_ratio $ratio
-    set worst_key $key
-  }
-}
-
 proc least_delays { arcs } {
   set values [lsort -real [lmap pair [dict values $arcs] { lindex $pair 0 }]]
   return "[lindex $values 0] to [lindex $values end] ps"
 }
-puts "clock-to-output tables: [dict size $slow] in each view"
-puts "least delay of a table: SS [least_delays $slow], FF [least_delays $fast]"
-puts [format "largest FF to SS ratio: %.3f (%s)" $worst_ratio $worst_key]
+
+# every FF table must lie below its SS table, at both ends
+set failed 0
+dict for {mode names} $views {
+  lassign $names slow_name fast_name
+  set slow [clock_to_output $handoff/$slow_name.lib]
+  set fast [clock_to_output $handoff/$fast_name.lib]
+  if { [dict size $slow] == 0 } {
+    puts "no clock-to-output arcs in $slow_name"
+    exit 1
+  }
+  if { [lsort [dict keys $slow]] ne [lsort [dict keys $fast]] } {
+    puts "$slow_name and $fast_name differ in their clock-to-output arcs"
+    exit 1
+  }
+  set worst_ratio 0.0
+  foreach key [dict keys $slow] {
+    lassign [dict get $slow $key] slow_least slow_greatest
+    lassign [dict get $fast $key] fast_least fast_greatest
+    if { $fast_least >= $slow_least || $fast_greatest >= $slow_greatest } {
+      puts "not faster at FF in $mode: $key, SS $slow_least to $slow_greatest ps, FF $fast_least to $fast_greatest ps"
+      incr failed
+    }
+    set ratio [expr { $fast_least / $slow_least }]
+    if { $ratio > $worst_ratio } {
+      set worst_ratio $ratio
+      set worst_key $key
+    }
+  }
+  puts "$mode clock-to-output tables: [dict size $slow] in each view"
+  puts "$mode least delay of a table: SS [least_delays $slow], FF [least_delays $fast]"
+  puts [format "$mode largest FF to SS ratio: %.3f (%s)" $worst_ratio $worst_key]
+}
 if { $failed } {
   puts "$failed clock-to-output tables are not faster at FF"
   exit 1
 }
-puts "timing views: FF clock-to-output below SS in every table"
+puts "timing views: FF clock-to-output below SS in every table of both modes"

@@ -190,24 +190,50 @@ Hand-off views
        supply pins on the M7 straps, obstructions on M1 to M7 except the
        reserved M7 columns
    * - Liberty
-     - timing model of the block at the slow corner (SS, 0.63 V, 100 C) and
-       the fast corner, each written in a session with that corner alone
+     - timing models of the block in functional mode (``qrx_SS.lib``,
+       ``qrx_FF.lib``) and in shift mode (``qrx_shift_SS.lib``,
+       ``qrx_shift_FF.lib``) at the slow corner (SS, 0.63 V, 100 C) and the
+       fast corner, each written in a session with that corner alone
    * - netlist
      - final Verilog netlist with the scan chains stitched
    * - SPEF
-     - extracted parasitics at each corner
+     - parasitics of each corner as extracted for sign-off
    * - SDC
      - functional mode and shift mode, as used for sign-off
 
-The Liberty views are written from constraints without the driving cell
-lines, because a driving cell from the slow library would be counted into
-each arc of the model.
+The Liberty views are written from the constraints of their mode without the
+driving cell lines, because a driving cell from the slow library would be
+counted into each arc of the model. Each setup, hold and clock-to-output arc
+already holds the block's on-chip variation (5% on cells and nets, 10% on the
+memories) and a guard band of 4 ps, so the top level should set the cell
+derate of the ``qrx`` instance to 1. The arcs count from the clock's edge at
+the block's clock pin, with the block's insertion delay inside them. The clock
+tree arcs give that insertion delay without derates. Every port arc lies
+between 1.6 ps and 17 ps on the pessimistic side of flat timing of the
+hand-off netlist, and those above 6 ps are on AHB ports. The comparison is in
+the run record Hand-off views against flat timing.
+
+The views cannot hold path exceptions. The functional views therefore have
+clock-to-output arcs on ``scan_out``, which the functional constraints make
+false paths, and setup arcs on ``rst_n``, ``hresetn`` and ``scan_in``, which
+the constraints bound by a maximum delay from the port instead (section Port
+budgets).
+
+A top-level analysis of shift mode reads the shift views with ``scan_mode``
+and ``scan_en`` at 1. ``scan_clk`` runs at 100 MHz, so shift setup has margin
+to spare, but hold between the block's ``scan_out`` and whatever the SoC
+connects to it, and between the SoC's drivers and ``scan_in``, does not depend
+on the period. It depends on the block's ``scan_clk`` insertion delay and its
+earliest clock-to-output, which only the shift views give. The functional
+views have no ``scan_clk`` arcs.
 
 Estimates
 ---------
 
 The SRAM macros have typical-corner Liberty views only, which are used at
 all corners with a 10% derate. The following figures rest on them and are
-estimates: the slack of paths into and out of the macros, the arcs of the
-block's Liberty views that pass through a macro, the hold buffers at the
-macro inputs and the power and IR drop of the macros.
+estimates: the slack of paths into and out of the macros, the hold buffers at
+the macro inputs, the power and IR drop of the macros, and the minimum-period
+arcs of ``clk_smp`` in the functional views and of ``scan_clk`` in the shift
+views, which cover the memory paths and carry a comment saying so. No port arc
+of the Liberty views passes through a macro.

@@ -328,7 +328,9 @@ delay of 218 ps and setup and hold of 50 ps at all corners. The constraints
 derate the macro arcs by 10% instead of 5% for this reason. All figures that
 depend on these views are estimates. They include the slack of paths into
 and out of the macros, the hold buffers at the macro inputs, the macro power
-used for the IR analysis and the block's Liberty arcs through the macros. The
+used for the IR analysis and the minimum-period arcs of the block's Liberty
+views, whose internal paths include the macros. No port arc of those views
+passes through a macro. The
 macros have 1,168 data and control inputs (74 on each statistics memory and
 144 on each kernel memory), and each is expected to need about one hold
 buffer at the fast corner.

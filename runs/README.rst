@@ -104,3 +104,11 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 16,000
+   * - `Hand-off views against flat timing <handoff_views.rst>`_
+     - hand-off views, after the hold ECO
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

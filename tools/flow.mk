@@ -91,16 +91,17 @@ $(HANDOFF)/qrx_func.sdc $(HANDOFF)/qrx_shift.sdc: $(HANDOFF)/%.sdc: $(QRX_ROOT)/
 
 # one laypnr session for each mode and corner, because a second corner in the session gives
 # the FF view the SS clock-to-output delays
-VIEW_RULE = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(HANDOFF)/qrx_$(1).sdc VIEW_SPEF=$(HANDOFF)/qrx_$(2).spef \
-	RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(HANDOFF) laypnr -threads 4 -exit scripts/timing_view.tcl
+# VIEW_SDC names the constraints of mode $(1) at corner $(2) that a view is written from.
+VIEW_SDC ?= $(HANDOFF)/qrx_$(1).sdc
+view_name = $(if $(filter func,$(1)),qrx_$(2),qrx_$(1)_$(2))
 
-$(HANDOFF)/qrx_SS.lib $(HANDOFF)/qrx_FF.lib: $(HANDOFF)/qrx_%.lib: $(HANDOFF)/qrx_func.sdc $(HANDOFF)/qrx_%.spef \
+define view_rule
+$(HANDOFF)/$(call view_name,$(1),$(2)).lib: $(call VIEW_SDC,$(1),$(2)) $(HANDOFF)/qrx_$(2).spef \
 		$(ECO_RESULTS)/6_final.gds scripts/timing_view.tcl
-	$(call VIEW_RULE,func,$*)
-
-$(HANDOFF)/qrx_shift_SS.lib $(HANDOFF)/qrx_shift_FF.lib: $(HANDOFF)/qrx_shift_%.lib: $(HANDOFF)/qrx_shift.sdc \
-		$(HANDOFF)/qrx_%.spef $(ECO_RESULTS)/6_final.gds scripts/timing_view.tcl
-	$(call VIEW_RULE,shift,$*)
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(call VIEW_SDC,$(1),$(2)) VIEW_SPEF=$(HANDOFF)/qrx_$(2).spef \
+	  RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(HANDOFF) laypnr -threads 4 -exit scripts/timing_view.tcl
+endef
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call view_rule,$(mode),$(corner)))))
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

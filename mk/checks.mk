@@ -87,16 +87,17 @@ crossing-report:
 VIEWS_DIR ?= $(CHECK_DIR)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := SS FF
+VIEW_SDC ?= $(HANDOFF)/qrx_$(1).sdc
 view_file = $(HANDOFF)/$(if $(filter func,$(1)),qrx_$(2).lib,qrx_$(1)_$(2).lib)
 
 check-views: $(HANDOFF)/qrx.v $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/qrx_$(corner).spef) \
-		$(foreach mode,$(VIEW_MODES),$(HANDOFF)/qrx_$(mode).sdc \
-		  $(foreach corner,$(VIEW_CORNERS),$(call view_file,$(mode),$(corner))))
+		$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+		  $(call VIEW_SDC,$(mode),$(corner)) $(call view_file,$(mode),$(corner))))
 	@mkdir -p $(VIEWS_DIR)
 	@$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	  table=$(VIEWS_DIR)/$(mode)_$(corner); rm -f $${table}_flat.tsv $${table}_view.tsv; \
 	  PORT_SIDE=flat PORT_CORNER=$(corner) PORT_TABLE=$${table}_flat.tsv PORT_NETLIST=$(HANDOFF)/qrx.v \
-	    PORT_SPEF=$(HANDOFF)/qrx_$(corner).spef PORT_SDC=$(HANDOFF)/qrx_$(mode).sdc \
+	    PORT_SPEF=$(HANDOFF)/qrx_$(corner).spef PORT_SDC=$(call VIEW_SDC,$(mode),$(corner)) \
 	    sta -no_init -no_splash -threads 4 -exit scripts/port_timing.tcl > $${table}_flat.log 2>&1 \
 	    || tail -3 $${table}_flat.log; \
 	  PORT_SIDE=view PORT_CORNER=$(corner) PORT_TABLE=$${table}_view.tsv PORT_VIEW=$(call view_file,$(mode),$(corner)) \

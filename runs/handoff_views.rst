@@ -178,6 +178,11 @@ The run ended in::
 
    PASS: no view arc is optimistic by more than 1.0 ps, and every timed path has its arc
 
+The same run with the stand-alone hand-off constraints of each mode and
+corner, whose port delays are resolved to numbers, in place of the mode files
+(``VIEW_SDC`` set to them for the views and for flat timing) gave the same
+figures to the last digit.
+
 Where the views stay pessimistic
 --------------------------------
 

@@ -109,6 +109,11 @@ placement, and all figures rest on the typical-only memory views.
      - +0.033
      - 0
      - +0.015
+   * - `Hand-off views against flat timing <handoff_views.rst>`_
+     - hand-off views, after the hold ECO
+     - 
+     - 
+     - 
      - 
      - 
      - 

@@ -57,18 +57,20 @@ flow-lef: $(FLOW_WORK)/handoff/qrx.lef
 $(FLOW_WORK)/handoff/qrx.lef: $(ECO_RESULTS)/6_final.gds scripts/handoff_lef.tcl
 	RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(@D) laypnr -threads $(FLOW_CORES) -exit scripts/handoff_lef.tcl
 
-# hand-off views of the signed-off layout
+# hand-off views of the signed-off layout, with the parasitics that sign-off extracted
 HANDOFF := $(QRX_ROOT)/build/handoff
-HANDOFF_FILES := qrx.gds qrx.lef qrx.v qrx_SS.spef qrx_FF.spef qrx_SS.lib qrx_FF.lib
+SIGNOFF_OUT ?= build/signoff/qrx
+HANDOFF_FILES := qrx.gds qrx.lef qrx.v qrx_SS.spef qrx_FF.spef \
+	qrx_SS.lib qrx_FF.lib qrx_shift_SS.lib qrx_shift_FF.lib
 
 # the constraints of each mode and corner and their check against sign-off, in mk/handoff.mk
 include $(QRX_ROOT)/mk/handoff.mk
 
 .PHONY: handoff
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES) $(HANDOFF_SDC)) check-handoff-sdc
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES) $(HANDOFF_SDC)) check-handoff-sdc check-views
 	HANDOFF_DIR=$(HANDOFF) sta -no_init -no_splash -threads 1 -exit scripts/check_views.tcl
 
-# the netlist and parasitics are written with the GDS, which stands for the whole layout
+# the netlist is written with the GDS, which stands for the whole layout
 $(HANDOFF)/qrx.gds: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
@@ -77,18 +79,29 @@ $(HANDOFF)/qrx.v: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $(ECO_RESULTS)/6_final.v $@
 
-$(HANDOFF)/qrx_SS.spef $(HANDOFF)/qrx_FF.spef: $(ECO_RESULTS)/6_final.gds
+# sign-off's own extraction, refused when it is older than the layout
+$(HANDOFF)/qrx_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef $(ECO_RESULTS)/6_final.gds
+	test $< -nt $(ECO_RESULTS)/6_final.odb || { echo "$< is older than the layout"; exit 1; }
 	mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.spef $@
+	cp $< $@
 
 $(HANDOFF)/qrx.lef: $(FLOW_WORK)/handoff/qrx.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-# one laypnr session for each corner, because a second corner in the session gives the FF
-# view the SS clock-to-output delays
-$(HANDOFF)/qrx_%.lib: $(ECO_RESULTS)/6_final.gds $(QRX_ROOT)/constraints/qrx_func.sdc scripts/timing_view.tcl
-	VIEW_CORNER=$* RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(@D) laypnr -threads 4 -exit scripts/timing_view.tcl
+# one laypnr session for each mode and corner, because a second corner in the session gives
+# the FF view the SS clock-to-output delays
+# VIEW_SDC names the constraints of mode $(1) at corner $(2) that a view is written from.
+VIEW_SDC ?= $(HANDOFF)/qrx_$(1)_$(2).sdc
+view_name = $(if $(filter func,$(1)),qrx_$(2),qrx_$(1)_$(2))
+
+define view_rule
+$(HANDOFF)/$(call view_name,$(1),$(2)).lib: $(call VIEW_SDC,$(1),$(2)) $(HANDOFF)/qrx_$(2).spef \
+		$(ECO_RESULTS)/6_final.gds scripts/timing_view.tcl
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(call VIEW_SDC,$(1),$(2)) VIEW_SPEF=$(HANDOFF)/qrx_$(2).spef \
+	  RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(HANDOFF) laypnr -threads 4 -exit scripts/timing_view.tcl
+endef
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call view_rule,$(mode),$(corner)))))
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

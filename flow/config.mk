@@ -62,7 +62,6 @@ export QRX_CLOCK_DELAY_CELL   = BUFx4f_ASAP7_75t_L
 export QRX_CLOCK_SMP_LAG      = 25
 export QRX_DIVIDER_DRIVE      = 4
 export QRX_MEMORY_CLOCK_CELL  = BUFx6f_ASAP7_75t_L
-export QRX_MEMORY_CLOCK_LEAD  = 25
 export CTS_ARGS               = -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 \
                                 -buf_list {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 

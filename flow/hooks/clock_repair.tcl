@@ -44,6 +44,84 @@ proc net_driver { net } {
   return "NULL"
 }
 
+# memory clock pins
+# Each gets a buffer of its own beside the pin, fed from the nearest net of its tree some
+# levels above the leaves, so that it is clocked ahead of the registers that write it. Hung
+# on leaf nets, the statistics memories came out 14 ps after their write registers, which
+# sit behind clock gates, and took about 1,100 hold cells at their 50 ps pin hold. They go
+# two levels above the leaves. The kernel memories go one level up, because their read
+# address comes from clk_smp registers at the leaves.
+proc branch_depths { net depth } {
+  set depths [list $net $depth]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] } {
+      set output [[$inst getFirstOutput] getNet]
+      if { $output != "NULL" } {
+        lappend depths {*}[branch_depths $output [expr { $depth + 1 }]]
+      }
+    }
+  }
+  return $depths
+}
+
+set candidates [dict create]
+foreach entry $::memory_clock_pins {
+  lassign $entry iterm root
+  set levels_up [expr { [[[$iterm getInst] getMaster] getName] eq "fakeram_256x64" ? 2 : 1 }]
+  set key [list $root $levels_up]
+  if { [dict exists $candidates $key] } {
+    continue
+  }
+  set depths [branch_depths $root 0]
+  set deepest 0
+  foreach {net depth} $depths {
+    set deepest [expr { max($deepest, $depth) }]
+  }
+  set wanted [expr { max(0, $deepest - $levels_up) }]
+  set nets {}
+  foreach {net depth} $depths {
+    if { $depth == $wanted } {
+      lappend nets $net
+    }
+  }
+  dict set candidates $key $nets
+}
+
+set index 0
+foreach entry $::memory_clock_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set levels_up [expr { [[[$iterm getInst] getMaster] getName] eq "fakeram_256x64" ? 2 : 1 }]
+  set best ""
+  foreach branch [dict get $candidates [list $root $levels_up]] {
+    lassign [[net_driver $branch] getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $branch
+      set best_distance $distance
+    }
+  }
+  if { $best == "" } {
+    set best $root
+    set best_distance 0
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(QRX_MEMORY_CLOCK_CELL)] clk_memory_buffer_$index]
+  set leaf [odb::dbNet_create $block clk_memory_$index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  set inst_box [[$iterm getInst] getBBox]
+  $buffer setLocation [expr { $pin_x < [$inst_box xMin] + 10 ? $pin_x - 3 * $dbu : $pin_x + $dbu }] $pin_y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  puts [format "clock tree: %s/%s from %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr { $best_distance / double($dbu) }]]
+  incr index
+}
+detailed_placement
+
 # mean late arrival at the flip-flops of a clock
 proc mean_latency { clock } {
   set sum 0.0
@@ -88,122 +166,6 @@ for { set step 0 } { $step < 12 } { incr step } {
   $cell setDoNotTouch 1
   set ::clock_delay_net $net
   estimate_parasitics -placement
-}
-detailed_placement
-
-# memory clock pins
-# Each gets a buffer of its own beside the pin, fed from the net of its tree that puts its
-# clock QRX_MEMORY_CLOCK_LEAD ahead of the earliest register that drives its inputs on that
-# clock. The memories ask 50 ps of hold at every pin. Hung on the nearest leaf net, the
-# statistics memories came out 14 ps after their write registers, which sit behind clock
-# gates, and took about 1,100 hold cells. A net high in the tree lies far from the memory,
-# so the arrival is measured after each hookup, and the buffer moves one net up the tree
-# while the memory is still late.
-proc tree_nets { net } {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] } {
-      set output [[$inst getFirstOutput] getNet]
-      if { $output != "NULL" } {
-        lappend nets {*}[tree_nets $output]
-      }
-    }
-  }
-  return $nets
-}
-
-proc pin_arrival { inst pin } {
-  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
-}
-
-proc net_arrival { net } {
-  set driver [net_driver $net]
-  if { $driver == "NULL" } {
-    return 0.0
-  }
-  return [pin_arrival $driver [[[$driver getFirstOutput] getMTerm] getName]]
-}
-
-# earliest clock arrival among the registers that drive a memory's inputs of one clock pin
-proc earliest_launch { inst clock_pin } {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" || $name in {clk wclk rclk} } {
-      continue
-    }
-    if { $clock_pin eq "clk" || [string index $name 0] eq [string index $clock_pin 0] } {
-      lappend inputs [get_pins "[$inst getName]/$name"]
-    }
-  }
-  set earliest ""
-  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-    if { ![string match */CLK [get_full_name $start]] } {
-      continue
-    }
-    set arrival [get_property $start arrival_max_rise]
-    if { $arrival != "" && ($earliest eq "" || $arrival < $earliest) } {
-      set earliest $arrival
-    }
-  }
-  if { $earliest eq "" } {
-    error "no register drives the inputs of [$inst getName] on $clock_pin"
-  }
-  return $earliest
-}
-
-estimate_parasitics -placement
-set index 0
-foreach entry $::memory_clock_pins {
-  lassign $entry iterm root
-  set memory [$iterm getInst]
-  set clock_pin [[$iterm getMTerm] getName]
-  set target [expr { [earliest_launch $memory $clock_pin] - $::env(QRX_MEMORY_CLOCK_LEAD) }]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-
-  # the nets of the tree by arrival, then by distance
-  set ranked {}
-  foreach net [tree_nets $root] {
-    lassign [[net_driver $net] getLocation] x y
-    lappend ranked [list $net [net_arrival $net] [expr { abs($x - $pin_x) + abs($y - $pin_y) }]]
-  }
-  set ranked [lsort -real -index 2 $ranked]
-  set ranked [lsort -real -decreasing -index 1 $ranked]
-
-  set buffer [odb::dbInst_create $block [$db findMaster $::env(QRX_MEMORY_CLOCK_CELL)] clk_memory_buffer_$index]
-  set leaf [odb::dbNet_create $block clk_memory_$index]
-  $leaf setSigType CLOCK
-  [$buffer findITerm Y] connect $leaf
-  $iterm connect $leaf
-  set inst_box [$memory getBBox]
-  $buffer setLocation [expr { $pin_x < [$inst_box xMin] + 10 ? $pin_x - 3 * $dbu : $pin_x + $dbu }] $pin_y
-  $buffer setPlacementStatus PLACED
-
-  # start with the latest net that leads the target by a buffer's delay, and go earlier
-  # while the memory clock still misses it
-  set choice 0
-  while { $choice < [llength $ranked] - 1 && [lindex $ranked $choice 1] > $target - 20 } {
-    incr choice
-  }
-  while { 1 } {
-    lassign [lindex $ranked $choice] net net_time distance
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    estimate_parasitics -placement
-    set arrival [pin_arrival $memory $clock_pin]
-    if { $arrival <= $target || $choice == [llength $ranked] - 1 } {
-      break
-    }
-    set step [expr { $arrival - $target }]
-    while { $choice < [llength $ranked] - 1 && [lindex $ranked $choice 1] > $net_time - $step } {
-      incr choice
-    }
-  }
-  $buffer setDoNotTouch 1
-  puts [format "clock tree: %s/%s from %s, %.1f um away, at %.1f ps for a target of %.1f ps" \
-    [$memory getName] $clock_pin [$net getName] [expr { $distance / double($dbu) }] $arrival $target]
-  incr index
 }
 detailed_placement
 

@@ -2,42 +2,293 @@ Integration notes
 =================
 
 ``qrx`` is delivered as a hard block, one per readout feedline. It is placed
-with its west edge towards the converter, its east edge towards the feedback
-sequencer and its north edge towards the AHB fabric. The die is
-221.184 x 136.080 um and the core 217.080 x 131.760 um, fixed at RTL freeze.
-The die width is a whole number of M7 reservation periods. The block routes
-on M1 to M7 and leaves M8 and above to the SoC, apart from the supply
-landings described below.
+unrotated (R0), with its west edge towards the converter, its east edge
+towards the feedback sequencer and its north edge towards the AHB fabric. The die is 221.184 x 136.080 um and the core 217.080 x 131.760 um,
+fixed at RTL freeze. The block routes on M1 to M7 and leaves M8 and above to
+the SoC. M7 is vertical, and a third of its tracks over the block is left
+open for the SoC's own wires.
+
+The figures in this chapter come from the release layout and its sign-off run
+(``make signoff`` at commit 062357f, SIGNOFF PASS, recorded in
+``runs/signoff.csv``), unless a table names another run. The pin, column,
+clock and scan chain tables were printed by the scripts named with them, from
+that layout and the parasitics of that run, and pasted here.
+
+Pins
+----
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges. Each pin is one rectangle at the die edge, 0.084 um deep and
+0.024 um wide. The table lists the pins of each edge from south to north or
+from west to east, with the position of the pin centres along the edge. Within
+a bus, bit 0 is the southmost or westmost pin. The table was printed by
+``scripts/integration_layout.tcl`` from the release layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 10 8 22
+
+   * - edge
+     - ports
+     - layer
+     - pins
+     - position (um)
+   * - west
+     - ``sample0[11:0]``
+     - M4
+     - 12
+     - 53.484 to 65.340
+   * - west
+     - ``rst_n``
+     - M4
+     - 1
+     - 66.444
+   * - west
+     - ``clk_smp``
+     - M4
+     - 1
+     - 67.500
+   * - west
+     - ``scan_clk``
+     - M4
+     - 1
+     - 68.604
+   * - west
+     - ``scan_mode``
+     - M4
+     - 1
+     - 69.660
+   * - west
+     - ``sample1[11:0]``
+     - M4
+     - 12
+     - 70.764 to 82.620
+   * - east
+     - ``res_valid[0]``
+     - M4
+     - 1
+     - 7.356
+   * - east
+     - ``res_state[0]``
+     - M4
+     - 1
+     - 8.508
+   * - east
+     - ``res_integral[23:0]``
+     - M4
+     - 24
+     - 9.660 to 36.012
+   * - east
+     - ``res_valid[1]``
+     - M4
+     - 1
+     - 37.116
+   * - east
+     - ``res_state[1]``
+     - M4
+     - 1
+     - 38.268
+   * - east
+     - ``res_integral[47:24]``
+     - M4
+     - 24
+     - 39.420 to 65.772
+   * - east
+     - ``shot_start``
+     - M4
+     - 1
+     - 66.876
+   * - east
+     - ``shot_label[1:0]``
+     - M4
+     - 2
+     - 68.028 to 69.180
+   * - east
+     - ``res_valid[2]``
+     - M4
+     - 1
+     - 70.332
+   * - east
+     - ``res_state[2]``
+     - M4
+     - 1
+     - 71.484
+   * - east
+     - ``res_integral[71:48]``
+     - M4
+     - 24
+     - 72.636 to 98.940
+   * - east
+     - ``res_valid[3]``
+     - M4
+     - 1
+     - 100.092
+   * - east
+     - ``res_state[3]``
+     - M4
+     - 1
+     - 101.244
+   * - east
+     - ``res_integral[95:72]``
+     - M4
+     - 24
+     - 102.396 to 128.700
+   * - north
+     - ``hclk``
+     - M5
+     - 1
+     - 5.292
+   * - north
+     - ``hresetn``
+     - M5
+     - 1
+     - 5.820
+   * - north
+     - ``ahb_hsel``
+     - M5
+     - 1
+     - 6.396
+   * - north
+     - ``ahb_htrans[1:0]``
+     - M5
+     - 2
+     - 6.972 to 7.548
+   * - north
+     - ``ahb_hwrite``
+     - M5
+     - 1
+     - 8.076
+   * - north
+     - ``ahb_hsize[2:0]``
+     - M5
+     - 3
+     - 8.652 to 9.756
+   * - north
+     - ``ahb_haddr[11:0]``
+     - M5
+     - 12
+     - 10.332 to 16.524
+   * - north
+     - ``ahb_hwdata[31:0]``
+     - M5
+     - 32
+     - 17.100 to 34.476
+   * - north
+     - ``ahb_hready``
+     - M5
+     - 1
+     - 35.052
+   * - north
+     - ``ahb_hreadyout``
+     - M5
+     - 1
+     - 35.628
+   * - north
+     - ``ahb_hresp``
+     - M5
+     - 1
+     - 36.156
+   * - north
+     - ``ahb_hrdata[31:0]``
+     - M5
+     - 32
+     - 36.732 to 54.156
+   * - north
+     - ``irq``
+     - M5
+     - 1
+     - 54.732
+   * - south
+     - ``scan_en``
+     - M5
+     - 1
+     - 8.220
+   * - south
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, alternating
+     - M5
+     - 32
+     - 14.604 to 212.988
+
+The clock, reset and scan control pins have their centres at these
+coordinates (um, from the south-west corner of the die).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 10 18 18
+
+   * - port
+     - edge
+     - layer
+     - x
+     - y
+   * - ``clk_smp``
+     - west
+     - M4
+     - 0.042
+     - 67.500
+   * - ``scan_clk``
+     - west
+     - M4
+     - 0.042
+     - 68.604
+   * - ``hclk``
+     - north
+     - M5
+     - 5.292
+     - 136.038
+   * - ``rst_n``
+     - west
+     - M4
+     - 0.042
+     - 66.444
+   * - ``hresetn``
+     - north
+     - M5
+     - 5.820
+     - 136.038
+   * - ``scan_mode``
+     - west
+     - M4
+     - 0.042
+     - 69.660
+   * - ``scan_en``
+     - south
+     - M5
+     - 8.220
+     - 0.042
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 30 42
+   :widths: 14 14 12 20 40
 
    * - port
      - frequency
+     - period
      - source
      - notes
    * - ``clk_smp``
      - 1.1 GHz
+     - 909 ps
      - converter, half its sample rate
      - ``sample0``, ``sample1``, shot control and results are timed on it
    * - ``hclk``
      - 400 MHz
+     - 2,500 ps
      - fabric
-     - asynchronous to ``clk_smp``, AHB and ``irq`` are timed on it
+     - asynchronous to ``clk_smp``. AHB and ``irq`` are timed on it
    * - ``scan_clk``
      - 100 MHz
+     - 10 ns
      - test
      - used only in shift mode
 
 ``clk_half`` (550 MHz) and ``clk_qtr`` (275 MHz) are divided from ``clk_smp``
 inside the block and do not reach a port, so no port is timed on a divided
-clock. ``scan_mode`` is static. It is 0 in functional mode, and 1 in shift
-mode, where ``scan_clk`` replaces all functional clocks and the dividers are
-bypassed.
+clock. A clock mux behind each functional root selects ``scan_clk`` when
+``scan_mode`` is 1, which bypasses the dividers.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +297,7 @@ bypassed.
    * - mode
      - ``scan_mode``
      - ``scan_en``
-     - constraints
+     - clocks
    * - functional
      - 0
      - 0
@@ -56,198 +307,743 @@ bypassed.
      - 1
      - ``scan_clk``
 
-Resets
-------
+These are the only two signed-off modes. A capture cycle (``scan_mode`` 1,
+``scan_en`` 0) is not one of them. Both sets of constraints hold
+``scan_mode`` and ``scan_en`` constant, so no path from either port is signed
+off, and they should change only while the clocks of the block are stopped.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The table gives the arrival of the rising clock edge at the register and
+memory clock pins, in ps after the edge at the clock's own port.
+``clk_half`` and ``clk_qtr`` count from the ``clk_smp`` port, and
+``scan_clk`` is given in shift mode. The earliest, mean and latest arrival are
+taken over every register and memory clock pin of the clock, without on-chip
+variation, with the two divider flip-flops left out in functional mode. They
+were printed by ``scripts/clock_arrivals.tcl`` from the release layout with
+the parasitics of its sign-off run. The last column is the mean clock arrival
+at the registers from the sign-off run (its ``clock_arrival`` figures), from
+which the port budgets count. The SoC should balance its own clock tree
+against that figure. It lies below the mean of the other columns because it
+averages the early and the late arrival with the 5% derates. With those
+derates, the script gives the clock check's earliest and latest arrivals to
+0.1 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 24 22 20 22
+   :widths: 14 10 12 12 12 12 18
+
+   * - clock
+     - corner
+     - clock pins
+     - earliest
+     - mean
+     - latest
+     - sign-off mean
+   * - ``clk_smp``
+     - SS
+     - 5,209
+     - 226.2
+     - 291.6
+     - 308.8
+     - 283.0
+   * - ``clk_smp``
+     - FF
+     - 5,209
+     - 139.5
+     - 174.8
+     - 190.4
+     - 170.5
+   * - ``clk_half``
+     - SS
+     - 1,428
+     - 223.2
+     - 336.8
+     - 345.6
+     - 328.0
+   * - ``clk_half``
+     - FF
+     - 1,428
+     - 128.7
+     - 194.0
+     - 202.1
+     - 189.7
+   * - ``clk_qtr``
+     - SS
+     - 3,176
+     - 258.2
+     - 311.5
+     - 320.5
+     - 303.2
+   * - ``clk_qtr``
+     - FF
+     - 3,176
+     - 155.0
+     - 186.0
+     - 191.1
+     - 181.6
+   * - ``hclk``
+     - SS
+     - 653
+     - 185.2
+     - 187.7
+     - 193.0
+     - 179.9
+   * - ``hclk``
+     - FF
+     - 653
+     - 104.6
+     - 108.1
+     - 116.0
+     - 104.3
+   * - ``scan_clk`` (shift)
+     - SS
+     - 10,468
+     - 101.2
+     - 332.1
+     - 347.4
+     - 324.0
+   * - ``scan_clk`` (shift)
+     - FF
+     - 10,468
+     - 62.1
+     - 197.7
+     - 212.4
+     - 193.7
+
+The memory clock pins are clocked ahead of the registers that feed them, so
+they give the earliest arrivals of the three synchronous clocks. The register
+clock pins alone lie between 281.0 and 308.8 ps on ``clk_smp``, between 327.5
+and 345.6 ps on ``clk_half`` and between 303.9 and 320.5 ps on ``clk_qtr`` at
+SS. In shift mode the earliest ``scan_clk`` pin is the ``clk_half`` divider
+flip-flop at the root of the tree.
+
+The project's clock check (``make checks``, run after the sign-off run on the
+same layout) holds the latest arrival, with the 5% late derate, to the
+specification's insertion delay limits. At SS it found 324.3 ps on
+``clk_smp`` (limit 350 ps) and 362.9 ps and 336.5 ps on ``clk_half`` and
+``clk_qtr`` (limit 420 ps). The same check fails the limit of 80 ps of skew
+within a domain at SS, with 86.7 ps on ``clk_smp`` and 128.5 ps on
+``clk_half``, because it counts the memory clock pins. It passes at FF and at
+every crossing register pair. This miss is open on the release layout.
+
+Resets
+------
+
+Both resets are active low and independent, and they can be applied and
+released in any order. Each asserts asynchronously. The minimum lengths below
+are specified in the Interface chapter, section Resets, and the Specification
+chapter, section Resets, gives the reason for each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 26 38
 
    * - port
      - domain
-     - assertion
      - release
      - minimum low time
    * - ``rst_n``
      - core (``clk_smp`` and the divided clocks)
-     - asynchronous
      - asynchronous, synchronized inside
-     - 16 ``clk_smp`` cycles and 4 ``hclk`` cycles
+     - 16 ``clk_smp`` cycles and 4 ``hclk`` cycles, with both clocks running
    * - ``hresetn``
      - ``hclk``
-     - asynchronous
-     - synchronous to ``hclk``
-     - 4 ``hclk`` cycles
+     - synchronous to ``hclk``, within the AHB input budget
+     - 4 ``hclk`` cycles, with ``hclk`` running
 
-The two resets are independent and can be applied in any order. A core
-reset alone keeps the register file and copies it to the core again. A
-fabric reset alone returns the registers to their reset values while the
-core keeps integrating, and drops a calibration whose solve has not
-started. After ``rst_n`` is released, shots are ignored until the core is
-ready. Software can poll ``STATUS.READY``, which reads 0 meanwhile, and every
-other core register access ends with ERROR. The full behaviour and the
-time to ready are given in the Interface chapter, section Resets, and the
-reasons for the minimum lengths in the Specification chapter, section
-Resets.
+Inside the block, the release of ``rst_n`` restarts the divider first. The
+``clk_half`` and ``clk_qtr`` domains leave reset at the 9th ``clk_smp`` edge
+after release and the ``clk_smp`` domain at the 14th, so it leaves last. The
+core is ready once the first register copy has arrived, at the 15th
+``clk_smp`` edge after release. Until then shot control is ignored,
+``STATUS.READY`` reads 0 and every other core register access ends with
+ERROR. Core accesses are accepted from the 10th ``hclk`` edge after the later
+of the two releases.
+
+A core reset alone keeps the register file and copies it to the core again.
+A fabric reset alone returns the registers to their reset values while the
+core keeps integrating, and drops a calibration whose solve has not started.
 
 Port budgets
 ------------
 
-The budgets are counted from the mean clock arrival at the block's
+The specification's budgets count from the mean clock arrival at the block's
 registers, so the block's clock insertion delay is not part of the SoC's
-share. The minimum input and output delay is 0 for all ports. Each input
-is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and each output to see
-a load of 5 fF.
+share. Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output sees a
+load of 5 fF in the constraints. All delays are in ps.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 10 12 22 22
 
    * - ports
-     - edge
+     - mode
      - clock
-     - input delay (max)
-     - output delay (max)
+     - input delay, max and min
+     - output delay, max and min
    * - ``sample0``, ``sample1``
-     - west
+     - functional
      - clk_smp
-     - 360 ps
-     - 
+     - 360, 0
+     -
    * - ``shot_start``, ``shot_label``
-     - east
+     - functional
      - clk_smp
-     - 410 ps
-     - 
+     - 410, 0
+     -
    * - ``res_valid``, ``res_state``, ``res_integral``
-     - east
+     - functional
      - clk_smp
-     - 
-     - 455 ps
-   * - AHB inputs
-     - north
+     -
+     - 455, 0
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - functional
      - hclk
-     - 1.25 ns
-     - 
+     - 1,250, 0
+     -
    * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``, ``irq``
-     - north
+     - functional
      - hclk
-     - 
-     - 1.1 ns
-   * - all ports in shift mode
-     - 
+     -
+     - 1,100, 0
+   * - ``sample0``, ``sample1``, shot control, AHB inputs, ``scan_in``
+     - shift
      - scan_clk
-     - 3 ns
-     - 3 ns
+     - 3,000, 0
+     -
+   * - every output
+     - shift
+     - scan_clk
+     -
+     - 3,000, 0
 
 ``rst_n`` and ``hresetn`` reach only the first stages of the reset
-synchronizers. Their wires inside the block are bounded to one ``clk_smp``
-period, and hold is not checked on them. In functional mode ``scan_in`` and
-``scan_out`` carry no data, and ``scan_out`` is driven low before the chains
-are stitched.
+synchronizers, and ``hresetn`` also the AHB slave. In functional mode their
+wires inside the block are bounded to 909 ps and 1,250 ps from the port, and
+in shift mode to 3,000 ps. Hold is not checked on them. In functional mode
+``scan_in`` is bounded to 909 ps from the port without a hold check, and
+``scan_out`` is a false path.
 
-M7 reservation
---------------
+The hand-off constraints replace the mean arrival by its value at their
+corner. A maximum delay counts from the late arrival at the register nearest
+the mean, and a minimum delay from the early one. The resolved delays are
+these, in ps after the clock edge at the port. They were written by
+``scripts/handoff_sdc.tcl`` from the release layout and the parasitics of its
+sign-off run, as ``make handoff`` writes them.
 
-A third of the M7 tracks over the block is left to the SoC's buses that
-cross it. The reserved columns are 4.096 um (64 tracks) wide and repeat every
-12.288 um (192 tracks) over the whole height, the first starting 64 tracks
-in from the west die edge (x 4.08 um). The die width is a whole number of
-these periods, so the columns take exactly a third of the tracks (18
-columns, 1,152 of 3,456 tracks). The hand-off LEF has no obstruction in these columns, and the block
-puts no metal in them. Outside the columns the LEF obstructs M1 to M7 over
-the whole block. The SoC can route M7 only in the columns, and M8 and above
-freely.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
 
-Supply
-------
+   * - ports
+     - SS, max
+     - SS, min
+     - FF, max
+     - FF, min
+   * - ``sample0``, ``sample1`` (input)
+     - 668.248
+     - 257.736
+     - 543.474
+     - 157.548
+   * - ``shot_start``, ``shot_label`` (input)
+     - 718.248
+     - 257.736
+     - 593.474
+     - 157.548
+   * - results (output)
+     - 146.752
+     - -257.736
+     - 271.526
+     - -157.548
+   * - AHB inputs
+     - 1,447.503
+     - 162.347
+     - 1,363.427
+     - 95.131
+   * - AHB outputs and ``irq``
+     - 902.497
+     - -162.347
+     - 986.573
+     - -95.131
+   * - inputs in shift mode
+     - 3,349.382
+     - 298.587
+     - 3,208.455
+     - 178.919
+   * - outputs in shift mode
+     - 2,650.618
+     - -298.587
+     - 2,791.545
+     - -178.919
 
-The supply pins ``VDD`` and ``VSS`` are vertical M7 straps 0.288 um wide,
-one of each in every open stretch between two reserved columns, a quarter
-and three quarters of the way across. They cross the block's M6 straps, so
-the SoC's via stacks from M8 land on them without using a reserved track. The SoC should land its vias on each strap.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 8 46 12 12
 
-The block's static IR drop is at most 3% per rail, counted from feed points
-on the M7 straps at the SoC's via positions. The drop in the SoC grid
-down to those points adds to it and must be covered by the SoC's share of
-its IR budget. The analysis assumes 1.5 mW for each statistics memory and
-2.5 mW for each kernel memory, with the cell power from the workload run of
-the testbench.
+   * - mode
+     - clock
+     - corner
+     - register nearest the mean
+     - late
+     - early
+   * - functional
+     - clk_smp
+     - SS
+     - ``u_clock_reset/half_rst$_DFF_P_``
+     - 308.248
+     - 257.736
+   * - functional
+     - clk_smp
+     - FF
+     - ``u_core/g_tone[3].u_tone/u_integrator/bin_last$_DFF_P_``
+     - 183.474
+     - 157.548
+   * - functional
+     - hclk
+     - SS
+     - ``u_ahb_regs/dp_tone[0]$_SDFFE_PP0P_``
+     - 197.503
+     - 162.347
+   * - functional
+     - hclk
+     - FF
+     - ``u_ahb_regs/g_tone[0].freq[10]$_SDFF_PP0_``
+     - 113.427
+     - 95.131
+   * - shift
+     - scan_clk
+     - SS
+     - ``u_core/g_tone[3].u_tone/u_calib/u_stats/sum_write_data[31]$_DFF_P_``
+     - 349.382
+     - 298.587
+   * - shift
+     - scan_clk
+     - FF
+     - ``u_core_link/copy_hold[206]$_DFF_P_``
+     - 208.455
+     - 178.919
+
+Read alone with the release netlist, the parasitics and the libraries of the
+sign-off run, these files gave the sign-off run's slack at every endpoint
+within 0.008 ps (``scripts/compare_handoff_sdc.tcl``, as ``make
+check-handoff-sdc`` runs it). The block meets every budget, and the worst
+port slack of the sign-off run is given below in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - ports
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - inputs on clk_smp
+     - 218.3
+     - 64.7
+     - 348.7
+     - 19.0
+   * - outputs on clk_smp
+     - 226.0
+     - 130.9
+     - 328.8
+     - 60.7
+   * - inputs on hclk
+     - 655.8
+     - 56.2
+     - 918.9
+     - 24.2
+   * - outputs on hclk
+     - 736.7
+     - 161.6
+     - 1,035.6
+     - 71.9
+   * - inputs on scan_clk, shift mode
+     - 6,163.2
+     - 32.7
+     - 6,433.2
+     - 4.4
+   * - outputs on scan_clk, shift mode
+     - 6,110.4
+     - 93.1
+     - 6,409.9
+     - 43.4
+
+Scan
+----
+
+The block has full scan in 16 chains. Chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``, and every chain lies within one functional clock domain. In
+shift mode ``scan_mode`` and ``scan_en`` are both 1. ``scan_mode`` selects
+``scan_clk`` at the four root clock muxes and bypasses the dividers, so every
+register shifts on ``scan_clk``. ``scan_en`` selects the scan data inputs and
+opens every clock gate through its test enable. The shift clock is
+``scan_clk`` at 10 ns, and the longest chain (710 flip-flops) loads in
+7.1 us. The table says which chains return their data inverted at
+``scan_out``. The scan flip-flops have only an inverted output, so these are
+the chains with an odd number of flip-flops.
+
+The table was printed by ``scripts/scan_chain_table.tcl``, which traces each
+chain in the release layout and names the functional clock of its
+flip-flops. Its lengths and inversions agree with ``scripts/scan_chains.py``
+on the release netlist. The scan shift simulation of the same netlist
+(``make check-scan``) shifted 256 bits through every chain with none wrong.
+It holds ``rst_n`` and ``hresetn`` high and the functional clocks stopped, and
+no other condition was simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 16 20 20
+
+   * - chain
+     - domain
+     - flops
+     - inverting
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+   * - 0
+     - clk_smp
+     - 651
+     - yes
+     - 14.604
+     - 20.988
+   * - 1
+     - clk_smp
+     - 651
+     - yes
+     - 27.420
+     - 33.804
+   * - 2
+     - clk_smp
+     - 651
+     - yes
+     - 40.188
+     - 46.620
+   * - 3
+     - hclk
+     - 646
+     - no
+     - 53.004
+     - 59.388
+   * - 4
+     - clk_smp
+     - 651
+     - yes
+     - 65.772
+     - 72.204
+   * - 5
+     - clk_smp
+     - 651
+     - yes
+     - 78.588
+     - 84.972
+   * - 6
+     - clk_qtr
+     - 635
+     - yes
+     - 91.404
+     - 97.788
+   * - 7
+     - clk_half
+     - 710
+     - no
+     - 104.172
+     - 110.604
+   * - 8
+     - clk_qtr
+     - 635
+     - yes
+     - 116.988
+     - 123.372
+   * - 9
+     - clk_smp
+     - 651
+     - yes
+     - 129.804
+     - 136.188
+   * - 10
+     - clk_half
+     - 710
+     - no
+     - 142.572
+     - 149.004
+   * - 11
+     - clk_qtr
+     - 635
+     - yes
+     - 155.388
+     - 161.772
+   * - 12
+     - clk_smp
+     - 651
+     - yes
+     - 168.204
+     - 174.588
+   * - 13
+     - clk_qtr
+     - 635
+     - yes
+     - 180.972
+     - 187.404
+   * - 14
+     - clk_qtr
+     - 632
+     - no
+     - 193.788
+     - 200.172
+   * - 15
+     - clk_smp
+     - 646
+     - no
+     - 206.604
+     - 212.988
+
+Eleven registers are outside the chains. They are the first two stages of
+the ``clk_smp`` and ``hclk`` reset synchronizers, which have an asynchronous
+set or reset, and the first stages of the seven two-flop synchronizers of the
+core link (five into ``hclk`` and two into ``clk_smp``). The memories have no
+test access.
+
+M7 reservation and supply
+-------------------------
+
+The SoC's buses that cross the block use the reserved M7 columns. There are
+18 columns, each 4.096 um (64 tracks) wide, repeating every 12.288 um (192
+tracks) over the whole height of the die. The first starts 64 tracks in from
+the west die edge, and the die width is 18 periods, so the columns take
+exactly a third of the M7 tracks (1,152 of 3,456). They are routing
+obstructions in the block's database, the release layout has no M7 wire or
+via in them, and the hand-off LEF leaves them open. Outside the columns the LEF
+obstructs M1 to M7 over the whole block, so the SoC can route M7 only in the
+columns and M8 and above freely.
+
+The supply pins ``VDD`` and ``VSS`` are vertical M7 straps, 0.288 um wide,
+from y 2.151 um to 133.929 um. One of each lies in every open stretch between
+two columns, near a quarter and three quarters of the way across. They cross
+the block's M6 straps, so the SoC's via stacks from M8 land on them without
+using a reserved track. The table gives the columns and the strap centres
+(x in um). It was printed by ``scripts/integration_layout.tcl`` from the
+release layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 20 20
+
+   * - column
+     - reserved x
+     - VDD strap x
+     - VSS strap x
+     - open stretch
+   * - 0
+     - 4.080 to 8.176
+     - 10.112
+     - 14.208
+     - 8.176 to 16.368
+   * - 1
+     - 16.368 to 20.464
+     - 22.400
+     - 26.496
+     - 20.464 to 28.656
+   * - 2
+     - 28.656 to 32.752
+     - 34.688
+     - 38.784
+     - 32.752 to 40.944
+   * - 3
+     - 40.944 to 45.040
+     - 46.976
+     - 51.072
+     - 45.040 to 53.232
+   * - 4
+     - 53.232 to 57.328
+     - 59.264
+     - 63.360
+     - 57.328 to 65.520
+   * - 5
+     - 65.520 to 69.616
+     - 71.552
+     - 75.648
+     - 69.616 to 77.808
+   * - 6
+     - 77.808 to 81.904
+     - 83.840
+     - 87.936
+     - 81.904 to 90.096
+   * - 7
+     - 90.096 to 94.192
+     - 96.128
+     - 100.224
+     - 94.192 to 102.384
+   * - 8
+     - 102.384 to 106.480
+     - 108.416
+     - 112.512
+     - 106.480 to 114.672
+   * - 9
+     - 114.672 to 118.768
+     - 120.704
+     - 124.800
+     - 118.768 to 126.960
+   * - 10
+     - 126.960 to 131.056
+     - 132.992
+     - 137.088
+     - 131.056 to 139.248
+   * - 11
+     - 139.248 to 143.344
+     - 145.280
+     - 149.376
+     - 143.344 to 151.536
+   * - 12
+     - 151.536 to 155.632
+     - 157.568
+     - 161.664
+     - 155.632 to 163.824
+   * - 13
+     - 163.824 to 167.920
+     - 169.856
+     - 173.952
+     - 167.920 to 176.112
+   * - 14
+     - 176.112 to 180.208
+     - 182.144
+     - 186.240
+     - 180.208 to 188.400
+   * - 15
+     - 188.400 to 192.496
+     - 194.432
+     - 198.528
+     - 192.496 to 200.688
+   * - 16
+     - 200.688 to 204.784
+     - 206.720
+     - 210.816
+     - 204.784 to 212.976
+   * - 17
+     - 212.976 to 217.072
+     - 
+     - 
+     - 217.072 to 221.184
+
+IR drop
+~~~~~~~
+
+The sign-off run analysed static IR drop with ideal supplies at 85 feed
+points on each rail, where the SoC's via stacks are taken to land. They lie on
+every VDD and VSS strap at y 18.888, 43.464, 68.040, 92.616 and 117.192 um,
+which assumes SoC supply rails on M8 every 24.576 um (twice the column
+period) centred on mid-height. The SoC must land a via stack on every strap
+at least at these heights, or the drop below does not hold. The analysis
+took 1.5 mW for each statistics memory, 2.5 mW for each kernel memory and the
+cell power of the workload run of the testbench, at 0.7 V.
+
+The specification's limit of 3% per rail covers the whole supply path, and
+the drops of the SoC grid and of the block add. The block's share is its
+drop on the release layout, rounded up to a tenth of a percent. The rest is
+left to the SoC grid from its supply down to the landing points on the straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 18 38
+
+   * - rail
+     - block drop, sign-off run (estimate)
+     - block share
+     - left to the SoC
+   * - ``VDD``
+     - 2.17% (15.2 mV)
+     - 2.2%
+     - 0.8% (5.6 mV at 0.7 V)
+   * - ``VSS``
+     - 2.05% (14.3 mV)
+     - 2.1%
+     - 0.9% (6.3 mV at 0.7 V)
+
+The worst points are at the kernel memories of tones 2 and 3, in the
+north-east. Note that the block's own sign-off holds its drop to the whole
+3%, so the share above is the figure of this layout and is not enforced by
+the block's checks. The block takes 66.4 mW in the workload run at the
+typical corner (an estimate), of which 50.2 mW is memory power from their
+typical-only views.
 
 Hand-off views
 --------------
 
+``make handoff`` collects the views in ``build/handoff/``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 16 22 62
 
    * - view
-     - contents
+     - files
+     - contents and caveats
    * - GDS
+     - ``qrx.gds``
      - the block's layout with its standard cells merged. The kit has no
-       layout for the SRAM macros, so they remain references to their
-       abstract views
+       layout for the SRAM macros, so their cells in it are empty
    * - LEF
-     - outline, signal pins on M4 (west and east) and M5 (north and south),
-       supply pins on the M7 straps, obstructions on M1 to M7 except the
-       reserved M7 columns
-   * - Liberty
-     - timing models of the block in functional mode (``qrx_SS.lib``,
-       ``qrx_FF.lib``) and in shift mode (``qrx_shift_SS.lib``,
-       ``qrx_shift_FF.lib``) at the slow corner (SS, 0.63 V, 100 C) and the
-       fast corner, each written in a session with that corner alone
+     - ``qrx.lef``
+     - outline, signal pins as in section Pins, supply pins on the M7
+       straps, obstructions on M1 to M7 except the reserved M7 columns. The
+       M7 obstruction also covers the straps, so a top-level router must
+       accept via landings on a pin inside an obstruction. No top-level run
+       has been made with this view
    * - netlist
-     - final Verilog netlist with the scan chains stitched
+     - ``qrx.v``
+     - the final Verilog netlist with the scan chains stitched, which the
+       sign-off run proved equal to the synthesized netlist
    * - SPEF
-     - parasitics of each corner as extracted for sign-off. The kit has one
-       set of RC rules, so ``qrx_SS.spef`` and ``qrx_FF.spef`` hold the same
-       extraction
+     - ``qrx_SS.spef``, ``qrx_FF.spef``
+     - the sign-off run's own extraction. The kit has one set of RC rules,
+       so both files hold the same extraction
    * - SDC
-     - one file for each mode and corner (``qrx_func_SS.sdc``,
-       ``qrx_func_FF.sdc``, ``qrx_shift_SS.sdc``, ``qrx_shift_FF.sdc``),
-       written from the sign-off constraints with every port budget
-       resolved to a delay, so that no other file is needed
+     - ``qrx_func_SS.sdc``, ``qrx_func_FF.sdc``, ``qrx_shift_SS.sdc``,
+       ``qrx_shift_FF.sdc``
+     - the sign-off constraints of each mode with every port budget resolved
+       to a delay at that corner (section Port budgets), so that no other
+       file is needed. They hold only for this layout and for the corner in
+       their name
+   * - Liberty
+     - ``qrx_SS.lib``, ``qrx_FF.lib``, ``qrx_shift_SS.lib``,
+       ``qrx_shift_FF.lib``
+     - timing models of the block in functional and shift mode at the slow
+       corner (SS, 0.63 V, 100 C) and the fast corner, each written in a
+       session with that corner alone
 
-The Liberty views are written from the constraints of their mode without the
-driving cell lines, because a driving cell from the slow library would be
-counted into each arc of the model. Each setup, hold and clock-to-output arc
-already holds the block's on-chip variation (5% on cells and nets, 10% on the
-memories) and a guard band of 4 ps, so the top level should set the cell
+The hand-off SDC files are read with the hand-off netlist and SPEF. The
+sequential libraries must have no ``when`` condition on the clock arc of the
+ICG cells, as in the sign-off run's copies of them. With the kit's own files,
+OpenSTA passes no clock through a clock gate whose SE input is held at 1, so
+in shift mode about three quarters of the endpoint checks are lost (run record
+Stand-alone hand-off constraints).
+
+The Liberty views are written from the hand-off constraints of their mode and
+corner, without the driving cell lines. Each setup, hold and clock-to-output
+arc already holds the block's on-chip variation (5% on cells and nets, 10% on
+the memories) and a guard band of 4 ps, so the top level should set the cell
 derate of the ``qrx`` instance to 1. The arcs count from the clock's edge at
-the block's clock pin, with the block's insertion delay inside them. The clock
-tree arcs give that insertion delay without derates. Every port arc lies
-between 1.6 ps and 17 ps on the pessimistic side of flat timing of the
-hand-off netlist, and those above 6 ps are on AHB ports. The comparison is in
-the run record Hand-off views against flat timing.
+the block's clock pin, with the block's insertion delay inside them. The
+clock tree arcs give that insertion delay without derates. The views cannot
+hold path exceptions. The functional views therefore have clock-to-output
+arcs on ``scan_out``, which the functional constraints make false paths, and
+setup arcs on ``rst_n``, ``hresetn`` and ``scan_in``, which the constraints
+bound by a maximum delay from the port instead. The functional views have no
+``scan_clk`` arcs. A top-level analysis of shift mode reads the shift views
+with ``scan_mode`` and ``scan_en`` at 1, because hold between the block's
+scan ports and the SoC depends on the block's ``scan_clk`` insertion delay and
+its earliest clock-to-output, which only those views give.
 
-The views cannot hold path exceptions. The functional views therefore have
-clock-to-output arcs on ``scan_out``, which the functional constraints make
-false paths, and setup arcs on ``rst_n``, ``hresetn`` and ``scan_in``, which
-the constraints bound by a maximum delay from the port instead (section Port
-budgets).
-
-A top-level analysis of shift mode reads the shift views with ``scan_mode``
-and ``scan_en`` at 1. ``scan_clk`` runs at 100 MHz, so shift setup has margin
-to spare, but hold between the block's ``scan_out`` and whatever the SoC
-connects to it, and between the SoC's drivers and ``scan_in``, does not depend
-on the period. It depends on the block's ``scan_clk`` insertion delay and its
-earliest clock-to-output, which only the shift views give. The functional
-views have no ``scan_clk`` arcs.
-
-The sign-off constraints count the port budgets from the clock arrival at
-the register nearest the mean arrival of each clock. The hand-off SDC files
-replace that arrival by its value at their corner, the late one for maximum
-delays and the early one for minimum delays, and say in a comment which
-register it was. They therefore hold only for this layout and for the corner
-in their name. Read alone with the final netlist, they give sign-off's setup
-and hold slack of their mode and corner within 1 ps for every clock, port
-group and endpoint, with two conditions. The parasitics must be sign-off's
-own extraction, which differs from the hand-off SPEF by up to 11 ps of slack
-in a path group. The sequential libraries must have no ``when`` condition
-on the clock arc of the ICG cells, as in sign-off's copies of them. With
-the kit's own files, OpenSTA passes no clock through a clock gate whose SE
-input is held at 1, so in shift mode about three quarters of the endpoint
-checks are lost. The run record Stand-alone hand-off constraints gives the
-figures.
+On the layout after the hold ECO, which preceded the release layout, every
+port arc of the four views lay between 1.6 ps and 17 ps on the pessimistic
+side of flat timing of the hand-off netlist, and those above 6 ps were on AHB
+ports (run record Hand-off views against flat timing). ``make handoff``
+repeats that comparison on each layout and fails where an arc is more than
+1 ps optimistic or missing. Its run on the release layout is not recorded
+here.
 
 Estimates
 ---------

@@ -104,11 +104,30 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 16,000
+   * - `Hold cells at their cause <hold_closure.rst>`_, memories by arrival
+     - sign-off pass, own clock check failed (skew)
+     - +0.036
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 
+   * - `Hold cells at their cause <hold_closure.rst>`_, release layout
+     - sign-off pass, ``make checks`` pass
+     - +0.045
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 8,954
    * - `Stand-alone hand-off constraints <handoff_constraints.rst>`_
      - hand-off constraints, on the signed-off layout
      - +0.033
      - 0
      - +0.015
+     - 
+     - 
+     - 
    * - `Hand-off views against flat timing <handoff_views.rst>`_
      - hand-off views, after the hold ECO
      - 

@@ -6,7 +6,8 @@ the architecture description alone. Concrete cases were worked through it in
 ordinary operation, at its limits and in its budgets, and only faults that
 could be shown with a failing case were kept (R1 to R13). Later changes to
 the architecture were reviewed in the same way and gave the cases C1 to C6,
-which the Interface chapter settles. Testbench runs are named by their
+which the Interface chapter settles. The hand-over of the signed-off layout
+gave the cases C7 to C10. Testbench runs are named by their
 plusargs.
 
 .. list-table::
@@ -198,3 +199,45 @@ plusargs.
      - The address phase capture is reset directly by ``hresetn``, and
        ``ahb_hreadyout`` stays low until the register file has left reset.
      - ``test=reset_fabric``
+   * - C7
+     - The floorplan hook sized the die from the netlist's cell area and
+       ``CORE_UTILIZATION``, so any netlist change, such as the ``STATUS``
+       fix of C9, moved the outline that was fixed at RTL freeze, and with it
+       the M7 columns, the pins and the supply feed points.
+     - serious
+     - The die and core of the freeze are ``DIE_AREA`` and ``CORE_AREA`` in
+       the flow settings. Columns, pins and memories are derived from them,
+       and utilization is only reported.
+     - floorplan check items ``outline_settings`` and ``outline`` in CI,
+       seen failing on a die one M7 period wider and a core 2.16 um shorter
+   * - C8
+     - The routed layout had 62,883 cells, 5,019 of them hold cells against
+       the 1,500 planned. The flow repaired hold under merged constraints
+       that read shift-mode hold up to 29 ps better than sign-off, with a
+       20 ps margin, the memories were clocked after their write registers,
+       and in shift mode the clk_smp tree came out about 30 ps after the
+       others.
+     - serious
+     - Hold repair in each mode with its own constraints and a 2 ps margin
+       (9 ps on divided-clock launches), memory clocks hooked up by arrival,
+       and scan clock branches balanced to clk_smp in shift mode.
+     - run record Hold cells at their cause (``make hold-classes``), sign-off
+       ``slack`` at SS, TT and FF
+   * - C9
+     - ``STATUS.READY`` could only read 1, because ``STATUS`` answered ERROR
+       while the core was not ready, so software could not poll readiness
+       after a core reset.
+     - serious
+     - ``STATUS`` ends with OKAY in every core state and reads 0 while the
+       core is not ready, with the edge bounds of the Resets section.
+     - ``test=reset_core`` (a poll at every ``hclk`` edge through six core
+       resets) and the top unit testbench
+   * - C10
+     - Four mutants survive the sign-off (the power memory enabled in every
+       cycle, the variance sum stepped outside its steps, ``sample_half``
+       loaded inverted), and no port of the block shows them.
+     - minor
+     - None in the design. The behaviour that each breaks is stated and
+       checked on the unit's own signals.
+     - calibration and front unit testbenches (``make units``), each seen
+       failing on its mutant

@@ -29,7 +29,7 @@ live integrator and to the calibration unit of its tone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 11 35 7 5
+   :widths: 18 20 10 32 7 5 8
 
    * - unit
      - module
@@ -37,12 +37,14 @@ live integrator and to the calibration unit of its tone.
      - function
      - cells
      - count
+     - placed
    * - sample input
      - ``qrx_sample_input``
      - clk_smp
      - registers ``sample0`` and ``sample1`` at the west pins
      - 100
      - 1
+     - 144
    * - window control
      - ``qrx_window_ctrl``
      - clk_smp
@@ -50,6 +52,7 @@ live integrator and to the calibration unit of its tone.
        issues the window start and end strobes
      - 400
      - 1
+     - 1,226
    * - oscillator
      - ``qrx_nco``
      - clk_smp
@@ -57,12 +60,14 @@ live integrator and to the calibration unit of its tone.
        lookup in separate stages, phase reload at each window start
      - 1,900
      - TONES
+     - 6,220
    * - mixer
      - ``qrx_mixer``
      - clk_smp
      - signed 12 x 12 multiply in two stages, four per tone
      - 450
      - 4 x TONES
+     - 7,414
    * - boxcar
      - ``qrx_boxcar``
      - clk_smp
@@ -70,6 +75,7 @@ live integrator and to the calibration unit of its tone.
        separate stage
      - 400
      - TONES
+     - 2,581
    * - live integrator
      - ``qrx_integrator``
      - clk_smp
@@ -77,6 +83,7 @@ live integrator and to the calibration unit of its tone.
        result registers
      - 2,300
      - TONES
+     - 9,085
    * - statistics unit
      - ``qrx_stats``
      - clk_half
@@ -84,6 +91,7 @@ live integrator and to the calibration unit of its tone.
        cycles
      - 1,800
      - TONES
+     - 5,139
    * - kernel solver
      - ``qrx_solver``
      - clk_qtr
@@ -91,31 +99,59 @@ live integrator and to the calibration unit of its tone.
        threshold
      - 3,500
      - TONES
+     - 17,627
    * - AHB slave and registers
      - ``qrx_ahb_regs``
      - hclk
      - AHB-Lite slave, register file, interrupt
      - 1,500
      - 1
+     - 464
    * - clock and reset
      - ``qrx_clock_reset``
      - all
      - clock muxes, divider, reset synchronizers
      - 100
      - 1
+     - 44
    * - core link
      - ``qrx_core_link``
      - hclk, clk_smp
      - register copy and readback handshakes, ready status
      - 800
      - 1
+     - 1,460
 
-At ``TONES`` = 4 the units add up to 49,700 cells. Clock tree synthesis and
-setup repair are expected to add about 2,300 cells, and hold repair about
-1,500, mostly at the macro inputs. The planned total is therefore about
-53,500 placed cells, of which about 7,600 are flip-flops. These counts are
-estimates. The trial synthesis replaces them, and ``TONES`` is then set to
-the value whose placed cell count lies nearest 52,000.
+At ``TONES`` = 4 the units were planned at 49,700 cells, with about 2,300
+more from clock tree synthesis and setup repair and about 1,500 hold cells, so
+53,500 placed cells in all. These were estimates. The placed column gives each
+unit's cells in the routed layout of the release (sign-off run recorded in
+``runs/signoff.csv``, counted by ``scripts/cells_by_unit.py``), memory
+wrappers included, and the units add up to 53,051 there with the glue of the
+tone slices, the calibration control and the top level. The flow adds 1,702
+hold cells, 771 clock tree cells (the memory and scan clock buffers and the
+clk_smp delay cells included), 2,642 cells from setup repair and 281 port and
+slew buffers, for 58,447 placed cells. The units over plan are these:
+
+* Window control (1,226 against 400) holds a copy of every tone's
+  frequency, phase and scale for the window in flight (276 bits), so that a
+  register write takes effect only at a shot boundary, besides the shot
+  counters and the status counts. It has 439 flip-flops.
+* The kernel solver (4,407 a tone against 3,500) computes the I and Q
+  weights with two restoring dividers of 113 bits of state each, and keeps
+  the ground, excited, variance and divisor sums at 64 bits, so it has 793
+  flip-flops a tone.
+* The boxcar (645 a tone against 400) sums a pair of products per cycle into
+  28-bit I and Q sums, with 140 flip-flops a tone.
+* The core link (1,460 against 800) holds the 288-bit register copy in
+  ``hclk`` and the 276-bit configuration in ``clk_smp``, with 679
+  flip-flops.
+
+The oscillators, the statistics units and the AHB slave came out under plan,
+so the units together are 7% over. ``TONES`` stays 4. At ``TONES`` = 3 the
+synthesized netlist has 40,925 cells (run record Synthesis after the
+calibration rework), which with the same overhead gives about 45,000 placed
+cells, 7,000 under 52,000, where ``TONES`` = 4 lies 6,447 over.
 
 Pipeline and decision latency
 -----------------------------

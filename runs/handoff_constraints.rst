@@ -270,8 +270,19 @@ Not checked
 -----------
 
 The TT corner has no hand-off file. The files were read by OpenSTA only, and
-not by the sign-off command's own constraint checks. The
-comparison covers the worst path of each endpoint, not every path. The
-Liberty views of the block are still written from the mode file through the
-helper. The layout will be rebuilt, and these figures hold for the layout
-above only, until ``make handoff`` runs again on the new one.
+not by the sign-off command's own constraint checks. The comparison covers the
+worst path of each endpoint, not every path.
+
+Release layout
+--------------
+
+``make handoff`` ran again on the release layout, after the sign-off run
+recorded in ``runs/signoff.csv``. All four files passed, and every endpoint
+came within 0.008 ps of sign-off:
+
+.. code-block:: text
+
+   qrx_func_SS.log: endpoints: 44109 at sign-off, 44109 with the hand-off constraints, largest difference -0.001 ps
+   qrx_func_FF.log: endpoints: 44109 at sign-off, 44109 with the hand-off constraints, largest difference +0.001 ps
+   qrx_shift_SS.log: endpoints: 44484 at sign-off, 44484 with the hand-off constraints, largest difference +0.001 ps
+   qrx_shift_FF.log: endpoints: 44484 at sign-off, 44484 with the hand-off constraints, largest difference -0.008 ps

@@ -240,5 +240,44 @@ Not checked
   mode found no path at 11 scan inputs, 20 AHB data inputs, 12 scan outputs and
   the 100 integral and state outputs, and the check reported them as view arcs
   without a flat path.
-* The comparison ran on the layout after the hold ECO, with sign-off's
-  parasitics of that layout. The rebuilt layout needs the run again.
+* The figures above are those of the layout of fcf3a43.
+
+Release layout
+--------------
+
+``make handoff`` ran again on the release layout, with the views written from
+its stand-alone constraints and sign-off's parasitics. No arc is optimistic by
+more than 1 ps and every timed path has its arc. View minus flat, in ps, most
+optimistic and most pessimistic arc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - input setup
+     - input hold
+     - clock to output, max
+     - clock to output, min
+   * - func SS
+     - +3.34 / +10.78
+     - +1.52 / +23.77
+     - +3.37 / +12.05
+     - -3.32 / -14.69
+   * - func FF
+     - +3.70 / +8.31
+     - +1.77 / +13.08
+     - +3.81 / +8.38
+     - -3.58 / -5.85
+   * - shift SS
+     - +3.70 / +10.85
+     - +1.43 / +23.68
+     - +2.84 / +11.93
+     - -3.76 / -14.80
+   * - shift FF
+     - +3.91 / +8.34
+     - +1.75 / +13.04
+     - +3.61 / +8.35
+     - -3.80 / -5.87
+
+The most pessimistic arcs are again on AHB ports (``ahb_hsize[1]`` hold,
+``ahb_hrdata`` clock to output).

@@ -8,11 +8,11 @@ fixed at RTL freeze. The block routes on M1 to M7 and leaves M8 and above to
 the SoC. M7 is vertical, and a third of its tracks over the block is left
 open for the SoC's own wires.
 
-The figures in this chapter come from the release layout and its sign-off run
-(``make signoff`` at commit 062357f, SIGNOFF PASS, recorded in
-``runs/signoff.csv``), unless a table names another run. The pin, column,
-clock and scan chain tables were printed by the scripts named with them, from
-that layout and the parasitics of that run, and pasted here.
+The figures in this chapter come from the release layout, its sign-off run
+(``make signoff``, SIGNOFF PASS, recorded in ``runs/signoff.csv``) and
+``make checks`` on the same layout, unless a table names another run. The
+pin, column, clock and scan chain tables were printed by the scripts named
+with them, from that layout and the parasitics of that run, and pasted here.
 
 Pins
 ----
@@ -344,89 +344,133 @@ derates, the script gives the clock check's earliest and latest arrivals to
    * - ``clk_smp``
      - SS
      - 5,209
-     - 226.2
-     - 291.6
-     - 308.8
-     - 283.0
+     - 276.3
+     - 283.3
+     - 307.0
+     - 274.8
    * - ``clk_smp``
      - FF
      - 5,209
-     - 139.5
-     - 174.8
-     - 190.4
-     - 170.5
+     - 161.7
+     - 169.4
+     - 182.4
+     - 165.1
    * - ``clk_half``
      - SS
      - 1,428
-     - 223.2
-     - 336.8
-     - 345.6
-     - 328.0
+     - 286.0
+     - 293.4
+     - 304.3
+     - 285.2
    * - ``clk_half``
      - FF
      - 1,428
-     - 128.7
-     - 194.0
-     - 202.1
-     - 189.7
+     - 169.2
+     - 174.5
+     - 180.6
+     - 170.2
    * - ``clk_qtr``
      - SS
      - 3,176
-     - 258.2
-     - 311.5
-     - 320.5
-     - 303.2
+     - 292.1
+     - 306.3
+     - 319.0
+     - 297.8
    * - ``clk_qtr``
      - FF
      - 3,176
-     - 155.0
-     - 186.0
-     - 191.1
-     - 181.6
+     - 171.9
+     - 183.3
+     - 188.4
+     - 178.8
    * - ``hclk``
      - SS
      - 653
-     - 185.2
-     - 187.7
-     - 193.0
-     - 179.9
+     - 185.0
+     - 187.5
+     - 192.0
+     - 179.7
    * - ``hclk``
      - FF
      - 653
-     - 104.6
-     - 108.1
-     - 116.0
      - 104.3
+     - 107.8
+     - 115.3
+     - 104.0
    * - ``scan_clk`` (shift)
      - SS
      - 10,468
-     - 101.2
-     - 332.1
-     - 347.4
-     - 324.0
+     - 101.5
+     - 325.1
+     - 347.8
+     - 316.9
    * - ``scan_clk`` (shift)
      - FF
      - 10,468
-     - 62.1
-     - 197.7
-     - 212.4
-     - 193.7
+     - 62.3
+     - 194.0
+     - 205.2
+     - 190.0
 
-The memory clock pins are clocked ahead of the registers that feed them, so
-they give the earliest arrivals of the three synchronous clocks. The register
-clock pins alone lie between 281.0 and 308.8 ps on ``clk_smp``, between 327.5
-and 345.6 ps on ``clk_half`` and between 303.9 and 320.5 ps on ``clk_qtr`` at
-SS. In shift mode the earliest ``scan_clk`` pin is the ``clk_half`` divider
-flip-flop at the root of the tree.
+The memory clock pins hang on the tree level above the leaves. At SS the four
+kernel read clocks are the latest ``clk_smp`` pins, at 297.9 to 307.0 ps
+against 276.3 to 296.6 ps for its registers. The statistics memories lie
+within the ``clk_half`` register range of 286.0 to 304.3 ps, and the kernel
+write clocks spread to both sides of the ``clk_qtr`` register range, from
+292.1 to 319.0 ps against 302.8 to 317.7 ps. In shift mode the earliest
+``scan_clk`` pin is the ``clk_half`` divider flip-flop at the root of the
+tree.
 
-The project's clock check (``make checks``, run after the sign-off run on the
-same layout) holds the latest arrival, with the 5% late derate, to the
-specification's insertion delay limits. At SS it found 324.3 ps on
-``clk_smp`` (limit 350 ps) and 362.9 ps and 336.5 ps on ``clk_half`` and
-``clk_qtr`` (limit 420 ps). The same check fails the limit of 80 ps of skew
-within a domain at SS, with 86.7 ps on ``clk_smp`` and 128.5 ps on
-``clk_half``, because it counts the memory clock pins. It passes at FF and at
-every crossing register pair. This miss is open on the release layout.
+The project's clock check (``make checks``) holds the latest arrival, with
+the 5% late derate, to the specification's insertion delay limits, and the
+spread of those arrivals over every register and memory clock pin of a domain
+to the skew limit. It also holds the skew between launch and capture at every
+register pair that crosses between the three synchronous clocks. It passes at
+SS and FF on the release layout with the figures below, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 14 14 24
+
+   * - clock
+     - skew, SS
+     - skew, FF
+     - insertion, SS
+     - insertion, FF
+     - limits, skew and insertion
+   * - ``clk_smp``
+     - 32.2
+     - 21.7
+     - 322.3
+     - 191.5
+     - 80, 350
+   * - ``clk_half``
+     - 19.2
+     - 11.9
+     - 319.5
+     - 189.6
+     - 80, 420
+   * - ``clk_qtr``
+     - 28.2
+     - 17.3
+     - 334.9
+     - 197.8
+     - 80, 420
+   * - ``hclk``
+     - 7.4
+     - 11.6
+     -
+     -
+     - 80, none
+   * - crossing register pairs, worst
+     - 36.0
+     - 21.0
+     -
+     -
+     - 80
+
+The worst crossing pair runs from ``clk_smp`` to ``clk_qtr``, and at FF the
+pairs from ``clk_qtr`` to ``clk_smp`` reach the same 21.0 ps.
 
 Resets
 ------
@@ -544,40 +588,40 @@ sign-off run, as ``make handoff`` writes them.
      - FF, max
      - FF, min
    * - ``sample0``, ``sample1`` (input)
-     - 668.248
-     - 257.736
-     - 543.474
-     - 157.548
+     - 658.325
+     - 251.220
+     - 538.567
+     - 151.658
    * - ``shot_start``, ``shot_label`` (input)
-     - 718.248
-     - 257.736
-     - 593.474
-     - 157.548
+     - 708.325
+     - 251.220
+     - 588.567
+     - 151.658
    * - results (output)
-     - 146.752
-     - -257.736
-     - 271.526
-     - -157.548
+     - 156.675
+     - -251.220
+     - 276.433
+     - -151.658
    * - AHB inputs
-     - 1,447.503
-     - 162.347
-     - 1,363.427
-     - 95.131
+     - 1,448.148
+     - 161.211
+     - 1,363.208
+     - 94.806
    * - AHB outputs and ``irq``
-     - 902.497
-     - -162.347
-     - 986.573
-     - -95.131
+     - 901.852
+     - -161.211
+     - 986.792
+     - -94.806
    * - inputs in shift mode
-     - 3,349.382
-     - 298.587
-     - 3,208.455
-     - 178.919
+     - 3,344.016
+     - 289.877
+     - 3,204.754
+     - 175.259
    * - outputs in shift mode
-     - 2,650.618
-     - -298.587
-     - 2,791.545
-     - -178.919
+     - 2,655.984
+     - -289.877
+     - 2,795.246
+     - -175.259
 
 .. list-table::
    :header-rows: 1
@@ -592,39 +636,39 @@ sign-off run, as ``make handoff`` writes them.
    * - functional
      - clk_smp
      - SS
-     - ``u_clock_reset/half_rst$_DFF_P_``
-     - 308.248
-     - 257.736
+     - ``u_core/g_tone[0].u_tone/u_integrator/window_integral[15]$_DFF_P_``
+     - 298.325
+     - 251.220
    * - functional
      - clk_smp
      - FF
-     - ``u_core/g_tone[3].u_tone/u_integrator/bin_last$_DFF_P_``
-     - 183.474
-     - 157.548
+     - ``u_core/g_tone[2].u_tone/u_integrator/product_i[22]$_DFF_P_``
+     - 178.567
+     - 151.658
    * - functional
      - hclk
      - SS
-     - ``u_ahb_regs/dp_tone[0]$_SDFFE_PP0P_``
-     - 197.503
-     - 162.347
+     - ``u_ahb_regs/g_tone[1].freq[22]$_SDFF_PP0_``
+     - 198.148
+     - 161.211
    * - functional
      - hclk
      - FF
-     - ``u_ahb_regs/g_tone[0].freq[10]$_SDFF_PP0_``
-     - 113.427
-     - 95.131
+     - ``u_ahb_regs/g_tone[0].phase[7]$_SDFF_PP0_``
+     - 113.208
+     - 94.806
    * - shift
      - scan_clk
      - SS
-     - ``u_core/g_tone[3].u_tone/u_calib/u_stats/sum_write_data[31]$_DFF_P_``
-     - 349.382
-     - 298.587
+     - ``u_core/g_tone[1].u_tone/u_integrator/window_sum[0]$_DFF_P_``
+     - 344.016
+     - 289.877
    * - shift
      - scan_clk
      - FF
-     - ``u_core_link/copy_hold[206]$_DFF_P_``
-     - 208.455
-     - 178.919
+     - ``u_ahb_regs/g_tone[3].scale[3]$_SDFFE_PP0P_``
+     - 204.754
+     - 175.259
 
 Read alone with the release netlist, the parasitics and the libraries of the
 sign-off run, these files gave the sign-off run's slack at every endpoint
@@ -642,35 +686,35 @@ port slack of the sign-off run is given below in ps.
      - setup, FF
      - hold, FF
    * - inputs on clk_smp
-     - 218.3
-     - 64.7
-     - 348.7
-     - 19.0
+     - 251.4
+     - 48.7
+     - 358.8
+     - 10.9
    * - outputs on clk_smp
-     - 226.0
-     - 130.9
-     - 328.8
-     - 60.7
+     - 232.6
+     - 123.6
+     - 334.0
+     - 55.5
    * - inputs on hclk
-     - 655.8
-     - 56.2
-     - 918.9
-     - 24.2
-   * - outputs on hclk
-     - 736.7
-     - 161.6
-     - 1,035.6
-     - 71.9
-   * - inputs on scan_clk, shift mode
-     - 6,163.2
+     - 651.5
      - 32.7
-     - 6,433.2
-     - 4.4
+     - 916.7
+     - 11.7
+   * - outputs on hclk
+     - 744.8
+     - 163.8
+     - 1,033.2
+     - 72.7
+   * - inputs on scan_clk, shift mode
+     - 6,150.4
+     - 24.9
+     - 6,426.0
+     - 5.7
    * - outputs on scan_clk, shift mode
-     - 6,110.4
-     - 93.1
-     - 6,409.9
-     - 43.4
+     - 6,129.1
+     - 96.4
+     - 6,413.4
+     - 46.9
 
 Scan
 ----
@@ -1037,13 +1081,13 @@ with ``scan_mode`` and ``scan_en`` at 1, because hold between the block's
 scan ports and the SoC depends on the block's ``scan_clk`` insertion delay and
 its earliest clock-to-output, which only those views give.
 
-On the layout after the hold ECO, which preceded the release layout, every
-port arc of the four views lay between 1.6 ps and 17 ps on the pessimistic
-side of flat timing of the hand-off netlist, and those above 6 ps were on AHB
-ports (run record Hand-off views against flat timing). ``make handoff``
-repeats that comparison on each layout and fails where an arc is more than
-1 ps optimistic or missing. Its run on the release layout is not recorded
-here.
+``make handoff`` compares every port arc of the four views with flat timing
+of the hand-off netlist and fails where an arc is more than 1 ps optimistic
+or missing (run record Hand-off views against flat timing). Its run on the
+release layout, with the parasitics of the sign-off run, passed. Every arc
+lay between 1.4 ps and 23.8 ps on the pessimistic side, and the largest
+margin of each kind of arc was on an AHB port. ``ahb_htrans[0]`` reaches no
+register, so neither flat timing nor the views time it.
 
 Estimates
 ---------

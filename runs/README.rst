@@ -136,3 +136,11 @@ placement, and all figures rest on the typical-only memory views.
      - 
      - 
      - 
+   * - `Release 1.0 <release.rst>`_, clean clone of 3a7bb4a
+     - sign-off pass with the release bars, ``make checks`` and ``make handoff`` pass
+     - +0.045
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 8,954

@@ -85,6 +85,7 @@ module top_tb;
   logic kernel_kick = 1'b0;
 
   int errors = 0;
+  int hclk_edges = 0;
   int abandon_count = 0;
   int clear_count = 0;
   int take_count = 0;
@@ -213,6 +214,9 @@ module top_tb;
 
   int collisions = 0;
 
+  always @(posedge root_hclk)
+    hclk_edges++;
+
   always @(posedge root_hclk) begin
     if (u_ahb_regs.irq_write && kernel_done)
       collisions++;
@@ -320,6 +324,7 @@ module top_tb;
     logic        error;
     int          waits;
     logic        lost;
+    int          captured;
   } transfer_t;
 
   transfer_t queue [$];
@@ -392,6 +397,7 @@ module top_tb;
         end
         if (issued < queue.size()) begin
           active = issued;
+          queue[active].captured = hclk_edges + 1;
           issued++;
         end
       end else if (active >= 0) begin
@@ -1039,6 +1045,80 @@ module top_tb;
       fail("first copy after hresetn carried no abandon");
   endtask
 
+  // STATUS reads back to back through a core reset, judged by the hclk edge
+  // that captured each one, counted from the edges of rst_n
+  task automatic test_status_bounds();
+    logic [31:0] ready_value;
+    int fall_edge;
+    int rise_edge;
+    int after_fall;
+    int after_rise;
+    int last_ready_after_fall = -1;
+    int first_zero_after_fall = 1000;
+    int last_zero_after_rise = -1;
+    int first_ready_after_rise = 1000;
+
+    $display("test: STATUS through core resets");
+    ready_value = {8'd0, st_excited_count, st_ground_count, 3'd0, st_refused, st_ignored, st_solving, st_cal_active, 1'b1};
+    for (int round = 0; round < 40; round++) begin
+      queue.delete();
+      for (int i = 0; i < 45; i++)
+        push(1'b0, STATUS_ADDR, 32'h0);
+      fork
+        run_queue();
+        begin
+          wait_hclk($urandom_range(30));
+          #($urandom_range(HCLK_PERIOD));
+          rst_n = 1'b0;
+          fall_edge = hclk_edges;
+          #(SMP_PERIOD * 16 + $urandom_range(SMP_PERIOD * 24));
+          rst_n = 1'b1;
+          rise_edge = hclk_edges;
+        end
+      join
+      foreach (queue[i]) begin
+        after_fall = queue[i].captured - fall_edge;
+        after_rise = queue[i].captured - rise_edge;
+        if (queue[i].error)
+          fail($sformatf("STATUS read %0d edges after rst_n fell ended ERROR", after_fall));
+        else if (after_fall <= 0) begin
+          if (queue[i].rdata !== ready_value && queue[i].rdata !== 32'h0)
+            fail($sformatf("STATUS read waiting at the fall returned %08h", queue[i].rdata));
+          if (queue[i].waits > 7)
+            fail($sformatf("STATUS read waiting at the fall took %0d wait states", queue[i].waits));
+        end else if (after_fall <= 4) begin
+          if (queue[i].rdata !== ready_value && queue[i].rdata !== 32'h0)
+            fail($sformatf("STATUS read at edge %0d after the fall returned %08h", after_fall, queue[i].rdata));
+        end else if (after_rise <= 6) begin
+          if (queue[i].rdata !== 32'h0 || queue[i].waits != 0)
+            fail($sformatf("STATUS read at edge %0d after the fall returned %08h after %0d wait states",
+                           after_fall, queue[i].rdata, queue[i].waits));
+        end else if (after_rise <= 9) begin
+          if (queue[i].rdata !== ready_value && queue[i].rdata !== 32'h0)
+            fail($sformatf("STATUS read at edge %0d after the rise returned %08h", after_rise, queue[i].rdata));
+        end else if (queue[i].rdata !== ready_value) begin
+          fail($sformatf("STATUS read at edge %0d after the rise returned %08h", after_rise, queue[i].rdata));
+        end
+        if (after_fall > 0 && after_rise <= 0 && queue[i].rdata === ready_value && after_fall > last_ready_after_fall)
+          last_ready_after_fall = after_fall;
+        if (after_fall > 0 && after_rise <= 0 && queue[i].rdata === 32'h0 && after_fall < first_zero_after_fall)
+          first_zero_after_fall = after_fall;
+        if (after_rise > 0 && queue[i].rdata === 32'h0 && after_rise > last_zero_after_rise)
+          last_zero_after_rise = after_rise;
+        if (after_rise > 0 && queue[i].rdata === ready_value && after_rise < first_ready_after_rise)
+          first_ready_after_rise = after_rise;
+      end
+      if (first_ready_after_rise == 1000)
+        fail("STATUS never read READY after the core reset");
+      wait_ready();
+      check_copy();
+    end
+    $display("FIGURE status_ready_after_fall_last %0d", last_ready_after_fall);
+    $display("FIGURE status_zero_after_fall_first %0d", first_zero_after_fall);
+    $display("FIGURE status_zero_after_rise_last %0d", last_zero_after_rise);
+    $display("FIGURE status_ready_after_rise_first %0d", first_ready_after_rise);
+  endtask
+
   // minimum-length resets, alone and together, at random phases
   task automatic test_min_resets();
     $display("test: minimum-length resets");
@@ -1086,6 +1166,7 @@ module top_tb;
     test_irq();
     test_not_ready();
     test_core_reset_in_read();
+    test_status_bounds();
     test_core_reset_in_copy();
     test_hclk_reset();
     test_first_cycle();

@@ -95,3 +95,8 @@ max = 4096
 [[goal]]
 figure = "die_area_um2"
 max = 30099
+
+# power of release 1.1, on the bench's workload at the signed-off period (release 1.0: 66.41 mW)
+[[goal]]
+figure = "power_mw"
+max = 55.0

@@ -39,6 +39,7 @@ module qrx_calib (
   logic [63:0] power_write_data;
   logic [63:0] sum_read_data;
   logic [63:0] power_read_data;
+  logic        kernel_write_pending;
   logic        kernel_write_enable;
   logic [6:0]  kernel_write_address;
   logic [63:0] kernel_write_data;
@@ -72,6 +73,7 @@ module qrx_calib (
 
   qrx_stat_mem u_sum_mem (
     .clk        (clk_half),
+    .scan_en    (scan_en),
     .enable     (mem_enable),
     .write      (mem_write),
     .address    (mem_address),
@@ -81,6 +83,7 @@ module qrx_calib (
 
   qrx_stat_mem u_power_mem (
     .clk        (clk_half),
+    .scan_en    (scan_en),
     .enable     (mem_enable),
     .write      (mem_write),
     .address    (mem_address),
@@ -103,6 +106,7 @@ module qrx_calib (
     .read_power           (read_power),
     .kr_en                (kr_en),
     .kr_addr              (kr_addr),
+    .kernel_write_pending (kernel_write_pending),
     .kernel_write_enable  (kernel_write_enable),
     .kernel_write_address (kernel_write_address),
     .kernel_write_data    (kernel_write_data),
@@ -115,11 +119,13 @@ module qrx_calib (
   );
 
   qrx_kernel_mem u_kernel_mem (
+    .scan_en       (scan_en),
     .read_clk      (clk_smp),
     .read_enable   (kr_en),
     .read_address  (kr_addr),
     .read_data     (kr_data),
     .write_clk     (clk_qtr),
+    .write_request (kernel_write_pending),
     .write_enable  (kernel_write_enable),
     .write_address (kernel_write_address),
     .write_data    (kernel_write_data),

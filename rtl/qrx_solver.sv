@@ -13,6 +13,7 @@ module qrx_solver (
   input  logic [47:0] read_power,
   input  logic        kr_en,
   input  logic [6:0]  kr_addr,
+  output logic        kernel_write_pending,
   output logic        kernel_write_enable,
   output logic [6:0]  kernel_write_address,
   output logic [63:0] kernel_write_data,
@@ -182,6 +183,7 @@ module qrx_solver (
   // kernel write port and the collision hold
   assign collision = kr_en && (kr_addr == write_address);
   assign write_free = !write_pending || !collision;
+  assign kernel_write_pending = write_pending;
   assign kernel_write_enable = write_pending && !collision;
   assign kernel_write_address = write_address;
   assign kernel_write_data = write_zero ? 64'd0 : {weight_q, weight_i, weight_q, weight_i};

@@ -11,28 +11,42 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] memory [128];
-  logic        wclk_at_read;
-  logic        write_edge;
-  logic        collision;
+  logic [63:0] read_word;
+  logic        read_spoilt;
+  logic [6:0]  read_address;
+  logic [6:0]  spoilt_address;
+  realtime     read_time;
+  realtime     spoilt_time;
 
-  always_ff @(posedge wclk) begin
-    if (wen_in)
+  initial begin
+    read_time = -1.0;
+    spoilt_time = -1.0;
+  end
+
+  // A write of the word that the read port is given at the write edge spoils that read, which
+  // returns X. Without delays the divided write clock can rise before or after the read clock's
+  // registers move, so the spoilt read is the one taken at this instant, if it has already been
+  // taken with that address, or else the next one.
+  always @(posedge wclk) begin
+    if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (ren_in && raddr_in == waddr_in) begin
+        spoilt_time = $realtime;
+        spoilt_address = waddr_in;
+      end
+    end
   end
 
-  // a write edge is taken to meet this read edge when wclk is high now and
-  // was low at the previous read edge, which holds for a write clock that
-  // rises only on read clock edges, as clk_qtr does on clk_smp
-  assign write_edge = wclk && !wclk_at_read;
-  assign collision = write_edge && wen_in && (waddr_in == raddr_in);
-
-  always_ff @(posedge rclk) begin
-    wclk_at_read <= wclk;
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      read_word <= memory[raddr_in];
+      read_spoilt <= spoilt_time >= 0.0 && spoilt_address == raddr_in && spoilt_time > read_time;
+      read_time = $realtime;
+      read_address = raddr_in;
+    end
   end
 
-  always_ff @(posedge rclk) begin
-    if (ren_in)
-      rdata_out <= collision ? 'x : memory[raddr_in];
-  end
+  // read data holds between reads
+  assign rdata_out = (read_spoilt || (spoilt_time == read_time && spoilt_address == read_address)) ? 'x : read_word;
 
 endmodule

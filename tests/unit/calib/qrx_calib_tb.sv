@@ -313,6 +313,48 @@ module qrx_calib_tb;
       access_address.delete();
   end
 
+  // memory clock gates
+  // At each edge of its clock, a macro clock must rise if that cycle accesses the macro and stay
+  // low otherwise. The enables are taken at the edge, before the registers move, and the macro
+  // clocks 100 ps later.
+  int  gated_edges [4];
+  logic half_before;
+  logic qtr_before;
+
+  task automatic check_gate(string name, int index, logic memory_clock, logic due);
+    if (memory_clock !== due)
+      fail($sformatf("%s clock is %b in a cycle with access %b", name, memory_clock, due));
+    else if (due)
+      gated_edges[index]++;
+  endtask
+
+  always @(posedge clk_smp) begin
+    logic half_edge;
+    logic qtr_edge;
+    logic sum_due;
+    logic power_due;
+    logic read_due;
+    logic write_due;
+    half_edge = clk_half && !half_before;
+    qtr_edge = clk_qtr && !qtr_before;
+    half_before = clk_half;
+    qtr_before = clk_qtr;
+    sum_due = dut.u_sum_mem.u_macro.ce_in;
+    power_due = dut.u_power_mem.u_macro.ce_in;
+    read_due = dut.u_kernel_mem.u_macro.ren_in;
+    write_due = dut.u_solver.write_pending;
+    #100;
+    if (access_checks) begin
+      if (half_edge) begin
+        check_gate("sum memory", 0, dut.u_sum_mem.u_macro.clk, sum_due);
+        check_gate("power memory", 1, dut.u_power_mem.u_macro.clk, power_due);
+      end
+      check_gate("kernel read", 2, dut.u_kernel_mem.u_macro.rclk, read_due);
+      if (qtr_edge)
+        check_gate("kernel write", 3, dut.u_kernel_mem.u_macro.wclk, write_due);
+    end
+  end
+
   // the variance sum of a bin is formed in steps 2 to 15 and held from step 16 until the
   // next bin loads it, so the divisor can take it in step 16 alone
   logic [63:0] variance_before;
@@ -628,6 +670,10 @@ module qrx_calib_tb;
     bin_accesses = 0;
     solver_reads = 0;
     held_steps = 0;
+    half_before = 1'b0;
+    qtr_before = 1'b0;
+    for (int gate = 0; gate < 4; gate++)
+      gated_edges[gate] = 0;
     repeat (16)
       @(posedge clk_smp);
     half_rst <= 1'b0;
@@ -660,6 +706,8 @@ module qrx_calib_tb;
       fail($sformatf("last calibration bin at %h was not read and written once in each statistics memory",
                      access_address[0]));
     $display("kernel reads checked: %0d", checked_reads);
+    $display("memory clock edges checked: sum %0d, power %0d, kernel read %0d, kernel write %0d",
+             gated_edges[0], gated_edges[1], gated_edges[2], gated_edges[3]);
     $display("statistics accesses checked: %0d for bins, %0d solver reads; variance sum held in %0d clk_qtr cycles",
              bin_accesses, solver_reads, held_steps);
     if (errors == 0)

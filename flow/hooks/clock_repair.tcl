@@ -44,84 +44,6 @@ proc net_driver { net } {
   return "NULL"
 }
 
-# memory clock pins
-# Each gets a buffer of its own beside the pin, fed from the nearest net of its tree some
-# levels above the leaves, so that it is clocked ahead of the registers that write it. Hung
-# on leaf nets, the statistics memories came out 14 ps after their write registers, which
-# sit behind clock gates, and took about 1,100 hold cells at their 50 ps pin hold. They go
-# two levels above the leaves. The kernel memories go one level up, because their read
-# address comes from clk_smp registers at the leaves.
-proc branch_depths { net depth } {
-  set depths [list $net $depth]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] } {
-      set output [[$inst getFirstOutput] getNet]
-      if { $output != "NULL" } {
-        lappend depths {*}[branch_depths $output [expr { $depth + 1 }]]
-      }
-    }
-  }
-  return $depths
-}
-
-set candidates [dict create]
-foreach entry $::memory_clock_pins {
-  lassign $entry iterm root
-  set levels_up [expr { [[[$iterm getInst] getMaster] getName] eq "fakeram_256x64" ? 2 : 1 }]
-  set key [list $root $levels_up]
-  if { [dict exists $candidates $key] } {
-    continue
-  }
-  set depths [branch_depths $root 0]
-  set deepest 0
-  foreach {net depth} $depths {
-    set deepest [expr { max($deepest, $depth) }]
-  }
-  set wanted [expr { max(0, $deepest - $levels_up) }]
-  set nets {}
-  foreach {net depth} $depths {
-    if { $depth == $wanted } {
-      lappend nets $net
-    }
-  }
-  dict set candidates $key $nets
-}
-
-set index 0
-foreach entry $::memory_clock_pins {
-  lassign $entry iterm root
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set levels_up [expr { [[[$iterm getInst] getMaster] getName] eq "fakeram_256x64" ? 2 : 1 }]
-  set best ""
-  foreach branch [dict get $candidates [list $root $levels_up]] {
-    lassign [[net_driver $branch] getLocation] x y
-    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $best == "" || $distance < $best_distance } {
-      set best $branch
-      set best_distance $distance
-    }
-  }
-  if { $best == "" } {
-    set best $root
-    set best_distance 0
-  }
-  set buffer [odb::dbInst_create $block [$db findMaster $::env(QRX_MEMORY_CLOCK_CELL)] clk_memory_buffer_$index]
-  set leaf [odb::dbNet_create $block clk_memory_$index]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $leaf
-  $iterm connect $leaf
-  set inst_box [[$iterm getInst] getBBox]
-  $buffer setLocation [expr { $pin_x < [$inst_box xMin] + 10 ? $pin_x - 3 * $dbu : $pin_x + $dbu }] $pin_y
-  $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
-  puts [format "clock tree: %s/%s from %s, %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr { $best_distance / double($dbu) }]]
-  incr index
-}
-detailed_placement
-
 # mean late arrival at the flip-flops of a clock
 proc mean_latency { clock } {
   set sum 0.0
@@ -166,6 +88,161 @@ for { set step 0 } { $step < 12 } { incr step } {
   $cell setDoNotTouch 1
   set ::clock_delay_net $net
   estimate_parasitics -placement
+}
+detailed_placement
+
+# memory clock gates
+# Each gate goes beside the tree net that puts its memory QRX_MEMORY_CLOCK_LEAD ahead of the
+# earliest register that drives the memory's inputs on that clock, because the memories ask
+# 50 ps of hold at every pin. The gate stands at the net's sink nearest the memory, so the net
+# takes one more input pin and no long wire, and the gate drives the wire to the memory. Its
+# delay with that wire is known only once it is placed, so the memory's arrival is measured
+# after each hookup, and the gate moves up the tree while the memory is still late.
+proc tree_nets { net } {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] } {
+      set output [[$inst getFirstOutput] getNet]
+      if { $output != "NULL" } {
+        lappend nets {*}[tree_nets $output]
+      }
+    }
+  }
+  return $nets
+}
+
+proc pin_arrival { inst pin } {
+  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+proc net_arrival { net } {
+  set driver [net_driver $net]
+  if { $driver == "NULL" } {
+    return 0.0
+  }
+  return [pin_arrival $driver [[[$driver getFirstOutput] getMTerm] getName]]
+}
+
+# the net's load pin nearest a point, else its driver
+proc nearest_point { net x y } {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if { !$found } {
+      continue
+    }
+    set distance [expr { abs($pin_x - $x) + abs($pin_y - $y) }]
+    if { $best eq "" || $distance < [lindex $best 2] } {
+      set best [list $pin_x $pin_y $distance]
+    }
+  }
+  return $best
+}
+
+# earliest clock arrival among the registers that drive a memory's inputs of one clock pin
+proc earliest_launch { inst clock_pin } {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" || $name in {clk wclk rclk} } {
+      continue
+    }
+    if { $clock_pin eq "clk" || [string index $name 0] eq [string index $clock_pin 0] } {
+      lappend inputs [get_pins "[$inst getName]/$name"]
+    }
+  }
+  set earliest ""
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if { ![string match */CLK [get_full_name $start]] } {
+      continue
+    }
+    set arrival [get_property $start arrival_max_rise]
+    if { $arrival != "" && ($earliest eq "" || $arrival < $earliest) } {
+      set earliest $arrival
+    }
+  }
+  if { $earliest eq "" } {
+    error "no register drives the inputs of [$inst getName] on $clock_pin"
+  }
+  return $earliest
+}
+
+proc hook_gate { gate net x y } {
+  set clock_input [$gate findITerm CLK]
+  if { [$clock_input getNet] != "NULL" } {
+    $clock_input disconnect
+  }
+  $clock_input connect $net
+  $gate setLocation [expr { round($x) }] [expr { round($y) }]
+  $gate setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+
+# The memory's arrival is taken as the net's arrival, the gate's delay and a delay for each
+# micron of the wire to the memory. After each hookup the measured arrival corrects the gate's
+# delay in that sum, and the next net is chosen with it, six times at most. The memory keeps
+# the latest arrival that meets its target, and within 15 ps of it the search stops.
+estimate_parasitics -placement
+set gate_master [$db findMaster $::env(QRX_MEMORY_CLOCK_GATE_CELL)]
+set wire_delay 0.3
+foreach entry $::memory_clock_gates {
+  lassign $entry gate macro_pin root
+  set memory [$macro_pin getInst]
+  set clock_pin [[$macro_pin getMTerm] getName]
+  set target [expr { [earliest_launch $memory $clock_pin] - $::env(QRX_MEMORY_CLOCK_LEAD) }]
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  $gate setDoNotTouch 0
+  $gate swapMaster $gate_master
+
+  set candidates {}
+  foreach net [tree_nets $root] {
+    lassign [nearest_point $net $pin_x $pin_y] x y distance
+    lappend candidates [list $net [net_arrival $net] [expr { $distance / double($dbu) }] $x $y]
+  }
+  set gate_delay 30.0
+  set tried {}
+  set best ""
+  for { set attempt 0 } { $attempt < 6 } { incr attempt } {
+    set choice ""
+    set earliest ""
+    foreach candidate $candidates {
+      lassign $candidate net net_time distance
+      if { [lsearch $tried $net] >= 0 } {
+        continue
+      }
+      set predicted [expr { $net_time + $gate_delay + $wire_delay * $distance }]
+      if { $predicted <= $target && ($choice eq "" || $predicted > [lindex $choice end]) } {
+        set choice [list {*}$candidate $predicted]
+      }
+      if { $earliest eq "" || $predicted < [lindex $earliest end] } {
+        set earliest [list {*}$candidate $predicted]
+      }
+    }
+    if { $choice eq "" } {
+      set choice $earliest
+    }
+    if { $choice eq "" } {
+      break
+    }
+    lassign $choice net net_time distance x y predicted
+    lappend tried $net
+    hook_gate $gate $net $x $y
+    set arrival [pin_arrival $memory $clock_pin]
+    set gate_delay [expr { $gate_delay + $arrival - $predicted }]
+    if { $best eq "" || ($arrival <= $target && ([lindex $best 0] > $target || $arrival > [lindex $best 0]))
+         || ($arrival > $target && [lindex $best 0] > $target && $arrival < [lindex $best 0]) } {
+      set best [list $arrival $net $distance $x $y]
+    }
+    if { $arrival <= $target && $arrival >= $target - 15 } {
+      break
+    }
+  }
+  lassign $best arrival net distance x y
+  hook_gate $gate $net $x $y
+  $gate setDoNotTouch 1
+  puts [format "clock tree: %s/%s gated from %s, %.1f um away, at %.1f ps for a target of %.1f ps" \
+    [$memory getName] $clock_pin [$net getName] $distance $arrival $target]
 }
 detailed_placement
 

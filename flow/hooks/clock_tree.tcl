@@ -40,26 +40,43 @@ $delay setPlacementStatus PLACED
 $delay setDoNotTouch 1
 set ::clock_delay_net $tree_net
 
-# memory clock pins
-# The tree builder would give the memories a tree of their own, clocked well before the
-# registers that they talk to, so their pins are taken off now and joined to the register
-# trees afterwards.
+# memory clock gates
+# Each macro clock comes from a clock gate of its own. The tree builder would balance the gate
+# with the registers, which puts the memory a gate's delay after the registers that write it,
+# so the gates are taken off their trees now and hung on the tree afterwards, at the arrival
+# that the memory needs.
 set clock_nets [list $tree_net]
 foreach mux $clock_muxes {
   lappend clock_nets [[$mux findITerm Y] getNet]
 }
-set ::memory_clock_pins {}
+set ::memory_clock_gates {}
 foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+  if { ![regexp {^ICG} [[$inst getMaster] getName]] } {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    if { [lsearch $clock_nets [$iterm getNet]] >= 0 } {
-      lappend ::memory_clock_pins [list $iterm [$iterm getNet]]
-      $iterm disconnect
+  set gated [[$inst findITerm GCLK] getNet]
+  set macro_pins {}
+  if { $gated != "NULL" } {
+    foreach iterm [$gated getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        lappend macro_pins $iterm
+      }
     }
   }
+  if { [llength $macro_pins] == 0 } {
+    continue
+  }
+  if { [llength [$gated getITerms]] != 2 } {
+    error "[$inst getName] clocks more than its memory"
+  }
+  set clock_pin [$inst findITerm CLK]
+  set root [$clock_pin getNet]
+  if { [lsearch $clock_nets $root] < 0 } {
+    error "[$inst getName] is not clocked from a clock root"
+  }
+  lappend ::memory_clock_gates [list $inst [lindex $macro_pins 0] $root]
+  $clock_pin disconnect
 }
-puts "clock tree: [llength $::memory_clock_pins] memory clock pins taken off their trees"
+puts "clock tree: [llength $::memory_clock_gates] memory clock gates taken off their trees"
 
 detailed_placement

@@ -61,7 +61,8 @@ export PRE_CTS_TCL            = $(QRX_HOOKS)/clock_tree.tcl
 export QRX_CLOCK_DELAY_CELL   = BUFx4f_ASAP7_75t_L
 export QRX_CLOCK_SMP_LAG      = 25
 export QRX_DIVIDER_DRIVE      = 4
-export QRX_MEMORY_CLOCK_CELL  = BUFx6f_ASAP7_75t_L
+export QRX_MEMORY_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export QRX_MEMORY_CLOCK_LEAD  = 25
 export CTS_ARGS               = -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 \
                                 -buf_list {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
@@ -85,6 +86,9 @@ export HOLD_SLACK_MARGIN      = -0.01
 export PRE_GLOBAL_ROUTE_TCL   = $(QRX_HOOKS)/route_layers.tcl
 
 # hold ECO on the routed database, in both modes on its extracted parasitics
+# Its margin is 4 ps, because with 2 ps one shift-mode chain hop came out at 3.4 ps at
+# sign-off, and the customer asks for 4 ps at FF.
+export QRX_ECO_HOLD_UNCERTAINTY = 4
 export QRX_ECO_HOLD_MARGIN    = -0.01
 
 # a changed hook restarts the flow at the stage that runs it

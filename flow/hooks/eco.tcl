@@ -1,7 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] modes.tcl]
 
-# both modes on the extracted parasitics
+# both modes on the extracted parasitics, with the ECO's own hold margin
+set ::qrx_hold_margin $::env(QRX_ECO_HOLD_UNCERTAINTY)
 load_design 6_0_routed.odb 6_0_routed.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]

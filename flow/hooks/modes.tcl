@@ -32,7 +32,7 @@ proc source_timing_modes {} {
   foreach launch {clk_half clk_qtr} {
     foreach capture {clk_smp clk_half clk_qtr} {
       if { $launch ne $capture } {
-        set_clock_uncertainty -hold [expr { 8 + $::env(QRX_HOLD_MARGIN) + 7 }] \
+        set_clock_uncertainty -hold [expr { 8 + [hold_margin] + 7 }] \
           -from [get_clocks $launch] -to [get_clocks $capture]
       }
     }
@@ -50,8 +50,16 @@ proc source_timing_modes {} {
 # margin is 0 or more. Sign-off reads the constraints as they are.
 proc repair_hold_margins { clocks } {
   foreach clock $clocks {
-    set_clock_uncertainty -hold [expr { 8 + $::env(QRX_HOLD_MARGIN) }] [get_clocks $clock]
+    set_clock_uncertainty -hold [expr { 8 + [hold_margin] }] [get_clocks $clock]
   }
+}
+
+# the ECO on the routed database keeps a margin of its own
+proc hold_margin {} {
+  if { [info exists ::qrx_hold_margin] } {
+    return $::qrx_hold_margin
+  }
+  return $::env(QRX_HOLD_MARGIN)
 }
 
 # worst hold slack of each mode at the fast corner

@@ -350,8 +350,11 @@ Memories
 Each macro is instantiated behind a wrapper (``qrx_stat_mem``,
 ``qrx_kernel_mem``) and has a simulation model written for the project. The
 kit's statistics model ORs successive writes into a word, and its register
-file model has the wrong ports, so neither is used. The kernel model returns
-X for a read of a word that is written at the same edge.
+file model has the wrong ports, so neither is used. A kernel read returns X
+when its word is written at the write edge that meets it, which is the write
+edge at which the read port is given that read's address. The solver holds
+such a write for one ``clk_qtr`` cycle, so the X never reaches the
+integrator.
 
 Memory contents are never trusted after reset. A kernel half is used only
 after the solver has written all 128 of its words, with zero weights for the
@@ -443,8 +446,9 @@ a buffered trunk of about 100 um to the clock unit at the centre of the
 core, where the three synchronous trees start. The dividers are at the tree
 root. ``hclk`` enters on the north edge beside the AHB pins and feeds a separate
 tree over the north-west corner. Clock wires are planned on M5 and M6,
-with BUFx12 buffers. The macro clock pins join the register trees after clock
-tree synthesis.
+with BUFx12 buffers. Each macro clock pin is driven by a clock gate of its
+own, which joins the register tree after clock tree synthesis (section Clock
+gating and scan).
 
 The divider flip-flops are clocked at the ``clk_smp`` root and kept out of
 the balancing of its tree. The divided clocks still leave the clock unit
@@ -688,7 +692,48 @@ Clock gates are the kit's ICG cells behind ``qrx_clock_gate``. Their test
 enable is ``scan_en``, so all gates are open in shift. They are used on
 register banks with a load enable and on the units that are idle for long
 stretches, chiefly the statistics units and the solvers outside a
-calibration.
+calibration. About three quarters of the flip-flops are behind a gate. The
+rest are the oscillators, mixers and boxcar sums, which take a new sample in
+every ``clk_smp`` cycle while a window is open, and the control registers of
+each unit.
+
+Every macro clock pin has a gate of its own inside the memory wrapper,
+because the macro views charge their clock energy on every edge, accessed or
+not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - gate
+     - clock
+     - enable
+   * - ``qrx_stat_mem`` ``u_clock_gate``
+     - ``clk_half``
+     - the registered memory enable, high in the cycles of a read or a write
+   * - ``qrx_kernel_mem`` ``u_read_gate``
+     - ``clk_smp``
+     - the registered read enable from the integrator
+   * - ``qrx_kernel_mem`` ``u_write_gate``
+     - ``clk_qtr``
+     - the solver's pending write, a ``clk_qtr`` register
+
+The macro's own enable pins stay as they were, so the gate only removes the
+edges of idle cycles. The kernel write gate opens for every pending write,
+including one that the solver holds for a read of the same word. The held
+write's enable is formed from the integrator's ``clk_smp`` read address,
+which changes at the ``clk_qtr`` edge itself, so it drives the macro pin but
+not the gate. The memory gates leave the domain's reset out of their enable,
+because a macro has no reset.
+
+The tree is built with the memory gates taken off it. Each gate is then
+placed at the pin of a tree net near its memory and hooked to the net that
+puts the memory clock 25 ps ahead of the earliest register that drives the
+memory's inputs, so that the 50 ps hold of the macro pins is met by the
+tree's structure instead of by delay cells. The gate drives the wire to the
+macro, so the tree net takes one more input pin and no long wire. The memory
+clock then leads the registers beside the memory, which also adds to the
+read paths' setup margin.
 
 The block has full scan with 16 chains, each inside one clock domain. The
 chains are divided among the four functional domains in proportion to

@@ -33,10 +33,14 @@ set period [expr { [lindex $columns 1 0] - [lindex $columns 0 0] }]
 set m7_pitch [$m7 getPitch]
 set m7_origin [lindex [[$block findTrackGrid $m7] getGridX] 0]
 set strap_width [expr { round(0.288 * $dbu) }]
-set vdd_centre [expr { $open_left + $open_width / 4 }]
-set vdd_centre [expr { $m7_origin + round(double($vdd_centre - $m7_origin) / $m7_pitch) * $m7_pitch }]
-set vss_centre [expr { $vdd_centre + $open_width / 2 }]
-set offset [expr { $vdd_centre - $strap_width / 2 - [[$block getCoreArea] xMin] }]
+proc nearest_track { x origin pitch } {
+  return [expr { $origin + round(double($x - $origin) / $pitch) * $pitch }]
+}
+set vdd_centre [nearest_track [expr { $open_left + $open_width / 4 }] $m7_origin $m7_pitch]
+set vss_centre [nearest_track [expr { $open_left + 3 * $open_width / 4 }] $m7_origin $m7_pitch]
+
+# pdngen puts a strap's centre line, not its edge, at the offset from the core edge
+set offset [expr { $vdd_centre - [[$block getCoreArea] xMin] }]
 add_pdn_stripe -grid core -layer M7 -width [expr { $strap_width / double($dbu) }] \
   -spacing [expr { ($vss_centre - $vdd_centre - $strap_width) / double($dbu) }] \
   -pitch [expr { $period / double($dbu) }] -offset [expr { $offset / double($dbu) }] -starts_with POWER \

@@ -550,6 +550,85 @@ set pin_layers [lsort -unique [concat {*}[lmap {type layers} $supply_pins { dict
 report [expr { [dict exists $straps POWER] && [dict exists $straps GROUND] && $pin_layers eq "M7" }] m7_supply \
   "[expr { [dict exists $straps POWER] ? [dict get $straps POWER] : 0 }] VDD and [expr { [dict exists $straps GROUND] ? [dict get $straps GROUND] : 0 }] VSS shapes on M7 outside the columns, supply pins on [join $pin_layers ,]"
 
+# M7 straps on the track grid
+# A track counts as blocked when a minimum-width wire on it would come closer to the strap
+# than the spacing that M7 asks next to a wire of the strap's width.
+set origin [lindex $tracks 0]
+set wire_width [$m7 getWidth]
+set strap_rows {}
+set strap_faults {}
+set strap_widths {}
+set strap_spacings {}
+set blocked_counts {}
+set blocked_total 0
+set reserved_total 0
+set on_grid 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if { [$wire isVia] || [$wire getTechLayer] != $m7 } {
+        continue
+      }
+      set width [expr { [$wire xMax] - [$wire xMin] }]
+      set centre [expr { ([$wire xMin] + [$wire xMax]) / 2.0 }]
+      set spacing [$m7 getSpacing $width [expr { [$wire yMax] - [$wire yMin] }]]
+      set reach [expr { $width / 2.0 + $spacing + $wire_width / 2.0 }]
+      set blocked {}
+      set covered 0
+      set reserved_blocked 0
+      foreach track $tracks {
+        set distance [expr { abs($track - $centre) }]
+        if { $distance >= $reach } {
+          continue
+        }
+        lappend blocked [expr { ($track - $origin) / $pitch }]
+        if { $distance <= $width / 2.0 } {
+          incr covered
+        }
+        foreach column $columns {
+          if { $track > [lindex $column 0] && $track < [lindex $column 1] } {
+            incr reserved_blocked
+          }
+        }
+      }
+      set expected [expr { 2 * (int(ceil($reach / $pitch)) - 1) + 1 }]
+      set off [expr { fmod($centre - $origin, $pitch) }]
+      lappend strap_widths $width
+      lappend strap_spacings $spacing
+      lappend blocked_counts [llength $blocked]
+      incr blocked_total [llength $blocked]
+      incr reserved_total $reserved_blocked
+      lappend strap_rows [list $centre [format "INFO m7_strap %s x %.3f um, tracks %s to %s blocked (%d), %d under the metal, %.3f um east of a track" \
+        [$net getName] [um $centre] [lindex $blocked 0] [lindex $blocked end] [llength $blocked] $covered [um $off]]]
+      if { $off != 0 } {
+        lappend strap_faults [format "%s at %.3f um is %.3f um east of a track" [$net getName] [um $centre] [um $off]]
+      } else {
+        incr on_grid
+        if { [llength $blocked] != $expected } {
+          lappend strap_faults [format "%s at %.3f um blocks %d tracks, %d expected" [$net getName] [um $centre] \
+            [llength $blocked] $expected]
+        }
+      }
+      if { $reserved_blocked > 0 } {
+        lappend strap_faults [format "%s at %.3f um blocks %d reserved tracks" [$net getName] [um $centre] $reserved_blocked]
+      }
+    }
+  }
+}
+foreach row [lsort -real -index 0 $strap_rows] {
+  puts [lindex $row 1]
+}
+set strap_widths [lsort -integer -unique $strap_widths]
+set strap_spacings [lsort -integer -unique $strap_spacings]
+set blocked_counts [lsort -integer -unique $blocked_counts]
+report [expr { [llength $strap_rows] > 0 && [llength $strap_faults] == 0 }] m7_straps \
+  [with_faults [format "%d of %d straps of %s um centred on M7 tracks, blocking %s tracks each within the %s um spacing, %d in all, %d reserved" \
+    $on_grid [llength $strap_rows] [join [lmap width $strap_widths { format %.3f [um $width] }] /] [join $blocked_counts /] \
+    [join [lmap spacing $strap_spacings { format %.3f [um $spacing] }] /] $blocked_total $reserved_total] $strap_faults]
+
 # supply connections
 set unconnected 0
 set supply_insts 0

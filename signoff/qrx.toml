@@ -15,42 +15,42 @@ gds = "build/flow/results/asap7/qrx/eco/6_final.gds"
 # on mid-height, so every VDD and VSS strap gets five points.
 [power]
 sources.VDD = [
-  ["M7", 10.112, 18.888], ["M7", 10.112, 43.464], ["M7", 10.112, 68.040], ["M7", 10.112, 92.616], ["M7", 10.112, 117.192],
-  ["M7", 22.400, 18.888], ["M7", 22.400, 43.464], ["M7", 22.400, 68.040], ["M7", 22.400, 92.616], ["M7", 22.400, 117.192],
-  ["M7", 34.688, 18.888], ["M7", 34.688, 43.464], ["M7", 34.688, 68.040], ["M7", 34.688, 92.616], ["M7", 34.688, 117.192],
-  ["M7", 46.976, 18.888], ["M7", 46.976, 43.464], ["M7", 46.976, 68.040], ["M7", 46.976, 92.616], ["M7", 46.976, 117.192],
-  ["M7", 59.264, 18.888], ["M7", 59.264, 43.464], ["M7", 59.264, 68.040], ["M7", 59.264, 92.616], ["M7", 59.264, 117.192],
-  ["M7", 71.552, 18.888], ["M7", 71.552, 43.464], ["M7", 71.552, 68.040], ["M7", 71.552, 92.616], ["M7", 71.552, 117.192],
-  ["M7", 83.840, 18.888], ["M7", 83.840, 43.464], ["M7", 83.840, 68.040], ["M7", 83.840, 92.616], ["M7", 83.840, 117.192],
-  ["M7", 96.128, 18.888], ["M7", 96.128, 43.464], ["M7", 96.128, 68.040], ["M7", 96.128, 92.616], ["M7", 96.128, 117.192],
-  ["M7", 108.416, 18.888], ["M7", 108.416, 43.464], ["M7", 108.416, 68.040], ["M7", 108.416, 92.616], ["M7", 108.416, 117.192],
-  ["M7", 120.704, 18.888], ["M7", 120.704, 43.464], ["M7", 120.704, 68.040], ["M7", 120.704, 92.616], ["M7", 120.704, 117.192],
-  ["M7", 132.992, 18.888], ["M7", 132.992, 43.464], ["M7", 132.992, 68.040], ["M7", 132.992, 92.616], ["M7", 132.992, 117.192],
-  ["M7", 145.280, 18.888], ["M7", 145.280, 43.464], ["M7", 145.280, 68.040], ["M7", 145.280, 92.616], ["M7", 145.280, 117.192],
-  ["M7", 157.568, 18.888], ["M7", 157.568, 43.464], ["M7", 157.568, 68.040], ["M7", 157.568, 92.616], ["M7", 157.568, 117.192],
-  ["M7", 169.856, 18.888], ["M7", 169.856, 43.464], ["M7", 169.856, 68.040], ["M7", 169.856, 92.616], ["M7", 169.856, 117.192],
-  ["M7", 182.144, 18.888], ["M7", 182.144, 43.464], ["M7", 182.144, 68.040], ["M7", 182.144, 92.616], ["M7", 182.144, 117.192],
-  ["M7", 194.432, 18.888], ["M7", 194.432, 43.464], ["M7", 194.432, 68.040], ["M7", 194.432, 92.616], ["M7", 194.432, 117.192],
-  ["M7", 206.720, 18.888], ["M7", 206.720, 43.464], ["M7", 206.720, 68.040], ["M7", 206.720, 92.616], ["M7", 206.720, 117.192],
+  ["M7", 10.256, 18.888], ["M7", 10.256, 43.464], ["M7", 10.256, 68.040], ["M7", 10.256, 92.616], ["M7", 10.256, 117.192],
+  ["M7", 22.544, 18.888], ["M7", 22.544, 43.464], ["M7", 22.544, 68.040], ["M7", 22.544, 92.616], ["M7", 22.544, 117.192],
+  ["M7", 34.832, 18.888], ["M7", 34.832, 43.464], ["M7", 34.832, 68.040], ["M7", 34.832, 92.616], ["M7", 34.832, 117.192],
+  ["M7", 47.120, 18.888], ["M7", 47.120, 43.464], ["M7", 47.120, 68.040], ["M7", 47.120, 92.616], ["M7", 47.120, 117.192],
+  ["M7", 59.408, 18.888], ["M7", 59.408, 43.464], ["M7", 59.408, 68.040], ["M7", 59.408, 92.616], ["M7", 59.408, 117.192],
+  ["M7", 71.696, 18.888], ["M7", 71.696, 43.464], ["M7", 71.696, 68.040], ["M7", 71.696, 92.616], ["M7", 71.696, 117.192],
+  ["M7", 83.984, 18.888], ["M7", 83.984, 43.464], ["M7", 83.984, 68.040], ["M7", 83.984, 92.616], ["M7", 83.984, 117.192],
+  ["M7", 96.272, 18.888], ["M7", 96.272, 43.464], ["M7", 96.272, 68.040], ["M7", 96.272, 92.616], ["M7", 96.272, 117.192],
+  ["M7", 108.560, 18.888], ["M7", 108.560, 43.464], ["M7", 108.560, 68.040], ["M7", 108.560, 92.616], ["M7", 108.560, 117.192],
+  ["M7", 120.848, 18.888], ["M7", 120.848, 43.464], ["M7", 120.848, 68.040], ["M7", 120.848, 92.616], ["M7", 120.848, 117.192],
+  ["M7", 133.136, 18.888], ["M7", 133.136, 43.464], ["M7", 133.136, 68.040], ["M7", 133.136, 92.616], ["M7", 133.136, 117.192],
+  ["M7", 145.424, 18.888], ["M7", 145.424, 43.464], ["M7", 145.424, 68.040], ["M7", 145.424, 92.616], ["M7", 145.424, 117.192],
+  ["M7", 157.712, 18.888], ["M7", 157.712, 43.464], ["M7", 157.712, 68.040], ["M7", 157.712, 92.616], ["M7", 157.712, 117.192],
+  ["M7", 170.000, 18.888], ["M7", 170.000, 43.464], ["M7", 170.000, 68.040], ["M7", 170.000, 92.616], ["M7", 170.000, 117.192],
+  ["M7", 182.288, 18.888], ["M7", 182.288, 43.464], ["M7", 182.288, 68.040], ["M7", 182.288, 92.616], ["M7", 182.288, 117.192],
+  ["M7", 194.576, 18.888], ["M7", 194.576, 43.464], ["M7", 194.576, 68.040], ["M7", 194.576, 92.616], ["M7", 194.576, 117.192],
+  ["M7", 206.864, 18.888], ["M7", 206.864, 43.464], ["M7", 206.864, 68.040], ["M7", 206.864, 92.616], ["M7", 206.864, 117.192],
 ]
 sources.VSS = [
-  ["M7", 14.208, 18.888], ["M7", 14.208, 43.464], ["M7", 14.208, 68.040], ["M7", 14.208, 92.616], ["M7", 14.208, 117.192],
-  ["M7", 26.496, 18.888], ["M7", 26.496, 43.464], ["M7", 26.496, 68.040], ["M7", 26.496, 92.616], ["M7", 26.496, 117.192],
-  ["M7", 38.784, 18.888], ["M7", 38.784, 43.464], ["M7", 38.784, 68.040], ["M7", 38.784, 92.616], ["M7", 38.784, 117.192],
-  ["M7", 51.072, 18.888], ["M7", 51.072, 43.464], ["M7", 51.072, 68.040], ["M7", 51.072, 92.616], ["M7", 51.072, 117.192],
-  ["M7", 63.360, 18.888], ["M7", 63.360, 43.464], ["M7", 63.360, 68.040], ["M7", 63.360, 92.616], ["M7", 63.360, 117.192],
-  ["M7", 75.648, 18.888], ["M7", 75.648, 43.464], ["M7", 75.648, 68.040], ["M7", 75.648, 92.616], ["M7", 75.648, 117.192],
-  ["M7", 87.936, 18.888], ["M7", 87.936, 43.464], ["M7", 87.936, 68.040], ["M7", 87.936, 92.616], ["M7", 87.936, 117.192],
-  ["M7", 100.224, 18.888], ["M7", 100.224, 43.464], ["M7", 100.224, 68.040], ["M7", 100.224, 92.616], ["M7", 100.224, 117.192],
-  ["M7", 112.512, 18.888], ["M7", 112.512, 43.464], ["M7", 112.512, 68.040], ["M7", 112.512, 92.616], ["M7", 112.512, 117.192],
-  ["M7", 124.800, 18.888], ["M7", 124.800, 43.464], ["M7", 124.800, 68.040], ["M7", 124.800, 92.616], ["M7", 124.800, 117.192],
-  ["M7", 137.088, 18.888], ["M7", 137.088, 43.464], ["M7", 137.088, 68.040], ["M7", 137.088, 92.616], ["M7", 137.088, 117.192],
-  ["M7", 149.376, 18.888], ["M7", 149.376, 43.464], ["M7", 149.376, 68.040], ["M7", 149.376, 92.616], ["M7", 149.376, 117.192],
-  ["M7", 161.664, 18.888], ["M7", 161.664, 43.464], ["M7", 161.664, 68.040], ["M7", 161.664, 92.616], ["M7", 161.664, 117.192],
-  ["M7", 173.952, 18.888], ["M7", 173.952, 43.464], ["M7", 173.952, 68.040], ["M7", 173.952, 92.616], ["M7", 173.952, 117.192],
-  ["M7", 186.240, 18.888], ["M7", 186.240, 43.464], ["M7", 186.240, 68.040], ["M7", 186.240, 92.616], ["M7", 186.240, 117.192],
-  ["M7", 198.528, 18.888], ["M7", 198.528, 43.464], ["M7", 198.528, 68.040], ["M7", 198.528, 92.616], ["M7", 198.528, 117.192],
-  ["M7", 210.816, 18.888], ["M7", 210.816, 43.464], ["M7", 210.816, 68.040], ["M7", 210.816, 92.616], ["M7", 210.816, 117.192],
+  ["M7", 14.352, 18.888], ["M7", 14.352, 43.464], ["M7", 14.352, 68.040], ["M7", 14.352, 92.616], ["M7", 14.352, 117.192],
+  ["M7", 26.640, 18.888], ["M7", 26.640, 43.464], ["M7", 26.640, 68.040], ["M7", 26.640, 92.616], ["M7", 26.640, 117.192],
+  ["M7", 38.928, 18.888], ["M7", 38.928, 43.464], ["M7", 38.928, 68.040], ["M7", 38.928, 92.616], ["M7", 38.928, 117.192],
+  ["M7", 51.216, 18.888], ["M7", 51.216, 43.464], ["M7", 51.216, 68.040], ["M7", 51.216, 92.616], ["M7", 51.216, 117.192],
+  ["M7", 63.504, 18.888], ["M7", 63.504, 43.464], ["M7", 63.504, 68.040], ["M7", 63.504, 92.616], ["M7", 63.504, 117.192],
+  ["M7", 75.792, 18.888], ["M7", 75.792, 43.464], ["M7", 75.792, 68.040], ["M7", 75.792, 92.616], ["M7", 75.792, 117.192],
+  ["M7", 88.080, 18.888], ["M7", 88.080, 43.464], ["M7", 88.080, 68.040], ["M7", 88.080, 92.616], ["M7", 88.080, 117.192],
+  ["M7", 100.368, 18.888], ["M7", 100.368, 43.464], ["M7", 100.368, 68.040], ["M7", 100.368, 92.616], ["M7", 100.368, 117.192],
+  ["M7", 112.656, 18.888], ["M7", 112.656, 43.464], ["M7", 112.656, 68.040], ["M7", 112.656, 92.616], ["M7", 112.656, 117.192],
+  ["M7", 124.944, 18.888], ["M7", 124.944, 43.464], ["M7", 124.944, 68.040], ["M7", 124.944, 92.616], ["M7", 124.944, 117.192],
+  ["M7", 137.232, 18.888], ["M7", 137.232, 43.464], ["M7", 137.232, 68.040], ["M7", 137.232, 92.616], ["M7", 137.232, 117.192],
+  ["M7", 149.520, 18.888], ["M7", 149.520, 43.464], ["M7", 149.520, 68.040], ["M7", 149.520, 92.616], ["M7", 149.520, 117.192],
+  ["M7", 161.808, 18.888], ["M7", 161.808, 43.464], ["M7", 161.808, 68.040], ["M7", 161.808, 92.616], ["M7", 161.808, 117.192],
+  ["M7", 174.096, 18.888], ["M7", 174.096, 43.464], ["M7", 174.096, 68.040], ["M7", 174.096, 92.616], ["M7", 174.096, 117.192],
+  ["M7", 186.384, 18.888], ["M7", 186.384, 43.464], ["M7", 186.384, 68.040], ["M7", 186.384, 92.616], ["M7", 186.384, 117.192],
+  ["M7", 198.672, 18.888], ["M7", 198.672, 43.464], ["M7", 198.672, 68.040], ["M7", 198.672, 92.616], ["M7", 198.672, 117.192],
+  ["M7", 210.960, 18.888], ["M7", 210.960, 43.464], ["M7", 210.960, 68.040], ["M7", 210.960, 92.616], ["M7", 210.960, 117.192],
 ]
 
 [[allow]]

@@ -144,3 +144,11 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 8,954
+   * - `M7 supply straps on the track grid <m7_straps.rst>`_, rebuilt from the floorplan
+     - sign-off ``grid``, ``ir``, ``routing``, ``drc``, ``lvs``, ``macros`` and ``slack`` pass, hand-off LEF
+     - +0.040
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 

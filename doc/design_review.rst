@@ -7,8 +7,8 @@ ordinary operation, at its limits and in its budgets, and only faults that
 could be shown with a failing case were kept (R1 to R13). Later changes to
 the architecture were reviewed in the same way and gave the cases C1 to C6,
 which the Interface chapter settles. The hand-over of the signed-off layout
-gave the cases C7 to C10. Testbench runs are named by their
-plusargs.
+gave the cases C7 to C10, and the hand-off LEF of release 1.0 the cases C11
+and C12. Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +241,21 @@ plusargs.
        checked on the unit's own signals.
      - calibration and front unit testbenches (``make units``), each seen
        failing on its mutant
+   * - C11
+     - Every M7 supply strap sat 0.048 um east of an M7 track. The grid hook
+       gave the strap's centre less half its width as the offset, which the
+       grid generator takes as the centre line.
+     - minor
+     - Each strap is snapped to its own track and the offset is its centre.
+     - floorplan check item ``m7_straps`` in CI, seen failing on the
+       release 1.0 placement, and sign-off IR drop with the feed points on
+       the new centres (run record M7 supply straps on the track grid)
+   * - C12
+     - The M7 obstruction of the hand-off LEF covered the supply pins, so the
+       SoC could land its vias only inside an obstruction.
+     - serious
+     - The obstruction is cut back around every supply pin shape with the
+       0.072 um M7 spacing as a gap, and stays everywhere else outside the
+       reserved columns.
+     - the check in the hand-off LEF script, seen failing on a LEF without
+       the cut and on one with half the gap

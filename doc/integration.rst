@@ -861,16 +861,19 @@ the west die edge, and the die width is 18 periods, so the columns take
 exactly a third of the M7 tracks (1,152 of 3,456). They are routing
 obstructions in the block's database, the release layout has no M7 wire or
 via in them, and the hand-off LEF leaves them open. Outside the columns the LEF
-obstructs M1 to M7 over the whole block, so the SoC can route M7 only in the
-columns and M8 and above freely.
+obstructs M1 to M7 over the whole block, except for a gap around each supply
+pin on M7, so the SoC can route M7 only in the columns and M8 and above
+freely.
 
 The supply pins ``VDD`` and ``VSS`` are vertical M7 straps, 0.288 um wide,
 from y 2.151 um to 133.929 um. One of each lies in every open stretch between
-two columns, near a quarter and three quarters of the way across. They cross
-the block's M6 straps, so the SoC's via stacks from M8 land on them without
-using a reserved track. The table gives the columns and the strap centres
+two columns, centred on the M7 track nearest to a quarter and to three
+quarters of the way across. They cross the block's M6 straps, so the SoC's
+via stacks from M8 land on them without using a reserved track. Each strap
+blocks 7 tracks of the block's own share, the 5 under it and one on each side
+within the M7 spacing. The table gives the columns and the strap centres
 (x in um). It was printed by ``scripts/integration_layout.tcl`` from the
-release layout.
+layout of run record M7 supply straps on the track grid.
 
 .. list-table::
    :header-rows: 1
@@ -883,88 +886,88 @@ release layout.
      - open stretch
    * - 0
      - 4.080 to 8.176
-     - 10.112
-     - 14.208
+     - 10.256
+     - 14.352
      - 8.176 to 16.368
    * - 1
      - 16.368 to 20.464
-     - 22.400
-     - 26.496
+     - 22.544
+     - 26.640
      - 20.464 to 28.656
    * - 2
      - 28.656 to 32.752
-     - 34.688
-     - 38.784
+     - 34.832
+     - 38.928
      - 32.752 to 40.944
    * - 3
      - 40.944 to 45.040
-     - 46.976
-     - 51.072
+     - 47.120
+     - 51.216
      - 45.040 to 53.232
    * - 4
      - 53.232 to 57.328
-     - 59.264
-     - 63.360
+     - 59.408
+     - 63.504
      - 57.328 to 65.520
    * - 5
      - 65.520 to 69.616
-     - 71.552
-     - 75.648
+     - 71.696
+     - 75.792
      - 69.616 to 77.808
    * - 6
      - 77.808 to 81.904
-     - 83.840
-     - 87.936
+     - 83.984
+     - 88.080
      - 81.904 to 90.096
    * - 7
      - 90.096 to 94.192
-     - 96.128
-     - 100.224
+     - 96.272
+     - 100.368
      - 94.192 to 102.384
    * - 8
      - 102.384 to 106.480
-     - 108.416
-     - 112.512
+     - 108.560
+     - 112.656
      - 106.480 to 114.672
    * - 9
      - 114.672 to 118.768
-     - 120.704
-     - 124.800
+     - 120.848
+     - 124.944
      - 118.768 to 126.960
    * - 10
      - 126.960 to 131.056
-     - 132.992
-     - 137.088
+     - 133.136
+     - 137.232
      - 131.056 to 139.248
    * - 11
      - 139.248 to 143.344
-     - 145.280
-     - 149.376
+     - 145.424
+     - 149.520
      - 143.344 to 151.536
    * - 12
      - 151.536 to 155.632
-     - 157.568
-     - 161.664
+     - 157.712
+     - 161.808
      - 155.632 to 163.824
    * - 13
      - 163.824 to 167.920
-     - 169.856
-     - 173.952
+     - 170.000
+     - 174.096
      - 167.920 to 176.112
    * - 14
      - 176.112 to 180.208
-     - 182.144
-     - 186.240
+     - 182.288
+     - 186.384
      - 180.208 to 188.400
    * - 15
      - 188.400 to 192.496
-     - 194.432
-     - 198.528
+     - 194.576
+     - 198.672
      - 192.496 to 200.688
    * - 16
      - 200.688 to 204.784
-     - 206.720
-     - 210.816
+     - 206.864
+     - 210.960
      - 204.784 to 212.976
    * - 17
      - 212.976 to 217.072
@@ -975,18 +978,19 @@ release layout.
 IR drop
 ~~~~~~~
 
-The sign-off run analysed static IR drop with ideal supplies at 85 feed
-points on each rail, where the SoC's via stacks are taken to land. They lie on
-every VDD and VSS strap at y 18.888, 43.464, 68.040, 92.616 and 117.192 um,
-which assumes SoC supply rails on M8 every 24.576 um (twice the column
-period) centred on mid-height. The SoC must land a via stack on every strap
+The sign-off items of run record M7 supply straps on the track grid analysed
+static IR drop with ideal supplies at 85 feed points on each rail, where the
+SoC's via stacks are taken to land. They lie on the centre of every VDD and
+VSS strap in the table above at y 18.888, 43.464, 68.040, 92.616 and
+117.192 um, which assumes SoC supply rails on M8 every 24.576 um (twice the
+column period) centred on mid-height. The SoC must land a via stack on every strap
 at least at these heights, or the drop below does not hold. The analysis
 took 1.5 mW for each statistics memory, 2.5 mW for each kernel memory and the
 cell power of the workload run of the testbench, at 0.7 V.
 
 The specification's limit of 3% per rail covers the whole supply path, and
 the drops of the SoC grid and of the block add. The block's share is its
-drop on the release layout, rounded up to a tenth of a percent. The rest is
+drop on that layout, rounded up to a tenth of a percent. The rest is
 left to the SoC grid from its supply down to the landing points on the straps.
 
 .. list-table::
@@ -994,24 +998,24 @@ left to the SoC grid from its supply down to the landing points on the straps.
    :widths: 16 28 18 38
 
    * - rail
-     - block drop, sign-off run (estimate)
+     - block drop, sign-off ``ir`` (estimate)
      - block share
      - left to the SoC
    * - ``VDD``
-     - 2.17% (15.2 mV)
+     - 2.19% (15.3 mV)
      - 2.2%
      - 0.8% (5.6 mV at 0.7 V)
    * - ``VSS``
-     - 2.05% (14.3 mV)
+     - 2.04% (14.3 mV)
      - 2.1%
      - 0.9% (6.3 mV at 0.7 V)
 
 The worst points are at the kernel memories of tones 2 and 3, in the
 north-east. Note that the block's own sign-off holds its drop to the whole
 3%, so the share above is the figure of this layout and is not enforced by
-the block's checks. The block takes 66.4 mW in the workload run at the
-typical corner (an estimate), of which 50.2 mW is memory power from their
-typical-only views.
+the block's checks. The block takes 66.4 mW in the workload run of the
+release sign-off at the typical corner (an estimate), of which 50.2 mW is
+memory power from their typical-only views.
 
 Hand-off views
 --------------
@@ -1032,10 +1036,15 @@ Hand-off views
    * - LEF
      - ``qrx.lef``
      - outline, signal pins as in section Pins, supply pins on the M7
-       straps, obstructions on M1 to M7 except the reserved M7 columns. The
-       M7 obstruction also covers the straps, so a top-level router must
-       accept via landings on a pin inside an obstruction. No top-level run
-       has been made with this view
+       straps, obstructions on M1 to M7 except the reserved M7 columns and a
+       gap of 0.072 um around every supply pin shape. The gap is the M7
+       spacing next to a wire of the straps' width. The block keeps its own
+       M7 metal at least that far from the straps, and no SoC wire fits in
+       it, so a top-level router can land vias on the pins without meeting
+       an obstruction. The signal pins lie inside the M4 and M5
+       obstructions, which cover the whole block, so a top-level router must
+       accept pin access inside an obstruction there. No top-level run has
+       been made with this view
    * - netlist
      - ``qrx.v``
      - the final Verilog netlist with the scan chains stitched, which the

@@ -915,9 +915,13 @@ Power grid. The grid has M1 and M2 followpins on the rows, M5 straps 0.12 um
 wide and M6 straps 0.288 um wide, both at a 5.4 um pitch, and the macros' M4
 rails joined to the M5 straps that cross them. In each open stretch between
 two reserved columns, one VDD strap and one VSS strap run on M7, 0.288 um
-wide and centred on tracks a quarter and three quarters of the way across.
-They cross the M6 straps and carry the supply pins, so the SoC's via stacks
-land on them without using a reserved track. Static IR drop is analysed with
+wide and centred on the tracks nearest to a quarter and three quarters of the
+way across. They cross the M6 straps and carry the supply pins, so the SoC's
+via stacks land on them without using a reserved track. A strap centred on a
+track covers 5 tracks, and the 0.072 um spacing that M7 asks next to a wire
+this wide blocks one more on each side. On the frozen outline the 34 straps
+therefore take 238 of the 2,304 tracks outside the columns, and 2,066 are
+left for signals. Static IR drop is analysed with
 feed points on the M7 straps at the SoC's via positions, not spread over
 whole straps, with 1.5 mW per statistics memory and 2.5 mW per kernel
 memory. The limit is 3% per rail within the block, counted from those feed

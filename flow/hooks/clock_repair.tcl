@@ -195,10 +195,22 @@ foreach entry $::memory_clock_gates {
   $gate setDoNotTouch 0
   $gate swapMaster $gate_master
 
-  set candidates {}
+  # Only the nets that pass within QRX_MEMORY_CLOCK_REACH of the memory's clock pin, beyond
+  # the nearest net of its tree, are taken. A gate that drove a wire of 138 um was estimated
+  # 150 ps later than sign-off found it after routing, which put that memory 121 ps ahead of
+  # the latest register of clk_smp. The clk_qtr tree passes no nearer than about 30 um to the
+  # kernel memories, whose writers are the solvers in the centre band.
+  set reachable {}
   foreach net [tree_nets $root] {
     lassign [nearest_point $net $pin_x $pin_y] x y distance
-    lappend candidates [list $net [net_arrival $net] [expr { $distance / double($dbu) }] $x $y]
+    lappend reachable [list $net [net_arrival $net] [expr { $distance / double($dbu) }] $x $y]
+  }
+  set nearest [lindex [lsort -real -index 2 $reachable] 0 2]
+  set candidates {}
+  foreach candidate $reachable {
+    if { [lindex $candidate 2] <= $nearest + $::env(QRX_MEMORY_CLOCK_REACH) } {
+      lappend candidates $candidate
+    }
   }
   set gate_delay 30.0
   set tried {}

@@ -63,7 +63,8 @@ export QRX_CLOCK_SMP_LAG      = 25
 export QRX_DIVIDER_DRIVE      = 4
 export QRX_MEMORY_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export QRX_MEMORY_CLOCK_LEAD  = 25
-export CTS_ARGS               = -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 \
+export QRX_MEMORY_CLOCK_REACH = 30
+export CTS_ARGS               = -root_buf BUFx12f_ASAP7_75t_L -max_skew 25 \
                                 -buf_list {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # repair after the tree, with the constraints read again under a name the stage keeps

@@ -400,7 +400,10 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 
-repair_timing_helper
+# Rebuilding logic cones is left out: on the layout with the 25 ps tree it added 2,991 cells
+# and 0.5% of area while the worst slack was already 14 ps above the setup margin, and it
+# made that slack worse.
+repair_timing_helper -skip_remap
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

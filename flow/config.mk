@@ -91,6 +91,7 @@ export PRE_GLOBAL_ROUTE_TCL   = $(QRX_HOOKS)/route_layers.tcl
 # sign-off, and the customer asks for 4 ps at FF.
 export QRX_ECO_HOLD_UNCERTAINTY = 4
 export QRX_ECO_HOLD_MARGIN    = -0.01
+export QRX_VT_RECOVER_SLACK   = 80
 
 # a changed hook restarts the flow at the stage that runs it
 QRX_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base

@@ -6,10 +6,37 @@ set ::qrx_hold_margin $::env(QRX_ECO_HOLD_UNCERTAINTY)
 load_design 6_0_routed.odb 6_0_routed.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set db [ord::get_db]
 define_timing_modes
 read_spef $::env(RESULTS_DIR)/6_0_routed.spef
 source_timing_modes
 report_mode_hold "routed"
+report_worst_slack -max
+
+# threshold voltage recovery
+# Setup repair swaps cells to SLVT wholesale: at global routing it changed the threshold of
+# 2,251 cells while 3 endpoints missed its margin. A cell whose output keeps
+# QRX_VT_RECOVER_SLACK of setup slack goes back to LVT, which has the same footprint, so no
+# wire changes. Kept cells and the clock network stay as they are. The hold repair follows.
+set recovered 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(.*)_ASAP7_75t_SL$} $master -> base] } {
+    continue
+  }
+  set slower [$db findMaster ${base}_ASAP7_75t_L]
+  set output [$inst getFirstOutput]
+  if { $slower == "NULL" || $output == "NULL" || [$inst isDoNotTouch] || [regexp {^ICG} $base]
+       || [[$output getNet] getSigType] == "CLOCK" } {
+    continue
+  }
+  set slack [get_property [get_pins "[$inst getName]/[[$output getMTerm] getName]"] slack_max]
+  if { $slack ne "" && $slack > $::env(QRX_VT_RECOVER_SLACK) } {
+    replace_cell [get_cells [$inst getName]] [get_lib_cells */${base}_ASAP7_75t_L]
+    incr recovered
+  }
+}
+puts "threshold recovery: $recovered SLVT cells back to LVT"
 report_worst_slack -max
 
 # the pins of a net and where they stand

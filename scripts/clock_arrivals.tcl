@@ -1,6 +1,7 @@
 # run from the repository root for one mode (CHECK_MODE) and corner (CHECK_CORNER) of a routed
 # database (CHECK_DB) with its parasitics (CHECK_SPEF); prints the clock arrivals at every
-# register and memory clock pin for the clock table of the integration notes
+# register and memory clock pin for the clock table of the integration notes, then each memory
+# clock pin with its gate and its lead on the registers that drive the memory
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
@@ -144,4 +145,77 @@ dict for {name pins} $sinks {
     [llength $registers] [spread $times] [llength $memories] \
     [expr { [llength $memories] ? [spread [arrivals $memories max]] : "-" }] \
     [get_full_name [lindex $registers $earliest]] [get_full_name [lindex $registers $latest]]]
+}
+
+# each memory clock pin with the tree net of its gate and its lead on the earliest register
+# that drives the memory's inputs of that pin, without derates
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  error "no driver on [$net getName]"
+}
+
+# buffers between a net and the clock mux at its root
+proc buffers_from_root { net } {
+  set count 0
+  set driver [net_driver $net]
+  while { [regexp {^BUF} [[$driver getMaster] getName]] } {
+    incr count
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  return $count
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+puts "memory clock pin | clock | gate's tree net, buffers from the root, gate to pin | memory, late\
+  | earliest launch, late | lead | launch register"
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach clock_iterm [$inst getITerms] {
+    set clock_pin [[$clock_iterm getMTerm] getName]
+    if { $clock_pin ni {clk rclk wclk} } {
+      continue
+    }
+    set gate [net_driver [$clock_iterm getNet]]
+    set tree [[$gate findITerm CLK] getNet]
+    lassign [$clock_iterm getAvgXY] found pin_x pin_y
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr { (abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / double($dbu) }]
+    set pin [get_pins "[$inst getName]/$clock_pin"]
+    set arrival [lindex [arrivals [list $pin] max] 0]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" || $name in {clk rclk wclk} } {
+        continue
+      }
+      if { $clock_pin eq "clk" || [string index $name 0] eq [string index $clock_pin 0] } {
+        lappend inputs [get_pins "[$inst getName]/$name"]
+      }
+    }
+    set starts {}
+    foreach start [sta::get_fanin -to $inputs -startpoints_only -flat] {
+      if { [get_property $start direction] eq "input" && [string match */CLK [get_full_name $start]] } {
+        lappend starts $start
+      }
+    }
+    if { [llength $starts] == 0 } {
+      error "no register drives the inputs of [$inst getName] on $clock_pin"
+    }
+    set times [arrivals $starts max]
+    set launch [tcl::mathfunc::min {*}$times]
+    set start [lindex $starts [lsearch -exact $times $launch]]
+    set launch_clock [get_name [lindex [get_property $start clocks] 0]]
+    puts [format "%s | %s | %s, %d, %.1f um | %.1f | %.1f | %.1f | %s (%s)" [get_full_name $pin] $clock \
+      [$tree getName] [buffers_from_root $tree] $distance $arrival $launch [expr { $launch - $arrival }] \
+      [get_full_name $start] $launch_clock]
+  }
 }

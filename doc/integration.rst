@@ -8,11 +8,13 @@ fixed at RTL freeze. The block routes on M1 to M7 and leaves M8 and above to
 the SoC. M7 is vertical, and a third of its tracks over the block is left
 open for the SoC's own wires.
 
-The figures in this chapter come from the release layout, its sign-off run
-(``make signoff``, SIGNOFF PASS, recorded in ``runs/signoff.csv``) and
-``make checks`` on the same layout, unless a table names another run. The
-pin, column, clock and scan chain tables were printed by the scripts named
-with them, from that layout and the parasitics of that run, and pasted here.
+The figures in this chapter come from the release 1.1 candidate layout, its
+sign-off run (``make signoff``) and ``make checks`` on the same layout, unless
+a table names another run. That sign-off run passed every check but
+``record``, which compares its figures with those of release 1.0 in
+``runs/signoff.csv``. The pin, column, clock and scan chain tables were
+printed by the scripts named with them, from that layout and the parasitics
+of that run, and pasted here.
 
 Pins
 ----
@@ -22,7 +24,7 @@ south edges. Each pin is one rectangle at the die edge, 0.084 um deep and
 0.024 um wide. The table lists the pins of each edge from south to north or
 from west to east, with the position of the pin centres along the edge. Within
 a bus, bit 0 is the southmost or westmost pin. The table was printed by
-``scripts/integration_layout.tcl`` from the release layout.
+``scripts/integration_layout.tcl`` from the release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -321,14 +323,14 @@ memory clock pins, in ps after the edge at the clock's own port.
 ``scan_clk`` is given in shift mode. The earliest, mean and latest arrival are
 taken over every register and memory clock pin of the clock, without on-chip
 variation, with the two divider flip-flops left out in functional mode. They
-were printed by ``scripts/clock_arrivals.tcl`` from the release layout with
-the parasitics of its sign-off run. The last column is the mean clock arrival
-at the registers from the sign-off run (its ``clock_arrival`` figures), from
-which the port budgets count. The SoC should balance its own clock tree
-against that figure. It lies below the mean of the other columns because it
-averages the early and the late arrival with the 5% derates. With those
-derates, the script gives the clock check's earliest and latest arrivals to
-0.1 ps.
+were printed by ``scripts/clock_arrivals.tcl`` from the release 1.1 layout
+with the parasitics of its sign-off run. The last column is the mean clock
+arrival at the registers from the sign-off run (its ``clock_arrival``
+figures), from which the port budgets count. The SoC should balance its own
+clock tree against that figure. It lies below the mean of the other columns
+because it averages the early and the late arrival with the 5% derates. With
+those derates, the script gives the clock check's earliest and latest
+arrivals to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -344,89 +346,200 @@ derates, the script gives the clock check's earliest and latest arrivals to
    * - ``clk_smp``
      - SS
      - 5,209
-     - 276.3
-     - 283.3
-     - 307.0
-     - 274.8
+     - 280.5
+     - 301.9
+     - 314.8
+     - 293.2
    * - ``clk_smp``
      - FF
      - 5,209
-     - 161.7
-     - 169.4
-     - 182.4
-     - 165.1
+     - 163.9
+     - 181.0
+     - 191.1
+     - 176.6
    * - ``clk_half``
      - SS
      - 1,428
-     - 286.0
-     - 293.4
-     - 304.3
-     - 285.2
+     - 288.3
+     - 331.4
+     - 335.1
+     - 322.7
    * - ``clk_half``
      - FF
      - 1,428
-     - 169.2
-     - 174.5
-     - 180.6
-     - 170.2
+     - 167.7
+     - 198.2
+     - 203.4
+     - 193.4
    * - ``clk_qtr``
      - SS
      - 3,176
-     - 292.1
-     - 306.3
-     - 319.0
-     - 297.8
+     - 272.8
+     - 334.0
+     - 339.5
+     - 325.0
    * - ``clk_qtr``
      - FF
      - 3,176
-     - 171.9
-     - 183.3
-     - 188.4
-     - 178.8
+     - 162.3
+     - 199.1
+     - 203.5
+     - 194.3
    * - ``hclk``
      - SS
      - 653
-     - 185.0
-     - 187.5
-     - 192.0
-     - 179.7
+     - 228.4
+     - 232.6
+     - 233.9
+     - 225.1
    * - ``hclk``
      - FF
      - 653
-     - 104.3
-     - 107.8
-     - 115.3
-     - 104.0
+     - 133.1
+     - 137.6
+     - 139.4
+     - 133.8
    * - ``scan_clk`` (shift)
      - SS
      - 10,468
-     - 101.5
-     - 325.1
-     - 347.8
-     - 316.9
+     - 100.8
+     - 336.6
+     - 352.4
+     - 328.8
    * - ``scan_clk`` (shift)
      - FF
      - 10,468
-     - 62.3
-     - 194.0
-     - 205.2
-     - 190.0
+     - 57.8
+     - 197.2
+     - 209.5
+     - 193.3
 
-The memory clock pins hang on the tree level above the leaves. At SS the four
-kernel read clocks are the latest ``clk_smp`` pins, at 297.9 to 307.0 ps
-against 276.3 to 296.6 ps for its registers. The statistics memories lie
-within the ``clk_half`` register range of 286.0 to 304.3 ps, and the kernel
-write clocks spread to both sides of the ``clk_qtr`` register range, from
-292.1 to 319.0 ps against 302.8 to 317.7 ps. In shift mode the earliest
-``scan_clk`` pin is the ``clk_half`` divider flip-flop at the root of the
-tree.
+Every memory clock pin is driven by a clock gate of its own
+(``qrx_clock_gate``), inside ``qrx_stat_mem`` and ``qrx_kernel_mem``. The
+gate enables are access enables. A statistics memory is clocked in the
+``clk_half`` cycles of a read or a write, a kernel memory's read port in the
+``clk_smp`` cycles of an integrator read, and its write port in the
+``clk_qtr`` cycles in which the solver has a write pending. The test enable
+of every gate is ``scan_en``, so in shift mode the gates are forced on and
+the memory clocks run on every ``scan_clk`` edge.
+
+The tree is built without the memory gates. The clock repair step of the
+flow (``flow/hooks/clock_repair.tcl``) then places each gate at the sink
+nearest its memory of a tree net that passes within 30 um of the memory's
+clock pin (counted beyond the nearest net of its tree), and hooks it to the
+net that puts the memory clock about 25 ps ahead of the earliest register
+that drives the memory's inputs. The gate drives the wire to the memory. On
+the release 1.1 layout the gates hang on these nets. Buffers are counted
+from the clock's root mux, and the two delay cells at the root of the
+``clk_smp`` tree are among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 16 18 18
+
+   * - memory clock pins
+     - clock
+     - net
+     - buffers from the root
+     - gate to pin (um)
+   * - statistics memories, tones 0 and 1
+     - clk_half
+     - one net
+     - 2
+     - 17.2 to 21.9
+   * - statistics memories, tones 2 and 3
+     - clk_half
+     - one net
+     - 2
+     - 24.5 to 37.7
+   * - kernel memory read, tone 0
+     - clk_smp
+     - a leaf net
+     - 5
+     - 6.7
+   * - kernel memory read, tones 1 to 3
+     - clk_smp
+     - one net
+     - 5
+     - 15.1 to 58.6
+   * - kernel memory write, tones 0 and 1
+     - clk_qtr
+     - one net
+     - 2
+     - 29.7 and 43.6
+   * - kernel memory write, tone 2
+     - clk_qtr
+     - one net
+     - 2
+     - 42.2
+   * - kernel memory write, tone 3
+     - clk_qtr
+     - root buffer output
+     - 1
+     - 58.8
+
+The memory clocks therefore arrive ahead of the registers of their clock.
+The table gives their arrivals against the registers of the clock, and the
+lead of each memory clock on the earliest register that drives that memory's
+inputs, in ps without on-chip variation. It was printed by
+``scripts/clock_arrivals.tcl`` with the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 13 13 11 13 13 11
+
+   * - memory clock pins
+     - clock
+     - memories, SS
+     - registers, SS
+     - lead, SS
+     - memories, FF
+     - registers, FF
+     - lead, FF
+   * - statistics (8)
+     - clk_half
+     - 288.3 to 294.9
+     - 323.5 to 335.1
+     - 29.0 to 40.4
+     - 167.7 to 174.4
+     - 192.0 to 203.4
+     - 18.3 to 26.6
+   * - kernel read (4)
+     - clk_smp
+     - 280.5 to 295.5
+     - 294.0 to 314.8
+     - 4.6 to 24.4
+     - 163.9 to 178.1
+     - 175.6 to 191.1
+     - 3.5 to 20.3
+   * - kernel write (4)
+     - clk_qtr
+     - 272.8 to 300.7
+     - 330.2 to 339.5
+     - 0.9 to 27.7
+     - 162.3 to 179.2
+     - 194.6 to 203.5
+     - 5.0 to 19.8
+
+The statistics memories lead by more than the aimed 25 ps at SS. The kernel
+read clocks of tones 2 and 3 and the kernel write clocks of tones 0 to 2 lead
+by less, 0.9 to 7.3 ps at SS, and their gates drive 29.7 to 58.6 um of wire.
+The earliest register that drives a kernel write
+port is one of the integrator's read address registers on ``clk_smp``,
+because the enable of a held write is formed from that address (Specification
+chapter, section Clock gating and scan). The write clocks lead every
+``clk_qtr`` register by at least 29.5 ps at SS. Sign-off finds no hold
+violation at any memory input pin at SS or FF. In shift mode the memory
+clocks arrive at 273.3 to 328.1 ps at SS and 158.8 to 193.3 ps at FF, within
+the range of the ``scan_clk`` registers, whose earliest pin is the
+``clk_half`` divider flip-flop at the root of the tree.
 
 The project's clock check (``make checks``) holds the latest arrival, with
 the 5% late derate, to the specification's insertion delay limits, and the
 spread of those arrivals over every register and memory clock pin of a domain
 to the skew limit. It also holds the skew between launch and capture at every
 register pair that crosses between the three synchronous clocks. It passes at
-SS and FF on the release layout with the figures below, in ps.
+SS and FF on the release 1.1 layout with the figures below, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -439,38 +552,43 @@ SS and FF on the release layout with the figures below, in ps.
      - insertion, FF
      - limits, skew and insertion
    * - ``clk_smp``
-     - 32.2
-     - 21.7
-     - 322.3
-     - 191.5
+     - 36.0
+     - 28.6
+     - 330.5
+     - 200.7
      - 80, 350
    * - ``clk_half``
-     - 19.2
-     - 11.9
-     - 319.5
-     - 189.6
+     - 49.1
+     - 37.4
+     - 351.8
+     - 213.6
      - 80, 420
    * - ``clk_qtr``
-     - 28.2
-     - 17.3
-     - 334.9
-     - 197.8
+     - 70.0
+     - 43.2
+     - 356.5
+     - 213.6
      - 80, 420
    * - ``hclk``
-     - 7.4
-     - 11.6
+     - 5.8
+     - 6.7
      -
      -
      - 80, none
    * - crossing register pairs, worst
-     - 36.0
-     - 21.0
+     - 47.6
+     - 29.2
      -
      -
      - 80
 
-The worst crossing pair runs from ``clk_smp`` to ``clk_qtr``, and at FF the
-pairs from ``clk_qtr`` to ``clk_smp`` reach the same 21.0 ps.
+A memory clock pin is the earliest pin of ``clk_smp``, ``clk_half`` and
+``clk_qtr`` at both corners, so the memory clocks set the skew of those
+clocks. The ``clk_qtr`` figure at SS runs from the tone 3 kernel write clock
+to the latest solver register. Without derates the ``clk_qtr`` registers
+alone spread over 9.3 ps. The worst crossing pair runs from ``clk_smp`` to ``clk_qtr`` at
+both corners, from a register of the window control to a solver register of
+tone 3.
 
 Resets
 ------

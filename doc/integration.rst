@@ -693,8 +693,8 @@ The hand-off constraints replace the mean arrival by its value at their
 corner. A maximum delay counts from the late arrival at the register nearest
 the mean, and a minimum delay from the early one. The resolved delays are
 these, in ps after the clock edge at the port. They were written by
-``scripts/handoff_sdc.tcl`` from the release layout and the parasitics of its
-sign-off run, as ``make handoff`` writes them.
+``scripts/handoff_sdc.tcl`` from the release 1.1 layout and the parasitics of
+its sign-off run, in the ``make handoff`` run on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -706,40 +706,40 @@ sign-off run, as ``make handoff`` writes them.
      - FF, max
      - FF, min
    * - ``sample0``, ``sample1`` (input)
-     - 658.325
-     - 251.220
-     - 538.567
-     - 151.658
+     - 677.711
+     - 268.752
+     - 550.100
+     - 163.116
    * - ``shot_start``, ``shot_label`` (input)
-     - 708.325
-     - 251.220
-     - 588.567
-     - 151.658
+     - 727.711
+     - 268.752
+     - 600.100
+     - 163.116
    * - results (output)
-     - 156.675
-     - -251.220
-     - 276.433
-     - -151.658
+     - 137.289
+     - -268.752
+     - 264.900
+     - -163.116
    * - AHB inputs
-     - 1,448.148
-     - 161.211
-     - 1,363.208
-     - 94.806
+     - 1,493.941
+     - 206.316
+     - 1,395.031
+     - 122.581
    * - AHB outputs and ``irq``
-     - 901.852
-     - -161.211
-     - 986.792
-     - -94.806
+     - 856.059
+     - -206.316
+     - 954.969
+     - -122.581
    * - inputs in shift mode
-     - 3,344.016
-     - 289.877
-     - 3,204.754
-     - 175.259
+     - 3,353.416
+     - 304.121
+     - 3,206.972
+     - 179.530
    * - outputs in shift mode
-     - 2,655.984
-     - -289.877
-     - 2,795.246
-     - -175.259
+     - 2,646.584
+     - -304.121
+     - 2,793.028
+     - -179.530
 
 .. list-table::
    :header-rows: 1
@@ -754,43 +754,43 @@ sign-off run, as ``make handoff`` writes them.
    * - functional
      - clk_smp
      - SS
-     - ``u_core/g_tone[0].u_tone/u_integrator/window_integral[15]$_DFF_P_``
-     - 298.325
-     - 251.220
+     - ``u_core_link/cfg_phase[61]$_DFF_P_``
+     - 317.711
+     - 268.752
    * - functional
      - clk_smp
      - FF
-     - ``u_core/g_tone[2].u_tone/u_integrator/product_i[22]$_DFF_P_``
-     - 178.567
-     - 151.658
+     - ``u_core/g_tone[0].u_tone/u_integrator/product_i[13]$_DFF_P_``
+     - 190.100
+     - 163.116
    * - functional
      - hclk
      - SS
-     - ``u_ahb_regs/g_tone[1].freq[22]$_SDFF_PP0_``
-     - 198.148
-     - 161.211
+     - ``u_ahb_regs/g_tone[3].freq[12]$_SDFF_PP0_``
+     - 243.941
+     - 206.316
    * - functional
      - hclk
      - FF
-     - ``u_ahb_regs/g_tone[0].phase[7]$_SDFF_PP0_``
-     - 113.208
-     - 94.806
+     - ``u_core_link/copy_hold[196]$_DFF_P_``
+     - 145.031
+     - 122.581
    * - shift
      - scan_clk
      - SS
-     - ``u_core/g_tone[1].u_tone/u_integrator/window_sum[0]$_DFF_P_``
-     - 344.016
-     - 289.877
+     - ``u_core/g_tone[2].u_tone/u_calib/u_solver/slot[1]$_SDFFE_PP0P_``
+     - 353.416
+     - 304.121
    * - shift
      - scan_clk
      - FF
-     - ``u_ahb_regs/g_tone[3].scale[3]$_SDFFE_PP0P_``
-     - 204.754
-     - 175.259
+     - ``u_core/g_tone[2].u_tone/u_calib/u_solver/sum_excited[14]$_DFF_P_``
+     - 206.972
+     - 179.530
 
-Read alone with the release netlist, the parasitics and the libraries of the
-sign-off run, these files gave the sign-off run's slack at every endpoint
-within 0.008 ps (``scripts/compare_handoff_sdc.tcl``, as ``make
+Read alone with the release 1.1 netlist, the parasitics and the libraries of
+the sign-off run, these files gave the sign-off run's slack at every endpoint
+within 0.009 ps (``scripts/compare_handoff_sdc.tcl``, as ``make
 check-handoff-sdc`` runs it). The block meets every budget, and the worst
 port slack of the sign-off run is given below in ps.
 
@@ -804,35 +804,35 @@ port slack of the sign-off run is given below in ps.
      - setup, FF
      - hold, FF
    * - inputs on clk_smp
-     - 251.4
-     - 48.7
-     - 358.8
-     - 10.9
+     - 259.5
+     - 41.0
+     - 365.5
+     - 10.0
    * - outputs on clk_smp
-     - 232.6
-     - 123.6
-     - 334.0
-     - 55.5
+     - 234.3
+     - 126.6
+     - 337.8
+     - 55.3
    * - inputs on hclk
-     - 651.5
-     - 32.7
-     - 916.7
-     - 11.7
+     - 725.1
+     - 45.4
+     - 948.6
+     - 14.0
    * - outputs on hclk
-     - 744.8
-     - 163.8
-     - 1,033.2
-     - 72.7
+     - 761.7
+     - 133.4
+     - 1,036.6
+     - 61.2
    * - inputs on scan_clk, shift mode
-     - 6,150.4
-     - 24.9
-     - 6,426.0
-     - 5.7
+     - 6,238.2
+     - 33.2
+     - 6,467.6
+     - 7.9
    * - outputs on scan_clk, shift mode
-     - 6,129.1
-     - 96.4
-     - 6,413.4
-     - 46.9
+     - 6,136.1
+     - 89.9
+     - 6,410.5
+     - 44.5
 
 Scan
 ----

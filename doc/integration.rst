@@ -849,9 +849,9 @@ opens every clock gate through its test enable. The shift clock is
 the chains with an odd number of flip-flops.
 
 The table was printed by ``scripts/scan_chain_table.tcl``, which traces each
-chain in the release layout and names the functional clock of its
+chain in the release 1.1 layout and names the functional clock of its
 flip-flops. Its lengths and inversions agree with ``scripts/scan_chains.py``
-on the release netlist. The scan shift simulation of the same netlist
+on the release 1.1 netlist. The scan shift simulation of the same netlist
 (``make check-scan``) shifted 256 bits through every chain with none wrong.
 It holds ``rst_n`` and ``hresetn`` high and the functional clocks stopped, and
 no other condition was simulated.
@@ -921,39 +921,39 @@ no other condition was simulated.
      - 116.988
      - 123.372
    * - 9
-     - clk_smp
-     - 651
-     - yes
-     - 129.804
-     - 136.188
-   * - 10
      - clk_half
      - 710
      - no
+     - 129.804
+     - 136.188
+   * - 10
+     - clk_qtr
+     - 635
+     - yes
      - 142.572
      - 149.004
    * - 11
-     - clk_qtr
-     - 635
+     - clk_smp
+     - 651
      - yes
      - 155.388
      - 161.772
    * - 12
-     - clk_smp
-     - 651
+     - clk_qtr
+     - 635
      - yes
      - 168.204
      - 174.588
    * - 13
      - clk_qtr
-     - 635
-     - yes
+     - 632
+     - no
      - 180.972
      - 187.404
    * - 14
-     - clk_qtr
-     - 632
-     - no
+     - clk_smp
+     - 651
+     - yes
      - 193.788
      - 200.172
    * - 15

@@ -977,8 +977,8 @@ The SoC's buses that cross the block use the reserved M7 columns. There are
 tracks) over the whole height of the die. The first starts 64 tracks in from
 the west die edge, and the die width is 18 periods, so the columns take
 exactly a third of the M7 tracks (1,152 of 3,456). They are routing
-obstructions in the block's database, the release layout has no M7 wire or
-via in them, and the hand-off LEF leaves them open. Outside the columns the LEF
+obstructions in the block's database, the release 1.1 layout has no M7 wire
+or via in them, and the hand-off LEF leaves them open. Outside the columns the LEF
 obstructs M1 to M7 over the whole block, except for a gap around each supply
 pin on M7, so the SoC can route M7 only in the columns and M8 and above
 freely.
@@ -991,7 +991,7 @@ via stacks from M8 land on them without using a reserved track. Each strap
 blocks 7 tracks of the block's own share, the 5 under it and one on each side
 within the M7 spacing. The table gives the columns and the strap centres
 (x in um). It was printed by ``scripts/integration_layout.tcl`` from the
-layout of run record M7 supply straps on the track grid.
+release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -1096,15 +1096,16 @@ layout of run record M7 supply straps on the track grid.
 IR drop
 ~~~~~~~
 
-The sign-off items of run record M7 supply straps on the track grid analysed
-static IR drop with ideal supplies at 85 feed points on each rail, where the
+The sign-off run of the release 1.1 layout analysed static IR drop with ideal
+supplies at 85 feed points on each rail, where the
 SoC's via stacks are taken to land. They lie on the centre of every VDD and
 VSS strap in the table above at y 18.888, 43.464, 68.040, 92.616 and
 117.192 um, which assumes SoC supply rails on M8 every 24.576 um (twice the
-column period) centred on mid-height. The SoC must land a via stack on every strap
-at least at these heights, or the drop below does not hold. The analysis
-took 1.5 mW for each statistics memory, 2.5 mW for each kernel memory and the
-cell power of the workload run of the testbench, at 0.7 V.
+column period) centred on mid-height. The SoC must land a via stack on every
+strap at least at these heights, or the drop below does not hold. The
+analysis took the power of the testbench's workload run at 0.7 V, in which
+each statistics memory is given 1.5 mW and each kernel memory 2.5 mW, as the
+specification states, on top of what their typical-only views give.
 
 The specification's limit of 3% per rail covers the whole supply path, and
 the drops of the SoC grid and of the block add. The block's share is its
@@ -1120,20 +1121,24 @@ left to the SoC grid from its supply down to the landing points on the straps.
      - block share
      - left to the SoC
    * - ``VDD``
-     - 2.19% (15.3 mV)
-     - 2.2%
-     - 0.8% (5.6 mV at 0.7 V)
+     - 0.98% (6.89 mV)
+     - 1.0%
+     - 2.0% (14.0 mV at 0.7 V)
    * - ``VSS``
-     - 2.04% (14.3 mV)
-     - 2.1%
-     - 0.9% (6.3 mV at 0.7 V)
+     - 0.99% (6.92 mV)
+     - 1.0%
+     - 2.0% (14.0 mV at 0.7 V)
 
-The worst points are at the kernel memories of tones 2 and 3, in the
-north-east. Note that the block's own sign-off holds its drop to the whole
-3%, so the share above is the figure of this layout and is not enforced by
-the block's checks. The block takes 66.4 mW in the workload run of the
-release sign-off at the typical corner (an estimate), of which 50.2 mW is
-memory power from their typical-only views.
+The worst ``VDD`` point is at the kernel memory of tone 2 (x 181.9 um,
+y 116.3 um), in the north-east. The worst ``VSS`` point is at a ``clk_smp``
+leaf buffer near the west edge (x 5.2 um, y 86.4 um), under the first
+reserved column and west of the first ``VSS`` strap. Note that the block's
+own sign-off holds its drop to the whole 3%, so the share above is the figure
+of this layout and is not enforced by the block's checks. The block takes
+42.0 mW in the workload run of the release 1.1 sign-off at the typical
+corner. Of this, 25.5 mW is memory power, the specification's 22.0 mW for the
+twelve macros and 3.5 mW from their typical-only views. The power and the
+drops are estimates for that reason.
 
 Hand-off views
 --------------

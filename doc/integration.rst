@@ -1216,10 +1216,59 @@ its earliest clock-to-output, which only those views give.
 ``make handoff`` compares every port arc of the four views with flat timing
 of the hand-off netlist and fails where an arc is more than 1 ps optimistic
 or missing (run record Hand-off views against flat timing). Its run on the
-release layout, with the parasitics of the sign-off run, passed. Every arc
-lay between 1.4 ps and 23.8 ps on the pessimistic side, and the largest
-margin of each kind of arc was on an AHB port. ``ahb_htrans[0]`` reaches no
-register, so neither flat timing nor the views time it.
+release 1.1 layout, with the parasitics of the sign-off run, passed. Every
+arc lay between 1.60 ps and 14.60 ps on the pessimistic side. The table
+gives the least and the largest margin of each kind of arc, in ps. The least
+margin is on ``shot_start`` hold in functional mode at SS, and the largest
+margin of each kind is on an AHB port in every view. ``ahb_htrans[0]``
+reaches no register, so neither flat timing nor the views time it. The 32
+arcs of the functional views on ``scan_out`` have no flat path, because the
+functional constraints make them false paths, and the comparison accepts
+them as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 8 18 18 18 18
+
+   * - mode
+     - corner
+     - arcs, in and out
+     - input setup
+     - input hold
+     - clock to output, max
+     - clock to output, min
+   * - functional
+     - SS
+     - 78, 139
+     - 3.23 to 11.41
+     - 1.60 to 8.22
+     - 3.58 to 12.73
+     - 3.18 to 14.60
+   * - functional
+     - FF
+     - 78, 139
+     - 3.53 to 12.97
+     - 2.49 to 7.91
+     - 4.08 to 9.30
+     - 3.50 to 11.28
+   * - shift
+     - SS
+     - 94, 155
+     - 2.95 to 10.66
+     - 1.97 to 9.15
+     - 3.91 to 14.34
+     - 2.81 to 13.84
+   * - shift
+     - FF
+     - 94, 155
+     - 2.83 to 11.97
+     - 3.41 to 9.21
+     - 5.16 to 10.78
+     - 2.80 to 10.29
+
+The same run checked the hand-off LEF as it wrote it. All 18 reserved
+columns are open on M7, and none of the 34 supply pin shapes has an
+obstruction on it or within its gap.
 
 Estimates
 ---------

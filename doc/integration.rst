@@ -424,14 +424,14 @@ of every gate is ``scan_en``, so in shift mode the gates are forced on and
 the memory clocks run on every ``scan_clk`` edge.
 
 The tree is built without the memory gates. The clock repair step of the
-flow (``flow/hooks/clock_repair.tcl``) then places each gate at the sink
-nearest its memory of a tree net that passes within 30 um of the memory's
-clock pin (counted beyond the nearest net of its tree), and hooks it to the
-net that puts the memory clock about 25 ps ahead of the earliest register
-that drives the memory's inputs. The gate drives the wire to the memory. On
-the release 1.1 layout the gates hang on these nets. Buffers are counted
-from the clock's root mux, and the two delay cells at the root of the
-``clk_smp`` tree are among them.
+flow (``flow/hooks/clock_repair.tcl``) then takes the tree nets that pass no
+more than 30 um farther from the memory's clock pin than the nearest net of
+its tree. It hooks the gate to the one that puts the memory clock about
+25 ps ahead of the earliest register that drives the memory's inputs, and
+places the gate at that net's sink nearest the memory, so the gate drives
+the wire to the memory. On the release 1.1 layout the gates hang on these
+nets. Buffers are counted from the clock's root mux, and the two delay cells
+at the root of the ``clk_smp`` tree are among them.
 
 .. list-table::
    :header-rows: 1
@@ -444,12 +444,12 @@ from the clock's root mux, and the two delay cells at the root of the
      - gate to pin (um)
    * - statistics memories, tones 0 and 1
      - clk_half
-     - one net
+     - one net for both tones
      - 2
      - 17.2 to 21.9
    * - statistics memories, tones 2 and 3
      - clk_half
-     - one net
+     - one net for both tones
      - 2
      - 24.5 to 37.7
    * - kernel memory read, tone 0
@@ -459,22 +459,22 @@ from the clock's root mux, and the two delay cells at the root of the
      - 6.7
    * - kernel memory read, tones 1 to 3
      - clk_smp
-     - one net
+     - one net for the three
      - 5
      - 15.1 to 58.6
    * - kernel memory write, tones 0 and 1
      - clk_qtr
-     - one net
+     - one net for both tones
      - 2
      - 29.7 and 43.6
    * - kernel memory write, tone 2
      - clk_qtr
-     - one net
+     - another net of that level
      - 2
      - 42.2
    * - kernel memory write, tone 3
      - clk_qtr
-     - root buffer output
+     - the root buffer's output
      - 1
      - 58.8
 
@@ -522,14 +522,14 @@ inputs, in ps without on-chip variation. It was printed by
      - 5.0 to 19.8
 
 The statistics memories lead by more than the aimed 25 ps at SS. The kernel
-read clocks of tones 2 and 3 and the kernel write clocks of tones 0 to 2 lead
-by less, 0.9 to 7.3 ps at SS, and their gates drive 29.7 to 58.6 um of wire.
-The earliest register that drives a kernel write
+read clocks of tones 2 and 3 and the kernel write clocks of tones 0 to 2
+lead by less, 0.9 to 7.3 ps at SS, and their gates stand 29.7 to 58.6 um from
+the memory's clock pin. The earliest register that drives a kernel write
 port is one of the integrator's read address registers on ``clk_smp``,
-because the enable of a held write is formed from that address (Specification
-chapter, section Clock gating and scan). The write clocks lead every
-``clk_qtr`` register by at least 29.5 ps at SS. Sign-off finds no hold
-violation at any memory input pin at SS or FF. In shift mode the memory
+because the enable of a held write is formed from that address
+(Specification chapter, section Clock gating and scan). The write clocks
+lead every ``clk_qtr`` register by at least 29.5 ps at SS. Sign-off finds no
+hold violation at any memory input pin at SS or FF. In shift mode the memory
 clocks arrive at 273.3 to 328.1 ps at SS and 158.8 to 193.3 ps at FF, within
 the range of the ``scan_clk`` registers, whose earliest pin is the
 ``clk_half`` divider flip-flop at the root of the tree.
@@ -586,9 +586,9 @@ A memory clock pin is the earliest pin of ``clk_smp``, ``clk_half`` and
 ``clk_qtr`` at both corners, so the memory clocks set the skew of those
 clocks. The ``clk_qtr`` figure at SS runs from the tone 3 kernel write clock
 to the latest solver register. Without derates the ``clk_qtr`` registers
-alone spread over 9.3 ps. The worst crossing pair runs from ``clk_smp`` to ``clk_qtr`` at
-both corners, from a register of the window control to a solver register of
-tone 3.
+alone spread over 9.3 ps. The worst crossing pair runs from ``clk_smp`` to
+``clk_qtr`` at both corners, from a register of the window control to a
+solver register of tone 3.
 
 Resets
 ------
@@ -978,8 +978,8 @@ tracks) over the whole height of the die. The first starts 64 tracks in from
 the west die edge, and the die width is 18 periods, so the columns take
 exactly a third of the M7 tracks (1,152 of 3,456). They are routing
 obstructions in the block's database, the release 1.1 layout has no M7 wire
-or via in them, and the hand-off LEF leaves them open. Outside the columns the LEF
-obstructs M1 to M7 over the whole block, except for a gap around each supply
+or via in them, and the hand-off LEF leaves them open. Outside the columns
+the LEF obstructs M1 to M7 over the whole block, except for a gap around each supply
 pin on M7, so the SoC can route M7 only in the columns and M8 and above
 freely.
 
@@ -1097,9 +1097,8 @@ IR drop
 ~~~~~~~
 
 The sign-off run of the release 1.1 layout analysed static IR drop with ideal
-supplies at 85 feed points on each rail, where the
-SoC's via stacks are taken to land. They lie on the centre of every VDD and
-VSS strap in the table above at y 18.888, 43.464, 68.040, 92.616 and
+supplies at 85 feed points on each rail, where the SoC's via stacks are taken
+to land. They lie on the centre of every VDD and VSS strap in the table above at y 18.888, 43.464, 68.040, 92.616 and
 117.192 um, which assumes SoC supply rails on M8 every 24.576 um (twice the
 column period) centred on mid-height. The SoC must land a via stack on every
 strap at least at these heights, or the drop below does not hold. The

@@ -972,15 +972,15 @@ test access.
 M7 reservation and supply
 -------------------------
 
-The SoC's buses that cross the block use the reserved M7 columns. There are
-18 columns, each 4.096 um (64 tracks) wide, repeating every 12.288 um (192
+The SoC's buses that cross the block use the reserved M7 columns. There are 18
+columns, each 4.096 um (64 tracks) wide, repeating every 12.288 um (192
 tracks) over the whole height of the die. The first starts 64 tracks in from
 the west die edge, and the die width is 18 periods, so the columns take
 exactly a third of the M7 tracks (1,152 of 3,456). They are routing
-obstructions in the block's database, the release 1.1 layout has no M7 wire
-or via in them, and the hand-off LEF leaves them open. Outside the columns
-the LEF obstructs M1 to M7 over the whole block, except for a gap around each supply
-pin on M7, so the SoC can route M7 only in the columns and M8 and above
+obstructions in the block's database, the release 1.1 layout has no M7 wire or
+via in them, and the hand-off LEF leaves them open. Outside the columns the
+LEF obstructs M1 to M7 over the whole block, except for a gap around each
+supply pin on M7, so the SoC can route M7 only in the columns and M8 and above
 freely.
 
 The supply pins ``VDD`` and ``VSS`` are vertical M7 straps, 0.288 um wide,
@@ -1098,13 +1098,14 @@ IR drop
 
 The sign-off run of the release 1.1 layout analysed static IR drop with ideal
 supplies at 85 feed points on each rail, where the SoC's via stacks are taken
-to land. They lie on the centre of every VDD and VSS strap in the table above at y 18.888, 43.464, 68.040, 92.616 and
-117.192 um, which assumes SoC supply rails on M8 every 24.576 um (twice the
-column period) centred on mid-height. The SoC must land a via stack on every
-strap at least at these heights, or the drop below does not hold. The
-analysis took the power of the testbench's workload run at 0.7 V, in which
-each statistics memory is given 1.5 mW and each kernel memory 2.5 mW, as the
-specification states, on top of what their typical-only views give.
+to land. They lie on the centre of every VDD and VSS strap in the table above
+at y 18.888, 43.464, 68.040, 92.616 and 117.192 um, which assumes SoC supply
+rails on M8 every 24.576 um (twice the column period) centred on mid-height.
+The SoC must land a via stack on every strap at least at these heights, or the
+drop below does not hold. The analysis took the power of the testbench's
+workload run at 0.7 V, in which each statistics memory is given 1.5 mW and
+each kernel memory 2.5 mW, as the specification states, on top of what their
+typical-only views give.
 
 The specification's limit of 3% per rail covers the whole supply path, and
 the drops of the SoC grid and of the block add. The block's share is its

@@ -8,11 +8,13 @@ fixed at RTL freeze. The block routes on M1 to M7 and leaves M8 and above to
 the SoC. M7 is vertical, and a third of its tracks over the block is left
 open for the SoC's own wires.
 
-The figures in this chapter come from the release layout, its sign-off run
-(``make signoff``, SIGNOFF PASS, recorded in ``runs/signoff.csv``) and
-``make checks`` on the same layout, unless a table names another run. The
-pin, column, clock and scan chain tables were printed by the scripts named
-with them, from that layout and the parasitics of that run, and pasted here.
+The figures in this chapter come from the release 1.1 candidate layout, its
+sign-off run (``make signoff``) and ``make checks`` on the same layout, unless
+a table names another run. That sign-off run passed every check but
+``record``, which compares its figures with those of release 1.0 in
+``runs/signoff.csv``. The pin, column, clock and scan chain tables were
+printed by the scripts named with them, from that layout and the parasitics
+of that run, and pasted here.
 
 Pins
 ----
@@ -22,7 +24,7 @@ south edges. Each pin is one rectangle at the die edge, 0.084 um deep and
 0.024 um wide. The table lists the pins of each edge from south to north or
 from west to east, with the position of the pin centres along the edge. Within
 a bus, bit 0 is the southmost or westmost pin. The table was printed by
-``scripts/integration_layout.tcl`` from the release layout.
+``scripts/integration_layout.tcl`` from the release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -321,14 +323,14 @@ memory clock pins, in ps after the edge at the clock's own port.
 ``scan_clk`` is given in shift mode. The earliest, mean and latest arrival are
 taken over every register and memory clock pin of the clock, without on-chip
 variation, with the two divider flip-flops left out in functional mode. They
-were printed by ``scripts/clock_arrivals.tcl`` from the release layout with
-the parasitics of its sign-off run. The last column is the mean clock arrival
-at the registers from the sign-off run (its ``clock_arrival`` figures), from
-which the port budgets count. The SoC should balance its own clock tree
-against that figure. It lies below the mean of the other columns because it
-averages the early and the late arrival with the 5% derates. With those
-derates, the script gives the clock check's earliest and latest arrivals to
-0.1 ps.
+were printed by ``scripts/clock_arrivals.tcl`` from the release 1.1 layout
+with the parasitics of its sign-off run. The last column is the mean clock
+arrival at the registers from the sign-off run (its ``clock_arrival``
+figures), from which the port budgets count. The SoC should balance its own
+clock tree against that figure. It lies below the mean of the other columns
+because it averages the early and the late arrival with the 5% derates. With
+those derates, the script gives the clock check's earliest and latest
+arrivals to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -344,89 +346,200 @@ derates, the script gives the clock check's earliest and latest arrivals to
    * - ``clk_smp``
      - SS
      - 5,209
-     - 276.3
-     - 283.3
-     - 307.0
-     - 274.8
+     - 280.5
+     - 301.9
+     - 314.8
+     - 293.2
    * - ``clk_smp``
      - FF
      - 5,209
-     - 161.7
-     - 169.4
-     - 182.4
-     - 165.1
+     - 163.9
+     - 181.0
+     - 191.1
+     - 176.6
    * - ``clk_half``
      - SS
      - 1,428
-     - 286.0
-     - 293.4
-     - 304.3
-     - 285.2
+     - 288.3
+     - 331.4
+     - 335.1
+     - 322.7
    * - ``clk_half``
      - FF
      - 1,428
-     - 169.2
-     - 174.5
-     - 180.6
-     - 170.2
+     - 167.7
+     - 198.2
+     - 203.4
+     - 193.4
    * - ``clk_qtr``
      - SS
      - 3,176
-     - 292.1
-     - 306.3
-     - 319.0
-     - 297.8
+     - 272.8
+     - 334.0
+     - 339.5
+     - 325.0
    * - ``clk_qtr``
      - FF
      - 3,176
-     - 171.9
-     - 183.3
-     - 188.4
-     - 178.8
+     - 162.3
+     - 199.1
+     - 203.5
+     - 194.3
    * - ``hclk``
      - SS
      - 653
-     - 185.0
-     - 187.5
-     - 192.0
-     - 179.7
+     - 228.4
+     - 232.6
+     - 233.9
+     - 225.1
    * - ``hclk``
      - FF
      - 653
-     - 104.3
-     - 107.8
-     - 115.3
-     - 104.0
+     - 133.1
+     - 137.6
+     - 139.4
+     - 133.8
    * - ``scan_clk`` (shift)
      - SS
      - 10,468
-     - 101.5
-     - 325.1
-     - 347.8
-     - 316.9
+     - 100.8
+     - 336.6
+     - 352.4
+     - 328.8
    * - ``scan_clk`` (shift)
      - FF
      - 10,468
-     - 62.3
-     - 194.0
-     - 205.2
-     - 190.0
+     - 57.8
+     - 197.2
+     - 209.5
+     - 193.3
 
-The memory clock pins hang on the tree level above the leaves. At SS the four
-kernel read clocks are the latest ``clk_smp`` pins, at 297.9 to 307.0 ps
-against 276.3 to 296.6 ps for its registers. The statistics memories lie
-within the ``clk_half`` register range of 286.0 to 304.3 ps, and the kernel
-write clocks spread to both sides of the ``clk_qtr`` register range, from
-292.1 to 319.0 ps against 302.8 to 317.7 ps. In shift mode the earliest
-``scan_clk`` pin is the ``clk_half`` divider flip-flop at the root of the
-tree.
+Every memory clock pin is driven by a clock gate of its own
+(``qrx_clock_gate``), inside ``qrx_stat_mem`` and ``qrx_kernel_mem``. The
+gate enables are access enables. A statistics memory is clocked in the
+``clk_half`` cycles of a read or a write, a kernel memory's read port in the
+``clk_smp`` cycles of an integrator read, and its write port in the
+``clk_qtr`` cycles in which the solver has a write pending. The test enable
+of every gate is ``scan_en``, so in shift mode the gates are forced on and
+the memory clocks run on every ``scan_clk`` edge.
+
+The tree is built without the memory gates. The clock repair step of the
+flow (``flow/hooks/clock_repair.tcl``) then takes the tree nets that pass no
+more than 30 um farther from the memory's clock pin than the nearest net of
+its tree. It hooks the gate to the one that puts the memory clock about
+25 ps ahead of the earliest register that drives the memory's inputs, and
+places the gate at that net's sink nearest the memory, so the gate drives
+the wire to the memory. On the release 1.1 layout the gates hang on these
+nets. Buffers are counted from the clock's root mux, and the two delay cells
+at the root of the ``clk_smp`` tree are among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 16 18 18
+
+   * - memory clock pins
+     - clock
+     - net
+     - buffers from the root
+     - gate to pin (um)
+   * - statistics memories, tones 0 and 1
+     - clk_half
+     - one net for both tones
+     - 2
+     - 17.2 to 21.9
+   * - statistics memories, tones 2 and 3
+     - clk_half
+     - one net for both tones
+     - 2
+     - 24.5 to 37.7
+   * - kernel memory read, tone 0
+     - clk_smp
+     - a leaf net
+     - 5
+     - 6.7
+   * - kernel memory read, tones 1 to 3
+     - clk_smp
+     - one net for the three
+     - 5
+     - 15.1 to 58.6
+   * - kernel memory write, tones 0 and 1
+     - clk_qtr
+     - one net for both tones
+     - 2
+     - 29.7 and 43.6
+   * - kernel memory write, tone 2
+     - clk_qtr
+     - another net of that level
+     - 2
+     - 42.2
+   * - kernel memory write, tone 3
+     - clk_qtr
+     - the root buffer's output
+     - 1
+     - 58.8
+
+The memory clocks therefore arrive ahead of the registers of their clock.
+The table gives their arrivals against the registers of the clock, and the
+lead of each memory clock on the earliest register that drives that memory's
+inputs, in ps without on-chip variation. It was printed by
+``scripts/clock_arrivals.tcl`` with the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 13 13 11 13 13 11
+
+   * - memory clock pins
+     - clock
+     - memories, SS
+     - registers, SS
+     - lead, SS
+     - memories, FF
+     - registers, FF
+     - lead, FF
+   * - statistics (8)
+     - clk_half
+     - 288.3 to 294.9
+     - 323.5 to 335.1
+     - 29.0 to 40.4
+     - 167.7 to 174.4
+     - 192.0 to 203.4
+     - 18.3 to 26.6
+   * - kernel read (4)
+     - clk_smp
+     - 280.5 to 295.5
+     - 294.0 to 314.8
+     - 4.6 to 24.4
+     - 163.9 to 178.1
+     - 175.6 to 191.1
+     - 3.5 to 20.3
+   * - kernel write (4)
+     - clk_qtr
+     - 272.8 to 300.7
+     - 330.2 to 339.5
+     - 0.9 to 27.7
+     - 162.3 to 179.2
+     - 194.6 to 203.5
+     - 5.0 to 19.8
+
+The statistics memories lead by more than the aimed 25 ps at SS. The kernel
+read clocks of tones 2 and 3 and the kernel write clocks of tones 0 to 2
+lead by less, 0.9 to 7.3 ps at SS, and their gates stand 29.7 to 58.6 um from
+the memory's clock pin. The earliest register that drives a kernel write
+port is one of the integrator's read address registers on ``clk_smp``,
+because the enable of a held write is formed from that address
+(Specification chapter, section Clock gating and scan). The write clocks
+lead every ``clk_qtr`` register by at least 29.5 ps at SS. Sign-off finds no
+hold violation at any memory input pin at SS or FF. In shift mode the memory
+clocks arrive at 273.3 to 328.1 ps at SS and 158.8 to 193.3 ps at FF, within
+the range of the ``scan_clk`` registers, whose earliest pin is the
+``clk_half`` divider flip-flop at the root of the tree.
 
 The project's clock check (``make checks``) holds the latest arrival, with
 the 5% late derate, to the specification's insertion delay limits, and the
 spread of those arrivals over every register and memory clock pin of a domain
 to the skew limit. It also holds the skew between launch and capture at every
 register pair that crosses between the three synchronous clocks. It passes at
-SS and FF on the release layout with the figures below, in ps.
+SS and FF on the release 1.1 layout with the figures below, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -439,38 +552,43 @@ SS and FF on the release layout with the figures below, in ps.
      - insertion, FF
      - limits, skew and insertion
    * - ``clk_smp``
-     - 32.2
-     - 21.7
-     - 322.3
-     - 191.5
+     - 36.0
+     - 28.6
+     - 330.5
+     - 200.7
      - 80, 350
    * - ``clk_half``
-     - 19.2
-     - 11.9
-     - 319.5
-     - 189.6
+     - 49.1
+     - 37.4
+     - 351.8
+     - 213.6
      - 80, 420
    * - ``clk_qtr``
-     - 28.2
-     - 17.3
-     - 334.9
-     - 197.8
+     - 70.0
+     - 43.2
+     - 356.5
+     - 213.6
      - 80, 420
    * - ``hclk``
-     - 7.4
-     - 11.6
+     - 5.8
+     - 6.7
      -
      -
      - 80, none
    * - crossing register pairs, worst
-     - 36.0
-     - 21.0
+     - 47.6
+     - 29.2
      -
      -
      - 80
 
-The worst crossing pair runs from ``clk_smp`` to ``clk_qtr``, and at FF the
-pairs from ``clk_qtr`` to ``clk_smp`` reach the same 21.0 ps.
+A memory clock pin is the earliest pin of ``clk_smp``, ``clk_half`` and
+``clk_qtr`` at both corners, so the memory clocks set the skew of those
+clocks. The ``clk_qtr`` figure at SS runs from the tone 3 kernel write clock
+to the latest solver register. Without derates the ``clk_qtr`` registers
+alone spread over 9.3 ps. The worst crossing pair runs from ``clk_smp`` to
+``clk_qtr`` at both corners, from a register of the window control to a
+solver register of tone 3.
 
 Resets
 ------
@@ -575,8 +693,8 @@ The hand-off constraints replace the mean arrival by its value at their
 corner. A maximum delay counts from the late arrival at the register nearest
 the mean, and a minimum delay from the early one. The resolved delays are
 these, in ps after the clock edge at the port. They were written by
-``scripts/handoff_sdc.tcl`` from the release layout and the parasitics of its
-sign-off run, as ``make handoff`` writes them.
+``scripts/handoff_sdc.tcl`` from the release 1.1 layout and the parasitics of
+its sign-off run, in the ``make handoff`` run on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -588,40 +706,40 @@ sign-off run, as ``make handoff`` writes them.
      - FF, max
      - FF, min
    * - ``sample0``, ``sample1`` (input)
-     - 658.325
-     - 251.220
-     - 538.567
-     - 151.658
+     - 677.711
+     - 268.752
+     - 550.100
+     - 163.116
    * - ``shot_start``, ``shot_label`` (input)
-     - 708.325
-     - 251.220
-     - 588.567
-     - 151.658
+     - 727.711
+     - 268.752
+     - 600.100
+     - 163.116
    * - results (output)
-     - 156.675
-     - -251.220
-     - 276.433
-     - -151.658
+     - 137.289
+     - -268.752
+     - 264.900
+     - -163.116
    * - AHB inputs
-     - 1,448.148
-     - 161.211
-     - 1,363.208
-     - 94.806
+     - 1,493.941
+     - 206.316
+     - 1,395.031
+     - 122.581
    * - AHB outputs and ``irq``
-     - 901.852
-     - -161.211
-     - 986.792
-     - -94.806
+     - 856.059
+     - -206.316
+     - 954.969
+     - -122.581
    * - inputs in shift mode
-     - 3,344.016
-     - 289.877
-     - 3,204.754
-     - 175.259
+     - 3,353.416
+     - 304.121
+     - 3,206.972
+     - 179.530
    * - outputs in shift mode
-     - 2,655.984
-     - -289.877
-     - 2,795.246
-     - -175.259
+     - 2,646.584
+     - -304.121
+     - 2,793.028
+     - -179.530
 
 .. list-table::
    :header-rows: 1
@@ -636,43 +754,43 @@ sign-off run, as ``make handoff`` writes them.
    * - functional
      - clk_smp
      - SS
-     - ``u_core/g_tone[0].u_tone/u_integrator/window_integral[15]$_DFF_P_``
-     - 298.325
-     - 251.220
+     - ``u_core_link/cfg_phase[61]$_DFF_P_``
+     - 317.711
+     - 268.752
    * - functional
      - clk_smp
      - FF
-     - ``u_core/g_tone[2].u_tone/u_integrator/product_i[22]$_DFF_P_``
-     - 178.567
-     - 151.658
+     - ``u_core/g_tone[0].u_tone/u_integrator/product_i[13]$_DFF_P_``
+     - 190.100
+     - 163.116
    * - functional
      - hclk
      - SS
-     - ``u_ahb_regs/g_tone[1].freq[22]$_SDFF_PP0_``
-     - 198.148
-     - 161.211
+     - ``u_ahb_regs/g_tone[3].freq[12]$_SDFF_PP0_``
+     - 243.941
+     - 206.316
    * - functional
      - hclk
      - FF
-     - ``u_ahb_regs/g_tone[0].phase[7]$_SDFF_PP0_``
-     - 113.208
-     - 94.806
+     - ``u_core_link/copy_hold[196]$_DFF_P_``
+     - 145.031
+     - 122.581
    * - shift
      - scan_clk
      - SS
-     - ``u_core/g_tone[1].u_tone/u_integrator/window_sum[0]$_DFF_P_``
-     - 344.016
-     - 289.877
+     - ``u_core/g_tone[2].u_tone/u_calib/u_solver/slot[1]$_SDFFE_PP0P_``
+     - 353.416
+     - 304.121
    * - shift
      - scan_clk
      - FF
-     - ``u_ahb_regs/g_tone[3].scale[3]$_SDFFE_PP0P_``
-     - 204.754
-     - 175.259
+     - ``u_core/g_tone[2].u_tone/u_calib/u_solver/sum_excited[14]$_DFF_P_``
+     - 206.972
+     - 179.530
 
-Read alone with the release netlist, the parasitics and the libraries of the
-sign-off run, these files gave the sign-off run's slack at every endpoint
-within 0.008 ps (``scripts/compare_handoff_sdc.tcl``, as ``make
+Read alone with the release 1.1 netlist, the parasitics and the libraries of
+the sign-off run, these files gave the sign-off run's slack at every endpoint
+within 0.009 ps (``scripts/compare_handoff_sdc.tcl``, as ``make
 check-handoff-sdc`` runs it). The block meets every budget, and the worst
 port slack of the sign-off run is given below in ps.
 
@@ -686,35 +804,35 @@ port slack of the sign-off run is given below in ps.
      - setup, FF
      - hold, FF
    * - inputs on clk_smp
-     - 251.4
-     - 48.7
-     - 358.8
-     - 10.9
+     - 259.5
+     - 41.0
+     - 365.5
+     - 10.0
    * - outputs on clk_smp
-     - 232.6
-     - 123.6
-     - 334.0
-     - 55.5
+     - 234.3
+     - 126.6
+     - 337.8
+     - 55.3
    * - inputs on hclk
-     - 651.5
-     - 32.7
-     - 916.7
-     - 11.7
+     - 725.1
+     - 45.4
+     - 948.6
+     - 14.0
    * - outputs on hclk
-     - 744.8
-     - 163.8
-     - 1,033.2
-     - 72.7
+     - 761.7
+     - 133.4
+     - 1,036.6
+     - 61.2
    * - inputs on scan_clk, shift mode
-     - 6,150.4
-     - 24.9
-     - 6,426.0
-     - 5.7
+     - 6,238.2
+     - 33.2
+     - 6,467.6
+     - 7.9
    * - outputs on scan_clk, shift mode
-     - 6,129.1
-     - 96.4
-     - 6,413.4
-     - 46.9
+     - 6,136.1
+     - 89.9
+     - 6,410.5
+     - 44.5
 
 Scan
 ----
@@ -731,9 +849,9 @@ opens every clock gate through its test enable. The shift clock is
 the chains with an odd number of flip-flops.
 
 The table was printed by ``scripts/scan_chain_table.tcl``, which traces each
-chain in the release layout and names the functional clock of its
+chain in the release 1.1 layout and names the functional clock of its
 flip-flops. Its lengths and inversions agree with ``scripts/scan_chains.py``
-on the release netlist. The scan shift simulation of the same netlist
+on the release 1.1 netlist. The scan shift simulation of the same netlist
 (``make check-scan``) shifted 256 bits through every chain with none wrong.
 It holds ``rst_n`` and ``hresetn`` high and the functional clocks stopped, and
 no other condition was simulated.
@@ -803,39 +921,39 @@ no other condition was simulated.
      - 116.988
      - 123.372
    * - 9
-     - clk_smp
-     - 651
-     - yes
-     - 129.804
-     - 136.188
-   * - 10
      - clk_half
      - 710
      - no
+     - 129.804
+     - 136.188
+   * - 10
+     - clk_qtr
+     - 635
+     - yes
      - 142.572
      - 149.004
    * - 11
-     - clk_qtr
-     - 635
+     - clk_smp
+     - 651
      - yes
      - 155.388
      - 161.772
    * - 12
-     - clk_smp
-     - 651
+     - clk_qtr
+     - 635
      - yes
      - 168.204
      - 174.588
    * - 13
      - clk_qtr
-     - 635
-     - yes
+     - 632
+     - no
      - 180.972
      - 187.404
    * - 14
-     - clk_qtr
-     - 632
-     - no
+     - clk_smp
+     - 651
+     - yes
      - 193.788
      - 200.172
    * - 15
@@ -854,15 +972,15 @@ test access.
 M7 reservation and supply
 -------------------------
 
-The SoC's buses that cross the block use the reserved M7 columns. There are
-18 columns, each 4.096 um (64 tracks) wide, repeating every 12.288 um (192
+The SoC's buses that cross the block use the reserved M7 columns. There are 18
+columns, each 4.096 um (64 tracks) wide, repeating every 12.288 um (192
 tracks) over the whole height of the die. The first starts 64 tracks in from
 the west die edge, and the die width is 18 periods, so the columns take
 exactly a third of the M7 tracks (1,152 of 3,456). They are routing
-obstructions in the block's database, the release layout has no M7 wire or
-via in them, and the hand-off LEF leaves them open. Outside the columns the LEF
-obstructs M1 to M7 over the whole block, except for a gap around each supply
-pin on M7, so the SoC can route M7 only in the columns and M8 and above
+obstructions in the block's database, the release 1.1 layout has no M7 wire or
+via in them, and the hand-off LEF leaves them open. Outside the columns the
+LEF obstructs M1 to M7 over the whole block, except for a gap around each
+supply pin on M7, so the SoC can route M7 only in the columns and M8 and above
 freely.
 
 The supply pins ``VDD`` and ``VSS`` are vertical M7 straps, 0.288 um wide,
@@ -873,7 +991,7 @@ via stacks from M8 land on them without using a reserved track. Each strap
 blocks 7 tracks of the block's own share, the 5 under it and one on each side
 within the M7 spacing. The table gives the columns and the strap centres
 (x in um). It was printed by ``scripts/integration_layout.tcl`` from the
-layout of run record M7 supply straps on the track grid.
+release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -978,15 +1096,16 @@ layout of run record M7 supply straps on the track grid.
 IR drop
 ~~~~~~~
 
-The sign-off items of run record M7 supply straps on the track grid analysed
-static IR drop with ideal supplies at 85 feed points on each rail, where the
-SoC's via stacks are taken to land. They lie on the centre of every VDD and
-VSS strap in the table above at y 18.888, 43.464, 68.040, 92.616 and
-117.192 um, which assumes SoC supply rails on M8 every 24.576 um (twice the
-column period) centred on mid-height. The SoC must land a via stack on every strap
-at least at these heights, or the drop below does not hold. The analysis
-took 1.5 mW for each statistics memory, 2.5 mW for each kernel memory and the
-cell power of the workload run of the testbench, at 0.7 V.
+The sign-off run of the release 1.1 layout analysed static IR drop with ideal
+supplies at 85 feed points on each rail, where the SoC's via stacks are taken
+to land. They lie on the centre of every VDD and VSS strap in the table above
+at y 18.888, 43.464, 68.040, 92.616 and 117.192 um, which assumes SoC supply
+rails on M8 every 24.576 um (twice the column period) centred on mid-height.
+The SoC must land a via stack on every strap at least at these heights, or the
+drop below does not hold. The analysis took the power of the testbench's
+workload run at 0.7 V, in which each statistics memory is given 1.5 mW and
+each kernel memory 2.5 mW, as the specification states, on top of what their
+typical-only views give.
 
 The specification's limit of 3% per rail covers the whole supply path, and
 the drops of the SoC grid and of the block add. The block's share is its
@@ -1002,20 +1121,24 @@ left to the SoC grid from its supply down to the landing points on the straps.
      - block share
      - left to the SoC
    * - ``VDD``
-     - 2.19% (15.3 mV)
-     - 2.2%
-     - 0.8% (5.6 mV at 0.7 V)
+     - 0.98% (6.89 mV)
+     - 1.0%
+     - 2.0% (14.0 mV at 0.7 V)
    * - ``VSS``
-     - 2.04% (14.3 mV)
-     - 2.1%
-     - 0.9% (6.3 mV at 0.7 V)
+     - 0.99% (6.92 mV)
+     - 1.0%
+     - 2.0% (14.0 mV at 0.7 V)
 
-The worst points are at the kernel memories of tones 2 and 3, in the
-north-east. Note that the block's own sign-off holds its drop to the whole
-3%, so the share above is the figure of this layout and is not enforced by
-the block's checks. The block takes 66.4 mW in the workload run of the
-release sign-off at the typical corner (an estimate), of which 50.2 mW is
-memory power from their typical-only views.
+The worst ``VDD`` point is at the kernel memory of tone 2 (x 181.9 um,
+y 116.3 um), in the north-east. The worst ``VSS`` point is at a ``clk_smp``
+leaf buffer near the west edge (x 5.2 um, y 86.4 um), under the first
+reserved column and west of the first ``VSS`` strap. Note that the block's
+own sign-off holds its drop to the whole 3%, so the share above is the figure
+of this layout and is not enforced by the block's checks. The block takes
+42.0 mW in the workload run of the release 1.1 sign-off at the typical
+corner. Of this, 25.5 mW is memory power, the specification's 22.0 mW for the
+twelve macros and 3.5 mW from their typical-only views. The power and the
+drops are estimates for that reason.
 
 Hand-off views
 --------------
@@ -1093,10 +1216,59 @@ its earliest clock-to-output, which only those views give.
 ``make handoff`` compares every port arc of the four views with flat timing
 of the hand-off netlist and fails where an arc is more than 1 ps optimistic
 or missing (run record Hand-off views against flat timing). Its run on the
-release layout, with the parasitics of the sign-off run, passed. Every arc
-lay between 1.4 ps and 23.8 ps on the pessimistic side, and the largest
-margin of each kind of arc was on an AHB port. ``ahb_htrans[0]`` reaches no
-register, so neither flat timing nor the views time it.
+release 1.1 layout, with the parasitics of the sign-off run, passed. Every
+arc lay between 1.60 ps and 14.60 ps on the pessimistic side. The table
+gives the least and the largest margin of each kind of arc, in ps. The least
+margin is on ``shot_start`` hold in functional mode at SS, and the largest
+margin of each kind is on an AHB port in every view. ``ahb_htrans[0]``
+reaches no register, so neither flat timing nor the views time it. The 32
+arcs of the functional views on ``scan_out`` have no flat path, because the
+functional constraints make them false paths, and the comparison accepts
+them as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 8 18 18 18 18
+
+   * - mode
+     - corner
+     - arcs, in and out
+     - input setup
+     - input hold
+     - clock to output, max
+     - clock to output, min
+   * - functional
+     - SS
+     - 78, 139
+     - 3.23 to 11.41
+     - 1.60 to 8.22
+     - 3.58 to 12.73
+     - 3.18 to 14.60
+   * - functional
+     - FF
+     - 78, 139
+     - 3.53 to 12.97
+     - 2.49 to 7.91
+     - 4.08 to 9.30
+     - 3.50 to 11.28
+   * - shift
+     - SS
+     - 94, 155
+     - 2.95 to 10.66
+     - 1.97 to 9.15
+     - 3.91 to 14.34
+     - 2.81 to 13.84
+   * - shift
+     - FF
+     - 94, 155
+     - 2.83 to 11.97
+     - 3.41 to 9.21
+     - 5.16 to 10.78
+     - 2.80 to 10.29
+
+The same run checked the hand-off LEF as it wrote it. All 18 reserved
+columns are open on M7, and none of the 34 supply pin shapes has an
+obstruction on it or within its gap.
 
 Estimates
 ---------

@@ -7,8 +7,8 @@ ordinary operation, at its limits and in its budgets, and only faults that
 could be shown with a failing case were kept (R1 to R13). Later changes to
 the architecture were reviewed in the same way and gave the cases C1 to C6,
 which the Interface chapter settles. The hand-over of the signed-off layout
-gave the cases C7 to C10, and the hand-off LEF of release 1.0 the cases C11
-and C12. Testbench runs are named by their plusargs.
+gave the cases C7 to C10, the hand-off LEF of release 1.0 the cases C11
+and C12, and the memory clock gates of release 1.1 the cases C13 to C16. Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +259,45 @@ and C12. Testbench runs are named by their plusargs.
        reserved columns.
      - the check in the hand-off LEF script, seen failing on a LEF without
        the cut and on one with half the gap
+   * - C13
+     - Every macro clock pin toggled in every cycle of its clock. The macro
+       views charge their clock energy on every edge, so the memories took
+       28.2 mW of the 66.4 mW at the workload, while the workload accesses
+       the statistics memories in 10.3% of ``clk_half`` cycles and the kernel
+       read port in 6.2% of ``clk_smp`` cycles.
+     - serious
+     - Each macro clock has a clock gate of its own in the memory wrapper,
+       enabled by that port's access.
+     - the memory clock check of the calibration unit testbench (seen failing
+       with a gate closed in read cycles, on odd read words and on odd write
+       words, as the top-level testbench did), sign-off ``power``
+   * - C14
+     - The kernel write gate enabled by the write enable itself closed on a
+       write that the macro pin still saw. The enable compares with the
+       ``clk_smp`` read address, which in zero-delay simulation changes at the
+       ``clk_qtr`` edge, so the gate and the pin took different values of it
+       and a kernel word was lost (``test=swap`` at W = 1).
+     - serious
+     - The write gate is enabled by the solver's pending write, a ``clk_qtr``
+       register, and the write enable stays on the macro pin only.
+     - ``test=swap``, the memory clock check of the calibration unit
+       testbench
+   * - C15
+     - A memory clock gate hung on a high tree net 138 um away was estimated
+       150 ps later than sign-off found it after routing, so that kernel
+       memory was clocked 121 ps ahead of the latest ``clk_smp`` register,
+       against the 80 ps skew limit.
+     - serious
+     - A gate takes only tree nets that pass within 30 um of its memory's
+       clock pin beyond the nearest net of the tree, and its arrival is
+       measured after each hookup.
+     - the project's clock check (``make checks``) at SS and FF
+   * - C16
+     - The kernel memory model found a read spoilt by a write by sampling the
+       write clock at every read edge. With both clocks gated it could no
+       longer tell which write edge met which read.
+     - minor
+     - A write spoils the read whose address the read port is given at the
+       write edge, found by time, whichever edge the simulator takes first.
+     - the calibration unit testbench, which read X with the solver's
+       collision hold removed

@@ -152,3 +152,43 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 
+   * - `Power recovery <power_recovery.rst>`_, memory clock gates
+     - sign-off ``slack``, ``power``, ``ir``, ``clocks``, ``electrical`` pass, 41.89 mW
+     - +0.032
+     - 0
+     - +0.003
+     - 0
+     - 
+     - 
+   * - `Power recovery <power_recovery.rst>`_, hold ECO at 4 ps
+     - sign-off pass but ``record``, own clock check failed (clk_smp skew 121.3 ps)
+     - +0.032
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 8,970
+   * - `Power recovery <power_recovery.rst>`_, tree skew bound 25 ps
+     - sign-off pass but ``record``, 59,514 placed cells
+     - +0.058
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 9,086
+   * - `Power recovery <power_recovery.rst>`_, no logic rebuild after the tree
+     - sign-off pass but ``record``, SLVT 8.69%
+     - +0.055
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 8,996
+   * - `Power recovery <power_recovery.rst>`_, threshold recovery in the ECO
+     - sign-off pass, recorded, ``make checks`` pass, 41.89 mW
+     - +0.053
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 8,994

@@ -157,7 +157,7 @@ placement, and all figures rest on the typical-only memory views.
      - +0.032
      - 0
      - +0.003
-     - 0
+     - 
      - 
      - 
    * - `Power recovery <power_recovery.rst>`_, hold ECO at 4 ps

@@ -631,7 +631,9 @@ At the slow corner a loaded LVT NAND2 takes about 33 ps and an XOR2 about
 lookup and the bin rounding have separate stages, and the multipliers
 take two or three stages. Synthesis maps to RVT and LVT cells. SLVT cells
 come only from repair, and a project script holds their share
-to the limit of 32% of cells.
+to the limit of 32% of cells. The hold ECO on the routed layout returns
+every SLVT cell with 80 ps of setup slack to LVT, which has the same
+footprint, so that the share stays near 1%.
 
 Port paths. The port budgets are given in the Integration chapter. They are
 counted from the mean clock arrival at the block's registers, so the
@@ -731,9 +733,55 @@ placed at the pin of a tree net near its memory and hooked to the net that
 puts the memory clock 25 ps ahead of the earliest register that drives the
 memory's inputs, so that the 50 ps hold of the macro pins is met by the
 tree's structure instead of by delay cells. The gate drives the wire to the
-macro, so the tree net takes one more input pin and no long wire. The memory
-clock then leads the registers beside the memory, which also adds to the
-read paths' setup margin.
+macro, so the tree net takes one more input pin and no long wire. Only nets
+that pass within 30 um of the memory's clock pin, beyond the nearest net of
+the tree, are taken, because the placement estimate of a longer gated wire
+was up to 150 ps late. The memory clock then leads the registers beside the
+memory, which also adds to the read paths' setup margin. The ``clk_qtr``
+tree passes no nearer than about 30 um to the kernel memories, so their
+write clocks set the skew of that domain.
+
+Power
+-----
+
+Power is judged on the testbench's workload run (``+test=workload``) in
+functional mode at TT, at the signed-off period, with the activity of the
+final netlist and the extracted parasitics. The limit is 55 mW. The workload
+calibrates every tone and then runs back-to-back live shots, so a window is
+open 98.6% of the time. The memory power is taken from the macro views and
+from the stated power of the specification (1.5 mW per statistics memory and
+2.5 mW per kernel memory), which is added to every instance whatever its
+activity, and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+     - share of it
+   * - memories, stated power
+     - 22.00
+     - fixed by the specification
+   * - memories, from their views
+     - 3.54
+     - 1.55 of leakage; the clocks run only in access cycles
+   * - registers
+     - 6.84
+     - mostly the oscillators, mixers and boxcars, which run in every cycle of a window
+   * - combinational logic
+     - 6.47
+     - mostly the mixers and the oscillators' lookups
+   * - clock network
+     - 3.03
+     - tree buffers and clock gates
+   * - total
+     - 41.89
+     - 
+
+The figures come from the sign-off run of release 1.1 (run record Power
+recovery). The statistics memories are clocked in 10.3% of ``clk_half``
+cycles, the kernel read ports in 6.2% of ``clk_smp`` cycles and the kernel
+write ports in 1.0% of ``clk_qtr`` cycles of the workload.
 
 The block has full scan with 16 chains, each inside one clock domain. The
 chains are divided among the four functional domains in proportion to

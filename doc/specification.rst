@@ -741,6 +741,21 @@ memory, which also adds to the read paths' setup margin. The ``clk_qtr``
 tree passes no nearer than about 30 um to the kernel memories, so their
 write clocks set the skew of that domain.
 
+The block has full scan with 16 chains, each inside one clock domain. The
+chains are divided among the four functional domains in proportion to
+their flip-flop counts after synthesis, with at least one chain per domain.
+With about 7,600 flip-flops a chain holds about 475, which takes 4.75 us to
+load at 100 MHz. The flip-flops are swapped for scan flip-flops after the
+floorplan and stitched by location after global placement. The first two
+stages of each reset synchronizer are kit flip-flops with an asynchronous
+set or reset, and they stay out of the chains, as does the first stage of
+each two-flop synchronizer. ``scan_in``
+and ``scan_out`` are on the south edge. Before stitching, ``scan_out`` is
+driven low. In functional mode the scan ports carry a false path, because
+``scan_en`` is 0 and they carry no functional data. ``scan_en`` reaches all
+flip-flops and clock gates, so it gets a buffer tree and is timed in shift
+mode.
+
 Power
 -----
 
@@ -782,21 +797,6 @@ The figures come from the sign-off run of release 1.1 (run record Power
 recovery). The statistics memories are clocked in 10.3% of ``clk_half``
 cycles, the kernel read ports in 6.2% of ``clk_smp`` cycles and the kernel
 write ports in 1.0% of ``clk_qtr`` cycles of the workload.
-
-The block has full scan with 16 chains, each inside one clock domain. The
-chains are divided among the four functional domains in proportion to
-their flip-flop counts after synthesis, with at least one chain per domain.
-With about 7,600 flip-flops a chain holds about 475, which takes 4.75 us to
-load at 100 MHz. The flip-flops are swapped for scan flip-flops after the
-floorplan and stitched by location after global placement. The first two
-stages of each reset synchronizer are kit flip-flops with an asynchronous
-set or reset, and they stay out of the chains, as does the first stage of
-each two-flop synchronizer. ``scan_in``
-and ``scan_out`` are on the south edge. Before stitching, ``scan_out`` is
-driven low. In functional mode the scan ports carry a false path, because
-``scan_en`` is 0 and they carry no functional data. ``scan_en`` reaches all
-flip-flops and clock gates, so it gets a buffer tree and is timed in shift
-mode.
 
 Floorplan
 ---------

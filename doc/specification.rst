@@ -52,7 +52,7 @@ live integrator and to the calibration unit of its tone.
        issues the window start and end strobes
      - 400
      - 1
-     - 1,226
+     - 1,208
    * - oscillator
      - ``qrx_nco``
      - clk_smp
@@ -60,14 +60,14 @@ live integrator and to the calibration unit of its tone.
        lookup in separate stages, phase reload at each window start
      - 1,900
      - TONES
-     - 6,220
+     - 6,368
    * - mixer
      - ``qrx_mixer``
      - clk_smp
      - signed 12 x 12 multiply in two stages, four per tone
      - 450
      - 4 x TONES
-     - 7,414
+     - 7,620
    * - boxcar
      - ``qrx_boxcar``
      - clk_smp
@@ -75,7 +75,7 @@ live integrator and to the calibration unit of its tone.
        separate stage
      - 400
      - TONES
-     - 2,581
+     - 2,614
    * - live integrator
      - ``qrx_integrator``
      - clk_smp
@@ -83,7 +83,7 @@ live integrator and to the calibration unit of its tone.
        result registers
      - 2,300
      - TONES
-     - 9,085
+     - 9,245
    * - statistics unit
      - ``qrx_stats``
      - clk_half
@@ -91,7 +91,7 @@ live integrator and to the calibration unit of its tone.
        cycles
      - 1,800
      - TONES
-     - 5,139
+     - 5,218
    * - kernel solver
      - ``qrx_solver``
      - clk_qtr
@@ -99,51 +99,52 @@ live integrator and to the calibration unit of its tone.
        threshold
      - 3,500
      - TONES
-     - 17,627
+     - 17,796
    * - AHB slave and registers
      - ``qrx_ahb_regs``
      - hclk
      - AHB-Lite slave, register file, interrupt
      - 1,500
      - 1
-     - 464
+     - 465
    * - clock and reset
      - ``qrx_clock_reset``
      - all
      - clock muxes, divider, reset synchronizers
      - 100
      - 1
-     - 44
+     - 40
    * - core link
      - ``qrx_core_link``
      - hclk, clk_smp
      - register copy and readback handshakes, ready status
      - 800
      - 1
-     - 1,460
+     - 1,462
 
 At ``TONES`` = 4 the units were planned at 49,700 cells, with about 2,300
 more from clock tree synthesis and setup repair and about 1,500 hold cells, so
 53,500 placed cells in all. These were estimates. The placed column gives each
-unit's cells in the routed layout of the release (sign-off run recorded in
+unit's cells in the routed layout of release 1.1 (sign-off run recorded in
 ``runs/signoff.csv``, counted by ``scripts/cells_by_unit.py``), memory
-wrappers included, and the units add up to 53,051 there with the glue of the
-tone slices, the calibration control and the top level. The flow adds 1,702
-hold cells, 771 clock tree cells (the memory and scan clock buffers and the
-clk_smp delay cells included), 2,642 cells from setup repair and 281 port and
-slew buffers, for 58,447 placed cells. The units over plan are these:
+wrappers and their clock gates included, and the units add up to 53,856
+there with the glue of the tone slices, the calibration control and the top
+level. The flow adds 716 hold cells, 1,190 clock tree cells (the scan clock
+buffers and the clk_smp delay cells included), 2,376 cells from setup repair
+and 281 port and slew buffers, for 58,419 placed cells. The units over plan
+are these:
 
-* Window control (1,226 against 400) holds a copy of every tone's
+* Window control (1,208 against 400) holds a copy of every tone's
   frequency, phase and scale for the window in flight (276 bits), so that a
   register write takes effect only at a shot boundary, besides the shot
   counters and the status counts. It has 439 flip-flops.
-* The kernel solver (4,407 a tone against 3,500) computes the I and Q
+* The kernel solver (4,449 a tone against 3,500) computes the I and Q
   weights with two restoring dividers of 113 bits of state each, and keeps
   the ground, excited, variance and divisor sums at 64 bits, so it has 793
   flip-flops a tone.
-* The boxcar (645 a tone against 400) sums a pair of products per cycle into
+* The boxcar (654 a tone against 400) sums a pair of products per cycle into
   28-bit I and Q sums, with 140 flip-flops a tone.
-* The core link (1,460 against 800) holds the 288-bit register copy in
+* The core link (1,462 against 800) holds the 288-bit register copy in
   ``hclk`` and the 276-bit configuration in ``clk_smp``, with 679
   flip-flops.
 
@@ -151,7 +152,7 @@ The oscillators, the statistics units and the AHB slave came out under plan,
 so the units together are 7% over. ``TONES`` stays 4. At ``TONES`` = 3 the
 synthesized netlist has 40,925 cells (run record Synthesis after the
 calibration rework), which with the same overhead gives about 45,000 placed
-cells, 7,000 under 52,000, where ``TONES`` = 4 lies 6,447 over.
+cells, 7,000 under 52,000, where ``TONES`` = 4 lies 6,419 over.
 
 Pipeline and decision latency
 -----------------------------

@@ -149,7 +149,7 @@ are these:
   flip-flops.
 
 The oscillators, the statistics units and the AHB slave came out under plan,
-so the units together are 7% over. ``TONES`` stays 4. At ``TONES`` = 3 the
+so the units together are 8% over. ``TONES`` stays 4. At ``TONES`` = 3 the
 synthesized netlist has 40,925 cells (run record Synthesis after the
 calibration rework), which with the same overhead gives about 45,000 placed
 cells, 7,000 under 52,000, where ``TONES`` = 4 lies 6,419 over.

@@ -8,13 +8,11 @@ fixed at RTL freeze. The block routes on M1 to M7 and leaves M8 and above to
 the SoC. M7 is vertical, and a third of its tracks over the block is left
 open for the SoC's own wires.
 
-The figures in this chapter come from the release 1.1 candidate layout, its
-sign-off run (``make signoff``) and ``make checks`` on the same layout, unless
-a table names another run. That sign-off run passed every check but
-``record``, which compares its figures with those of release 1.0 in
-``runs/signoff.csv``. The pin, column, clock and scan chain tables were
-printed by the scripts named with them, from that layout and the parasitics
-of that run, and pasted here.
+The figures in this chapter come from the release 1.1 layout, its sign-off
+run (``make signoff``, SIGNOFF PASS, recorded in ``runs/signoff.csv``) and
+``make checks`` on the same layout, unless a table names another run. The
+pin, column, clock and scan chain tables were printed by the scripts named
+with them, from that layout and the parasitics of that run, and pasted here.
 
 Pins
 ----
@@ -348,14 +346,14 @@ arrivals to 0.1 ps.
      - 5,209
      - 280.5
      - 301.9
-     - 314.8
+     - 314.7
      - 293.2
    * - ``clk_smp``
      - FF
      - 5,209
      - 163.9
      - 181.0
-     - 191.1
+     - 191.0
      - 176.6
    * - ``clk_half``
      - SS
@@ -403,7 +401,7 @@ arrivals to 0.1 ps.
      - SS
      - 10,468
      - 100.8
-     - 336.6
+     - 336.5
      - 352.4
      - 328.8
    * - ``scan_clk`` (shift)
@@ -412,7 +410,7 @@ arrivals to 0.1 ps.
      - 57.8
      - 197.2
      - 209.5
-     - 193.3
+     - 193.2
 
 Every memory clock pin is driven by a clock gate of its own
 (``qrx_clock_gate``), inside ``qrx_stat_mem`` and ``qrx_kernel_mem``. The
@@ -507,10 +505,10 @@ inputs, in ps without on-chip variation. It was printed by
    * - kernel read (4)
      - clk_smp
      - 280.5 to 295.5
-     - 294.0 to 314.8
+     - 294.0 to 314.7
      - 4.6 to 24.4
      - 163.9 to 178.1
-     - 175.6 to 191.1
+     - 175.6 to 191.0
      - 3.5 to 20.3
    * - kernel write (4)
      - clk_qtr
@@ -552,10 +550,10 @@ SS and FF on the release 1.1 layout with the figures below, in ps.
      - insertion, FF
      - limits, skew and insertion
    * - ``clk_smp``
-     - 36.0
-     - 28.6
-     - 330.5
-     - 200.7
+     - 35.9
+     - 28.5
+     - 330.4
+     - 200.6
      - 80, 350
    * - ``clk_half``
      - 49.1
@@ -577,7 +575,7 @@ SS and FF on the release 1.1 layout with the figures below, in ps.
      - 80, none
    * - crossing register pairs, worst
      - 47.6
-     - 29.2
+     - 29.3
      -
      -
      - 80

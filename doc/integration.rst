@@ -704,20 +704,20 @@ its sign-off run, in the ``make handoff`` run on that layout.
      - FF, max
      - FF, min
    * - ``sample0``, ``sample1`` (input)
-     - 677.711
-     - 268.752
-     - 550.100
-     - 163.116
+     - 676.863
+     - 269.563
+     - 549.860
+     - 163.339
    * - ``shot_start``, ``shot_label`` (input)
-     - 727.711
-     - 268.752
-     - 600.100
-     - 163.116
+     - 726.863
+     - 269.563
+     - 599.860
+     - 163.339
    * - results (output)
-     - 137.289
-     - -268.752
-     - 264.900
-     - -163.116
+     - 138.137
+     - -269.563
+     - 265.140
+     - -163.339
    * - AHB inputs
      - 1,493.941
      - 206.316
@@ -729,15 +729,15 @@ its sign-off run, in the ``make handoff`` run on that layout.
      - 954.969
      - -122.581
    * - inputs in shift mode
-     - 3,353.416
-     - 304.121
-     - 3,206.972
-     - 179.530
+     - 3,355.253
+     - 302.271
+     - 3,208.468
+     - 178.023
    * - outputs in shift mode
-     - 2,646.584
-     - -304.121
-     - 2,793.028
-     - -179.530
+     - 2,644.747
+     - -302.271
+     - 2,791.532
+     - -178.023
 
 .. list-table::
    :header-rows: 1
@@ -752,15 +752,15 @@ its sign-off run, in the ``make handoff`` run on that layout.
    * - functional
      - clk_smp
      - SS
-     - ``u_core_link/cfg_phase[61]$_DFF_P_``
-     - 317.711
-     - 268.752
+     - ``u_core_link/readback[26]$_DFF_P_``
+     - 316.863
+     - 269.563
    * - functional
      - clk_smp
      - FF
-     - ``u_core/g_tone[0].u_tone/u_integrator/product_i[13]$_DFF_P_``
-     - 190.100
-     - 163.116
+     - ``u_core/u_window_ctrl/use_phase[95]$_DFF_P_``
+     - 189.860
+     - 163.339
    * - functional
      - hclk
      - SS
@@ -776,15 +776,15 @@ its sign-off run, in the ``make handoff`` run on that layout.
    * - shift
      - scan_clk
      - SS
-     - ``u_core/g_tone[2].u_tone/u_calib/u_solver/slot[1]$_SDFFE_PP0P_``
-     - 353.416
-     - 304.121
+     - ``u_core/g_tone[0].u_tone/u_integrator/part_q2[15]$_DFF_P_``
+     - 355.253
+     - 302.271
    * - shift
      - scan_clk
      - FF
-     - ``u_core/g_tone[2].u_tone/u_calib/u_solver/sum_excited[14]$_DFF_P_``
-     - 206.972
-     - 179.530
+     - ``u_core/g_tone[0].u_tone/u_nco/phase0[12]$_DFF_P_``
+     - 208.468
+     - 178.023
 
 Read alone with the release 1.1 netlist, the parasitics and the libraries of
 the sign-off run, these files gave the sign-off run's slack at every endpoint
@@ -802,35 +802,35 @@ port slack of the sign-off run is given below in ps.
      - setup, FF
      - hold, FF
    * - inputs on clk_smp
-     - 259.5
-     - 41.0
-     - 365.5
-     - 10.0
+     - 260.4
+     - 41.8
+     - 365.7
+     - 10.2
    * - outputs on clk_smp
-     - 234.3
-     - 126.6
-     - 337.8
-     - 55.3
+     - 233.5
+     - 125.8
+     - 337.5
+     - 55.0
    * - inputs on hclk
-     - 725.1
+     - 702.5
      - 45.4
-     - 948.6
+     - 938.7
      - 14.0
    * - outputs on hclk
-     - 761.7
+     - 725.1
      - 133.4
-     - 1,036.6
+     - 1,020.6
      - 61.2
    * - inputs on scan_clk, shift mode
-     - 6,238.2
-     - 33.2
-     - 6,467.6
-     - 7.9
+     - 6,213.8
+     - 31.3
+     - 6,456.3
+     - 6.3
    * - outputs on scan_clk, shift mode
-     - 6,136.1
-     - 89.9
-     - 6,410.5
-     - 44.5
+     - 6,101.4
+     - 100.3
+     - 6,395.9
+     - 45.9
 
 Scan
 ----

@@ -1123,7 +1123,7 @@ left to the SoC grid from its supply down to the landing points on the straps.
      - 1.0%
      - 2.0% (14.0 mV at 0.7 V)
    * - ``VSS``
-     - 0.99% (6.92 mV)
+     - 0.99% (6.90 mV)
      - 1.0%
      - 2.0% (14.0 mV at 0.7 V)
 
@@ -1133,7 +1133,7 @@ leaf buffer near the west edge (x 5.2 um, y 86.4 um), under the first
 reserved column and west of the first ``VSS`` strap. Note that the block's
 own sign-off holds its drop to the whole 3%, so the share above is the figure
 of this layout and is not enforced by the block's checks. The block takes
-42.0 mW in the workload run of the release 1.1 sign-off at the typical
+41.9 mW in the workload run of the release 1.1 sign-off at the typical
 corner. Of this, 25.5 mW is memory power, the specification's 22.0 mW for the
 twelve macros and 3.5 mW from their typical-only views. The power and the
 drops are estimates for that reason.

@@ -1215,7 +1215,7 @@ its earliest clock-to-output, which only those views give.
 of the hand-off netlist and fails where an arc is more than 1 ps optimistic
 or missing (run record Hand-off views against flat timing). Its run on the
 release 1.1 layout, with the parasitics of the sign-off run, passed. Every
-arc lay between 1.60 ps and 14.60 ps on the pessimistic side. The table
+arc lay between 1.61 ps and 21.08 ps on the pessimistic side. The table
 gives the least and the largest margin of each kind of arc, in ps. The least
 margin is on ``shot_start`` hold in functional mode at SS, and the largest
 margin of each kind is on an AHB port in every view. ``ahb_htrans[0]``
@@ -1238,31 +1238,31 @@ them as such.
    * - functional
      - SS
      - 78, 139
-     - 3.23 to 11.41
-     - 1.60 to 8.22
-     - 3.58 to 12.73
-     - 3.18 to 14.60
+     - 3.23 to 21.08
+     - 1.61 to 8.15
+     - 3.58 to 15.08
+     - 3.18 to 14.55
    * - functional
      - FF
      - 78, 139
-     - 3.53 to 12.97
-     - 2.49 to 7.91
-     - 4.08 to 9.30
-     - 3.50 to 11.28
+     - 3.53 to 13.29
+     - 2.49 to 7.88
+     - 4.08 to 10.65
+     - 3.50 to 11.30
    * - shift
      - SS
      - 94, 155
-     - 2.95 to 10.66
-     - 1.97 to 9.15
-     - 3.91 to 14.34
-     - 2.81 to 13.84
+     - 2.95 to 20.33
+     - 1.96 to 9.10
+     - 3.91 to 16.70
+     - 2.81 to 13.82
    * - shift
      - FF
      - 94, 155
-     - 2.83 to 11.97
-     - 3.41 to 9.21
-     - 5.16 to 10.78
-     - 2.80 to 10.29
+     - 2.83 to 12.29
+     - 3.42 to 9.17
+     - 5.16 to 12.22
+     - 2.79 to 10.31
 
 The same run checked the hand-off LEF as it wrote it. All 18 reserved
 columns are open on M7, and none of the 34 supply pin shapes has an

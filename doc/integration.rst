@@ -8,13 +8,11 @@ fixed at RTL freeze. The block routes on M1 to M7 and leaves M8 and above to
 the SoC. M7 is vertical, and a third of its tracks over the block is left
 open for the SoC's own wires.
 
-The figures in this chapter come from the release 1.1 candidate layout, its
-sign-off run (``make signoff``) and ``make checks`` on the same layout, unless
-a table names another run. That sign-off run passed every check but
-``record``, which compares its figures with those of release 1.0 in
-``runs/signoff.csv``. The pin, column, clock and scan chain tables were
-printed by the scripts named with them, from that layout and the parasitics
-of that run, and pasted here.
+The figures in this chapter come from the release 1.1 layout, its sign-off
+run (``make signoff``, SIGNOFF PASS, recorded in ``runs/signoff.csv``) and
+``make checks`` on the same layout, unless a table names another run. The
+pin, column, clock and scan chain tables were printed by the scripts named
+with them, from that layout and the parasitics of that run, and pasted here.
 
 Pins
 ----
@@ -348,14 +346,14 @@ arrivals to 0.1 ps.
      - 5,209
      - 280.5
      - 301.9
-     - 314.8
+     - 314.7
      - 293.2
    * - ``clk_smp``
      - FF
      - 5,209
      - 163.9
      - 181.0
-     - 191.1
+     - 191.0
      - 176.6
    * - ``clk_half``
      - SS
@@ -403,7 +401,7 @@ arrivals to 0.1 ps.
      - SS
      - 10,468
      - 100.8
-     - 336.6
+     - 336.5
      - 352.4
      - 328.8
    * - ``scan_clk`` (shift)
@@ -412,7 +410,7 @@ arrivals to 0.1 ps.
      - 57.8
      - 197.2
      - 209.5
-     - 193.3
+     - 193.2
 
 Every memory clock pin is driven by a clock gate of its own
 (``qrx_clock_gate``), inside ``qrx_stat_mem`` and ``qrx_kernel_mem``. The
@@ -507,10 +505,10 @@ inputs, in ps without on-chip variation. It was printed by
    * - kernel read (4)
      - clk_smp
      - 280.5 to 295.5
-     - 294.0 to 314.8
+     - 294.0 to 314.7
      - 4.6 to 24.4
      - 163.9 to 178.1
-     - 175.6 to 191.1
+     - 175.6 to 191.0
      - 3.5 to 20.3
    * - kernel write (4)
      - clk_qtr
@@ -552,10 +550,10 @@ SS and FF on the release 1.1 layout with the figures below, in ps.
      - insertion, FF
      - limits, skew and insertion
    * - ``clk_smp``
-     - 36.0
-     - 28.6
-     - 330.5
-     - 200.7
+     - 35.9
+     - 28.5
+     - 330.4
+     - 200.6
      - 80, 350
    * - ``clk_half``
      - 49.1
@@ -577,7 +575,7 @@ SS and FF on the release 1.1 layout with the figures below, in ps.
      - 80, none
    * - crossing register pairs, worst
      - 47.6
-     - 29.2
+     - 29.3
      -
      -
      - 80
@@ -706,20 +704,20 @@ its sign-off run, in the ``make handoff`` run on that layout.
      - FF, max
      - FF, min
    * - ``sample0``, ``sample1`` (input)
-     - 677.711
-     - 268.752
-     - 550.100
-     - 163.116
+     - 676.863
+     - 269.563
+     - 549.860
+     - 163.339
    * - ``shot_start``, ``shot_label`` (input)
-     - 727.711
-     - 268.752
-     - 600.100
-     - 163.116
+     - 726.863
+     - 269.563
+     - 599.860
+     - 163.339
    * - results (output)
-     - 137.289
-     - -268.752
-     - 264.900
-     - -163.116
+     - 138.137
+     - -269.563
+     - 265.140
+     - -163.339
    * - AHB inputs
      - 1,493.941
      - 206.316
@@ -731,15 +729,15 @@ its sign-off run, in the ``make handoff`` run on that layout.
      - 954.969
      - -122.581
    * - inputs in shift mode
-     - 3,353.416
-     - 304.121
-     - 3,206.972
-     - 179.530
+     - 3,355.253
+     - 302.271
+     - 3,208.468
+     - 178.023
    * - outputs in shift mode
-     - 2,646.584
-     - -304.121
-     - 2,793.028
-     - -179.530
+     - 2,644.747
+     - -302.271
+     - 2,791.532
+     - -178.023
 
 .. list-table::
    :header-rows: 1
@@ -754,15 +752,15 @@ its sign-off run, in the ``make handoff`` run on that layout.
    * - functional
      - clk_smp
      - SS
-     - ``u_core_link/cfg_phase[61]$_DFF_P_``
-     - 317.711
-     - 268.752
+     - ``u_core_link/readback[26]$_DFF_P_``
+     - 316.863
+     - 269.563
    * - functional
      - clk_smp
      - FF
-     - ``u_core/g_tone[0].u_tone/u_integrator/product_i[13]$_DFF_P_``
-     - 190.100
-     - 163.116
+     - ``u_core/u_window_ctrl/use_phase[95]$_DFF_P_``
+     - 189.860
+     - 163.339
    * - functional
      - hclk
      - SS
@@ -778,15 +776,15 @@ its sign-off run, in the ``make handoff`` run on that layout.
    * - shift
      - scan_clk
      - SS
-     - ``u_core/g_tone[2].u_tone/u_calib/u_solver/slot[1]$_SDFFE_PP0P_``
-     - 353.416
-     - 304.121
+     - ``u_core/g_tone[0].u_tone/u_integrator/part_q2[15]$_DFF_P_``
+     - 355.253
+     - 302.271
    * - shift
      - scan_clk
      - FF
-     - ``u_core/g_tone[2].u_tone/u_calib/u_solver/sum_excited[14]$_DFF_P_``
-     - 206.972
-     - 179.530
+     - ``u_core/g_tone[0].u_tone/u_nco/phase0[12]$_DFF_P_``
+     - 208.468
+     - 178.023
 
 Read alone with the release 1.1 netlist, the parasitics and the libraries of
 the sign-off run, these files gave the sign-off run's slack at every endpoint
@@ -804,35 +802,35 @@ port slack of the sign-off run is given below in ps.
      - setup, FF
      - hold, FF
    * - inputs on clk_smp
-     - 259.5
-     - 41.0
-     - 365.5
-     - 10.0
+     - 260.4
+     - 41.8
+     - 365.7
+     - 10.2
    * - outputs on clk_smp
-     - 234.3
-     - 126.6
-     - 337.8
-     - 55.3
+     - 233.5
+     - 125.8
+     - 337.5
+     - 55.0
    * - inputs on hclk
-     - 725.1
+     - 702.5
      - 45.4
-     - 948.6
+     - 938.7
      - 14.0
    * - outputs on hclk
-     - 761.7
+     - 725.1
      - 133.4
-     - 1,036.6
+     - 1,020.6
      - 61.2
    * - inputs on scan_clk, shift mode
-     - 6,238.2
-     - 33.2
-     - 6,467.6
-     - 7.9
+     - 6,213.8
+     - 31.3
+     - 6,456.3
+     - 6.3
    * - outputs on scan_clk, shift mode
-     - 6,136.1
-     - 89.9
-     - 6,410.5
-     - 44.5
+     - 6,101.4
+     - 100.3
+     - 6,395.9
+     - 45.9
 
 Scan
 ----
@@ -1125,7 +1123,7 @@ left to the SoC grid from its supply down to the landing points on the straps.
      - 1.0%
      - 2.0% (14.0 mV at 0.7 V)
    * - ``VSS``
-     - 0.99% (6.92 mV)
+     - 0.99% (6.90 mV)
      - 1.0%
      - 2.0% (14.0 mV at 0.7 V)
 
@@ -1135,7 +1133,7 @@ leaf buffer near the west edge (x 5.2 um, y 86.4 um), under the first
 reserved column and west of the first ``VSS`` strap. Note that the block's
 own sign-off holds its drop to the whole 3%, so the share above is the figure
 of this layout and is not enforced by the block's checks. The block takes
-42.0 mW in the workload run of the release 1.1 sign-off at the typical
+41.9 mW in the workload run of the release 1.1 sign-off at the typical
 corner. Of this, 25.5 mW is memory power, the specification's 22.0 mW for the
 twelve macros and 3.5 mW from their typical-only views. The power and the
 drops are estimates for that reason.
@@ -1217,7 +1215,7 @@ its earliest clock-to-output, which only those views give.
 of the hand-off netlist and fails where an arc is more than 1 ps optimistic
 or missing (run record Hand-off views against flat timing). Its run on the
 release 1.1 layout, with the parasitics of the sign-off run, passed. Every
-arc lay between 1.60 ps and 14.60 ps on the pessimistic side. The table
+arc lay between 1.61 ps and 21.08 ps on the pessimistic side. The table
 gives the least and the largest margin of each kind of arc, in ps. The least
 margin is on ``shot_start`` hold in functional mode at SS, and the largest
 margin of each kind is on an AHB port in every view. ``ahb_htrans[0]``
@@ -1240,31 +1238,31 @@ them as such.
    * - functional
      - SS
      - 78, 139
-     - 3.23 to 11.41
-     - 1.60 to 8.22
-     - 3.58 to 12.73
-     - 3.18 to 14.60
+     - 3.23 to 21.08
+     - 1.61 to 8.15
+     - 3.58 to 15.08
+     - 3.18 to 14.55
    * - functional
      - FF
      - 78, 139
-     - 3.53 to 12.97
-     - 2.49 to 7.91
-     - 4.08 to 9.30
-     - 3.50 to 11.28
+     - 3.53 to 13.29
+     - 2.49 to 7.88
+     - 4.08 to 10.65
+     - 3.50 to 11.30
    * - shift
      - SS
      - 94, 155
-     - 2.95 to 10.66
-     - 1.97 to 9.15
-     - 3.91 to 14.34
-     - 2.81 to 13.84
+     - 2.95 to 20.33
+     - 1.96 to 9.10
+     - 3.91 to 16.70
+     - 2.81 to 13.82
    * - shift
      - FF
      - 94, 155
-     - 2.83 to 11.97
-     - 3.41 to 9.21
-     - 5.16 to 10.78
-     - 2.80 to 10.29
+     - 2.83 to 12.29
+     - 3.42 to 9.17
+     - 5.16 to 12.22
+     - 2.79 to 10.31
 
 The same run checked the hand-off LEF as it wrote it. All 18 reserved
 columns are open on M7, and none of the 34 supply pin shapes has an

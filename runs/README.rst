@@ -192,3 +192,11 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 8,994
+   * - `Release 1.1 <power_recovery.rst>`_, clean clone of 37936c4
+     - sign-off pass with the release bars, ``make checks`` and ``make handoff`` pass
+     - +0.053
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 8,994

@@ -370,6 +370,38 @@ of lines and 99.46% of branches. The DRC deck ran on 65 of the die's 322
 windows, and its 21,999 markers lie in the 12 rules that stock blocks also
 break.
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 37936c4 (tag ``v1.1``). A clean clone of it was
+rebuilt and signed off with ``make signoff`` in 20.4 minutes on 8 threads.
+The run gave the recorded figures exactly, so its ``record`` check passed,
+and ``make checks`` passed on the same layout::
+
+   figures: ... cell_area_um2=8994.5 wire_length_um=3.3862e+05 power_mw=41.89 period_ns=0.909 setup_slack_ns=0.053262 hold_slack_ns=0.004993 ...
+   SIGNOFF PASS qrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS: 0 clock figures missed at SS
+   PASS: 0 clock figures missed at FF
+   PASS: SLVT share of 6_final.odb
+   PASS: 16 scan chains shift 256 bits each
+   PASS: no control output unknown after both resets
+   PASS: 0 crossing directions and corners with negative slack, written to crossing_report.rst
+
+``signoff run signoff/qrx.toml --release`` on the same clone (13.1 minutes)
+ended with ``release`` true in its report::
+
+   SIGNOFF PASS qrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` on the same clone (12.6 minutes)::
+
+   PASS: hand-off LEF check, written to .../build/flow/handoff/qrx.lef
+   PASS: qrx_func_SS.sdc gives sign-off's func SS slack within 1.0 ps in every group
+   PASS: qrx_func_FF.sdc gives sign-off's func FF slack within 1.0 ps in every group
+   PASS: qrx_shift_SS.sdc gives sign-off's shift SS slack within 1.0 ps in every group
+   PASS: qrx_shift_FF.sdc gives sign-off's shift FF slack within 1.0 ps in every group
+   PASS: no view arc is optimistic by more than 1.0 ps, and every timed path has its arc
+   timing views: FF clock-to-output below SS in every table of both modes
+
 Not checked or still open
 -------------------------
 

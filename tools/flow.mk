@@ -107,3 +107,6 @@ flow-clean:
 	rm -rf $(FLOW_WORK)
 
 -include $(QRX_ROOT)/tools/eqcheck/placed.mk
+
+# the metal-only change on the base layout
+include $(QRX_ROOT)/tools/mask.mk

@@ -47,7 +47,21 @@ check-floorplan: flow-place
 early: flow-place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-# every stage to GDS and the hand-off LEF, the whole sign-off, then the project's own scripts
+# every stage to GDS and the hand-off LEF, the whole sign-off, then the project's own scripts,
+# and the same for the metal-only change on that base
 signoff: flow-finish flow-lef
 	signoff run $(CONFIG) --out build/signoff/qrx; status=$$?; \
-	  $(MAKE) checks SIGNOFF_OUT=build/signoff/qrx || status=1; exit $$status
+	  $(MAKE) checks SIGNOFF_OUT=build/signoff/qrx || status=1; \
+	  $(MAKE) signoff-mask || status=1; exit $$status
+
+# the change's own scripts write their crossing report into its build folder, because the
+# documents give the base's
+MASK_CONFIG := signoff/qrx_mask.toml
+MASK_SIGNOFF_OUT := build/signoff/qrx_mask
+MASK_CHECK_DIR := build/checks/mask
+
+.PHONY: signoff-mask
+signoff-mask: flow-mask
+	signoff run $(MASK_CONFIG) --out $(MASK_SIGNOFF_OUT); status=$$?; \
+	  $(MAKE) checks CHECK_RESULTS=$(MASK_RESULTS) SIGNOFF_OUT=$(MASK_SIGNOFF_OUT) CHECK_DIR=$(MASK_CHECK_DIR) \
+	    CROSSING_DOC=$(MASK_CHECK_DIR)/crossing_report.rst || status=1; exit $$status

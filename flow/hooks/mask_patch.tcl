@@ -4,6 +4,12 @@ set block [read_mask_layout $::env(RESULTS_DIR)/6_0_base.def]
 set tech [ord::get_db_tech]
 set top_layer [$tech findLayer $::env(QRX_MASK_TOP_LAYER)]
 
+# The M7 columns reserved for the SoC are routing obstructions of the database, and the base
+# DEF no longer holds them, so the change may not route on M7.
+if { [$top_layer getRoutingLevel] > 6 } {
+  error "the change may route on M6 at most, not on $::env(QRX_MASK_TOP_LAYER)"
+}
+
 # layer digest of the base, for the comparison after the change
 set out [open $::env(RESULTS_DIR)/6_0_base_layers.txt w]
 puts $out [join [layer_digest $block] \n]

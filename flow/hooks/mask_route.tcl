@@ -35,5 +35,8 @@ set_routing_layers -signal $bottom-$top -clock $bottom-$top
 global_route -verbose
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc $::env(REPORTS_DIR)/6_0_mask_drc.rpt -verbose 1
+if { [file size $::env(REPORTS_DIR)/6_0_mask_drc.rpt] > 0 } {
+  error "the router left violations, listed in $::env(REPORTS_DIR)/6_0_mask_drc.rpt"
+}
 
 write_def $::env(RESULTS_DIR)/6_0_scratch.def

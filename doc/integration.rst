@@ -977,9 +977,9 @@ the west die edge, and the die width is 18 periods, so the columns take
 exactly a third of the M7 tracks (1,152 of 3,456). They are routing
 obstructions in the block's database, the release 1.1 layout has no M7 wire or
 via in them, and the hand-off LEF leaves them open. Outside the columns the
-LEF obstructs M1 to M7 over the whole block, except for a gap around each
-supply pin on M7, so the SoC can route M7 only in the columns and M8 and above
-freely.
+LEF obstructs M1 to M7 over the whole block, except for a gap around every
+pin (section Hand-off views), so the SoC can route M7 only in the columns and
+M8 and above freely.
 
 The supply pins ``VDD`` and ``VSS`` are vertical M7 straps, 0.288 um wide,
 from y 2.151 um to 133.929 um. One of each lies in every open stretch between
@@ -1157,15 +1157,20 @@ Hand-off views
    * - LEF
      - ``qrx.lef``
      - outline, signal pins as in section Pins, supply pins on the M7
-       straps, obstructions on M1 to M7 except the reserved M7 columns and a
-       gap of 0.072 um around every supply pin shape. The gap is the M7
-       spacing next to a wire of the straps' width. The block keeps its own
-       M7 metal at least that far from the straps, and no SoC wire fits in
-       it, so a top-level router can land vias on the pins without meeting
-       an obstruction. The signal pins lie inside the M4 and M5
-       obstructions, which cover the whole block, so a top-level router must
-       accept pin access inside an obstruction there. No top-level run has
-       been made with this view
+       straps, and obstructions on M1 to M7 over the whole block except the
+       reserved M7 columns and a gap of 0.072 um around every pin shape on
+       M4, M5 and M7. A router spaces its wires from an obstruction as from
+       metal of the obstruction's width, so the gap is the spacing that the
+       layer's table gives next to metal at least 0.025 um wide on M4 and
+       M5 and 0.033 um wide on M7. That is 0.072 um on all three layers, and
+       not the 0.024 um of two minimum-width M4 or M5 wires. The block's
+       metal of other nets is at least 0.072 um from every pin, and no SoC
+       wire fits in the gap, so a top-level router reaches every pin without
+       meeting an obstruction. OpenROAD's router reached all 257 signal pins
+       of a scratch top level with no violation, but it did the same with
+       the pins covered, so that run does not test the gap (run record M7
+       supply straps on the track grid). No SoC run has been made with this
+       view
    * - netlist
      - ``qrx.v``
      - the final Verilog netlist with the scan chains stitched, which the
@@ -1264,9 +1269,13 @@ them as such.
      - 5.16 to 12.22
      - 2.79 to 10.31
 
-The same run checked the hand-off LEF as it wrote it. All 18 reserved
-columns are open on M7, and none of the 34 supply pin shapes has an
-obstruction on it or within its gap.
+The hand-off LEF is checked as it is written, and fails on any pin shape
+that has an obstruction of its layer on it or within its gap. In the LEF
+written again from the release 1.1 layout with the cut around the signal
+pins, all 18 reserved columns are open on M7, and none of the 257 signal and 34 supply
+pin shapes has an obstruction on it or within its gap (run record M7 supply
+straps on the track grid, section Signal pins). ``make handoff`` passed with
+this LEF and gave the margins above.
 
 Estimates
 ---------

@@ -200,3 +200,11 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 8,994
+   * - `M7 supply straps on the track grid <m7_straps.rst>`_, signal pins of the hand-off LEF
+     - hand-off LEF of the release 1.1 layout, 0 of 257 signal pins covered, ``make handoff`` pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

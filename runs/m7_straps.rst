@@ -183,3 +183,115 @@ release layout with only the straps moved. It was placed and routed again on
 ``runs/signoff.csv`` still holds the figures of release 1.0, so the
 ``record`` check of a whole sign-off would fail on this layout until it is
 rewritten. No top-level router has read the new LEF.
+
+Signal pins
+-----------
+
+The release 1.1 LEF still covered every signal pin. Its M4 and M5
+obstructions were the abstract's whole-die rectangles, which hold the 135 M4
+pins of the west and east edges and the 122 M5 pins of the north and south
+edges. The check looked at supply pins alone, so it passed.
+
+``scripts/handoff_lef.tcl`` now treats every pin layer alike. Each pin shape,
+signal or supply, is bloated by the gap of its layer and clipped to the die.
+The layer's obstruction (the die, or on M7 the stretches between the
+columns) less these holes is cut into bands, once horizontally and once
+vertically, and the cut with fewer rectangles is written.
+
+A router spaces its wires from an obstruction as from metal of the
+obstruction's own width. The spacing table of M4 and M5 asks 0.024 um next
+to a wire up to 0.024 um wide and 0.072 um next to one of 0.025 um or more.
+The narrowest obstruction piece next to a pin is 0.156 um wide, so the gap
+is 0.072 um. A gap of 0.024 um, the spacing of two minimum-width wires, would
+leave a top-level wire on the pin closer to the obstruction than the table
+allows. On M7 the same rule gives the 0.072 um used for the straps. In the
+GDS of the release 1.1 layout, read in KLayout, the nearest M4 or M5 metal of
+another net lies exactly 0.072 um from the pin at 11 of the 257 signal pins
+and farther at all others. The gaps therefore open no place that holds block
+metal of another net. Inside the gap only the pin's own wire runs on
+inwards.
+
+The check now reads every pin shape of the written LEF, on every layer. It
+fails where a pin shape is covered by an obstruction of its layer or has one
+inside its gap, where the obstruction of a pin layer is not exactly the die
+less the gaps (and on M7 the columns), where two obstruction rectangles
+overlap, or where an M7 column is obstructed. It ran on a copy of the
+release 1.1 build (``make flow-lef FLOW_CORES=2``, with the ECO's GDS passed
+to make with ``-o``, because the fresh checkout is newer than the copied
+results):
+
+.. code-block:: text
+
+   18 of 18 M7 columns open
+   M4: 135 signal and 0 supply pin shapes, 0 covered by an obstruction, 0 with an obstruction inside the 0.072 um gap
+   M4: obstruction 30095.181 um2 in 138 rectangles, 30095.181 um2 outside the pin gaps, 0 overlaps
+   M5: 122 signal and 0 supply pin shapes, 0 covered by an obstruction, 0 with an obstruction inside the 0.072 um gap
+   M5: obstruction 30095.521 um2 in 125 rectangles, 30095.521 um2 outside the pin gaps, 0 overlaps
+   M7: 0 signal and 34 supply pin shapes, 0 covered by an obstruction, 0 with an obstruction inside the 0.072 um gap
+   M7: obstruction 18128.142 um2 in 87 rectangles, 18128.142 um2 outside the pin gaps and columns, 0 overlaps
+   257 signal and 34 supply pin shapes, 0 covered by an obstruction on their layer, 0 with an obstruction inside the spacing gap
+   PASS: hand-off LEF check, written to .../build/flow/handoff/qrx.lef
+
+Three scratch copies of the script failed with exit code 1 and left no
+``qrx.lef``. The first checked the release 1.1 LEF itself, the second cut
+only around the supply pins, as before, and the third took the gap from the
+pin's own width (0.024 um on M4 and M5). The first two printed the same M4,
+M5 and failure lines, shown here with the M7 line of the release 1.1 LEF.
+The copy without the cut gave 87 M7 rectangles of the same area instead.
+
+.. code-block:: text
+
+   M4: 135 signal and 0 supply pin shapes, 135 covered by an obstruction, 0 with an obstruction inside the 0.072 um gap
+   M4: obstruction 30098.719 um2 in 1 rectangles, 30095.181 um2 outside the pin gaps, 0 overlaps
+   M5: 122 signal and 0 supply pin shapes, 122 covered by an obstruction, 0 with an obstruction inside the 0.072 um gap
+   M5: obstruction 30098.719 um2 in 1 rectangles, 30095.521 um2 outside the pin gaps, 0 overlaps
+   M7: obstruction 18128.142 um2 in 121 rectangles, 18128.142 um2 outside the pin gaps and columns, 0 overlaps
+   hand-off LEF check failed: the M4 obstruction does not cover exactly the die outside its pin gaps, the M5 obstruction does not cover exactly the die outside its pin gaps, 257 pin shapes covered by an obstruction, the first: ahb_haddr[0] on M5 at 10.320 135.996
+
+.. code-block:: text
+
+   M4: 135 signal and 0 supply pin shapes, 0 covered by an obstruction, 135 with an obstruction inside the 0.072 um gap
+   M4: obstruction 30097.669 um2 in 138 rectangles, 30095.181 um2 outside the pin gaps, 0 overlaps
+   M5: 122 signal and 0 supply pin shapes, 0 covered by an obstruction, 122 with an obstruction inside the 0.072 um gap
+   hand-off LEF check failed: the M4 obstruction does not cover exactly the die outside its pin gaps, the M5 obstruction does not cover exactly the die outside its pin gaps, 257 pin shapes with an obstruction inside their gap, the first: ahb_haddr[0] on M5 at 10.320 135.996
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 LEF
+     - this run
+   * - M4 signal pins covered by an obstruction
+     - 135 of 135
+     - 0 of 135
+   * - M5 signal pins covered by an obstruction
+     - 122 of 122
+     - 0 of 122
+   * - M7 supply pin shapes covered by an obstruction
+     - 0 of 34
+     - 0 of 34
+   * - M4 obstruction
+     - 1 rectangle, 30,098.719 um²
+     - 138 rectangles, 30,095.181 um²
+   * - M5 obstruction
+     - 1 rectangle, 30,098.719 um²
+     - 125 rectangles, 30,095.521 um²
+   * - M7 obstruction
+     - 121 rectangles, 18,128.142 um²
+     - 87 rectangles, 18,128.142 um²
+
+The pins and the other layers of the LEF are unchanged, and OpenROAD reads
+it without a warning. The M7 obstruction covers the same area in fewer
+rectangles, because the horizontal cut joins the strips below and above the
+two straps of a stretch. ``make handoff`` then passed on the same layout
+with the new LEF, in about 11 minutes on two cores, and the view comparison
+gave the same margins as the release run (1.61 ps to 21.08 ps).
+
+A scratch top level, not kept in the repository, placed the block 20 um
+inside a larger die and routed a net from a top-level pin to each of the
+257 signal pins with OpenROAD's router on M2 to M9. Both the release 1.1 LEF
+and the new one routed with no violation, so that router accepts a pin inside
+an obstruction and cannot tell the two apart. The cut matters to a router or
+a DRC deck that spaces wires from an obstruction as from metal of its width.
+No other router has read either LEF, and no sign-off check was run, since
+the layout did not change.

@@ -273,7 +273,9 @@ unmapped.
      - 0
      - [0] ``IRQ_EN``; [8] ``ABANDON`` (write 1, reads 0); [9]
        ``CLEAR`` (write 1 clears ``SHOT_IGNORED``, ``SHOT_REFUSED`` and
-       the status flags, reads 0)
+       the status flags, reads 0); [19:16] ``TONE_MASK``, bit ``t`` 1
+       masks the results of tone ``t`` (present from release 1.3, reserved
+       in release 1.2; with ``TONES`` = 3 bit 19 is reserved)
    * - 0x008
      - ``STATUS``
      - RO, core
@@ -356,6 +358,20 @@ core is ready. Every other register answers without wait states.
 Where requests meet
 -------------------
 
+``CTRL.TONE_MASK`` is a setting like the others. It is taken from the last
+completed register copy at the edge that accepts a shot and stays with that
+window until its result edge ``e+13``, whatever later copies bring. A
+calibration does not latch it, so a mask written during a calibration
+applies from the next accepted shot. For a window accepted while bit ``t``
+is 1, ``res_valid[t]`` stays 0 at the result edge, and ``res_state[t]`` and
+the tone's field of ``res_integral`` hold the previous result. Everything
+else goes on for a masked tone: its window is integrated, a calibration
+shot adds to its statistics, its kernel is solved, and ``THRESH``,
+``KSTAT`` and ``irq`` behave as without the mask. ``hresetn`` returns the
+mask to 0, so a tone that software had masked gives results again from the
+first window that takes the copy of the reset values. A feedline with fewer
+qubits than tones masks the unused tones in this way.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -391,6 +407,25 @@ Where requests meet
      - no effect on the solve
    * - ``IRQ`` write of 1 in the cycle in which a solve ends
      - the solve's set wins, and ``IRQ.KERNEL`` stays 1
+   * - register copy that changes ``TONE_MASK`` completing at the edge that
+       accepts a shot
+     - the window takes the new copy, its mask and its settings together.
+       The edge at which a copy completes is not seen at the ports, so a
+       window accepted while a copy may arrive takes either the old or the
+       new copy whole, and no window takes an older copy than the window
+       before it
+   * - copy that changes ``TONE_MASK`` completing between the acceptance of
+       a window and its result edge
+     - the window keeps the mask of its acceptance (up to three windows are
+       in flight at ``W`` = 1); the new mask applies from the next accepted
+       shot
+   * - ``hresetn`` while ``TONE_MASK`` is set
+     - ``TONE_MASK`` reads 0 at once; windows accepted before the copy of
+       the reset values arrives keep their mask, later ones give results
+       for every tone
+   * - ``rst_n`` while ``TONE_MASK`` is set
+     - the register file keeps the mask, and the first copy after the core
+       reset carries it, so the tones stay masked
 
 Resets
 ------

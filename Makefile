@@ -8,6 +8,7 @@ PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 all: ci
 
 include mk/checks.mk
+include mk/eco.mk
 
 # landing checks
 ci: function units place check-floorplan equivalence-placed early

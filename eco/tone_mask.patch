@@ -82,6 +82,316 @@ index c088527..a639e36 100644
      function void count_ignored();
        if (ignored_count < 65535)
          ignored_count++;
+diff --git a/rtl/qrx.sv b/rtl/qrx.sv
+index 71736e8..40967d6 100644
+--- a/rtl/qrx.sv
++++ b/rtl/qrx.sv
+@@ -44,6 +44,7 @@ module qrx #(
+   logic [5*TONES-1:0]    set_scale;
+   logic [6:0]            set_win_m1;
+   logic [4:0]            set_shots_log2;
++  logic [TONES-1:0]      set_mask;
+   logic                  copy_request;
+   logic                  abandon_request;
+   logic                  clear_request;
+@@ -61,6 +62,7 @@ module qrx #(
+   logic [5*TONES-1:0]    cfg_scale;
+   logic [6:0]            cfg_win_m1;
+   logic [4:0]            cfg_shots_log2;
++  logic [TONES-1:0]      cfg_mask;
+   logic                  cfg_abandon;
+   logic                  cfg_clear;
+   logic                  st_cal_active;
+@@ -118,6 +120,7 @@ module qrx #(
+     .set_scale       (set_scale),
+     .set_win_m1      (set_win_m1),
+     .set_shots_log2  (set_shots_log2),
++    .set_mask        (set_mask),
+     .copy_request    (copy_request),
+     .abandon_request (abandon_request),
+     .clear_request   (clear_request),
+@@ -143,6 +146,7 @@ module qrx #(
+     .set_scale          (set_scale),
+     .set_win_m1         (set_win_m1),
+     .set_shots_log2     (set_shots_log2),
++    .set_mask           (set_mask),
+     .copy_request       (copy_request),
+     .abandon_request    (abandon_request),
+     .clear_request      (clear_request),
+@@ -159,6 +163,7 @@ module qrx #(
+     .cfg_scale          (cfg_scale),
+     .cfg_win_m1         (cfg_win_m1),
+     .cfg_shots_log2     (cfg_shots_log2),
++    .cfg_mask           (cfg_mask),
+     .cfg_abandon        (cfg_abandon),
+     .cfg_clear          (cfg_clear),
+     .st_cal_active      (st_cal_active),
+@@ -197,6 +202,7 @@ module qrx #(
+     .cfg_scale          (cfg_scale),
+     .cfg_win_m1         (cfg_win_m1),
+     .cfg_shots_log2     (cfg_shots_log2),
++    .cfg_mask           (cfg_mask),
+     .cfg_abandon        (cfg_abandon),
+     .cfg_clear          (cfg_clear),
+     .st_cal_active      (st_cal_active),
+diff --git a/rtl/qrx_ahb_regs.sv b/rtl/qrx_ahb_regs.sv
+index 61d6824..39b5cdc 100644
+--- a/rtl/qrx_ahb_regs.sv
++++ b/rtl/qrx_ahb_regs.sv
+@@ -21,6 +21,7 @@ module qrx_ahb_regs #(
+   output logic [5*TONES-1:0]  set_scale,
+   output logic [6:0]          set_win_m1,
+   output logic [4:0]          set_shots_log2,
++  output logic [TONES-1:0]    set_mask,
+   output logic                copy_request,
+   output logic                abandon_request,
+   output logic                clear_request,
+@@ -88,6 +89,7 @@ module qrx_ahb_regs #(
+   logic             irq_kernel;
+   logic [6:0]       win_m1;
+   logic [4:0]       shots_log2;
++  logic [TONES-1:0] tone_mask;
+   logic [4:0]       shots_written;
+   logic [31:0]      local_data;
+ 
+@@ -227,11 +229,14 @@ module qrx_ahb_regs #(
+   always_ff @(posedge hclk) begin
+     if (h_rst) begin
+       irq_enable <= 1'b0;
++      tone_mask <= '0;
+       win_m1 <= 7'h7f;
+       shots_log2 <= 5'd1;
+     end else begin
+-      if (ctrl_write)
++      if (ctrl_write) begin
+         irq_enable <= ahb_hwdata[0];
++        tone_mask <= ahb_hwdata[16 +: TONES];
++      end
+       if (cal_write) begin
+         win_m1 <= ahb_hwdata[6:0];
+         shots_log2 <= shots_written;
+@@ -301,6 +306,7 @@ module qrx_ahb_regs #(
+ 
+   assign set_win_m1 = win_m1;
+   assign set_shots_log2 = shots_log2;
++  assign set_mask = tone_mask;
+ 
+   // read data
+   always_comb begin
+@@ -319,7 +325,7 @@ module qrx_ahb_regs #(
+     end else begin
+       case (dp_offset)
+         ID_OFFSET: local_data = ID_VALUE;
+-        CTRL_OFFSET: local_data = {31'd0, irq_enable};
++        CTRL_OFFSET: local_data = {12'd0, 4'(tone_mask), 15'd0, irq_enable};
+         IRQ_OFFSET: local_data = {31'd0, irq_kernel};
+         CAL_OFFSET: local_data = {19'd0, shots_log2, 1'b0, win_m1};
+         default: local_data = 32'd0;
+diff --git a/rtl/qrx_core.sv b/rtl/qrx_core.sv
+index 6e5d9e8..408a754 100644
+--- a/rtl/qrx_core.sv
++++ b/rtl/qrx_core.sv
+@@ -14,6 +14,7 @@ module qrx_core #(
+   input  logic [5*TONES-1:0]  cfg_scale,
+   input  logic [6:0]          cfg_win_m1,
+   input  logic [4:0]          cfg_shots_log2,
++  input  logic [TONES-1:0]    cfg_mask,
+   input  logic                cfg_abandon,
+   input  logic                cfg_clear,
+   input  logic [11:0]         sample0,
+@@ -68,6 +69,7 @@ module qrx_core #(
+   logic                tag_half;
+   logic                tag_valid;
+   logic                tag_swap;
++  logic [TONES-1:0]    tag_mask;
+   logic [TONES-1:0]    kernel_seq;
+ 
+   qrx_window_ctrl #(.TONES(TONES)) u_window_ctrl (
+@@ -82,6 +84,7 @@ module qrx_core #(
+     .cfg_scale          (cfg_scale),
+     .cfg_win_m1         (cfg_win_m1),
+     .cfg_shots_log2     (cfg_shots_log2),
++    .cfg_mask           (cfg_mask),
+     .cfg_abandon        (cfg_abandon),
+     .cfg_clear          (cfg_clear),
+     .kernel_seq         (kernel_seq),
+@@ -106,6 +109,7 @@ module qrx_core #(
+     .tag_half           (tag_half),
+     .tag_valid          (tag_valid),
+     .tag_swap           (tag_swap),
++    .tag_mask           (tag_mask),
+     .st_cal_active      (st_cal_active),
+     .st_solving         (st_solving),
+     .st_ignored         (st_ignored),
+@@ -149,6 +153,7 @@ module qrx_core #(
+       .tag_half         (tag_half),
+       .tag_valid        (tag_valid),
+       .tag_swap         (tag_swap),
++      .tag_mask         (tag_mask[t]),
+       .res_valid        (res_valid[t]),
+       .res_state        (res_state[t]),
+       .res_integral     (res_integral[24*t +: 24]),
+diff --git a/rtl/qrx_core_link.sv b/rtl/qrx_core_link.sv
+index f268af0..f2955f0 100644
+--- a/rtl/qrx_core_link.sv
++++ b/rtl/qrx_core_link.sv
+@@ -12,6 +12,7 @@ module qrx_core_link #(
+   input  logic [5*TONES-1:0]  set_scale,
+   input  logic [6:0]          set_win_m1,
+   input  logic [4:0]          set_shots_log2,
++  input  logic [TONES-1:0]    set_mask,
+   input  logic                copy_request,
+   input  logic                abandon_request,
+   input  logic                clear_request,
+@@ -29,6 +30,7 @@ module qrx_core_link #(
+   output logic [5*TONES-1:0]  cfg_scale,
+   output logic [6:0]          cfg_win_m1,
+   output logic [4:0]          cfg_shots_log2,
++  output logic [TONES-1:0]    cfg_mask,
+   output logic                cfg_abandon,
+   output logic                cfg_clear,
+   input  logic                st_cal_active,
+@@ -59,6 +61,7 @@ module qrx_core_link #(
+   logic                copy_launch;
+   logic                copy_hold_clk;
+   logic [SETTINGS-1:0] copy_hold;
++  logic [TONES-1:0]    mask_hold;
+   logic                abandon_hold;
+   logic                clear_hold;
+   logic                read_req;
+@@ -153,6 +156,7 @@ module qrx_core_link #(
+ 
+   always_ff @(posedge copy_hold_clk) begin
+     copy_hold <= {set_freq, set_phase, set_scale, set_win_m1, set_shots_log2};
++    mask_hold <= set_mask;
+     abandon_hold <= abandon_pending;
+     clear_hold <= clear_pending;
+   end
+@@ -176,6 +180,7 @@ module qrx_core_link #(
+ 
+   always_ff @(posedge cfg_clk) begin
+     {cfg_freq, cfg_phase, cfg_scale, cfg_win_m1, cfg_shots_log2} <= copy_hold;
++    cfg_mask <= mask_hold;
+   end
+ 
+   always_ff @(posedge clk_smp) begin
+diff --git a/rtl/qrx_integrator.sv b/rtl/qrx_integrator.sv
+index a49b964..d67de38 100644
+--- a/rtl/qrx_integrator.sv
++++ b/rtl/qrx_integrator.sv
+@@ -14,6 +14,7 @@ module qrx_integrator (
+   input  logic               tag_half,
+   input  logic               tag_valid,
+   input  logic               tag_swap,
++  input  logic               tag_mask,
+   input  logic signed [15:0] box_i,
+   input  logic signed [15:0] box_q,
+   output logic               kr_en,
+@@ -239,12 +240,14 @@ module qrx_integrator (
+ 
+   logic result_clk;
+   logic result_load;
++  logic result_take;
+ 
+   assign result_load = stage[6] && window_last;
++  assign result_take = result_load && !tag_mask;
+ 
+   qrx_clock_gate u_result_gate (
+     .clk         (clk_smp),
+-    .enable      (result_load | smp_rst),
++    .enable      (result_take | smp_rst),
+     .test_enable (scan_en),
+     .gated_clk   (result_clk)
+   );
+@@ -264,7 +267,7 @@ module qrx_integrator (
+     if (smp_rst) begin
+       res_valid <= 1'b0;
+     end else begin
+-      res_valid <= result_load;
++      res_valid <= result_take;
+     end
+   end
+ 
+diff --git a/rtl/qrx_tone.sv b/rtl/qrx_tone.sv
+index b88d8bd..3b620bf 100644
+--- a/rtl/qrx_tone.sv
++++ b/rtl/qrx_tone.sv
+@@ -29,6 +29,7 @@ module qrx_tone (
+   input  logic        tag_half,
+   input  logic        tag_valid,
+   input  logic        tag_swap,
++  input  logic        tag_mask,
+   output logic        res_valid,
+   output logic        res_state,
+   output logic [23:0] res_integral,
+@@ -111,6 +112,7 @@ module qrx_tone (
+     .tag_half         (tag_half),
+     .tag_valid        (tag_valid),
+     .tag_swap         (tag_swap),
++    .tag_mask         (tag_mask),
+     .box_i            (box_i),
+     .box_q            (box_q),
+     .kr_en            (kr_en),
+diff --git a/rtl/qrx_window_ctrl.sv b/rtl/qrx_window_ctrl.sv
+index 9fc0f2c..d206ead 100644
+--- a/rtl/qrx_window_ctrl.sv
++++ b/rtl/qrx_window_ctrl.sv
+@@ -12,6 +12,7 @@ module qrx_window_ctrl #(
+   input  logic [5*TONES-1:0]  cfg_scale,
+   input  logic [6:0]          cfg_win_m1,
+   input  logic [4:0]          cfg_shots_log2,
++  input  logic [TONES-1:0]    cfg_mask,
+   input  logic                cfg_abandon,
+   input  logic                cfg_clear,
+   input  logic [TONES-1:0]    kernel_seq,
+@@ -36,6 +37,7 @@ module qrx_window_ctrl #(
+   output logic                tag_half,
+   output logic                tag_valid,
+   output logic                tag_swap,
++  output logic [TONES-1:0]    tag_mask,
+   output logic                st_cal_active,
+   output logic                st_solving,
+   output logic                st_ignored,
+@@ -212,6 +214,7 @@ module qrx_window_ctrl #(
+   logic window_first;
+   logic window_final;
+   logic window_swap;
++  logic [TONES-1:0] window_mask;
+ 
+   always_ff @(posedge clk_smp) begin
+     if (accept) begin
+@@ -220,6 +223,7 @@ module qrx_window_ctrl #(
+       window_first <= first_shot;
+       window_final <= final_shot;
+       window_swap  <= swap_pending;
++      window_mask  <= cfg_mask;
+     end
+   end
+ 
+@@ -238,6 +242,7 @@ module qrx_window_ctrl #(
+   logic       sample_half;
+   logic       sample_valid;
+   logic       sample_swap;
++  logic [TONES-1:0] sample_mask;
+ 
+   assign sample_start   = window_open && period_count == 11'd8;
+   assign bin_end        = sample_active && sample_pair == 4'hf;
+@@ -271,6 +276,7 @@ module qrx_window_ctrl #(
+       sample_half   <= live_half;
+       sample_valid  <= kernel_loaded;
+       sample_swap   <= window_swap;
++      sample_mask   <= window_mask;
+     end
+   end
+ 
+@@ -315,6 +321,7 @@ module qrx_window_ctrl #(
+     tag_half         <= sample_half;
+     tag_valid        <= sample_valid;
+     tag_swap         <= sample_swap;
++    tag_mask         <= sample_mask;
+   end
+ 
+   // status and shot counts
 diff --git a/tb/qrx_tb.sv b/tb/qrx_tb.sv
 index 35798be..90679be 100644
 --- a/tb/qrx_tb.sv
@@ -589,3 +899,203 @@ index 8d3e7fa..e9928b3 100644
        due_edge = 0;
        optional = 1'b0;
        state_old = '0;
+diff --git a/tests/unit/front/qrx_front_tb.sv b/tests/unit/front/qrx_front_tb.sv
+index e4896e5..1210a80 100644
+--- a/tests/unit/front/qrx_front_tb.sv
++++ b/tests/unit/front/qrx_front_tb.sv
+@@ -18,6 +18,7 @@ module qrx_front_tb;
+   logic [5*TONES-1:0]  cfg_scale = '0;
+   logic [6:0]          cfg_win_m1 = 7'd127;
+   logic [4:0]          cfg_shots_log2 = 5'd1;
++  logic [TONES-1:0]    cfg_mask = '0;
+   logic                cfg_abandon = 1'b0;
+   logic                cfg_clear = 1'b0;
+   logic [11:0]         sample0 = '0;
+diff --git a/tests/unit/top/files.f b/tests/unit/top/files.f
+index 483522e..faa9e47 100644
+--- a/tests/unit/top/files.f
++++ b/tests/unit/top/files.f
+@@ -9,3 +9,4 @@ tests/unit/top/cells/AO22x2_ASAP7_75t_R.sv
+ tests/unit/top/cells/DFFASRHQNx1_ASAP7_75t_R.sv
+ tests/unit/top/cells/ICGx1_ASAP7_75t_R.sv
+ tests/unit/top/top_tb.sv
++tests/unit/top/top3_tb.sv
+diff --git a/tests/unit/top/top3_tb.sv b/tests/unit/top/top3_tb.sv
+new file mode 100644
+index 0000000..6ff60ff
+--- /dev/null
++++ b/tests/unit/top/top3_tb.sv
+@@ -0,0 +1,7 @@
++module top3_tb;
++
++  top_tb #(
++    .TONES (3)
++  ) u_bench ();
++
++endmodule
+diff --git a/tests/unit/top/top_tb.sv b/tests/unit/top/top_tb.sv
+index b25cd59..aa7d698 100644
+--- a/tests/unit/top/top_tb.sv
++++ b/tests/unit/top/top_tb.sv
+@@ -51,6 +51,7 @@ module top_tb;
+   logic [5*TONES-1:0] set_scale;
+   logic [6:0] set_win_m1;
+   logic [4:0] set_shots_log2;
++  logic [TONES-1:0] set_mask;
+   logic copy_request;
+   logic abandon_request;
+   logic clear_request;
+@@ -68,6 +69,7 @@ module top_tb;
+   logic [5*TONES-1:0] cfg_scale;
+   logic [6:0] cfg_win_m1;
+   logic [4:0] cfg_shots_log2;
++  logic [TONES-1:0] cfg_mask;
+   logic cfg_abandon;
+   logic cfg_clear;
+ 
+@@ -139,6 +141,7 @@ module top_tb;
+     .set_scale       (set_scale),
+     .set_win_m1      (set_win_m1),
+     .set_shots_log2  (set_shots_log2),
++    .set_mask        (set_mask),
+     .copy_request    (copy_request),
+     .abandon_request (abandon_request),
+     .clear_request   (clear_request),
+@@ -164,6 +167,7 @@ module top_tb;
+     .set_scale          (set_scale),
+     .set_win_m1         (set_win_m1),
+     .set_shots_log2     (set_shots_log2),
++    .set_mask           (set_mask),
+     .copy_request       (copy_request),
+     .abandon_request    (abandon_request),
+     .clear_request      (clear_request),
+@@ -180,6 +184,7 @@ module top_tb;
+     .cfg_scale          (cfg_scale),
+     .cfg_win_m1         (cfg_win_m1),
+     .cfg_shots_log2     (cfg_shots_log2),
++    .cfg_mask           (cfg_mask),
+     .cfg_abandon        (cfg_abandon),
+     .cfg_clear          (cfg_clear),
+     .st_cal_active      (st_cal_active),
+@@ -292,7 +297,7 @@ module top_tb;
+ 
+   // The holding register of a copy must stay put from launch until the
+   // acknowledge is back in hclk.
+-  logic [64*TONES+5*TONES+11:0] hold_launched;
++  logic [64*TONES+6*TONES+11:0] hold_launched;
+   logic launched = 1'b0;
+ 
+   always @(posedge root_hclk) begin
+@@ -302,15 +307,16 @@ module top_tb;
+ 
+   always @(negedge root_hclk) begin
+     if (launched) begin
+-      hold_launched = u_core_link.copy_hold;
++      hold_launched = {u_core_link.copy_hold, u_core_link.mask_hold};
+       launched = 1'b0;
+-    end else if (checking && (u_core_link.copy_req || u_core_link.copy_ack_sync) && hold_launched != u_core_link.copy_hold) begin
++    end else if (checking && (u_core_link.copy_req || u_core_link.copy_ack_sync)
++               && hold_launched != {u_core_link.copy_hold, u_core_link.mask_hold}) begin
+       fail("copy holding register changed during a handshake");
+     end
+   end
+ 
+   always @(negedge root_smp) begin
+-    if (checking && u_core_link.copy_ack && !smp_rst && {cfg_freq, cfg_phase, cfg_scale, cfg_win_m1, cfg_shots_log2} != hold_launched)
++    if (checking && u_core_link.copy_ack && !smp_rst && {cfg_freq, cfg_phase, cfg_scale, cfg_win_m1, cfg_shots_log2, cfg_mask} != hold_launched)
+       fail("settings differ from the launched copy");
+   end
+ 
+@@ -424,6 +430,8 @@ module top_tb;
+     run_queue();
+     if (queue[0].error != expect_error)
+       fail($sformatf("write %03h: response %0d, expected %0d", addr, queue[0].error, expect_error));
++    if (addr == CTRL_ADDR && !expect_error)
++      model_mask = value[16 +: TONES];
+   endtask
+ 
+   task automatic read_reg(input logic [11:0] addr, output logic [31:0] value, output logic error, output int waits);
+@@ -465,6 +473,7 @@ module top_tb;
+   logic [6:0] model_win_m1;
+   logic [4:0] model_shots_log2;
+   logic model_irq_enable;
++  logic [TONES-1:0] model_mask;
+ 
+   task automatic model_reset();
+     for (int t = 0; t < TONES; t++) begin
+@@ -475,6 +484,7 @@ module top_tb;
+     model_win_m1 = 7'h7f;
+     model_shots_log2 = 5'd1;
+     model_irq_enable = 1'b0;
++    model_mask = '0;
+   endtask
+ 
+   task automatic wait_smp(input int cycles);
+@@ -515,11 +525,13 @@ module top_tb;
+       fail("cfg_win_m1");
+     if (cfg_shots_log2 !== model_shots_log2)
+       fail($sformatf("cfg_shots_log2 %0d, expected %0d", cfg_shots_log2, model_shots_log2));
++    if (cfg_mask !== model_mask)
++      fail($sformatf("cfg_mask %b, expected %b", cfg_mask, model_mask));
+   endtask
+ 
+   task automatic check_registers();
+     expect_read(ID_ADDR, {16'h5152, 12'h000, 4'(TONES)});
+-    expect_read(CTRL_ADDR, {31'd0, model_irq_enable});
++    expect_read(CTRL_ADDR, {12'd0, 4'(model_mask), 15'd0, model_irq_enable});
+     expect_read(CAL_ADDR, {19'd0, model_shots_log2, 1'b0, model_win_m1});
+     for (int t = 0; t < TONES; t++) begin
+       expect_read(tone_addr(t, 'h0), model_freq[t]);
+@@ -537,6 +549,7 @@ module top_tb;
+       write_reg(tone_addr(t, 'h4), model_phase[t]);
+       write_reg(tone_addr(t, 'h8), {27'($urandom()), model_scale[t]});
+     end
++    write_reg(CTRL_ADDR, {12'($urandom()), 4'($urandom()), 15'd0, model_irq_enable});
+     model_win_m1 = 7'(seed);
+     write_reg(CAL_ADDR, {19'h7ffff, 5'd9, 1'b1, model_win_m1});
+     model_shots_log2 = 5'd9;
+@@ -610,7 +623,7 @@ module top_tb;
+     // reserved bits and clamping
+     write_reg(CTRL_ADDR, 32'hffff_fcff);
+     model_irq_enable = 1'b1;
+-    expect_read(CTRL_ADDR, 32'h1);
++    expect_read(CTRL_ADDR, {12'd0, 4'(model_mask), 15'd0, 1'b1});
+     write_reg(CAL_ADDR, 32'h0000_0055);
+     model_win_m1 = 7'h55;
+     model_shots_log2 = 5'd1;
+@@ -756,7 +769,7 @@ module top_tb;
+     check_copy();
+     if (abandon_count != abandons + 1 || clear_count != clears + 1)
+       fail("CLEAR not carried by one copy");
+-    expect_read(CTRL_ADDR, 32'h1);
++    expect_read(CTRL_ADDR, {12'd0, 4'(model_mask), 15'd0, 1'b1});
+     write_reg(CTRL_ADDR, 32'h0000_0300);
+     model_irq_enable = 1'b0;
+     check_copy();
+@@ -925,6 +938,18 @@ module top_tb;
+   endtask
+ 
+   // hclk reset at each cycle of a copy and of a core read
++  // every mask value, with random bits elsewhere, read back and copied
++  task automatic test_mask();
++    logic [31:0] value;
++    $display("test: tone mask");
++    for (int mask = 0; mask < 16; mask++) begin
++      value = ($urandom() & 32'hfff0_fcfe) | (32'(mask) << 16) | 32'(model_irq_enable);
++      write_reg(CTRL_ADDR, value);
++      check_registers();
++      check_copy();
++    end
++  endtask
++
+   task automatic test_hclk_reset();
+     int abandons;
+     logic [31:0] value;
+@@ -1168,6 +1193,7 @@ module top_tb;
+     test_core_reset_in_read();
+     test_status_bounds();
+     test_core_reset_in_copy();
++    test_mask();
+     test_hclk_reset();
+     test_first_cycle();
+     test_ready_needs_copy();

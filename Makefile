@@ -11,7 +11,7 @@ include mk/checks.mk
 include mk/eco.mk
 
 # landing checks
-ci: function units place check-floorplan equivalence-placed early
+ci: function units eco-function eco-units place check-floorplan equivalence-placed early
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench

@@ -200,3 +200,11 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 8,994
+   * - `Metal-only change of release 1.3 <metal_eco.rst>`_, function on the patched RTL
+     - RTL bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -8,9 +8,10 @@ PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 all: ci
 
 include mk/checks.mk
+include mk/eco.mk
 
 # landing checks
-ci: function units place check-floorplan equivalence-placed early
+ci: function units eco-function eco-units place check-floorplan equivalence-placed early
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench

@@ -208,3 +208,11 @@ placement, and all figures rest on the typical-only memory views.
      - 
      - 
      - 
+   * - `Metal-only change of release 1.3 <metal_eco.rst>`_, function on the patched RTL
+     - RTL bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

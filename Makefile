@@ -8,9 +8,10 @@ PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 all: ci
 
 include mk/checks.mk
+include mk/eco.mk
 
 # landing checks
-ci: function units place check-floorplan equivalence-placed early
+ci: function units eco-function eco-units place check-floorplan equivalence-placed early
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -61,7 +62,7 @@ MASK_SIGNOFF_OUT := build/signoff/qrx_mask
 MASK_CHECK_DIR := build/checks/mask
 
 .PHONY: signoff-mask
-signoff-mask: flow-mask
+signoff-mask: flow-mask eco-tree
 	signoff run $(MASK_CONFIG) --out $(MASK_SIGNOFF_OUT); status=$$?; \
 	  $(MAKE) checks CHECK_RESULTS=$(MASK_RESULTS) SIGNOFF_OUT=$(MASK_SIGNOFF_OUT) CHECK_DIR=$(MASK_CHECK_DIR) \
 	    CROSSING_DOC=$(MASK_CHECK_DIR)/crossing_report.rst || status=1; exit $$status

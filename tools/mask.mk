@@ -2,7 +2,7 @@
 # MASK_CORES threads. The base stays at FLOW_CORES, the count its DEF hash is recorded with.
 MASK_RESULTS := $(FLOW_WORK)/results/asap7/qrx/mask
 MASK_CORES   ?= 4
-MASK_CHANGES ?= build/eco/changes.txt
+MASK_CHANGES ?= build/eco/changes/changes.txt
 BASE_DEF     := build/flow/results/asap7/qrx/eco/6_final.def
 BASE_RECORD  := tools/base_layout.txt
 BASE_LOGS    := $(FLOW_WORK)/logs/asap7/qrx/base $(FLOW_WORK)/logs/asap7/qrx/eco

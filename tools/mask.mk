@@ -3,7 +3,7 @@
 MASK_RESULTS := $(FLOW_WORK)/results/asap7/qrx/mask
 MASK_CORES   ?= 4
 MASK_CHANGES ?= build/eco/changes/changes.txt
-BASE_DEF     := build/flow/results/asap7/qrx/eco/6_final.def
+BASE_DEF     := $(patsubst $(QRX_ROOT)/%,%,$(ECO_RESULTS))/6_final.def
 BASE_RECORD  := tools/base_layout.txt
 BASE_LOGS    := $(FLOW_WORK)/logs/asap7/qrx/base $(FLOW_WORK)/logs/asap7/qrx/eco
 
@@ -44,3 +44,11 @@ $(MASK_RESULTS)/6_final.gds: $(MASK_RESULTS)/6_1_fill.odb
 	$(MASK_ORFS) do-6_report do-gds
 
 flow-mask: $(MASK_RESULTS)/6_final.gds
+
+# a change that keeps the function, three spare buffers put in front of loads, for a trial of
+# the stage on a base with spare cells: make -f tools/flow.mk flow-mask MASK_CHANGES=$(TRIAL_CHANGES)
+TRIAL_CHANGES := build/eco/trial/spare_buffers.changes
+$(TRIAL_CHANGES): $(ECO_RESULTS)/6_final.gds tests/cases/mask_eco/spare_buffers.tcl
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MASK_DEF=$(BASE_DEF) MASK_TOP_LAYER=M5 MASK_CHANGES=$@ \
+	  laypnr -threads $(MASK_CORES) -exit tests/cases/mask_eco/spare_buffers.tcl

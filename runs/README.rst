@@ -216,3 +216,19 @@ placement, and all figures rest on the typical-only memory views.
      - 
      - 
      - 
+   * - `Metal-only change of release 1.3 <metal_eco.rst>`_, layout stage on the release 1.1 layout with a change that keeps the function
+     - layout sign-off pass (function, power and IR not run), ``make checks`` pass
+     - +0.053
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 8,994
+   * - `Metal-only change of release 1.3 <metal_eco.rst>`_, layout stage on a release 1.2 candidate with three spare buffers
+     - layout sign-off pass (function, equivalence, power and IR not run)
+     - +0.032
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 9,153

@@ -254,4 +254,193 @@ cycles after the solve before it reads, as the older runs do, and the release
 1.2 testbench is left as it is.
 
 Gate-level simulation, equivalence and the layout of the change are not part of
-this record.
+this section.
+
+Layout stage
+------------
+
+The change is applied to the routed base by ``make -f tools/flow.mk flow-mask``,
+which writes the flow variant ``mask``. Before it reads the base, make compares
+the sha256 of the base's final DEF (``results/asap7/qrx/eco/6_final.def``), the
+thread count of the base flow and the tool versions with ``tools/base_layout.txt``.
+The stage then runs three sessions, each from DEF:
+
+#. The change list is applied with odb connect and disconnect, and each edit is
+   checked against the pin's net in the base. No cell is added, removed, moved,
+   resized or given another threshold, and fill is not touched. A net left with
+   no pin is removed. The touched nets lose their wire, and a touched net that
+   already has wire above the change's top layer stops the stage.
+#. In a scratch session every other net becomes a special net, with its wire held
+   as special shapes, so that the router cannot move it. The global and the
+   detailed router are both confined to M2 to M5, and a violation left by the
+   detailed router stops the stage.
+#. The routed entries of the touched nets are spliced into the edited DEF. The
+   session compares every layer with the base, stops if a layer outside M1 to M5
+   changed, extracts the parasitics and times every touched net in both modes.
+
+The flow's own final report and GDS steps then write the final DEF, netlist,
+parasitics and GDS. Timing repair, if needed, is a second change list of spare
+buffers and wire, given after the first in ``MASK_CHANGES``.
+
+Pins are on M1 and routing starts on M2, as in the base. The change runs from
+the AHB registers in the north-west to the result registers at the east pins,
+and M4 (horizontal) and M5 (vertical) reach across the die. M6 and M7 hold the
+clock trunks and the supply straps, and M7 also holds the SoC's reserved
+columns. The changed layers are therefore M1 to M5 with the cuts V1 to V4, and
+``[frozen]`` in ``signoff/qrx_mask.toml`` lists every layer from V5 up. The
+columns are routing obstructions of the database, which the final DEF no longer
+holds, so the stage refuses a top layer above M6.
+
+Trial on the release 1.1 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage was developed on the release 1.1 layout, which has no spare cells,
+with ``tests/cases/mask_eco/synthetic.changes``. That list keeps the function: it
+swaps the like inputs of six two-input gates, moves a load ahead of each of three
+buffers, moves the load of two tie nets to other tie nets and renames one tie net
+through ``create_net``. It holds 39 edits and touches 24 nets, of which one is
+left with no pin and removed. The stage took 37 s on four threads, and two runs
+gave the same final DEF. The detailed router had 8 spacing violations on M2
+after its first pass and none after the second.
+
+.. code-block:: text
+
+   change lists: 39 edits, 1 nets created, 24 nets touched
+   nets left without pins and removed: net3202
+   held nets: 64422, nets to route: 23
+   layers changed: M1, M2, M3, M4, M5, V1, V2, V3, V4
+
+.. list-table:: Wire of the 23 routed nets, after less before
+   :header-rows: 1
+
+   * - layer
+     - change
+   * - M2, M3
+     - -61.0 um, -83.5 um
+   * - M4, M5
+     - +63.6 um, +93.3 um
+   * - V1, V2, V3, V4
+     - -1, -41, +70, +135 vias
+
+The global router gave the new wire mostly to M4 and M5, so the change adds
+12.5 um of wire and 163 vias. The worst slack of a path through a touched net
+was 118.2 ps for setup in func at SS (``net1031``) and 12.0 ps for hold in func
+at FF (``u_core/_0572_``), 27.9 ps for that net in shift at FF.
+
+A layout sign-off of the trial (``signoff run`` with ``--only equiv,structure,
+frozen,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,
+clocks,electrical``, the synthesized release 1.1 netlist as reference) passed
+every check it ran. Setup slack was +53.3 ps in func at SS and hold slack
++5.0 ps at FF, as at release 1.1. ``make checks`` on the trial layout passed.
+
+.. code-block:: text
+
+   PASS  frozen       13 of 13 items passed, 152 s
+   PASS  equiv        6 of 6 items passed, 266 s
+   PASS  slack        42 of 42 items passed, 573 s
+   PASS  routing      5 of 5 items passed, 616 s
+   PASS  drc          3 of 3 items passed, 1183 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=24
+
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+Each check of the stage, and the frozen table, was seen failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - what failed
+   * - ``FLOW_CORES=4``
+     - ``base layout: FLOW_CORES is 4, recorded 8``
+   * - a record with one hex digit of the sha256 changed
+     - ``base layout: sha256 of build/flow/results/asap7/qrx/eco/6_final.def is 56eba17f...``
+   * - a copy of the base logs in which routing reports 4 threads
+     - ``base layout: the logs report 4 8 threads, recorded 8``
+   * - a load moved onto ``net3154``, which has wire on M6
+     - the stage: ``nets with wire above M5: net3154 (M6), net3154 (V5)``
+   * - a top layer of M7
+     - the stage: ``the change may route on M6 at most, not on M7``
+   * - a scratch copy of the stage that gives ``_1215_`` the RVT cell in place of
+       the LVT one
+     - ``fail base_layers: 2 changes: _1215_ (OR2x2_ASAP7_75t_L gone from 36.126
+       123.12 MY), _1215_ (OR2x2_ASAP7_75t_R new ...)``, ``cells_resized=1``
+   * - M1, V4 and M5 added to the frozen layers
+     - ``fail layer/M5: 17 changes``, ``fail layer/V4: 17 changes``,
+       ``fail layer/M1: 19 changes``
+
+With the top layer at M6, the list with ``net3154`` routed without violation and
+changed M6 and V5 as well.
+
+Trial on a release 1.2 candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage also ran on a release 1.2 candidate with spare cells (final DEF sha256
+``21235426...``, built at eight threads), with a record of its own in place of
+``tools/base_layout.txt``. The change list came from
+``tests/cases/mask_eco/spare_buffers.tcl``, which puts the smaller spare buffer
+of clusters ``spare_00_00``, ``spare_03_00`` and ``spare_06_00`` in front of one
+load within 8 um, so each buffer's input leaves its tie net
+(``spare_*_low``) and a new net ``eco_1`` to ``eco_3`` joins its output to the
+load. The 18 edits touched 9 nets, which routed without violation in 36 s. The
+change added 16.4 um of wire on M2 to M5 and 71 vias.
+
+.. list-table:: Touched nets driven by a cell, worst slack in the stage's session (ps)
+   :header-rows: 1
+
+   * - net
+     - func setup SS
+     - func hold FF
+     - shift setup SS
+     - shift hold FF
+   * - ``eco_1``
+     - 188.0
+     - 120.5
+     - 9006.3
+     - 120.5
+   * - ``eco_2``
+     - 455.2
+     - 87.2
+     - 8391.7
+     - 33.2
+   * - ``eco_3``
+     - 1127.2
+     - 87.5
+     - 9063.7
+     - 44.5
+   * - ``u_core/g_tone[0].u_tone/u_mix_c1/_0230_``
+     - 60.9
+     - 120.5
+     - 8879.2
+     - 120.5
+
+A layout sign-off of that trial (``--only frozen,placement,routing,drc,lvs,
+corners,parasitics,slack,clocks,electrical``) passed every check it ran, with
+``nets_rerouted=9`` and no cell added, removed, resized or moved. Setup slack was
++32.5 ps in func at SS and hold slack +4.8 ps at FF in both modes. The
+candidate's own sign-off figures were not at hand, so how much of the setup
+figure belongs to the base was not separated. The worst touched net has 60.9 ps
+in the stage's own timing.
+
+Not checked
+~~~~~~~~~~~
+
+The stage has not yet run on the final release 1.2 base with the change list of
+``TONE_MASK``, so the spare instances, layers and timing of the real change are
+not in this record. ``tools/base_layout.txt`` still holds the release 1.1 DEF.
+Only two builds of release 1.1 at eight threads were compared for the hash, and
+the base flow was not rebuilt here at another thread count. ``make signoff``
+from a clean clone, which rebuilds the base and runs both configurations, has not
+been run. Neither trial ran the function checks, ``power``, ``ir`` or
+``crossings`` of the change, and the trial on the candidate ran no equivalence.
+
+In the scratch session the global router reports no capacity taken by the held
+wires, so only the detailed router sees them. Both trials routed clean, but a
+crowded change may take longer to route than its global routes suggest. The kit
+has no antenna rules, so antennas of the new wires are not judged. A touched net
+whose wire already reaches M6 stops the stage rather than keeping its upper
+wire, and in the release 1.1 layout several window control nets reach M6 and M7.
+If the change taps one of them, either another tap is chosen or the top layer is
+raised to M6, and V5 and M6 leave the frozen layers.

@@ -60,9 +60,10 @@ signoff: flow-finish flow-lef
 MASK_CONFIG := signoff/qrx_mask.toml
 MASK_SIGNOFF_OUT := build/signoff/qrx_mask
 MASK_CHECK_DIR := build/checks/mask
+MASK_SYNTH := build/eco/synth/qrx.v
 
 .PHONY: signoff-mask
-signoff-mask: flow-mask eco-tree
+signoff-mask: flow-mask eco-tree $(MASK_SYNTH)
 	signoff run $(MASK_CONFIG) --out $(MASK_SIGNOFF_OUT); status=$$?; \
 	  $(MAKE) checks CHECK_RESULTS=$(MASK_RESULTS) SIGNOFF_OUT=$(MASK_SIGNOFF_OUT) CHECK_DIR=$(MASK_CHECK_DIR) \
 	    CROSSING_DOC=$(MASK_CHECK_DIR)/crossing_report.rst || status=1; exit $$status

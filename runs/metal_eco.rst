@@ -300,7 +300,9 @@ swaps the like inputs of six two-input gates, moves a load ahead of each of thre
 buffers, moves the load of two tie nets to other tie nets and renames one tie net
 through ``create_net``. It holds 39 edits and touches 24 nets, of which one is
 left with no pin and removed. The stage took 37 s on four threads, and two runs
-gave the same final DEF. The detailed router had 8 spacing violations on M2
+gave the same final DEF. Split into two lists, as a second round of repair would
+be given, the edits gave that DEF again, because every run starts from the base
+and applies the lists in order. The detailed router had 8 spacing violations on M2
 after its first pass and none after the second.
 
 .. code-block:: text

@@ -22,6 +22,10 @@ proc def_nets { path } {
     dict set entries $name [string range $body [lindex $match 0] [expr { $finish + 2 }]]
     set position [expr { $finish + 3 }]
   }
+  regexp {NETS (\d+) ;} [string range $text $start $header_end] - count
+  if { [dict size $entries] != $count } {
+    error "$path: [dict size $entries] net entries read of $count"
+  }
   return [list [string range $text 0 $header_end] $entries [string range $text $end end]]
 }
 

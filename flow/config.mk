@@ -52,9 +52,37 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY          = 0.58
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL   = $(QRX_HOOKS)/clock_unit.tcl
-export POST_GLOBAL_PLACE_TCL  = $(QRX_HOOKS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(QRX_HOOKS)/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL  = $(QRX_HOOKS)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(QRX_HOOKS)/placed.tcl
+
+# spare cells
+# One cluster at the centre of each cell of a 10 x 5 grid over the core, 21.7 x 26.4 um. Nine
+# columns left cells 20.4 um from the nearest cluster behind the kernel memories.
+# Each entry of the mix is kind, master, count and the tie of the inputs that the cluster
+# leaves unused (low, high, or none for the ties themselves). No MUX2 exists in the library,
+# so AO22 stands in for it. The hold buffers are delay cells, which the repair's DONT_USE
+# keeps out of its own choice for their weak drive. A spare is wired by hand onto a short
+# hop beside its load, where a delay cell pads more per cell than a buffer.
+export QRX_SPARE_COLUMNS      = 10
+export QRX_SPARE_ROWS         = 5
+export QRX_SPARE_REACH        = 18
+export QRX_SPARE_WIDTH        = 4.5
+export QRX_SPARE_MIX          = flop SDFHx1_ASAP7_75t_L 4 low \
+                                icg ICGx1_ASAP7_75t_L 1 low \
+                                nand NAND2x1_ASAP7_75t_L 2 low \
+                                nor NOR2x1_ASAP7_75t_L 2 high \
+                                aoi AOI22x1_ASAP7_75t_L 1 low \
+                                oai OAI22x1_ASAP7_75t_L 1 high \
+                                xor XOR2x1_ASAP7_75t_L 1 low \
+                                mux AO22x1_ASAP7_75t_L 2 low \
+                                inv INVx1_ASAP7_75t_L 2 low \
+                                buf BUFx2_ASAP7_75t_L 1 low \
+                                buf BUFx4_ASAP7_75t_L 1 low \
+                                hold HB2xp67_ASAP7_75t_R 1 low \
+                                hold HB4xp67_ASAP7_75t_R 1 low \
+                                tielo TIELOx1_ASAP7_75t_L 1 none \
+                                tiehi TIEHIx1_ASAP7_75t_L 1 none
 
 # clock tree
 export PRE_CTS_TCL            = $(QRX_HOOKS)/clock_tree.tcl
@@ -98,7 +126,8 @@ QRX_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(QRX_RESULTS)/2_1_floorplan.odb: $(QRX_HOOKS)/floorplan.tcl $(QRX_HOOKS)/scan_swap.tcl
 $(QRX_RESULTS)/2_4_floorplan_pdn.odb: $(QRX_HOOKS)/floorplan_def.tcl
 $(QRX_RESULTS)/3_3_place_gp.odb: $(QRX_HOOKS)/scan_stitch.tcl $(QRX_HOOKS)/scan_domains.tcl \
-  $(QRX_HOOKS)/clock_unit.tcl $(QRX_HOOKS)/clock_query.tcl
+  $(QRX_HOOKS)/clock_unit.tcl $(QRX_HOOKS)/clock_query.tcl $(QRX_HOOKS)/global_place_pre.tcl \
+  $(QRX_HOOKS)/global_place_post.tcl $(QRX_HOOKS)/spare_cells.tcl $(QRX_HOOKS)/spare_clocks.tcl
 $(QRX_RESULTS)/3_5_place_dp.odb: $(QRX_HOOKS)/placed.tcl
 $(QRX_RESULTS)/4_1_cts.odb: $(QRX_HOOKS)/clock_tree.tcl $(QRX_HOOKS)/clock_repair.tcl $(QRX_HOOKS)/clock_query.tcl \
   $(QRX_HOOKS)/modes.tcl

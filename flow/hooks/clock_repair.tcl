@@ -13,6 +13,13 @@ foreach iterm $::divider_clock_pins {
   [$iterm getInst] setDoNotTouch 1
 }
 
+# spare flops and gates are kept from here on, as the other spares are since they were placed
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 # The dividers are clocked about 250 ps ahead of the registers that follow them in their
 # scan chains, and hold repair pads no net that a kept cell drives. Their other loads
 # therefore move behind a buffer, whose output net can be padded.

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] spare_clocks.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]

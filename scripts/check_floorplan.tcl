@@ -9,7 +9,7 @@ set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/
 # flow settings
 set settings [dict create]
 set config [open $root/flow/config.mk]
-foreach line [split [read $config] \n] {
+foreach line [split [string map [list "\\\n" " "] [read $config]] \n] {
   if { [regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
     dict set settings $name $value
   }
@@ -379,6 +379,7 @@ foreach inst [$block getInsts] {
 }
 set chained 0
 set chain_faults {}
+set on_chain [dict create]
 set index 0
 set lengths {}
 foreach input [bits scan_in] output [bits scan_out] {
@@ -399,6 +400,7 @@ foreach input [bits scan_in] output [bits scan_out] {
     if { [llength $scan_pins] == 1 } {
       set flop [[lindex $scan_pins 0] getInst]
       dict set roots [clock_root $flop] 1
+      dict set on_chain [$flop getName] 1
       incr length
       set net [[$flop findITerm QN] getNet]
     } else {
@@ -428,6 +430,325 @@ foreach inst [$block getInsts] {
 }
 report [expr { [llength $plain] == 0 }] plain_flops \
   [with_faults "[llength $plain] scan-capable flops left out of the chains besides synchronizer first stages" $plain]
+
+# spare clusters
+# Each cluster holds the mix of the flow settings, and a spare's kind follows from its master.
+set mix_kinds [dict create]
+set mix_counts [dict create]
+foreach {kind master count tie} [dict get $settings QRX_SPARE_MIX] {
+  dict set mix_kinds $master $kind
+  dict incr mix_counts $master $count
+  dict set mix_ties $master $tie
+}
+set cluster_total [expr { [dict get $settings QRX_SPARE_COLUMNS] * [dict get $settings QRX_SPARE_ROWS] }]
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^(spare_[0-9]{2}_[0-9]{2})_([a-z]+)[0-9]+$} [$inst getName] -> cluster kind] } {
+    dict lappend spares $cluster $inst
+  } elseif { [string match spare_* [$inst getName]] } {
+    dict lappend spares stray $inst
+  }
+}
+set faults {}
+if { [dict exists $spares stray] } {
+  lappend faults "[llength [dict get $spares stray]] spares named off the pattern"
+  dict unset spares stray
+}
+dict for {cluster insts} $spares {
+  set found [dict create]
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    dict incr found $master
+    regexp {_([a-z]+)[0-9]+$} [$inst getName] -> kind
+    if { ![dict exists $mix_kinds $master] || [dict get $mix_kinds $master] ne $kind } {
+      lappend faults "[$inst getName] is $master"
+    }
+  }
+  if { [lsort -stride 2 $found] ne [lsort -stride 2 $mix_counts] } {
+    lappend faults "$cluster holds [llength $insts] cells, not the mix"
+  }
+}
+report [expr { [dict size $spares] == $cluster_total && [llength $faults] == 0 }] spare_clusters \
+  [with_faults "[dict size $spares] clusters of the [dict size $mix_counts] masters of the mix, $cluster_total planned" $faults]
+
+# fixed and legal on the rows
+set row_grid [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_grid [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set faults {}
+set spare_count 0
+dict for {cluster insts} $spares {
+  foreach inst $insts {
+    incr spare_count
+    set box [$inst getBBox]
+    set legal 0
+    if { [dict exists $row_grid [$box yMin]] } {
+      foreach span [dict get $row_grid [$box yMin]] {
+        lassign $span left right orient
+        if { [$box xMin] >= $left && [$box xMax] <= $right && $orient eq [$inst getOrient]
+          && ([$box xMin] - $left) % [$site getWidth] == 0 } {
+          set legal 1
+        }
+      }
+    }
+    if { [$inst getPlacementStatus] ne "FIRM" || !$legal } {
+      lappend faults "[$inst getName] [$inst getPlacementStatus]"
+    }
+  }
+}
+report [expr { $spare_count > 0 && [llength $faults] == 0 }] spare_fixed \
+  [with_faults "$spare_count spare cells fixed on the site grid of a row in its orientation" $faults]
+
+# wiring: every input of a spare on its cluster's tie of the mix's level, the flops on their own
+# gate, the gate on a clock root, and the scan enables on scan_en
+proc driver_of { net } {
+  if { $net == "NULL" } {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+# the port that drives a net through buffers and an even number of inverters
+proc comes_from_port { net port } {
+  set inverted 0
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] eq $port } {
+        return [expr { !$inverted }]
+      }
+    }
+    set driver [driver_of $net]
+    if { $driver == "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName] -> kind] } {
+      return 0
+    }
+    if { $kind eq "INV" } {
+      set inverted [expr { !$inverted }]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+set roots_known [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] findMTerm CLK] != "NULL" && ![regexp {^ICG} [[$inst getMaster] getName]]
+       && ![string match spare_* [$inst getName]] } {
+    dict set roots_known [clock_root $inst] 1
+  }
+}
+set faults {}
+set spare_roots [dict create]
+dict for {cluster insts} $spares {
+  set gate [$block findInst ${cluster}_icg0]
+  set ties [dict create low [$block findInst ${cluster}_tielo0] high [$block findInst ${cluster}_tiehi0]]
+  if { $gate == "NULL" || [dict get $ties low] == "NULL" || [dict get $ties high] == "NULL" } {
+    lappend faults "$cluster has no gate or ties"
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  dict set spare_roots $cluster [clock_root $gate]
+  if { ![dict exists $roots_known [dict get $spare_roots $cluster]] } {
+    lappend faults "$cluster gate on [dict get $spare_roots $cluster]"
+  }
+  foreach inst $insts {
+    if { ![dict exists $mix_ties [[$inst getMaster] getName]] } {
+      lappend faults "[$inst getName] off the mix"
+      continue
+    }
+    set tie [dict get $mix_ties [[$inst getMaster] getName]]
+    if { $tie eq "none" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if { $pin eq "SE" } {
+        set ok [comes_from_port $net scan_en]
+      } elseif { $pin eq "SI" } {
+        set ok [expr { $net != "NULL" }]
+      } elseif { $pin eq "CLK" } {
+        set ok [expr { $inst == $gate || ($net != "NULL" && $net == $gated) }]
+      } else {
+        set ok [expr { [driver_of $net] == [dict get $ties $tie] }]
+      }
+      if { !$ok } {
+        lappend faults "[$inst getName]/$pin"
+      }
+    }
+  }
+}
+report [expr { [dict size $spares] > 0 && [llength $faults] == 0 }] spare_wiring \
+  [with_faults "spare inputs tied in their cluster, flops on the cluster's gate, gates on a clock root, scan enables on scan_en" $faults]
+
+set unchained {}
+dict for {cluster insts} $spares {
+  foreach inst $insts {
+    if { [[$inst getMaster] findMTerm SI] != "NULL" && ![dict exists $on_chain [$inst getName]] } {
+      lappend unchained [$inst getName]
+    }
+  }
+}
+report [expr { [dict size $spares] > 0 && [llength $unchained] == 0 }] spare_chained \
+  [with_faults "every spare flop on a scan chain" $unchained]
+
+# Domains. The catchment of a cluster is the part of the core nearer to it than to any other.
+# A cluster is clocked from the root of most registers in its catchment, or of the register
+# nearest to it where the catchment holds none, unless its root needed it to reach two
+# clusters. The domain of a cell is that of the cluster whose catchment holds it.
+proc centre_of { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+set centres {}
+dict for {cluster insts} $spares {
+  set left ""
+  foreach inst $insts {
+    set box [$inst getBBox]
+    if { $left eq "" } {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+    }
+    set left [expr { min($left, [$box xMin]) }]
+    set bottom [expr { min($bottom, [$box yMin]) }]
+    set right [expr { max($right, [$box xMax]) }]
+    set top [expr { max($top, [$box yMax]) }]
+  }
+  lappend centres [list $cluster [expr { ($left + $right) / 2.0 }] [expr { ($bottom + $top) / 2.0 }]]
+}
+proc nearest_of { centres x y } {
+  set best ""
+  foreach entry $centres {
+    lassign $entry cluster cx cy
+    set distance [expr { hypot($x - $cx, $y - $cy) }]
+    if { $best eq "" || $distance < [lindex $best 1] } {
+      set best [list $cluster $distance]
+    }
+  }
+  return $best
+}
+set catchments [dict create]
+set registers {}
+set closest [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master findMTerm CLK] == "NULL" || [regexp {^ICG} [$master getName]]
+       || [string match spare_* [$inst getName]] } {
+    continue
+  }
+  set root [clock_root $inst]
+  lassign [centre_of $inst] x y
+  lappend registers [list $root $x $y]
+  dict incr catchments [lindex [nearest_of $centres $x $y] 0],$root
+  foreach entry $centres {
+    lassign $entry cluster cx cy
+    set distance [expr { hypot($x - $cx, $y - $cy) }]
+    if { ![dict exists $closest $cluster] || $distance < [lindex [dict get $closest $cluster] 1] } {
+      dict set closest $cluster [list $root $distance]
+    }
+  }
+}
+set cell_domains [dict create]
+foreach entry $centres {
+  set cluster [lindex $entry 0]
+  set best ""
+  set best_count 0
+  foreach root [lsort [dict keys $roots_known]] {
+    set count [expr { [dict exists $catchments $cluster,$root] ? [dict get $catchments $cluster,$root] : 0 }]
+    if { $count > $best_count } {
+      set best $root
+      set best_count $count
+    }
+  }
+  if { $best eq "" && [dict exists $closest $cluster] } {
+    set best [lindex [dict get $closest $cluster] 0]
+  }
+  dict set cell_domains $cluster $best
+}
+set faults {}
+set raised 0
+foreach root [dict keys $roots_known] {
+  set own [llength [lsearch -all -exact [dict values $spare_roots] $root]]
+  set majority [llength [lsearch -all -exact [dict values $cell_domains] $root]]
+  if { $own < 2 } {
+    lappend faults "$own clusters on $root"
+  }
+  if { $own > $majority } {
+    incr raised [expr { $own - $majority }]
+    if { $majority >= 2 } {
+      lappend faults "$root raised in [expr { $own - $majority }] clusters beyond two"
+    }
+  }
+}
+dict for {cluster root} $spare_roots {
+  set domain [dict get $cell_domains $cluster]
+  set own [llength [lsearch -all -exact [dict values $spare_roots] $root]]
+  if { $root ne $domain && [llength [lsearch -all -exact [dict values $cell_domains] $root]] >= 2 } {
+    lappend faults "$cluster on $root in a catchment of $domain"
+  }
+}
+report [expr { [llength $centres] > 0 && [llength $faults] == 0 }] spare_domains \
+  [with_faults "each cluster in the domain of its catchment, $raised taken over so that each domain has two" $faults]
+
+# reach: no standard cell farther than QRX_SPARE_REACH from a cluster of its domain
+set reach [expr { [dict get $settings QRX_SPARE_REACH] * $dbu }]
+set by_root [dict create]
+foreach entry $centres {
+  dict lappend by_root [dict get $spare_roots [lindex $entry 0]] $entry
+}
+set far 0
+set worst 0.0
+set worst_at ""
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+       || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]] } {
+    continue
+  }
+  incr cells
+  lassign [centre_of $inst] x y
+  set domain [dict get $spare_roots [lindex [nearest_of $centres $x $y] 0]]
+  set distance [expr { [dict exists $by_root $domain] ? [lindex [nearest_of [dict get $by_root $domain] $x $y] 1] : 1e12 }]
+  if { $distance > $worst } {
+    set worst $distance
+    set worst_at "[$inst getName] at [format {%.1f %.1f} [um $x] [um $y]] um"
+  }
+  if { $distance > $reach } {
+    incr far
+  }
+}
+report [expr { $cells > 0 && $far == 0 }] spare_reach \
+  [format "%d of %d cells farther than %.0f um from a cluster of their domain, the farthest %.1f um (%s)" \
+    $far $cells [um $reach] [um $worst] $worst_at]
+
+# registers by their own clock root, for the record only
+foreach root [lsort [dict keys $roots_known]] {
+  set total 0
+  set near 0
+  set farthest 0.0
+  foreach register $registers {
+    lassign $register own x y
+    if { $own ne $root } {
+      continue
+    }
+    incr total
+    set distance [expr { [dict exists $by_root $root] ? [lindex [nearest_of [dict get $by_root $root] $x $y] 1] : 1e12 }]
+    if { $distance <= $reach } {
+      incr near
+    }
+    set farthest [expr { max($farthest, $distance) }]
+  }
+  puts [format "INFO spare_registers %s: %d clusters, %d of %d registers (%.1f%%) within %.0f um of one, the farthest %.1f um" \
+    $root [llength [lsearch -all -exact [dict values $spare_roots] $root]] $near $total \
+    [expr { 100.0 * $near / max(1, $total) }] [um $reach] [um $farthest]]
+}
 
 # routing layers
 set max_layer [dict get $settings MAX_ROUTING_LAYER]

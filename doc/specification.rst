@@ -1020,3 +1020,190 @@ feed points on the M7 straps at the SoC's via positions, not spread over
 whole straps, with 1.5 mW per statistics memory and 2.5 mW per kernel
 memory. The limit is 3% per rail within the block, counted from those feed
 points.
+
+Spare cells
+-----------
+
+The base layers hold spare cells, so that a late functional change can be
+made in the metal layers alone. They stand in 50 clusters, one at the centre
+of each cell of a grid of 10 columns and 5 rows over the core, which is
+21.7 um wide and 26.4 um high. A grid point that falls on a memory or its
+keep-out moves to the nearest place where the whole cluster fits. A cluster
+takes three rows about 4.5 um long, and all its cells are fixed before
+global placement, so the placer puts the logic around them. With 9 columns
+(24.1 um) some cells behind the kernel memories came out 20.4 um from the
+nearest cluster, against the 18 um aimed at.
+
+The cluster at column ``c`` and row ``r`` of the grid is named
+``spare_<c>_<r>`` with two digits each, counted from the south-west corner,
+and its cells ``spare_<c>_<r>_<kind><n>``. The mix below is the flow
+setting ``QRX_SPARE_MIX``, and scripts take a spare's kind from its master
+through it, not from its name. Every input that the cluster itself does not
+use is tied to the cluster's own tie cell of the level given, and every
+output of a combinational spare is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 48
+
+   * - kind
+     - cell
+     - count
+     - inputs
+   * - ``flop``
+     - SDFHx1, LVT
+     - 4
+     - D low, SE on ``scan_en``, SI on the scan chain, CLK on the cluster's
+       gate
+   * - ``icg``
+     - ICGx1, LVT
+     - 1
+     - ENA high, SE on ``scan_en``, CLK on the domain's clock
+   * - ``nand``
+     - NAND2x1, LVT
+     - 2
+     - low
+   * - ``nor``
+     - NOR2x1, LVT
+     - 2
+     - high
+   * - ``aoi``
+     - AOI22x1, LVT
+     - 1
+     - low
+   * - ``oai``
+     - OAI22x1, LVT
+     - 1
+     - high
+   * - ``xor``
+     - XOR2x1, LVT
+     - 1
+     - low
+   * - ``mux``
+     - AO22x1, LVT
+     - 2
+     - low
+   * - ``inv``
+     - INVx1, LVT
+     - 2
+     - low
+   * - ``buf``
+     - BUFx2 and BUFx4, LVT
+     - 2
+     - low
+   * - ``hold``
+     - HB2xp67 and HB4xp67, RVT
+     - 2
+     - low
+   * - ``tielo``, ``tiehi``
+     - TIELOx1, TIEHIx1, LVT
+     - 2
+     -
+
+The library has no two-input multiplexer, so a ``mux`` spare is an AO22 that
+takes the select and its complement from an inverter spare. The logic spares
+are LVT because a change path runs through wires up to about 18 um longer
+than the logic that synthesis placed, and the flip-flop is the SDFHx1 that
+the scan swap uses. The hold buffers are delay cells, which the repair tools
+may not choose because their weak drive slows setup repair. A change uses one
+by hand on a short hop beside its load, where HB4xp67 adds about 34 ps at FF,
+HB2xp67 about 18 ps and a BUFx2 only about 13 ps. They are RVT for the most
+delay per cell.
+
+A cluster adds 22 cells and 1,100 in all, 1.8% of the placed cells.
+
+Domains and clocking
+~~~~~~~~~~~~~~~~~~~~
+
+The catchment of a cluster is the part of the core nearer to its centre than
+to any other cluster. After global placement, each cluster is clocked in the
+domain of most registers in its catchment, or of the register nearest to it
+where its catchment holds none. A domain that would get fewer than two
+clusters takes the cluster whose catchment holds most of its registers, so
+that every domain has at least eight spare flip-flops. The domain of a cell
+is the domain of the cluster whose catchment holds it.
+
+The cluster's clock gate joins its domain's clock on the net behind the
+domain's clock mux, before the tree is built, so the tree builder takes it
+as it takes every other gate. Its enable is tied high and its test enable is
+``scan_en``. The four flip-flops hang on the gate's output with D tied low,
+and the scan stitch puts them into the chains of their domain like every
+other scan flip-flop. In functional mode they load 0 at every edge, and in
+shift mode they shift, so they are timed in both modes and hold repair pads
+their hops as it pads the others. A gate with its enable tied low would save
+their clock power, but the timing tools then read its output as constant in
+both modes, so the spare flip-flops were unclocked and the chain hops through
+them untimed.
+
+.. list-table:: Clusters by domain on the release 1.2 layout
+   :header-rows: 1
+   :widths: 14 86
+
+   * - domain
+     - clusters (column and row)
+   * - ``clk_smp``
+     - 00_00 to 00_04, 01_00 to 01_02, 02_00 to 02_04, 07_00, 08_00,
+       08_02, 08_03, 09_00 to 09_04 (22)
+   * - ``clk_half``
+     - 03_00, 03_03, 03_04, 04_00, 04_04, 05_00, 05_01, 05_04, 06_00,
+       06_04 (10)
+   * - ``clk_qtr``
+     - 03_01, 03_02, 04_01 to 04_03, 05_02, 05_03, 06_01 to 06_03, 07_01 to
+       07_04, 08_01, 08_04 (16)
+   * - ``hclk``
+     - 01_03, 01_04 (2, of which 01_03 by the rule of two clusters)
+
+Every cell of the release 1.2 layout lies within 18 um of a cluster of its
+domain, the farthest 17.2 um. A register of a domain that is not the main one
+around it can lie farther from a spare flip-flop of its own clock.
+
+.. list-table:: Registers within 18 um of a cluster of their own clock, release 1.2 layout
+   :header-rows: 1
+
+   * - clock
+     - clusters
+     - registers within 18 um
+     - farthest register (um)
+   * - ``clk_smp``
+     - 22
+     - 4,551 of 5,207 (87.4%)
+     - 67.4
+   * - ``clk_half``
+     - 10
+     - 1,013 of 1,420 (71.3%)
+     - 66.3
+   * - ``clk_qtr``
+     - 16
+     - 2,971 of 3,172 (93.7%)
+     - 28.9
+   * - ``hclk``
+     - 2
+     - 601 of 653 (92.0%)
+     - 128.6
+
+Repair and removal
+~~~~~~~~~~~~~~~~~~
+
+The combinational spares, the ties and the tie nets are kept (dont_touch)
+from the moment they are placed, so that no step resizes, buffers or removes
+them. The flip-flops and the clock gates are kept from the step after the
+clock tree on, because the tree builder stops on a kept register or gate.
+Hold repair still pads the nets that a kept flip-flop drives. The threshold
+recovery of the hold ECO leaves kept cells as they are.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A change is made in the metal layers on the routed database of the base. It
+rewires only a flip-flop's D, the gate's ENA and the spares' outputs, and
+moves the inputs of the logic spares that it uses from their tie net to the
+new logic. The flip-flops' CLK, SE and SI and the gates' CLK and SE stay as
+they are, so the chains keep their lengths and the new flip-flops stay in
+scan. A new register takes a flip-flop of its own domain. A register with a
+load enable takes the gate's ENA off the tie, and the enable then gates all
+four flip-flops of the cluster, so the others can only serve registers with
+the same enable. Unused spares stay tied. The ECO stage connects the spares, routes only
+the nets that the change touches, on the layers chosen for it, repairs
+timing only with spare buffers and wire, and swaps no threshold and touches
+no fill. The keep flags of the spare cells and tie nets that it rewires are
+cleared by that stage for those pins alone.

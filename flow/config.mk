@@ -64,12 +64,15 @@ export POST_DETAIL_PLACE_TCL  = $(QRX_HOOKS)/placed.tcl
 # so AO22 stands in for it. The hold buffers are delay cells, which the repair's DONT_USE
 # keeps out of its own choice for their weak drive. A spare is wired by hand onto a short
 # hop beside its load, where a delay cell pads more per cell than a buffer.
+# The clock gate's enable is tied high. With it tied low, the timing tools read the gated
+# clock as constant in both modes, so the spare flops were unclocked and their chain hops
+# untimed.
 export QRX_SPARE_COLUMNS      = 10
 export QRX_SPARE_ROWS         = 5
 export QRX_SPARE_REACH        = 18
 export QRX_SPARE_WIDTH        = 4.5
 export QRX_SPARE_MIX          = flop SDFHx1_ASAP7_75t_L 4 low \
-                                icg ICGx1_ASAP7_75t_L 1 low \
+                                icg ICGx1_ASAP7_75t_L 1 high \
                                 nand NAND2x1_ASAP7_75t_L 2 low \
                                 nor NOR2x1_ASAP7_75t_L 2 high \
                                 aoi AOI22x1_ASAP7_75t_L 1 low \

@@ -22,6 +22,7 @@ UNITS = [
     ("top level", r"_\d+_$"),
 ]
 ADDED = [
+    ("spare cells", r"spare_\d+_\d+_"),
     ("hold cells", r"hold\d+$"),
     ("clock tree", r"(clkbuf|clk_|scan_clk_delay|divider_load)"),
     ("setup repair", r"(rebuffer|remap|split|clone)\d+"),

@@ -1,6 +1,7 @@
 QRX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 -include $(QRX_ROOT)/tools/synth/synth.mk
+-include $(QRX_ROOT)/tools/synth/eco.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    := $(QRX_ROOT)/build/flow
@@ -107,3 +108,4 @@ flow-clean:
 	rm -rf $(FLOW_WORK)
 
 -include $(QRX_ROOT)/tools/eqcheck/placed.mk
+-include $(QRX_ROOT)/tools/eqcheck/eco.mk

@@ -1776,6 +1776,36 @@ class Assignment:
 
         self.buffer_long_nets()
         self.write_rows()
+        self.find_unread()
+
+    # base cells whose outputs nothing reads once the list is applied
+    def find_unread(self):
+        loads = {net: set((entry[1], entry[2]) for entry in entries)
+                 for net, entries in self.base.loads.items()}
+        for edit in self.edits:
+            if edit[0] == "disconnect" and not self.is_driver(edit[1], edit[2]):
+                loads.get(edit[3], set()).discard((edit[1], edit[2]))
+            elif edit[0] == "connect" and not self.is_driver(edit[1], edit[2]):
+                loads.setdefault(edit[3], set()).add((edit[1], edit[2]))
+        self.unread = []
+        frontier = [edit[3] for edit in self.edits if edit[0] == "disconnect"]
+        gone = set()
+        while frontier:
+            net = frontier.pop()
+            kind, name, pin = self.base.driver.get(net, (None, None, None))
+            if kind != "cell" or name in gone or name in self.planner.spares or loads.get(net):
+                continue
+            instance = self.base.netlist.instances[name]
+            cell = self.base.cells[instance.master]
+            if cell.sequential or any(loads.get(instance.pins.get(output)) for output in cell.outputs()):
+                continue
+            gone.add(name)
+            self.unread.append(name)
+            for input_pin in cell.inputs():
+                net = instance.pins.get(input_pin)
+                if net:
+                    loads.get(net, set()).discard((name, input_pin))
+                    frontier.append(net)
 
     # spare buffers on new loads far from their driver, where a free buffer shortens the longest
     # stretch of wire by a quarter or more
@@ -1992,7 +2022,7 @@ def apply_changes(netlist_path, changes_path, output_path):
             if bus and any(other.startswith(bus.group(1) + "[") for other in pins[name] if other != pin):
                 fail(f"bus pin {name}/{pin} cannot be rewired here")
             connections.append(f".{pin}({verilog_name(net, netlist.buses)})")
-        output.append(f" {netlist.instances[name].master} {verilog_name(name, {})}({', '.join(connections)});")
+        output.append(f" {netlist.instances[name].master} {verilog_name(name, {}).strip()} ({', '.join(connections)});")
         position = end + 1
     output.append(text[position:])
     result = "".join(output)
@@ -2002,6 +2032,26 @@ def apply_changes(netlist_path, changes_path, output_path):
     with open(output_path, "w") as handle:
         handle.write(result)
     print(f"{len(changed)} instances rewired, {len(created)} nets added")
+
+
+def rename_registers(netlist_path, registers_path, output_path):
+    names = {}
+    with open(registers_path) as handle:
+        for line in handle.readlines()[1:]:
+            register, spare, _ = line.rstrip("\n").split("\t")
+            names["\\" + register + " "] = spare + " "
+    with open(netlist_path) as handle:
+        text = handle.read()
+    found = 0
+    for old, new in names.items():
+        count = text.count(" " + old + " (")
+        if count != 1:
+            fail(f"register {old.strip()} is written {count} times in {netlist_path}")
+        text = text.replace(" " + old + " (", " " + new + " (")
+        found += count
+    with open(output_path, "w") as handle:
+        handle.write(text)
+    print(f"{found} registers named as their spares")
 
 
 # command line
@@ -2029,6 +2079,10 @@ def main():
     derive.add_argument("--ignore-port", action="append", default=[])
     derive.add_argument("--buffer-limit", type=float, default=60.0, help="um from a driver to a new load")
     derive.add_argument("--same-polarity", action="store_true")
+    rename = commands.add_parser("rename", help="the reference netlist with its new registers named as their spares")
+    rename.add_argument("--netlist", required=True)
+    rename.add_argument("--registers", required=True)
+    rename.add_argument("--out", required=True)
     apply = commands.add_parser("apply")
     apply.add_argument("--netlist", required=True)
     apply.add_argument("--changes", required=True)
@@ -2037,6 +2091,9 @@ def main():
 
     if args.command == "apply":
         apply_changes(args.netlist, args.changes, args.out)
+        return
+    if args.command == "rename":
+        rename_registers(args.netlist, args.registers, args.out)
         return
 
     os.makedirs(args.out, exist_ok=True)
@@ -2070,6 +2127,13 @@ def main():
                           and net.split("[")[0] in base_netlist.buses)
     write_changes(os.path.join(args.out, "changes.txt"), assignment, planner, plain_bits)
     write_table(os.path.join(args.out, "spares.tsv"), assignment)
+    with open(os.path.join(args.out, "registers.tsv"), "w") as handle:
+        handle.write("register\tspare\tcomplement\n")
+        for flop in planner.flops.values():
+            handle.write(f"{flop['name']}\t{flop['spare']}\t{flop['invert']}\n")
+    with open(os.path.join(args.out, "unread.txt"), "w") as handle:
+        handle.write("".join(name + "\n" for name in assignment.unread))
+    print(f"base cells left unread by the change: {len(assignment.unread)}")
     kinds = collections.Counter(row[1] for row in assignment.rows)
     print("spares used: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
     if assignment.rows:

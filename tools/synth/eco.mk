@@ -45,7 +45,7 @@ $(ECO_CHANGES_DIR)/changes.txt: $(ECO_SYNTH_DIR)/qrx.v $(ECO_BASE)/6_final.v $(E
 		--remap "env FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth/eco_remap.tcl" --ignore-port 'scan_out*' \
 		--out $(ECO_CHANGES_DIR) $(ECO_CHANGES_FLAGS) > $(ECO_CHANGES_DIR)/derive.log 2>&1 \
 		|| { tail -20 $(ECO_CHANGES_DIR)/derive.log; exit 1; }
-	grep -E '^(base|changed|spares used|farthest|solver)' $(ECO_CHANGES_DIR)/derive.log
+	grep -E '^(base|changed|spares used|farthest|solver|base cells)' $(ECO_CHANGES_DIR)/derive.log
 
 # the base's final netlist with the change list applied
 eco-netlist: $(ECO_CHANGES_DIR)/qrx_changed.v

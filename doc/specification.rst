@@ -1053,7 +1053,7 @@ output of a combinational spare is open.
    * - ``flop``
      - SDFHx1, LVT
      - 4
-     - D low, SE on ``scan_en``, SI on the scan chain, CLK on the cluster's
+     - D high, SE on ``scan_en``, SI on the scan chain, CLK on the cluster's
        gate
    * - ``icg``
      - ICGx1, LVT
@@ -1126,14 +1126,16 @@ is the domain of the cluster whose catchment holds it.
 The cluster's clock gate joins its domain's clock on the net behind the
 domain's clock mux, before the tree is built, so the tree builder takes it
 as it takes every other gate. Its enable is tied high and its test enable is
-``scan_en``. The four flip-flops hang on the gate's output with D tied low,
+``scan_en``. The four flip-flops hang on the gate's output with D tied high,
 and the scan stitch puts them into the chains of their domain like every
-other scan flip-flop. In functional mode they load 0 at every edge, and in
+other scan flip-flop. In functional mode they load 1 at every edge, and in
 shift mode they shift, so they are timed in both modes and hold repair pads
 their hops as it pads the others. A gate with its enable tied low would save
 their clock power, but the timing tools then read its output as constant in
 both modes, so the spare flip-flops were unclocked and the chain hops through
-them untimed.
+them untimed. With D tied low, the sign-off equivalence check could not decide
+the next state of 42 spare flip-flops on the divided clocks, and with D tied
+high it proves every one.
 
 .. list-table:: Clusters by domain on the release 1.2 layout
    :header-rows: 1

@@ -66,12 +66,14 @@ export POST_DETAIL_PLACE_TCL  = $(QRX_HOOKS)/placed.tcl
 # hop beside its load, where a delay cell pads more per cell than a buffer.
 # The clock gate's enable is tied high. With it tied low, the timing tools read the gated
 # clock as constant in both modes, so the spare flops were unclocked and their chain hops
-# untimed.
+# untimed. The flip-flops' D is tied high: tied low, the equivalence check of sign-off left
+# the next state of 42 spare flops on the divided clocks undecided, and tied high it proves
+# every one.
 export QRX_SPARE_COLUMNS      = 10
 export QRX_SPARE_ROWS         = 5
 export QRX_SPARE_REACH        = 18
 export QRX_SPARE_WIDTH        = 4.5
-export QRX_SPARE_MIX          = flop SDFHx1_ASAP7_75t_L 4 low \
+export QRX_SPARE_MIX          = flop SDFHx1_ASAP7_75t_L 4 high \
                                 icg ICGx1_ASAP7_75t_L 1 high \
                                 nand NAND2x1_ASAP7_75t_L 2 low \
                                 nor NOR2x1_ASAP7_75t_L 2 high \

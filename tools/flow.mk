@@ -52,10 +52,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # hand-off LEF of the layout after the ECO, written by laypnr because the database is its own
+# LEF_DIR stays outside the results, because the GDS merge reads every LEF there
+LEF_DIR ?= $(FLOW_WORK)/handoff
 .PHONY: flow-lef
-flow-lef: $(FLOW_WORK)/handoff/qrx.lef
+flow-lef: $(LEF_DIR)/qrx.lef
 
-$(FLOW_WORK)/handoff/qrx.lef: $(ECO_RESULTS)/6_final.gds scripts/handoff_lef.tcl
+$(LEF_DIR)/qrx.lef: $(ECO_RESULTS)/6_final.gds scripts/handoff_lef.tcl
 	RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(@D) laypnr -threads $(FLOW_CORES) -exit scripts/handoff_lef.tcl
 
 # hand-off views of the signed-off layout, with the parasitics that sign-off extracted
@@ -86,7 +88,7 @@ $(HANDOFF)/qrx_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef $(ECO_RESULTS)/6_final.g
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/qrx.lef: $(FLOW_WORK)/handoff/qrx.lef
+$(HANDOFF)/qrx.lef: $(LEF_DIR)/qrx.lef
 	mkdir -p $(@D)
 	cp $< $@
 

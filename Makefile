@@ -50,8 +50,11 @@ early: flow-place
 
 # every stage to GDS and the hand-off LEF, the whole sign-off, then the project's own scripts,
 # and the same for the metal-only change on that base
+# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: flow-finish flow-lef
-	signoff run $(CONFIG) --out build/signoff/qrx; status=$$?; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/qrx; status=$$?; \
 	  $(MAKE) checks SIGNOFF_OUT=build/signoff/qrx || status=1; \
 	  $(MAKE) signoff-mask || status=1; exit $$status
 
@@ -64,6 +67,15 @@ MASK_SYNTH := build/eco/synth/qrx.v
 
 .PHONY: signoff-mask
 signoff-mask: flow-mask eco-tree $(MASK_SYNTH)
-	signoff run $(MASK_CONFIG) --out $(MASK_SIGNOFF_OUT); status=$$?; \
+	signoff run $(MASK_CONFIG) $(SIGNOFF_FLAGS) --out $(MASK_SIGNOFF_OUT); status=$$?; \
 	  $(MAKE) checks CHECK_RESULTS=$(MASK_RESULTS) SIGNOFF_OUT=$(MASK_SIGNOFF_OUT) CHECK_DIR=$(MASK_CHECK_DIR) \
 	    CROSSING_DOC=$(MASK_CHECK_DIR)/crossing_report.rst || status=1; exit $$status
+
+# hand-off views of the release 1.3 layout, beside those of the base
+MASK_HANDOFF := $(QRX_ROOT)/build/handoff_mask
+
+.PHONY: handoff-mask
+handoff-mask: flow-mask
+	$(MAKE) handoff ECO_RESULTS=$(MASK_RESULTS) SIGNOFF_OUT=$(MASK_SIGNOFF_OUT) HANDOFF=$(MASK_HANDOFF) \
+	  HANDOFF_CHECK=$(QRX_ROOT)/build/handoff_mask_check LEF_DIR=$(FLOW_WORK)/handoff_mask CHECK_DIR=$(MASK_CHECK_DIR)
+	diff -q build/handoff/qrx.lef $(MASK_HANDOFF)/qrx.lef && echo "hand-off LEF unchanged by the change"

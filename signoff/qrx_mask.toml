@@ -96,8 +96,8 @@ gds = "build/flow/results/asap7/qrx/mask/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/qrx/eco/6_final.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the change connects spare cells already placed in the base and routes its nets on M1 to M5 alone (flow/mask.mk), so the cuts from V5 up and the metals from M6 up, which hold the clock trunks, the supply straps and the SoC's M7 columns, keep the base's wires and vias"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "the change connects spare cells already placed in the base and routes the nets that it touches on M1 to M6 alone (flow/mask.mk), so the cuts from V6 up and the metals from M7 up, which hold the supply straps and the SoC's M7 columns, keep the base's wires and vias"
 
 # Supply feed points where the SoC's via stacks land on the M7 straps. Its M8 supply
 # rails are taken to cross the block every 24.576 um, twice the M7 column period, centred

@@ -3,7 +3,7 @@ include tools/flow.mk
 CONFIG := signoff/qrx.toml
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: all ci bench function mutants units place check-floorplan early signoff
+.PHONY: all ci bench function mutants units place check-floorplan check-floorplan-cases early signoff
 
 all: ci
 
@@ -44,6 +44,10 @@ place: flow-place
 
 check-floorplan: flow-place
 	openroad -exit scripts/check_floorplan.tcl
+
+# bad copies of the placed layout, each failing one spare item of the floorplan check
+check-floorplan-cases: flow-place
+	tests/cases/spare_floorplan/run.sh $(FLOW_RESULTS) build/tests/spare_floorplan
 
 early: flow-place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early

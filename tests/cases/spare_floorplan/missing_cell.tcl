@@ -1,0 +1,1 @@
+odb::dbInst_destroy [$block findInst spare_04_02_xor0]

@@ -1,0 +1,1 @@
+[$block findInst spare_00_00_nand0] setPlacementStatus PLACED

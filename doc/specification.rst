@@ -1110,7 +1110,11 @@ by hand on a short hop beside its load, where HB4xp67 adds about 34 ps at FF,
 HB2xp67 about 18 ps and a BUFx2 only about 13 ps. They are RVT for the most
 delay per cell.
 
-A cluster adds 22 cells and 1,100 in all, 1.8% of the placed cells.
+A cluster adds 22 cells and 3.32 um² of cell area. The 1,100 spare cells
+take 166.2 um², 1.8% of the placed cells (60,144) and of their area
+(9,217.9 um²) on the release 1.2 candidate layout. The figures of this
+section come from that layout, as the run record Spare cells in the base
+layers gives them.
 
 Domains and clocking
 ~~~~~~~~~~~~~~~~~~~~
@@ -1147,16 +1151,16 @@ high it proves every one.
      - 00_00 to 00_04, 01_00 to 01_02, 02_00 to 02_04, 07_00, 08_00,
        08_02, 08_03, 09_00 to 09_04 (22)
    * - ``clk_half``
-     - 03_00, 03_03, 03_04, 04_00, 04_04, 05_00, 05_01, 05_04, 06_00,
-       06_04 (10)
+     - 03_00, 03_01, 03_03, 03_04, 04_00, 04_04, 05_00, 05_01, 05_04, 06_00,
+       06_04 (11)
    * - ``clk_qtr``
-     - 03_01, 03_02, 04_01 to 04_03, 05_02, 05_03, 06_01 to 06_03, 07_01 to
-       07_04, 08_01, 08_04 (16)
+     - 03_02, 04_01 to 04_03, 05_02, 05_03, 06_01 to 06_03, 07_01 to 07_04,
+       08_01, 08_04 (15)
    * - ``hclk``
      - 01_03, 01_04 (2, of which 01_03 by the rule of two clusters)
 
 Every cell of the release 1.2 layout lies within 18 um of a cluster of its
-domain, the farthest 17.2 um. A register of a domain that is not the main one
+domain, the farthest 17.3 um. A register of a domain that is not the main one
 around it can lie farther from a spare flip-flop of its own clock.
 
 .. list-table:: Registers within 18 um of a cluster of their own clock, release 1.2 layout
@@ -1168,20 +1172,20 @@ around it can lie farther from a spare flip-flop of its own clock.
      - farthest register (um)
    * - ``clk_smp``
      - 22
-     - 4,551 of 5,207 (87.4%)
-     - 67.4
+     - 4,547 of 5,207 (87.3%)
+     - 67.1
    * - ``clk_half``
-     - 10
-     - 1,013 of 1,420 (71.3%)
-     - 66.3
+     - 11
+     - 1,118 of 1,420 (78.7%)
+     - 66.0
    * - ``clk_qtr``
-     - 16
-     - 2,971 of 3,172 (93.7%)
-     - 28.9
+     - 15
+     - 2,855 of 3,172 (90.0%)
+     - 27.6
    * - ``hclk``
      - 2
-     - 601 of 653 (92.0%)
-     - 128.6
+     - 600 of 653 (91.9%)
+     - 126.4
 
 Repair and removal
 ~~~~~~~~~~~~~~~~~~

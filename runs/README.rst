@@ -232,3 +232,11 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 9,153
+   * - `Spare cells in the base layers <spare_cells.rst>`_, release 1.2 candidate
+     - sign-off pass but ``record`` (release 1.1's recorded figures), 1,100 spares, 0.256 of 42.76 mW
+     - +0.035
+     - 0
+     - +0.005
+     - 
+     - 0
+     - 9,218

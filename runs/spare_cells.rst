@@ -256,7 +256,7 @@ its domain's clock, because the gate is enabled, and its D and Q never
 change. The switching part is that of the gates' own clock nets
 (``spare_*_clock``), which the tools charge to the gate that drives them.
 
-No clock buffer serves the spares alone. The 50 spare gates hang on 42 leaf
+No clock buffer serves the spares alone. The 50 spare gates hang on 42
 nets of the tree, each with 7 to 152 other loads, so no buffer's fanout cone
 holds only spare cells and no tree power can be charged to the spares as a
 whole buffer. The spare gates' clock pins do add load to those nets, which

@@ -30,7 +30,10 @@ ECO_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 ECO_LIBS = $(SYNTH_LIBS) $(ASAP7_LIB)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
 	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
 	$(foreach group,SIMPLE AO OA,$(ASAP7_LIB)/asap7sc7p5t_$(group)_SLVT_SS_nldm_211120.lib.gz)
-ECO_CHANGES_FLAGS ?=
+# Each new flip-flop holds its register's own value, because a register that holds the complement is
+# paired with no register of the reference by the equivalence checks (sign-off's equiv and rtl
+# failed on 12 such flip-flops).
+ECO_CHANGES_FLAGS ?= --same-polarity
 
 .PHONY: eco-changes eco-netlist
 

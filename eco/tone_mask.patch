@@ -333,7 +333,7 @@ index b88d8bd..3b620bf 100644
      .box_q            (box_q),
      .kr_en            (kr_en),
 diff --git a/rtl/qrx_window_ctrl.sv b/rtl/qrx_window_ctrl.sv
-index 9fc0f2c..d206ead 100644
+index 9fc0f2c..3223e97 100644
 --- a/rtl/qrx_window_ctrl.sv
 +++ b/rtl/qrx_window_ctrl.sv
 @@ -12,6 +12,7 @@ module qrx_window_ctrl #(
@@ -384,11 +384,21 @@ index 9fc0f2c..d206ead 100644
      end
    end
  
-@@ -315,6 +321,7 @@ module qrx_window_ctrl #(
+@@ -304,6 +310,9 @@ module qrx_window_ctrl #(
+   );
+ 
+   // bin tags, held for the 16 cycles of the bin
++  // The mask alone is cleared in reset. In the metal-only change the result gate's enable is a
++  // multiplexer of spare gates that the mask selects, and with an unknown mask a four-state
++  // simulation of the netlist loses the reset of the results behind that gate.
+   always_ff @(posedge tag_clk) begin
+     tag_index        <= sample_bin;
+     tag_window_first <= sample_bin == 7'd0;
+@@ -315,6 +324,7 @@ module qrx_window_ctrl #(
      tag_half         <= sample_half;
      tag_valid        <= sample_valid;
      tag_swap         <= sample_swap;
-+    tag_mask         <= sample_mask;
++    tag_mask         <= smp_rst ? '0 : sample_mask;
    end
  
    // status and shot counts

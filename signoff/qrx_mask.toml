@@ -19,8 +19,8 @@ reason = "handshake levels of the register copy and the readback, the core ready
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core_link.copy_hold", "u_core_link.mask_hold", "u_core_link.abandon_hold", "u_core_link.clear_hold"]
-reason = "register copy held in hclk until the acknowledge returns; clk_smp takes it only in the cycle in which the synchronized request starts the copy"
+from = ["u_core_link.copy_hold", "spare_01_04_flop*", "u_core_link.abandon_hold", "u_core_link.clear_hold"]
+reason = "register copy held in hclk until the acknowledge returns; clk_smp takes it only in the cycle in which the synchronized request starts the copy. The change puts the mask bits of the copy (mask_hold in the RTL) on the four spare flip-flops of cluster spare_01_04, whose names the layout keeps"
 
 [[crossing]]
 scheme = "qualified"

@@ -8,7 +8,10 @@ could be shown with a failing case were kept (R1 to R13). Later changes to
 the architecture were reviewed in the same way and gave the cases C1 to C6,
 which the Interface chapter settles. The hand-over of the signed-off layout
 gave the cases C7 to C10, the hand-off LEF of release 1.0 the cases C11
-and C12, and the memory clock gates of release 1.1 the cases C13 to C16. Testbench runs are named by their plusargs.
+and C12, and the memory clock gates of release 1.1 the cases C13 to C16.
+The plan for spare cells and a metal-only change was reviewed before work on
+it and gave the cases E1 to E5, and the hand-off LEF of release 1.1 the case
+C17. Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +304,62 @@ and C12, and the memory clock gates of release 1.1 the cases C13 to C16. Testben
        write edge, found by time, whichever edge the simulator takes first.
      - the calibration unit testbench, which read X with the solver's
        collision hold removed
+   * - C17
+     - The hand-off LEF of release 1.1 covered all 135 M4 and 122 M5 signal
+       pins with its obstructions, so a router that honours obstructions
+       over pins can't reach them.
+     - minor
+     - The M4, M5 and M7 obstructions are cut back around every pin shape
+       with a 0.072 um gap, the wide-metal spacing.
+     - the LEF check of ``make flow-lef``, which fails on any pin shape that
+       an obstruction of its layer covers or comes within its gap
+   * - E1
+     - Spare flip-flops with tied clocks are skipped by the scan stitch or
+       break it, read as unclocked registers, and leave the new flip-flops
+       of a change outside every chain.
+     - serious
+     - Every cluster has its own clock gate in the domain of the logic
+       around it, and its flip-flops are stitched into the chains. A change
+       rewires only their data, the gate's enable and their outputs.
+     - the floorplan check's spare items (every spare placed, fixed and on a
+       chain), the scan shift simulation of the release 1.3 netlist
+   * - E2
+     - A mask taken at the result edge marks a result valid that was
+       accepted with old settings, or drops one accepted unmasked.
+     - serious
+     - The mask is a setting taken at the accepting edge and carried with
+       the window to its result edge, three windows deep at W = 1.
+     - ``test=mask_edges`` at W = 1 and W = 128, with copies completing at
+       every edge around an acceptance and a result edge
+   * - E3
+     - The new copy bits run from ``hclk`` to ``clk_smp`` registers, which
+       share ``scan_clk`` in shift mode, and a metal-only change can add no
+       hold cell.
+     - serious
+     - Spare flip-flops are clocked and stitched in the base, so the base's
+       hold repair pads their hops. Clusters hold hold buffers, and the
+       change was tried on the release 1.2 candidate before the base was
+       released.
+     - the trial of the change (run record Metal-only change), the release
+       1.3 sign-off at FF in both modes
+   * - E4
+     - A frozen table that lists the changed layers fails on the change's
+       own wires, and a stage that reroutes neighbours, swaps thresholds or
+       refills breaks the base layers.
+     - serious
+     - The change routes only its own nets on M2 to M6 with every other net
+       held, swaps no threshold and touches no fill. The frozen table lists
+       every other layer.
+     - the release 1.3 sign-off's frozen check, and a threshold swap in a
+       scratch copy of the stage that failed it
+   * - E5
+     - A base rebuilt from a tag fails in a clone without tags, and its DEF
+       repeats only at one thread count.
+     - serious
+     - The base's RTL, constraints and scripts stay in the tree. The change
+       is a patch applied to a copy, and the base's DEF hash is recorded
+       with its thread count and tool versions and checked before the
+       change reads it.
+     - the base layout check ahead of the metal-only stage, seen failing on
+       another thread count and a wrong hash; ``make signoff`` from a clean
+       clone

@@ -272,24 +272,26 @@ The stage then runs three sessions, each from DEF:
    already has wire above the change's top layer stops the stage.
 #. In a scratch session every other net becomes a special net, with its wire held
    as special shapes, so that the router cannot move it. The global and the
-   detailed router are both confined to M2 to M5, and a violation left by the
-   detailed router stops the stage.
+   detailed router are both confined to the change's layers (M2 to M6), and a
+   violation left by the detailed router stops the stage.
 #. The routed entries of the touched nets are spliced into the edited DEF. The
-   session compares every layer with the base, stops if a layer outside M1 to M5
-   changed, extracts the parasitics and times every touched net in both modes.
+   session compares every layer with the base, stops if a layer outside the
+   change's layers changed, extracts the parasitics and times every touched net
+   in both modes.
 
 The flow's own final report and GDS steps then write the final DEF, netlist,
 parasitics and GDS. Timing repair, if needed, is a second change list of spare
 buffers and wire, given after the first in ``MASK_CHANGES``.
 
 Pins are on M1 and routing starts on M2, as in the base. The change runs from
-the AHB registers in the north-west to the result registers at the east pins,
-and M4 (horizontal) and M5 (vertical) reach across the die. M6 and M7 hold the
-clock trunks and the supply straps, and M7 also holds the SoC's reserved
-columns. The changed layers are therefore M1 to M5 with the cuts V1 to V4, and
-``[frozen]`` in ``signoff/qrx_mask.toml`` lists every layer from V5 up. The
-columns are routing obstructions of the database, which the final DEF no longer
-holds, so the stage refuses a top layer above M6.
+the AHB registers in the north-west to the result registers at the east pins.
+A touched net is routed anew, and on the release 1.2 base 133 of the 147 nets
+that the first change list touched already ran on M6, so the change routes on
+M2 to M6. M7 holds the supply straps and the SoC's reserved columns. The
+changed layers are therefore M1 to M6 with the cuts V1 to V5, and ``[frozen]``
+in ``signoff/qrx_mask.toml`` lists every layer from V6 up. The columns are
+routing obstructions of the database, which the final DEF no longer holds, so
+the stage refuses a top layer above M6.
 
 Trial on the release 1.1 layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -426,23 +428,206 @@ candidate's own sign-off figures were not at hand, so how much of the setup
 figure belongs to the base was not separated. The worst touched net has 60.9 ps
 in the stage's own timing.
 
-Not checked
+
+The change on the release 1.2 base
+----------------------------------
+
+Change list
 ~~~~~~~~~~~
 
-The stage has not yet run on the final release 1.2 base with the change list of
-``TONE_MASK``, so the spare instances, layers and timing of the real change are
-not in this record. ``tools/base_layout.txt`` still holds the release 1.1 DEF.
-Only two builds of release 1.1 at eight threads were compared for the hash, and
-the base flow was not rebuilt here at another thread count. ``make signoff``
-from a clean clone, which rebuilds the base and runs both configurations, has not
-been run. Neither trial ran the function checks, ``power``, ``ir`` or
-``crossings`` of the change, and the trial on the candidate ran no equivalence.
+``make -f tools/flow.mk eco-changes`` derives the change list from the
+resynthesised patched RTL (``build/eco/synth/qrx.v``, the base's synthesis
+script unchanged) and the base's final netlist and DEF. It pairs the
+registers of both netlists by name, finds the new registers and the base
+inputs whose function changed by random values, proves each match with a
+solver, cuts the new logic at base signals, synthesizes it onto the masters of
+the spare mix, and assigns every gate and flip-flop to a named spare. New
+flip-flops of one load enable share a cluster of their domain, whose clock
+gate takes that enable. On the release 1.2 base it reported::
 
-In the scratch session the global router reports no capacity taken by the held
-wires, so only the detailed router sees them. Both trials routed clean, but a
-crowded change may take longer to route than its global routes suggest. The kit
-has no antenna rules, so antennas of the new wires are not judged. A touched net
-whose wire already reaches M6 stops the stage rather than keeping its upper
-wire, and in the release 1.1 layout several window control nets reach M6 and M7.
-If the change taps one of them, either another tap is chosen or the top layer is
-raised to M6, and V5 and M6 leave the frozen layers.
+   base: 1100 spare cells in 50 clusters clk_half 11, clk_qtr 15, clk_smp 22, hclk 2
+   changed inputs of base cells and ports: 12; new flip-flops: 24 in 6 enable groups; registers gone: 0
+   base cells left unread by the change: 0
+   spares used: AO22 4, BUF 16, ICG 6, INV 30, NAND2 16, NOR2 13, OAI22 3, SDFH 24
+   farthest pin of a used spare: 66.5 um
+   solver checks: 343, undecided: 0
+
+The list holds 82 new nets, 256 connections and 174 disconnections, and
+uses 112 spares in 26 of the 50 clusters. The distance in the table is that
+from the spare to the farthest pin of the nets that it joins.
+
+.. list-table:: Spares used, by cluster
+   :header-rows: 1
+   :widths: 16 10 44 30 10
+
+   * - cluster
+     - domain
+     - spares
+     - takes
+     - farthest pin (um)
+   * - ``spare_01_03``
+     - hclk
+     - SDFH 4, ICG, BUF, INV 2, NAND2 2, NOR2 2, OAI22
+     - ``tone_mask[3:0]`` on ``ctrl_write``
+     - 47.9
+   * - ``spare_01_04``
+     - hclk
+     - SDFH 4, ICG, INV 2, NAND2 2, NOR2 2, OAI22
+     - ``mask_hold[3:0]`` on the copy launch
+     - 45.9
+   * - ``spare_02_03``
+     - clk_smp
+     - SDFH 4, ICG, INV 2, NAND2 2, NOR2
+     - ``cfg_mask[3:0]`` on the copy take
+     - 45.9
+   * - ``spare_02_02``
+     - clk_smp
+     - SDFH 4, ICG, INV 2
+     - ``window_mask[3:0]`` on ``accept``
+     - 66.5
+   * - ``spare_08_03``
+     - clk_smp
+     - SDFH 4, ICG, BUF, NAND2
+     - ``sample_mask[3:0]`` on ``sample_start``
+     - 59.7
+   * - ``spare_08_02``
+     - clk_smp
+     - SDFH 4, ICG, BUF, INV 2, NAND2 2, NOR2 2, AO22 2
+     - ``tag_mask[3:0]`` on the tag gate, result enables of two tones
+     - 55.5
+   * - ``spare_07_02``
+     - clk_qtr
+     - BUF, INV 2, NOR2 2, AO22 2
+     - result enables of two tones
+     - 58.4
+   * - 19 others
+     - clk_smp, clk_half, clk_qtr
+     - BUF 12, INV 18, NAND2 7, NOR2 4, OAI22
+     - readback, result valid and buffers on long nets
+     - 21.4 to 66.5
+
+``make -f tools/flow.mk eco-netlist`` applies the list to the base's final
+netlist (99 instances rewired in the first list).
+
+Two derivations were thrown away. In the first, a new flip-flop whose data
+was another new flip-flop's output held the complement, to save an inverter
+at each stage of a chain. Sign-off's ``equiv`` and ``rtl`` checks paired none
+of those 12 flip-flops with the reference and failed 104 and 98 registers
+(``res_integral``, ``res_state`` and ``res_valid`` among them). Every new
+flip-flop now holds its register's own value (``--same-polarity``, the
+default of the make target), and both checks pass. In the second, the
+result gate's enable became an AO22 multiplexer of the old enable and the
+core reset, selected by ``tag_mask``. That is the function of the RTL, but
+in the four-state simulation of the netlist an unknown ``tag_mask`` made the
+enable unknown while the reset held it high in the RTL, and ``make checks``
+failed with ``xprop_res_state 2134 unknown of 2154 samples``. The patch now
+clears ``tag_mask`` in reset (the tag gate is open in reset, so this costs one
+gate per bit), and the check passes.
+
+Equivalence before layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -f tools/flow.mk eco-eqcheck`` runs the equivalence checker on the
+edited netlist against the patched RTL, with the resynthesis stages as hints
+and the resynthesised netlist with its new registers renamed to their spares
+as the last stage. It has not proved the change. With the complement
+flip-flops the proof ended undecided after 2,746 s (``Verdict: INCONCLUSIVE
+(exit 2)``, ``274 registers have no partner``). The run on the final change
+list is recorded below. Until it passes, the equivalence of the changed
+layout rests on sign-off's ``equiv`` check against the resynthesised netlist,
+which proves every register, and its ``rtl`` check against the patched RTL,
+of which 1,265 of 32,919 compare points rest on random runs.
+
+Layout and timing
+~~~~~~~~~~~~~~~~~
+
+``make -f tools/flow.mk flow-mask`` checked the base's hash and applied the
+list in 1 min 10 s on four threads. It rerouted 180 nets, and the routers left
+no violation. The wire moved from M2 and M3 to the upper layers:
+
+.. list-table:: Wire of the 180 routed nets, after less before
+   :header-rows: 1
+
+   * - layer
+     - change
+   * - M2, M3
+     - -138.2 um, -129.2 um
+   * - M4, M5, M6
+     - +1,374.2 um, +1,584.0 um, +1,227.7 um
+   * - V1, V2, V3, V4, V5
+     - +58, +226, +454, +782, +262 vias
+
+In the stage's own timing of the touched nets, the worst setup slack in func
+at SS is 50.6 ps (``eco_63``, a readback net), and the worst hold slack at FF
+is 16.1 ps in both modes (``scan_chain3_12``, a base net that gained a spare
+load). Shift-mode setup has at least 5.8 ns.
+
+Sign-off of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-mask`` on the release 1.2 candidate (main at 5c72a75 and the
+same base since) passed every check but ``record``, which had no row for
+``qrx_mask`` yet, and ``make checks`` on the changed layout passed, with the
+shift simulation through all 16 chains and the four-state simulation.
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 240 s
+   PASS  crossings    11 of 11 items passed, 164 s
+   PASS  equiv        6 of 6 items passed, 785 s
+   PASS  rtl          7 of 7 items passed, 1474 s
+   PASS  slack        42 of 42 items passed, 219 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=180
+   PASS: 16 scan chains shift 256 bits each
+   PASS: no control output unknown after both resets
+
+.. list-table:: Release 1.2 candidate and the change on it
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - setup slack, func SS
+     - +34.97 ps
+     - +34.79 ps
+   * - hold slack at FF, func and shift
+     - +4.53, +4.53 ps
+     - +4.40, +4.28 ps
+   * - power at the workload
+     - 42.76 mW
+     - 42.73 mW
+   * - IR drop, VDD and VSS
+     - 0.99%, 0.96%
+     - 0.99%, 0.96%
+   * - skew, clk_smp, clk_half, clk_qtr, hclk at SS
+     - 58.4, 55.0, 44.9, 5.6 ps
+     - 58.5, 55.0, 46.3, 5.8 ps
+   * - insertion, clk_smp, clk_half, clk_qtr at SS
+     - 330.3, 353.7, 367.3 ps
+     - 335.0, 358.4, 373.2 ps
+   * - SLVT share
+     - 1.45%
+     - 1.45%
+
+The worst setup path of both is a base path in the mixer (``cos1[5]`` to
+``part1[14]`` of tone 3), so no change path is under +27 ps. Hold at FF moved
+by at most 0.25 ps on base paths near rerouted wire. The change loads the
+tree with no new cell, but the new wires beside clock nets lengthen the
+insertion by up to 5.9 ps. The copy's crossing entry names the spare
+flip-flops of ``spare_01_04``, which hold ``mask_hold``, because the layout
+keeps the spares' names.
+
+The crossing entry first named ``u_core_link.mask_hold``, as on the patched
+RTL, and sign-off failed ``crossings`` with four unlisted crossings from
+``spare_01_04_flop*`` and an entry that matched nothing.
+
+Not checked
+-----------
+
+The proof of the changed netlist against the patched RTL before layout has
+not passed (above). The hold cell and placed cell targets of release 1.2 are
+not met, which is recorded with the spare cells (run record Spare cells in the
+base layers). The change's wire was judged by the routers and sign-off's
+routing and DRC checks. The kit has no antenna rules, so antennas of the new
+wires are not judged. In the scratch session the global router reports no
+capacity taken by the held wires, so only the detailed router sees them.

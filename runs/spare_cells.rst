@@ -403,6 +403,32 @@ reach no compare point, because a spare flip-flop drives only the scan input
 of the next one on its chain, so the proof passes without naming them and
 says nothing about them.
 
+Hold cells and placed cells
+---------------------------
+
+Two targets of release 1.2 are missed. The layout has 1,207 hold cells
+against the 1,000 aimed at (release 1.1: 716), and 60,144 placed cells
+against 59,819, which is release 1.1's 58,419 with the 1,100 spares and 300
+more. Of the 625 cells beyond release 1.1 and the spares, 491 are hold cells.
+``make hold-classes`` on the candidate puts 952 of them after the tree (541 in
+release 1.1), 238 at global routing and 17 in the ECO. The largest classes
+are data paths from ``clk_half`` into ``clk_qtr`` (188) and from ``clk_smp``
+into ``clk_half`` (113), the write data of the statistics memories of tone 1
+(105, at ``u_power_mem`` and ``u_sum_mem``), and shift-mode paths from
+``hclk`` into ``clk_smp`` (151). Spare flip-flops are now the latest sinks of
+``clk_smp`` (``spare_09_00_flop3``, 330.3 ps) and were the latest of
+``clk_qtr``, whose insertion rose from 356.5 to 367.3 ps, so the divided trees
+stretch to reach clusters far from their domain's registers.
+
+Hanging the spare clock gates on the nearest leaf net of their tree after the
+tree was built, so that the tree builder no longer balanced them, was tried in
+a scratch build of the same sources. It gave 1,802 hold cells and 60,721
+placed cells, and was dropped. The memory gate of tone 1's statistics
+memories stands 27.7 um from its memory at 334.4 ps against a target of
+338.8 ps, so the lead of 25 ps held at the tree stage. Why its write data
+still needed hold cells after routing was not found. Both figures stay open
+in ``tb/pending``.
+
 Not checked
 -----------
 

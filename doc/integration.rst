@@ -8,11 +8,17 @@ fixed at RTL freeze. The block routes on M1 to M7 and leaves M8 and above to
 the SoC. M7 is vertical, and a third of its tracks over the block is left
 open for the SoC's own wires.
 
-The figures in this chapter come from the release 1.1 layout, its sign-off
-run (``make signoff``, SIGNOFF PASS, recorded in ``runs/signoff.csv``) and
-``make checks`` on the same layout, unless a table names another run. The
-pin, column, clock and scan chain tables were printed by the scripts named
-with them, from that layout and the parasitics of that run, and pasted here.
+The figures in this chapter come from the release 1.3 layout, which is the
+layout that the SoC takes, unless a table names another release or run.
+Release 1.3 is the release 1.2 base with a change in metal alone (section
+Releases 1.2 and 1.3). Its sign-off run (``make signoff-mask``) passed every
+check except ``record``, which failed because ``runs/signoff.csv`` has no row
+for the release 1.3 configuration yet, so the run did not end in SIGNOFF
+PASS. The project's own checks (``make checks``) ran on the same layout in
+that run and passed. The pin, clock and scan chain tables were printed by the
+scripts named with them, from that layout and the parasitics of that run,
+and pasted here. The M7 column table comes from release 1.2, as section M7
+reservation and supply explains.
 
 Pins
 ----
@@ -22,7 +28,10 @@ south edges. Each pin is one rectangle at the die edge, 0.084 um deep and
 0.024 um wide. The table lists the pins of each edge from south to north or
 from west to east, with the position of the pin centres along the edge. Within
 a bus, bit 0 is the southmost or westmost pin. The table was printed by
-``scripts/integration_layout.tcl`` from the release 1.1 layout.
+``scripts/integration_layout.tcl`` from the release 1.3 layout. The pins have
+not moved since release 1.1. The pin shapes in the final DEF of releases 1.1,
+1.2 and 1.3 are the same, and the release 1.3 sign-off found no change of pins
+or outline against release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -320,9 +329,10 @@ memory clock pins, in ps after the edge at the clock's own port.
 ``clk_half`` and ``clk_qtr`` count from the ``clk_smp`` port, and
 ``scan_clk`` is given in shift mode. The earliest, mean and latest arrival are
 taken over every register and memory clock pin of the clock, without on-chip
-variation, with the two divider flip-flops left out in functional mode. They
-were printed by ``scripts/clock_arrivals.tcl`` from the release 1.1 layout
-with the parasitics of its sign-off run. The last column is the mean clock
+variation, with the two divider flip-flops left out in functional mode. The
+pins include those of the 200 spare flip-flops, which are clocked in every
+release from 1.2 on. They were printed by ``scripts/clock_arrivals.tcl``
+from the release 1.3 layout with the parasitics of its sign-off run. The last column is the mean clock
 arrival at the registers from the sign-off run (its ``clock_arrival``
 figures), from which the port budgets count. The SoC should balance its own
 clock tree against that figure. It lies below the mean of the other columns
@@ -343,74 +353,74 @@ arrivals to 0.1 ps.
      - sign-off mean
    * - ``clk_smp``
      - SS
-     - 5,209
-     - 280.5
-     - 301.9
-     - 314.7
-     - 293.2
+     - 5,297
+     - 263.3
+     - 308.6
+     - 319.1
+     - 299.6
    * - ``clk_smp``
      - FF
-     - 5,209
-     - 163.9
-     - 181.0
-     - 191.0
-     - 176.6
+     - 5,297
+     - 156.6
+     - 186.0
+     - 192.4
+     - 181.4
    * - ``clk_half``
      - SS
-     - 1,428
-     - 288.3
-     - 331.4
-     - 335.1
-     - 322.7
+     - 1,472
+     - 289.0
+     - 337.4
+     - 341.4
+     - 328.4
    * - ``clk_half``
      - FF
-     - 1,428
+     - 1,472
      - 167.7
-     - 198.2
-     - 203.4
-     - 193.4
+     - 202.4
+     - 208.2
+     - 197.5
    * - ``clk_qtr``
      - SS
-     - 3,176
-     - 272.8
-     - 334.0
-     - 339.5
-     - 325.0
+     - 3,236
+     - 311.4
+     - 349.6
+     - 355.5
+     - 340.2
    * - ``clk_qtr``
      - FF
-     - 3,176
-     - 162.3
-     - 199.1
-     - 203.5
-     - 194.3
+     - 3,236
+     - 183.2
+     - 209.5
+     - 214.4
+     - 204.6
    * - ``hclk``
      - SS
-     - 653
-     - 228.4
-     - 232.6
-     - 233.9
-     - 225.1
+     - 661
+     - 230.4
+     - 234.2
+     - 235.9
+     - 227.0
    * - ``hclk``
      - FF
-     - 653
-     - 133.1
-     - 137.6
-     - 139.4
+     - 661
+     - 133.5
+     - 137.3
+     - 139.0
      - 133.8
    * - ``scan_clk`` (shift)
      - SS
-     - 10,468
-     - 100.8
-     - 336.5
-     - 352.4
-     - 328.8
+     - 10,668
+     - 111.1
+     - 351.5
+     - 361.5
+     - 343.5
    * - ``scan_clk`` (shift)
      - FF
-     - 10,468
-     - 57.8
-     - 197.2
-     - 209.5
-     - 193.2
+     - 10,668
+     - 63.7
+     - 205.3
+     - 213.0
+     - 201.3
 
 Every memory clock pin is driven by a clock gate of its own
 (``qrx_clock_gate``), inside ``qrx_stat_mem`` and ``qrx_kernel_mem``. The
@@ -427,7 +437,7 @@ more than 30 um farther from the memory's clock pin than the nearest net of
 its tree. It hooks the gate to the one that puts the memory clock about
 25 ps ahead of the earliest register that drives the memory's inputs, and
 places the gate at that net's sink nearest the memory, so the gate drives
-the wire to the memory. On the release 1.1 layout the gates hang on these
+the wire to the memory. On the release 1.3 layout the gates hang on these
 nets. Buffers are counted from the clock's root mux, and the two delay cells
 at the root of the ``clk_smp`` tree are among them.
 
@@ -444,37 +454,32 @@ at the root of the ``clk_smp`` tree are among them.
      - clk_half
      - one net for both tones
      - 2
-     - 17.2 to 21.9
+     - 12.6 to 27.0
    * - statistics memories, tones 2 and 3
      - clk_half
      - one net for both tones
      - 2
-     - 24.5 to 37.7
-   * - kernel memory read, tone 0
+     - 23.9 to 32.7
+   * - kernel memory read, tones 0 and 1
      - clk_smp
-     - a leaf net
-     - 5
-     - 6.7
-   * - kernel memory read, tones 1 to 3
-     - clk_smp
-     - one net for the three
-     - 5
-     - 15.1 to 58.6
-   * - kernel memory write, tones 0 and 1
-     - clk_qtr
      - one net for both tones
-     - 2
-     - 29.7 and 43.6
-   * - kernel memory write, tone 2
+     - 6
+     - 6.5 and 14.3
+   * - kernel memory read, tones 2 and 3
+     - clk_smp
+     - one net for both tones
+     - 5
+     - 53.7 and 40.9
+   * - kernel memory write, tones 0 and 2
      - clk_qtr
-     - another net of that level
-     - 2
-     - 42.2
-   * - kernel memory write, tone 3
+     - a leaf net each
+     - 3
+     - 24.5 and 33.6
+   * - kernel memory write, tones 1 and 3
      - clk_qtr
-     - the root buffer's output
-     - 1
-     - 58.8
+     - a net of the level above the leaves each
+     - 3
+     - 35.4 and 34.4
 
 The memory clocks therefore arrive ahead of the registers of their clock.
 The table gives their arrivals against the registers of the clock, and the
@@ -496,39 +501,40 @@ inputs, in ps without on-chip variation. It was printed by
      - lead, FF
    * - statistics (8)
      - clk_half
-     - 288.3 to 294.9
-     - 323.5 to 335.1
-     - 29.0 to 40.4
-     - 167.7 to 174.4
-     - 192.0 to 203.4
-     - 18.3 to 26.6
+     - 289.0 to 302.7
+     - 330.7 to 341.4
+     - 30.4 to 46.3
+     - 167.7 to 181.0
+     - 196.6 to 208.2
+     - 15.6 to 35.3
    * - kernel read (4)
      - clk_smp
-     - 280.5 to 295.5
-     - 294.0 to 314.7
-     - 4.6 to 24.4
-     - 163.9 to 178.1
-     - 175.6 to 191.0
-     - 3.5 to 20.3
+     - 263.3 to 277.4
+     - 299.1 to 319.1
+     - 37.5 to 49.6
+     - 156.6 to 162.8
+     - 177.1 to 192.4
+     - 23.9 to 30.9
    * - kernel write (4)
      - clk_qtr
-     - 272.8 to 300.7
-     - 330.2 to 339.5
-     - 0.9 to 27.7
-     - 162.3 to 179.2
-     - 194.6 to 203.5
-     - 5.0 to 19.8
+     - 311.4 to 314.4
+     - 345.6 to 355.5
+     - -1.2 to 2.4
+     - 183.2 to 184.9
+     - 205.9 to 214.4
+     - -0.8 to 4.7
 
-The statistics memories lead by more than the aimed 25 ps at SS. The kernel
-read clocks of tones 2 and 3 and the kernel write clocks of tones 0 to 2
-lead by less, 0.9 to 7.3 ps at SS, and their gates stand 29.7 to 58.6 um from
-the memory's clock pin. The earliest register that drives a kernel write
-port is one of the integrator's read address registers on ``clk_smp``,
-because the enable of a held write is formed from that address
+The statistics memories and the kernel read clocks lead by more than the
+aimed 25 ps at SS. The kernel write clocks arrive within 2.4 ps of the
+earliest register that drives their port, and the tone 2 write clock arrives
+1.2 ps after it at SS and 0.8 ps after it at FF. Their gates stand 24.5 to
+35.4 um from the memory's clock pin. The earliest register that drives a
+kernel write port is one of the integrator's read address registers on
+``clk_smp``, because the enable of a held write is formed from that address
 (Specification chapter, section Clock gating and scan). The write clocks
-lead every ``clk_qtr`` register by at least 29.5 ps at SS. Sign-off finds no
+lead every ``clk_qtr`` register by at least 31.2 ps at SS. Sign-off finds no
 hold violation at any memory input pin at SS or FF. In shift mode the memory
-clocks arrive at 273.3 to 328.1 ps at SS and 158.8 to 193.3 ps at FF, within
+clocks arrive at 305.8 to 321.1 ps at SS and 172.4 to 185.7 ps at FF, within
 the range of the ``scan_clk`` registers, whose earliest pin is the
 ``clk_half`` divider flip-flop at the root of the tree.
 
@@ -537,7 +543,7 @@ the 5% late derate, to the specification's insertion delay limits, and the
 spread of those arrivals over every register and memory clock pin of a domain
 to the skew limit. It also holds the skew between launch and capture at every
 register pair that crosses between the three synchronous clocks. It passes at
-SS and FF on the release 1.1 layout with the figures below, in ps.
+SS and FF on the release 1.3 layout with the figures below, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -550,32 +556,32 @@ SS and FF on the release 1.1 layout with the figures below, in ps.
      - insertion, FF
      - limits, skew and insertion
    * - ``clk_smp``
-     - 35.9
-     - 28.5
-     - 330.4
-     - 200.6
+     - 58.5
+     - 37.6
+     - 335.0
+     - 202.0
      - 80, 350
    * - ``clk_half``
-     - 49.1
-     - 37.4
-     - 351.8
-     - 213.6
+     - 55.0
+     - 42.6
+     - 358.4
+     - 218.6
      - 80, 420
    * - ``clk_qtr``
-     - 70.0
-     - 43.2
-     - 356.5
-     - 213.6
+     - 46.3
+     - 32.8
+     - 373.2
+     - 225.1
      - 80, 420
    * - ``hclk``
      - 5.8
-     - 6.7
+     - 5.7
      -
      -
      - 80, none
    * - crossing register pairs, worst
-     - 47.6
-     - 29.3
+     - 51.7
+     - 32.8
      -
      -
      - 80
@@ -584,9 +590,12 @@ A memory clock pin is the earliest pin of ``clk_smp``, ``clk_half`` and
 ``clk_qtr`` at both corners, so the memory clocks set the skew of those
 clocks. The ``clk_qtr`` figure at SS runs from the tone 3 kernel write clock
 to the latest solver register. Without derates the ``clk_qtr`` registers
-alone spread over 9.3 ps. The worst crossing pair runs from ``clk_smp`` to
-``clk_qtr`` at both corners, from a register of the window control to a
-solver register of tone 3.
+alone spread over 9.9 ps. The latest ``clk_smp`` pin at SS, which sets that
+clock's insertion delay, is a spare flip-flop in the south-east
+(``spare_09_00_flop3``). The worst crossing pair at SS runs from ``clk_smp``
+to ``clk_qtr``, from a register of the window control to a solver register
+of tone 1. At FF it runs from ``clk_qtr`` to ``clk_smp``, from a solver
+register of tone 1 to a readback register of the core link.
 
 Resets
 ------
@@ -691,8 +700,8 @@ The hand-off constraints replace the mean arrival by its value at their
 corner. A maximum delay counts from the late arrival at the register nearest
 the mean, and a minimum delay from the early one. The resolved delays are
 these, in ps after the clock edge at the port. They were written by
-``scripts/handoff_sdc.tcl`` from the release 1.1 layout and the parasitics of
-its sign-off run, in the ``make handoff`` run on that layout.
+``scripts/handoff_sdc.tcl`` from the release 1.3 layout and the parasitics of
+its sign-off run, in the ``make handoff-mask`` run on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -704,40 +713,40 @@ its sign-off run, in the ``make handoff`` run on that layout.
      - FF, max
      - FF, min
    * - ``sample0``, ``sample1`` (input)
-     - 676.863
-     - 269.563
-     - 549.860
-     - 163.339
+     - 684.010
+     - 275.110
+     - 555.204
+     - 167.649
    * - ``shot_start``, ``shot_label`` (input)
-     - 726.863
-     - 269.563
-     - 599.860
-     - 163.339
+     - 734.010
+     - 275.110
+     - 605.204
+     - 167.649
    * - results (output)
-     - 138.137
-     - -269.563
-     - 265.140
-     - -163.339
+     - 130.990
+     - -275.110
+     - 259.796
+     - -167.649
    * - AHB inputs
-     - 1,493.941
-     - 206.316
-     - 1,395.031
-     - 122.581
+     - 1,496.686
+     - 207.359
+     - 1,394.048
+     - 123.616
    * - AHB outputs and ``irq``
-     - 856.059
-     - -206.316
-     - 954.969
-     - -122.581
+     - 853.314
+     - -207.359
+     - 955.952
+     - -123.616
    * - inputs in shift mode
-     - 3,355.253
-     - 302.271
-     - 3,208.468
-     - 178.023
+     - 3,370.164
+     - 316.754
+     - 3,215.940
+     - 186.666
    * - outputs in shift mode
-     - 2,644.747
-     - -302.271
-     - 2,791.532
-     - -178.023
+     - 2,629.836
+     - -316.754
+     - 2,784.060
+     - -186.666
 
 .. list-table::
    :header-rows: 1
@@ -752,43 +761,43 @@ its sign-off run, in the ``make handoff`` run on that layout.
    * - functional
      - clk_smp
      - SS
-     - ``u_core_link/readback[26]$_DFF_P_``
-     - 316.863
-     - 269.563
+     - ``u_core/u_sample_input/sample0_out[18]$_DFF_P_``
+     - 324.010
+     - 275.110
    * - functional
      - clk_smp
      - FF
-     - ``u_core/u_window_ctrl/use_phase[95]$_DFF_P_``
-     - 189.860
-     - 163.339
+     - ``u_core/g_tone[1].u_tone/u_nco/sin0[6]$_DFF_P_``
+     - 195.204
+     - 167.649
    * - functional
      - hclk
      - SS
-     - ``u_ahb_regs/g_tone[3].freq[12]$_SDFF_PP0_``
-     - 243.941
-     - 206.316
+     - ``u_ahb_regs/g_tone[2].freq[2]$_SDFF_PP0_``
+     - 246.686
+     - 207.359
    * - functional
      - hclk
      - FF
-     - ``u_core_link/copy_hold[196]$_DFF_P_``
-     - 145.031
-     - 122.581
+     - ``u_ahb_regs/dp_write$_SDFFE_PP0P_``
+     - 144.048
+     - 123.616
    * - shift
      - scan_clk
      - SS
-     - ``u_core/g_tone[0].u_tone/u_integrator/part_q2[15]$_DFF_P_``
-     - 355.253
-     - 302.271
+     - ``u_core/g_tone[1].u_tone/u_mix_c0/part1[13]$_DFF_P_``
+     - 370.164
+     - 316.754
    * - shift
      - scan_clk
      - FF
-     - ``u_core/g_tone[0].u_tone/u_nco/phase0[12]$_DFF_P_``
-     - 208.468
-     - 178.023
+     - ``u_core/g_tone[1].u_tone/u_mix_s1/part0[1]$_DFF_P_``
+     - 215.940
+     - 186.666
 
-Read alone with the release 1.1 netlist, the parasitics and the libraries of
+Read alone with the release 1.3 netlist, the parasitics and the libraries of
 the sign-off run, these files gave the sign-off run's slack at every endpoint
-within 0.009 ps (``scripts/compare_handoff_sdc.tcl``, as ``make
+within 0.006 ps (``scripts/compare_handoff_sdc.tcl``, as ``make
 check-handoff-sdc`` runs it). The block meets every budget, and the worst
 port slack of the sign-off run is given below in ps.
 
@@ -802,35 +811,35 @@ port slack of the sign-off run is given below in ps.
      - setup, FF
      - hold, FF
    * - inputs on clk_smp
-     - 260.4
-     - 41.8
-     - 365.7
-     - 10.2
+     - 252.6
+     - 46.3
+     - 359.5
+     - 17.0
    * - outputs on clk_smp
-     - 233.5
-     - 125.8
-     - 337.5
-     - 55.0
+     - 227.4
+     - 121.6
+     - 333.3
+     - 51.3
    * - inputs on hclk
-     - 702.5
-     - 45.4
-     - 938.7
-     - 14.0
+     - 701.5
+     - 40.6
+     - 938.9
+     - 14.8
    * - outputs on hclk
-     - 725.1
-     - 133.4
-     - 1,020.6
-     - 61.2
+     - 524.7
+     - 132.1
+     - 916.1
+     - 59.7
    * - inputs on scan_clk, shift mode
-     - 6,213.8
-     - 31.3
-     - 6,456.3
-     - 6.3
+     - 6,208.3
+     - 30.7
+     - 6,453.2
+     - 8.6
    * - outputs on scan_clk, shift mode
-     - 6,101.4
-     - 100.3
-     - 6,395.9
-     - 45.9
+     - 5,903.9
+     - 88.9
+     - 6,293.8
+     - 36.5
 
 Scan
 ----
@@ -841,18 +850,26 @@ shift mode ``scan_mode`` and ``scan_en`` are both 1. ``scan_mode`` selects
 ``scan_clk`` at the four root clock muxes and bypasses the dividers, so every
 register shifts on ``scan_clk``. ``scan_en`` selects the scan data inputs and
 opens every clock gate through its test enable. The shift clock is
-``scan_clk`` at 10 ns, and the longest chain (710 flip-flops) loads in
-7.1 us. The table says which chains return their data inverted at
+``scan_clk`` at 10 ns, and the longest chain (732 flip-flops) loads in
+7.32 us. The table says which chains return their data inverted at
 ``scan_out``. The scan flip-flops have only an inverted output, so these are
 the chains with an odd number of flip-flops.
 
 The table was printed by ``scripts/scan_chain_table.tcl``, which traces each
-chain in the release 1.1 layout and names the functional clock of its
+chain in the release 1.3 layout and names the functional clock of its
 flip-flops. Its lengths and inversions agree with ``scripts/scan_chains.py``
-on the release 1.1 netlist. The scan shift simulation of the same netlist
-(``make check-scan``) shifted 256 bits through every chain with none wrong.
-It holds ``rst_n`` and ``hresetn`` high and the functional clocks stopped, and
-no other condition was simulated.
+on the release 1.3 netlist. The scan shift simulation of the same netlist
+(``make check-scan``) checked 256 to 344 bits at the ``scan_out`` of every
+chain with none wrong. It holds ``rst_n`` and ``hresetn`` high and the
+functional clocks stopped, and no other condition was simulated.
+
+From release 1.2 on, every chain also holds the spare flip-flops of the
+clusters of its domain, 200 in all. Against release 1.1 each ``clk_smp``
+chain is 11 flip-flops longer, each ``clk_qtr`` chain 12, each ``clk_half``
+chain 22 and the ``hclk`` chain 8, so several chains changed between
+inverting and not inverting. The 16 chains hold 10,641 flip-flops. The
+script prints the same table from the release 1.2 layout, because the change
+of release 1.3 uses spare flip-flops where they stand in their chains.
 
 .. list-table::
    :header-rows: 1
@@ -866,98 +883,98 @@ no other condition was simulated.
      - ``scan_out`` x (um)
    * - 0
      - clk_smp
-     - 651
-     - yes
+     - 662
+     - no
      - 14.604
      - 20.988
    * - 1
      - clk_smp
-     - 651
-     - yes
+     - 662
+     - no
      - 27.420
      - 33.804
    * - 2
      - clk_smp
-     - 651
-     - yes
+     - 662
+     - no
      - 40.188
      - 46.620
    * - 3
      - hclk
-     - 646
+     - 654
      - no
      - 53.004
      - 59.388
    * - 4
      - clk_smp
-     - 651
-     - yes
+     - 662
+     - no
      - 65.772
      - 72.204
    * - 5
      - clk_smp
-     - 651
-     - yes
+     - 662
+     - no
      - 78.588
      - 84.972
    * - 6
      - clk_qtr
-     - 635
+     - 647
      - yes
      - 91.404
      - 97.788
    * - 7
      - clk_half
-     - 710
+     - 732
      - no
      - 104.172
      - 110.604
    * - 8
      - clk_qtr
-     - 635
+     - 647
      - yes
      - 116.988
      - 123.372
    * - 9
      - clk_half
-     - 710
+     - 732
      - no
      - 129.804
      - 136.188
    * - 10
      - clk_qtr
-     - 635
+     - 647
      - yes
      - 142.572
      - 149.004
    * - 11
      - clk_smp
-     - 651
-     - yes
+     - 662
+     - no
      - 155.388
      - 161.772
    * - 12
      - clk_qtr
-     - 635
+     - 647
      - yes
      - 168.204
      - 174.588
    * - 13
      - clk_qtr
-     - 632
+     - 644
      - no
      - 180.972
      - 187.404
    * - 14
      - clk_smp
-     - 651
-     - yes
+     - 662
+     - no
      - 193.788
      - 200.172
    * - 15
      - clk_smp
-     - 646
-     - no
+     - 657
+     - yes
      - 206.604
      - 212.988
 
@@ -975,8 +992,10 @@ columns, each 4.096 um (64 tracks) wide, repeating every 12.288 um (192
 tracks) over the whole height of the die. The first starts 64 tracks in from
 the west die edge, and the die width is 18 periods, so the columns take
 exactly a third of the M7 tracks (1,152 of 3,456). They are routing
-obstructions in the block's database, the release 1.1 layout has no M7 wire or
-via in them, and the hand-off LEF leaves them open. Outside the columns the
+obstructions in the release 1.2 database, and the hand-off LEF leaves them
+open.
+The GDS of releases 1.2 and 1.3 holds no M7, V6 or V7 shape in them, as a
+check of the merged layouts in KLayout showed. Outside the columns the
 LEF obstructs M1 to M7 over the whole block, except for a gap around every
 pin (section Hand-off views), so the SoC can route M7 only in the columns and
 M8 and above freely.
@@ -989,7 +1008,12 @@ via stacks from M8 land on them without using a reserved track. Each strap
 blocks 7 tracks of the block's own share, the 5 under it and one on each side
 within the M7 spacing. The table gives the columns and the strap centres
 (x in um). It was printed by ``scripts/integration_layout.tcl`` from the
-release 1.1 layout.
+release 1.2 layout and is the same as in release 1.1. The script cannot
+print it from the release 1.3 database, which was read from DEF by the
+change's layout stage and no longer holds the columns as obstructions. It
+stops there with ``0 M7 columns in the database``. Release 1.3 keeps the
+columns and straps of release 1.2, because its sign-off found no change on
+V6, M7 or any layer above.
 
 .. list-table::
    :header-rows: 1
@@ -1094,7 +1118,7 @@ release 1.1 layout.
 IR drop
 ~~~~~~~
 
-The sign-off run of the release 1.1 layout analysed static IR drop with ideal
+The sign-off run of the release 1.3 layout analysed static IR drop with ideal
 supplies at 85 feed points on each rail, where the SoC's via stacks are taken
 to land. They lie on the centre of every VDD and VSS strap in the table above
 at y 18.888, 43.464, 68.040, 92.616 and 117.192 um, which assumes SoC supply
@@ -1119,21 +1143,21 @@ left to the SoC grid from its supply down to the landing points on the straps.
      - block share
      - left to the SoC
    * - ``VDD``
-     - 0.98% (6.89 mV)
+     - 0.99% (6.90 mV)
      - 1.0%
      - 2.0% (14.0 mV at 0.7 V)
    * - ``VSS``
-     - 0.99% (6.90 mV)
+     - 0.96% (6.71 mV)
      - 1.0%
      - 2.0% (14.0 mV at 0.7 V)
 
 The worst ``VDD`` point is at the kernel memory of tone 2 (x 181.9 um,
 y 116.3 um), in the north-east. The worst ``VSS`` point is at a ``clk_smp``
-leaf buffer near the west edge (x 5.2 um, y 86.4 um), under the first
+leaf buffer near the west edge (x 4.9 um, y 87.5 um), under the first
 reserved column and west of the first ``VSS`` strap. Note that the block's
 own sign-off holds its drop to the whole 3%, so the share above is the figure
 of this layout and is not enforced by the block's checks. The block takes
-41.9 mW in the workload run of the release 1.1 sign-off at the typical
+42.7 mW in the workload run of the release 1.3 sign-off at the typical
 corner. Of this, 25.5 mW is memory power, the specification's 22.0 mW for the
 twelve macros and 3.5 mW from their typical-only views. The power and the
 drops are estimates for that reason.

@@ -1301,6 +1301,201 @@ pin shapes has an obstruction on it or within its gap (run record M7 supply
 straps on the track grid, section Signal pins). ``make handoff`` passed with
 this LEF and gave the margins above.
 
+Releases 1.2 and 1.3
+--------------------
+
+Release 1.2 changes the base layers and release 1.3 changes metal alone on
+that base. The function of release 1.2 is that of release 1.1, and release
+1.3 adds one register field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - release
+     - layers changed
+     - views that change
+     - views that stay
+   * - 1.2
+     - every layer, with 1,100 spare cells
+     - GDS, LEF, netlist, SPEF, SDC, Liberty
+     - outline, pins, M7 columns and supply pins
+   * - 1.3
+     - M1 to M6 and V1 to V5
+     - GDS, netlist, SPEF, SDC, Liberty
+     - LEF, and every layer from V6 up
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 puts 1,100 spare cells in 50 clusters into the base layers
+(Specification chapter, section Spare cells). Every view is new, but the
+outline, the pins, the reserved M7 columns and the supply straps are those
+of release 1.1. Its hand-off LEF was compared, shape by shape on each layer,
+with a LEF written again from the release 1.1 layout at that release's
+commit. The outline, every signal and supply pin shape, and the obstructions
+of M1 to M3, M6 and M7 are the same. The only difference is the cut around
+the signal pins in the M4 and M5 obstructions (section Hand-off views), one
+opening for each of the 135 pins on M4 and the 122 pins on M5, which takes
+3.54 um² and 3.20 um² out of the obstructions. A top-level floorplan made
+with the release 1.1 LEF therefore needs no change.
+
+The scan chains hold the 200 spare flip-flops (section Scan), so the chain
+lengths of a test program change from release 1.1 on.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 adds ``CTRL[19:16]`` (``TONE_MASK``), which masks the results
+of one tone each (Interface chapter, sections Registers and Where requests
+meet). The field resets to 0, and it was reserved in release 1.2, where it
+reads 0 and ignores writes. Software that never writes it therefore sees
+the behaviour of release 1.2, with results from every tone. Software that
+writes ``CTRL`` must keep these bits at 0 for every tone that it expects
+results from, and an ``hresetn`` clears them.
+
+The change is made in the metal layers alone. The release 1.3 sign-off
+compared its layout with the final DEF of release 1.2 and found these
+figures:
+
+.. list-table:: Layout against release 1.2, sign-off ``frozen`` of ``make signoff-mask``
+   :header-rows: 1
+
+   * - item
+     - result
+   * - base layers, pins, outline
+     - 0 changes
+   * - V6, M7, V7, M8, V8, M9, V9
+     - 0 changes
+   * - cells added, removed, resized or moved
+     - 0
+   * - nets rerouted
+     - 180
+   * - wire and vias
+     - 347,455 um and 567,658, against 343,574 um and 565,876
+
+The SoC takes a new GDS and a new netlist, and the new parasitics,
+constraints and Liberty views written from them. The LEF is that of release
+1.2. ``make handoff-mask`` takes the release 1.2 file as it is, because the
+LEF script reads the reserved columns from routing obstructions that the
+release 1.3 database no longer holds (section M7 reservation and supply),
+and the figures above show that nothing that the LEF describes has changed.
+The two files are equal byte for byte. The Liberty views of release 1.3
+were written again by ``make handoff-mask`` and passed its comparison with
+flat timing (section Hand-off views).
+
+The port timing changes as the table shows. Each arc of the release 1.3
+functional views was compared with the same arc of the release 1.2 views,
+entry by entry, with the release 1.3 table read at the index values of the
+release 1.2 table where they differ, and the largest change of each kind is
+given in ps (in fF for pin capacitance). A positive change is a later arc or
+a larger value in release 1.3. The shift views give the same largest changes
+within 0.3 ps on the AHB ports. In them the clock-to-output minimum of the
+other ports changes by at most 4.7 ps, the ``scan_clk`` insertion delay by
+at most 0.6 ps, and the minimum period not at all. No arc was added or
+removed.
+
+.. list-table:: Liberty views of release 1.3 against release 1.2
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - arc
+     - SS
+     - FF
+     - port of the largest change
+   * - clock to output, max
+     - +209.5
+     - +109.0
+     - ``ahb_hrdata[16]`` at SS, ``ahb_hrdata[19]`` at FF
+   * - clock to output, max, other ports
+     - +57.1
+     - +25.2
+     - ``ahb_hrdata[25]`` at SS, ``ahb_hrdata[10]`` at FF
+   * - clock to output, min
+     - +95.2
+     - +44.9
+     - ``ahb_hrdata[19]``
+   * - clock to output, min, other ports
+     - +6.9
+     - +4.6
+     - ``res_integral[10]``
+   * - input setup
+     - +18.4
+     - +7.2
+     - ``ahb_hwdata[17]``
+   * - input hold
+     - -7.2
+     - -4.4
+     - ``ahb_hwdata[17]``
+   * - clock tree (insertion delay), max
+     - +5.8
+     - +4.6
+     - ``clk_smp``
+   * - minimum period
+     - +9.0
+     - +4.5
+     - ``hclk``
+   * - minimum pulse width
+     - +1.2
+     - +1.3
+     - ``clk_smp``
+   * - output transition
+     - +2.1
+     - +0.9
+     - ``ahb_hrdata[17]``
+   * - pin capacitance
+     - +0.24
+     - +0.24
+     - ``ahb_hrdata[28]``
+
+The read data of ``CTRL[19:16]`` reaches ``ahb_hrdata[19:16]`` through spare
+cells that the change connected into the read multiplexer (a NOR2 and an
+inverter of two clusters on the north side for ``ahb_hrdata[17]``), so
+these four outputs are up to 210 ps later at SS. The block still meets its output budget on
+``hclk``, with 524.7 ps of setup slack at SS in the release 1.3 sign-off
+against 693.1 ps in release 1.2. The synchronous clocks arrive about 4.5 ps
+later in release 1.3, because wires of the change pass the first net of the
+``clk_smp`` tree and raise its extracted capacitance from 13.9 fF to
+16.9 fF. The SoC should balance its clock tree against the release 1.3
+figures of section Clock arrival. The other AHB read data bits are up to
+57 ps later at SS, and the input setup and hold times change by at most
+18.4 ps, on ``ahb_hwdata[17]``. A top-level analysis must therefore read the
+release 1.3 views, and not those of release 1.2.
+
+The figures of both releases come from these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - sign-off run
+     - ``build/signoff/full2``
+     - ``build/signoff/qrx_mask`` (``make signoff-mask``)
+   * - verdict
+     - FAIL on ``record`` only, whose row held release 1.1's figures
+     - FAIL on ``record`` only, which has no row for the configuration
+   * - setup slack, func at SS
+     - +35.0 ps
+     - +34.8 ps
+   * - hold slack, FF, worst of both modes
+     - +4.5 ps
+     - +4.3 ps
+   * - power, workload at TT (estimate)
+     - 42.76 mW
+     - 42.73 mW
+   * - IR drop, VDD and VSS (estimate)
+     - 0.99% and 0.96%
+     - 0.99% and 0.96%
+   * - mean ``clk_smp`` arrival, SS
+     - 295.1 ps
+     - 299.6 ps
+   * - hand-off views against flat timing
+     - pass (``make handoff``)
+     - pass (``make handoff-mask``)
+
 Estimates
 ---------
 

@@ -1165,7 +1165,9 @@ drops are estimates for that reason.
 Hand-off views
 --------------
 
-``make handoff`` collects the views in ``build/handoff/``.
+``make handoff-mask`` collects the views of release 1.3 in
+``build/handoff_mask/``, and ``make handoff`` those of the release 1.2 base
+in ``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -1190,7 +1192,9 @@ Hand-off views
        not the 0.024 um of two minimum-width M4 or M5 wires. The block's
        metal of other nets is at least 0.072 um from every pin, and no SoC
        wire fits in the gap, so a top-level router reaches every pin without
-       meeting an obstruction. OpenROAD's router reached all 257 signal pins
+       meeting an obstruction. The spacing of the block's metal from the pins
+       was measured on the release 1.1 layout and was not measured again on
+       later releases. OpenROAD's router reached all 257 signal pins
        of a scratch top level with no violation, but it did the same with
        the pins covered, so that run does not test the gap (run record M7
        supply straps on the track grid). No SoC run has been made with this
@@ -1243,22 +1247,26 @@ its earliest clock-to-output, which only those views give.
 ``make handoff`` compares every port arc of the four views with flat timing
 of the hand-off netlist and fails where an arc is more than 1 ps optimistic
 or missing (run record Hand-off views against flat timing). Its run on the
-release 1.1 layout, with the parasitics of the sign-off run, passed. Every
-arc lay between 1.61 ps and 21.08 ps on the pessimistic side. The table
-gives the least and the largest margin of each kind of arc, in ps. The least
-margin is on ``shot_start`` hold in functional mode at SS, and the largest
-margin of each kind is on an AHB port in every view. ``ahb_htrans[0]``
-reaches no register, so neither flat timing nor the views time it. The 32
-arcs of the functional views on ``scan_out`` have no flat path, because the
-functional constraints make them false paths, and the comparison accepts
-them as such.
+release 1.3 layout (``make handoff-mask``), with the parasitics of that
+layout's sign-off run, passed, and so did its run on the release 1.2 layout
+with the parasitics of that layout's sign-off run. In release 1.3 every arc
+lay between 2.78 ps and 21.02 ps on the pessimistic side. The table gives
+the least and the largest margin of each kind of arc, in ps, for both
+releases. The least margin of release 1.3 is on a ``res_integral``
+clock-to-output minimum in shift mode at FF. The largest margins are on AHB
+ports, except for the clock-to-output maximum at FF, where every arc lies
+within 1 ps of the others. ``ahb_htrans[0]`` reaches no register, so neither
+flat timing nor the views time it. The 32 arcs of the functional views on
+``scan_out`` have no flat path, because the functional constraints make them
+false paths, and the comparison accepts them as such.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 8 8 18 18 18 18
+   :widths: 12 8 8 8 16 16 16 16
 
    * - mode
      - corner
+     - release
      - arcs, in and out
      - input setup
      - input hold
@@ -1266,40 +1274,80 @@ them as such.
      - clock to output, min
    * - functional
      - SS
+     - 1.3
      - 78, 139
-     - 3.23 to 21.08
-     - 1.61 to 8.15
-     - 3.58 to 15.08
-     - 3.18 to 14.55
+     - 3.26 to 21.02
+     - 2.97 to 7.91
+     - 3.49 to 5.25
+     - 3.26 to 14.05
+   * - functional
+     - SS
+     - 1.2
+     - 78, 139
+     - 3.38 to 21.01
+     - 2.95 to 7.84
+     - 3.45 to 13.34
+     - 3.38 to 13.80
    * - functional
      - FF
+     - 1.3
      - 78, 139
-     - 3.53 to 13.29
-     - 2.49 to 7.88
-     - 4.08 to 10.65
-     - 3.50 to 11.30
+     - 3.65 to 13.20
+     - 3.36 to 8.96
+     - 3.93 to 4.27
+     - 3.56 to 8.90
+   * - functional
+     - FF
+     - 1.2
+     - 78, 139
+     - 3.70 to 13.19
+     - 3.36 to 8.95
+     - 3.91 to 4.25
+     - 3.61 to 8.79
    * - shift
      - SS
+     - 1.3
      - 94, 155
-     - 2.95 to 20.33
-     - 1.96 to 9.10
-     - 3.91 to 16.70
-     - 2.81 to 13.82
+     - 2.98 to 20.27
+     - 3.44 to 8.86
+     - 3.91 to 6.86
+     - 2.94 to 13.30
+   * - shift
+     - SS
+     - 1.2
+     - 94, 155
+     - 2.98 to 20.26
+     - 3.50 to 8.79
+     - 3.98 to 14.92
+     - 2.94 to 13.06
    * - shift
      - FF
+     - 1.3
      - 94, 155
-     - 2.83 to 12.29
-     - 3.42 to 9.17
-     - 5.16 to 12.22
-     - 2.79 to 10.31
+     - 2.86 to 12.20
+     - 4.62 to 10.21
+     - 5.21 to 6.00
+     - 2.78 to 7.95
+   * - shift
+     - FF
+     - 1.2
+     - 94, 155
+     - 2.86 to 12.20
+     - 4.62 to 10.22
+     - 5.24 to 5.99
+     - 2.79 to 7.86
 
 The hand-off LEF is checked as it is written, and fails on any pin shape
-that has an obstruction of its layer on it or within its gap. In the LEF
-written again from the release 1.1 layout with the cut around the signal
-pins, all 18 reserved columns are open on M7, and none of the 257 signal and 34 supply
-pin shapes has an obstruction on it or within its gap (run record M7 supply
-straps on the track grid, section Signal pins). ``make handoff`` passed with
-this LEF and gave the margins above.
+that has an obstruction of its layer on it or within its gap. The LEF of
+release 1.2, written again from that layout by ``scripts/handoff_lef.tcl``,
+is the same file as the one that ``make handoff`` collected, and its check
+passed. All 18 reserved columns are open on M7, and none of the 257 signal
+and 34 supply pin shapes has an obstruction on it or within its gap::
+
+   18 of 18 M7 columns open
+   257 signal and 34 supply pin shapes, 0 covered by an obstruction on their layer, 0 with an obstruction inside the spacing gap
+
+Release 1.3 hands off this LEF unchanged (section Releases 1.2 and 1.3).
 
 Releases 1.2 and 1.3
 --------------------

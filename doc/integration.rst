@@ -1192,13 +1192,14 @@ in ``build/handoff/``.
        not the 0.024 um of two minimum-width M4 or M5 wires. The block's
        metal of other nets is at least 0.072 um from every pin, and no SoC
        wire fits in the gap, so a top-level router reaches every pin without
-       meeting an obstruction. The spacing of the block's metal from the pins
-       was measured on the release 1.1 layout and was not measured again on
-       later releases. OpenROAD's router reached all 257 signal pins
-       of a scratch top level with no violation, but it did the same with
-       the pins covered, so that run does not test the gap (run record M7
-       supply straps on the track grid). No SoC run has been made with this
-       view
+       meeting an obstruction. In the GDS of releases 1.2 and 1.3, read in
+       KLayout, no M4 or M5 metal of another net lies closer than 0.072 um
+       to a signal pin, and such metal lies exactly 0.072 um away at 6 of
+       the 257 pins. OpenROAD's router reached all 257 signal pins of a
+       scratch top level with the release 1.1 view and no violation, but it
+       did the same with the pins covered, so that run does not test the gap
+       (run record M7 supply straps on the track grid). No SoC run has been
+       made with this view
    * - netlist
      - ``qrx.v``
      - the final Verilog netlist with the scan chains stitched, which the

@@ -325,20 +325,20 @@ Clock arrival
 ~~~~~~~~~~~~~
 
 The table gives the arrival of the rising clock edge at the register and
-memory clock pins, in ps after the edge at the clock's own port.
-``clk_half`` and ``clk_qtr`` count from the ``clk_smp`` port, and
-``scan_clk`` is given in shift mode. The earliest, mean and latest arrival are
-taken over every register and memory clock pin of the clock, without on-chip
-variation, with the two divider flip-flops left out in functional mode. The
-pins include those of the 200 spare flip-flops, which are clocked in every
-release from 1.2 on. They were printed by ``scripts/clock_arrivals.tcl``
-from the release 1.3 layout with the parasitics of its sign-off run. The last column is the mean clock
-arrival at the registers from the sign-off run (its ``clock_arrival``
+memory clock pins, in ps after the edge at the clock's own port. ``clk_half``
+and ``clk_qtr`` count from the ``clk_smp`` port, and ``scan_clk`` is given in
+shift mode. The earliest, mean and latest arrival are taken over every
+register and memory clock pin of the clock, without on-chip variation, with
+the two divider flip-flops left out in functional mode. The pins include those
+of the 200 spare flip-flops, which are clocked in every release from 1.2 on.
+They were printed by ``scripts/clock_arrivals.tcl`` from the release 1.3
+layout with the parasitics of its sign-off run. The last column is the mean
+clock arrival at the registers from the sign-off run (its ``clock_arrival``
 figures), from which the port budgets count. The SoC should balance its own
 clock tree against that figure. It lies below the mean of the other columns
 because it averages the early and the late arrival with the 5% derates. With
-those derates, the script gives the clock check's earliest and latest
-arrivals to 0.1 ps.
+those derates, the script gives the clock check's earliest and latest arrivals
+to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1203,7 +1203,8 @@ in ``build/handoff/``.
    * - netlist
      - ``qrx.v``
      - the final Verilog netlist with the scan chains stitched, which the
-       sign-off run proved equal to the synthesized netlist
+       sign-off run proved equal to the synthesized netlist. For release
+       1.3 that is the netlist synthesized again from the changed RTL
    * - SPEF
      - ``qrx_SS.spef``, ``qrx_FF.spef``
      - the sign-off run's own extraction. The kit has one set of RC rules,
@@ -1403,11 +1404,12 @@ the behaviour of release 1.2, with results from every tone. Software that
 writes ``CTRL`` must keep these bits at 0 for every tone that it expects
 results from, and an ``hresetn`` clears them.
 
-The change is made in the metal layers alone. The release 1.3 sign-off
-compared its layout with the final DEF of release 1.2 and found these
-figures:
+The change is made in the metal layers alone. The frozen check of the
+release 1.3 sign-off compared its layout with the final DEF of release 1.2
+and found the changes below. The wire and via counts are those of the two
+sign-off runs.
 
-.. list-table:: Layout against release 1.2, sign-off ``frozen`` of ``make signoff-mask``
+.. list-table:: Release 1.3 against release 1.2, from the sign-off runs of both
    :header-rows: 1
 
    * - item
@@ -1499,17 +1501,17 @@ removed.
 
 The read data of ``CTRL[19:16]`` reaches ``ahb_hrdata[19:16]`` through spare
 cells that the change connected into the read multiplexer (a NOR2 and an
-inverter of two clusters on the north side for ``ahb_hrdata[17]``), so
-these four outputs are up to 210 ps later at SS. The block still meets its output budget on
-``hclk``, with 524.7 ps of setup slack at SS in the release 1.3 sign-off
-against 693.1 ps in release 1.2. The synchronous clocks arrive about 4.5 ps
-later in release 1.3, because wires of the change pass the first net of the
-``clk_smp`` tree and raise its extracted capacitance from 13.9 fF to
-16.9 fF. The SoC should balance its clock tree against the release 1.3
-figures of section Clock arrival. The other AHB read data bits are up to
-57 ps later at SS, and the input setup and hold times change by at most
-18.4 ps, on ``ahb_hwdata[17]``. A top-level analysis must therefore read the
-release 1.3 views, and not those of release 1.2.
+inverter of two clusters on the north side for ``ahb_hrdata[17]``), so these
+four outputs are up to 210 ps later at SS. The block still meets its output
+budget on ``hclk``, with 524.7 ps of setup slack at SS in the release 1.3
+sign-off against 693.1 ps in release 1.2. The synchronous clocks arrive about
+4.5 ps later in release 1.3, because wires of the change pass the first net of
+the ``clk_smp`` tree and raise its extracted capacitance from 13.9 fF to 16.9
+fF. The SoC should balance its clock tree against the release 1.3 figures of
+section Clock arrival. The other AHB read data bits are up to 57 ps later at
+SS, and the input setup and hold times change by at most 18.4 ps, on
+``ahb_hwdata[17]``. A top-level analysis must therefore read the release 1.3
+views, and not those of release 1.2.
 
 The figures of both releases come from these runs:
 

@@ -1436,7 +1436,9 @@ were written again by ``make handoff-mask`` and passed its comparison with
 flat timing (section Hand-off views).
 
 The port timing changes as the table shows. Each arc of the release 1.3
-functional views was compared with the same arc of the release 1.2 views,
+functional views was compared with the same arc of the release 1.2 views
+(``scripts/compare_liberty.py``, which exits 1 where the arcs of the two
+views do not pair up),
 entry by entry, with the release 1.3 table read at the index values of the
 release 1.2 table where they differ, and the largest change of each kind is
 given in ps (in fF for pin capacitance). A positive change is a later arc or

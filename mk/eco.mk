@@ -45,3 +45,6 @@ eco-unit-%: eco-tree
 	@cd $(ECO_TREE) && $(call run_unit_bench,$(unit_top_$*),$(unit_files_$*)) > $(CURDIR)/$(ECO_DIR)/units/$*.log 2>&1; \
 	  status=$$?; last=$$(tail -n 1 $(CURDIR)/$(ECO_DIR)/units/$*.log); echo "eco unit $*: $$last"; \
 	  test "$$last" = "BENCH PASS" && exit $$status
+
+# the copy's own description comes with the copy
+$(ECO_TREE)/design.json: $(ECO_DESIGN) ;

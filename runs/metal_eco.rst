@@ -16,8 +16,10 @@ which ``make eco-tree`` applies to a copy in ``build/eco/tree``.
 The change is laid out for spare cells. Every new flip-flop sits beside
 existing registers under the same enable, so it can share their clock gate or
 their load condition, and the copy-hold and core copy bits have no reset, as
-the other copy registers have none. At ``TONES`` = 4 the change adds 24
-flip-flops and no clock gate.
+the other copy registers have none. ``tag_mask`` alone is cleared in the core
+reset, for the four-state simulation of the changed netlist (section Change
+list below). At ``TONES`` = 4 the change adds 24 flip-flops and no clock
+gate.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +59,7 @@ flip-flops and no clock gate.
      - ``qrx_window_ctrl``
      - clk_smp
      - gate ``u_tag_gate``, ``bin_end`` (``tag_swap``)
-     - none
+     - 0 in the core reset
 
 Existing logic changes in two places. In each tone's integrator
 ``result_take = result_load && !tag_mask`` replaces ``result_load`` as the
@@ -156,6 +158,11 @@ Runs
    * - ``make eco-units`` at c70cf4f
      - 4 of 4 pass
      - calib, front, top, top3
+   * - ``make eco-function`` and ``make eco-units`` with ``tag_mask`` cleared in
+       reset (5c72a75)
+     - pass
+     - 12 runs pass; lines 100% (968 of 968), branches 99.5% (558 of 561);
+       mutants 28 of 30 and 19 of 20; 4 of 4 unit benches pass
    * - ``make units`` and ``make bench`` on the release 1.2 sources
      - pass
      - 9 runs, figures unchanged (window 2,048, decision 13, refresh 2,338)
@@ -532,8 +539,13 @@ edited netlist against the patched RTL, with the resynthesis stages as hints
 and the resynthesised netlist with its new registers renamed to their spares
 as the last stage. It has not proved the change. With the complement
 flip-flops the proof ended undecided after 2,746 s (``Verdict: INCONCLUSIVE
-(exit 2)``, ``274 registers have no partner``). The run on the final change
-list is recorded below. Until it passes, the equivalence of the changed
+(exit 2)``, ``274 registers have no partner``). On the final change list it
+ended undecided after 2,620 s, and again after 2,530 s with the registers
+that the reset leaves unset taken as chosen after reset, which its first
+diagnosis proposed. Both runs name over 200 registers of the reference
+without partner, most of them with generated names (``_4536_[0]`` to
+``[3]`` and the like), and every spare clock gate. Until it passes, the
+equivalence of the changed
 layout rests on sign-off's ``equiv`` check against the resynthesised netlist,
 which proves every register, and its ``rtl`` check against the patched RTL,
 of which 1,265 of 32,919 compare points rest on random runs.

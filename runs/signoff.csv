@@ -2,16 +2,32 @@ name,figure,value
 qrx,bench_decision_cycles,13
 qrx,bench_refresh_cycles,2338
 qrx,bench_window_cycles,2048
-qrx,cell_area_um2,8994.46
+qrx,cell_area_um2,9217.94
 qrx,core_area_um2,28602.5
 qrx,die_area_um2,30098.7
 qrx,excepted_endpoints,840
 qrx,exceptions,16
-qrx,hold_slack_ns,0.004993
+qrx,hold_slack_ns,0.004526
 qrx,max_delays_ns,5.159
 qrx,period_ns,0.909
-qrx,power_mw,41.8898
-qrx,setup_slack_ns,0.053262
+qrx,power_mw,42.7618
+qrx,setup_slack_ns,0.034965
 qrx,synth_cells,54537
-qrx,timed_endpoints,44504
-qrx,wire_length_um,338620
+qrx,timed_endpoints,44904
+qrx,wire_length_um,343574
+qrx_mask,bench_decision_cycles,13
+qrx_mask,bench_refresh_cycles,2338
+qrx_mask,bench_window_cycles,2048
+qrx_mask,cell_area_um2,9217.94
+qrx_mask,core_area_um2,28602.5
+qrx_mask,die_area_um2,30098.7
+qrx_mask,excepted_endpoints,848
+qrx_mask,exceptions,16
+qrx_mask,hold_slack_ns,0.004278
+qrx_mask,max_delays_ns,5.159
+qrx_mask,period_ns,0.909
+qrx_mask,power_mw,42.7349
+qrx_mask,setup_slack_ns,0.034789
+qrx_mask,synth_cells,54265
+qrx_mask,timed_endpoints,44964
+qrx_mask,wire_length_um,347455

@@ -11,10 +11,11 @@ open for the SoC's own wires.
 The figures in this chapter come from the release 1.3 layout, which is the
 layout that the SoC takes, unless a table names another release or run.
 Release 1.3 is the release 1.2 base with a change in metal alone (section
-Releases 1.2 and 1.3). Its sign-off run (``make signoff-mask``) passed every
-check except ``record``, which failed because ``runs/signoff.csv`` has no row
-for the release 1.3 configuration yet, so the run did not end in SIGNOFF
-PASS. The project's own checks (``make checks``) ran on the same layout in
+Releases 1.2 and 1.3). The run of the candidate, whose layouts were later
+rebuilt as the same files on a clean clone, gave the figures. That clean-clone
+``make signoff`` ended in SIGNOFF PASS for both releases and recorded the
+figures, and the release runs on commit 9be3557 passed (README, section
+Status). The project's own checks (``make checks``) ran on the same layout in
 that run and passed. The pin, clock and scan chain tables were printed by the
 scripts named with them, from that layout and the parasitics of that run,
 and pasted here. The M7 column table comes from release 1.2, as section M7
@@ -1528,8 +1529,10 @@ The figures of both releases come from these runs:
      - ``build/signoff/full2``
      - ``build/signoff/qrx_mask`` (``make signoff-mask``)
    * - verdict
-     - FAIL on ``record`` only, whose row held release 1.1's figures
-     - FAIL on ``record`` only, which has no row for the configuration
+     - FAIL on ``record`` only, whose row held release 1.1's figures; the
+       same figures passed in the recorded clean-clone run and the release run
+     - FAIL on ``record`` only, which had no row for the configuration; the
+       same figures passed in the recorded clean-clone run and the release run
    * - setup slack, func at SS
      - +35.0 ps
      - +34.8 ps

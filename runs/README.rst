@@ -240,3 +240,19 @@ placement, and all figures rest on the typical-only memory views.
      - 
      - 0
      - 9,218
+   * - `Metal-only change of release 1.3 <metal_eco.rst>`_, ``TONE_MASK`` on the release 1.2 candidate
+     - sign-off pass but ``record`` (no row yet), ``make checks`` pass, 180 nets rerouted
+     - +0.035
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 9,218
+   * - `Metal-only change of release 1.3 <metal_eco.rst>`_, releases 1.2 and 1.3 (9be3557)
+     - clean-clone ``make signoff`` recorded, ``signoff run --release`` pass on both configurations, ``make checks``, ``make handoff`` and ``make handoff-mask`` pass
+     - +0.035
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 9,218

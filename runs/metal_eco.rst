@@ -633,6 +633,47 @@ The crossing entry first named ``u_core_link.mask_hold``, as on the patched
 RTL, and sign-off failed ``crossings`` with four unlisted crossings from
 ``spare_01_04_flop*`` and an entry that matched nothing.
 
+Release
+-------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of 945b0db, with
+an empty build folder and 8 threads, in 50 minutes. It synthesized the RTL,
+built the base, found its final DEF equal to ``tools/base_layout.txt``,
+derived the change list, applied it and ran both sign-off configurations and
+``make checks`` on both layouts. The DEFs equal those of the candidate above
+(sha256 ``28129f62...`` for the base, ``63e79c48...`` for the change), and so
+do the figures.
+
+.. code-block:: text
+
+   base layout: build/flow/results/asap7/qrx/eco/6_final.def matches tools/base_layout.txt
+   SIGNOFF PASS qrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qrx_mask: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv`` at 9be3557, which differs from
+945b0db only in documents, ``tb/pending`` and those figures. In that clone, brought to 9be3557, ``signoff run --release``
+passed on both configurations, each in about 20 minutes, with the record check
+comparing every figure with the file:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 203 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS qrx_mask: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS qrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` and ``make handoff-mask`` ran on the candidate's build, whose
+layouts are the same files, and passed (``PASS: no view arc is optimistic by
+more than 1.0 ps, and every timed path has its arc`` for both). The release
+1.3 LEF is the release 1.2 file.
+
+Sign-off refuses ``--record`` together with ``--release`` (``CI and
+releases compare figures with the record; write it in a run of your own``),
+so the first clean-clone run, started with both, stopped at once and was run
+again with ``--record``. The second stopped at the change's resynthesis,
+because a clean clone had no rule for the patched copy's own design
+description, which 945b0db added.
+
 Not checked
 -----------
 

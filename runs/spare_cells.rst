@@ -433,9 +433,9 @@ Not checked
 -----------
 
 * The whole sign-off of the candidate (``build/signoff/full2``) failed on
-  ``record`` alone, whose figures are still release 1.1's: cell area 9217.9
-  against 8994.5 um², power 42.762 against 41.89 mW and setup slack
-  +0.035 against +0.053 ns. Every other check passed or did not apply.
+  ``record`` alone, whose figures were still release 1.1's. The recorded run
+  of ``make signoff`` on a clean clone of 945b0db gave the same figures and
+  passed (run record Metal-only change of release 1.3, section Release).
 * The clock tree power that the spare gates cause is an estimate from pin
   capacitance. The wire to each gate is left out.
 * The floorplan check is meant for the placed DEF. On the final DEF its

@@ -75,7 +75,10 @@
       "+test=calibration",
       "+test=variance",
       "+test=scale",
-      "+test=swap"
+      "+test=swap",
+      "+test=mask_edges",
+      "+test=mask_calibration",
+      "+test=mask_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,6 +44,7 @@ module qrx #(
   logic [5*TONES-1:0]    set_scale;
   logic [6:0]            set_win_m1;
   logic [4:0]            set_shots_log2;
+  logic [TONES-1:0]      set_mask;
   logic                  copy_request;
   logic                  abandon_request;
   logic                  clear_request;
@@ -61,6 +62,7 @@ module qrx #(
   logic [5*TONES-1:0]    cfg_scale;
   logic [6:0]            cfg_win_m1;
   logic [4:0]            cfg_shots_log2;
+  logic [TONES-1:0]      cfg_mask;
   logic                  cfg_abandon;
   logic                  cfg_clear;
   logic                  st_cal_active;
@@ -118,6 +120,7 @@ module qrx #(
     .set_scale       (set_scale),
     .set_win_m1      (set_win_m1),
     .set_shots_log2  (set_shots_log2),
+    .set_mask        (set_mask),
     .copy_request    (copy_request),
     .abandon_request (abandon_request),
     .clear_request   (clear_request),
@@ -143,6 +146,7 @@ module qrx #(
     .set_scale          (set_scale),
     .set_win_m1         (set_win_m1),
     .set_shots_log2     (set_shots_log2),
+    .set_mask           (set_mask),
     .copy_request       (copy_request),
     .abandon_request    (abandon_request),
     .clear_request      (clear_request),
@@ -159,6 +163,7 @@ module qrx #(
     .cfg_scale          (cfg_scale),
     .cfg_win_m1         (cfg_win_m1),
     .cfg_shots_log2     (cfg_shots_log2),
+    .cfg_mask           (cfg_mask),
     .cfg_abandon        (cfg_abandon),
     .cfg_clear          (cfg_clear),
     .st_cal_active      (st_cal_active),
@@ -197,6 +202,7 @@ module qrx #(
     .cfg_scale          (cfg_scale),
     .cfg_win_m1         (cfg_win_m1),
     .cfg_shots_log2     (cfg_shots_log2),
+    .cfg_mask           (cfg_mask),
     .cfg_abandon        (cfg_abandon),
     .cfg_clear          (cfg_clear),
     .st_cal_active      (st_cal_active),

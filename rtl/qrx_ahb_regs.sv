@@ -21,6 +21,7 @@ module qrx_ahb_regs #(
   output logic [5*TONES-1:0]  set_scale,
   output logic [6:0]          set_win_m1,
   output logic [4:0]          set_shots_log2,
+  output logic [TONES-1:0]    set_mask,
   output logic                copy_request,
   output logic                abandon_request,
   output logic                clear_request,
@@ -88,6 +89,7 @@ module qrx_ahb_regs #(
   logic             irq_kernel;
   logic [6:0]       win_m1;
   logic [4:0]       shots_log2;
+  logic [TONES-1:0] tone_mask;
   logic [4:0]       shots_written;
   logic [31:0]      local_data;
 
@@ -227,11 +229,14 @@ module qrx_ahb_regs #(
   always_ff @(posedge hclk) begin
     if (h_rst) begin
       irq_enable <= 1'b0;
+      tone_mask <= '0;
       win_m1 <= 7'h7f;
       shots_log2 <= 5'd1;
     end else begin
-      if (ctrl_write)
+      if (ctrl_write) begin
         irq_enable <= ahb_hwdata[0];
+        tone_mask <= ahb_hwdata[16 +: TONES];
+      end
       if (cal_write) begin
         win_m1 <= ahb_hwdata[6:0];
         shots_log2 <= shots_written;
@@ -301,6 +306,7 @@ module qrx_ahb_regs #(
 
   assign set_win_m1 = win_m1;
   assign set_shots_log2 = shots_log2;
+  assign set_mask = tone_mask;
 
   // read data
   always_comb begin
@@ -319,7 +325,7 @@ module qrx_ahb_regs #(
     end else begin
       case (dp_offset)
         ID_OFFSET: local_data = ID_VALUE;
-        CTRL_OFFSET: local_data = {31'd0, irq_enable};
+        CTRL_OFFSET: local_data = {12'd0, 4'(tone_mask), 15'd0, irq_enable};
         IRQ_OFFSET: local_data = {31'd0, irq_kernel};
         CAL_OFFSET: local_data = {19'd0, shots_log2, 1'b0, win_m1};
         default: local_data = 32'd0;

@@ -14,6 +14,7 @@ module qrx_core #(
   input  logic [5*TONES-1:0]  cfg_scale,
   input  logic [6:0]          cfg_win_m1,
   input  logic [4:0]          cfg_shots_log2,
+  input  logic [TONES-1:0]    cfg_mask,
   input  logic                cfg_abandon,
   input  logic                cfg_clear,
   input  logic [11:0]         sample0,
@@ -68,6 +69,7 @@ module qrx_core #(
   logic                tag_half;
   logic                tag_valid;
   logic                tag_swap;
+  logic [TONES-1:0]    tag_mask;
   logic [TONES-1:0]    kernel_seq;
 
   qrx_window_ctrl #(.TONES(TONES)) u_window_ctrl (
@@ -82,6 +84,7 @@ module qrx_core #(
     .cfg_scale          (cfg_scale),
     .cfg_win_m1         (cfg_win_m1),
     .cfg_shots_log2     (cfg_shots_log2),
+    .cfg_mask           (cfg_mask),
     .cfg_abandon        (cfg_abandon),
     .cfg_clear          (cfg_clear),
     .kernel_seq         (kernel_seq),
@@ -106,6 +109,7 @@ module qrx_core #(
     .tag_half           (tag_half),
     .tag_valid          (tag_valid),
     .tag_swap           (tag_swap),
+    .tag_mask           (tag_mask),
     .st_cal_active      (st_cal_active),
     .st_solving         (st_solving),
     .st_ignored         (st_ignored),
@@ -149,6 +153,7 @@ module qrx_core #(
       .tag_half         (tag_half),
       .tag_valid        (tag_valid),
       .tag_swap         (tag_swap),
+      .tag_mask         (tag_mask[t]),
       .res_valid        (res_valid[t]),
       .res_state        (res_state[t]),
       .res_integral     (res_integral[24*t +: 24]),

@@ -12,6 +12,7 @@ module qrx_core_link #(
   input  logic [5*TONES-1:0]  set_scale,
   input  logic [6:0]          set_win_m1,
   input  logic [4:0]          set_shots_log2,
+  input  logic [TONES-1:0]    set_mask,
   input  logic                copy_request,
   input  logic                abandon_request,
   input  logic                clear_request,
@@ -29,6 +30,7 @@ module qrx_core_link #(
   output logic [5*TONES-1:0]  cfg_scale,
   output logic [6:0]          cfg_win_m1,
   output logic [4:0]          cfg_shots_log2,
+  output logic [TONES-1:0]    cfg_mask,
   output logic                cfg_abandon,
   output logic                cfg_clear,
   input  logic                st_cal_active,
@@ -59,6 +61,7 @@ module qrx_core_link #(
   logic                copy_launch;
   logic                copy_hold_clk;
   logic [SETTINGS-1:0] copy_hold;
+  logic [TONES-1:0]    mask_hold;
   logic                abandon_hold;
   logic                clear_hold;
   logic                read_req;
@@ -153,6 +156,7 @@ module qrx_core_link #(
 
   always_ff @(posedge copy_hold_clk) begin
     copy_hold <= {set_freq, set_phase, set_scale, set_win_m1, set_shots_log2};
+    mask_hold <= set_mask;
     abandon_hold <= abandon_pending;
     clear_hold <= clear_pending;
   end
@@ -176,6 +180,7 @@ module qrx_core_link #(
 
   always_ff @(posedge cfg_clk) begin
     {cfg_freq, cfg_phase, cfg_scale, cfg_win_m1, cfg_shots_log2} <= copy_hold;
+    cfg_mask <= mask_hold;
   end
 
   always_ff @(posedge clk_smp) begin

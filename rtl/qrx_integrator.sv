@@ -14,6 +14,7 @@ module qrx_integrator (
   input  logic               tag_half,
   input  logic               tag_valid,
   input  logic               tag_swap,
+  input  logic               tag_mask,
   input  logic signed [15:0] box_i,
   input  logic signed [15:0] box_q,
   output logic               kr_en,
@@ -239,12 +240,14 @@ module qrx_integrator (
 
   logic result_clk;
   logic result_load;
+  logic result_take;
 
   assign result_load = stage[6] && window_last;
+  assign result_take = result_load && !tag_mask;
 
   qrx_clock_gate u_result_gate (
     .clk         (clk_smp),
-    .enable      (result_load | smp_rst),
+    .enable      (result_take | smp_rst),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
@@ -264,7 +267,7 @@ module qrx_integrator (
     if (smp_rst) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= result_load;
+      res_valid <= result_take;
     end
   end
 

@@ -12,6 +12,7 @@ module qrx_window_ctrl #(
   input  logic [5*TONES-1:0]  cfg_scale,
   input  logic [6:0]          cfg_win_m1,
   input  logic [4:0]          cfg_shots_log2,
+  input  logic [TONES-1:0]    cfg_mask,
   input  logic                cfg_abandon,
   input  logic                cfg_clear,
   input  logic [TONES-1:0]    kernel_seq,
@@ -36,6 +37,7 @@ module qrx_window_ctrl #(
   output logic                tag_half,
   output logic                tag_valid,
   output logic                tag_swap,
+  output logic [TONES-1:0]    tag_mask,
   output logic                st_cal_active,
   output logic                st_solving,
   output logic                st_ignored,
@@ -212,6 +214,7 @@ module qrx_window_ctrl #(
   logic window_first;
   logic window_final;
   logic window_swap;
+  logic [TONES-1:0] window_mask;
 
   always_ff @(posedge clk_smp) begin
     if (accept) begin
@@ -220,6 +223,7 @@ module qrx_window_ctrl #(
       window_first <= first_shot;
       window_final <= final_shot;
       window_swap  <= swap_pending;
+      window_mask  <= cfg_mask;
     end
   end
 
@@ -238,6 +242,7 @@ module qrx_window_ctrl #(
   logic       sample_half;
   logic       sample_valid;
   logic       sample_swap;
+  logic [TONES-1:0] sample_mask;
 
   assign sample_start   = window_open && period_count == 11'd8;
   assign bin_end        = sample_active && sample_pair == 4'hf;
@@ -271,6 +276,7 @@ module qrx_window_ctrl #(
       sample_half   <= live_half;
       sample_valid  <= kernel_loaded;
       sample_swap   <= window_swap;
+      sample_mask   <= window_mask;
     end
   end
 
@@ -304,6 +310,9 @@ module qrx_window_ctrl #(
   );
 
   // bin tags, held for the 16 cycles of the bin
+  // The mask alone is cleared in reset. In the metal-only change the result gate's enable is a
+  // multiplexer of spare gates that the mask selects, and with an unknown mask a four-state
+  // simulation of the netlist loses the reset of the results behind that gate.
   always_ff @(posedge tag_clk) begin
     tag_index        <= sample_bin;
     tag_window_first <= sample_bin == 7'd0;
@@ -315,6 +324,7 @@ module qrx_window_ctrl #(
     tag_half         <= sample_half;
     tag_valid        <= sample_valid;
     tag_swap         <= sample_swap;
+    tag_mask         <= smp_rst ? '0 : sample_mask;
   end
 
   // status and shot counts

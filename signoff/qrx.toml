@@ -66,8 +66,8 @@ reason = "handshake levels of the register copy and the readback, the core ready
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core_link.copy_hold", "u_core_link.abandon_hold", "u_core_link.clear_hold"]
-reason = "register copy held in hclk until the acknowledge returns; clk_smp takes it only in the cycle in which the synchronized request starts the copy"
+from = ["u_core_link.copy_hold", "u_core_link.mask_hold", "u_core_link.abandon_hold", "u_core_link.clear_hold"]
+reason = "register copy, the tone mask included, held in hclk until the acknowledge returns; clk_smp takes it only in the cycle in which the synchronized request starts the copy"
 
 [[crossing]]
 scheme = "qualified"

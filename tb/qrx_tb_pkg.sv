@@ -67,6 +67,24 @@ package qrx_tb_pkg;
     endfunction
   endclass
 
+  // one register copy that a window may have taken at its acceptance, and the result it gives
+  class qrx_outcome;
+    int index;
+    qrx_ref_settings settings;
+    logic [TONES_MAX-1:0] mask;
+    logic [TONES_MAX-1:0] state;
+    logic [23:0] integral [TONES_MAX];
+
+    function new(int index, qrx_ref_settings settings, logic [TONES_MAX-1:0] mask);
+      this.index = index;
+      this.settings = settings;
+      this.mask = mask;
+      state = '0;
+      foreach (integral[t])
+        integral[t] = '0;
+    endfunction
+  endclass
+
   class qrx_window;
     longint accept_edge;
     longint last_edge;
@@ -80,6 +98,8 @@ package qrx_tb_pkg;
     int generation;
     bit ambiguous;
     logic [TONES_MAX-1:0] tone_state;
+    logic [TONES_MAX-1:0] mask;
+    qrx_outcome outcomes [$];
     qrx_ref_settings settings;
     qrx_ref_kernel old_kernel [TONES_MAX];
     qrx_ref_kernel new_kernel [TONES_MAX];
@@ -107,6 +127,7 @@ package qrx_tb_pkg;
       generation = 0;
       ambiguous = 1'b0;
       tone_state = '0;
+      mask = '0;
       due_edge = 0;
       optional = 1'b0;
       state_old = '0;

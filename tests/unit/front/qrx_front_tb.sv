@@ -18,6 +18,7 @@ module qrx_front_tb;
   logic [5*TONES-1:0]  cfg_scale = '0;
   logic [6:0]          cfg_win_m1 = 7'd127;
   logic [4:0]          cfg_shots_log2 = 5'd1;
+  logic [TONES-1:0]    cfg_mask = '0;
   logic                cfg_abandon = 1'b0;
   logic                cfg_clear = 1'b0;
   logic [11:0]         sample0 = '0;

@@ -9,3 +9,4 @@ tests/unit/top/cells/AO22x2_ASAP7_75t_R.sv
 tests/unit/top/cells/DFFASRHQNx1_ASAP7_75t_R.sv
 tests/unit/top/cells/ICGx1_ASAP7_75t_R.sv
 tests/unit/top/top_tb.sv
+tests/unit/top/top3_tb.sv

@@ -51,6 +51,7 @@ module top_tb;
   logic [5*TONES-1:0] set_scale;
   logic [6:0] set_win_m1;
   logic [4:0] set_shots_log2;
+  logic [TONES-1:0] set_mask;
   logic copy_request;
   logic abandon_request;
   logic clear_request;
@@ -68,6 +69,7 @@ module top_tb;
   logic [5*TONES-1:0] cfg_scale;
   logic [6:0] cfg_win_m1;
   logic [4:0] cfg_shots_log2;
+  logic [TONES-1:0] cfg_mask;
   logic cfg_abandon;
   logic cfg_clear;
 
@@ -139,6 +141,7 @@ module top_tb;
     .set_scale       (set_scale),
     .set_win_m1      (set_win_m1),
     .set_shots_log2  (set_shots_log2),
+    .set_mask        (set_mask),
     .copy_request    (copy_request),
     .abandon_request (abandon_request),
     .clear_request   (clear_request),
@@ -164,6 +167,7 @@ module top_tb;
     .set_scale          (set_scale),
     .set_win_m1         (set_win_m1),
     .set_shots_log2     (set_shots_log2),
+    .set_mask           (set_mask),
     .copy_request       (copy_request),
     .abandon_request    (abandon_request),
     .clear_request      (clear_request),
@@ -180,6 +184,7 @@ module top_tb;
     .cfg_scale          (cfg_scale),
     .cfg_win_m1         (cfg_win_m1),
     .cfg_shots_log2     (cfg_shots_log2),
+    .cfg_mask           (cfg_mask),
     .cfg_abandon        (cfg_abandon),
     .cfg_clear          (cfg_clear),
     .st_cal_active      (st_cal_active),
@@ -292,7 +297,7 @@ module top_tb;
 
   // The holding register of a copy must stay put from launch until the
   // acknowledge is back in hclk.
-  logic [64*TONES+5*TONES+11:0] hold_launched;
+  logic [64*TONES+6*TONES+11:0] hold_launched;
   logic launched = 1'b0;
 
   always @(posedge root_hclk) begin
@@ -302,15 +307,16 @@ module top_tb;
 
   always @(negedge root_hclk) begin
     if (launched) begin
-      hold_launched = u_core_link.copy_hold;
+      hold_launched = {u_core_link.copy_hold, u_core_link.mask_hold};
       launched = 1'b0;
-    end else if (checking && (u_core_link.copy_req || u_core_link.copy_ack_sync) && hold_launched != u_core_link.copy_hold) begin
+    end else if (checking && (u_core_link.copy_req || u_core_link.copy_ack_sync)
+               && hold_launched != {u_core_link.copy_hold, u_core_link.mask_hold}) begin
       fail("copy holding register changed during a handshake");
     end
   end
 
   always @(negedge root_smp) begin
-    if (checking && u_core_link.copy_ack && !smp_rst && {cfg_freq, cfg_phase, cfg_scale, cfg_win_m1, cfg_shots_log2} != hold_launched)
+    if (checking && u_core_link.copy_ack && !smp_rst && {cfg_freq, cfg_phase, cfg_scale, cfg_win_m1, cfg_shots_log2, cfg_mask} != hold_launched)
       fail("settings differ from the launched copy");
   end
 
@@ -424,6 +430,8 @@ module top_tb;
     run_queue();
     if (queue[0].error != expect_error)
       fail($sformatf("write %03h: response %0d, expected %0d", addr, queue[0].error, expect_error));
+    if (addr == CTRL_ADDR && !expect_error)
+      model_mask = value[16 +: TONES];
   endtask
 
   task automatic read_reg(input logic [11:0] addr, output logic [31:0] value, output logic error, output int waits);
@@ -465,6 +473,7 @@ module top_tb;
   logic [6:0] model_win_m1;
   logic [4:0] model_shots_log2;
   logic model_irq_enable;
+  logic [TONES-1:0] model_mask;
 
   task automatic model_reset();
     for (int t = 0; t < TONES; t++) begin
@@ -475,6 +484,7 @@ module top_tb;
     model_win_m1 = 7'h7f;
     model_shots_log2 = 5'd1;
     model_irq_enable = 1'b0;
+    model_mask = '0;
   endtask
 
   task automatic wait_smp(input int cycles);
@@ -515,11 +525,13 @@ module top_tb;
       fail("cfg_win_m1");
     if (cfg_shots_log2 !== model_shots_log2)
       fail($sformatf("cfg_shots_log2 %0d, expected %0d", cfg_shots_log2, model_shots_log2));
+    if (cfg_mask !== model_mask)
+      fail($sformatf("cfg_mask %b, expected %b", cfg_mask, model_mask));
   endtask
 
   task automatic check_registers();
     expect_read(ID_ADDR, {16'h5152, 12'h000, 4'(TONES)});
-    expect_read(CTRL_ADDR, {31'd0, model_irq_enable});
+    expect_read(CTRL_ADDR, {12'd0, 4'(model_mask), 15'd0, model_irq_enable});
     expect_read(CAL_ADDR, {19'd0, model_shots_log2, 1'b0, model_win_m1});
     for (int t = 0; t < TONES; t++) begin
       expect_read(tone_addr(t, 'h0), model_freq[t]);
@@ -537,6 +549,7 @@ module top_tb;
       write_reg(tone_addr(t, 'h4), model_phase[t]);
       write_reg(tone_addr(t, 'h8), {27'($urandom()), model_scale[t]});
     end
+    write_reg(CTRL_ADDR, {12'($urandom()), 4'($urandom()), 15'd0, model_irq_enable});
     model_win_m1 = 7'(seed);
     write_reg(CAL_ADDR, {19'h7ffff, 5'd9, 1'b1, model_win_m1});
     model_shots_log2 = 5'd9;
@@ -610,7 +623,7 @@ module top_tb;
     // reserved bits and clamping
     write_reg(CTRL_ADDR, 32'hffff_fcff);
     model_irq_enable = 1'b1;
-    expect_read(CTRL_ADDR, 32'h1);
+    expect_read(CTRL_ADDR, {12'd0, 4'(model_mask), 15'd0, 1'b1});
     write_reg(CAL_ADDR, 32'h0000_0055);
     model_win_m1 = 7'h55;
     model_shots_log2 = 5'd1;
@@ -756,7 +769,7 @@ module top_tb;
     check_copy();
     if (abandon_count != abandons + 1 || clear_count != clears + 1)
       fail("CLEAR not carried by one copy");
-    expect_read(CTRL_ADDR, 32'h1);
+    expect_read(CTRL_ADDR, {12'd0, 4'(model_mask), 15'd0, 1'b1});
     write_reg(CTRL_ADDR, 32'h0000_0300);
     model_irq_enable = 1'b0;
     check_copy();
@@ -925,6 +938,18 @@ module top_tb;
   endtask
 
   // hclk reset at each cycle of a copy and of a core read
+  // every mask value, with random bits elsewhere, read back and copied
+  task automatic test_mask();
+    logic [31:0] value;
+    $display("test: tone mask");
+    for (int mask = 0; mask < 16; mask++) begin
+      value = ($urandom() & 32'hfff0_fcfe) | (32'(mask) << 16) | 32'(model_irq_enable);
+      write_reg(CTRL_ADDR, value);
+      check_registers();
+      check_copy();
+    end
+  endtask
+
   task automatic test_hclk_reset();
     int abandons;
     logic [31:0] value;
@@ -1168,6 +1193,7 @@ module top_tb;
     test_core_reset_in_read();
     test_status_bounds();
     test_core_reset_in_copy();
+    test_mask();
     test_hclk_reset();
     test_first_cycle();
     test_ready_needs_copy();

@@ -91,7 +91,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/qrx_func.sdc"
+      "constraints/qrx_func_1100.sdc"
     ]
   },
   "goal": null,

@@ -1,15 +1,15 @@
-# Constraints for placement, clock tree and repair. They are the functional ones with
-# scan_mode and scan_en left free and scan_clk added, so that the stitched shift paths
-# are timed and get hold repair in the same run. Sign-off holds both ports by mode.
+# Constraints for placement, clock tree and repair. They are the functional ones of the
+# 1.2 GHz grade, the faster one, with scan_mode and scan_en left free and scan_clk added, so
+# that the stitched shift paths are timed and get hold repair in the same run. Sign-off holds both ports by mode.
 
 # The flow reads a copy of this file from its results folder, so the functional file is
 # looked for beside the original as well.
 set constraints [file dirname [info script]]
-if {![file exists [file join $constraints qrx_func.sdc]] && [info exists ::env(SDC_FILE)]} {
+if {![file exists [file join $constraints qrx_func_1200.sdc]] && [info exists ::env(SDC_FILE)]} {
     set constraints [file dirname $::env(SDC_FILE)]
 }
 set scan_ports_free 1
-source [file join $constraints qrx_func.sdc]
+source [file join $constraints qrx_func_1200.sdc]
 unset scan_ports_free
 
 # free the scan controls

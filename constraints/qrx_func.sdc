@@ -1,8 +1,20 @@
 # functional mode, times in ps and loads in fF
+# Read through qrx_func_1100.sdc or qrx_func_1200.sdc, which set qrx_grade; the periods and
+# setup uncertainties of each grade stand in grades.tcl.
+
+if {![info exists qrx_grade]} {
+    error "qrx_func.sdc: no speed grade; read qrx_func_1100.sdc or qrx_func_1200.sdc"
+}
+source [file join [file dirname [file normalize [info script]]] grades.tcl]
+if {![dict exists $qrx_grades $qrx_grade]} {
+    error "qrx_func.sdc: speed grade $qrx_grade is not in grades.tcl"
+}
+set grade [dict get $qrx_grades $qrx_grade]
+set smp_period [dict get $grade clk_smp]
 
 # sample clock
-create_clock -name clk_smp -period 909 [get_ports clk_smp]
-set_clock_uncertainty -setup 27.3 [get_clocks clk_smp]
+create_clock -name clk_smp -period $smp_period [get_ports clk_smp]
+set_clock_uncertainty -setup [dict get $grade smp_setup] [get_clocks clk_smp]
 set_clock_uncertainty -hold 8 [get_clocks clk_smp]
 
 # divided clocks
@@ -11,13 +23,13 @@ set_clock_uncertainty -hold 8 [get_clocks clk_smp]
 # rising edge coincides with a clk_smp rising edge, as -divide_by assumes.
 create_generated_clock -name clk_half -source [get_ports clk_smp] -divide_by 2 \
     [get_pins {u_clock_reset/u_mux_half/u_cell/Y}]
-set_clock_uncertainty -setup 54.5 [get_clocks clk_half]
+set_clock_uncertainty -setup [dict get $grade half_setup] [get_clocks clk_half]
 set_clock_uncertainty -hold 8 [get_clocks clk_half]
 
 # divide by 4 on the mux output, for the same reason
 create_generated_clock -name clk_qtr -source [get_ports clk_smp] -divide_by 4 \
     [get_pins {u_clock_reset/u_mux_qtr/u_cell/Y}]
-set_clock_uncertainty -setup 109 [get_clocks clk_qtr]
+set_clock_uncertainty -setup [dict get $grade qtr_setup] [get_clocks clk_qtr]
 set_clock_uncertainty -hold 8 [get_clocks clk_qtr]
 
 # fabric clock
@@ -76,7 +88,7 @@ set_output_delay {*}$h_outside -min 0 $ahb_outputs
 # rst_n is asynchronous and reaches only the first two stages of the reset synchronizers,
 # which resolve any arrival. The wire is still bounded to one clk_smp period so that the
 # reset reaches the three core domains within one cycle.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $smp_period -ignore_clock_latency -from [get_ports rst_n]
 # hresetn asserts asynchronously but also releases the AHB slave directly on hclk, so its
 # wire gets the share of the hclk period that the bus inputs leave inside the block.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports hresetn]
@@ -88,11 +100,11 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # handshake through two-flop synchronizers, with the data held until the synchronized
 # request takes it. The paths are bounded to one clk_smp period, which keeps the data ahead
 # of its request by more than one capturing cycle.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks {clk_smp clk_half clk_qtr}]
+set_max_delay $smp_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks {clk_smp clk_half clk_qtr}]
 # unrelated clocks have no hold relation
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks {clk_smp clk_half clk_qtr}]
 # acknowledges and readback data leave the core the same way
-set_max_delay 909 -ignore_clock_latency -from [get_clocks {clk_smp clk_half clk_qtr}] -to [get_clocks hclk]
+set_max_delay $smp_period -ignore_clock_latency -from [get_clocks {clk_smp clk_half clk_qtr}] -to [get_clocks hclk]
 # unrelated clocks have no hold relation
 set_false_path -hold -from [get_clocks {clk_smp clk_half clk_qtr}] -to [get_clocks hclk]
 
@@ -102,7 +114,7 @@ if {![info exists scan_ports_free]} {
     # scan_in reaches only the scan data input of the first flip-flop of each chain, which
     # scan_en = 0 deselects. The chains start in every domain, so the port is bounded like an
     # asynchronous input rather than timed on one clock.
-    set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_max_delay $smp_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
     # the chains stand still, so scan_in has no hold relation to the functional clocks
     set_false_path -hold -from [get_ports {scan_in[*]}]
 

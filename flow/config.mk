@@ -104,8 +104,9 @@ export CTS_ARGS               = -root_buf BUFx12f_ASAP7_75t_L -max_skew 25 \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(QRX_HOOKS)/clock_repair.tcl
 export QRX_SDC_FILE          := $(SDC_FILE)
-# repair and the ECO time each mode with its own constraints
-export QRX_FUNC_SDC_FILE      = $(QRX_ROOT)/constraints/qrx_func.sdc
+# repair and the ECO time each mode with its own constraints, the functional ones of the
+# 1.2 GHz grade, which the layout is built for
+export QRX_FUNC_SDC_FILE      = $(QRX_ROOT)/constraints/qrx_func_1200.sdc
 export QRX_SHIFT_SDC_FILE     = $(QRX_ROOT)/constraints/qrx_shift.sdc
 export SETUP_SLACK_MARGIN     = 10
 export SKIP_BUFFER_REMOVAL    = 1

@@ -1,0 +1,8 @@
+# sign-off of the layout at the 1.2 GHz speed grade
+include = ["signoff/qrx_1200.limits.toml", "signoff/qrx_layout.toml"]
+design = "design_1200.json"
+patience = 3
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qrx_func_1200.sdc"]

@@ -53,7 +53,8 @@ link_design qrx
 # clock gates, clock muxes and synchronizer flip-flops are placed by hand in the RTL
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG* || ref_name =~ AO22* || ref_name =~ DFFASR*}]
 
-read_sdc -read_dir /opt/signoff $root/constraints/qrx_func.sdc
+# the constraints of the 1.2 GHz grade, the faster one, which the layout is built for
+read_sdc -read_dir /opt/signoff $root/constraints/qrx_func_1200.sdc
 
 # Wide nets get buffer trees here, so that the path report below reads close to a placed
 # netlist. The layout repairs them again.

@@ -20,7 +20,8 @@ synth_comma := ,
 
 synth: $(SYNTH_DIR)/qrx.v $(SYNTH_DIR)/qrx.sdc
 
-$(SYNTH_DIR)/qrx.v: design.json $(SYNTH_SOURCES) constraints/qrx_func.sdc tools/synth/qrx_synth.tcl
+$(SYNTH_DIR)/qrx.v: design.json $(SYNTH_SOURCES) $(addprefix constraints/,qrx_func.sdc qrx_func_1200.sdc grades.tcl) \
+		tools/synth/qrx_synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth/qrx_synth.tcl $(SYNTH_DIR) $(TONES) \
 		$(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -28,7 +29,7 @@ $(SYNTH_DIR)/qrx.v: design.json $(SYNTH_SOURCES) constraints/qrx_func.sdc tools/
 
 # The flow copies its constraints into folders of its own, so it gets a file that sources
 # the flow mode by absolute path.
-$(SYNTH_DIR)/qrx.sdc: constraints/qrx_flow.sdc constraints/qrx_func.sdc
+$(SYNTH_DIR)/qrx.sdc: $(addprefix constraints/,qrx_flow.sdc qrx_func.sdc qrx_func_1200.sdc grades.tcl)
 	mkdir -p $(SYNTH_DIR)
 	echo "source $(abspath constraints/qrx_flow.sdc)" > $@
 

@@ -9,6 +9,7 @@ all: ci
 
 include mk/checks.mk
 include mk/eco.mk
+include mk/footprint.mk
 
 # landing checks
 ci: function units eco-function eco-units place check-floorplan equivalence-placed early

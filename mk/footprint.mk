@@ -1,0 +1,14 @@
+# the hand-off LEF against the footprint of release 1.2
+
+FOOTPRINT_RECORD := tests/cases/footprint/release_1.2.json
+FOOTPRINT_LEF ?= $(LEF_DIR)/qrx.lef
+FOOTPRINT_CASES ?= build/tests/footprint
+
+.PHONY: check-footprint check-footprint-cases
+
+check-footprint: $(FOOTPRINT_LEF)
+	python3 scripts/compare_footprint.py compare $(FOOTPRINT_RECORD) $(FOOTPRINT_LEF)
+
+# bad copies of the LEF, each failing on its own difference
+check-footprint-cases: $(FOOTPRINT_LEF)
+	tests/cases/footprint/run.sh $(FOOTPRINT_LEF) $(FOOTPRINT_CASES)

@@ -64,6 +64,9 @@ export POST_DETAIL_PLACE_TCL  = $(QRX_HOOKS)/placed.tcl
 # so AO22 stands in for it. The hold buffers are delay cells, which the repair's DONT_USE
 # keeps out of its own choice for their weak drive. A spare is wired by hand onto a short
 # hop beside its load, where a delay cell pads more per cell than a buffer.
+# The logic gates, inverters and buffers are SLVT, because a metal-only change can swap no
+# threshold and a change path through LVT spares and 18 um wires misses 833 ps. The delay
+# cells stay RVT, since they are there to add delay, and the ties have no timing arc.
 # The clock gate's enable is tied high. With it tied low, the timing tools read the gated
 # clock as constant in both modes, so the spare flops were unclocked and their chain hops
 # untimed. The flip-flops' D is tied high: tied low, the equivalence check of sign-off left
@@ -75,15 +78,15 @@ export QRX_SPARE_REACH        = 18
 export QRX_SPARE_WIDTH        = 4.5
 export QRX_SPARE_MIX          = flop SDFHx1_ASAP7_75t_L 4 high \
                                 icg ICGx1_ASAP7_75t_L 1 high \
-                                nand NAND2x1_ASAP7_75t_L 2 low \
-                                nor NOR2x1_ASAP7_75t_L 2 high \
-                                aoi AOI22x1_ASAP7_75t_L 1 low \
-                                oai OAI22x1_ASAP7_75t_L 1 high \
-                                xor XOR2x1_ASAP7_75t_L 1 low \
-                                mux AO22x1_ASAP7_75t_L 2 low \
-                                inv INVx1_ASAP7_75t_L 2 low \
-                                buf BUFx2_ASAP7_75t_L 1 low \
-                                buf BUFx4_ASAP7_75t_L 1 low \
+                                nand NAND2x1_ASAP7_75t_SL 2 low \
+                                nor NOR2x1_ASAP7_75t_SL 2 high \
+                                aoi AOI22x1_ASAP7_75t_SL 1 low \
+                                oai OAI22x1_ASAP7_75t_SL 1 high \
+                                xor XOR2x1_ASAP7_75t_SL 1 low \
+                                mux AO22x1_ASAP7_75t_SL 2 low \
+                                inv INVx1_ASAP7_75t_SL 2 low \
+                                buf BUFx2_ASAP7_75t_SL 1 low \
+                                buf BUFx4_ASAP7_75t_SL 1 low \
                                 hold HB2xp67_ASAP7_75t_R 1 low \
                                 hold HB4xp67_ASAP7_75t_R 1 low \
                                 tielo TIELOx1_ASAP7_75t_L 1 none \
@@ -93,6 +96,8 @@ export QRX_SPARE_MIX          = flop SDFHx1_ASAP7_75t_L 4 high \
 export PRE_CTS_TCL            = $(QRX_HOOKS)/clock_tree.tcl
 export QRX_CLOCK_DELAY_CELL   = BUFx4f_ASAP7_75t_L
 export QRX_CLOCK_SMP_LAG      = 25
+# levels by which the registers of each divided clock that capture from clk_smp move up their tree
+export QRX_CROSSING_LIFT      = clk_half 1 clk_qtr 2
 export QRX_DIVIDER_DRIVE      = 4
 export QRX_MEMORY_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export QRX_MEMORY_CLOCK_LEAD  = 25

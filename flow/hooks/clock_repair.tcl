@@ -98,6 +98,54 @@ for { set step 0 } { $step < 12 } { incr step } {
 }
 detailed_placement
 
+# crossing registers
+# The divided clocks reach their registers about 35 (clk_half) and 55 ps (clk_qtr) after
+# clk_smp at SS, and every path from clk_smp into them then wants hold padding. Arrivals of a
+# generated clock mix the corners in this session, so the registers that capture from clk_smp
+# move up their tree by structure rather than by a measured arrival: each goes from its leaf
+# buffer to that buffer's input net, QRX_CROSSING_LIFT levels at most. Registers behind a clock
+# gate stay behind it.
+proc crossing_registers { from to } {
+  set registers [dict create]
+  foreach end [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if { [get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D" } {
+      continue
+    }
+    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  return [dict keys $registers]
+}
+
+foreach {clock levels} $::env(QRX_CROSSING_LIFT) {
+  set moved 0
+  set held 0
+  foreach name [crossing_registers clk_smp $clock] {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    for { set level 0 } { $level < $levels } { incr level } {
+      set leaf [net_driver [$clock_pin getNet]]
+      if { $leaf == "NULL" || ![regexp {^BUF} [[$leaf getMaster] getName]] } {
+        break
+      }
+      set upper [[$leaf findITerm A] getNet]
+      set upper_driver [net_driver $upper]
+      if { $upper_driver == "NULL" || ![regexp {^(BUF|ICG)} [[$upper_driver getMaster] getName]] } {
+        break
+      }
+      $clock_pin disconnect
+      $clock_pin connect $upper
+    }
+    if { $level > 0 } {
+      incr moved
+    } else {
+      incr held
+    }
+  }
+  puts "clock tree: $moved registers of $clock that capture from clk_smp moved up their tree, $held left"
+}
+estimate_parasitics -placement
+
 # memory clock gates
 # Each gate goes beside the tree net that puts its memory QRX_MEMORY_CLOCK_LEAD ahead of the
 # earliest register that drives the memory's inputs on that clock, because the memories ask

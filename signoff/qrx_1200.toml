@@ -6,3 +6,8 @@ patience = 3
 [[mode]]
 name = "func"
 sdc = ["constraints/qrx_func_1200.sdc"]
+
+# the shift constraints are the same at both grades
+[[mode]]
+name = "shift"
+sdc = ["constraints/qrx_shift.sdc"]

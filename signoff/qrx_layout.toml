@@ -1,5 +1,5 @@
 # The part of the sign-off configuration that both speed grades share: the layout, the supply
-# feed points, the crossings, the shift mode, the macros and the inserted scan ports.
+# feed points, the crossings, the macros and the inserted scan ports.
 # signoff/qrx.toml (1.1 GHz) and signoff/qrx_1200.toml (1.2 GHz) include it with their own
 # limits, design description and functional constraints, and judge the same layout.
 
@@ -111,10 +111,6 @@ scheme = "other"
 from = ["*"]
 to = ["scan_out"]
 reason = "each scan chain ends on scan_out, which carries no function outside shift mode; the functional constraints give it a clk_smp output delay only so that it counts as constrained, and the chain that ends there depends on the stitch order, so any register may be its last"
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/qrx_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -10,8 +10,9 @@ per state in SRAM. After the last of them a solver computes a new matched
 kernel and threshold for each tone and writes them into the idle half of the
 tone's kernel memory, while live integration goes on with the other half.
 
-The block is one flat level in ASAP7 at 1.1 GHz, with about 52,000 placed
-cells and 12 SRAM macros. The parameter ``TONES`` (default 4, accepted 3 or
+The block is one flat level in ASAP7, with about 52,000 placed cells and 12
+SRAM macros. One layout is signed off at two speed grades, with ``clk_smp``
+at 1.1 GHz or 1.2 GHz (section Speed grades). The parameter ``TONES`` (default 4, accepted 3 or
 4) sets the number of tones. Each per-tone unit and macro is inside one tone
 slice (``qrx_tone``), so the parameter scales the block without changing any
 unit. The ports, registers and exact arithmetic are given in the Interface
@@ -388,15 +389,15 @@ Clocks
      - use
    * - ``clk_smp``
      - port, from the converter
-     - 909 ps
+     - by speed grade
      - front end, integrator, window control
    * - ``clk_half``
      - divider, divide by 2 from ``clk_smp``
-     - 1,818 ps
+     - 2 x ``clk_smp``
      - statistics unit and memories
    * - ``clk_qtr``
      - divider, divide by 4 from ``clk_smp``
-     - 3,636 ps
+     - 4 x ``clk_smp``
      - solver, kernel memory write port
    * - ``hclk``
      - port, from the fabric
@@ -598,79 +599,28 @@ Timing budgets
 --------------
 
 The budgets are at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
-variation. Hold is checked at the slow and fast corners with 8 ps of
-uncertainty.
+variation. Hold is checked at the slow and fast corners. The uncertainties
+of each speed grade, and the budgets that follow from a period (the
+``clk_smp`` stage, the port paths inside the block and the memory reads),
+are given in section Speed grades.
 
-Stage budget. A ``clk_smp`` stage has about 690 ps for logic and wire.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - item
-     - ps
-   * - period
-     - 909
-   * - setup uncertainty, 3% of the period
-     - -27
-   * - clock-to-output of an RVT scan flip-flop
-     - -80
-   * - setup
-     - -27
-   * - clock derate on the uncommon part of the tree, 5% of about 250 ps on
-       each side
-     - -25
-   * - local skew
-     - -25
-   * - left before the 5% data derate
-     - 725
-   * - logic and wire, 725 / 1.05
-     - 690
-
-At the slow corner a loaded LVT NAND2 takes about 33 ps and an XOR2 about
-41 ps, so a stage holds about 18 LVT or 14 RVT gate levels. The oscillator
-lookup and the bin rounding have separate stages, and the multipliers
-take two or three stages. Synthesis maps to RVT and LVT cells. SLVT cells
-come only from repair, and a project script holds their share
-to the limit of 32% of cells. The hold ECO on the routed layout returns
-every SLVT cell with 80 ps of setup slack to LVT, which has the same
-footprint, so that the share stays near 1%.
+Threshold voltages. Synthesis maps to RVT and LVT cells. SLVT cells come
+from repair and from the logic spares (section Spare cells), and a project
+script holds their share to the limit of 32% of cells. The hold ECO on the
+routed layout returns every SLVT cell that keeps 80 ps of setup slack to LVT,
+which has the same footprint, and leaves the kept spares as they are. In
+release 1.2, repaired at 1.1 GHz, the share was 1.45% (``make checks`` on the
+recorded sign-off run of 945b0db). Release 2.0 is repaired against the
+1.2 GHz constraints, and its share is estimated at about 10% of the cells,
+against a release target of at most 15%. The 850 logic spares alone are
+about 1.4% of the placed cells.
 
 Port paths. The port budgets are given in the Integration chapter. They are
-counted from the mean clock arrival at the block's registers, so the
-insertion delay cancels, and the registers of each port are placed at its
-pins and clocked near that mean.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - port group
-     - left inside the block
-     - planned use
-   * - ``sample0``, ``sample1``
-     - 909 - 360 - 27 - 27 = 495 ps to the input register
-     - under 100 ps
-   * - ``shot_start``, ``shot_label``
-     - 909 - 410 - 27 - 27 = 445 ps to the input register
-     - under 100 ps
-   * - ``res_valid``, ``res_state``, ``res_integral``
-     - 909 - 455 - 27 = 427 ps from the clock to the pin
-     - about 200 ps, with LVT result flip-flops at the east pins clocked at
-       or before the mean
-   * - AHB inputs
-     - 2,500 - 1,250 - 75 - 27 = 1,148 ps
-     - address and write data registers near the north pins
-   * - AHB outputs and ``irq``
-     - 2,500 - 1,100 - 75 = 1,325 ps
-     - read data mux and registers
-   * - all ports in shift mode
-     - 10,000 - 3,000 - 300 = 6,700 ps
-     - first and last flip-flop of each chain
-
-Kernel read. The kernel memory is read at 1.1 GHz. Its 218 ps clock-to-output
-delay, derated by 10%, leaves 909 - 27 - 240 - 27 = 615 ps to the register
-beside the macro.
+the outside delays of the converter, the sequencer and the fabric, so they
+keep their values in ns at both grades and leave less of the ``clk_smp``
+period inside the block at 1.2 GHz. They are counted from the mean clock
+arrival at the block's registers, so the insertion delay cancels, and the
+registers of each port are placed at its pins and clocked near that mean.
 
 Crossings between the synchronous clocks. The paths among ``clk_smp``,
 ``clk_half`` and ``clk_qtr`` are timed in both directions, with no false path
@@ -687,6 +637,286 @@ acknowledge handshake through two-flop synchronizers (``qrx_sync``) with held
 data. The paths are bounded to one ``clk_smp`` period with
 ``set_max_delay -ignore_clock_latency``, which keeps the data ahead of its
 synchronized request, and hold is not checked on them.
+
+Speed grades
+------------
+
+Release 2.0 is one layout signed off at two speed grades, for a converter at
+2.2 GS/s (the 1.1 GHz grade) or at 2.4 GS/s (the 1.2 GHz grade), so one GDS
+serves an SoC at either rate. The grades differ only in the periods of the
+three synchronous clocks and in their setup uncertainty, which is 3% of each
+period. Hold uncertainty is 8 ps on every clock at both grades. ``hclk`` and
+``scan_clk`` keep their periods and their setup uncertainties (75 and
+300 ps) at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - clock
+     - period, 1.1 GHz
+     - setup uncertainty
+     - period, 1.2 GHz
+     - setup uncertainty
+     - lost on a path inside the domain
+   * - ``clk_smp``
+     - 909 ps
+     - 27.3 ps
+     - 833 ps
+     - 25 ps
+     - 881.7 - 808 = 73.7 ps
+   * - ``clk_half``
+     - 1,818 ps
+     - 54.5 ps
+     - 1,666 ps
+     - 50 ps
+     - 1,763.5 - 1,616 = 147.5 ps
+   * - ``clk_qtr``
+     - 3,636 ps
+     - 109 ps
+     - 3,332 ps
+     - 100 ps
+     - 3,527 - 3,232 = 295 ps
+
+Each grade's periods and setup uncertainties are written once, in
+``constraints/grades.tcl``. The functional constraints of a grade
+(``constraints/qrx_func_1100.sdc`` or ``qrx_func_1200.sdc``, both through
+``qrx_func.sdc``) read them from there, and ``scripts/grade_design.py``
+writes the grade's design description from the same table: ``design.json``
+at 1.1 GHz and ``design_1200.json`` at 1.2 GHz. The two descriptions differ
+only in the ``clk_smp`` period and in the functional constraints that they
+name, and ``make check-grades`` checks both against the table. The shift
+constraints are the same at both grades. The testbench takes its
+``clk_smp`` period from the first clock of the design description, so the
+RTL runs, the gate-level runs and the power check's workload all run
+``clk_smp`` at the period of the grade that is signed off.
+``signoff/qrx.toml`` signs off at 1.1 GHz with ``design.json`` and
+``signoff/qrx_1200.toml`` at 1.2 GHz with ``design_1200.json``, each with
+its own limits and functional constraints, and both judge the same layout
+through ``signoff/qrx_layout.toml``. The layout is placed, clocked, repaired
+and routed with the 1.2 GHz constraints, the faster grade.
+
+The constraints derive three bounds from the ``clk_smp`` period, so they
+follow the grade, with reasons that hold at both:
+
+* ``rst_n`` is bounded to one period, so that the reset reaches the three
+  core domains within one cycle. It reaches only the first two stages of the
+  reset synchronizers, which resolve any arrival.
+* The ``hclk`` crossings are bounded to one period in both directions, which
+  keeps the held data ahead of its synchronized request by more than one
+  capturing cycle.
+* ``scan_in`` is bounded to one period in functional mode, like an
+  asynchronous input, because it reaches only scan data inputs that
+  ``scan_en`` = 0 deselects, at the start of chains in every domain.
+
+The bound on ``hresetn`` is the AHB input budget of 1,250 ps at both grades.
+
+Every port, register and port-to-port cycle count is the same at both
+grades and the same as in release 1.3, so the sequencer and the software
+need no change beyond the clock. No port-to-port path gains a stage. The
+times scale with the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - cycles
+     - 1.1 GHz
+     - 1.2 GHz
+   * - decision latency
+     - 13 ``clk_smp``
+     - 11.8 ns
+     - 10.8 ns
+   * - result interval at ``W`` = 128
+     - 2,048 ``clk_smp``
+     - 1.86 us
+     - 1.71 us
+   * - kernel refresh limit
+     - 4,096 ``clk_qtr``
+     - 14.9 us
+     - 13.6 us
+
+The solver may take more cycles a bin where its timing at 1.2 GHz needs
+them, as long as the refresh stays within its limit. The testbench accepts
+any solve time from 128 to 4,096 ``clk_qtr`` cycles.
+
+Stage budget
+~~~~~~~~~~~~
+
+A ``clk_smp`` stage has about 690 ps for logic and wire at 1.1 GHz and
+about 620 ps at 1.2 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - 1.1 GHz (ps)
+     - 1.2 GHz (ps)
+   * - period
+     - 909
+     - 833
+   * - setup uncertainty, 3% of the period
+     - -27
+     - -25
+   * - clock-to-output of an RVT scan flip-flop
+     - -80
+     - -80
+   * - setup
+     - -27
+     - -27
+   * - clock derate on the uncommon part of the tree, 5% of about 250 ps on
+       each side
+     - -25
+     - -25
+   * - local skew
+     - -25
+     - -25
+   * - left before the 5% data derate
+     - 725
+     - 651
+   * - logic and wire, divided by 1.05
+     - 690
+     - 620
+
+At the slow corner a loaded LVT NAND2 takes about 33 ps and an XOR2 about
+41 ps, so a stage holds about 18 LVT or 14 RVT gate levels at 1.1 GHz and
+about 16 LVT or 12 RVT at 1.2 GHz. The oscillator lookup and the bin
+rounding have separate stages, and the multipliers take two or three
+stages.
+
+A ``clk_smp`` path loses about 74 ps at 1.2 GHz, so every path of the
+release 1.3 layout with less than 74 ps of setup slack at 1.1 GHz fails
+there. Its worst path, in the mixer of tone 3, had +34.8 ps (run record
+Metal-only change of release 1.3), which gives about -39 ps at 1.2 GHz. The release 1.3
+layout is timed with the 1.2 GHz constraints by capturing clock and unit
+(``scripts/grade_timing.tcl``, recorded in ``runs/speed_grade.rst``), and
+its worst paths decide the work. The time is found without a new stage on
+any port-to-port path, by these means in order of preference:
+
+#. logic moved between existing stages of a unit where both ends stay inside
+   it, for example the multiplier's final carry-propagate add merged into
+   the boxcar's first add
+#. a restructured solver step (carry-save or non-restoring remainder), or
+   more solver cycles a bin within the refresh limit
+#. the oscillator's fan-out to its four mixers and the mixer bands placed
+   closer to the sample pins
+#. LVT or SLVT flip-flops at the launch of the critical stages, which
+   shorten clock-to-output at FF by 8 to 14 ps and so cost hold
+#. SLVT logic from repair (section Timing budgets, Threshold voltages)
+
+Port paths
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 28 22
+
+   * - port group
+     - left inside the block, 1.1 GHz
+     - left inside the block, 1.2 GHz
+     - planned use
+   * - ``sample0``, ``sample1``
+     - 909 - 360 - 27 = 522 ps, 495 ps to the input register after its
+       27 ps setup
+     - 833 - 360 - 25 = 448 ps, 421 ps to the input register after its
+       27 ps setup
+     - under 100 ps
+   * - ``shot_start``, ``shot_label``
+     - 909 - 410 - 27 = 472 ps, 445 ps to the input register
+     - 833 - 410 - 25 = 398 ps, 371 ps to the input register
+     - under 100 ps
+   * - ``res_valid``, ``res_state``, ``res_integral``
+     - 909 - 455 - 27 = 427 ps from the clock to the pin
+     - 833 - 455 - 25 = 353 ps from the clock to the pin
+     - about 200 ps, with LVT result flip-flops at the east pins clocked at
+       or before the mean
+   * - AHB inputs
+     - 2,500 - 1,250 - 75 - 27 = 1,148 ps
+     - the same
+     - address and write data registers near the north pins
+   * - AHB outputs and ``irq``
+     - 2,500 - 1,100 - 75 = 1,325 ps
+     - the same
+     - read data mux and registers
+   * - all ports in shift mode
+     - 10,000 - 3,000 - 300 = 6,700 ps
+     - the same
+     - first and last flip-flop of each chain
+
+Memory reads
+~~~~~~~~~~~~
+
+The memories' 218 ps clock-to-output delay, derated by 10%, is 240 ps. The
+read data is registered beside the macro at both grades, which leaves the
+following to that register after its uncertainty and 27 ps setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - read
+     - 1.1 GHz
+     - 1.2 GHz
+   * - kernel memory, on ``clk_smp``
+     - 909 - 27 - 240 - 27 = 615 ps
+     - 833 - 25 - 240 - 27 = 541 ps
+   * - statistics memories, on ``clk_half``
+     - 1,818 - 55 - 240 - 27 = 1,496 ps
+     - 1,666 - 50 - 240 - 27 = 1,349 ps
+
+Divided domains
+~~~~~~~~~~~~~~~
+
+A path inside ``clk_half`` loses about 148 ps at 1.2 GHz and one inside
+``clk_qtr`` 295 ps, twice and four times what a ``clk_smp`` path loses. A
+``clk_qtr`` path of the release 1.3 layout with less than 295 ps of setup
+slack at 1.1 GHz, or a ``clk_half`` path with less than 148 ps, fails at
+1.2 GHz. The threshold recovery returned to LVT every cell with 80 ps of
+setup slack or more, so these domains can hold many paths in that range, the
+solver's divider and variance steps among them. Those steps were the worst
+``clk_qtr`` paths at synthesis, at -111 and -118 ps (run record Synthesis
+after the calibration rework), and a step that takes more cycles must keep
+the refresh within its limit. The static timing of the release 1.3 layout
+at 1.2 GHz (``runs/speed_grade.rst``) gives the worst paths of each domain
+and unit.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The dynamic power of the logic, the clock network and the memories' views
+scales with the frequency, because the workload does the same work in every
+cycle at both grades. The stated power of the memories and the leakage do
+not scale. Release 1.2 drew 42.76 mW at 1.1 GHz (recorded sign-off run of
+945b0db), and at 1.2 GHz the workload is expected to draw about 44.5 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - part
+     - 1.1 GHz, release 1.2 (mW)
+     - 1.2 GHz, estimate (mW)
+   * - memories, stated power
+     - 22.00
+     - 22.00
+   * - leakage, nearly all of it the memories' views
+     - 1.58
+     - 1.58
+   * - dynamic power, the rest
+     - 19.18
+     - 19.18 x 909 / 833 = 20.93
+   * - total
+     - 42.76
+     - 44.51
+
+The leakage is that of release 1.1 (run record Power recovery), to which the
+spares of release 1.2 added 0.001 mW. The ``hclk`` domain does not scale
+either and is counted as scaling, so the estimate is slightly high. The SLVT
+cells of the 1.2 GHz layout leak more than the LVT cells that they replace,
+and their leakage comes on top of the estimate. All these figures rest on the memories' typical-only views and
+the stated memory power, so they are estimates.
 
 Clock gating and scan
 ---------------------
@@ -761,8 +991,9 @@ Power
 -----
 
 Power is judged on the testbench's workload run (``+test=workload``) in
-functional mode at TT, at the signed-off period, with the activity of the
-final netlist and the extracted parasitics. The limit is 55 mW. The workload
+functional mode at TT, with ``clk_smp`` at the period of the grade that is
+signed off, the activity of the final netlist and the extracted parasitics.
+The limit is 55 mW at both grades. The workload
 calibrates every tone and then runs back-to-back live shots, so a window is
 open 98.6% of the time. The memory power is taken from the macro views and
 from the stated power of the specification (1.5 mW per statistics memory and
@@ -794,8 +1025,9 @@ activity, and is an estimate.
      - 41.89
      - 
 
-The figures come from the sign-off run of release 1.1 (run record Power
-recovery). The statistics memories are clocked in 10.3% of ``clk_half``
+The figures come from the sign-off run of release 1.1 at 1.1 GHz (run
+record Power recovery). The estimate at 1.2 GHz is derived in section Speed
+grades. The statistics memories are clocked in 10.3% of ``clk_half``
 cycles, the kernel read ports in 6.2% of ``clk_smp`` cycles and the kernel
 write ports in 1.0% of ``clk_qtr`` cycles of the workload.
 

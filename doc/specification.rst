@@ -635,8 +635,8 @@ which has the same footprint, and leaves the kept spares as they are. In
 release 1.2, repaired at 1.1 GHz, the share was 1.45% (``make checks`` on the
 recorded sign-off run of 945b0db). Release 2.0 is repaired against the
 1.2 GHz constraints, and its share is estimated at about 10% of the cells,
-against a release target of at most 15%. The 850 logic spares alone are
-about 1.4% of the placed cells.
+against a release target of at most 15%. The 650 SLVT spares (13 a
+cluster) alone are about 1.1% of the placed cells.
 
 Port paths. The port budgets are given in the Integration chapter. They are
 the outside delays of the converter, the sequencer and the fabric, so they
@@ -1315,35 +1315,35 @@ output of a combinational spare is open.
      - 1
      - ENA high, SE on ``scan_en``, CLK on the domain's clock
    * - ``nand``
-     - NAND2x1, LVT
+     - NAND2x1, SLVT
      - 2
      - low
    * - ``nor``
-     - NOR2x1, LVT
+     - NOR2x1, SLVT
      - 2
      - high
    * - ``aoi``
-     - AOI22x1, LVT
+     - AOI22x1, SLVT
      - 1
      - low
    * - ``oai``
-     - OAI22x1, LVT
+     - OAI22x1, SLVT
      - 1
      - high
    * - ``xor``
-     - XOR2x1, LVT
+     - XOR2x1, SLVT
      - 1
      - low
    * - ``mux``
-     - AO22x1, LVT
+     - AO22x1, SLVT
      - 2
      - low
    * - ``inv``
-     - INVx1, LVT
+     - INVx1, SLVT
      - 2
      - low
    * - ``buf``
-     - BUFx2 and BUFx4, LVT
+     - BUFx2 and BUFx4, SLVT
      - 2
      - low
    * - ``hold``
@@ -1356,20 +1356,26 @@ output of a combinational spare is open.
      -
 
 The library has no two-input multiplexer, so a ``mux`` spare is an AO22 that
-takes the select and its complement from an inverter spare. The logic spares
-are LVT because a change path runs through wires up to about 18 um longer
-than the logic that synthesis placed, and the flip-flop is the SDFHx1 that
-the scan swap uses. The hold buffers are delay cells, which the repair tools
-may not choose because their weak drive slows setup repair. A change uses one
-by hand on a short hop beside its load, where HB4xp67 adds about 34 ps at FF,
-HB2xp67 about 18 ps and a BUFx2 only about 13 ps. They are RVT for the most
-delay per cell.
+takes the select and its complement from an inverter spare. The logic
+gates, inverters and buffers are SLVT, with the footprint of their LVT
+counterparts. A change path runs through wires up to about 18 um longer than
+the logic that synthesis placed, and a metal-only change can swap no
+threshold. The change of release 1.3 ran through LVT spares and kept at least
++27 ps at 909 ps (run record Metal-only change of release 1.3), which would
+be about -47 ps at 833 ps. The flip-flop is the SDFHx1 that the scan swap
+uses, and it stays LVT with the clock gate and the ties. The hold buffers
+are delay cells, which the repair tools may not choose because their weak
+drive slows setup repair. A change uses one by hand on a short hop beside
+its load, where HB4xp67 adds about 34 ps at FF, HB2xp67 about 18 ps and an
+LVT BUFx2 only about 13 ps. They stay RVT for the most delay per cell.
 
 A cluster adds 22 cells and 3.32 um² of cell area. The 1,100 spare cells
 take 166.2 um², 1.8% of the placed cells (60,144) and of their area
-(9,217.9 um²) on the release 1.2 candidate layout. The figures of this
-section come from that layout, as the run record Spare cells in the base
-layers gives them.
+(9,217.9 um²) on the release 1.2 candidate layout. The counts, areas and
+distances of this section, the cluster domains and the reach included, come
+from that layout, whose logic spares were LVT, as the run record Spare cells
+in the base layers gives them. Release 2.0 keeps the grid, the mix and the
+footprints.
 
 Domains and clocking
 ~~~~~~~~~~~~~~~~~~~~

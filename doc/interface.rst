@@ -24,7 +24,8 @@ ports. Tone 0 is the least significant bit or field of each result bus.
    * - ``clk_smp``
      - in
      - 
-     - sample clock, 1.1 GHz
+     - sample clock, 1.1 GHz or 1.2 GHz by speed grade (specification,
+       section Speed grades)
    * - ``rst_n``
      - in
      - async
@@ -274,8 +275,8 @@ unmapped.
      - [0] ``IRQ_EN``; [8] ``ABANDON`` (write 1, reads 0); [9]
        ``CLEAR`` (write 1 clears ``SHOT_IGNORED``, ``SHOT_REFUSED`` and
        the status flags, reads 0); [19:16] ``TONE_MASK``, bit ``t`` 1
-       masks the results of tone ``t`` (present from release 1.3, reserved
-       in release 1.2; with ``TONES`` = 3 bit 19 is reserved)
+       masks the results of tone ``t`` (added in metal in release 1.3, in
+       the RTL from release 2.0; with ``TONES`` = 3 bit 19 is reserved)
    * - 0x008
      - ``STATUS``
      - RO, core

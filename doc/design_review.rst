@@ -11,7 +11,9 @@ gave the cases C7 to C10, the hand-off LEF of release 1.0 the cases C11
 and C12, and the memory clock gates of release 1.1 the cases C13 to C16.
 The plan for spare cells and a metal-only change was reviewed before work on
 it and gave the cases E1 to E5, and the hand-off LEF of release 1.1 the case
-C17. Testbench runs are named by their plusargs.
+C17. The plan for the 1.2 GHz speed grade of release 2.0 was reviewed in the
+same way before work on it and gave the cases S1 to S4. Testbench runs are
+named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -363,3 +365,65 @@ C17. Testbench runs are named by their plusargs.
      - the base layout check ahead of the metal-only stage, seen failing on
        another thread count and a wrong hash; ``make signoff`` from a clean
        clone
+   * - S1
+     - The testbench takes its period from the first clock of the design
+       description. A 1.2 GHz sign-off on the 1.1 GHz description runs the
+       bench and the power workload with ``clk_smp`` at 909 ps, so the power
+       check, which wants the busiest clock at the constraints' period
+       within 1%, fails 9.1% off, or would give the power at 1.1 GHz (about
+       42.8 against 44.5 mW).
+     - serious
+     - Each grade's periods are written once, in ``constraints/grades.tcl``,
+       which gives the grade's functional constraints and its design
+       description (``design.json``, ``design_1200.json``, written by
+       ``scripts/grade_design.py``). ``signoff/qrx_1200.toml`` names
+       ``design_1200.json``.
+     - the bench log of the 1.2 GHz sign-off (``signoff/qrx_1200.toml``),
+       which runs ``clk_smp`` at 0.833 ns, and its power check; ``make
+       check-grades``, which checks both descriptions against the grades
+       table
+   * - S2
+     - At 1.2 GHz a path inside ``clk_qtr`` loses 295 ps and one inside
+       ``clk_half`` 148 ps. The threshold recovery left paths with 80 ps of
+       slack or more in LVT, and the solver's divider and variance steps were
+       the worst ``clk_qtr`` paths at synthesis, so a one-cycle step with
+       +200 ps at 1.1 GHz ends near -95 ps. Two cycles a quotient bit would
+       take about 4,680 cycles against the refresh limit of 4,096.
+     - serious
+     - The release 1.3 layout is timed with the 1.2 GHz constraints before
+       any RTL change, by capturing clock and unit, and its worst paths
+       decide the work. A solver step may be restructured (carry-save or
+       non-restoring remainder) or take more cycles within the refresh
+       limit, and the testbench accepts any solve from 128 to 4,096
+       ``clk_qtr`` cycles.
+     - the static timing record of the release 1.3 layout at 1.2 GHz in
+       ``runs/speed_grade.rst`` (``scripts/grade_timing.tcl``), and the
+       workload's refresh figure in the 1.2 GHz sign-off
+   * - S3
+     - Spare clock gates hung on leaf nets after the tree, so that the tree
+       builder no longer balanced them, gave 1,802 hold cells against 1,207
+       in release 1.2. The divided clocks arrive 29 and 41 ps after
+       ``clk_smp`` on average, and ``clk_smp`` can't be made later (335 ps
+       of insertion against 350 ps).
+     - serious
+     - The spare gates stay balanced in their trees, each cluster in the
+       domain of its catchment. The divided clocks' registers that capture
+       from ``clk_smp`` move up their tree, one level on ``clk_half`` and two
+       on ``clk_qtr``. Hold cells are judged at the clock tree stage against
+       the 716 of release 1.1.
+     - the clock tree stage's insertion by domain at the crossing registers
+       and the hold cells by class after routing of the release 2.0 layout
+       (``make hold-classes``), both in ``runs/speed_grade.rst``
+   * - S4
+     - The change paths of release 1.3 ran through LVT spares and wires up
+       to 18 um long and kept at least +27 ps at 909 ps, which is about
+       -47 ps at 833 ps. A metal-only change can swap no threshold, the
+       metal-only stage is bound to the DEF hash of the release 1.2 base, and
+       the release 1.3 patch does not apply to RTL that holds ``TONE_MASK``.
+     - serious
+     - The logic gates, inverters and buffers of every cluster are SLVT with
+       the same footprint. A trial change from spares at their full reach is
+       judged at 833 ps in both modes at SS and FF on the release 2.0
+       candidate before release, and the release 2.0 base has a DEF hash
+       record of its own.
+     - the trial change record, ``runs/trial_change.rst``

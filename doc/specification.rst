@@ -12,11 +12,12 @@ tone's kernel memory, while live integration goes on with the other half.
 
 The block is one flat level in ASAP7, with about 52,000 placed cells and 12
 SRAM macros. One layout is signed off at two speed grades, with ``clk_smp``
-at 1.1 GHz or 1.2 GHz (section Speed grades). The parameter ``TONES`` (default 4, accepted 3 or
-4) sets the number of tones. Each per-tone unit and macro is inside one tone
-slice (``qrx_tone``), so the parameter scales the block without changing any
-unit. The ports, registers and exact arithmetic are given in the Interface
-chapter, and the module structure in the Units chapter.
+at 1.1 GHz or 1.2 GHz (section Speed grades). The parameter ``TONES``
+(default 4, accepted 3 or 4) sets the number of tones. Each per-tone unit and
+macro is inside one tone slice (``qrx_tone``), so the parameter scales the
+block without changing any unit. The ports, registers and exact arithmetic
+are given in the Interface chapter, and the module structure in the Units
+chapter.
 
 Data flow
 ---------
@@ -809,14 +810,14 @@ about 16 LVT or 12 RVT at 1.2 GHz. The oscillator lookup and the bin
 rounding have separate stages, and the multipliers take two or three
 stages.
 
-A ``clk_smp`` path loses about 74 ps at 1.2 GHz, so every path of the
-release 1.3 layout with less than 74 ps of setup slack at 1.1 GHz fails
-there. Its worst path, in the mixer of tone 3, had +34.8 ps (run record
-Metal-only change of release 1.3), which gives about -39 ps at 1.2 GHz. The release 1.3
+A ``clk_smp`` path loses about 74 ps at 1.2 GHz, so every path of the release
+1.3 layout with less than 74 ps of setup slack at 1.1 GHz fails there. Its
+worst path, in the mixer of tone 3, had +34.8 ps (run record Metal-only
+change of release 1.3), which gives about -39 ps at 1.2 GHz. The release 1.3
 layout is timed with the 1.2 GHz constraints by capturing clock and unit
-(``scripts/grade_timing.tcl``, recorded in ``runs/speed_grade.rst``), and
-its worst paths decide the work. The time is found without a new stage on
-any port-to-port path, by these means in order of preference:
+(``scripts/grade_timing.tcl``, recorded in ``runs/speed_grade.rst``), and its
+worst paths decide the work. The time is found without a new stage on any
+port-to-port path, by these means in order of preference:
 
 #. logic moved between existing stages of a unit where both ends stay inside
    it, for example the multiplier's final carry-propagate add merged into
@@ -895,15 +896,13 @@ Divided domains
 A path inside ``clk_half`` loses about 148 ps at 1.2 GHz and one inside
 ``clk_qtr`` 295 ps, twice and four times what a ``clk_smp`` path loses. A
 ``clk_qtr`` path of the release 1.3 layout with less than 295 ps of setup
-slack at 1.1 GHz, or a ``clk_half`` path with less than 148 ps, fails at
-1.2 GHz. The threshold recovery returned to LVT every cell with 80 ps of
-setup slack or more, so these domains can hold many paths in that range, the
+slack at 1.1 GHz, or a ``clk_half`` path with less than 148 ps, fails at 1.2
+GHz. The threshold recovery returned to LVT every SLVT cell that kept 80 ps
+of setup slack, so these domains can hold many paths in that range, the
 solver's divider and variance steps among them. Those steps were the worst
 ``clk_qtr`` paths at synthesis, at -111 and -118 ps (run record Synthesis
 after the calibration rework), and a step that takes more cycles must keep
-the refresh within its limit. The static timing of the release 1.3 layout
-at 1.2 GHz (``runs/speed_grade.rst``) gives the worst paths of each domain
-and unit.
+the refresh within its limit.
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -938,8 +937,9 @@ The leakage is that of release 1.1 (run record Power recovery), to which the
 spares of release 1.2 added 0.001 mW. The ``hclk`` domain does not scale
 either and is counted as scaling, so the estimate is slightly high. The SLVT
 cells of the 1.2 GHz layout leak more than the LVT cells that they replace,
-and their leakage comes on top of the estimate. All these figures rest on the memories' typical-only views and
-the stated memory power, so they are estimates.
+and their leakage comes on top of the estimate. All these figures rest on the
+memories' typical-only views and the stated memory power, so they are
+estimates.
 
 Clock gating and scan
 ---------------------

@@ -898,11 +898,11 @@ A path inside ``clk_half`` loses about 148 ps at 1.2 GHz and one inside
 ``clk_qtr`` path of the release 1.3 layout with less than 295 ps of setup
 slack at 1.1 GHz, or a ``clk_half`` path with less than 148 ps, fails at 1.2
 GHz. The threshold recovery returned to LVT every SLVT cell that kept 80 ps
-of setup slack, so these domains can hold many paths in that range, the
-solver's divider and variance steps among them. Those steps were the worst
-``clk_qtr`` paths at synthesis, at -111 and -118 ps (run record Synthesis
-after the calibration rework), and a step that takes more cycles must keep
-the refresh within its limit.
+of setup slack, so these domains can hold many paths with 80 to 295 ps of
+slack, the solver's divider and variance steps among them. Those steps were
+the worst ``clk_qtr`` paths at synthesis, at -111 and -118 ps (run record
+Synthesis after the calibration rework), and a step that takes more cycles
+must keep the refresh within its limit.
 
 Power estimate
 ~~~~~~~~~~~~~~

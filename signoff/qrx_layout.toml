@@ -86,7 +86,14 @@ reason = "readback word held in clk_smp until the next request; hclk loads it on
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-reason = "core reset into the first two stages of the clk_smp, clk_half and clk_qtr reset synchronizers"
+reason = "core reset into the first two stages of the clk_smp reset synchronizer, from whose registers the divided domains take their reset"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_n"]
+to = ["u_clock_reset.u_sync_smp.u_first", "u_clock_reset.u_sync_smp.u_second"]
+reason = "in shift mode scan_clk clocks the core reset synchronizer through the clk_smp root mux, and rst_n still reaches only its first two stages, which resolve any arrival"
 
 [[crossing]]
 scheme = "reset"

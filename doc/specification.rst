@@ -500,9 +500,8 @@ crossing register pair after clock tree synthesis. These figures are
 planned, and the clock tree reports replace them.
 
 Crossing registers. After the tree is built, the registers of ``clk_half``
-and ``clk_qtr`` that capture from ``clk_smp`` are moved up their tree, one
-level on ``clk_half`` and two on ``clk_qtr`` (flow setting
-``QRX_CROSSING_LIFT``). Each goes from its leaf buffer to that buffer's input
+and ``clk_qtr`` that capture from ``clk_smp`` are moved up their tree by one
+level (flow setting ``QRX_CROSSING_LIFT``). Each goes from its leaf buffer to that buffer's input
 net, level by level, and a register behind a clock gate stays behind it. The
 same-edge hold of a ``clk_smp`` launch into a divided clock grows with the
 lead of ``clk_smp`` at the capturing register. At SS the divided clocks
@@ -514,8 +513,12 @@ cells in the base layers). ``clk_smp`` can't be made later, because its
 insertion was already 335.0 ps against the 350 ps limit (run record
 Metal-only change of release 1.3), so the divided trees are made shorter at
 these registers instead. The registers are moved by the structure of the tree
-and not by a measured arrival, because the flow's arrivals of a generated
-clock mix the corners. The spare clock gates stay balanced in their trees,
+and not by a measured arrival, because the divided trees come out about
+45 ps later after routing than the placement estimate that the flow
+measures. The tree builder's leaf clusters are bounded to 16 sinks within
+30 um, because left to itself it put 9 sinks on a ``clk_qtr`` leaf in one
+placement and 23 in the next, and the later tree took three times the hold
+cells at the tree stage. The spare clock gates stay balanced in their trees,
 because hanging them on leaf nets after the tree gave 1,802 hold cells (run
 record Spare cells in the base layers). Hold cells are judged at the clock
 tree stage against the 716 of release 1.1, and the insertion at the crossing

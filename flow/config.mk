@@ -97,12 +97,17 @@ export PRE_CTS_TCL            = $(QRX_HOOKS)/clock_tree.tcl
 export QRX_CLOCK_DELAY_CELL   = BUFx4f_ASAP7_75t_L
 export QRX_CLOCK_SMP_LAG      = 25
 # levels by which the registers of each divided clock that capture from clk_smp move up their tree
-export QRX_CROSSING_LIFT      = clk_half 1 clk_qtr 2
+# Two levels on clk_half took 668 hold cells at the tree, against 563 with one.
+export QRX_CROSSING_LIFT      = clk_half 1 clk_qtr 1
 export QRX_DIVIDER_DRIVE      = 4
 export QRX_MEMORY_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export QRX_MEMORY_CLOCK_LEAD  = 25
 export QRX_MEMORY_CLOCK_REACH = 30
-export CTS_ARGS               = -root_buf BUFx12f_ASAP7_75t_L -max_skew 25 \
+# Leaf clusters of at most 16 sinks within 30 um. Left to the tree builder, the clk_qtr leaves
+# held 9 sinks in one placement and 23 in the next, and the later tree took three times the
+# hold cells at the tree stage.
+export CTS_ARGS               = -root_buf BUFx12f_ASAP7_75t_L -max_skew 25 -sink_clustering_size 16 \
+                                -sink_clustering_max_diameter 30 \
                                 -buf_list {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # repair after the tree, with the constraints read again under a name the stage keeps
@@ -126,9 +131,9 @@ export HOLD_SLACK_MARGIN      = -0.01
 export PRE_GLOBAL_ROUTE_TCL   = $(QRX_HOOKS)/route_layers.tcl
 
 # hold ECO on the routed database, in both modes on its extracted parasitics
-# Its margin is 4 ps, because with 2 ps one shift-mode chain hop came out at 3.4 ps at
-# sign-off, and the customer asks for 4 ps at FF.
-export QRX_ECO_HOLD_UNCERTAINTY = 4
+# Its margin is 5 ps. With 2 ps one shift-mode chain hop came out at 3.4 ps at sign-off, and
+# with 4 ps the first 1.2 GHz layout kept 4.08 ps, against the 4 ps asked for at FF.
+export QRX_ECO_HOLD_UNCERTAINTY = 5
 export QRX_ECO_HOLD_MARGIN    = -0.01
 export QRX_VT_RECOVER_SLACK   = 80
 

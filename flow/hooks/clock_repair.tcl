@@ -100,10 +100,11 @@ detailed_placement
 
 # crossing registers
 # The divided clocks reach their registers about 35 (clk_half) and 55 ps (clk_qtr) after
-# clk_smp at SS, and every path from clk_smp into them then wants hold padding. Arrivals of a
-# generated clock mix the corners in this session, so the registers that capture from clk_smp
-# move up their tree by structure rather than by a measured arrival: each goes from its leaf
-# buffer to that buffer's input net, QRX_CROSSING_LIFT levels at most. Registers behind a clock
+# clk_smp at SS, and every path from clk_smp into them then wants hold padding. The divided
+# trees come out about 45 ps later after routing than the placement estimate here gives them,
+# so the registers that capture from clk_smp move up their tree by structure rather than by a
+# measured arrival: each goes from its leaf buffer to that buffer's input net,
+# QRX_CROSSING_LIFT levels at most. Registers behind a clock
 # gate stay behind it.
 proc crossing_registers { from to } {
   set registers [dict create]

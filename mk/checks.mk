@@ -1,21 +1,26 @@
 # the project's own sign-off scripts, run from the repository root
 
 include tools/checks.mk
+include mk/grades.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
 # sign-off reads the layout after the hold ECO
 CHECK_RESULTS ?= build/flow/results/asap7/qrx/eco
 PLACE_RESULTS ?= build/flow/results/asap7/qrx/base
-SIGNOFF_OUT  ?= build/signoff/qrx
 CHECK_DIR    ?= build/checks
-CROSSING_DOC ?= doc/crossing_report.rst
+
+# the crossing report of the 1.2 GHz grade is the document, the other stays in its check folder
+CROSSING_DOC_1200 ?= doc/crossing_report.rst
+CROSSING_DOC_1100 ?= $(CHECK_DIR)/1100/crossing_report.rst
 
 # the routed layout once it exists, else the clock tree database
 FINAL_DB ?= $(CHECK_RESULTS)/6_final.odb
 CLOCK_DB ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.odb) $(PLACE_RESULTS)/4_cts.odb)
 
-# sign-off's SPEF of a corner is used only where it is newer than the database
-find_spef = spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; test -f $$spef -a $$spef -nt $(1) || spef=
+# The SPEF of a corner from the sign-off of grade $(2) is used only where it is newer than the
+# database $(1). Otherwise the script extracts its own and says so in its log.
+find_spef = spef=$(SIGNOFF_OUT_$(2))/parasitics/$$corner.spef; test -f $$spef -a $$spef -nt $(1) || \
+	{ echo "note: no sign-off SPEF $$spef newer than $(1), extracting"; spef=; }
 
 # the final netlist, else one written from the placed database
 SCAN_NETLIST ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.v) $(CHECK_DIR)/netlist/3_place.v)
@@ -28,17 +33,24 @@ MACRO_MODELS = rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_128x64.sv
 # A run passes when it exits 0 and prints its closing PASS line, so a crash that exits 0 still fails.
 check_log = grep -E '^(PASS|FAIL)' $(1); grep -q '^PASS: ' $(1)
 
-.PHONY: checks check-clocks check-vt check-scan check-xprop crossing-report check-views
+GRADE_CHECKS := $(foreach grade,$(GRADES),check-clocks-$(grade) crossing-report-$(grade))
 
-checks: check-clocks check-vt check-scan check-xprop crossing-report
+.PHONY: checks check-clocks check-vt check-scan check-xprop crossing-report check-views $(GRADE_CHECKS)
 
-check-clocks:
-	@mkdir -p $(CHECK_DIR)
+# The clock and crossing checks run once for each speed grade, in build/checks/GRADE, against
+# that grade's sign-off. The threshold share and the scan shift and four-state simulations don't
+# depend on the period and run once.
+checks: $(GRADE_CHECKS) check-vt check-scan check-xprop
+
+check-clocks: $(addprefix check-clocks-,$(GRADES))
+
+$(addprefix check-clocks-,$(GRADES)): check-clocks-%:
+	@mkdir -p $(CHECK_DIR)/$*
 	@status=0; for corner in SS FF; do \
-	  $(call find_spef,$(CLOCK_DB)); \
-	  CHECK_DB=$(CLOCK_DB) CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
-	    $(call run_layout_script,scripts/check_clocks.tcl) > $(CHECK_DIR)/clocks_$$corner.log 2>&1 || status=1; \
-	  { $(call check_log,$(CHECK_DIR)/clocks_$$corner.log); } || status=1; \
+	  $(call find_spef,$(CLOCK_DB),$*); \
+	  CHECK_DB=$(CLOCK_DB) CHECK_CORNER=$$corner CHECK_GRADE=$* CHECK_SPEF=$$spef \
+	    $(call run_layout_script,scripts/check_clocks.tcl) > $(CHECK_DIR)/$*/clocks_$$corner.log 2>&1 || status=1; \
+	  { $(call check_log,$(CHECK_DIR)/$*/clocks_$$corner.log); } || status=1; \
 	done; exit $$status
 
 check-vt:
@@ -72,16 +84,18 @@ check-xprop: $(CHECK_DIR)/netlist/qrx_sim.v
 	  > $(CHECK_DIR)/xprop/xprop.log 2>&1; \
 	  status=$$?; $(call check_log,$(CHECK_DIR)/xprop/xprop.log) && exit $$status
 
+crossing-report: $(addprefix crossing-report-,$(GRADES))
+
 # each corner in a session of its own, then the document from both tables
-crossing-report:
-	@mkdir -p $(CHECK_DIR)/crossings
+$(addprefix crossing-report-,$(GRADES)): crossing-report-%:
+	@mkdir -p $(CHECK_DIR)/$*/crossings
 	@for corner in SS FF; do \
-	  $(call find_spef,$(FINAL_DB)); \
-	  CROSSING_DIR=$(CHECK_DIR)/crossings CHECK_DB=$(FINAL_DB) CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
-	    $(call run_layout_script,scripts/crossing_report.tcl) > $(CHECK_DIR)/crossings/$$corner.log 2>&1 \
-	    || { tail -5 $(CHECK_DIR)/crossings/$$corner.log; exit 1; }; \
+	  $(call find_spef,$(FINAL_DB),$*); \
+	  CROSSING_DIR=$(CHECK_DIR)/$*/crossings CHECK_DB=$(FINAL_DB) CHECK_CORNER=$$corner CHECK_GRADE=$* CHECK_SPEF=$$spef \
+	    $(call run_layout_script,scripts/crossing_report.tcl) > $(CHECK_DIR)/$*/crossings/$$corner.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/$*/crossings/$$corner.log; exit 1; }; \
 	done
-	@CROSSING_DIR=$(CHECK_DIR)/crossings CROSSING_DOC=$(CROSSING_DOC) tclsh scripts/crossing_report.tcl
+	@CROSSING_DIR=$(CHECK_DIR)/$*/crossings CROSSING_DOC=$(CROSSING_DOC_$*) tclsh scripts/crossing_report.tcl
 
 # hold cells by class, with the stage that added each, for the run record
 .PHONY: hold-classes
@@ -92,17 +106,17 @@ hold-classes:
 	    $(call run_layout_script,scripts/hold_classes.tcl) > $(CHECK_DIR)/hold/$$stage.log 2>&1 \
 	    || { tail -5 $(CHECK_DIR)/hold/$$stage.log; exit 1; }; \
 	done
-	@CHECK_DB=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) CLASS_DIR=$(CHECK_DIR)/hold \
+	@CHECK_DB=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT_$(LAYOUT_GRADE)) CLASS_DIR=$(CHECK_DIR)/hold \
 	  STAGE_LISTS="tree $(CHECK_DIR)/hold/4_cts.txt global_route $(CHECK_DIR)/hold/5_1_grt.txt" \
 	  $(call run_layout_script,scripts/hold_classes.tcl) > $(CHECK_DIR)/hold/classes.log 2>&1 \
 	  || { tail -5 $(CHECK_DIR)/hold/classes.log; exit 1; }
 	@tail -1 $(CHECK_DIR)/hold/classes.log
 
-# each hand-off Liberty view against flat timing of the hand-off netlist, per mode and corner
-VIEWS_DIR ?= $(CHECK_DIR)/views
+# each hand-off Liberty view against flat timing of the hand-off netlist, per mode and corner,
+# at the layout's grade with the constraints that mk/handoff.mk names in VIEW_SDC
+VIEWS_DIR ?= $(CHECK_DIR)/$(LAYOUT_GRADE)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := SS FF
-VIEW_SDC ?= $(HANDOFF)/qrx_$(1)_$(2).sdc
 view_file = $(HANDOFF)/$(if $(filter func,$(1)),qrx_$(2).lib,qrx_$(1)_$(2).lib)
 
 check-views: $(HANDOFF)/qrx.v $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/qrx_$(corner).spef) \

@@ -1,7 +1,8 @@
 # run from the repository root for one mode (CHECK_MODE) and corner (CHECK_CORNER) of a routed
-# database (CHECK_DB) with its parasitics (CHECK_SPEF); prints the clock arrivals at every
-# register and memory clock pin for the clock table of the integration notes, then each memory
-# clock pin with its gate and its lead on the registers that drive the memory
+# database (CHECK_DB) with its parasitics (CHECK_SPEF), and in func mode for one speed grade
+# (CHECK_GRADE); prints the clock arrivals at every register and memory clock pin for the clock
+# table of the integration notes, then each memory clock pin with its gate and its lead on the
+# registers that drive the memory
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
@@ -19,6 +20,17 @@ if { $corner ni {SS FF} } {
 }
 if { $mode ni {func shift} } {
   error "CHECK_MODE is $mode, not func or shift"
+}
+# the functional constraints differ by speed grade, the shift ones don't
+set mode_sdc $root/constraints/qrx_shift.sdc
+if { $mode eq "func" } {
+  if { ![info exists ::env(CHECK_GRADE)] || $::env(CHECK_GRADE) eq "" } {
+    error "CHECK_GRADE is not set"
+  }
+  set mode_sdc $root/constraints/qrx_func_$::env(CHECK_GRADE).sdc
+  if { ![file exists $mode_sdc] } {
+    error "CHECK_GRADE is $::env(CHECK_GRADE), which has no constraints/[file tail $mode_sdc]"
+  }
 }
 if { ![file exists $::env(CHECK_SPEF)] } {
   error "no SPEF $::env(CHECK_SPEF)"
@@ -56,7 +68,7 @@ read_liberty $library_dir/fakeregfile_128x64.lib
 
 source $root/scripts/read_layout.tcl
 set ::clock_tree_built 1
-read_sdc $root/constraints/qrx_$mode.sdc
+read_sdc $mode_sdc
 read_spef $::env(CHECK_SPEF)
 sta::find_timing
 

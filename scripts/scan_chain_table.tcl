@@ -1,14 +1,21 @@
-# run from the repository root with CHECK_DB naming a routed database; prints the scan chain
-# table of the integration notes, each chain traced from scan_in to scan_out with its clock
-# domain, and with SCAN_CHAINS_MEM fails unless the lengths and inversions agree with the
-# file that scripts/scan_chains.py wrote from the netlist
+# run from the repository root with CHECK_DB naming a routed database and CHECK_GRADE the speed
+# grade whose functional constraints give the clocks; prints the scan chain table of the
+# integration notes, each chain traced from scan_in to scan_out with its clock domain, and
+# with SCAN_CHAINS_MEM fails unless the lengths and inversions agree with the file that
+# scripts/scan_chains.py wrote from the netlist
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
-if { ![info exists ::env(CHECK_DB)] || $::env(CHECK_DB) eq "" } {
-  error "CHECK_DB is not set"
+foreach name {CHECK_DB CHECK_GRADE} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    error "$name is not set"
+  }
 }
 set database $::env(CHECK_DB)
+set grade_sdc $root/constraints/qrx_func_$::env(CHECK_GRADE).sdc
+if { ![file exists $grade_sdc] } {
+  error "CHECK_GRADE is $::env(CHECK_GRADE), which has no constraints/[file tail $grade_sdc]"
+}
 
 set library_dir $platform/lib/NLDM
 foreach vt {RVT LVT SLVT} {
@@ -24,7 +31,7 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $library_dir/fakeram_256x64.lib
 read_liberty $library_dir/fakeregfile_128x64.lib
 source $root/scripts/read_layout.tcl
-read_sdc $root/constraints/qrx_func.sdc
+read_sdc $grade_sdc
 
 # functional clock of every register, as the stitch assigned them
 source $root/flow/hooks/scan_domains.tcl

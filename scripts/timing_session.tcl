@@ -1,7 +1,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
 
-foreach name {CHECK_DB CHECK_CORNER} {
+foreach name {CHECK_DB CHECK_CORNER CHECK_GRADE} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     error "$name is not set"
   }
@@ -10,6 +10,11 @@ set database $::env(CHECK_DB)
 set corner $::env(CHECK_CORNER)
 if { $corner ni {SS FF} } {
   error "CHECK_CORNER is $corner, not SS or FF"
+}
+set speed_grade $::env(CHECK_GRADE)
+set grade_sdc $root/constraints/qrx_func_$speed_grade.sdc
+if { ![file exists $grade_sdc] } {
+  error "CHECK_GRADE is $speed_grade, which has no constraints/[file tail $grade_sdc]"
 }
 
 # libraries of this corner only
@@ -31,7 +36,7 @@ read_liberty $library_dir/fakeregfile_128x64.lib
 source $root/scripts/read_layout.tcl
 
 set ::clock_tree_built 1
-read_sdc $root/constraints/qrx_func.sdc
+read_sdc $grade_sdc
 
 # parasitics: the given SPEF, else extraction of a routed layout, else placement estimates
 set routed 0
@@ -64,7 +69,7 @@ if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "" } {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
-puts "timing: [file tail $database] at $corner, parasitics $parasitics"
+puts "timing: [file tail $database] at $corner, [file tail $grade_sdc], parasitics $parasitics"
 
 sta::find_timing
 

@@ -1,29 +1,55 @@
-# hand-off constraints of each mode and corner, included by tools/flow.mk after the hand-off rules
+# hand-off constraints of each mode, corner and speed grade, included by tools/flow.mk after the
+# hand-off rules
 
-SIGNOFF_OUT ?= build/signoff/qrx
+include $(QRX_ROOT)/mk/grades.mk
+
 HANDOFF_CHECK ?= $(QRX_ROOT)/build/handoff_check
-HANDOFF_SDC := qrx_func_SS.sdc qrx_func_FF.sdc qrx_shift_SS.sdc qrx_shift_FF.sdc
+HANDOFF_CORNERS := SS FF
 
-# The port budgets are resolved against sign-off's own parasitics of the corner, so the files
-# follow the sign-off run.
-$(addprefix $(HANDOFF)/,$(HANDOFF_SDC)): $(HANDOFF)/qrx_%.sdc: $(ECO_RESULTS)/6_final.gds $(SIGNOFF_OUT)/report.json \
-		$(QRX_ROOT)/constraints/qrx_func.sdc $(QRX_ROOT)/constraints/qrx_shift.sdc $(QRX_ROOT)/scripts/handoff_sdc.tcl
+# The functional constraints differ by grade, so there is a file for each grade and corner. The
+# shift constraints are the same at both grades, so one file for each corner serves both, and it
+# is checked against both sign-offs.
+HANDOFF_FUNC_SDC := $(foreach grade,$(GRADES),$(foreach corner,$(HANDOFF_CORNERS),qrx_func_$(grade)_$(corner).sdc))
+HANDOFF_SHIFT_SDC := $(foreach corner,$(HANDOFF_CORNERS),qrx_shift_$(corner).sdc)
+HANDOFF_SDC := $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC)
+
+# the constraints of mode $(1) at corner $(2) that a timing view is written from and compared
+# with flat timing, at the grade of the layout
+VIEW_SDC ?= $(HANDOFF)/$(if $(filter func,$(1)),qrx_func_$(LAYOUT_GRADE)_$(2),qrx_$(1)_$(2)).sdc
+
+# The port budgets are resolved against the parasitics of the corner from the sign-off of grade
+# $(3), so a file follows that sign-off run. $(1) is the mode, $(2) the corner, $(4) the file.
+define handoff_sdc_rule
+$(HANDOFF)/$(4): $(ECO_RESULTS)/6_final.gds $(SIGNOFF_OUT_$(3))/report.json $(QRX_ROOT)/scripts/handoff_sdc.tcl \
+		$(addprefix $(QRX_ROOT)/constraints/,$(if $(filter func,$(1)),qrx_func.sdc qrx_func_$(3).sdc grades.tcl,qrx_shift.sdc))
 	mkdir -p $(HANDOFF_CHECK)
-	HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) RESULTS_DIR=$(ECO_RESULTS) \
-	  SIGNOFF_OUT=$(SIGNOFF_OUT) HANDOFF_DIR=$(@D) \
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $(if $(filter func,$(1)),HANDOFF_GRADE=$(3)) RESULTS_DIR=$(ECO_RESULTS) \
+	  SIGNOFF_OUT=$(SIGNOFF_OUT_$(3)) HANDOFF_DIR=$$(@D) \
 	  openroad -no_init -no_splash -threads 1 -exit $(QRX_ROOT)/scripts/handoff_sdc.tcl \
-	  > $(HANDOFF_CHECK)/write_$*.log 2>&1 || { tail -5 $(HANDOFF_CHECK)/write_$*.log; exit 1; }
-	tail -1 $(HANDOFF_CHECK)/write_$*.log
+	  > $(HANDOFF_CHECK)/write_$(basename $(4)).log 2>&1 || { tail -5 $(HANDOFF_CHECK)/write_$(basename $(4)).log; exit 1; }
+	tail -1 $(HANDOFF_CHECK)/write_$(basename $(4)).log
+endef
+$(foreach grade,$(GRADES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,func,$(corner),$(grade),qrx_func_$(grade)_$(corner).sdc))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,shift,$(corner),$(LAYOUT_GRADE),qrx_shift_$(corner).sdc)))
 
-# each file alone in a fresh timing session, against sign-off's slack of its mode and corner
+# Each file alone in a fresh timing session, against the slack of its mode and corner in the
+# sign-off of grade $(4). $(1) is the file, $(2) the mode, $(3) the corner, $(5) the check.
+define handoff_check_rule
+$(HANDOFF_CHECK)/$(5).pass: $(HANDOFF)/$(1) $(SIGNOFF_OUT_$(4))/report.json $(QRX_ROOT)/scripts/compare_handoff_sdc.tcl
+	mkdir -p $$(@D)
+	rm -f $$@
+	HANDOFF_SDC=$$< HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) RESULTS_DIR=$(ECO_RESULTS) SIGNOFF_OUT=$(SIGNOFF_OUT_$(4)) \
+	  COMPARE_DIR=$$(@D)/$(5) COMPARE_TABLE=$$(@D)/$(5).tsv \
+	  sta -no_init -no_splash -threads 1 -exit $(QRX_ROOT)/scripts/compare_handoff_sdc.tcl > $$(@D)/$(5).log 2>&1; \
+	  status=$$$$?; grep -v '^Warning' $$(@D)/$(5).log | tail -16; grep -q '^PASS: ' $$(@D)/$(5).log && exit $$$$status; exit 1
+	touch $$@
+endef
+HANDOFF_CHECKS :=
+$(foreach grade,$(GRADES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_check_rule,qrx_func_$(grade)_$(corner).sdc,func,$(corner),$(grade),qrx_func_$(grade)_$(corner))) \
+  $(eval $(call handoff_check_rule,qrx_shift_$(corner).sdc,shift,$(corner),$(grade),qrx_shift_$(grade)_$(corner))) \
+  $(eval HANDOFF_CHECKS += qrx_func_$(grade)_$(corner) qrx_shift_$(grade)_$(corner))))
+
 .PHONY: check-handoff-sdc
-check-handoff-sdc: $(addprefix $(HANDOFF_CHECK)/,$(HANDOFF_SDC:.sdc=.pass))
-
-$(HANDOFF_CHECK)/%.pass: $(HANDOFF)/%.sdc $(QRX_ROOT)/scripts/compare_handoff_sdc.tcl
-	mkdir -p $(@D)
-	rm -f $@
-	HANDOFF_SDC=$< HANDOFF_MODE=$(word 2,$(subst _, ,$*)) HANDOFF_CORNER=$(word 3,$(subst _, ,$*)) \
-	  RESULTS_DIR=$(ECO_RESULTS) SIGNOFF_OUT=$(SIGNOFF_OUT) COMPARE_DIR=$(@D)/$* COMPARE_TABLE=$(@D)/$*.tsv \
-	  sta -no_init -no_splash -threads 1 -exit $(QRX_ROOT)/scripts/compare_handoff_sdc.tcl > $(@D)/$*.log 2>&1; \
-	  status=$$?; grep -v '^Warning' $(@D)/$*.log | tail -16; grep -q '^PASS: ' $(@D)/$*.log && exit $$status; exit 1
-	touch $@
+check-handoff-sdc: $(addprefix $(HANDOFF_CHECK)/,$(addsuffix .pass,$(HANDOFF_CHECKS)))

@@ -60,13 +60,13 @@ flow-lef: $(LEF_DIR)/qrx.lef
 $(LEF_DIR)/qrx.lef: $(ECO_RESULTS)/6_final.gds scripts/handoff_lef.tcl
 	RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(@D) laypnr -threads $(FLOW_CORES) -exit scripts/handoff_lef.tcl
 
-# hand-off views of the signed-off layout, with the parasitics that sign-off extracted
+# hand-off views of the signed-off layout, with the parasitics that the sign-off of the layout's
+# grade extracted
 HANDOFF := $(QRX_ROOT)/build/handoff
-SIGNOFF_OUT ?= build/signoff/qrx
 HANDOFF_FILES := qrx.gds qrx.lef qrx.v qrx_SS.spef qrx_FF.spef \
 	qrx_SS.lib qrx_FF.lib qrx_shift_SS.lib qrx_shift_FF.lib
 
-# the constraints of each mode and corner and their check against sign-off, in mk/handoff.mk
+# the constraints of each mode, corner and grade and their check against sign-off, in mk/handoff.mk
 include $(QRX_ROOT)/mk/handoff.mk
 
 .PHONY: handoff
@@ -83,7 +83,7 @@ $(HANDOFF)/qrx.v: $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_final.v $@
 
 # sign-off's own extraction, refused when it is older than the layout
-$(HANDOFF)/qrx_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef $(ECO_RESULTS)/6_final.gds
+$(HANDOFF)/qrx_%.spef: $(SIGNOFF_OUT_$(LAYOUT_GRADE))/parasitics/%.spef $(ECO_RESULTS)/6_final.gds
 	test $< -nt $(ECO_RESULTS)/6_final.odb || { echo "$< is older than the layout"; exit 1; }
 	mkdir -p $(@D)
 	cp $< $@
@@ -94,8 +94,8 @@ $(HANDOFF)/qrx.lef: $(LEF_DIR)/qrx.lef
 
 # one laypnr session for each mode and corner, because a second corner in the session gives
 # the FF view the SS clock-to-output delays
-# VIEW_SDC names the constraints of mode $(1) at corner $(2) that a view is written from.
-VIEW_SDC ?= $(HANDOFF)/qrx_$(1)_$(2).sdc
+# VIEW_SDC, in mk/handoff.mk, names the constraints of mode $(1) at corner $(2) that a view is
+# written from.
 view_name = $(if $(filter func,$(1)),qrx_$(2),qrx_$(1)_$(2))
 
 define view_rule

@@ -15,7 +15,7 @@ eco-synth: $(ECO_SYNTH_DIR)/qrx.v
 # The base script with its settings unchanged, so that the reference differs from the base
 # netlist only where the RTL does.
 $(ECO_SYNTH_DIR)/qrx.v: $(ECO_TREE)/design.json $(wildcard $(ECO_TREE)/rtl/*.sv) tools/synth/qrx_synth.tcl \
-		constraints/qrx_func.sdc
+		$(addprefix constraints/,qrx_func.sdc qrx_func_1200.sdc grades.tcl)
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
 	gatesyn --run-record $(ECO_SYNTH_DIR)/run.json tools/synth/qrx_synth.tcl $(ECO_SYNTH_DIR) $(TONES) \

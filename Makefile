@@ -3,14 +3,23 @@ include tools/flow.mk
 CONFIG := signoff/qrx.toml
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: all ci bench function mutants units place check-floorplan check-floorplan-cases early signoff
+.PHONY: all ci bench function mutants units place check-floorplan check-floorplan-cases early signoff \
+	check-grades check-grades-cases
 
 all: ci
 
 include mk/checks.mk
 
 # landing checks
-ci: function units place check-floorplan equivalence-placed early
+ci: check-grades check-grades-cases function units place check-floorplan equivalence-placed early
+
+# each grade's design description against the grades table
+check-grades:
+	python3 scripts/grade_design.py check
+
+# copies of the descriptions, each bad one failing the check on design_1200.json
+check-grades-cases:
+	tests/cases/grades/run.sh build/tests/grades
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -54,10 +63,14 @@ check-floorplan-cases: flow-place
 early: flow-place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-# every stage to GDS and the hand-off LEF, the whole sign-off, then the project's own scripts
-# SIGNOFF_FLAGS=--record writes the figures of the run to runs/signoff.csv.
+# every stage to GDS and the hand-off LEF, the whole sign-off at each grade, then the project's
+# own scripts at both grades
+# SIGNOFF_FLAGS=--record writes the figures of the runs to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+# Every part runs after a failure of another, so that all their results are there.
 signoff: flow-finish flow-lef
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/qrx; status=$$?; \
-	  $(MAKE) checks SIGNOFF_OUT=build/signoff/qrx || status=1; exit $$status
+	status=0; \
+	  signoff run $(SIGNOFF_CONFIG_1200) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1200) || status=1; \
+	  signoff run $(SIGNOFF_CONFIG_1100) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1100) || status=1; \
+	  $(MAKE) -k checks || status=1; exit $$status

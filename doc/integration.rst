@@ -1211,18 +1211,22 @@ in ``build/handoff/``.
      - the sign-off run's own extraction. The kit has one set of RC rules,
        so both files hold the same extraction
    * - SDC
-     - ``qrx_func_SS.sdc``, ``qrx_func_FF.sdc``, ``qrx_shift_SS.sdc``,
-       ``qrx_shift_FF.sdc``
+     - ``qrx_func_1200_SS.sdc``, ``qrx_func_1200_FF.sdc``,
+       ``qrx_func_1100_SS.sdc``, ``qrx_func_1100_FF.sdc``,
+       ``qrx_shift_SS.sdc``, ``qrx_shift_FF.sdc``
      - the sign-off constraints of each mode with every port budget resolved
        to a delay at that corner (section Port budgets), so that no other
-       file is needed. They hold only for this layout and for the corner in
-       their name
+       file is needed. The functional files are given for each speed grade
+       (1200 for 1.2 GHz, 1100 for 1.1 GHz), and the shift files serve both
+       grades. They hold only for this layout and for the corner in their
+       name
    * - Liberty
      - ``qrx_SS.lib``, ``qrx_FF.lib``, ``qrx_shift_SS.lib``,
        ``qrx_shift_FF.lib``
      - timing models of the block in functional and shift mode at the slow
        corner (SS, 0.63 V, 100 C) and the fast corner, each written in a
-       session with that corner alone
+       session with that corner alone. The functional views are written
+       from the 1.2 GHz constraints
 
 The hand-off SDC files are read with the hand-off netlist and SPEF. The
 sequential libraries must have no ``when`` condition on the clock arc of the

@@ -3,8 +3,8 @@ include tools/flow.mk
 CONFIG := signoff/qrx.toml
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: all ci bench function mutants units place check-floorplan check-floorplan-cases early signoff \
-	check-grades check-grades-cases
+.PHONY: all ci bench bench-1200 function mutants units place check-floorplan check-floorplan-cases early \
+	signoff check-grades check-grades-cases
 
 all: ci
 
@@ -12,7 +12,7 @@ include mk/checks.mk
 include mk/footprint.mk
 
 # landing checks
-ci: check-grades check-grades-cases function units place check-floorplan equivalence-placed early
+ci: check-grades check-grades-cases function bench-1200 units place check-floorplan equivalence-placed early
 
 # each grade's design description against the grades table
 check-grades:
@@ -24,6 +24,10 @@ check-grades-cases:
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# the bench again at the 1.2 GHz grade's period
+bench-1200:
+	signoff run $(SIGNOFF_CONFIG_1200) --only lock,design,bench --out build/signoff/bench_1200
 
 # the bench with its coverage and mutants
 function:
@@ -61,8 +65,9 @@ check-floorplan: flow-place
 check-floorplan-cases: flow-place
 	tests/cases/spare_floorplan/run.sh $(FLOW_RESULTS) build/tests/spare_floorplan
 
+# at the 1.2 GHz grade, which the layout is built for
 early: flow-place
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG_1200) --early $(PLACED_DEF) --out build/signoff/early
 
 # every stage to GDS and the hand-off LEF, the whole sign-off at each grade, then the project's
 # own scripts at both grades

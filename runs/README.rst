@@ -256,3 +256,19 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 9,218
+   * - `Trial change from spares at full reach <trial_change.rst>`_, release 2.0 candidate (7827bb6) before the change
+     - sign-off slack and electrical pass at 1.2 GHz
+     - +0.029
+     - 0
+     - +0.005
+     - 
+     - 
+     - 9,166
+   * - `Trial change from spares at full reach <trial_change.rst>`_, eight paths through spares 15 to 18 um away
+     - sign-off slack and electrical pass at 1.2 GHz, 60 nets rerouted, no router violation
+     - +0.001
+     - 0
+     - +0.005
+     - 0
+     - 
+     - 9,166

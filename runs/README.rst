@@ -272,3 +272,19 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 
      - 9,166
+   * - `Trial change from spares at full reach <trial_change.rst>`_, later build of the 2.0 candidate before the change
+     - sign-off slack and electrical pass at 1.2 GHz
+     - +0.032
+     - 0
+     - +0.005
+     - 
+     - 
+     - 9,196
+   * - `Trial change from spares at full reach <trial_change.rst>`_, the change list written again by the same commands on that build
+     - sign-off slack fails (2 endpoints), electrical passes, 60 nets rerouted, no router violation
+     - -0.031
+     - -0.053
+     - +0.005
+     - 0
+     - 
+     - 9,196

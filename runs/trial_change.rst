@@ -13,17 +13,17 @@ Change list
 -----------
 
 ``tests/cases/mask_eco/full_reach.tcl`` writes the list from the base DEF and its
-parasitics (``make -f tools/flow.mk full-reach-changes``). It takes eight clusters,
-five of ``clk_smp`` and one each of ``clk_half``, ``clk_qtr`` and ``hclk``, each
-time the cluster of the clock farthest from those already taken. A change takes
-its spares from the nearest cluster of its logic's clock, so each cluster is given
-the farthest register whose nearest cluster of its own clock it is, between 80% of
-the 18 um reach and the reach (from the cluster's centre, as the floorplan check
-measures it). A register whose D path has 60 to 200 ps of setup
-slack at SS is preferred, because a path with less would fail with any change and
-one with more proves nothing. In the clusters taken for the divided clocks and
-``hclk`` no register at that distance has so little slack, so their paths take
-the farthest register with more.
+parasitics (``make -f tools/flow.mk full-reach-changes``). It takes eight
+clusters, five of ``clk_smp`` and one each of ``clk_half``, ``clk_qtr`` and
+``hclk``, each time the cluster of the clock farthest from those already taken. A
+change takes its spares from the nearest cluster of its logic's clock, so each
+cluster is given the farthest register whose nearest cluster of its own clock it
+is, between 80% of the 18 um reach and the reach (from the cluster's centre, as
+the floorplan check measures it). A register whose D path has 60 to 200 ps of
+setup slack at SS is preferred, so that the trial is made on paths whose slack a
+change can use up. In the clusters taken for the divided clocks and ``hclk`` no
+register at that distance has so little slack, so their paths take the farthest
+register with more.
 
 Each path keeps the function. The register's D net is moved to input A of the
 spare XOR2, whose input B stays on the cluster's low tie, and the XOR drives A1 of
@@ -149,7 +149,8 @@ configuration that holds ``signoff/qrx_1200.toml`` and ``signoff/qrx_layout.toml
 with ``[files]`` on the layout (``build/trial/qrx_1200_trial.toml`` and
 ``qrx_1200_base.toml``, not committed, run as ``signoff run ... --only
 slack,electrical``, out folders ``build/signoff/trial`` and
-``build/signoff/trial_base``). Both passed.
+``build/signoff/trial_base``, moved to ``build/candidate1/`` when the later build
+below was copied in). Both passed.
 
 .. code-block:: text
 
@@ -277,29 +278,98 @@ from ``make -f tools/flow.mk full-reach-paths`` in the router's timer on
 sign-off's parasitics. That timer gave the spare flip-flops' slacks within 0.1 ps
 of sign-off and the D paths' within 5.6 ps.
 
+Later build
+-----------
+
+The same commands ran again on a later build in the candidate's folder, from the
+same commit with clock tree settings that were still being varied there (final
+DEF sha256 ``baa5ce88...``, 60,115 cells, 9,196.3 um²). The generator took the
+same clusters and six of the same eight registers. The stage routed the 60 nets with
+no violation, and sign-off's timing failed on two of the changed paths.
+
+.. code-block:: text
+
+   base:  figures: period_ns=0.833 setup_slack_ns=0.03248 hold_slack_ns=0.004654
+   trial: FAIL  slack        41 of 42 items passed, 154 s
+   trial:   fail setup/func/SS: -0.031301 ns (at least 0), u_core/g_tone[1].u_tone/u_integrator/kernel_word[11]$_SDFF_PP0_/QN to u_core/g_tone[1].u_tone/u_integrator/part_i2[20]$_DFF_P_/D; 2 of 22357 endpoints miss, by 0.05325 ns in all
+   trial: figures: period_ns=0.833 setup_slack_ns=-0.031301 hold_slack_ns=0.004656
+
+.. list-table:: D paths on the later build, base and trial (ps)
+   :header-rows: 1
+
+   * - path
+     - register
+     - setup func SS
+     - hold func FF
+     - spare flip-flop hold FF
+   * - 4
+     - tone 0 ``u_nco/sin1_magnitude[4]``
+     - 118.8 to 36.0
+     - 74.2 to 113.3
+     - 45.6
+   * - 5
+     - tone 1 ``u_integrator/part_i2[20]``
+     - 68.1 to -31.3
+     - 70.4 to 114.9
+     - 39.1
+   * - 6
+     - tone 1 ``u_boxcar/bin_i[8]``
+     - 103.0 to 24.3
+     - 60.8 to 99.3
+     - 51.7
+   * - 7
+     - tone 0 ``u_integrator/window_sum[15]``
+     - 202.6 to 18.1
+     - 51.6 to 100.1
+     - 33.7
+   * - 8
+     - tone 3 ``u_mix_c0/product[20]``
+     - 84.6 to -21.9
+     - 61.9 to 111.7
+     - 54.2
+
+Paths 1 to 3 lost 73 to 102 ps of setup and kept over 350 ps, and their spare
+flip-flops kept 26.3 to 52.3 ps of hold at FF. Path 7 lost 184.5 ps, because its
+D net is driven by the sum output of a full adder, which now drives 21 um:
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        1    4.1  199.6  191.8  958.5 v u_core/g_tone[0].u_tone/u_integrator/_2762_/SN (FAx1_ASAP7_75t_R)
+        1    0.4   20.7   48.2 1006.6 v spare_07_00_xor0/Y (XOR2x1_ASAP7_75t_SL)
+        1    2.9   27.5   31.3 1038.0 v spare_07_00_mux0/Y (AO22x1_ASAP7_75t_SL)
+
+That excerpt is from the router's timer, which gives 24.8 ps for the path where
+sign-off gives 18.1 ps.
+
 Result
 ------
 
-The change holds at 833 ps in both modes at SS and FF, and the sign-off timing and
-electrical checks pass on it. A round trip to a cluster at full reach, two nets of
-14 to 26 um with an SLVT XOR2 and AO22 between them, costs 73 to 92 ps of setup at
-SS on ``clk_smp`` and 72 to 106 ps on the other clocks. Path 8, with 93.1 ps in
-the base, keeps 1.2 ps and becomes the worst path of the layout, whose worst setup
-falls from 29.4 ps to 1.2 ps. That passes sign-off's bar of zero but not the
-release's target of +10 ps, so a change path at full reach needs about 102 ps of
-setup slack at SS in the base. In the base 538 of the 22,349 setup endpoints of
-functional mode at SS have less, and 403 have less than the 92 ps that keep it
-above zero. Such a path must take spares nearer to it than the full reach.
+SLVT spares do not carry every change path at full reach at 833 ps. A round trip
+to a cluster at full reach, two nets of 14 to 27 um with an SLVT XOR2 and AO22
+between them, cost 72 to 107 ps of setup at SS on both builds, except for 184.5 ps
+on one path behind a full adder's sum output. On the
+first candidate every path kept positive slack, and path 8, with 93.1 ps in the
+base, kept 1.2 ps and became the worst path of the layout (from 29.4 ps). That
+passes sign-off's bar of zero but not the release's target of +10 ps. On the
+later build paths 5 and 8, with 68.1 and 84.6 ps in the base, failed by 31.3 and
+21.9 ps. A change path at full reach therefore needs about 117 ps of setup slack
+at SS in the base to keep +10 ps, and more where a weak cell drives the wire to
+the cluster. In the later base 770 of the 22,349 setup endpoints of functional
+mode at SS have less than 117 ps, and 1,658 less than 185 ps. A change through
+such a path must take spares nearer than the full reach, or leave the path's
+logic where it is and change another stage.
 
 Hold is not at risk on these paths. The short hops into the spare flip-flops keep
-39.2 to 58.6 ps at FF in both modes, and the D paths gain 33 to 52 ps of hold. The
-worst hold of the layout, a base path in a solver, is unchanged at 5.4 ps.
+26.3 to 58.6 ps at FF in both modes on both builds, and the D paths gain 33 to
+52 ps of hold. The worst hold of each layout is a base path and is unchanged by
+the change (5.4 and 4.7 ps).
 
-Tapping a register's output at full reach adds 12 to 24 um to its net. This cost
-the other paths from that register 10 to 44 ps of setup at SS, and 28.8 ps on
-path 5, whose register then keeps 19.7 ps. A change that reads a base signal far
-from its cluster also slows the base paths of that signal, and its timing must
-include them.
+Tapping a register's output at full reach adds 12 to 24 um to its net. On the
+first candidate this cost the other paths from that register 10 to 44 ps of setup
+at SS (router's timer), and 28.8 ps on path 5, whose register then kept 19.7 ps.
+A change that reads a base signal far from its cluster also slows the base paths
+of that signal, and its timing must include them.
 
 Not checked
 -----------
@@ -319,8 +389,8 @@ Not checked
   tree stage when it was copied. The copy's routed and final databases, its hold
   ECO results and its hand-off LEF are the finished candidate's, but its clock
   tree database and log come from the next build, and the clock tree settings of
-  the finished candidate could not be confirmed. The trial ran on this one
-  candidate only.
+  the finished candidate could not be confirmed. The later build's settings were
+  not committed either.
 * make found the candidate's files by the same relative paths as in a build of
   its own, and ran no stage again, because the copied results are newer than the
   hook scripts of this worktree. A copy older than ``flow/hooks/eco.tcl`` or

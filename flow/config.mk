@@ -97,8 +97,11 @@ export PRE_CTS_TCL            = $(QRX_HOOKS)/clock_tree.tcl
 export QRX_CLOCK_DELAY_CELL   = BUFx4f_ASAP7_75t_L
 export QRX_CLOCK_SMP_LAG      = 25
 # levels by which the registers of each divided clock that capture from clk_smp move up their tree
-# Two levels on clk_half took 668 hold cells at the tree, against 563 with one.
+# Two levels on clk_half took 668 hold cells at the tree, against 563 with one. A tree net takes
+# 6 registers at most (QRX_CROSSING_LIFT_LOADS): with no bound, up to 54 came onto one net, and
+# 8 clock pins missed the 60 ps slew limit at TT; with 6, 576 hold cells came at the tree.
 export QRX_CROSSING_LIFT      = clk_half 1 clk_qtr 1
+export QRX_CROSSING_LIFT_LOADS = 6
 export QRX_DIVIDER_DRIVE      = 4
 export QRX_MEMORY_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export QRX_MEMORY_CLOCK_LEAD  = 25

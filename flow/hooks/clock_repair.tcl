@@ -104,7 +104,9 @@ detailed_placement
 # trees come out about 45 ps later after routing than the placement estimate here gives them,
 # so the registers that capture from clk_smp move up their tree by structure rather than by a
 # measured arrival: each goes from its leaf buffer to that buffer's input net,
-# QRX_CROSSING_LIFT levels at most. Registers behind a clock
+# QRX_CROSSING_LIFT levels at most, onto a net that holds fewer than QRX_CROSSING_LIFT_LOADS
+# registers, because whole leaves lifted put up to 54 registers on one net and broke the clock
+# slew limit. Registers behind a clock
 # gate stay behind it.
 proc crossing_registers { from to } {
   set registers [dict create]
@@ -132,6 +134,15 @@ foreach {clock levels} $::env(QRX_CROSSING_LIFT) {
       set upper [[$leaf findITerm A] getNet]
       set upper_driver [net_driver $upper]
       if { $upper_driver == "NULL" || ![regexp {^(BUF|ICG)} [[$upper_driver getMaster] getName]] } {
+        break
+      }
+      set registers 0
+      foreach load [$upper getITerms] {
+        if { [$load isInputSignal] && ![regexp {^BUF} [[[$load getInst] getMaster] getName]] } {
+          incr registers
+        }
+      }
+      if { $registers >= $::env(QRX_CROSSING_LIFT_LOADS) } {
         break
       }
       $clock_pin disconnect

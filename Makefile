@@ -74,15 +74,9 @@ early: flow-place
 # SIGNOFF_FLAGS=--record writes the figures of the runs to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# The two grades are signed off side by side, each with its own log in its output folder, and
-# every part runs after a failure of another, so that all their results are there.
+# Every part runs after a failure of another, so that all their results are there.
 signoff: flow-finish flow-lef
-	mkdir -p $(SIGNOFF_OUT_1200) $(SIGNOFF_OUT_1100)
 	status=0; \
-	  signoff run $(SIGNOFF_CONFIG_1200) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1200) > build/signoff_1200.log 2>&1 & \
-	  first=$$!; \
-	  signoff run $(SIGNOFF_CONFIG_1100) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1100) > build/signoff_1100.log 2>&1 & \
-	  second=$$!; \
-	  wait $$first || status=1; tail -n 3 build/signoff_1200.log; \
-	  wait $$second || status=1; tail -n 3 build/signoff_1100.log; \
+	  signoff run $(SIGNOFF_CONFIG_1200) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1200) || status=1; \
+	  signoff run $(SIGNOFF_CONFIG_1100) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1100) || status=1; \
 	  $(MAKE) -k checks || status=1; exit $$status

@@ -256,7 +256,7 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 9,218
-   * - `Trial change from spares at full reach <trial_change.rst>`_, release 2.0 candidate (7827bb6) before the change
+   * - `Trial change from spares at full reach <trial_change.rst>`_, first 2.0 candidate (7827bb6, DEF 09713b25...) before the change
      - sign-off slack and electrical pass at 1.2 GHz
      - +0.029
      - 0
@@ -264,7 +264,7 @@ placement, and all figures rest on the typical-only memory views.
      - 
      - 
      - 9,166
-   * - `Trial change from spares at full reach <trial_change.rst>`_, eight paths through spares 15 to 18 um away
+   * - `Trial change from spares at full reach <trial_change.rst>`_, eight paths through spares 15 to 18 um away on that candidate
      - sign-off slack and electrical pass at 1.2 GHz, 60 nets rerouted, no router violation
      - +0.001
      - 0
@@ -272,7 +272,7 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 
      - 9,166
-   * - `Trial change from spares at full reach <trial_change.rst>`_, later build of the 2.0 candidate before the change
+   * - `Trial change from spares at full reach <trial_change.rst>`_, later build of the 2.0 candidate (DEF baa5ce88...) before the change
      - sign-off slack and electrical pass at 1.2 GHz
      - +0.032
      - 0
@@ -288,3 +288,19 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 
      - 9,196
+   * - `Trial change from spares at full reach <trial_change.rst>`_, final 2.0 candidate (DEF e033eab3...) before the change
+     - full sign-off at 1.2 GHz, pass but ``record`` (no row yet for ``qrx_1200``)
+     - +0.035
+     - 0
+     - +0.005
+     - 
+     - 0
+     - 9,320
+   * - `Trial change from spares at full reach <trial_change.rst>`_, the change list written again on the final candidate
+     - sign-off slack fails (1 endpoint, path 5), electrical passes, 60 nets rerouted, no router violation
+     - -0.078
+     - -0.078
+     - +0.005
+     - 0
+     - 
+     - 9,320

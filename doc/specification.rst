@@ -987,9 +987,11 @@ because a macro has no reset.
 
 The tree is built with the memory gates taken off it. Each gate is then
 placed at the pin of a tree net near its memory and hooked to the net that
-puts the memory clock 25 ps ahead of the earliest register that drives the
+puts the memory clock 20 ps ahead of the earliest register that drives the
 memory's inputs, so that the 50 ps hold of the macro pins is met by the
-tree's structure instead of by delay cells. The gate drives the wire to the
+tree's structure instead of by delay cells. Release 2.0 took the lead from
+25 to 20 ps, because with 25 ps the ``clk_half`` statistics memories came
+70 ps ahead of their domain's mean and the domain's skew to 80.4 ps. The gate drives the wire to the
 macro, so the tree net takes one more input pin and no long wire. Only nets
 that pass within 30 um of the memory's clock pin, beyond the nearest net of
 the tree, are taken, because the placement estimate of a longer gated wire

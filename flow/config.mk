@@ -104,7 +104,9 @@ export QRX_CROSSING_LIFT      = clk_half 1 clk_qtr 1
 export QRX_CROSSING_LIFT_LOADS = 6
 export QRX_DIVIDER_DRIVE      = 4
 export QRX_MEMORY_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
-export QRX_MEMORY_CLOCK_LEAD  = 25
+# The memories are clocked this far ahead of the earliest register that writes them. With 25 ps
+# the clk_half statistics memories came 70 ps ahead of their domain's mean, and its skew to 80.4 ps.
+export QRX_MEMORY_CLOCK_LEAD  = 20
 export QRX_MEMORY_CLOCK_REACH = 30
 # Leaf clusters of at most 16 sinks within 30 um. Left to the tree builder, the clk_qtr leaves
 # held 9 sinks in one placement and 23 in the next, and the later tree took three times the

@@ -29,10 +29,10 @@ south edges. Each pin is one rectangle at the die edge, 0.084 um deep and
 0.024 um wide. The table lists the pins of each edge from south to north or
 from west to east, with the position of the pin centres along the edge. Within
 a bus, bit 0 is the southmost or westmost pin. The table was printed by
-``scripts/integration_layout.tcl`` from the release 1.3 layout. The pins have
-not moved since release 1.1. The pin shapes in the final DEF of releases 1.1,
-1.2 and 1.3 are the same, and the release 1.3 sign-off found no change of pins
-or outline against release 1.2.
+``scripts/integration_layout.tcl`` from the release 2.0 layout. The pins have
+not moved since release 1.1, and the script prints the same table from the
+layouts of releases 1.1 to 2.0. The hand-off LEF of release 2.0 has every pin
+shape of release 1.2 (section Release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -857,20 +857,20 @@ opens every clock gate through its test enable. The shift clock is
 the chains with an odd number of flip-flops.
 
 The table was printed by ``scripts/scan_chain_table.tcl``, which traces each
-chain in the release 1.3 layout and names the functional clock of its
+chain in the release 2.0 layout and names the functional clock of its
 flip-flops. Its lengths and inversions agree with ``scripts/scan_chains.py``
-on the release 1.3 netlist. The scan shift simulation of the same netlist
+on the release 2.0 netlist. The scan shift simulation of the same netlist
 (``make check-scan``) checked 256 to 344 bits at the ``scan_out`` of every
 chain with none wrong. It holds ``rst_n`` and ``hresetn`` high and the
 functional clocks stopped, and no other condition was simulated.
 
-From release 1.2 on, every chain also holds the spare flip-flops of the
-clusters of its domain, 200 in all. Against release 1.1 each ``clk_smp``
-chain is 11 flip-flops longer, each ``clk_qtr`` chain 12, each ``clk_half``
-chain 22 and the ``hclk`` chain 8, so several chains changed between
-inverting and not inverting. The 16 chains hold 10,641 flip-flops. The
-script prints the same table from the release 1.2 layout, because the change
-of release 1.3 uses spare flip-flops where they stand in their chains.
+Every chain also holds the spare flip-flops of the clusters of its domain,
+200 in all, as in every release from 1.2 on. The 24 flip-flops of
+``TONE_MASK``, which took spare flip-flops in release 1.3, are registers of
+the base design in release 2.0, so the 16 chains hold 10,665 flip-flops, 24
+more than in release 1.3. The lengths, the inversions and the domains of
+chains 3, 4, 13 and 14 differ from release 1.3 (the ``hclk`` chain is now
+chain 4), so a test program must take them from this table.
 
 .. list-table::
    :header-rows: 1
@@ -884,44 +884,44 @@ of release 1.3 uses spare flip-flops where they stand in their chains.
      - ``scan_out`` x (um)
    * - 0
      - clk_smp
-     - 662
-     - no
+     - 663
+     - yes
      - 14.604
      - 20.988
    * - 1
      - clk_smp
-     - 662
-     - no
+     - 663
+     - yes
      - 27.420
      - 33.804
    * - 2
      - clk_smp
-     - 662
-     - no
+     - 663
+     - yes
      - 40.188
      - 46.620
    * - 3
-     - hclk
-     - 654
-     - no
+     - clk_smp
+     - 663
+     - yes
      - 53.004
      - 59.388
    * - 4
-     - clk_smp
+     - hclk
      - 662
      - no
      - 65.772
      - 72.204
    * - 5
      - clk_smp
-     - 662
-     - no
+     - 663
+     - yes
      - 78.588
      - 84.972
    * - 6
      - clk_qtr
-     - 647
-     - yes
+     - 648
+     - no
      - 91.404
      - 97.788
    * - 7
@@ -932,8 +932,8 @@ of release 1.3 uses spare flip-flops where they stand in their chains.
      - 110.604
    * - 8
      - clk_qtr
-     - 647
-     - yes
+     - 648
+     - no
      - 116.988
      - 123.372
    * - 9
@@ -944,38 +944,38 @@ of release 1.3 uses spare flip-flops where they stand in their chains.
      - 136.188
    * - 10
      - clk_qtr
-     - 647
-     - yes
+     - 648
+     - no
      - 142.572
      - 149.004
    * - 11
      - clk_smp
-     - 662
-     - no
+     - 663
+     - yes
      - 155.388
      - 161.772
    * - 12
      - clk_qtr
-     - 647
-     - yes
+     - 648
+     - no
      - 168.204
      - 174.588
    * - 13
-     - clk_qtr
-     - 644
-     - no
+     - clk_smp
+     - 663
+     - yes
      - 180.972
      - 187.404
    * - 14
-     - clk_smp
-     - 662
+     - clk_qtr
+     - 644
      - no
      - 193.788
      - 200.172
    * - 15
      - clk_smp
-     - 657
-     - yes
+     - 662
+     - no
      - 206.604
      - 212.988
 
@@ -993,10 +993,9 @@ columns, each 4.096 um (64 tracks) wide, repeating every 12.288 um (192
 tracks) over the whole height of the die. The first starts 64 tracks in from
 the west die edge, and the die width is 18 periods, so the columns take
 exactly a third of the M7 tracks (1,152 of 3,456). They are routing
-obstructions in the release 1.2 database, and the hand-off LEF leaves them
-open.
-The GDS of releases 1.2 and 1.3 holds no M7, V6 or V7 shape in them, as a
-check of the merged layouts in KLayout showed. Outside the columns the
+obstructions in the release 2.0 database, and the hand-off LEF leaves them
+open. The GDS of release 2.0 holds no M7 or V6 shape in them, and no V7 at
+all, as a check of the merged layout in KLayout showed. Outside the columns the
 LEF obstructs M1 to M7 over the whole block, except for a gap around every
 pin (section Hand-off views), so the SoC can route M7 only in the columns and
 M8 and above freely.
@@ -1009,12 +1008,8 @@ via stacks from M8 land on them without using a reserved track. Each strap
 blocks 7 tracks of the block's own share, the 5 under it and one on each side
 within the M7 spacing. The table gives the columns and the strap centres
 (x in um). It was printed by ``scripts/integration_layout.tcl`` from the
-release 1.2 layout and is the same as in release 1.1. The script cannot
-print it from the release 1.3 database, which was read from DEF by the
-change's layout stage and no longer holds the columns as obstructions. It
-stops there with ``0 M7 columns in the database``. Release 1.3 keeps the
-columns and straps of release 1.2, because its sign-off found no change on
-V6, M7 or any layer above.
+release 2.0 layout, which gives 1,152 of 3,456 tracks (33.33%) in the
+columns, and it is the same as in releases 1.1 to 1.3.
 
 .. list-table::
    :header-rows: 1

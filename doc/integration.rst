@@ -270,34 +270,48 @@ coordinates (um, from the south-west corner of the die).
 Clocks
 ------
 
+The block is signed off at two speed grades, which differ only in the period
+of ``clk_smp`` and of the two clocks divided from it. The 1.2 GHz grade
+serves a converter at 2.4 GS/s and the 1.1 GHz grade one at 2.2 GS/s. Both
+grades use the same layout, so the SoC chooses the grade by its converter
+alone and takes the constraints of that grade (section Hand-off views). The
+setup uncertainty is 3% of each period of the synchronous clocks, and the
+hold uncertainty is 8 ps on every clock at both grades.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 12 20 40
+   :widths: 13 13 13 13 13 35
 
    * - port
-     - frequency
-     - period
-     - source
-     - notes
+     - period, 1.2 GHz
+     - setup uncertainty
+     - period, 1.1 GHz
+     - setup uncertainty
+     - source and use
    * - ``clk_smp``
-     - 1.1 GHz
+     - 833 ps
+     - 25 ps
      - 909 ps
-     - converter, half its sample rate
-     - ``sample0``, ``sample1``, shot control and results are timed on it
+     - 27.3 ps
+     - converter, half its sample rate. ``sample0``, ``sample1``, shot
+       control and results are timed on it
    * - ``hclk``
-     - 400 MHz
      - 2,500 ps
-     - fabric
-     - asynchronous to ``clk_smp``. AHB and ``irq`` are timed on it
+     - 75 ps
+     - 2,500 ps
+     - 75 ps
+     - fabric, asynchronous to ``clk_smp``. AHB and ``irq`` are timed on it
    * - ``scan_clk``
-     - 100 MHz
      - 10 ns
-     - test
-     - used only in shift mode
+     - 300 ps
+     - 10 ns
+     - 300 ps
+     - test, used only in shift mode
 
-``clk_half`` (550 MHz) and ``clk_qtr`` (275 MHz) are divided from ``clk_smp``
-inside the block and do not reach a port, so no port is timed on a divided
-clock. A clock mux behind each functional root selects ``scan_clk`` when
+``clk_half`` (600 MHz at the 1.2 GHz grade, 550 MHz at the 1.1 GHz grade)
+and ``clk_qtr`` (300 or 275 MHz) are divided from ``clk_smp`` inside the
+block and do not reach a port, so no port is timed on a divided clock. A
+clock mux behind each functional root selects ``scan_clk`` when
 ``scan_mode`` is 1, which bypasses the dividers.
 
 .. list-table::
@@ -331,15 +345,17 @@ and ``clk_qtr`` count from the ``clk_smp`` port, and ``scan_clk`` is given in
 shift mode. The earliest, mean and latest arrival are taken over every
 register and memory clock pin of the clock, without on-chip variation, with
 the two divider flip-flops left out in functional mode. The pins include those
-of the 200 spare flip-flops, which are clocked in every release from 1.2 on.
-They were printed by ``scripts/clock_arrivals.tcl`` from the release 1.3
-layout with the parasitics of its sign-off run. The last column is the mean
-clock arrival at the registers from the sign-off run (its ``clock_arrival``
-figures), from which the port budgets count. The SoC should balance its own
-clock tree against that figure. It lies below the mean of the other columns
+of the 200 spare flip-flops. They were printed by
+``scripts/clock_arrivals.tcl`` from the release 2.0 layout with the
+parasitics of its 1.2 GHz sign-off run. The arrivals do not depend on the
+period, and the script prints the same figures with the 1.1 GHz constraints.
+The last column is the mean clock arrival at the registers from the sign-off
+runs (their ``clock_arrival`` figures), from which the port budgets count.
+Both runs give the same figure, and the SoC should balance its own clock tree
+against it at either grade. It lies below the mean of the other columns
 because it averages the early and the late arrival with the 5% derates. With
-those derates, the script gives the clock check's earliest and latest arrivals
-to 0.1 ps.
+those derates, the script gives the clock check's earliest and latest
+arrivals to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -354,74 +370,74 @@ to 0.1 ps.
      - sign-off mean
    * - ``clk_smp``
      - SS
-     - 5,297
-     - 263.3
-     - 308.6
-     - 319.1
-     - 299.6
+     - 5,309
+     - 272.1
+     - 314.2
+     - 322.4
+     - 306.0
    * - ``clk_smp``
      - FF
-     - 5,297
-     - 156.6
+     - 5,309
+     - 163.8
+     - 190.1
+     - 197.7
      - 186.0
-     - 192.4
-     - 181.4
    * - ``clk_half``
      - SS
      - 1,472
-     - 289.0
-     - 337.4
-     - 341.4
-     - 328.4
+     - 278.4
+     - 344.6
+     - 355.0
+     - 335.5
    * - ``clk_half``
      - FF
      - 1,472
-     - 167.7
-     - 202.4
-     - 208.2
-     - 197.5
+     - 164.1
+     - 206.4
+     - 213.3
+     - 201.6
    * - ``clk_qtr``
      - SS
-     - 3,236
-     - 311.4
-     - 349.6
-     - 355.5
-     - 340.2
+     - 3,240
+     - 295.4
+     - 331.8
+     - 339.7
+     - 322.6
    * - ``clk_qtr``
      - FF
-     - 3,236
-     - 183.2
-     - 209.5
-     - 214.4
-     - 204.6
+     - 3,240
+     - 172.4
+     - 196.7
+     - 203.8
+     - 191.8
    * - ``hclk``
      - SS
-     - 661
-     - 230.4
-     - 234.2
-     - 235.9
-     - 227.0
+     - 669
+     - 228.0
+     - 230.2
+     - 232.9
+     - 223.0
    * - ``hclk``
      - FF
-     - 661
-     - 133.5
-     - 137.3
-     - 139.0
-     - 133.8
+     - 669
+     - 130.7
+     - 134.3
+     - 136.2
+     - 130.8
    * - ``scan_clk`` (shift)
      - SS
-     - 10,668
-     - 111.1
-     - 351.5
-     - 361.5
-     - 343.5
+     - 10,692
+     - 103.2
+     - 355.6
+     - 375.3
+     - 347.8
    * - ``scan_clk`` (shift)
      - FF
-     - 10,668
-     - 63.7
-     - 205.3
-     - 213.0
-     - 201.3
+     - 10,692
+     - 59.2
+     - 208.8
+     - 220.5
+     - 204.9
 
 Every memory clock pin is driven by a clock gate of its own
 (``qrx_clock_gate``), inside ``qrx_stat_mem`` and ``qrx_kernel_mem``. The
@@ -438,7 +454,7 @@ more than 30 um farther from the memory's clock pin than the nearest net of
 its tree. It hooks the gate to the one that puts the memory clock about
 25 ps ahead of the earliest register that drives the memory's inputs, and
 places the gate at that net's sink nearest the memory, so the gate drives
-the wire to the memory. On the release 1.3 layout the gates hang on these
+the wire to the memory. On the release 2.0 layout the gates hang on these
 nets. Buffers are counted from the clock's root mux, and the two delay cells
 at the root of the ``clk_smp`` tree are among them.
 
@@ -453,34 +469,29 @@ at the root of the ``clk_smp`` tree are among them.
      - gate to pin (um)
    * - statistics memories, tones 0 and 1
      - clk_half
-     - one net for both tones
+     - one net for all four
      - 2
-     - 12.6 to 27.0
+     - 7.7 to 32.8
    * - statistics memories, tones 2 and 3
      - clk_half
-     - one net for both tones
-     - 2
-     - 23.9 to 32.7
+     - one net for three, the tone 2 sum memory on a net below it
+     - 2, and 3 for the tone 2 sum memory
+     - 21.7 to 43.7
    * - kernel memory read, tones 0 and 1
      - clk_smp
      - one net for both tones
-     - 6
-     - 6.5 and 14.3
+     - 5
+     - 7.0 and 11.5
    * - kernel memory read, tones 2 and 3
      - clk_smp
      - one net for both tones
-     - 5
-     - 53.7 and 40.9
-   * - kernel memory write, tones 0 and 2
+     - 4
+     - 40.0 and 41.7
+   * - kernel memory write, tones 0 to 3
      - clk_qtr
-     - a leaf net each
-     - 3
-     - 24.5 and 33.6
-   * - kernel memory write, tones 1 and 3
-     - clk_qtr
-     - a net of the level above the leaves each
-     - 3
-     - 35.4 and 34.4
+     - one net for all four
+     - 2
+     - 19.8 to 39.6
 
 The memory clocks therefore arrive ahead of the registers of their clock.
 The table gives their arrivals against the registers of the clock, and the
@@ -502,49 +513,52 @@ inputs, in ps without on-chip variation. It was printed by
      - lead, FF
    * - statistics (8)
      - clk_half
-     - 289.0 to 302.7
-     - 330.7 to 341.4
-     - 30.4 to 46.3
-     - 167.7 to 181.0
-     - 196.6 to 208.2
-     - 15.6 to 35.3
+     - 278.4 to 309.3
+     - 317.6 to 355.0
+     - 12.1 to 56.4
+     - 164.1 to 183.1
+     - 191.2 to 213.3
+     - 9.4 to 37.6
    * - kernel read (4)
      - clk_smp
-     - 263.3 to 277.4
-     - 299.1 to 319.1
-     - 37.5 to 49.6
-     - 156.6 to 162.8
-     - 177.1 to 192.4
-     - 23.9 to 30.9
+     - 272.1 to 290.8
+     - 306.1 to 322.4
+     - 28.6 to 45.1
+     - 163.8 to 171.8
+     - 180.2 to 197.7
+     - 19.5 to 27.5
    * - kernel write (4)
      - clk_qtr
-     - 311.4 to 314.4
-     - 345.6 to 355.5
-     - -1.2 to 2.4
-     - 183.2 to 184.9
-     - 205.9 to 214.4
-     - -0.8 to 4.7
+     - 295.4 to 298.6
+     - 306.7 to 339.7
+     - 14.0 to 19.9
+     - 172.4 to 175.0
+     - 183.1 to 203.8
+     - 10.6 to 16.7
 
-The statistics memories and the kernel read clocks lead by more than the
-aimed 25 ps at SS. The kernel write clocks arrive within 2.4 ps of the
-earliest register that drives their port, and the tone 2 write clock arrives
-1.2 ps after it at SS and 0.8 ps after it at FF. Their gates stand 24.5 to
-35.4 um from the memory's clock pin. The earliest register that drives a
-kernel write port is one of the integrator's read address registers on
-``clk_smp``, because the enable of a held write is formed from that address
-(Specification chapter, section Clock gating and scan). The write clocks
-lead every ``clk_qtr`` register by at least 31.2 ps at SS. Sign-off finds no
-hold violation at any memory input pin at SS or FF. In shift mode the memory
-clocks arrive at 305.8 to 321.1 ps at SS and 172.4 to 185.7 ps at FF, within
-the range of the ``scan_clk`` registers, whose earliest pin is the
-``clk_half`` divider flip-flop at the root of the tree.
+Every memory clock leads the earliest register that drives its inputs, by at
+least 9.4 ps at both corners. The kernel read clocks and seven of the eight
+statistics memory clocks lead by more than the aimed 25 ps at SS. The tone 2
+sum memory hangs one level lower in its tree than the other statistics
+memories of tones 2 and 3 and leads by 12.1 ps at SS. The kernel write
+clocks lead by 14.0 to 19.9 ps at SS. The earliest register that drives a
+kernel write port is a solver register on ``clk_qtr`` for tones 0 to 2 and
+the integrator's read enable register on ``clk_smp`` for tone 3, because the
+enable of a held write is formed from the integrator's read (Specification
+chapter, section Clock gating and scan). In shift mode the memory clocks
+arrive at 297.4 to 334.1 ps at SS and 171.3 to 191.5 ps at FF, within the
+range of the ``scan_clk`` registers, whose earliest pin is the ``clk_half``
+divider flip-flop at the root of the tree.
 
 The project's clock check (``make checks``) holds the latest arrival, with
 the 5% late derate, to the specification's insertion delay limits, and the
 spread of those arrivals over every register and memory clock pin of a domain
 to the skew limit. It also holds the skew between launch and capture at every
-register pair that crosses between the three synchronous clocks. It passes at
-SS and FF on the release 1.3 layout with the figures below, in ps.
+register pair that crosses between the three synchronous clocks. It runs at
+each grade, with that grade's constraints and the parasitics of its sign-off
+run, and both grades give the figures below, in ps. On the release 2.0
+layout it passes at FF and fails at SS on one figure. The skew of
+``clk_half`` is 80.4 ps against the limit of 80 ps.
 
 .. list-table::
    :header-rows: 1
@@ -557,46 +571,46 @@ SS and FF on the release 1.3 layout with the figures below, in ps.
      - insertion, FF
      - limits, skew and insertion
    * - ``clk_smp``
-     - 58.5
-     - 37.6
-     - 335.0
-     - 202.0
+     - 52.8
+     - 35.5
+     - 338.5
+     - 207.6
      - 80, 350
    * - ``clk_half``
-     - 55.0
-     - 42.6
-     - 358.4
-     - 218.6
+     - 80.4 (fails)
+     - 51.6
+     - 372.7
+     - 223.9
      - 80, 420
    * - ``clk_qtr``
-     - 46.3
-     - 32.8
-     - 373.2
-     - 225.1
+     - 46.5
+     - 32.9
+     - 356.7
+     - 213.9
      - 80, 420
    * - ``hclk``
+     - 5.2
      - 5.8
-     - 5.7
      -
      -
      - 80, none
    * - crossing register pairs, worst
-     - 51.7
-     - 32.8
+     - 46.5
+     - 32.5
      -
      -
      - 80
 
 A memory clock pin is the earliest pin of ``clk_smp``, ``clk_half`` and
 ``clk_qtr`` at both corners, so the memory clocks set the skew of those
-clocks. The ``clk_qtr`` figure at SS runs from the tone 3 kernel write clock
-to the latest solver register. Without derates the ``clk_qtr`` registers
-alone spread over 9.9 ps. The latest ``clk_smp`` pin at SS, which sets that
-clock's insertion delay, is a spare flip-flop in the south-east
-(``spare_09_00_flop3``). The worst crossing pair at SS runs from ``clk_smp``
-to ``clk_qtr``, from a register of the window control to a solver register
-of tone 1. At FF it runs from ``clk_qtr`` to ``clk_smp``, from a solver
-register of tone 1 to a readback register of the core link.
+clocks. The ``clk_half`` figure at SS runs from the tone 2 power memory clock
+to the latest statistics register of tone 1. Without derates the
+``clk_half`` registers alone spread over 37.4 ps. The latest ``clk_smp`` pin
+at SS, which sets that clock's insertion delay, is an integrator register of
+tone 3. The worst crossing pairs at SS run between ``clk_half`` and
+``clk_qtr`` in both directions, between the statistics unit of tone 0 and
+its solver. At FF the worst pair runs from ``clk_smp`` to ``clk_half``, from
+an integrator register of tone 0 to a statistics register of the same tone.
 
 Resets
 ------

@@ -999,6 +999,70 @@ set or reset, and the first stages of the seven two-flop synchronizers of the
 core link (five into ``hclk`` and two into ``clk_smp``). The memories have no
 test access.
 
+Power
+-----
+
+The block draws 44.66 mW at 1.2 GHz and 42.93 mW at 1.1 GHz on the
+testbench's workload run, which calibrates every tone and then runs
+back-to-back live shots, so a window is open nearly all the time. The figures
+are those of sign-off's ``power`` check in functional mode at TT, with
+``clk_smp`` at the period of the grade (0.834 ns in the 1.2 GHz run and
+0.91 ns in the 1.1 GHz run, against 0.833 and 0.909 ns in the constraints),
+the activity of the final netlist and the extracted parasitics. They are
+split by group from the runs' ``power/instances.tsv`` by
+``scripts/power_by_unit.py``. The limit is 55 mW at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - part
+     - 1.2 GHz (mW)
+     - 1.1 GHz (mW)
+     - scales with the clock
+   * - memories, stated power
+     - 22.00
+     - 22.00
+     - no
+   * - memories, from their views
+     - 3.73
+     - 3.54
+     - their dynamic part (2.18 and 2.00 mW)
+   * - registers
+     - 7.63
+     - 7.00
+     - yes
+   * - combinational logic
+     - 7.30
+     - 6.70
+     - yes
+   * - clock network
+     - 4.01
+     - 3.69
+     - yes
+   * - total
+     - 44.66
+     - 42.93
+     -
+   * - of which leakage
+     - 1.59
+     - 1.59
+     - no
+
+The stated power of the memories is the specification's 1.5 mW for each
+statistics memory and 2.5 mW for each kernel memory, 22.0 mW for the twelve
+macros, which sign-off adds to every instance whatever its activity and
+whatever the clock. With what their typical-only views give, the memories
+take 25.73 mW (57.6%) at 1.2 GHz and 25.54 mW (59.5%) at 1.1 GHz. The rest
+of the block draws 18.93 mW and 17.39 mW, which is nearly in the ratio of the
+clocks. The memories are clocked only in their access cycles, through their
+own clock gates (section Clock arrival). In the workload the statistics
+memories are clocked in 10.3% of the ``clk_half`` cycles, the kernel read
+ports in 6.2% of the ``clk_smp`` cycles and the kernel write ports in 1.0%
+of the ``clk_qtr`` cycles (``scripts/gating_table.py`` on the 1.1 GHz run,
+whose clock rates the script assumes). All power figures rest on the
+memories' typical-only views and their stated power, so they are estimates.
+
 M7 reservation and supply
 -------------------------
 
@@ -1128,49 +1192,49 @@ columns, and it is the same as in releases 1.1 to 1.3.
 IR drop
 ~~~~~~~
 
-The sign-off run of the release 1.3 layout analysed static IR drop with ideal
-supplies at 85 feed points on each rail, where the SoC's via stacks are taken
-to land. They lie on the centre of every VDD and VSS strap in the table above
-at y 18.888, 43.464, 68.040, 92.616 and 117.192 um, which assumes SoC supply
-rails on M8 every 24.576 um (twice the column period) centred on mid-height.
-The SoC must land a via stack on every strap at least at these heights, or the
-drop below does not hold. The analysis took the power of the testbench's
-workload run at 0.7 V, in which each statistics memory is given 1.5 mW and
-each kernel memory 2.5 mW, as the specification states, on top of what their
-typical-only views give.
+Each sign-off run analysed static IR drop with ideal supplies at 85 feed
+points on each rail, where the SoC's via stacks are taken to land. They lie
+on the centre of every VDD and VSS strap in the table above at y 18.888,
+43.464, 68.040, 92.616 and 117.192 um, which assumes SoC supply rails on M8
+every 24.576 um (twice the column period) centred on mid-height. The SoC
+must land a via stack on every strap at least at these heights, or the drop
+below does not hold. The analysis took the power of the workload run of its
+grade at 0.7 V (section Power), so the drop is larger at 1.2 GHz.
 
 The specification's limit of 3% per rail covers the whole supply path, and
 the drops of the SoC grid and of the block add. The block's share is its
-drop on that layout, rounded up to a tenth of a percent. The rest is
-left to the SoC grid from its supply down to the landing points on the straps.
+larger drop of the two grades, rounded up to a tenth of a percent, because
+one layout serves both. The rest is left to the SoC grid from its supply
+down to the landing points on the straps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 18 38
+   :widths: 12 24 24 14 26
 
    * - rail
-     - block drop, sign-off ``ir`` (estimate)
+     - block drop at 1.2 GHz, sign-off ``ir`` (estimate)
+     - block drop at 1.1 GHz, sign-off ``ir`` (estimate)
      - block share
      - left to the SoC
    * - ``VDD``
-     - 0.99% (6.90 mV)
+     - 0.99% (6.94 mV)
+     - 0.98% (6.89 mV)
      - 1.0%
      - 2.0% (14.0 mV at 0.7 V)
    * - ``VSS``
-     - 0.96% (6.71 mV)
-     - 1.0%
-     - 2.0% (14.0 mV at 0.7 V)
+     - 1.01% (7.07 mV)
+     - 0.93% (6.49 mV)
+     - 1.1%
+     - 1.9% (13.3 mV at 0.7 V)
 
 The worst ``VDD`` point is at the kernel memory of tone 2 (x 181.9 um,
-y 116.3 um), in the north-east. The worst ``VSS`` point is at a ``clk_smp``
-leaf buffer near the west edge (x 4.9 um, y 87.5 um), under the first
-reserved column and west of the first ``VSS`` strap. Note that the block's
-own sign-off holds its drop to the whole 3%, so the share above is the figure
-of this layout and is not enforced by the block's checks. The block takes
-42.7 mW in the workload run of the release 1.3 sign-off at the typical
-corner. Of this, 25.5 mW is memory power, the specification's 22.0 mW for the
-twelve macros and 3.5 mW from their typical-only views. The power and the
-drops are estimates for that reason.
+y 116.3 um), in the north-east, at both grades. The worst ``VSS`` point is
+at the first buffer of the ``clk_smp`` trunk from the west pin (x 8.7 um,
+y 54.0 um), just east of the first reserved column and west of the first
+``VSS`` strap. Note that the block's own sign-off holds its drop to the
+whole 3%, so the share above is the figure of this layout and is not
+enforced by the block's checks. The drops rest on the estimated power and
+are estimates for that reason.
 
 Hand-off views
 --------------

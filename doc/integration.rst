@@ -3,23 +3,30 @@ Integration notes
 
 ``qrx`` is delivered as a hard block, one per readout feedline. It is placed
 unrotated (R0), with its west edge towards the converter, its east edge
-towards the feedback sequencer and its north edge towards the AHB fabric. The die is 221.184 x 136.080 um and the core 217.080 x 131.760 um,
-fixed at RTL freeze. The block routes on M1 to M7 and leaves M8 and above to
-the SoC. M7 is vertical, and a third of its tracks over the block is left
-open for the SoC's own wires.
+towards the feedback sequencer and its north edge towards the AHB fabric. The
+die is 221.184 x 136.080 um and the core 217.080 x 131.760 um, fixed at RTL
+freeze. The block routes on M1 to M7 and leaves M8 and above to the SoC. M7
+is vertical, and a third of its tracks over the block is left open for the
+SoC's own wires.
 
-The figures in this chapter come from the release 1.3 layout, which is the
-layout that the SoC takes, unless a table names another release or run.
-Release 1.3 is the release 1.2 base with a change in metal alone (section
-Releases 1.2 and 1.3). The run of the candidate, whose layouts were later
-rebuilt as the same files on a clean clone, gave the figures. That clean-clone
-``make signoff`` ended in SIGNOFF PASS for both releases and recorded the
-figures, and the release runs on commit 9be3557 passed (README, section
-Status). The project's own checks (``make checks``) ran on the same layout in
-that run and passed. The pin, clock and scan chain tables were printed by the
-scripts named with them, from that layout and the parasitics of that run,
-and pasted here. The M7 column table comes from release 1.2, as section M7
-reservation and supply explains.
+Release 2.0 is one layout that is signed off at two speed grades, 1.2 GHz and
+1.1 GHz (section Clocks), so one GDS serves an SoC at either converter rate.
+The figures in this chapter come from that layout, whose final DEF has the
+sha256 that ``tools/base_layout.txt`` records (``e033eab3...``, built on 8
+threads), and from its two sign-off runs: ``signoff/qrx_1200.toml`` at
+1.2 GHz into ``build/signoff/qrx_1200`` and ``signoff/qrx.toml`` at 1.1 GHz
+into ``build/signoff/qrx``. A figure that depends on the period is given at
+both grades. Neither run ended in SIGNOFF PASS. The 1.2 GHz run failed on
+``record`` alone, because ``runs/signoff.csv`` had no row for its
+configuration yet. The 1.1 GHz run failed on ``record``, whose row held the
+figures of release 1.2, and on the rules item of ``routing``, whose router
+process was killed for lack of memory while the two runs shared the machine.
+The routing rules do not depend on the grade, and the 1.2 GHz run found no
+violation of them on the same DEF. Every other check of both runs passed.
+The project's own checks were run on the same layout with the parasitics of
+these runs, and the clock check fails at SS on one figure (section Clock
+arrival). The tables were printed by the scripts named with them and pasted
+here.
 
 Pins
 ----

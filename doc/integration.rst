@@ -711,19 +711,30 @@ load of 5 fF in the constraints. All delays are in ps.
      -
      - 3,000, 0
 
+The budgets are the outside delays of the converter, the sequencer and the
+fabric, so they keep their values in ps at both grades and leave less of the
+``clk_smp`` period inside the block at 1.2 GHz (Specification chapter,
+section Speed grades).
+
 ``rst_n`` and ``hresetn`` reach only the first stages of the reset
-synchronizers, and ``hresetn`` also the AHB slave. In functional mode their
-wires inside the block are bounded to 909 ps and 1,250 ps from the port, and
-in shift mode to 3,000 ps. Hold is not checked on them. In functional mode
-``scan_in`` is bounded to 909 ps from the port without a hold check, and
-``scan_out`` is a false path.
+synchronizers, and ``hresetn`` also the AHB slave. In functional mode the
+wire of ``rst_n`` inside the block is bounded to one ``clk_smp`` period from
+the port (833 ps at 1.2 GHz, 909 ps at 1.1 GHz) and that of ``hresetn`` to
+1,250 ps, and in shift mode both are bounded to 3,000 ps. Hold is not
+checked on them. In functional mode ``scan_in`` is bounded to one
+``clk_smp`` period from the port without a hold check, and ``scan_out`` is a
+false path.
 
 The hand-off constraints replace the mean arrival by its value at their
 corner. A maximum delay counts from the late arrival at the register nearest
 the mean, and a minimum delay from the early one. The resolved delays are
 these, in ps after the clock edge at the port. They were written by
-``scripts/handoff_sdc.tcl`` from the release 1.3 layout and the parasitics of
-its sign-off run, in the ``make handoff-mask`` run on that layout.
+``scripts/handoff_sdc.tcl`` in a ``make handoff`` run on the release 2.0
+layout with the parasitics of each grade's sign-off run. The clock arrivals
+do not depend on the period, so the functional files of the two grades
+resolve every port delay to the same value. They differ only in the clock
+periods, the setup uncertainties and the bounds that follow the ``clk_smp``
+period.
 
 .. list-table::
    :header-rows: 1
@@ -735,40 +746,40 @@ its sign-off run, in the ``make handoff-mask`` run on that layout.
      - FF, max
      - FF, min
    * - ``sample0``, ``sample1`` (input)
-     - 684.010
-     - 275.110
-     - 555.204
-     - 167.649
+     - 690.900
+     - 281.130
+     - 559.900
+     - 172.047
    * - ``shot_start``, ``shot_label`` (input)
-     - 734.010
-     - 275.110
-     - 605.204
-     - 167.649
+     - 740.900
+     - 281.130
+     - 609.900
+     - 172.047
    * - results (output)
-     - 130.990
-     - -275.110
-     - 259.796
-     - -167.649
+     - 124.100
+     - -281.130
+     - 255.100
+     - -172.047
    * - AHB inputs
-     - 1,496.686
-     - 207.359
-     - 1,394.048
-     - 123.616
+     - 1,492.688
+     - 203.375
+     - 1,391.434
+     - 120.222
    * - AHB outputs and ``irq``
-     - 853.314
-     - -207.359
-     - 955.952
-     - -123.616
+     - 857.312
+     - -203.375
+     - 958.566
+     - -120.222
    * - inputs in shift mode
-     - 3,370.164
-     - 316.754
-     - 3,215.940
-     - 186.666
+     - 3,374.667
+     - 321.002
+     - 3,219.771
+     - 190.073
    * - outputs in shift mode
-     - 2,629.836
-     - -316.754
-     - 2,784.060
-     - -186.666
+     - 2,625.333
+     - -321.002
+     - 2,780.229
+     - -190.073
 
 .. list-table::
    :header-rows: 1
@@ -783,85 +794,102 @@ its sign-off run, in the ``make handoff-mask`` run on that layout.
    * - functional
      - clk_smp
      - SS
-     - ``u_core/u_sample_input/sample0_out[18]$_DFF_P_``
-     - 324.010
-     - 275.110
+     - ``u_core/u_window_ctrl/sample_mask[1]$_DFFE_PP_``
+     - 330.900
+     - 281.130
    * - functional
      - clk_smp
      - FF
-     - ``u_core/g_tone[1].u_tone/u_nco/sin0[6]$_DFF_P_``
-     - 195.204
-     - 167.649
+     - ``u_core_link/cfg_freq[13]$_DFF_P_``
+     - 199.900
+     - 172.047
    * - functional
      - hclk
      - SS
-     - ``u_ahb_regs/g_tone[2].freq[2]$_SDFF_PP0_``
-     - 246.686
-     - 207.359
+     - ``u_core_link/copy_hold[241]$_DFF_P_``
+     - 242.688
+     - 203.375
    * - functional
      - hclk
      - FF
-     - ``u_ahb_regs/dp_write$_SDFFE_PP0P_``
-     - 144.048
-     - 123.616
+     - ``u_ahb_regs/g_tone[0].phase[7]$_SDFF_PP0_``
+     - 141.434
+     - 120.222
    * - shift
      - scan_clk
      - SS
-     - ``u_core/g_tone[1].u_tone/u_mix_c0/part1[13]$_DFF_P_``
-     - 370.164
-     - 316.754
+     - ``u_core/g_tone[1].u_tone/u_calib/u_stats/held_q[2]$_DFF_P_``
+     - 374.667
+     - 321.002
    * - shift
      - scan_clk
      - FF
-     - ``u_core/g_tone[1].u_tone/u_mix_s1/part0[1]$_DFF_P_``
-     - 215.940
-     - 186.666
+     - ``u_core/g_tone[1].u_tone/u_calib/u_stats/held_q[9]$_DFF_P_``
+     - 219.771
+     - 190.073
 
-Read alone with the release 1.3 netlist, the parasitics and the libraries of
-the sign-off run, these files gave the sign-off run's slack at every endpoint
-within 0.006 ps (``scripts/compare_handoff_sdc.tcl``, as ``make
-check-handoff-sdc`` runs it). The block meets every budget, and the worst
-port slack of the sign-off run is given below in ps.
+Read alone with the release 2.0 netlist, the parasitics and the libraries of
+the sign-off runs, each file gave the slack of its grade's sign-off run at
+every endpoint within 0.006 ps, and each shift file did so against both runs
+(``scripts/compare_handoff_sdc.tcl``, as ``make check-handoff-sdc`` runs
+it). The block meets every budget at both grades. The worst port slack of
+the sign-off runs is given below in ps. Only the setup slack of the
+``clk_smp`` ports depends on the grade, and it is 73.7 ps larger at 1.1 GHz,
+the period less the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 28 12 12 12 12 12 12
 
    * - ports
-     - setup, SS
+     - setup, SS, 1.2 GHz
+     - setup, SS, 1.1 GHz
      - hold, SS
-     - setup, FF
+     - setup, FF, 1.2 GHz
+     - setup, FF, 1.1 GHz
      - hold, FF
    * - inputs on clk_smp
-     - 252.6
-     - 46.3
-     - 359.5
-     - 17.0
+     - 188.7
+     - 262.4
+     - 48.1
+     - 287.6
+     - 361.3
+     - 14.0
    * - outputs on clk_smp
-     - 227.4
-     - 121.6
-     - 333.3
-     - 51.3
+     - 165.5
+     - 239.2
+     - 102.2
+     - 256.6
+     - 330.3
+     - 49.5
    * - inputs on hclk
-     - 701.5
-     - 40.6
-     - 938.9
-     - 14.8
+     - 696.5
+     - 696.5
+     - 29.4
+     - 933.4
+     - 933.4
+     - 11.2
    * - outputs on hclk
-     - 524.7
-     - 132.1
-     - 916.1
-     - 59.7
+     - 726.1
+     - 726.1
+     - 155.1
+     - 1,023.8
+     - 1,023.8
+     - 73.0
    * - inputs on scan_clk, shift mode
-     - 6,208.3
-     - 30.7
-     - 6,453.2
-     - 8.6
+     - 6,199.5
+     - 6,199.5
+     - 23.0
+     - 6,443.0
+     - 6,443.0
+     - 7.5
    * - outputs on scan_clk, shift mode
-     - 5,903.9
-     - 88.9
-     - 6,293.8
-     - 36.5
+     - 6,109.1
+     - 6,109.1
+     - 94.4
+     - 6,406.2
+     - 6,406.2
+     - 42.5
 
 Scan
 ----

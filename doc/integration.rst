@@ -1274,9 +1274,11 @@ are estimates for that reason.
 Hand-off views
 --------------
 
-``make handoff-mask`` collects the views of release 1.3 in
-``build/handoff_mask/``, and ``make handoff`` those of the release 1.2 base
-in ``build/handoff/``.
+``make handoff`` collects the views of the layout in ``build/handoff/``.
+The views of release 2.0 and the checks below come from a ``make handoff``
+run on the release 2.0 layout with the parasitics and reports of its two
+sign-off runs, in a build folder of its own. One set of views serves both
+grades, except the functional constraints, which are given for each.
 
 .. list-table::
    :header-rows: 1
@@ -1298,26 +1300,29 @@ in ``build/handoff/``.
        metal of the obstruction's width, so the gap is the spacing that the
        layer's table gives next to metal at least 0.025 um wide on M4 and
        M5 and 0.033 um wide on M7. That is 0.072 um on all three layers, and
-       not the 0.024 um of two minimum-width M4 or M5 wires. The block's
-       metal of other nets is at least 0.072 um from every pin, and no SoC
-       wire fits in the gap, so a top-level router reaches every pin without
-       meeting an obstruction. In the GDS of releases 1.2 and 1.3, read in
-       KLayout, no M4 or M5 metal of another net lies closer than 0.072 um
-       to a signal pin, and such metal lies exactly 0.072 um away at 6 of
-       the 257 pins. OpenROAD's router reached all 257 signal pins of a
+       not the 0.024 um of two minimum-width M4 or M5 wires. No SoC wire
+       fits in the gap, so a top-level router reaches every pin without
+       meeting an obstruction. In the GDS of release 2.0, read in KLayout,
+       M4 or M5 metal of another net lies exactly 0.072 um from 5 of the
+       257 signal pins and closer at one. An M5 jog of the
+       ``ahb_hwdata[17]`` net, from 0.036 to 0.348 um inside the north die
+       edge, lies 0.024 um west of the ``ahb_hwdata[25]`` pin, where the
+       LEF shows the gap open. That is the layer's minimum spacing, so a
+       top-level wire or via that lands on that pin must not reach west of
+       the pin shape. OpenROAD's router reached all 257 signal pins of a
        scratch top level with the release 1.1 view and no violation, but it
        did the same with the pins covered, so that run does not test the gap
        (run record M7 supply straps on the track grid). No SoC run has been
        made with this view
    * - netlist
      - ``qrx.v``
-     - the final Verilog netlist with the scan chains stitched, which the
-       sign-off run proved equal to the synthesized netlist. For release
-       1.3 that is the netlist synthesized again from the changed RTL
+     - the final Verilog netlist with the scan chains stitched, which both
+       sign-off runs proved equal to the synthesized netlist
    * - SPEF
      - ``qrx_SS.spef``, ``qrx_FF.spef``
-     - the sign-off run's own extraction. The kit has one set of RC rules,
-       so both files hold the same extraction
+     - the extraction of the 1.2 GHz sign-off run. The kit has one set of RC
+       rules, so both files hold the same extraction, and the 1.1 GHz run
+       extracted the same parasitics
    * - SDC
      - ``qrx_func_1200_SS.sdc``, ``qrx_func_1200_FF.sdc``,
        ``qrx_func_1100_SS.sdc``, ``qrx_func_1100_FF.sdc``,
@@ -1334,7 +1339,7 @@ in ``build/handoff/``.
      - timing models of the block in functional and shift mode at the slow
        corner (SS, 0.63 V, 100 C) and the fast corner, each written in a
        session with that corner alone. The functional views are written
-       from the 1.2 GHz constraints
+       from the 1.2 GHz constraints and serve both grades (below)
 
 The hand-off SDC files are read with the hand-off netlist and SPEF. The
 sequential libraries must have no ``when`` condition on the clock arc of the
@@ -1361,27 +1366,29 @@ its earliest clock-to-output, which only those views give.
 
 ``make handoff`` compares every port arc of the four views with flat timing
 of the hand-off netlist and fails where an arc is more than 1 ps optimistic
-or missing (run record Hand-off views against flat timing). Its run on the
-release 1.3 layout (``make handoff-mask``), with the parasitics of that
-layout's sign-off run, passed, and so did its run on the release 1.2 layout
-with the parasitics of that layout's sign-off run. In release 1.3 every arc
-lay between 2.78 ps and 21.02 ps on the pessimistic side. The table gives
-the least and the largest margin of each kind of arc, in ps, for both
-releases. The least margin of release 1.3 is on a ``res_integral``
-clock-to-output minimum in shift mode at FF. The largest margins are on AHB
-ports, except for the clock-to-output maximum at FF, where every arc lies
-within 1 ps of the others. ``ahb_htrans[0]`` reaches no register, so neither
-flat timing nor the views time it. The 32 arcs of the functional views on
-``scan_out`` have no flat path, because the functional constraints make them
-false paths, and the comparison accepts them as such.
+or missing (run record Hand-off views against flat timing). It times the
+functional ports with the 1.2 GHz constraints, and it passed on the release
+2.0 layout, with every arc between 2.07 ps and 22.97 ps on the pessimistic
+side. The same comparison of the functional views with flat timing under the
+1.1 GHz hand-off constraints (``scripts/port_timing.tcl`` and
+``scripts/compare_views.tcl``, run as ``make check-views`` runs them) gave
+every margin to 0.01 ps as at 1.2 GHz and passed. Each port is timed from
+its clock's edge at the port, so an arc does not depend on the period, and
+an SoC at 1.1 GHz reads the same functional views with the 1.1 GHz
+constraints of its top level. The table gives the least and the largest
+margin of each kind of arc, in ps. The least margin is on the input hold of
+``ahb_hwdata[12]`` in functional mode at SS. The largest margins are on AHB
+ports. ``ahb_htrans[0]`` reaches no register, so neither flat timing nor the
+views time it. The 32 arcs of the functional views on ``scan_out`` have no
+flat path, because the functional constraints make them false paths, and the
+comparison accepts them as such.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 8 8 8 16 16 16 16
+   :widths: 12 8 12 17 17 17 17
 
    * - mode
      - corner
-     - release
      - arcs, in and out
      - input setup
      - input hold
@@ -1389,80 +1396,46 @@ false paths, and the comparison accepts them as such.
      - clock to output, min
    * - functional
      - SS
-     - 1.3
      - 78, 139
-     - 3.26 to 21.02
-     - 2.97 to 7.91
-     - 3.49 to 5.25
-     - 3.26 to 14.05
-   * - functional
-     - SS
-     - 1.2
-     - 78, 139
-     - 3.38 to 21.01
-     - 2.95 to 7.84
-     - 3.45 to 13.34
-     - 3.38 to 13.80
+     - 3.12 to 22.55
+     - 2.07 to 22.06
+     - 3.37 to 8.74
+     - 3.12 to 19.17
    * - functional
      - FF
-     - 1.3
      - 78, 139
-     - 3.65 to 13.20
-     - 3.36 to 8.96
-     - 3.93 to 4.27
-     - 3.56 to 8.90
-   * - functional
-     - FF
-     - 1.2
-     - 78, 139
-     - 3.70 to 13.19
-     - 3.36 to 8.95
-     - 3.91 to 4.25
-     - 3.61 to 8.79
+     - 3.49 to 14.68
+     - 2.22 to 12.43
+     - 3.97 to 6.48
+     - 3.47 to 12.19
    * - shift
      - SS
-     - 1.3
      - 94, 155
-     - 2.98 to 20.27
-     - 3.44 to 8.86
-     - 3.91 to 6.86
-     - 2.94 to 13.30
-   * - shift
-     - SS
-     - 1.2
-     - 94, 155
-     - 2.98 to 20.26
-     - 3.50 to 8.79
-     - 3.98 to 14.92
-     - 2.94 to 13.06
+     - 3.05 to 21.89
+     - 2.98 to 22.97
+     - 3.83 to 10.27
+     - 3.00 to 18.50
    * - shift
      - FF
-     - 1.3
      - 94, 155
-     - 2.86 to 12.20
-     - 4.62 to 10.21
-     - 5.21 to 6.00
-     - 2.78 to 7.95
-   * - shift
-     - FF
-     - 1.2
-     - 94, 155
-     - 2.86 to 12.20
-     - 4.62 to 10.22
-     - 5.24 to 5.99
-     - 2.79 to 7.86
+     - 2.97 to 13.80
+     - 3.35 to 13.55
+     - 4.81 to 7.93
+     - 2.96 to 11.46
 
 The hand-off LEF is checked as it is written, and fails on any pin shape
 that has an obstruction of its layer on it or within its gap. The LEF of
-release 1.2, written again from that layout by ``scripts/handoff_lef.tcl``,
-is the same file as the one that ``make handoff`` collected, and its check
-passed. All 18 reserved columns are open on M7, and none of the 257 signal
-and 34 supply pin shapes has an obstruction on it or within its gap::
+release 2.0, written again from its layout by ``scripts/handoff_lef.tcl`` in
+the ``make handoff`` run, is the same file as the one that the flow wrote,
+and its check passed. All 18 reserved columns are open on M7, and none of
+the 257 signal and 34 supply pin shapes has an obstruction on it or within
+its gap::
 
    18 of 18 M7 columns open
    257 signal and 34 supply pin shapes, 0 covered by an obstruction on their layer, 0 with an obstruction inside the spacing gap
 
-Release 1.3 hands off this LEF unchanged (section Releases 1.2 and 1.3).
+The check reads the LEF alone, so it does not see the jog beside
+``ahb_hwdata[25]`` described with the LEF above.
 
 Releases 1.2 and 1.3
 --------------------

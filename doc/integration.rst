@@ -1437,205 +1437,132 @@ its gap::
 The check reads the LEF alone, so it does not see the jog beside
 ``ahb_hwdata[25]`` described with the LEF above.
 
-Releases 1.2 and 1.3
---------------------
+Release 2.0
+-----------
 
-Release 1.2 changes the base layers and release 1.3 changes metal alone on
-that base. The function of release 1.2 is that of release 1.1, and release
-1.3 adds one register field.
+Release 2.0 is a new base, placed and routed again for the 1.2 GHz grade and
+signed off at 1.1 GHz as well. Its RTL holds ``TONE_MASK``
+(``CTRL[19:16]``), which release 1.3 added in the metal layers alone on the
+release 1.2 base (Interface chapter, sections Registers and Where requests
+meet). Every port, register and port-to-port cycle count is that of release
+1.3, so the sequencer and the software need no change beyond the clock. The
+workload run of both sign-off runs gave a decision latency of 13 ``clk_smp``
+cycles and a result every 2,048 cycles at ``W`` = 128, as in release 1.3,
+and a kernel refresh of 2,339 ``clk_qtr`` cycles at 1.2 GHz and 2,338 at
+1.1 GHz.
+
+The outline, the pins and their order, the reserved M7 columns and the
+supply straps are those of release 1.2, and the twelve memories stand at the
+positions and orientations of release 1.2, as a comparison of the final DEFs
+showed. ``make check-footprint`` compares the hand-off LEF with the record of
+the release 1.2 LEF (size, every pin with its layer and shapes, the open M7
+columns and the layers that carry obstructions) and passes::
+
+   PASS: build/flow/handoff/qrx.lef has the footprint of tests/cases/footprint/release_1.2.json: 221.184 x 136.080 um, 259 pins with 291 shapes, 18 open M7 columns, 13 obstruction layers
+
+The LEF is the same file as that of releases 1.2 and 1.3, with the sha256
+that the record holds (``9d9401a9...``). The SoC therefore places release
+2.0 in the slot of release 1.2 or 1.3 without a change to its floorplan. The
+GDS, the netlist, the parasitics, the constraints and the Liberty views are
+new, and a top-level analysis must read those of release 2.0. The table gives
+what changes for the SoC against release 1.3, whose figures are those of its
+integration notes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 30 30
-
-   * - release
-     - layers changed
-     - views that change
-     - views that stay
-   * - 1.2
-     - every layer, with 1,100 spare cells
-     - GDS, LEF, netlist, SPEF, SDC, Liberty
-     - outline, pins, M7 columns and supply pins
-   * - 1.3
-     - M1 to M6 and V1 to V5
-     - GDS, netlist, SPEF, SDC, Liberty
-     - LEF, and every layer from V6 up
-
-Release 1.2
-~~~~~~~~~~~
-
-Release 1.2 puts 1,100 spare cells in 50 clusters into the base layers
-(Specification chapter, section Spare cells). Every view is new, but the
-outline, the pins, the reserved M7 columns and the supply straps are those
-of release 1.1. Its hand-off LEF was compared, shape by shape on each layer,
-with a LEF written again from the release 1.1 layout at that release's
-commit. The outline, every signal and supply pin shape, and the obstructions
-of M1 to M3, M6 and M7 are the same. The only difference is the cut around
-the signal pins in the M4 and M5 obstructions (section Hand-off views), one
-opening for each of the 135 pins on M4 and the 122 pins on M5, which takes
-3.54 um² and 3.20 um² out of the obstructions. A top-level floorplan made
-with the release 1.1 LEF therefore needs no change.
-
-The scan chains hold the 200 spare flip-flops (section Scan), so the chain
-lengths of a test program change from release 1.1 on.
-
-Release 1.3
-~~~~~~~~~~~
-
-Release 1.3 adds ``CTRL[19:16]`` (``TONE_MASK``), which masks the results
-of one tone each (Interface chapter, sections Registers and Where requests
-meet). The field resets to 0, and it was reserved in release 1.2, where it
-reads 0 and ignores writes. Software that never writes it therefore sees
-the behaviour of release 1.2, with results from every tone. Software that
-writes ``CTRL`` must keep these bits at 0 for every tone that it expects
-results from, and an ``hresetn`` clears them.
-
-The change is made in the metal layers alone. The frozen check of the
-release 1.3 sign-off compared its layout with the final DEF of release 1.2
-and found the changes below. The wire and via counts are those of the two
-sign-off runs.
-
-.. list-table:: Release 1.3 against release 1.2, from the sign-off runs of both
-   :header-rows: 1
+   :widths: 34 22 30 14
 
    * - item
-     - result
-   * - base layers, pins, outline
-     - 0 changes
-   * - V6, M7, V7, M8, V8, M9, V9
-     - 0 changes
-   * - cells added, removed, resized or moved
-     - 0
-   * - nets rerouted
-     - 180
-   * - wire and vias
-     - 347,455 um and 567,658, against 343,574 um and 565,876
+     - release 1.3
+     - release 2.0
+     - section
+   * - ``clk_smp`` period
+     - 909 ps
+     - 833 ps at 1.2 GHz, 909 ps at 1.1 GHz
+     - Clocks
+   * - hand-off constraints, functional mode
+     - one set
+     - one set for each grade
+     - Hand-off views
+   * - mean clock arrival at SS, ``clk_smp``, ``hclk`` and ``scan_clk``
+     - 299.6, 227.0 and 343.5 ps
+     - 306.0, 223.0 and 347.8 ps
+     - Clock arrival
+   * - mean clock arrival at FF, the same clocks
+     - 181.4, 133.8 and 201.3 ps
+     - 186.0, 130.8 and 204.9 ps
+     - Clock arrival
+   * - worst setup slack at SS, inputs and outputs on ``clk_smp``
+     - 252.6 and 227.4 ps
+     - 188.7 and 165.5 ps at 1.2 GHz, 262.4 and 239.2 ps at 1.1 GHz
+     - Port budgets
+   * - worst setup slack at SS, outputs on ``hclk``
+     - 524.7 ps
+     - 726.1 ps
+     - Port budgets
+   * - power at the workload, TT (estimate)
+     - 42.73 mW at 1.1 GHz
+     - 44.66 mW at 1.2 GHz, 42.93 mW at 1.1 GHz
+     - Power
+   * - block share of the IR drop, ``VDD`` and ``VSS``
+     - 1.0% and 1.0%
+     - 1.0% and 1.1%
+     - IR drop
+   * - flip-flops in the scan chains
+     - 10,641
+     - 10,665, with other lengths
+     - Scan
 
-The SoC takes a new GDS and a new netlist, and the new parasitics,
-constraints and Liberty views written from them. The LEF is that of release
-1.2. ``make handoff-mask`` takes the release 1.2 file as it is, because the
-LEF script reads the reserved columns from routing obstructions that the
-release 1.3 database no longer holds (section M7 reservation and supply),
-and the figures above show that nothing that the LEF describes has changed.
-The two files are equal byte for byte. The Liberty views of release 1.3
-were written again by ``make handoff-mask`` and passed its comparison with
-flat timing (section Hand-off views).
+The budgets at the ports are those of release 1.3 in ps at both grades, so
+at 1.2 GHz the SoC's own paths to and from the block keep the times they
+had, and the block keeps less of the period. The block meets every budget
+at both grades with the slack given in section Port budgets. The mean
+arrivals, against which the SoC balances its clock tree, moved by at most
+6.4 ps.
 
-The port timing changes as the table shows. Each arc of the release 1.3
-functional views was compared with the same arc of the release 1.2 views
-(``scripts/compare_liberty.py``, which exits 1 where the arcs of the two
-views do not pair up),
-entry by entry, with the release 1.3 table read at the index values of the
-release 1.2 table where they differ, and the largest change of each kind is
-given in ps (in fF for pin capacitance). A positive change is a later arc or
-a larger value in release 1.3. The shift views give the same largest changes
-within 0.3 ps on the AHB ports. In them the clock-to-output minimum of the
-other ports changes by at most 4.7 ps, the ``scan_clk`` insertion delay by
-at most 0.6 ps, and the minimum period not at all. No arc was added or
-removed.
+``TONE_MASK`` is part of the base design. Its 24 flip-flops are registers in
+the scan chains like the others, and the readback of ``CTRL[19:16]`` runs
+through the read multiplexer that synthesis built, with no spare cell in the
+fan-in of any ``ahb_hrdata`` bit (a trace of the release 2.0 netlist). In
+release 1.3 the change had taken these four bits through spare cells, up to
+209.5 ps later at SS than in release 1.2. In release 2.0 the latest
+clock-to-output of ``ahb_hrdata[19:16]`` at SS lies between 772.6 and
+825.9 ps after the ``hclk`` edge at the port, within the 772.6 to 841.6 ps
+of all 32 read data bits (flat timing of the ``make handoff`` view
+comparison). Software sees the field as in release 1.3. It resets to 0, an
+``hresetn`` clears it, and a tone whose bit is 0 gives results.
 
-.. list-table:: Liberty views of release 1.3 against release 1.2
-   :header-rows: 1
-   :widths: 28 18 18 36
+Earlier releases
+----------------
 
-   * - arc
-     - SS
-     - FF
-     - port of the largest change
-   * - clock to output, max
-     - +209.5
-     - +109.0
-     - ``ahb_hrdata[16]`` at SS, ``ahb_hrdata[19]`` at FF
-   * - clock to output, max, other ports
-     - +57.1
-     - +25.2
-     - ``ahb_hrdata[25]`` at SS, ``ahb_hrdata[10]`` at FF
-   * - clock to output, min
-     - +95.2
-     - +44.9
-     - ``ahb_hrdata[19]``
-   * - clock to output, min, other ports
-     - +6.9
-     - +4.6
-     - ``res_integral[10]``
-   * - input setup
-     - +18.4
-     - +7.2
-     - ``ahb_hwdata[17]``
-   * - input hold
-     - -7.2
-     - -4.4
-     - ``ahb_hwdata[17]``
-   * - clock tree (insertion delay), max
-     - +5.8
-     - +4.6
-     - ``clk_smp``
-   * - minimum period
-     - +9.0
-     - +4.5
-     - ``hclk``
-   * - minimum pulse width
-     - +1.2
-     - +1.3
-     - ``clk_smp``
-   * - output transition
-     - +2.1
-     - +0.9
-     - ``ahb_hrdata[17]``
-   * - pin capacitance
-     - +0.24
-     - +0.24
-     - ``ahb_hrdata[28]``
-
-The read data of ``CTRL[19:16]`` reaches ``ahb_hrdata[19:16]`` through spare
-cells that the change connected into the read multiplexer (a NOR2 and an
-inverter of two clusters on the north side for ``ahb_hrdata[17]``), so these
-four outputs are up to 210 ps later at SS. The block still meets its output
-budget on ``hclk``, with 524.7 ps of setup slack at SS in the release 1.3
-sign-off against 693.1 ps in release 1.2. The synchronous clocks arrive about
-4.5 ps later in release 1.3, because wires of the change pass the first net of
-the ``clk_smp`` tree and raise its extracted capacitance from 13.9 fF to 16.9
-fF. The SoC should balance its clock tree against the release 1.3 figures of
-section Clock arrival. The other AHB read data bits are up to 57 ps later at
-SS, and the input setup and hold times change by at most 18.4 ps, on
-``ahb_hwdata[17]``. A top-level analysis must therefore read the release 1.3
-views, and not those of release 1.2.
-
-The figures of both releases come from these runs:
+Releases 1.0 to 1.3 have the 1.1 GHz grade alone. The pins of every release
+from 1.1 on are those of release 1.1. Release 1.2 put spare cells into the
+base layers and cut the hand-off LEF's M4 and M5 obstructions back around
+the signal pins, and its LEF is the one that releases 1.3 and 2.0 hand off.
+Release 1.3 added ``TONE_MASK`` in the metal layers alone on the release 1.2
+base. The integration notes of releases 1.2 and 1.3 stand in their commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 10 14 76
 
-   * - figure
-     - release 1.2
-     - release 1.3
-   * - sign-off run
-     - ``build/signoff/full2``
-     - ``build/signoff/qrx_mask`` (``make signoff-mask``)
-   * - verdict
-     - FAIL on ``record`` only, whose row held release 1.1's figures; the
-       same figures passed in the recorded clean-clone run and the release run
-     - FAIL on ``record`` only, which had no row for the configuration; the
-       same figures passed in the recorded clean-clone run and the release run
-   * - setup slack, func at SS
-     - +35.0 ps
-     - +34.8 ps
-   * - hold slack, FF, worst of both modes
-     - +4.5 ps
-     - +4.3 ps
-   * - power, workload at TT (estimate)
-     - 42.76 mW
-     - 42.73 mW
-   * - IR drop, VDD and VSS (estimate)
-     - 0.99% and 0.96%
-     - 0.99% and 0.96%
-   * - mean ``clk_smp`` arrival, SS
-     - 295.1 ps
-     - 299.6 ps
-   * - hand-off views against flat timing
-     - pass (``make handoff``)
-     - pass (``make handoff-mask``)
+   * - release
+     - commit
+     - for the SoC
+   * - 1.0
+     - 3a7bb4a
+     - first signed-off layout
+   * - 1.1
+     - 37936c4
+     - memory clock gates, with the pins of every later release
+   * - 1.2
+     - 9be3557
+     - 1,100 spare cells in 50 clusters, 200 of them flip-flops in the scan
+       chains, and a LEF with openings around the signal pins
+   * - 1.3
+     - 9be3557
+     - ``TONE_MASK`` in metal alone on the release 1.2 base, with the LEF of
+       release 1.2
 
 Estimates
 ---------

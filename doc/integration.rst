@@ -23,10 +23,11 @@ figures of release 1.2, and on the rules item of ``routing``, whose router
 process was killed for lack of memory while the two runs shared the machine.
 The routing rules do not depend on the grade, and the 1.2 GHz run found no
 violation of them on the same DEF. Every other check of both runs passed.
-The project's own checks were run on the same layout with the parasitics of
-these runs, and the clock check fails at SS on one figure (section Clock
-arrival). The tables were printed by the scripts named with them and pasted
-here.
+The project's clock check and scan shift simulation were run on the same
+layout, the clock check at each grade with the parasitics of that grade's
+run. The scan shift simulation passes, and the clock check fails at SS on
+one figure (section Clock arrival). The tables were printed by the scripts
+named with them and pasted here.
 
 Pins
 ----

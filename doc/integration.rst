@@ -3,23 +3,31 @@ Integration notes
 
 ``qrx`` is delivered as a hard block, one per readout feedline. It is placed
 unrotated (R0), with its west edge towards the converter, its east edge
-towards the feedback sequencer and its north edge towards the AHB fabric. The die is 221.184 x 136.080 um and the core 217.080 x 131.760 um,
-fixed at RTL freeze. The block routes on M1 to M7 and leaves M8 and above to
-the SoC. M7 is vertical, and a third of its tracks over the block is left
-open for the SoC's own wires.
+towards the feedback sequencer and its north edge towards the AHB fabric. The
+die is 221.184 x 136.080 um and the core 217.080 x 131.760 um, fixed at RTL
+freeze. The block routes on M1 to M7 and leaves M8 and above to the SoC. M7
+is vertical, and a third of its tracks over the block is left open for the
+SoC's own wires.
 
-The figures in this chapter come from the release 1.3 layout, which is the
-layout that the SoC takes, unless a table names another release or run.
-Release 1.3 is the release 1.2 base with a change in metal alone (section
-Releases 1.2 and 1.3). The run of the candidate, whose layouts were later
-rebuilt as the same files on a clean clone, gave the figures. That clean-clone
-``make signoff`` ended in SIGNOFF PASS for both releases and recorded the
-figures, and the release runs on commit 9be3557 passed (README, section
-Status). The project's own checks (``make checks``) ran on the same layout in
-that run and passed. The pin, clock and scan chain tables were printed by the
-scripts named with them, from that layout and the parasitics of that run,
-and pasted here. The M7 column table comes from release 1.2, as section M7
-reservation and supply explains.
+Release 2.0 is one layout that is signed off at two speed grades, 1.2 GHz and
+1.1 GHz (section Clocks), so one GDS serves an SoC at either converter rate.
+The figures in this chapter come from that layout, whose final DEF has the
+sha256 that ``tools/base_layout.txt`` records (``e033eab3...``, built on 8
+threads), and from its two sign-off runs: ``signoff/qrx_1200.toml`` at
+1.2 GHz into ``build/signoff/qrx_1200`` and ``signoff/qrx.toml`` at 1.1 GHz
+into ``build/signoff/qrx``. A figure that depends on the period is given at
+both grades. Neither run ended in SIGNOFF PASS. The 1.2 GHz run failed on
+``record`` alone, because ``runs/signoff.csv`` had no row for its
+configuration yet. The 1.1 GHz run failed on ``record``, whose row held the
+figures of release 1.2, and on the rules item of ``routing``, whose router
+process was killed for lack of memory while the two runs shared the machine.
+The routing rules do not depend on the grade, and the 1.2 GHz run found no
+violation of them on the same DEF. Every other check of both runs passed.
+The project's clock check and scan shift simulation were run on the same
+layout, the clock check at each grade with the parasitics of that grade's
+run. The scan shift simulation passes, and the clock check fails at SS on
+one figure (section Clock arrival). The tables were printed by the scripts
+named with them and pasted here.
 
 Pins
 ----
@@ -29,10 +37,10 @@ south edges. Each pin is one rectangle at the die edge, 0.084 um deep and
 0.024 um wide. The table lists the pins of each edge from south to north or
 from west to east, with the position of the pin centres along the edge. Within
 a bus, bit 0 is the southmost or westmost pin. The table was printed by
-``scripts/integration_layout.tcl`` from the release 1.3 layout. The pins have
-not moved since release 1.1. The pin shapes in the final DEF of releases 1.1,
-1.2 and 1.3 are the same, and the release 1.3 sign-off found no change of pins
-or outline against release 1.2.
+``scripts/integration_layout.tcl`` from the release 2.0 layout. The pins have
+not moved since release 1.1, and the script prints the same table from the
+layouts of releases 1.1 to 2.0. The hand-off LEF of release 2.0 has every pin
+shape of release 1.2 (section Release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -270,34 +278,48 @@ coordinates (um, from the south-west corner of the die).
 Clocks
 ------
 
+The block is signed off at two speed grades, which differ only in the period
+of ``clk_smp`` and of the two clocks divided from it. The 1.2 GHz grade
+serves a converter at 2.4 GS/s and the 1.1 GHz grade one at 2.2 GS/s. Both
+grades use the same layout, so the SoC chooses the grade by its converter
+alone and takes the constraints of that grade (section Hand-off views). The
+setup uncertainty is 3% of each period of the synchronous clocks, and the
+hold uncertainty is 8 ps on every clock at both grades.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 12 20 40
+   :widths: 13 13 13 13 13 35
 
    * - port
-     - frequency
-     - period
-     - source
-     - notes
+     - period, 1.2 GHz
+     - setup uncertainty
+     - period, 1.1 GHz
+     - setup uncertainty
+     - source and use
    * - ``clk_smp``
-     - 1.1 GHz
+     - 833 ps
+     - 25 ps
      - 909 ps
-     - converter, half its sample rate
-     - ``sample0``, ``sample1``, shot control and results are timed on it
+     - 27.3 ps
+     - converter, half its sample rate. ``sample0``, ``sample1``, shot
+       control and results are timed on it
    * - ``hclk``
-     - 400 MHz
      - 2,500 ps
-     - fabric
-     - asynchronous to ``clk_smp``. AHB and ``irq`` are timed on it
+     - 75 ps
+     - 2,500 ps
+     - 75 ps
+     - fabric, asynchronous to ``clk_smp``. AHB and ``irq`` are timed on it
    * - ``scan_clk``
-     - 100 MHz
      - 10 ns
-     - test
-     - used only in shift mode
+     - 300 ps
+     - 10 ns
+     - 300 ps
+     - test, used only in shift mode
 
-``clk_half`` (550 MHz) and ``clk_qtr`` (275 MHz) are divided from ``clk_smp``
-inside the block and do not reach a port, so no port is timed on a divided
-clock. A clock mux behind each functional root selects ``scan_clk`` when
+``clk_half`` (600 MHz at the 1.2 GHz grade, 550 MHz at the 1.1 GHz grade)
+and ``clk_qtr`` (300 or 275 MHz) are divided from ``clk_smp`` inside the
+block and do not reach a port, so no port is timed on a divided clock. A
+clock mux behind each functional root selects ``scan_clk`` when
 ``scan_mode`` is 1, which bypasses the dividers.
 
 .. list-table::
@@ -331,15 +353,17 @@ and ``clk_qtr`` count from the ``clk_smp`` port, and ``scan_clk`` is given in
 shift mode. The earliest, mean and latest arrival are taken over every
 register and memory clock pin of the clock, without on-chip variation, with
 the two divider flip-flops left out in functional mode. The pins include those
-of the 200 spare flip-flops, which are clocked in every release from 1.2 on.
-They were printed by ``scripts/clock_arrivals.tcl`` from the release 1.3
-layout with the parasitics of its sign-off run. The last column is the mean
-clock arrival at the registers from the sign-off run (its ``clock_arrival``
-figures), from which the port budgets count. The SoC should balance its own
-clock tree against that figure. It lies below the mean of the other columns
+of the 200 spare flip-flops. They were printed by
+``scripts/clock_arrivals.tcl`` from the release 2.0 layout with the
+parasitics of its 1.2 GHz sign-off run. The arrivals do not depend on the
+period, and the script prints the same figures with the 1.1 GHz constraints.
+The last column is the mean clock arrival at the registers from the sign-off
+runs (their ``clock_arrival`` figures), from which the port budgets count.
+Both runs give the same figure, and the SoC should balance its own clock tree
+against it at either grade. It lies below the mean of the other columns
 because it averages the early and the late arrival with the 5% derates. With
-those derates, the script gives the clock check's earliest and latest arrivals
-to 0.1 ps.
+those derates, the script gives the clock check's earliest and latest
+arrivals to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -354,74 +378,74 @@ to 0.1 ps.
      - sign-off mean
    * - ``clk_smp``
      - SS
-     - 5,297
-     - 263.3
-     - 308.6
-     - 319.1
-     - 299.6
+     - 5,309
+     - 272.1
+     - 314.2
+     - 322.4
+     - 306.0
    * - ``clk_smp``
      - FF
-     - 5,297
-     - 156.6
+     - 5,309
+     - 163.8
+     - 190.1
+     - 197.7
      - 186.0
-     - 192.4
-     - 181.4
    * - ``clk_half``
      - SS
      - 1,472
-     - 289.0
-     - 337.4
-     - 341.4
-     - 328.4
+     - 278.4
+     - 344.6
+     - 355.0
+     - 335.5
    * - ``clk_half``
      - FF
      - 1,472
-     - 167.7
-     - 202.4
-     - 208.2
-     - 197.5
+     - 164.1
+     - 206.4
+     - 213.3
+     - 201.6
    * - ``clk_qtr``
      - SS
-     - 3,236
-     - 311.4
-     - 349.6
-     - 355.5
-     - 340.2
+     - 3,240
+     - 295.4
+     - 331.8
+     - 339.7
+     - 322.6
    * - ``clk_qtr``
      - FF
-     - 3,236
-     - 183.2
-     - 209.5
-     - 214.4
-     - 204.6
+     - 3,240
+     - 172.4
+     - 196.7
+     - 203.8
+     - 191.8
    * - ``hclk``
      - SS
-     - 661
-     - 230.4
-     - 234.2
-     - 235.9
-     - 227.0
+     - 669
+     - 228.0
+     - 230.2
+     - 232.9
+     - 223.0
    * - ``hclk``
      - FF
-     - 661
-     - 133.5
-     - 137.3
-     - 139.0
-     - 133.8
+     - 669
+     - 130.7
+     - 134.3
+     - 136.2
+     - 130.8
    * - ``scan_clk`` (shift)
      - SS
-     - 10,668
-     - 111.1
-     - 351.5
-     - 361.5
-     - 343.5
+     - 10,692
+     - 103.2
+     - 355.6
+     - 375.3
+     - 347.8
    * - ``scan_clk`` (shift)
      - FF
-     - 10,668
-     - 63.7
-     - 205.3
-     - 213.0
-     - 201.3
+     - 10,692
+     - 59.2
+     - 208.8
+     - 220.5
+     - 204.9
 
 Every memory clock pin is driven by a clock gate of its own
 (``qrx_clock_gate``), inside ``qrx_stat_mem`` and ``qrx_kernel_mem``. The
@@ -438,7 +462,7 @@ more than 30 um farther from the memory's clock pin than the nearest net of
 its tree. It hooks the gate to the one that puts the memory clock about
 25 ps ahead of the earliest register that drives the memory's inputs, and
 places the gate at that net's sink nearest the memory, so the gate drives
-the wire to the memory. On the release 1.3 layout the gates hang on these
+the wire to the memory. On the release 2.0 layout the gates hang on these
 nets. Buffers are counted from the clock's root mux, and the two delay cells
 at the root of the ``clk_smp`` tree are among them.
 
@@ -453,34 +477,29 @@ at the root of the ``clk_smp`` tree are among them.
      - gate to pin (um)
    * - statistics memories, tones 0 and 1
      - clk_half
-     - one net for both tones
+     - one net for all four
      - 2
-     - 12.6 to 27.0
+     - 7.7 to 32.8
    * - statistics memories, tones 2 and 3
      - clk_half
-     - one net for both tones
-     - 2
-     - 23.9 to 32.7
+     - one net for three, the tone 2 sum memory on a net below it
+     - 2, and 3 for the tone 2 sum memory
+     - 21.7 to 43.7
    * - kernel memory read, tones 0 and 1
      - clk_smp
      - one net for both tones
-     - 6
-     - 6.5 and 14.3
+     - 5
+     - 7.0 and 11.5
    * - kernel memory read, tones 2 and 3
      - clk_smp
      - one net for both tones
-     - 5
-     - 53.7 and 40.9
-   * - kernel memory write, tones 0 and 2
+     - 4
+     - 40.0 and 41.7
+   * - kernel memory write, tones 0 to 3
      - clk_qtr
-     - a leaf net each
-     - 3
-     - 24.5 and 33.6
-   * - kernel memory write, tones 1 and 3
-     - clk_qtr
-     - a net of the level above the leaves each
-     - 3
-     - 35.4 and 34.4
+     - one net for all four
+     - 2
+     - 19.8 to 39.6
 
 The memory clocks therefore arrive ahead of the registers of their clock.
 The table gives their arrivals against the registers of the clock, and the
@@ -502,49 +521,52 @@ inputs, in ps without on-chip variation. It was printed by
      - lead, FF
    * - statistics (8)
      - clk_half
-     - 289.0 to 302.7
-     - 330.7 to 341.4
-     - 30.4 to 46.3
-     - 167.7 to 181.0
-     - 196.6 to 208.2
-     - 15.6 to 35.3
+     - 278.4 to 309.3
+     - 317.6 to 355.0
+     - 12.1 to 56.4
+     - 164.1 to 183.1
+     - 191.2 to 213.3
+     - 9.4 to 37.6
    * - kernel read (4)
      - clk_smp
-     - 263.3 to 277.4
-     - 299.1 to 319.1
-     - 37.5 to 49.6
-     - 156.6 to 162.8
-     - 177.1 to 192.4
-     - 23.9 to 30.9
+     - 272.1 to 290.8
+     - 306.1 to 322.4
+     - 28.6 to 45.1
+     - 163.8 to 171.8
+     - 180.2 to 197.7
+     - 19.5 to 27.5
    * - kernel write (4)
      - clk_qtr
-     - 311.4 to 314.4
-     - 345.6 to 355.5
-     - -1.2 to 2.4
-     - 183.2 to 184.9
-     - 205.9 to 214.4
-     - -0.8 to 4.7
+     - 295.4 to 298.6
+     - 306.7 to 339.7
+     - 14.0 to 19.9
+     - 172.4 to 175.0
+     - 183.1 to 203.8
+     - 10.6 to 16.7
 
-The statistics memories and the kernel read clocks lead by more than the
-aimed 25 ps at SS. The kernel write clocks arrive within 2.4 ps of the
-earliest register that drives their port, and the tone 2 write clock arrives
-1.2 ps after it at SS and 0.8 ps after it at FF. Their gates stand 24.5 to
-35.4 um from the memory's clock pin. The earliest register that drives a
-kernel write port is one of the integrator's read address registers on
-``clk_smp``, because the enable of a held write is formed from that address
-(Specification chapter, section Clock gating and scan). The write clocks
-lead every ``clk_qtr`` register by at least 31.2 ps at SS. Sign-off finds no
-hold violation at any memory input pin at SS or FF. In shift mode the memory
-clocks arrive at 305.8 to 321.1 ps at SS and 172.4 to 185.7 ps at FF, within
-the range of the ``scan_clk`` registers, whose earliest pin is the
-``clk_half`` divider flip-flop at the root of the tree.
+Every memory clock leads the earliest register that drives its inputs, by at
+least 9.4 ps at both corners. The kernel read clocks and seven of the eight
+statistics memory clocks lead by more than the aimed 25 ps at SS. The tone 2
+sum memory hangs one level lower in its tree than the other statistics
+memories of tones 2 and 3 and leads by 12.1 ps at SS. The kernel write
+clocks lead by 14.0 to 19.9 ps at SS. The earliest register that drives a
+kernel write port is a solver register on ``clk_qtr`` for tones 0 to 2 and
+the integrator's read enable register on ``clk_smp`` for tone 3, because the
+enable of a held write is formed from the integrator's read (Specification
+chapter, section Clock gating and scan). In shift mode the memory clocks
+arrive at 297.4 to 334.1 ps at SS and 171.3 to 191.5 ps at FF, within the
+range of the ``scan_clk`` registers, whose earliest pin is the ``clk_half``
+divider flip-flop at the root of the tree.
 
 The project's clock check (``make checks``) holds the latest arrival, with
 the 5% late derate, to the specification's insertion delay limits, and the
 spread of those arrivals over every register and memory clock pin of a domain
 to the skew limit. It also holds the skew between launch and capture at every
-register pair that crosses between the three synchronous clocks. It passes at
-SS and FF on the release 1.3 layout with the figures below, in ps.
+register pair that crosses between the three synchronous clocks. It runs at
+each grade, with that grade's constraints and the parasitics of its sign-off
+run, and both grades give the figures below, in ps. On the release 2.0
+layout it passes at FF and fails at SS on one figure. The skew of
+``clk_half`` is 80.4 ps against the limit of 80 ps.
 
 .. list-table::
    :header-rows: 1
@@ -557,46 +579,46 @@ SS and FF on the release 1.3 layout with the figures below, in ps.
      - insertion, FF
      - limits, skew and insertion
    * - ``clk_smp``
-     - 58.5
-     - 37.6
-     - 335.0
-     - 202.0
+     - 52.8
+     - 35.5
+     - 338.5
+     - 207.6
      - 80, 350
    * - ``clk_half``
-     - 55.0
-     - 42.6
-     - 358.4
-     - 218.6
+     - 80.4 (fails)
+     - 51.6
+     - 372.7
+     - 223.9
      - 80, 420
    * - ``clk_qtr``
-     - 46.3
-     - 32.8
-     - 373.2
-     - 225.1
+     - 46.5
+     - 32.9
+     - 356.7
+     - 213.9
      - 80, 420
    * - ``hclk``
+     - 5.2
      - 5.8
-     - 5.7
      -
      -
      - 80, none
    * - crossing register pairs, worst
-     - 51.7
-     - 32.8
+     - 46.5
+     - 32.5
      -
      -
      - 80
 
 A memory clock pin is the earliest pin of ``clk_smp``, ``clk_half`` and
 ``clk_qtr`` at both corners, so the memory clocks set the skew of those
-clocks. The ``clk_qtr`` figure at SS runs from the tone 3 kernel write clock
-to the latest solver register. Without derates the ``clk_qtr`` registers
-alone spread over 9.9 ps. The latest ``clk_smp`` pin at SS, which sets that
-clock's insertion delay, is a spare flip-flop in the south-east
-(``spare_09_00_flop3``). The worst crossing pair at SS runs from ``clk_smp``
-to ``clk_qtr``, from a register of the window control to a solver register
-of tone 1. At FF it runs from ``clk_qtr`` to ``clk_smp``, from a solver
-register of tone 1 to a readback register of the core link.
+clocks. The ``clk_half`` figure at SS runs from the tone 2 power memory clock
+to the latest statistics register of tone 1. Without derates the
+``clk_half`` registers alone spread over 37.4 ps. The latest ``clk_smp`` pin
+at SS, which sets that clock's insertion delay, is an integrator register of
+tone 3. The worst crossing pairs at SS run between ``clk_half`` and
+``clk_qtr`` in both directions, between the statistics unit of tone 0 and
+its solver. At FF the worst pair runs from ``clk_smp`` to ``clk_half``, from
+an integrator register of tone 0 to a statistics register of the same tone.
 
 Resets
 ------
@@ -690,19 +712,30 @@ load of 5 fF in the constraints. All delays are in ps.
      -
      - 3,000, 0
 
+The budgets are the outside delays of the converter, the sequencer and the
+fabric, so they keep their values in ps at both grades and leave less of the
+``clk_smp`` period inside the block at 1.2 GHz (Specification chapter,
+section Speed grades).
+
 ``rst_n`` and ``hresetn`` reach only the first stages of the reset
-synchronizers, and ``hresetn`` also the AHB slave. In functional mode their
-wires inside the block are bounded to 909 ps and 1,250 ps from the port, and
-in shift mode to 3,000 ps. Hold is not checked on them. In functional mode
-``scan_in`` is bounded to 909 ps from the port without a hold check, and
-``scan_out`` is a false path.
+synchronizers, and ``hresetn`` also the AHB slave. In functional mode the
+wire of ``rst_n`` inside the block is bounded to one ``clk_smp`` period from
+the port (833 ps at 1.2 GHz, 909 ps at 1.1 GHz) and that of ``hresetn`` to
+1,250 ps, and in shift mode both are bounded to 3,000 ps. Hold is not
+checked on them. In functional mode ``scan_in`` is bounded to one
+``clk_smp`` period from the port without a hold check, and ``scan_out`` is a
+false path.
 
 The hand-off constraints replace the mean arrival by its value at their
 corner. A maximum delay counts from the late arrival at the register nearest
 the mean, and a minimum delay from the early one. The resolved delays are
 these, in ps after the clock edge at the port. They were written by
-``scripts/handoff_sdc.tcl`` from the release 1.3 layout and the parasitics of
-its sign-off run, in the ``make handoff-mask`` run on that layout.
+``scripts/handoff_sdc.tcl`` in a ``make handoff`` run on the release 2.0
+layout with the parasitics of each grade's sign-off run. The clock arrivals
+do not depend on the period, so the functional files of the two grades
+resolve every port delay to the same value. They differ only in the clock
+periods, the setup uncertainties and the bounds that follow the ``clk_smp``
+period.
 
 .. list-table::
    :header-rows: 1
@@ -714,40 +747,40 @@ its sign-off run, in the ``make handoff-mask`` run on that layout.
      - FF, max
      - FF, min
    * - ``sample0``, ``sample1`` (input)
-     - 684.010
-     - 275.110
-     - 555.204
-     - 167.649
+     - 690.900
+     - 281.130
+     - 559.900
+     - 172.047
    * - ``shot_start``, ``shot_label`` (input)
-     - 734.010
-     - 275.110
-     - 605.204
-     - 167.649
+     - 740.900
+     - 281.130
+     - 609.900
+     - 172.047
    * - results (output)
-     - 130.990
-     - -275.110
-     - 259.796
-     - -167.649
+     - 124.100
+     - -281.130
+     - 255.100
+     - -172.047
    * - AHB inputs
-     - 1,496.686
-     - 207.359
-     - 1,394.048
-     - 123.616
+     - 1,492.688
+     - 203.375
+     - 1,391.434
+     - 120.222
    * - AHB outputs and ``irq``
-     - 853.314
-     - -207.359
-     - 955.952
-     - -123.616
+     - 857.312
+     - -203.375
+     - 958.566
+     - -120.222
    * - inputs in shift mode
-     - 3,370.164
-     - 316.754
-     - 3,215.940
-     - 186.666
+     - 3,374.667
+     - 321.002
+     - 3,219.771
+     - 190.073
    * - outputs in shift mode
-     - 2,629.836
-     - -316.754
-     - 2,784.060
-     - -186.666
+     - 2,625.333
+     - -321.002
+     - 2,780.229
+     - -190.073
 
 .. list-table::
    :header-rows: 1
@@ -762,85 +795,102 @@ its sign-off run, in the ``make handoff-mask`` run on that layout.
    * - functional
      - clk_smp
      - SS
-     - ``u_core/u_sample_input/sample0_out[18]$_DFF_P_``
-     - 324.010
-     - 275.110
+     - ``u_core/u_window_ctrl/sample_mask[1]$_DFFE_PP_``
+     - 330.900
+     - 281.130
    * - functional
      - clk_smp
      - FF
-     - ``u_core/g_tone[1].u_tone/u_nco/sin0[6]$_DFF_P_``
-     - 195.204
-     - 167.649
+     - ``u_core_link/cfg_freq[13]$_DFF_P_``
+     - 199.900
+     - 172.047
    * - functional
      - hclk
      - SS
-     - ``u_ahb_regs/g_tone[2].freq[2]$_SDFF_PP0_``
-     - 246.686
-     - 207.359
+     - ``u_core_link/copy_hold[241]$_DFF_P_``
+     - 242.688
+     - 203.375
    * - functional
      - hclk
      - FF
-     - ``u_ahb_regs/dp_write$_SDFFE_PP0P_``
-     - 144.048
-     - 123.616
+     - ``u_ahb_regs/g_tone[0].phase[7]$_SDFF_PP0_``
+     - 141.434
+     - 120.222
    * - shift
      - scan_clk
      - SS
-     - ``u_core/g_tone[1].u_tone/u_mix_c0/part1[13]$_DFF_P_``
-     - 370.164
-     - 316.754
+     - ``u_core/g_tone[1].u_tone/u_calib/u_stats/held_q[2]$_DFF_P_``
+     - 374.667
+     - 321.002
    * - shift
      - scan_clk
      - FF
-     - ``u_core/g_tone[1].u_tone/u_mix_s1/part0[1]$_DFF_P_``
-     - 215.940
-     - 186.666
+     - ``u_core/g_tone[1].u_tone/u_calib/u_stats/held_q[9]$_DFF_P_``
+     - 219.771
+     - 190.073
 
-Read alone with the release 1.3 netlist, the parasitics and the libraries of
-the sign-off run, these files gave the sign-off run's slack at every endpoint
-within 0.006 ps (``scripts/compare_handoff_sdc.tcl``, as ``make
-check-handoff-sdc`` runs it). The block meets every budget, and the worst
-port slack of the sign-off run is given below in ps.
+Read alone with the release 2.0 netlist, the parasitics and the libraries of
+the sign-off runs, each file gave the slack of its grade's sign-off run at
+every endpoint within 0.006 ps, and each shift file did so against both runs
+(``scripts/compare_handoff_sdc.tcl``, as ``make check-handoff-sdc`` runs
+it). The block meets every budget at both grades. The worst port slack of
+the sign-off runs is given below in ps. Only the setup slack of the
+``clk_smp`` ports depends on the grade, and it is 73.7 ps larger at 1.1 GHz,
+the period less the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 28 12 12 12 12 12 12
 
    * - ports
-     - setup, SS
+     - setup, SS, 1.2 GHz
+     - setup, SS, 1.1 GHz
      - hold, SS
-     - setup, FF
+     - setup, FF, 1.2 GHz
+     - setup, FF, 1.1 GHz
      - hold, FF
    * - inputs on clk_smp
-     - 252.6
-     - 46.3
-     - 359.5
-     - 17.0
+     - 188.7
+     - 262.4
+     - 48.1
+     - 287.6
+     - 361.3
+     - 14.0
    * - outputs on clk_smp
-     - 227.4
-     - 121.6
-     - 333.3
-     - 51.3
+     - 165.5
+     - 239.2
+     - 102.2
+     - 256.6
+     - 330.3
+     - 49.5
    * - inputs on hclk
-     - 701.5
-     - 40.6
-     - 938.9
-     - 14.8
+     - 696.5
+     - 696.5
+     - 29.4
+     - 933.4
+     - 933.4
+     - 11.2
    * - outputs on hclk
-     - 524.7
-     - 132.1
-     - 916.1
-     - 59.7
+     - 726.1
+     - 726.1
+     - 155.1
+     - 1,023.8
+     - 1,023.8
+     - 73.0
    * - inputs on scan_clk, shift mode
-     - 6,208.3
-     - 30.7
-     - 6,453.2
-     - 8.6
+     - 6,199.5
+     - 6,199.5
+     - 23.0
+     - 6,443.0
+     - 6,443.0
+     - 7.5
    * - outputs on scan_clk, shift mode
-     - 5,903.9
-     - 88.9
-     - 6,293.8
-     - 36.5
+     - 6,109.1
+     - 6,109.1
+     - 94.4
+     - 6,406.2
+     - 6,406.2
+     - 42.5
 
 Scan
 ----
@@ -857,20 +907,20 @@ opens every clock gate through its test enable. The shift clock is
 the chains with an odd number of flip-flops.
 
 The table was printed by ``scripts/scan_chain_table.tcl``, which traces each
-chain in the release 1.3 layout and names the functional clock of its
+chain in the release 2.0 layout and names the functional clock of its
 flip-flops. Its lengths and inversions agree with ``scripts/scan_chains.py``
-on the release 1.3 netlist. The scan shift simulation of the same netlist
+on the release 2.0 netlist. The scan shift simulation of the same netlist
 (``make check-scan``) checked 256 to 344 bits at the ``scan_out`` of every
 chain with none wrong. It holds ``rst_n`` and ``hresetn`` high and the
 functional clocks stopped, and no other condition was simulated.
 
-From release 1.2 on, every chain also holds the spare flip-flops of the
-clusters of its domain, 200 in all. Against release 1.1 each ``clk_smp``
-chain is 11 flip-flops longer, each ``clk_qtr`` chain 12, each ``clk_half``
-chain 22 and the ``hclk`` chain 8, so several chains changed between
-inverting and not inverting. The 16 chains hold 10,641 flip-flops. The
-script prints the same table from the release 1.2 layout, because the change
-of release 1.3 uses spare flip-flops where they stand in their chains.
+Every chain also holds the spare flip-flops of the clusters of its domain,
+200 in all, as in every release from 1.2 on. The 24 flip-flops of
+``TONE_MASK``, which took spare flip-flops in release 1.3, are registers of
+the base design in release 2.0, so the 16 chains hold 10,665 flip-flops, 24
+more than in release 1.3. The lengths, the inversions and the domains of
+chains 3, 4, 13 and 14 differ from release 1.3 (the ``hclk`` chain is now
+chain 4), so a test program must take them from this table.
 
 .. list-table::
    :header-rows: 1
@@ -884,44 +934,44 @@ of release 1.3 uses spare flip-flops where they stand in their chains.
      - ``scan_out`` x (um)
    * - 0
      - clk_smp
-     - 662
-     - no
+     - 663
+     - yes
      - 14.604
      - 20.988
    * - 1
      - clk_smp
-     - 662
-     - no
+     - 663
+     - yes
      - 27.420
      - 33.804
    * - 2
      - clk_smp
-     - 662
-     - no
+     - 663
+     - yes
      - 40.188
      - 46.620
    * - 3
-     - hclk
-     - 654
-     - no
+     - clk_smp
+     - 663
+     - yes
      - 53.004
      - 59.388
    * - 4
-     - clk_smp
+     - hclk
      - 662
      - no
      - 65.772
      - 72.204
    * - 5
      - clk_smp
-     - 662
-     - no
+     - 663
+     - yes
      - 78.588
      - 84.972
    * - 6
      - clk_qtr
-     - 647
-     - yes
+     - 648
+     - no
      - 91.404
      - 97.788
    * - 7
@@ -932,8 +982,8 @@ of release 1.3 uses spare flip-flops where they stand in their chains.
      - 110.604
    * - 8
      - clk_qtr
-     - 647
-     - yes
+     - 648
+     - no
      - 116.988
      - 123.372
    * - 9
@@ -944,38 +994,38 @@ of release 1.3 uses spare flip-flops where they stand in their chains.
      - 136.188
    * - 10
      - clk_qtr
-     - 647
-     - yes
+     - 648
+     - no
      - 142.572
      - 149.004
    * - 11
      - clk_smp
-     - 662
-     - no
+     - 663
+     - yes
      - 155.388
      - 161.772
    * - 12
      - clk_qtr
-     - 647
-     - yes
+     - 648
+     - no
      - 168.204
      - 174.588
    * - 13
-     - clk_qtr
-     - 644
-     - no
+     - clk_smp
+     - 663
+     - yes
      - 180.972
      - 187.404
    * - 14
-     - clk_smp
-     - 662
+     - clk_qtr
+     - 644
      - no
      - 193.788
      - 200.172
    * - 15
      - clk_smp
-     - 657
-     - yes
+     - 662
+     - no
      - 206.604
      - 212.988
 
@@ -985,6 +1035,70 @@ set or reset, and the first stages of the seven two-flop synchronizers of the
 core link (five into ``hclk`` and two into ``clk_smp``). The memories have no
 test access.
 
+Power
+-----
+
+The block draws 44.66 mW at 1.2 GHz and 42.93 mW at 1.1 GHz on the
+testbench's workload run, which calibrates every tone and then runs
+back-to-back live shots, so a window is open nearly all the time. The figures
+are those of sign-off's ``power`` check in functional mode at TT, with
+``clk_smp`` at the period of the grade (0.834 ns in the 1.2 GHz run and
+0.91 ns in the 1.1 GHz run, against 0.833 and 0.909 ns in the constraints),
+the activity of the final netlist and the extracted parasitics. They are
+split by group from the runs' ``power/instances.tsv`` by
+``scripts/power_by_unit.py``. The limit is 55 mW at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - part
+     - 1.2 GHz (mW)
+     - 1.1 GHz (mW)
+     - scales with the clock
+   * - memories, stated power
+     - 22.00
+     - 22.00
+     - no
+   * - memories, from their views
+     - 3.73
+     - 3.54
+     - their dynamic part (2.18 and 2.00 mW)
+   * - registers
+     - 7.63
+     - 7.00
+     - yes
+   * - combinational logic
+     - 7.30
+     - 6.70
+     - yes
+   * - clock network
+     - 4.01
+     - 3.69
+     - yes
+   * - total
+     - 44.66
+     - 42.93
+     -
+   * - of which leakage
+     - 1.59
+     - 1.59
+     - no
+
+The stated power of the memories is the specification's 1.5 mW for each
+statistics memory and 2.5 mW for each kernel memory, 22.0 mW for the twelve
+macros, which sign-off adds to every instance whatever its activity and
+whatever the clock. With what their typical-only views give, the memories
+take 25.73 mW (57.6%) at 1.2 GHz and 25.54 mW (59.5%) at 1.1 GHz. The rest
+of the block draws 18.93 mW and 17.39 mW, which is nearly in the ratio of the
+clocks. The memories are clocked only in their access cycles, through their
+own clock gates (section Clock arrival). In the workload the statistics
+memories are clocked in 10.3% of the ``clk_half`` cycles, the kernel read
+ports in 6.2% of the ``clk_smp`` cycles and the kernel write ports in 1.0%
+of the ``clk_qtr`` cycles (``scripts/gating_table.py`` on the 1.1 GHz run,
+whose clock rates the script assumes). All power figures rest on the
+memories' typical-only views and their stated power, so they are estimates.
+
 M7 reservation and supply
 -------------------------
 
@@ -993,10 +1107,9 @@ columns, each 4.096 um (64 tracks) wide, repeating every 12.288 um (192
 tracks) over the whole height of the die. The first starts 64 tracks in from
 the west die edge, and the die width is 18 periods, so the columns take
 exactly a third of the M7 tracks (1,152 of 3,456). They are routing
-obstructions in the release 1.2 database, and the hand-off LEF leaves them
-open.
-The GDS of releases 1.2 and 1.3 holds no M7, V6 or V7 shape in them, as a
-check of the merged layouts in KLayout showed. Outside the columns the
+obstructions in the release 2.0 database, and the hand-off LEF leaves them
+open. The GDS of release 2.0 holds no M7 or V6 shape in them, and no V7 at
+all, as a check of the merged layout in KLayout showed. Outside the columns the
 LEF obstructs M1 to M7 over the whole block, except for a gap around every
 pin (section Hand-off views), so the SoC can route M7 only in the columns and
 M8 and above freely.
@@ -1009,12 +1122,8 @@ via stacks from M8 land on them without using a reserved track. Each strap
 blocks 7 tracks of the block's own share, the 5 under it and one on each side
 within the M7 spacing. The table gives the columns and the strap centres
 (x in um). It was printed by ``scripts/integration_layout.tcl`` from the
-release 1.2 layout and is the same as in release 1.1. The script cannot
-print it from the release 1.3 database, which was read from DEF by the
-change's layout stage and no longer holds the columns as obstructions. It
-stops there with ``0 M7 columns in the database``. Release 1.3 keeps the
-columns and straps of release 1.2, because its sign-off found no change on
-V6, M7 or any layer above.
+release 2.0 layout, which gives 1,152 of 3,456 tracks (33.33%) in the
+columns, and it is the same as in releases 1.1 to 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -1119,56 +1228,58 @@ V6, M7 or any layer above.
 IR drop
 ~~~~~~~
 
-The sign-off run of the release 1.3 layout analysed static IR drop with ideal
-supplies at 85 feed points on each rail, where the SoC's via stacks are taken
-to land. They lie on the centre of every VDD and VSS strap in the table above
-at y 18.888, 43.464, 68.040, 92.616 and 117.192 um, which assumes SoC supply
-rails on M8 every 24.576 um (twice the column period) centred on mid-height.
-The SoC must land a via stack on every strap at least at these heights, or the
-drop below does not hold. The analysis took the power of the testbench's
-workload run at 0.7 V, in which each statistics memory is given 1.5 mW and
-each kernel memory 2.5 mW, as the specification states, on top of what their
-typical-only views give.
+Each sign-off run analysed static IR drop with ideal supplies at 85 feed
+points on each rail, where the SoC's via stacks are taken to land. They lie
+on the centre of every VDD and VSS strap in the table above at y 18.888,
+43.464, 68.040, 92.616 and 117.192 um, which assumes SoC supply rails on M8
+every 24.576 um (twice the column period) centred on mid-height. The SoC
+must land a via stack on every strap at least at these heights, or the drop
+below does not hold. The analysis took the power of the workload run of its
+grade at 0.7 V (section Power), so the drop is larger at 1.2 GHz.
 
 The specification's limit of 3% per rail covers the whole supply path, and
 the drops of the SoC grid and of the block add. The block's share is its
-drop on that layout, rounded up to a tenth of a percent. The rest is
-left to the SoC grid from its supply down to the landing points on the straps.
+larger drop of the two grades, rounded up to a tenth of a percent, because
+one layout serves both. The rest is left to the SoC grid from its supply
+down to the landing points on the straps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 18 38
+   :widths: 12 24 24 14 26
 
    * - rail
-     - block drop, sign-off ``ir`` (estimate)
+     - block drop at 1.2 GHz, sign-off ``ir`` (estimate)
+     - block drop at 1.1 GHz, sign-off ``ir`` (estimate)
      - block share
      - left to the SoC
    * - ``VDD``
-     - 0.99% (6.90 mV)
+     - 0.99% (6.94 mV)
+     - 0.98% (6.89 mV)
      - 1.0%
      - 2.0% (14.0 mV at 0.7 V)
    * - ``VSS``
-     - 0.96% (6.71 mV)
-     - 1.0%
-     - 2.0% (14.0 mV at 0.7 V)
+     - 1.01% (7.07 mV)
+     - 0.93% (6.49 mV)
+     - 1.1%
+     - 1.9% (13.3 mV at 0.7 V)
 
 The worst ``VDD`` point is at the kernel memory of tone 2 (x 181.9 um,
-y 116.3 um), in the north-east. The worst ``VSS`` point is at a ``clk_smp``
-leaf buffer near the west edge (x 4.9 um, y 87.5 um), under the first
-reserved column and west of the first ``VSS`` strap. Note that the block's
-own sign-off holds its drop to the whole 3%, so the share above is the figure
-of this layout and is not enforced by the block's checks. The block takes
-42.7 mW in the workload run of the release 1.3 sign-off at the typical
-corner. Of this, 25.5 mW is memory power, the specification's 22.0 mW for the
-twelve macros and 3.5 mW from their typical-only views. The power and the
-drops are estimates for that reason.
+y 116.3 um), in the north-east, at both grades. The worst ``VSS`` point is
+at the first buffer of the ``clk_smp`` trunk from the west pin (x 8.7 um,
+y 54.0 um), just east of the first reserved column and west of the first
+``VSS`` strap. Note that the block's own sign-off holds its drop to the
+whole 3%, so the share above is the figure of this layout and is not
+enforced by the block's checks. The drops rest on the estimated power and
+are estimates for that reason.
 
 Hand-off views
 --------------
 
-``make handoff-mask`` collects the views of release 1.3 in
-``build/handoff_mask/``, and ``make handoff`` those of the release 1.2 base
-in ``build/handoff/``.
+``make handoff`` collects the views of the layout in ``build/handoff/``.
+The views of release 2.0 and the checks below come from a ``make handoff``
+run on the release 2.0 layout with the parasitics and reports of its two
+sign-off runs, in a build folder of its own. One set of views serves both
+grades, except the functional constraints, which are given for each.
 
 .. list-table::
    :header-rows: 1
@@ -1190,26 +1301,29 @@ in ``build/handoff/``.
        metal of the obstruction's width, so the gap is the spacing that the
        layer's table gives next to metal at least 0.025 um wide on M4 and
        M5 and 0.033 um wide on M7. That is 0.072 um on all three layers, and
-       not the 0.024 um of two minimum-width M4 or M5 wires. The block's
-       metal of other nets is at least 0.072 um from every pin, and no SoC
-       wire fits in the gap, so a top-level router reaches every pin without
-       meeting an obstruction. In the GDS of releases 1.2 and 1.3, read in
-       KLayout, no M4 or M5 metal of another net lies closer than 0.072 um
-       to a signal pin, and such metal lies exactly 0.072 um away at 6 of
-       the 257 pins. OpenROAD's router reached all 257 signal pins of a
+       not the 0.024 um of two minimum-width M4 or M5 wires. No SoC wire
+       fits in the gap, so a top-level router reaches every pin without
+       meeting an obstruction. In the GDS of release 2.0, read in KLayout,
+       M4 or M5 metal of another net lies exactly 0.072 um from 5 of the
+       257 signal pins and closer at one. An M5 jog of the
+       ``ahb_hwdata[17]`` net, from 0.036 to 0.348 um inside the north die
+       edge, lies 0.024 um west of the ``ahb_hwdata[25]`` pin, where the
+       LEF shows the gap open. That is the layer's minimum spacing, so a
+       top-level wire or via that lands on that pin must not reach west of
+       the pin shape. OpenROAD's router reached all 257 signal pins of a
        scratch top level with the release 1.1 view and no violation, but it
        did the same with the pins covered, so that run does not test the gap
        (run record M7 supply straps on the track grid). No SoC run has been
        made with this view
    * - netlist
      - ``qrx.v``
-     - the final Verilog netlist with the scan chains stitched, which the
-       sign-off run proved equal to the synthesized netlist. For release
-       1.3 that is the netlist synthesized again from the changed RTL
+     - the final Verilog netlist with the scan chains stitched, which both
+       sign-off runs proved equal to the synthesized netlist
    * - SPEF
      - ``qrx_SS.spef``, ``qrx_FF.spef``
-     - the sign-off run's own extraction. The kit has one set of RC rules,
-       so both files hold the same extraction
+     - the extraction of the 1.2 GHz sign-off run. The kit has one set of RC
+       rules, so both files hold the same extraction, and the 1.1 GHz run
+       extracted the same parasitics
    * - SDC
      - ``qrx_func_1200_SS.sdc``, ``qrx_func_1200_FF.sdc``,
        ``qrx_func_1100_SS.sdc``, ``qrx_func_1100_FF.sdc``,
@@ -1226,7 +1340,7 @@ in ``build/handoff/``.
      - timing models of the block in functional and shift mode at the slow
        corner (SS, 0.63 V, 100 C) and the fast corner, each written in a
        session with that corner alone. The functional views are written
-       from the 1.2 GHz constraints
+       from the 1.2 GHz constraints and serve both grades (below)
 
 The hand-off SDC files are read with the hand-off netlist and SPEF. The
 sequential libraries must have no ``when`` condition on the clock arc of the
@@ -1253,27 +1367,29 @@ its earliest clock-to-output, which only those views give.
 
 ``make handoff`` compares every port arc of the four views with flat timing
 of the hand-off netlist and fails where an arc is more than 1 ps optimistic
-or missing (run record Hand-off views against flat timing). Its run on the
-release 1.3 layout (``make handoff-mask``), with the parasitics of that
-layout's sign-off run, passed, and so did its run on the release 1.2 layout
-with the parasitics of that layout's sign-off run. In release 1.3 every arc
-lay between 2.78 ps and 21.02 ps on the pessimistic side. The table gives
-the least and the largest margin of each kind of arc, in ps, for both
-releases. The least margin of release 1.3 is on a ``res_integral``
-clock-to-output minimum in shift mode at FF. The largest margins are on AHB
-ports, except for the clock-to-output maximum at FF, where every arc lies
-within 1 ps of the others. ``ahb_htrans[0]`` reaches no register, so neither
-flat timing nor the views time it. The 32 arcs of the functional views on
-``scan_out`` have no flat path, because the functional constraints make them
-false paths, and the comparison accepts them as such.
+or missing (run record Hand-off views against flat timing). It times the
+functional ports with the 1.2 GHz constraints, and it passed on the release
+2.0 layout, with every arc between 2.07 ps and 22.97 ps on the pessimistic
+side. The same comparison of the functional views with flat timing under the
+1.1 GHz hand-off constraints (``scripts/port_timing.tcl`` and
+``scripts/compare_views.tcl``, run as ``make check-views`` runs them) gave
+every margin to 0.01 ps as at 1.2 GHz and passed. Each port is timed from
+its clock's edge at the port, so an arc does not depend on the period, and
+an SoC at 1.1 GHz reads the same functional views with the 1.1 GHz
+constraints of its top level. The table gives the least and the largest
+margin of each kind of arc, in ps. The least margin is on the input hold of
+``ahb_hwdata[12]`` in functional mode at SS. The largest margins are on AHB
+ports. ``ahb_htrans[0]`` reaches no register, so neither flat timing nor the
+views time it. The 32 arcs of the functional views on ``scan_out`` have no
+flat path, because the functional constraints make them false paths, and the
+comparison accepts them as such.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 8 8 8 16 16 16 16
+   :widths: 12 8 12 17 17 17 17
 
    * - mode
      - corner
-     - release
      - arcs, in and out
      - input setup
      - input hold
@@ -1281,280 +1397,173 @@ false paths, and the comparison accepts them as such.
      - clock to output, min
    * - functional
      - SS
-     - 1.3
      - 78, 139
-     - 3.26 to 21.02
-     - 2.97 to 7.91
-     - 3.49 to 5.25
-     - 3.26 to 14.05
-   * - functional
-     - SS
-     - 1.2
-     - 78, 139
-     - 3.38 to 21.01
-     - 2.95 to 7.84
-     - 3.45 to 13.34
-     - 3.38 to 13.80
+     - 3.12 to 22.55
+     - 2.07 to 22.06
+     - 3.37 to 8.74
+     - 3.12 to 19.17
    * - functional
      - FF
-     - 1.3
      - 78, 139
-     - 3.65 to 13.20
-     - 3.36 to 8.96
-     - 3.93 to 4.27
-     - 3.56 to 8.90
-   * - functional
-     - FF
-     - 1.2
-     - 78, 139
-     - 3.70 to 13.19
-     - 3.36 to 8.95
-     - 3.91 to 4.25
-     - 3.61 to 8.79
+     - 3.49 to 14.68
+     - 2.22 to 12.43
+     - 3.97 to 6.48
+     - 3.47 to 12.19
    * - shift
      - SS
-     - 1.3
      - 94, 155
-     - 2.98 to 20.27
-     - 3.44 to 8.86
-     - 3.91 to 6.86
-     - 2.94 to 13.30
-   * - shift
-     - SS
-     - 1.2
-     - 94, 155
-     - 2.98 to 20.26
-     - 3.50 to 8.79
-     - 3.98 to 14.92
-     - 2.94 to 13.06
+     - 3.05 to 21.89
+     - 2.98 to 22.97
+     - 3.83 to 10.27
+     - 3.00 to 18.50
    * - shift
      - FF
-     - 1.3
      - 94, 155
-     - 2.86 to 12.20
-     - 4.62 to 10.21
-     - 5.21 to 6.00
-     - 2.78 to 7.95
-   * - shift
-     - FF
-     - 1.2
-     - 94, 155
-     - 2.86 to 12.20
-     - 4.62 to 10.22
-     - 5.24 to 5.99
-     - 2.79 to 7.86
+     - 2.97 to 13.80
+     - 3.35 to 13.55
+     - 4.81 to 7.93
+     - 2.96 to 11.46
 
 The hand-off LEF is checked as it is written, and fails on any pin shape
 that has an obstruction of its layer on it or within its gap. The LEF of
-release 1.2, written again from that layout by ``scripts/handoff_lef.tcl``,
-is the same file as the one that ``make handoff`` collected, and its check
-passed. All 18 reserved columns are open on M7, and none of the 257 signal
-and 34 supply pin shapes has an obstruction on it or within its gap::
+release 2.0, written again from its layout by ``scripts/handoff_lef.tcl`` in
+the ``make handoff`` run, is the same file as the one that the flow wrote,
+and its check passed. All 18 reserved columns are open on M7, and none of
+the 257 signal and 34 supply pin shapes has an obstruction on it or within
+its gap::
 
    18 of 18 M7 columns open
    257 signal and 34 supply pin shapes, 0 covered by an obstruction on their layer, 0 with an obstruction inside the spacing gap
 
-Release 1.3 hands off this LEF unchanged (section Releases 1.2 and 1.3).
+The check reads the LEF alone, so it does not see the jog beside
+``ahb_hwdata[25]`` described with the LEF above.
 
-Releases 1.2 and 1.3
---------------------
+Release 2.0
+-----------
 
-Release 1.2 changes the base layers and release 1.3 changes metal alone on
-that base. The function of release 1.2 is that of release 1.1, and release
-1.3 adds one register field.
+Release 2.0 is a new base, placed and routed again for the 1.2 GHz grade and
+signed off at 1.1 GHz as well. Its RTL holds ``TONE_MASK``
+(``CTRL[19:16]``), which release 1.3 added in the metal layers alone on the
+release 1.2 base (Interface chapter, sections Registers and Where requests
+meet). Every port, register and port-to-port cycle count is that of release
+1.3, so the sequencer and the software need no change beyond the clock. The
+workload run of both sign-off runs gave a decision latency of 13 ``clk_smp``
+cycles and a result every 2,048 cycles at ``W`` = 128, as in release 1.3,
+and a kernel refresh of 2,339 ``clk_qtr`` cycles at 1.2 GHz and 2,338 at
+1.1 GHz.
+
+The outline, the pins and their order, the reserved M7 columns and the
+supply straps are those of release 1.2, and the twelve memories stand at the
+positions and orientations of release 1.2, as a comparison of the final DEFs
+showed. ``make check-footprint`` compares the hand-off LEF with the record of
+the release 1.2 LEF (size, every pin with its layer and shapes, the open M7
+columns and the layers that carry obstructions) and passes::
+
+   PASS: build/flow/handoff/qrx.lef has the footprint of tests/cases/footprint/release_1.2.json: 221.184 x 136.080 um, 259 pins with 291 shapes, 18 open M7 columns, 13 obstruction layers
+
+The LEF is the same file as that of releases 1.2 and 1.3, with the sha256
+that the record holds (``9d9401a9...``). The SoC therefore places release
+2.0 in the slot of release 1.2 or 1.3 without a change to its floorplan. The
+GDS, the netlist, the parasitics, the constraints and the Liberty views are
+new, and a top-level analysis must read those of release 2.0. The table gives
+what changes for the SoC against release 1.3, whose figures are those of its
+integration notes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 30 30
-
-   * - release
-     - layers changed
-     - views that change
-     - views that stay
-   * - 1.2
-     - every layer, with 1,100 spare cells
-     - GDS, LEF, netlist, SPEF, SDC, Liberty
-     - outline, pins, M7 columns and supply pins
-   * - 1.3
-     - M1 to M6 and V1 to V5
-     - GDS, netlist, SPEF, SDC, Liberty
-     - LEF, and every layer from V6 up
-
-Release 1.2
-~~~~~~~~~~~
-
-Release 1.2 puts 1,100 spare cells in 50 clusters into the base layers
-(Specification chapter, section Spare cells). Every view is new, but the
-outline, the pins, the reserved M7 columns and the supply straps are those
-of release 1.1. Its hand-off LEF was compared, shape by shape on each layer,
-with a LEF written again from the release 1.1 layout at that release's
-commit. The outline, every signal and supply pin shape, and the obstructions
-of M1 to M3, M6 and M7 are the same. The only difference is the cut around
-the signal pins in the M4 and M5 obstructions (section Hand-off views), one
-opening for each of the 135 pins on M4 and the 122 pins on M5, which takes
-3.54 um² and 3.20 um² out of the obstructions. A top-level floorplan made
-with the release 1.1 LEF therefore needs no change.
-
-The scan chains hold the 200 spare flip-flops (section Scan), so the chain
-lengths of a test program change from release 1.1 on.
-
-Release 1.3
-~~~~~~~~~~~
-
-Release 1.3 adds ``CTRL[19:16]`` (``TONE_MASK``), which masks the results
-of one tone each (Interface chapter, sections Registers and Where requests
-meet). The field resets to 0, and it was reserved in release 1.2, where it
-reads 0 and ignores writes. Software that never writes it therefore sees
-the behaviour of release 1.2, with results from every tone. Software that
-writes ``CTRL`` must keep these bits at 0 for every tone that it expects
-results from, and an ``hresetn`` clears them.
-
-The change is made in the metal layers alone. The frozen check of the
-release 1.3 sign-off compared its layout with the final DEF of release 1.2
-and found the changes below. The wire and via counts are those of the two
-sign-off runs.
-
-.. list-table:: Release 1.3 against release 1.2, from the sign-off runs of both
-   :header-rows: 1
+   :widths: 34 22 30 14
 
    * - item
-     - result
-   * - base layers, pins, outline
-     - 0 changes
-   * - V6, M7, V7, M8, V8, M9, V9
-     - 0 changes
-   * - cells added, removed, resized or moved
-     - 0
-   * - nets rerouted
-     - 180
-   * - wire and vias
-     - 347,455 um and 567,658, against 343,574 um and 565,876
+     - release 1.3
+     - release 2.0
+     - section
+   * - ``clk_smp`` period
+     - 909 ps
+     - 833 ps at 1.2 GHz, 909 ps at 1.1 GHz
+     - Clocks
+   * - hand-off constraints, functional mode
+     - one set
+     - one set for each grade
+     - Hand-off views
+   * - mean clock arrival at SS, ``clk_smp``, ``hclk`` and ``scan_clk``
+     - 299.6, 227.0 and 343.5 ps
+     - 306.0, 223.0 and 347.8 ps
+     - Clock arrival
+   * - mean clock arrival at FF, the same clocks
+     - 181.4, 133.8 and 201.3 ps
+     - 186.0, 130.8 and 204.9 ps
+     - Clock arrival
+   * - worst setup slack at SS, inputs and outputs on ``clk_smp``
+     - 252.6 and 227.4 ps
+     - 188.7 and 165.5 ps at 1.2 GHz, 262.4 and 239.2 ps at 1.1 GHz
+     - Port budgets
+   * - worst setup slack at SS, outputs on ``hclk``
+     - 524.7 ps
+     - 726.1 ps
+     - Port budgets
+   * - power at the workload, TT (estimate)
+     - 42.73 mW at 1.1 GHz
+     - 44.66 mW at 1.2 GHz, 42.93 mW at 1.1 GHz
+     - Power
+   * - block share of the IR drop, ``VDD`` and ``VSS``
+     - 1.0% and 1.0%
+     - 1.0% and 1.1%
+     - IR drop
+   * - flip-flops in the scan chains
+     - 10,641
+     - 10,665, with other lengths
+     - Scan
 
-The SoC takes a new GDS and a new netlist, and the new parasitics,
-constraints and Liberty views written from them. The LEF is that of release
-1.2. ``make handoff-mask`` takes the release 1.2 file as it is, because the
-LEF script reads the reserved columns from routing obstructions that the
-release 1.3 database no longer holds (section M7 reservation and supply),
-and the figures above show that nothing that the LEF describes has changed.
-The two files are equal byte for byte. The Liberty views of release 1.3
-were written again by ``make handoff-mask`` and passed its comparison with
-flat timing (section Hand-off views).
+The budgets at the ports are those of release 1.3 in ps at both grades, so
+at 1.2 GHz the SoC's own paths to and from the block keep the times they
+had, and the block keeps less of the period. The block meets every budget
+at both grades with the slack given in section Port budgets. The mean
+arrivals, against which the SoC balances its clock tree, moved by at most
+6.4 ps.
 
-The port timing changes as the table shows. Each arc of the release 1.3
-functional views was compared with the same arc of the release 1.2 views
-(``scripts/compare_liberty.py``, which exits 1 where the arcs of the two
-views do not pair up),
-entry by entry, with the release 1.3 table read at the index values of the
-release 1.2 table where they differ, and the largest change of each kind is
-given in ps (in fF for pin capacitance). A positive change is a later arc or
-a larger value in release 1.3. The shift views give the same largest changes
-within 0.3 ps on the AHB ports. In them the clock-to-output minimum of the
-other ports changes by at most 4.7 ps, the ``scan_clk`` insertion delay by
-at most 0.6 ps, and the minimum period not at all. No arc was added or
-removed.
+``TONE_MASK`` is part of the base design. Its 24 flip-flops are registers in
+the scan chains like the others, and the readback of ``CTRL[19:16]`` runs
+through the read multiplexer that synthesis built, with no spare cell in the
+fan-in of any ``ahb_hrdata`` bit (a trace of the release 2.0 netlist). In
+release 1.3 the change had taken these four bits through spare cells, up to
+209.5 ps later at SS than in release 1.2. In release 2.0 the latest
+clock-to-output of ``ahb_hrdata[19:16]`` at SS lies between 772.6 and
+825.9 ps after the ``hclk`` edge at the port, within the 772.6 to 841.6 ps
+of all 32 read data bits (flat timing of the ``make handoff`` view
+comparison). Software sees the field as in release 1.3. It resets to 0, an
+``hresetn`` clears it, and a tone whose bit is 0 gives results.
 
-.. list-table:: Liberty views of release 1.3 against release 1.2
-   :header-rows: 1
-   :widths: 28 18 18 36
+Earlier releases
+----------------
 
-   * - arc
-     - SS
-     - FF
-     - port of the largest change
-   * - clock to output, max
-     - +209.5
-     - +109.0
-     - ``ahb_hrdata[16]`` at SS, ``ahb_hrdata[19]`` at FF
-   * - clock to output, max, other ports
-     - +57.1
-     - +25.2
-     - ``ahb_hrdata[25]`` at SS, ``ahb_hrdata[10]`` at FF
-   * - clock to output, min
-     - +95.2
-     - +44.9
-     - ``ahb_hrdata[19]``
-   * - clock to output, min, other ports
-     - +6.9
-     - +4.6
-     - ``res_integral[10]``
-   * - input setup
-     - +18.4
-     - +7.2
-     - ``ahb_hwdata[17]``
-   * - input hold
-     - -7.2
-     - -4.4
-     - ``ahb_hwdata[17]``
-   * - clock tree (insertion delay), max
-     - +5.8
-     - +4.6
-     - ``clk_smp``
-   * - minimum period
-     - +9.0
-     - +4.5
-     - ``hclk``
-   * - minimum pulse width
-     - +1.2
-     - +1.3
-     - ``clk_smp``
-   * - output transition
-     - +2.1
-     - +0.9
-     - ``ahb_hrdata[17]``
-   * - pin capacitance
-     - +0.24
-     - +0.24
-     - ``ahb_hrdata[28]``
-
-The read data of ``CTRL[19:16]`` reaches ``ahb_hrdata[19:16]`` through spare
-cells that the change connected into the read multiplexer (a NOR2 and an
-inverter of two clusters on the north side for ``ahb_hrdata[17]``), so these
-four outputs are up to 210 ps later at SS. The block still meets its output
-budget on ``hclk``, with 524.7 ps of setup slack at SS in the release 1.3
-sign-off against 693.1 ps in release 1.2. The synchronous clocks arrive about
-4.5 ps later in release 1.3, because wires of the change pass the first net of
-the ``clk_smp`` tree and raise its extracted capacitance from 13.9 fF to 16.9
-fF. The SoC should balance its clock tree against the release 1.3 figures of
-section Clock arrival. The other AHB read data bits are up to 57 ps later at
-SS, and the input setup and hold times change by at most 18.4 ps, on
-``ahb_hwdata[17]``. A top-level analysis must therefore read the release 1.3
-views, and not those of release 1.2.
-
-The figures of both releases come from these runs:
+Releases 1.0 to 1.3 have the 1.1 GHz grade alone. The pins of every release
+from 1.1 on are those of release 1.1. Release 1.2 put spare cells into the
+base layers and cut the hand-off LEF's M4 and M5 obstructions back around
+the signal pins, and its LEF is the one that releases 1.3 and 2.0 hand off.
+Release 1.3 added ``TONE_MASK`` in the metal layers alone on the release 1.2
+base. The integration notes of releases 1.2 and 1.3 stand in their commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 10 14 76
 
-   * - figure
-     - release 1.2
-     - release 1.3
-   * - sign-off run
-     - ``build/signoff/full2``
-     - ``build/signoff/qrx_mask`` (``make signoff-mask``)
-   * - verdict
-     - FAIL on ``record`` only, whose row held release 1.1's figures; the
-       same figures passed in the recorded clean-clone run and the release run
-     - FAIL on ``record`` only, which had no row for the configuration; the
-       same figures passed in the recorded clean-clone run and the release run
-   * - setup slack, func at SS
-     - +35.0 ps
-     - +34.8 ps
-   * - hold slack, FF, worst of both modes
-     - +4.5 ps
-     - +4.3 ps
-   * - power, workload at TT (estimate)
-     - 42.76 mW
-     - 42.73 mW
-   * - IR drop, VDD and VSS (estimate)
-     - 0.99% and 0.96%
-     - 0.99% and 0.96%
-   * - mean ``clk_smp`` arrival, SS
-     - 295.1 ps
-     - 299.6 ps
-   * - hand-off views against flat timing
-     - pass (``make handoff``)
-     - pass (``make handoff-mask``)
+   * - release
+     - commit
+     - for the SoC
+   * - 1.0
+     - 3a7bb4a
+     - first signed-off layout
+   * - 1.1
+     - 37936c4
+     - memory clock gates, with the pins of every later release
+   * - 1.2
+     - 9be3557
+     - 1,100 spare cells in 50 clusters, 200 of them flip-flops in the scan
+       chains, and a LEF with openings around the signal pins
+   * - 1.3
+     - 9be3557
+     - ``TONE_MASK`` in metal alone on the release 1.2 base, with the LEF of
+       release 1.2
 
 Estimates
 ---------

@@ -288,19 +288,35 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 
      - 9,196
-   * - `Trial change from spares at full reach <trial_change.rst>`_, final 2.0 candidate (DEF e033eab3...) before the change
+   * - `Trial change from spares at full reach <trial_change.rst>`_, 2.0 candidate with a 25 ps memory clock lead (DEF e033eab3...) before the change
      - full sign-off at 1.2 GHz, pass but ``record`` (no row yet for ``qrx_1200``)
      - +0.035
      - 0
      - +0.005
      - 
      - 0
-     - 9,320
-   * - `Trial change from spares at full reach <trial_change.rst>`_, the change list written again on the final candidate
-     - sign-off slack fails (1 endpoint, path 5), electrical passes, 60 nets rerouted, no router violation
+     - 9,172
+   * - `Trial change from spares at full reach <trial_change.rst>`_, the change list written again on that candidate
+     - sign-off slack fails (1 endpoint, tone 1 ``part_i2[19]``), electrical passes, 60 nets rerouted, no router violation
      - -0.078
      - -0.078
      - +0.005
      - 0
      - 
-     - 9,320
+     - 9,172
+   * - `Trial change from spares at full reach <trial_change.rst>`_, release 2.0 layout (e4f81f9, DEF 23416995...) before the change
+     - clean-clone sign-off at 1.2 GHz, ``SIGNOFF PASS qrx_1200``, 59,531 placed cells
+     - +0.034
+     - 0
+     - +0.005
+     - 
+     - 0
+     - 9,165
+   * - `Trial change from spares at full reach <trial_change.rst>`_, the change list written again on the release layout
+     - sign-off slack fails (1 endpoint, path 7, by 1.3 ps), electrical passes, 60 nets rerouted, no router violation
+     - -0.001
+     - -0.001
+     - +0.005
+     - 0
+     - 
+     - 9,165

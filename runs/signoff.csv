@@ -2,19 +2,35 @@ name,figure,value
 qrx,bench_decision_cycles,13
 qrx,bench_refresh_cycles,2338
 qrx,bench_window_cycles,2048
-qrx,cell_area_um2,9217.94
+qrx,cell_area_um2,9165.08
 qrx,core_area_um2,28602.5
 qrx,die_area_um2,30098.7
-qrx,excepted_endpoints,840
+qrx,excepted_endpoints,848
 qrx,exceptions,16
-qrx,hold_slack_ns,0.004526
+qrx,hold_slack_ns,0.004731
 qrx,max_delays_ns,5.159
 qrx,period_ns,0.909
-qrx,power_mw,42.7618
-qrx,setup_slack_ns,0.034965
-qrx,synth_cells,54537
-qrx,timed_endpoints,44904
-qrx,wire_length_um,343574
+qrx,power_mw,42.8928
+qrx,setup_slack_ns,0.107657
+qrx,synth_cells,54162
+qrx,timed_endpoints,45000
+qrx,wire_length_um,346230
+qrx_1200,bench_decision_cycles,13
+qrx_1200,bench_refresh_cycles,2339
+qrx_1200,bench_window_cycles,2048
+qrx_1200,cell_area_um2,9165.08
+qrx_1200,core_area_um2,28602.5
+qrx_1200,die_area_um2,30098.7
+qrx_1200,excepted_endpoints,848
+qrx_1200,exceptions,16
+qrx_1200,hold_slack_ns,0.004731
+qrx_1200,max_delays_ns,5.083
+qrx_1200,period_ns,0.833
+qrx_1200,power_mw,44.6232
+qrx_1200,setup_slack_ns,0.033957
+qrx_1200,synth_cells,54162
+qrx_1200,timed_endpoints,45000
+qrx_1200,wire_length_um,346230
 qrx_mask,bench_decision_cycles,13
 qrx_mask,bench_refresh_cycles,2338
 qrx_mask,bench_window_cycles,2048

@@ -256,6 +256,38 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 9,218
+   * - `The 1.2 GHz speed grade <speed_grade.rst>`_, release 1.3 layout (9be3557) timed at 833 ps
+     - static timing at SS on the flow's extraction, no change
+     - -0.044
+     - -2.370
+     - not timed
+     - 
+     - 
+     - 
+   * - `The 1.2 GHz speed grade <speed_grade.rst>`_, first 1.2 GHz layout (run A, LVT spares)
+     - sign-off at 1.2 GHz fails ``crossings`` (rst_n in shift mode unlisted) and ``record``
+     - +0.029
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 9,146
+   * - `The 1.2 GHz speed grade <speed_grade.rst>`_, release 2.0 (e4f81f9), 1.2 GHz
+     - clean-clone ``make signoff``, ``SIGNOFF PASS qrx_1200``, 749 hold cells
+     - +0.034
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 9,165
+   * - `The 1.2 GHz speed grade <speed_grade.rst>`_, release 2.0 (e4f81f9), 1.1 GHz
+     - clean-clone ``make signoff``, ``SIGNOFF PASS qrx``
+     - +0.108
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 9,165
    * - `Trial change from spares at full reach <trial_change.rst>`_, first 2.0 candidate (7827bb6, DEF 09713b25...) before the change
      - sign-off slack and electrical pass at 1.2 GHz
      - +0.029

@@ -638,9 +638,10 @@ routed layout returns every SLVT cell that keeps 80 ps of setup slack to LVT,
 which has the same footprint, and leaves the kept spares as they are. In
 release 1.2, repaired at 1.1 GHz, the share was 1.45% (``make checks`` on the
 recorded sign-off run of 945b0db). Release 2.0 is repaired against the
-1.2 GHz constraints, and its share is estimated at about 10% of the cells,
-against a release target of at most 15%. The 650 SLVT spares (13 a
-cluster) alone are about 1.1% of the placed cells.
+1.2 GHz constraints. Its share was planned at about 10% of the cells,
+against a release target of at most 15%, and came out at 2.90% (1,725 of
+59,531 cells, 650 of them the SLVT spares; ``make checks`` on the recorded
+run of release 2.0).
 
 Port paths. The port budgets are given in the Integration chapter. They are
 the outside delays of the converter, the sequencer and the fabric, so they
@@ -833,6 +834,13 @@ port-to-port path, by these means in order of preference:
    shorten clock-to-output at FF by 8 to 14 ps and so cost hold
 #. SLVT logic from repair (section Timing budgets, Threshold voltages)
 
+Timed so, the release 1.3 layout missed by 44.0 ps at SS in the mixers'
+first stage and by 40.1 ps in the integrator. Synthesis and layout against
+the 1.2 GHz constraints, with the flow's repair alone, met the period with
++33.96 ps at SS (recorded sign-off run of release 2.0). Only the last of the
+means above was used, SLVT logic from repair (1,075 cells, 1.81%), and no
+stage moved.
+
 Port paths
 ~~~~~~~~~~
 
@@ -905,7 +913,12 @@ of setup slack, so these domains can hold many paths with 80 to 295 ps of
 slack, the solver's divider and variance steps among them. Those steps were
 the worst ``clk_qtr`` paths at synthesis, at -111 and -118 ps (run record
 Synthesis after the calibration rework), and a step that takes more cycles
-must keep the refresh within its limit.
+must keep the refresh within its limit. Timed at 833 ps, the release 1.3
+layout missed by 36.2 ps in the solver's divider. Synthesized and laid out
+again for 1.2 GHz, release 2.0 keeps more than 150 ps on the divider and
+89.8 ps on its worst ``clk_qtr`` path, with the solver's cycle count
+unchanged (refresh 2,339 ``clk_qtr`` cycles on the 1.2 GHz workload; run
+record The 1.2 GHz speed grade).
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -942,7 +955,9 @@ either and is counted as scaling, so the estimate is slightly high. The SLVT
 cells of the 1.2 GHz layout leak more than the LVT cells that they replace,
 and their leakage comes on top of the estimate. All these figures rest on the
 memories' typical-only views and the stated memory power, so they are
-estimates.
+estimates. The recorded sign-off runs of release 2.0 gave 44.62 mW at
+1.2 GHz and 42.89 mW at 1.1 GHz, of which the memories drew 25.73 and
+25.54 mW with their stated 22.0 mW.
 
 Clock gating and scan
 ---------------------

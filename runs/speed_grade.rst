@@ -83,7 +83,8 @@ What closed it
 --------------
 
 The plan's first means were RTL ones: logic moved between the stages of a
-unit, and solver steps restructured or given more cycles. None was needed.
+unit, and solver steps restructured or given more cycles. None was needed,
+and of the later means only the last, SLVT logic from repair, was used.
 The release 2.0 RTL is that of release 1.3 with ``TONE_MASK`` rolled in,
 synthesized and laid out again against the 1.2 GHz constraints, and the
 flow's own repair (sizing, buffering and SLVT cells at 10 ps of setup margin)

@@ -379,9 +379,10 @@ named by their plusargs.
        ``scripts/grade_design.py``). ``signoff/qrx_1200.toml`` names
        ``design_1200.json``.
      - the bench log of the 1.2 GHz sign-off (``signoff/qrx_1200.toml``),
-       which runs ``clk_smp`` at 0.833 ns, and its power check; ``make
-       check-grades``, which checks both descriptions against the grades
-       table
+       which runs ``clk_smp`` at 0.833 ns, and its power check (44.62 mW in
+       the recorded run of release 2.0); ``make check-grades``, which checks
+       both descriptions against the grades table, and its bad copies in
+       ``make check-grades-cases``
    * - S2
      - At 1.2 GHz a path inside ``clk_qtr`` loses 295 ps and one inside
        ``clk_half`` 148 ps. The threshold recovery left paths with 80 ps of
@@ -397,8 +398,9 @@ named by their plusargs.
        limit, and the testbench accepts any solve from 128 to 4,096
        ``clk_qtr`` cycles.
      - the static timing record of the release 1.3 layout at 1.2 GHz in
-       ``runs/speed_grade.rst`` (``scripts/grade_timing.tcl``), and the
-       workload's refresh figure in the 1.2 GHz sign-off
+       ``runs/speed_grade.rst`` (``scripts/grade_timing.tcl``; -36.2 ps on
+       the divider), and the workload's refresh figure in the 1.2 GHz
+       sign-off (2,339 cycles)
    * - S3
      - Spare clock gates hung on leaf nets after the tree, so that the tree
        builder no longer balanced them, gave 1,802 hold cells against 1,207
@@ -408,12 +410,14 @@ named by their plusargs.
      - serious
      - The spare gates stay balanced in their trees, each cluster in the
        domain of its catchment. The divided clocks' registers that capture
-       from ``clk_smp`` move up their tree, one level on ``clk_half`` and two
-       on ``clk_qtr``. Hold cells are judged at the clock tree stage against
-       the 716 of release 1.1.
+       from ``clk_smp`` move up their tree by one level, onto nets with fewer
+       than six registers, and the tree builder's leaves are bounded. Hold
+       cells are judged at the clock tree stage against the 716 of release
+       1.1.
      - the clock tree stage's insertion by domain at the crossing registers
        and the hold cells by class after routing of the release 2.0 layout
-       (``make hold-classes``), both in ``runs/speed_grade.rst``
+       (``make hold-classes``; 531 at the tree, 749 in all), both in
+       ``runs/speed_grade.rst``
    * - S4
      - The change paths of release 1.3 ran through LVT spares and wires up
        to 18 um long and kept at least +27 ps at 909 ps, which is about
@@ -426,4 +430,6 @@ named by their plusargs.
        judged at 833 ps in both modes at SS and FF on the release 2.0
        candidate before release, and the release 2.0 base has a DEF hash
        record of its own.
-     - the trial change record, ``runs/trial_change.rst``
+     - the trial change record, ``runs/trial_change.rst``, in which one of
+       eight paths fails sign-off's setup at SS by 1.3 ps, so the finding
+       stands for paths with less than about 117 ps of base slack

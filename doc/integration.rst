@@ -379,73 +379,73 @@ arrivals to 0.1 ps.
    * - ``clk_smp``
      - SS
      - 5,309
-     - 272.1
-     - 314.2
-     - 322.4
-     - 306.0
+     - 271.7
+     - 313.7
+     - 322.0
+     - 305.5
    * - ``clk_smp``
      - FF
      - 5,309
      - 163.8
-     - 190.1
-     - 197.7
-     - 186.0
+     - 189.8
+     - 197.4
+     - 185.7
    * - ``clk_half``
      - SS
      - 1,472
-     - 278.4
+     - 280.1
      - 344.6
-     - 355.0
-     - 335.5
+     - 351.3
+     - 335.7
    * - ``clk_half``
      - FF
      - 1,472
-     - 164.1
-     - 206.4
-     - 213.3
-     - 201.6
+     - 165.7
+     - 206.8
+     - 212.3
+     - 202.1
    * - ``clk_qtr``
      - SS
      - 3,240
-     - 295.4
-     - 331.8
-     - 339.7
-     - 322.6
+     - 297.0
+     - 333.8
+     - 341.9
+     - 324.6
    * - ``clk_qtr``
      - FF
      - 3,240
-     - 172.4
-     - 196.7
-     - 203.8
-     - 191.8
+     - 174.0
+     - 198.1
+     - 205.3
+     - 193.2
    * - ``hclk``
      - SS
      - 669
-     - 228.0
-     - 230.2
-     - 232.9
+     - 227.8
+     - 230.4
+     - 232.7
      - 223.0
    * - ``hclk``
      - FF
      - 669
-     - 130.7
-     - 134.3
-     - 136.2
-     - 130.8
+     - 131.1
+     - 134.4
+     - 136.5
+     - 130.9
    * - ``scan_clk`` (shift)
      - SS
      - 10,692
-     - 103.2
-     - 355.6
-     - 375.3
-     - 347.8
+     - 103.5
+     - 354.7
+     - 376.0
+     - 347.0
    * - ``scan_clk`` (shift)
      - FF
      - 10,692
-     - 59.2
-     - 208.8
-     - 220.5
-     - 204.9
+     - 59.3
+     - 208.1
+     - 220.6
+     - 204.3
 
 Every memory clock pin is driven by a clock gate of its own
 (``qrx_clock_gate``), inside ``qrx_stat_mem`` and ``qrx_kernel_mem``. The
@@ -460,7 +460,7 @@ The tree is built without the memory gates. The clock repair step of the
 flow (``flow/hooks/clock_repair.tcl``) then takes the tree nets that pass no
 more than 30 um farther from the memory's clock pin than the nearest net of
 its tree. It hooks the gate to the one that puts the memory clock about
-25 ps ahead of the earliest register that drives the memory's inputs, and
+20 ps ahead of the earliest register that drives the memory's inputs, and
 places the gate at that net's sink nearest the memory, so the gate drives
 the wire to the memory. On the release 2.0 layout the gates hang on these
 nets. Buffers are counted from the clock's root mux, and the two delay cells
@@ -477,24 +477,25 @@ at the root of the ``clk_smp`` tree are among them.
      - gate to pin (um)
    * - statistics memories, tones 0 and 1
      - clk_half
-     - one net for all four
-     - 2
-     - 7.7 to 32.8
+     - one net for tone 0, and two nets below it, one for each memory of
+       tone 1
+     - 2, and 3 for tone 1
+     - 10.6 to 33.6
    * - statistics memories, tones 2 and 3
      - clk_half
      - one net for three, the tone 2 sum memory on a net below it
      - 2, and 3 for the tone 2 sum memory
-     - 21.7 to 43.7
+     - 21.6 to 43.7
    * - kernel memory read, tones 0 and 1
      - clk_smp
      - one net for both tones
      - 5
-     - 7.0 and 11.5
+     - 6.7 and 11.2
    * - kernel memory read, tones 2 and 3
      - clk_smp
      - one net for both tones
      - 4
-     - 40.0 and 41.7
+     - 38.3 and 41.2
    * - kernel memory write, tones 0 to 3
      - clk_qtr
      - one net for all four
@@ -521,42 +522,42 @@ inputs, in ps without on-chip variation. It was printed by
      - lead, FF
    * - statistics (8)
      - clk_half
-     - 278.4 to 309.3
-     - 317.6 to 355.0
-     - 12.1 to 56.4
-     - 164.1 to 183.1
-     - 191.2 to 213.3
-     - 9.4 to 37.6
+     - 280.1 to 311.5
+     - 319.0 to 351.3
+     - 11.2 to 44.4
+     - 165.7 to 185.0
+     - 192.6 to 212.3
+     - 8.4 to 29.5
    * - kernel read (4)
      - clk_smp
-     - 272.1 to 290.8
-     - 306.1 to 322.4
-     - 28.6 to 45.1
-     - 163.8 to 171.8
-     - 180.2 to 197.7
-     - 19.5 to 27.5
+     - 271.7 to 289.6
+     - 305.8 to 322.0
+     - 28.5 to 45.0
+     - 163.8 to 171.3
+     - 180.1 to 197.4
+     - 19.0 to 27.6
    * - kernel write (4)
      - clk_qtr
-     - 295.4 to 298.6
-     - 306.7 to 339.7
-     - 14.0 to 19.9
-     - 172.4 to 175.0
-     - 183.1 to 203.8
-     - 10.6 to 16.7
+     - 297.0 to 300.7
+     - 308.9 to 341.9
+     - 13.7 to 18.1
+     - 174.0 to 176.6
+     - 184.3 to 205.3
+     - 11.1 to 15.4
 
 Every memory clock leads the earliest register that drives its inputs, by at
-least 9.4 ps at both corners. The kernel read clocks and seven of the eight
-statistics memory clocks lead by more than the aimed 25 ps at SS. The tone 2
+least 8.4 ps at both corners. The kernel read clocks and seven of the eight
+statistics memory clocks lead by more than the aimed 20 ps at SS. The tone 2
 sum memory hangs one level lower in its tree than the other statistics
-memories of tones 2 and 3 and leads by 12.1 ps at SS. The kernel write
-clocks lead by 14.0 to 19.9 ps at SS. The earliest register that drives a
-kernel write port is a solver register on ``clk_qtr`` for tones 0 to 2 and
-the integrator's read enable register on ``clk_smp`` for tone 3, because the
-enable of a held write is formed from the integrator's read (Specification
-chapter, section Clock gating and scan). In shift mode the memory clocks
-arrive at 297.4 to 334.1 ps at SS and 171.3 to 191.5 ps at FF, within the
-range of the ``scan_clk`` registers, whose earliest pin is the ``clk_half``
-divider flip-flop at the root of the tree.
+memories of tones 2 and 3 and leads by 11.2 ps at SS. The kernel write
+clocks lead by 13.7 to 18.1 ps at SS. The earliest register that drives a
+kernel write port is a solver register on ``clk_qtr`` for tones 0 and 2 and
+the integrator's read enable register on ``clk_smp`` for tones 1 and 3,
+because the enable of a held write is formed from the integrator's read
+(Specification chapter, section Clock gating and scan). In shift mode the
+memory clocks arrive at 297.6 to 334.8 ps at SS and 171.8 to 191.9 ps at FF,
+within the range of the ``scan_clk`` registers, whose earliest pin is the
+``clk_half`` divider flip-flop at the root of the tree.
 
 The project's clock check (``make checks``) holds the latest arrival, with
 the 5% late derate, to the specification's insertion delay limits, and the
@@ -564,9 +565,9 @@ spread of those arrivals over every register and memory clock pin of a domain
 to the skew limit. It also holds the skew between launch and capture at every
 register pair that crosses between the three synchronous clocks. It runs at
 each grade, with that grade's constraints and the parasitics of its sign-off
-run, and both grades give the figures below, in ps. On the release 2.0
-layout it passes at FF and fails at SS on one figure. The skew of
-``clk_half`` is 80.4 ps against the limit of 80 ps.
+run, and both grades give the figures below, in ps. It passes at both
+grades and both corners. The figure nearest its limit is the skew of
+``clk_half`` at SS, 74.8 ps against 80 ps.
 
 .. list-table::
    :header-rows: 1
@@ -579,32 +580,32 @@ layout it passes at FF and fails at SS on one figure. The skew of
      - insertion, FF
      - limits, skew and insertion
    * - ``clk_smp``
-     - 52.8
-     - 35.5
-     - 338.5
-     - 207.6
+     - 52.7
+     - 35.4
+     - 338.0
+     - 207.3
      - 80, 350
    * - ``clk_half``
-     - 80.4 (fails)
-     - 51.6
-     - 372.7
-     - 223.9
+     - 74.8
+     - 48.9
+     - 368.9
+     - 223.0
      - 80, 420
    * - ``clk_qtr``
-     - 46.5
+     - 47.1
      - 32.9
-     - 356.7
-     - 213.9
+     - 359.0
+     - 215.6
      - 80, 420
    * - ``hclk``
-     - 5.2
-     - 5.8
+     - 5.1
+     - 5.7
      -
      -
      - 80, none
    * - crossing register pairs, worst
-     - 46.5
-     - 32.5
+     - 44.9
+     - 32.8
      -
      -
      - 80
@@ -613,12 +614,11 @@ A memory clock pin is the earliest pin of ``clk_smp``, ``clk_half`` and
 ``clk_qtr`` at both corners, so the memory clocks set the skew of those
 clocks. The ``clk_half`` figure at SS runs from the tone 2 power memory clock
 to the latest statistics register of tone 1. Without derates the
-``clk_half`` registers alone spread over 37.4 ps. The latest ``clk_smp`` pin
+``clk_half`` registers alone spread over 32.3 ps. The latest ``clk_smp`` pin
 at SS, which sets that clock's insertion delay, is an integrator register of
-tone 3. The worst crossing pairs at SS run between ``clk_half`` and
-``clk_qtr`` in both directions, between the statistics unit of tone 0 and
-its solver. At FF the worst pair runs from ``clk_smp`` to ``clk_half``, from
-an integrator register of tone 0 to a statistics register of the same tone.
+tone 3. The worst crossing pair runs from ``clk_smp`` to ``clk_half`` at both
+corners, from an integrator register of tone 0 to a statistics register of
+the same tone.
 
 Resets
 ------

@@ -747,40 +747,40 @@ period.
      - FF, max
      - FF, min
    * - ``sample0``, ``sample1`` (input)
-     - 690.900
-     - 281.130
-     - 559.900
-     - 172.047
+     - 690.107
+     - 280.828
+     - 559.658
+     - 171.834
    * - ``shot_start``, ``shot_label`` (input)
-     - 740.900
-     - 281.130
-     - 609.900
-     - 172.047
+     - 740.107
+     - 280.828
+     - 609.658
+     - 171.834
    * - results (output)
-     - 124.100
-     - -281.130
-     - 255.100
-     - -172.047
+     - 124.893
+     - -280.828
+     - 255.342
+     - -171.834
    * - AHB inputs
-     - 1,492.688
-     - 203.375
-     - 1,391.434
-     - 120.222
+     - 1,492.610
+     - 203.460
+     - 1,391.428
+     - 120.312
    * - AHB outputs and ``irq``
-     - 857.312
-     - -203.375
-     - 958.566
-     - -120.222
+     - 857.390
+     - -203.460
+     - 958.572
+     - -120.312
    * - inputs in shift mode
-     - 3,374.667
-     - 321.002
-     - 3,219.771
-     - 190.073
+     - 3,372.280
+     - 320.713
+     - 3,220.013
+     - 188.557
    * - outputs in shift mode
-     - 2,625.333
-     - -321.002
-     - 2,780.229
-     - -190.073
+     - 2,627.720
+     - -320.713
+     - 2,779.987
+     - -188.557
 
 .. list-table::
    :header-rows: 1
@@ -795,48 +795,48 @@ period.
    * - functional
      - clk_smp
      - SS
-     - ``u_core/u_window_ctrl/sample_mask[1]$_DFFE_PP_``
-     - 330.900
-     - 281.130
+     - ``u_core/u_window_ctrl/sample_bin[4]$_DFFE_PP_``
+     - 330.107
+     - 280.828
    * - functional
      - clk_smp
      - FF
-     - ``u_core_link/cfg_freq[13]$_DFF_P_``
-     - 199.900
-     - 172.047
+     - ``u_core_link/cfg_freq[126]$_DFF_P_``
+     - 199.658
+     - 171.834
    * - functional
      - hclk
      - SS
-     - ``u_core_link/copy_hold[241]$_DFF_P_``
-     - 242.688
-     - 203.375
+     - ``u_core_link/copy_hold[52]$_DFF_P_``
+     - 242.610
+     - 203.460
    * - functional
      - hclk
      - FF
-     - ``u_ahb_regs/g_tone[0].phase[7]$_SDFF_PP0_``
-     - 141.434
-     - 120.222
+     - ``u_ahb_regs/g_tone[2].phase[18]$_SDFF_PP0_``
+     - 141.428
+     - 120.312
    * - shift
      - scan_clk
      - SS
-     - ``u_core/g_tone[1].u_tone/u_calib/u_stats/held_q[2]$_DFF_P_``
-     - 374.667
-     - 321.002
+     - ``u_core/g_tone[3].u_tone/u_integrator/stage[4]$_SDFF_PP0_``
+     - 372.280
+     - 320.713
    * - shift
      - scan_clk
      - FF
-     - ``u_core/g_tone[1].u_tone/u_calib/u_stats/held_q[9]$_DFF_P_``
-     - 219.771
-     - 190.073
+     - ``u_core/g_tone[2].u_tone/u_integrator/part_q1[5]$_DFF_P_``
+     - 220.013
+     - 188.557
 
 Read alone with the release 2.0 netlist, the parasitics and the libraries of
 the sign-off runs, each file gave the slack of its grade's sign-off run at
-every endpoint within 0.006 ps, and each shift file did so against both runs
-(``scripts/compare_handoff_sdc.tcl``, as ``make check-handoff-sdc`` runs
-it). The block meets every budget at both grades. The worst port slack of
-the sign-off runs is given below in ps. Only the setup slack of the
-``clk_smp`` ports depends on the grade, and it is 73.7 ps larger at 1.1 GHz,
-the period less the setup uncertainty.
+every endpoint within 0.008 ps, and each shift file did so against both runs
+(``scripts/compare_handoff_sdc.tcl``, as ``make check-handoff-sdc`` runs it).
+The block meets every budget at both grades. The worst port slack of the
+sign-off runs, taken from their endpoint tables, is given below in ps. Only
+the setup slack of the ``clk_smp`` ports depends on the grade, and it is
+73.7 ps larger at 1.1 GHz, the period less the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -850,47 +850,47 @@ the period less the setup uncertainty.
      - setup, FF, 1.1 GHz
      - hold, FF
    * - inputs on clk_smp
-     - 188.7
-     - 262.4
-     - 48.1
-     - 287.6
-     - 361.3
-     - 14.0
+     - 197.8
+     - 271.5
+     - 36.4
+     - 295.8
+     - 369.5
+     - 11.4
    * - outputs on clk_smp
-     - 165.5
-     - 239.2
-     - 102.2
-     - 256.6
-     - 330.3
-     - 49.5
+     - 164.6
+     - 238.3
+     - 94.8
+     - 257.6
+     - 331.3
+     - 46.7
    * - inputs on hclk
-     - 696.5
-     - 696.5
-     - 29.4
-     - 933.4
-     - 933.4
-     - 11.2
+     - 698.1
+     - 698.1
+     - 29.3
+     - 933.5
+     - 933.5
+     - 11.1
    * - outputs on hclk
-     - 726.1
-     - 726.1
-     - 155.1
-     - 1,023.8
-     - 1,023.8
-     - 73.0
+     - 727.1
+     - 727.1
+     - 157.3
+     - 1,026.5
+     - 1,026.5
+     - 74.4
    * - inputs on scan_clk, shift mode
-     - 6,199.5
-     - 6,199.5
-     - 23.0
-     - 6,443.0
-     - 6,443.0
-     - 7.5
+     - 6,203.9
+     - 6,203.9
+     - 22.0
+     - 6,443.1
+     - 6,443.1
+     - 8.1
    * - outputs on scan_clk, shift mode
-     - 6,109.1
-     - 6,109.1
-     - 94.4
-     - 6,406.2
-     - 6,406.2
-     - 42.5
+     - 6,107.3
+     - 6,107.3
+     - 85.9
+     - 6,408.9
+     - 6,408.9
+     - 42.3
 
 Scan
 ----
@@ -910,9 +910,10 @@ The table was printed by ``scripts/scan_chain_table.tcl``, which traces each
 chain in the release 2.0 layout and names the functional clock of its
 flip-flops. Its lengths and inversions agree with ``scripts/scan_chains.py``
 on the release 2.0 netlist. The scan shift simulation of the same netlist
-(``make check-scan``) checked 256 to 344 bits at the ``scan_out`` of every
-chain with none wrong. It holds ``rst_n`` and ``hresetn`` high and the
-functional clocks stopped, and no other condition was simulated.
+(``make check-scan``, in the ``make checks`` of the recorded run) checked 256
+to 344 bits at the ``scan_out`` of every chain with none wrong. It holds
+``rst_n`` and ``hresetn`` high and the functional clocks stopped, and no other
+condition was simulated.
 
 Every chain also holds the spare flip-flops of the clusters of its domain,
 200 in all, as in every release from 1.2 on. The 24 flip-flops of
@@ -1038,7 +1039,7 @@ test access.
 Power
 -----
 
-The block draws 44.66 mW at 1.2 GHz and 42.93 mW at 1.1 GHz on the
+The block draws 44.62 mW at 1.2 GHz and 42.89 mW at 1.1 GHz on the
 testbench's workload run, which calibrates every tone and then runs
 back-to-back live shots, so a window is open nearly all the time. The figures
 are those of sign-off's ``power`` check in functional mode at TT, with
@@ -1065,20 +1066,20 @@ split by group from the runs' ``power/instances.tsv`` by
      - 3.54
      - their dynamic part (2.18 and 2.00 mW)
    * - registers
-     - 7.63
-     - 7.00
+     - 7.61
+     - 6.98
      - yes
    * - combinational logic
      - 7.30
-     - 6.70
+     - 6.69
      - yes
    * - clock network
-     - 4.01
-     - 3.69
+     - 3.99
+     - 3.67
      - yes
    * - total
-     - 44.66
-     - 42.93
+     - 44.62
+     - 42.89
      -
    * - of which leakage
      - 1.59
@@ -1089,8 +1090,8 @@ The stated power of the memories is the specification's 1.5 mW for each
 statistics memory and 2.5 mW for each kernel memory, 22.0 mW for the twelve
 macros, which sign-off adds to every instance whatever its activity and
 whatever the clock. With what their typical-only views give, the memories
-take 25.73 mW (57.6%) at 1.2 GHz and 25.54 mW (59.5%) at 1.1 GHz. The rest
-of the block draws 18.93 mW and 17.39 mW, which is nearly in the ratio of the
+take 25.73 mW (57.7%) at 1.2 GHz and 25.54 mW (59.6%) at 1.1 GHz. The rest
+of the block draws 18.90 mW and 17.35 mW, which is nearly in the ratio of the
 clocks. The memories are clocked only in their access cycles, through their
 own clock gates (section Clock arrival). In the workload the statistics
 memories are clocked in 10.3% of the ``clk_half`` cycles, the kernel read
@@ -1258,16 +1259,17 @@ down to the landing points on the straps.
      - 1.0%
      - 2.0% (14.0 mV at 0.7 V)
    * - ``VSS``
-     - 1.01% (7.07 mV)
-     - 0.93% (6.49 mV)
-     - 1.1%
-     - 1.9% (13.3 mV at 0.7 V)
+     - 1.00% (6.99 mV)
+     - 0.92% (6.45 mV)
+     - 1.0%
+     - 2.0% (14.0 mV at 0.7 V)
 
 The worst ``VDD`` point is at the kernel memory of tone 2 (x 181.9 um,
-y 116.3 um), in the north-east, at both grades. The worst ``VSS`` point is
-at the first buffer of the ``clk_smp`` trunk from the west pin (x 8.7 um,
-y 54.0 um), just east of the first reserved column and west of the first
-``VSS`` strap. Note that the block's own sign-off holds its drop to the
+y 116.3 um), in the north-east, at both grades. The worst ``VSS`` point at
+1.2 GHz is at a ``clk_smp`` tree buffer near the west edge (x 9.7 um,
+y 52.9 um), just east of the first reserved column and west of the first
+``VSS`` strap. At 1.1 GHz it is at the kernel memory of tone 3 (x 204.3 um,
+y 115.9 um). Note that the block's own sign-off holds its drop to the
 whole 3%, so the share above is the figure of this layout and is not
 enforced by the block's checks. The drops rest on the estimated power and
 are estimates for that reason.

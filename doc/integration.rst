@@ -11,23 +11,25 @@ SoC's own wires.
 
 Release 2.0 is one layout that is signed off at two speed grades, 1.2 GHz and
 1.1 GHz (section Clocks), so one GDS serves an SoC at either converter rate.
-The figures in this chapter come from that layout, whose final DEF has the
-sha256 that ``tools/base_layout.txt`` records (``e033eab3...``, built on 8
-threads), and from its two sign-off runs: ``signoff/qrx_1200.toml`` at
+The figures in this chapter come from the recorded clean-clone run of that
+layout. ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of e4f81f9
+rebuilt the layout on 8 threads, with the final DEF whose sha256 is the one
+that ``tools/base_layout.txt`` records (``23416995...``). Both of its sign-off
+runs ended in SIGNOFF PASS with 28 checks passed, ``signoff/qrx_1200.toml`` at
 1.2 GHz into ``build/signoff/qrx_1200`` and ``signoff/qrx.toml`` at 1.1 GHz
-into ``build/signoff/qrx``. A figure that depends on the period is given at
-both grades. Neither run ended in SIGNOFF PASS. The 1.2 GHz run failed on
-``record`` alone, because ``runs/signoff.csv`` had no row for its
-configuration yet. The 1.1 GHz run failed on ``record``, whose row held the
-figures of release 1.2, and on the rules item of ``routing``, whose router
-process was killed for lack of memory while the two runs shared the machine.
-The routing rules do not depend on the grade, and the 1.2 GHz run found no
-violation of them on the same DEF. Every other check of both runs passed.
-The project's clock check and scan shift simulation were run on the same
-layout, the clock check at each grade with the parasitics of that grade's
-run. The scan shift simulation passes, and the clock check fails at SS on
-one figure (section Clock arrival). The tables were printed by the scripts
-named with them and pasted here.
+into ``build/signoff/qrx``, and ``make checks`` passed after them at both
+grades. The figures of the two runs stand in ``runs/signoff.csv`` since
+a2f7682. ``make handoff`` then wrote and checked the hand-off views in the
+same clone. A figure that depends on the period is given at both grades.
+
+The tables were printed again on that layout by the scripts named with them
+and pasted here. The scripts that ``make checks`` and ``make handoff`` do not
+run were run on copies of the clone's layout, parasitics and sign-off
+outputs. The periods, uncertainties, resets and port budgets come from the
+constraints and the Interface chapter and depend on no layout, and the
+release 1.3 column of section Release 2.0 is taken from the integration notes
+of release 1.3. The top-level routing trial named with the hand-off LEF was
+made with the release 1.1 view. None of these was printed again.
 
 Pins
 ----
@@ -1277,11 +1279,11 @@ are estimates for that reason.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the layout in ``build/handoff/``.
-The views of release 2.0 and the checks below come from a ``make handoff``
-run on the release 2.0 layout with the parasitics and reports of its two
-sign-off runs, in a build folder of its own. One set of views serves both
-grades, except the functional constraints, which are given for each.
+``make handoff`` collects the views of the layout in ``build/handoff/``. The
+views of release 2.0 and the checks below come from ``make handoff`` in the
+clone of the recorded run, with the parasitics and reports of its two sign-off
+runs. One set of views serves both grades, except the functional constraints,
+which are given for each.
 
 .. list-table::
    :header-rows: 1
@@ -1296,27 +1298,28 @@ grades, except the functional constraints, which are given for each.
        layout for the SRAM macros, so their cells in it are empty
    * - LEF
      - ``qrx.lef``
-     - outline, signal pins as in section Pins, supply pins on the M7
-       straps, and obstructions on M1 to M7 over the whole block except the
-       reserved M7 columns and a gap of 0.072 um around every pin shape on
-       M4, M5 and M7. A router spaces its wires from an obstruction as from
-       metal of the obstruction's width, so the gap is the spacing that the
-       layer's table gives next to metal at least 0.025 um wide on M4 and
-       M5 and 0.033 um wide on M7. That is 0.072 um on all three layers, and
-       not the 0.024 um of two minimum-width M4 or M5 wires. No SoC wire
-       fits in the gap, so a top-level router reaches every pin without
-       meeting an obstruction. In the GDS of release 2.0, read in KLayout,
-       M4 or M5 metal of another net lies exactly 0.072 um from 5 of the
-       257 signal pins and closer at one. An M5 jog of the
-       ``ahb_hwdata[17]`` net, from 0.036 to 0.348 um inside the north die
-       edge, lies 0.024 um west of the ``ahb_hwdata[25]`` pin, where the
-       LEF shows the gap open. That is the layer's minimum spacing, so a
-       top-level wire or via that lands on that pin must not reach west of
-       the pin shape. OpenROAD's router reached all 257 signal pins of a
-       scratch top level with the release 1.1 view and no violation, but it
-       did the same with the pins covered, so that run does not test the gap
-       (run record M7 supply straps on the track grid). No SoC run has been
-       made with this view
+     - outline, signal pins as in section Pins, supply pins on the M7 straps,
+       and obstructions on M1 to M7 over the whole block except the reserved
+       M7 columns and a gap of 0.072 um around every pin shape on M4, M5 and
+       M7. A router spaces its wires from an obstruction as from metal of the
+       obstruction's width, so the gap is the spacing that the layer's table
+       gives next to metal at least 0.025 um wide on M4 and M5 and 0.033 um
+       wide on M7. That is 0.072 um on all three layers, and not the 0.024 um
+       of two minimum-width M4 or M5 wires. No SoC wire fits in the gap, so a
+       top-level router reaches every pin without meeting an obstruction. In
+       the GDS of release 2.0, read in KLayout, M4 or M5 metal of another net
+       lies exactly 0.072 um from 7 of the 257 signal pins and closer at
+       three. At these three, short M5 wires within 0.3 um of the north die
+       edge lie 0.024 um from the pin, where the LEF shows the gap open:
+       ``ahb_hwdata[6]`` west of the ``ahb_hwdata[25]`` pin, ``ahb_hrdata[4]``
+       east of the ``ahb_hrdata[9]`` pin and ``ahb_hrdata[21]`` west of the
+       ``ahb_hwdata[28]`` pin. That is the layer's minimum spacing, so a
+       top-level wire or via that lands on one of these pins must not reach
+       beyond the pin shape on that side. OpenROAD's router reached all 257
+       signal pins of a scratch top level with the release 1.1 view and no
+       violation, but it did the same with the pins covered, so that run does
+       not test the gap (run record M7 supply straps on the track grid). No
+       SoC run has been made with this view
    * - netlist
      - ``qrx.v``
      - the final Verilog netlist with the scan chains stitched, which both
@@ -1371,7 +1374,7 @@ its earliest clock-to-output, which only those views give.
 of the hand-off netlist and fails where an arc is more than 1 ps optimistic
 or missing (run record Hand-off views against flat timing). It times the
 functional ports with the 1.2 GHz constraints, and it passed on the release
-2.0 layout, with every arc between 2.07 ps and 22.97 ps on the pessimistic
+2.0 layout, with every arc between 2.68 ps and 23.28 ps on the pessimistic
 side. The same comparison of the functional views with flat timing under the
 1.1 GHz hand-off constraints (``scripts/port_timing.tcl`` and
 ``scripts/compare_views.tcl``, run as ``make check-views`` runs them) gave
@@ -1380,7 +1383,7 @@ its clock's edge at the port, so an arc does not depend on the period, and
 an SoC at 1.1 GHz reads the same functional views with the 1.1 GHz
 constraints of its top level. The table gives the least and the largest
 margin of each kind of arc, in ps. The least margin is on the input hold of
-``ahb_hwdata[12]`` in functional mode at SS. The largest margins are on AHB
+``ahb_haddr[6]`` in functional mode at FF. The largest margins are on AHB
 ports. ``ahb_htrans[0]`` reaches no register, so neither flat timing nor the
 views time it. The 32 arcs of the functional views on ``scan_out`` have no
 flat path, because the functional constraints make them false paths, and the
@@ -1400,45 +1403,44 @@ comparison accepts them as such.
    * - functional
      - SS
      - 78, 139
-     - 3.12 to 22.55
-     - 2.07 to 22.06
-     - 3.37 to 8.74
-     - 3.12 to 19.17
+     - 3.08 to 21.81
+     - 2.76 to 22.36
+     - 3.54 to 9.06
+     - 3.05 to 18.92
    * - functional
      - FF
      - 78, 139
-     - 3.49 to 14.68
-     - 2.22 to 12.43
-     - 3.97 to 6.48
-     - 3.47 to 12.19
+     - 3.47 to 14.19
+     - 2.68 to 12.47
+     - 4.09 to 6.59
+     - 3.47 to 12.23
    * - shift
      - SS
      - 94, 155
-     - 3.05 to 21.89
-     - 2.98 to 22.97
-     - 3.83 to 10.27
-     - 3.00 to 18.50
+     - 3.03 to 21.14
+     - 2.96 to 23.28
+     - 3.63 to 10.61
+     - 3.00 to 18.63
    * - shift
      - FF
      - 94, 155
-     - 2.97 to 13.80
-     - 3.35 to 13.55
-     - 4.81 to 7.93
-     - 2.96 to 11.46
+     - 2.94 to 13.30
+     - 3.83 to 13.62
+     - 4.82 to 8.07
+     - 2.96 to 11.47
 
 The hand-off LEF is checked as it is written, and fails on any pin shape
 that has an obstruction of its layer on it or within its gap. The LEF of
-release 2.0, written again from its layout by ``scripts/handoff_lef.tcl`` in
-the ``make handoff`` run, is the same file as the one that the flow wrote,
-and its check passed. All 18 reserved columns are open on M7, and none of
-the 257 signal and 34 supply pin shapes has an obstruction on it or within
-its gap::
+release 2.0 was written from its layout by ``scripts/handoff_lef.tcl`` in the
+recorded run, and ``make handoff`` copies it. Its check passed. All 18
+reserved columns are open on M7, and none of the 257 signal and 34 supply
+pin shapes has an obstruction on it or within its gap::
 
    18 of 18 M7 columns open
    257 signal and 34 supply pin shapes, 0 covered by an obstruction on their layer, 0 with an obstruction inside the spacing gap
 
-The check reads the LEF alone, so it does not see the jog beside
-``ahb_hwdata[25]`` described with the LEF above.
+The check reads the LEF alone, so it does not see the three wires beside
+north pins that are described with the LEF above.
 
 Release 2.0
 -----------
@@ -1459,9 +1461,10 @@ supply straps are those of release 1.2, and the twelve memories stand at the
 positions and orientations of release 1.2, as a comparison of the final DEFs
 showed. ``make check-footprint`` compares the hand-off LEF with the record of
 the release 1.2 LEF (size, every pin with its layer and shapes, the open M7
-columns and the layers that carry obstructions) and passes::
+columns and the layers that carry obstructions). Run with ``FOOTPRINT_LEF``
+naming a copy of the LEF that the recorded run wrote, it passes::
 
-   PASS: build/flow/handoff/qrx.lef has the footprint of tests/cases/footprint/release_1.2.json: 221.184 x 136.080 um, 259 pins with 291 shapes, 18 open M7 columns, 13 obstruction layers
+   PASS: build/layout/qrx.lef has the footprint of tests/cases/footprint/release_1.2.json: 221.184 x 136.080 um, 259 pins with 291 shapes, 18 open M7 columns, 13 obstruction layers
 
 The LEF is the same file as that of releases 1.2 and 1.3, with the sha256
 that the record holds (``9d9401a9...``). The SoC therefore places release
@@ -1489,27 +1492,27 @@ integration notes.
      - Hand-off views
    * - mean clock arrival at SS, ``clk_smp``, ``hclk`` and ``scan_clk``
      - 299.6, 227.0 and 343.5 ps
-     - 306.0, 223.0 and 347.8 ps
+     - 305.5, 223.0 and 347.0 ps
      - Clock arrival
    * - mean clock arrival at FF, the same clocks
      - 181.4, 133.8 and 201.3 ps
-     - 186.0, 130.8 and 204.9 ps
+     - 185.7, 130.9 and 204.3 ps
      - Clock arrival
    * - worst setup slack at SS, inputs and outputs on ``clk_smp``
      - 252.6 and 227.4 ps
-     - 188.7 and 165.5 ps at 1.2 GHz, 262.4 and 239.2 ps at 1.1 GHz
+     - 197.8 and 164.6 ps at 1.2 GHz, 271.5 and 238.3 ps at 1.1 GHz
      - Port budgets
    * - worst setup slack at SS, outputs on ``hclk``
      - 524.7 ps
-     - 726.1 ps
+     - 727.1 ps
      - Port budgets
    * - power at the workload, TT (estimate)
      - 42.73 mW at 1.1 GHz
-     - 44.66 mW at 1.2 GHz, 42.93 mW at 1.1 GHz
+     - 44.62 mW at 1.2 GHz, 42.89 mW at 1.1 GHz
      - Power
    * - block share of the IR drop, ``VDD`` and ``VSS``
      - 1.0% and 1.0%
-     - 1.0% and 1.1%
+     - 1.0% and 1.0%
      - IR drop
    * - flip-flops in the scan chains
      - 10,641
@@ -1521,7 +1524,7 @@ at 1.2 GHz the SoC's own paths to and from the block keep the times they
 had, and the block keeps less of the period. The block meets every budget
 at both grades with the slack given in section Port budgets. The mean
 arrivals, against which the SoC balances its clock tree, moved by at most
-6.4 ps.
+5.9 ps.
 
 ``TONE_MASK`` is part of the base design. Its 24 flip-flops are registers in
 the scan chains like the others, and the readback of ``CTRL[19:16]`` runs
@@ -1529,8 +1532,8 @@ through the read multiplexer that synthesis built, with no spare cell in the
 fan-in of any ``ahb_hrdata`` bit (a trace of the release 2.0 netlist). In
 release 1.3 the change had taken these four bits through spare cells, up to
 209.5 ps later at SS than in release 1.2. In release 2.0 the latest
-clock-to-output of ``ahb_hrdata[19:16]`` at SS lies between 772.6 and
-825.9 ps after the ``hclk`` edge at the port, within the 772.6 to 841.6 ps
+clock-to-output of ``ahb_hrdata[19:16]`` at SS lies between 771.2 and
+821.3 ps after the ``hclk`` edge at the port, within the 771.2 to 840.5 ps
 of all 32 read data bits (flat timing of the ``make handoff`` view
 comparison). Software sees the field as in release 1.3. It resets to 0, an
 ``hresetn`` clears it, and a tone whose bit is 0 gives results.

@@ -11,23 +11,25 @@ SoC's own wires.
 
 Release 2.0 is one layout that is signed off at two speed grades, 1.2 GHz and
 1.1 GHz (section Clocks), so one GDS serves an SoC at either converter rate.
-The figures in this chapter come from that layout, whose final DEF has the
-sha256 that ``tools/base_layout.txt`` records (``e033eab3...``, built on 8
-threads), and from its two sign-off runs: ``signoff/qrx_1200.toml`` at
+The figures in this chapter come from the recorded clean-clone run of that
+layout. ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of e4f81f9
+rebuilt the layout on 8 threads, with the final DEF whose sha256 is the one
+that ``tools/base_layout.txt`` records (``23416995...``). Both of its sign-off
+runs ended in SIGNOFF PASS with 28 checks passed, ``signoff/qrx_1200.toml`` at
 1.2 GHz into ``build/signoff/qrx_1200`` and ``signoff/qrx.toml`` at 1.1 GHz
-into ``build/signoff/qrx``. A figure that depends on the period is given at
-both grades. Neither run ended in SIGNOFF PASS. The 1.2 GHz run failed on
-``record`` alone, because ``runs/signoff.csv`` had no row for its
-configuration yet. The 1.1 GHz run failed on ``record``, whose row held the
-figures of release 1.2, and on the rules item of ``routing``, whose router
-process was killed for lack of memory while the two runs shared the machine.
-The routing rules do not depend on the grade, and the 1.2 GHz run found no
-violation of them on the same DEF. Every other check of both runs passed.
-The project's clock check and scan shift simulation were run on the same
-layout, the clock check at each grade with the parasitics of that grade's
-run. The scan shift simulation passes, and the clock check fails at SS on
-one figure (section Clock arrival). The tables were printed by the scripts
-named with them and pasted here.
+into ``build/signoff/qrx``, and ``make checks`` passed after them at both
+grades. The figures of the two runs stand in ``runs/signoff.csv`` since
+a2f7682. ``make handoff`` then wrote and checked the hand-off views in the
+same clone. A figure that depends on the period is given at both grades.
+
+The tables were printed again on that layout by the scripts named with them
+and pasted here. The scripts that ``make checks`` and ``make handoff`` do not
+run were run on copies of the clone's layout, parasitics and sign-off
+outputs. The periods, uncertainties, resets and port budgets come from the
+constraints and the Interface chapter and depend on no layout, and the
+release 1.3 column of section Release 2.0 is taken from the integration notes
+of release 1.3. The top-level routing trial named with the hand-off LEF was
+made with the release 1.1 view. None of these was printed again.
 
 Pins
 ----
@@ -379,73 +381,73 @@ arrivals to 0.1 ps.
    * - ``clk_smp``
      - SS
      - 5,309
-     - 272.1
-     - 314.2
-     - 322.4
-     - 306.0
+     - 271.7
+     - 313.7
+     - 322.0
+     - 305.5
    * - ``clk_smp``
      - FF
      - 5,309
      - 163.8
-     - 190.1
-     - 197.7
-     - 186.0
+     - 189.8
+     - 197.4
+     - 185.7
    * - ``clk_half``
      - SS
      - 1,472
-     - 278.4
+     - 280.1
      - 344.6
-     - 355.0
-     - 335.5
+     - 351.3
+     - 335.7
    * - ``clk_half``
      - FF
      - 1,472
-     - 164.1
-     - 206.4
-     - 213.3
-     - 201.6
+     - 165.7
+     - 206.8
+     - 212.3
+     - 202.1
    * - ``clk_qtr``
      - SS
      - 3,240
-     - 295.4
-     - 331.8
-     - 339.7
-     - 322.6
+     - 297.0
+     - 333.8
+     - 341.9
+     - 324.6
    * - ``clk_qtr``
      - FF
      - 3,240
-     - 172.4
-     - 196.7
-     - 203.8
-     - 191.8
+     - 174.0
+     - 198.1
+     - 205.3
+     - 193.2
    * - ``hclk``
      - SS
      - 669
-     - 228.0
-     - 230.2
-     - 232.9
+     - 227.8
+     - 230.4
+     - 232.7
      - 223.0
    * - ``hclk``
      - FF
      - 669
-     - 130.7
-     - 134.3
-     - 136.2
-     - 130.8
+     - 131.1
+     - 134.4
+     - 136.5
+     - 130.9
    * - ``scan_clk`` (shift)
      - SS
      - 10,692
-     - 103.2
-     - 355.6
-     - 375.3
-     - 347.8
+     - 103.5
+     - 354.7
+     - 376.0
+     - 347.0
    * - ``scan_clk`` (shift)
      - FF
      - 10,692
-     - 59.2
-     - 208.8
-     - 220.5
-     - 204.9
+     - 59.3
+     - 208.1
+     - 220.6
+     - 204.3
 
 Every memory clock pin is driven by a clock gate of its own
 (``qrx_clock_gate``), inside ``qrx_stat_mem`` and ``qrx_kernel_mem``. The
@@ -460,7 +462,7 @@ The tree is built without the memory gates. The clock repair step of the
 flow (``flow/hooks/clock_repair.tcl``) then takes the tree nets that pass no
 more than 30 um farther from the memory's clock pin than the nearest net of
 its tree. It hooks the gate to the one that puts the memory clock about
-25 ps ahead of the earliest register that drives the memory's inputs, and
+20 ps ahead of the earliest register that drives the memory's inputs, and
 places the gate at that net's sink nearest the memory, so the gate drives
 the wire to the memory. On the release 2.0 layout the gates hang on these
 nets. Buffers are counted from the clock's root mux, and the two delay cells
@@ -477,24 +479,25 @@ at the root of the ``clk_smp`` tree are among them.
      - gate to pin (um)
    * - statistics memories, tones 0 and 1
      - clk_half
-     - one net for all four
-     - 2
-     - 7.7 to 32.8
+     - one net for tone 0, and two nets below it, one for each memory of
+       tone 1
+     - 2, and 3 for tone 1
+     - 10.6 to 33.6
    * - statistics memories, tones 2 and 3
      - clk_half
      - one net for three, the tone 2 sum memory on a net below it
      - 2, and 3 for the tone 2 sum memory
-     - 21.7 to 43.7
+     - 21.6 to 43.7
    * - kernel memory read, tones 0 and 1
      - clk_smp
      - one net for both tones
      - 5
-     - 7.0 and 11.5
+     - 6.7 and 11.2
    * - kernel memory read, tones 2 and 3
      - clk_smp
      - one net for both tones
      - 4
-     - 40.0 and 41.7
+     - 38.3 and 41.2
    * - kernel memory write, tones 0 to 3
      - clk_qtr
      - one net for all four
@@ -521,42 +524,42 @@ inputs, in ps without on-chip variation. It was printed by
      - lead, FF
    * - statistics (8)
      - clk_half
-     - 278.4 to 309.3
-     - 317.6 to 355.0
-     - 12.1 to 56.4
-     - 164.1 to 183.1
-     - 191.2 to 213.3
-     - 9.4 to 37.6
+     - 280.1 to 311.5
+     - 319.0 to 351.3
+     - 11.2 to 44.4
+     - 165.7 to 185.0
+     - 192.6 to 212.3
+     - 8.4 to 29.5
    * - kernel read (4)
      - clk_smp
-     - 272.1 to 290.8
-     - 306.1 to 322.4
-     - 28.6 to 45.1
-     - 163.8 to 171.8
-     - 180.2 to 197.7
-     - 19.5 to 27.5
+     - 271.7 to 289.6
+     - 305.8 to 322.0
+     - 28.5 to 45.0
+     - 163.8 to 171.3
+     - 180.1 to 197.4
+     - 19.0 to 27.6
    * - kernel write (4)
      - clk_qtr
-     - 295.4 to 298.6
-     - 306.7 to 339.7
-     - 14.0 to 19.9
-     - 172.4 to 175.0
-     - 183.1 to 203.8
-     - 10.6 to 16.7
+     - 297.0 to 300.7
+     - 308.9 to 341.9
+     - 13.7 to 18.1
+     - 174.0 to 176.6
+     - 184.3 to 205.3
+     - 11.1 to 15.4
 
 Every memory clock leads the earliest register that drives its inputs, by at
-least 9.4 ps at both corners. The kernel read clocks and seven of the eight
-statistics memory clocks lead by more than the aimed 25 ps at SS. The tone 2
+least 8.4 ps at both corners. The kernel read clocks and seven of the eight
+statistics memory clocks lead by more than the aimed 20 ps at SS. The tone 2
 sum memory hangs one level lower in its tree than the other statistics
-memories of tones 2 and 3 and leads by 12.1 ps at SS. The kernel write
-clocks lead by 14.0 to 19.9 ps at SS. The earliest register that drives a
-kernel write port is a solver register on ``clk_qtr`` for tones 0 to 2 and
-the integrator's read enable register on ``clk_smp`` for tone 3, because the
-enable of a held write is formed from the integrator's read (Specification
-chapter, section Clock gating and scan). In shift mode the memory clocks
-arrive at 297.4 to 334.1 ps at SS and 171.3 to 191.5 ps at FF, within the
-range of the ``scan_clk`` registers, whose earliest pin is the ``clk_half``
-divider flip-flop at the root of the tree.
+memories of tones 2 and 3 and leads by 11.2 ps at SS. The kernel write
+clocks lead by 13.7 to 18.1 ps at SS. The earliest register that drives a
+kernel write port is a solver register on ``clk_qtr`` for tones 0 and 2 and
+the integrator's read enable register on ``clk_smp`` for tones 1 and 3,
+because the enable of a held write is formed from the integrator's read
+(Specification chapter, section Clock gating and scan). In shift mode the
+memory clocks arrive at 297.6 to 334.8 ps at SS and 171.8 to 191.9 ps at FF,
+within the range of the ``scan_clk`` registers, whose earliest pin is the
+``clk_half`` divider flip-flop at the root of the tree.
 
 The project's clock check (``make checks``) holds the latest arrival, with
 the 5% late derate, to the specification's insertion delay limits, and the
@@ -564,9 +567,9 @@ spread of those arrivals over every register and memory clock pin of a domain
 to the skew limit. It also holds the skew between launch and capture at every
 register pair that crosses between the three synchronous clocks. It runs at
 each grade, with that grade's constraints and the parasitics of its sign-off
-run, and both grades give the figures below, in ps. On the release 2.0
-layout it passes at FF and fails at SS on one figure. The skew of
-``clk_half`` is 80.4 ps against the limit of 80 ps.
+run, and both grades give the figures below, in ps. It passes at both
+grades and both corners. The figure nearest its limit is the skew of
+``clk_half`` at SS, 74.8 ps against 80 ps.
 
 .. list-table::
    :header-rows: 1
@@ -579,32 +582,32 @@ layout it passes at FF and fails at SS on one figure. The skew of
      - insertion, FF
      - limits, skew and insertion
    * - ``clk_smp``
-     - 52.8
-     - 35.5
-     - 338.5
-     - 207.6
+     - 52.7
+     - 35.4
+     - 338.0
+     - 207.3
      - 80, 350
    * - ``clk_half``
-     - 80.4 (fails)
-     - 51.6
-     - 372.7
-     - 223.9
+     - 74.8
+     - 48.9
+     - 368.9
+     - 223.0
      - 80, 420
    * - ``clk_qtr``
-     - 46.5
+     - 47.1
      - 32.9
-     - 356.7
-     - 213.9
+     - 359.0
+     - 215.6
      - 80, 420
    * - ``hclk``
-     - 5.2
-     - 5.8
+     - 5.1
+     - 5.7
      -
      -
      - 80, none
    * - crossing register pairs, worst
-     - 46.5
-     - 32.5
+     - 44.9
+     - 32.8
      -
      -
      - 80
@@ -613,12 +616,11 @@ A memory clock pin is the earliest pin of ``clk_smp``, ``clk_half`` and
 ``clk_qtr`` at both corners, so the memory clocks set the skew of those
 clocks. The ``clk_half`` figure at SS runs from the tone 2 power memory clock
 to the latest statistics register of tone 1. Without derates the
-``clk_half`` registers alone spread over 37.4 ps. The latest ``clk_smp`` pin
+``clk_half`` registers alone spread over 32.3 ps. The latest ``clk_smp`` pin
 at SS, which sets that clock's insertion delay, is an integrator register of
-tone 3. The worst crossing pairs at SS run between ``clk_half`` and
-``clk_qtr`` in both directions, between the statistics unit of tone 0 and
-its solver. At FF the worst pair runs from ``clk_smp`` to ``clk_half``, from
-an integrator register of tone 0 to a statistics register of the same tone.
+tone 3. The worst crossing pair runs from ``clk_smp`` to ``clk_half`` at both
+corners, from an integrator register of tone 0 to a statistics register of
+the same tone.
 
 Resets
 ------
@@ -747,40 +749,40 @@ period.
      - FF, max
      - FF, min
    * - ``sample0``, ``sample1`` (input)
-     - 690.900
-     - 281.130
-     - 559.900
-     - 172.047
+     - 690.107
+     - 280.828
+     - 559.658
+     - 171.834
    * - ``shot_start``, ``shot_label`` (input)
-     - 740.900
-     - 281.130
-     - 609.900
-     - 172.047
+     - 740.107
+     - 280.828
+     - 609.658
+     - 171.834
    * - results (output)
-     - 124.100
-     - -281.130
-     - 255.100
-     - -172.047
+     - 124.893
+     - -280.828
+     - 255.342
+     - -171.834
    * - AHB inputs
-     - 1,492.688
-     - 203.375
-     - 1,391.434
-     - 120.222
+     - 1,492.610
+     - 203.460
+     - 1,391.428
+     - 120.312
    * - AHB outputs and ``irq``
-     - 857.312
-     - -203.375
-     - 958.566
-     - -120.222
+     - 857.390
+     - -203.460
+     - 958.572
+     - -120.312
    * - inputs in shift mode
-     - 3,374.667
-     - 321.002
-     - 3,219.771
-     - 190.073
+     - 3,372.280
+     - 320.713
+     - 3,220.013
+     - 188.557
    * - outputs in shift mode
-     - 2,625.333
-     - -321.002
-     - 2,780.229
-     - -190.073
+     - 2,627.720
+     - -320.713
+     - 2,779.987
+     - -188.557
 
 .. list-table::
    :header-rows: 1
@@ -795,48 +797,48 @@ period.
    * - functional
      - clk_smp
      - SS
-     - ``u_core/u_window_ctrl/sample_mask[1]$_DFFE_PP_``
-     - 330.900
-     - 281.130
+     - ``u_core/u_window_ctrl/sample_bin[4]$_DFFE_PP_``
+     - 330.107
+     - 280.828
    * - functional
      - clk_smp
      - FF
-     - ``u_core_link/cfg_freq[13]$_DFF_P_``
-     - 199.900
-     - 172.047
+     - ``u_core_link/cfg_freq[126]$_DFF_P_``
+     - 199.658
+     - 171.834
    * - functional
      - hclk
      - SS
-     - ``u_core_link/copy_hold[241]$_DFF_P_``
-     - 242.688
-     - 203.375
+     - ``u_core_link/copy_hold[52]$_DFF_P_``
+     - 242.610
+     - 203.460
    * - functional
      - hclk
      - FF
-     - ``u_ahb_regs/g_tone[0].phase[7]$_SDFF_PP0_``
-     - 141.434
-     - 120.222
+     - ``u_ahb_regs/g_tone[2].phase[18]$_SDFF_PP0_``
+     - 141.428
+     - 120.312
    * - shift
      - scan_clk
      - SS
-     - ``u_core/g_tone[1].u_tone/u_calib/u_stats/held_q[2]$_DFF_P_``
-     - 374.667
-     - 321.002
+     - ``u_core/g_tone[3].u_tone/u_integrator/stage[4]$_SDFF_PP0_``
+     - 372.280
+     - 320.713
    * - shift
      - scan_clk
      - FF
-     - ``u_core/g_tone[1].u_tone/u_calib/u_stats/held_q[9]$_DFF_P_``
-     - 219.771
-     - 190.073
+     - ``u_core/g_tone[2].u_tone/u_integrator/part_q1[5]$_DFF_P_``
+     - 220.013
+     - 188.557
 
 Read alone with the release 2.0 netlist, the parasitics and the libraries of
 the sign-off runs, each file gave the slack of its grade's sign-off run at
-every endpoint within 0.006 ps, and each shift file did so against both runs
-(``scripts/compare_handoff_sdc.tcl``, as ``make check-handoff-sdc`` runs
-it). The block meets every budget at both grades. The worst port slack of
-the sign-off runs is given below in ps. Only the setup slack of the
-``clk_smp`` ports depends on the grade, and it is 73.7 ps larger at 1.1 GHz,
-the period less the setup uncertainty.
+every endpoint within 0.008 ps, and each shift file did so against both runs
+(``scripts/compare_handoff_sdc.tcl``, as ``make check-handoff-sdc`` runs it).
+The block meets every budget at both grades. The worst port slack of the
+sign-off runs, taken from their endpoint tables, is given below in ps. Only
+the setup slack of the ``clk_smp`` ports depends on the grade, and it is
+73.7 ps larger at 1.1 GHz, the period less the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -850,47 +852,47 @@ the period less the setup uncertainty.
      - setup, FF, 1.1 GHz
      - hold, FF
    * - inputs on clk_smp
-     - 188.7
-     - 262.4
-     - 48.1
-     - 287.6
-     - 361.3
-     - 14.0
+     - 197.8
+     - 271.5
+     - 36.4
+     - 295.8
+     - 369.5
+     - 11.4
    * - outputs on clk_smp
-     - 165.5
-     - 239.2
-     - 102.2
-     - 256.6
-     - 330.3
-     - 49.5
+     - 164.6
+     - 238.3
+     - 94.8
+     - 257.6
+     - 331.3
+     - 46.7
    * - inputs on hclk
-     - 696.5
-     - 696.5
-     - 29.4
-     - 933.4
-     - 933.4
-     - 11.2
+     - 698.1
+     - 698.1
+     - 29.3
+     - 933.5
+     - 933.5
+     - 11.1
    * - outputs on hclk
-     - 726.1
-     - 726.1
-     - 155.1
-     - 1,023.8
-     - 1,023.8
-     - 73.0
+     - 727.1
+     - 727.1
+     - 157.3
+     - 1,026.5
+     - 1,026.5
+     - 74.4
    * - inputs on scan_clk, shift mode
-     - 6,199.5
-     - 6,199.5
-     - 23.0
-     - 6,443.0
-     - 6,443.0
-     - 7.5
+     - 6,203.9
+     - 6,203.9
+     - 22.0
+     - 6,443.1
+     - 6,443.1
+     - 8.1
    * - outputs on scan_clk, shift mode
-     - 6,109.1
-     - 6,109.1
-     - 94.4
-     - 6,406.2
-     - 6,406.2
-     - 42.5
+     - 6,107.3
+     - 6,107.3
+     - 85.9
+     - 6,408.9
+     - 6,408.9
+     - 42.3
 
 Scan
 ----
@@ -910,9 +912,10 @@ The table was printed by ``scripts/scan_chain_table.tcl``, which traces each
 chain in the release 2.0 layout and names the functional clock of its
 flip-flops. Its lengths and inversions agree with ``scripts/scan_chains.py``
 on the release 2.0 netlist. The scan shift simulation of the same netlist
-(``make check-scan``) checked 256 to 344 bits at the ``scan_out`` of every
-chain with none wrong. It holds ``rst_n`` and ``hresetn`` high and the
-functional clocks stopped, and no other condition was simulated.
+(``make check-scan``, in the ``make checks`` of the recorded run) checked 256
+to 344 bits at the ``scan_out`` of every chain with none wrong. It holds
+``rst_n`` and ``hresetn`` high and the functional clocks stopped, and no other
+condition was simulated.
 
 Every chain also holds the spare flip-flops of the clusters of its domain,
 200 in all, as in every release from 1.2 on. The 24 flip-flops of
@@ -1038,7 +1041,7 @@ test access.
 Power
 -----
 
-The block draws 44.66 mW at 1.2 GHz and 42.93 mW at 1.1 GHz on the
+The block draws 44.62 mW at 1.2 GHz and 42.89 mW at 1.1 GHz on the
 testbench's workload run, which calibrates every tone and then runs
 back-to-back live shots, so a window is open nearly all the time. The figures
 are those of sign-off's ``power`` check in functional mode at TT, with
@@ -1065,20 +1068,20 @@ split by group from the runs' ``power/instances.tsv`` by
      - 3.54
      - their dynamic part (2.18 and 2.00 mW)
    * - registers
-     - 7.63
-     - 7.00
+     - 7.61
+     - 6.98
      - yes
    * - combinational logic
      - 7.30
-     - 6.70
+     - 6.69
      - yes
    * - clock network
-     - 4.01
-     - 3.69
+     - 3.99
+     - 3.67
      - yes
    * - total
-     - 44.66
-     - 42.93
+     - 44.62
+     - 42.89
      -
    * - of which leakage
      - 1.59
@@ -1089,8 +1092,8 @@ The stated power of the memories is the specification's 1.5 mW for each
 statistics memory and 2.5 mW for each kernel memory, 22.0 mW for the twelve
 macros, which sign-off adds to every instance whatever its activity and
 whatever the clock. With what their typical-only views give, the memories
-take 25.73 mW (57.6%) at 1.2 GHz and 25.54 mW (59.5%) at 1.1 GHz. The rest
-of the block draws 18.93 mW and 17.39 mW, which is nearly in the ratio of the
+take 25.73 mW (57.7%) at 1.2 GHz and 25.54 mW (59.6%) at 1.1 GHz. The rest
+of the block draws 18.90 mW and 17.35 mW, which is nearly in the ratio of the
 clocks. The memories are clocked only in their access cycles, through their
 own clock gates (section Clock arrival). In the workload the statistics
 memories are clocked in 10.3% of the ``clk_half`` cycles, the kernel read
@@ -1258,16 +1261,17 @@ down to the landing points on the straps.
      - 1.0%
      - 2.0% (14.0 mV at 0.7 V)
    * - ``VSS``
-     - 1.01% (7.07 mV)
-     - 0.93% (6.49 mV)
-     - 1.1%
-     - 1.9% (13.3 mV at 0.7 V)
+     - 1.00% (6.99 mV)
+     - 0.92% (6.45 mV)
+     - 1.0%
+     - 2.0% (14.0 mV at 0.7 V)
 
 The worst ``VDD`` point is at the kernel memory of tone 2 (x 181.9 um,
-y 116.3 um), in the north-east, at both grades. The worst ``VSS`` point is
-at the first buffer of the ``clk_smp`` trunk from the west pin (x 8.7 um,
-y 54.0 um), just east of the first reserved column and west of the first
-``VSS`` strap. Note that the block's own sign-off holds its drop to the
+y 116.3 um), in the north-east, at both grades. The worst ``VSS`` point at
+1.2 GHz is at a ``clk_smp`` tree buffer near the west edge (x 9.7 um,
+y 52.9 um), just east of the first reserved column and west of the first
+``VSS`` strap. At 1.1 GHz it is at the kernel memory of tone 3 (x 204.3 um,
+y 115.9 um). Note that the block's own sign-off holds its drop to the
 whole 3%, so the share above is the figure of this layout and is not
 enforced by the block's checks. The drops rest on the estimated power and
 are estimates for that reason.
@@ -1275,11 +1279,11 @@ are estimates for that reason.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the layout in ``build/handoff/``.
-The views of release 2.0 and the checks below come from a ``make handoff``
-run on the release 2.0 layout with the parasitics and reports of its two
-sign-off runs, in a build folder of its own. One set of views serves both
-grades, except the functional constraints, which are given for each.
+``make handoff`` collects the views of the layout in ``build/handoff/``. The
+views of release 2.0 and the checks below come from ``make handoff`` in the
+clone of the recorded run, with the parasitics and reports of its two sign-off
+runs. One set of views serves both grades, except the functional constraints,
+which are given for each.
 
 .. list-table::
    :header-rows: 1
@@ -1294,27 +1298,28 @@ grades, except the functional constraints, which are given for each.
        layout for the SRAM macros, so their cells in it are empty
    * - LEF
      - ``qrx.lef``
-     - outline, signal pins as in section Pins, supply pins on the M7
-       straps, and obstructions on M1 to M7 over the whole block except the
-       reserved M7 columns and a gap of 0.072 um around every pin shape on
-       M4, M5 and M7. A router spaces its wires from an obstruction as from
-       metal of the obstruction's width, so the gap is the spacing that the
-       layer's table gives next to metal at least 0.025 um wide on M4 and
-       M5 and 0.033 um wide on M7. That is 0.072 um on all three layers, and
-       not the 0.024 um of two minimum-width M4 or M5 wires. No SoC wire
-       fits in the gap, so a top-level router reaches every pin without
-       meeting an obstruction. In the GDS of release 2.0, read in KLayout,
-       M4 or M5 metal of another net lies exactly 0.072 um from 5 of the
-       257 signal pins and closer at one. An M5 jog of the
-       ``ahb_hwdata[17]`` net, from 0.036 to 0.348 um inside the north die
-       edge, lies 0.024 um west of the ``ahb_hwdata[25]`` pin, where the
-       LEF shows the gap open. That is the layer's minimum spacing, so a
-       top-level wire or via that lands on that pin must not reach west of
-       the pin shape. OpenROAD's router reached all 257 signal pins of a
-       scratch top level with the release 1.1 view and no violation, but it
-       did the same with the pins covered, so that run does not test the gap
-       (run record M7 supply straps on the track grid). No SoC run has been
-       made with this view
+     - outline, signal pins as in section Pins, supply pins on the M7 straps,
+       and obstructions on M1 to M7 over the whole block except the reserved
+       M7 columns and a gap of 0.072 um around every pin shape on M4, M5 and
+       M7. A router spaces its wires from an obstruction as from metal of the
+       obstruction's width, so the gap is the spacing that the layer's table
+       gives next to metal at least 0.025 um wide on M4 and M5 and 0.033 um
+       wide on M7. That is 0.072 um on all three layers, and not the 0.024 um
+       of two minimum-width M4 or M5 wires. No SoC wire fits in the gap, so a
+       top-level router reaches every pin without meeting an obstruction. In
+       the GDS of release 2.0, read in KLayout, M4 or M5 metal of another net
+       lies exactly 0.072 um from 7 of the 257 signal pins and closer at
+       three. At these three, short M5 wires within 0.3 um of the north die
+       edge lie 0.024 um from the pin, where the LEF shows the gap open:
+       ``ahb_hwdata[6]`` west of the ``ahb_hwdata[25]`` pin, ``ahb_hrdata[4]``
+       east of the ``ahb_hrdata[9]`` pin and ``ahb_hrdata[21]`` west of the
+       ``ahb_hwdata[28]`` pin. That is the layer's minimum spacing, so a
+       top-level wire or via that lands on one of these pins must not reach
+       beyond the pin shape on that side. OpenROAD's router reached all 257
+       signal pins of a scratch top level with the release 1.1 view and no
+       violation, but it did the same with the pins covered, so that run does
+       not test the gap (run record M7 supply straps on the track grid). No
+       SoC run has been made with this view
    * - netlist
      - ``qrx.v``
      - the final Verilog netlist with the scan chains stitched, which both
@@ -1369,7 +1374,7 @@ its earliest clock-to-output, which only those views give.
 of the hand-off netlist and fails where an arc is more than 1 ps optimistic
 or missing (run record Hand-off views against flat timing). It times the
 functional ports with the 1.2 GHz constraints, and it passed on the release
-2.0 layout, with every arc between 2.07 ps and 22.97 ps on the pessimistic
+2.0 layout, with every arc between 2.68 ps and 23.28 ps on the pessimistic
 side. The same comparison of the functional views with flat timing under the
 1.1 GHz hand-off constraints (``scripts/port_timing.tcl`` and
 ``scripts/compare_views.tcl``, run as ``make check-views`` runs them) gave
@@ -1378,7 +1383,7 @@ its clock's edge at the port, so an arc does not depend on the period, and
 an SoC at 1.1 GHz reads the same functional views with the 1.1 GHz
 constraints of its top level. The table gives the least and the largest
 margin of each kind of arc, in ps. The least margin is on the input hold of
-``ahb_hwdata[12]`` in functional mode at SS. The largest margins are on AHB
+``ahb_haddr[6]`` in functional mode at FF. The largest margins are on AHB
 ports. ``ahb_htrans[0]`` reaches no register, so neither flat timing nor the
 views time it. The 32 arcs of the functional views on ``scan_out`` have no
 flat path, because the functional constraints make them false paths, and the
@@ -1398,45 +1403,44 @@ comparison accepts them as such.
    * - functional
      - SS
      - 78, 139
-     - 3.12 to 22.55
-     - 2.07 to 22.06
-     - 3.37 to 8.74
-     - 3.12 to 19.17
+     - 3.08 to 21.81
+     - 2.76 to 22.36
+     - 3.54 to 9.06
+     - 3.05 to 18.92
    * - functional
      - FF
      - 78, 139
-     - 3.49 to 14.68
-     - 2.22 to 12.43
-     - 3.97 to 6.48
-     - 3.47 to 12.19
+     - 3.47 to 14.19
+     - 2.68 to 12.47
+     - 4.09 to 6.59
+     - 3.47 to 12.23
    * - shift
      - SS
      - 94, 155
-     - 3.05 to 21.89
-     - 2.98 to 22.97
-     - 3.83 to 10.27
-     - 3.00 to 18.50
+     - 3.03 to 21.14
+     - 2.96 to 23.28
+     - 3.63 to 10.61
+     - 3.00 to 18.63
    * - shift
      - FF
      - 94, 155
-     - 2.97 to 13.80
-     - 3.35 to 13.55
-     - 4.81 to 7.93
-     - 2.96 to 11.46
+     - 2.94 to 13.30
+     - 3.83 to 13.62
+     - 4.82 to 8.07
+     - 2.96 to 11.47
 
 The hand-off LEF is checked as it is written, and fails on any pin shape
 that has an obstruction of its layer on it or within its gap. The LEF of
-release 2.0, written again from its layout by ``scripts/handoff_lef.tcl`` in
-the ``make handoff`` run, is the same file as the one that the flow wrote,
-and its check passed. All 18 reserved columns are open on M7, and none of
-the 257 signal and 34 supply pin shapes has an obstruction on it or within
-its gap::
+release 2.0 was written from its layout by ``scripts/handoff_lef.tcl`` in the
+recorded run, and ``make handoff`` copies it. Its check passed. All 18
+reserved columns are open on M7, and none of the 257 signal and 34 supply
+pin shapes has an obstruction on it or within its gap::
 
    18 of 18 M7 columns open
    257 signal and 34 supply pin shapes, 0 covered by an obstruction on their layer, 0 with an obstruction inside the spacing gap
 
-The check reads the LEF alone, so it does not see the jog beside
-``ahb_hwdata[25]`` described with the LEF above.
+The check reads the LEF alone, so it does not see the three wires beside
+north pins that are described with the LEF above.
 
 Release 2.0
 -----------
@@ -1457,9 +1461,10 @@ supply straps are those of release 1.2, and the twelve memories stand at the
 positions and orientations of release 1.2, as a comparison of the final DEFs
 showed. ``make check-footprint`` compares the hand-off LEF with the record of
 the release 1.2 LEF (size, every pin with its layer and shapes, the open M7
-columns and the layers that carry obstructions) and passes::
+columns and the layers that carry obstructions). Run with ``FOOTPRINT_LEF``
+naming a copy of the LEF that the recorded run wrote, it passes::
 
-   PASS: build/flow/handoff/qrx.lef has the footprint of tests/cases/footprint/release_1.2.json: 221.184 x 136.080 um, 259 pins with 291 shapes, 18 open M7 columns, 13 obstruction layers
+   PASS: build/layout/qrx.lef has the footprint of tests/cases/footprint/release_1.2.json: 221.184 x 136.080 um, 259 pins with 291 shapes, 18 open M7 columns, 13 obstruction layers
 
 The LEF is the same file as that of releases 1.2 and 1.3, with the sha256
 that the record holds (``9d9401a9...``). The SoC therefore places release
@@ -1487,27 +1492,27 @@ integration notes.
      - Hand-off views
    * - mean clock arrival at SS, ``clk_smp``, ``hclk`` and ``scan_clk``
      - 299.6, 227.0 and 343.5 ps
-     - 306.0, 223.0 and 347.8 ps
+     - 305.5, 223.0 and 347.0 ps
      - Clock arrival
    * - mean clock arrival at FF, the same clocks
      - 181.4, 133.8 and 201.3 ps
-     - 186.0, 130.8 and 204.9 ps
+     - 185.7, 130.9 and 204.3 ps
      - Clock arrival
    * - worst setup slack at SS, inputs and outputs on ``clk_smp``
      - 252.6 and 227.4 ps
-     - 188.7 and 165.5 ps at 1.2 GHz, 262.4 and 239.2 ps at 1.1 GHz
+     - 197.8 and 164.6 ps at 1.2 GHz, 271.5 and 238.3 ps at 1.1 GHz
      - Port budgets
    * - worst setup slack at SS, outputs on ``hclk``
      - 524.7 ps
-     - 726.1 ps
+     - 727.1 ps
      - Port budgets
    * - power at the workload, TT (estimate)
      - 42.73 mW at 1.1 GHz
-     - 44.66 mW at 1.2 GHz, 42.93 mW at 1.1 GHz
+     - 44.62 mW at 1.2 GHz, 42.89 mW at 1.1 GHz
      - Power
    * - block share of the IR drop, ``VDD`` and ``VSS``
      - 1.0% and 1.0%
-     - 1.0% and 1.1%
+     - 1.0% and 1.0%
      - IR drop
    * - flip-flops in the scan chains
      - 10,641
@@ -1519,7 +1524,7 @@ at 1.2 GHz the SoC's own paths to and from the block keep the times they
 had, and the block keeps less of the period. The block meets every budget
 at both grades with the slack given in section Port budgets. The mean
 arrivals, against which the SoC balances its clock tree, moved by at most
-6.4 ps.
+5.9 ps.
 
 ``TONE_MASK`` is part of the base design. Its 24 flip-flops are registers in
 the scan chains like the others, and the readback of ``CTRL[19:16]`` runs
@@ -1527,8 +1532,8 @@ through the read multiplexer that synthesis built, with no spare cell in the
 fan-in of any ``ahb_hrdata`` bit (a trace of the release 2.0 netlist). In
 release 1.3 the change had taken these four bits through spare cells, up to
 209.5 ps later at SS than in release 1.2. In release 2.0 the latest
-clock-to-output of ``ahb_hrdata[19:16]`` at SS lies between 772.6 and
-825.9 ps after the ``hclk`` edge at the port, within the 772.6 to 841.6 ps
+clock-to-output of ``ahb_hrdata[19:16]`` at SS lies between 771.2 and
+821.3 ps after the ``hclk`` edge at the port, within the 771.2 to 840.5 ps
 of all 32 read data bits (flat timing of the ``make handoff`` view
 comparison). Software sees the field as in release 1.3. It resets to 0, an
 ``hresetn`` clears it, and a tone whose bit is 0 gives results.

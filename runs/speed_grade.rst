@@ -459,6 +459,27 @@ domain (``clk_half``) and 44.9 ps at crossing registers (``clk_smp`` to
 ``clk_half``), insertion 338.0 ps on ``clk_smp``, 368.9 and 359.0 ps on
 ``clk_half`` and ``clk_qtr``, all at SS. SLVT is 2.90% of cells.
 
+Release runs
+------------
+
+``signoff run --release`` on both configurations in the clean clone, brought
+to a2f7682, first the 1.2 GHz one and then the 1.1 GHz one (excerpt)::
+
+   PASS  slack        42 of 42 items passed, 245 s
+   PASS  clocks       13 of 13 items passed, 614 s
+   PASS  drc          3 of 3 items passed, 655 s
+   PASS  power        4 of 4 items passed, 749 s
+   PASS  ir           2 of 2 items passed, 916 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS qrx_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  slack        42 of 42 items passed, 168 s
+   PASS  clocks       13 of 13 items passed, 458 s
+   PASS  drc          3 of 3 items passed, 534 s
+   PASS  power        4 of 4 items passed, 620 s
+   PASS  ir           2 of 2 items passed, 770 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS qrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What failed or went unchecked
 -----------------------------
 

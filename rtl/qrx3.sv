@@ -1,0 +1,63 @@
+module qrx3 (
+  input  logic         clk_smp,
+  input  logic         rst_n,
+  input  logic [11:0]  sample0,
+  input  logic [11:0]  sample1,
+  input  logic         shot_start,
+  input  logic [1:0]   shot_label,
+  output logic [2:0]   res_valid,
+  output logic [2:0]   res_state,
+  output logic [71:0]  res_integral,
+  input  logic         hclk,
+  input  logic         hresetn,
+  input  logic         ahb_hsel,
+  input  logic [11:0]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic [31:0]  ahb_hwdata,
+  input  logic         ahb_hready,
+  output logic         ahb_hreadyout,
+  output logic [31:0]  ahb_hrdata,
+  output logic         ahb_hresp,
+  output logic         irq,
+  input  logic         scan_clk,
+  input  logic         scan_mode,
+  input  logic         scan_en,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out
+);
+
+  qrx #(
+    .TONES (3)
+  ) u_qrx (
+    .clk_smp       (clk_smp),
+    .rst_n         (rst_n),
+    .sample0       (sample0),
+    .sample1       (sample1),
+    .shot_start    (shot_start),
+    .shot_label    (shot_label),
+    .res_valid     (res_valid),
+    .res_state     (res_state),
+    .res_integral  (res_integral),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+endmodule

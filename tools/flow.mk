@@ -5,10 +5,10 @@ QRX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    := $(QRX_ROOT)/build/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/qrx/base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(BLOCK)/base
 # the same relative names as the synthesis rules, so that make finds those rules
-FLOW_NETLIST ?= build/synth/qrx.v
-FLOW_SDC     ?= build/synth/qrx.sdc
+FLOW_NETLIST ?= $(SYNTH_DIR)/$(BLOCK).v
+FLOW_SDC     ?= $(SYNTH_DIR)/$(BLOCK).sdc
 FLOW_CORES   ?= 8
 
 # laypnr runs every OpenROAD stage of the stock flow. The synthesized netlist is copied in
@@ -18,6 +18,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(shell command -v laypnr) \
 	NUM_CORES=$(FLOW_CORES) \
+	QRX_BLOCK=$(BLOCK) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -38,7 +39,7 @@ flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish: $(FLOW_RESUL
 	$(ORFS) $(patsubst flow-%,%,$@)
 
 # hold ECO on the routed database, in a flow variant of its own that ends in its own GDS
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/qrx/eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(BLOCK)/eco
 .PHONY: flow-eco
 flow-eco: $(ECO_RESULTS)/6_final.gds
 
@@ -53,42 +54,41 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 # hand-off LEF of the layout after the ECO, written by laypnr because the database is its own
 # LEF_DIR stays outside the results, because the GDS merge reads every LEF there
-LEF_DIR ?= $(FLOW_WORK)/handoff
+LEF_DIR ?= $(if $(filter qrx,$(BLOCK)),$(FLOW_WORK)/handoff,$(QRX_ROOT)/$(BLOCK_BUILD)/lef)
 .PHONY: flow-lef
-flow-lef: $(LEF_DIR)/qrx.lef
+flow-lef: $(LEF_DIR)/$(BLOCK).lef
 
-$(LEF_DIR)/qrx.lef: $(ECO_RESULTS)/6_final.gds scripts/handoff_lef.tcl
+$(LEF_DIR)/$(BLOCK).lef: $(ECO_RESULTS)/6_final.gds scripts/handoff_lef.tcl
 	RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(@D) laypnr -threads $(FLOW_CORES) -exit scripts/handoff_lef.tcl
 
 # hand-off views of the signed-off layout, with the parasitics that the sign-off of the layout's
 # grade extracted
-HANDOFF := $(QRX_ROOT)/build/handoff
-HANDOFF_FILES := qrx.gds qrx.lef qrx.v qrx_SS.spef qrx_FF.spef \
-	qrx_SS.lib qrx_FF.lib qrx_shift_SS.lib qrx_shift_FF.lib
+HANDOFF := $(QRX_ROOT)/$(BLOCK_BUILD)/handoff
+HANDOFF_FILES := $(addprefix $(BLOCK),.gds .lef .v _SS.spef _FF.spef _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib)
 
 # the constraints of each mode, corner and grade and their check against sign-off, in mk/handoff.mk
 include $(QRX_ROOT)/mk/handoff.mk
 
-.PHONY: handoff
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES) $(HANDOFF_SDC)) check-handoff-sdc check-views
+.PHONY: block-handoff
+block-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES) $(HANDOFF_SDC)) check-handoff-sdc check-views
 	HANDOFF_DIR=$(HANDOFF) sta -no_init -no_splash -threads 1 -exit scripts/check_views.tcl
 
 # the netlist is written with the GDS, which stands for the whole layout
-$(HANDOFF)/qrx.gds: $(ECO_RESULTS)/6_final.gds
+$(HANDOFF)/$(BLOCK).gds: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/qrx.v: $(ECO_RESULTS)/6_final.gds
+$(HANDOFF)/$(BLOCK).v: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $(ECO_RESULTS)/6_final.v $@
 
 # sign-off's own extraction, refused when it is older than the layout
-$(HANDOFF)/qrx_%.spef: $(SIGNOFF_OUT_$(LAYOUT_GRADE))/parasitics/%.spef $(ECO_RESULTS)/6_final.gds
+$(HANDOFF)/$(BLOCK)_%.spef: $(SIGNOFF_OUT_$(LAYOUT_GRADE))/parasitics/%.spef $(ECO_RESULTS)/6_final.gds
 	test $< -nt $(ECO_RESULTS)/6_final.odb || { echo "$< is older than the layout"; exit 1; }
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/qrx.lef: $(LEF_DIR)/qrx.lef
+$(HANDOFF)/$(BLOCK).lef: $(LEF_DIR)/$(BLOCK).lef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -96,12 +96,12 @@ $(HANDOFF)/qrx.lef: $(LEF_DIR)/qrx.lef
 # the FF view the SS clock-to-output delays
 # VIEW_SDC, in mk/handoff.mk, names the constraints of mode $(1) at corner $(2) that a view is
 # written from.
-view_name = $(if $(filter func,$(1)),qrx_$(2),qrx_$(1)_$(2))
+view_name = $(if $(filter func,$(1)),$(BLOCK)_$(2),$(BLOCK)_$(1)_$(2))
 
 define view_rule
-$(HANDOFF)/$(call view_name,$(1),$(2)).lib: $(call VIEW_SDC,$(1),$(2)) $(HANDOFF)/qrx_$(2).spef \
+$(HANDOFF)/$(call view_name,$(1),$(2)).lib: $(call VIEW_SDC,$(1),$(2)) $(HANDOFF)/$(BLOCK)_$(2).spef \
 		$(ECO_RESULTS)/6_final.gds scripts/timing_view.tcl
-	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(call VIEW_SDC,$(1),$(2)) VIEW_SPEF=$(HANDOFF)/qrx_$(2).spef \
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(call VIEW_SDC,$(1),$(2)) VIEW_SPEF=$(HANDOFF)/$(BLOCK)_$(2).spef \
 	  RESULTS_DIR=$(ECO_RESULTS) HANDOFF_DIR=$(HANDOFF) laypnr -threads 4 -exit scripts/timing_view.tcl
 endef
 $(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call view_rule,$(mode),$(corner)))))

@@ -1,6 +1,6 @@
 # equivalence of the placed netlist to the RTL, included by tools/flow.mk
 
-PLACED_EQ_DIR ?= build/flow/eq_placed
+PLACED_EQ_DIR ?= $(if $(filter qrx,$(BLOCK)),build/flow/eq_placed,$(BLOCK_BUILD)/eq_placed)
 ASAP7_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Repair brings in SLVT cells, which synthesis never maps.
@@ -12,10 +12,10 @@ PLACED_LIBS := $(SYNTH_LIBS) $(ASAP7_LIB)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.li
 
 # Taps have no logic. scan_out leaves both sides, since the chains drive it only in the layout.
 # Without the synthesis stages as hints the proof found no register pairing in 15 minutes.
-eqcheck-placed: $(FLOW_RESULTS)/3_place.odb $(SYNTH_DIR)/qrx.v
+eqcheck-placed: $(FLOW_RESULTS)/3_place.odb $(SYNTH_DIR)/$(BLOCK).v
 	rm -rf $(PLACED_EQ_DIR)
 	mkdir -p $(PLACED_EQ_DIR)/eq
-	gatesyn ref --top qrx -G TONES=$(TONES) $(addprefix --lib ,$(PLACED_LIBS)) --remove-port scan_out \
+	gatesyn ref --top $(BLOCK) $(addprefix --lib ,$(PLACED_LIBS)) --remove-port scan_out \
 		--findings $(PLACED_EQ_DIR)/eq/ref.findings -o $(PLACED_EQ_DIR)/eq/ref.v $(SYNTH_SOURCES) \
 		> $(PLACED_EQ_DIR)/eq/ref.log 2>&1 || { tail -20 $(PLACED_EQ_DIR)/eq/ref.log; exit 1; }
 	printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL*} %s\n' \
@@ -23,11 +23,11 @@ eqcheck-placed: $(FLOW_RESULTS)/3_place.odb $(SYNTH_DIR)/qrx.v
 	laypnr -exit $(PLACED_EQ_DIR)/write_netlist.tcl > $(PLACED_EQ_DIR)/write_netlist.log 2>&1
 	sed -e '1,/);/s/,\? *scan_out)/)/' -e '1,/);/{/^ *scan_out,$$/d}' \
 		-e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
-		$(PLACED_EQ_DIR)/placed.v > $(PLACED_EQ_DIR)/eq/qrx.v
+		$(PLACED_EQ_DIR)/placed.v > $(PLACED_EQ_DIR)/eq/$(BLOCK).v
 	cp -r $(SYNTH_DIR)/stages $(PLACED_EQ_DIR)/stages
 	sed -e 's|@LIBS@|$(subst $(synth_space),$(synth_comma) ,$(PLACED_LIBS))|' \
-		tools/eqcheck/qrx.job > $(PLACED_EQ_DIR)/eq/qrx.job
-	cd $$(realpath $(PLACED_EQ_DIR)) && eqcheck --config eq/qrx.job > eq/eqcheck.log 2>&1; \
+		tools/eqcheck/qrx.job -e 's|@TOP@|$(BLOCK)|g' > $(PLACED_EQ_DIR)/eq/$(BLOCK).job
+	cd $$(realpath $(PLACED_EQ_DIR)) && eqcheck --config eq/$(BLOCK).job > eq/eqcheck.log 2>&1; \
 		status=$$?; tail -3 eq/eqcheck.log; exit $$status
 
 # the name that the top Makefile uses

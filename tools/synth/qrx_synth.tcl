@@ -1,4 +1,4 @@
-lassign $argv out tones
+lassign $argv out top
 set sources [lrange $argv 2 end]
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 file mkdir $out
@@ -47,8 +47,8 @@ set_keep_hierarchy -all -across
 set_flatten_separator /
 
 # design
-read_rtl -top qrx -parameter TONES=$tones {*}$sources
-link_design qrx
+read_rtl -top $top {*}$sources
+link_design $top
 
 # clock gates, clock muxes and synchronizer flip-flops are placed by hand in the RTL
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG* || ref_name =~ AO22* || ref_name =~ DFFASR*}]
@@ -73,4 +73,4 @@ foreach clock {clk_smp clk_half clk_qtr hclk} {
     report_checks -path_count 400 -to [all_registers -clock $clock -data_pins] > $out/paths_$clock.txt
 }
 write_register_record -flat $out/registers.tsv
-write_netlist -flat -paths $out/qrx.v
+write_netlist -flat -paths $out/$top.v

@@ -1,18 +1,23 @@
+include mk/blocks.mk
 include tools/flow.mk
 
-CONFIG := signoff/qrx.toml
+CONFIG := signoff/$(BLOCK).toml
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: all ci bench bench-1200 function mutants units place check-floorplan check-floorplan-cases early \
-	signoff check-grades check-grades-cases
+.PHONY: all ci ci-block bench bench-1200 function mutants units place check-floorplan check-floorplan-cases early \
+	signoff signoff-block checks handoff check-grades check-grades-cases
 
 all: ci
 
 include mk/checks.mk
 include mk/footprint.mk
 
-# landing checks
-ci: check-grades check-grades-cases function bench-1200 units place check-floorplan equivalence-placed early
+# landing checks: the grades and unit benches once, then each block's bench with coverage and
+# mutants, placement, floorplan and scan check, equivalence and early sign-off
+ci: check-grades check-grades-cases units
+	for block in $(BLOCKS); do $(MAKE) BLOCK=$$block ci-block || exit 1; done
+
+ci-block: function bench-1200 place check-floorplan equivalence-placed early
 
 # each grade's design description against the grades table
 check-grades:
@@ -23,18 +28,18 @@ check-grades-cases:
 	tests/cases/grades/run.sh build/tests/grades
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench$(BLOCK_TAG)
 
 # the bench again at the 1.2 GHz grade's period
 bench-1200:
-	signoff run $(SIGNOFF_CONFIG_1200) --only lock,design,bench --out build/signoff/bench_1200
+	signoff run $(SIGNOFF_CONFIG_1200) --only lock,design,bench --out build/signoff/bench_1200$(BLOCK_TAG)
 
 # the bench with its coverage and mutants
 function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function$(BLOCK_TAG)
 
 mutants:
-	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants$(BLOCK_TAG)
 
 # unit testbenches on the RTL; a bench passes only when its last line is BENCH PASS
 UNITS = calib front top top3
@@ -67,16 +72,34 @@ check-floorplan-cases: flow-place
 
 # at the 1.2 GHz grade, which the layout is built for
 early: flow-place
-	signoff run $(SIGNOFF_CONFIG_1200) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG_1200) --early $(PLACED_DEF) --out build/signoff/early$(BLOCK_TAG)
 
-# every stage to GDS and the hand-off LEF, the whole sign-off at each grade, then the project's
-# own scripts at both grades
+# every stage to GDS and the hand-off LEF of each block, the whole sign-off of each block at
+# each grade, one run at a time, then the project's own scripts for each block at both grades
 # SIGNOFF_FLAGS=--record writes the figures of the runs to runs/signoff.csv.
+# BLOCK=qrx or BLOCK=qrx3 on the command line takes one block only.
 SIGNOFF_FLAGS ?=
+SELECTED_BLOCKS := $(if $(filter command line,$(origin BLOCK)),$(BLOCK),$(BLOCKS))
 
-# Every part runs after a failure of another, so that all their results are there.
-signoff: flow-finish flow-lef
+# Every part runs after a failure of another, so that all their results are there. Two sign-off
+# runs side by side run out of memory.
+signoff:
+	for block in $(SELECTED_BLOCKS); do $(MAKE) BLOCK=$$block flow-finish flow-lef || exit 1; done
+	status=0; \
+	  for block in $(SELECTED_BLOCKS); do $(MAKE) BLOCK=$$block signoff-block || status=1; done; \
+	  for block in $(SELECTED_BLOCKS); do $(MAKE) -k BLOCK=$$block block-checks || status=1; done; \
+	  exit $$status
+
+signoff-block:
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG_1200) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1200) || status=1; \
 	  signoff run $(SIGNOFF_CONFIG_1100) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1100) || status=1; \
-	  $(MAKE) -k checks || status=1; exit $$status
+	  exit $$status
+
+# the project's own scripts and the hand-off views, for each selected block
+checks:
+	status=0; for block in $(SELECTED_BLOCKS); do $(MAKE) -k BLOCK=$$block block-checks || status=1; done; \
+	  exit $$status
+
+handoff:
+	for block in $(SELECTED_BLOCKS); do $(MAKE) BLOCK=$$block block-handoff || exit 1; done

@@ -21,14 +21,16 @@ set_clock_uncertainty -hold 8 [get_clocks clk_smp]
 # Both are defined on the clock mux outputs, not on the divider flip-flops, because a
 # generated clock on a register output stops the tree builder. Every clk_half and clk_qtr
 # rising edge coincides with a clk_smp rising edge, as -divide_by assumes.
+# The muxes are found by a filter on the full name, which holds in qrx and below the extra
+# level of qrx3 alike.
 create_generated_clock -name clk_half -source [get_ports clk_smp] -divide_by 2 \
-    [get_pins {u_clock_reset/u_mux_half/u_cell/Y}]
+    [get_pins -hierarchical -filter {full_name =~ *u_clock_reset/u_mux_half/u_cell/Y} *]
 set_clock_uncertainty -setup [dict get $grade half_setup] [get_clocks clk_half]
 set_clock_uncertainty -hold 8 [get_clocks clk_half]
 
 # divide by 4 on the mux output, for the same reason
 create_generated_clock -name clk_qtr -source [get_ports clk_smp] -divide_by 4 \
-    [get_pins {u_clock_reset/u_mux_qtr/u_cell/Y}]
+    [get_pins -hierarchical -filter {full_name =~ *u_clock_reset/u_mux_qtr/u_cell/Y} *]
 set_clock_uncertainty -setup [dict get $grade qtr_setup] [get_clocks clk_qtr]
 set_clock_uncertainty -hold 8 [get_clocks clk_qtr]
 

@@ -1,5 +1,7 @@
-export DESIGN_NAME     = qrx
-export DESIGN_NICKNAME = qrx
+# the block, qrx or qrx3, whose outline and floorplan stand in flow/BLOCK.mk
+QRX_BLOCK ?= qrx
+export DESIGN_NAME     = $(QRX_BLOCK)
+export DESIGN_NICKNAME = $(QRX_BLOCK)
 export PLATFORM        = asap7
 
 QRX_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -29,10 +31,7 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# outline fixed at RTL freeze, 53% utilization then; the die is 18 M7 reservation periods wide
-# and the core margins are 38 sites and 8 rows
-export DIE_AREA  = 0 0 221.184 136.080
-export CORE_AREA = 2.052 2.160 219.132 133.920
+include $(QRX_ROOT)/flow/$(QRX_BLOCK).mk
 export POST_FLOORPLAN_TCL   = $(QRX_HOOKS)/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(QRX_HOOKS)/macros.tcl
 export MACRO_PLACE_HALO     = 2 2
@@ -57,8 +56,7 @@ export POST_GLOBAL_PLACE_TCL  = $(QRX_HOOKS)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(QRX_HOOKS)/placed.tcl
 
 # spare cells
-# One cluster at the centre of each cell of a 10 x 5 grid over the core, 21.7 x 26.4 um. Nine
-# columns left cells 20.4 um from the nearest cluster behind the kernel memories.
+# The grid of clusters stands with the outline in flow/BLOCK.mk.
 # Each entry of the mix is kind, master, count and the tie of the inputs that the cluster
 # leaves unused (low, high, or none for the ties themselves). No MUX2 exists in the library,
 # so AO22 stands in for it. The hold buffers are delay cells, which the repair's DONT_USE
@@ -72,8 +70,6 @@ export POST_DETAIL_PLACE_TCL  = $(QRX_HOOKS)/placed.tcl
 # untimed. The flip-flops' D is tied high: tied low, the equivalence check of sign-off left
 # the next state of 42 spare flops on the divided clocks undecided, and tied high it proves
 # every one.
-export QRX_SPARE_COLUMNS      = 10
-export QRX_SPARE_ROWS         = 5
 export QRX_SPARE_REACH        = 18
 export QRX_SPARE_WIDTH        = 4.5
 export QRX_SPARE_MIX          = flop SDFHx1_ASAP7_75t_L 4 high \
@@ -144,7 +140,9 @@ export QRX_VT_RECOVER_SLACK   = 80
 
 # a changed hook restarts the flow at the stage that runs it
 QRX_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-$(QRX_RESULTS)/2_1_floorplan.odb: $(QRX_HOOKS)/floorplan.tcl $(QRX_HOOKS)/scan_swap.tcl
+$(QRX_RESULTS)/2_1_floorplan.odb: $(QRX_HOOKS)/floorplan.tcl $(QRX_HOOKS)/scan_swap.tcl \
+  $(QRX_ROOT)/flow/$(QRX_BLOCK).mk
+$(QRX_RESULTS)/2_2_floorplan_macro.odb: $(QRX_HOOKS)/macros.tcl
 $(QRX_RESULTS)/2_4_floorplan_pdn.odb: $(QRX_HOOKS)/floorplan_def.tcl
 $(QRX_RESULTS)/3_3_place_gp.odb: $(QRX_HOOKS)/scan_stitch.tcl $(QRX_HOOKS)/scan_domains.tcl \
   $(QRX_HOOKS)/clock_unit.tcl $(QRX_HOOKS)/clock_query.tcl $(QRX_HOOKS)/global_place_pre.tcl \

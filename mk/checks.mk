@@ -5,12 +5,11 @@ include mk/grades.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
 # sign-off reads the layout after the hold ECO
-CHECK_RESULTS ?= build/flow/results/asap7/qrx/eco
-PLACE_RESULTS ?= build/flow/results/asap7/qrx/base
-CHECK_DIR    ?= build/checks
+CHECK_RESULTS ?= build/flow/results/asap7/$(BLOCK)/eco
+PLACE_RESULTS ?= build/flow/results/asap7/$(BLOCK)/base
 
 # the crossing report of the 1.2 GHz grade is the document, the other stays in its check folder
-CROSSING_DOC_1200 ?= doc/crossing_report.rst
+CROSSING_DOC_1200 ?= doc/crossing_report$(BLOCK_TAG).rst
 CROSSING_DOC_1100 ?= $(CHECK_DIR)/1100/crossing_report.rst
 
 # the routed layout once it exists, else the clock tree database
@@ -35,12 +34,12 @@ check_log = grep -E '^(PASS|FAIL)' $(1); grep -q '^PASS: ' $(1)
 
 GRADE_CHECKS := $(foreach grade,$(GRADES),check-clocks-$(grade) crossing-report-$(grade))
 
-.PHONY: checks check-clocks check-vt check-scan check-xprop crossing-report check-views $(GRADE_CHECKS)
+.PHONY: block-checks check-clocks check-vt check-scan check-xprop crossing-report check-views $(GRADE_CHECKS)
 
 # The clock and crossing checks run once for each speed grade, in build/checks/GRADE, against
 # that grade's sign-off. The threshold share and the scan shift and four-state simulations don't
 # depend on the period and run once.
-checks: $(GRADE_CHECKS) check-vt check-scan check-xprop
+block-checks: $(GRADE_CHECKS) check-vt check-scan check-xprop
 
 check-clocks: $(addprefix check-clocks-,$(GRADES))
 
@@ -65,7 +64,7 @@ $(CHECK_DIR)/netlist/3_place.v: $(PLACE_RESULTS)/3_place.odb scripts/write_netli
 
 # The platform has behavioural models of the RVT cells only. LVT and SLVT cells have the same
 # function, so a copy of the netlist names the RVT models for them.
-$(CHECK_DIR)/netlist/qrx_sim.v: $(SCAN_NETLIST)
+$(CHECK_DIR)/netlist/$(BLOCK)_sim.v: $(SCAN_NETLIST)
 	@mkdir -p $(@D)
 	sed -E 's/(_ASAP7_75t)_S?L\b/\1_R/g' $< > $@
 
@@ -73,12 +72,12 @@ $(CHECK_DIR)/scan/chains.mem: $(SCAN_NETLIST) scripts/scan_chains.py
 	@mkdir -p $(@D)
 	python3 scripts/scan_chains.py $< $@
 
-check-scan: $(CHECK_DIR)/netlist/qrx_sim.v $(CHECK_DIR)/scan/chains.mem
+check-scan: $(CHECK_DIR)/netlist/$(BLOCK)_sim.v $(CHECK_DIR)/scan/chains.mem
 	@$(call run_netlist_bench,scan_shift_tb,$(CELL_MODELS) $(MACRO_MODELS) $< tests/scan/scan_shift_tb.sv \
 	  +chains=$(CHECK_DIR)/scan/chains.mem) > $(CHECK_DIR)/scan/shift.log 2>&1; \
 	  status=$$?; $(call check_log,$(CHECK_DIR)/scan/shift.log) && exit $$status
 
-check-xprop: $(CHECK_DIR)/netlist/qrx_sim.v
+check-xprop: $(CHECK_DIR)/netlist/$(BLOCK)_sim.v
 	@mkdir -p $(CHECK_DIR)/xprop
 	@$(call run_netlist_bench,xprop_tb,$(CELL_MODELS) $(MACRO_MODELS) $< tests/xprop/xprop_tb.sv) \
 	  > $(CHECK_DIR)/xprop/xprop.log 2>&1; \
@@ -117,16 +116,16 @@ hold-classes:
 VIEWS_DIR ?= $(CHECK_DIR)/$(LAYOUT_GRADE)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := SS FF
-view_file = $(HANDOFF)/$(if $(filter func,$(1)),qrx_$(2).lib,qrx_$(1)_$(2).lib)
+view_file = $(HANDOFF)/$(if $(filter func,$(1)),$(BLOCK)_$(2).lib,$(BLOCK)_$(1)_$(2).lib)
 
-check-views: $(HANDOFF)/qrx.v $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/qrx_$(corner).spef) \
+check-views: $(HANDOFF)/$(BLOCK).v $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(BLOCK)_$(corner).spef) \
 		$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 		  $(call VIEW_SDC,$(mode),$(corner)) $(call view_file,$(mode),$(corner))))
 	@mkdir -p $(VIEWS_DIR)
 	@$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	  table=$(VIEWS_DIR)/$(mode)_$(corner); rm -f $${table}_flat.tsv $${table}_view.tsv; \
-	  PORT_SIDE=flat PORT_CORNER=$(corner) PORT_TABLE=$${table}_flat.tsv PORT_NETLIST=$(HANDOFF)/qrx.v \
-	    PORT_SPEF=$(HANDOFF)/qrx_$(corner).spef PORT_SDC=$(call VIEW_SDC,$(mode),$(corner)) \
+	  PORT_SIDE=flat PORT_CORNER=$(corner) PORT_TABLE=$${table}_flat.tsv PORT_NETLIST=$(HANDOFF)/$(BLOCK).v \
+	    PORT_SPEF=$(HANDOFF)/$(BLOCK)_$(corner).spef PORT_SDC=$(call VIEW_SDC,$(mode),$(corner)) \
 	    sta -no_init -no_splash -threads 4 -exit scripts/port_timing.tcl > $${table}_flat.log 2>&1 \
 	    || tail -3 $${table}_flat.log; \
 	  PORT_SIDE=view PORT_CORNER=$(corner) PORT_TABLE=$${table}_view.tsv PORT_VIEW=$(call view_file,$(mode),$(corner)) \

@@ -1,7 +1,7 @@
 # the hand-off LEF against the footprint of release 1.2
 
 FOOTPRINT_RECORD := tests/cases/footprint/release_1.2.json
-FOOTPRINT_LEF ?= $(LEF_DIR)/qrx.lef
+FOOTPRINT_LEF ?= $(FLOW_WORK)/handoff/qrx.lef
 FOOTPRINT_CASES ?= build/tests/footprint
 
 .PHONY: check-footprint check-footprint-cases

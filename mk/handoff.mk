@@ -3,19 +3,19 @@
 
 include $(QRX_ROOT)/mk/grades.mk
 
-HANDOFF_CHECK ?= $(QRX_ROOT)/build/handoff_check
+HANDOFF_CHECK ?= $(QRX_ROOT)/$(BLOCK_BUILD)/handoff_check
 HANDOFF_CORNERS := SS FF
 
 # The functional constraints differ by grade, so there is a file for each grade and corner. The
 # shift constraints are the same at both grades, so one file for each corner serves both, and it
 # is checked against both sign-offs.
-HANDOFF_FUNC_SDC := $(foreach grade,$(GRADES),$(foreach corner,$(HANDOFF_CORNERS),qrx_func_$(grade)_$(corner).sdc))
-HANDOFF_SHIFT_SDC := $(foreach corner,$(HANDOFF_CORNERS),qrx_shift_$(corner).sdc)
+HANDOFF_FUNC_SDC := $(foreach grade,$(GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(BLOCK)_func_$(grade)_$(corner).sdc))
+HANDOFF_SHIFT_SDC := $(foreach corner,$(HANDOFF_CORNERS),$(BLOCK)_shift_$(corner).sdc)
 HANDOFF_SDC := $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC)
 
 # the constraints of mode $(1) at corner $(2) that a timing view is written from and compared
 # with flat timing, at the grade of the layout
-VIEW_SDC ?= $(HANDOFF)/$(if $(filter func,$(1)),qrx_func_$(LAYOUT_GRADE)_$(2),qrx_$(1)_$(2)).sdc
+VIEW_SDC ?= $(HANDOFF)/$(if $(filter func,$(1)),$(BLOCK)_func_$(LAYOUT_GRADE)_$(2),$(BLOCK)_$(1)_$(2)).sdc
 
 # The port budgets are resolved against the parasitics of the corner from the sign-off of grade
 # $(3), so a file follows that sign-off run. $(1) is the mode, $(2) the corner, $(4) the file.
@@ -30,8 +30,8 @@ $(HANDOFF)/$(4): $(ECO_RESULTS)/6_final.gds $(SIGNOFF_OUT_$(3))/report.json $(QR
 	tail -1 $(HANDOFF_CHECK)/write_$(basename $(4)).log
 endef
 $(foreach grade,$(GRADES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc_rule,func,$(corner),$(grade),qrx_func_$(grade)_$(corner).sdc))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,shift,$(corner),$(LAYOUT_GRADE),qrx_shift_$(corner).sdc)))
+  $(eval $(call handoff_sdc_rule,func,$(corner),$(grade),$(BLOCK)_func_$(grade)_$(corner).sdc))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,shift,$(corner),$(LAYOUT_GRADE),$(BLOCK)_shift_$(corner).sdc)))
 
 # Each file alone in a fresh timing session, against the slack of its mode and corner in the
 # sign-off of grade $(4). $(1) is the file, $(2) the mode, $(3) the corner, $(5) the check.
@@ -47,9 +47,9 @@ $(HANDOFF_CHECK)/$(5).pass: $(HANDOFF)/$(1) $(SIGNOFF_OUT_$(4))/report.json $(QR
 endef
 HANDOFF_CHECKS :=
 $(foreach grade,$(GRADES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_check_rule,qrx_func_$(grade)_$(corner).sdc,func,$(corner),$(grade),qrx_func_$(grade)_$(corner))) \
-  $(eval $(call handoff_check_rule,qrx_shift_$(corner).sdc,shift,$(corner),$(grade),qrx_shift_$(grade)_$(corner))) \
-  $(eval HANDOFF_CHECKS += qrx_func_$(grade)_$(corner) qrx_shift_$(grade)_$(corner))))
+  $(eval $(call handoff_check_rule,$(BLOCK)_func_$(grade)_$(corner).sdc,func,$(corner),$(grade),$(BLOCK)_func_$(grade)_$(corner))) \
+  $(eval $(call handoff_check_rule,$(BLOCK)_shift_$(corner).sdc,shift,$(corner),$(grade),$(BLOCK)_shift_$(grade)_$(corner))) \
+  $(eval HANDOFF_CHECKS += $(BLOCK)_func_$(grade)_$(corner) $(BLOCK)_shift_$(grade)_$(corner))))
 
 .PHONY: check-handoff-sdc
 check-handoff-sdc: $(addprefix $(HANDOFF_CHECK)/,$(addsuffix .pass,$(HANDOFF_CHECKS)))

@@ -95,9 +95,10 @@ set west [concat [bus sample0] rst_n clk_smp scan_clk scan_mode [bus sample1]]
 set west_span [expr { [llength $west] * 4 * $row_height }]
 pin_row $west west [expr { $die_height / 2 - $west_span / 2 }] [expr { $die_height / 2 + $west_span / 2 }]
 
+# shot control sits between tones 1 and 2 with three tones and with four
 set east {}
 for { set tone 0 } { $tone < $tones } { incr tone } {
-  if { $tone == $tones / 2 } {
+  if { $tone == 2 } {
     lappend east shot_start {*}[bus shot_label]
   }
   lappend east "res_valid\[$tone\]" "res_state\[$tone\]" \

@@ -43,8 +43,10 @@ proc place_memory { inst x y orientation } {
 
 # pairs face each other across a channel that holds the tone's own logic: the lower
 # memory is mirrored so that its pins, on the west edge in R0, turn east
+# The tone bands set where the pairs start in each row (QRX_STATS_WEST and QRX_NORTH_STATS_WEST).
 set channel [expr { 14 * $dbu }]
-set stats_west [expr { [$core xMin] + 55 * $dbu }]
+set stats_west [expr { [$core xMin] + round($::env(QRX_STATS_WEST) * $dbu) }]
+set north_stats_west [expr { [$core xMin] + round($::env(QRX_NORTH_STATS_WEST) * $dbu) }]
 set kernel_zone [expr { 52 * $dbu }]
 
 foreach tone [dict keys [dict get $memories sum]] {
@@ -55,7 +57,7 @@ foreach tone [dict keys [dict get $memories sum]] {
   # The two pairs abut back to back. A memory is no whole number of sites wide, so the
   # second pair moves one site further east, which opens the 20 nm gap that rounding left
   # between them to 74 nm and clears the M4 spacing and corner rules.
-  set x [expr { $stats_west + ($tone % 2) * (2 * $width + $channel + $site_width) }]
+  set x [expr { ($tone < 2 ? $stats_west : $north_stats_west) + ($tone % 2) * (2 * $width + $channel + $site_width) }]
   if { $tone < 2 } {
     set y [$core yMin]
   } else {

@@ -1,4 +1,5 @@
 QRX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(QRX_ROOT)/mk/blocks.mk
 
 -include $(QRX_ROOT)/tools/synth/synth.mk
 -include $(QRX_ROOT)/tools/synth/eco.mk

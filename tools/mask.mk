@@ -1,17 +1,19 @@
 # metal-only change on the base layout, in the flow variant mask, with laypnr sessions of
 # MASK_CORES threads. The base stays at FLOW_CORES, the count its DEF hash is recorded with.
-MASK_RESULTS := $(FLOW_WORK)/results/asap7/qrx/mask
+MASK_RESULTS := $(FLOW_WORK)/results/asap7/$(BLOCK)/mask
 MASK_CORES   ?= 4
 MASK_CHANGES ?= build/eco/changes/changes.txt
 BASE_DEF     := $(patsubst $(QRX_ROOT)/%,%,$(ECO_RESULTS))/6_final.def
-BASE_RECORD  := tools/base_layout.txt
-BASE_LOGS    := $(FLOW_WORK)/logs/asap7/qrx/base $(FLOW_WORK)/logs/asap7/qrx/eco
+# each block has a base record of its own
+BASE_RECORD  := tools/base_layout$(BLOCK_TAG).txt
+BASE_LOGS    := $(FLOW_WORK)/logs/asap7/$(BLOCK)/base $(FLOW_WORK)/logs/asap7/$(BLOCK)/eco
 
 MASK_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(QRX_ROOT)/flow/mask.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(shell command -v laypnr) \
 	NUM_CORES=$(MASK_CORES) \
+	QRX_BLOCK=$(BLOCK) \
 	FLOW_VARIANT=mask \
 	QRX_MASK_CHANGES="$(abspath $(MASK_CHANGES))"
 
@@ -47,7 +49,7 @@ flow-mask: $(MASK_RESULTS)/6_final.gds
 
 # a change that keeps the function, three spare buffers put in front of loads, for a trial of
 # the stage on a base with spare cells: make -f tools/flow.mk flow-mask MASK_CHANGES=$(TRIAL_CHANGES)
-TRIAL_CHANGES := build/eco/trial/spare_buffers.changes
+TRIAL_CHANGES := build/eco/trial$(BLOCK_TAG)/spare_buffers.changes
 $(TRIAL_CHANGES): $(ECO_RESULTS)/6_final.gds tests/cases/mask_eco/spare_buffers.tcl
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MASK_DEF=$(BASE_DEF) MASK_TOP_LAYER=M5 MASK_CHANGES=$@ \
@@ -56,7 +58,7 @@ $(TRIAL_CHANGES): $(ECO_RESULTS)/6_final.gds tests/cases/mask_eco/spare_buffers.
 # a change from spares at their full reach, eight paths through spares about 18 um from the
 # registers that they serve, for a trial of the stage on a base with spare cells:
 # make -f tools/flow.mk flow-mask MASK_CHANGES=$(FULL_REACH_CHANGES)
-FULL_REACH_CHANGES := build/eco/trial/full_reach.changes
+FULL_REACH_CHANGES := build/eco/trial$(BLOCK_TAG)/full_reach.changes
 
 .PHONY: full-reach-changes full-reach-paths
 full-reach-changes: $(FULL_REACH_CHANGES)
@@ -72,8 +74,8 @@ $(FULL_REACH_CHANGES): $(ECO_RESULTS)/6_final.gds tests/cases/mask_eco/full_reac
 # setup and hold of those paths in both modes at SS and FF, on a layout and the parasitics
 # that sign-off extracted from it
 FULL_REACH_DEF      ?= $(MASK_RESULTS)/6_final.def
-FULL_REACH_SPEF_DIR ?= build/signoff/trial/parasitics
-FULL_REACH_REPORT   ?= build/eco/trial/full_reach_paths.txt
+FULL_REACH_SPEF_DIR ?= build/signoff/trial$(BLOCK_TAG)/parasitics
+FULL_REACH_REPORT   ?= build/eco/trial$(BLOCK_TAG)/full_reach_paths.txt
 full-reach-paths: $(FULL_REACH_CHANGES)
 	rm -f $(FULL_REACH_REPORT)
 	for mode in func shift; do for corner in SS FF; do \

@@ -1,4 +1,3 @@
-include mk/blocks.mk
 include tools/flow.mk
 
 CONFIG := signoff/$(BLOCK).toml

@@ -4,7 +4,12 @@ module qrx_tb;
   import qrx_ref_pkg::*;
   import qrx_tb_pkg::*;
 
+  // the three-tone top qrx3 when QRX3 is defined, else qrx at its default of four tones
+`ifdef QRX3
+  localparam int TONES = 3;
+`else
   localparam int TONES = 4;
+`endif
   localparam realtime HCLK_PERIOD = 2.5;
   localparam realtime COPY_MARGIN = 250.0;
   localparam realtime IRQ_LATENCY = 50.0;
@@ -53,7 +58,11 @@ module qrx_tb;
   logic [15:0] scan_in;
   wire [15:0] scan_out;
 
+`ifdef QRX3
+  qrx3 dut (
+`else
   qrx dut (
+`endif
     .clk_smp       (clk_smp),
     .rst_n         (rst_n),
     .sample0       (sample0),
@@ -1805,6 +1814,54 @@ module qrx_tb;
     for (int a = 0; a < 12'h1A0; a += 4)
       if (register_kind(12'(a), TONES) == REG_LOCAL)
         reg_check(12'(a));
+
+    // Every word of a tone that the block does not have must end ERROR with no wait state, for
+    // reads and writes alike, and leave the present tones as they were. Each write carries the
+    // complement of tone 0's word at the same offset, so a decoder that folds the tone index
+    // back onto tone 0 shows in the read-back even where it answers ERROR.
+    for (int t = TONES; t < TONES_MAX; t++)
+      for (int offset = 0; offset < 32; offset += 4) begin
+        logic [11:0] absent;
+        absent = ADDR_TONE_BASE + TONE_STRIDE * 12'(t) + 12'(offset);
+        transfer = new(1'b1, absent, 1'b1, ~model.read_local(ADDR_TONE_BASE + 12'(offset)));
+        ahb_run(transfer);
+        if (!transfer.error || transfer.waits != 0)
+          fail($sformatf("write of %03h in absent tone %0d ended %s after %0d wait states, expected ERROR at once",
+                         absent, t, transfer.error ? "ERROR" : "OKAY", transfer.waits));
+        transfer = new(1'b1, absent, 1'b0, '0);
+        ahb_run(transfer);
+        if (!transfer.error || transfer.waits != 0)
+          fail($sformatf("read of %03h in absent tone %0d ended %s after %0d wait states, expected ERROR at once",
+                         absent, t, transfer.error ? "ERROR" : "OKAY", transfer.waits));
+      end
+    if (TONES < TONES_MAX)
+      for (int a = 0; a < 12'h1A0; a += 4)
+        if (register_kind(12'(a), TONES) != REG_UNMAPPED)
+          reg_check(12'(a));
+
+    // The CTRL.TONE_MASK bits of absent tones read 0 and mask nothing: with only those bits
+    // set, a live window must give a result on every present tone.
+    if (TONES < TONES_MAX) begin
+      logic [TONES_MAX-1:0] absent_mask;
+      logic [31:0] absent_bits;
+      int checked;
+      int live_labels [$];
+      longint last;
+      absent_mask = ~model.tone_bits();
+      absent_bits = 32'(absent_mask) << 16;
+      reg_write(ADDR_CTRL, absent_bits | 32'h1);
+      reg_read(ADDR_CTRL, data, error);
+      if (error || (data & absent_bits) != 0)
+        fail($sformatf("CTRL read %08h (%s) after writing %08h, the absent tones' mask bits must read 0",
+                       data, error ? "ERROR" : "OKAY", absent_bits | 32'h1));
+      live_labels = '{0, 0};
+      checked = results_checked;
+      shot_train(live_labels, CYCLES_PER_BIN * model.registers.win(), last);
+      wait_windows();
+      if (results_checked != checked + 2)
+        fail($sformatf("%0d of 2 live windows gave a result on every tone after CTRL %08h",
+                       results_checked - checked, absent_bits | 32'h1));
+    end
 
     // writes during a register copy: the last one is used
     for (int t = 0; t < TONES; t++)

@@ -1,12 +1,20 @@
 #!/usr/bin/env python3
-"""Writes design.json and design_1200.json from the speed grades table, or checks them."""
+"""Writes the design description of each block at each speed grade from the grades table, or checks them."""
 import argparse
 import json
 import os
 import re
 import sys
 
-GRADES = {"1100": "design.json", "1200": "design_1200.json"}
+# design.json is the four-tone block at 1.1 GHz and the template of every other description
+BLOCKS = {
+    "qrx": {"1100": "design.json", "1200": "design_1200.json"},
+    "qrx3": {"1100": "design_qrx3.json", "1200": "design_qrx3_1200.json"},
+}
+
+# the three-tone top wraps the four-tone one, and the bench takes its tone count from the define
+THREE_TONE_TOP = "rtl/qrx3.sv"
+THREE_TONE_DEFINE = "QRX3"
 
 
 def read_grades(path):
@@ -32,7 +40,25 @@ def read_grades(path):
     return grades
 
 
-def description(template, grade, period_ps):
+def three_tone(design):
+    if design["top"] != "qrx":
+        raise ValueError(f"design.json has top {design['top']!r}, expected 'qrx'")
+    if THREE_TONE_TOP in design["files"]:
+        raise ValueError(f"design.json already lists {THREE_TONE_TOP}")
+    design["top"] = "qrx3"
+    design["files"] = design["files"] + [THREE_TONE_TOP]
+    bench = {}
+    for key, value in design["bench"].items():
+        bench[key] = value
+        if key == "inc":
+            bench["defines"] = [THREE_TONE_DEFINE]
+    if "defines" in design["bench"] or "defines" not in bench:
+        raise ValueError("the bench of design.json must have an \"inc\" list and no \"defines\"")
+    design["bench"] = bench
+    return design
+
+
+def description(template, block, grade, period_ps):
     design = json.loads(json.dumps(template))
     period_ns = round(period_ps / 1000.0, 6)
     seen = False
@@ -46,6 +72,8 @@ def description(template, grade, period_ps):
     if design["clocks"][0]["port"] != "clk_smp":
         raise ValueError("clk_smp must be the first clock, whose period the bench applies")
     design["flow"]["sdc"] = [f"constraints/qrx_func_{grade}.sdc"]
+    if block == "qrx3":
+        design = three_tone(design)
     return json.dumps(design, indent=2) + "\n"
 
 
@@ -59,10 +87,13 @@ def main():
     try:
         grades = read_grades(os.path.join(root, args.grades))
         template = json.load(open(os.path.join(root, "design.json")))
-        if set(grades) != set(GRADES):
-            raise ValueError(f"grades in the table {sorted(grades)}, expected {sorted(GRADES)}")
-        wanted = {GRADES[g]: description(template, g, grades[g]["clk_smp"]) for g in GRADES}
-    except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
+        wanted = {}
+        for block, names in BLOCKS.items():
+            if set(grades) != set(names):
+                raise ValueError(f"grades in the table {sorted(grades)}, expected {sorted(names)}")
+            for grade, name in names.items():
+                wanted[name] = description(template, block, grade, grades[grade]["clk_smp"])
+    except (OSError, ValueError, KeyError, TypeError, json.JSONDecodeError) as error:
         print(f"FAIL: {error}")
         return 1
     status = 0
@@ -77,7 +108,8 @@ def main():
             print(f"FAIL: {name} differs from the description that constraints/grades.tcl gives")
             status = 1
     if args.action == "check" and status == 0:
-        print("PASS: " + ", ".join(f"{GRADES[g]} clk_smp {grades[g]['clk_smp']:g} ps" for g in sorted(GRADES)))
+        print("PASS: " + ", ".join(f"{name} clk_smp {grades[grade]['clk_smp']:g} ps"
+                                   for names in BLOCKS.values() for grade, name in sorted(names.items())))
     return status
 
 

@@ -1,8 +1,8 @@
 Interface
 =========
 
-This chapter specifies what is seen at the ports and registers of ``qrx``.
-It is complete enough to build a port-level testbench from. Cycle numbers
+This chapter specifies what is seen at the ports and registers of ``qrx``
+and of its three-tone top ``qrx3``. It is complete enough to build a port-level testbench from. Cycle numbers
 count rising edges of ``clk_smp`` unless another clock is named. A signal
 that is captured at edge ``n`` is driven in cycle ``n-1``, and a register
 output that changes at edge ``n`` is seen in cycle ``n``.
@@ -484,3 +484,56 @@ slave's own reset has ended, with ``ahb_hreadyout`` low in between (3 wait
 states, plus those of a core read). A transfer that ends with ERROR gets its
 two-cycle response at once, during that reset too, and a ``STATUS`` read
 while the core is not ready gets its OKAY at once.
+
+The three-tone block ``qrx3``
+-----------------------------
+
+``qrx3`` is the block at ``TONES`` = 3 under a top of its own, which holds
+one instance ``u_qrx`` of ``qrx`` and nothing else. Everything in this
+chapter applies to it with ``TONES`` = 3. The ports keep their names, and
+every port not listed below has the width and timing given above. The
+tables list each port and register whose width or function differs from
+the four-tone block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - port
+     - ``qrx``
+     - ``qrx3``
+   * - ``res_valid``
+     - ``[3:0]``
+     - ``[2:0]``
+   * - ``res_state``
+     - ``[3:0]``
+     - ``[2:0]``
+   * - ``res_integral``
+     - ``[95:0]``
+     - ``[71:0]``, tone ``t`` in bits ``24t+23`` to ``24t``
+   * - ``irq``
+     - rises when the kernels of tones 0 to 3 are written
+     - rises when the kernels of tones 0 to 2 are written
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - register
+     - ``qrx``
+     - ``qrx3``
+   * - ``ID``
+     - 0x5152_0004
+     - 0x5152_0003
+   * - ``CTRL`` bit 19
+     - ``TONE_MASK`` of tone 3
+     - reserved: reads 0, a write is ignored and masks no tone
+   * - 0x160 to 0x17C
+     - block of tone 3
+     - unmapped: every read and write ends with the two-cycle ERROR
+       response without wait states and changes nothing in tones 0 to 2
+
+Every other register, reset value, wait state and cycle count is that of
+the four-tone block, so the decision latency is 13 cycles, the result
+interval ``16W`` cycles and the kernel refresh at most 4,096 ``clk_qtr``
+cycles.

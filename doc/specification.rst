@@ -711,9 +711,11 @@ Each grade's periods and setup uncertainties are written once, in
 (``constraints/qrx_func_1100.sdc`` or ``qrx_func_1200.sdc``, both through
 ``qrx_func.sdc``) read them from there, and ``scripts/grade_design.py``
 writes the grade's design description from the same table: ``design.json``
-at 1.1 GHz and ``design_1200.json`` at 1.2 GHz. The two descriptions differ
-only in the ``clk_smp`` period and in the functional constraints that they
-name, and ``make check-grades`` checks both against the table. The shift
+at 1.1 GHz and ``design_1200.json`` at 1.2 GHz, and for ``qrx3``
+``design_qrx3.json`` and ``design_qrx3_1200.json`` (section Three-tone
+block). The two descriptions of a block differ only in the ``clk_smp``
+period and in the functional constraints that they name, and
+``make check-grades`` checks all four against the table. The shift
 constraints are the same at both grades. The testbench takes its
 ``clk_smp`` period from the first clock of the design description, so the
 RTL runs, the gate-level runs and the power check's workload all run
@@ -958,6 +960,61 @@ memories' typical-only views and the stated memory power, so they are
 estimates. The recorded sign-off runs of release 2.0 gave 44.62 mW at
 1.2 GHz and 42.89 mW at 1.1 GHz, of which the memories drew 25.73 and
 25.54 mW with their stated 22.0 mW.
+
+Three-tone block
+----------------
+
+``qrx3`` is the same design at ``TONES`` = 3 for a feedline with three
+qubits. Its top (``rtl/qrx3.sv``) holds one instance ``u_qrx`` of ``qrx``
+and nothing else, so the netlist, the GDS cell and the LEF macro are named
+``qrx3`` and an SoC can hold both blocks. It is signed off at both speed
+grades with the same functional and shift constraints as ``qrx``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - ``qrx``
+     - ``qrx3``
+   * - tones, statistics and kernel memories
+     - 4, 8 and 4
+     - 3, 6 and 3
+   * - ``res_valid``, ``res_state``, ``res_integral``
+     - ``[3:0]``, ``[3:0]``, ``[95:0]``
+     - ``[2:0]``, ``[2:0]``, ``[71:0]``
+   * - registers of tone 3 (0x160 to 0x17C)
+     - mapped
+     - unmapped, two-cycle ERROR, no effect on tones 0 to 2
+   * - ``CTRL`` bit 19
+     - ``TONE_MASK`` of tone 3
+     - reserved, reads 0, a write is ignored and masks no tone
+   * - ``irq``
+     - when the four kernels are ready
+     - when the three kernels are ready
+   * - design descriptions
+     - ``design.json``, ``design_1200.json``
+     - ``design_qrx3.json``, ``design_qrx3_1200.json``
+   * - sign-off configurations
+     - ``signoff/qrx.toml``, ``signoff/qrx_1200.toml``
+     - ``signoff/qrx3.toml``, ``signoff/qrx3_1200.toml``
+
+Every other port and register, the reset rules and every port-to-port cycle
+count are those of the four-tone block (Interface chapter, section The
+three-tone block ``qrx3``). The decision takes 13 ``clk_smp`` cycles, a
+result comes every 2,048 cycles at ``W`` = 128, and the kernel refresh stays
+within 4,096 ``clk_qtr`` cycles.
+
+The testbench runs four tones unless ``QRX3`` is defined, and then takes
+``qrx3`` as its design at three tones. The define stands only in the bench
+of the ``qrx3`` design descriptions, which ``scripts/grade_design.py``
+writes from ``design.json`` and the grades table, so the four-tone
+descriptions and runs stay as they are. The ``qrx3`` runs are the same run
+list. At three tones the register run also reads and writes every word of
+tone 3 and expects ERROR without wait states, with every register of tones
+0 to 2 read back unchanged, and it writes ``CTRL`` with bit 19 alone set
+and expects that bit to read 0 and two live windows to give a result on
+every tone.
 
 Clock gating and scan
 ---------------------

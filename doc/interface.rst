@@ -2,10 +2,11 @@ Interface
 =========
 
 This chapter specifies what is seen at the ports and registers of ``qrx``
-and of its three-tone top ``qrx3``. It is complete enough to build a port-level testbench from. Cycle numbers
-count rising edges of ``clk_smp`` unless another clock is named. A signal
-that is captured at edge ``n`` is driven in cycle ``n-1``, and a register
-output that changes at edge ``n`` is seen in cycle ``n``.
+and of its three-tone top ``qrx3``. It is complete enough to build a
+port-level testbench from. Cycle numbers count rising edges of ``clk_smp``
+unless another clock is named. A signal that is captured at edge ``n`` is
+driven in cycle ``n-1``, and a register output that changes at edge ``n``
+is seen in cycle ``n``.
 
 Ports
 -----

@@ -1,20 +1,34 @@
 # run from the repository root: openroad -exit scripts/check_floorplan.tcl
-# RESULTS_DIR may name another folder that holds 2_floorplan.def and 3_place.def
+# QRX_BLOCK names the block, qrx unless set, and RESULTS_DIR may name another folder that
+# holds 2_floorplan.def and 3_place.def
 
 set root [file normalize [file join [file dirname [info script]] ..]]
+set block_name [expr { [info exists ::env(QRX_BLOCK)] && $::env(QRX_BLOCK) ne "" ? $::env(QRX_BLOCK) : "qrx" }]
 set results [expr { [info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) :
-  "$root/build/flow/results/asap7/qrx/base" }]
+  "$root/build/flow/results/asap7/$block_name/base" }]
 set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
 
-# flow settings
-set settings [dict create]
-set config [open $root/flow/config.mk]
-foreach line [split [string map [list "\\\n" " "] [read $config]] \n] {
-  if { [regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
-    dict set settings $name $value
-  }
+# outline and tone count of each block, frozen when its outline was fixed
+set frozen_blocks {
+  qrx  {tones 4 die {0 0 221.184 136.080} core {2.052 2.160 219.132 133.920}}
+  qrx3 {tones 3 die {0 0 196.608 118.530} core {2.052 2.160 194.508 116.370}}
 }
-close $config
+if { ![dict exists $frozen_blocks $block_name] } {
+  error "QRX_BLOCK is $block_name, which has no frozen outline"
+}
+set frozen_tones [dict get $frozen_blocks $block_name tones]
+
+# flow settings, the shared ones and those of the block
+set settings [dict create]
+foreach path [list $root/flow/config.mk $root/flow/$block_name.mk] {
+  set config [open $path]
+  foreach line [split [string map [list "\\\n" " "] [read $config]] \n] {
+    if { [regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
+      dict set settings $name $value
+    }
+  }
+  close $config
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -53,8 +67,8 @@ proc overlaps { box area } {
 }
 
 # outline frozen at RTL freeze, in the flow settings and in the placed layout
-set frozen_die {0 0 221.184 136.080}
-set frozen_core {2.052 2.160 219.132 133.920}
+set frozen_die [dict get $frozen_blocks $block_name die]
+set frozen_core [dict get $frozen_blocks $block_name core]
 set placed_die [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
 set placed_core [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
 proc same_box { first second } {
@@ -104,9 +118,34 @@ proc def_cell_area { path } {
   return $area
 }
 set core_area [expr { double([$core dx]) * [$core dy] }]
-set utilization [expr { 100.0 * [def_cell_area $results/2_floorplan.def] / $core_area }]
+set floorplan_area [def_cell_area $results/2_floorplan.def]
+set utilization [expr { 100.0 * $floorplan_area / $core_area }]
 report [expr { $utilization >= 50.0 && $utilization <= 56.0 }] utilization \
   [format "%.2f%% of the core at the floorplan, after the scan swap, 53%% at freeze within 3" $utilization]
+
+# Die ratio by the outline rule: the die is a whole number of M7 reservation periods wide, the
+# core keeps its margins and takes the rows that bring the floorplan to 53%, and of the period
+# counts next to each other the one whose die comes nearest 1.6:1 is chosen.
+set m7_period [expr { 192 * [[$tech findLayer M7] getPitch] }]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set margins [list [expr { 2 * ([$core xMin] - [$die xMin]) }] [expr { 2 * ([$core yMin] - [$die yMin]) }]]
+proc rule_ratio { periods } {
+  global m7_period row_height margins floorplan_area
+  lassign $margins margin_x margin_y
+  set core_width [expr { $periods * $m7_period - $margin_x }]
+  set rows [expr { int(ceil($floorplan_area / 0.53 / $core_width / $row_height)) }]
+  return [expr { double($periods * $m7_period) / ($rows * $row_height + $margin_y) }]
+}
+set periods [expr { [$die dx] / $m7_period }]
+set whole [expr { [$die dx] % $m7_period == 0 }]
+set ratios [lmap count [list [expr { $periods - 1 }] $periods [expr { $periods + 1 }]] { rule_ratio $count }]
+set nearest [expr { abs([lindex $ratios 1] - 1.6) <= abs([lindex $ratios 0] - 1.6)
+  && abs([lindex $ratios 1] - 1.6) <= abs([lindex $ratios 2] - 1.6) }]
+report [expr { $whole && $nearest }] die_ratio \
+  [format "%.2f:1 on the die, %s periods of %.3f um; at 53%%, %d periods give %.2f:1, %d give %.2f:1 and %d give %.2f:1" \
+    [expr { double([$die dx]) / [$die dy] }] [expr { $whole ? $periods : "no whole number of" }] [um $m7_period] \
+    [expr { $periods - 1 }] [lindex $ratios 0] $periods [lindex $ratios 1] [expr { $periods + 1 }] [lindex $ratios 2]]
+
 if { [info exists ::env(ROUTED_DEF)] } {
   set routed [expr { 100.0 * [def_cell_area $::env(ROUTED_DEF)] / $core_area }]
   puts [format "INFO utilization_routed    %.2f%% of the core in %s, without taps, fill and decap" \
@@ -125,7 +164,8 @@ set count 0
 dict for {kind tones} $macros {
   incr count [dict size $tones]
 }
-report [expr { $count == 12 }] macro_count "$count memories found by their wrappers, 12 expected"
+report [expr { $count == 3 * $frozen_tones }] macro_count \
+  "$count memories found by their wrappers, [expr { 3 * $frozen_tones }] expected"
 
 set site [[lindex [$block getRows] 0] getSite]
 set offgrid {}
@@ -142,12 +182,22 @@ foreach inst [$block getInsts] {
 report [expr { [llength $offgrid] == 0 }] macro_grid \
   [with_faults "[llength $offgrid] memories off the site grid or not fixed" $offgrid]
 
-# statistics pairs: sum MY west of power R0 across 14 um, tones 0 and 1 on the south edge
+# statistics pairs: sum MY west of power R0 across 14 um, tones 0 and 1 on the south edge, the
+# others on the north edge, each row starting where the flow settings place it
 set faults {}
 set top_step [expr { 8 * [$site getHeight] }]
-foreach tone [dict keys [dict get $macros sum]] {
+set row_starts [dict create]
+foreach tone [lsort -integer [dict keys [dict get $macros sum]]] {
   set sum [dict get $macros sum $tone]
+  if { ![dict exists $macros power $tone] } {
+    lappend faults "tone $tone has no power memory"
+    continue
+  }
   set power [dict get $macros power $tone]
+  set row [expr { $tone < 2 ? "south" : "north" }]
+  if { ![dict exists $row_starts $row] } {
+    dict set row_starts $row [[$sum getBBox] xMin]
+  }
   set channel [expr { [[$power getBBox] xMin] - [[$sum getBBox] xMax] }]
   if { [$sum getOrient] ne "MY" || [$power getOrient] ne "R0" } {
     lappend faults "tone $tone orientation [$sum getOrient]/[$power getOrient]"
@@ -163,8 +213,17 @@ foreach tone [dict keys [dict get $macros sum]] {
     }
   }
 }
-report [expr { [llength $faults] == 0 }] statistics_pairs \
-  [with_faults "sum MY and power R0 across 14 um, tones 0-1 south and 2-3 north" $faults]
+foreach {row setting} {south QRX_STATS_WEST north QRX_NORTH_STATS_WEST} {
+  if { [dict exists $row_starts $row] } {
+    set start [expr { [dict get $row_starts $row] - [$core xMin] }]
+    if { abs($start - [dict get $settings $setting] * $dbu) > [$site getWidth] } {
+      lappend faults "$row row starts [um $start] um into the core, $setting [dict get $settings $setting]"
+    }
+  }
+}
+set north_tones [expr { $frozen_tones > 3 ? "2-[expr { $frozen_tones - 1 }]" : "2" }]
+report [expr { [dict size [dict get $macros sum]] == $frozen_tones && [llength $faults] == 0 }] statistics_pairs \
+  [with_faults "sum MY and power R0 across 14 um, tones 0-1 south and $north_tones north" $faults]
 
 set faults {}
 set stats_east 0
@@ -175,28 +234,52 @@ dict for {kind tones} $macros {
     }
   }
 }
-foreach {lower upper} {0 1 2 3} {
+# With an odd tone count the last kernel memory stands alone in the north row, mirrored, where
+# the lower memory of a pair would stand.
+set pair_west {}
+for { set lower 0 } { $lower < $frozen_tones } { incr lower 2 } {
+  set upper [expr { $lower + 1 }]
+  if { ![dict exists $macros kernel $lower] } {
+    lappend faults "no kernel memory of tone $lower"
+    continue
+  }
   set west [dict get $macros kernel $lower]
-  set east [dict get $macros kernel $upper]
-  set channel [expr { [[$east getBBox] xMin] - [[$west getBBox] xMax] }]
-  if { [$west getOrient] ne "MY" || [$east getOrient] ne "R0" } {
-    lappend faults "tones $lower-$upper orientation [$west getOrient]/[$east getOrient]"
+  lappend pair_west [[$west getBBox] xMin]
+  if { $upper == $frozen_tones } {
+    if { [$west getOrient] ne "MY" } {
+      lappend faults "tone $lower orientation [$west getOrient]"
+    }
+    set pair [list $west]
+    set upper ""
+  } elseif { ![dict exists $macros kernel $upper] } {
+    lappend faults "no kernel memory of tone $upper"
+    continue
+  } else {
+    set east [dict get $macros kernel $upper]
+    set channel [expr { [[$east getBBox] xMin] - [[$west getBBox] xMax] }]
+    if { [$west getOrient] ne "MY" || [$east getOrient] ne "R0" } {
+      lappend faults "tones $lower-$upper orientation [$west getOrient]/[$east getOrient]"
+    }
+    if { abs($channel - 14 * $dbu) > 0.06 * $dbu } {
+      lappend faults "tones $lower-$upper channel [um $channel] um"
+    }
+    set pair [list $west $east]
   }
-  if { abs($channel - 14 * $dbu) > 0.06 * $dbu } {
-    lappend faults "tones $lower-$upper channel [um $channel] um"
-  }
-  foreach inst [list $west $east] {
+  foreach inst $pair {
     set box [$inst getBBox]
     if { [$box xMin] < $stats_east } {
       lappend faults "[$inst getName] west of the statistics memories"
     }
     set flush [expr { $lower < 2 ? [$box yMin] == [$core yMin] : [$core yMax] - [$box yMax] < $top_step }]
     if { !$flush } {
-      lappend faults "tones $lower-$upper not on their edge"
+      lappend faults "tones [join [concat $lower $upper] -] not on their edge"
     }
   }
 }
-report [expr { [llength $faults] == 0 }] kernel_pairs \
+if { [llength [lsort -unique $pair_west]] > 1 } {
+  lappend faults "the rows' west kernel memories at [join [lmap x $pair_west { um [expr { $x - [$core xMin] }] }] { and }] um into the core"
+}
+report [expr { [dict size [dict get $macros kernel]] == $frozen_tones && [llength $faults] == 0 }] kernel_pairs \
   [with_faults "east of the statistics, lower tone MY and upper R0 across 14 um" $faults]
 
 # keep-outs
@@ -273,8 +356,9 @@ set along [on_edge $west west]
 set middle [expr { ([$die yMin] + [$die yMax]) / 2 }]
 set clocks_mid [expr { [llength $along] > 0 && abs([lindex [pin_centre clk_smp] 1] - $middle) < 0.1 * [$die dy]
   && abs([lindex [pin_centre scan_clk] 1] - $middle) < 0.1 * [$die dy] }]
-report [expr { [ascending $along] && $clocks_mid }] pins_west \
-  "samples, rst_n, scan_mode and the clocks at mid-height, in order from the south"
+set faults [expr { [llength $west] == 28 ? {} : [list "[llength $west] pins, 28 expected"] }]
+report [expr { [ascending $along] && $clocks_mid && [llength $faults] == 0 }] pins_west \
+  [with_faults "samples, rst_n, scan_mode and the clocks at mid-height, in order from the south" $faults]
 
 set east {}
 for { set tone 0 } { $tone < $tones } { incr tone } {
@@ -283,23 +367,46 @@ for { set tone 0 } { $tone < $tones } { incr tone } {
 }
 set along [on_edge $east east]
 set shot [on_edge [concat shot_start [bits shot_label]] east]
-report [expr { [ascending $along] && [llength $shot] == 3 }] pins_east \
-  "shot control and results, tone 0 southmost"
+
+# shot control between the results of tones 1 and 2
+set faults {}
+if { $tones != $frozen_tones } {
+  lappend faults "$tones tones of results, $frozen_tones expected"
+}
+set east_pins [expr { [llength $east] + [llength $shot] }]
+if { $east_pins != 26 * $frozen_tones + 3 } {
+  lappend faults "$east_pins pins, [expr { 26 * $frozen_tones + 3 }] expected"
+}
+if { [llength $along] == [llength $east] && [llength $shot] == 3 && $tones > 2 } {
+  set below [lindex $along [expr { 26 * 2 - 1 }]]
+  set above [lindex $along [expr { 26 * 2 }]]
+  foreach position $shot {
+    if { $position <= $below || $position >= $above } {
+      lappend faults "shot control at [um $position] um, not between tones 1 and 2"
+      break
+    }
+  }
+}
+report [expr { [ascending $along] && [llength $shot] == 3 && [llength $faults] == 0 }] pins_east \
+  [with_faults "shot control and results, tone 0 southmost" $faults]
 
 set north [concat hclk hresetn ahb_hsel [bits ahb_htrans] ahb_hwrite [bits ahb_hsize] [bits ahb_haddr] \
   [bits ahb_hwdata] ahb_hready ahb_hreadyout ahb_hresp [bits ahb_hrdata] irq]
 set along [on_edge $north north]
 set inside [expr { [llength $along] > 0 && [lindex [lsort -integer $along] 0] >= 5 * $dbu
   && [lindex [lsort -integer $along] end] <= 55 * $dbu }]
-report [expr { [llength $along] == [llength $north] && $inside }] pins_north \
-  "AHB, hclk, hresetn and irq between x 5 and 55 um"
+set faults [expr { [llength $north] == 89 ? {} : [list "[llength $north] pins, 89 expected"] }]
+report [expr { [llength $along] == [llength $north] && $inside && [llength $faults] == 0 }] pins_north \
+  [with_faults "AHB, hclk, hresetn and irq between x 5 and 55 um" $faults]
 
 set south [list scan_en]
 foreach input [bits scan_in] output [bits scan_out] {
   lappend south $input $output
 }
 set along [on_edge $south south]
-report [expr { [ascending $along] }] pins_south "scan_en, then scan_in and scan_out by chain from the west"
+set faults [expr { [llength $south] == 33 ? {} : [list "[llength $south] pins, 33 expected"] }]
+report [expr { [ascending $along] && [llength $faults] == 0 }] pins_south \
+  [with_faults "scan_en, then scan_in and scan_out by chain from the west" $faults]
 
 set stray 0
 foreach bterm [$block getBTerms] {
@@ -703,6 +810,7 @@ foreach entry $centres {
   dict lappend by_root [dict get $spare_roots [lindex $entry 0]] $entry
 }
 set far 0
+set far_catchments [dict create]
 set worst 0.0
 set worst_at ""
 set cells 0
@@ -714,7 +822,8 @@ foreach inst [$block getInsts] {
   }
   incr cells
   lassign [centre_of $inst] x y
-  set domain [dict get $spare_roots [lindex [nearest_of $centres $x $y] 0]]
+  set catchment [lindex [nearest_of $centres $x $y] 0]
+  set domain [dict get $spare_roots $catchment]
   set distance [expr { [dict exists $by_root $domain] ? [lindex [nearest_of [dict get $by_root $domain] $x $y] 1] : 1e12 }]
   if { $distance > $worst } {
     set worst $distance
@@ -722,11 +831,15 @@ foreach inst [$block getInsts] {
   }
   if { $distance > $reach } {
     incr far
+    dict incr far_catchments $catchment
   }
 }
+set faults [lmap {catchment count} [lsort -stride 2 -index 1 -integer -decreasing $far_catchments] {
+  format "%d in the catchment of %s" $count $catchment
+}]
 report [expr { $cells > 0 && $far == 0 }] spare_reach \
-  [format "%d of %d cells farther than %.0f um from a cluster of their domain, the farthest %.1f um (%s)" \
-    $far $cells [um $reach] [um $worst] $worst_at]
+  [with_faults [format "%d of %d cells farther than %.0f um from a cluster of their domain, the farthest %.1f um (%s)" \
+    $far $cells [um $reach] [um $worst] $worst_at] $faults]
 
 # registers by their own clock root, for the record only
 foreach root [lsort [dict keys $roots_known]] {

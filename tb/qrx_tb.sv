@@ -1908,6 +1908,25 @@ module qrx_tb;
     reg_check(ADDR_SHOT_REFUSED);
     reg_check(ADDR_SHOT_IGNORED);
 
+    // The three-tone runs take the excited count to saturation as well. The four-tone runs
+    // leave it out, so that they stay as released.
+    if (TONES < TONES_MAX) begin
+      set_cal(1, 9);
+      settle();
+      for (int i = 0; i < 300; i++)
+        stream_labels.push_back(2);
+      stream_start();
+      while (stream_labels.size() > 40)
+        @(posedge clk_smp);
+      reg_check(ADDR_STATUS);
+      stream_labels_done();
+      stream_stop();
+      read_tone_status();
+      reg_write(ADDR_CTRL, 32'h0000_0301);
+      settle();
+      reg_check(ADDR_STATUS);
+    end
+
     // core accesses while the core is in reset, and settings written meanwhile
     rst_n = 1'b0;
     wait_hclk(10);
@@ -2457,14 +2476,14 @@ module qrx_tb;
     int bits [TONES_MAX];
     logic [31:0] data;
     bit error;
-    // strong tone 0 and weak tone 3 in the same noise, scales set from the reported weight size
+    // strong tone 0 and weak last tone in the same noise, scales set from the reported weight size
     default_tones(12);
     signal_amplitude[0][0] = 800;
     signal_amplitude[0][1] = 800;
     signal_offset[0][1] = 32'h8000_0000;
-    signal_amplitude[3][0] = 3;
-    signal_amplitude[3][1] = 3;
-    signal_offset[3][1] = 32'h6000_0000;
+    signal_amplitude[TONES-1][0] = 3;
+    signal_amplitude[TONES-1][1] = 3;
+    signal_offset[TONES-1][1] = 32'h6000_0000;
     noise_level = 60;
     reg_write(ADDR_CTRL, 32'h1);
     for (int pass = 0; pass < 3; pass++) begin

@@ -28,6 +28,8 @@ CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
 	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
 	asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
 MACRO_MODELS = rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_128x64.sv
+# the netlist benches take the block's top and tone count
+BENCH_DEFINES = +define+QRX_TOP=$(BLOCK) +define+QRX_TONES=$(TONES)
 
 # A run passes when it exits 0 and prints its closing PASS line, so a crash that exits 0 still fails.
 check_log = grep -E '^(PASS|FAIL)' $(1); grep -q '^PASS: ' $(1)
@@ -73,13 +75,13 @@ $(CHECK_DIR)/scan/chains.mem: $(SCAN_NETLIST) scripts/scan_chains.py
 	python3 scripts/scan_chains.py $< $@
 
 check-scan: $(CHECK_DIR)/netlist/$(BLOCK)_sim.v $(CHECK_DIR)/scan/chains.mem
-	@$(call run_netlist_bench,scan_shift_tb,$(CELL_MODELS) $(MACRO_MODELS) $< tests/scan/scan_shift_tb.sv \
-	  +chains=$(CHECK_DIR)/scan/chains.mem) > $(CHECK_DIR)/scan/shift.log 2>&1; \
+	@$(call run_netlist_bench,scan_shift_tb,$(BENCH_DEFINES) $(CELL_MODELS) $(MACRO_MODELS) $< \
+	  tests/scan/scan_shift_tb.sv +chains=$(CHECK_DIR)/scan/chains.mem) > $(CHECK_DIR)/scan/shift.log 2>&1; \
 	  status=$$?; $(call check_log,$(CHECK_DIR)/scan/shift.log) && exit $$status
 
 check-xprop: $(CHECK_DIR)/netlist/$(BLOCK)_sim.v
 	@mkdir -p $(CHECK_DIR)/xprop
-	@$(call run_netlist_bench,xprop_tb,$(CELL_MODELS) $(MACRO_MODELS) $< tests/xprop/xprop_tb.sv) \
+	@$(call run_netlist_bench,xprop_tb,$(BENCH_DEFINES) $(CELL_MODELS) $(MACRO_MODELS) $< tests/xprop/xprop_tb.sv) \
 	  > $(CHECK_DIR)/xprop/xprop.log 2>&1; \
 	  status=$$?; $(call check_log,$(CHECK_DIR)/xprop/xprop.log) && exit $$status
 

@@ -1,7 +1,16 @@
 `timescale 1ns / 1ps
 
+// the netlist's top and its tone count, qrx with four tones unless given
+`ifndef QRX_TOP
+`define QRX_TOP qrx
+`endif
+`ifndef QRX_TONES
+`define QRX_TONES 4
+`endif
+
 module scan_shift_tb;
 
+  localparam int TONES = `QRX_TONES;
   localparam int CHAINS = 16;
   localparam int CHECKED_BITS = 256;
 
@@ -15,15 +24,15 @@ module scan_shift_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  logic [95:0] res_integral;
-  logic [3:0]  res_state;
-  logic [3:0]  res_valid;
+  logic [24*TONES-1:0] res_integral;
+  logic [TONES-1:0]    res_state;
+  logic [TONES-1:0]    res_valid;
   logic [31:0] ahb_hrdata;
   logic        ahb_hreadyout;
   logic        ahb_hresp;
   logic        irq;
 
-  qrx dut (
+  `QRX_TOP dut (
     .clk_smp(clk_smp),
     .rst_n(rst_n),
     .sample0(12'd0),

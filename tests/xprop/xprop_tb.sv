@@ -1,6 +1,16 @@
 `timescale 1ns / 1ps
 
+// the netlist's top and its tone count, qrx with four tones unless given
+`ifndef QRX_TOP
+`define QRX_TOP qrx
+`endif
+`ifndef QRX_TONES
+`define QRX_TONES 4
+`endif
+
 module xprop_tb;
+
+  localparam int TONES = `QRX_TONES;
 
   // minimum reset lengths, and the edges after release by which every control output is driven
   localparam int CORE_RESET_CYCLES = 16;
@@ -28,9 +38,9 @@ module xprop_tb;
   logic [31:0] ahb_hwdata = '0;
   logic        data_phase = 1'b0;
 
-  logic [95:0] res_integral;
-  logic [3:0]  res_state;
-  logic [3:0]  res_valid;
+  logic [24*TONES-1:0] res_integral;
+  logic [TONES-1:0]    res_state;
+  logic [TONES-1:0]    res_valid;
   logic [31:0] ahb_hrdata;
   logic        ahb_hreadyout;
   logic        ahb_hresp;
@@ -40,7 +50,7 @@ module xprop_tb;
   // the only slave on the bus, so HREADY follows it during a data phase and is high otherwise
   wire ahb_hready = data_phase ? ahb_hreadyout : 1'b1;
 
-  qrx dut (
+  `QRX_TOP dut (
     .clk_smp(clk_smp),
     .rst_n(rst_n),
     .sample0(sample0),
@@ -101,8 +111,8 @@ module xprop_tb;
 
   always @(negedge clk_smp) begin
     if (core_settled) begin
-      observe("res_valid", res_valid, 4);
-      observe("res_state", res_state, 4);
+      observe("res_valid", res_valid, TONES);
+      observe("res_state", res_state, TONES);
     end
   end
 
@@ -180,12 +190,12 @@ module xprop_tb;
     #0.1;
     shot_start = 1'b0;
     waited = 0;
-    while (res_valid !== 4'hF && waited < RESULT_TIMEOUT) begin
+    while (res_valid !== '1 && waited < RESULT_TIMEOUT) begin
       @(negedge clk_smp);
       waited++;
     end
-    if (res_valid === 4'hF) begin
-      observe("res_integral", res_integral, 96);
+    if (res_valid === '1) begin
+      observe("res_integral", res_integral, 24 * TONES);
     end else begin
       $display("no result %0d cycles after the shot", waited);
       samples["res_integral"]++;

@@ -1,12 +1,15 @@
 #!/bin/sh
 # usage: run.sh [PLACED_RESULTS [WORK_DIR [CASE...]]]
 # The placed DEF itself must pass the floorplan check, and each bad copy of it must fail on its
-# own spare item.
+# own spare item. QRX_BLOCK names the block, qrx unless set.
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-input=$(cd "${1:-$root/build/flow/results/asap7/qrx/base}" && pwd) || exit 1
-work=${2:-$root/build/tests/spare_floorplan}
+block=${QRX_BLOCK:-qrx}
+export QRX_BLOCK=$block
+input=$(cd "${1:-$root/build/flow/results/asap7/$block/base}" && pwd) || exit 1
+tag=$([ "$block" = qrx ] || echo "_$block")
+work=${2:-$root/build/tests/spare_floorplan$tag}
 if [ $# -gt 2 ]; then
   shift 2
   cases=$*

@@ -32,10 +32,29 @@ ADDED = [
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
+def block_prefix(names):
+    """The levels above the one that holds the clock unit: none in qrx, u_qrx/ in qrx3."""
+    for name in names:
+        match = re.match(r"(.*/)?u_clock_reset/", name)
+        if match:
+            return match.group(1) or ""
+    return ""
+
+
+def unit_of(name, prefix=""):
+    if prefix and name.startswith(prefix):
+        name = name[len(prefix):]
+    for unit, pattern in UNITS + ADDED:
+        if re.match(pattern, name):
+            return unit
+    return "other"
+
+
 def main(path):
     counts = collections.Counter()
     macros = 0
     inside = False
+    cells = []
     with open(path) as def_file:
         for line in def_file:
             if line.startswith("COMPONENTS"):
@@ -53,12 +72,10 @@ def main(path):
             if master.startswith("fake"):
                 macros += 1
                 continue
-            for unit, pattern in UNITS + ADDED:
-                if re.match(pattern, name):
-                    counts[unit] += 1
-                    break
-            else:
-                counts["other"] += 1
+            cells.append(name)
+    prefix = block_prefix(cells)
+    for name in cells:
+        counts[unit_of(name, prefix)] += 1
     for unit, _ in UNITS + ADDED + [("other", "")]:
         if counts[unit]:
             print(f"{unit}\t{counts[unit]}")

@@ -6,19 +6,12 @@ import json
 import re
 import sys
 
-from cells_by_unit import ADDED, UNITS
+from cells_by_unit import ADDED, UNITS, block_prefix, unit_of
 
 MEMORY = re.compile(r"^fake")
 CLOCK_GATE = re.compile(r"^ICG")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 CLOCK_CELL = re.compile(r"(clkbuf|clk_|scan_clk_delay|divider_load|u_clock_mux|u_clock_reset/u_div)")
-
-
-def unit_of(name):
-    for unit, pattern in UNITS + ADDED:
-        if re.match(pattern, name):
-            return unit
-    return "other"
 
 
 def group_of(name, cell):
@@ -39,19 +32,20 @@ def main(out):
     memories = collections.defaultdict(lambda: [0.0, 0.0, 0])
     with open(f"{out}/power/instances.tsv") as table:
         next(table)
-        for line in table:
-            name, cell, internal, switching, leakage, total = line.rstrip("\n").split("\t")
-            internal, switching, leakage = float(internal), float(switching), float(leakage)
-            group = groups[group_of(name, cell)]
-            group[0] += internal + switching
-            group[1] += leakage
-            unit = unit_of(name)
-            units[unit][group_of(name, cell)] += (internal + switching + leakage) * 1e3
-            if MEMORY.match(cell):
-                kind = re.sub(r".*/u_(\w+)_mem/u_macro$", r"\1", name)
-                memories[kind][0] += (internal + switching) * 1e3
-                memories[kind][1] += leakage * 1e3
-                memories[kind][2] += 1
+        rows = [line.rstrip("\n").split("\t") for line in table]
+    prefix = block_prefix(row[0] for row in rows)
+    for name, cell, internal, switching, leakage, total in rows:
+        internal, switching, leakage = float(internal), float(switching), float(leakage)
+        group = groups[group_of(name, cell)]
+        group[0] += internal + switching
+        group[1] += leakage
+        unit = unit_of(name, prefix)
+        units[unit][group_of(name, cell)] += (internal + switching + leakage) * 1e3
+        if MEMORY.match(cell):
+            kind = re.sub(r".*/u_(\w+)_mem/u_macro$", r"\1", name)
+            memories[kind][0] += (internal + switching) * 1e3
+            memories[kind][1] += leakage * 1e3
+            memories[kind][2] += 1
     macro_added = figures["macro_power_mw"] - 1e3 * sum(groups["memories"][:2])
 
     print(f"power_mw\t{figures['power_mw']:.2f}")

@@ -220,6 +220,12 @@ module qrx_tb;
     fail({"stimulus: ", message});
   endfunction
 
+  function automatic string response_name(bit error);
+    if (error)
+      return "ERROR";
+    return "OKAY";
+  endfunction
+
   task automatic finish_run();
     if (finished)
       return;
@@ -1827,12 +1833,12 @@ module qrx_tb;
         ahb_run(transfer);
         if (!transfer.error || transfer.waits != 0)
           fail($sformatf("write of %03h in absent tone %0d ended %s after %0d wait states, expected ERROR at once",
-                         absent, t, transfer.error ? "ERROR" : "OKAY", transfer.waits));
+                         absent, t, response_name(transfer.error), transfer.waits));
         transfer = new(1'b1, absent, 1'b0, '0);
         ahb_run(transfer);
         if (!transfer.error || transfer.waits != 0)
           fail($sformatf("read of %03h in absent tone %0d ended %s after %0d wait states, expected ERROR at once",
-                         absent, t, transfer.error ? "ERROR" : "OKAY", transfer.waits));
+                         absent, t, response_name(transfer.error), transfer.waits));
       end
     if (TONES < TONES_MAX)
       for (int a = 0; a < 12'h1A0; a += 4)
@@ -1853,7 +1859,7 @@ module qrx_tb;
       reg_read(ADDR_CTRL, data, error);
       if (error || (data & absent_bits) != 0)
         fail($sformatf("CTRL read %08h (%s) after writing %08h, the absent tones' mask bits must read 0",
-                       data, error ? "ERROR" : "OKAY", absent_bits | 32'h1));
+                       data, response_name(error), absent_bits | 32'h1));
       live_labels = '{0, 0};
       checked = results_checked;
       shot_train(live_labels, CYCLES_PER_BIN * model.registers.win(), last);
@@ -2506,6 +2512,21 @@ module qrx_tb;
         else
           set_scale(t, 31);
       end
+    end
+
+    // The three-tone runs also solve a calibration at W = 100 with no signal on the last tone
+    // and its scale at 0, so that KSTAT counts more than 64 zero bins there. The four-tone runs
+    // leave it out, so that they stay as released.
+    if (TONES < TONES_MAX) begin
+      signal_amplitude[TONES-1][0] = 0;
+      signal_amplitude[TONES-1][1] = 0;
+      set_scale(TONES-1, 0);
+      quick_calibration(100, 1);
+      read_tone_status();
+      reg_read(ADDR_TONE_BASE + TONE_STRIDE * 12'(TONES-1) + 12'(OFFSET_KSTAT), data, error);
+      $display("calibration at W 100 tone %0d: %0d zero bins", TONES-1, data[23:16]);
+      if (error || data[23:16] < 8'd64)
+        stimulus_fault($sformatf("tone %0d has %0d zero bins, at least 64 wanted", TONES-1, data[23:16]));
     end
   endtask
 

@@ -302,6 +302,13 @@ close $summary
 puts "hold cells: $total, classes in $out_dir/hold_classes.tsv"
 
 # buffers from setup repair and the port rules, by unit and by the clock of their sink
+# Units are named below the level that holds the clock unit, the top in qrx and u_qrx in qrx3.
+set hierarchy ""
+foreach inst [$block getInsts] {
+  if { [regexp {^(.*/)?u_clock_reset/u_mux_smp/} [plain [$inst getName]] -> hierarchy] } {
+    break
+  }
+}
 set buffers [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -311,7 +318,11 @@ foreach inst [$block getInsts] {
   set output [[$inst getFirstOutput] getNet]
   set sinks [expr { $output == "NULL" ? {} : [lsort -unique [sinks_of $output]] }]
   set sink [lindex $sinks 0]
-  set unit [lindex [regexp -inline {^(u_[a-z_]+(/g_tone\[[0-9]\]\.u_tone/u_[a-z_0-9]+(/u_[a-z_]+)?)?)} $sink] 1]
+  set local $sink
+  if { $hierarchy ne "" && [string first $hierarchy $sink] == 0 } {
+    set local [string range $sink [string length $hierarchy] end]
+  }
+  set unit [lindex [regexp -inline {^(u_[a-z_]+(/g_tone\[[0-9]\]\.u_tone/u_[a-z_0-9]+(/u_[a-z_]+)?)?)} $local] 1]
   if { $unit eq "" } {
     set unit [expr { $sink eq "" ? "none" : [pin_kind $sink] }]
   }

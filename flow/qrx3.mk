@@ -10,8 +10,18 @@ export CORE_AREA = 2.052 2.160 194.508 116.370
 # tones 0 and 1 start east of the three tone bands, tone 2 east of the AHB slave
 export QRX_STATS_WEST       = 48
 export QRX_NORTH_STATS_WEST = 55
+# The north row is mirrored about the x axis. Upright, its clock pins stood at the top of the
+# die, where only leaf nets of the trees pass, and the memories of tone 2 came 8 to 14 ps
+# later than their target, which took 82 hold cells at their inputs.
+export QRX_NORTH_ROW_MIRROR = 1
 
 # spare cells
 # one cluster at the centre of each cell of an 8 x 5 grid over the core, 24.1 x 22.6 um
 export QRX_SPARE_COLUMNS = 8
 export QRX_SPARE_ROWS    = 5
+
+# clock tree
+# The clk_qtr registers that capture from clk_half move up their tree too. In the first tree of
+# qrx3 the solvers' registers came up to 17.6 ps after the statistics registers at FF, and the
+# paths between them took 47 hold cells.
+export QRX_CROSSING_LIFT_SOURCES = clk_smp clk_half

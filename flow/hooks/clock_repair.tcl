@@ -121,10 +121,23 @@ proc crossing_registers { from to } {
   return [dict keys $registers]
 }
 
+# QRX_CROSSING_LIFT_SOURCES names the faster clocks whose paths into a divided clock count,
+# clk_smp unless set.
+set lift_sources [expr { [info exists ::env(QRX_CROSSING_LIFT_SOURCES)] ? $::env(QRX_CROSSING_LIFT_SOURCES) : "clk_smp" }]
 foreach {clock levels} $::env(QRX_CROSSING_LIFT) {
   set moved 0
   set held 0
-  foreach name [crossing_registers clk_smp $clock] {
+  set lifted [dict create]
+  set sources {}
+  foreach source $lift_sources {
+    if { $source ne $clock && ($source eq "clk_smp" || $clock eq "clk_qtr") } {
+      lappend sources $source
+      foreach name [crossing_registers $source $clock] {
+        dict set lifted $name 1
+      }
+    }
+  }
+  foreach name [dict keys $lifted] {
     set clock_pin [[$block findInst $name] findITerm CLK]
     for { set level 0 } { $level < $levels } { incr level } {
       set leaf [net_driver [$clock_pin getNet]]
@@ -154,7 +167,7 @@ foreach {clock levels} $::env(QRX_CROSSING_LIFT) {
       incr held
     }
   }
-  puts "clock tree: $moved registers of $clock that capture from clk_smp moved up their tree, $held left"
+  puts "clock tree: $moved registers of $clock that capture from [join $sources { and }] moved up their tree, $held left"
 }
 estimate_parasitics -placement
 

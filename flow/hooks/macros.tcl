@@ -30,8 +30,25 @@ foreach kind {sum power} {
   }
 }
 
+# With QRX_NORTH_ROW_MIRROR = 1 the memories of the north row are mirrored about the x axis,
+# so that their clock pins, at the north end of the pin edge, face the centre band.
 proc place_memory { inst x y orientation } {
   set block [ord::get_db_block]
+  if { $::env(QRX_NORTH_ROW_MIRROR) && $y > [[$block getCoreArea] yMin] } {
+    set orientation [dict get {R0 MX MY R180} $orientation]
+    # the mirror puts the pins between the M4 tracks, so the memory moves up onto them
+    set tech_m4 [[[ord::get_db] getTech] findLayer M4]
+    set pitch [$tech_m4 getPitch]
+    set origin [lindex [[$block findTrackGrid $tech_m4] getGridY] 0]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if { [$mterm getSigType] == "SIGNAL" } {
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        break
+      }
+    }
+    set centre [expr { $y + [[$inst getMaster] getHeight] - ([$box yMin] + [$box yMax]) / 2 }]
+    set y [expr { $y + ($pitch - ($centre - $origin) % $pitch) % $pitch }]
+  }
   set core [$block getCoreArea]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set x [expr { [$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width }]

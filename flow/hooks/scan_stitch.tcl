@@ -144,6 +144,11 @@ foreach chain $chains {
   if { $driver != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
+  } elseif { [llength [$net getBTerms]] == 0 && [$block findBTerm [$net getName]] != "NULL" } {
+    # In qrx3 synthesis shares this tie with constants inside the block, so the net outlives
+    # its ports. It must not keep a port's name, or a netlist written from the DEF joins the
+    # constants to that port.
+    $net rename scan_out_tie
   }
   puts [format "scan chain %2d: %-8s %4d flops, mean x %.1f um" $index $clock [llength $members] \
     [expr { $mean_x / [$block getDefUnits] }]]

@@ -167,15 +167,53 @@ dict for {kind tones} $macros {
 report [expr { $count == 3 * $frozen_tones }] macro_count \
   "$count memories found by their wrappers, [expr { 3 * $frozen_tones }] expected"
 
+# A north row mirrored about x (QRX_NORTH_ROW_MIRROR) turns R0 into MX and MY into R180, and
+# stands up to one M4 pitch above the row grid, so that its signal pins lie on the M4 tracks.
 set site [[lindex [$block getRows] 0] getSite]
+set mirrored [expr { [dict exists $settings QRX_NORTH_ROW_MIRROR] && [dict get $settings QRX_NORTH_ROW_MIRROR] }]
+proc in_north_row { inst } {
+  set core [[ord::get_db_block] getCoreArea]
+  return [expr { [[$inst getBBox] yMin] > ([$core yMin] + [$core yMax]) / 2 }]
+}
+proc row_orient { inst orient } {
+  global mirrored
+  return [expr { $mirrored && [in_north_row $inst] ? [dict get {R0 MX MY R180} $orient] : $orient }]
+}
+set m4 [$tech findLayer M4]
+set m4_pitch [$m4 getPitch]
+set m4_origin [lindex [[$block findTrackGrid $m4] getGridY] 0]
+proc pins_on_m4_tracks { inst } {
+  global m4 m4_pitch m4_origin
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set layers [lsort -unique [lmap shape [concat {*}[lmap pin [$mterm getMPins] { $pin getGeometry }]] {
+      [$shape getTechLayer] getName }]]
+    if { $layers ne [list [$m4 getName]] } {
+      continue
+    }
+    set box [$iterm getBBox]
+    if { (([$box yMin] + [$box yMax]) / 2 - $m4_origin) % $m4_pitch != 0 } {
+      return 0
+    }
+  }
+  return 1
+}
 set offgrid {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
   lassign [$inst getLocation] x y
-  if { ([$inst getPlacementStatus] ni {FIRM LOCKED COVER})
-    || ($x - [$core xMin]) % [$site getWidth] != 0 || ($y - [$core yMin]) % [$site getHeight] != 0 } {
+  set row_offset [expr { ($y - [$core yMin]) % [$site getHeight] }]
+  if { $mirrored && [in_north_row $inst] } {
+    set on_rows [expr { $row_offset < $m4_pitch && [pins_on_m4_tracks $inst] }]
+  } else {
+    set on_rows [expr { $row_offset == 0 }]
+  }
+  if { ([$inst getPlacementStatus] ni {FIRM LOCKED COVER}) || ($x - [$core xMin]) % [$site getWidth] != 0 || !$on_rows } {
     lappend offgrid [$inst getName]
   }
 }
@@ -199,7 +237,7 @@ foreach tone [lsort -integer [dict keys [dict get $macros sum]]] {
     dict set row_starts $row [[$sum getBBox] xMin]
   }
   set channel [expr { [[$power getBBox] xMin] - [[$sum getBBox] xMax] }]
-  if { [$sum getOrient] ne "MY" || [$power getOrient] ne "R0" } {
+  if { [$sum getOrient] ne [row_orient $sum MY] || [$power getOrient] ne [row_orient $power R0] } {
     lappend faults "tone $tone orientation [$sum getOrient]/[$power getOrient]"
   }
   if { abs($channel - 14 * $dbu) > 0.06 * $dbu } {
@@ -222,8 +260,9 @@ foreach {row setting} {south QRX_STATS_WEST north QRX_NORTH_STATS_WEST} {
   }
 }
 set north_tones [expr { $frozen_tones > 3 ? "2-[expr { $frozen_tones - 1 }]" : "2" }]
+set north_text [expr { $mirrored ? ", the north row mirrored about x" : "" }]
 report [expr { [dict size [dict get $macros sum]] == $frozen_tones && [llength $faults] == 0 }] statistics_pairs \
-  [with_faults "sum MY and power R0 across 14 um, tones 0-1 south and $north_tones north" $faults]
+  [with_faults "sum MY and power R0 across 14 um, tones 0-1 south and $north_tones north$north_text" $faults]
 
 set faults {}
 set stats_east 0
@@ -246,7 +285,7 @@ for { set lower 0 } { $lower < $frozen_tones } { incr lower 2 } {
   set west [dict get $macros kernel $lower]
   lappend pair_west [[$west getBBox] xMin]
   if { $upper == $frozen_tones } {
-    if { [$west getOrient] ne "MY" } {
+    if { [$west getOrient] ne [row_orient $west MY] } {
       lappend faults "tone $lower orientation [$west getOrient]"
     }
     set pair [list $west]
@@ -257,7 +296,7 @@ for { set lower 0 } { $lower < $frozen_tones } { incr lower 2 } {
   } else {
     set east [dict get $macros kernel $upper]
     set channel [expr { [[$east getBBox] xMin] - [[$west getBBox] xMax] }]
-    if { [$west getOrient] ne "MY" || [$east getOrient] ne "R0" } {
+    if { [$west getOrient] ne [row_orient $west MY] || [$east getOrient] ne [row_orient $east R0] } {
       lappend faults "tones $lower-$upper orientation [$west getOrient]/[$east getOrient]"
     }
     if { abs($channel - 14 * $dbu) > 0.06 * $dbu } {
@@ -280,7 +319,7 @@ if { [llength [lsort -unique $pair_west]] > 1 } {
   lappend faults "the rows' west kernel memories at [join [lmap x $pair_west { um [expr { $x - [$core xMin] }] }] { and }] um into the core"
 }
 report [expr { [dict size [dict get $macros kernel]] == $frozen_tones && [llength $faults] == 0 }] kernel_pairs \
-  [with_faults "east of the statistics, lower tone MY and upper R0 across 14 um" $faults]
+  [with_faults "east of the statistics, lower tone MY and upper R0 across 14 um$north_text" $faults]
 
 # keep-outs
 set halo_x [expr { round([dict get $settings MACRO_ROWS_HALO_X] * $dbu) }]

@@ -1353,6 +1353,446 @@ whole straps, with 1.5 mW per statistics memory and 2.5 mW per kernel
 memory. The limit is 3% per rail within the block, counted from those feed
 points.
 
+Floorplan of the three-tone block
+---------------------------------
+
+``qrx3`` has an outline of its own, derived by the rules of the four-tone
+block from its first synthesis, and a floorplan designed again from the data
+flow. The first synthesis gave 42,420 cells, 7,944 of them registers (54,174
+and 10,476 at four tones). Coordinates in this section are die coordinates
+in um, and the core runs from (2.052, 2.160) to (194.508, 116.370).
+
+Outline. The utilization of 53% is taken at the floorplan, after the scan
+swap (7,933 flip-flops swapped, the 7 synchronizer first stages kept plain).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area at the floorplan (um²)
+   * - 42,411 standard cells after the scan swap
+     - 6,585
+   * - 6 statistics memories (16.72 x 42.0 um)
+     - 4,213
+   * - 3 kernel memories (8.36 x 33.6 um)
+     - 843
+   * - total
+     - 11,641
+
+The core area at 53% is ``A = 11,641 / 0.53 = 21,964 um²``. A core of 1.6:1
+would be ``sqrt(1.6 * A) = 187.5 um`` wide, and
+``(187.5 + 2 * 2.052) / 12.288 = 15.6`` periods, so the die lies between 15
+and 16 M7 periods. Each neighbour is completed by the rules of the four-tone
+block: the core width is the die width less the 2.052 um x margins in whole
+sites, the core height is ``A`` divided by the core width in whole rows of
+0.27 um, and the die adds the 2.16 um y margins. The ratio is then taken on
+the die, not on the core (Design review chapter, finding D1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 10 14 22
+
+   * - periods
+     - die (um)
+     - core (um)
+     - rows
+     - die ratio
+     - utilization at the floorplan
+   * - 15
+     - 184.320 x 126.090
+     - 180.198 x 121.770
+     - 451
+     - 1.46:1
+     - 53.05%
+   * - 16
+     - 196.608 x 118.530
+     - 192.456 x 114.210
+     - 423
+     - 1.66:1
+     - 52.96%
+   * - 17
+     - 208.896 x 111.510
+     - 204.768 x 107.190
+     - 397
+     - 1.87:1
+     - 53.04%
+
+Sixteen periods lie nearest 1.6. With 422 rows the utilization would be
+53.08%, so 423 rows lie nearer 53%. The outline below is fixed from the first
+synthesis on, as ``DIE_AREA`` 0 0 196.608 118.530 and ``CORE_AREA`` 2.052
+2.160 194.508 116.370 in the block's flow settings, and the floorplan check
+holds it (items ``outline_settings``, ``outline``, ``utilization`` and
+``die_ratio``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - ``qrx3`` outline
+   * - die
+     - 196.608 x 118.530 um (16 x 12.288 um wide), 23,304 um²
+   * - core
+     - 192.456 x 114.210 um (3,564 sites, 423 rows), 21,980 um²
+   * - aspect ratio of the die
+     - 1.66:1
+   * - utilization at the floorplan, after the scan swap
+     - 52.96%
+   * - M7 tracks and reserved columns
+     - 3,072 tracks, 16 columns of 64, 1,024 tracks (a third)
+
+The plan estimated the standard cells at 6,450 um² (0.767 of the four-tone
+block's) and the core at 21,710 um², which gave the same 16 periods and a
+die of about 196.6 x 117.1 um. The netlist came out 135 um² larger, so the
+die has the estimated width and is 1.4 um higher, and the centre band is
+29.3 um high against the estimated 28.8 um.
+
+Rows. The data flow runs west to east, as in the four-tone block. The three
+tone bands take the west 48 um of the core (``QRX_STATS_WEST``), about the
+four-tone band area per tone at the lower core height. The statistics
+pairs of tones 0 and 1 sit in the south row, flush with the south core edge.
+The pair of tone 2 sits in the north row, which starts 55 um into the core
+(``QRX_NORTH_STATS_WEST``), east of the AHB slave under its pins. The kernel
+memories of tones 0 and 1 face each other at the east end of the south row,
+and the kernel memory of tone 2 stands alone at the same x in the north row.
+Every memory has a keep-out of 2 um (``MACRO_PLACE_HALO``).
+
+.. list-table:: South row, y 2.160 to 44.160 (kernel memories to 35.760)
+   :header-rows: 1
+   :widths: 24 22 12 42
+
+   * - part
+     - x (um)
+     - width (um)
+     - contents
+   * - west zone
+     - 2.052 to 50.058
+     - 48.006
+     - sample registers, and the oscillator, mixers and boxcar of each tone
+       in bands, tone 0 southmost
+   * - tone 0 statistics pair
+     - 50.058 to 97.504
+     - 47.446
+     - sum memory (MY, pins east), 14.006 um channel with the statistics
+       unit, power memory (R0, pins west)
+   * - gap
+     - 97.504 to 97.524
+     - 0.020
+     -
+   * - tone 1 statistics pair
+     - 97.524 to 144.970
+     - 47.446
+     - as for tone 0
+   * - space
+     - 144.970 to 153.144
+     - 8.174
+     - 4.17 um of rows between the keep-outs
+   * - kernel pair
+     - 153.144 to 183.860
+     - 30.716
+     - kernel memory of tone 0 (MY, pins east), 13.996 um channel, kernel
+       memory of tone 1 (R0, pins west)
+   * - result strip
+     - 183.860 to 194.508
+     - 10.648
+     - result and shot control registers at the east pins
+   * - core width
+     -
+     - 192.456
+     -
+
+The plan's estimate for the south row was 48 + 95 + 31 + 10.6 = 185 um of the
+192.5 um core, and the 8.17 um space between the tone 1 power memory and the
+kernel pair is what remains. The tone 1 pair starts on the first whole site
+east of the tone 0 pair, 0.020 um from it. On the routed layout of this
+floorplan the router reports an M4 spacing fault in this gap, the fault that
+the 0.074 um gap of the four-tone block clears (section Floorplan).
+
+.. list-table:: North row, y 73.464 to 115.464 (kernel memory 82.104 to 115.704)
+   :header-rows: 1
+   :widths: 24 22 12 42
+
+   * - part
+     - x (um)
+     - width (um)
+     - contents
+   * - north-west
+     - 2.052 to 57.078
+     - 55.026
+     - the north ends of the tone bands, and under the AHB pins the AHB
+       slave, register file and ``hclk`` side of the core link
+   * - tone 2 statistics pair
+     - 57.078 to 104.470
+     - 47.392
+     - sum memory (R180, pins east), 13.952 um channel with the statistics
+       unit, power memory (MX, pins west)
+   * - free length
+     - 104.470 to 153.144
+     - 48.674
+     - the tone 2 solver
+   * - tone 2 kernel memory
+     - 153.144 to 161.504
+     - 8.360
+     - R180, pins east
+   * - north-east
+     - 161.504 to 194.508
+     - 33.004
+     - the tone 2 integrator at the pin edge, and the result strip
+
+The centre band lies between the south row (top at 44.160) and the north
+statistics row (bottom at 73.464), 29.30 um high, of which 25.30 um of rows
+lie outside the keep-outs. East of x 151.144, between the kernel memories of
+the two rows, it widens to y 37.760 to 80.104. The clock unit is fixed at the
+core centre on the nearest row, at (98.28, 59.13).
+
+.. list-table:: Memory positions, lower-left corner
+   :header-rows: 1
+   :widths: 36 12 26 26
+
+   * - memory
+     - orient.
+     - x (um)
+     - y (um)
+   * - sum memory, tone 0
+     - MY
+     - 50.058 to 66.778
+     - 2.160 to 44.160
+   * - power memory, tone 0
+     - R0
+     - 80.784 to 97.504
+     - 2.160 to 44.160
+   * - sum memory, tone 1
+     - MY
+     - 97.524 to 114.244
+     - 2.160 to 44.160
+   * - power memory, tone 1
+     - R0
+     - 128.250 to 144.970
+     - 2.160 to 44.160
+   * - kernel memory, tone 0
+     - MY
+     - 153.144 to 161.504
+     - 2.160 to 35.760
+   * - kernel memory, tone 1
+     - R0
+     - 175.500 to 183.860
+     - 2.160 to 35.760
+   * - sum memory, tone 2
+     - R180
+     - 57.078 to 73.798
+     - 73.464 to 115.464
+   * - power memory, tone 2
+     - MX
+     - 87.750 to 104.470
+     - 73.464 to 115.464
+   * - kernel memory, tone 2
+     - R180
+     - 153.144 to 161.504
+     - 82.104 to 115.704
+
+North row mirror. The north row is mirrored about the x axis
+(``QRX_NORTH_ROW_MIRROR``), so the pairs keep their pin edges and the clock
+pins, at the north end of the pin edge in R0, face the centre band where the
+trees run. The mirror puts the pins between the M4 tracks, so the macro
+script moves the row 24 nm up onto them (73.464 in place of 73.440 for the
+statistics memories). With the row upright, as in the first layout of
+``qrx3``, the clock pins stood near the north core edge, where only leaf
+nets of the trees pass, and the tone 2 memories were clocked 8 to 14 ps later
+than their target and took 82 hold cells at their inputs. Mirrored, and with
+the ``clk_qtr`` registers that capture from ``clk_half`` also lifted in their
+tree (``QRX_CROSSING_LIFT_SOURCES``), every memory meets its target and the
+clock tree stage takes 442 hold cells against 769.
+
+Fit. The rows outside the memories and their keep-outs cover 15,321 um²,
+which the 6,585 um² of standard cells fill to 43% on average. The table
+compares the cells planned for each zone, taken from the floorplan netlist
+after the scan swap by the units of ``scripts/cells_by_unit.py``, with the room of the zone and with the cells found there in the first
+placement of the frozen floorplan (6,817 um², spare cells and repair buffers
+included).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 10 26 10 10
+
+   * - zone
+     - extent (um)
+     - room (um²)
+     - planned cells
+     - planned (um²)
+     - placed (um²)
+   * - west zone
+     - x 2.05 to 48.06
+     - 5,254
+     - sample registers, three tone bands, AHB slave, core link
+     - 2,290 (44%)
+     - 2,273 (43%)
+   * - statistics channels
+     - 10.0 x 44.0, tone 2 9.95 x 44.9
+     - 440, 440, 447
+     - statistics unit and memory wrappers of the tone
+     - 229 each (51 to 52%)
+     - 240, 228, 243
+   * - centre band
+     - x 48.06 to 151.14, y 46.16 to 71.46
+     - 2,608
+     - tone 0 solver, clock unit, window control
+     - 920 (35%)
+     - 1,133 (43%)
+   * - east band
+     - x 151.14 to 185.86, y 37.76 to 80.10
+     - 1,470
+     - tone 1 solver
+     - 714 (49%)
+     - 804 (55%)
+   * - north free length
+     - x 106.47 to 151.14, y 71.46 to 116.37
+     - 2,006
+     - tone 2 solver
+     - 713 (36%)
+     - 1,027 (51%)
+   * - east
+     - kernel channel, result strip, north-east
+     - 2,155
+     - three integrators and kernel memory wrappers
+     - 1,195 (55%)
+     - 676 (31%)
+   * - space and north-west
+     - x 146.97 to 151.14 south, x 48.06 to 55.08 north
+     - 499
+     -
+     -
+     - 195 (39%)
+
+The remaining 67 um² of planned cells are glue of the core and the tone
+slices. The centre band west of the kernel memories would take two solvers,
+the clock unit and window control at 63%, well above the average, with the
+bin buses of all three tones crossing it to the east. One solver therefore
+goes to the east band between the kernel memories of the two rows, and the
+tone 2 solver to the north row's free length beside its own statistics pair,
+where it takes 36%. In the first placement the integrators spread west of the
+east zone, into the south row and the north free length (275 um² of the
+tone 2 integrator there), and the tone 1 statistics channel holds 121 um² of
+the tone 0 integrator.
+
+.. list-table:: Units in the first placement, 10% to 90% of their cells
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - unit
+     - tone 0
+     - tone 1
+     - tone 2
+   * - solver
+     - x 66 to 125, y 50 to 66
+     - x 155 to 182, y 49 to 84
+     - x 110 to 142, y 75 to 103
+   * - statistics unit
+     - x 70 to 77, y 10 to 45
+     - x 119 to 159, y 31 to 47
+     - x 77 to 84, y 75 to 109
+   * - integrator
+     - x 119 to 171, y 5 to 54
+     - x 173 to 192, y 32 to 67
+     - x 128 to 167, y 92 to 113
+   * - kernel read registers to the read data pins, median
+     - 14 um
+     - 36 um
+     - 22 um
+
+Bins to memories. Each tone's bins leave its boxcar in the west zone for its
+statistics pair and its kernel memory. The distances below are Manhattan,
+from the boxcar's median cell to the pin edge of each memory, in the first
+placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - tone
+     - boxcar median (um)
+     - sum memory (um)
+     - power memory (um)
+     - kernel memory (um)
+   * - 0
+     - 37.1, 9.7
+     - 30
+     - 44
+     - 124
+   * - 1
+     - 39.0, 44.8
+     - 76
+     - 90
+     - 146
+   * - 2
+     - 35.6, 104.8
+     - 38
+     - 52
+     - 126
+
+The bins of tone 1 run 46 um further than those of tone 0, because its pair
+is the second in the south row. Placed timing at SS with the 1.2 GHz
+constraints has -16.9 ps on ``clk_smp`` (the tone 1 integrator, from
+``bin_i`` to ``part_i0``), within 5% of 833 ps, and +111.8 and +121.7 ps on
+``clk_half`` and ``clk_qtr``.
+
+Pins. The pins keep the edges, layers and order of the four-tone block, with
+26 fewer result pins on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - edge
+     - pins
+     - placement
+   * - west
+     - 28
+     - ``sample0``, ``rst_n``, ``clk_smp``, ``scan_clk``, ``scan_mode``,
+       ``sample1`` from south to north, centred on mid-height (y 44.70 to
+       73.84)
+   * - east
+     - 81
+     - results grouped by tone, tone 0 southmost, shot control between
+       tones 1 and 2, from 5% to 95% of the height (y 6.59 to 111.95)
+   * - north
+     - 89
+     - AHB ports, ``hclk``, ``hresetn`` and ``irq`` between x 5 and 55 um
+   * - south
+     - 33
+     - ``scan_en``, then ``scan_in`` and ``scan_out`` of the 16 chains
+       (483 to 551 flip-flops each, 8,093 with the spares) from the west,
+       across the width (x 7.84 to 188.80)
+
+M7 and supply. The die holds 3,072 M7 tracks. Sixteen reserved columns of
+4.096 um (64 tracks) every 12.288 um from x 4.080 um take 1,024 of them, a
+third. The grid follows the rules of section Floorplan. One VDD and one VSS
+strap run on M7 in each of the 15 open stretches between two columns (VDD at
+x 10.256 um, VSS at x 14.352 um, and every 12.288 um east), and the 30 straps
+block 210 of the 2,048 tracks outside the columns, which leaves 1,838 for
+signals. Static IR drop is analysed with five feed points on each strap,
+where the SoC's M8 rails are taken to cross the block every 24.576 um (twice
+the column period) centred on mid-height, at y 10.113, 34.689, 59.265,
+83.841 and 108.417 um. The nine memories are counted at 1.5 mW per
+statistics memory and 2.5 mW per kernel memory, 16.5 mW in all.
+
+Spare cells. The clusters follow the rules of section Spare cells, with the
+mix and SLVT logic spares of release 2.0, on a grid of 8 columns and 5 rows
+over the core (24.1 x 22.8 um a cell, about the 25 um pitch of the rules).
+The 40 clusters hold 880 cells and 133 um², 2.0% of the 44,636 cells of the
+first placement. In that placement the floorplan check finds 101 cells
+farther than 18 um from a cluster of their domain, the farthest 21.6 um (a
+tone 0 integrator cell at 147.2, 2.3 in the space east of the tone 1 power
+memory), 68 of them in the catchment of ``spare_06_00``, so its item
+``spare_reach`` fails. The base of ``qrx3`` has a record of its own (final DEF
+hash, thread count and tool versions), to which the metal-only stage is
+bound.
+
+The macro, floorplan, scan stitch and clock repair scripts are shared by both
+blocks and take each block's settings from its flow settings, so the
+four-tone layout stays as released, with its final DEF at the recorded hash
+(sha256 23416995…).
+
 Spare cells
 -----------
 

@@ -352,3 +352,11 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 
      - 9,165
+   * - `Function of the three-tone block <qrx3_function.rst>`_, ``qrx3`` and ``qrx`` at 1.2 GHz
+     - RTL bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

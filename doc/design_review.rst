@@ -12,8 +12,9 @@ and C12, and the memory clock gates of release 1.1 the cases C13 to C16.
 The plan for spare cells and a metal-only change was reviewed before work on
 it and gave the cases E1 to E5, and the hand-off LEF of release 1.1 the case
 C17. The plan for the 1.2 GHz speed grade of release 2.0 was reviewed in the
-same way before work on it and gave the cases S1 to S4. Testbench runs are
-named by their plusargs.
+same way before work on it and gave the cases S1 to S4, and the plan for the
+three-tone derivative ``qrx3`` of release 2.1 the cases D1 to D4. Testbench
+runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -433,3 +434,67 @@ named by their plusargs.
      - the trial change record, ``runs/trial_change.rst``, in which one of
        eight paths fails sign-off's setup at SS by 1.3 ps, so the finding
        stands for paths with less than about 117 ps of base slack
+   * - D1
+     - With a core of 21,710 um², 15 periods give a die of 184.3 x 124.8 um
+       (1.48:1) and 16 periods one of 196.6 x 117.1 um (1.68:1). The plan
+       compared a core ratio with a die ratio and could pick either. The west
+       zone was taken as three quarters of the four-tone 55 um, in a core
+       19 um lower (112.8 against 131.8 um), where three bands need about
+       48 um, and at 15 periods the south row (48 + 95 + 31 + 10.6 um) leaves
+       under 1 um for the keep-outs.
+     - serious
+     - The ratio is taken on the die, which gives 16 periods, and the west
+       zone is 48 um. The first synthesis set the outline at 196.608 x
+       118.530 um (423 rows, 1.66:1, 52.96%), and the specification derives
+       the fit of both rows and of the centre band.
+     - the derivation in the Specification, section Floorplan of the
+       three-tone block; the floorplan and scan check in CI on the ``qrx3``
+       placement (``make BLOCK=qrx3 check-floorplan``), whose items
+       ``outline``, ``utilization`` and ``die_ratio`` hold the outline
+       against the neighbouring period counts, and whose outline, memory and
+       keep-out items pass on the first placement
+   * - D2
+     - ``qrx3`` keeps the spare grid of release 2.0, but the metal-only stage
+       is bound to a recorded base hash, thread count and tool versions,
+       which ``qrx3`` did not have, and its spares were never tried at
+       833 ps, where a change path of release 1.3 would sit near -47 ps. A
+       fix made in metal on ``qrx`` could then not be made on ``qrx3``.
+     - serious
+     - The ``qrx3`` base has its own record of the final DEF hash, thread
+       count and tool versions. A trial change from spares at their full
+       reach runs on the ``qrx3`` candidate before release, at 833 ps in both
+       modes at SS and FF. The clusters follow the rules of release 2.0 on
+       an 8 x 5 grid (40 clusters, 880 cells).
+     - the trial change record of the ``qrx3`` candidate,
+       ``runs/trial_change_qrx3.rst``; the floorplan check's spare items on
+       the ``qrx3`` placement, of which ``spare_reach`` misses on the first
+       placement (101 cells beyond 18 um, the farthest 21.6 um)
+   * - D3
+     - The four-tone release locks the bench of release 1.3. A tone count
+       taken from a define in every design description edits both four-tone
+       descriptions, and a missing define or a loop bound taken from it
+       wrongly would drop the tone 3 checks, while ``qrx`` still passes with
+       no RTL change.
+     - serious
+     - The bench's tone count defaults to 4, and ``QRX3`` is defined only in
+       the ``qrx3`` design descriptions. The four-tone descriptions stay as
+       they are, and every addition to the bench is behind ``TONES`` < 4 or
+       takes the same value at four tones.
+     - the four-tone sign-off at both grades after the change, compared with
+       the recorded figures of release 2.0; the function check of ``qrx`` at
+       1.2 GHz and its 24 runs outside the sign-off (run record Function of
+       the three-tone block), which give the release figures, coverage,
+       mutant score and transcripts; ``make check-grades``, which holds all
+       four descriptions to the grades table
+   * - D4
+     - A decoder that folds tone index 3 onto tone 0 and answers OKAY, or a
+       ``CTRL`` bit 19 left writable, passes every four-tone run.
+     - minor
+     - At ``TONES`` = 3 the register run reads and writes every tone 3
+       address and expects ERROR without wait states, with tones 0 to 2
+       unchanged. It writes ``CTRL`` with bit 19 alone set and expects that
+       bit to read 0 and two live windows to give a result on every tone.
+     - ``test=registers`` of the ``qrx3`` bench (``signoff/qrx3_1200.toml``),
+       seen failing on each of four faults in a scratch copy (run record
+       Function of the three-tone block), and the ``qrx3`` mutants (28 of 30
+       and 16 of 20 caught)

@@ -1359,8 +1359,9 @@ Floorplan of the three-tone block
 ``qrx3`` has an outline of its own, derived by the rules of the four-tone
 block from its first synthesis, and a floorplan designed again from the data
 flow. The first synthesis gave 42,420 cells, 7,944 of them registers, against
-54,174 and 10,476 in the four-tone netlist. Coordinates in this section are die coordinates
-in um, and the core runs from (2.052, 2.160) to (194.508, 116.370).
+54,174 and 10,476 in the four-tone netlist. Coordinates in this section are
+die coordinates in um, and the core runs from (2.052, 2.160) to (194.508,
+116.370).
 
 Outline. The utilization of 53% is taken at the floorplan, after the scan
 swap (7,933 flip-flops swapped, the 7 synchronizer first stages kept plain).

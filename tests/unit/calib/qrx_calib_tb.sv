@@ -371,6 +371,27 @@ module qrx_calib_tb;
     step_before = dut.u_solver.step;
   end
 
+  // the solver's power operand loads in steps 1 and 2 of a bin alone, so it changes only at a
+  // clk_qtr edge that ends one of them
+  logic [47:0] power_before;
+  logic        power_due_before;
+  int          operand_cycles;
+
+  always @(negedge clk_qtr) begin
+    if (access_checks) begin
+      operand_cycles++;
+      if (dut.u_solver.power_held !== power_before && !power_due_before)
+        fail($sformatf("solver power operand changed from %h to %h outside steps 1 and 2", power_before,
+                       dut.u_solver.power_held));
+    end
+    power_before = dut.u_solver.power_held;
+  end
+
+  // the enable as the rising edge finds it, before the load
+  always @(posedge clk_qtr) begin
+    power_due_before = qtr_rst || (dut.u_solver.in_bins && (dut.u_solver.step == 5'd1 || dut.u_solver.step == 5'd2));
+  end
+
   // the solve written out from the arithmetic of the interface
   function automatic int weight_of(longint ground, longint excited, int shift, logic [64:0] divisor, output bit saturated);
     logic signed [127:0] numerator;
@@ -670,6 +691,7 @@ module qrx_calib_tb;
     bin_accesses = 0;
     solver_reads = 0;
     held_steps = 0;
+    operand_cycles = 0;
     half_before = 1'b0;
     qtr_before = 1'b0;
     for (int gate = 0; gate < 4; gate++)
@@ -710,6 +732,7 @@ module qrx_calib_tb;
              gated_edges[0], gated_edges[1], gated_edges[2], gated_edges[3]);
     $display("statistics accesses checked: %0d for bins, %0d solver reads; variance sum held in %0d clk_qtr cycles",
              bin_accesses, solver_reads, held_steps);
+    $display("solver power operand checked in %0d clk_qtr cycles", operand_cycles);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -269,6 +269,13 @@ module top_tb;
     end
   end
 
+  // the core reset reaches the three core domains at the same clk_smp edge
+  always @(posedge smp_rst) begin
+    #1;
+    if (half_rst !== 1'b1 || qtr_rst !== 1'b1)
+      fail("clk_smp domain entered reset before a divided domain");
+  end
+
   // After 8 cycles of rst_n low the divided domains are in reset and their
   // clocks stand low. The crossings take nothing while clk_smp is in reset.
   int low_cycles = 0;

@@ -492,6 +492,28 @@ module qrx_front_tb;
     start_before = dut.u_window_ctrl.sample_start;
   end
 
+  // each integrator takes the kernel half and validity of a window when it binds the
+  // window's first bin, and holds them until the next bind
+  int binds_checked = 0;
+
+  for (genvar t = 0; t < TONES; t++) begin : g_bind
+    logic [1:0] bound_before;
+    logic       bind_before;
+    logic       reset_before;
+
+    always @(negedge clk_smp) begin
+      if (!smp_rst && !reset_before && edge_count > 40 && !bind_before
+          && {dut.g_tone[t].u_tone.u_integrator.bound_half, dut.g_tone[t].u_tone.u_integrator.bound_valid} !== bound_before)
+        fail($sformatf("tone %0d bound kernel half and validity changed from %b to %b without a bind", t, bound_before,
+                       {dut.g_tone[t].u_tone.u_integrator.bound_half, dut.g_tone[t].u_tone.u_integrator.bound_valid}));
+      if (bind_before)
+        binds_checked++;
+      bound_before = {dut.g_tone[t].u_tone.u_integrator.bound_half, dut.g_tone[t].u_tone.u_integrator.bound_valid};
+      bind_before = dut.g_tone[t].u_tone.u_integrator.bind_window;
+      reset_before = smp_rst;
+    end
+  end
+
   // inputs as the design samples them
   // The shot is taken at its own edge, while settings and pulses are taken at the next one.
   logic shot_captured = 1'b0;
@@ -646,6 +668,7 @@ module qrx_front_tb;
     $display("windows %0d, calibration windows %0d, bins %0d, results %0d (%0d weighted, %0d high), swaps %0d, abandons %0d, ignored %0d, refused %0d",
              accepted, cal_windows, bins_checked, results_checked, weighted_results, states_high, swaps_checked, abandons, model_ignored, model_refused);
     $display("window kernel half checked at %0d edges", halves_checked);
+    $display("integrator binds checked: %0d", binds_checked);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

@@ -117,48 +117,62 @@ because tone 3 does not exist there.
        on tone 2 and its scale at 0 (90 zero bins at seed 1); in a scratch
        copy with the fault ``KSTAT`` read 0x001a0002 against 0x005a0002
 
-The seven that remain change no port in any cycle that the bench can reach.
+The six survivors that remain, and the mutant set aside, change no port in
+any cycle that the bench can reach.
 Mutants 14, 100, 102 and 108 were also written by hand into scratch copies,
 on every tone where they sit in a tone slice, and each copy passed
 ``test=calibration``, ``variance``, ``scale``, ``swap``, ``reset_core`` and
-``reset_both`` (100: ``swap``, ``calibration`` and ``workload``).
+``reset_both`` (100: ``swap``, ``calibration`` and ``workload``). Three of
+them break a behaviour of their unit that a unit bench now checks, and each
+of those checks fails on its scratch copy. The sign-off still counts them as
+survivors, because its runs hold the testbench at the ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 90
+   :widths: 10 50 40
 
    * - mutant
-     - reason
-   * - 9
-     - the ``scan_clk`` input of the ``clk_half`` root mux, which is selected
-       only with ``scan_mode`` at 1; the bench holds ``scan_mode`` at 0
+     - effect, and why no port shows it
+     - answer
    * - 14
-     - the clock gate of tone 2's power register in the solver always open;
-       the register also loads outside steps 1 and 2 of a bin, where its
+     - the clock gate of tone 2's power operand in the solver always open,
+       so the operand also loads outside steps 1 and 2 of a bin, where its
        value is not used
+     - ``tests/unit/calib``: the operand changes only at an edge that ends
+       step 1 or 2 (21 failures on the copy)
    * - 100
      - tone 2's bound kernel half and validity also load outside the bind;
        the tags hold one window's values from its first bin end, two cycles
-       before the bind, so every load takes the same value
+       before the bind, so every value that a kernel read uses is the same
+     - ``tests/unit/front``: the bound half and validity change only at a
+       bind (16 failures on the copy, four on each tone)
    * - 102
      - ``clk_half``'s reset rises one ``clk_smp`` cycle after the core reset
-       instead of with it; the release count, which is cleared at once,
-       holds it from then on, and the release is unchanged
+       instead of with it; the release count holds it from then on, and the
+       release is unchanged
+     - ``tests/unit/top``: the three core domains enter reset at the same
+       edge (108 failures of ``top3`` on the copy)
    * - 108
-     - tone 0's solver takes ``W`` in every cycle instead of at its start;
-       the calibration keeps ``W`` steady through the solve
+     - tone 0's solver takes ``W`` in every cycle of a solve instead of at
+       its start; its clock runs only during a solve, and the calibration
+       keeps ``W`` steady through it
+     - none; equal to the RTL under the calibration's rule
+   * - 9
+     - the ``scan_clk`` input of the ``clk_half`` root mux stuck at 1; it is
+       selected only with ``scan_mode`` at 1, which the bench holds at 0
+     - none in the function check; the scan shift simulation of the
+       netlist clocks the chains through that input
    * - 109
      - the stored value of ``sample_final`` inverted; the same change made by
        hand on its only reader (``tag_last``) fails ``test=calibration`` at
-       once (``irq 1, model 0``), so the sign-off's mutant is not that one,
-       and its exact effect was not traced further
+       once (``irq 1, model 0``), so the sign-off's mutant is not that one
+     - not traced further
    * - 28
      - set aside by the sign-off's rule: the round gate of tone 0's boxcar
        always open
+     - none
 
-Unit checks for these, as the four-tone survivors have (run record Surviving
-mutants), were not written. The control draw of ``qrx3`` stands at 80%
-against its bar of 70%.
+The control draw of ``qrx3`` stands at 80% against its bar of 70%.
 
 Other runs
 ----------
@@ -168,5 +182,5 @@ build/signoff/bench_qrx3_1100`` passed all 12 runs at 1.1 GHz (``period_ns is
 0.909; the runs applied 0.91 ns``) with window 2,048, decision 13 and refresh
 2,339 cycles. ``make units`` passed its four unit benches (``calib``,
 ``front``, ``top`` and ``top3``, the last of which is the register file and
-core link at ``TONES`` = 3). Coverage and mutants of ``qrx3`` at 1.1 GHz and
+core link at ``TONES`` = 3) at 738df4c, with the checks above. Coverage and mutants of ``qrx3`` at 1.1 GHz and
 the gate-level runs were not run.

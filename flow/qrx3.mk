@@ -16,8 +16,10 @@ export QRX_NORTH_STATS_WEST = 55
 export QRX_NORTH_ROW_MIRROR = 1
 
 # spare cells
-# one cluster at the centre of each cell of an 8 x 5 grid over the core, 24.1 x 22.6 um
-export QRX_SPARE_COLUMNS = 8
+# One cluster at the centre of each cell of a 9 x 5 grid over the core, 21.4 x 22.8 um. Eight
+# columns, 24.1 um apart, left 101 tone 0 integrator cells east of the tone 1 pair up to 21.6 um
+# from the nearest cluster of their clock.
+export QRX_SPARE_COLUMNS = 9
 export QRX_SPARE_ROWS    = 5
 
 # clock tree

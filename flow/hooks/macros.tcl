@@ -66,15 +66,20 @@ set stats_west [expr { [$core xMin] + round($::env(QRX_STATS_WEST) * $dbu) }]
 set north_stats_west [expr { [$core xMin] + round($::env(QRX_NORTH_STATS_WEST) * $dbu) }]
 set kernel_zone [expr { 52 * $dbu }]
 
-foreach tone [dict keys [dict get $memories sum]] {
+foreach tone [lsort -integer [dict keys [dict get $memories sum]]] {
   set sum [dict get $memories sum $tone]
   set power [dict get $memories power $tone]
   set width [[$sum getMaster] getWidth]
   set height [[$sum getMaster] getHeight]
   # The two pairs abut back to back. A memory is no whole number of sites wide, so the
-  # second pair moves one site further east, which opens the 20 nm gap that rounding left
-  # between them to 74 nm and clears the M4 spacing and corner rules.
-  set x [expr { ($tone < 2 ? $stats_west : $north_stats_west) + ($tone % 2) * (2 * $width + $channel + $site_width) }]
+  # second pair starts a site east of the first pair's placed east edge, rounded up onto the
+  # site grid, which leaves 74 nm between them and clears the M4 spacing and corner rules.
+  # Rounded to the nearest site instead, the pairs of qrx3 stood 20 nm apart.
+  set x [expr { $tone < 2 ? $stats_west : $north_stats_west }]
+  if { $tone % 2 == 1 } {
+    set east [expr { [[[dict get $memories power [expr { $tone - 1 }]] getBBox] xMax] + $site_width - [$core xMin] }]
+    set x [expr { [$core xMin] + (($east + $site_width - 1) / $site_width) * $site_width }]
+  }
   if { $tone < 2 } {
     set y [$core yMin]
   } else {

@@ -65,6 +65,8 @@ reason = "handshake levels of the register copy and the readback, the core ready
 [[crossing]]
 scheme = "qualified"
 from = ["u_qrx.u_core_link.copy_hold", "u_qrx.u_core_link.mask_hold", "u_qrx.u_core_link.abandon_hold", "u_qrx.u_core_link.clear_hold"]
+# A scan chain can end on a hold register, and that path is the scan_out entry's.
+to = ["u_qrx.u_core_link.cfg_*"]
 reason = "register copy, the tone mask included, held in hclk until the acknowledge returns; clk_smp takes it only in the cycle in which the synchronized request starts the copy"
 
 [[crossing]]

@@ -1014,7 +1014,11 @@ list. At three tones the register run also reads and writes every word of
 tone 3 and expects ERROR without wait states, with every register of tones
 0 to 2 read back unchanged, and it writes ``CTRL`` with bit 19 alone set
 and expects that bit to read 0 and two live windows to give a result on
-every tone.
+every tone. The register run then takes the excited count in ``STATUS`` to
+saturation, and the scale run, whose weak tone is the last tone present,
+ends with a calibration at ``W`` = 100 that leaves more than 64 zero bins on
+tone 2. These additions run at three tones only, so the four-tone runs stay
+as released.
 
 Clock gating and scan
 ---------------------

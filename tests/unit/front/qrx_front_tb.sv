@@ -472,6 +472,7 @@ module qrx_front_tb;
   // it until the next window's first pair. Its bin tags only copy it at the end of each bin,
   // so a register that moved in between would still give the right tags.
   logic half_before;
+  logic final_before;
   logic live_before;
   logic start_before;
   int   halves_checked = 0;
@@ -482,12 +483,15 @@ module qrx_front_tb;
         fail($sformatf("window took kernel half %b at its first pair, live half %b", dut.u_window_ctrl.sample_half, live_before));
       if (!start_before && dut.u_window_ctrl.sample_half !== half_before)
         fail($sformatf("window kernel half changed to %b between first pairs", dut.u_window_ctrl.sample_half));
+      if (!start_before && dut.u_window_ctrl.sample_final !== final_before)
+        fail($sformatf("window's last-shot flag changed to %b between first pairs", dut.u_window_ctrl.sample_final));
       if (start_before && windows.size() > 0 && dut.u_window_ctrl.sample_half !== windows[windows.size() - 1].half)
         fail($sformatf("window at edge %0d sampled with kernel half %b, bound to %b", windows[windows.size() - 1].start,
                        dut.u_window_ctrl.sample_half, windows[windows.size() - 1].half));
       halves_checked++;
     end
     half_before = dut.u_window_ctrl.sample_half;
+    final_before = dut.u_window_ctrl.sample_final;
     live_before = dut.u_window_ctrl.live_half;
     start_before = dut.u_window_ctrl.sample_start;
   end

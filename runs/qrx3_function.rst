@@ -118,14 +118,15 @@ because tone 3 does not exist there.
        copy with the fault ``KSTAT`` read 0x001a0002 against 0x005a0002
 
 The six survivors that remain, and the mutant set aside, change no port in
-any cycle that the bench can reach.
-Mutants 14, 100, 102 and 108 were also written by hand into scratch copies,
-on every tone where they sit in a tone slice, and each copy passed
-``test=calibration``, ``variance``, ``scale``, ``swap``, ``reset_core`` and
-``reset_both`` (100: ``swap``, ``calibration`` and ``workload``). Three of
-them break a behaviour of their unit that a unit bench now checks, and each
-of those checks fails on its scratch copy. The sign-off still counts them as
-survivors, because its runs hold the testbench at the ports.
+any cycle that the bench can reach. Mutants 14, 100, 102, 108 and 109 were
+also written by hand into scratch copies, on every tone where they sit in a
+tone slice. The copies of 14, 102 and 108 passed ``test=calibration``,
+``variance``, ``scale``, ``swap``, ``reset_core`` and ``reset_both``, and
+those of 100 and 109 passed ``test=calibration``, ``swap`` and
+``workload``. Four of them break a behaviour of their unit that a unit bench
+now checks, and each of those checks fails on its scratch copy. The
+sign-off still counts them as survivors, because its runs hold the
+testbench at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -163,10 +164,14 @@ survivors, because its runs hold the testbench at the ports.
      - none in the function check; the scan shift simulation of the
        netlist clocks the chains through that input
    * - 109
-     - the stored value of ``sample_final`` inverted; the same change made by
-       hand on its only reader (``tag_last``) fails ``test=calibration`` at
-       once (``irq 1, model 0``), so the sign-off's mutant is not that one
-     - not traced further
+     - ``sample_final`` inverted at its readers and on its own hold path, so
+       the register toggles at every edge after a window's first pair and
+       its only reader, ``tag_last``, which loads after an odd number of
+       edges, still sees the right value (as survivor 26 of the four-tone
+       draw, run record Surviving mutants)
+     - ``tests/unit/front``: the flag is held from one first pair to the
+       next (21 failures on a copy that passes ``test=calibration``,
+       ``swap`` and ``workload``)
    * - 28
      - set aside by the sign-off's rule: the round gate of tone 0's boxcar
        always open

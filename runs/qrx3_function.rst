@@ -187,5 +187,5 @@ build/signoff/bench_qrx3_1100`` passed all 12 runs at 1.1 GHz (``period_ns is
 0.909; the runs applied 0.91 ns``) with window 2,048, decision 13 and refresh
 2,339 cycles. ``make units`` passed its four unit benches (``calib``,
 ``front``, ``top`` and ``top3``, the last of which is the register file and
-core link at ``TONES`` = 3) at 44372f5, with the checks above. Coverage and mutants of ``qrx3`` at 1.1 GHz and
-the gate-level runs were not run.
+core link at ``TONES`` = 3) at 44372f5, with the checks above. Coverage
+and mutants of ``qrx3`` at 1.1 GHz and the gate-level runs were not run.

@@ -22,7 +22,7 @@ ci-block: function bench-1200 place check-floorplan equivalence-placed early
 check-grades:
 	python3 scripts/grade_design.py check
 
-# copies of the descriptions, each bad one failing the check on design_1200.json
+# bad copies of the descriptions of both blocks, each failing the check on the file it changes
 check-grades-cases:
 	tests/cases/grades/run.sh build/tests/grades
 

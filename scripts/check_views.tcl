@@ -1,11 +1,14 @@
 # run in OpenSTA after the timing views of both modes are written
-# HANDOFF_DIR may name the folder that holds qrx_SS.lib, qrx_FF.lib, qrx_shift_SS.lib and qrx_shift_FF.lib
+# QRX_BLOCK names the block, qrx unless set, and HANDOFF_DIR may name the folder that holds its
+# views, for qrx qrx_SS.lib, qrx_FF.lib, qrx_shift_SS.lib and qrx_shift_FF.lib
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set handoff [expr { [info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$root/build/handoff" }]
+set block_name [expr { [info exists ::env(QRX_BLOCK)] && $::env(QRX_BLOCK) ne "" ? $::env(QRX_BLOCK) : "qrx" }]
+set handoff [expr { [info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) :
+  $block_name eq "qrx" ? "$root/build/handoff" : "$root/build/$block_name/handoff" }]
 
 # read back
-set views {func {qrx_SS qrx_FF} shift {qrx_shift_SS qrx_shift_FF}}
+set views [list func [list ${block_name}_SS ${block_name}_FF] shift [list ${block_name}_shift_SS ${block_name}_shift_FF]]
 set ports {}
 dict for {mode names} $views {
   foreach name $names {
@@ -15,12 +18,12 @@ dict for {mode names} $views {
       exit 1
     }
     read_liberty $path
-    set cell [get_lib_cells -quiet $name/qrx]
+    set cell [get_lib_cells -quiet $name/$block_name]
     if { $cell eq "" } {
-      puts "$path has no cell qrx"
+      puts "$path has no cell $block_name"
       exit 1
     }
-    dict set ports $name [lsort [lmap pin [get_lib_pins $name/qrx/*] { get_name $pin }]]
+    dict set ports $name [lsort [lmap pin [get_lib_pins $name/$block_name/*] { get_name $pin }]]
     puts "read $path: [llength [dict get $ports $name]] pins"
   }
 }

@@ -1,5 +1,6 @@
-# run in OpenSTA, once for each hand-off constraint file
+# run in OpenSTA, once for each hand-off constraint file; QRX_BLOCK names the block, qrx unless set
 
+set block_name [expr { [info exists ::env(QRX_BLOCK)] && $::env(QRX_BLOCK) ne "" ? $::env(QRX_BLOCK) : "qrx" }]
 set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
 
 foreach name {HANDOFF_SDC HANDOFF_MODE HANDOFF_CORNER RESULTS_DIR SIGNOFF_OUT COMPARE_DIR} {
@@ -163,7 +164,7 @@ foreach library $libraries {
   read_liberty $path
 }
 read_verilog $netlist
-link_design qrx
+link_design $block_name
 read_sdc $sdc
 read_spef $spef
 puts "session: [file tail $sdc], [file tail $netlist], $spef, $copies libraries from sign-off"

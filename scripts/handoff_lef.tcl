@@ -1,15 +1,21 @@
 # run from the repository root with the router, which reads the flow's final database
-# RESULTS_DIR may name another folder that holds 6_final.odb, and HANDOFF_DIR the folder
-# for the LEF, which stays out of the results because the GDS merge reads every LEF there
+# QRX_BLOCK names the block, qrx unless set. RESULTS_DIR may name another folder that holds
+# 6_final.odb, and HANDOFF_DIR the folder for the LEF, which stays out of the results because
+# the GDS merge reads every LEF there.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
+set block_name [expr { [info exists ::env(QRX_BLOCK)] && $::env(QRX_BLOCK) ne "" ? $::env(QRX_BLOCK) : "qrx" }]
 set results [expr { [info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) :
-  "$root/build/flow/results/asap7/qrx/base" }]
-set handoff [expr { [info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$root/build/flow/handoff" }]
+  "$root/build/flow/results/asap7/$block_name/base" }]
+set handoff [expr { [info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) :
+  $block_name eq "qrx" ? "$root/build/flow/handoff" : "$root/build/$block_name/lef" }]
 file mkdir $handoff
 
 read_db $results/6_final.odb
 set block [ord::get_db_block]
+if { [$block getName] ne $block_name } {
+  error "$results/6_final.odb holds [$block getName], not $block_name"
+}
 set tech [[ord::get_db] getTech]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
@@ -32,7 +38,7 @@ if { [llength $columns] == 0 } {
 # The abstract obstructs every layer in use over the whole die. On each layer that holds
 # pins, that rectangle is replaced by rectangles that leave a gap around every pin shape,
 # and on M7 also leave the columns open.
-set abstract $handoff/qrx_abstract.lef
+set abstract $handoff/${block_name}_abstract.lef
 write_abstract_lef -bloat_occupied_layers $abstract
 
 proc microns { value } {
@@ -213,9 +219,10 @@ foreach layer [dict keys $replacements] {
   }
 }
 
-# written under another name first, so that a LEF that fails its check never stands as qrx.lef
-set lef $handoff/qrx.lef
-set unchecked $handoff/qrx_unchecked.lef
+# written under another name first, so that a LEF that fails its check never stands as the
+# block's LEF
+set lef $handoff/$block_name.lef
+set unchecked $handoff/${block_name}_unchecked.lef
 set file [open $unchecked w]
 puts $file [join $text \n]
 close $file

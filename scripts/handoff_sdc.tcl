@@ -1,7 +1,8 @@
 # run in OpenROAD, once for each mode and corner, and in func mode for each speed grade
-# (HANDOFF_GRADE)
+# (HANDOFF_GRADE); QRX_BLOCK names the block, qrx unless set
 
 set root [file normalize [file join [file dirname [info script]] ..]]
+set block_name [expr { [info exists ::env(QRX_BLOCK)] && $::env(QRX_BLOCK) ne "" ? $::env(QRX_BLOCK) : "qrx" }]
 set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
 
 foreach name {HANDOFF_MODE HANDOFF_CORNER RESULTS_DIR SIGNOFF_OUT HANDOFF_DIR} {
@@ -27,12 +28,12 @@ switch -- $mode {
       error "HANDOFF_GRADE is $speed_grade, not a grade such as 1200"
     }
     set source_sdc constraints/qrx_func_$speed_grade.sdc
-    set output_name qrx_func_${speed_grade}_$corner.sdc
+    set output_name ${block_name}_func_${speed_grade}_$corner.sdc
     set mode_text [format "func mode at the %.1f GHz speed grade" [expr { $speed_grade / 1000.0 }]]
   }
   shift {
     set source_sdc constraints/qrx_shift.sdc
-    set output_name qrx_shift_$corner.sdc
+    set output_name ${block_name}_shift_$corner.sdc
     set mode_text "shift mode, the same at both speed grades,"
   }
   default {
@@ -83,7 +84,7 @@ foreach library $libraries {
 }
 
 read_verilog $netlist
-link_design qrx
+link_design $block_name
 read_spef $spef
 
 # record every constraint that the mode's file sets, with the file and line it came from

@@ -1,8 +1,10 @@
 # run in OpenSTA from the repository root, for one corner (PORT_CORNER) and one side:
 # PORT_SIDE=flat times PORT_NETLIST with PORT_SPEF and PORT_SDC, PORT_SIDE=view times the view
-# PORT_VIEW in a bench of its own with what the flat table PORT_FLAT recorded
+# PORT_VIEW in a bench of its own with what the flat table PORT_FLAT recorded; QRX_BLOCK names
+# the block, qrx unless set
 
 set root [file normalize [file join [file dirname [info script]] ..]]
+set block_name [expr { [info exists ::env(QRX_BLOCK)] && $::env(QRX_BLOCK) ne "" ? $::env(QRX_BLOCK) : "qrx" }]
 set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
 
 proc setting { name } {
@@ -74,7 +76,7 @@ if { $side eq "flat" } {
   read_liberty $library_dir/fakeram_256x64.lib
   read_liberty $library_dir/fakeregfile_128x64.lib
   read_verilog [input_file PORT_NETLIST]
-  link_design qrx
+  link_design $block_name
 
   # The constraints are read with their port delays and clock uncertainty held back, because
   # every port is timed here from its clock's edge at the port, as a top level sees the block.
@@ -167,9 +169,9 @@ if { $side eq "flat" } {
 } else {
   set view [input_file PORT_VIEW]
   read_liberty $view
-  set cell [lindex [get_lib_cells */qrx] 0]
+  set cell [lindex [get_lib_cells */$block_name] 0]
   if { $cell eq "" } {
-    error "$view has no cell qrx"
+    error "$view has no cell $block_name"
   }
 
   # clocks, drive and load as recorded by the flat run
@@ -222,15 +224,15 @@ if { $side eq "flat" } {
   $iterator finish
   set bench [file rootname $table_path].v
   set file [open $bench w]
-  puts $file "module qrx_view_bench ("
+  puts $file "module ${block_name}_view_bench ("
   puts $file "  [join [lmap connection $connections { string trim [lindex [split $connection (] 1] ) }] ",\n  "]"
   puts $file ");"
   puts $file [join $declarations \n]
-  puts $file "  qrx u_block (\n[join $connections ",\n"]\n  );"
+  puts $file "  $block_name u_block (\n[join $connections ",\n"]\n  );"
   puts $file "endmodule"
   close $file
   read_verilog $bench
-  link_design qrx_view_bench
+  link_design ${block_name}_view_bench
 
   dict for {name clock} $periods {
     lassign $clock period source

@@ -1,12 +1,14 @@
 # run from the repository root with the router, once for each mode and corner
 # VIEW_MODE func or shift, VIEW_CORNER SS or FF, VIEW_SDC the constraints of that mode,
-# VIEW_SPEF the parasitics of that corner
+# VIEW_SPEF the parasitics of that corner; QRX_BLOCK names the block, qrx unless set
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
+set block_name [expr { [info exists ::env(QRX_BLOCK)] && $::env(QRX_BLOCK) ne "" ? $::env(QRX_BLOCK) : "qrx" }]
 set results [expr { [info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) :
-  "$root/build/flow/results/asap7/qrx/eco" }]
-set handoff [expr { [info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$root/build/handoff" }]
+  "$root/build/flow/results/asap7/$block_name/eco" }]
+set handoff [expr { [info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) :
+  $block_name eq "qrx" ? "$root/build/handoff" : "$root/build/$block_name/handoff" }]
 file mkdir $handoff
 
 if { ![info exists ::env(VIEW_CORNER)] || $::env(VIEW_CORNER) ni {SS FF} } {
@@ -23,7 +25,7 @@ if { ![info exists ::env(VIEW_SPEF)] || ![file exists $::env(VIEW_SPEF)] } {
 }
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
-set name [expr { $mode eq "func" ? "qrx_$corner" : "qrx_${mode}_$corner" }]
+set name [expr { $mode eq "func" ? "${block_name}_$corner" : "${block_name}_${mode}_$corner" }]
 
 # libraries of this corner only
 # With a second corner loaded, the fast view would take the slow clock-to-output delays.
@@ -43,6 +45,9 @@ read_liberty $library_dir/fakeregfile_128x64.lib
 
 # layout and the parasitics that sign-off extracted for this corner
 read_db $results/6_final.odb
+if { [[ord::get_db_block] getName] ne $block_name } {
+  error "$results/6_final.odb holds [[ord::get_db_block] getName], not $block_name"
+}
 read_spef $::env(VIEW_SPEF)
 
 # constraints without the input driver
@@ -146,7 +151,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
 
 set lib $handoff/$name.lib
 set model $handoff/$name.model.lib
-write_timing_model -library_name $name -cell_name qrx $model
+write_timing_model -library_name $name -cell_name $block_name $model
 
 # corrections to the written model
 # The writer derates its setup and hold checks but not its clock-to-output delays, which came

@@ -10,6 +10,7 @@ export CORE_AREA = 2.052 2.160 219.132 133.920
 export QRX_STATS_WEST       = 55
 export QRX_NORTH_STATS_WEST = 55
 export QRX_NORTH_ROW_MIRROR = 0
+export QRX_NARROW_GAP = 0
 
 # spare cells
 # One cluster at the centre of each cell of a 10 x 5 grid over the core, 21.7 x 26.4 um. Nine

@@ -14,12 +14,16 @@ export QRX_NORTH_STATS_WEST = 55
 # die, where only leaf nets of the trees pass, and the memories of tone 2 came 8 to 14 ps
 # later than their target, which took 82 hold cells at their inputs.
 export QRX_NORTH_ROW_MIRROR = 1
+# The 8.1 um between the tone 1 power memory and the tone 0 kernel memory, two memory backs,
+# left 4.1 um of rows inside the halos, where 75 integrator cells lay up to 21.5 um from the
+# nearest spare cluster of their clock. Gaps under 9 um are blocked.
+export QRX_NARROW_GAP = 9
 
 # spare cells
-# One cluster at the centre of each cell of a 9 x 5 grid over the core, 21.4 x 22.8 um. Eight
-# columns, 24.1 um apart, left 101 tone 0 integrator cells east of the tone 1 pair up to 21.6 um
-# from the nearest cluster of their clock.
-export QRX_SPARE_COLUMNS = 9
+# One cluster at the centre of each cell of an 8 x 5 grid over the core, 24.1 x 22.8 um. A grid
+# of 9 x 5 took 1,308 hold cells at the tree, and grids of 10 x 5 and 8 x 6 left the cells of the
+# narrow gap beyond reach and took 861 and 535 (run record Layout of the three-tone block).
+export QRX_SPARE_COLUMNS = 8
 export QRX_SPARE_ROWS    = 5
 
 # clock tree

@@ -108,3 +108,25 @@ foreach {lower upper} {0 1 2 3} {
     place_memory [dict get $memories kernel $upper] [expr { $x + $width + $channel }] $y R0
   }
 }
+
+# narrow gaps
+# A gap between two memories in a row that is narrower than QRX_NARROW_GAP holds no spare
+# cluster, so cells placed there lie farther than the spares' reach. Such a gap is blocked
+# to placement.
+set boxes [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] ? [$inst getBBox] : [continue] } }]
+set narrow [expr { round($::env(QRX_NARROW_GAP) * $dbu) }]
+set blocked 0
+foreach west $boxes {
+  foreach east $boxes {
+    set gap [expr { [$east xMin] - [$west xMax] }]
+    set bottom [expr { max([$west yMin], [$east yMin]) }]
+    set top [expr { min([$west yMax], [$east yMax]) }]
+    if { $gap <= 0 || $gap >= $narrow || $top <= $bottom } {
+      continue
+    }
+    # soft, because the end caps of the rows in the gap are fixed there
+    [odb::dbBlockage_create $block [$west xMax] $bottom [$east xMin] $top] setSoft
+    incr blocked
+  }
+}
+puts "macros: $blocked gaps narrower than $::env(QRX_NARROW_GAP) um blocked"

@@ -67,7 +67,7 @@ check-floorplan: flow-place
 
 # bad copies of the placed layout, each failing one spare item of the floorplan check
 check-floorplan-cases: flow-place
-	tests/cases/spare_floorplan/run.sh $(FLOW_RESULTS) build/tests/spare_floorplan
+	tests/cases/spare_floorplan/run.sh $(FLOW_RESULTS) build/tests/spare_floorplan$(BLOCK_TAG)
 
 # at the 1.2 GHz grade, which the layout is built for
 early: flow-place

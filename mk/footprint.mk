@@ -7,8 +7,10 @@ FOOTPRINT_CASES ?= build/tests/footprint
 .PHONY: check-footprint check-footprint-cases
 
 check-footprint: $(FOOTPRINT_LEF)
+	test "$(BLOCK)" = qrx || { echo "the footprint record is that of qrx"; exit 1; }
 	python3 scripts/compare_footprint.py compare $(FOOTPRINT_RECORD) $(FOOTPRINT_LEF)
 
 # bad copies of the LEF, each failing on its own difference
 check-footprint-cases: $(FOOTPRINT_LEF)
+	test "$(BLOCK)" = qrx || { echo "the footprint record is that of qrx"; exit 1; }
 	tests/cases/footprint/run.sh $(FOOTPRINT_LEF) $(FOOTPRINT_CASES)

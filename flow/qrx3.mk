@@ -31,3 +31,8 @@ export QRX_SPARE_ROWS    = 5
 # qrx3 the solvers' registers came up to 17.6 ps after the statistics registers at FF, and the
 # paths between them took 47 hold cells.
 export QRX_CROSSING_LIFT_SOURCES = clk_smp clk_half
+# A memory clock that comes more than 25 ps ahead of its target gets delay cells in front of its
+# gate. On the clk_half mux output the tone 2 statistics memories came up to 41 ps ahead of their
+# target and the domain's skew at SS to 97.7 ps, and one tree level lower they came 21 ps late
+# and took 378 more hold cells at the tree.
+export QRX_MEMORY_CLOCK_WINDOW = 25

@@ -265,6 +265,7 @@ proc hook_gate { gate net x y } {
 # the latest arrival that meets its target, and within 15 ps of it the search stops.
 estimate_parasitics -placement
 set gate_master [$db findMaster $::env(QRX_MEMORY_CLOCK_GATE_CELL)]
+set memory_index 0
 set wire_delay 0.3
 foreach entry $::memory_clock_gates {
   lassign $entry gate macro_pin root
@@ -332,6 +333,32 @@ foreach entry $::memory_clock_gates {
   }
   lassign $best arrival net distance x y
   hook_gate $gate $net $x $y
+
+  # With QRX_MEMORY_CLOCK_WINDOW set, a memory that is still more than that ahead of its target
+  # gets delay cells in front of its gate, one at a time, four at most.
+  if { [info exists ::env(QRX_MEMORY_CLOCK_WINDOW)] } {
+    for { set step 0 } { $step < 4 && $arrival < $target - $::env(QRX_MEMORY_CLOCK_WINDOW) } { incr step } {
+      set clock_input [$gate findITerm CLK]
+      set feed [$clock_input getNet]
+      set cell [odb::dbInst_create $block [$db findMaster $::env(QRX_CLOCK_DELAY_CELL)] \
+        memory_clock_delay_${memory_index}_$step]
+      set delayed [odb::dbNet_create $block memory_clock_${memory_index}_$step]
+      $delayed setSigType CLOCK
+      [$cell findITerm A] connect $feed
+      $clock_input disconnect
+      $clock_input connect $delayed
+      [$cell findITerm Y] connect $delayed
+      $cell setLocation {*}[$gate getLocation]
+      $cell setPlacementStatus PLACED
+      $cell setDoNotTouch 1
+      estimate_parasitics -placement
+      set arrival [pin_arrival $memory $clock_pin]
+    }
+    if { $step > 0 } {
+      puts [format "clock tree: %s/%s behind %d delay cells, at %.1f ps" [$memory getName] $clock_pin $step $arrival]
+    }
+  }
+  incr memory_index
   $gate setDoNotTouch 1
   puts [format "clock tree: %s/%s gated from %s, %.1f um away, at %.1f ps for a target of %.1f ps" \
     [$memory getName] $clock_pin [$net getName] $distance $arrival $target]

@@ -1482,17 +1482,17 @@ Every memory has a keep-out of 2 um (``MACRO_PLACE_HALO``).
      - sum memory (MY, pins east), 14.006 um channel with the statistics
        unit, power memory (R0, pins west)
    * - gap
-     - 97.504 to 97.524
-     - 0.020
+     - 97.504 to 97.578
+     - 0.074
      -
    * - tone 1 statistics pair
-     - 97.524 to 144.970
+     - 97.578 to 145.024
      - 47.446
      - as for tone 0
-   * - space
-     - 144.970 to 153.144
-     - 8.174
-     - 4.17 um of rows between the keep-outs
+   * - narrow gap
+     - 145.024 to 153.144
+     - 8.120
+     - 4.12 um of rows between the keep-outs, a soft placement blockage
    * - kernel pair
      - 153.144 to 183.860
      - 30.716
@@ -1508,11 +1508,14 @@ Every memory has a keep-out of 2 um (``MACRO_PLACE_HALO``).
      -
 
 The plan's estimate for the south row was 48 + 95 + 31 + 10.6 = 185 um of the
-192.5 um core, and the 8.17 um space between the tone 1 power memory and the
-kernel pair is what remains. The tone 1 pair starts on the first whole site
-east of the tone 0 pair, 0.020 um from it. On the routed layout of this
-floorplan the router reports an M4 spacing fault in this gap, the fault that
-the 0.074 um gap of the four-tone block clears (section Floorplan).
+192.5 um core, and the 8.12 um between the tone 1 power memory and the kernel
+pair is what remains. The tone 1 pair starts a site east of the tone 0 pair's
+placed edge, rounded up onto the site grid, which leaves 0.074 um between them
+as in the four-tone block (section Floorplan). Rounded to the nearest site,
+the first layouts had 0.020 um there, and the router reported an M4 spacing
+fault. The narrow gap lies between two memory backs, holds no spare cluster
+and is a soft placement blockage (``QRX_NARROW_GAP``, 9 um), because cells
+placed there lay up to 21.5 um from the nearest spare cluster of their clock.
 
 .. list-table:: North row, y 73.464 to 115.464 (kernel memory 82.104 to 115.704)
    :header-rows: 1
@@ -1569,11 +1572,11 @@ core centre on the nearest row, at (98.28, 59.13).
      - 2.160 to 44.160
    * - sum memory, tone 1
      - MY
-     - 97.524 to 114.244
+     - 97.578 to 114.298
      - 2.160 to 44.160
    * - power memory, tone 1
      - R0
-     - 128.250 to 144.970
+     - 128.304 to 145.024
      - 2.160 to 44.160
    * - kernel memory, tone 0
      - MY
@@ -1606,15 +1609,21 @@ statistics memories). With the row upright, as in the first layout of
 nets of the trees pass, and the tone 2 memories were clocked 8 to 14 ps later
 than their target and took 82 hold cells at their inputs. Mirrored, and with
 the ``clk_qtr`` registers that capture from ``clk_half`` also lifted in their
-tree (``QRX_CROSSING_LIFT_SOURCES``), every memory meets its target and the
-clock tree stage takes 442 hold cells against 769.
+tree (``QRX_CROSSING_LIFT_SOURCES``), every memory met its target and the
+clock tree stage took 442 hold cells against 769. A memory whose gate still
+comes more than 25 ps ahead of its target gets delay cells in front of the
+gate (``QRX_MEMORY_CLOCK_WINDOW``). Without them both tone 2 statistics
+memories hung on the ``clk_half`` mux output, up to 41 ps ahead, and the
+domain's skew at SS was 97.7 ps against the 80 ps allowed.
 
 Fit. The rows outside the memories and their keep-outs cover 15,321 um²,
 which the 6,585 um² of standard cells fill to 43% on average. The table
 compares the cells planned for each zone, taken from the floorplan netlist
-after the scan swap by the units of ``scripts/cells_by_unit.py``, with the room of the zone and with the cells found there in the first
-placement of the frozen floorplan (6,817 um², spare cells and repair buffers
-included).
+after the scan swap by the units of ``scripts/cells_by_unit.py``, with the room
+of the zone and with the cells found there in the placement of run B (run
+record Layout of the three-tone block), whose rows differ from the final ones
+only by the 0.054 um shift of the tone 1 pair and the blocked narrow gap
+(6,817 um², spare cells and repair buffers included).
 
 .. list-table::
    :header-rows: 1
@@ -1736,10 +1745,10 @@ placement.
      - 126
 
 The bins of tone 1 run 46 um further than those of tone 0, because its pair
-is the second in the south row. Placed timing at SS with the 1.2 GHz
-constraints has -16.9 ps on ``clk_smp`` (the tone 1 integrator, from
-``bin_i`` to ``part_i0``), within 5% of 833 ps, and +111.8 and +121.7 ps on
-``clk_half`` and ``clk_qtr``.
+is the second in the south row. Placed timing of the final floorplan at SS
+with the 1.2 GHz constraints and ideal clocks has -1.0 ps on ``clk_smp`` (the
+integrators), within 5% of 833 ps, and +143.4 and +123.5 ps on ``clk_half``
+and ``clk_qtr``.
 
 Pins. The pins keep the edges, layers and order of the four-tone block, with
 26 fewer result pins on the east edge.
@@ -1783,15 +1792,15 @@ statistics memory and 2.5 mW per kernel memory, 16.5 mW in all.
 
 Spare cells. The clusters follow the rules of section Spare cells, with the
 mix and SLVT logic spares of release 2.0, on a grid of 8 columns and 5 rows
-over the core (24.1 x 22.8 um a cell, about the 25 um pitch of the rules).
-The 40 clusters hold 880 cells and 133 um², 2.0% of the 44,636 cells of the
-first placement. In that placement the floorplan check finds 101 cells
-farther than 18 um from a cluster of their domain, the farthest 21.6 um (a
-tone 0 integrator cell at 147.2, 2.3 in the space east of the tone 1 power
-memory), 68 of them in the catchment of ``spare_06_00``, so its item
-``spare_reach`` fails. The base of ``qrx3`` has a record of its own (final DEF
-hash, thread count and tool versions), to which the metal-only stage is
-bound.
+over the core (24.1 x 22.8 um a cell, about the 25 um pitch of the rules). The
+40 clusters hold 880 cells. In the final placement 16 of 44,780 cells lie
+farther than 18 um from a cluster of their clock, the farthest 19.3 um, beside
+the narrow gap and beside the tone 2 kernel memory, where the grid points
+fall on memories and their clusters move aside. Grids of 9 x 5, 10 x 5 and
+8 x 6 were tried (run record Layout of the three-tone block). The miss and a
+cluster whose clock the floorplan check gives to another domain stand in
+``tb/pending``. The base of ``qrx3`` has a record of its own (final DEF hash,
+thread count and tool versions), to which the metal-only stage is bound.
 
 The macro, floorplan, scan stitch and clock repair scripts are shared by both
 blocks and take each block's settings from its flow settings, so the

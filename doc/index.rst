@@ -11,4 +11,5 @@ training, in ASAP7 at 1.1 GHz.
    interface
    units
    integration
+   integration_qrx3
    design_review

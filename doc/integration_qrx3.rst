@@ -1,0 +1,573 @@
+Integration notes of the three-tone block
+=========================================
+
+``qrx3`` is the receiver at three tones, for a feedline with three qubits. It
+is delivered as a hard block of its own beside the four-tone ``qrx``, so an
+SoC can hold both. Its netlist, GDS cell and LEF macro are named ``qrx3``,
+and it holds one instance ``u_qrx`` of the receiver, so every instance path
+inside it starts with ``u_qrx/``. The block is placed unrotated (R0), with
+its west edge towards the converter, its east edge towards the feedback
+sequencer and its north edge towards the AHB fabric, as ``qrx`` is. The die
+is 196.608 x 118.530 um and the core 192.456 x 114.210 um (Specification
+chapter, section Floorplan of the three-tone block). The block routes on M1
+to M7 and leaves M8 and above to the SoC, and a third of the M7 tracks over
+it is left open for the SoC's own wires.
+
+One layout of ``qrx3`` is signed off at both speed grades, 1.2 GHz and
+1.1 GHz, so one GDS serves an SoC at either converter rate. The clocks, the
+modes, the uncertainties, the resets and the port budgets are those of
+``qrx`` at each grade (integration notes, sections Clocks, Resets and Port
+budgets), and this chapter gives only what the layout of ``qrx3`` sets.
+
+The figures come from the recorded clean-clone run of release 2.1.
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of a8e03d8 rebuilt
+the layout of ``qrx3`` on 8 threads, with the final DEF whose sha256 is the
+one that ``tools/base_layout_qrx3.txt`` records (``d57f4662...``). Where a
+figure comes from one of its folders, the folder is named with it. The
+tables of pins, M7 columns, supply straps and scan chains were printed by the
+scripts named with them from that run's final database, which they read
+alone.
+
+Pins
+----
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges, each one rectangle at the die edge, 0.084 um deep and 0.024 um
+wide, as on ``qrx``. The table lists the pins of each edge from south to
+north or from west to east, with the position of the pin centres along the
+edge. Within a bus, bit 0 is the southmost or westmost pin. It was printed by
+``scripts/integration_layout.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 10 8 22
+
+   * - edge
+     - ports
+     - layer
+     - pins
+     - position (um)
+   * - west
+     - ``sample0[11:0]``
+     - M4
+     - 12
+     - 44.700 to 56.556
+   * - west
+     - ``rst_n``
+     - M4
+     - 1
+     - 57.660
+   * - west
+     - ``clk_smp``
+     - M4
+     - 1
+     - 58.716
+   * - west
+     - ``scan_clk``
+     - M4
+     - 1
+     - 59.820
+   * - west
+     - ``scan_mode``
+     - M4
+     - 1
+     - 60.876
+   * - west
+     - ``sample1[11:0]``
+     - M4
+     - 12
+     - 61.980 to 73.836
+   * - east
+     - ``res_valid[0]``
+     - M4
+     - 1
+     - 6.588
+   * - east
+     - ``res_state[0]``
+     - M4
+     - 1
+     - 7.884
+   * - east
+     - ``res_integral[23:0]``
+     - M4
+     - 24
+     - 9.228 to 39.516
+   * - east
+     - ``res_valid[1]``
+     - M4
+     - 1
+     - 40.812
+   * - east
+     - ``res_state[1]``
+     - M4
+     - 1
+     - 42.156
+   * - east
+     - ``res_integral[47:24]``
+     - M4
+     - 24
+     - 43.452 to 73.740
+   * - east
+     - ``shot_start``
+     - M4
+     - 1
+     - 75.084
+   * - east
+     - ``shot_label[1:0]``
+     - M4
+     - 2
+     - 76.380 to 77.724
+   * - east
+     - ``res_valid[2]``
+     - M4
+     - 1
+     - 79.020
+   * - east
+     - ``res_state[2]``
+     - M4
+     - 1
+     - 80.316
+   * - east
+     - ``res_integral[71:48]``
+     - M4
+     - 24
+     - 81.660 to 111.948
+   * - north
+     - ``hclk``
+     - M5
+     - 1
+     - 5.292
+   * - north
+     - ``hresetn``
+     - M5
+     - 1
+     - 5.820
+   * - north
+     - ``ahb_hsel``
+     - M5
+     - 1
+     - 6.396
+   * - north
+     - ``ahb_htrans[1:0]``
+     - M5
+     - 2
+     - 6.972 to 7.548
+   * - north
+     - ``ahb_hwrite``
+     - M5
+     - 1
+     - 8.076
+   * - north
+     - ``ahb_hsize[2:0]``
+     - M5
+     - 3
+     - 8.652 to 9.756
+   * - north
+     - ``ahb_haddr[11:0]``
+     - M5
+     - 12
+     - 10.332 to 16.524
+   * - north
+     - ``ahb_hwdata[31:0]``
+     - M5
+     - 32
+     - 17.100 to 34.476
+   * - north
+     - ``ahb_hready``
+     - M5
+     - 1
+     - 35.052
+   * - north
+     - ``ahb_hreadyout``
+     - M5
+     - 1
+     - 35.628
+   * - north
+     - ``ahb_hresp``
+     - M5
+     - 1
+     - 36.156
+   * - north
+     - ``ahb_hrdata[31:0]``
+     - M5
+     - 32
+     - 36.732 to 54.156
+   * - north
+     - ``irq``
+     - M5
+     - 1
+     - 54.732
+   * - south
+     - ``scan_en``
+     - M5
+     - 1
+     - 7.836
+   * - south
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, alternating
+     - M5
+     - 32
+     - 13.500 to 188.796
+
+The east edge carries the results of each tone in a group of 26 pins
+(``res_valid``, ``res_state`` and the 24 bits of ``res_integral``), tone 0
+southmost, with shot control between tones 1 and 2. The pins run from 5% to
+95% of the die height. The west pins are centred on mid-height
+(59.265 um). The north pins stand at exactly the positions that they have on
+``qrx``, so the AHB wiring of the two blocks is the same. The west, east and
+south positions differ from ``qrx``, because the die is lower and narrower.
+
+The clock, reset and scan control pins have their centres at these
+coordinates (um, from the south-west corner of the die).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 10 18 18
+
+   * - port
+     - edge
+     - layer
+     - x
+     - y
+   * - ``clk_smp``
+     - west
+     - M4
+     - 0.042
+     - 58.716
+   * - ``scan_clk``
+     - west
+     - M4
+     - 0.042
+     - 59.820
+   * - ``hclk``
+     - north
+     - M5
+     - 5.292
+     - 118.488
+   * - ``rst_n``
+     - west
+     - M4
+     - 0.042
+     - 57.660
+   * - ``hresetn``
+     - north
+     - M5
+     - 5.820
+     - 118.488
+   * - ``scan_mode``
+     - west
+     - M4
+     - 0.042
+     - 60.876
+   * - ``scan_en``
+     - south
+     - M5
+     - 7.836
+     - 0.042
+
+Ports and registers against ``qrx``
+-----------------------------------
+
+Every port of ``qrx3`` has the name, clock and budget that it has on ``qrx``.
+The result buses are narrower, and a few registers differ, as the Interface
+chapter states in section The three-tone block ``qrx3``. Software that
+serves both blocks can tell them apart by ``ID``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - port or register
+     - ``qrx``
+     - ``qrx3``
+   * - ``res_valid``, ``res_state``
+     - ``[3:0]``
+     - ``[2:0]``
+   * - ``res_integral``
+     - ``[95:0]``
+     - ``[71:0]``, tone ``t`` in bits ``24t+23`` to ``24t``
+   * - ``irq``
+     - rises when the kernels of tones 0 to 3 are written
+     - rises when the kernels of tones 0 to 2 are written
+   * - ``ID`` (0x000)
+     - 0x5152_0004
+     - 0x5152_0003
+   * - ``CTRL`` bit 19
+     - ``TONE_MASK`` of tone 3
+     - reserved: reads 0, a write is ignored and masks no tone
+   * - tone 3 block, 0x160 to 0x17C
+     - ``FREQ``, ``PHASE``, ``SCALE``, ``THRESH`` and ``KSTAT`` of tone 3
+     - unmapped: every read and write ends with the two-cycle ERROR response
+       and changes nothing in tones 0 to 2
+
+Every other register, reset value and wait state, the decision latency of
+13 ``clk_smp`` cycles, the result interval of ``16W`` cycles and the kernel
+refresh of at most 4,096 ``clk_qtr`` cycles are those of ``qrx``.
+
+Scan
+----
+
+The block has full scan in 16 chains, with the same ports and modes as
+``qrx`` (integration notes, section Scan). Every chain lies within one
+functional clock domain, and an odd chain length returns the data inverted
+at ``scan_out``. The shift clock is ``scan_clk`` at 10 ns, and the longest
+chain (547 flip-flops) loads in 5.47 us. The chains hold 8,093 flip-flops,
+the 160 spare flip-flops of the 40 spare clusters among them. Their lengths,
+domains and inversions differ from ``qrx``, so a test program must take them
+from this table.
+
+The table was printed by ``scripts/scan_chain_table.tcl``, which traces each
+chain and names the functional clock of its flip-flops, with the 1.2 GHz
+functional constraints. The 1.1 GHz constraints give the same table. Its
+lengths and inversions agree with ``scripts/scan_chains.py`` on the final
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 16 20 20
+
+   * - chain
+     - domain
+     - flops
+     - inverting
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+   * - 0
+     - clk_smp
+     - 507
+     - yes
+     - 13.500
+     - 19.116
+   * - 1
+     - clk_smp
+     - 507
+     - yes
+     - 24.780
+     - 30.444
+   * - 2
+     - clk_smp
+     - 507
+     - yes
+     - 36.108
+     - 41.772
+   * - 3
+     - clk_smp
+     - 507
+     - yes
+     - 47.388
+     - 53.052
+   * - 4
+     - hclk
+     - 522
+     - no
+     - 58.716
+     - 64.380
+   * - 5
+     - clk_smp
+     - 507
+     - yes
+     - 70.044
+     - 75.708
+   * - 6
+     - clk_qtr
+     - 485
+     - yes
+     - 81.324
+     - 86.988
+   * - 7
+     - clk_half
+     - 547
+     - yes
+     - 92.652
+     - 98.316
+   * - 8
+     - clk_qtr
+     - 485
+     - yes
+     - 103.980
+     - 109.596
+   * - 9
+     - clk_qtr
+     - 485
+     - yes
+     - 115.260
+     - 120.924
+   * - 10
+     - clk_smp
+     - 507
+     - yes
+     - 126.588
+     - 132.252
+   * - 11
+     - clk_half
+     - 546
+     - no
+     - 137.868
+     - 143.532
+   * - 12
+     - clk_qtr
+     - 485
+     - yes
+     - 149.196
+     - 154.860
+   * - 13
+     - clk_smp
+     - 507
+     - yes
+     - 160.524
+     - 166.140
+   * - 14
+     - clk_qtr
+     - 483
+     - yes
+     - 171.804
+     - 177.468
+   * - 15
+     - clk_smp
+     - 506
+     - no
+     - 183.132
+     - 188.796
+
+The eleven registers outside the chains are those of ``qrx``: the first two
+stages of the ``clk_smp`` and ``hclk`` reset synchronizers and the first
+stages of the seven two-flop synchronizers of the core link. The memories
+have no test access.
+
+M7 reservation and supply
+-------------------------
+
+The SoC's buses that cross the block use the reserved M7 columns. There are
+16 columns, each 4.096 um (64 tracks) wide, repeating every 12.288 um
+(192 tracks) over the whole height of the die. The first starts 64 tracks in
+from the west die edge, and the die width is 16 periods, so the columns take
+exactly a third of the M7 tracks (1,024 of 3,072). They are routing
+obstructions in the database, and the hand-off LEF leaves them open. Outside
+the columns the LEF obstructs M1 to M7 over the whole block, except for a gap
+of 0.072 um around every pin shape, as on ``qrx`` (integration notes,
+section Hand-off views).
+
+The supply pins ``VDD`` and ``VSS`` are vertical M7 straps, 0.288 um wide,
+from y 2.151 um to 116.379 um. One of each lies in every open stretch between
+two columns, 15 of each in all, at the offsets from the column that they have
+on ``qrx``. The east stretch, beyond the last column, is 4.112 um wide and
+holds no strap. The table gives the columns and the strap centres (x in um).
+It was printed by ``scripts/integration_layout.tcl``, which gives 1,024 of
+3,072 tracks (33.33%) in the columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 20 20
+
+   * - column
+     - reserved x
+     - VDD strap x
+     - VSS strap x
+     - open stretch
+   * - 0
+     - 4.080 to 8.176
+     - 10.256
+     - 14.352
+     - 8.176 to 16.368
+   * - 1
+     - 16.368 to 20.464
+     - 22.544
+     - 26.640
+     - 20.464 to 28.656
+   * - 2
+     - 28.656 to 32.752
+     - 34.832
+     - 38.928
+     - 32.752 to 40.944
+   * - 3
+     - 40.944 to 45.040
+     - 47.120
+     - 51.216
+     - 45.040 to 53.232
+   * - 4
+     - 53.232 to 57.328
+     - 59.408
+     - 63.504
+     - 57.328 to 65.520
+   * - 5
+     - 65.520 to 69.616
+     - 71.696
+     - 75.792
+     - 69.616 to 77.808
+   * - 6
+     - 77.808 to 81.904
+     - 83.984
+     - 88.080
+     - 81.904 to 90.096
+   * - 7
+     - 90.096 to 94.192
+     - 96.272
+     - 100.368
+     - 94.192 to 102.384
+   * - 8
+     - 102.384 to 106.480
+     - 108.560
+     - 112.656
+     - 106.480 to 114.672
+   * - 9
+     - 114.672 to 118.768
+     - 120.848
+     - 124.944
+     - 118.768 to 126.960
+   * - 10
+     - 126.960 to 131.056
+     - 133.136
+     - 137.232
+     - 131.056 to 139.248
+   * - 11
+     - 139.248 to 143.344
+     - 145.424
+     - 149.520
+     - 143.344 to 151.536
+   * - 12
+     - 151.536 to 155.632
+     - 157.712
+     - 161.808
+     - 155.632 to 163.824
+   * - 13
+     - 163.824 to 167.920
+     - 170.000
+     - 174.096
+     - 167.920 to 176.112
+   * - 14
+     - 176.112 to 180.208
+     - 182.288
+     - 186.384
+     - 180.208 to 188.400
+   * - 15
+     - 188.400 to 192.496
+     -
+     -
+     - 192.496 to 196.608
+
+The columns and straps of ``qrx3`` stand at the x of the first 16 columns
+and 15 strap pairs of ``qrx``. An SoC that places the two blocks one above
+the other, with their west edges a whole number of 12.288 um apart, finds the
+columns of both on one grid.
+
+IR drop
+~~~~~~~
+
+Each sign-off run analysed static IR drop with ideal supplies at 75 feed
+points on each rail, where the SoC's via stacks are taken to land. They lie
+on the centre of every ``VDD`` and ``VSS`` strap in the table above at
+y 10.113, 34.689, 59.265, 83.841 and 108.417 um, which assumes SoC supply
+rails on M8 every 24.576 um (twice the column period) centred on mid-height.
+The SoC must land a via stack on every strap at least at these heights, or
+the drop below does not hold. The nine memories are counted at the
+specification's 1.5 mW for each statistics memory and 2.5 mW for each kernel
+memory, 16.5 mW in all.
+
+Estimates
+---------
+
+The SRAM macros have typical-corner Liberty views only, which are used at
+all corners with a 10% derate. The slack of paths into and out of the
+macros, the hold buffers at the macro inputs, the power and IR drop of the
+macros, and the minimum-period arcs of the memory paths in the Liberty views
+rest on them and are estimates. No port arc of the Liberty views passes
+through a macro.

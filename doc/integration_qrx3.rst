@@ -303,6 +303,58 @@ Every other register, reset value and wait state, the decision latency of
 13 ``clk_smp`` cycles, the result interval of ``16W`` cycles and the kernel
 refresh of at most 4,096 ``clk_qtr`` cycles are those of ``qrx``.
 
+Clocks
+------
+
+``qrx3`` takes the clocks of ``qrx`` at each grade: ``clk_smp`` at 833 ps
+(1.2 GHz) or 909 ps (1.1 GHz), ``hclk`` at 2,500 ps and ``scan_clk`` at
+10 ns, with ``clk_half`` and ``clk_qtr`` divided from ``clk_smp`` inside the
+block. Its constraints are the files of ``qrx`` (``constraints/qrx_func_1200.sdc``,
+``constraints/qrx_func_1100.sdc`` and ``constraints/qrx_shift.sdc``), which
+find their objects by queries that hold under both tops. The SoC chooses the
+grade by its converter alone and takes the hand-off constraints of that
+grade (section Hand-off views).
+
+Every memory clock pin is driven by a clock gate of its own, as on ``qrx``.
+The clock repair step hooks each gate to the tree net that puts the memory
+clock about 20 ps ahead of the earliest register that drives the memory's
+inputs, and a memory that still comes more than 25 ps ahead of that target
+gets delay buffers in front of its gate (Specification chapter, section
+Floorplan of the three-tone block). On the final layout the gates hang on
+these nets. Buffers are counted from the clock's root mux, and the two delay
+cells at the root of the ``clk_smp`` tree are among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 16 18 18
+
+   * - memory clock pins
+     - clock
+     - net
+     - buffers from the root
+     - gate to pin (um)
+   * - statistics memories, tones 0 and 1
+     - clk_half
+     - the first net of the tree, the tone 1 sum memory behind a delay
+       buffer on it
+     - 1, and 2 for the tone 1 sum memory
+     - 12.1 to 28.1
+   * - statistics memories, tone 2
+     - clk_half
+     - one delay buffer on the root mux output for both
+     - 1
+     - 28.1 and 42.8
+   * - kernel memory read, tones 0 to 2
+     - clk_smp
+     - one net for all three
+     - 4
+     - 8.1 to 16.6
+   * - kernel memory write, tones 0 to 2
+     - clk_qtr
+     - the first net of the tree
+     - 1
+     - 21.0 to 53.7
+
 Scan
 ----
 
@@ -561,6 +613,71 @@ The SoC must land a via stack on every strap at least at these heights, or
 the drop below does not hold. The nine memories are counted at the
 specification's 1.5 mW for each statistics memory and 2.5 mW for each kernel
 memory, 16.5 mW in all.
+
+Hand-off views
+--------------
+
+``make BLOCK=qrx3 handoff`` collects the views of ``qrx3`` in
+``build/qrx3/handoff/``, and ``make handoff`` does so for both blocks. One
+set of views serves both grades, except the functional constraints, which
+are given for each. The views are read as those of ``qrx`` are, with the
+same caveats on the clock gate libraries, the derates and the path
+exceptions (integration notes, section Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - view
+     - files
+     - contents
+   * - GDS
+     - ``qrx3.gds``
+     - the layout with its standard cells merged. The kit has no layout for
+       the SRAM macros, so their cells in it are empty
+   * - LEF
+     - ``qrx3.lef``
+     - macro ``qrx3``, 196.608 x 118.530 um, with the signal pins of section
+       Pins, the supply pins on the M7 straps, and obstructions on M1 to M7
+       over the whole block except the 16 reserved M7 columns and a gap of
+       0.072 um around every pin shape on M4, M5 and M7
+   * - netlist
+     - ``qrx3.v``
+     - the final Verilog netlist of top ``qrx3`` with the scan chains
+       stitched
+   * - SPEF
+     - ``qrx3_SS.spef``, ``qrx3_FF.spef``
+     - the extraction of the 1.2 GHz sign-off run. The kit has one set of RC
+       rules, so both files hold the same extraction
+   * - SDC
+     - ``qrx3_func_1200_SS.sdc``, ``qrx3_func_1200_FF.sdc``,
+       ``qrx3_func_1100_SS.sdc``, ``qrx3_func_1100_FF.sdc``,
+       ``qrx3_shift_SS.sdc``, ``qrx3_shift_FF.sdc``
+     - the sign-off constraints of each mode with every port budget resolved
+       to a delay at that corner (section Port timing). The functional files
+       are given for each speed grade, and the shift files serve both. They
+       hold only for this layout and for the corner in their name
+   * - Liberty
+     - ``qrx3_SS.lib``, ``qrx3_FF.lib``, ``qrx3_shift_SS.lib``,
+       ``qrx3_shift_FF.lib``
+     - timing models of cell ``qrx3`` in functional and shift mode at the
+       slow corner (SS, 0.63 V, 100 C) and the fast corner, each written in
+       a session with that corner alone from the hand-off constraints of the
+       1.2 GHz grade. Each port is timed from its clock's edge at the port,
+       so an arc does not depend on the period, and the functional views
+       serve both grades
+
+The hand-off LEF is checked as it is written, and fails on any pin shape
+that has an obstruction of its layer on it or within its gap. The LEF of
+``qrx3`` was written by ``scripts/handoff_lef.tcl`` in the ``make signoff``
+of the clean clone (``build/qrx3/lef/qrx3.lef``), and the script, run again
+on that clone's final database into a scratch folder, wrote the same file
+byte for byte. Its check passed::
+
+   16 of 16 M7 columns open
+   231 signal and 30 supply pin shapes, 0 covered by an obstruction on their layer, 0 with an obstruction inside the spacing gap
+
+The check reads the LEF alone. No SoC run has been made with this view.
 
 Estimates
 ---------

@@ -360,3 +360,19 @@ placement, and all figures rest on the typical-only memory views.
      - 
      - 
      - 
+   * - `Trial change from spares on the three-tone block <trial_change_qrx3.rst>`_, ``qrx3`` candidate (ef473b7, DEF d57f4662...) before the change
+     - sign-off slack and electrical pass at 1.2 GHz
+     - +0.036
+     - 0
+     - +0.005
+     - 
+     - 
+     - 7,037
+   * - `Trial change from spares on the three-tone block <trial_change_qrx3.rst>`_, eight paths through spares 14.5 to 18 um away on that candidate
+     - sign-off slack and electrical pass at 1.2 GHz, setup under the +10 ps target on path 6, 60 nets rerouted, no router violation
+     - +0.009
+     - 0
+     - +0.005
+     - 0
+     - 
+     - 7,037

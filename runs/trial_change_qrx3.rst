@@ -22,8 +22,10 @@ Base and stage
 
 The base is the ``qrx3`` candidate built from ef473b7 on eight threads. Its
 final DEF (sha256 ``d57f4662...``) is the base record in
-``tools/base_layout_qrx3.txt`` since c8297a4. The record check accepts this DEF,
-and it refuses the four-tone DEF (sha256 mismatch) and a thread count of 4. The
+``tools/base_layout_qrx3.txt`` since c8297a4. A clean clone of a8e03d8, built in
+a second checkout on eight threads, gave the same hash. The record check accepts
+this DEF, and it refuses the four-tone DEF (sha256 mismatch) and a thread count
+of 4. The
 base was signed off for slack and electrical at 1.2 GHz from a8e03d8, which
 differs from ef473b7 only in the base record, the pending list and the layout
 pictures:

@@ -359,9 +359,9 @@ figures from the same target with ``FULL_REACH_DEF`` set to the base DEF and
 
 Outside the eight changed D inputs, 12 endpoints of sign-off's tables lost more
 than 10 ps of setup at SS, at most 47.9 ps (a scan input of tone 2
-``u_divider_i``). They are loads of the tapped register outputs, such as
-``u_core_link/cfg_phase[59]`` (34.5 ps) and tone 1 ``u_integrator/bin_q[2]``
-(34.2 ps), and the lowest of them kept 406.0 ps. At FF no endpoint lost more
+``u_divider_i``). Each of them is a load of one of the eight tapped register
+outputs, such as ``u_core_link/cfg_phase[59]`` (34.5 ps) and tone 1
+``u_integrator/bin_q[2]`` (34.2 ps), and the lowest of them kept 406.0 ps. At FF no endpoint lost more
 than 1.2 ps of hold in functional mode. In shift mode the scan inputs of the
 eight spare flip-flops lost 3.1 to 4.4 ps and kept at least 13.1 ps, and no
 other endpoint lost more than 1.2 ps.
@@ -378,10 +378,10 @@ the base, kept 9.5 ps, below the +10 ps target, and path 5 kept 17.4 ps of
 These costs fall within the four-tone trial's bounds. A change path at full
 reach needs about 117 ps of setup slack at SS in the base to keep +10 ps, from
 the worst round trip from an ordinary driver (107 ps over the four-tone builds,
-106.9 ps on path 1 here), and about 215 ps behind a sum output (195.0 ps
-here). Path 6, with less than 117 ps, is the
-path that missed. In the ``qrx3`` base sign-off 534 of the 16,944 setup endpoints
-of functional mode at SS have less than 117 ps. Of the 877 register D inputs
+106.9 ps on path 1 here), and about 215 ps behind a sum output (195.0 ps here).
+Path 6, with less than 117 ps, is the path that missed. In the ``qrx3`` base
+sign-off 534 of the 16,944 setup endpoints of functional mode at SS have less
+than 117 ps. Of the 877 register D inputs
 that a sum output drives directly, 253 have less than 215 ps, 52 of which are
 among the 534. So 735 endpoints (4.3%) can take no change at full reach,
 against 5.0% in ``qrx``. 130 endpoints have less than 70 ps, which the two spare

@@ -14,7 +14,7 @@ include mk/footprint.mk
 # landing checks: the grades and unit benches once, then each block's bench with coverage and
 # mutants, placement, floorplan and scan check, equivalence and early sign-off
 ci: check-grades check-grades-cases units
-	for block in $(BLOCKS); do $(MAKE) BLOCK=$$block ci-block || exit 1; done
+	for block in $(QRX_BLOCKS); do $(MAKE) BLOCK=$$block ci-block || exit 1; done
 
 ci-block: function bench-1200 place check-floorplan equivalence-placed early
 
@@ -78,7 +78,7 @@ early: flow-place
 # SIGNOFF_FLAGS=--record writes the figures of the runs to runs/signoff.csv.
 # BLOCK=qrx or BLOCK=qrx3 on the command line takes one block only.
 SIGNOFF_FLAGS ?=
-SELECTED_BLOCKS := $(if $(filter command line,$(origin BLOCK)),$(BLOCK),$(BLOCKS))
+SELECTED_BLOCKS := $(if $(filter command line,$(origin BLOCK)),$(BLOCK),$(QRX_BLOCKS))
 
 # Every part runs after a failure of another, so that all their results are there. Two sign-off
 # runs side by side run out of memory.

@@ -2,11 +2,12 @@
 # BLOCK picks the block that the synthesis, layout, checks and hand-off steps work on. make
 # signoff and make checks take both blocks unless BLOCK is given on the command line.
 
-BLOCKS := qrx qrx3
+# not BLOCKS, which the flow takes as its list of hardened sub-blocks
+QRX_BLOCKS := qrx qrx3
 BLOCK ?= qrx
 
-ifeq ($(filter $(BLOCK),$(BLOCKS)),)
-$(error BLOCK = $(BLOCK) is none of $(BLOCKS))
+ifeq ($(filter $(BLOCK),$(QRX_BLOCKS)),)
+$(error BLOCK = $(BLOCK) is none of $(QRX_BLOCKS))
 endif
 
 # qrx keeps the folders of release 2.0, so its records and the metal-only stage find them

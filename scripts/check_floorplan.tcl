@@ -45,11 +45,11 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
 
-# A miss that stands in signoff/pending under the key BLOCK_floorplan_ITEM is open, not
+# A miss that stands in tb/pending under the key BLOCK_floorplan_ITEM is open, not
 # failed, and a listed item that passes fails, so that its row is taken out.
 set pending {}
-if { [file exists $root/signoff/pending] } {
-  set file [open $root/signoff/pending]
+if { [file exists $root/tb/pending] } {
+  set file [open $root/tb/pending]
   foreach line [split [read $file] \n] {
     if { [regexp {^\s*([^#\s]\S*)} $line -> key] } {
       lappend pending $key
@@ -63,10 +63,10 @@ proc report { ok name detail } {
   global failures pending open_items block_name
   set listed [expr { "${block_name}_floorplan_$name" in $pending }]
   if { $ok && $listed } {
-    puts [format "FAIL %-22s %s, but signoff/pending still lists it" $name $detail]
+    puts [format "FAIL %-22s %s, but tb/pending still lists it" $name $detail]
     incr failures
   } elseif { !$ok && $listed } {
-    puts [format "OPEN %-22s %s (signoff/pending)" $name $detail]
+    puts [format "OPEN %-22s %s (tb/pending)" $name $detail]
     incr open_items
   } else {
     puts [format "%s %-22s %s" [expr { $ok ? "PASS" : "FAIL" }] $name $detail]
@@ -1144,5 +1144,5 @@ foreach inst [$block getInsts] {
 report [expr { $supply_insts > 0 && $unconnected == 0 }] supply_pins \
   "$unconnected of $supply_insts cell and macro supply pins not on a supply net of their kind"
 
-puts "[expr { $failures ? "FAIL" : "PASS" }]: $failures of the floorplan and scan checks missed, $open_items open in signoff/pending"
+puts "[expr { $failures ? "FAIL" : "PASS" }]: $failures of the floorplan and scan checks missed, $open_items open in tb/pending"
 exit [expr { $failures ? 1 : 0 }]

@@ -355,6 +355,287 @@ cells at the root of the ``clk_smp`` tree are among them.
      - 1
      - 21.0 to 53.7
 
+Clock arrival
+~~~~~~~~~~~~~
+
+The table gives the arrival of the rising clock edge at the register and
+memory clock pins, in ps after the edge at the clock's own port, counted as
+in the integration notes (section Clock arrival): ``clk_half`` and
+``clk_qtr`` from the ``clk_smp`` port, ``scan_clk`` in shift mode, without
+on-chip variation, and with the two divider flip-flops left out in
+functional mode. The pins include those of the 160 spare flip-flops. They
+were printed by ``scripts/clock_arrivals.tcl`` with the parasitics of the
+1.2 GHz sign-off run (``build/signoff/qrx3_1200/parasitics``). The 1.1 GHz
+functional constraints give the same figures. The last column is the mean
+clock arrival at the registers from the ``clock_arrival`` figures of that
+sign-off run, from which the port budgets count, and the SoC should balance
+its own clock tree against it at either grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 12 12 12 18
+
+   * - clock
+     - corner
+     - clock pins
+     - earliest
+     - mean
+     - latest
+     - sign-off mean
+   * - ``clk_smp``
+     - SS
+     - 4,060
+     - 234.8
+     - 267.2
+     - 281.1
+     - 259.1
+   * - ``clk_smp``
+     - FF
+     - 4,060
+     - 137.0
+     - 159.0
+     - 168.8
+     - 154.9
+   * - ``clk_half``
+     - SS
+     - 1,099
+     - 228.2
+     - 288.9
+     - 294.8
+     - 280.1
+   * - ``clk_half``
+     - FF
+     - 1,099
+     - 130.6
+     - 172.0
+     - 178.9
+     - 167.4
+   * - ``clk_qtr``
+     - SS
+     - 2,426
+     - 241.1
+     - 287.7
+     - 296.6
+     - 278.3
+   * - ``clk_qtr``
+     - FF
+     - 2,426
+     - 141.8
+     - 171.1
+     - 177.9
+     - 166.1
+   * - ``hclk``
+     - SS
+     - 529
+     - 182.0
+     - 185.9
+     - 193.1
+     - 178.6
+   * - ``hclk``
+     - FF
+     - 529
+     - 102.8
+     - 105.6
+     - 112.3
+     - 102.1
+   * - ``scan_clk`` (shift)
+     - SS
+     - 8,116
+     - 96.0
+     - 305.2
+     - 318.4
+     - 297.0
+   * - ``scan_clk`` (shift)
+     - FF
+     - 8,116
+     - 58.6
+     - 181.5
+     - 192.6
+     - 177.4
+
+The sign-off means at SS are 44 to 56 ps earlier than on ``qrx``, whose
+trees span a larger core. The memory clocks arrive ahead of the registers of
+their clock. The table gives their arrivals against the registers of the
+clock, and the lead of each memory clock on the earliest register that
+drives that memory's inputs, in ps without on-chip variation, from the same
+runs of the script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 13 13 11 13 13 11
+
+   * - memory clock pins
+     - clock
+     - memories, SS
+     - registers, SS
+     - lead, SS
+     - memories, FF
+     - registers, FF
+     - lead, FF
+   * - statistics (6)
+     - clk_half
+     - 228.2 to 260.2
+     - 264.2 to 294.8
+     - 30.1 to 40.6
+     - 130.6 to 148.6
+     - 157.0 to 178.9
+     - 23.0 to 26.5
+   * - kernel read (3)
+     - clk_smp
+     - 234.8 to 237.2
+     - 259.4 to 281.1
+     - 30.3 to 39.1
+     - 137.0 to 138.5
+     - 153.2 to 168.8
+     - 16.6 to 22.2
+   * - kernel write (3)
+     - clk_qtr
+     - 241.1 to 250.5
+     - 257.7 to 296.6
+     - 12.5 to 33.2
+     - 141.8 to 150.5
+     - 152.7 to 177.9
+     - 5.1 to 17.9
+
+Every memory clock leads the earliest register that drives its inputs, by at
+least 5.1 ps at both corners. The statistics and kernel read clocks lead by
+more than the aimed 20 ps at SS. The earliest register that drives a kernel
+write port is a solver register on ``clk_qtr`` for tones 0 and 1 at SS and
+the integrator's read enable register on ``clk_smp`` for tone 2, because the
+enable of a held write is formed from the integrator's read. At FF the
+integrator's read address register of tone 1 comes earlier than its solver
+register and leaves the least lead, 5.1 ps. In shift mode the memory clocks
+arrive at 251.2 to 283.3 ps at SS and 144.3 to 163.3 ps at FF, within the
+range of the ``scan_clk`` registers, whose earliest pin is the ``clk_half``
+divider flip-flop at the root of the tree.
+
+Port timing
+-----------
+
+The port budgets, drives and loads are those of ``qrx`` (integration notes,
+section Port budgets) and count from the mean clock arrival at the block's
+registers. The hand-off constraints replace the mean arrival by its value at
+their corner, with a maximum delay counted from the late arrival at the
+register nearest the mean and a minimum delay from the early one. The
+resolved delays are these, in ps after the clock edge at the port, as
+``scripts/handoff_sdc.tcl`` wrote them from the parasitics of each grade's
+sign-off run (``build/signoff/qrx3_1200`` and ``build/signoff/qrx3``). The
+functional files of the two grades resolve every port delay to the same
+value, and differ only in the clock periods, the setup uncertainties and the
+bounds that follow the ``clk_smp`` period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - ports
+     - SS, max
+     - SS, min
+     - FF, max
+     - FF, min
+   * - ``sample0``, ``sample1`` (input)
+     - 642.187
+     - 236.067
+     - 527.134
+     - 142.671
+   * - ``shot_start``, ``shot_label`` (input)
+     - 692.187
+     - 236.067
+     - 577.134
+     - 142.671
+   * - results (output)
+     - 172.813
+     - -236.067
+     - 287.866
+     - -142.671
+   * - AHB inputs
+     - 1,445.404
+     - 161.766
+     - 1,360.629
+     - 93.658
+   * - AHB outputs and ``irq``
+     - 904.596
+     - -161.766
+     - 989.371
+     - -93.658
+   * - inputs in shift mode
+     - 3,322.553
+     - 271.460
+     - 3,191.501
+     - 163.394
+   * - outputs in shift mode
+     - 2,677.447
+     - -271.460
+     - 2,808.499
+     - -163.394
+
+The block meets every budget at both grades. The table gives the worst port
+slack of the sign-off runs by interface, in ps, as the hand-off check
+(``scripts/compare_handoff_sdc.tcl``) takes it from their endpoint tables.
+Only the setup slack of the ``clk_smp`` ports depends on the grade, and it
+is 73.7 ps larger at 1.1 GHz, the period less the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - ports
+     - setup, SS, 1.2 GHz
+     - setup, SS, 1.1 GHz
+     - hold, SS
+     - setup, FF, 1.2 GHz
+     - setup, FF, 1.1 GHz
+     - hold, FF
+   * - inputs on clk_smp
+     - 203.0
+     - 276.7
+     - 38.9
+     - 296.8
+     - 370.5
+     - 13.4
+   * - outputs on clk_smp
+     - 173.9
+     - 247.6
+     - 93.0
+     - 269.0
+     - 342.7
+     - 44.0
+   * - inputs on hclk
+     - 639.7
+     - 639.7
+     - 30.5
+     - 909.2
+     - 909.2
+     - 12.8
+   * - outputs on hclk
+     - 691.6
+     - 691.6
+     - 117.5
+     - 996.6
+     - 996.6
+     - 51.9
+   * - inputs on scan_clk, shift mode
+     - 6,141.2
+     - 6,141.2
+     - 22.5
+     - 6,418.9
+     - 6,418.9
+     - 8.2
+   * - outputs on scan_clk, shift mode
+     - 6,076.0
+     - 6,076.0
+     - 90.0
+     - 6,378.2
+     - 6,378.2
+     - 42.7
+
+The worst setup paths of the ``clk_smp`` ports run from ``shot_start`` to
+its register in window control and from the ``res_valid[0]`` register to its
+pin. No port path sets the worst slack of the block. In functional mode at
+SS that is +35.8 ps at 1.2 GHz and +109.5 ps at 1.1 GHz, from the
+oscillator of tone 0 to a mixer register, and the worst hold slack is
++4.9 ps at FF, on the scan input of an oscillator register.
+
 Scan
 ----
 

@@ -509,6 +509,69 @@ arrive at 251.2 to 283.3 ps at SS and 144.3 to 163.3 ps at FF, within the
 range of the ``scan_clk`` registers, whose earliest pin is the ``clk_half``
 divider flip-flop at the root of the tree.
 
+The project's clock check (``make checks``) holds the latest arrival, with
+the 5% late derate, to the specification's insertion delay limits, the
+spread of those arrivals over every register and memory clock pin of a
+domain to the skew limit, and the skew between launch and capture at every
+register pair that crosses between the three synchronous clocks. In the
+clean clone it ran at each grade with that grade's constraints and the
+parasitics of its sign-off run (``build/qrx3/checks/1200`` and
+``build/qrx3/checks/1100``). It passed at both grades and both corners, and
+both grades gave the figures below, in ps. The derated earliest and latest
+arrivals of the clock check agree with ``scripts/clock_arrivals.tcl`` to
+0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 14 14 24
+
+   * - clock
+     - skew, SS
+     - skew, FF
+     - insertion, SS
+     - insertion, FF
+     - limits, skew and insertion
+   * - ``clk_smp``
+     - 48.7
+     - 33.5
+     - 295.2
+     - 177.3
+     - 80, 350
+   * - ``clk_half``
+     - 69.9
+     - 50.7
+     - 309.5
+     - 187.9
+     - 80, 420
+   * - ``clk_qtr``
+     - 58.3
+     - 37.9
+     - 311.4
+     - 186.8
+     - 80, 420
+   * - ``hclk``
+     - 11.6
+     - 10.0
+     -
+     -
+     - 80, none
+   * - crossing register pairs, worst
+     - 36.4
+     - 24.3
+     -
+     -
+     - 80
+
+The figure nearest its limit is the skew of ``clk_half`` at SS, 69.9 ps
+against 80 ps, from the clock of the tone 2 power memory to the latest
+statistics register of tone 0. A memory clock pin is the earliest pin of
+``clk_smp``, ``clk_half`` and ``clk_qtr`` at both corners, as on ``qrx``.
+The latest ``clk_smp`` pin, which sets that clock's insertion delay, is an
+integrator register of tone 1. The worst crossing pair runs from
+``clk_half`` to ``clk_qtr`` at SS, from a statistics register of tone 0 to a
+solver register of the same tone, and from ``clk_smp`` to ``clk_half`` at
+FF, from an integrator register of tone 0 to a statistics register.
+
 Port timing
 -----------
 
@@ -766,6 +829,70 @@ stages of the ``clk_smp`` and ``hclk`` reset synchronizers and the first
 stages of the seven two-flop synchronizers of the core link. The memories
 have no test access.
 
+Power
+-----
+
+The block draws 33.24 mW at 1.2 GHz and 31.96 mW at 1.1 GHz on the
+testbench's workload run, which calibrates every tone and then runs
+back-to-back live shots. The figures are those of sign-off's ``power`` check
+in functional mode at TT (``build/signoff/qrx3_1200/power`` and
+``build/signoff/qrx3/power``), with ``clk_smp`` at the period of the grade
+(0.834 ns and 0.91 ns in the workload, against 0.833 and 0.909 ns in the
+constraints), the activity of the final netlist and the extracted
+parasitics. They are split by group from the runs' ``power/instances.tsv``
+by ``scripts/power_by_unit.py``. The limits are 38 mW at 1.2 GHz and 36 mW
+at 1.1 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - part
+     - 1.2 GHz (mW)
+     - 1.1 GHz (mW)
+     - scales with the clock
+   * - memories, stated power
+     - 16.50
+     - 16.50
+     - no
+   * - memories, from their views
+     - 2.80
+     - 2.66
+     - their dynamic part (1.64 and 1.50 mW)
+   * - registers
+     - 5.72
+     - 5.25
+     - yes
+   * - combinational logic
+     - 5.59
+     - 5.13
+     - yes
+   * - clock network
+     - 2.63
+     - 2.42
+     - yes
+   * - total
+     - 33.24
+     - 31.96
+     -
+   * - of which leakage
+     - 1.19
+     - 1.19
+     - no
+
+The stated power of the memories is the specification's 1.5 mW for each of
+the six statistics memories and 2.5 mW for each of the three kernel
+memories, which sign-off adds to every instance whatever its activity and
+whatever the clock. With what their typical-only views give, the memories
+take 19.30 mW (58.1%) at 1.2 GHz and 19.16 mW (60.0%) at 1.1 GHz. The rest
+of the block draws 13.94 mW and 12.80 mW, nearly in the ratio of the clocks.
+The memories are clocked in the same share of cycles as on ``qrx``: the
+statistics memories in 10.3% of the ``clk_half`` cycles, the kernel read
+ports in 6.2% of the ``clk_smp`` cycles and the kernel write ports in 1.0% of
+the ``clk_qtr`` cycles (``scripts/gating_table.py`` on the 1.1 GHz run, whose
+clock rates the script assumes). All power figures rest on the memories'
+typical-only views and their stated power, so they are estimates.
+
 M7 reservation and supply
 -------------------------
 
@@ -893,7 +1020,45 @@ rails on M8 every 24.576 um (twice the column period) centred on mid-height.
 The SoC must land a via stack on every strap at least at these heights, or
 the drop below does not hold. The nine memories are counted at the
 specification's 1.5 mW for each statistics memory and 2.5 mW for each kernel
-memory, 16.5 mW in all.
+memory, 16.5 mW in all, and the rest of the block at the power of the
+workload run of its grade at 0.7 V (section Power).
+
+The specification's limit of 3% per rail covers the whole supply path, and
+the drops of the SoC grid and of the block add. The block's share is its
+larger drop of the two grades, rounded up to a tenth of a percent, because
+one layout serves both. The rest is left to the SoC grid from its supply
+down to the landing points on the straps. The figures are those of the
+``ir`` check of each sign-off run (``build/signoff/qrx3_1200/ir`` and
+``build/signoff/qrx3/ir``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 24 14 26
+
+   * - rail
+     - block drop at 1.2 GHz (estimate)
+     - block drop at 1.1 GHz (estimate)
+     - block share
+     - left to the SoC
+   * - ``VDD``
+     - 0.98% (6.87 mV)
+     - 0.97% (6.81 mV)
+     - 1.0%
+     - 2.0% (14.0 mV at 0.7 V)
+   * - ``VSS``
+     - 1.08% (7.54 mV)
+     - 1.02% (7.11 mV)
+     - 1.1%
+     - 1.9% (13.3 mV at 0.7 V)
+
+The worst ``VDD`` point is at the kernel memory of tone 1 (x 179.7 um,
+y 19.1 um), in the south-east, at both grades. The worst ``VSS`` point at
+1.2 GHz is at a sample register under the first reserved column (x 5.0 um,
+y 49.7 um), west of the first ``VSS`` strap, and at 1.1 GHz it is at the
+kernel memory of tone 1. Note that the block's own sign-off holds its drop to
+the whole 3%, so the share above is the figure of this layout and is not
+enforced by the block's checks. The drops rest on the estimated power and
+are estimates for that reason.
 
 Hand-off views
 --------------

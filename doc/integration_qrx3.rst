@@ -22,11 +22,17 @@ budgets), and this chapter gives only what the layout of ``qrx3`` sets.
 The figures come from the recorded clean-clone run of release 2.1.
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of a8e03d8 rebuilt
 the layout of ``qrx3`` on 8 threads, with the final DEF whose sha256 is the
-one that ``tools/base_layout_qrx3.txt`` records (``d57f4662...``). Where a
-figure comes from one of its folders, the folder is named with it. The
-tables of pins, M7 columns, supply straps and scan chains were printed by the
-scripts named with them from that run's final database, which they read
-alone.
+one that ``tools/base_layout_qrx3.txt`` records (``d57f4662...``). Both of
+its sign-off runs of ``qrx3`` ended in SIGNOFF PASS with 28 checks passed,
+``signoff/qrx3_1200.toml`` at 1.2 GHz into ``build/signoff/qrx3_1200`` and
+``signoff/qrx3.toml`` at 1.1 GHz into ``build/signoff/qrx3``, and the
+``make checks`` that followed passed for ``qrx3`` at both grades
+(``build/qrx3/checks``). Where a figure comes from one of these folders, the
+folder is named with it. The tables of pins, M7 columns, supply straps, scan
+chains and clock arrivals, the hand-off constraints and views and their
+checks were made by the scripts named with them from that run's final
+database and sign-off outputs, which they read alone, into scratch folders.
+None of these was printed again.
 
 Pins
 ----
@@ -1124,6 +1130,144 @@ byte for byte. Its check passed::
    231 signal and 30 supply pin shapes, 0 covered by an obstruction on their layer, 0 with an obstruction inside the spacing gap
 
 The check reads the LEF alone. No SoC run has been made with this view.
+The footprint check of ``qrx`` (``make check-footprint``) compares with the
+LEF record of release 1.2 and refuses ``qrx3``, which has no earlier release.
+
+The hand-off checks below were run by the scripts and settings of
+``mk/handoff.mk`` on the clean clone's final database and sign-off outputs,
+with the constraints and views written into a scratch folder. Each hand-off
+constraint file, read alone in a fresh session with the netlist, the
+parasitics and the libraries of the sign-off runs, gave the slack of its
+grade's sign-off run at every one of 33,841 functional and 34,150 shift
+endpoints within 0.001 ps, and each shift file did so against both runs
+(``scripts/compare_handoff_sdc.tcl``, as ``make check-handoff-sdc`` runs
+it).
+
+Every port arc of the four Liberty views was compared with flat timing of the
+final netlist under the 1.2 GHz hand-off constraints (``scripts/port_timing.tcl``
+and ``scripts/compare_views.tcl``, as ``make check-views`` runs them), and no
+arc is optimistic or missing. The same comparison of the functional views
+under the 1.1 GHz constraints gave every margin to 0.01 ps as at 1.2 GHz.
+The table gives the least and the largest margin of each kind of arc on the
+pessimistic side, in ps. The least margin is on the input hold of
+``shot_label[0]`` in shift mode at SS, and the largest on the least
+clock-to-output of ``ahb_hrdata[2]``. ``ahb_htrans[0]`` reaches no register,
+so neither flat timing nor the views time it, and the 32 arcs of the
+functional views on ``scan_out`` have no flat path, because the functional
+constraints make them false paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 12 17 17 17 17
+
+   * - mode
+     - corner
+     - arcs, in and out
+     - input setup
+     - input hold
+     - clock to output, max
+     - clock to output, min
+   * - functional
+     - SS
+     - 78, 113
+     - 3.47 to 13.30
+     - 1.74 to 4.52
+     - 3.34 to 4.60
+     - 3.49 to 18.03
+   * - functional
+     - FF
+     - 78, 113
+     - 3.67 to 8.80
+     - 2.73 to 4.33
+     - 3.89 to 4.48
+     - 3.62 to 11.69
+   * - shift
+     - SS
+     - 94, 129
+     - 3.84 to 13.45
+     - 1.34 to 4.38
+     - 2.90 to 4.45
+     - 3.86 to 18.21
+   * - shift
+     - FF
+     - 94, 129
+     - 3.87 to 8.83
+     - 2.55 to 4.29
+     - 3.69 to 4.42
+     - 3.79 to 11.73
+
+Read back together (``scripts/check_views.tcl``), the four views have the
+same 244 pins, and in each of the 516 clock-to-output tables of each mode the
+FF delay lies below the SS one.
+
+Against ``qrx``
+---------------
+
+``qrx3`` is a block of its own, with its own outline, LEF and views, so an
+SoC that moves a feedline from ``qrx`` to ``qrx3`` changes its floorplan
+there. Software tells the blocks apart by ``ID`` (section Ports and
+registers against ``qrx``). The table gives what differs for the SoC, with
+the four-tone figures of its integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 26 14
+
+   * - item
+     - ``qrx``
+     - ``qrx3``
+     - section
+   * - die
+     - 221.184 x 136.080 um
+     - 196.608 x 118.530 um
+     - Pins
+   * - signal pins, west, east, north and south
+     - 28, 107, 89 and 33
+     - 28, 81, 89 and 33
+     - Pins
+   * - memories
+     - 8 statistics and 4 kernel
+     - 6 statistics and 3 kernel
+     - Power
+   * - reserved M7 columns, supply strap pairs, feed points on each rail
+     - 18, 17 and 85
+     - 16, 15 and 75
+     - M7 reservation and supply
+   * - mean clock arrival at SS, ``clk_smp``, ``hclk`` and ``scan_clk``
+     - 305.5, 223.0 and 347.0 ps
+     - 259.1, 178.6 and 297.0 ps
+     - Clock arrival
+   * - mean clock arrival at FF, the same clocks
+     - 185.7, 130.9 and 204.3 ps
+     - 154.9, 102.1 and 177.4 ps
+     - Clock arrival
+   * - worst setup slack at SS, inputs and outputs on ``clk_smp``, 1.2 GHz
+     - 197.8 and 164.6 ps
+     - 203.0 and 173.9 ps
+     - Port timing
+   * - power at the workload, TT (estimate)
+     - 44.62 mW at 1.2 GHz, 42.89 mW at 1.1 GHz
+     - 33.24 mW at 1.2 GHz, 31.96 mW at 1.1 GHz
+     - Power
+   * - block share of the IR drop, ``VDD`` and ``VSS``
+     - 1.0% and 1.0%
+     - 1.0% and 1.1%
+     - IR drop
+   * - flip-flops in the scan chains, longest chain
+     - 10,665, 732
+     - 8,093, 547
+     - Scan
+   * - hand-off folder
+     - ``build/handoff/``
+     - ``build/qrx3/handoff/``
+     - Hand-off views
+
+The workload run of both sign-off runs of ``qrx3`` gave a decision latency of
+13 ``clk_smp`` cycles, a result every 2,048 cycles at ``W`` = 128 and a
+kernel refresh of 2,339 ``clk_qtr`` cycles, against 2,339 and 2,338 cycles
+for ``qrx`` at 1.2 and 1.1 GHz. The port budgets, the resets, the modes and
+the scan ports are the same, so the SoC's sequencer, its AHB wiring and its
+test program change only in the result widths and in the chain table.
 
 Estimates
 ---------

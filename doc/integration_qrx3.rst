@@ -32,7 +32,8 @@ folder is named with it. The tables of pins, M7 columns, supply straps, scan
 chains and clock arrivals, the hand-off constraints and views and their
 checks were made by the scripts named with them from that run's final
 database and sign-off outputs, which they read alone, into scratch folders.
-None of these was printed again.
+The four-tone figures that this chapter sets beside them are those of the
+integration notes and were not printed again.
 
 Pins
 ----
@@ -216,7 +217,7 @@ edge. Within a bus, bit 0 is the southmost or westmost pin. It was printed by
 
 The east edge carries the results of each tone in a group of 26 pins
 (``res_valid``, ``res_state`` and the 24 bits of ``res_integral``), tone 0
-southmost, with shot control between tones 1 and 2. The pins run from 5% to
+southmost, with shot control between tones 1 and 2. The pins lie within 5% to
 95% of the die height. The west pins are centred on mid-height
 (59.265 um). The north pins stand at exactly the positions that they have on
 ``qrx``, so the AHB wiring of the two blocks is the same. The west, east and
@@ -721,7 +722,11 @@ The table was printed by ``scripts/scan_chain_table.tcl``, which traces each
 chain and names the functional clock of its flip-flops, with the 1.2 GHz
 functional constraints. The 1.1 GHz constraints give the same table. Its
 lengths and inversions agree with ``scripts/scan_chains.py`` on the final
-netlist.
+netlist. The scan shift simulation of that netlist (``make check-scan``, in
+the ``make checks`` of the recorded run, ``build/qrx3/checks/scan``) checked
+256 to 320 bits at the ``scan_out`` of every chain with none wrong. It holds
+``rst_n`` and ``hresetn`` high and the functional clocks stopped, and no other
+condition was simulated.
 
 .. list-table::
    :header-rows: 1

@@ -1274,6 +1274,16 @@ for ``qrx`` at 1.2 and 1.1 GHz. The port budgets, the resets, the modes and
 the scan ports are the same, so the SoC's sequencer, its AHB wiring and its
 test program change only in the result widths and in the chain table.
 
+Not run
+-------
+
+No SoC-level placement, routing or timing run has been made with the views of
+``qrx3``, so the LEF's pin gaps and the Liberty views have been checked only
+against the block's own layout and flat timing. The IR drop is static, with
+ideal supplies at the feed points, and no dynamic drop was analysed. The
+capture cycle of scan (``scan_mode`` 1, ``scan_en`` 0) is not a signed-off
+mode, as on ``qrx``.
+
 Estimates
 ---------
 

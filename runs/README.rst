@@ -376,3 +376,43 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 
      - 7,037
+   * - `Layout of the three-tone block <qrx3_layout.rst>`_, run A (9c8b143), first outline and floorplan
+     - sign-off at 1.2 GHz, failed structure, equivalence and rtl
+     - +0.017
+     - 0
+     - +0.005
+     - 0
+     - 
+     - 7,089
+   * - `Layout of the three-tone block <qrx3_layout.rst>`_, run B (9c24895), north row mirrored
+     - sign-off at 1.2 GHz, failed crossings
+     - +0.029
+     - 0
+     - +0.005
+     - 0
+     - 1 (router, M4 spacing)
+     - 7,112
+   * - `Layout of the three-tone block <qrx3_layout.rst>`_, runs C to G, spare grids, narrow gap, memory clocks
+     - clock tree (C to F), routed with a clock check miss (G)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Layout of the three-tone block <qrx3_layout.rst>`_, run H (ef473b7), clean clone of a8e03d8 at 1.2 GHz
+     - SIGNOFF PASS ``qrx3_1200``, 28 passed
+     - +0.036
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 7,037
+   * - `Layout of the three-tone block <qrx3_layout.rst>`_, run H at 1.1 GHz, same run
+     - SIGNOFF PASS ``qrx3``, 28 passed
+     - +0.109
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 7,037

@@ -164,6 +164,115 @@ layout has 480 hold cells.
    PASS skew_clk_half_SS              71.0 ps  limit  80 ps
    PASS insertion_clk_smp_SS         291.8 ps  limit 350 ps
 
+Sign-off of the candidate
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of a8e03d8 (8
+threads) rebuilt the candidate with the same final DEF (sha256 d57f4662...)
+and signed off both blocks at both grades, then ran ``make checks`` for each
+block, which passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS qrx_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qrx3_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qrx3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: qrx3 in that run
+   :header-rows: 1
+
+   * - figure
+     - 1.2 GHz
+     - 1.1 GHz
+   * - setup slack, func at SS
+     - +35.78 ps
+     - +109.48 ps
+   * - hold slack at FF, func and shift
+     - +4.87 ps
+     - +4.87 ps
+   * - power on the workload, TT
+     - 33.24 mW
+     - 31.96 mW
+   * - IR drop, VDD and VSS
+     - 0.98% and 1.08%
+     - 0.97% and 1.02%
+   * - skew within a domain at SS, worst
+     - 69.9 ps (``clk_half``)
+     - the same layout
+   * - skew at crossing registers at SS, worst
+     - 36.4 ps (``clk_half`` to ``clk_qtr``)
+     - the same layout
+   * - insertion at SS, ``clk_smp``, ``clk_half``, ``clk_qtr``
+     - 295.2, 309.5 and 311.4 ps
+     - the same layout
+   * - SLVT share
+     - 2.76% (1,281 of 46,439 cells)
+     - the same layout
+
+Hold cells of the candidate by class, from ``make BLOCK=qrx3 hold-classes`` on
+that build (the class of each cell comes from the worst hold path through it
+in the 1.2 GHz sign-off's timing, its stage from the databases after the tree
+and after global routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - class
+     - tree
+     - global route
+     - hold ECO
+     - in all
+   * - func
+     - scan input hops within a domain
+     - 102
+     - 42
+     - 13
+     - 157
+   * - func
+     - data between the clocks (3 inside ``clk_qtr``)
+     - 7
+     - 5
+     - 2
+     - 14
+   * - func
+     - memory pins
+     - 13
+     - 0
+     - 0
+     - 13
+   * - shift
+     - input ports
+     - 109
+     - 9
+     - 2
+     - 120
+   * - shift
+     - ``hclk`` and ``clk_smp`` trees into each other, ``clk_qtr`` into ``clk_smp``
+     - 82
+     - 18
+     - 3
+     - 103
+   * - shift
+     - scan inputs and outputs at ports
+     - 43
+     - 3
+     - 0
+     - 46
+   * - none
+     - no timed sink
+     - 27
+     - 0
+     - 0
+     - 27
+   * -
+     - in all
+     - 383
+     - 77
+     - 20
+     - 480
+
 Timing by unit
 --------------
 

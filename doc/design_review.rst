@@ -465,10 +465,12 @@ runs are named by their plusargs.
        reach runs on the ``qrx3`` candidate before release, at 833 ps in both
        modes at SS and FF. The clusters follow the rules of release 2.0 on
        an 8 x 5 grid (40 clusters, 880 cells).
-     - the trial change record of the ``qrx3`` candidate,
-       ``runs/trial_change_qrx3.rst``; the floorplan check's spare items on
-       the ``qrx3`` placement, of which ``spare_reach`` misses on the first
-       placement (101 cells beyond 18 um, the farthest 21.6 um)
+     - the trial change on the ``qrx3`` candidate (run record Trial change
+       from spares on the three-tone block), which passed sign-off's slack and
+       electrical checks with one path at +9.5 ps against the +10 ps target;
+       the floorplan check's spare items on the ``qrx3`` placement, of which
+       ``spare_reach`` (16 cells up to 19.3 um beyond the 18 um reach) and
+       ``spare_domains`` stand open in ``tb/pending``
    * - D3
      - The four-tone release locks the bench of release 1.3. A tone count
        taken from a define in every design description edits both four-tone
@@ -480,8 +482,9 @@ runs are named by their plusargs.
        the ``qrx3`` design descriptions. The four-tone descriptions stay as
        they are, and every addition to the bench is behind ``TONES`` < 4 or
        takes the same value at four tones.
-     - the four-tone sign-off at both grades after the change, compared with
-       the recorded figures of release 2.0; the function check of ``qrx`` at
+     - the four-tone sign-off at both grades after the change, in the
+       clean-clone run of a8e03d8, whose figures equal the recorded figures
+       of release 2.0; the function check of ``qrx`` at
        1.2 GHz and its 24 runs outside the sign-off (run record Function of
        the three-tone block), which give the release figures, coverage,
        mutant score and transcripts; ``make check-grades``, which holds all

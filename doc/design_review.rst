@@ -399,7 +399,7 @@ runs are named by their plusargs.
        limit, and the testbench accepts any solve from 128 to 4,096
        ``clk_qtr`` cycles.
      - the static timing record of the release 1.3 layout at 1.2 GHz in
-       ``runs/speed_grade.rst`` (``scripts/grade_timing.tcl``; -36.2 ps on
+       the run record The 1.2 GHz speed grade (``scripts/grade_timing.tcl``; -36.2 ps on
        the divider), and the workload's refresh figure in the 1.2 GHz
        sign-off (2,339 cycles)
    * - S3
@@ -417,8 +417,8 @@ runs are named by their plusargs.
        1.1.
      - the clock tree stage's insertion by domain at the crossing registers
        and the hold cells by class after routing of the release 2.0 layout
-       (``make hold-classes``; 531 at the tree, 749 in all), both in
-       ``runs/speed_grade.rst``
+       (``make hold-classes``; 531 at the tree, 749 in all), both in the run
+       record The 1.2 GHz speed grade
    * - S4
      - The change paths of release 1.3 ran through LVT spares and wires up
        to 18 um long and kept at least +27 ps at 909 ps, which is about
@@ -431,7 +431,7 @@ runs are named by their plusargs.
        judged at 833 ps in both modes at SS and FF on the release 2.0
        candidate before release, and the release 2.0 base has a DEF hash
        record of its own.
-     - the trial change record, ``runs/trial_change.rst``, in which one of
+     - the run record Trial change from spares at full reach, in which one of
        eight paths fails sign-off's setup at SS by 1.3 ps, so the finding
        stands for paths with less than about 117 ps of base slack
    * - D1

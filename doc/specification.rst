@@ -522,8 +522,8 @@ cells at the tree stage. The spare clock gates stay balanced in their trees,
 because hanging them on leaf nets after the tree gave 1,802 hold cells (run
 record Spare cells in the base layers). Hold cells are judged at the clock
 tree stage against the 716 of release 1.1, and the insertion at the crossing
-registers and the hold cells by class of release 2.0 are recorded in
-``runs/speed_grade.rst``.
+registers and the hold cells by class of release 2.0 are recorded in the
+run record The 1.2 GHz speed grade.
 
 Resets
 ------
@@ -821,7 +821,7 @@ A ``clk_smp`` path loses about 74 ps at 1.2 GHz, so every path of the release
 worst path, in the mixer of tone 3, had +34.8 ps (run record Metal-only
 change of release 1.3), which gives about -39 ps at 1.2 GHz. The release 1.3
 layout is timed with the 1.2 GHz constraints by capturing clock and unit
-(``scripts/grade_timing.tcl``, recorded in ``runs/speed_grade.rst``), and its
+(``scripts/grade_timing.tcl``, run record The 1.2 GHz speed grade), and its
 worst paths decide the work. The time is found without a new stage on any
 port-to-port path, by these means in order of preference:
 

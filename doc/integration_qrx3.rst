@@ -27,13 +27,15 @@ its sign-off runs of ``qrx3`` ended in SIGNOFF PASS with 28 checks passed,
 ``signoff/qrx3_1200.toml`` at 1.2 GHz into ``build/signoff/qrx3_1200`` and
 ``signoff/qrx3.toml`` at 1.1 GHz into ``build/signoff/qrx3``, and the
 ``make checks`` that followed passed for ``qrx3`` at both grades
-(``build/qrx3/checks``). Where a figure comes from one of these folders, the
-folder is named with it. The tables of pins, M7 columns, supply straps, scan
-chains and clock arrivals, the hand-off constraints and views and their
-checks were made by the scripts named with them from that run's final
-database and sign-off outputs, which they read alone, into scratch folders.
-The four-tone figures that this chapter sets beside them are those of the
-integration notes and were not printed again.
+(``build/qrx3/checks``). ``make BLOCK=qrx3 block-handoff``, which
+``make handoff`` runs for each block, then wrote and checked the hand-off
+views of ``qrx3`` in the same clone. Where a figure comes from one of these
+folders, the folder is named with it. The tables of pins, M7 columns, supply
+straps, scan chains and clock arrivals were printed by the scripts named
+with them from that run's final database and sign-off parasitics, which they
+read alone, into scratch folders. The four-tone figures that this chapter
+sets beside them are those of the integration notes and were not printed
+again.
 
 Pins
 ----
@@ -588,8 +590,8 @@ registers. The hand-off constraints replace the mean arrival by its value at
 their corner, with a maximum delay counted from the late arrival at the
 register nearest the mean and a minimum delay from the early one. The
 resolved delays are these, in ps after the clock edge at the port, as
-``scripts/handoff_sdc.tcl`` wrote them from the parasitics of each grade's
-sign-off run (``build/signoff/qrx3_1200`` and ``build/signoff/qrx3``). The
+``scripts/handoff_sdc.tcl`` wrote them into ``build/qrx3/handoff`` from the
+parasitics of each grade's sign-off run. The
 functional files of the two grades resolve every port delay to the same
 value, and differ only in the clock periods, the setup uncertainties and the
 bounds that follow the ``clk_smp`` period.
@@ -641,7 +643,8 @@ bounds that follow the ``clk_smp`` period.
 
 The block meets every budget at both grades. The table gives the worst port
 slack of the sign-off runs by interface, in ps, as the hand-off check
-(``scripts/compare_handoff_sdc.tcl``) takes it from their endpoint tables.
+(``scripts/compare_handoff_sdc.tcl``) takes it from their endpoint tables
+(``build/qrx3/handoff_check``).
 Only the setup slack of the ``clk_smp`` ports depends on the grade, and it
 is 73.7 ps larger at 1.1 GHz, the period less the setup uncertainty.
 
@@ -1138,10 +1141,12 @@ The check reads the LEF alone. No SoC run has been made with this view.
 The footprint check of ``qrx`` (``make check-footprint``) compares with the
 LEF record of release 1.2 and refuses ``qrx3``, which has no earlier release.
 
-The hand-off checks below were run by the scripts and settings of
-``mk/handoff.mk`` on the clean clone's final database and sign-off outputs,
-with the constraints and views written into a scratch folder. Each hand-off
-constraint file, read alone in a fresh session with the netlist, the
+The checks below are those of ``make BLOCK=qrx3 block-handoff`` in the
+clean clone, with the tables in ``build/qrx3/handoff_check`` and
+``build/qrx3/checks/1200/views``. The same scripts, run before it on the
+clone's outputs into a scratch folder, wrote every constraint file and view
+and every table of these checks byte for byte as the make run did. Each
+hand-off constraint file, read alone in a fresh session with the netlist, the
 parasitics and the libraries of the sign-off runs, gave the slack of its
 grade's sign-off run at every one of 33,841 functional and 34,150 shift
 endpoints within 0.001 ps, and each shift file did so against both runs
@@ -1203,7 +1208,8 @@ constraints make them false paths.
 
 Read back together (``scripts/check_views.tcl``), the four views have the
 same 244 pins, and in each of the 516 clock-to-output tables of each mode the
-FF delay lies below the SS one.
+FF delay lies below the SS one. The make run keeps no log of this step, and
+these figures are those of the scratch run on the same four files.
 
 Against ``qrx``
 ---------------

@@ -1104,7 +1104,8 @@ exceptions (integration notes, section Hand-off views).
    * - netlist
      - ``qrx3.v``
      - the final Verilog netlist of top ``qrx3`` with the scan chains
-       stitched
+       stitched, which both sign-off runs proved equal to the synthesized
+       netlist
    * - SPEF
      - ``qrx3_SS.spef``, ``qrx3_FF.spef``
      - the extraction of the 1.2 GHz sign-off run. The kit has one set of RC
@@ -1130,9 +1131,10 @@ exceptions (integration notes, section Hand-off views).
 The hand-off LEF is checked as it is written, and fails on any pin shape
 that has an obstruction of its layer on it or within its gap. The LEF of
 ``qrx3`` was written by ``scripts/handoff_lef.tcl`` in the ``make signoff``
-of the clean clone (``build/qrx3/lef/qrx3.lef``), and the script, run again
-on that clone's final database into a scratch folder, wrote the same file
-byte for byte. Its check passed::
+of the clean clone (``build/qrx3/lef/qrx3.lef``), and the hand-off run
+copied it. The make run's log was not kept, and the script, run again on the
+clone's final database into a scratch folder, wrote the same file byte for
+byte and printed its check, which passed::
 
    16 of 16 M7 columns open
    231 signal and 30 supply pin shapes, 0 covered by an obstruction on their layer, 0 with an obstruction inside the spacing gap
@@ -1155,9 +1157,10 @@ it).
 
 Every port arc of the four Liberty views was compared with flat timing of the
 final netlist under the 1.2 GHz hand-off constraints (``scripts/port_timing.tcl``
-and ``scripts/compare_views.tcl``, as ``make check-views`` runs them), and no
-arc is optimistic or missing. The same comparison of the functional views
-under the 1.1 GHz constraints gave every margin to 0.01 ps as at 1.2 GHz.
+and ``scripts/compare_views.tcl``, as ``make check-views`` runs them). Every
+arc lies on the pessimistic side, and none is missing. A scratch run of the
+same comparison of the functional views under the 1.1 GHz hand-off
+constraints gave every margin to 0.01 ps as at 1.2 GHz.
 The table gives the least and the largest margin of each kind of arc on the
 pessimistic side, in ps. The least margin is on the input hold of
 ``shot_label[0]`` in shift mode at SS, and the largest on the least

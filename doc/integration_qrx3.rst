@@ -273,8 +273,8 @@ coordinates (um, from the south-west corner of the die).
      - 7.836
      - 0.042
 
-Ports and registers against ``qrx``
------------------------------------
+Ports and registers
+-------------------
 
 Every port of ``qrx3`` has the name, clock and budget that it has on ``qrx``.
 The result buses are narrower, and a few registers differ, as the Interface
@@ -1214,13 +1214,13 @@ same 244 pins, and in each of the 516 clock-to-output tables of each mode the
 FF delay lies below the SS one. The make run keeps no log of this step, and
 these figures are those of the scratch run on the same four files.
 
-Against ``qrx``
----------------
+Differences from ``qrx``
+------------------------
 
 ``qrx3`` is a block of its own, with its own outline, LEF and views, so an
 SoC that moves a feedline from ``qrx`` to ``qrx3`` changes its floorplan
 there. Software tells the blocks apart by ``ID`` (section Ports and
-registers against ``qrx``). The table gives what differs for the SoC, with
+registers). The table gives what differs for the SoC, with
 the four-tone figures of its integration notes.
 
 .. list-table::

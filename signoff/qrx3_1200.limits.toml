@@ -91,6 +91,11 @@ max = 14
 figure = "bench_refresh_cycles"
 max = 4096
 
+# outline fixed at the first synthesis of qrx3: die 196.608 x 118.530 um, 1.66:1, 53% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 23304
+
 # power on the bench's workload at the signed-off period, three tones at the 1.2 GHz grade
 [[goal]]
 figure = "power_mw"

@@ -63,19 +63,3 @@ qrx_1200,setup_slack_ns,0.033957
 qrx_1200,synth_cells,54162
 qrx_1200,timed_endpoints,45000
 qrx_1200,wire_length_um,346230
-qrx_mask,bench_decision_cycles,13
-qrx_mask,bench_refresh_cycles,2338
-qrx_mask,bench_window_cycles,2048
-qrx_mask,cell_area_um2,9217.94
-qrx_mask,core_area_um2,28602.5
-qrx_mask,die_area_um2,30098.7
-qrx_mask,excepted_endpoints,848
-qrx_mask,exceptions,16
-qrx_mask,hold_slack_ns,0.004278
-qrx_mask,max_delays_ns,5.159
-qrx_mask,period_ns,0.909
-qrx_mask,power_mw,42.7349
-qrx_mask,setup_slack_ns,0.034789
-qrx_mask,synth_cells,54265
-qrx_mask,timed_endpoints,44964
-qrx_mask,wire_length_um,347455

@@ -3,10 +3,13 @@
 each memory's clock and access rates, from the final netlist and the workload's activity:
 python3 scripts/gating_table.py FINAL.v SIGNOFF_OUT"""
 import collections
+import json
 import re
 import sys
+from pathlib import Path
 
-CLOCK_RATES = {"clk_smp": 1.1e9, "clk_half": 0.55e9, "clk_qtr": 0.275e9, "hclk": 0.4e9}
+ROOT = Path(__file__).resolve().parent.parent
+GRADES = ROOT / "constraints" / "grades.tcl"
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 OUTPUTS = {"Y", "GCLK", "QN", "Q", "CON", "SN", "H", "L"}
@@ -17,6 +20,30 @@ MEMORY_PINS = {"fakeram_256x64": [("clk", "clk_half", "ce_in", "we_in")],
 
 def plain(name):
     return name.strip().lstrip("\\").replace("\\", "")
+
+
+def fail(message):
+    raise SystemExit(f"gating_table: {message}")
+
+
+def grade_rates(out):
+    report_path = Path(out) / "report.json"
+    try:
+        figures = json.loads(report_path.read_text())["figures"]
+        periods = {port: float(figures[f"period_{port}_ns"]) for port in ("clk_smp", "hclk")}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"no clock periods in the sign-off report {report_path}: {error}")
+
+    # The rate is the grade's name in MHz, not one over the period, because 909 ps is 1.1 GHz rounded.
+    try:
+        grades = re.findall(r"^\s*(\d+)\s*\{clk_smp\s+([\d.]+)", GRADES.read_text(), re.M)
+    except OSError as error:
+        fail(f"grades table: {error}")
+    matches = [int(grade) for grade, period in grades if abs(float(period) - 1000 * periods["clk_smp"]) < 0.5]
+    if len(matches) != 1:
+        fail(f"clk_smp at {periods['clk_smp']} ns in {report_path} is no grade of {GRADES}")
+    smp = matches[0] * 1e6
+    return {"clk_smp": smp, "clk_half": smp / 2, "clk_qtr": smp / 4, "hclk": 1e9 / periods["hclk"]}
 
 
 def read_netlist(path):
@@ -52,6 +79,7 @@ def pin_activity(activity, instance, pin):
 
 
 def main(netlist, out):
+    clock_rates = grade_rates(out)
     cells, driver = read_netlist(netlist)
     activity = read_activity(f"{out}/activity/activity.tcl")
     registers = [name for name, (cell, _) in cells.items() if re.match(r"^(DFF|SDF|ASYNC)", cell)]
@@ -87,7 +115,7 @@ def main(netlist, out):
     print("memory\tclock_pin\tclock\tedges_per_cycle\treads_per_cycle\twrites_per_cycle")
     for name, (cell, pins) in sorted(cells.items()):
         for clock_pin, clock, enable_pin, write_pin in MEMORY_PINS.get(cell, []):
-            edges = pin_activity(activity, name, clock_pin)[0] / 2 / CLOCK_RATES[clock]
+            edges = pin_activity(activity, name, clock_pin)[0] / 2 / clock_rates[clock]
             write = pin_activity(activity, name, write_pin)[1] if write_pin else 0.0
             read = pin_activity(activity, name, enable_pin)[1] - write if enable_pin else 0.0
             print(f"{name}\t{clock_pin}\t{clock}\t{edges:.4f}\t{read:.4f}\t{write:.4f}")

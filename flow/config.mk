@@ -71,6 +71,23 @@ export POST_DETAIL_PLACE_TCL  = $(QRX_HOOKS)/placed.tcl
 # the next state of 42 spare flops on the divided clocks undecided, and tied high it proves
 # every one.
 export QRX_SPARE_REACH        = 18
+# Clusters are planned per clock after global placement. A cluster is named spare_CC_NN, CC the
+# index of its clock in QRX_SPARE_CLOCKS and NN its number in that clock, and it must stand
+# among registers of that clock: at least QRX_SPARE_DOMAIN_MIN of them within the reach of its
+# centre. At least QRX_SPARE_TARGET percent of each clock's registers lie within the reach of
+# a cluster of their own clock.
+export QRX_SPARE_CLOCKS       = clk_smp clk_half clk_qtr hclk
+export QRX_SPARE_DOMAIN_MIN   = 8
+export QRX_SPARE_TARGET       = 95
+# Slack floors of a change of the trial's form, setup at SS and 833 ps in sign-off's slack (ps):
+# D path from an ordinary driver, behind a full adder's sum output, from any driver class that
+# no trial measured, and the worst path through the register's output (tap cost plus 10 ps).
+# A register whose output loops back to its own D pays the tap cost on the D floor as well.
+export QRX_SPARE_FLOOR_ORDINARY   = 117
+export QRX_SPARE_FLOOR_SUM        = 215
+export QRX_SPARE_FLOOR_UNMEASURED = 215
+export QRX_SPARE_FLOOR_OUTPUT     = 56.2
+export QRX_SPARE_TAP_COST         = 46.2
 export QRX_SPARE_WIDTH        = 4.5
 export QRX_SPARE_MIX          = flop SDFHx1_ASAP7_75t_L 4 high \
                                 icg ICGx1_ASAP7_75t_L 1 high \
@@ -92,6 +109,7 @@ export QRX_SPARE_MIX          = flop SDFHx1_ASAP7_75t_L 4 high \
 export PRE_CTS_TCL            = $(QRX_HOOKS)/clock_tree.tcl
 export QRX_CLOCK_DELAY_CELL   = BUFx4f_ASAP7_75t_L
 export QRX_CLOCK_SMP_LAG      = 25
+export QRX_DIVIDED_WINDOW     = 12
 # levels by which the registers of each divided clock that capture from clk_smp move up their tree
 # Two levels on clk_half took 668 hold cells at the tree, against 563 with one. A tree net takes
 # 6 registers at most (QRX_CROSSING_LIFT_LOADS): with no bound, up to 54 came onto one net, and
@@ -146,7 +164,8 @@ $(QRX_RESULTS)/2_2_floorplan_macro.odb: $(QRX_HOOKS)/macros.tcl
 $(QRX_RESULTS)/2_4_floorplan_pdn.odb: $(QRX_HOOKS)/floorplan_def.tcl
 $(QRX_RESULTS)/3_3_place_gp.odb: $(QRX_HOOKS)/scan_stitch.tcl $(QRX_HOOKS)/scan_domains.tcl \
   $(QRX_HOOKS)/clock_unit.tcl $(QRX_HOOKS)/clock_query.tcl $(QRX_HOOKS)/global_place_pre.tcl \
-  $(QRX_HOOKS)/global_place_post.tcl $(QRX_HOOKS)/spare_cells.tcl $(QRX_HOOKS)/spare_clocks.tcl
+  $(QRX_HOOKS)/global_place_post.tcl $(QRX_HOOKS)/spare_cells.tcl $(QRX_HOOKS)/spare_clocks.tcl \
+  $(QRX_ROOT)/scripts/spare_plan.py
 $(QRX_RESULTS)/3_5_place_dp.odb: $(QRX_HOOKS)/placed.tcl
 $(QRX_RESULTS)/4_1_cts.odb: $(QRX_HOOKS)/clock_tree.tcl $(QRX_HOOKS)/clock_repair.tcl $(QRX_HOOKS)/clock_query.tcl \
   $(QRX_HOOKS)/modes.tcl

@@ -13,7 +13,14 @@ export QRX_NORTH_ROW_MIRROR = 0
 export QRX_NARROW_GAP = 0
 
 # spare cells
-# One cluster at the centre of each cell of a 10 x 5 grid over the core, 21.7 x 26.4 um. Nine
-# columns left cells 20.4 um from the nearest cluster behind the kernel memories.
-export QRX_SPARE_COLUMNS = 10
-export QRX_SPARE_ROWS    = 5
+# Clusters are planned per clock after global placement: a site where a cluster fits that
+# reaches most registers of the clock not yet reached within the planning reach, until the
+# cover is met or no site adds the gain. The planning reach stays under the 18 um of the
+# rule, because detailed placement and repair move registers after the plan.
+# qrx plans at 16 um. At 15 um it took 71 clusters and 1,185 hold cells at the tree stage, at
+# 16 um 63 clusters and 906 (run record Spare coverage).
+export QRX_SPARE_PLAN_REACH   = 16
+export QRX_SPARE_PLAN_COVER   = 0.99
+export QRX_SPARE_PLAN_GAIN    = 8
+export QRX_SPARE_PLAN_SPACING = 6
+export QRX_SPARE_PLAN_MINIMUM = 2

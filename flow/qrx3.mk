@@ -20,11 +20,15 @@ export QRX_NORTH_ROW_MIRROR = 1
 export QRX_NARROW_GAP = 9
 
 # spare cells
-# One cluster at the centre of each cell of an 8 x 5 grid over the core, 24.1 x 22.8 um. A grid
-# of 9 x 5 took 1,308 hold cells at the tree, and grids of 10 x 5 and 8 x 6 left the cells of the
-# narrow gap beyond reach and took 861 and 535 (run record Layout of the three-tone block).
-export QRX_SPARE_COLUMNS = 8
-export QRX_SPARE_ROWS    = 5
+# Clusters are planned per clock after global placement: a site where a cluster fits that
+# reaches most registers of the clock not yet reached within the planning reach, until the
+# cover is met or no site adds the gain. The planning reach stays under the 18 um of the
+# rule, because detailed placement and repair move registers after the plan.
+export QRX_SPARE_PLAN_REACH   = 15
+export QRX_SPARE_PLAN_COVER   = 0.99
+export QRX_SPARE_PLAN_GAIN    = 8
+export QRX_SPARE_PLAN_SPACING = 6
+export QRX_SPARE_PLAN_MINIMUM = 2
 
 # clock tree
 # The clk_qtr registers that capture from clk_half move up their tree too. In the first tree of

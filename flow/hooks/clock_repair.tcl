@@ -72,6 +72,48 @@ proc mean_latency { clock } {
 set ::clock_tree_built 1
 source $::env(QRX_SDC_FILE)
 estimate_parasitics -placement
+
+# divided clock balance
+# The tree builder gave the two divided trees means up to 35 ps apart, by its choice of
+# levels, and the paths from the statistics registers on clk_half into the solvers on clk_qtr
+# then took up to 260 hold cells at the tree. The earlier tree takes delay cells behind its
+# mux until clk_qtr lies between QRX_DIVIDED_WINDOW ps before clk_half and level with it.
+proc delay_behind { net name } {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(QRX_CLOCK_DELAY_CELL)] $name]
+  set behind [odb::dbNet_create $block ${name}_net]
+  $behind setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $behind
+    }
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $behind
+  set driver [net_driver $net]
+  lassign [$driver getLocation] x y
+  $cell setLocation $x [expr { $y + [[$driver getMaster] getHeight] }]
+  $cell setPlacementStatus PLACED
+  $cell setDoNotTouch 1
+  return $behind
+}
+set divided_nets [dict create clk_half [[[clock_root clk_half] findITerm Y] getNet] \
+  clk_qtr [[[clock_root clk_qtr] findITerm Y] getNet]]
+for { set step 0 } { $step < 6 && $::env(QRX_DIVIDED_WINDOW) ne "" } { incr step } {
+  set lead [expr { [mean_latency clk_half] - [mean_latency clk_qtr] }]
+  puts [format "clock tree: clk_qtr %.1f ps ahead of clk_half" $lead]
+  if { $lead < 0 } {
+    set clock clk_half
+  } elseif { $lead > $::env(QRX_DIVIDED_WINDOW) } {
+    set clock clk_qtr
+  } else {
+    break
+  }
+  dict set divided_nets $clock [delay_behind [dict get $divided_nets $clock] ${clock}_delay_$step]
+  estimate_parasitics -placement
+}
+
 set target [expr { ([mean_latency clk_half] + [mean_latency clk_qtr]) / 2 + $::env(QRX_CLOCK_SMP_LAG) }]
 for { set step 0 } { $step < 12 } { incr step } {
   set gap [expr { $target - [mean_latency clk_smp] }]

@@ -144,74 +144,161 @@ proc place_cluster { target_x target_y } {
   return {}
 }
 
-# clusters on the grid
-set scan_enable [[$block findBTerm scan_en] getNet]
-set columns $::env(QRX_SPARE_COLUMNS)
-set rows $::env(QRX_SPARE_ROWS)
-set placed 0
-for { set column 0 } { $column < $columns } { incr column } {
-  for { set row 0 } { $row < $rows } { incr row } {
-    set cluster [format "spare_%02d_%02d" $column $row]
-    set target_x [expr { [$spare_core xMin] + round(($column + 0.5) * [$spare_core dx] / double($columns)) }]
-    set target_y [expr { [$spare_core yMin] + round(($row + 0.5) * [$spare_core dy] / double($rows)) }]
-    set places [place_cluster $target_x $target_y]
-    if { [llength $places] == 0 } {
-      error "no room for $cluster within 20 um of its grid point"
-    }
-
-    set cells [dict create]
-    foreach place $places {
-      lassign $place label master x y
-      set inst [odb::dbInst_create $block $master ${cluster}_$label]
-      $inst setOrient [dict get $orients $y]
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      dict lappend spare_blocked $y [list $x [expr { $x + [site_width_of $master] }]]
-      dict set cells $label $inst
-      incr placed
-    }
-
-    # ties
-    set tie_nets [dict create]
-    foreach {label level} {tielo0 low tiehi0 high} {
-      set net [odb::dbNet_create $block ${cluster}_$level]
-      [[dict get $cells $label] getFirstOutput] connect $net
-      dict set tie_nets $level $net
-    }
-
-    # the flops' own clock gate
-    set gated [odb::dbNet_create $block ${cluster}_clock]
-    $gated setSigType CLOCK
-    [[dict get $cells icg0] findITerm GCLK] connect $gated
-
-    foreach member $members {
-      lassign $member label kind master tie
-      set inst [dict get $cells $label]
-      if { $tie ne "none" } {
-        foreach iterm [$inst getITerms] {
-          set pin [[$iterm getMTerm] getName]
-          if { ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
-            continue
-          }
-          if { $pin eq "SE" } {
-            $iterm connect $scan_enable
-          } elseif { $pin eq "CLK" && $kind eq "flop" } {
-            $iterm connect $gated
-          } elseif { $pin ni {CLK SI} } {
-            $iterm connect [dict get $tie_nets $tie]
-          }
-        }
-      }
-      # The flops and the gate stay free until the clock tree is built, because the tree
-      # builder stops on a kept register or gate.
-      if { $kind ni {flop icg} } {
-        $inst setDoNotTouch 1
+# the clock root behind a clock pin, through buffers, inverters and gates
+proc spare_root { iterm } {
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    set driver "NULL"
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        set driver $pin
       }
     }
-    foreach net [dict values $tie_nets] {
-      $net setDoNotTouch 1
+    if { $driver == "NULL" } {
+      return $net
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } elseif { [regexp {^ICG} $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return $net
+    }
+  }
+  return $net
+}
+
+# the root of each planned clock: the output of its clock mux
+source [file join [file dirname [info script]] clock_query.tcl]
+global spare_clock_roots
+set spare_clock_roots [dict create]
+foreach clock $::env(QRX_SPARE_CLOCKS) {
+  if { $clock in {clk_smp hclk} } {
+    set mux [port_load $clock]
+  } else {
+    set mux [clock_root $clock]
+  }
+  dict set spare_clock_roots $clock [[$mux getFirstOutput] getNet]
+}
+
+# registers by the root at their clock pin, clock gates and macros left out
+set plan_file $::env(RESULTS_DIR)/3_3_spare_plan.txt
+set plan [open $plan_file w]
+foreach key {reach cover gain spacing minimum} setting {QRX_SPARE_PLAN_REACH QRX_SPARE_PLAN_COVER \
+    QRX_SPARE_PLAN_GAIN QRX_SPARE_PLAN_SPACING QRX_SPARE_PLAN_MINIMUM} {
+  puts $plan "$key $::env($setting)"
+}
+set index 0
+set clock_index [dict create]
+dict for {clock root} $spare_clock_roots {
+  puts $plan "clock $index $clock"
+  dict set clock_index [$root getName] $index
+  incr index
+}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || [[$inst getMaster] isBlock] || [regexp {^ICG} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set root [spare_root $clock_pin]
+  if { $root == "NULL" || ![dict exists $clock_index [$root getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  puts $plan [format "register %d %.3f %.3f" [dict get $clock_index [$root getName]] \
+    [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
+# sites where a whole cluster fits as it stands, every 2 um over the core
+set pitch [expr { 2 * $dbu }]
+for { set x [expr { [$spare_core xMin] + $pitch / 2 }] } { $x < [$spare_core xMax] } { incr x $pitch } {
+  for { set y [expr { [$spare_core yMin] + $pitch / 2 }] } { $y < [$spare_core yMax] } { incr y $pitch } {
+    set corner_x [expr { $x - $spare_line_width / 2 }]
+    set corner_y [expr { $y - [llength $spare_lines] * $spare_row / 2 }]
+    set corner_x [expr { [$spare_core xMin] + (($corner_x - [$spare_core xMin]) / $spare_site) * $spare_site }]
+    set corner_y [expr { [$spare_core yMin] + (($corner_y - [$spare_core yMin]) / $spare_row) * $spare_row }]
+    if { [llength [fit_cluster $corner_x $corner_y]] > 0 } {
+      puts $plan [format "site %.3f %.3f" [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
     }
   }
 }
+close $plan
+exec python3 [file join [file dirname [info script]] ../../scripts/spare_plan.py] $plan_file \
+  $::env(RESULTS_DIR)/3_3_spare_clusters.txt >@ stdout 2>@ stderr
+
+# clusters of the plan, each placed at the nearest corner from which it fits
+set scan_enable [[$block findBTerm scan_en] getNet]
+set placed 0
+set cluster_total 0
+set clusters_file [open $::env(RESULTS_DIR)/3_3_spare_clusters.txt]
+set planned [split [string trim [read $clusters_file]] \n]
+close $clusters_file
+foreach line $planned {
+  lassign $line - index number target_x target_y
+  set cluster [format "spare_%02d_%02d" $index $number]
+  incr cluster_total
+  set target_x [expr { round($target_x * $dbu) }]
+  set target_y [expr { round($target_y * $dbu) }]
+  set places [place_cluster $target_x $target_y]
+  if { [llength $places] == 0 } {
+    error "no room for $cluster within 20 um of its planned place"
+  }
+
+  set cells [dict create]
+  foreach place $places {
+    lassign $place label master x y
+    set inst [odb::dbInst_create $block $master ${cluster}_$label]
+    $inst setOrient [dict get $orients $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend spare_blocked $y [list $x [expr { $x + [site_width_of $master] }]]
+    dict set cells $label $inst
+    incr placed
+  }
+
+  # ties
+  set tie_nets [dict create]
+  foreach {label level} {tielo0 low tiehi0 high} {
+    set net [odb::dbNet_create $block ${cluster}_$level]
+    [[dict get $cells $label] getFirstOutput] connect $net
+    dict set tie_nets $level $net
+  }
+
+  # the flops' own clock gate
+  set gated [odb::dbNet_create $block ${cluster}_clock]
+  $gated setSigType CLOCK
+  [[dict get $cells icg0] findITerm GCLK] connect $gated
+
+  foreach member $members {
+    lassign $member label kind master tie
+    set inst [dict get $cells $label]
+    if { $tie ne "none" } {
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if { ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+          continue
+        }
+        if { $pin eq "SE" } {
+          $iterm connect $scan_enable
+        } elseif { $pin eq "CLK" && $kind eq "flop" } {
+          $iterm connect $gated
+        } elseif { $pin ni {CLK SI} } {
+          $iterm connect [dict get $tie_nets $tie]
+        }
+      }
+    }
+    # The flops and the gate stay free until the clock tree is built, because the tree
+    # builder stops on a kept register or gate.
+    if { $kind ni {flop icg} } {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [dict values $tie_nets] {
+    $net setDoNotTouch 1
+  }
+}
 global_connect
-puts "spare cells: $placed cells in [expr { $columns * $rows }] clusters of [llength $spare_lines] rows, fixed"
+
+puts "spare cells: $placed cells in $cluster_total clusters of [llength $spare_lines] rows, fixed"

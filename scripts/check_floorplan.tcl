@@ -602,6 +602,7 @@ report [expr { [llength $plain] == 0 }] plain_flops \
 
 # spare clusters
 # Each cluster holds the mix of the flow settings, and a spare's kind follows from its master.
+# A cluster is named spare_CC_NN, CC the index of its clock in QRX_SPARE_CLOCKS.
 set mix_kinds [dict create]
 set mix_counts [dict create]
 foreach {kind master count tie} [dict get $settings QRX_SPARE_MIX] {
@@ -609,7 +610,7 @@ foreach {kind master count tie} [dict get $settings QRX_SPARE_MIX] {
   dict incr mix_counts $master $count
   dict set mix_ties $master $tie
 }
-set cluster_total [expr { [dict get $settings QRX_SPARE_COLUMNS] * [dict get $settings QRX_SPARE_ROWS] }]
+set spare_clocks [dict get $settings QRX_SPARE_CLOCKS]
 set spares [dict create]
 foreach inst [$block getInsts] {
   if { [regexp {^(spare_[0-9]{2}_[0-9]{2})_([a-z]+)[0-9]+$} [$inst getName] -> cluster kind] } {
@@ -623,7 +624,19 @@ if { [dict exists $spares stray] } {
   lappend faults "[llength [dict get $spares stray]] spares named off the pattern"
   dict unset spares stray
 }
+set cluster_clock [dict create]
+set clock_clusters [dict create]
+foreach clock $spare_clocks {
+  dict set clock_clusters $clock 0
+}
 dict for {cluster insts} $spares {
+  scan $cluster spare_%d index
+  if { $index < [llength $spare_clocks] } {
+    dict set cluster_clock $cluster [lindex $spare_clocks $index]
+    dict incr clock_clusters [lindex $spare_clocks $index]
+  } else {
+    lappend faults "$cluster names no clock of QRX_SPARE_CLOCKS"
+  }
   set found [dict create]
   foreach inst $insts {
     set master [[$inst getMaster] getName]
@@ -637,8 +650,14 @@ dict for {cluster insts} $spares {
     lappend faults "$cluster holds [llength $insts] cells, not the mix"
   }
 }
-report [expr { [dict size $spares] == $cluster_total && [llength $faults] == 0 }] spare_clusters \
-  [with_faults "[dict size $spares] clusters of the [dict size $mix_counts] masters of the mix, $cluster_total planned" $faults]
+dict for {clock count} $clock_clusters {
+  if { $count < 2 } {
+    lappend faults "$count clusters of $clock"
+  }
+}
+set per_clock [join [lmap {clock count} $clock_clusters { format "%d of %s" $count $clock }] {, }]
+report [expr { [dict size $spares] > 0 && [llength $faults] == 0 }] spare_clusters \
+  [with_faults "[dict size $spares] clusters of the [dict size $mix_counts] masters of the mix, $per_clock" $faults]
 
 # fixed and legal on the rows
 set row_grid [dict create]
@@ -768,10 +787,30 @@ dict for {cluster insts} $spares {
 report [expr { [dict size $spares] > 0 && [llength $unchained] == 0 }] spare_chained \
   [with_faults "every spare flop on a scan chain" $unchained]
 
-# Domains. The catchment of a cluster is the part of the core nearer to it than to any other.
-# A cluster is clocked from the root of most registers in its catchment, or of the register
-# nearest to it where the catchment holds none, unless its root needed it to reach two
-# clusters. The domain of a cell is that of the cluster whose catchment holds it.
+# Clock of each root. The ports name clk_smp and hclk, whose roots are the port itself or
+# the cell behind it, and the generated clocks name their source cells.
+set root_clocks [dict create]
+foreach root [dict keys $roots_known] {
+  set name [string map {\\ {}} $root]
+  set inst [$block findInst $root]
+  if { [string match *u_mux_half/u_cell $name] } {
+    dict set root_clocks $root clk_half
+  } elseif { [string match *u_mux_qtr/u_cell $name] } {
+    dict set root_clocks $root clk_qtr
+  }
+  foreach port {clk_smp hclk} {
+    if { $root eq $port } {
+      dict set root_clocks $root $port
+    } elseif { $inst != "NULL" } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [comes_from_port [$iterm getNet] $port] } {
+          dict set root_clocks $root $port
+        }
+      }
+    }
+  }
+}
+
 proc centre_of { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
@@ -802,9 +841,9 @@ proc nearest_of { centres x y } {
   }
   return $best
 }
-set catchments [dict create]
+
+# registers with the clock of their root
 set registers {}
-set closest [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] || [$master findMTerm CLK] == "NULL" || [regexp {^ICG} [$master getName]]
@@ -813,60 +852,53 @@ foreach inst [$block getInsts] {
   }
   set root [clock_root $inst]
   lassign [centre_of $inst] x y
-  lappend registers [list $root $x $y]
-  dict incr catchments [lindex [nearest_of $centres $x $y] 0],$root
-  foreach entry $centres {
-    lassign $entry cluster cx cy
-    set distance [expr { hypot($x - $cx, $y - $cy) }]
-    if { ![dict exists $closest $cluster] || $distance < [lindex [dict get $closest $cluster] 1] } {
-      dict set closest $cluster [list $root $distance]
-    }
-  }
+  lappend registers [list $inst [expr { [dict exists $root_clocks $root] ? [dict get $root_clocks $root] : "" }] $x $y]
 }
-set cell_domains [dict create]
-foreach entry $centres {
-  set cluster [lindex $entry 0]
-  set best ""
-  set best_count 0
-  foreach root [lsort [dict keys $roots_known]] {
-    set count [expr { [dict exists $catchments $cluster,$root] ? [dict get $catchments $cluster,$root] : 0 }]
-    if { $count > $best_count } {
-      set best $root
-      set best_count $count
-    }
-  }
-  if { $best eq "" && [dict exists $closest $cluster] } {
-    set best [lindex [dict get $closest $cluster] 0]
-  }
-  dict set cell_domains $cluster $best
-}
+
+# Domains. A cluster serves the clock of its name: its gate hangs on that clock's root, and
+# at least QRX_SPARE_DOMAIN_MIN registers of that clock lie within the reach of its centre.
+set reach [expr { [dict get $settings QRX_SPARE_REACH] * $dbu }]
+set domain_min [dict get $settings QRX_SPARE_DOMAIN_MIN]
 set faults {}
-set raised 0
-foreach root [dict keys $roots_known] {
-  set own [llength [lsearch -all -exact [dict values $spare_roots] $root]]
-  set majority [llength [lsearch -all -exact [dict values $cell_domains] $root]]
-  if { $own < 2 } {
-    lappend faults "$own clusters on $root"
-  }
-  if { $own > $majority } {
-    incr raised [expr { $own - $majority }]
-    if { $majority >= 2 } {
-      lappend faults "$root raised in [expr { $own - $majority }] clusters beyond two"
-    }
+foreach clock $spare_clocks {
+  if { $clock ni [dict values $root_clocks] } {
+    lappend faults "no root of $clock"
   }
 }
-dict for {cluster root} $spare_roots {
-  set domain [dict get $cell_domains $cluster]
-  set own [llength [lsearch -all -exact [dict values $spare_roots] $root]]
-  if { $root ne $domain && [llength [lsearch -all -exact [dict values $cell_domains] $root]] >= 2 } {
-    lappend faults "$cluster on $root in a catchment of $domain"
+foreach entry $centres {
+  lassign $entry cluster cx cy
+  if { ![dict exists $cluster_clock $cluster] } {
+    lappend faults "$cluster names no clock"
+    continue
+  }
+  set clock [dict get $cluster_clock $cluster]
+  if { ![dict exists $spare_roots $cluster] } {
+    lappend faults "$cluster has no gate"
+    continue
+  }
+  set root [dict get $spare_roots $cluster]
+  set gated [expr { [dict exists $root_clocks $root] ? [dict get $root_clocks $root] : $root }]
+  if { $gated ne $clock } {
+    lappend faults "$cluster gated on $gated"
+  }
+  set near 0
+  foreach register $registers {
+    lassign $register inst own x y
+    if { $own eq $clock && hypot($x - $cx, $y - $cy) <= $reach } {
+      incr near
+    }
+  }
+  if { $near < $domain_min } {
+    lappend faults "$cluster has $near $clock registers within reach"
   }
 }
 report [expr { [llength $centres] > 0 && [llength $faults] == 0 }] spare_domains \
-  [with_faults "each cluster in the domain of its catchment, $raised taken over so that each domain has two" $faults]
+  [with_faults [format "every cluster on the root of its clock, with at least %d registers of that clock within %.0f um" \
+    $domain_min [um $reach]] $faults]
 
-# reach: no standard cell farther than QRX_SPARE_REACH from a cluster of its domain
-set reach [expr { [dict get $settings QRX_SPARE_REACH] * $dbu }]
+# Reach: no standard cell farther than QRX_SPARE_REACH from a cluster of its domain. The
+# catchment of a cluster is the part of the core nearer to it than to any other, and the
+# domain of a cell is the clock root of the cluster whose catchment holds it.
 set by_root [dict create]
 foreach entry $centres {
   dict lappend by_root [dict get $spare_roots [lindex $entry 0]] $entry
@@ -903,27 +935,59 @@ report [expr { $cells > 0 && $far == 0 }] spare_reach \
   [with_faults [format "%d of %d cells farther than %.0f um from a cluster of their domain, the farthest %.1f um (%s)" \
     $far $cells [um $reach] [um $worst] $worst_at] $faults]
 
-# registers by their own clock root, for the record only
-foreach root [lsort [dict keys $roots_known]] {
+# reach by the register's own clock
+set target [dict get $settings QRX_SPARE_TARGET]
+set by_clock [dict create]
+foreach entry $centres {
+  if { [dict exists $cluster_clock [lindex $entry 0]] } {
+    dict lappend by_clock [dict get $cluster_clock [lindex $entry 0]] $entry
+  }
+}
+set shares {}
+set faults {}
+foreach clock $spare_clocks {
   set total 0
   set near 0
   set farthest 0.0
+  set farthest_at ""
   foreach register $registers {
-    lassign $register own x y
-    if { $own ne $root } {
+    lassign $register inst own x y
+    if { $own ne $clock } {
       continue
     }
     incr total
-    set distance [expr { [dict exists $by_root $root] ? [lindex [nearest_of [dict get $by_root $root] $x $y] 1] : 1e12 }]
+    set distance [expr { [dict exists $by_clock $clock] ? [lindex [nearest_of [dict get $by_clock $clock] $x $y] 1] : 1e12 }]
     if { $distance <= $reach } {
       incr near
     }
-    set farthest [expr { max($farthest, $distance) }]
+    if { $distance > $farthest || $farthest_at eq "" } {
+      set farthest $distance
+      set farthest_at [string map {\\ {}} [$inst getName]]
+    }
   }
-  puts [format "INFO spare_registers %s: %d clusters, %d of %d registers (%.1f%%) within %.0f um of one, the farthest %.1f um" \
-    $root [llength [lsearch -all -exact [dict values $spare_roots] $root]] $near $total \
-    [expr { 100.0 * $near / max(1, $total) }] [um $reach] [um $farthest]]
+  set percent [expr { $total ? 100.0 * $near / $total : 0.0 }]
+  set clusters [expr { [dict exists $by_clock $clock] ? [llength [dict get $by_clock $clock]] : 0 }]
+  if { $total == 0 } {
+    set farthest_text "no register found"
+  } elseif { $clusters == 0 } {
+    set farthest_text "no cluster"
+  } else {
+    set farthest_text [format "the farthest %.1f um (%s)" [um $farthest] $farthest_at]
+  }
+  puts [format "INFO spare_reach_clock %s: %d clusters, %d of %d registers (%.1f%%) within %.0f um of one, %s" \
+    $clock $clusters $near $total $percent [um $reach] $farthest_text]
+  lappend shares [format "%s %.1f%%" $clock $percent]
+  if { $total == 0 || $percent < $target } {
+    lappend faults [format "%s %d of %d, under %s%%" $clock $near $total $target]
+  }
 }
+set unclocked [llength [lsearch -all -exact -index 1 $registers ""]]
+if { $unclocked > 0 } {
+  lappend faults "$unclocked registers on no clock of QRX_SPARE_CLOCKS"
+}
+report [expr { [llength $registers] > 0 && [llength $faults] == 0 }] spare_reach_clock \
+  [with_faults [format "registers within %.0f um of a cluster of their own clock, %s%% needed in each: %s" \
+    [um $reach] $target [join $shares {, }]] $faults]
 
 # routing layers
 set max_layer [dict get $settings MAX_ROUTING_LAYER]

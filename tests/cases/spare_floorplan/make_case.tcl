@@ -20,5 +20,44 @@ proc close_chain_over { flop } {
   }
 }
 
+# the clusters whose names match a pattern, by their gates and in name order
+proc clusters { pattern } {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {^(spare_[0-9]{2}_[0-9]{2})_icg0$} [$inst getName] -> cluster] && [string match $pattern $cluster] } {
+      lappend names $cluster
+    }
+  }
+  if { [llength $names] == 0 } {
+    error "no spare cluster matches $pattern"
+  }
+  return [lsort $names]
+}
+
+# a cluster taken out with its nets, its flops closed out of their chains
+proc remove_cluster { cluster } {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if { [string match ${cluster}_* [$inst getName]] } {
+      lappend cells $inst
+    }
+  }
+  foreach inst $cells {
+    if { [$inst findITerm SI] != "NULL" } {
+      close_chain_over $inst
+    }
+  }
+  foreach inst $cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach level {low high clock} {
+    set net [$block findNet ${cluster}_$level]
+    if { $net != "NULL" } {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 source [file join [file dirname [info script]] $::env(CASE).tcl]
 write_def $::env(CASE_OUTPUT)/3_place.def

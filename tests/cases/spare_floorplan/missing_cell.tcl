@@ -1,1 +1,1 @@
-odb::dbInst_destroy [$block findInst spare_04_02_xor0]
+odb::dbInst_destroy [$block findInst [lindex [clusters *] 0]_xor0]

@@ -1,17 +1,28 @@
-set cells {}
-foreach inst [$block getInsts] {
-  if { [string match spare_02_02_* [$inst getName]] } {
-    lappend cells $inst
+# Every cluster within twice the reach of the first clk_smp cluster is taken out. That cluster
+# stands among registers of its clock, which then lie beyond the reach of any cluster.
+set config [open [file join [file dirname [info script]] ../../../flow/config.mk]]
+regexp -line {^export QRX_SPARE_REACH\s*=\s*([0-9.]+)} [read $config] -> reach
+close $config
+set limit [expr { 2 * $reach * [$block getDefUnits] }]
+
+proc cluster_centre { cluster } {
+  set xs {}
+  set ys {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match ${cluster}_* [$inst getName]] } {
+      set box [$inst getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
   }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [expr { ([lindex $xs 0] + [lindex $xs end]) / 2.0 }] [expr { ([lindex $ys 0] + [lindex $ys end]) / 2.0 }]]
 }
-foreach inst $cells {
-  if { [$inst findITerm SI] != "NULL" } {
-    close_chain_over $inst
+lassign [cluster_centre [lindex [clusters spare_00_*] 0]] x y
+foreach cluster [clusters *] {
+  lassign [cluster_centre $cluster] cx cy
+  if { hypot($cx - $x, $cy - $y) <= $limit } {
+    remove_cluster $cluster
   }
-}
-foreach inst $cells {
-  odb::dbInst_destroy $inst
-}
-foreach level {low high clock} {
-  odb::dbNet_destroy [$block findNet spare_02_02_$level]
 }

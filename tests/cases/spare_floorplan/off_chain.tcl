@@ -1,3 +1,4 @@
-set flop [$block findInst spare_06_02_flop1]
+set cluster [lindex [clusters *] 0]
+set flop [$block findInst ${cluster}_flop1]
 close_chain_over $flop
-[$flop findITerm SI] connect [$block findNet spare_06_02_low]
+[$flop findITerm SI] connect [$block findNet ${cluster}_low]

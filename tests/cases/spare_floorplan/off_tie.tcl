@@ -1,2 +1,3 @@
-# the low tie of the next cluster to the east
-[[$block findInst spare_02_02_nand0] findITerm A] connect [$block findNet spare_03_02_low]
+# the low tie of another cluster
+lassign [clusters *] first second
+[[$block findInst ${first}_nand0] findITerm A] connect [$block findNet ${second}_low]

@@ -14,7 +14,7 @@ if [ $# -gt 2 ]; then
   shift 2
   cases=$*
 else
-  cases="good unfixed missing_cell off_tie off_chain wrong_clock no_cluster"
+  cases="good unfixed missing_cell off_tie off_chain wrong_clock no_cluster no_clock_clusters"
 fi
 mkdir -p "$work" && work=$(cd "$work" && pwd)
 cd "$root" || exit 1
@@ -27,6 +27,7 @@ expected_item() {
     off_chain) echo spare_chained ;;
     wrong_clock) echo spare_domains ;;
     no_cluster) echo spare_reach ;;
+    no_clock_clusters) echo spare_reach_clock ;;
   esac
 }
 

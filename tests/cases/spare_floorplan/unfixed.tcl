@@ -1,1 +1,1 @@
-[$block findInst spare_00_00_nand0] setPlacementStatus PLACED
+[$block findInst [lindex [clusters *] 0]_nand0] setPlacementStatus PLACED

@@ -1,3 +1,4 @@
-# spare_00_00 lies among clk_smp logic at the west edge, spare_04_02 is on clk_qtr
-set clock [[[$block findInst spare_04_02_icg0] findITerm CLK] getNet]
-[[$block findInst spare_00_00_icg0] findITerm CLK] connect $clock
+# the gate of the first clk_smp cluster onto the clock of the first clk_qtr cluster
+set smp [lindex [clusters spare_00_*] 0]
+set qtr [lindex [clusters spare_02_*] 0]
+[[$block findInst ${smp}_icg0] findITerm CLK] connect [[[$block findInst ${qtr}_icg0] findITerm CLK] getNet]

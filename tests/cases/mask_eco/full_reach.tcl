@@ -1,12 +1,3 @@
-# Writes a change list for the metal-only stage that keeps the function of a layout with spare
-# cells and runs its paths through spares at their full reach. In eight clusters, spread over
-# the die and the clock domains, the D input of a register about 18 um away is taken through
-# the cluster's spare XOR and multiplexer and back, and the register's output is taken through
-# a spare inverter pair or buffer into a spare flip-flop of the cluster. MASK_DEF is the layout,
-# MASK_SPEF its parasitics, MASK_SDC the functional constraints of the grade, MASK_CHANGES the
-# list written and MASK_TOP_LAYER the highest layer that a chosen net may already use.
-# MASK_REACH (um) defaults to the reach of the spare grid.
-
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -15,7 +6,7 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
-# slow corner only, for the base slack of the chosen paths
+# slow corner, for the clocks of registers and clusters
 foreach vt {RVT LVT SLVT} {
   foreach library [list \
       asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
@@ -30,28 +21,30 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 read_def $::env(MASK_DEF)
-read_spef $::env(MASK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(MASK_SDC)
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set top_level [[[ord::get_db_tech] findLayer $::env(MASK_TOP_LAYER)] getRoutingLevel]
-set reach [expr { [info exists ::env(MASK_REACH)] ? double($::env(MASK_REACH)) : 18.0 }]
-
-# Clusters taken from each domain, clk_smp holding most of the logic. A chosen register lies
-# at least 80% of the reach from its cluster.
-set quota {hclk 1 clk_half 1 clk_qtr 1 clk_smp 5}
-set ring [expr { 0.8 * $reach }]
-
-# Base setup slack of a chosen D path at SS, in ps. Below the band the path would fail with
-# any change in front of it, above it any change fits and the trial proves nothing.
-set band {60 200}
+set table $::env(MASK_REGISTERS)
+set draw $::env(MASK_DRAW)
 
 proc fail { message } {
   puts stderr "full reach: $message"
   exit 1
 }
+
+if { $draw ni {full floor} } {
+  fail "MASK_DRAW is '$draw', not full or floor"
+}
+
+# paths a clock, clk_smp holding most of the logic
+set quota {hclk 1 clk_half 1 clk_qtr 1 clk_smp 5}
+
+# The floor draw takes registers whose D slack lies at most this far above their D floor
+# (ps), so that a change that costs the floor leaves them near zero.
+set band 20.0
 
 proc top_level { net } {
   set level 0
@@ -86,12 +79,6 @@ proc clock_of { inst } {
   return [get_name [lindex $clocks 0]]
 }
 
-proc pin_slack { inst pin } {
-  set slack [get_property [get_pins -of_objects [get_cells [$inst getName]] \
-    -filter "lib_pin_name == $pin"] slack_max]
-  return [expr { [string is double -strict $slack] ? $slack : "INF" }]
-}
-
 proc output_net { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -118,133 +105,204 @@ proc usable { net } {
   return 0
 }
 
-# clusters, their centres and domains
+proc is_real { value } {
+  return [string is double -strict $value]
+}
+
+# register table
+if { ![file readable $table] } {
+  fail "no register table $table"
+}
+set file [open $table]
+set lines [split [string trimright [read $file] \n] \n]
+close $file
+set header [split [lindex $lines 0] \t]
+set columns {register clock cluster distance_um within_reach d_slack_ps class loop d_floor_ps
+  out_slack_ps out_floor_ps covered}
+foreach column $columns {
+  if { $column ni $header } {
+    fail "$table has no column $column"
+  }
+}
+
+set registers {}
 set clusters [dict create]
+set line_number 1
+foreach line [lrange $lines 1 end] {
+  incr line_number
+  set where "[file tail $table] line $line_number"
+  set fields [split $line \t]
+  if { [llength $fields] != [llength $header] } {
+    fail "$where has [llength $fields] fields, not [llength $header]"
+  }
+  set row [dict create]
+  foreach column $header value $fields {
+    if { $column in $columns } {
+      dict set row $column $value
+    }
+  }
+  dict with row {
+    foreach value [list $d_floor_ps $out_floor_ps] {
+      if { ![is_real $value] } {
+        fail "$where: floor '$value' is not a number"
+      }
+    }
+    foreach value [list $distance_um $d_slack_ps $out_slack_ps] {
+      if { ![is_real $value] && $value ne "none" } {
+        fail "$where: '$value' is neither a number nor none"
+      }
+    }
+    foreach value [list $within_reach $loop $covered] {
+      if { $value ni {0 1} } {
+        fail "$where: flag '$value' is not 0 or 1"
+      }
+    }
+    if { $within_reach && ($cluster eq "none" || ![is_real $distance_um]) } {
+      fail "$where: $register is within reach of no cluster"
+    }
+    # printed figures are rounded to 0.1 ps
+    if { $covered && (!$within_reach || ![is_real $d_slack_ps] || $d_slack_ps < $d_floor_ps - 0.05
+         || ([is_real $out_slack_ps] && $out_slack_ps < $out_floor_ps - 0.05)) } {
+      fail "$where: $register is marked covered against its own figures"
+    }
+    set inst [$block findInst $register]
+    if { $inst eq "NULL" } {
+      fail "$where: register $register is not in $::env(MASK_DEF)"
+    }
+    if { $cluster ne "none" } {
+      dict set clusters $cluster {}
+    }
+  }
+  dict set row inst $inst
+  lappend registers $row
+}
+if { [llength $registers] == 0 } {
+  fail "no registers in $table"
+}
+
+# cluster centres, from the cells that carry each cluster's name
+dict for {cluster cells} $clusters {
+  if { [$block findInst ${cluster}_flop0] eq "NULL" } {
+    fail "cluster $cluster of $table has no spare flip-flop in $::env(MASK_DEF)"
+  }
+}
 foreach inst [$block getInsts] {
-  if { [regexp {^(spare_\d\d_\d\d)_} [$inst getName] - cluster] } {
+  if { [regexp {^(.+)_[a-z]+[0-9]+$} [$inst getName] -> cluster] && [dict exists $clusters $cluster] } {
     dict lappend clusters $cluster $inst
   }
 }
-if { [dict size $clusters] == 0 } {
-  fail "no spare clusters in $::env(MASK_DEF)"
-}
 set centres [dict create]
-set domains [dict create]
-dict for {cluster insts} $clusters {
+dict for {cluster cells} $clusters {
   set xs {}
   set ys {}
-  foreach inst $insts {
-    lassign [centre $inst] x y
-    lappend xs $x
-    lappend ys $y
+  foreach inst $cells {
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
   }
-  dict set centres $cluster [list [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }] \
-    [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]]
-  set flop [$block findInst ${cluster}_flop0]
-  if { $flop eq "NULL" } {
-    fail "$cluster has no spare flip-flop"
-  }
-  dict set domains $cluster [clock_of $flop]
+  dict set centres $cluster [list \
+    [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $micron }] \
+    [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $micron }]]
 }
 
-proc nearest { x y domain } {
-  global centres domains
-  set best ""
-  dict for {cluster point} $centres {
-    if { [dict get $domains $cluster] ne $domain } {
-      continue
-    }
-    set distance [expr { hypot($x - [lindex $point 0], $y - [lindex $point 1]) }]
-    if { $best eq "" || $distance < [lindex $best 1] } {
-      set best [list $cluster $distance]
-    }
+# clocks that have a cluster
+set clocks {}
+foreach row $registers {
+  if { [dict get $row cluster] ne "none" && [dict get $row clock] ni $clocks } {
+    lappend clocks [dict get $row clock]
   }
-  return $best
 }
-
-# A change takes its spares from the nearest cluster of the clock of the logic that it
-# touches, which can lie up to the reach away where a cluster of another clock is nearer.
-# Scan registers are grouped by that cluster, with their distance from it.
-set catchments [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master findMTerm SI] eq "NULL" || [$master findMTerm D] eq "NULL"
-       || [string match spare_* [$inst getName]] } {
-    continue
-  }
-  set clock [clock_of $inst]
-  if { $clock eq "" } {
-    continue
-  }
-  lassign [nearest {*}[centre $inst] $clock] cluster distance
-  if { $cluster ne "" && $distance <= $reach && $distance >= $ring } {
-    dict lappend catchments $cluster [list $inst $distance]
+foreach clock $clocks {
+  if { ![dict exists $quota $clock] } {
+    fail "clock $clock has clusters but no quota of paths"
   }
 }
 
-# The register of a cluster: the farthest one whose D slack lies in the band, else the
-# farthest with more slack. Its D and output nets must be free to reroute.
-proc choose_register { cluster } {
-  global catchments band
-  if { ![dict exists $catchments $cluster] } {
-    return {}
-  }
-  set above {}
-  foreach entry [lsort -real -decreasing -index 1 [dict get $catchments $cluster]] {
-    lassign $entry inst distance
-    set output [output_net $inst]
-    if { ![usable [[$inst findITerm D] getNet]] || [llength $output] == 0
-         || ![usable [lindex $output 1]] } {
-      continue
-    }
-    set slack [pin_slack $inst D]
-    if { $slack eq "INF" || $slack < [lindex $band 0] } {
-      continue
-    }
-    if { $slack <= [lindex $band 1] } {
-      return [list $inst $distance $slack in]
-    }
-    if { $above eq "" } {
-      set above [list $inst $distance $slack above]
-    }
-  }
-  return $above
-}
-
-# Clusters are taken domain by domain, the smallest first, each time the one farthest from
-# those already taken.
-set taken {}
+# The draw: in each clock, the farthest register first, one a cluster. A register is passed
+# over where its nets can't be rerouted, and the table must agree with the layout on its
+# clock, its cluster's clock and its distance.
 set chosen {}
+set notes {}
 foreach {domain count} $quota {
-  for { set slot 0 } { $slot < $count } { incr slot } {
-    set ranked {}
-    dict for {cluster owner} $domains {
-      if { $owner ne $domain || $cluster in $taken } {
+  if { $domain ni $clocks } {
+    lappend notes "no cluster of $domain"
+    continue
+  }
+  set candidates {}
+  foreach row $registers {
+    if { [dict get $row clock] ne $domain } {
+      continue
+    }
+    dict with row {
+      if { $draw eq "full" } {
+        set eligible $covered
+      } else {
+        set eligible [expr { $within_reach && [is_real $d_slack_ps]
+          && $d_slack_ps >= $d_floor_ps && $d_slack_ps <= $d_floor_ps + $band
+          && (![is_real $out_slack_ps] || $out_slack_ps >= $out_floor_ps) }]
+      }
+    }
+    if { $eligible } {
+      lappend candidates $row
+    }
+  }
+  set candidates [lsort -decreasing -command {apply {{a b} {
+    set order [expr { [dict get $a distance_um] - [dict get $b distance_um] }]
+    if { $order == 0 } {
+      return [string compare [dict get $b register] [dict get $a register]]
+    }
+    return [expr { $order < 0 ? -1 : 1 }]
+  }}} $candidates]
+
+  set taken {}
+  foreach row $candidates {
+    if { [llength $taken] == $count } {
+      break
+    }
+    dict with row {
+      if { $cluster in $taken } {
         continue
       }
-      lassign [dict get $centres $cluster] x y
-      set spread 1e9
-      foreach other $taken {
-        lassign [dict get $centres $other] ox oy
-        set spread [expr { min($spread, hypot($x - $ox, $y - $oy)) }]
+      set output [output_net $inst]
+      if { [$inst findITerm D] eq "NULL" || [llength $output] == 0 } {
+        lappend notes "passed over $register: no D input or output"
+        continue
       }
-      lappend ranked [list $cluster $spread]
-    }
-    set found ""
-    foreach entry [lsort -real -decreasing -index 1 [lsort -index 0 $ranked]] {
-      set cluster [lindex $entry 0]
-      set register [choose_register $cluster]
-      if { [llength $register] } {
-        set found $cluster
-        lappend taken $cluster
-        lappend chosen [list $cluster {*}$register]
-        break
+      if { ![usable [[$inst findITerm D] getNet]] || ![usable [lindex $output 1]] } {
+        lappend notes "passed over $register: its D or output net is driven by a port, macro or tie, or uses a layer above $::env(MASK_TOP_LAYER)"
+        continue
       }
-    }
-    if { $found eq "" } {
-      fail "no cluster of $domain left with a register between [format %.1f $ring] and $reach um whose D slack is at least [lindex $band 0] ps and whose nets stay on $::env(MASK_TOP_LAYER) or below"
+      if { [clock_of $inst] ne $domain } {
+        fail "$register is on [clock_of $inst] in the layout, on $domain in $table"
+      }
+      if { [clock_of [$block findInst ${cluster}_flop0]] ne $domain } {
+        fail "cluster $cluster is on [clock_of [$block findInst ${cluster}_flop0]] in the layout, not on $domain"
+      }
+      lassign [centre $inst] x y
+      lassign [dict get $centres $cluster] cluster_x cluster_y
+      set measured [expr { hypot($x - $cluster_x, $y - $cluster_y) }]
+      if { abs($measured - $distance_um) > 0.5 } {
+        fail "$table puts $register $distance_um um from $cluster, the layout [format %.2f $measured] um"
+      }
+      lappend taken $cluster
+      lappend chosen $row
     }
   }
+
+  if { $draw eq "full" && [llength $taken] < $count } {
+    fail "[llength $taken] of $count clusters of $domain have a covered register whose nets can be rerouted"
+  }
+  if { $draw eq "floor" } {
+    if { [llength $candidates] == 0 } {
+      lappend notes "no register in the floor band: $domain"
+    } else {
+      lappend notes "floor band of $domain: [llength $taken] of $count paths drawn from [llength $candidates] registers"
+    }
+  }
+}
+if { [llength $chosen] == 0 } {
+  puts [join $notes \n]
+  fail "no register drawn"
 }
 
 # the change list
@@ -255,14 +313,15 @@ foreach {domain count} $quota {
 # high tie.
 set edits {}
 set number 0
-puts "path cluster domain register distance_um base_setup_ps band output_path"
-foreach entry $chosen {
-  lassign $entry cluster register distance slack placement
+puts [join {path cluster clock register distance_um class d_floor_ps d_slack_ps out_floor_ps
+  out_slack_ps output_path} " "]
+foreach row $chosen {
   incr number
-  set name [$register getName]
-  set data [[[$register findITerm D] getNet] getName]
-  lassign [output_net $register] output_pin output_net
-  set output [$output_net getName]
+  dict with row {
+    set name [$inst getName]
+    set data [[[$inst findITerm D] getNet] getName]
+    set output [[lindex [output_net $inst] 1] getName]
+  }
   set low ${cluster}_low
   set high ${cluster}_high
   foreach net [list $low $high] {
@@ -274,9 +333,10 @@ foreach entry $chosen {
   set mux ${cluster}_mux0
   set flop ${cluster}_flop0
   set via [expr { $number % 2 ? "inverters" : "buffer" }]
-  puts [format "%d %s %s %s %.1f %.1f %s %s" $number $cluster [dict get $domains $cluster] $name \
-    $distance $slack $placement $via]
-  lappend edits "# path $number: $cluster ([dict get $domains $cluster]), $name at [format %.1f $distance] um, base setup slack [format %.1f $slack] ps at SS" \
+  set figures [list [format %.1f $distance_um] $class [format %.1f $d_floor_ps] [format %.1f $d_slack_ps] \
+    [format %.1f $out_floor_ps] [expr { [is_real $out_slack_ps] ? [format %.1f $out_slack_ps] : "none" }]]
+  puts [join [list $number $cluster $clock $register {*}$figures $via] " "]
+  lappend edits "# path $number: $cluster ($clock), $register at [lindex $figures 0] um, $class driver, D floor [lindex $figures 2] ps, base setup slack at SS from sign-off: D [lindex $figures 3] ps, output [lindex $figures 5] ps" \
     "disconnect $name D $data" \
     "disconnect $xor A $low" \
     "connect $xor A $data" \
@@ -310,9 +370,12 @@ foreach entry $chosen {
     "disconnect $flop D $high" \
     "connect $flop D reach_${number}_flop"
 }
+if { [llength $notes] } {
+  puts [join $notes \n]
+}
 
 set out [open $::env(MASK_CHANGES) w]
-puts $out "# written by tests/cases/mask_eco/full_reach.tcl from [file tail $::env(MASK_DEF)], reach $reach um"
+puts $out "# written by tests/cases/mask_eco/full_reach.tcl from [file tail $::env(MASK_DEF)], $draw draw from $table"
 puts $out [join $edits \n]
 close $out
-puts "$number paths, [llength [lsearch -all -regexp $edits {^(dis)?connect }]] edits written to $::env(MASK_CHANGES)"
+puts "$draw draw: $number paths, [llength [lsearch -all -regexp $edits {^(dis)?connect }]] edits written to $::env(MASK_CHANGES)"

@@ -141,6 +141,35 @@ dict for {number path} $paths {
   }
 }
 
+# Tapped paths, setup in functional mode at SS: the worst path through the register's output,
+# and the worst that ends elsewhere than its own D, because a loop back to D runs through the
+# changed D path. These are the slacks of timed paths, as a timing report gives them. The
+# output pin's own slack in the table above can differ from them in either direction, by up to
+# 24.8 ps on the release bases, mostly for the clock reconvergence credit that it leaves out.
+if { $::env(PATHS_MODE) eq "func" && $corner eq "SS" } {
+  puts $report [join {path register output_setup output_endpoint tapped_setup tapped_endpoint} \t]
+  dict for {number path} $paths {
+    dict with path {
+      set output_pin [sta_pin $register [lindex [driver_of $output] 1]]
+      set own [get_full_name [sta_pin $register D]]
+      set worst {- -}
+      set tapped {- -}
+      foreach end [find_timing_paths -through $output_pin -path_delay max -sort_by_slack \
+          -group_path_count 2 -endpoint_path_count 1] {
+        set endpoint [get_full_name [get_property $end endpoint]]
+        set figure [list [format %.1f [get_property $end slack]] $endpoint]
+        if { [lindex $worst 0] eq "-" } {
+          set worst $figure
+        }
+        if { $endpoint ne $own && [lindex $tapped 0] eq "-" } {
+          set tapped $figure
+        }
+      }
+      puts $report [join [list $number $register {*}$worst {*}$tapped] \t]
+    }
+  }
+}
+
 # wire to the cluster and back, only where the layout holds the change
 puts $report [join {path data_net_um xor_net_um mux_net_um output_net_um flop_net_um to_cluster_um from_cluster_um spares} \t]
 dict for {number path} $paths {

@@ -55,35 +55,46 @@ $(TRIAL_CHANGES): $(ECO_RESULTS)/6_final.gds tests/cases/mask_eco/spare_buffers.
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MASK_DEF=$(BASE_DEF) MASK_TOP_LAYER=M5 MASK_CHANGES=$@ \
 	  laypnr -threads $(MASK_CORES) -exit tests/cases/mask_eco/spare_buffers.tcl
 
-# a change from spares at their full reach, eight paths through spares about 18 um from the
-# registers that they serve, for a trial of the stage on a base with spare cells:
+# a change from spares at their full reach, up to eight paths through spares of the clusters
+# that serve the registers, for a trial of the stage on a base with spare cells. The registers
+# come from the base's coverage table: MASK_DRAW full takes those that the spare rule covers,
+# floor those just above their D floor.
 # make -f tools/flow.mk flow-mask MASK_CHANGES=$(FULL_REACH_CHANGES)
-FULL_REACH_CHANGES := build/eco/trial$(BLOCK_TAG)/full_reach.changes
+MASK_REGISTERS ?= $(CHECK_DIR)/spares/registers.tsv
+MASK_DRAW      ?= full
+FULL_REACH_CHANGES := build/eco/trial$(BLOCK_TAG)/$(MASK_DRAW)_reach.changes
 
 .PHONY: full-reach-changes full-reach-paths
 full-reach-changes: $(FULL_REACH_CHANGES)
 
-$(FULL_REACH_CHANGES): $(ECO_RESULTS)/6_final.gds tests/cases/mask_eco/full_reach.tcl
+$(FULL_REACH_CHANGES): $(ECO_RESULTS)/6_final.gds $(MASK_REGISTERS) tests/cases/mask_eco/full_reach.tcl
 	mkdir -p $(@D)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MASK_DEF=$(BASE_DEF) MASK_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  MASK_SDC=constraints/qrx_func_1200.sdc MASK_TOP_LAYER=M6 MASK_CHANGES=$@ \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MASK_DEF=$(BASE_DEF) MASK_SDC=constraints/qrx_func_1200.sdc \
+	  MASK_REGISTERS=$(MASK_REGISTERS) MASK_DRAW=$(MASK_DRAW) MASK_TOP_LAYER=M6 MASK_CHANGES=$@ \
 	  laypnr -threads $(MASK_CORES) -exit tests/cases/mask_eco/full_reach.tcl \
-	  > $(@D)/full_reach.log 2>&1 || { tail -5 $(@D)/full_reach.log; exit 1; }
-	sed -n '/^path /,$$p' $(@D)/full_reach.log
+	  > $(@D)/$(MASK_DRAW)_reach.log 2>&1 || { tail -5 $(@D)/$(MASK_DRAW)_reach.log; exit 1; }
+	sed -n '/^path /,$$p' $(@D)/$(MASK_DRAW)_reach.log
 
-# setup and hold of those paths in both modes at SS and FF, on a layout and the parasitics
-# that sign-off extracted from it
+# setup and hold of those paths in both modes at SS and FF, and the worst setup through each
+# register's output at SS, on a layout and the parasitics that sign-off extracted from it
+# Functional mode is timed in openroad, the timer that sign-off runs, because on the release 2.0
+# base with sign-off's parasitics laypnr put the path from tone 0 u_nco/sin1_magnitude[5] to
+# sin1[10] 35.1 ps under it. Shift mode stays in laypnr, because openroad with the platform's
+# libraries leaves the D checks of the scan flip-flops out while scan_en is high.
 FULL_REACH_DEF      ?= $(MASK_RESULTS)/6_final.def
 FULL_REACH_SPEF_DIR ?= build/signoff/trial$(BLOCK_TAG)/parasitics
-FULL_REACH_REPORT   ?= build/eco/trial$(BLOCK_TAG)/full_reach_paths.txt
+FULL_REACH_REPORT   ?= build/eco/trial$(BLOCK_TAG)/$(MASK_DRAW)_reach_paths.txt
 full-reach-paths: $(FULL_REACH_CHANGES)
 	rm -f $(FULL_REACH_REPORT)
 	for mode in func shift; do for corner in SS FF; do \
-	  case $$mode in func) sdc=constraints/qrx_func_1200.sdc ;; *) sdc=constraints/qrx_shift.sdc ;; esac; \
+	  case $$mode in \
+	    func) sdc=constraints/qrx_func_1200.sdc; timer=openroad ;; \
+	    *) sdc=constraints/qrx_shift.sdc; timer=laypnr ;; \
+	  esac; \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PATHS_DEF=$(FULL_REACH_DEF) \
 	    PATHS_SPEF=$(FULL_REACH_SPEF_DIR)/$$corner.spef PATHS_CORNER=$$corner PATHS_MODE=$$mode \
 	    PATHS_SDC=$$sdc PATHS_CHANGES=$(FULL_REACH_CHANGES) PATHS_REPORT=$(FULL_REACH_REPORT) \
-	    laypnr -threads $(MASK_CORES) -exit tests/cases/mask_eco/full_reach_paths.tcl \
+	    $$timer -threads $(MASK_CORES) -exit tests/cases/mask_eco/full_reach_paths.tcl \
 	    > $(FULL_REACH_REPORT).log 2>&1 || { tail -5 $(FULL_REACH_REPORT).log; exit 1; }; \
 	done; done
 	cat $(FULL_REACH_REPORT)

@@ -136,3 +136,16 @@ check-views: $(HANDOFF)/$(BLOCK).v $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$
 	@tclsh scripts/compare_views.tcl $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	  "$(mode) $(corner)" $(VIEWS_DIR)/$(mode)_$(corner)_flat.tsv $(VIEWS_DIR)/$(mode)_$(corner)_view.tsv)) \
 	  > $(VIEWS_DIR)/compare.log; status=$$?; cat $(VIEWS_DIR)/compare.log; exit $$status
+
+# registers that a metal-only change can take from the spares, against the layout's own
+# sign-off at the 1.2 GHz grade
+SPARE_DEF ?= $(CHECK_RESULTS)/6_final.def
+SPARE_SIGNOFF ?= $(SIGNOFF_OUT_1200)
+SPARE_DIR ?= $(CHECK_DIR)/spares
+
+.PHONY: spare-coverage
+spare-coverage:
+	@mkdir -p $(SPARE_DIR)
+	@SPARE_DEF=$(SPARE_DEF) SPARE_SIGNOFF=$(SPARE_SIGNOFF) SPARE_DIR=$(SPARE_DIR) \
+	  openroad -threads 4 -exit scripts/spare_coverage.tcl > $(SPARE_DIR)/coverage.log 2>&1; \
+	  status=$$?; $(call check_log,$(SPARE_DIR)/coverage.log) && exit $$status

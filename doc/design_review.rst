@@ -13,8 +13,11 @@ The plan for spare cells and a metal-only change was reviewed before work on
 it and gave the cases E1 to E5, and the hand-off LEF of release 1.1 the case
 C17. The plan for the 1.2 GHz speed grade of release 2.0 was reviewed in the
 same way before work on it and gave the cases S1 to S4, and the plan for the
-three-tone derivative ``qrx3`` of release 2.1 the cases D1 to D4. Testbench
-runs are named by their plusargs.
+three-tone derivative ``qrx3`` of release 2.1 the cases D1 to D4. A plan to
+recover area toward 52,000 placed cells after release 2.1 was reviewed in
+the same way and withdrawn on the cases A1 to A5, and the plan for spares
+that a change can rely on in every clock domain, release 2.2, gave the
+cases P1 to P5. Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -501,3 +504,134 @@ runs are named by their plusargs.
        seen failing on each of four faults in a scratch copy (run record
        Function of the three-tone block), and the ``qrx3`` mutants (28 of 30
        and 16 of 20 caught)
+   * - A1
+     - One divider a tone for I and then Q needs at least 32 ``clk_qtr``
+       cycles a bin, because a divider gives one quotient bit a cycle, 16
+       cycles from its load. At ``W`` = 128 the refresh then takes
+       128 x 32 + 35 = 4,131 cycles against the limit of 4,096. A radix-4
+       step puts two 81-bit subtract-and-select steps into one cycle, where
+       one was already the worst ``clk_qtr`` path of the release 1.3 layout
+       at 833 ps (-36.2 ps).
+     - serious
+     - The solver keeps two dividers a tone. The area recovery plan was
+       withdrawn on this case and A2 to A5.
+     - the workload's refresh figure in every sign-off (2,339 ``clk_qtr``
+       cycles at 1.2 GHz in the run record The 1.2 GHz speed grade)
+   * - A2
+     - At ``k`` = 16 the sums of I and Q need 32 bits, the power sum 48, the
+       pooled variance sum 64, the shifted numerator 80 and the threshold
+       40, which are the released widths. The ``hclk`` copy of the settings
+       (about 290 cells) must stay, because a write reads back at once while
+       a copy is in flight, and the boxcar's 140 flip-flops a tone are
+       pipeline state at the 13-cycle decision. The other means save about
+       2,300 cells, which leaves ``qrx`` near 57,200 against the 55,000
+       aimed at.
+     - serious
+     - No area recovery is made. The planned solver size of 3,500 cells was
+       what had been underestimated, and the planned size stays corrected at
+       61,500 placed cells for ``qrx`` and 47,500 for ``qrx3``.
+     - the placed-cell figure of every sign-off of both blocks against
+       those sizes in the release's targets
+   * - A3
+     - The floorplan check fails a utilization outside 50% to 56%, and its
+       die ratio item recomputes the 53% outline from the current netlist.
+       At 49% it picks 17 periods for ``qrx`` against the frozen 18 and 15
+       for ``qrx3`` against the frozen 16, so CI fails as soon as cells are
+       removed.
+     - serious
+     - A later job that lowers utilization in a frozen outline judges
+       utilization and ratio against the floorplan area recorded at freeze,
+       with its own bad cases. No job in release 2.2 lowers utilization in a
+       frozen outline.
+     - the floorplan check's ``utilization`` and ``die_ratio`` items in CI
+       on both blocks, unchanged
+   * - A4
+     - Two SLVT spare gates cost 52.6 to 63.5 ps before any wire, and a
+       round trip at full reach 69.6 to 107 ps from an ordinary driver and
+       up to 204.8 ps behind a full adder's sum output. The trials drew
+       endpoints with 60 to 200 ps, so the miss of release 2.0 (path 7,
+       203.5 ps to -1.3 ps), its +2.8 ps on path 8 (94.3 ps) and the
+       +9.5 ps of release 2.1 (path 6, 98.7 ps) were endpoints under what a
+       change costs, which no grid pitch alone fixes.
+     - serious
+     - The spare rule becomes a reach by the register's own clock and slack
+       floors by driver class, with coverage reported by clock and unit and
+       the trial drawn above the floors (rows P1 to P5).
+     - rows P1 to P5
+   * - A5
+     - The solver, window control and core link drew under 0.35 mW each in
+       release 1.1 and are clock-gated most of the time (the solver's
+       compute gate on 18.7% of ``clk_qtr`` cycles), and 1.55 of the
+       1.58 mW of leakage is the memories' views. About 6,000 fewer cells
+       would save roughly 0.3 to 0.6 mW, against the 1 mW asked.
+     - serious, estimate
+     - Withdrawn with the plan.
+     - the power figure of every sign-off of both blocks against the
+       release's power targets
+   * - P1
+     - The floorplan check measured every cell against a cluster of its
+       catchment's clock. By the register's own clock, 1,332 of the 10,452
+       ``qrx`` registers (12.7%) on the release 1.2 grid that release 2.0
+       keeps lie beyond 18 um, ``hclk`` registers up to 126.4 um, because
+       both ``hclk`` clusters stand in the north-west. A fix in the register
+       interface or the core link can't be taken from spares there.
+     - serious
+     - Clusters are planned per clock after global placement where that
+       clock's registers are, and each serves the clock of its name under
+       one domain rule in the spare clock hook and the floorplan check. At
+       least 95% of each clock's registers must lie within 18 um of a
+       cluster of their own clock, and the check fails a clock under that
+       target (``spare_reach_clock``) and keeps its catchment item
+       (``spare_reach``).
+     - the floorplan check's item ``spare_reach_clock`` on both new bases,
+       and its bad case ``no_clock_clusters`` in
+       ``tests/cases/spare_floorplan`` (``make check-floorplan-cases``), in
+       which every ``hclk`` cluster is removed
+   * - P2
+     - The quoted coverage of 95.7% counted setup endpoints, which include
+       scan inputs, macro inputs and outputs with nearly a period of slack.
+       Counted over registers, about 10% of each block lies under the floor,
+       and with P1 the release 2.0 base covers about 77% to 87%, so keeping
+       that base could not meet the rule.
+     - serious
+     - The 95% target is on the reach by each register's own clock, for
+       every clock. Coverage by all three conditions of the rule is reported
+       by clock, unit and cause (``make spare-coverage``), and both blocks
+       get new bases.
+     - the coverage tables of the run record Spare coverage on the release
+       2.0, 2.1 and 2.2 bases
+   * - P3
+     - On ``qrx`` the path behind a full adder's sum output with 203.5 ps
+       lost 204.8 ps and failed by 1.3 ps (path 7). A floor of 205 ps taken
+       from the 145 to 195 ps of ``qrx3`` would leave such a register near
+       +0.2 ps, and a floor test would fail.
+     - serious
+     - The floor behind a sum output is 215 ps, and the specification
+       derives every floor from the cell and wire delays of both trials
+       (section Spare cells, Rule for a change).
+     - the trial's second draw, from registers just above each floor, in
+       the run record Spare coverage
+   * - P4
+     - The rule tested only the D path, but the change also taps the
+       register's output. At full reach the tap cost the worst path through
+       it 15.6 to 46.2 ps on ``qrx`` (tone 1 ``product_i[30]`` from 79.1 to
+       35.0 ps, fed by a register whose own D had 201.5 ps), and 144.5 ps on
+       ``qrx3`` where a register's output loops back to its own changed D.
+     - serious
+     - The worst path through the output must keep the tap cost plus 10 ps,
+       56 ps, and a register whose D path starts at its own output pays the
+       tap cost on its D floor too. Both conditions apply in the coverage
+       count and in the trial's draw.
+     - the trial's tapped-path slacks in the run record Spare coverage
+   * - P5
+     - The trial's generator ranked registers by the flow's extraction,
+       which read up to 13.2 ps (``qrx``) and 20.1 ps (``qrx3``) under
+       sign-off, so a draw at the floor plus 0 to 20 ps could land up to
+       40 ps above it in sign-off. On ``qrx`` no divided-clock or ``hclk``
+       register at 14.4 to 18 um had even 60 to 200 ps.
+     - serious
+     - Base slack comes from the base sign-off's endpoint tables, and the
+       band is in sign-off slack. A clock with no register in the band is
+       reported, not drawn from.
+     - the trial's draw table with each endpoint's sign-off slack, in the
+       run record Spare coverage

@@ -1811,22 +1811,27 @@ Spare cells
 -----------
 
 The base layers hold spare cells, so that a late functional change can be
-made in the metal layers alone. They stand in 50 clusters, one at the centre
-of each cell of a grid of 10 columns and 5 rows over the core, which is
-21.7 um wide and 26.4 um high. A grid point that falls on a memory or its
-keep-out moves to the nearest place where the whole cluster fits. A cluster
-takes three rows about 4.5 um long, and all its cells are fixed before
-global placement, so the placer puts the logic around them. With 9 columns
-(24.1 um) some cells behind the kernel memories came out 20.4 um from the
-nearest cluster, against the 18 um aimed at.
+made in the metal layers alone. They stand in clusters of 22 cells, and each
+cluster serves one clock. The clusters of each clock are planned where that
+clock's registers are, so that at least 95% of the registers of every clock
+lie within 18 um of a cluster of their own clock (flow settings
+``QRX_SPARE_TARGET`` and ``QRX_SPARE_REACH``). The rule for a change
+below says which registers can take a change from them at 833 ps.
 
-The cluster at column ``c`` and row ``r`` of the grid is named
-``spare_<c>_<r>`` with two digits each, counted from the south-west corner,
-and its cells ``spare_<c>_<r>_<kind><n>``. The mix below is the flow
-setting ``QRX_SPARE_MIX``, and scripts take a spare's kind from its master
-through it, not from its name. Every input that the cluster itself does not
-use is tied to the cluster's own tie cell of the level given, and every
-output of a combinational spare is open.
+A cluster is named ``spare_CC_NN``. ``CC`` is the index of its clock in the
+flow setting ``QRX_SPARE_CLOCKS`` (00 ``clk_smp``, 01 ``clk_half``, 02
+``clk_qtr``, 03 ``hclk``), and ``NN`` numbers the clusters of that clock by
+their planned centres, west to east in bands 10 um wide and south to north
+within a band. The cells of a cluster are named ``spare_CC_NN_<kind><n>``.
+The layouts of releases 1.2 to 2.1 named a cluster by its column and row in
+a fixed grid, and the trial records of releases 2.0 and 2.1 use those names.
+
+A cluster takes three rows, each at most 4.5 um long (``QRX_SPARE_WIDTH``),
+so that a change can join its cells with short wires. The mix below is the
+flow setting ``QRX_SPARE_MIX``, and scripts take a spare's kind from its
+master through it, not from its name. Every input that the cluster itself
+does not use is tied to the cluster's own tie cell of the level given, and
+every output of a combinational spare is open.
 
 .. list-table::
    :header-rows: 1
@@ -1900,94 +1905,268 @@ drive slows setup repair. A change uses one by hand on a short hop beside
 its load, where HB4xp67 adds about 34 ps at FF, HB2xp67 about 18 ps and an
 LVT BUFx2 only about 13 ps. They stay RVT for the most delay per cell.
 
-A cluster adds 22 cells and 3.32 um² of cell area. The 1,100 spare cells
-take 166.2 um², 1.8% of the placed cells (60,144) and of their area
-(9,217.9 um²) on the release 1.2 candidate layout. The counts, areas and
-distances of this section, the cluster domains and the reach included, come
-from that layout, whose logic spares were LVT, as the run record Spare cells
-in the base layers gives them. Release 2.0 keeps the grid, the mix and the
-footprints.
+A cluster adds 22 cells and 3.32 um² of cell area (run record Spare cells in
+the base layers, whose logic spares were LVT cells of the same footprints).
+The 63 clusters of ``qrx`` hold 1,386 cells, 2.3% of its 60,233 placed
+cells, and the 60 clusters of ``qrx3`` hold 1,320 cells, 2.8% of its
+47,473 placed cells (run record Spare coverage). The spares are budgeted
+together with the hold cells, against at most 61,500 placed cells for
+``qrx`` and 47,500 for ``qrx3`` and at most 1,000 and 600 hold cells,
+because a change in the clusters changes the clock trees. Four sets of
+clusters on one ``qrx3`` netlist gave 337 to 1,308 hold cells at the tree
+stage (run record Layout of the three-tone block).
+
+Planning
+~~~~~~~~
+
+The clusters are planned and placed after global placement by the global
+placement hook (``flow/hooks/spare_cells.tcl`` with
+``scripts/spare_plan.py``). The hook lists every register with its clock,
+counted as in Domains and clocking below, and every point of a 2 um grid
+over the core at which a whole cluster fits on the rows between the taps.
+The rows stop at the memories' keep-outs. For one clock at a time, the plan
+takes the point that reaches the most registers of that clock not yet
+reached within the planning reach of 15 um (``QRX_SPARE_PLAN_REACH``). It
+repeats until 99% of the clock's registers are reached
+(``QRX_SPARE_PLAN_COVER``) or no point adds 8 more
+(``QRX_SPARE_PLAN_GAIN``), and it gives every clock at least two clusters
+(``QRX_SPARE_PLAN_MINIMUM``). No two clusters of any clocks are planned
+closer than 6 um (``QRX_SPARE_PLAN_SPACING``). Clocks with fewer registers
+choose first, because fewer points reach their registers. The five settings
+stand in each block's flow settings, with the same values in both blocks.
+
+The planning reach is shorter than the 18 um of the rule because detailed
+placement and repair move registers after the plan. Each cluster is placed
+at the nearest corner on the site and row grid from which all its rows fit,
+within 20 um of its planned centre, and its cells are fixed (FIRM), so that
+detailed placement legalizes the logic around them. Up to release 2.1 the
+clusters stood on a fixed grid and were placed before global placement, and
+the reach by each register's own clock followed from the placement alone
+(section Reach below).
 
 Domains and clocking
 ~~~~~~~~~~~~~~~~~~~~
 
-The catchment of a cluster is the part of the core nearer to its centre than
-to any other cluster. After global placement, each cluster is clocked in the
-domain of most registers in its catchment, or of the register nearest to it
-where its catchment holds none. A domain that would get fewer than two
-clusters takes the cluster whose catchment holds most of its registers, so
-that every domain has at least eight spare flip-flops. The domain of a cell
-is the domain of the cluster whose catchment holds it.
+A cluster serves the clock of its name. Its clock gate joins that clock's
+root, which is the net behind the clock's mux, and at least 8 registers of
+that clock (``QRX_SPARE_DOMAIN_MIN``) lie within 18 um of the cluster's
+centre, the centre of the bounding box of its cells. A register's clock is
+that of the root reached from its clock pin through buffers, inverters and
+clock gates. Clock gates, spare cells and macros are not counted as registers.
+Every clock has at least two clusters, so it has at least eight spare
+flip-flops.
 
-The cluster's clock gate joins its domain's clock on the net behind the
-domain's clock mux, before the tree is built, so the tree builder takes it
-as it takes every other gate. Its enable is tied high and its test enable is
-``scan_en``. The four flip-flops hang on the gate's output with D tied high,
-and the scan stitch puts them into the chains of their domain like every
-other scan flip-flop. In functional mode they load 1 at every edge, and in
-shift mode they shift, so they are timed in both modes and hold repair pads
-their hops as it pads the others. A gate with its enable tied low would save
-their clock power, but the timing tools then read its output as constant in
-both modes, so the spare flip-flops were unclocked and the chain hops through
-them untimed. With D tied low, the sign-off equivalence check could not decide
-the next state of 42 spare flip-flops on the divided clocks, and with D tied
-high it proves every one.
+The rule is applied twice, to two databases. The spare clock hook
+(``flow/hooks/spare_clocks.tcl``) applies it after global placement, as it
+connects the gates, and stops the flow on a cluster that fails it. The
+floorplan check applies it to the placed DEF, after detailed placement and
+before the tree (items ``spare_domains`` and ``spare_clusters``). Up to
+release 2.1 a cluster took the clock of most registers in its catchment,
+counted by the hook in the timer's register list after global placement and
+by the check in the placed DEF, and the two disagreed on ``spare_05_04`` of
+``qrx3``.
 
-.. list-table:: Clusters by domain on the release 1.2 layout
+The cluster's clock gate joins its clock's root before the tree is built, so
+the tree builder takes it as it takes every other gate. Its enable is tied
+high and its test enable is ``scan_en``. The four flip-flops hang on the
+gate's output with D tied high, and the scan stitch puts them into the
+chains of their clock like every other scan flip-flop. In functional mode
+they load 1 at every edge, and in shift mode they shift, so they are timed
+in both modes and hold repair pads their hops as it pads the others. A gate
+with its enable tied low would save their clock power, but the timing tools
+then read its output as constant in both modes, so the spare flip-flops
+were unclocked and the chain hops through them untimed. With D tied low, the
+sign-off equivalence check could not decide the next state of 42 spare
+flip-flops on the divided clocks, and with D tied high it proves every one.
+
+Reach
+~~~~~
+
+The floorplan check judges the reach of the clusters on the placed DEF in
+two items. ``spare_reach_clock`` fails where fewer than 95% of the registers
+of a clock lie within 18 um of a cluster of their own clock, and it gives
+the farthest register of each clock. ``spare_reach`` fails where a standard
+cell lies farther than 18 um from a cluster of its catchment's clock. The
+catchment of a cluster is the part of the core nearer to its centre than to
+any other cluster. Its own cluster is then the nearest, so this item keeps
+the logic spares of some cluster within reach of every cell.
+
+On the grid of release 1.2, which release 2.0 kept, every cell of ``qrx``
+lay within 18 um of a cluster of its catchment's clock, but 1,332 of its
+10,452 registers (12.7%) lay farther from a cluster of their own clock.
+The farthest were ``hclk`` registers, up to 126.4 um from the two ``hclk``
+clusters, which both stood in the north-west (run record Spare cells in the
+base layers).
+
+.. list-table:: Spares by clock on the release 2.2 bases
    :header-rows: 1
-   :widths: 14 86
+   :widths: 10 12 10 26 14 28
 
-   * - domain
-     - clusters (column and row)
-   * - ``clk_smp``
-     - 00_00 to 00_04, 01_00 to 01_02, 02_00 to 02_04, 07_00, 08_00,
-       08_02, 08_03, 09_00 to 09_04 (22)
-   * - ``clk_half``
-     - 03_00, 03_01, 03_03, 03_04, 04_00, 04_04, 05_00, 05_01, 05_04, 06_00,
-       06_04 (11)
-   * - ``clk_qtr``
-     - 03_02, 04_01 to 04_03, 05_02, 05_03, 06_01 to 06_03, 07_01 to 07_04,
-       08_01, 08_04 (15)
-   * - ``hclk``
-     - 01_03, 01_04 (2, of which 01_03 by the rule of two clusters)
-
-Every cell of the release 1.2 layout lies within 18 um of a cluster of its
-domain, the farthest 17.3 um. A register of a domain that is not the main one
-around it can lie farther from a spare flip-flop of its own clock.
-
-.. list-table:: Registers within 18 um of a cluster of their own clock, release 1.2 layout
-   :header-rows: 1
-
-   * - clock
+   * - block
+     - clock
      - clusters
-     - registers within 18 um
+     - registers within 18 um of a cluster of their clock
      - farthest register (um)
-   * - ``clk_smp``
-     - 22
-     - 4,547 of 5,207 (87.3%)
-     - 67.1
-   * - ``clk_half``
+     - registers covered by the rule
+   * - ``qrx``
+     - ``clk_smp``
+     - 29
+     - 5,202 of 5,223 (99.6%)
+     - 41.4
+     - 4,261 of 5,223 (81.6%)
+   * - ``qrx``
+     - ``clk_half``
+     - 13
+     - 1,412 of 1,420 (99.4%)
+     - 29.3
+     - 1,407 of 1,420 (99.1%)
+   * - ``qrx``
+     - ``clk_qtr``
+     - 18
+     - 3,154 of 3,172 (99.4%)
+     - 36.3
+     - 3,149 of 3,172 (99.3%)
+   * - ``qrx``
+     - ``hclk``
+     - 3
+     - 660 of 661 (99.8%)
+     - 18.1
+     - 659 of 661 (99.7%)
+   * - ``qrx3``
+     - ``clk_smp``
+     - 29
+     - 3,970 of 3,979 (99.8%)
+     - 38.8
+     - 3,185 of 3,979 (80.0%)
+   * - ``qrx3``
+     - ``clk_half``
      - 11
-     - 1,118 of 1,420 (78.7%)
-     - 66.0
-   * - ``clk_qtr``
-     - 15
-     - 2,855 of 3,172 (90.0%)
-     - 27.6
-   * - ``hclk``
-     - 2
-     - 600 of 653 (91.9%)
-     - 126.4
+     - 1,058 of 1,065 (99.3%)
+     - 26.6
+     - 1,050 of 1,065 (98.6%)
+   * - ``qrx3``
+     - ``clk_qtr``
+     - 16
+     - 2,378 of 2,379 (100.0%)
+     - 18.8
+     - 2,378 of 2,379 (100.0%)
+   * - ``qrx3``
+     - ``hclk``
+     - 4
+     - 521 of 521 (100.0%)
+     - 14.9
+     - 520 of 521 (99.8%)
+
+The reach and the farthest registers are those of the floorplan check on
+the placed DEF of each base. The coverage is that of
+``make spare-coverage`` on the final DEF of each base against its sign-off
+at 1.2 GHz. Both are recorded, with the coverage of the release 2.0 and 2.1
+bases, by unit and by cause, in the run record Spare coverage.
+
+Rule for a change
+~~~~~~~~~~~~~~~~~
+
+A change of the form that the trials used is promised to a register when
+three conditions hold:
+
+#. the register lies within 18 um of a cluster of its own clock
+#. its D path has at least the floor of its driver's class in setup slack
+#. the worst path through its output has at least the output floor
+
+The change moves the register's D net to input A of the cluster's XOR2,
+whose B stays on the low tie. The XOR2 drives A1 of an AO22 whose A2 is on
+the high tie, and the AO22 drives D, so the function is kept. The register's
+output is also tapped into D of a spare flip-flop, through the two inverter
+spares or a buffer spare. Every floor is setup slack in functional mode at
+SS at the 1.2 GHz grade, the faster one. It is the worst cost that the
+trials measured for its class, plus the 10 ps of setup that a changed or
+tapped path must keep.
+
+The costs come from the trials on both blocks, both from spares at the full
+18 um reach (run records Trial change from spares at full reach on the
+release 2.0 layout, and Trial change from spares on the three-tone block).
+In the router's timer the XOR2 and AO22 took 52.6 to 63.5 ps together before
+any wire. The wire to the cluster and back made the driver of the D net
+10.8 to 39.0 ps slower and raised the register's setup time by 0.9 to
+17.9 ps. In sign-off, the round trip from an ordinary driver cost 69.6 to
+107 ps over the four builds of the ``qrx`` candidate, and 73.9 to 106.9 ps
+on ``qrx3``. Behind a full adder's sum output the adder drives the wire
+itself, and its slow edge also slows the XOR2. Path 7 of the ``qrx`` trial
+lost 204.8 ps there (its adder went from 73.4 to 211.1 ps in the router's
+timer), and three such paths of the ``qrx3`` trial lost 144.6 to 195.0 ps.
+A driver class that no trial measured takes the worst measured floor until a
+trial measures it. Those classes are the carry outputs of full adders, every
+output of half adders and majority cells, weak cells with xp drive, a
+register output wired straight to D, memory outputs, ports and ties.
+
+Tapping a register's output added 10.5 to 25.3 um to its net on the two
+blocks. In the router's timer this cost the worst path through that output
+15.6 to 46.2 ps on ``qrx`` and 16.6 to 34.6 ps on ``qrx3``, and the tap cost
+is taken as 46.2 ps. Where the worst startpoint of a register's D path is the
+register's own output, the change pays both costs on that path, as path 3 of
+the ``qrx3`` trial did (144.5 ps lost through its output). Such a register's
+D floor is raised by the tap cost.
+
+.. list-table:: Slack floors of a change, setup at SS in functional mode, 833 ps
+   :header-rows: 1
+   :widths: 30 28 14 28
+
+   * - path
+     - worst measured cost
+     - floor (ps)
+     - flow setting
+   * - D path from an ordinary driver
+     - 107 ps round trip
+     - 117
+     - ``QRX_SPARE_FLOOR_ORDINARY``
+   * - D path behind a full adder's sum output
+     - 204.8 ps round trip
+     - 215
+     - ``QRX_SPARE_FLOOR_SUM``
+   * - D path from a class not measured
+     - none, the worst floor above
+     - 215
+     - ``QRX_SPARE_FLOOR_UNMEASURED``
+   * - worst path through the output
+     - 46.2 ps tap cost
+     - 56.2
+     - ``QRX_SPARE_FLOOR_OUTPUT``
+   * - D path that starts at the register's own output
+     - round trip and tap cost
+     - floor of its class + 46.2
+     - ``QRX_SPARE_TAP_COST``
+
+The D slack of a register is the worst row of its D pin in the endpoint
+table of the base sign-off. The flow's own extraction read up to 13.2 ps
+(``qrx``) and 20.1 ps (``qrx3``) lower than sign-off on the trials' paths,
+so it is not used. Sign-off's tables give endpoints, not the worst path
+through a register's output, so the output slack is taken from the router's
+timer on the base sign-off's own SS parasitics with the 1.2 GHz
+constraints. Before it counts, ``scripts/spare_coverage.tcl`` compares that
+session's slack at every register D pin with sign-off's table, and it fails
+where one differs by more than 1 ps or is timed in only one of them. An
+output that no timed path passes through meets the third condition.
+
+``make spare-coverage`` applies the rule to every register of a layout
+(clock gates, spares and macros left out) against that layout's sign-off at
+1.2 GHz. It writes a row for each register with its clock, unit, nearest
+cluster of its clock, slacks, driver class, floors and causes, and tables
+by clock, by unit and by cause (beyond reach, untimed D, under the D floor,
+under the output floor). A change through a register that the rule does not
+cover must take its spares from a nearer cluster or place its logic at a
+stage of the path that has the slack, and its timing is then checked on its
+own.
 
 Repair and removal
 ~~~~~~~~~~~~~~~~~~
 
-The combinational spares, the ties and the tie nets are kept (dont_touch)
-from the moment they are placed, so that no step resizes, buffers or removes
-them. The flip-flops and the clock gates are kept from the step after the
-clock tree on, because the tree builder stops on a kept register or gate.
-Hold repair still pads the nets that a kept flip-flop drives. The threshold
-recovery of the hold ECO leaves kept cells as they are.
+The combinational spares, the ties and the tie nets (``spare_CC_NN_low`` and
+``spare_CC_NN_high``) are kept (dont_touch) from the moment they are placed,
+so that no step resizes, buffers or removes them. The flip-flops and the
+clock gates are kept from the step after the clock tree on, because the tree
+builder stops on a kept register or gate. Hold repair still pads the nets
+that a kept flip-flop drives. The threshold recovery of the hold ECO leaves
+kept cells as they are.
 
 Using the spares
 ~~~~~~~~~~~~~~~~
@@ -1997,11 +2176,13 @@ rewires only a flip-flop's D, the gate's ENA and the spares' outputs, and
 moves the inputs of the logic spares that it uses from their tie net to the
 new logic. The flip-flops' CLK, SE and SI and the gates' CLK and SE stay as
 they are, so the chains keep their lengths and the new flip-flops stay in
-scan. A new register takes a flip-flop of its own domain. A register with a
-load enable takes the gate's ENA off the tie, and the enable then gates all
-four flip-flops of the cluster, so the others can only serve registers with
-the same enable. Unused spares stay tied. The ECO stage connects the spares, routes only
-the nets that the change touches, on the layers chosen for it, repairs
-timing only with spare buffers and wire, and swaps no threshold and touches
-no fill. The keep flags of the spare cells and tie nets that it rewires are
-cleared by that stage for those pins alone.
+scan. A change takes its spares from a cluster of the clock of the logic
+that it changes, and a new register takes a flip-flop of a cluster of its
+own clock, ``spare_CC_NN`` with ``CC`` the index of that clock. A register
+with a load enable takes the gate's ENA off the tie, and the enable then
+gates all four flip-flops of the cluster, so the others can only serve
+registers with the same enable. Unused spares stay tied. The ECO stage
+connects the spares, routes only the nets that the change touches, on the
+layers chosen for it, repairs timing only with spare buffers and wire, and
+swaps no threshold and touches no fill. The keep flags of the spare cells
+and tie nets that it rewires are cleared by that stage for those pins alone.

@@ -31,6 +31,15 @@ release 1.3 column of section Release 2.0 is taken from the integration notes
 of release 1.3. The top-level routing trial named with the hand-off LEF was
 made with the release 1.1 view. None of these was printed again.
 
+Release 2.2, which is not yet released, is a new base of ``qrx`` whose spare
+clusters are planned for each clock. Its final DEF has the die, every pin
+shape and the twelve memory placements of release 2.0, as a comparison of
+the two final DEFs showed. Its spares and the registers that a metal-only
+change can use are given in section Spare cells and metal-only changes.
+Every other figure in this chapter is of the release 2.0 layout. The
+hand-off views and the other integration figures have not yet been
+regenerated on the 2.2 base.
+
 Pins
 ----
 
@@ -355,7 +364,7 @@ and ``clk_qtr`` count from the ``clk_smp`` port, and ``scan_clk`` is given in
 shift mode. The earliest, mean and latest arrival are taken over every
 register and memory clock pin of the clock, without on-chip variation, with
 the two divider flip-flops left out in functional mode. The pins include those
-of the 200 spare flip-flops. They were printed by
+of the 200 spare flip-flops of the release 2.0 layout. They were printed by
 ``scripts/clock_arrivals.tcl`` from the release 2.0 layout with the
 parasitics of its 1.2 GHz sign-off run. The arrivals do not depend on the
 period, and the script prints the same figures with the 1.1 GHz constraints.
@@ -917,8 +926,10 @@ to 344 bits at the ``scan_out`` of every chain with none wrong. It holds
 ``rst_n`` and ``hresetn`` high and the functional clocks stopped, and no other
 condition was simulated.
 
-Every chain also holds the spare flip-flops of the clusters of its domain,
-200 in all, as in every release from 1.2 on. The 24 flip-flops of
+In the release 2.0 layout every chain also holds the spare flip-flops of the
+clusters of its domain, 200 in all, as in releases 1.2 and 1.3. The release
+2.2 base holds 252 spare flip-flops, so its chains differ from this table,
+which has not yet been printed from that base. The 24 flip-flops of
 ``TONE_MASK``, which took spare flip-flops in release 1.3, are registers of
 the base design in release 2.0, so the 16 chains hold 10,665 flip-flops, 24
 more than in release 1.3. The lengths, the inversions and the domains of
@@ -1538,15 +1549,191 @@ of all 32 read data bits (flat timing of the ``make handoff`` view
 comparison). Software sees the field as in release 1.3. It resets to 0, an
 ``hresetn`` clears it, and a tone whose bit is 0 gives results.
 
-Earlier releases
-----------------
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers of release 2.2 hold 63 clusters of spare cells, planned
+after global placement where the registers of each clock are: 29 clusters on
+``clk_smp``, 13 on ``clk_half``, 18 on ``clk_qtr`` and 3 on ``hclk``. Each
+cluster serves one clock and holds 22 cells, which are four scan flip-flops
+on the cluster's own clock gate, SLVT logic gates (two NAND2, two NOR2, an
+AOI22, an OAI22, an XOR2, two AO22 for multiplexers, two inverters and two
+buffers), two hold buffers and the cluster's tie cells. The 1,386 spare
+cells are 2.3% of the 60,233 placed cells, and the scan input of every one
+of the 252 spare flip-flops is driven from its chain in the final DEF. The
+Specification chapter, section Spare cells, gives the mix, the cluster names
+and how a change uses the spares.
+
+The figures of this section come from ``make spare-coverage`` on the release
+2.2 base, against its 1.2 GHz sign-off in the main checkout's build. The
+base was laid out by the flow of commit 3d54e4d, with the final DEF whose
+sha256 ``tools/base_layout.txt`` records (``4d98906d...``) with 8 threads.
+It is not the clean-clone record run of a release. Its sign-off with
+``signoff/qrx_1200.toml`` into ``build/signoff/qrx_1200`` ended in SIGNOFF
+PASS with 28 checks passed, and the placed cell count is that run's. The
+clusters and spare cells were counted in the same final DEF. The release 2.0
+column gives the same script's figures on the release 2.0 layout against its
+recorded 1.2 GHz sign-off.
+
+A metal-only change of the form that the trials used, two logic spares in a
+register's D path and the register's output tapped into a spare flip-flop,
+can be promised to a register that lies within 18 um of a cluster of its own
+clock, whose D path has at least the floor of its driver's class (117 ps
+from an ordinary driver, 215 ps behind a full adder's sum output or from a
+class that no trial measured), and whose worst path through its output has
+at least 56.2 ps. Every floor is setup slack at SS in functional mode at 1.2
+GHz, on the parasitics of the base's sign-off, and is the worst cost that
+the trials measured for its class plus the 10 ps that a changed path must
+keep. A change through a register that the rule does not cover must take its
+spares from a nearer cluster or put its logic where the path has the slack,
+and its timing is then checked on its own (Specification chapter, section
+Spare cells, Rule for a change).
+
+The table gives the registers of each clock, those within 18 um of a cluster
+of their own clock and those that the rule covers. Clock gates, spares and
+macros are not counted as registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 20 22 22
+
+   * - clock
+     - clusters
+     - registers
+     - within reach
+     - covered by the rule
+     - covered, release 2.0 base
+   * - ``clk_smp``
+     - 29
+     - 5,223
+     - 5,202 (99.6%)
+     - 4,261 (81.6%)
+     - 3,491 (66.8%)
+   * - ``clk_half``
+     - 13
+     - 1,420
+     - 1,412 (99.4%)
+     - 1,407 (99.1%)
+     - 1,137 (80.1%)
+   * - ``clk_qtr``
+     - 18
+     - 3,172
+     - 3,154 (99.4%)
+     - 3,149 (99.3%)
+     - 3,076 (97.0%)
+   * - ``hclk``
+     - 3
+     - 661
+     - 660 (99.8%)
+     - 659 (99.7%)
+     - 613 (92.7%)
+   * - all
+     - 63
+     - 10,476
+     - 10,428 (99.5%)
+     - 9,476 (90.5%)
+     - 8,317 (79.4%)
+
+Of the 10,476 registers, 1,000 can't take a change of that form. Most of
+them are ``clk_smp`` registers of the tone slices whose D path has less
+setup slack at 833 ps than its floor. Of the 937 registers under their D
+floor, 404 are behind a full adder's sum output and 24 behind a carry
+output. The six registers with an untimed D have their D input tied, so
+sign-off's endpoint table has no row for it. The table gives the registers
+that the rule does not cover by unit, summed over the tones, with the first
+cause of each register in the order of the columns. The units with 20 or
+fewer such registers are summed in one row: window control (16), the
+statistics units (13), the core link (3), the reset synchronizers (2) and
+the AHB slave and registers (1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 11 11 10 10 11 11
+
+   * - unit
+     - clock
+     - registers
+     - not covered
+     - beyond reach
+     - untimed D
+     - D under floor
+     - output under floor
+   * - live integrator, 4
+     - ``clk_smp``
+     - 1,804
+     - 440
+     - 16
+     - 0
+     - 421
+     - 3
+   * - mixer, 16
+     - ``clk_smp``
+     - 1,152
+     - 283
+     - 0
+     - 0
+     - 278
+     - 5
+   * - boxcar, 4
+     - ``clk_smp``
+     - 560
+     - 120
+     - 0
+     - 0
+     - 120
+     - 0
+   * - NCO, 4
+     - ``clk_smp``
+     - 788
+     - 99
+     - 0
+     - 0
+     - 98
+     - 1
+   * - kernel solver with its dividers, 4
+     - ``clk_qtr``
+     - 3,172
+     - 23
+     - 18
+     - 0
+     - 5
+     - 0
+   * - other units
+     - several
+     - 3,000
+     - 35
+     - 14
+     - 6
+     - 15
+     - 0
+   * - all
+     -
+     - 10,476
+     - 1,000
+     - 48
+     - 6
+     - 937
+     - 9
+
+A fix in the register interface or the core link, the likeliest place for a
+functional change, can be taken from spares. The rule covers 306 of the 307
+registers of the AHB slave and 684 of the 687 of the core link and its
+synchronizers. In the oscillators, mixers, boxcars and integrators it covers
+3,362 of 4,304 registers (78.1%). ``make spare-coverage`` writes a row for
+every register to ``build/checks/spares/registers.tsv``, with its nearest
+cluster of its clock, its slacks, its driver class, its floors and its
+causes, and a change is planned from those rows.
+
+Releases
+--------
 
 Releases 1.0 to 1.3 have the 1.1 GHz grade alone. The pins of every release
 from 1.1 on are those of release 1.1. Release 1.2 put spare cells into the
 base layers and cut the hand-off LEF's M4 and M5 obstructions back around
 the signal pins, and its LEF is the one that releases 1.3 and 2.0 hand off.
 Release 1.3 added ``TONE_MASK`` in the metal layers alone on the release 1.2
-base. The integration notes of releases 1.2 and 1.3 stand in their commit.
+base. Release 2.1 hands off the ``qrx`` layout of release 2.0. The
+integration notes of releases 1.2 and 1.3 stand in their commit.
 
 .. list-table::
    :header-rows: 1
@@ -1569,6 +1756,19 @@ base. The integration notes of releases 1.2 and 1.3 stand in their commit.
      - 9be3557
      - ``TONE_MASK`` in metal alone on the release 1.2 base, with the LEF of
        release 1.2
+   * - 2.0
+     - a2f7682
+     - 1.2 GHz speed grade on a new base with ``TONE_MASK`` in the RTL,
+       signed off at 1.2 and 1.1 GHz, with the spare grid of release 1.2
+   * - 2.1
+     - c737243
+     - the ``qrx`` layout of release 2.0, beside the new three-tone block
+       ``qrx3``
+   * - 2.2
+     - not yet released
+     - spare clusters planned for each clock, on a new base. The hand-off
+       views and the other integration figures have not yet been
+       regenerated on it
 
 Estimates
 ---------

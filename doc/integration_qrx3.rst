@@ -37,6 +37,15 @@ read alone, into scratch folders. The four-tone figures that this chapter
 sets beside them are those of the integration notes and were not printed
 again.
 
+Release 2.2, which is not yet released, is a new base of ``qrx3`` whose
+spare clusters are planned for each clock. Its final DEF has the die, every
+pin shape and the nine memory placements of release 2.1, as a comparison of
+the two final DEFs showed. Its spares and the registers that a metal-only
+change can use are given in section Spare cells and metal-only changes.
+Every other figure in this chapter is of the release 2.1 layout. The
+hand-off views and the other integration figures have not yet been
+regenerated on the 2.2 base.
+
 Pins
 ----
 
@@ -372,7 +381,8 @@ memory clock pins, in ps after the edge at the clock's own port, counted as
 in the integration notes (section Clock arrival): ``clk_half`` and
 ``clk_qtr`` from the ``clk_smp`` port, ``scan_clk`` in shift mode, without
 on-chip variation, and with the two divider flip-flops left out in
-functional mode. The pins include those of the 160 spare flip-flops. They
+functional mode. The pins include those of the 160 spare flip-flops of the
+release 2.1 layout. They
 were printed by ``scripts/clock_arrivals.tcl`` with the parasitics of the
 1.2 GHz sign-off run (``build/signoff/qrx3_1200/parasitics``). The 1.1 GHz
 functional constraints give the same figures. The last column is the mean
@@ -716,10 +726,12 @@ The block has full scan in 16 chains, with the same ports and modes as
 ``qrx`` (integration notes, section Scan). Every chain lies within one
 functional clock domain, and an odd chain length returns the data inverted
 at ``scan_out``. The shift clock is ``scan_clk`` at 10 ns, and the longest
-chain (547 flip-flops) loads in 5.47 us. The chains hold 8,093 flip-flops,
-the 160 spare flip-flops of the 40 spare clusters among them. Their lengths,
-domains and inversions differ from ``qrx``, so a test program must take them
-from this table.
+chain (547 flip-flops) loads in 5.47 us. In the release 2.1 layout the
+chains hold 8,093 flip-flops, the 160 spare flip-flops of its 40 spare
+clusters among them. Their lengths, domains and inversions differ from
+``qrx``, so a test program must take them from this table. The release 2.2
+base holds 240 spare flip-flops in 60 clusters, so its chains differ from
+this table, which has not yet been printed from that base.
 
 The table was printed by ``scripts/scan_chain_table.tcl``, which traces each
 chain and names the functional clock of its flip-flops, with the 1.2 GHz
@@ -1220,8 +1232,9 @@ Differences from ``qrx``
 ``qrx3`` is a block of its own, with its own outline, LEF and views, so an
 SoC that moves a feedline from ``qrx`` to ``qrx3`` changes its floorplan
 there. Software tells the blocks apart by ``ID`` (section Ports and
-registers). The table gives what differs for the SoC, with
-the four-tone figures of its integration notes.
+registers). The table gives what differs for the SoC between the layouts
+of releases 2.1 (``qrx3``) and 2.0 (``qrx``), with the four-tone figures of
+its integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -1283,6 +1296,196 @@ for ``qrx`` at 1.2 and 1.1 GHz. The port budgets, the resets, the modes and
 the scan ports are the same, so the SoC's sequencer, its AHB wiring and its
 test program change only in the result widths and in the chain table.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers of release 2.2 hold 60 clusters of spare cells, planned
+after global placement where the registers of each clock are: 29 clusters on
+``clk_smp``, 11 on ``clk_half``, 16 on ``clk_qtr`` and 4 on ``hclk``. Each
+cluster serves one clock and holds the 22 cells of a ``qrx`` cluster, which
+are four scan flip-flops on the cluster's own clock gate, SLVT logic gates
+(two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, two AO22 for
+multiplexers, two inverters and two buffers), two hold buffers and the
+cluster's tie cells. The 1,320 spare cells are 2.8% of the 47,473 placed
+cells, and the scan input of every one of the 240 spare flip-flops is driven
+from its chain in the final DEF. The Specification chapter, section Spare
+cells, gives the mix, the cluster names and how a change uses the spares.
+
+The figures of this section come from ``make spare-coverage BLOCK=qrx3`` on
+the release 2.2 base, against its 1.2 GHz sign-off in the main checkout's
+build. The base was laid out by the flow of commit 3d54e4d, with the final
+DEF whose sha256 ``tools/base_layout_qrx3.txt`` records (``d3835e30...``)
+with 8 threads. It is not the clean-clone record run of a release. Its
+sign-off with ``signoff/qrx3_1200.toml`` into ``build/signoff/qrx3_1200``
+ended in SIGNOFF PASS with 28 checks passed, and the placed cell count is
+that run's. The clusters and spare cells were counted in the same final DEF. The
+release 2.1 column gives the same script's figures on the release 2.1 layout
+against its recorded 1.2 GHz sign-off.
+
+A metal-only change of the form that the trials used, two logic spares in a
+register's D path and the register's output tapped into a spare flip-flop,
+can be promised, as on ``qrx``, to a register that lies within 18 um of a
+cluster of its own clock, whose D path has at least the floor of its
+driver's class (117 ps from an ordinary driver, 215 ps behind a full adder's
+sum output or from a class that no trial measured), and whose worst path
+through its output has at least 56.2 ps. Every floor is setup slack at SS in
+functional mode at 1.2 GHz, on the parasitics of the base's sign-off, and is
+the worst cost that the trials on both blocks measured for its class plus
+the 10 ps that a changed path must keep. A change through a register that
+the rule does not cover must take its spares from a nearer cluster or put
+its logic where the path has the slack, and its timing is then checked on
+its own (Specification chapter, section Spare cells, Rule for a change).
+
+The table gives the registers of each clock, those within 18 um of a cluster
+of their own clock and those that the rule covers. Clock gates, spares and
+macros are not counted as registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 20 22 22
+
+   * - clock
+     - clusters
+     - registers
+     - within reach
+     - covered by the rule
+     - covered, release 2.1 base
+   * - ``clk_smp``
+     - 29
+     - 3,979
+     - 3,970 (99.8%)
+     - 3,185 (80.0%)
+     - 2,442 (61.4%)
+   * - ``clk_half``
+     - 11
+     - 1,065
+     - 1,058 (99.3%)
+     - 1,050 (98.6%)
+     - 791 (74.3%)
+   * - ``clk_qtr``
+     - 16
+     - 2,379
+     - 2,378 (100.0%)
+     - 2,378 (100.0%)
+     - 2,283 (96.0%)
+   * - ``hclk``
+     - 4
+     - 521
+     - 521 (100.0%)
+     - 520 (99.8%)
+     - 469 (90.0%)
+   * - all
+     - 60
+     - 7,944
+     - 7,927 (99.8%)
+     - 7,133 (89.8%)
+     - 5,985 (75.3%)
+
+Of the 7,944 registers, 811 can't take a change of that form. Most of them
+are ``clk_smp`` registers of the tone slices whose D path has less setup
+slack at 833 ps than its floor. Of the 718 registers under their D floor,
+230 are behind a full adder's sum output and 10 behind a carry output. The
+five registers with an untimed D have their D input tied, so sign-off's
+endpoint table has no row for it. The table gives the registers that the
+rule does not cover by unit, summed over the tones, with the first cause of
+each register in the order of the columns. The units with 20 or fewer such
+registers are summed in one row: the statistics units (15), window control
+(10), sample input (6), the reset synchronizers (2) and the kernel solvers
+(1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 11 11 10 10 11 11
+
+   * - unit
+     - clock
+     - registers
+     - not covered
+     - beyond reach
+     - untimed D
+     - D under floor
+     - output under floor
+   * - live integrator, 3
+     - ``clk_smp``
+     - 1,353
+     - 280
+     - 9
+     - 0
+     - 247
+     - 24
+   * - mixer, 12
+     - ``clk_smp``
+     - 864
+     - 252
+     - 0
+     - 0
+     - 241
+     - 11
+   * - boxcar, 3
+     - ``clk_smp``
+     - 420
+     - 138
+     - 0
+     - 0
+     - 138
+     - 0
+   * - NCO, 3
+     - ``clk_smp``
+     - 591
+     - 107
+     - 0
+     - 0
+     - 77
+     - 30
+   * - other units
+     - several
+     - 4,716
+     - 34
+     - 8
+     - 5
+     - 15
+     - 6
+   * - all
+     -
+     - 7,944
+     - 811
+     - 17
+     - 5
+     - 718
+     - 71
+
+A fix in the register interface or the core link, the likeliest place for a
+functional change, can be taken from spares. The rule covers all 237
+registers of the AHB slave and all 547 of the core link and its
+synchronizers. In the oscillators, mixers, boxcars and integrators it covers
+2,451 of 3,228 registers (75.9%). ``make spare-coverage BLOCK=qrx3`` writes
+a row for every register to ``build/qrx3/checks/spares/registers.tsv``, with
+its nearest cluster of its clock, its slacks, its driver class, its floors
+and its causes, and a change is planned from those rows.
+
+Releases
+--------
+
+``qrx3`` was first released in release 2.1, beside the ``qrx`` layout of
+release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - release
+     - commit
+     - for the SoC
+   * - 2.1
+     - c737243
+     - first release of ``qrx3``, signed off at 1.2 and 1.1 GHz, with 40
+       spare clusters on the grid rules of release 2.0
+   * - 2.2
+     - not yet released
+     - spare clusters planned for each clock, on a new base. The hand-off
+       views and the other integration figures have not yet been
+       regenerated on it
+
 Not run
 -------
 
@@ -1291,7 +1494,8 @@ No SoC-level placement, routing or timing run has been made with the views of
 against the block's own layout and flat timing. The IR drop is static, with
 ideal supplies at the feed points, and no dynamic drop was analysed. The
 capture cycle of scan (``scan_mode`` 1, ``scan_en`` 0) is not a signed-off
-mode, as on ``qrx``.
+mode, as on ``qrx``. On the release 2.2 base, only the spare coverage of
+section Spare cells and metal-only changes was taken for this chapter.
 
 Estimates
 ---------

@@ -416,3 +416,59 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 7,037
+   * - `Spare coverage <spare_coverage.rst>`_, nine cluster plans on ``qrx`` and four on ``qrx3``, to the tree stage
+     - clock tree (two plans of each block routed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Spare coverage <spare_coverage.rst>`_, ``qrx`` base of 3d54e4d (DEF 4d98906d...) at 1.2 GHz, main checkout's build
+     - SIGNOFF PASS ``qrx_1200``, 28 passed
+     - +0.047
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 9,274.5
+   * - `Spare coverage <spare_coverage.rst>`_, the same ``qrx`` base at 1.1 GHz
+     - SIGNOFF PASS ``qrx``, 28 passed
+     - +0.121
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 9,274.5
+   * - `Spare coverage <spare_coverage.rst>`_, trial changes on the ``qrx`` base, full draw and floor draw
+     - slack and electrical of sign-off passed
+     - +0.039 / +0.034
+     - 0
+     - +0.005
+     - 
+     - 
+     - 
+   * - `Spare coverage <spare_coverage.rst>`_, ``qrx3`` base of 3d54e4d (DEF d3835e30...) at 1.2 GHz, main checkout's build
+     - SIGNOFF PASS ``qrx3_1200``, 28 passed
+     - +0.034
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 7,199.8
+   * - `Spare coverage <spare_coverage.rst>`_, the same ``qrx3`` base at 1.1 GHz
+     - SIGNOFF PASS ``qrx3``, 28 passed
+     - +0.108
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 7,199.8
+   * - `Spare coverage <spare_coverage.rst>`_, trial change on the ``qrx3`` base, full draw
+     - slack and electrical of sign-off passed
+     - +0.034
+     - 0
+     - +0.006
+     - 
+     - 
+     - 

@@ -496,6 +496,84 @@ the full reach: the floor draws lie 13.3 to 17.4 um from their clusters. The
 sum-output paths cost 154.0 and 172.0 ps, under the 204.8 ps of the earlier
 trial.
 
+On ``qrx3`` the full draw ran the same way (``BLOCK=qrx3``, with
+``build/trial_qrx3/qrx3_1200_trial.toml``). It passed sign-off's slack and
+electrical checks, with setup at +34.4 ps (a base path) and hold at +5.81 ps
+over the whole layout.
+
+.. list-table:: Full draw on ``qrx3``, setup at SS in functional mode (ps)
+   :header-rows: 1
+
+   * - path
+     - clock
+     - register
+     - distance (um)
+     - D base
+     - D trial
+     - worst through the output, trial
+   * - 1
+     - ``hclk``
+     - ``u_ahb_regs/state[0]``
+     - 14.9
+     - 631.6
+     - 553.1
+     - 675.9
+   * - 2
+     - ``clk_half``
+     - tone 0 ``u_stats/mem_write``
+     - 16.1
+     - 444.4
+     - 372.0
+     - 1,310.6
+   * - 3
+     - ``clk_qtr``
+     - tone 2 ``u_solver/sum_ground[35]``
+     - 17.5
+     - 1,269.0
+     - 1,200.2
+     - 477.3
+   * - 4
+     - ``clk_smp``
+     - tone 2 ``u_integrator/kernel_word[6]``
+     - 17.4
+     - 455.2
+     - 376.4
+     - 53.2
+   * - 5
+     - ``clk_smp``
+     - tone 1 ``u_integrator/bin_q[10]``
+     - 17.3
+     - 584.5
+     - 489.7
+     - 62.2
+   * - 6
+     - ``clk_smp``
+     - ``u_core_link/readback[6]``
+     - 16.4
+     - 150.8
+     - 69.8
+     - 615.3
+   * - 7
+     - ``clk_smp``
+     - tone 1 ``u_integrator/bin_q[7]``
+     - 16.3
+     - 640.7
+     - 566.5
+     - 57.8
+   * - 8
+     - ``clk_smp``
+     - tone 1 ``u_integrator/window_sum[20]``, sum output
+     - 16.0
+     - 231.9
+     - 47.5
+     - 197.6
+
+The round trips cost 68.9 to 94.7 ps from ordinary drivers and 184.5 ps
+behind the sum output of path 8. Tapping the outputs of paths 4, 5 and 7
+took their worst output paths from 79.2, 84.8 and 79.0 ps (base, table) to
+53.2, 62.2 and 57.8 ps, tap costs of 21 to 26 ps. The floor draw did not run
+on ``qrx3`` for want of time.
+
 Not run
 -------
 
@@ -506,4 +584,7 @@ Not run
   SIGNOFF_FLAGS=--record`` in the main checkout's build.
 * The hold cell targets are missed on both blocks (1,206 against 1,000 and
   866 against 600), after the attempts above.
-* The trials ran sign-off's slack and electrical checks at 1.2 GHz only.
+* The trials ran sign-off's slack and electrical checks at 1.2 GHz only, and
+  the floor draw ran on ``qrx`` only.
+* ``make checks`` did not run in full: the clock check ran at 1.2 GHz on both
+  blocks and the crossing report of ``qrx`` at 1.2 GHz.

@@ -108,8 +108,14 @@ export QRX_SPARE_MIX          = flop SDFHx1_ASAP7_75t_L 4 high \
 # clock tree
 export PRE_CTS_TCL            = $(QRX_HOOKS)/clock_tree.tcl
 export QRX_CLOCK_DELAY_CELL   = BUFx4f_ASAP7_75t_L
+# clk_smp aims this far after the divided clocks' mean at the tree stage (qrx3 sets its own)
 export QRX_CLOCK_SMP_LAG      = 25
-export QRX_DIVIDED_WINDOW     = 12
+# The divided-tree balance is off in both blocks (an empty value). On the release 2.2
+# candidates it put two delay cells behind the clk_half mux of qrx and three behind the divided
+# muxes of qrx3, so the clk_smp aim rose with them and clk_smp took one more delay cell; its
+# insertion reached 403.3 and 366.3 ps at SS against 350. Without it and with the scan order
+# below, qrx took 849 hold cells against 861 with it (run record Spare coverage).
+export QRX_DIVIDED_WINDOW     =
 # levels by which the registers of each divided clock that capture from clk_smp move up their tree
 # Two levels on clk_half took 668 hold cells at the tree, against 563 with one. A tree net takes
 # 6 registers at most (QRX_CROSSING_LIFT_LOADS): with no bound, up to 54 came onto one net, and
@@ -168,5 +174,5 @@ $(QRX_RESULTS)/3_3_place_gp.odb: $(QRX_HOOKS)/scan_stitch.tcl $(QRX_HOOKS)/scan_
   $(QRX_ROOT)/scripts/spare_plan.py
 $(QRX_RESULTS)/3_5_place_dp.odb: $(QRX_HOOKS)/placed.tcl
 $(QRX_RESULTS)/4_1_cts.odb: $(QRX_HOOKS)/clock_tree.tcl $(QRX_HOOKS)/clock_repair.tcl $(QRX_HOOKS)/clock_query.tcl \
-  $(QRX_HOOKS)/modes.tcl
+  $(QRX_HOOKS)/modes.tcl $(QRX_HOOKS)/scan_order.tcl $(QRX_HOOKS)/scan_domains.tcl
 $(QRX_RESULTS)/5_1_grt.odb: $(QRX_HOOKS)/route_layers.tcl $(QRX_HOOKS)/modes.tcl

@@ -329,13 +329,37 @@ foreach entry $::memory_clock_gates {
     lappend reachable [list $net [net_arrival $net] [expr { $distance / double($dbu) }] $x $y]
   }
   set nearest [lindex [lsort -real -index 2 $reachable] 0 2]
+  set gate_delay 30.0
   set candidates {}
   foreach candidate $reachable {
     if { [lindex $candidate 2] <= $nearest + $::env(QRX_MEMORY_CLOCK_REACH) } {
       lappend candidates $candidate
     }
   }
-  set gate_delay 30.0
+  # Where every net within that reach is predicted late, the search widens to
+  # QRX_MEMORY_CLOCK_FAR_REACH. Near the tone 2 and 3 kernel memories the clk_smp tree has only
+  # leaves within reach, and their read clocks came 37 and 68 ps after their targets, the
+  # latest clk_smp sinks of the layout.
+  set reach_used $::env(QRX_MEMORY_CLOCK_REACH)
+  if { [info exists ::env(QRX_MEMORY_CLOCK_FAR_REACH)] && $::env(QRX_MEMORY_CLOCK_FAR_REACH) ne "" } {
+    set in_time 0
+    foreach candidate $candidates {
+      lassign $candidate net net_time distance
+      if { $net_time + $gate_delay + $wire_delay * $distance <= $target } {
+        set in_time 1
+        break
+      }
+    }
+    if { !$in_time } {
+      set reach_used $::env(QRX_MEMORY_CLOCK_FAR_REACH)
+      set candidates {}
+      foreach candidate $reachable {
+        if { [lindex $candidate 2] <= $nearest + $reach_used } {
+          lappend candidates $candidate
+        }
+      }
+    }
+  }
   set tried {}
   set best ""
   for { set attempt 0 } { $attempt < 6 } { incr attempt } {
@@ -402,8 +426,8 @@ foreach entry $::memory_clock_gates {
   }
   incr memory_index
   $gate setDoNotTouch 1
-  puts [format "clock tree: %s/%s gated from %s, %.1f um away, at %.1f ps for a target of %.1f ps" \
-    [$memory getName] $clock_pin [$net getName] $distance $arrival $target]
+  puts [format "clock tree: %s/%s gated from %s, %.1f um away (reach %s um), at %.1f ps for a target of %.1f ps" \
+    [$memory getName] $clock_pin [$net getName] $distance $reach_used $arrival $target]
 }
 detailed_placement
 
@@ -510,6 +534,16 @@ proc comes_from_port { net port } {
   return 0
 }
 
+# QRX_SCAN_CLOCK_LAG names trees that aim that many ps after clk_smp instead. In shift mode
+# the hclk copy registers feed about 300 clk_smp registers of the core link, and the paths back
+# are about 30.
+proc scan_clock_lag { clock } {
+  if { [info exists ::env(QRX_SCAN_CLOCK_LAG)] && [dict exists $::env(QRX_SCAN_CLOCK_LAG) $clock] } {
+    return [dict get $::env(QRX_SCAN_CLOCK_LAG) $clock]
+  }
+  return 0
+}
+
 set_mode shift
 foreach {clock mux} $scan_muxes {
   set scan_pin "NULL"
@@ -524,7 +558,7 @@ foreach {clock mux} $scan_muxes {
   for { set step 0 } { $step < 12 } { incr step } {
     set gap [expr { [mean_arrival [dict get $domain_pins clk_smp]] - [mean_arrival [dict get $domain_pins $clock]] }]
     puts [format "scan clock: %s %.1f ps ahead of clk_smp in shift mode" $clock $gap]
-    if { $gap <= 3 } {
+    if { $gap <= 3 - [scan_clock_lag $clock] } {
       break
     }
     set cell [odb::dbInst_create $block [$db findMaster $::env(QRX_CLOCK_DELAY_CELL)] scan_clk_delay_${clock}_$step]
@@ -548,6 +582,8 @@ estimate_parasitics -placement
 
 report_clock_latency
 report_clock_skew
+
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # Rebuilding logic cones is left out: on the layout with the 25 ps tree it added 2,991 cells
 # and 0.5% of area while the worst slack was already 14 ps above the setup margin, and it

@@ -27,7 +27,7 @@ export QRX_SPARE_PLAN_MINIMUM = 2
 
 # clock tree
 # Near the tone 2 and 3 kernel memories the clk_smp tree has only leaf nets within the memory
-# clock reach, and their read clocks came 37 and 68 ps after their targets at the tree stage and
+# clock reach, and their read clocks came 68 and 37 ps after their targets at the tree stage and
 # up to 403.3 ps from the clk_smp port at SS, the latest clk_smp sinks of the candidate layout.
 # A memory whose nets within reach are all predicted late may take one up to 60 um further.
 export QRX_MEMORY_CLOCK_FAR_REACH = 60

@@ -338,7 +338,7 @@ foreach entry $::memory_clock_gates {
   }
   # Where every net within that reach is predicted late, the search widens to
   # QRX_MEMORY_CLOCK_FAR_REACH. Near the tone 2 and 3 kernel memories the clk_smp tree has only
-  # leaves within reach, and their read clocks came 37 and 68 ps after their targets, the
+  # leaves within reach, and their read clocks came 68 and 37 ps after their targets, the
   # latest clk_smp sinks of the layout.
   set reach_used $::env(QRX_MEMORY_CLOCK_REACH)
   if { [info exists ::env(QRX_MEMORY_CLOCK_FAR_REACH)] && $::env(QRX_MEMORY_CLOCK_FAR_REACH) ne "" } {

@@ -495,7 +495,20 @@ insertion delays at the slow corner are these.
 
 This leaves about 45 ps between the mean arrivals of ``clk_smp`` and a
 divided clock, and about 35 ps of the 80 ps crossing skew for the spread of
-the tree leaves. A project script checks the skew at each
+the tree leaves.
+
+As built, the ``clk_smp`` delay is a chain of delay cells after the branch to
+the dividers. The tree stage adds cells until the mean ``clk_smp`` arrival at
+the placement estimate lies within 12 ps of the divided clocks' mean plus a
+lag (flow setting ``QRX_CLOCK_SMP_LAG``): 25 ps on ``qrx`` and 15 ps on
+``qrx3``, so that ``clk_smp`` leaves the placement estimate after the divided
+clocks, which come out later after routing. The divided trees are not
+balanced against each other (``QRX_DIVIDED_WINDOW`` empty). The release 2.2
+candidates balanced them with delay cells behind the earlier divided mux,
+which raised the divided mean and with it the ``clk_smp`` aim, and the latest
+``clk_smp`` sink came at 403.3 ps (``qrx``, a kernel memory's read clock) and
+366.3 ps (``qrx3``) at SS against the 350 ps limit (run record Spare
+coverage, section Hold cells and insertion). A project script checks the skew at each
 crossing register pair after clock tree synthesis. These figures are
 planned, and the clock tree reports replace them.
 
@@ -1076,12 +1089,28 @@ memory, which also adds to the read paths' setup margin. The ``clk_qtr``
 tree passes no nearer than about 30 um to the kernel memories, so their
 write clocks set the skew of that domain.
 
+On ``qrx`` a memory whose nets within that reach are all predicted later than
+its target may take a net up to 60 um further (flow setting
+``QRX_MEMORY_CLOCK_FAR_REACH``). Near the tone 2 and tone 3 kernel memories
+the ``clk_smp`` tree has only leaf nets within 30 um, and on the release 2.2
+candidate their read clocks came 68 and 37 ps after their targets at the tree
+stage and at 403.3 ps from the ``clk_smp`` port at SS, the latest ``clk_smp``
+sinks of the layout.
+
 The block has full scan with 16 chains, each inside one clock domain. The
 chains are divided among the four functional domains in proportion to
 their flip-flop counts after synthesis, with at least one chain per domain.
 With about 7,600 flip-flops a chain holds about 475, which takes 4.75 us to
 load at 100 MHz. The flip-flops are swapped for scan flip-flops after the
-floorplan and stitched by location after global placement. The first two
+floorplan and stitched by location after global placement. Once the clock
+tree is built, each chain keeps its flip-flops and its ends but takes them
+in a new order, in which the flip-flops of one clock leaf net follow each
+other, and the leaves follow their flip-flops' mean place in the chain. A
+flip-flop's output drives the next one's scan input with no delay, and the
+timer derates the clock path that two leaves don't share: on the release
+2.2 candidate 6,597 links between leaves took 468 hold cells at the tree
+stage and 4,104 links within a leaf took 11. Reordered, 9,442 of the 10,701
+links of ``qrx`` lie within a leaf, and the chains' wire stays about 40 mm. The first two
 stages of each reset synchronizer are kit flip-flops with an asynchronous
 set or reset, and they stay out of the chains, as does the first stage of
 each two-flop synchronizer. ``scan_in``

@@ -222,6 +222,105 @@ clusters before the final one kept the released placement style, but the
 final placement moved registers away from clusters chosen for them, and the
 domain rule then failed on one cluster of each block.
 
+Hold cells and insertion
+------------------------
+
+The candidate bases of the plans above missed two targets on both blocks:
+hold cells (1,206 against 1,000 on ``qrx``, 866 against 600 on ``qrx3``) and
+the ``clk_smp`` insertion at SS (403.3 and 366.3 ps against 350). Each row
+below ran the whole flow, tree, route and hold ECO, on eight threads in a
+scratch build from the candidate's floorplan, with the plan at 16 um
+(``qrx``) and 15 um (``qrx3``). The first two rows used the hooks of
+17e1cbe, the others those of 2edfb39 with the settings named. The control
+row repeated the candidate's hold cells exactly. The latest ``clk_smp``
+sinks are read at SS on the router's extraction of each layout, which read
+5.4 ps (register) and 6.4 ps (memory) below sign-off's extraction on the
+candidate.
+
+.. list-table:: Attempts, ``qrx``
+   :header-rows: 1
+
+   * - run
+     - hold cells: tree / route / ECO (total)
+     - latest ``clk_smp`` register; memory clock, if later (ps)
+   * - control, the candidate's settings
+     - 1,001 / 185 / 20 (1,206)
+     - 363.2; 396.9
+   * - ``clk_smp`` lag 0 ps
+     - 1,157 / 404 / 12 (1,573)
+     - 347.3; 380.4
+   * - scan chains reordered by clock leaf
+     - 724 / 120 / 17 (861)
+     - 363.4; 396.8
+   * - as above, far memory clock reach
+     - 732 / 135 / 0 (867)
+     - 363.6
+   * - as above, divided balance off (the new base)
+     - 665 / 184 / 0 (849)
+     - 348.1
+   * - as above, ``clk_smp`` lag 10 ps
+     - 900 / 259 / 0 (1,159)
+     - 329.3
+
+.. list-table:: Attempts, ``qrx3``
+   :header-rows: 1
+
+   * - run
+     - hold cells: tree / route / ECO (total)
+     - latest ``clk_smp`` register (ps)
+   * - candidate base
+     - 487 / 308 / 71 (866)
+     - 366.3 at sign-off
+   * - scan chains reordered by clock leaf
+     - 455 / 272 / 2 (729)
+     - 363.4
+   * - as above, ``hclk`` 15 ps after ``clk_smp`` in shift mode
+     - 624 / 92 / 1 (717)
+     - 364.7
+   * - as above without the ``hclk`` lag, ``clk_smp`` lag 10 ps
+     - 674 / 136 / 37 (847)
+     - 345.3
+   * - scan order, divided balance off
+     - 396 / 370 / 21 (787)
+     - 345.3
+   * - as above, ``clk_smp`` lag 15 ps (the new base)
+     - 603 / 0 / 70 (673)
+     - 328.4
+
+The hold cells of the control run's tree stage were traced to the pins they
+end at: 463 at data inputs, 445 at scan inputs and the rest at memory and
+buffer pins. Along the chains, 4,104 of 10,701 links joined two flip-flops of
+one clock leaf and took 11 hold cells; the other 6,597 took 468, because the
+timer derates the clock path that the two leaves don't share and a scan
+input has no logic in front of it. The clock hook now reorders each chain
+after the tree so that the flip-flops of a leaf follow each other, which
+made 9,442 links leaf-internal, cut the scan-input hold cells at the tree
+from 445 to 144 and left the chain wire at about 40 mm (specification,
+section Clock gating and scan).
+
+The ``clk_smp`` insertion follows the delay cells that the tree stage puts
+behind its branch to the dividers, about 17.5 ps each at SS, until
+``clk_smp`` reaches the divided clocks' mean plus the lag. The balance of
+the divided trees put delay cells behind the earlier divided mux and raised
+that mean, and on ``qrx`` the tone 2 kernel memory's read clock hung on a
+leaf net and came 68 ps after its target at the tree. Without the balance,
+and with the far reach, ``qrx`` kept four ``clk_smp`` delay cells instead of
+five, and no memory clock came later than the latest register. A lag of
+10 ps took one more cell off ``qrx`` and met the insertion by about 15 ps,
+but took 310 hold cells more, over the 1,000 of the target, so the ``qrx``
+base keeps the lag of 25 ps and its insertion stands a few ps over the limit (see New
+bases). On ``qrx3`` a lag of 15 ps leaves two cells, and that run had the
+fewest hold cells of all.
+
+In shift mode the ``hclk`` copy registers of the core link feed about 300
+``clk_smp`` registers, which took 151 hold cells at the tree on ``qrx3``.
+Aiming ``hclk`` 15 ps after ``clk_smp`` in shift mode (flow setting
+``QRX_SCAN_CLOCK_LAG``, unset in the bases) cut them to 61, but the tree
+stage took 169 more cells at the statistics memories' inputs, and the
+setting was left out. The counts moved by up to 250 cells between runs that
+differ in one setting, so each base is the run with the fewest hold cells
+that met the other targets, not the end of a search.
+
 New bases
 ---------
 

@@ -108,8 +108,9 @@ export QRX_SPARE_MIX          = flop SDFHx1_ASAP7_75t_L 4 high \
 # clock tree
 export PRE_CTS_TCL            = $(QRX_HOOKS)/clock_tree.tcl
 export QRX_CLOCK_DELAY_CELL   = BUFx4f_ASAP7_75t_L
-# clk_smp aims this far after the divided clocks' mean at the tree stage (qrx3 sets its own)
-export QRX_CLOCK_SMP_LAG      = 25
+# clk_smp aims this far after the divided clocks' mean at the tree stage. qrx3 sets its own in
+# its block file, which is read above, so this is only a default.
+export QRX_CLOCK_SMP_LAG     ?= 25
 # The divided-tree balance is off in both blocks (an empty value). On the release 2.2
 # candidates it put two delay cells behind the clk_half mux of qrx and three behind the divided
 # muxes of qrx3, so the clk_smp aim rose with them and clk_smp took one more delay cell; its

@@ -157,9 +157,10 @@ export HOLD_SLACK_MARGIN      = -0.01
 export PRE_GLOBAL_ROUTE_TCL   = $(QRX_HOOKS)/route_layers.tcl
 
 # hold ECO on the routed database, in both modes on its extracted parasitics
-# Its margin is 5 ps. With 2 ps one shift-mode chain hop came out at 3.4 ps at sign-off, and
-# with 4 ps the first 1.2 GHz layout kept 4.08 ps, against the 4 ps asked for at FF.
-export QRX_ECO_HOLD_UNCERTAINTY = 5
+# Its margin is 6 ps. With 2 ps one shift-mode chain hop came out at 3.4 ps at sign-off, with
+# 4 ps the first 1.2 GHz layout kept 4.08 ps, and with 5 ps the qrx layout of 37514fe added no
+# cell at the ECO and kept 3.77 ps at sign-off, against the 4 ps asked for at FF.
+export QRX_ECO_HOLD_UNCERTAINTY = 6
 export QRX_ECO_HOLD_MARGIN    = -0.01
 export QRX_VT_RECOVER_SLACK   = 80
 

@@ -1825,21 +1825,25 @@ module qrx_tb;
     // reads and writes alike, and leave the present tones as they were. Each write carries the
     // complement of tone 0's word at the same offset, so a decoder that folds the tone index
     // back onto tone 0 shows in the read-back even where it answers ERROR.
-    for (int t = TONES; t < TONES_MAX; t++)
-      for (int offset = 0; offset < 32; offset += 4) begin
-        logic [11:0] absent;
-        absent = ADDR_TONE_BASE + TONE_STRIDE * 12'(t) + 12'(offset);
-        transfer = new(1'b1, absent, 1'b1, ~model.read_local(ADDR_TONE_BASE + 12'(offset)));
-        ahb_run(transfer);
-        if (!transfer.error || transfer.waits != 0)
-          fail($sformatf("write of %03h in absent tone %0d ended %s after %0d wait states, expected ERROR at once",
-                         absent, t, response_name(transfer.error), transfer.waits));
-        transfer = new(1'b1, absent, 1'b0, '0);
-        ahb_run(transfer);
-        if (!transfer.error || transfer.waits != 0)
-          fail($sformatf("read of %03h in absent tone %0d ended %s after %0d wait states, expected ERROR at once",
-                         absent, t, response_name(transfer.error), transfer.waits));
-      end
+    // The guard keeps the loop out of the four-tone build: there it runs no pass, and with its
+    // model call the bench's build read freed memory after loop unrolling and stopped in about
+    // one build in four (std::bad_alloc or a segmentation fault, by address layout).
+    if (TONES < TONES_MAX)
+      for (int t = TONES; t < TONES_MAX; t++)
+        for (int offset = 0; offset < 32; offset += 4) begin
+          logic [11:0] absent;
+          absent = ADDR_TONE_BASE + TONE_STRIDE * 12'(t) + 12'(offset);
+          transfer = new(1'b1, absent, 1'b1, ~model.read_local(ADDR_TONE_BASE + 12'(offset)));
+          ahb_run(transfer);
+          if (!transfer.error || transfer.waits != 0)
+            fail($sformatf("write of %03h in absent tone %0d ended %s after %0d wait states, expected ERROR at once",
+                           absent, t, response_name(transfer.error), transfer.waits));
+          transfer = new(1'b1, absent, 1'b0, '0);
+          ahb_run(transfer);
+          if (!transfer.error || transfer.waits != 0)
+            fail($sformatf("read of %03h in absent tone %0d ended %s after %0d wait states, expected ERROR at once",
+                           absent, t, response_name(transfer.error), transfer.waits));
+        end
     if (TONES < TONES_MAX)
       for (int a = 0; a < 12'h1A0; a += 4)
         if (register_kind(12'(a), TONES) != REG_UNMAPPED)

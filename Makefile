@@ -34,20 +34,8 @@ bench-1200:
 	signoff run $(SIGNOFF_CONFIG_1200) --only lock,design,bench --out build/signoff/bench_1200$(BLOCK_TAG)
 
 # the bench with its coverage and mutants
-# Verilator 5.046 sometimes stops with std::bad_alloc while it builds the bench or a coverage
-# model, in the first seconds of this run, when several builds start together: in 8 of 12 such
-# runs on one checkout beside two layout runs, in none of 7 on an idle machine here, and in the
-# CI run of 17e1cbe. The run is then made once more, and only the second run's verdict counts.
-FUNCTION_OUT = build/signoff/function$(BLOCK_TAG)
 function:
-	@mkdir -p build/signoff
-	@signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(FUNCTION_OUT) \
-	  > $(FUNCTION_OUT).log 2>&1; status=$$?; cat $(FUNCTION_OUT).log; \
-	if [ $$status -ne 0 ] && grep -q 'Verilator aborted' $(FUNCTION_OUT).log; then \
-	  echo "function: a Verilator build stopped; the whole run is made again"; \
-	  signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(FUNCTION_OUT); \
-	  status=$$?; \
-	fi; exit $$status
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function$(BLOCK_TAG)
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants$(BLOCK_TAG)

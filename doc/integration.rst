@@ -31,14 +31,16 @@ release 1.3 column of section Release 2.0 is taken from the integration notes
 of release 1.3. The top-level routing trial named with the hand-off LEF was
 made with the release 1.1 view. None of these was printed again.
 
-Release 2.2, which is not yet released, is a new base of ``qrx`` whose spare
-clusters are planned for each clock. Its final DEF has the die, every pin
-shape and the twelve memory placements of release 2.0, as a comparison of
-the two final DEFs showed. Its spares and the registers that a metal-only
-change can use are given in section Spare cells and metal-only changes.
-Every other figure in this chapter is of the release 2.0 layout. The
-hand-off views and the other integration figures have not yet been
-regenerated on the 2.2 base.
+Release 2.2, which is signed off but not yet released, is a new base of
+``qrx`` whose spare clusters are planned for each clock. In its clean-clone
+record run (README, section Status), ``make check-footprint`` found its
+hand-off LEF equal to the footprint of release 1.2 in outline, pins and
+open M7 columns; the memory places were not compared with the earlier base.
+Its spares and the registers that a metal-only change can
+use are given in section Spare cells and metal-only changes. ``make
+handoff`` wrote and checked its hand-off views in that clone. Every other
+figure in this chapter is of the release 2.0 layout and was not printed again
+on the 2.2 base.
 
 Pins
 ----
@@ -1559,21 +1561,21 @@ cluster serves one clock and holds 22 cells, which are four scan flip-flops
 on the cluster's own clock gate, SLVT logic gates (two NAND2, two NOR2, an
 AOI22, an OAI22, an XOR2, two AO22 for multiplexers, two inverters and two
 buffers), two hold buffers and the cluster's tie cells. The 1,386 spare
-cells are 2.3% of the 60,233 placed cells, and the scan input of every one
+cells are 2.3% of the 59,733 placed cells, and the scan input of every one
 of the 252 spare flip-flops is driven from its chain in the final DEF. The
 Specification chapter, section Spare cells, gives the mix, the cluster names
 and how a change uses the spares.
 
 The figures of this section come from ``make spare-coverage`` on the release
-2.2 base, against its 1.2 GHz sign-off in the main checkout's build. The
-base was laid out by the flow of commit 3d54e4d, with the final DEF whose
-sha256 ``tools/base_layout.txt`` records (``4d98906d...``) with 8 threads.
-It is not the clean-clone record run of a release. Its sign-off with
-``signoff/qrx_1200.toml`` into ``build/signoff/qrx_1200`` ended in SIGNOFF
-PASS with 28 checks passed, and the placed cell count is that run's. The
-clusters and spare cells were counted in the same final DEF. The release 2.0
-column gives the same script's figures on the release 2.0 layout against its
-recorded 1.2 GHz sign-off.
+2.2 base, against its 1.2 GHz sign-off, in the clean-clone record run of
+release 2.2 (README, section Status): the flow of 6967c78 on 8 threads, with
+the final DEF whose sha256 ``tools/base_layout.txt`` records
+(``cabdc4f9...``). Its sign-off with ``signoff/qrx_1200.toml`` into
+``build/signoff/qrx_1200`` ended in SIGNOFF PASS with 28 checks passed, and
+the placed cell count is that run's. The clusters and spare cells were
+counted in the same final DEF. The release 2.0 column gives the same
+script's figures on the release 2.0 layout against its recorded 1.2 GHz
+sign-off.
 
 A metal-only change of the form that the trials used, two logic spares in a
 register's D path and the register's output tapped into a spare flip-flop,
@@ -1607,19 +1609,19 @@ macros are not counted as registers.
      - 29
      - 5,223
      - 5,202 (99.6%)
-     - 4,261 (81.6%)
+     - 4,012 (76.8%)
      - 3,491 (66.8%)
    * - ``clk_half``
      - 13
      - 1,420
      - 1,412 (99.4%)
-     - 1,407 (99.1%)
+     - 1,408 (99.2%)
      - 1,137 (80.1%)
    * - ``clk_qtr``
      - 18
      - 3,172
      - 3,154 (99.4%)
-     - 3,149 (99.3%)
+     - 3,154 (99.4%)
      - 3,076 (97.0%)
    * - ``hclk``
      - 3
@@ -1631,20 +1633,20 @@ macros are not counted as registers.
      - 63
      - 10,476
      - 10,428 (99.5%)
-     - 9,476 (90.5%)
+     - 9,233 (88.1%)
      - 8,317 (79.4%)
 
-Of the 10,476 registers, 1,000 can't take a change of that form. Most of
+Of the 10,476 registers, 1,243 can't take a change of that form. Most of
 them are ``clk_smp`` registers of the tone slices whose D path has less
-setup slack at 833 ps than its floor. Of the 937 registers under their D
-floor, 404 are behind a full adder's sum output and 24 behind a carry
+setup slack at 833 ps than its floor. Of the 1,006 registers under their D
+floor, 406 are behind a full adder's sum output and 24 behind a carry
 output. The six registers with an untimed D have their D input tied, so
 sign-off's endpoint table has no row for it. The table gives the registers
 that the rule does not cover by unit, summed over the tones, with the first
-cause of each register in the order of the columns. The units with 20 or
-fewer such registers are summed in one row: window control (16), the
-statistics units (13), the core link (3), the reset synchronizers (2) and
-the AHB slave and registers (1).
+cause of each register in the order of the columns. The other units are
+summed in one row: window control (19), the sample
+input (15), the statistics units (12), the core link (3), the reset
+synchronizers (2) and the AHB slave and registers (1).
 
 .. list-table::
    :header-rows: 1
@@ -1661,65 +1663,65 @@ the AHB slave and registers (1).
    * - live integrator, 4
      - ``clk_smp``
      - 1,804
-     - 440
+     - 527
      - 16
      - 0
-     - 421
-     - 3
+     - 418
+     - 93
    * - mixer, 16
      - ``clk_smp``
      - 1,152
-     - 283
+     - 336
      - 0
      - 0
-     - 278
-     - 5
+     - 326
+     - 10
    * - boxcar, 4
      - ``clk_smp``
      - 560
-     - 120
+     - 139
      - 0
      - 0
-     - 120
+     - 139
      - 0
    * - NCO, 4
      - ``clk_smp``
      - 788
-     - 99
+     - 171
      - 0
      - 0
-     - 98
-     - 1
+     - 106
+     - 65
    * - kernel solver with its dividers, 4
      - ``clk_qtr``
      - 3,172
-     - 23
+     - 18
      - 18
      - 0
-     - 5
+     - 0
      - 0
    * - other units
      - several
      - 3,000
-     - 35
+     - 52
      - 14
      - 6
+     - 17
      - 15
-     - 0
    * - all
-     -
+     - 
      - 10,476
-     - 1,000
+     - 1,243
      - 48
      - 6
-     - 937
-     - 9
+     - 1,006
+     - 183
 
 A fix in the register interface or the core link, the likeliest place for a
 functional change, can be taken from spares. The rule covers 306 of the 307
 registers of the AHB slave and 684 of the 687 of the core link and its
 synchronizers. In the oscillators, mixers, boxcars and integrators it covers
-3,362 of 4,304 registers (78.1%). ``make spare-coverage`` writes a row for
+3,131 of 4,304 registers (72.7%). ``make spare-coverage`` writes a row for
 every register to ``build/checks/spares/registers.tsv``, with its nearest
 cluster of its clock, its slacks, its driver class, its floors and its
 causes, and a change is planned from those rows.
@@ -1766,9 +1768,9 @@ integration notes of releases 1.2 and 1.3 stand in their commit.
        ``qrx3``
    * - 2.2
      - not yet released
-     - spare clusters planned for each clock, on a new base. The hand-off
-       views and the other integration figures have not yet been
-       regenerated on it
+     - spare clusters planned for each clock, on a new base with the
+       footprint of the earlier releases, signed off at 1.2 and 1.1 GHz; the
+       other integration figures have not been printed again on it
 
 Estimates
 ---------

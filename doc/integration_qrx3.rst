@@ -37,14 +37,16 @@ read alone, into scratch folders. The four-tone figures that this chapter
 sets beside them are those of the integration notes and were not printed
 again.
 
-Release 2.2, which is not yet released, is a new base of ``qrx3`` whose
-spare clusters are planned for each clock. Its final DEF has the die, every
-pin shape and the nine memory placements of release 2.1, as a comparison of
-the two final DEFs showed. Its spares and the registers that a metal-only
-change can use are given in section Spare cells and metal-only changes.
-Every other figure in this chapter is of the release 2.1 layout. The
-hand-off views and the other integration figures have not yet been
-regenerated on the 2.2 base.
+Release 2.2, which is signed off but not yet released, is a new base of
+``qrx3`` whose spare clusters are planned for each clock. In its clean-clone
+record run (README, section Status), ``make check-footprint`` found its
+hand-off LEF equal to the footprint of release 2.1 in outline, pins and
+open M7 columns; the memory places were not compared with the earlier base.
+Its spares and the registers that a metal-only change can
+use are given in section Spare cells and metal-only changes. ``make
+handoff`` wrote and checked its hand-off views in that clone. Every other
+figure in this chapter is of the release 2.1 layout and was not printed again
+on the 2.2 base.
 
 Pins
 ----
@@ -1306,21 +1308,21 @@ cluster serves one clock and holds the 22 cells of a ``qrx`` cluster, which
 are four scan flip-flops on the cluster's own clock gate, SLVT logic gates
 (two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, two AO22 for
 multiplexers, two inverters and two buffers), two hold buffers and the
-cluster's tie cells. The 1,320 spare cells are 2.8% of the 47,473 placed
+cluster's tie cells. The 1,320 spare cells are 2.8% of the 47,401 placed
 cells, and the scan input of every one of the 240 spare flip-flops is driven
 from its chain in the final DEF. The Specification chapter, section Spare
 cells, gives the mix, the cluster names and how a change uses the spares.
 
 The figures of this section come from ``make spare-coverage BLOCK=qrx3`` on
-the release 2.2 base, against its 1.2 GHz sign-off in the main checkout's
-build. The base was laid out by the flow of commit 3d54e4d, with the final
-DEF whose sha256 ``tools/base_layout_qrx3.txt`` records (``d3835e30...``)
-with 8 threads. It is not the clean-clone record run of a release. Its
-sign-off with ``signoff/qrx3_1200.toml`` into ``build/signoff/qrx3_1200``
-ended in SIGNOFF PASS with 28 checks passed, and the placed cell count is
-that run's. The clusters and spare cells were counted in the same final DEF. The
-release 2.1 column gives the same script's figures on the release 2.1 layout
-against its recorded 1.2 GHz sign-off.
+the release 2.2 base, against its 1.2 GHz sign-off, in the clean-clone
+record run of release 2.2 (README, section Status): the flow of 6967c78 on 8
+threads, with the final DEF whose sha256 ``tools/base_layout_qrx3.txt``
+records (``0deb70a8...``). Its sign-off with ``signoff/qrx3_1200.toml`` into
+``build/signoff/qrx3_1200`` ended in SIGNOFF PASS with 28 checks passed, and
+the placed cell count is that run's. The clusters and spare cells were
+counted in the same final DEF. The release 2.1 column gives the same
+script's figures on the release 2.1 layout against its recorded 1.2 GHz
+sign-off.
 
 A metal-only change of the form that the trials used, two logic spares in a
 register's D path and the register's output tapped into a spare flip-flop,
@@ -1354,13 +1356,13 @@ macros are not counted as registers.
      - 29
      - 3,979
      - 3,970 (99.8%)
-     - 3,185 (80.0%)
+     - 3,083 (77.5%)
      - 2,442 (61.4%)
    * - ``clk_half``
      - 11
      - 1,065
      - 1,058 (99.3%)
-     - 1,050 (98.6%)
+     - 1,049 (98.5%)
      - 791 (74.3%)
    * - ``clk_qtr``
      - 16
@@ -1378,20 +1380,19 @@ macros are not counted as registers.
      - 60
      - 7,944
      - 7,927 (99.8%)
-     - 7,133 (89.8%)
+     - 7,030 (88.5%)
      - 5,985 (75.3%)
 
-Of the 7,944 registers, 811 can't take a change of that form. Most of them
+Of the 7,944 registers, 914 can't take a change of that form. Most of them
 are ``clk_smp`` registers of the tone slices whose D path has less setup
-slack at 833 ps than its floor. Of the 718 registers under their D floor,
-230 are behind a full adder's sum output and 10 behind a carry output. The
+slack at 833 ps than its floor. Of the 804 registers under their D floor,
+244 are behind a full adder's sum output and 10 behind a carry output. The
 five registers with an untimed D have their D input tied, so sign-off's
 endpoint table has no row for it. The table gives the registers that the
 rule does not cover by unit, summed over the tones, with the first cause of
-each register in the order of the columns. The units with 20 or fewer such
-registers are summed in one row: the statistics units (15), window control
-(10), sample input (6), the reset synchronizers (2) and the kernel solvers
-(1).
+each register in the order of the columns. The other units are summed in one
+row: the statistics units (16), window control
+(12), the sample input (4) and the reset synchronizers (2).
 
 .. list-table::
    :header-rows: 1
@@ -1408,57 +1409,65 @@ registers are summed in one row: the statistics units (15), window control
    * - live integrator, 3
      - ``clk_smp``
      - 1,353
-     - 280
+     - 311
      - 9
      - 0
-     - 247
-     - 24
+     - 277
+     - 25
    * - mixer, 12
      - ``clk_smp``
      - 864
-     - 252
+     - 264
      - 0
      - 0
-     - 241
-     - 11
+     - 245
+     - 19
    * - boxcar, 3
      - ``clk_smp``
      - 420
-     - 138
+     - 168
      - 0
      - 0
-     - 138
-     - 0
+     - 163
+     - 5
    * - NCO, 3
      - ``clk_smp``
      - 591
-     - 107
+     - 136
      - 0
      - 0
-     - 77
-     - 30
+     - 101
+     - 35
+   * - kernel solver with its dividers, 3
+     - ``clk_qtr``
+     - 2,379
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
    * - other units
      - several
-     - 4,716
+     - 2,337
      - 34
-     - 8
+     - 7
      - 5
-     - 15
-     - 6
+     - 18
+     - 4
    * - all
-     -
+     - 
      - 7,944
-     - 811
+     - 914
      - 17
      - 5
-     - 718
-     - 71
+     - 804
+     - 88
 
 A fix in the register interface or the core link, the likeliest place for a
 functional change, can be taken from spares. The rule covers all 237
 registers of the AHB slave and all 547 of the core link and its
 synchronizers. In the oscillators, mixers, boxcars and integrators it covers
-2,451 of 3,228 registers (75.9%). ``make spare-coverage BLOCK=qrx3`` writes
+2,349 of 3,228 registers (72.8%). ``make spare-coverage BLOCK=qrx3`` writes
 a row for every register to ``build/qrx3/checks/spares/registers.tsv``, with
 its nearest cluster of its clock, its slacks, its driver class, its floors
 and its causes, and a change is planned from those rows.
@@ -1482,9 +1491,9 @@ release 2.0.
        spare clusters on the grid rules of release 2.0
    * - 2.2
      - not yet released
-     - spare clusters planned for each clock, on a new base. The hand-off
-       views and the other integration figures have not yet been
-       regenerated on it
+     - spare clusters planned for each clock, on a new base with the
+       footprint of the earlier releases, signed off at 1.2 and 1.1 GHz; the
+       other integration figures have not been printed again on it
 
 Not run
 -------

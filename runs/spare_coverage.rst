@@ -13,9 +13,11 @@ subsections Planning, Domains and clocking, Reach and Rule for a change).
 This record gives the counts on the old and new bases, the cluster plans
 that were tried, and the trial changes on the new bases.
 
-The new bases were built and signed off in the main checkout's build from
-commit 3d54e4d of the flow, on eight threads. They are candidates: no
-clean-clone record run and no release run were made on them (see Not run).
+The first candidate bases were built and signed off in the main checkout's
+build from commit 3d54e4d of the flow, on eight threads. The bases of section
+New bases are those of the clean-clone record run: ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of 6967c78, eight threads, with the
+testbench of 1b30f18 for the 1.2 GHz run of ``qrx`` (README, section Status).
 
 Rule and count
 --------------
@@ -321,18 +323,38 @@ setting was left out. The counts moved by up to 250 cells between runs that
 differ in one setting, so each base is the run with the fewest hold cells
 that met the other targets, not the end of a search.
 
+The clean-clone record run of 6967c78 rebuilt both chosen settings with the
+hold ECO's margin raised from 5 to 6 ps (section New bases). ``qrx`` took
+665 / 184 / 24 hold cells (873, under the 1,000 of the target) and ``qrx3``
+603 / 0 / 96 (699, over its 600). On ``qrx3`` the largest classes are the
+shift-mode paths from the ``hclk`` copy registers into ``clk_smp`` (196), the
+statistics memory inputs on ``clk_half`` (143), the sample inputs (88) and
+``clk_smp`` into ``clk_half`` (83), by ``make hold-classes``. Sign-off's
+extraction put the latest ``clk_smp`` register of ``qrx`` at 353.5 ps at SS
+(tone 3 ``u_integrator/kernel_word[14]``), 3.5 ps over the limit, with 2,528
+``clk_smp`` sinks after 340 ps, in the integrators of tones 1 to 3, window
+control and their spare flip-flops: no single late leaf that a local fix
+could take up. On ``qrx3`` it is 330.5 ps.
+
 New bases
 ---------
 
-.. list-table:: Layouts of the new bases, from the main checkout's build
+The new bases come from the clean-clone record run (README, section Status).
+Their placement is that of the candidates: the changes after 3d54e4d act at
+the clock tree stage and after it (section Hold cells and insertion), and
+the hold ECO's margin went from 5 to 6 ps, because at 5 ps the first
+clean-clone ``qrx`` layout added no cell at the ECO and kept 3.77 ps of hold
+at FF in its sign-off, under the 4 ps asked for.
+
+.. list-table:: Layouts of the new bases (clean clone of 6967c78)
    :header-rows: 1
 
    * - figure
      - ``qrx``
      - ``qrx3``
    * - final DEF sha256 (``tools/base_layout*.txt``)
-     - ``4d98906d...``
-     - ``d3835e30...``
+     - ``cabdc4f9...``
+     - ``0deb70a8...``
    * - clusters (``clk_smp``, ``clk_half``, ``clk_qtr``, ``hclk``)
      - 63 (29, 13, 18, 3)
      - 60 (29, 11, 16, 4)
@@ -340,19 +362,23 @@ New bases
      - 1,386
      - 1,320
    * - placed cells (target)
-     - 60,233 (61,500)
-     - 47,473 (47,500)
-   * - hold cells (target)
-     - 1,206 (1,000), not met
-     - 866 (600), not met
-   * - SLVT cells
-     - 3.00%
-     - 2.93%
+     - 59,733 (61,500)
+     - 47,401 (47,500)
+   * - hold cells: tree / route / ECO (target)
+     - 665 / 184 / 24 = 873 (1,000)
+     - 603 / 0 / 96 = 699 (600), not met
+   * - SLVT cells (target)
+     - 3.14% (15%)
+     - 2.95% (15%)
+   * - worst hold at FF, func and shift, sign-off
+     - +6.24 ps
+     - +6.16 ps
 
-The placed cells and hold cells are counted on the final databases after
-the hold ECO, fill, taps and memories left out.
+The placed cells are the logic cells that ``make checks`` counts in the final
+database (fill, taps and memories left out), and the hold cells come from
+``make hold-classes`` on the same build.
 
-.. list-table:: Registers by clock on the new bases
+.. list-table:: Registers by clock on the new bases (``make spare-coverage``)
    :header-rows: 1
 
    * - base
@@ -360,47 +386,55 @@ the hold ECO, fill, taps and memories left out.
      - within 18 um
      - farthest (um)
      - under D floor
+     - under output floor
      - covered by the rule
    * - ``qrx``
      - ``clk_smp``
      - 5,202 of 5,223 (99.6%)
-     - 41.4
-     - 931
-     - 4,261 (81.6%)
+     - 41.3
+     - 1,006
+     - 185
+     - 4,012 (76.8%)
    * - ``qrx``
      - ``clk_half``
      - 1,412 of 1,420 (99.4%)
-     - 29.3
-     - 1
-     - 1,407 (99.1%)
+     - 29.4
+     - 0
+     - 0
+     - 1,408 (99.2%)
    * - ``qrx``
      - ``clk_qtr``
      - 3,154 of 3,172 (99.4%)
      - 36.3
-     - 5
-     - 3,149 (99.3%)
+     - 0
+     - 0
+     - 3,154 (99.4%)
    * - ``qrx``
      - ``hclk``
      - 660 of 661 (99.8%)
      - 18.1
+     - 0
      - 0
      - 659 (99.7%)
    * - ``qrx3``
      - ``clk_smp``
      - 3,970 of 3,979 (99.8%)
      - 38.8
-     - 713
-     - 3,185 (80.0%)
+     - 798
+     - 91
+     - 3,083 (77.5%)
    * - ``qrx3``
      - ``clk_half``
      - 1,058 of 1,065 (99.3%)
-     - 26.8
-     - 5
-     - 1,050 (98.6%)
+     - 26.6
+     - 6
+     - 0
+     - 1,049 (98.5%)
    * - ``qrx3``
      - ``clk_qtr``
      - 2,378 of 2,379 (100.0%)
      - 18.8
+     - 0
      - 0
      - 2,378 (100.0%)
    * - ``qrx3``
@@ -408,282 +442,424 @@ the hold ECO, fill, taps and memories left out.
      - 521 of 521 (100.0%)
      - 14.9
      - 0
+     - 0
      - 520 (99.8%)
 
-On ``qrx`` 90.5% of all registers are covered, and on ``qrx3`` 89.8% (718
-under their D floor, 71 under the output floor, 17 beyond reach, 5 with a
-tied D). Nearly all registers that the
-rule leaves out are ``clk_smp`` registers under their D floor: in each tone
-about 105 of the 451 integrator registers, 14 to 35 of each boxcar's 140, 14
-to 21 of each mixer's 72 and 18 to 31 of each oscillator's 197, mostly
-behind adders' sum outputs. The register interface, the core link, window
-control and the sample input are 96.5 to 100% covered. The floorplan check's
-catchment item stays open on ``qrx`` (306 cells of combinational logic up to
-27.3 um from the nearest cluster) and on ``qrx3`` (1 cell at 19.2 um), in
-``tb/pending``.
+The farthest registers are tone 0 ``u_integrator/bin_i[13]`` (``clk_smp``),
+tone 1 ``u_stats/read_power[7]`` (``clk_half``), tone 2
+``u_solver/stat_address[3]`` (``clk_qtr``) and ``u_ahb_regs/dp_error``
+(``hclk``) on ``qrx``, and tone 0 ``u_integrator/bin_i[15]``, tone 0
+``u_stats/read_sum[56]``, tone 2 ``u_solver/sum_ground[5]`` and
+``u_ahb_regs/state[0]`` on ``qrx3``.
+
+On ``qrx`` 88.1% of all 10,476 registers are covered by the rule (48 beyond
+reach, 6 with an untimed D, 1,006 under their D floor, 183 more under the
+output floor), and on ``qrx3`` 88.5% of 7,944 (17, 5, 804 and 88). The
+candidates had 90.5% and 89.8%: the new bases keep less setup at 1.2 GHz
+(+19.8 and +26.8 ps against +47.3 and +34.4 ps), and more ``clk_smp``
+registers fall under a floor. Nearly all registers that the rule leaves out
+are ``clk_smp`` registers under their D floor, in each tone about 105 of the
+451 integrator registers, 22 to 45 of each boxcar's 140, 16 to 22 of each
+mixer's 72 and 25 to 28 of each oscillator's 197, most behind adders' sum
+outputs (406 of the 1,281 sum-driven registers of ``qrx`` are under the sum
+floor). The divided clocks and ``hclk`` are 98.5 to 100% covered. The
+floorplan check's catchment item stays open on ``qrx`` (306 cells of
+combinational logic up to 27.3 um from the nearest cluster) and on ``qrx3``
+(1 cell at 19.2 um), in ``tb/pending``; placement did not change.
 
 The floorplan check was seen failing on the bad cases of
-``tests/cases/spare_floorplan`` on the new placements, among them
-``no_clock_clusters``, which removes the ``hclk`` clusters: ``hclk 0 of 661,
-under 95%``.
+``tests/cases/spare_floorplan`` on the candidates' placements, which the new
+bases keep, among them ``no_clock_clusters``, which removes the ``hclk``
+clusters: ``hclk 0 of 661, under 95%``.
 
 Trials
 ------
 
 Each trial applied a change list from ``tests/cases/mask_eco/full_reach.tcl``
-to its base with the metal-only stage, and sign-off's slack and electrical
-checks ran on the result at 1.2 GHz. The full draw takes registers covered by
-the rule, the farthest from their cluster first, in every clock. The floor
-draw takes registers 0 to 20 ps above their D floor in sign-off's slack.
+to its new base with the metal-only stage, and sign-off's slack and
+electrical checks ran on the result at 1.2 GHz. The full draw takes
+registers covered by the rule, the farthest from their cluster first, in
+every clock. The floor draw takes registers 0 to 20 ps above their D floor
+in sign-off's slack. The runs were made on the clean clone after its record
+run, on 4 threads for the metal-only stage:
 
 .. code-block:: text
 
-   make -f tools/flow.mk full-reach-changes MASK_CORES=4
-   make -f tools/flow.mk flow-mask MASK_CHANGES=build/eco/trial/full_reach.changes MASK_CORES=4
+   make -f tools/flow.mk BLOCK=qrx record-base
+   make BLOCK=qrx spare-coverage
+   make -f tools/flow.mk BLOCK=qrx full-reach-changes MASK_CORES=4 MASK_DRAW=full
+   make -f tools/flow.mk BLOCK=qrx flow-mask MASK_CHANGES=build/eco/trial/full_reach.changes MASK_CORES=4
    signoff run build/trial/qrx_1200_trial.toml --only slack,electrical -j 4 --out build/signoff/trial
-   make -f tools/flow.mk full-reach-paths MASK_CORES=4
+   make -f tools/flow.mk BLOCK=qrx full-reach-paths MASK_CORES=4 MASK_DRAW=full
 
-``build/trial/qrx_1200_trial.toml`` is a scratch copy of
-``signoff/qrx_1200.toml`` whose layout is the metal-only stage's.
+and the same with ``MASK_DRAW=floor``, then both again with ``BLOCK=qrx3``
+(``build/eco/trial_qrx3``, ``build/trial/qrx3_1200_trial.toml``,
+``build/signoff/trial_qrx3``). Each ``*_trial.toml`` is a scratch copy of
+the grade's sign-off configuration whose layout is the metal-only stage's.
+The tables give setup at SS in functional mode in ps: D base from the base
+sign-off's endpoint table, D trial and the worst path through the register's
+output, its tap included, from the timer that sign-off runs on the trial
+sign-off's parasitics.
 
-On ``qrx``, the full draw passed sign-off's slack and electrical checks, with
-setup at +38.8 ps and hold at +5.24 ps over the whole layout. Its eight
-paths, from sign-off's endpoint tables:
+All four draws passed sign-off's slack and electrical checks (SIGNOFF
+PARTIAL, 2 of 2 checks run, the others not run by choice). Over the whole
+layout:
 
-.. list-table:: Full draw on ``qrx``, setup at SS in functional mode (ps)
+.. list-table:: Trials on the new bases, sign-off at 1.2 GHz
+   :header-rows: 1
+
+   * - draw
+     - paths
+     - setup SS, whole layout
+     - hold FF, whole layout
+     - worst changed or tapped path, setup SS
+     - worst changed or tapped path, hold FF, func / shift
+   * - ``qrx`` full
+     - 8
+     - +12.15 ps
+     - +6.28 ps
+     - +12.2 ps (path 7, output)
+     - 30.2 / 26.8 ps
+   * - ``qrx`` floor
+     - 6
+     - +19.90 ps
+     - +6.24 ps
+     - +50.4 ps
+     - 29.5 / 29.5 ps
+   * - ``qrx3`` full
+     - 8
+     - +26.77 ps
+     - +5.93 ps
+     - +44.8 ps
+     - 21.8 / 21.1 ps
+   * - ``qrx3`` floor
+     - 6
+     - +6.53 ps
+     - +6.22 ps
+     - **+6.5 ps (path 3, D), under +10 ps**
+     - 36.1 / 31.4 ps
+
+.. list-table:: Full draw on ``qrx``
    :header-rows: 1
 
    * - path
      - clock
      - register
+     - driver class (D floor)
      - distance (um)
      - D base
      - D trial
      - worst through the output, trial
+
    * - 1
      - ``hclk``
      - ``u_ahb_regs/state[2]``
-     - 17.9
-     - 679.1
-     - 588.2
-     - 677.4
+     - ordinary (117)
+     - 18.0
+     - 668.0
+     - 559.5
+     - 692.3
    * - 2
      - ``clk_half``
      - tone 0 ``u_stats/held_q[3]``
+     - ordinary (117)
      - 17.9
-     - 543.9
-     - 458.6
-     - 214.6
+     - 533.2
+     - 454.6
+     - 189.0
    * - 3
      - ``clk_qtr``
      - tone 0 ``u_solver/variance_sum[43]``
+     - ordinary (117)
      - 16.5
-     - 477.9
-     - 384.6
-     - 2,119.9
+     - 559.8
+     - 458.8
+     - 2,102.1
    * - 4
      - ``clk_smp``
      - tone 2 ``u_integrator/bin_i[4]``
-     - 17.9
-     - 546.9
-     - 448.0
-     - 85.3
+     - ordinary (117)
+     - 18.0
+     - 543.7
+     - 451.6
+     - 68.1
    * - 5
      - ``clk_smp``
-     - tone 2 ``u_nco/sin0_magnitude[5]``
-     - 17.4
-     - 123.2
-     - 38.8
-     - 381.4
+     - tone 2 ``u_nco/sin0_magnitude[1]``
+     - ordinary (117)
+     - 17.2
+     - 134.3
+     - 55.3
+     - 206.1
    * - 6
      - ``clk_smp``
      - tone 3 ``u_integrator/word_load``
+     - ordinary (117)
      - 16.7
-     - 359.7
-     - 286.4
-     - 550.8
+     - 242.1
+     - 173.7
+     - 556.3
    * - 7
      - ``clk_smp``
      - tone 2 ``u_integrator/kernel_word[24]``
+     - ordinary (117)
      - 16.5
-     - 411.4
-     - 339.0
-     - 73.4
+     - 406.0
+     - 332.5
+     - 12.2
    * - 8
      - ``clk_smp``
      - ``u_core_link/cfg_freq[108]``
+     - ordinary (117)
      - 16.5
-     - 656.0
-     - 580.5
-     - 599.7
+     - 674.4
+     - 564.9
+     - 587.3
 
-The round trips cost 72.4 to 98.9 ps, within the 107 ps that the ordinary
-floor allows. The output column is the router's timer on the trial's sign-off
-parasitics. Hold of the changed D paths at FF is 31.3 ps or more in
-functional mode. 31 endpoints outside the changed D inputs lost more than
-10 ps, none below +38.8 ps.
+The round trips through the spares cost 68.4 to 109.5 ps from ordinary
+drivers. Paths 1 and 8 cost 108.5 and 109.5 ps, above the 107 ps from which
+the specification derives the ordinary floor of 117 ps, so a register just
+at that floor with such a change would keep 7.5 ps rather than 10 ps. Both
+lie 16.5 to 18.0 um from their clusters, and their own D paths kept over
+550 ps. The floor is listed as short by 2.5 ps and not changed in this
+release. Path 7's output, which fed ``part_q1[20]`` with 59.6 ps in the base,
+kept 12.2 ps once tapped: the tap cost 47.4 ps there, within the output
+floor of 56.2 ps, and 2.2 ps above the 10 ps that a changed path must keep.
+Path 4 took its spares 63 um of wire away along its D net, because its D
+driver stands far from the register; its D path kept 451.6 ps.
 
-The floor draw on ``qrx`` took seven registers. ``hclk`` had no register in
-the band (0 to 20 ps above its floor), so it was reported and not drawn from;
-``clk_half`` had 3, ``clk_qtr`` 11 and ``clk_smp`` 231. It passed sign-off's
-slack and electrical checks, setup +33.7 ps and hold +5.39 ps over the whole
-layout.
-
-.. list-table:: Floor draw on ``qrx``, D setup at SS in functional mode (ps)
+.. list-table:: Floor draw on ``qrx``
    :header-rows: 1
 
    * - path
      - clock
      - register
-     - driver class (floor)
-     - distance (um)
-     - base
-     - trial
-   * - 1
-     - ``clk_half``
-     - tone 0 ``u_stats/power_word[21]``
-     - sum (215)
-     - 13.3
-     - 220.6
-     - 48.6
-   * - 2
-     - ``clk_qtr``
-     - tone 2 ``u_solver/write_address[3]``
-     - ordinary (117)
-     - 15.6
-     - 131.9
-     - 45.5
-   * - 3
-     - ``clk_smp``
-     - tone 2 ``u_nco/sin0_magnitude[5]``
-     - ordinary (117)
-     - 17.4
-     - 123.2
-     - 33.7
-   * - 4
-     - ``clk_smp``
-     - tone 1 ``u_nco/cos0_magnitude[0]``
-     - ordinary (117)
-     - 15.8
-     - 119.9
-     - 41.9
-   * - 5
-     - ``clk_smp``
-     - tone 0 ``u_boxcar/sum_q[6]``
-     - sum (215)
-     - 15.3
-     - 233.3
-     - 79.3
-   * - 6
-     - ``clk_smp``
-     - tone 1 ``u_integrator/part_q2[14]``
-     - ordinary (117)
-     - 14.9
-     - 118.6
-     - 41.7
-   * - 7
-     - ``clk_smp``
-     - tone 0 ``u_nco/phase0[27]``
-     - ordinary (117)
-     - 14.8
-     - 123.2
-     - 38.8
-
-Every path just above its floor kept at least +33.7 ps, so on these paths the
-floors hold with 24 to 69 ps to spare. The band does not put every register at
-the full reach: the floor draws lie 13.3 to 17.4 um from their clusters. The
-sum-output paths cost 154.0 and 172.0 ps, under the 204.8 ps of the earlier
-trial.
-
-On ``qrx3`` the full draw ran the same way (``BLOCK=qrx3``, with
-``build/trial_qrx3/qrx3_1200_trial.toml``). It passed sign-off's slack and
-electrical checks, with setup at +34.4 ps (a base path) and hold at +5.81 ps
-over the whole layout.
-
-.. list-table:: Full draw on ``qrx3``, setup at SS in functional mode (ps)
-   :header-rows: 1
-
-   * - path
-     - clock
-     - register
+     - driver class (D floor)
      - distance (um)
      - D base
      - D trial
      - worst through the output, trial
+
+   * - 1
+     - ``clk_half``
+     - tone 0 ``u_stats/sum_write_data[61]``
+     - sum (215)
+     - 5.4
+     - 227.8
+     - 135.7
+     - 1,334.8
+   * - 2
+     - ``clk_smp``
+     - tone 2 ``u_nco/sin0_magnitude[1]``
+     - ordinary (117)
+     - 17.2
+     - 134.3
+     - 54.3
+     - 206.5
+   * - 3
+     - ``clk_smp``
+     - tone 2 ``u_nco/sin1_magnitude[2]``
+     - ordinary (117)
+     - 16.2
+     - 126.7
+     - 50.4
+     - 272.3
+   * - 4
+     - ``clk_smp``
+     - tone 1 ``u_integrator/part_q2[11]``
+     - ordinary (117)
+     - 15.6
+     - 131.6
+     - 58.5
+     - 108.0
+   * - 5
+     - ``clk_smp``
+     - tone 1 ``u_mix_c1/part2[11]``
+     - ordinary (117)
+     - 15.0
+     - 133.2
+     - 51.8
+     - 295.1
+   * - 6
+     - ``clk_smp``
+     - tone 1 ``u_mix_c1/part2[12]``
+     - ordinary (117)
+     - 15.0
+     - 126.9
+     - 67.2
+     - 386.5
+
+The floor draw on ``qrx`` took six registers: one ``clk_half`` register
+(the only one of that clock in the band), five ``clk_smp`` registers from
+255 in the band, and none from ``hclk`` and ``clk_qtr``, which had no
+register in the band and are reported, not drawn from. Every path just above
+its floor kept at least +50.4 ps, with round trips of 59.7 to 92.1 ps.
+
+.. list-table:: Full draw on ``qrx3``
+   :header-rows: 1
+
+   * - path
+     - clock
+     - register
+     - driver class (D floor)
+     - distance (um)
+     - D base
+     - D trial
+     - worst through the output, trial
+
    * - 1
      - ``hclk``
      - ``u_ahb_regs/state[0]``
+     - ordinary (117)
      - 14.9
-     - 631.6
-     - 553.1
-     - 675.9
+     - 626.2
+     - 542.5
+     - 685.7
    * - 2
      - ``clk_half``
      - tone 0 ``u_stats/mem_write``
+     - ordinary (117)
      - 16.1
-     - 444.4
-     - 372.0
-     - 1,310.6
+     - 479.7
+     - 404.5
+     - 1,304.1
    * - 3
      - ``clk_qtr``
-     - tone 2 ``u_solver/sum_ground[35]``
-     - 17.5
-     - 1,269.0
-     - 1,200.2
-     - 477.3
+     - tone 2 ``u_solver/sum_excited[38]``
+     - ordinary (117)
+     - 17.4
+     - 1,242.2
+     - 1,168.1
+     - 520.0
    * - 4
      - ``clk_smp``
      - tone 2 ``u_integrator/kernel_word[6]``
+     - ordinary (117)
      - 17.4
-     - 455.2
-     - 376.4
-     - 53.2
+     - 457.7
+     - 376.7
+     - 44.8
    * - 5
      - ``clk_smp``
      - tone 1 ``u_integrator/bin_q[10]``
+     - ordinary (117)
      - 17.3
-     - 584.5
-     - 489.7
-     - 62.2
+     - 572.7
+     - 467.8
+     - 52.1
    * - 6
      - ``clk_smp``
      - ``u_core_link/readback[6]``
+     - ordinary (117)
      - 16.4
-     - 150.8
-     - 69.8
-     - 615.3
+     - 177.6
+     - 118.4
+     - 628.7
    * - 7
      - ``clk_smp``
      - tone 1 ``u_integrator/bin_q[7]``
+     - ordinary (117)
      - 16.3
-     - 640.7
-     - 566.5
-     - 57.8
+     - 640.4
+     - 568.6
+     - 58.7
    * - 8
      - ``clk_smp``
-     - tone 1 ``u_integrator/window_sum[20]``, sum output
+     - tone 1 ``u_integrator/window_sum[20]``
+     - sum (215)
      - 16.0
-     - 231.9
-     - 47.5
-     - 197.6
+     - 234.8
+     - 48.2
+     - 195.4
 
-The round trips cost 68.9 to 94.7 ps from ordinary drivers and 184.5 ps
-behind the sum output of path 8. Tapping the outputs of paths 4, 5 and 7
-took their worst output paths from 79.2, 84.8 and 79.0 ps (base, table) to
-53.2, 62.2 and 57.8 ps, tap costs of 21 to 26 ps. The floor draw did not run
-on ``qrx3`` for want of time.
+.. list-table:: Floor draw on ``qrx3``
+   :header-rows: 1
+
+   * - path
+     - clock
+     - register
+     - driver class (D floor)
+     - distance (um)
+     - D base
+     - D trial
+     - worst through the output, trial
+
+   * - 1
+     - ``clk_half``
+     - tone 2 ``u_stats/square_q[27]``
+     - sum (215)
+     - 10.9
+     - 226.2
+     - 77.6
+     - 493.1
+   * - 2
+     - ``clk_smp``
+     - tone 1 ``u_integrator/window_sum[20]``
+     - sum (215)
+     - 16.0
+     - 234.8
+     - 46.2
+     - 190.9
+   * - 3
+     - ``clk_smp``
+     - tone 1 ``u_integrator/window_sum[22]``
+     - sum (215)
+     - 15.7
+     - 223.9
+     - 6.5
+     - 208.7
+   * - 4
+     - ``clk_smp``
+     - tone 2 ``u_boxcar/pair_q[21]``
+     - sum (215)
+     - 15.2
+     - 216.7
+     - 42.7
+     - 296.1
+   * - 5
+     - ``clk_smp``
+     - tone 1 ``u_integrator/part_i0[8]``
+     - ordinary (117)
+     - 14.1
+     - 134.1
+     - 33.5
+     - 113.2
+   * - 6
+     - ``clk_smp``
+     - tone 0 ``u_integrator/part_q1[9]``
+     - ordinary (117)
+     - 14.0
+     - 130.6
+     - 56.6
+     - 45.8
+
+On the full draw of ``qrx3`` the round trips cost 59.2 to 104.9 ps from
+ordinary drivers and 186.6 ps behind the sum output of path 8. Tapping the
+outputs of paths 4, 5 and 7 took their worst output paths from 65.5, 86.5
+and 79.0 ps to 44.8, 52.1 and 58.7 ps.
+
+The floor draw on ``qrx3`` took one ``clk_half`` register (of 2 in the band)
+and five ``clk_smp`` registers (of 167); ``hclk`` and ``clk_qtr`` had none in
+the band. Path 3 kept +6.5 ps on its D path, under the +10 ps that a changed
+path must keep. Paths 2 and 3 are two registers of one accumulator,
+``window_sum[20]`` and ``window_sum[22]``: the tapped output of path 2 starts
+the D path of path 3, so that path carries both changes, 217.4 ps in all,
+where one change behind a sum output cost 186.6 to 188.6 ps (path 8 of the
+full draw and path 2 here). The rule promises one change per path, and the
+draw does not keep apart registers whose paths meet. This is a weakness of
+the draw and of the rule's wording, listed and not changed in this release.
 
 Not run
 -------
 
-* No clean-clone ``make signoff SIGNOFF_FLAGS=--record`` and no
-  ``signoff run --release`` ran on the new bases, and ``make handoff`` did
-  not run, so the hand-off views are still those of releases 2.0 and 2.1.
-  The sign-off figures in the README are from ``make signoff
-  SIGNOFF_FLAGS=--record`` in the main checkout's build.
-* The hold cell targets are missed on both blocks (1,206 against 1,000 and
-  866 against 600), after the attempts above.
-* The trials ran sign-off's slack and electrical checks at 1.2 GHz only, and
-  the floor draw ran on ``qrx`` only.
-* ``make checks`` did not run in full: the clock check ran at 1.2 GHz on both
-  blocks and the crossing report of ``qrx`` at 1.2 GHz.
+* The trials ran sign-off's slack and electrical checks at 1.2 GHz only, not
+  the whole sign-off and not at 1.1 GHz.
+* The floorplan check and its bad cases were not run again on the clean
+  clone: the placement of the new bases is the candidates', on which they
+  ran.
+* ``make checks`` ran once on the clean clone, after the first ``qrx_1200``
+  run, whose bench build stopped; the rerun of ``qrx_1200`` extracted the same
+  layout again and ``make checks`` was not repeated after it.
+* The hold-cell and insertion attempts ran once each; the counts moved by up
+  to 250 cells between settings, and no setting was repeated with other
+  seeds or thread counts.

@@ -472,3 +472,67 @@ placement, and all figures rest on the typical-only memory views.
      - 
      - 
      - 
+   * - `Spare coverage <spare_coverage.rst>`_, hold-cell and insertion attempts, six clock settings on each block, whole flow in scratch builds
+     - hold ECO of each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Spare coverage <spare_coverage.rst>`_, release 2.2 ``qrx`` base, clean clone of 6967c78 (DEF cabdc4f9...) at 1.2 GHz, run again at 013fade after the bench build stopped
+     - SIGNOFF PASS ``qrx_1200``, 28 passed
+     - +0.020
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 9,261.4
+   * - `Spare coverage <spare_coverage.rst>`_, the same ``qrx`` base at 1.1 GHz
+     - SIGNOFF PASS ``qrx``, 28 passed
+     - +0.094
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 9,261.4
+   * - `Spare coverage <spare_coverage.rst>`_, release 2.2 ``qrx3`` base, same clone (DEF 0deb70a8...) at 1.2 GHz
+     - SIGNOFF PASS ``qrx3_1200``, 28 passed
+     - +0.027
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 7,192.7
+   * - `Spare coverage <spare_coverage.rst>`_, the same ``qrx3`` base at 1.1 GHz
+     - SIGNOFF PASS ``qrx3``, 28 passed
+     - +0.100
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 7,192.7
+   * - `Spare coverage <spare_coverage.rst>`_, trial changes on the release 2.2 ``qrx`` base, full draw and floor draw
+     - slack and electrical of sign-off passed
+     - +0.012 / +0.020
+     - 0
+     - +0.006
+     - 
+     - 
+     - 
+   * - `Spare coverage <spare_coverage.rst>`_, trial changes on the release 2.2 ``qrx3`` base, full draw and floor draw
+     - slack and electrical of sign-off passed; the floor draw keeps +6.5 ps on one changed path
+     - +0.027 / +0.007
+     - 0
+     - +0.006
+     - 
+     - 
+     - 
+   * - `Spare coverage <spare_coverage.rst>`_, ``signoff run --release`` on the four configurations of the release 2.2 bases, same clone at e33e4bb
+     - SIGNOFF PASS, 29 passed each, record compared
+     - +0.020 / +0.094 / +0.027 / +0.100
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 

@@ -849,17 +849,48 @@ full draw and path 2 here). The rule promises one change per path, and the
 draw does not keep apart registers whose paths meet. This is a weakness of
 the draw and of the rule's wording, listed and not changed in this release.
 
-Not run
--------
+Release runs
+------------
+
+``signoff run signoff/CONFIG.toml --release`` ran on each configuration in
+the clean clone brought to e33e4bb, one after the other, each into its own
+folder (``build/signoff/release_CONFIG``), after ``make handoff`` had begun
+beside the first. All four ended in SIGNOFF PASS with 29 checks passed, the
+record check comparing the figures with ``runs/signoff.csv``. The last lines
+of each run, in the order ``qrx_1200``, ``qrx``, ``qrx3_1200``, ``qrx3``:
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_window_cycles=2048 bench_decision_cycles=13 bench_refresh_cycles=2339 synth_cells=54162 die_area_um2=30099 core_area_um2=28602 cell_area_um2=9261.4 wire_length_um=3.5329e+05 power_mw=44.624 period_ns=0.833 setup_slack_ns=0.019822 hold_slack_ns=0.006241 timed_endpoints=45104 exceptions=16 excepted_endpoints=848 max_delays_ns=5.083
+   SIGNOFF PASS qrx_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_window_cycles=2048 bench_decision_cycles=13 bench_refresh_cycles=2338 synth_cells=54162 die_area_um2=30099 core_area_um2=28602 cell_area_um2=9261.4 wire_length_um=3.5329e+05 power_mw=42.89 period_ns=0.909 setup_slack_ns=0.093522 hold_slack_ns=0.006241 timed_endpoints=45104 exceptions=16 excepted_endpoints=848 max_delays_ns=5.159
+   SIGNOFF PASS qrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_window_cycles=2048 bench_decision_cycles=13 bench_refresh_cycles=2339 synth_cells=42411 die_area_um2=23304 core_area_um2=21980 cell_area_um2=7192.7 wire_length_um=2.7365e+05 power_mw=33.666 period_ns=0.833 setup_slack_ns=0.026793 hold_slack_ns=0.006163 timed_endpoints=34298 exceptions=16 excepted_endpoints=708 max_delays_ns=5.083
+   SIGNOFF PASS qrx3_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_window_cycles=2048 bench_decision_cycles=13 bench_refresh_cycles=2339 synth_cells=42411 die_area_um2=23304 core_area_um2=21980 cell_area_um2=7192.7 wire_length_um=2.7365e+05 power_mw=32.352 period_ns=0.909 setup_slack_ns=0.10049 hold_slack_ns=0.006163 timed_endpoints=34298 exceptions=16 excepted_endpoints=708 max_delays_ns=5.159
+   SIGNOFF PASS qrx3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Failed or not run
+-----------------
 
 * The trials ran sign-off's slack and electrical checks at 1.2 GHz only, not
   the whole sign-off and not at 1.1 GHz.
 * The floorplan check and its bad cases were not run again on the clean
   clone: the placement of the new bases is the candidates', on which they
   ran.
-* ``make checks`` ran once on the clean clone, after the first ``qrx_1200``
-  run, whose bench build stopped; the rerun of ``qrx_1200`` extracted the same
-  layout again and ``make checks`` was not repeated after it.
+* ``make checks`` fails on ``qrx`` at both grades, in its clock check alone
+  (``clk_smp`` insertion 353.5 ps against 350 ps); its crossing report, SLVT
+  share, scan shift and four-state checks pass. It ran after the first
+  ``qrx_1200`` run and again after that run was made again, with the same
+  figures and an unchanged crossing report.
 * The hold-cell and insertion attempts ran once each; the counts moved by up
   to 250 cells between settings, and no setting was repeated with other
   seeds or thread counts.

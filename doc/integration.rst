@@ -31,7 +31,7 @@ release 1.3 column of section Release 2.0 is taken from the integration notes
 of release 1.3. The top-level routing trial named with the hand-off LEF was
 made with the release 1.1 view. None of these was printed again.
 
-Release 2.2, which is signed off but not yet released, is a new base of
+Release 2.2 (e33e4bb) is a new base of
 ``qrx`` whose spare clusters are planned for each clock. In its clean-clone
 record run (README, section Status), ``make check-footprint`` found its
 hand-off LEF equal to the footprint of release 1.2 in outline, pins and
@@ -1767,7 +1767,7 @@ integration notes of releases 1.2 and 1.3 stand in their commit.
      - the ``qrx`` layout of release 2.0, beside the new three-tone block
        ``qrx3``
    * - 2.2
-     - not yet released
+     - e33e4bb
      - spare clusters planned for each clock, on a new base with the
        footprint of the earlier releases, signed off at 1.2 and 1.1 GHz; the
        other integration figures have not been printed again on it

@@ -37,7 +37,7 @@ read alone, into scratch folders. The four-tone figures that this chapter
 sets beside them are those of the integration notes and were not printed
 again.
 
-Release 2.2, which is signed off but not yet released, is a new base of
+Release 2.2 (e33e4bb) is a new base of
 ``qrx3`` whose spare clusters are planned for each clock. In its clean-clone
 record run (README, section Status), ``make check-footprint`` found its
 hand-off LEF equal to the footprint of release 2.1 in outline, pins and
@@ -1490,7 +1490,7 @@ release 2.0.
      - first release of ``qrx3``, signed off at 1.2 and 1.1 GHz, with 40
        spare clusters on the grid rules of release 2.0
    * - 2.2
-     - not yet released
+     - e33e4bb
      - spare clusters planned for each clock, on a new base with the
        footprint of the earlier releases, signed off at 1.2 and 1.1 GHz; the
        other integration figures have not been printed again on it

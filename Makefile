@@ -4,7 +4,7 @@ CONFIG := signoff/$(BLOCK).toml
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
 .PHONY: all ci ci-block bench bench-1200 function mutants units place check-floorplan check-floorplan-cases early \
-	signoff signoff-block checks handoff check-grades check-grades-cases
+	signoff signoff-block checks handoff check-grades check-grades-cases check-clock-cases check-spare-draw-cases
 
 all: ci
 
@@ -13,7 +13,7 @@ include mk/footprint.mk
 
 # landing checks: the grades and unit benches once, then each block's bench with coverage and
 # mutants, placement, floorplan and scan check, equivalence and early sign-off
-ci: check-grades check-grades-cases units
+ci: check-grades check-grades-cases units check-clock-cases
 	for block in $(QRX_BLOCKS); do $(MAKE) BLOCK=$$block ci-block || exit 1; done
 
 ci-block: function bench-1200 place check-floorplan equivalence-placed early
@@ -25,6 +25,10 @@ check-grades:
 # bad copies of the descriptions of both blocks, each failing the check on the file it changes
 check-grades-cases:
 	tests/cases/grades/run.sh build/tests/grades
+
+# faulty copies of the clock unit, each failing its unit bench
+check-clock-cases:
+	BENCH_COMMAND='$(call run_unit_bench,$(unit_top_clock),files.f)' tests/cases/clock_unit/run.sh build/tests/clock_unit
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench$(BLOCK_TAG)
@@ -41,7 +45,7 @@ mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants$(BLOCK_TAG)
 
 # unit testbenches on the RTL; a bench passes only when its last line is BENCH PASS
-UNITS = calib front top top3
+UNITS = calib front top top3 clock
 unit_top_calib = qrx_calib_tb
 unit_files_calib = tests/unit/calib/calib.f
 unit_top_front = qrx_front_tb
@@ -51,6 +55,8 @@ unit_files_top = tests/unit/top/files.f
 # the register file and core link again at TONES = 3
 unit_top_top3 = top3_tb
 unit_files_top3 = tests/unit/top/files.f
+unit_top_clock = qrx_clock_tb
+unit_files_clock = tests/unit/clock/files.f
 
 units: $(addprefix unit-,$(UNITS))
 

@@ -15,50 +15,71 @@ module qrx_clock_reset (
   output logic h_rst
 );
 
-  logic div_half;
-  logic div_qtr;
+  logic       root;
+  logic       functional;
+  logic [1:0] phase;
+  logic       half_enable;
+  logic       qtr_enable;
   logic [3:0] release_count;
-  logic core_rst;
+  logic       core_rst;
 
-  // functional roots
+  // common root of the three synchronous clocks
   qrx_clock_mux u_mux_smp (
     .clk       (clk_smp),
     .scan_clk  (scan_clk),
     .scan_mode (scan_mode),
-    .clk_out   (root_smp)
+    .clk_out   (root)
   );
 
+  // In shift mode the hclk mux takes scan_clk from the common root, so that the shift
+  // clocks of all four trees share the port, the trunk and the root mux.
   qrx_clock_mux u_mux_hclk (
     .clk       (hclk),
-    .scan_clk  (scan_clk),
+    .scan_clk  (root),
     .scan_mode (scan_mode),
     .clk_out   (root_hclk)
   );
 
-  // divider
-  always_ff @(posedge root_smp) begin
-    if (core_rst) begin
-      div_half <= 1'b0;
-      div_qtr <= 1'b0;
-    end else begin
-      div_half <= !div_half;
-      if (!div_half)
-        div_qtr <= !div_qtr;
-    end
+  // enables of the divided clocks
+  // A two-bit phase count on the ungated root. clk_half passes the edges at which the count
+  // leaves an even value and clk_qtr those at which it leaves zero, so each clk_qtr edge is a
+  // clk_half edge and each clk_half edge a clk_smp edge. The count and both enables are held
+  // at zero in core reset, and the first edge after its release passes all three clocks.
+  always_ff @(posedge root) begin
+    if (core_rst)
+      phase <= 2'd0;
+    else
+      phase <= phase + 2'd1;
   end
 
-  qrx_clock_mux u_mux_half (
-    .clk       (div_half),
-    .scan_clk  (scan_clk),
-    .scan_mode (scan_mode),
-    .clk_out   (root_half)
+  assign half_enable = !core_rst && !phase[0];
+  assign qtr_enable = !core_rst && phase == 2'd0;
+
+  // three gates of one cell, side by side in the layout
+  // The clk_smp gate is open in both modes: its enable is the functional mode and its test
+  // enable scan_mode, so neither pin is tied to a constant. In shift mode scan_mode opens all
+  // three, and scan_clk reaches every tree through them.
+  assign functional = !scan_mode;
+
+  qrx_clock_gate u_gate_smp (
+    .clk         (root),
+    .enable      (functional),
+    .test_enable (scan_mode),
+    .gated_clk   (root_smp)
   );
 
-  qrx_clock_mux u_mux_qtr (
-    .clk       (div_qtr),
-    .scan_clk  (scan_clk),
-    .scan_mode (scan_mode),
-    .clk_out   (root_qtr)
+  qrx_clock_gate u_gate_half (
+    .clk         (root),
+    .enable      (half_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (root_half)
+  );
+
+  qrx_clock_gate u_gate_qtr (
+    .clk         (root),
+    .enable      (qtr_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (root_qtr)
   );
 
   // reset synchronizers
@@ -75,11 +96,11 @@ module qrx_clock_reset (
   );
 
   // reset sequencing
-  // The divided domains take their reset from clk_smp registers, so it is
-  // known from the first clk_smp edge of a reset, whatever state the divider
-  // powered up in. The divider restarts from zero at release, and half_rst
-  // and qtr_rst fall at an edge where clk_half falls, after three clk_half
-  // and two clk_qtr edges in reset. clk_smp leaves reset last.
+  // The divided domains take their reset from clk_smp registers, so it is known from the
+  // first clk_smp edge of a reset. The divided clocks stop low in core reset and restart
+  // together at the first edge after its release, and half_rst and qtr_rst fall after an
+  // edge that neither divided clock passes, after three clk_half and two clk_qtr edges in
+  // reset. clk_smp leaves reset last.
   always_ff @(posedge root_smp) begin
     if (core_rst)
       release_count <= 4'd0;
@@ -93,10 +114,10 @@ module qrx_clock_reset (
     smp_rst <= core_rst || release_count < 4'd10;
   end
 
-  // every clk_qtr rise is a clk_half rise
-  a_divider_aligned : assert property (
-    @(posedge root_smp) disable iff (scan_mode)
-    !div_qtr |=> !div_qtr || $rose(div_half)
+  // every clk_qtr edge is a clk_half edge
+  a_enables_aligned : assert property (
+    @(posedge root) disable iff (scan_mode)
+    qtr_enable |-> half_enable
   );
 
 endmodule

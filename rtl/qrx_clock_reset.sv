@@ -16,7 +16,6 @@ module qrx_clock_reset (
 );
 
   logic       root;
-  logic       functional;
   logic [1:0] phase;
   logic       half_enable;
   logic       qtr_enable;
@@ -56,14 +55,13 @@ module qrx_clock_reset (
   assign qtr_enable = !core_rst && phase == 2'd0;
 
   // three gates of one cell, side by side in the layout
-  // The clk_smp gate is open in both modes: its enable is the functional mode and its test
-  // enable scan_mode, so neither pin is tied to a constant. In shift mode scan_mode opens all
-  // three, and scan_clk reaches every tree through them.
-  assign functional = !scan_mode;
-
+  // The clk_smp gate's enable is tied high. Driven low in shift mode, as the inverse of
+  // scan_mode, it made the timer pass no scan_clk edge through the gate, and sign-off left
+  // every clk_smp register untimed in shift mode. In shift mode scan_mode opens the divided
+  // gates, and scan_clk reaches every tree through the three gates.
   qrx_clock_gate u_gate_smp (
     .clk         (root),
-    .enable      (functional),
+    .enable      (1'b1),
     .test_enable (scan_mode),
     .gated_clk   (root_smp)
   );

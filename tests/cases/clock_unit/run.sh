@@ -11,7 +11,7 @@ if [ $# -gt 1 ]; then
   shift 1
   cases=$*
 else
-  cases="good qtr_phase_two qtr_odd_phase no_reset_stop smp_gate_no_test half_gate_no_test qtr_gate_no_test
+  cases="good qtr_phase_two qtr_odd_phase no_reset_stop smp_gate_off half_gate_no_test qtr_gate_no_test
          half_release_four qtr_release_six smp_release_nine hclk_from_root count_not_reset"
 fi
 if [ -z "$BENCH_COMMAND" ]; then
@@ -28,7 +28,7 @@ edit() {
     qtr_odd_phase) sed "s/assign qtr_enable = !core_rst \&\& phase == 2'd0;/assign qtr_enable = !core_rst \&\& phase == 2'd1;/" ;;
     no_reset_stop) sed -e 's/assign half_enable = !core_rst && /assign half_enable = /' \
                        -e 's/assign qtr_enable = !core_rst && /assign qtr_enable = /' ;;
-    smp_gate_no_test) sed "/u_gate_smp (/,/);/ s/\.test_enable (scan_mode)/.test_enable (1'b0)/" ;;
+    smp_gate_off) sed "/u_gate_smp (/,/);/ s/\.enable      (1'b1)/.enable      (1'b0)/" ;;
     half_gate_no_test) sed "/u_gate_half (/,/);/ s/\.test_enable (scan_mode)/.test_enable (1'b0)/" ;;
     qtr_gate_no_test) sed "/u_gate_qtr (/,/);/ s/\.test_enable (scan_mode)/.test_enable (1'b0)/" ;;
     half_release_four) sed "s/half_rst <= core_rst || release_count < 4'd5;/half_rst <= core_rst || release_count < 4'd4;/" ;;

@@ -24,6 +24,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks scan_clk]
 }
 
+# With scan_mode free, clk_smp would also pass the hclk mux, whose scan input comes from the
+# common root, and clock the hclk registers. Functional mode holds that input off.
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_smp] \
+    [get_pins -hierarchical -filter {full_name =~ *u_clock_reset/u_mux_hclk/u_cell/B1} *]
+
 # scan_clk and the functional clocks share every tree behind the root muxes but never run together
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
     -group [get_clocks {clk_smp clk_half clk_qtr hclk}]

@@ -18,19 +18,19 @@ set_clock_uncertainty -setup [dict get $grade smp_setup] [get_clocks clk_smp]
 set_clock_uncertainty -hold 8 [get_clocks clk_smp]
 
 # divided clocks
-# Both are defined on the clock mux outputs, not on the divider flip-flops, because a
-# generated clock on a register output stops the tree builder. Every clk_half and clk_qtr
-# rising edge coincides with a clk_smp rising edge, as -divide_by assumes.
-# The muxes are found by a filter on the full name, which holds in qrx and below the extra
-# level of qrx3 alike.
-create_generated_clock -name clk_half -source [get_ports clk_smp] -divide_by 2 \
-    [get_pins -hierarchical -filter {full_name =~ *u_clock_reset/u_mux_half/u_cell/Y} *]
+# clk_smp, clk_half and clk_qtr leave the clock unit through three clock gates of one cell on
+# the common root. The clk_half gate passes every second clk_smp pulse and the clk_qtr gate
+# every fourth, so each divided clock is high for one clk_smp high phase and each of its
+# rising edges is a clk_smp rising edge. The generated clocks stand on the gate outputs with
+# the edges of clk_smp that the gates pass. The gates are found by a filter on the full name,
+# which holds in qrx and below the extra level of qrx3 alike.
+create_generated_clock -name clk_half -source [get_ports clk_smp] -edges {1 2 5} \
+    [get_pins -hierarchical -filter {full_name =~ *u_clock_reset/u_gate_half/u_icg/GCLK} *]
 set_clock_uncertainty -setup [dict get $grade half_setup] [get_clocks clk_half]
 set_clock_uncertainty -hold 8 [get_clocks clk_half]
 
-# divide by 4 on the mux output, for the same reason
-create_generated_clock -name clk_qtr -source [get_ports clk_smp] -divide_by 4 \
-    [get_pins -hierarchical -filter {full_name =~ *u_clock_reset/u_mux_qtr/u_cell/Y} *]
+create_generated_clock -name clk_qtr -source [get_ports clk_smp] -edges {1 2 9} \
+    [get_pins -hierarchical -filter {full_name =~ *u_clock_reset/u_gate_qtr/u_icg/GCLK} *]
 set_clock_uncertainty -setup [dict get $grade qtr_setup] [get_clocks clk_qtr]
 set_clock_uncertainty -hold 8 [get_clocks clk_qtr]
 
@@ -44,7 +44,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode
-# scan_mode 0 selects the functional clock at every root mux and keeps scan_clk out
+# scan_mode 0 selects the functional clock at both root muxes, keeps scan_clk out and leaves
+# the three clock gates on their enables
 set_case_analysis 0 [get_ports scan_mode]
 # scan_en 0 holds the flip-flops on their data inputs and the clock gates on their enables
 set_case_analysis 0 [get_ports scan_en]

@@ -1,7 +1,8 @@
 # scan shift mode, times in ps and loads in fF
 
 # scan clock
-# scan_clk reaches every register through the root muxes, which bypass the dividers
+# scan_clk reaches every register through the common root mux, the three root clock gates
+# and the hclk mux, which takes it from the common root
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
@@ -11,7 +12,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode
-# scan_mode 1 selects scan_clk at every root mux
+# scan_mode 1 selects scan_clk at both root muxes and opens the three root clock gates
 set_case_analysis 1 [get_ports scan_mode]
 # scan_en 1 selects the scan data inputs and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]

@@ -75,6 +75,11 @@ check-floorplan: flow-place
 check-floorplan-cases: flow-place
 	tests/cases/spare_floorplan/run.sh $(FLOW_RESULTS) build/tests/spare_floorplan$(BLOCK_TAG)
 
+# the trial draw on a netlist of four registers, where it must pass over a register that shares
+# a path with one drawn before it
+check-spare-draw-cases:
+	tests/cases/spare_draw/run.sh build/tests/spare_draw
+
 # at the 1.2 GHz grade, which the layout is built for
 early: flow-place
 	signoff run $(SIGNOFF_CONFIG_1200) --early $(PLACED_DEF) --out build/signoff/early$(BLOCK_TAG)

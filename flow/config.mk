@@ -82,12 +82,15 @@ export QRX_SPARE_TARGET       = 95
 # Slack floors of a change of the trial's form, setup at SS and 833 ps in sign-off's slack (ps):
 # D path from an ordinary driver, behind a full adder's sum output, from any driver class that
 # no trial measured, and the worst path through the register's output (tap cost plus 10 ps).
+# Each is the worst single change that the trials of releases 2.0 to 2.2 measured for its path,
+# plus 10 ps. In the qrx full draw of release 2.2 the round trip to u_core_link/cfg_freq[108]
+# cost 109.5 ps, and the tap on tone 0 u_stats/held_q[3] 62.6 ps.
 # A register whose output loops back to its own D pays the tap cost on the D floor as well.
-export QRX_SPARE_FLOOR_ORDINARY   = 117
+export QRX_SPARE_FLOOR_ORDINARY   = 119.5
 export QRX_SPARE_FLOOR_SUM        = 215
 export QRX_SPARE_FLOOR_UNMEASURED = 215
-export QRX_SPARE_FLOOR_OUTPUT     = 56.2
-export QRX_SPARE_TAP_COST         = 46.2
+export QRX_SPARE_FLOOR_OUTPUT     = 72.6
+export QRX_SPARE_TAP_COST         = 62.6
 export QRX_SPARE_WIDTH        = 4.5
 export QRX_SPARE_MIX          = flop SDFHx1_ASAP7_75t_L 4 high \
                                 icg ICGx1_ASAP7_75t_L 1 high \

@@ -628,6 +628,15 @@ floor of 56.2 ps, and 2.2 ps above the 10 ps that a changed path must keep.
 Path 4 took its spares 63 um of wire away along its D net, because its D
 driver stands far from the register; its D path kept 451.6 ps.
 
+Counted from the output slack of the base's coverage table to the pin slack
+of the paths report, the taps of this draw cost 12.4 to 62.6 ps, and those
+of the other three draws 11.6 to 45.9 ps. Path 2 cost the most. Its
+flip-flop is RVT, its output net was 62.9 um long after the tap, and its
+worst output path fell from 251.6 to 189.0 ps. That is 16.4 ps over the tap
+cost of 46.2 ps behind the output floor of 56.2 ps, so a register just at
+that floor would have kept about -6.4 ps on its tapped path. Path 2 still
+kept 189.0 ps and is not a failure of this trial.
+
 .. list-table:: Floor draw on ``qrx``
    :header-rows: 1
 

@@ -109,6 +109,8 @@ proc is_real { value } {
   return [string is double -strict $value]
 }
 
+source [file join [file dirname [info script]] shared_paths.tcl]
+
 # register table
 if { ![file readable $table] } {
   fail "no register table $table"
@@ -221,8 +223,13 @@ foreach clock $clocks {
 # The draw: in each clock, the farthest register first, one a cluster. A register is passed
 # over where its nets can't be rerouted, and the table must agree with the layout on its
 # clock, its cluster's clock and its distance.
+# A register is also passed over where a path joins it to a register drawn before it, in either
+# direction and in any clock, because that path would carry two changes and the floors hold for
+# one. The timing graph is searched one register stage either side of each drawn register only.
 set chosen {}
 set notes {}
+set neighbours [dict create]
+set search_ms 0
 foreach {domain count} $quota {
   if { $domain ni $clocks } {
     lappend notes "no cluster of $domain"
@@ -284,13 +291,22 @@ foreach {domain count} $quota {
       if { abs($measured - $distance_um) > 0.5 } {
         fail "$table puts $register $distance_um um from $cluster, the layout [format %.2f $measured] um"
       }
+      set reason [shared_path $register $neighbours]
+      if { $reason ne "" } {
+        lappend notes "passed over $register: $reason"
+        continue
+      }
       lappend taken $cluster
       lappend chosen $row
+      set started [clock milliseconds]
+      dict set neighbours $register [path_neighbours [$inst getName]]
+      incr search_ms [expr { [clock milliseconds] - $started }]
     }
   }
 
   if { $draw eq "full" && [llength $taken] < $count } {
-    fail "[llength $taken] of $count clusters of $domain have a covered register whose nets can be rerouted"
+    fail "[llength $taken] of $count clusters of $domain have a covered register whose nets can be rerouted\
+      and that shares no path with a register drawn before it"
   }
   if { $draw eq "floor" } {
     if { [llength $candidates] == 0 } {
@@ -304,6 +320,12 @@ if { [llength $chosen] == 0 } {
   puts [join $notes \n]
   fail "no register drawn"
 }
+set nearby 0
+dict for {register relation} $neighbours {
+  incr nearby [llength [lsort -unique [concat {*}$relation]]]
+}
+lappend notes "paths searched from [dict size $neighbours] drawn registers to $nearby registers one stage away\
+  in [format %.2f [expr { $search_ms / 1000.0 }]] s"
 
 # the change list
 # D path: the register's D net goes to the XOR, whose other input stays on the cluster's low

@@ -111,23 +111,26 @@ export QRX_SPARE_MIX          = flop SDFHx1_ASAP7_75t_L 4 high \
 # clock tree
 export PRE_CTS_TCL            = $(QRX_HOOKS)/clock_tree.tcl
 export QRX_CLOCK_DELAY_CELL   = BUFx4f_ASAP7_75t_L
-# clk_smp aims this far after the divided clocks' mean at the tree stage. qrx3 sets its own in
-# its block file, which is read above, so this is only a default.
-export QRX_CLOCK_SMP_LAG     ?= 25
-# The divided-tree balance is off in both blocks (an empty value). On the release 2.2
-# candidates it put two delay cells behind the clk_half mux of qrx and three behind the divided
-# muxes of qrx3, so the clk_smp aim rose with them and clk_smp took one more delay cell; its
-# insertion reached 403.3 and 366.3 ps at SS against 350. Without it and with the scan order
-# below, qrx took 849 hold cells against 861 with it (run record Spare coverage).
-export QRX_DIVIDED_WINDOW     =
+# The three synchronous clocks leave the common root through gates of this cell, a strong ICG
+# chosen from the SS Liberty at its load of one BUFx12f input and 6 fF of wire: 18.3 ps of delay
+# and 15.3 ps of output slew at 25 ps of input slew, against 47.2 ps and 85.5 ps for ICGx1 and
+# 27.4 ps and 26.6 ps for ICGx4. The tree builder puts a buffer in front of each divided gate.
+export QRX_ROOT_GATE_CELL     = ICGx8DC_ASAP7_75t_SL
+# The divided trees aim this far after the clk_smp mean at the tree stage, behind delay cells at
+# their gates; clk_smp, the deepest tree, takes none. qrx3 may set its own in its block file,
+# which is read above, so this is only a default.
+export QRX_DIVIDED_AIM       ?= 0
 # levels by which the registers of each divided clock that capture from clk_smp move up their tree
 # Two levels on clk_half took 668 hold cells at the tree, against 563 with one. A tree net takes
 # 6 registers at most (QRX_CROSSING_LIFT_LOADS): with no bound, up to 54 came onto one net, and
 # 8 clock pins missed the 60 ps slew limit at TT; with 6, 576 hold cells came at the tree.
 export QRX_CROSSING_LIFT      = clk_half 1 clk_qtr 1
 export QRX_CROSSING_LIFT_LOADS = 6
-export QRX_DIVIDER_DRIVE      = 4
-export QRX_MEMORY_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+# The memory clock gates drive the wire to their memory from a tree net up to 60 um away. With
+# ICGx4 on the first release 2.3 trees the statistics memories of tone 1 and 2 on qrx3 came up to
+# 36 ps after their targets, and their write data took 425 hold cells at the tree; with the
+# root gates' cell 212, and the tree took 586 hold cells against 837 (qrx 482 against 576).
+export QRX_MEMORY_CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 # The memories are clocked this far ahead of the earliest register that writes them. With 25 ps
 # the clk_half statistics memories came 70 ps ahead of their domain's mean, and its skew to 80.4 ps.
 export QRX_MEMORY_CLOCK_LEAD  = 20
@@ -148,6 +151,10 @@ export QRX_SDC_FILE          := $(SDC_FILE)
 export QRX_FUNC_SDC_FILE      = $(QRX_ROOT)/constraints/qrx_func_1200.sdc
 export QRX_SHIFT_SDC_FILE     = $(QRX_ROOT)/constraints/qrx_shift.sdc
 export SETUP_SLACK_MARGIN     = 10
+# Repair keeps 20% of the slew limit in hand. Without it an inverter that setup repair put on the
+# scan enable of the hclk readback registers drove 70 um at the end, and sign-off read 397 ps of
+# slew at SS against 320 ps on ten SE pins.
+export SLEW_MARGIN            = 20
 export SKIP_BUFFER_REMOVAL    = 1
 # Hold is repaired to 2 ps in each mode, the most by which a session of one corner read hold
 # better than sign-off on its parasitics. The margin stands in the clocks' hold uncertainty

@@ -40,8 +40,6 @@ export QRX_CROSSING_LIFT_SOURCES = clk_smp clk_half
 # target and the domain's skew at SS to 97.7 ps, and one tree level lower they came 21 ps late
 # and took 378 more hold cells at the tree.
 export QRX_MEMORY_CLOCK_WINDOW = 25
-# clk_smp aims 15 ps after the divided clocks' mean, which leaves it two delay cells. With 25
-# and three cells its insertion was 366.3 ps at SS against 350 on the release 2.2 candidate,
-# and about 350 without the divided balance; with 15 the latest clk_smp register came at
-# 328.4 ps on the router's extraction, and the hold cells fell from 787 to 673.
-export QRX_CLOCK_SMP_LAG = 15
+# A memory whose search within the reach leaves it late searches again up to 60 um. On the first
+# release 2.3 tree the tone 0 kernel memory's write clock came 18.7 ps after its target.
+export QRX_MEMORY_CLOCK_FAR_REACH = 60

@@ -15,7 +15,7 @@ proc report { ok name value limit detail } {
 
 # arrivals at every sink
 # The skew of a domain is the spread over all its sinks, which bounds every launch and capture pair.
-# The divider flops are clocked near the root on purpose and are left out.
+# The phase count flip-flops are clocked on the common root, ahead of the gates, and are left out.
 puts "clock generators left out: [join [lsort [dict keys $clock_generators]] {, }]"
 set arrival [dict create]
 set domain [dict create]

@@ -530,7 +530,7 @@ proc clock_root { inst } {
     set master [[$driver getMaster] getName]
     if { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
       set pin A
-    } elseif { [regexp {^ICG} $master] } {
+    } elseif { [regexp {^ICG} $master] && ![string match *u_clock_reset/u_gate_*/u_icg [string map {\\ {}} [$driver getName]]] } {
       set pin CLK
     } else {
       return [$driver getName]
@@ -787,15 +787,18 @@ dict for {cluster insts} $spares {
 report [expr { [dict size $spares] > 0 && [llength $unchained] == 0 }] spare_chained \
   [with_faults "every spare flop on a scan chain" $unchained]
 
-# Clock of each root. The ports name clk_smp and hclk, whose roots are the port itself or
-# the cell behind it, and the generated clocks name their source cells.
+# Clock of each root. The root gates name the three synchronous clocks, and the ports name
+# hclk and the phase count on the common root, whose roots are the port itself or the cell
+# behind it.
 set root_clocks [dict create]
 foreach root [dict keys $roots_known] {
   set name [string map {\\ {}} $root]
   set inst [$block findInst $root]
-  if { [string match *u_mux_half/u_cell $name] } {
+  if { [string match *u_gate_smp/u_icg $name] } {
+    dict set root_clocks $root clk_smp
+  } elseif { [string match *u_gate_half/u_icg $name] } {
     dict set root_clocks $root clk_half
-  } elseif { [string match *u_mux_qtr/u_cell $name] } {
+  } elseif { [string match *u_gate_qtr/u_icg $name] } {
     dict set root_clocks $root clk_qtr
   }
   foreach port {clk_smp hclk} {

@@ -74,11 +74,30 @@ sta::find_timing
 
 # registers that generate a divided clock belong to the tree above it
 set generators [dict create]
+set register_pins [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  dict set register_pins [get_full_name $pin] 1
+}
 foreach clock [all_clocks] {
   if { [get_property $clock is_generated] } {
     foreach source [get_property $clock sources] {
       foreach start [sta::get_fanin -to $source -startpoints_only -flat] {
         dict set generators [get_full_name $start] 1
+      }
+      # and so do the registers on the root net ahead of a root clock gate (the phase count),
+      # found up through the buffers that the tree builder put in front of the gate
+      set net [get_nets -quiet -of_objects [get_pins -quiet "[get_full_name [get_cells -of_objects $source]]/CLK"]]
+      while { $net ne "" } {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          if { [dict exists $register_pins [get_full_name $load]] } {
+            dict set generators [get_full_name $load] 1
+          }
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if { [llength $driver] != 1 || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]] } {
+          break
+        }
+        set net [get_nets -quiet -of_objects [get_pins "[get_full_name [get_cells -of_objects $driver]]/A"]]
       }
     }
   }
@@ -88,7 +107,12 @@ foreach clock [all_clocks] {
 set sinks [dict create]
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set pins [all_registers -clock $clock -clock_pins -edge_triggered]
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if { $name in [lmap found [get_property $pin clocks] { get_name $found }] } {
+      lappend pins $pin
+    }
+  }
   foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*"]] {
     if { [get_property $pin direction] eq "input" && $name in [lmap c [get_property $pin clocks] { get_name $c }] } {
       lappend pins $pin

@@ -30,8 +30,9 @@ MASK = (1 << WIDTH) - 1
 
 CLOCK_ROOTS = {
     "u_clock_reset/u_mux_smp/u_cell": "clk_smp",
-    "u_clock_reset/u_mux_half/u_cell": "clk_half",
-    "u_clock_reset/u_mux_qtr/u_cell": "clk_qtr",
+    "u_clock_reset/u_gate_smp/u_icg": "clk_smp",
+    "u_clock_reset/u_gate_half/u_icg": "clk_half",
+    "u_clock_reset/u_gate_qtr/u_icg": "clk_qtr",
     "u_clock_reset/u_mux_hclk/u_cell": "hclk",
 }
 HELD_INPUTS = {"scan_en": 0, "scan_mode": 0}

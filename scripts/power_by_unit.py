@@ -11,7 +11,7 @@ from cells_by_unit import ADDED, UNITS, block_prefix, unit_of
 MEMORY = re.compile(r"^fake")
 CLOCK_GATE = re.compile(r"^ICG")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
-CLOCK_CELL = re.compile(r"(clkbuf|clk_|scan_clk_delay|divider_load|u_clock_mux|u_clock_reset/u_div)")
+CLOCK_CELL = re.compile(r"(clkbuf|clk_|scan_clk_delay|divider_load|u_clock_mux|u_clock_reset/u_gate_)")
 
 
 def group_of(name, cell):

@@ -106,7 +106,7 @@ foreach clock [all_clocks] {
   }
 }
 set estimate_pins [dict create]
-# a divided clock is followed back through its divider's clock pin to the port
+# a divided clock is followed back through its root clock gate to the port
 set waiting {}
 foreach cell $memories {
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {

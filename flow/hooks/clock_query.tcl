@@ -21,27 +21,49 @@ proc is_register { inst } {
   return 0
 }
 
-# the cells from the divider flip-flop to a divided clock's mux, flip-flop first
-proc divider_path { mux } {
-  set net [[$mux findITerm A1] getNet]
-  set cells {}
+# the net behind a clock pin, through the buffers that the tree builder put in front of it
+proc common_root { iterm } {
+  set net [$iterm getNet]
   while { 1 } {
     set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        set driver [$pin getInst]
       }
     }
-    if { $driver == "NULL" } {
-      error "no divider flip-flop drives [$mux getName]"
-    }
-    set cells [linsert $cells 0 $driver]
-    if { [is_register $driver] } {
-      return $cells
-    }
-    if { ![regexp {^(INV|BUF)} [[$driver getMaster] getName]] } {
-      error "[$driver getName] lies between the divider and [$mux getName]"
+    if { $driver == "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
+      return $net
     }
     set net [[$driver findITerm A] getNet]
   }
+}
+
+# the three clock gates on the common root, clk_smp first
+proc root_gates {} {
+  set gates [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {u_clock_reset/u_gate_(smp|half|qtr)/u_icg$} [string map {\\ {}} [$inst getName]] -> clock] } {
+      dict set gates $clock $inst
+    }
+  }
+  if { [dict size $gates] != 3 } {
+    error "[dict size $gates] root clock gates found, three expected"
+  }
+  set gates [list [dict get $gates smp] [dict get $gates half] [dict get $gates qtr]]
+  set roots [lsort -unique [lmap gate $gates { [common_root [$gate findITerm CLK]] getName }]]
+  if { [llength $roots] != 1 } {
+    error "the three clock gates do not share one root: $roots"
+  }
+  return $gates
+}
+
+# the phase count flip-flops, clocked on the common root ahead of the gates
+proc phase_registers { root } {
+  set registers {}
+  foreach iterm [$root getITerms] {
+    if { [$iterm isInputSignal] && [is_register [$iterm getInst]] } {
+      lappend registers [$iterm getInst]
+    }
+  }
+  return $registers
 }

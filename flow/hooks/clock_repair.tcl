@@ -6,42 +6,6 @@ set db [ord::get_db]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 
-# dividers back on the clk_smp mux output, ahead of the delay cell
-set root_net [[[$block findInst clk_smp_delay] findITerm A] getNet]
-foreach iterm $::divider_clock_pins {
-  $iterm connect $root_net
-  [$iterm getInst] setDoNotTouch 1
-}
-
-# spare flops and gates are kept from here on, as the other spares are since they were placed
-foreach inst [$block getInsts] {
-  if { [string match spare_* [$inst getName]] } {
-    $inst setDoNotTouch 1
-  }
-}
-
-# The dividers are clocked about 250 ps ahead of the registers that follow them in their
-# scan chains, and hold repair pads no net that a kept cell drives. Their other loads
-# therefore move behind a buffer, whose output net can be padded.
-set index 0
-foreach iterm $::divider_clock_pins {
-  set divider [$iterm getInst]
-  set output [[$divider getFirstOutput] getNet]
-  set buffer [odb::dbInst_create $block [$db findMaster $::env(HOLD_BUF_CELL)] divider_load_buffer_$index]
-  set net [odb::dbNet_create $block divider_load_$index]
-  incr index
-  foreach load [$output getITerms] {
-    if { [$load isInputSignal] && ![[$load getInst] isDoNotTouch] } {
-      $load disconnect
-      $load connect $net
-    }
-  }
-  [$buffer findITerm A] connect $output
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation {*}[$divider getLocation]
-  $buffer setPlacementStatus PLACED
-}
-
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -51,11 +15,50 @@ proc net_driver { net } {
   return "NULL"
 }
 
+# phase count and hclk scan input back on the common root
+# The phase count flip-flops are clocked at the root, about 250 ps ahead of the registers that
+# follow them in their scan chains. They stay free, so hold repair pads their chain hops.
+set gates [root_gates]
+set root_net [common_root [[lindex $gates 0] findITerm CLK]]
+# QRX_HCLK_SCAN_FROM_PORT = 1 is a trial only: the hclk mux then takes scan_clk beside the
+# root mux, as in release 2.2, which the RTL no longer does.
+set hclk_scan_net $root_net
+if { [info exists ::env(QRX_HCLK_SCAN_FROM_PORT)] && $::env(QRX_HCLK_SCAN_FROM_PORT) } {
+  set hclk_scan_net [[[net_driver $root_net] findITerm B1] getNet]
+}
+foreach iterm $::root_pins {
+  if { [is_register [$iterm getInst]] } {
+    $iterm connect $root_net
+  } else {
+    $iterm connect $hclk_scan_net
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+
+# spare flops and gates are kept from here on, as the other spares are since they were placed
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 # mean late arrival at the flip-flops of a clock
+# all_registers -clock also lists the registers behind a generated clock under its master, so
+# a register's clocks are read at its clock pin
+proc clock_pins { clock } {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if { $clock in [lmap found [get_property $pin clocks] { get_name $found }] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc mean_latency { clock } {
   set sum 0.0
   set count 0
-  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+  foreach pin [clock_pins $clock] {
     set arrival [get_property $pin arrival_max_rise]
     if { $arrival != "" } {
       set sum [expr { $sum + $arrival }]
@@ -65,19 +68,15 @@ proc mean_latency { clock } {
   return [expr { $sum / max(1, $count) }]
 }
 
-# clk_smp delay
-# Cells go behind the delay cell until the clk_smp mean arrival is within half a cell of
-# the divided clocks' mean plus QRX_CLOCK_SMP_LAG. The lag makes up for the divided clocks,
-# which came out about 45 ps later after routing than the placement estimate gave them.
+# root gate balance
+# The three trees start at matched gates on the common root, and the clk_smp tree is the
+# deepest. Each divided tree takes delay cells behind its gate, one at a time, until its mean
+# arrival is within half a cell of the clk_smp mean plus QRX_DIVIDED_AIM. A tree that already
+# comes later takes none, and clk_smp never takes any.
 set ::clock_tree_built 1
 source $::env(QRX_SDC_FILE)
 estimate_parasitics -placement
 
-# divided clock balance
-# The tree builder gave the two divided trees means up to 35 ps apart, by its choice of
-# levels, and the paths from the statistics registers on clk_half into the solvers on clk_qtr
-# then took up to 260 hold cells at the tree. The earlier tree takes delay cells behind its
-# mux until clk_qtr lies between QRX_DIVIDED_WINDOW ps before clk_half and level with it.
 proc delay_behind { net name } {
   set block [ord::get_db_block]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(QRX_CLOCK_DELAY_CELL)] $name]
@@ -98,45 +97,19 @@ proc delay_behind { net name } {
   $cell setDoNotTouch 1
   return $behind
 }
-set divided_nets [dict create clk_half [[[clock_root clk_half] findITerm Y] getNet] \
-  clk_qtr [[[clock_root clk_qtr] findITerm Y] getNet]]
-for { set step 0 } { $step < 6 && $::env(QRX_DIVIDED_WINDOW) ne "" } { incr step } {
-  set lead [expr { [mean_latency clk_half] - [mean_latency clk_qtr] }]
-  puts [format "clock tree: clk_qtr %.1f ps ahead of clk_half" $lead]
-  if { $lead < 0 } {
-    set clock clk_half
-  } elseif { $lead > $::env(QRX_DIVIDED_WINDOW) } {
-    set clock clk_qtr
-  } else {
-    break
-  }
-  dict set divided_nets $clock [delay_behind [dict get $divided_nets $clock] ${clock}_delay_$step]
-  estimate_parasitics -placement
-}
 
-set target [expr { ([mean_latency clk_half] + [mean_latency clk_qtr]) / 2 + $::env(QRX_CLOCK_SMP_LAG) }]
-for { set step 0 } { $step < 12 } { incr step } {
-  set gap [expr { $target - [mean_latency clk_smp] }]
-  puts [format "clock tree: clk_smp %.1f ps short of its aim" $gap]
-  if { $gap < 12 } {
-    break
-  }
-  set cell [odb::dbInst_create $block [$db findMaster $::env(QRX_CLOCK_DELAY_CELL)] clk_smp_delay_$step]
-  set net [odb::dbNet_create $block clk_smp_tree_$step]
-  $net setSigType CLOCK
-  foreach iterm [$::clock_delay_net getITerms] {
-    if { [$iterm isInputSignal] } {
-      $iterm disconnect
-      $iterm connect $net
+set delay_step 17.5
+foreach clock {clk_half clk_qtr} gate [lrange $gates 1 2] {
+  set net [[$gate findITerm GCLK] getNet]
+  for { set step 0 } { $step < 6 } { incr step } {
+    set gap [expr { [mean_latency clk_smp] + $::env(QRX_DIVIDED_AIM) - [mean_latency $clock] }]
+    puts [format "clock tree: %s %.1f ps ahead of its aim" $clock $gap]
+    if { $gap < $delay_step / 2 } {
+      break
     }
+    set net [delay_behind $net ${clock}_delay_$step]
+    estimate_parasitics -placement
   }
-  [$cell findITerm A] connect $::clock_delay_net
-  [$cell findITerm Y] connect $net
-  $cell setLocation {*}[[$block findInst clk_smp_delay] getLocation]
-  $cell setPlacementStatus PLACED
-  $cell setDoNotTouch 1
-  set ::clock_delay_net $net
-  estimate_parasitics -placement
 }
 detailed_placement
 
@@ -362,39 +335,58 @@ foreach entry $::memory_clock_gates {
   }
   set tried {}
   set best ""
-  for { set attempt 0 } { $attempt < 6 } { incr attempt } {
-    set choice ""
-    set earliest ""
-    foreach candidate $candidates {
-      lassign $candidate net net_time distance
-      if { [lsearch $tried $net] >= 0 } {
-        continue
+  # A memory that is still late after the search within reach searches again up to
+  # QRX_MEMORY_CLOCK_FAR_REACH. On the first release 2.3 tree the tone 2 statistics memories of
+  # qrx came about 30 ps after their targets within 30 um, and their write data took 192 hold
+  # cells.
+  foreach pass {near far} {
+    if { $pass eq "far" } {
+      if { [lindex $best 0] <= $target || ![info exists ::env(QRX_MEMORY_CLOCK_FAR_REACH)]
+           || $::env(QRX_MEMORY_CLOCK_FAR_REACH) eq "" || $reach_used == $::env(QRX_MEMORY_CLOCK_FAR_REACH) } {
+        break
       }
-      set predicted [expr { $net_time + $gate_delay + $wire_delay * $distance }]
-      if { $predicted <= $target && ($choice eq "" || $predicted > [lindex $choice end]) } {
-        set choice [list {*}$candidate $predicted]
+      set reach_used $::env(QRX_MEMORY_CLOCK_FAR_REACH)
+      set candidates {}
+      foreach candidate $reachable {
+        if { [lindex $candidate 2] <= $nearest + $reach_used } {
+          lappend candidates $candidate
+        }
       }
-      if { $earliest eq "" || $predicted < [lindex $earliest end] } {
-        set earliest [list {*}$candidate $predicted]
+    }
+    for { set attempt 0 } { $attempt < 6 } { incr attempt } {
+      set choice ""
+      set earliest ""
+      foreach candidate $candidates {
+        lassign $candidate net net_time distance
+        if { [lsearch $tried $net] >= 0 } {
+          continue
+        }
+        set predicted [expr { $net_time + $gate_delay + $wire_delay * $distance }]
+        if { $predicted <= $target && ($choice eq "" || $predicted > [lindex $choice end]) } {
+          set choice [list {*}$candidate $predicted]
+        }
+        if { $earliest eq "" || $predicted < [lindex $earliest end] } {
+          set earliest [list {*}$candidate $predicted]
+        }
       }
-    }
-    if { $choice eq "" } {
-      set choice $earliest
-    }
-    if { $choice eq "" } {
-      break
-    }
-    lassign $choice net net_time distance x y predicted
-    lappend tried $net
-    hook_gate $gate $net $x $y
-    set arrival [pin_arrival $memory $clock_pin]
-    set gate_delay [expr { $gate_delay + $arrival - $predicted }]
-    if { $best eq "" || ($arrival <= $target && ([lindex $best 0] > $target || $arrival > [lindex $best 0]))
-         || ($arrival > $target && [lindex $best 0] > $target && $arrival < [lindex $best 0]) } {
-      set best [list $arrival $net $distance $x $y]
-    }
-    if { $arrival <= $target && $arrival >= $target - 15 } {
-      break
+      if { $choice eq "" } {
+        set choice $earliest
+      }
+      if { $choice eq "" } {
+        break
+      }
+      lassign $choice net net_time distance x y predicted
+      lappend tried $net
+      hook_gate $gate $net $x $y
+      set arrival [pin_arrival $memory $clock_pin]
+      set gate_delay [expr { $gate_delay + $arrival - $predicted }]
+      if { $best eq "" || ($arrival <= $target && ([lindex $best 0] > $target || $arrival > [lindex $best 0]))
+           || ($arrival > $target && [lindex $best 0] > $target && $arrival < [lindex $best 0]) } {
+        set best [list $arrival $net $distance $x $y]
+      }
+      if { $arrival <= $target && $arrival >= $target - 15 } {
+        break
+      }
     }
   }
   lassign $best arrival net distance x y
@@ -482,29 +474,27 @@ detailed_placement
 # both modes, now with propagated clocks and port budgets at the mean arrival
 set domain_pins [dict create]
 foreach clock {clk_smp clk_half clk_qtr hclk} {
-  dict set domain_pins $clock [all_registers -clock $clock -clock_pins -edge_triggered]
+  dict set domain_pins $clock [clock_pins $clock]
 }
-# the hclk mux stands behind the buffer that the tree builder put on the port
-set hclk_mux [port_load hclk]
-while { [regexp {^BUF} [[$hclk_mux getMaster] getName]] } {
-  foreach iterm [[[$hclk_mux getFirstOutput] getNet] getITerms] {
-    if { [$iterm isInputSignal] } {
-      set hclk_mux [$iterm getInst]
-      break
-    }
+# the hclk mux takes its scan input from the common root
+set scan_pins {}
+foreach iterm $::root_pins {
+  if { ![is_register [$iterm getInst]] } {
+    lappend scan_pins hclk $iterm
   }
 }
-set scan_muxes [list clk_half [clock_root clk_half] clk_qtr [clock_root clk_qtr] hclk $hclk_mux]
+if { [llength $scan_pins] != 2 } {
+  error "the hclk mux is not on the common root"
+}
 load_timing_modes
 
-# scan clock branches
-# In shift mode scan_clk reaches the divided and hclk trees straight through their muxes,
-# while the clk_smp tree keeps its delay cells behind its own mux, so it came out about
-# 60 ps after the others, and the paths into it from them took about 1,300 hold cells.
-# Each other mux takes scan_clk behind cells of its own until its mean shift-mode arrival
-# is no more than 3 ps ahead of the clk_smp one. Most shift-mode paths between these
-# trees run into clk_smp (the register copy from hclk alone has over 300 bits), so a tree
-# that ends a little late costs fewer hold cells than one a little early.
+# scan clock branch
+# In shift mode scan_clk reaches the three synchronous trees through their root gates, as
+# their functional clocks do, and the hclk tree through the hclk mux. The mux takes scan_clk
+# behind cells of its own until the hclk mean shift-mode arrival is no more than 3 ps ahead of
+# the clk_smp one. Most shift-mode paths between the trees run into clk_smp (the register
+# copy from hclk alone has over 300 bits), so a tree that ends a little late costs fewer hold
+# cells than one a little early.
 proc mean_arrival { pins } {
   set sum 0.0
   set count 0
@@ -518,22 +508,6 @@ proc mean_arrival { pins } {
   return [expr { $sum / max(1, $count) }]
 }
 
-proc comes_from_port { net port } {
-  while { $net != "NULL" } {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getName] eq $port } {
-        return 1
-      }
-    }
-    set driver [net_driver $net]
-    if { $driver == "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
 # QRX_SCAN_CLOCK_LAG names trees that aim that many ps after clk_smp instead. In shift mode
 # the hclk copy registers feed about 300 clk_smp registers of the core link, and the paths back
 # are about 30.
@@ -545,16 +519,8 @@ proc scan_clock_lag { clock } {
 }
 
 set_mode shift
-foreach {clock mux} $scan_muxes {
-  set scan_pin "NULL"
-  foreach iterm [$mux getITerms] {
-    if { [$iterm isInputSignal] && [comes_from_port [$iterm getNet] scan_clk] } {
-      set scan_pin $iterm
-    }
-  }
-  if { $scan_pin == "NULL" } {
-    error "no scan_clk input found on [$mux getName]"
-  }
+foreach {clock scan_pin} $scan_pins {
+  set mux [$scan_pin getInst]
   for { set step 0 } { $step < 12 } { incr step } {
     set gap [expr { [mean_arrival [dict get $domain_pins clk_smp]] - [mean_arrival [dict get $domain_pins $clock]] }]
     puts [format "scan clock: %s %.1f ps ahead of clk_smp in shift mode" $clock $gap]

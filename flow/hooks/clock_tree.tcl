@@ -7,47 +7,33 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 set mux_smp [port_load clk_smp]
-set clock_muxes [list [clock_root clk_half] [clock_root clk_qtr] [port_load hclk]]
+set clock_muxes [list [port_load hclk]]
 
-# divider branch
-# The dividers hang on the clk_smp mux output and the clk_smp tree behind a delay cell,
-# because the divided clocks leave the clock unit a clock-to-output and a mux later than
-# clk_smp. Their clock pins stay off until the tree is built, or the tree builder would
-# delay them to the leaves of the clk_smp tree.
-set root_net [[$mux_smp findITerm Y] getNet]
-set ::divider_clock_pins {}
-foreach mux [lrange $clock_muxes 0 1] {
-  set divider [lindex [divider_path $mux] 0]
-  $divider setDoNotTouch 0
-  lappend ::divider_clock_pins [$divider findITerm CLK]
-  [$divider findITerm CLK] disconnect
-}
-
-set delay [odb::dbInst_create $block [$db findMaster $::env(QRX_CLOCK_DELAY_CELL)] clk_smp_delay]
-set tree_net [odb::dbNet_create $block clk_smp_tree]
-$tree_net setSigType CLOCK
+# common root
+# Only the three root gates stay on the common root while the tree is built. The phase count
+# flip-flops and the scan input of the hclk mux come off it until the trees stand, or the tree
+# builder would balance them against the leaves behind the gates.
+set gates [root_gates]
+set root_net [[[lindex $gates 0] findITerm CLK] getNet]
+set ::root_pins {}
 foreach iterm [$root_net getITerms] {
-  if { [$iterm isInputSignal] } {
+  set inst [$iterm getInst]
+  if { [$iterm isInputSignal] && [lsearch $gates $inst] < 0 } {
+    $inst setDoNotTouch 0
+    lappend ::root_pins $iterm
     $iterm disconnect
-    $iterm connect $tree_net
   }
 }
-[$delay findITerm A] connect $root_net
-[$delay findITerm Y] connect $tree_net
-lassign [$mux_smp getLocation] x y
-$delay setLocation $x [expr { $y - [[$mux_smp getMaster] getHeight] }]
-$delay setPlacementStatus PLACED
-$delay setDoNotTouch 1
-set ::clock_delay_net $tree_net
+puts "clock tree: [llength $::root_pins] pins taken off the common root"
 
 # memory clock gates
 # Each macro clock comes from a clock gate of its own. The tree builder would balance the gate
 # with the registers, which puts the memory a gate's delay after the registers that write it,
 # so the gates are taken off their trees now and hung on the tree afterwards, at the arrival
 # that the memory needs.
-set clock_nets [list $tree_net]
-foreach mux $clock_muxes {
-  lappend clock_nets [[$mux findITerm Y] getNet]
+set clock_nets {}
+foreach root [concat $gates $clock_muxes] {
+  lappend clock_nets [[$root getFirstOutput] getNet]
 }
 set ::memory_clock_gates {}
 foreach inst [$block getInsts] {

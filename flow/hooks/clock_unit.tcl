@@ -36,40 +36,36 @@ proc place_in_row { cells x y } {
 }
 
 # clock unit at the core centre
-# The muxes and dividers are fixed where the three synchronous trees start, so the placer
-# pulls the divider logic and the reset synchronizers there too.
+# The root mux, the three root gates and the hclk mux are fixed side by side where the trees
+# start, and the phase count flip-flops in the row above, so the placer pulls the enable logic
+# and the reset synchronizers there too. The hclk mux stands beside the root, whose output it
+# takes in shift mode: at the north edge below its port, the wire from the root made the hclk
+# tree about 100 ps later than clk_smp in shift mode on qrx, and its hold repair took over 500
+# cells on paths into hclk registers.
 set mux_smp [port_load clk_smp]
-set mux_half [clock_root clk_half]
-set mux_qtr [clock_root clk_qtr]
-set half_path [concat [list $mux_smp] [divider_path $mux_half] [list $mux_half]]
-set qtr_path [concat [divider_path $mux_qtr] [list $mux_qtr]]
+set mux_hclk [port_load hclk]
+set gates [root_gates]
+set phase [phase_registers [[$mux_smp findITerm Y] getNet]]
+if { [llength $phase] != 2 } {
+  error "clock unit: [llength $phase] registers on the common root, two expected"
+}
 
-# the fastest cells on the divided clock paths, kept as they are
-foreach inst [concat $half_path $qtr_path] {
-  regsub {x[0-9]+_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} base
-  set fast [[ord::get_db] findMaster "${base}x$::env(QRX_DIVIDER_DRIVE)_ASAP7_75t_SL"]
-  if { $fast == "NULL" } {
-    set fast [[ord::get_db] findMaster "${base}x2_ASAP7_75t_SL"]
-  }
-  $inst swapMaster $fast
-  # the scan chains are stitched into the divider flip-flops after global placement
-  if { ![is_register $inst] } {
-    $inst setDoNotTouch 1
-  }
+# the fastest muxes, and one strong gate cell for all three
+foreach mux [list $mux_smp $mux_hclk] {
+  regsub {x[0-9]+_ASAP7_75t_[A-Z]+$} [[$mux getMaster] getName] {} base
+  $mux swapMaster [[ord::get_db] findMaster "${base}x2_ASAP7_75t_SL"]
+  $mux setDoNotTouch 1
+}
+foreach gate $gates {
+  $gate swapMaster [[ord::get_db] findMaster $::env(QRX_ROOT_GATE_CELL)]
+  $gate setDoNotTouch 1
 }
 
 set centre_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
 set centre_x [expr { [$core xMin] + (($centre_x - [$core xMin]) / $site_width) * $site_width }]
 set centre_y [expr { [$core yMin] + (([$core yMax] - [$core yMin]) / 2 / $row_height) * $row_height }]
-place_in_row $half_path $centre_x $centre_y
-place_in_row $qtr_path $centre_x [expr { $centre_y + $row_height }]
-
-# hclk mux below its pin on the north edge, at the corner of the AHB registers
-set mux_hclk [port_load hclk]
-set hclk_pin [lindex [[lindex [[$block findBTerm hclk] getBPins] 0] getBoxes] 0]
-set hclk_x [expr { [$core xMin] + (([$hclk_pin xMin] - [$core xMin]) / $site_width) * $site_width }]
-set hclk_y [expr { [$core yMin] + (([$core yMax] - [$core yMin]) / $row_height - 2) * $row_height }]
-place_in_row [list $mux_hclk] [expr { max($hclk_x, [$core xMin] + 4 * $site_width) }] $hclk_y
+place_in_row [concat [list $mux_smp] $gates [list $mux_hclk]] $centre_x $centre_y
+place_in_row $phase $centre_x [expr { $centre_y + $row_height }]
 
 puts [format "clock unit: fixed at %.2f %.2f um" [expr { $centre_x / double([$block getDefUnits]) }] \
   [expr { $centre_y / double([$block getDefUnits]) }]]

@@ -27,8 +27,9 @@ proc source_timing_modes {} {
   uplevel #0 [list source $::env(QRX_FUNC_SDC_FILE)]
   repair_hold_margins {clk_smp clk_half clk_qtr hclk}
 
-  # The divided clocks take the slow corner's latency up to their dividers at the fast
-  # corner too, so paths that they launch read up to 6.2 ps better than sign-off at FF.
+  # Paths that the divided clocks launch take 7 ps more. With both corners in one session a
+  # generated clock took the slow corner's latency up to its source pin at FF too, which with
+  # the divider of release 2.2 made those paths read up to 6.2 ps better than sign-off.
   foreach launch {clk_half clk_qtr} {
     foreach capture {clk_smp clk_half clk_qtr} {
       if { $launch ne $capture } {

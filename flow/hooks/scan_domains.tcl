@@ -1,17 +1,13 @@
 # functional clock of every register, keyed by the odb instance
-# scan_clk only reaches the registers through the clock muxes in shift mode, so it names no domain
+# scan_clk only reaches the registers in shift mode, so it names no domain. A register's clocks
+# are read at its clock pin, because all_registers -clock also lists the registers behind a
+# generated clock's source pin under the master clock.
 proc scan_clock_domains {} {
   set domains [dict create]
-  foreach clock [all_clocks] {
-    set sources [get_full_name [get_property $clock sources]]
-    if { [lsearch -exact $sources scan_clk] >= 0 } {
-      continue
-    }
-    foreach cell [all_registers -clock [get_name $clock] -cells] {
-      set inst [sta::sta_to_db_inst $cell]
-      if { ![dict exists $domains $inst] } {
-        dict set domains $inst [get_name $clock]
-      }
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set names [lsearch -all -inline -not -exact [lmap clock [get_property $pin clocks] { get_name $clock }] scan_clk]
+    if { [llength $names] > 0 } {
+      dict set domains [sta::sta_to_db_inst [get_cells -of_objects $pin]] [lindex $names 0]
     }
   }
   return $domains

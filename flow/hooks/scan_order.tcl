@@ -7,7 +7,7 @@
 # Each chain keeps its flops, its ends and its course. Only its order changes: the flops of one
 # leaf net come together, the leaves in the order of their flops' mean place in the chain, and
 # the flops of a leaf in their own order. Each flop's output stays the net that its successor's
-# SI read before, so a flop whose loads sit behind a buffer (the dividers) keeps that buffer.
+# SI read before, so a flop whose loads sit behind a buffer keeps that buffer.
 # The first and last flops stay, because scan_in and scan_out sit on their nets.
 source [file join [file dirname [info script]] scan_domains.tcl]
 

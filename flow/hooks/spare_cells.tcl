@@ -154,7 +154,7 @@ proc spare_root { iterm } {
         set driver $pin
       }
     }
-    if { $driver == "NULL" } {
+    if { $driver == "NULL" || [dict exists $::spare_root_names [$net getName]] } {
       return $net
     }
     set inst [$driver getInst]
@@ -170,17 +170,21 @@ proc spare_root { iterm } {
   return $net
 }
 
-# the root of each planned clock: the output of its clock mux
+# the root of each planned clock: the output of its root clock gate, or of the hclk mux
 source [file join [file dirname [info script]] clock_query.tcl]
-global spare_clock_roots
+global spare_clock_roots spare_root_names
 set spare_clock_roots [dict create]
+set spare_root_names [dict create]
+set root_gates [dict create {*}[concat {*}[lmap clock {clk_smp clk_half clk_qtr} gate [root_gates] { list $clock $gate }]]]
 foreach clock $::env(QRX_SPARE_CLOCKS) {
-  if { $clock in {clk_smp hclk} } {
-    set mux [port_load $clock]
+  if { $clock eq "hclk" } {
+    set root [port_load hclk]
   } else {
-    set mux [clock_root $clock]
+    set root [dict get $root_gates $clock]
   }
-  dict set spare_clock_roots $clock [[$mux getFirstOutput] getNet]
+  set net [[$root getFirstOutput] getNet]
+  dict set spare_clock_roots $clock $net
+  dict set spare_root_names [$net getName] $clock
 }
 
 # registers by the root at their clock pin, clock gates and macros left out

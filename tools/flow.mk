@@ -39,6 +39,12 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) $(patsubst flow-%,%,$@)
 
+# hold cells of the tree stage by class, to judge a clock setting before routing
+.PHONY: flow-tree-classes
+flow-tree-classes:
+	$(ORFS) RUN_SCRIPT=$(QRX_ROOT)/scripts/tree_hold_classes.tcl RUN_LOG_NAME_STEM=4_2_tree_classes run
+	grep '^tree hold' $(FLOW_WORK)/logs/asap7/$(BLOCK)/base/4_2_tree_classes.log
+
 # hold ECO on the routed database, in a flow variant of its own that ends in its own GDS
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(BLOCK)/eco
 .PHONY: flow-eco

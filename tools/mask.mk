@@ -58,7 +58,8 @@ $(TRIAL_CHANGES): $(ECO_RESULTS)/6_final.gds tests/cases/mask_eco/spare_buffers.
 # a change from spares at their full reach, up to eight paths through spares of the clusters
 # that serve the registers, for a trial of the stage on a base with spare cells. The registers
 # come from the base's coverage table: MASK_DRAW full takes those that the spare rule covers,
-# floor those just above their D floor.
+# floor those just above their D floor. Neither takes a register that a path joins to one drawn
+# before it, and the log gives each register passed over with its reason.
 # make -f tools/flow.mk flow-mask MASK_CHANGES=$(FULL_REACH_CHANGES)
 MASK_REGISTERS ?= $(CHECK_DIR)/spares/registers.tsv
 MASK_DRAW      ?= full
@@ -67,7 +68,8 @@ FULL_REACH_CHANGES := build/eco/trial$(BLOCK_TAG)/$(MASK_DRAW)_reach.changes
 .PHONY: full-reach-changes full-reach-paths
 full-reach-changes: $(FULL_REACH_CHANGES)
 
-$(FULL_REACH_CHANGES): $(ECO_RESULTS)/6_final.gds $(MASK_REGISTERS) tests/cases/mask_eco/full_reach.tcl
+$(FULL_REACH_CHANGES): $(ECO_RESULTS)/6_final.gds $(MASK_REGISTERS) tests/cases/mask_eco/full_reach.tcl \
+  tests/cases/mask_eco/shared_paths.tcl
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MASK_DEF=$(BASE_DEF) MASK_SDC=constraints/qrx_func_1200.sdc \
 	  MASK_REGISTERS=$(MASK_REGISTERS) MASK_DRAW=$(MASK_DRAW) MASK_TOP_LAYER=M6 MASK_CHANGES=$@ \

@@ -20,6 +20,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(shell command -v laypnr) \
 	NUM_CORES=$(FLOW_CORES) \
 	QRX_BLOCK=$(BLOCK) \
+	QRX_ESTIMATE_HOOK=$(QRX_ROOT)/tools/hooks/estimates.tcl \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc

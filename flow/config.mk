@@ -134,6 +134,9 @@ export QRX_MEMORY_CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 # The memories are clocked this far ahead of the earliest register that writes them. With 25 ps
 # the clk_half statistics memories came 70 ps ahead of their domain's mean, and its skew to 80.4 ps.
 export QRX_MEMORY_CLOCK_LEAD  = 20
+# and no more than this ahead of the latest register of their clock, 10 ps inside the 80 ps skew
+# limit for what routing moves
+export QRX_MEMORY_CLOCK_SPREAD = 70
 export QRX_MEMORY_CLOCK_REACH = 30
 # Leaf clusters of at most 16 sinks within 30 um. Left to the tree builder, the clk_qtr leaves
 # held 9 sinks in one placement and 23 in the next, and the later tree took three times the
@@ -186,5 +189,7 @@ $(QRX_RESULTS)/3_3_place_gp.odb: $(QRX_HOOKS)/scan_stitch.tcl $(QRX_HOOKS)/scan_
   $(QRX_ROOT)/scripts/spare_plan.py
 $(QRX_RESULTS)/3_5_place_dp.odb: $(QRX_HOOKS)/placed.tcl
 $(QRX_RESULTS)/4_1_cts.odb: $(QRX_HOOKS)/clock_tree.tcl $(QRX_HOOKS)/clock_repair.tcl $(QRX_HOOKS)/clock_query.tcl \
-  $(QRX_HOOKS)/modes.tcl $(QRX_HOOKS)/scan_order.tcl $(QRX_HOOKS)/scan_domains.tcl
-$(QRX_RESULTS)/5_1_grt.odb: $(QRX_HOOKS)/route_layers.tcl $(QRX_HOOKS)/modes.tcl
+  $(QRX_HOOKS)/modes.tcl $(QRX_HOOKS)/scan_order.tcl $(QRX_HOOKS)/scan_domains.tcl \
+  $(QRX_ROOT)/tools/hooks/estimates.tcl
+$(QRX_RESULTS)/5_1_grt.odb: $(QRX_HOOKS)/route_layers.tcl $(QRX_HOOKS)/modes.tcl \
+  $(QRX_ROOT)/tools/hooks/estimates.tcl

@@ -4,6 +4,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. flow hooks modes.tcl]
 load_design 4_cts.odb 4_cts.sdc
+if { [info exists ::env(QRX_ESTIMATE_HOOK)] } {
+  source $::env(QRX_ESTIMATE_HOOK)
+}
 define_timing_modes
 estimate_parasitics -placement
 source_timing_modes
@@ -60,4 +63,28 @@ foreach inst [$block getInsts] {
 puts "tree hold cells: $total"
 foreach key [lsort [dict keys $classes]] {
   puts [format "tree hold class: %-6s %-6s %-9s -> %-9s %5d" {*}$key [dict get $classes $key]]
+}
+
+# spread of each synchronous clock at its registers and memories, late arrivals at SS, the
+# phase count on the common root left out
+set_mode func
+foreach clock {clk_smp clk_half clk_qtr} {
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    if { $clock in [lmap found [get_property $pin clocks] { get_name $found }]
+         && ![string match *u_clock_reset/phase* [get_full_name $pin]] } {
+      set time [get_property $pin arrival_max_rise]
+      if { $time ne "" } {
+        lappend times $time
+      }
+    }
+  }
+  foreach pin [get_pins -quiet -hierarchical -filter "full_name =~ */u_macro/*clk"] {
+    if { $clock in [lmap found [get_property $pin clocks] { get_name $found }] } {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  set times [lsort -real $times]
+  puts [format "tree clock spread: %-8s %5d sinks, %.1f to %.1f ps, %.1f ps" $clock [llength $times] \
+    [lindex $times 0] [lindex $times end] [expr { [lindex $times end] - [lindex $times 0] }]]
 }

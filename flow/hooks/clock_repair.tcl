@@ -287,6 +287,22 @@ foreach entry $::memory_clock_gates {
   set memory [$macro_pin getInst]
   set clock_pin [[$macro_pin getMTerm] getName]
   set target [expr { [earliest_launch $memory $clock_pin] - $::env(QRX_MEMORY_CLOCK_LEAD) }]
+
+  # The memory stands no more than QRX_MEMORY_CLOCK_SPREAD ahead of the latest register of its
+  # clock. A writer that the crossing lift moved up its tree put the tone 2 sum memory of qrx
+  # 104.4 ps ahead of the latest clk_half register at SS, against the 80 ps skew limit.
+  set driver [net_driver $root]
+  set clock [get_name [lindex [get_property [get_pins "[$driver getName]/[[[$driver getFirstOutput] getMTerm] getName]"] clocks] 0]]
+  if { ![info exists latest($clock)] } {
+    set latest($clock) 0.0
+    foreach pin [clock_pins $clock] {
+      set arrival [get_property $pin arrival_max_rise]
+      if { $arrival ne "" && $arrival > $latest($clock) } {
+        set latest($clock) $arrival
+      }
+    }
+  }
+  set target [expr { max($target, $latest($clock) - $::env(QRX_MEMORY_CLOCK_SPREAD)) }]
   lassign [$macro_pin getAvgXY] found pin_x pin_y
   $gate setDoNotTouch 0
   $gate swapMaster $gate_master
@@ -492,9 +508,10 @@ load_timing_modes
 # In shift mode scan_clk reaches the three synchronous trees through their root gates, as
 # their functional clocks do, and the hclk tree through the hclk mux. The mux takes scan_clk
 # behind cells of its own until the hclk mean shift-mode arrival is no more than 3 ps ahead of
-# the clk_smp one. Most shift-mode paths between the trees run into clk_smp (the register
-# copy from hclk alone has over 300 bits), so a tree that ends a little late costs fewer hold
-# cells than one a little early.
+# the clk_smp one, or less than half a cell. The two shift clocks share the port, the trunk and
+# the root mux, so a little ahead costs the copy paths into clk_smp little: on qrx3 a cell that
+# took hclk from 5.9 ps ahead to 16.8 ps behind added 140 hold cells at the AHB inputs and the
+# clk_smp paths into hclk, and left ahead the copy paths took none.
 proc mean_arrival { pins } {
   set sum 0.0
   set count 0
@@ -524,7 +541,7 @@ foreach {clock scan_pin} $scan_pins {
   for { set step 0 } { $step < 12 } { incr step } {
     set gap [expr { [mean_arrival [dict get $domain_pins clk_smp]] - [mean_arrival [dict get $domain_pins $clock]] }]
     puts [format "scan clock: %s %.1f ps ahead of clk_smp in shift mode" $clock $gap]
-    if { $gap <= 3 - [scan_clock_lag $clock] } {
+    if { $gap <= 3 - [scan_clock_lag $clock] || $gap < $delay_step / 2 } {
       break
     }
     set cell [odb::dbInst_create $block [$db findMaster $::env(QRX_CLOCK_DELAY_CELL)] scan_clk_delay_${clock}_$step]
@@ -550,6 +567,54 @@ report_clock_latency
 report_clock_skew
 
 source [file join [file dirname [info script]] scan_order.tcl]
+
+# memory spread
+# Placement and repair after the memory hook moved the latest registers of clk_half about 20 ps
+# later on the first trees with the extraction rules, and a memory that the hook had put
+# within QRX_MEMORY_CLOCK_SPREAD of them came up to 88 ps ahead at the end of the stage. A
+# memory still more than that ahead takes delay cells in front of its gate, three at most.
+estimate_parasitics -placement
+array unset latest
+set index 0
+foreach entry $::memory_clock_gates {
+  lassign $entry gate macro_pin root
+  set memory [$macro_pin getInst]
+  set clock_pin [[$macro_pin getMTerm] getName]
+  set driver [net_driver $root]
+  set clock [get_name [lindex [get_property [get_pins "[$driver getName]/[[[$driver getFirstOutput] getMTerm] getName]"] clocks] 0]]
+  if { ![info exists latest($clock)] } {
+    set latest($clock) 0.0
+    foreach pin [clock_pins $clock] {
+      set arrival [get_property $pin arrival_max_rise]
+      if { $arrival ne "" && $arrival > $latest($clock) } {
+        set latest($clock) $arrival
+      }
+    }
+  }
+  set arrival [pin_arrival $memory $clock_pin]
+  for { set step 0 } { $step < 3 && $latest($clock) - $arrival > $::env(QRX_MEMORY_CLOCK_SPREAD) } { incr step } {
+    set clock_input [$gate findITerm CLK]
+    set feed [$clock_input getNet]
+    set cell [odb::dbInst_create $block [$db findMaster $::env(QRX_CLOCK_DELAY_CELL)] memory_spread_delay_${index}_$step]
+    set delayed [odb::dbNet_create $block memory_spread_${index}_$step]
+    $delayed setSigType CLOCK
+    $gate setDoNotTouch 0
+    [$cell findITerm A] connect $feed
+    $clock_input disconnect
+    $clock_input connect $delayed
+    $gate setDoNotTouch 1
+    [$cell findITerm Y] connect $delayed
+    $cell setLocation {*}[$gate getLocation]
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    estimate_parasitics -placement
+    set arrival [pin_arrival $memory $clock_pin]
+  }
+  puts [format "memory spread: %s/%s %.1f ps ahead of the latest %s register, %d delay cells" \
+    [$memory getName] $clock_pin [expr { $latest($clock) - $arrival }] $clock $step]
+  incr index
+}
+detailed_placement
 
 # Rebuilding logic cones is left out: on the layout with the 25 ps tree it added 2,991 cells
 # and 0.5% of area while the worst slack was already 14 ps above the setup margin, and it

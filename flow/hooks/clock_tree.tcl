@@ -3,6 +3,11 @@ set_wire_rc -clock -layer M5
 
 source [file join [file dirname [info script]] clock_query.tcl]
 
+# estimates that follow sign-off's extraction, where the layout tool offers them
+if { [info exists ::env(QRX_ESTIMATE_HOOK)] } {
+  source $::env(QRX_ESTIMATE_HOOK)
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 

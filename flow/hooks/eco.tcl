@@ -49,8 +49,8 @@ proc net_pins { net } {
 }
 
 # hold repair
-# Fill gives way while the standing cells are locked, so that only the new hold cells
-# are legalized.
+# Fill gives way while the standing cells are locked, so that only the new cells are
+# legalized.
 remove_fillers
 set before [dict create]
 foreach net [$block getNets] {
@@ -66,6 +66,13 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# electrical repair on the extracted parasitics
+# Repair before routing reads slew on estimates. On the first release 2.3 layouts an inverter
+# that setup repair put on the scan enable drove 12 pins across 35 um, and sign-off read 330 ps
+# (qrx3) and 397 ps (qrx) of slew at SS against 320 ps.
+repair_design -slew_margin 5 -verbose
+
 repair_timing -hold -hold_margin $::env(QRX_ECO_HOLD_MARGIN) -verbose
 foreach inst $standing {
   $inst setPlacementStatus LOCKED

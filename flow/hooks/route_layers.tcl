@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] modes.tcl]
 
+# estimates that follow sign-off's extraction, where the layout tool offers them
+if { [info exists ::env(QRX_ESTIMATE_HOOK)] } {
+  source $::env(QRX_ESTIMATE_HOOK)
+}
+
 # The placer keeps the platform settings, and these apply from global routing on.
 # The first global route used the stock 25% cut on every layer. No gcell overflowed, every
 # layer stayed under 27% of its capacity, and the tightest gcells (92%) lay at the pin

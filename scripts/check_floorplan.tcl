@@ -511,7 +511,8 @@ proc loads { net } {
 }
 
 # the clock root of a register: the first cell behind its clock pin that is no buffer,
-# inverter or clock gate
+# inverter or clock gate, or the root gate of a divided clock. The clk_smp root gate is passed,
+# so the phase count on the common root shares the clk_smp root.
 proc clock_root { inst } {
   set net [[$inst findITerm CLK] getNet]
   while { $net != "NULL" } {
@@ -530,7 +531,8 @@ proc clock_root { inst } {
     set master [[$driver getMaster] getName]
     if { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
       set pin A
-    } elseif { [regexp {^ICG} $master] && ![string match *u_clock_reset/u_gate_*/u_icg [string map {\\ {}} [$driver getName]]] } {
+    } elseif { [regexp {^ICG} $master]
+               && ![regexp {u_clock_reset/u_gate_(half|qtr)/u_icg$} [string map {\\ {}} [$driver getName]]] } {
       set pin CLK
     } else {
       return [$driver getName]
@@ -794,9 +796,7 @@ set root_clocks [dict create]
 foreach root [dict keys $roots_known] {
   set name [string map {\\ {}} $root]
   set inst [$block findInst $root]
-  if { [string match *u_gate_smp/u_icg $name] } {
-    dict set root_clocks $root clk_smp
-  } elseif { [string match *u_gate_half/u_icg $name] } {
+  if { [string match *u_gate_half/u_icg $name] } {
     dict set root_clocks $root clk_half
   } elseif { [string match *u_gate_qtr/u_icg $name] } {
     dict set root_clocks $root clk_qtr

@@ -17,7 +17,9 @@ three-tone derivative ``qrx3`` of release 2.1 the cases D1 to D4. A plan to
 recover area toward 52,000 placed cells after release 2.1 was reviewed in
 the same way and withdrawn on the cases A1 to A5, and the plan for spares
 that a change can rely on in every clock domain, release 2.2, gave the
-cases P1 to P5. Testbench runs are named by their plusargs.
+cases P1 to P5. The plan of release 2.3, which takes the three synchronous
+clocks from one root, gave the cases G1 and G2. Testbench runs are named by
+their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -635,3 +637,30 @@ cases P1 to P5. Testbench runs are named by their plusargs.
        reported, not drawn from.
      - the trial's draw table with each endpoint's sign-off slack, in the
        run record Spare coverage
+   * - G1
+     - The gated roots were to save ``qrx3``'s 196 ``hclk`` to ``clk_smp``
+       shift hold cells, but release 2.2 already puts the ``hclk`` scan
+       branch within 3 ps of ``clk_smp``, so about 0.5 ps is left to save.
+     - serious
+     - The claim is struck. The ``hclk`` mux takes ``scan_clk`` from the
+       output of the root mux, so both shift clock paths share the port, the
+       trunk and the mux, and common path pessimism removal takes that part
+       out. Failing that, the ``qrx3`` hold cell row stays pending with its
+       figure.
+     - the tree-stage trials of the ``hclk`` scan source on ``qrx3`` in the
+       run record Clock roots, with hold cells by class from
+       ``make flow-tree-classes``, and ``make hold-classes`` on the new
+       ``qrx3`` base
+   * - G2
+     - With the wrapper's ICGx1 (37.8 to 42.1 ps at SS) as root gate,
+       ``qrx3`` reaches about 336 ps of ``clk_smp`` insertion against the
+       330 ps planned, and the planned 45 ps drop in mean arrival holds for
+       neither block.
+     - serious
+     - The root gates are one strong cell chosen from the SS Liberty at its
+       load (``QRX_ROOT_GATE_CELL``). The specification derives the
+       insertion of each block from its own base (section Clocks), the targets
+       are 340 ps for ``clk_smp`` and 410 ps for the divided clocks, and the
+       integration notes give each block's own arrival change.
+     - the clock check of ``make checks`` at both grades on both new bases,
+       and the clock arrival tables of the integration notes

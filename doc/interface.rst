@@ -90,7 +90,7 @@ ports. Tone 0 is the least significant bit or field of each result bus.
    * - ``scan_mode``
      - in
      - static
-     - 1 selects ``scan_clk`` for every clock root and bypasses the dividers
+     - 1 selects ``scan_clk`` at the common root and opens the root clock gates
    * - ``scan_en``
      - in
      - scan_clk
@@ -434,7 +434,7 @@ Resets
 
 ``rst_n`` resets the core (``clk_smp``, ``clk_half`` and ``clk_qtr``
 domains). It must stay low for at least 16 ``clk_smp`` cycles and at least 4
-``hclk`` cycles. While it is low the dividers stop, shot control is ignored,
+``hclk`` cycles. While it is low the divided clocks stop, shot control is ignored,
 ``res_valid`` is 0, ``STATUS`` reads 0 and every other core access ends with
 ERROR. It clears the calibration, the counts, the flags and the kernel
 state, so the live kernels read as zero again and ``KSTAT`` reads 0 until the

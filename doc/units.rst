@@ -21,7 +21,8 @@ Hierarchy
        ``qrx_core``; scan ports
    * - ``qrx_clock_reset``
      - all
-     - clock muxes, divider, reset synchronizers and retiming flip-flops
+     - root and ``hclk`` muxes, three root clock gates with their phase count,
+       reset synchronizers and retiming flip-flops
    * - ``qrx_ahb_regs``
      - hclk
      - AHB-Lite slave, register file, interrupt
@@ -74,22 +75,22 @@ register and captured by a register, with the data held for at least one
 period of the slower clock. Every crossing into or out of ``hclk`` goes
 through ``qrx_sync`` with held data.
 
-``clk_half`` and ``clk_qtr`` come from divider flip-flops, so in zero-delay
-simulation, RTL and netlist alike, they rise after the ``clk_smp`` registers
-of the same edge have taken their new values, whereas the silicon captures
-the old ones. A ``clk_smp`` register that is captured in ``clk_half`` or
-``clk_qtr`` must therefore change only at ``clk_smp`` edges that the
-capturing clock does not share, so that both see the same value. Crossings
-from the divided clocks into ``clk_smp``, and between ``clk_half`` and
-``clk_qtr``, have no such restriction.
+``clk_half`` and ``clk_qtr`` leave the same root as ``clk_smp`` through clock
+gates of the same cell, so in zero-delay simulation, RTL and netlist alike,
+all three rise in the same time step before any register takes its new
+value, as in silicon. Up to release 2.2 the divided clocks came from divider
+flip-flops and rose after the ``clk_smp`` registers of the same edge had
+changed, so a ``clk_smp`` register that is captured in ``clk_half`` or
+``clk_qtr`` changes only at ``clk_smp`` edges that the capturing clock does
+not share. The RTL keeps that rule, and it costs nothing now.
 
-While ``rst_n`` is low the divider is held with both clocks low. On release
-it restarts at the 4th ``clk_smp`` edge with ``clk_half`` and ``clk_qtr``
-rising on the same edge. ``half_rst`` and ``qtr_rst`` are ``clk_smp``
-registers, so they are known from the first edge of a reset. They fall at
-the 9th edge after release, where ``clk_half`` falls, after three
-``clk_half`` and two ``clk_qtr`` edges in reset. ``smp_rst`` falls at the
-14th ``clk_smp`` edge after release.
+While ``rst_n`` is low the phase count is held at zero and both divided
+clocks stay low. On release they restart at the 4th ``clk_smp`` edge with
+``clk_half`` and ``clk_qtr`` rising on the same edge. ``half_rst`` and
+``qtr_rst`` are ``clk_smp`` registers, so they are known from the first edge
+of a reset. They fall after the 9th edge after release, which neither
+divided clock passes, after three ``clk_half`` and two ``clk_qtr`` edges in
+reset. ``smp_rst`` falls at the 14th ``clk_smp`` edge after release.
 
 Core boundary
 -------------
@@ -106,7 +107,7 @@ the top.
      - meaning
    * - ``clk_smp``, ``clk_half``, ``clk_qtr``
      - 
-     - clock roots after the muxes
+     - clock roots after the root clock gates
    * - ``scan_en``
      - 
      - test enable of the clock gates

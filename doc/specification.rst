@@ -112,7 +112,8 @@ live integrator and to the calibration unit of its tone.
    * - clock and reset
      - ``qrx_clock_reset``
      - all
-     - clock muxes, divider, reset synchronizers
+     - root clock mux, three root clock gates and their phase count,
+       ``hclk`` clock mux, reset synchronizers
      - 100
      - 1
      - 40
@@ -393,11 +394,11 @@ Clocks
      - by speed grade
      - front end, integrator, window control
    * - ``clk_half``
-     - divider, divide by 2 from ``clk_smp``
+     - root clock gate, every second ``clk_smp`` pulse
      - 2 x ``clk_smp``
      - statistics unit and memories
    * - ``clk_qtr``
-     - divider, divide by 4 from ``clk_smp``
+     - root clock gate, every fourth ``clk_smp`` pulse
      - 4 x ``clk_smp``
      - solver, kernel memory write port
    * - ``hclk``
@@ -409,23 +410,42 @@ Clocks
      - 10 ns
      - all registers in shift mode
 
-The divider is two flip-flops on the ``clk_smp`` root. The ``clk_half``
-flip-flop toggles at each edge, and the ``clk_qtr`` flip-flop toggles at the
-edges where ``clk_half`` is low. Each rising edge of ``clk_qtr`` is then
-also a rising edge of ``clk_half`` and of ``clk_smp``, which is what the
-constraints' divide-by-2 and divide-by-4 clocks assume. A counter divider
-would make ``clk_qtr`` rise on a falling edge of ``clk_half`` and halve the
-real time on those crossings. A testbench assertion checks the edge
-alignment. While the ``clk_smp`` domain's reset is asserted, the divider is
-held with both clocks low. It restarts from zero, so both divided clocks rise
-at its first edge.
+The three synchronous clocks leave the clock unit from one root. The
+``clk_smp`` port passes the root clock mux (``u_mux_smp``), whose output is
+the common root, and three clock gates of one cell (``u_gate_smp``,
+``u_gate_half`` and ``u_gate_qtr``, each a ``qrx_clock_gate``) take the
+common root to the three trees. A two-bit phase count on the common root
+gives the enables of the divided clocks. The ``clk_half`` gate passes the
+edges at which the count leaves an even value, and the ``clk_qtr`` gate the
+edges at which it leaves zero. Each rising edge of ``clk_qtr`` is therefore
+a rising edge of ``clk_half`` and of ``clk_smp``, and each divided clock is
+high for one ``clk_smp`` high phase (about 455 ps at 1.1 GHz and 417 ps at
+1.2 GHz). Neither a cell's minimum pulse width nor the memories' 157 ps
+minimum period limits that high time.
 
-Each of the four functional roots (``clk_smp``, ``clk_half``, ``clk_qtr``,
-``hclk``) passes through a clock mux (``qrx_clock_mux``) that selects
-``scan_clk`` when ``scan_mode`` is 1, so the dividers are bypassed in shift.
-``clk_half`` and ``clk_qtr`` are generated clocks defined on their mux
-outputs, because a generated clock on a register output stops the tree
-builder. The two modes have separate constraints.
+The enable of the ``clk_smp`` gate is the functional mode (``scan_mode`` =
+0), and the test enable of all three gates is ``scan_mode``. The ``clk_smp``
+gate is thus open in both modes, and no gate pin is tied to a constant. While
+the core reset is asserted the phase count is held at zero and both divided
+enables are off, so the divided clocks stop low, and all three clocks rise
+together at the first edge after its release (section Resets). The
+assertion ``a_enables_aligned`` checks in functional mode that the
+``clk_qtr`` enable never stands without the ``clk_half`` enable. The clock
+unit's own testbench (``make unit-clock``) checks the edges and high times
+of all four roots, the stop and restart in reset and shift mode, and each
+faulty copy of the clock unit in ``tests/cases/clock_unit`` must fail it
+(``make check-clock-cases``).
+
+``clk_half`` and ``clk_qtr`` are generated clocks on the gate outputs
+(``u_gate_half/u_icg/GCLK`` and ``u_gate_qtr/u_icg/GCLK``) with the edges 1,
+2, 5 and 1, 2, 9 of ``clk_smp``, so their waveforms are those that the gates
+pass. The constraints find the gates by a filter on the full name, which
+holds in ``qrx`` and below the extra level of ``qrx3``. The paths among the
+three clocks are timed in both directions with no exception among them, and
+the enables are timed by the gates' own setup and hold arcs. The two modes
+have separate constraints. In the flow's merged constraints, where
+``scan_mode`` is free, ``clk_smp`` is stopped at the scan input of the
+``hclk`` mux, through which it would otherwise clock the ``hclk`` registers.
 
 .. list-table::
    :header-rows: 1
@@ -444,73 +464,131 @@ builder. The two modes have separate constraints.
      - 1
      - ``scan_clk``
 
+Root gate cell. The wrapper's cell, ``ICGx1_ASAP7_75t_R``, takes about 40 ps
+at SS at the root, where each gate drives the root buffer of its tree and a
+short wire, and gives an output slew of 47.2 and 85.5 ps there. The clock
+unit hook (``flow/hooks/clock_unit.tcl``) therefore swaps all three gates
+for one strong cell chosen from the SS Liberty at that load,
+``ICGx8DC_ASAP7_75t_SL`` (flow setting ``QRX_ROOT_GATE_CELL``), which gives
+18.3 ps of delay and 15.3 ps of output slew there, against 47.2 and 85.5 ps
+for ICGx1. Its 5.9 fF clock input is driven from the common root. One cell for all three gates keeps the three segments from
+the common root to the trees alike. The two clock muxes take the x2 SLVT
+version of their cell.
+
 ``clk_smp`` and ``scan_clk`` enter at mid-height on the west edge and run on
 a buffered trunk of about 100 um to the clock unit at the centre of the
-core, where the three synchronous trees start. The dividers are at the tree
-root. ``hclk`` enters on the north edge beside the AHB pins and feeds a separate
-tree over the north-west corner. Clock wires are planned on M5 and M6,
+core. There the root mux, the three root gates and the ``hclk`` mux are
+fixed side by side in one row, and the phase count flip-flops in the row
+above, so that placement pulls the enable logic and the reset synchronizers
+to them. The three synchronous trees start at the gates. ``hclk`` enters on
+the north edge beside the AHB pins and runs to its mux beside the root gates,
+where its tree starts. The ``hclk`` mux stands there because it takes
+``scan_clk`` from the common root in shift mode. At the north edge below its
+port, the wire from the root made the ``hclk`` tree about 100 ps later than
+``clk_smp`` in shift mode on ``qrx``, and hold repair took over 500 cells on
+the paths into ``hclk`` registers. Clock wires are planned on M5 and M6,
 with BUFx12 buffers. Each macro clock pin is driven by a clock gate of its
 own, which joins the register tree after clock tree synthesis (section Clock
 gating and scan).
 
-The divider flip-flops are clocked at the ``clk_smp`` root and kept out of
-the balancing of its tree. The divided clocks still leave the clock unit
-later than ``clk_smp`` by the divider's clock-to-output delay and a second
-mux, about 105 ps at the slow corner, which alone would exceed the 80 ps skew
-limit at the crossing registers. The clock script therefore delays the
-``clk_smp`` tree by about 60 ps after its branch to the divider. The planned
-insertion delays at the slow corner are these.
+Insertion delay. Up to release 2.2 the divided clocks came from two divider
+flip-flops on the root through clock muxes of their own, about 105 ps at SS
+after ``clk_smp``, and the ``clk_smp`` tree waited for them behind a chain of
+delay cells until its mean arrival lay a set lag after theirs. The chain
+added only latency, and the ``qrx`` base of release 2.2 missed the
+``clk_smp`` insertion limit with 353.5 ps against 350 ps in the clock check
+of ``make checks``, which applies the 5% late derate to sign-off's
+parasitics at SS (run record Spare coverage). With one root the chain goes
+and a gate takes its place. The insertion expected in the clock check
+follows from each block's release 2.2 base.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16
 
-   * - segment
-     - clk_smp (ps)
-     - clk_half, clk_qtr (ps)
-   * - west pin to the clock unit, two buffers on the trunk
-     - 70
-     - 70
-   * - ``clk_smp`` mux
-     - 25
-     - 25
-   * - divider clock-to-output
-     - 
-     - 80
-   * - divided clock mux
-     - 
-     - 25
-   * - delay of the ``clk_smp`` tree
-     - 60
-     - 
-   * - tree from the centre, four buffer levels and wire
-     - 160
-     - 160
-   * - total
-     - 315
-     - 360
-   * - limit
-     - 350
-     - 420
+   * - item, clock check at SS
+     - ``qrx`` (ps)
+     - ``qrx3`` (ps)
+   * - ``clk_smp`` insertion of the release 2.2 base
+     - 353.5
+     - 330.5
+   * - delay chain removed, four and two cells of about 17.5 ps with the
+       derate
+     - -73.5
+     - -36.8
+   * - root gate with the derate
+     - about 40
+     - about 40
+   * - expected ``clk_smp`` insertion
+     - about 320
+     - about 334
+   * - target of release 2.3
+     - 340
+     - 340
+   * - measured on the release 2.3 base
+     - 314.1
+     - 293.7
 
-This leaves about 45 ps between the mean arrivals of ``clk_smp`` and a
-divided clock, and about 35 ps of the 80 ps crossing skew for the spread of
-the tree leaves.
+The target lies 10 ps under the 350 ps limit, because layouts built from
+the same settings moved the latest ``clk_smp`` arrival by several ps. The
+release 2.3 bases came under the expected figures, ``qrx3`` by 40 ps, because
+the tree builder balances the three trees from the common root and put no
+delay cell in front of the ``clk_smp`` tree (clean-clone record run of
+0733da1, clock check of ``make checks``). The divided clocks reach at most
+321.4 ps (``qrx``) and 303.4 ps (``qrx3``) against their 410 ps target. The
+divided trees are balanced to the ``clk_smp`` mean (below), and their target
+is 410 ps against the 420 ps limit. The gain is on ``qrx``. ``qrx3`` takes
+the change because both blocks share the RTL. The mean arrival against
+which the SoC balances its tree moves with the insertion, and the
+Integration chapter, section Clock arrival, gives each block's figure.
 
-As built, the ``clk_smp`` delay is a chain of delay cells after the branch to
-the dividers. The tree stage adds cells until the mean ``clk_smp`` arrival at
-the placement estimate lies within 12 ps of the divided clocks' mean plus a
-lag (flow setting ``QRX_CLOCK_SMP_LAG``): 25 ps on ``qrx`` and 15 ps on
-``qrx3``, so that ``clk_smp`` leaves the placement estimate after the divided
-clocks, which come out later after routing. The divided trees are not
-balanced against each other (``QRX_DIVIDED_WINDOW`` empty). The release 2.2
-candidates balanced them with delay cells behind the earlier divided mux,
-which raised the divided mean and with it the ``clk_smp`` aim, and the latest
-``clk_smp`` sink came at 403.3 ps (``qrx``, a kernel memory's read clock) and
-366.3 ps (``qrx3``) at SS against the 350 ps limit (run record Spare
-coverage, section Hold cells and insertion). A project script checks the skew at each
-crossing register pair after clock tree synthesis. These figures are
-planned, and the clock tree reports replace them.
+Tree stage. While the trees are built, only the three root gates stay on the
+common root. The phase count flip-flops and the scan input of the ``hclk``
+mux come off it and go back once the trees stand, because the tree builder
+would balance them against the leaves behind the gates. The tree builder
+balances the three trees from the common root, and on the first trees of
+release 2.3 it put one buffer in front of each divided gate. After the tree
+each divided tree may take delay cells (``QRX_CLOCK_DELAY_CELL``, about
+17.5 ps each at SS) behind its gate, one at a time, until its mean arrival at
+the placement estimate lies within half a cell of the ``clk_smp`` mean plus
+``QRX_DIVIDED_AIM``, which is 0 ps on both blocks. A divided tree that
+already comes later takes none, and the ``clk_smp`` tree, the deepest,
+never takes any. The ``clk_smp`` delay chain and its lag
+(``QRX_CLOCK_SMP_LAG``), the balance of the divided trees against each other
+(``QRX_DIVIDED_WINDOW``) and the divider drive (``QRX_DIVIDER_DRIVE``) are
+gone with the divider. The clock tree and global route stages estimate
+their wires from the platform's extraction rules, which sign-off extracts
+with: on a routed ``qrx`` layout the stock estimates read the memory clocks
+15 to 50 ps later than sign-off, and these within 8 ps. A memory clock stands
+no more than ``QRX_MEMORY_CLOCK_SPREAD`` (70 ps) ahead of the latest register
+of its clock, and at the end of the tree stage a memory still further ahead
+takes delay cells in front of its gate, so that the domain skew stays under
+80 ps. The phase count flip-flops are clocked at the root,
+ahead of the registers that follow them in their scan chains, and are left
+free, so hold repair pads their chain hops. The clock check leaves them out
+of the sinks of ``clk_smp``, and a project script checks the skew at each
+crossing register pair after clock tree synthesis. The delay cells that each
+base took and its arrivals are recorded in the run record Clock roots.
+
+Shift mode. ``scan_mode`` = 1 selects ``scan_clk`` at the root mux and opens
+the three root gates through their test enables, so ``scan_clk`` reaches
+the three synchronous trees through the cells that carry their functional
+clocks, and no clock is divided. The ``hclk`` mux takes ``scan_clk`` from
+the common root. The shift clocks of the ``hclk`` and ``clk_smp`` trees then
+share the port, the trunk and the root mux, and common path pessimism
+removal takes the on-chip variation of that part out of the shift-mode hold
+checks between them. After the tree the clock repair puts delay cells in
+front of the scan input of the ``hclk`` mux, one at a time, until the mean
+``hclk`` arrival in shift mode is no more than 3 ps ahead of the ``clk_smp``
+one, or less than half a cell ahead. Because the two shift clocks share the
+common path, a little ahead costs the register copy from ``hclk`` into
+``clk_smp`` (over 300 bits) no hold cells, while one cell more, 16.8 ps
+behind, cost the AHB inputs and the ``clk_smp`` paths into ``hclk`` about
+140 cells on ``qrx3`` (run record Clock roots). In release 2.2
+the ``hclk`` mux took ``scan_clk`` beside the root mux. The tree-stage trial
+of both sources on ``qrx3`` is recorded in the run record Clock roots, for
+which ``QRX_HCLK_SCAN_FROM_PORT`` = 1 restores the old source in the layout
+only.
 
 Crossing registers. After the tree is built, the registers of ``clk_half``
 and ``clk_qtr`` that capture from ``clk_smp`` are moved up their tree by one
@@ -543,34 +621,44 @@ Resets
 
 The block has two resets, both active low. ``rst_n`` resets the core
 (``clk_smp``, ``clk_half``, ``clk_qtr``) and ``hresetn`` resets the ``hclk``
-domain. Each of the four domains has a synchronizer (``qrx_reset_sync``) whose
-first two flip-flops assert asynchronously and release on the domain
-clock, followed by a plain retiming flip-flop. The retiming flip-flop makes
-both edges of the domain's reset synchronous. Without it, an asynchronous
-assertion in mid-cycle could leave a valid flag set next to state that had
-already been reset. The domain's registers use the retimed output as a
-synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
-reset. Clock gate enables include the domain's reset, so gated registers see
-edges while in reset. Registers of the datapath and the holding registers of
-the crossings have no reset. A holding register is not loaded while its
-domain is in reset, so a reset on one side cannot change data that the
-other side is capturing.
+domain. The ``clk_smp`` and ``hclk`` domains each have a synchronizer
+(``qrx_reset_sync``) whose first two flip-flops assert asynchronously and
+release on the domain clock, followed by a plain retiming flip-flop. The
+resets of the divided domains are registers on ``clk_smp`` behind the core's
+synchronizer (below). The retiming flip-flop makes both edges of the
+domain's reset synchronous. Without it, an asynchronous assertion in
+mid-cycle could leave a valid flag set next to state that had already been
+reset. The domain's registers use the retimed output as a synchronous reset,
+because no ASAP7 scan flip-flop has an asynchronous reset. Clock gate
+enables include the domain's reset, so gated registers see edges while in
+reset. The root gates of the divided clocks are the exception, because they
+stop their clocks in the core reset. Registers of the datapath and the
+holding registers of the crossings have no reset. A holding register is not
+loaded while its domain is in reset, so a reset on one side cannot change
+data that the other side is capturing.
 
-Release of the core reset. The ``clk_smp`` synchronizer releases first and
-restarts the divider. The resets of the ``clk_half`` and ``clk_qtr`` domains
-are registers on ``clk_smp`` driven by that synchronizer and a release
-counter, so they are known from the first ``clk_smp`` edge of a reset, even
-from a power-up state in which the divided clocks are unknown. They fall at
-the 9th ``clk_smp`` edge after release, a falling edge of ``clk_half``, after
-three ``clk_half`` and two ``clk_qtr`` edges in reset. The ``clk_smp``
-domain's reset falls at the 14th edge, so it leaves last, and no core unit
-reads an output of a divided domain that has not been reset. The core then raises its first status bit (``core_up``), which reaches
-``hclk`` through a synchronizer and qualifies all signals from the core
-there. The first register copy after that raises ``STATUS.READY``, and shots
-and core register accesses are accepted only from then on. Two bits are
-needed. A bit raised on leaving reset alone would admit shots before the
-settings have arrived, and a bit raised by the copy alone could not qualify
-the handshake that carries the copy.
+Assertion and release of the core reset. The ``clk_smp`` synchronizer
+retimes the assertion of ``rst_n``, so its output rises at the first
+``clk_smp`` edge after ``rst_n`` falls. From then on the phase count is held
+at zero and both divided enables are off, so the root gates hold
+``clk_half`` and ``clk_qtr`` low from the second edge after ``rst_n`` falls.
+The synchronizer's output falls at the 3rd ``clk_smp`` edge after the
+release of ``rst_n``, and at the 4th edge all three root gates pass, so the
+divided clocks restart together with the phase count at zero. The resets of
+the ``clk_half`` and ``clk_qtr`` domains are registers on ``clk_smp`` driven
+by that synchronizer and a release counter, so they are known from the first
+``clk_smp`` edge of a reset, even from a power-up state in which the divided
+clocks are unknown. They fall at the 9th ``clk_smp`` edge after release, an
+edge that neither divided clock passes, after three ``clk_half`` and two
+``clk_qtr`` edges in reset. The ``clk_smp`` domain's reset falls at the 14th
+edge, so it leaves last, and no core unit reads an output of a divided
+domain that has not been reset. The core then raises its first status bit
+(``core_up``), which reaches ``hclk`` through a synchronizer and qualifies
+all signals from the core there. The first register copy after that raises
+``STATUS.READY``, and shots and core register accesses are accepted only
+from then on. Two bits are needed. A bit raised on leaving reset alone would
+admit shots before the settings have arrived, and a bit raised by the copy
+alone could not qualify the handshake that carries the copy.
 
 Core reset alone. The core returns to its reset state, including the
 calibration, the counts, the flags and the kernel state, so the live kernels
@@ -607,7 +695,8 @@ the table shows for each item.
        with the reset asserted
      - 3 of 16 ``clk_smp`` cycles
    * - divided clocks
-     - one edge for the retiming flip-flop and one to stop the divider
+     - one edge for the retiming flip-flop, after which the root gates hold
+       both clocks low from the next edge
      - 2 of 16 ``clk_smp`` cycles
    * - ``clk_smp`` datapath, which has no reset
      - the input register and 13 stages refilled, so that no value from
@@ -615,8 +704,8 @@ the table shows for each item.
      - 14 of 16 ``clk_smp`` cycles
    * - ``clk_half`` and ``clk_qtr`` registers
      - nothing while asserted, because their clocks may stop first. They are
-       cleared after release by three edges of their clock before
-       ``clk_smp`` leaves reset
+       cleared after release by three ``clk_half`` and two ``clk_qtr`` edges
+       before ``clk_smp`` leaves reset
      - release sequence
    * - core side of the handshakes
      - cleared with the ``clk_smp`` registers, while the holding registers
@@ -1037,13 +1126,14 @@ Clock gating and scan
 ---------------------
 
 Clock gates are the kit's ICG cells behind ``qrx_clock_gate``. Their test
-enable is ``scan_en``, so all gates are open in shift. They are used on
-register banks with a load enable and on the units that are idle for long
-stretches, chiefly the statistics units and the solvers outside a
-calibration. About three quarters of the flip-flops are behind a gate. The
-rest are the oscillators, mixers and boxcar sums, which take a new sample in
-every ``clk_smp`` cycle while a window is open, and the control registers of
-each unit.
+enable is ``scan_en``, so all gates are open in shift. The three root gates
+of the clock unit take ``scan_mode`` instead (section Clocks). The other
+gates are used on register banks with a load enable and on the units that
+are idle for long stretches, chiefly the statistics units and the solvers
+outside a calibration. About three quarters of the flip-flops are behind a
+gate. The rest are the oscillators, mixers and boxcar sums, which take a new
+sample in every ``clk_smp`` cycle while a window is open, and the control
+registers of each unit.
 
 Every macro clock pin has a gate of its own inside the memory wrapper,
 because the macro views charge their clock energy on every edge, accessed or
@@ -1080,22 +1170,29 @@ puts the memory clock 20 ps ahead of the earliest register that drives the
 memory's inputs, so that the 50 ps hold of the macro pins is met by the
 tree's structure instead of by delay cells. Release 2.0 took the lead from
 25 to 20 ps, because with 25 ps the ``clk_half`` statistics memories came
-70 ps ahead of their domain's mean and the domain's skew to 80.4 ps. The gate drives the wire to the
-macro, so the tree net takes one more input pin and no long wire. Only nets
-that pass within 30 um of the memory's clock pin, beyond the nearest net of
-the tree, are taken, because the placement estimate of a longer gated wire
+70 ps ahead of their domain's mean and the domain's skew to 80.4 ps. The gate
+drives the wire to the macro, so the tree net takes one more input pin and no
+long wire. At the tree stage the gate is swapped for a stronger cell than the
+wrapper's, the flow setting ``QRX_MEMORY_CLOCK_GATE_CELL``. Only nets that
+pass within 30 um of the memory's clock pin, beyond the nearest net of the
+tree, are taken, because the placement estimate of a longer gated wire
 was up to 150 ps late. The memory clock then leads the registers beside the
 memory, which also adds to the read paths' setup margin. The ``clk_qtr``
 tree passes no nearer than about 30 um to the kernel memories, so their
 write clocks set the skew of that domain.
 
-On ``qrx`` a memory whose nets within that reach are all predicted later than
-its target may take a net up to 60 um further (flow setting
-``QRX_MEMORY_CLOCK_FAR_REACH``). Near the tone 2 and tone 3 kernel memories
-the ``clk_smp`` tree has only leaf nets within 30 um, and on the release 2.2
+A memory whose nets within that reach are all predicted later than its
+target searches up to 60 um beyond the nearest net instead (flow setting
+``QRX_MEMORY_CLOCK_FAR_REACH``, set on both blocks), and a memory that is
+still late after the search within reach searches again up to that
+distance. Near the tone 2 and tone 3 kernel memories of ``qrx`` the
+``clk_smp`` tree has only leaf nets within 30 um, and on the release 2.2
 candidate their read clocks came 68 and 37 ps after their targets at the tree
 stage and at 403.3 ps from the ``clk_smp`` port at SS, the latest ``clk_smp``
-sinks of the layout.
+sinks of the layout. On the first trees of release 2.3 the tone 2 statistics
+memories of ``qrx`` came about 30 ps after their targets within 30 um, and
+their write data took 192 hold cells, and on ``qrx3`` the write clock of the
+tone 0 kernel memory came 18.7 ps after its target.
 
 The block has full scan with 16 chains, each inside one clock domain. The
 chains are divided among the four functional domains in proportion to
@@ -1117,8 +1214,8 @@ each two-flop synchronizer. ``scan_in``
 and ``scan_out`` are on the south edge. Before stitching, ``scan_out`` is
 driven low. In functional mode the scan ports carry a false path, because
 ``scan_en`` is 0 and they carry no functional data. ``scan_en`` reaches all
-flip-flops and clock gates, so it gets a buffer tree and is timed in shift
-mode.
+flip-flops and every clock gate but the root gates, so it gets a buffer tree
+and is timed in shift mode.
 
 Power
 -----
@@ -1977,13 +2074,14 @@ Domains and clocking
 ~~~~~~~~~~~~~~~~~~~~
 
 A cluster serves the clock of its name. Its clock gate joins that clock's
-root, which is the net behind the clock's mux, and at least 8 registers of
-that clock (``QRX_SPARE_DOMAIN_MIN``) lie within 18 um of the cluster's
+root, which is the output net of the clock's root gate (``clk_smp``,
+``clk_half``, ``clk_qtr``) or of the ``hclk`` mux, and at least 8 registers
+of that clock (``QRX_SPARE_DOMAIN_MIN``) lie within 18 um of the cluster's
 centre, the centre of the bounding box of its cells. A register's clock is
 that of the root reached from its clock pin through buffers, inverters and
-clock gates. Clock gates, spare cells and macros are not counted as registers.
-Every clock has at least two clusters, so it has at least eight spare
-flip-flops.
+clock gates other than the root gates. Clock gates, spare cells and macros
+are not counted as registers. Every clock has at least two clusters, so it
+has at least eight spare flip-flops.
 
 The rule is applied twice, to two databases. The spare clock hook
 (``flow/hooks/spare_clocks.tcl``) applies it after global placement, as it
@@ -2089,8 +2187,10 @@ base layers).
 The reach and the farthest registers are those of the floorplan check on
 the placed DEF of each base. The coverage is that of
 ``make spare-coverage`` on the final DEF of each base against its sign-off
-at 1.2 GHz. Both are recorded, with the coverage of the release 2.0 and 2.1
-bases, by unit and by cause, in the run record Spare coverage.
+at 1.2 GHz, with the floors of release 2.2 (117 ps from an ordinary driver
+and 56.2 ps through the output). Both are recorded, with the coverage of the
+release 2.0 and 2.1 bases, by unit and by cause, in the run record Spare
+coverage.
 
 Rule for a change
 ~~~~~~~~~~~~~~~~~
@@ -2111,30 +2211,52 @@ SS at the 1.2 GHz grade, the faster one. It is the worst cost that the
 trials measured for its class, plus the 10 ps of setup that a changed or
 tapped path must keep.
 
-The costs come from the trials on both blocks, both from spares at the full
-18 um reach (run records Trial change from spares at full reach on the
-release 2.0 layout, and Trial change from spares on the three-tone block).
-In the router's timer the XOR2 and AO22 took 52.6 to 63.5 ps together before
-any wire. The wire to the cluster and back made the driver of the D net
-10.8 to 39.0 ps slower and raised the register's setup time by 0.9 to
-17.9 ps. In sign-off, the round trip from an ordinary driver cost 69.6 to
-107 ps over the four builds of the ``qrx`` candidate, and 73.9 to 106.9 ps
-on ``qrx3``. Behind a full adder's sum output the adder drives the wire
-itself, and its slow edge also slows the XOR2. Path 7 of the ``qrx`` trial
-lost 204.8 ps there (its adder went from 73.4 to 211.1 ps in the router's
-timer), and three such paths of the ``qrx3`` trial lost 144.6 to 195.0 ps.
-A driver class that no trial measured takes the worst measured floor until a
-trial measures it. Those classes are the carry outputs of full adders, every
-output of half adders and majority cells, weak cells with xp drive, a
-register output wired straight to D, memory outputs, ports and ties.
+The costs come from the trials on both blocks, all from spares at the full
+18 um reach: those of releases 2.0 and 2.1 (run records Trial change from
+spares at full reach on the release 2.0 layout, and Trial change from spares
+on the three-tone block) and the four draws of release 2.2 on the new bases
+(run record Spare coverage). In the router's timer the XOR2 and AO22 took
+52.6 to 63.5 ps together before any wire. The wire to the cluster and back
+made the driver of the D net 10.8 to 39.0 ps slower and raised the
+register's setup time by 0.9 to 17.9 ps. In sign-off, the round trip from an
+ordinary driver cost 69.6 to 107 ps over the four builds of the ``qrx``
+candidate of release 2.0, 73.9 to 106.9 ps on ``qrx3`` in release 2.1, and
+59.2 to 109.5 ps in the draws of release 2.2. The most was on path 8 of the
+full draw on ``qrx`` (``u_core_link/cfg_freq[108]``, 16.5 um from its
+cluster, 674.4 ps in the base and 564.9 ps in the trial), so the ordinary
+floor is 109.5 + 10 = 119.5 ps. Behind a full adder's sum output the adder
+drives the wire itself, and its slow edge also slows the XOR2. Path 7 of the
+``qrx`` trial lost 204.8 ps there (its adder went from 73.4 to 211.1 ps in
+the router's timer), three such paths of the ``qrx3`` trial lost 144.6 to
+195.0 ps, and single changes behind sum outputs in release 2.2 lost 92.1 to
+188.6 ps, so the sum floor stays at 215 ps. A driver class that no trial
+measured takes the worst measured floor until a trial measures it. Those
+classes are the carry outputs of full adders, every output of half adders
+and majority cells, weak cells with xp drive, a register output wired
+straight to D, memory outputs, ports and ties.
 
 Tapping a register's output added 10.5 to 25.3 um to its net on the two
 blocks. In the router's timer this cost the worst path through that output
-15.6 to 46.2 ps on ``qrx`` and 16.6 to 34.6 ps on ``qrx3``, and the tap cost
-is taken as 46.2 ps. Where the worst startpoint of a register's D path is the
-register's own output, the change pays both costs on that path, as path 3 of
-the ``qrx3`` trial did (144.5 ps lost through its output). Such a register's
-D floor is raised by the tap cost.
+15.6 to 46.2 ps on ``qrx`` and 16.6 to 34.6 ps on ``qrx3``. In the draws of
+release 2.2 it cost 12.4 to 62.6 ps on ``qrx`` and 11.6 to 45.9 ps on
+``qrx3``, from the output slack of the base's coverage table to that of the
+trial in sign-off's timer. The most was on path 2 of the full draw on
+``qrx`` (tone 0 ``u_stats/held_q[3]``, from 251.6 to 189.0 ps), an RVT
+flip-flop whose output net was 62.9 um long after the tap, so the tap cost
+is taken as 62.6 ps. Where the worst startpoint of a register's D path is
+the register's own output, the change pays both costs on that path, as
+path 3 of the ``qrx3`` trial did (144.5 ps lost through its output). Such a
+register's D floor is raised by the tap cost.
+
+The floors hold for one change on a path. Where two registers are changed
+together and the output of one starts a path to the D pin of the other, that
+path pays the tap cost of the first and the round trip of the second. In the
+floor draw on ``qrx3`` of release 2.2, ``window_sum[20]`` and
+``window_sum[22]`` of tone 1 were drawn together, and the path between them
+lost 217.4 ps and kept +6.5 ps. A change to two such registers is therefore
+timed on its own, and the trial draw (``tests/cases/mask_eco/full_reach.tcl``)
+passes over any register that a path joins to a register already drawn, in
+either direction, and gives each one passed over in its log.
 
 .. list-table:: Slack floors of a change, setup at SS in functional mode, 833 ps
    :header-rows: 1
@@ -2145,8 +2267,8 @@ D floor is raised by the tap cost.
      - floor (ps)
      - flow setting
    * - D path from an ordinary driver
-     - 107 ps round trip
-     - 117
+     - 109.5 ps round trip
+     - 119.5
      - ``QRX_SPARE_FLOOR_ORDINARY``
    * - D path behind a full adder's sum output
      - 204.8 ps round trip
@@ -2157,12 +2279,12 @@ D floor is raised by the tap cost.
      - 215
      - ``QRX_SPARE_FLOOR_UNMEASURED``
    * - worst path through the output
-     - 46.2 ps tap cost
-     - 56.2
+     - 62.6 ps tap cost
+     - 72.6
      - ``QRX_SPARE_FLOOR_OUTPUT``
    * - D path that starts at the register's own output
      - round trip and tap cost
-     - floor of its class + 46.2
+     - floor of its class + 62.6
      - ``QRX_SPARE_TAP_COST``
 
 The D slack of a register is the worst row of its D pin in the endpoint

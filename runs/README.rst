@@ -536,3 +536,43 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 
+   * - `Clock roots <clock_roots.rst>`_, release 2.3 clock unit, runs A to F and tree-stage trials T1 to T9 on both blocks, main checkout's build
+     - clock tree (A to F whole flows)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Clock roots <clock_roots.rst>`_, release 2.3 ``qrx`` base, clean clone of 0733da1 (DEF 982fe187...) at 1.2 GHz
+     - SIGNOFF PASS ``qrx_1200``, 28 passed
+     - +0.029
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 9,224.9
+   * - `Clock roots <clock_roots.rst>`_, the same ``qrx`` base at 1.1 GHz
+     - SIGNOFF PASS ``qrx``, 28 passed
+     - +0.103
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 9,224.9
+   * - `Clock roots <clock_roots.rst>`_, release 2.3 ``qrx3`` base, same clone (DEF 276b88a4...) at 1.2 GHz
+     - SIGNOFF PASS ``qrx3_1200``, 28 passed
+     - +0.027
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 7,095.6
+   * - `Clock roots <clock_roots.rst>`_, the same ``qrx3`` base at 1.1 GHz
+     - SIGNOFF PASS ``qrx3``, 28 passed
+     - +0.100
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 7,095.6

@@ -156,10 +156,10 @@ foreach clock [all_clocks] {
   }
 }
 
-# The clock root of a clock pin is the net reached through buffers, inverters and clock gates.
-# A root on a clock source takes that clock. The roots of clk_smp and hclk are the outputs of
-# their scan muxes, which no clock is defined on, so such a root takes the one clock that the
-# timer carries to it in the functional mode.
+# The clock root of a clock pin is the net reached through buffers, inverters and clock gates,
+# up to the root gate of a synchronous clock or the hclk mux. A root on a clock source takes that
+# clock. The roots of clk_smp and hclk, on which no clock is defined, take the one clock that the
+# timer carries to them in the functional mode.
 set root_clocks [dict create]
 proc clock_of { iterm } {
   global root_clocks sources
@@ -181,7 +181,8 @@ proc clock_of { iterm } {
       set master [[$inst getMaster] getName]
       if { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
         set next [[$inst findITerm A] getNet]
-      } elseif { [regexp {^ICG} $master] } {
+      } elseif { [regexp {^ICG} $master]
+                 && ![regexp {u_clock_reset/u_gate_(smp|half|qtr)/u_icg$} [plain [$inst getName]]] } {
         set next [[$inst findITerm CLK] getNet]
       } else {
         set driver [plain [$inst getName]]/[[$term getMTerm] getName]

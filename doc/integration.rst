@@ -9,38 +9,37 @@ freeze. The block routes on M1 to M7 and leaves M8 and above to the SoC. M7
 is vertical, and a third of its tracks over the block is left open for the
 SoC's own wires.
 
-Release 2.0 is one layout that is signed off at two speed grades, 1.2 GHz and
+Release 2.3 is one layout that is signed off at two speed grades, 1.2 GHz and
 1.1 GHz (section Clocks), so one GDS serves an SoC at either converter rate.
-The figures in this chapter come from the recorded clean-clone run of that
-layout. ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of e4f81f9
-rebuilt the layout on 8 threads, with the final DEF whose sha256 is the one
-that ``tools/base_layout.txt`` records (``23416995...``). Both of its sign-off
-runs ended in SIGNOFF PASS with 28 checks passed, ``signoff/qrx_1200.toml`` at
-1.2 GHz into ``build/signoff/qrx_1200`` and ``signoff/qrx.toml`` at 1.1 GHz
-into ``build/signoff/qrx``, and ``make checks`` passed after them at both
-grades. The figures of the two runs stand in ``runs/signoff.csv`` since
-a2f7682. ``make handoff`` then wrote and checked the hand-off views in the
-same clone. A figure that depends on the period is given at both grades.
+It takes ``clk_smp`` and the two clocks derived from it from one root
+through three matched clock gates, on a new base whose hand-off LEF is that
+of release 1.2 (section Release 2.3). The figures in this chapter come from
+the recorded clean-clone run of release 2.3. ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of 0733da1 rebuilt the layout on
+8 threads, with the final DEF
+(``build/flow/results/asap7/qrx/eco/6_final.def``) whose sha256 is
+``982fe187...``, the hash that ``tools/base_layout.txt`` records. Both
+sign-off runs of ``qrx`` ended in SIGNOFF PASS with 28 checks passed,
+``signoff/qrx_1200.toml`` at 1.2 GHz into ``build/signoff/qrx_1200`` and
+``signoff/qrx.toml`` at 1.1 GHz into ``build/signoff/qrx``, as did both runs
+of ``qrx3`` in the same make run, and ``make checks`` passed after them for
+both blocks at both grades. The figures of the four runs stand in
+``runs/signoff.csv`` since 5d07387. ``make handoff`` then wrote and checked
+the hand-off views in the same clone, which had by then been brought to
+e80c640. Between the two commits only the floorplan check changed among the
+scripts, and ``make handoff`` does not run it. A figure that depends on the
+period is given at both grades.
 
 The tables were printed again on that layout by the scripts named with them
 and pasted here. The scripts that ``make checks`` and ``make handoff`` do not
-run were run on copies of the clone's layout, parasitics and sign-off
-outputs. The periods, uncertainties, resets and port budgets come from the
-constraints and the Interface chapter and depend on no layout, and the
-release 1.3 column of section Release 2.0 is taken from the integration notes
-of release 1.3. The top-level routing trial named with the hand-off LEF was
-made with the release 1.1 view. None of these was printed again.
-
-Release 2.2 (e33e4bb) is a new base of
-``qrx`` whose spare clusters are planned for each clock. In its clean-clone
-record run (README, section Status), ``make check-footprint`` found its
-hand-off LEF equal to the footprint of release 1.2 in outline, pins and
-open M7 columns; the memory places were not compared with the earlier base.
-Its spares and the registers that a metal-only change can
-use are given in section Spare cells and metal-only changes. ``make
-handoff`` wrote and checked its hand-off views in that clone. Every other
-figure in this chapter is of the release 2.0 layout and was not printed again
-on the 2.2 base.
+run (the tables of pins, M7 columns, clock arrivals, memory clocks and scan
+chains, and the power split) were run in the same clone on its final
+database and sign-off outputs, with their output in a scratch folder. The
+periods, uncertainties, resets and port budgets come from the constraints
+and the Interface chapter and depend on no layout, and the release 1.3
+column of section Release 2.0 is taken from the integration notes of release
+1.3. The top-level routing trial named with the hand-off LEF was made with
+the release 1.1 view. None of these was printed again.
 
 Pins
 ----
@@ -50,10 +49,10 @@ south edges. Each pin is one rectangle at the die edge, 0.084 um deep and
 0.024 um wide. The table lists the pins of each edge from south to north or
 from west to east, with the position of the pin centres along the edge. Within
 a bus, bit 0 is the southmost or westmost pin. The table was printed by
-``scripts/integration_layout.tcl`` from the release 2.0 layout. The pins have
+``scripts/integration_layout.tcl`` from the release 2.3 layout. The pins have
 not moved since release 1.1, and the script prints the same table from the
-layouts of releases 1.1 to 2.0. The hand-off LEF of release 2.0 has every pin
-shape of release 1.2 (section Release 2.0).
+layouts of releases 1.1 to 2.3. The hand-off LEF of release 2.3 has every pin
+shape of release 1.2 (section Release 2.3).
 
 .. list-table::
    :header-rows: 1
@@ -330,10 +329,19 @@ hold uncertainty is 8 ps on every clock at both grades.
      - test, used only in shift mode
 
 ``clk_half`` (600 MHz at the 1.2 GHz grade, 550 MHz at the 1.1 GHz grade)
-and ``clk_qtr`` (300 or 275 MHz) are divided from ``clk_smp`` inside the
-block and do not reach a port, so no port is timed on a divided clock. A
-clock mux behind each functional root selects ``scan_clk`` when
-``scan_mode`` is 1, which bypasses the dividers.
+and ``clk_qtr`` (300 or 275 MHz) are derived from ``clk_smp`` inside the
+block and do not reach a port, so no port is timed on a divided clock. The
+``clk_smp`` port passes one root clock mux, and three clock gates of one
+cell (``ICGx8DC_ASAP7_75t_SL``), placed side by side at the core centre,
+take that common root to the three trees. The ``clk_smp`` gate is always
+open, and the ``clk_half`` and ``clk_qtr`` gates pass every second and every
+fourth ``clk_smp`` edge, enabled from a two-bit phase count on the ungated
+root, so every rising edge of ``clk_qtr`` is a rising edge of ``clk_half``
+and of ``clk_smp``. The divided clocks are high for one ``clk_smp`` high
+phase. When ``scan_mode`` is 1 the root mux selects ``scan_clk`` and the
+three gates are held open, and the ``hclk`` mux, beside the gates, takes
+``scan_clk`` from the common root, so ``scan_clk`` reaches every tree and no
+clock is divided.
 
 .. list-table::
    :header-rows: 1
@@ -365,18 +373,19 @@ memory clock pins, in ps after the edge at the clock's own port. ``clk_half``
 and ``clk_qtr`` count from the ``clk_smp`` port, and ``scan_clk`` is given in
 shift mode. The earliest, mean and latest arrival are taken over every
 register and memory clock pin of the clock, without on-chip variation, with
-the two divider flip-flops left out in functional mode. The pins include those
-of the 200 spare flip-flops of the release 2.0 layout. They were printed by
-``scripts/clock_arrivals.tcl`` from the release 2.0 layout with the
-parasitics of its 1.2 GHz sign-off run. The arrivals do not depend on the
-period, and the script prints the same figures with the 1.1 GHz constraints.
-The last column is the mean clock arrival at the registers from the sign-off
-runs (their ``clock_arrival`` figures), from which the port budgets count.
-Both runs give the same figure, and the SoC should balance its own clock tree
-against it at either grade. It lies below the mean of the other columns
-because it averages the early and the late arrival with the 5% derates. With
-those derates, the script gives the clock check's earliest and latest
-arrivals to 0.1 ps.
+the two phase count flip-flops on the common root left out in functional
+mode. The pins include those of the 260 spare flip-flops of the release 2.3
+layout. They were printed by ``scripts/clock_arrivals.tcl`` from the release
+2.3 layout with the parasitics of its 1.2 GHz sign-off run. The arrivals do
+not depend on the period, and the script printed the same figures with the
+1.1 GHz constraints and the parasitics of the 1.1 GHz run. The last column
+is the mean clock arrival at the registers from the sign-off runs (their
+``clock_arrival`` figures), from which the port budgets count. Both runs
+give the same figure, and the SoC should balance its own clock tree against
+it at either grade. It lies below the mean of the other columns because it
+averages the early and the late arrival with the 5% derates. With those
+derates, the script gives the clock check's earliest and latest arrivals to
+0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -391,74 +400,133 @@ arrivals to 0.1 ps.
      - sign-off mean
    * - ``clk_smp``
      - SS
-     - 5,309
-     - 271.7
-     - 313.7
-     - 322.0
-     - 305.5
+     - 5,333
+     - 256.2
+     - 288.5
+     - 299.2
+     - 278.1
    * - ``clk_smp``
      - FF
-     - 5,309
-     - 163.8
-     - 189.8
-     - 197.4
+     - 5,333
+     - 152.9
+     - 172.3
+     - 177.9
+     - 166.9
+   * - ``clk_half``
+     - SS
+     - 1,488
+     - 240.0
+     - 294.5
+     - 306.1
+     - 280.9
+   * - ``clk_half``
+     - FF
+     - 1,488
+     - 144.2
+     - 173.3
+     - 181.8
+     - 166.1
+   * - ``clk_qtr``
+     - SS
+     - 3,248
+     - 242.1
+     - 290.0
+     - 303.6
+     - 277.9
+   * - ``clk_qtr``
+     - FF
+     - 3,248
+     - 147.5
+     - 172.6
+     - 181.7
+     - 166.2
+   * - ``hclk``
+     - SS
+     - 681
+     - 243.6
+     - 254.6
+     - 257.8
+     - 247.5
+   * - ``hclk``
+     - FF
+     - 681
+     - 146.2
+     - 154.1
+     - 157.1
+     - 150.3
+   * - ``scan_clk`` (shift)
+     - SS
+     - 10,752
+     - 81.6
+     - 288.5
+     - 305.1
+     - 277.6
+   * - ``scan_clk`` (shift)
+     - FF
+     - 10,752
+     - 49.9
+     - 171.8
+     - 181.2
+     - 166.1
+
+The three synchronous clocks now arrive together. At SS their sign-off
+means lie within 3.0 ps of each other, where the divided clocks of release
+2.0 came 19 to 30 ps after ``clk_smp``. The earliest ``scan_clk`` pin in
+shift mode is a phase count flip-flop at the common root.
+
+The mean arrival at the ports' clocks changes with the new clock unit, and
+the SoC must balance its tree again. The ``clk_smp`` tree no longer waits
+behind the four delay cells that the divided clocks needed, so its mean
+comes earlier. The ``hclk`` mux now stands beside the root gates at the core
+centre, where ``scan_clk`` reaches it from the common root, so the ``hclk``
+tree starts farther from its port on the north edge and its mean comes
+later. The table gives the change of the sign-off mean against the figures
+that these notes gave up to release 2.2, which are those of the release 2.0
+layout (section Release 2.0). The mean arrivals of the release 2.2 base were
+never printed in these notes, and no sign-off report of that base was at
+hand for this chapter, so the change against release 2.2 itself is not
+given. An SoC that balanced its tree against an earlier figure of its own
+must take the change from that figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 24 22 24
+
+   * - clock
+     - corner
+     - sign-off mean, release 2.0 layout
+     - sign-off mean, release 2.3
+     - change
+   * - ``clk_smp``
+     - SS
+     - 305.5
+     - 278.1
+     - -27.4
+   * - ``clk_smp``
+     - FF
      - 185.7
-   * - ``clk_half``
-     - SS
-     - 1,472
-     - 280.1
-     - 344.6
-     - 351.3
-     - 335.7
-   * - ``clk_half``
-     - FF
-     - 1,472
-     - 165.7
-     - 206.8
-     - 212.3
-     - 202.1
-   * - ``clk_qtr``
-     - SS
-     - 3,240
-     - 297.0
-     - 333.8
-     - 341.9
-     - 324.6
-   * - ``clk_qtr``
-     - FF
-     - 3,240
-     - 174.0
-     - 198.1
-     - 205.3
-     - 193.2
+     - 166.9
+     - -18.8
    * - ``hclk``
      - SS
-     - 669
-     - 227.8
-     - 230.4
-     - 232.7
      - 223.0
+     - 247.5
+     - +24.5
    * - ``hclk``
      - FF
-     - 669
-     - 131.1
-     - 134.4
-     - 136.5
      - 130.9
+     - 150.3
+     - +19.4
    * - ``scan_clk`` (shift)
      - SS
-     - 10,692
-     - 103.5
-     - 354.7
-     - 376.0
      - 347.0
+     - 277.6
+     - -69.4
    * - ``scan_clk`` (shift)
      - FF
-     - 10,692
-     - 59.3
-     - 208.1
-     - 220.6
      - 204.3
+     - 166.1
+     - -38.2
 
 Every memory clock pin is driven by a clock gate of its own
 (``qrx_clock_gate``), inside ``qrx_stat_mem`` and ``qrx_kernel_mem``. The
@@ -472,12 +540,15 @@ the memory clocks run on every ``scan_clk`` edge.
 The tree is built without the memory gates. The clock repair step of the
 flow (``flow/hooks/clock_repair.tcl``) then takes the tree nets that pass no
 more than 30 um farther from the memory's clock pin than the nearest net of
-its tree. It hooks the gate to the one that puts the memory clock about
-20 ps ahead of the earliest register that drives the memory's inputs, and
-places the gate at that net's sink nearest the memory, so the gate drives
-the wire to the memory. On the release 2.0 layout the gates hang on these
-nets. Buffers are counted from the clock's root mux, and the two delay cells
-at the root of the ``clk_smp`` tree are among them.
+its tree, or 60 um for a memory whose nearer nets are all late. It hooks the
+gate to the one that puts the memory clock about 20 ps ahead of the earliest
+register that drives the memory's inputs, and places the gate at that net's
+sink nearest the memory, so the gate drives the wire to the memory. A memory
+clock that still stands more than 70 ps ahead of the latest register of its
+clock at the end of the tree stage takes delay buffers in front of its gate
+(Specification chapter, section Clocks). On the release 2.3 layout the gates
+hang on these nets. Buffers are counted from the clock's root gate, and the
+delay buffers in front of memory gates are among them.
 
 .. list-table::
    :header-rows: 1
@@ -490,30 +561,35 @@ at the root of the ``clk_smp`` tree are among them.
      - gate to pin (um)
    * - statistics memories, tones 0 and 1
      - clk_half
-     - one net for tone 0, and two nets below it, one for each memory of
-       tone 1
-     - 2, and 3 for tone 1
-     - 10.6 to 33.6
-   * - statistics memories, tones 2 and 3
+     - a net of its own for each memory, behind one delay buffer
+     - 2
+     - 10.0 to 22.4
+   * - statistics memories, tone 2
      - clk_half
-     - one net for three, the tone 2 sum memory on a net below it
-     - 2, and 3 for the tone 2 sum memory
-     - 21.6 to 43.7
+     - the power memory behind one delay buffer on the root gate's net, the
+       sum memory behind two
+     - 1, and 2 for the sum memory
+     - 38.7 and 40.1
+   * - statistics memories, tone 3
+     - clk_half
+     - one net for both
+     - 1
+     - 32.0 and 32.8
    * - kernel memory read, tones 0 and 1
      - clk_smp
-     - one net for both tones
-     - 5
-     - 6.7 and 11.2
+     - a net of its own for each tone
+     - 3
+     - 25.6 and 10.2
    * - kernel memory read, tones 2 and 3
      - clk_smp
-     - one net for both tones
-     - 4
-     - 38.3 and 41.2
+     - a net of its own for each tone
+     - 2, and 3 for tone 3
+     - 80.3 and 46.1
    * - kernel memory write, tones 0 to 3
      - clk_qtr
-     - one net for all four
-     - 2
-     - 19.8 to 39.6
+     - one net for tones 0 and 3, a net of its own for tones 1 and 2
+     - 2, and 3 for tone 2
+     - 27.9 to 50.2
 
 The memory clocks therefore arrive ahead of the registers of their clock.
 The table gives their arrivals against the registers of the clock, and the
@@ -535,52 +611,51 @@ inputs, in ps without on-chip variation. It was printed by
      - lead, FF
    * - statistics (8)
      - clk_half
-     - 280.1 to 311.5
-     - 319.0 to 351.3
-     - 11.2 to 44.4
-     - 165.7 to 185.0
-     - 192.6 to 212.3
-     - 8.4 to 29.5
+     - 240.0 to 262.2
+     - 264.4 to 306.1
+     - 10.2 to 29.4
+     - 144.2 to 155.7
+     - 153.2 to 181.8
+     - 4.0 to 15.5
    * - kernel read (4)
      - clk_smp
-     - 271.7 to 289.6
-     - 305.8 to 322.0
-     - 28.5 to 45.0
-     - 163.8 to 171.3
-     - 180.1 to 197.4
-     - 19.0 to 27.6
+     - 256.2 to 262.5
+     - 282.0 to 299.2
+     - 30.5 to 42.2
+     - 152.9 to 160.8
+     - 163.1 to 177.9
+     - 15.7 to 20.4
    * - kernel write (4)
      - clk_qtr
-     - 297.0 to 300.7
-     - 308.9 to 341.9
-     - 13.7 to 18.1
-     - 174.0 to 176.6
-     - 184.3 to 205.3
-     - 11.1 to 15.4
+     - 242.1 to 262.2
+     - 258.4 to 303.6
+     - 19.6 to 39.9
+     - 147.5 to 158.6
+     - 153.5 to 181.7
+     - 7.5 to 20.4
 
 Every memory clock leads the earliest register that drives its inputs, by at
-least 8.4 ps at both corners. The kernel read clocks and seven of the eight
-statistics memory clocks lead by more than the aimed 20 ps at SS. The tone 2
-sum memory hangs one level lower in its tree than the other statistics
-memories of tones 2 and 3 and leads by 11.2 ps at SS. The kernel write
-clocks lead by 13.7 to 18.1 ps at SS. The earliest register that drives a
-kernel write port is a solver register on ``clk_qtr`` for tones 0 and 2 and
-the integrator's read enable register on ``clk_smp`` for tones 1 and 3,
-because the enable of a held write is formed from the integrator's read
-(Specification chapter, section Clock gating and scan). In shift mode the
-memory clocks arrive at 297.6 to 334.8 ps at SS and 171.8 to 191.9 ps at FF,
-within the range of the ``scan_clk`` registers, whose earliest pin is the
-``clk_half`` divider flip-flop at the root of the tree.
+least 4.0 ps at both corners. At SS the kernel read clocks lead by more than
+30 ps and the kernel write clocks by 19.6 ps or more. The statistics memory
+clocks of tones 0 and 1 and the tone 2 sum memory lead by 10.2 to 16.8 ps at
+SS and the other three by 27.7 to 29.4 ps, and the tone 2 sum memory leaves
+the least lead at FF, 4.0 ps. The earliest register that drives a kernel write
+port is a solver register on ``clk_qtr`` for every tone at both corners. In
+shift mode the memory clocks arrive at 239.0 to 261.6 ps at SS and 143.6 to
+160.2 ps at FF, within the range of the ``scan_clk`` registers.
 
 The project's clock check (``make checks``) holds the latest arrival, with
 the 5% late derate, to the specification's insertion delay limits, and the
 spread of those arrivals over every register and memory clock pin of a domain
 to the skew limit. It also holds the skew between launch and capture at every
-register pair that crosses between the three synchronous clocks. It runs at
+register pair that crosses between the three synchronous clocks. It ran at
 each grade, with that grade's constraints and the parasitics of its sign-off
-run, and both grades give the figures below, in ps. It passes at both
-grades and both corners. The figure nearest its limit is the skew of
-``clk_half`` at SS, 74.8 ps against 80 ps.
+run (``build/checks/1200`` and ``build/checks/1100``), and both grades gave
+the figures below, in ps. It passed at both grades and both corners. The
+figure nearest its limit is the skew of ``clk_half`` at SS, 69.4 ps against
+80 ps. The ``clk_smp`` insertion is 314.1 ps at SS, against 338.0 ps on the
+release 2.0 layout and 353.5 ps on the release 2.2 base (run record Spare
+coverage).
 
 .. list-table::
    :header-rows: 1
@@ -593,32 +668,32 @@ grades and both corners. The figure nearest its limit is the skew of
      - insertion, FF
      - limits, skew and insertion
    * - ``clk_smp``
-     - 52.7
-     - 35.4
-     - 338.0
-     - 207.3
+     - 45.1
+     - 26.3
+     - 314.1
+     - 186.8
      - 80, 350
    * - ``clk_half``
-     - 74.8
-     - 48.9
-     - 368.9
-     - 223.0
+     - 69.4
+     - 39.5
+     - 321.4
+     - 190.9
      - 80, 420
    * - ``clk_qtr``
-     - 47.1
-     - 32.9
-     - 359.0
-     - 215.6
+     - 64.6
+     - 35.9
+     - 318.8
+     - 190.8
      - 80, 420
    * - ``hclk``
-     - 5.1
-     - 5.7
+     - 14.8
+     - 11.5
      -
      -
      - 80, none
    * - crossing register pairs, worst
-     - 44.9
-     - 32.8
+     - 53.2
+     - 28.5
      -
      -
      - 80
@@ -626,12 +701,15 @@ grades and both corners. The figure nearest its limit is the skew of
 A memory clock pin is the earliest pin of ``clk_smp``, ``clk_half`` and
 ``clk_qtr`` at both corners, so the memory clocks set the skew of those
 clocks. The ``clk_half`` figure at SS runs from the tone 2 power memory clock
-to the latest statistics register of tone 1. Without derates the
-``clk_half`` registers alone spread over 32.3 ps. The latest ``clk_smp`` pin
-at SS, which sets that clock's insertion delay, is an integrator register of
-tone 3. The worst crossing pair runs from ``clk_smp`` to ``clk_half`` at both
-corners, from an integrator register of tone 0 to a statistics register of
-the same tone.
+to the latest statistics register of tone 3. Without derates the
+``clk_half`` registers alone spread over 41.7 ps. The latest ``clk_smp`` pin
+at SS, which sets that clock's insertion delay, is a spare flip-flop
+(``spare_00_25_flop3``), and at FF an integrator register of tone 0. The
+worst crossing pair runs from ``clk_smp`` to ``clk_qtr`` at both corners,
+from the integrator's read address register to the kernel memory's write
+clock of the same tone (tone 1 at SS, tone 0 at FF), because the enable of a
+held write is formed from the integrator's read (Specification chapter,
+section Clock gating and scan).
 
 Resets
 ------
@@ -658,7 +736,9 @@ chapter, section Resets, gives the reason for each of them.
      - synchronous to ``hclk``, within the AHB input budget
      - 4 ``hclk`` cycles, with ``hclk`` running
 
-Inside the block, the release of ``rst_n`` restarts the divider first. The
+Inside the block, the root gates hold ``clk_half`` and ``clk_qtr`` low while
+the core reset is asserted, and the three synchronous clocks restart together
+at the 4th ``clk_smp`` edge after the release of ``rst_n``. The
 ``clk_half`` and ``clk_qtr`` domains leave reset at the 9th ``clk_smp`` edge
 after release and the ``clk_smp`` domain at the 14th, so it leaves last. The
 core is ready once the first register copy has arrived, at the 15th
@@ -743,7 +823,7 @@ The hand-off constraints replace the mean arrival by its value at their
 corner. A maximum delay counts from the late arrival at the register nearest
 the mean, and a minimum delay from the early one. The resolved delays are
 these, in ps after the clock edge at the port. They were written by
-``scripts/handoff_sdc.tcl`` in a ``make handoff`` run on the release 2.0
+``scripts/handoff_sdc.tcl`` in the ``make handoff`` run on the release 2.3
 layout with the parasitics of each grade's sign-off run. The clock arrivals
 do not depend on the period, so the functional files of the two grades
 resolve every port delay to the same value. They differ only in the clock
@@ -760,40 +840,40 @@ period.
      - FF, max
      - FF, min
    * - ``sample0``, ``sample1`` (input)
-     - 690.107
-     - 280.828
-     - 559.658
-     - 171.834
+     - 662.502
+     - 253.790
+     - 540.707
+     - 153.165
    * - ``shot_start``, ``shot_label`` (input)
-     - 740.107
-     - 280.828
-     - 609.658
-     - 171.834
+     - 712.502
+     - 253.790
+     - 590.707
+     - 153.165
    * - results (output)
-     - 124.893
-     - -280.828
-     - 255.342
-     - -171.834
+     - 152.498
+     - -253.790
+     - 274.293
+     - -153.165
    * - AHB inputs
-     - 1,492.610
-     - 203.460
-     - 1,391.428
-     - 120.312
+     - 1,518.087
+     - 226.816
+     - 1,412.237
+     - 138.378
    * - AHB outputs and ``irq``
-     - 857.390
-     - -203.460
-     - 958.572
-     - -120.312
+     - 831.913
+     - -226.816
+     - 937.763
+     - -138.378
    * - inputs in shift mode
-     - 3,372.280
-     - 320.713
-     - 3,220.013
-     - 188.557
+     - 3,301.459
+     - 253.769
+     - 3,179.087
+     - 153.121
    * - outputs in shift mode
-     - 2,627.720
-     - -320.713
-     - 2,779.987
-     - -188.557
+     - 2,698.541
+     - -253.769
+     - 2,820.913
+     - -153.121
 
 .. list-table::
    :header-rows: 1
@@ -808,43 +888,44 @@ period.
    * - functional
      - clk_smp
      - SS
-     - ``u_core/u_window_ctrl/sample_bin[4]$_DFFE_PP_``
-     - 330.107
-     - 280.828
+     - ``u_core/g_tone[1].u_tone/u_nco/negative[2]$_DFF_P_``
+     - 302.502
+     - 253.790
    * - functional
      - clk_smp
      - FF
-     - ``u_core_link/cfg_freq[126]$_DFF_P_``
-     - 199.658
-     - 171.834
+     - ``u_core_link/cfg_shots_log2[2]$_DFF_P_``
+     - 180.707
+     - 153.165
    * - functional
      - hclk
      - SS
-     - ``u_core_link/copy_hold[52]$_DFF_P_``
-     - 242.610
-     - 203.460
+     - ``u_core_link/copy_hold[157]$_DFF_P_``
+     - 268.087
+     - 226.816
    * - functional
      - hclk
      - FF
-     - ``u_ahb_regs/g_tone[2].phase[18]$_SDFF_PP0_``
-     - 141.428
-     - 120.312
+     - ``u_ahb_regs/g_tone[2].freq[17]$_SDFF_PP0_``
+     - 162.237
+     - 138.378
    * - shift
      - scan_clk
      - SS
-     - ``u_core/g_tone[3].u_tone/u_integrator/stage[4]$_SDFF_PP0_``
-     - 372.280
-     - 320.713
+     - ``u_core/g_tone[3].u_tone/u_nco/phase0[30]$_DFF_P_``
+     - 301.459
+     - 253.769
    * - shift
      - scan_clk
      - FF
-     - ``u_core/g_tone[2].u_tone/u_integrator/part_q1[5]$_DFF_P_``
-     - 220.013
-     - 188.557
+     - ``u_core/g_tone[3].u_tone/u_integrator/bin_state$_DFF_P_``
+     - 179.087
+     - 153.121
 
-Read alone with the release 2.0 netlist, the parasitics and the libraries of
+Read alone with the release 2.3 netlist, the parasitics and the libraries of
 the sign-off runs, each file gave the slack of its grade's sign-off run at
-every endpoint within 0.008 ps, and each shift file did so against both runs
+every one of 44,757 functional and 45,136 shift endpoints within 0.001 ps,
+and each shift file did so against both runs
 (``scripts/compare_handoff_sdc.tcl``, as ``make check-handoff-sdc`` runs it).
 The block meets every budget at both grades. The worst port slack of the
 sign-off runs, taken from their endpoint tables, is given below in ps. Only
@@ -863,47 +944,47 @@ the setup slack of the ``clk_smp`` ports depends on the grade, and it is
      - setup, FF, 1.1 GHz
      - hold, FF
    * - inputs on clk_smp
-     - 197.8
-     - 271.5
-     - 36.4
-     - 295.8
-     - 369.5
-     - 11.4
+     - 189.4
+     - 263.1
+     - 35.0
+     - 291.0
+     - 364.7
+     - 11.9
    * - outputs on clk_smp
-     - 164.6
-     - 238.3
-     - 94.8
-     - 257.6
-     - 331.3
-     - 46.7
+     - 194.0
+     - 267.7
+     - 81.6
+     - 274.0
+     - 347.7
+     - 37.3
    * - inputs on hclk
-     - 698.1
-     - 698.1
-     - 29.3
-     - 933.5
-     - 933.5
-     - 11.1
+     - 642.9
+     - 642.9
+     - 28.1
+     - 906.2
+     - 906.2
+     - 11.2
    * - outputs on hclk
-     - 727.1
-     - 727.1
-     - 157.3
-     - 1,026.5
-     - 1,026.5
-     - 74.4
+     - 671.6
+     - 671.6
+     - 150.2
+     - 994.4
+     - 994.4
+     - 69.7
    * - inputs on scan_clk, shift mode
-     - 6,203.9
-     - 6,203.9
-     - 22.0
-     - 6,443.1
-     - 6,443.1
-     - 8.1
+     - 6,155.4
+     - 6,155.4
+     - 24.4
+     - 6,425.8
+     - 6,425.8
+     - 9.6
    * - outputs on scan_clk, shift mode
-     - 6,107.3
-     - 6,107.3
-     - 85.9
-     - 6,408.9
-     - 6,408.9
-     - 42.3
+     - 6,049.2
+     - 6,049.2
+     - 81.5
+     - 6,369.8
+     - 6,369.8
+     - 37.3
 
 Scan
 ----
@@ -911,32 +992,33 @@ Scan
 The block has full scan in 16 chains. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``, and every chain lies within one functional clock domain. In
 shift mode ``scan_mode`` and ``scan_en`` are both 1. ``scan_mode`` selects
-``scan_clk`` at the four root clock muxes and bypasses the dividers, so every
+``scan_clk`` at the root clock mux and holds the three root clock gates
+open, and the ``hclk`` mux takes ``scan_clk`` from the common root, so every
 register shifts on ``scan_clk``. ``scan_en`` selects the scan data inputs and
-opens every clock gate through its test enable. The shift clock is
-``scan_clk`` at 10 ns, and the longest chain (732 flip-flops) loads in
-7.32 us. The table says which chains return their data inverted at
+opens every other clock gate through its test enable. The shift clock is
+``scan_clk`` at 10 ns, and the longest chain (740 flip-flops) loads in
+7.40 us. The table says which chains return their data inverted at
 ``scan_out``. The scan flip-flops have only an inverted output, so these are
 the chains with an odd number of flip-flops.
 
 The table was printed by ``scripts/scan_chain_table.tcl``, which traces each
-chain in the release 2.0 layout and names the functional clock of its
-flip-flops. Its lengths and inversions agree with ``scripts/scan_chains.py``
-on the release 2.0 netlist. The scan shift simulation of the same netlist
-(``make check-scan``, in the ``make checks`` of the recorded run) checked 256
-to 344 bits at the ``scan_out`` of every chain with none wrong. It holds
-``rst_n`` and ``hresetn`` high and the functional clocks stopped, and no other
-condition was simulated.
+chain in the release 2.3 layout and names the functional clock of its
+flip-flops, with the 1.2 GHz functional constraints. The 1.1 GHz constraints
+give the same table. Its lengths and inversions agree with
+``scripts/scan_chains.py`` on the release 2.3 netlist. The scan shift
+simulation of the same netlist (``make check-scan``, in the ``make checks``
+of the recorded run, ``build/checks/scan``) checked 256 to 348 bits at the
+``scan_out`` of every chain with none wrong. It holds ``rst_n`` and
+``hresetn`` high and the functional clocks stopped, and no other condition
+was simulated.
 
-In the release 2.0 layout every chain also holds the spare flip-flops of the
-clusters of its domain, 200 in all, as in releases 1.2 and 1.3. The release
-2.2 base holds 252 spare flip-flops, so its chains differ from this table,
-which has not yet been printed from that base. The 24 flip-flops of
-``TONE_MASK``, which took spare flip-flops in release 1.3, are registers of
-the base design in release 2.0, so the 16 chains hold 10,665 flip-flops, 24
-more than in release 1.3. The lengths, the inversions and the domains of
-chains 3, 4, 13 and 14 differ from release 1.3 (the ``hclk`` chain is now
-chain 4), so a test program must take them from this table.
+In the release 2.3 layout every chain also holds the spare flip-flops of the
+clusters of its domain, 260 in all, against 200 in release 2.0. The two
+phase count flip-flops of the clock unit take the place of the two divider
+flip-flops. The 16 chains hold 10,725 flip-flops. Every chain keeps the
+domain that it had in release 2.0, but the length of every chain and the
+inversion of 12 chains differ from release 2.0, so a test program must take
+them from this table.
 
 .. list-table::
    :header-rows: 1
@@ -950,98 +1032,98 @@ chain 4), so a test program must take them from this table.
      - ``scan_out`` x (um)
    * - 0
      - clk_smp
-     - 663
-     - yes
+     - 666
+     - no
      - 14.604
      - 20.988
    * - 1
      - clk_smp
-     - 663
-     - yes
+     - 666
+     - no
      - 27.420
      - 33.804
    * - 2
      - clk_smp
-     - 663
-     - yes
+     - 666
+     - no
      - 40.188
      - 46.620
    * - 3
      - clk_smp
-     - 663
-     - yes
+     - 666
+     - no
      - 53.004
      - 59.388
    * - 4
      - hclk
-     - 662
+     - 674
      - no
      - 65.772
      - 72.204
    * - 5
      - clk_smp
-     - 663
-     - yes
+     - 666
+     - no
      - 78.588
      - 84.972
    * - 6
      - clk_qtr
-     - 648
-     - no
+     - 649
+     - yes
      - 91.404
      - 97.788
    * - 7
      - clk_half
-     - 732
+     - 740
      - no
      - 104.172
      - 110.604
    * - 8
      - clk_qtr
-     - 648
-     - no
+     - 649
+     - yes
      - 116.988
      - 123.372
    * - 9
      - clk_half
-     - 732
+     - 740
      - no
      - 129.804
      - 136.188
    * - 10
      - clk_qtr
-     - 648
-     - no
+     - 649
+     - yes
      - 142.572
      - 149.004
    * - 11
      - clk_smp
-     - 663
-     - yes
+     - 666
+     - no
      - 155.388
      - 161.772
    * - 12
      - clk_qtr
-     - 648
-     - no
+     - 649
+     - yes
      - 168.204
      - 174.588
    * - 13
      - clk_smp
-     - 663
-     - yes
+     - 666
+     - no
      - 180.972
      - 187.404
    * - 14
      - clk_qtr
-     - 644
+     - 648
      - no
      - 193.788
      - 200.172
    * - 15
      - clk_smp
-     - 662
-     - no
+     - 665
+     - yes
      - 206.604
      - 212.988
 
@@ -1054,7 +1136,7 @@ test access.
 Power
 -----
 
-The block draws 44.62 mW at 1.2 GHz and 42.89 mW at 1.1 GHz on the
+The block draws 44.82 mW at 1.2 GHz and 43.07 mW at 1.1 GHz on the
 testbench's workload run, which calibrates every tone and then runs
 back-to-back live shots, so a window is open nearly all the time. The figures
 are those of sign-off's ``power`` check in functional mode at TT, with
@@ -1081,20 +1163,20 @@ split by group from the runs' ``power/instances.tsv`` by
      - 3.54
      - their dynamic part (2.18 and 2.00 mW)
    * - registers
-     - 7.61
-     - 6.98
+     - 7.75
+     - 7.11
      - yes
    * - combinational logic
-     - 7.30
-     - 6.69
+     - 7.45
+     - 6.84
      - yes
    * - clock network
-     - 3.99
-     - 3.67
+     - 3.89
+     - 3.57
      - yes
    * - total
-     - 44.62
-     - 42.89
+     - 44.82
+     - 43.07
      -
    * - of which leakage
      - 1.59
@@ -1105,14 +1187,14 @@ The stated power of the memories is the specification's 1.5 mW for each
 statistics memory and 2.5 mW for each kernel memory, 22.0 mW for the twelve
 macros, which sign-off adds to every instance whatever its activity and
 whatever the clock. With what their typical-only views give, the memories
-take 25.73 mW (57.7%) at 1.2 GHz and 25.54 mW (59.6%) at 1.1 GHz. The rest
-of the block draws 18.90 mW and 17.35 mW, which is nearly in the ratio of the
+take 25.73 mW (57.4%) at 1.2 GHz and 25.54 mW (59.3%) at 1.1 GHz. The rest
+of the block draws 19.09 mW and 17.53 mW, which is nearly in the ratio of the
 clocks. The memories are clocked only in their access cycles, through their
 own clock gates (section Clock arrival). In the workload the statistics
 memories are clocked in 10.3% of the ``clk_half`` cycles, the kernel read
 ports in 6.2% of the ``clk_smp`` cycles and the kernel write ports in 1.0%
-of the ``clk_qtr`` cycles (``scripts/gating_table.py`` on the 1.1 GHz run,
-whose clock rates the script assumes). All power figures rest on the
+of the ``clk_qtr`` cycles (``scripts/gating_table.py`` on each run, at the
+clock rates of its grade). All power figures rest on the
 memories' typical-only views and their stated power, so they are estimates.
 
 M7 reservation and supply
@@ -1123,8 +1205,8 @@ columns, each 4.096 um (64 tracks) wide, repeating every 12.288 um (192
 tracks) over the whole height of the die. The first starts 64 tracks in from
 the west die edge, and the die width is 18 periods, so the columns take
 exactly a third of the M7 tracks (1,152 of 3,456). They are routing
-obstructions in the release 2.0 database, and the hand-off LEF leaves them
-open. The GDS of release 2.0 holds no M7 or V6 shape in them, and no V7 at
+obstructions in the release 2.3 database, and the hand-off LEF leaves them
+open. The GDS of release 2.3 holds no M7 or V6 shape in them, and no V7 at
 all, as a check of the merged layout in KLayout showed. Outside the columns the
 LEF obstructs M1 to M7 over the whole block, except for a gap around every
 pin (section Hand-off views), so the SoC can route M7 only in the columns and
@@ -1138,8 +1220,8 @@ via stacks from M8 land on them without using a reserved track. Each strap
 blocks 7 tracks of the block's own share, the 5 under it and one on each side
 within the M7 spacing. The table gives the columns and the strap centres
 (x in um). It was printed by ``scripts/integration_layout.tcl`` from the
-release 2.0 layout, which gives 1,152 of 3,456 tracks (33.33%) in the
-columns, and it is the same as in releases 1.1 to 1.3.
+release 2.3 layout, which gives 1,152 of 3,456 tracks (33.33%) in the
+columns, and it is the same as in releases 1.1 to 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -1274,26 +1356,26 @@ down to the landing points on the straps.
      - 1.0%
      - 2.0% (14.0 mV at 0.7 V)
    * - ``VSS``
-     - 1.00% (6.99 mV)
-     - 0.92% (6.45 mV)
-     - 1.0%
-     - 2.0% (14.0 mV at 0.7 V)
+     - 1.05% (7.35 mV)
+     - 0.96% (6.75 mV)
+     - 1.1%
+     - 1.9% (13.3 mV at 0.7 V)
 
 The worst ``VDD`` point is at the kernel memory of tone 2 (x 181.9 um,
-y 116.3 um), in the north-east, at both grades. The worst ``VSS`` point at
-1.2 GHz is at a ``clk_smp`` tree buffer near the west edge (x 9.7 um,
-y 52.9 um), just east of the first reserved column and west of the first
-``VSS`` strap. At 1.1 GHz it is at the kernel memory of tone 3 (x 204.3 um,
-y 115.9 um). Note that the block's own sign-off holds its drop to the
-whole 3%, so the share above is the figure of this layout and is not
-enforced by the block's checks. The drops rest on the estimated power and
-are estimates for that reason.
+y 116.3 um), in the north-east, at both grades. The worst ``VSS`` point is
+at a ``clk_smp`` tree buffer near the west edge (x 5.3 um, y 82.1 um), under
+the first reserved column and west of the first ``VSS`` strap, at both
+grades. The ``VSS`` share of the block rises from 1.0% on the release 2.0
+layout to 1.1%, so the SoC grid keeps 0.1% less on that rail. Note that the
+block's own sign-off holds its drop to the whole 3%, so the share above is
+the figure of this layout and is not enforced by the block's checks. The
+drops rest on the estimated power and are estimates for that reason.
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the views of the layout in ``build/handoff/``. The
-views of release 2.0 and the checks below come from ``make handoff`` in the
+views of release 2.3 and the checks below come from ``make handoff`` in the
 clone of the recorded run, with the parasitics and reports of its two sign-off
 runs. One set of views serves both grades, except the functional constraints,
 which are given for each.
@@ -1320,19 +1402,20 @@ which are given for each.
        wide on M7. That is 0.072 um on all three layers, and not the 0.024 um
        of two minimum-width M4 or M5 wires. No SoC wire fits in the gap, so a
        top-level router reaches every pin without meeting an obstruction. In
-       the GDS of release 2.0, read in KLayout, M4 or M5 metal of another net
-       lies exactly 0.072 um from 7 of the 257 signal pins and closer at
-       three. At these three, short M5 wires within 0.3 um of the north die
-       edge lie 0.024 um from the pin, where the LEF shows the gap open:
-       ``ahb_hwdata[6]`` west of the ``ahb_hwdata[25]`` pin, ``ahb_hrdata[4]``
-       east of the ``ahb_hrdata[9]`` pin and ``ahb_hrdata[21]`` west of the
-       ``ahb_hwdata[28]`` pin. That is the layer's minimum spacing, so a
-       top-level wire or via that lands on one of these pins must not reach
-       beyond the pin shape on that side. OpenROAD's router reached all 257
-       signal pins of a scratch top level with the release 1.1 view and no
-       violation, but it did the same with the pins covered, so that run does
-       not test the gap (run record M7 supply straps on the track grid). No
-       SoC run has been made with this view
+       the GDS of release 2.3, read in KLayout, M4 or M5 metal that does not
+       touch a pin's own wire lies exactly 0.072 um from 6 of the 257 signal
+       pins, 0.071 um corner to corner south-west of the ``res_integral[13]``
+       pin, and 0.024 um from one pin, where the LEF shows the gap open: a
+       short M5 wire within 0.2 um of the north die edge lies 0.024 um east of
+       the ``ahb_hwdata[29]`` pin. That is the layer's minimum spacing, so a
+       top-level wire or via that lands on that pin must not reach beyond the
+       pin shape on its east side. The three north pins with such a wire in
+       release 2.0 (``ahb_hwdata[25]``, ``ahb_hrdata[9]`` and
+       ``ahb_hwdata[28]``) have none in release 2.3. OpenROAD's router reached
+       all 257 signal pins of a scratch top level with the release 1.1 view
+       and no violation, but it did the same with the pins covered, so that
+       run does not test the gap (run record M7 supply straps on the track
+       grid). No SoC run has been made with this view
    * - netlist
      - ``qrx.v``
      - the final Verilog netlist with the scan chains stitched, which both
@@ -1383,24 +1466,25 @@ with ``scan_mode`` and ``scan_en`` at 1, because hold between the block's
 scan ports and the SoC depends on the block's ``scan_clk`` insertion delay and
 its earliest clock-to-output, which only those views give.
 
-``make handoff`` compares every port arc of the four views with flat timing
-of the hand-off netlist and fails where an arc is more than 1 ps optimistic
-or missing (run record Hand-off views against flat timing). It times the
+``make handoff`` compares every port arc of the four views with flat timing of
+the hand-off netlist and fails where an arc is more than 1 ps optimistic or
+missing (run record Hand-off views against flat timing). It times the
 functional ports with the 1.2 GHz constraints, and it passed on the release
-2.0 layout, with every arc between 2.68 ps and 23.28 ps on the pessimistic
+2.3 layout, with every arc between 0.40 ps and 26.32 ps on the pessimistic
 side. The same comparison of the functional views with flat timing under the
 1.1 GHz hand-off constraints (``scripts/port_timing.tcl`` and
 ``scripts/compare_views.tcl``, run as ``make check-views`` runs them) gave
-every margin to 0.01 ps as at 1.2 GHz and passed. Each port is timed from
-its clock's edge at the port, so an arc does not depend on the period, and
-an SoC at 1.1 GHz reads the same functional views with the 1.1 GHz
-constraints of its top level. The table gives the least and the largest
-margin of each kind of arc, in ps. The least margin is on the input hold of
-``ahb_haddr[6]`` in functional mode at FF. The largest margins are on AHB
-ports. ``ahb_htrans[0]`` reaches no register, so neither flat timing nor the
-views time it. The 32 arcs of the functional views on ``scan_out`` have no
-flat path, because the functional constraints make them false paths, and the
-comparison accepts them as such.
+every margin to 0.01 ps as at 1.2 GHz and passed. Each port is timed from its
+clock's edge at the port, so an arc does not depend on the period, and an SoC
+at 1.1 GHz reads the same functional views with the 1.1 GHz constraints of its
+top level. The table gives the least and the largest margin of each kind of
+arc, in ps. The least margin is on the input hold of ``ahb_haddr[3]`` in shift
+mode at SS, 0.40 ps, and every input hold arc lies within 4.31 ps of flat
+timing. The largest margins are on AHB ports, the largest of all on the least
+clock-to-output of ``ahb_hrdata[0]``. ``ahb_htrans[0]`` reaches no register,
+so neither flat timing nor the views time it. The 32 arcs of the functional
+views on ``scan_out`` have no flat path, because the functional constraints
+make them false paths, and the comparison accepts them as such.
 
 .. list-table::
    :header-rows: 1
@@ -1416,35 +1500,35 @@ comparison accepts them as such.
    * - functional
      - SS
      - 78, 139
-     - 3.08 to 21.81
-     - 2.76 to 22.36
-     - 3.54 to 9.06
-     - 3.05 to 18.92
+     - 3.49 to 10.79
+     - 1.01 to 4.01
+     - 3.82 to 13.51
+     - 3.34 to 25.89
    * - functional
      - FF
      - 78, 139
-     - 3.47 to 14.19
-     - 2.68 to 12.47
-     - 4.09 to 6.59
-     - 3.47 to 12.23
+     - 3.47 to 8.10
+     - 1.63 to 4.31
+     - 4.24 to 9.43
+     - 3.52 to 16.30
    * - shift
      - SS
      - 94, 155
-     - 3.03 to 21.14
-     - 2.96 to 23.28
-     - 3.63 to 10.61
-     - 3.00 to 18.63
+     - 3.76 to 11.18
+     - 0.40 to 4.04
+     - 2.68 to 12.51
+     - 3.75 to 26.32
    * - shift
      - FF
      - 94, 155
-     - 2.94 to 13.30
-     - 3.83 to 13.62
-     - 4.82 to 8.07
-     - 2.96 to 11.47
+     - 3.82 to 8.48
+     - 1.17 to 4.11
+     - 3.53 to 8.82
+     - 3.78 to 16.69
 
 The hand-off LEF is checked as it is written, and fails on any pin shape
 that has an obstruction of its layer on it or within its gap. The LEF of
-release 2.0 was written from its layout by ``scripts/handoff_lef.tcl`` in the
+release 2.3 was written from its layout by ``scripts/handoff_lef.tcl`` in the
 recorded run, and ``make handoff`` copies it. Its check passed. All 18
 reserved columns are open on M7, and none of the 257 signal and 34 supply
 pin shapes has an obstruction on it or within its gap::
@@ -1452,8 +1536,82 @@ pin shapes has an obstruction on it or within its gap::
    18 of 18 M7 columns open
    257 signal and 34 supply pin shapes, 0 covered by an obstruction on their layer, 0 with an obstruction inside the spacing gap
 
-The check reads the LEF alone, so it does not see the three wires beside
-north pins that are described with the LEF above.
+The check reads the LEF alone, so it does not see the wire beside the
+``ahb_hwdata[29]`` pin that is described with the LEF above.
+
+Release 2.3
+-----------
+
+Release 2.3 changes the clock unit (section Clocks) and gives the block a
+new base, placed and routed for the 1.2 GHz grade and signed off at 1.1 GHz
+as well. The function, the ports, the registers and the cycle counts are
+those of release 2.2, so the sequencer and the software need no change. The
+workload run of both sign-off runs gave a decision latency of 13 ``clk_smp``
+cycles, a result every 2,048 cycles at ``W`` = 128 and a kernel refresh of
+2,339 ``clk_qtr`` cycles at 1.2 GHz and 2,338 at 1.1 GHz.
+
+``make check-footprint`` passed on the hand-off LEF of the recorded run::
+
+   PASS: build/flow/handoff/qrx.lef has the footprint of tests/cases/footprint/release_1.2.json: 221.184 x 136.080 um, 259 pins with 291 shapes, 18 open M7 columns, 13 obstruction layers
+
+The LEF is the file of releases 1.2 to 2.0 byte for byte, with the sha256
+that the record holds (``9d9401a9...``), so the SoC places release 2.3 in
+the same slot without a change to its floorplan. The memory places were not
+compared with the earlier bases. The GDS, the netlist, the parasitics, the
+constraints and the Liberty views are new, and a top-level analysis must
+read those of release 2.3. The table gives what changes for the SoC against
+the figures that these notes gave up to release 2.2, which are those of the
+release 2.0 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 30 14
+
+   * - item
+     - release 2.0 layout
+     - release 2.3
+     - section
+   * - divided clocks
+     - two divider flip-flops and a clock mux for each
+     - root clock gates on the common root
+     - Clocks
+   * - mean clock arrival at SS, ``clk_smp``, ``hclk`` and ``scan_clk``
+     - 305.5, 223.0 and 347.0 ps
+     - 278.1, 247.5 and 277.6 ps
+     - Clock arrival
+   * - mean clock arrival at FF, the same clocks
+     - 185.7, 130.9 and 204.3 ps
+     - 166.9, 150.3 and 166.1 ps
+     - Clock arrival
+   * - ``clk_smp`` insertion at SS, clock check
+     - 338.0 ps
+     - 314.1 ps
+     - Clock arrival
+   * - worst setup slack at SS, inputs and outputs on ``clk_smp``
+     - 197.8 and 164.6 ps at 1.2 GHz, 271.5 and 238.3 ps at 1.1 GHz
+     - 189.4 and 194.0 ps at 1.2 GHz, 263.1 and 267.7 ps at 1.1 GHz
+     - Port budgets
+   * - worst setup slack at SS, inputs and outputs on ``hclk``
+     - 698.1 and 727.1 ps
+     - 642.9 and 671.6 ps
+     - Port budgets
+   * - power at the workload, TT (estimate)
+     - 44.62 mW at 1.2 GHz, 42.89 mW at 1.1 GHz
+     - 44.82 mW at 1.2 GHz, 43.07 mW at 1.1 GHz
+     - Power
+   * - block share of the IR drop, ``VDD`` and ``VSS``
+     - 1.0% and 1.0%
+     - 1.0% and 1.1%
+     - IR drop
+   * - flip-flops in the scan chains, longest chain
+     - 10,665, 732
+     - 10,725, 740
+     - Scan
+
+The port budgets are unchanged, and the block meets every one of them at
+both grades. The mean arrivals against which the SoC balances its clock
+tree move by up to 69.4 ps (section Clock arrival), so the SoC must balance
+its tree again and read the new hand-off constraints and views.
 
 Release 2.0
 -----------
@@ -1554,36 +1712,47 @@ comparison). Software sees the field as in release 1.3. It resets to 0, an
 Spare cells and metal-only changes
 ----------------------------------
 
-The base layers of release 2.2 hold 63 clusters of spare cells, planned
-after global placement where the registers of each clock are: 29 clusters on
-``clk_smp``, 13 on ``clk_half``, 18 on ``clk_qtr`` and 3 on ``hclk``. Each
-cluster serves one clock and holds 22 cells, which are four scan flip-flops
-on the cluster's own clock gate, SLVT logic gates (two NAND2, two NOR2, an
-AOI22, an OAI22, an XOR2, two AO22 for multiplexers, two inverters and two
-buffers), two hold buffers and the cluster's tie cells. The 1,386 spare
-cells are 2.3% of the 59,733 placed cells, and the scan input of every one
-of the 252 spare flip-flops is driven from its chain in the final DEF. The
-Specification chapter, section Spare cells, gives the mix, the cluster names
-and how a change uses the spares.
+The base layers of release 2.3 hold 65 clusters of spare cells, planned
+after global placement where the registers of each clock are: 27 clusters on
+``clk_smp``, 15 on ``clk_half``, 18 on ``clk_qtr`` and 5 on ``hclk``, by
+the clock in their names. Each cluster serves one clock and holds 22 cells,
+which are four scan flip-flops on the cluster's own clock gate, SLVT logic
+gates (two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, two AO22 for
+multiplexers, two inverters and two buffers), two hold buffers and the
+cluster's tie cells. The 1,430 spare cells are 2.4% of the 60,246 placed
+cells of the 1.2 GHz sign-off run, and the 260 spare flip-flops are in the
+scan chains (section Scan). The clusters and spare cells were counted in the
+final DEF of the recorded run. The Specification chapter, section Spare
+cells, gives the mix, the cluster names and how a change uses the spares.
 
-The figures of this section come from ``make spare-coverage`` on the release
-2.2 base, against its 1.2 GHz sign-off, in the clean-clone record run of
-release 2.2 (README, section Status): the flow of 6967c78 on 8 threads, with
-the final DEF whose sha256 ``tools/base_layout.txt`` records
-(``cabdc4f9...``). Its sign-off with ``signoff/qrx_1200.toml`` into
-``build/signoff/qrx_1200`` ended in SIGNOFF PASS with 28 checks passed, and
-the placed cell count is that run's. The clusters and spare cells were
-counted in the same final DEF. The release 2.0 column gives the same
-script's figures on the release 2.0 layout against its recorded 1.2 GHz
-sign-off.
+The figures of the tables were printed on the release 2.3 base of the
+clean-clone record run of 0733da1, against its 1.2 GHz sign-off in
+``build/signoff/qrx_1200``, by ``scripts/spare_coverage.tcl`` as of
+43b080c. That version stops the trace of a clock pin at the root gate of its
+synchronous clock. The earlier one traced through the root gates to the root
+mux and counted every ``clk_half`` and ``clk_qtr`` register and cluster under
+``clk_smp``. The command is the one that ``make spare-coverage`` runs, with
+the clone's final DEF and sign-off folder and a scratch folder for the
+output (``<clone>`` is the clone of 0733da1)::
+
+   QRX_BLOCK=qrx SPARE_DEF=<clone>/build/flow/results/asap7/qrx/eco/6_final.def \
+     SPARE_SIGNOFF=<clone>/build/signoff/qrx_1200 SPARE_DIR=/tmp/sc_qrx \
+     openroad -threads 4 -exit scripts/spare_coverage.tcl
+
+It read the DEF whose sha256 is ``982fe187...``, counted the 65 clusters
+under the clocks in their names and ended in PASS. Its timing session agreed
+with the endpoint table of the sign-off run to 0.001 ps on the 10,470
+register D pins that it compared. The release 2.0 column gives the script's
+figures of that time on the release 2.0 layout, against its recorded 1.2 GHz
+sign-off and with the earlier floors of 117 ps and 56.2 ps.
 
 A metal-only change of the form that the trials used, two logic spares in a
 register's D path and the register's output tapped into a spare flip-flop,
 can be promised to a register that lies within 18 um of a cluster of its own
-clock, whose D path has at least the floor of its driver's class (117 ps
+clock, whose D path has at least the floor of its driver's class (119.5 ps
 from an ordinary driver, 215 ps behind a full adder's sum output or from a
 class that no trial measured), and whose worst path through its output has
-at least 56.2 ps. Every floor is setup slack at SS in functional mode at 1.2
+at least 72.6 ps. Every floor is setup slack at SS in functional mode at 1.2
 GHz, on the parasitics of the base's sign-off, and is the worst cost that
 the trials measured for its class plus the 10 ps that a changed path must
 keep. A change through a register that the rule does not cover must take its
@@ -1604,49 +1773,49 @@ macros are not counted as registers.
      - registers
      - within reach
      - covered by the rule
-     - covered, release 2.0 base
+     - covered, release 2.0 base, earlier floors
    * - ``clk_smp``
-     - 29
+     - 27
      - 5,223
-     - 5,202 (99.6%)
-     - 4,012 (76.8%)
+     - 5,198 (99.5%)
+     - 3,935 (75.3%)
      - 3,491 (66.8%)
    * - ``clk_half``
-     - 13
+     - 15
      - 1,420
-     - 1,412 (99.4%)
+     - 1,416 (99.7%)
      - 1,408 (99.2%)
      - 1,137 (80.1%)
    * - ``clk_qtr``
      - 18
      - 3,172
-     - 3,154 (99.4%)
-     - 3,154 (99.4%)
+     - 3,172 (100.0%)
+     - 3,172 (100.0%)
      - 3,076 (97.0%)
    * - ``hclk``
-     - 3
+     - 5
      - 661
+     - 661 (100.0%)
      - 660 (99.8%)
-     - 659 (99.7%)
      - 613 (92.7%)
    * - all
-     - 63
+     - 65
      - 10,476
-     - 10,428 (99.5%)
-     - 9,233 (88.1%)
+     - 10,447 (99.7%)
+     - 9,175 (87.6%)
      - 8,317 (79.4%)
 
-Of the 10,476 registers, 1,243 can't take a change of that form. Most of
+Of the 10,476 registers, 1,301 can't take a change of that form. Most of
 them are ``clk_smp`` registers of the tone slices whose D path has less
-setup slack at 833 ps than its floor. Of the 1,006 registers under their D
-floor, 406 are behind a full adder's sum output and 24 behind a carry
+setup slack at 833 ps than its floor. Of the 1,198 registers under their D
+floor, 390 are behind a full adder's sum output and 26 behind a carry
 output. The six registers with an untimed D have their D input tied, so
 sign-off's endpoint table has no row for it. The table gives the registers
 that the rule does not cover by unit, summed over the tones, with the first
 cause of each register in the order of the columns. The other units are
-summed in one row: window control (19), the sample
-input (15), the statistics units (12), the core link (3), the reset
-synchronizers (2) and the AHB slave and registers (1).
+summed in one row: the statistics units (12), window control (6), the clock
+and reset unit (4, its two phase count flip-flops beyond reach and the two
+reset synchronizers) and the core link (2).
 
 .. list-table::
    :header-rows: 1
@@ -1663,65 +1832,65 @@ synchronizers (2) and the AHB slave and registers (1).
    * - live integrator, 4
      - ``clk_smp``
      - 1,804
-     - 527
-     - 16
+     - 533
+     - 21
      - 0
-     - 418
-     - 93
+     - 464
+     - 48
    * - mixer, 16
      - ``clk_smp``
      - 1,152
-     - 336
+     - 368
      - 0
      - 0
-     - 326
-     - 10
+     - 362
+     - 6
    * - boxcar, 4
      - ``clk_smp``
      - 560
-     - 139
+     - 247
      - 0
      - 0
-     - 139
-     - 0
+     - 243
+     - 4
    * - NCO, 4
      - ``clk_smp``
      - 788
-     - 171
+     - 129
      - 0
      - 0
-     - 106
-     - 65
+     - 119
+     - 10
    * - kernel solver with its dividers, 4
      - ``clk_qtr``
      - 3,172
-     - 18
-     - 18
+     - 0
+     - 0
      - 0
      - 0
      - 0
    * - other units
      - several
      - 3,000
-     - 52
-     - 14
+     - 24
+     - 8
      - 6
-     - 17
-     - 15
+     - 10
+     - 0
    * - all
      - 
      - 10,476
-     - 1,243
-     - 48
+     - 1,301
+     - 29
      - 6
-     - 1,006
-     - 183
+     - 1,198
+     - 68
 
 A fix in the register interface or the core link, the likeliest place for a
-functional change, can be taken from spares. The rule covers 306 of the 307
-registers of the AHB slave and 684 of the 687 of the core link and its
+functional change, can be taken from spares. The rule covers all 307
+registers of the AHB slave and 685 of the 687 of the core link and its
 synchronizers. In the oscillators, mixers, boxcars and integrators it covers
-3,131 of 4,304 registers (72.7%). ``make spare-coverage`` writes a row for
+3,027 of 4,304 registers (70.3%). ``make spare-coverage`` writes a row for
 every register to ``build/checks/spares/registers.tsv``, with its nearest
 cluster of its clock, its slacks, its driver class, its floors and its
 causes, and a change is planned from those rows.
@@ -1734,8 +1903,9 @@ from 1.1 on are those of release 1.1. Release 1.2 put spare cells into the
 base layers and cut the hand-off LEF's M4 and M5 obstructions back around
 the signal pins, and its LEF is the one that releases 1.3 and 2.0 hand off.
 Release 1.3 added ``TONE_MASK`` in the metal layers alone on the release 1.2
-base. Release 2.1 hands off the ``qrx`` layout of release 2.0. The
-integration notes of releases 1.2 and 1.3 stand in their commit.
+base. Release 2.1 hands off the ``qrx`` layout of release 2.0. Releases 2.2
+and 2.3 are new bases, and the LEF of release 2.3 is still that of release
+1.2. The integration notes of releases 1.2 and 1.3 stand in their commit.
 
 .. list-table::
    :header-rows: 1
@@ -1771,6 +1941,12 @@ integration notes of releases 1.2 and 1.3 stand in their commit.
      - spare clusters planned for each clock, on a new base with the
        footprint of the earlier releases, signed off at 1.2 and 1.1 GHz; the
        other integration figures have not been printed again on it
+   * - 2.3
+     - not yet released
+     - the three synchronous clocks from one root through three clock gates
+       of one cell, on a new base with the footprint of the earlier
+       releases, signed off at 1.2 and 1.1 GHz, with new mean clock
+       arrivals (section Clock arrival)
 
 Estimates
 ---------

@@ -19,34 +19,28 @@ modes, the uncertainties, the resets and the port budgets are those of
 ``qrx`` at each grade (integration notes, sections Clocks, Resets and Port
 budgets), and this chapter gives only what the layout of ``qrx3`` sets.
 
-The figures come from the recorded clean-clone run of release 2.1.
-``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of a8e03d8 rebuilt
-the layout of ``qrx3`` on 8 threads, with the final DEF whose sha256 is the
-one that ``tools/base_layout_qrx3.txt`` records (``d57f4662...``). Both of
-its sign-off runs of ``qrx3`` ended in SIGNOFF PASS with 28 checks passed,
+Release 2.3 takes the three synchronous clocks of ``qrx3`` from one root
+through three matched clock gates, as on ``qrx``, on a new base. The figures
+come from the recorded clean-clone run of release 2.3. ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of 0733da1 rebuilt the layouts of
+both blocks on 8 threads, that of ``qrx3`` with the final DEF
+(``build/flow/results/asap7/qrx3/eco/6_final.def``) whose sha256 is
+``276b88a4...``, the hash that ``tools/base_layout_qrx3.txt`` records. Both
+sign-off runs of ``qrx3`` ended in SIGNOFF PASS with 28 checks passed,
 ``signoff/qrx3_1200.toml`` at 1.2 GHz into ``build/signoff/qrx3_1200`` and
-``signoff/qrx3.toml`` at 1.1 GHz into ``build/signoff/qrx3``, and the
-``make checks`` that followed passed for ``qrx3`` at both grades
-(``build/qrx3/checks``). ``make BLOCK=qrx3 block-handoff``, which
-``make handoff`` runs for each block, then wrote and checked the hand-off
-views of ``qrx3`` in the same clone. Where a figure comes from one of these
-folders, the folder is named with it. The tables of pins, M7 columns, supply
-straps, scan chains and clock arrivals were printed by the scripts named
-with them from that run's final database and sign-off parasitics, which they
-read alone, into scratch folders. The four-tone figures that this chapter
-sets beside them are those of the integration notes and were not printed
-again.
-
-Release 2.2 (e33e4bb) is a new base of
-``qrx3`` whose spare clusters are planned for each clock. In its clean-clone
-record run (README, section Status), ``make check-footprint`` found its
-hand-off LEF equal to the footprint of release 2.1 in outline, pins and
-open M7 columns; the memory places were not compared with the earlier base.
-Its spares and the registers that a metal-only change can
-use are given in section Spare cells and metal-only changes. ``make
-handoff`` wrote and checked its hand-off views in that clone. Every other
-figure in this chapter is of the release 2.1 layout and was not printed again
-on the 2.2 base.
+``signoff/qrx3.toml`` at 1.1 GHz into ``build/signoff/qrx3``, as did both
+runs of ``qrx``, and the ``make checks`` that followed passed for ``qrx3``
+at both grades (``build/qrx3/checks``). ``make BLOCK=qrx3 handoff`` then
+wrote and checked the hand-off views of ``qrx3`` in the same clone, which
+had by then been brought to e80c640. Between the two commits only the
+floorplan check changed among the scripts, and the hand-off run does not
+run it. Where a figure comes from one of these folders, the folder is named
+with it. The tables of pins, M7 columns, supply straps, scan chains, clock
+arrivals and memory clocks and the power split were printed by the scripts
+named with them from that run's final database and sign-off outputs, which
+they read alone, into scratch folders. The four-tone figures that this
+chapter sets beside them are those of the integration notes, printed on
+the release 2.3 layout of ``qrx`` in the same run.
 
 Pins
 ----
@@ -56,7 +50,8 @@ south edges, each one rectangle at the die edge, 0.084 um deep and 0.024 um
 wide, as on ``qrx``. The table lists the pins of each edge from south to
 north or from west to east, with the position of the pin centres along the
 edge. Within a bus, bit 0 is the southmost or westmost pin. It was printed by
-``scripts/integration_layout.tcl``.
+``scripts/integration_layout.tcl`` from the release 2.3 layout, and it is
+the table of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -327,22 +322,26 @@ Clocks
 ------
 
 ``qrx3`` takes the clocks of ``qrx`` at each grade: ``clk_smp`` at 833 ps
-(1.2 GHz) or 909 ps (1.1 GHz), ``hclk`` at 2,500 ps and ``scan_clk`` at
-10 ns, with ``clk_half`` and ``clk_qtr`` divided from ``clk_smp`` inside the
-block. Its constraints are the files of ``qrx`` (``constraints/qrx_func_1200.sdc``,
-``constraints/qrx_func_1100.sdc`` and ``constraints/qrx_shift.sdc``), which
-find their objects by queries that hold under both tops. The SoC chooses the
-grade by its converter alone and takes the hand-off constraints of that
-grade (section Hand-off views).
+(1.2 GHz) or 909 ps (1.1 GHz), ``hclk`` at 2,500 ps and ``scan_clk`` at 10 ns,
+with ``clk_half`` and ``clk_qtr`` taken inside the block from the ``clk_smp``
+root through the root clock gates of ``qrx`` (integration notes, section
+Clocks). The three gates and the ``hclk`` mux stand side by side at the core
+centre. Its constraints are the files of ``qrx``
+(``constraints/qrx_func_1200.sdc``, ``constraints/qrx_func_1100.sdc`` and
+``constraints/qrx_shift.sdc``), which find their objects by queries that hold
+under both tops. The SoC chooses the grade by its converter alone and takes
+the hand-off constraints of that grade (section Hand-off views).
 
 Every memory clock pin is driven by a clock gate of its own, as on ``qrx``.
 The clock repair step hooks each gate to the tree net that puts the memory
 clock about 20 ps ahead of the earliest register that drives the memory's
 inputs, and a memory that still comes more than 25 ps ahead of that target
 gets delay buffers in front of its gate (Specification chapter, section
-Floorplan of the three-tone block). On the final layout the gates hang on
-these nets. Buffers are counted from the clock's root mux, and the two delay
-cells at the root of the ``clk_smp`` tree are among them.
+Floorplan of the three-tone block), as does one that stands more than 70 ps
+ahead of the latest register of its clock at the end of the tree stage
+(Specification chapter, section Clocks). On the final layout the gates hang
+on these nets. Buffers are counted from the clock's root gate, and the delay
+buffers in front of memory gates are among them.
 
 .. list-table::
    :header-rows: 1
@@ -353,27 +352,26 @@ cells at the root of the ``clk_smp`` tree are among them.
      - net
      - buffers from the root
      - gate to pin (um)
-   * - statistics memories, tones 0 and 1
+   * - statistics memories, tone 0
      - clk_half
-     - the first net of the tree, the tone 1 sum memory behind a delay
-       buffer on it
-     - 1, and 2 for the tone 1 sum memory
-     - 12.1 to 28.1
-   * - statistics memories, tone 2
-     - clk_half
-     - one delay buffer on the root mux output for both
+     - each memory behind a delay buffer of its own on the root gate's net
      - 1
-     - 28.1 and 42.8
+     - 22.3 and 24.6
+   * - statistics memories, tones 1 and 2
+     - clk_half
+     - one net for each tone
+     - 1
+     - 8.5 to 35.3
    * - kernel memory read, tones 0 to 2
      - clk_smp
-     - one net for all three
-     - 4
-     - 8.1 to 16.6
+     - one net for tones 0 and 1, one for tone 2
+     - 2
+     - 4.6 to 9.2
    * - kernel memory write, tones 0 to 2
      - clk_qtr
-     - the first net of the tree
+     - one net for tones 0 and 1, one for tone 2
      - 1
-     - 21.0 to 53.7
+     - 16.1 to 42.4
 
 Clock arrival
 ~~~~~~~~~~~~~
@@ -382,15 +380,16 @@ The table gives the arrival of the rising clock edge at the register and
 memory clock pins, in ps after the edge at the clock's own port, counted as
 in the integration notes (section Clock arrival): ``clk_half`` and
 ``clk_qtr`` from the ``clk_smp`` port, ``scan_clk`` in shift mode, without
-on-chip variation, and with the two divider flip-flops left out in
-functional mode. The pins include those of the 160 spare flip-flops of the
-release 2.1 layout. They
-were printed by ``scripts/clock_arrivals.tcl`` with the parasitics of the
-1.2 GHz sign-off run (``build/signoff/qrx3_1200/parasitics``). The 1.1 GHz
-functional constraints give the same figures. The last column is the mean
-clock arrival at the registers from the ``clock_arrival`` figures of that
-sign-off run, from which the port budgets count, and the SoC should balance
-its own clock tree against it at either grade.
+on-chip variation, and with the two phase count flip-flops on the common
+root left out in functional mode. The pins include those of the 236 spare
+flip-flops of the release 2.3 layout. They were printed by
+``scripts/clock_arrivals.tcl`` with the parasitics of the 1.2 GHz sign-off
+run (``build/signoff/qrx3_1200/parasitics``). The 1.1 GHz functional
+constraints with the parasitics of the 1.1 GHz run gave the same figures.
+The last column is the mean clock arrival at the registers from the
+``clock_arrival`` figures of the sign-off runs, which give the same figure
+at both grades, from which the port budgets count, and the SoC should
+balance its own clock tree against it at either grade.
 
 .. list-table::
    :header-rows: 1
@@ -405,81 +404,136 @@ its own clock tree against it at either grade.
      - sign-off mean
    * - ``clk_smp``
      - SS
-     - 4,060
-     - 234.8
-     - 267.2
-     - 281.1
-     - 259.1
+     - 4,092
+     - 229.3
+     - 262.6
+     - 279.7
+     - 254.2
    * - ``clk_smp``
      - FF
-     - 4,060
-     - 137.0
-     - 159.0
-     - 168.8
-     - 154.9
+     - 4,092
+     - 136.9
+     - 156.2
+     - 166.3
+     - 151.8
    * - ``clk_half``
      - SS
-     - 1,099
-     - 228.2
+     - 1,115
+     - 228.3
+     - 266.4
      - 288.9
-     - 294.8
-     - 280.1
+     - 255.5
    * - ``clk_half``
      - FF
-     - 1,099
-     - 130.6
-     - 172.0
-     - 178.9
-     - 167.4
+     - 1,115
+     - 132.3
+     - 156.2
+     - 169.1
+     - 150.5
    * - ``clk_qtr``
      - SS
-     - 2,426
+     - 2,442
+     - 222.3
+     - 267.0
+     - 277.1
+     - 255.7
+   * - ``clk_qtr``
+     - FF
+     - 2,442
+     - 133.5
+     - 157.9
+     - 164.6
+     - 151.9
+   * - ``hclk``
+     - SS
+     - 541
+     - 244.4
+     - 247.2
+     - 248.9
      - 241.1
-     - 287.7
-     - 296.6
-     - 278.3
-   * - ``clk_qtr``
-     - FF
-     - 2,426
-     - 141.8
-     - 171.1
-     - 177.9
-     - 166.1
-   * - ``hclk``
-     - SS
-     - 529
-     - 182.0
-     - 185.9
-     - 193.1
-     - 178.6
    * - ``hclk``
      - FF
-     - 529
-     - 102.8
-     - 105.6
-     - 112.3
-     - 102.1
+     - 541
+     - 149.2
+     - 154.1
+     - 156.2
+     - 150.6
    * - ``scan_clk`` (shift)
      - SS
-     - 8,116
-     - 96.0
-     - 305.2
-     - 318.4
-     - 297.0
+     - 8,192
+     - 66.1
+     - 259.5
+     - 284.0
+     - 250.5
    * - ``scan_clk`` (shift)
      - FF
-     - 8,116
-     - 58.6
-     - 181.5
-     - 192.6
-     - 177.4
+     - 8,192
+     - 40.2
+     - 153.6
+     - 165.9
+     - 149.0
 
-The sign-off means at SS are 44 to 56 ps earlier than on ``qrx``, whose
-trees span a larger core. The memory clocks arrive ahead of the registers of
-their clock. The table gives their arrivals against the registers of the
-clock, and the lead of each memory clock on the earliest register that
-drives that memory's inputs, in ps without on-chip variation, from the same
-runs of the script.
+The three synchronous clocks arrive together. At SS their sign-off means
+lie within 1.5 ps of each other, where the divided clocks of release 2.1
+came 19 to 21 ps after ``clk_smp``. The sign-off means at SS are 6 to 27 ps
+earlier than on ``qrx``, whose trees span a larger core.
+
+The SoC must balance its tree again for ``qrx3`` as for ``qrx``. The
+``clk_smp`` tree of ``qrx3`` waited behind two delay cells for the divided
+clocks, and its mean comes a few ps earlier without them. The ``hclk`` mux
+now stands beside the root gates at the core centre, and the ``hclk`` mean
+comes 62.5 ps later at SS. The table gives the change of the sign-off mean
+against the figures that this chapter gave up to release 2.2, which are
+those of the release 2.1 layout. The mean arrivals of the release 2.2 base
+were never printed in these notes, and no sign-off report of that base was
+at hand for this chapter, so the change against release 2.2 itself is not
+given. An SoC that balanced its tree against an earlier figure of its own
+must take the change from that figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 24 22 24
+
+   * - clock
+     - corner
+     - sign-off mean, release 2.1 layout
+     - sign-off mean, release 2.3
+     - change
+   * - ``clk_smp``
+     - SS
+     - 259.1
+     - 254.2
+     - -4.9
+   * - ``clk_smp``
+     - FF
+     - 154.9
+     - 151.8
+     - -3.1
+   * - ``hclk``
+     - SS
+     - 178.6
+     - 241.1
+     - +62.5
+   * - ``hclk``
+     - FF
+     - 102.1
+     - 150.6
+     - +48.5
+   * - ``scan_clk`` (shift)
+     - SS
+     - 297.0
+     - 250.5
+     - -46.5
+   * - ``scan_clk`` (shift)
+     - FF
+     - 177.4
+     - 149.0
+     - -28.4
+
+The memory clocks arrive ahead of the registers of their clock. The table
+gives their arrivals against the registers of the clock, and the lead of
+each memory clock on the earliest register that drives that memory's
+inputs, in ps without on-chip variation, from the same runs of the script.
 
 .. list-table::
    :header-rows: 1
@@ -495,40 +549,40 @@ runs of the script.
      - lead, FF
    * - statistics (6)
      - clk_half
-     - 228.2 to 260.2
-     - 264.2 to 294.8
-     - 30.1 to 40.6
-     - 130.6 to 148.6
-     - 157.0 to 178.9
-     - 23.0 to 26.5
+     - 228.3 to 235.4
+     - 237.6 to 288.9
+     - 24.8 to 31.1
+     - 132.3 to 140.3
+     - 138.9 to 169.1
+     - 11.9 to 17.1
    * - kernel read (3)
      - clk_smp
-     - 234.8 to 237.2
-     - 259.4 to 281.1
-     - 30.3 to 39.1
-     - 137.0 to 138.5
-     - 153.2 to 168.8
-     - 16.6 to 22.2
+     - 229.3 to 238.7
+     - 253.0 to 279.7
+     - 25.7 to 37.8
+     - 136.9 to 143.2
+     - 149.6 to 166.3
+     - 14.4 to 21.1
    * - kernel write (3)
      - clk_qtr
-     - 241.1 to 250.5
-     - 257.7 to 296.6
-     - 12.5 to 33.2
-     - 141.8 to 150.5
-     - 152.7 to 177.9
-     - 5.1 to 17.9
+     - 222.3 to 227.8
+     - 229.4 to 277.1
+     - 17.3 to 41.3
+     - 133.5 to 140.5
+     - 133.5 to 164.6
+     - 7.9 to 19.9
 
 Every memory clock leads the earliest register that drives its inputs, by at
-least 5.1 ps at both corners. The statistics and kernel read clocks lead by
+least 7.9 ps at both corners. The statistics and kernel read clocks lead by
 more than the aimed 20 ps at SS. The earliest register that drives a kernel
-write port is a solver register on ``clk_qtr`` for tones 0 and 1 at SS and
-the integrator's read enable register on ``clk_smp`` for tone 2, because the
-enable of a held write is formed from the integrator's read. At FF the
-integrator's read address register of tone 1 comes earlier than its solver
-register and leaves the least lead, 5.1 ps. In shift mode the memory clocks
-arrive at 251.2 to 283.3 ps at SS and 144.3 to 163.3 ps at FF, within the
-range of the ``scan_clk`` registers, whose earliest pin is the ``clk_half``
-divider flip-flop at the root of the tree.
+write port is a solver register on ``clk_qtr`` for tones 0 and 2 at both
+corners and for tone 1 at FF, and the integrator's read address register on
+``clk_smp`` for tone 1 at SS, because the enable of a held write is formed
+from the integrator's read. The tone 0 kernel write clock leaves the least
+lead, 7.9 ps at FF. In shift mode the memory clocks arrive at 217.4 to
+233.8 ps at SS and 129.0 to 139.9 ps at FF, within the range of the
+``scan_clk`` registers, whose earliest pin is a phase count flip-flop at the
+common root.
 
 The project's clock check (``make checks``) holds the latest arrival, with
 the 5% late derate, to the specification's insertion delay limits, the
@@ -553,45 +607,47 @@ arrivals of the clock check agree with ``scripts/clock_arrivals.tcl`` to
      - insertion, FF
      - limits, skew and insertion
    * - ``clk_smp``
-     - 48.7
-     - 33.5
-     - 295.2
-     - 177.3
+     - 52.9
+     - 30.9
+     - 293.7
+     - 174.6
      - 80, 350
    * - ``clk_half``
-     - 69.9
-     - 50.7
-     - 309.5
-     - 187.9
+     - 63.6
+     - 38.7
+     - 303.4
+     - 177.6
      - 80, 420
    * - ``clk_qtr``
-     - 58.3
-     - 37.9
-     - 311.4
-     - 186.8
+     - 57.5
+     - 32.7
+     - 290.9
+     - 172.8
      - 80, 420
    * - ``hclk``
-     - 11.6
-     - 10.0
+     - 4.7
+     - 7.4
      -
      -
      - 80, none
    * - crossing register pairs, worst
-     - 36.4
-     - 24.3
+     - 53.2
+     - 28.7
      -
      -
      - 80
 
-The figure nearest its limit is the skew of ``clk_half`` at SS, 69.9 ps
+The figure nearest its limit is the skew of ``clk_half`` at SS, 63.6 ps
 against 80 ps, from the clock of the tone 2 power memory to the latest
-statistics register of tone 0. A memory clock pin is the earliest pin of
-``clk_smp``, ``clk_half`` and ``clk_qtr`` at both corners, as on ``qrx``.
-The latest ``clk_smp`` pin, which sets that clock's insertion delay, is an
-integrator register of tone 1. The worst crossing pair runs from
-``clk_half`` to ``clk_qtr`` at SS, from a statistics register of tone 0 to a
-solver register of the same tone, and from ``clk_smp`` to ``clk_half`` at
-FF, from an integrator register of tone 0 to a statistics register.
+statistics register of tone 1. The ``clk_smp`` insertion is 293.7 ps at SS,
+against 295.2 ps on the release 2.1 layout and 330.5 ps on the release 2.2
+base (run record Spare coverage). A memory clock pin is the earliest pin of
+``clk_smp``, ``clk_half`` and ``clk_qtr`` at both corners, except that a
+solver register of tone 0 comes level with the tone 0 kernel write clock in
+``clk_qtr`` at FF. The latest ``clk_smp`` pin, which sets that clock's
+insertion delay, is an integrator register of tone 1 at both corners. The
+worst crossing pair runs from ``clk_half`` to ``clk_qtr`` at both corners,
+from a statistics register of tone 0 to a solver register of the same tone.
 
 Port timing
 -----------
@@ -618,40 +674,40 @@ bounds that follow the ``clk_smp`` period.
      - FF, max
      - FF, min
    * - ``sample0``, ``sample1`` (input)
-     - 642.187
-     - 236.067
-     - 527.134
-     - 142.671
+     - 635.668
+     - 232.720
+     - 523.668
+     - 139.842
    * - ``shot_start``, ``shot_label`` (input)
-     - 692.187
-     - 236.067
-     - 577.134
-     - 142.671
+     - 685.668
+     - 232.720
+     - 573.668
+     - 139.842
    * - results (output)
-     - 172.813
-     - -236.067
-     - 287.866
-     - -142.671
+     - 179.332
+     - -232.720
+     - 291.332
+     - -139.842
    * - AHB inputs
-     - 1,445.404
-     - 161.766
-     - 1,360.629
-     - 93.658
+     - 1,510.691
+     - 221.478
+     - 1,412.065
+     - 139.210
    * - AHB outputs and ``irq``
-     - 904.596
-     - -161.766
-     - 989.371
-     - -93.658
+     - 839.309
+     - -221.478
+     - 937.935
+     - -139.210
    * - inputs in shift mode
-     - 3,322.553
-     - 271.460
-     - 3,191.501
-     - 163.394
+     - 3,271.758
+     - 229.229
+     - 3,160.429
+     - 137.508
    * - outputs in shift mode
-     - 2,677.447
-     - -271.460
-     - 2,808.499
-     - -163.394
+     - 2,728.242
+     - -229.229
+     - 2,839.571
+     - -137.508
 
 The block meets every budget at both grades. The table gives the worst port
 slack of the sign-off runs by interface, in ps, as the hand-off check
@@ -672,54 +728,54 @@ is 73.7 ps larger at 1.1 GHz, the period less the setup uncertainty.
      - setup, FF, 1.1 GHz
      - hold, FF
    * - inputs on clk_smp
-     - 203.0
-     - 276.7
-     - 38.9
-     - 296.8
-     - 370.5
-     - 13.4
+     - 204.7
+     - 278.4
+     - 40.9
+     - 301.0
+     - 374.7
+     - 10.8
    * - outputs on clk_smp
-     - 173.9
-     - 247.6
-     - 93.0
-     - 269.0
-     - 342.7
-     - 44.0
+     - 141.6
+     - 215.3
+     - 113.1
+     - 252.9
+     - 326.6
+     - 49.9
    * - inputs on hclk
-     - 639.7
-     - 639.7
-     - 30.5
-     - 909.2
-     - 909.2
-     - 12.8
+     - 652.7
+     - 652.7
+     - 37.9
+     - 919.1
+     - 919.1
+     - 12.3
    * - outputs on hclk
-     - 691.6
-     - 691.6
-     - 117.5
-     - 996.6
-     - 996.6
-     - 51.9
+     - 710.1
+     - 710.1
+     - 134.3
+     - 1,002.9
+     - 1,002.9
+     - 58.5
    * - inputs on scan_clk, shift mode
-     - 6,141.2
-     - 6,141.2
-     - 22.5
-     - 6,418.9
-     - 6,418.9
-     - 8.2
+     - 6,176.0
+     - 6,176.0
+     - 33.5
+     - 6,447.9
+     - 6,447.9
+     - 8.1
    * - outputs on scan_clk, shift mode
-     - 6,076.0
-     - 6,076.0
-     - 90.0
-     - 6,378.2
-     - 6,378.2
-     - 42.7
+     - 6,084.0
+     - 6,084.0
+     - 88.6
+     - 6,373.8
+     - 6,373.8
+     - 38.1
 
-The worst setup paths of the ``clk_smp`` ports run from ``shot_start`` to
-its register in window control and from the ``res_valid[0]`` register to its
-pin. No port path sets the worst slack of the block. In functional mode at
-SS that is +35.8 ps at 1.2 GHz and +109.5 ps at 1.1 GHz, from the
-oscillator of tone 0 to a mixer register, and the worst hold slack is
-+4.9 ps at FF, on the scan input of an oscillator register.
+No port path sets the worst slack of the block. In functional mode at SS
+that is +26.7 ps at 1.2 GHz and +100.4 ps at 1.1 GHz, inside the integrator
+of tone 1 (``kernel_word[22]`` to ``part_q1[20]``), and the worst hold slack
+is +6.2 ps at FF, on the scan input of a statistics register of tone 2
+behind a spare flip-flop. The registers of the worst ``clk_smp`` port paths
+were not looked up on this layout.
 
 Scan
 ----
@@ -728,12 +784,11 @@ The block has full scan in 16 chains, with the same ports and modes as
 ``qrx`` (integration notes, section Scan). Every chain lies within one
 functional clock domain, and an odd chain length returns the data inverted
 at ``scan_out``. The shift clock is ``scan_clk`` at 10 ns, and the longest
-chain (547 flip-flops) loads in 5.47 us. In the release 2.1 layout the
-chains hold 8,093 flip-flops, the 160 spare flip-flops of its 40 spare
+chain (555 flip-flops) loads in 5.55 us. In the release 2.3 layout the
+chains hold 8,169 flip-flops, the 236 spare flip-flops of its 59 spare
 clusters among them. Their lengths, domains and inversions differ from
-``qrx``, so a test program must take them from this table. The release 2.2
-base holds 240 spare flip-flops in 60 clusters, so its chains differ from
-this table, which has not yet been printed from that base.
+release 2.1 and from ``qrx``, so a test program must take them from this
+table.
 
 The table was printed by ``scripts/scan_chain_table.tcl``, which traces each
 chain and names the functional clock of its flip-flops, with the 1.2 GHz
@@ -741,7 +796,7 @@ functional constraints. The 1.1 GHz constraints give the same table. Its
 lengths and inversions agree with ``scripts/scan_chains.py`` on the final
 netlist. The scan shift simulation of that netlist (``make check-scan``, in
 the ``make checks`` of the recorded run, ``build/qrx3/checks/scan``) checked
-256 to 320 bits at the ``scan_out`` of every chain with none wrong. It holds
+256 to 324 bits at the ``scan_out`` of every chain with none wrong. It holds
 ``rst_n`` and ``hresetn`` high and the functional clocks stopped, and no other
 condition was simulated.
 
@@ -757,98 +812,98 @@ condition was simulated.
      - ``scan_out`` x (um)
    * - 0
      - clk_smp
-     - 507
+     - 511
      - yes
      - 13.500
      - 19.116
    * - 1
      - clk_smp
-     - 507
+     - 511
      - yes
      - 24.780
      - 30.444
    * - 2
      - clk_smp
-     - 507
+     - 511
      - yes
      - 36.108
      - 41.772
    * - 3
-     - clk_smp
-     - 507
-     - yes
+     - hclk
+     - 534
+     - no
      - 47.388
      - 53.052
    * - 4
-     - hclk
-     - 522
-     - no
+     - clk_smp
+     - 511
+     - yes
      - 58.716
      - 64.380
    * - 5
      - clk_smp
-     - 507
+     - 511
      - yes
      - 70.044
      - 75.708
    * - 6
      - clk_qtr
-     - 485
-     - yes
+     - 488
+     - no
      - 81.324
      - 86.988
    * - 7
      - clk_half
-     - 547
+     - 555
      - yes
      - 92.652
      - 98.316
    * - 8
      - clk_qtr
-     - 485
-     - yes
+     - 488
+     - no
      - 103.980
      - 109.596
    * - 9
-     - clk_qtr
-     - 485
+     - clk_smp
+     - 511
      - yes
      - 115.260
      - 120.924
    * - 10
-     - clk_smp
-     - 507
-     - yes
+     - clk_half
+     - 554
+     - no
      - 126.588
      - 132.252
    * - 11
-     - clk_half
-     - 546
+     - clk_qtr
+     - 488
      - no
      - 137.868
      - 143.532
    * - 12
      - clk_qtr
-     - 485
-     - yes
+     - 488
+     - no
      - 149.196
      - 154.860
    * - 13
      - clk_smp
-     - 507
+     - 511
      - yes
      - 160.524
      - 166.140
    * - 14
-     - clk_qtr
-     - 483
-     - yes
+     - clk_smp
+     - 510
+     - no
      - 171.804
      - 177.468
    * - 15
-     - clk_smp
-     - 506
-     - no
+     - clk_qtr
+     - 487
+     - yes
      - 183.132
      - 188.796
 
@@ -860,7 +915,7 @@ have no test access.
 Power
 -----
 
-The block draws 33.24 mW at 1.2 GHz and 31.96 mW at 1.1 GHz on the
+The block draws 33.46 mW at 1.2 GHz and 32.17 mW at 1.1 GHz on the
 testbench's workload run, which calibrates every tone and then runs
 back-to-back live shots. The figures are those of sign-off's ``power`` check
 in functional mode at TT (``build/signoff/qrx3_1200/power`` and
@@ -888,37 +943,37 @@ at 1.1 GHz.
      - 2.66
      - their dynamic part (1.64 and 1.50 mW)
    * - registers
-     - 5.72
-     - 5.25
+     - 5.81
+     - 5.33
      - yes
    * - combinational logic
-     - 5.59
-     - 5.13
+     - 5.53
+     - 5.07
      - yes
    * - clock network
-     - 2.63
-     - 2.42
+     - 2.83
+     - 2.60
      - yes
    * - total
-     - 33.24
-     - 31.96
+     - 33.46
+     - 32.17
      -
    * - of which leakage
-     - 1.19
-     - 1.19
+     - 1.20
+     - 1.20
      - no
 
 The stated power of the memories is the specification's 1.5 mW for each of
 the six statistics memories and 2.5 mW for each of the three kernel
 memories, which sign-off adds to every instance whatever its activity and
 whatever the clock. With what their typical-only views give, the memories
-take 19.30 mW (58.1%) at 1.2 GHz and 19.16 mW (60.0%) at 1.1 GHz. The rest
-of the block draws 13.94 mW and 12.80 mW, nearly in the ratio of the clocks.
+take 19.30 mW (57.7%) at 1.2 GHz and 19.16 mW (59.6%) at 1.1 GHz. The rest
+of the block draws 14.16 mW and 13.01 mW, nearly in the ratio of the clocks.
 The memories are clocked in the same share of cycles as on ``qrx``: the
 statistics memories in 10.3% of the ``clk_half`` cycles, the kernel read
 ports in 6.2% of the ``clk_smp`` cycles and the kernel write ports in 1.0% of
-the ``clk_qtr`` cycles (``scripts/gating_table.py`` on the 1.1 GHz run, whose
-clock rates the script assumes). All power figures rest on the memories'
+the ``clk_qtr`` cycles (``scripts/gating_table.py`` on each run, at the
+clock rates of its grade). All power figures rest on the memories'
 typical-only views and their stated power, so they are estimates.
 
 M7 reservation and supply
@@ -929,7 +984,9 @@ The SoC's buses that cross the block use the reserved M7 columns. There are
 (192 tracks) over the whole height of the die. The first starts 64 tracks in
 from the west die edge, and the die width is 16 periods, so the columns take
 exactly a third of the M7 tracks (1,024 of 3,072). They are routing
-obstructions in the database, and the hand-off LEF leaves them open. Outside
+obstructions in the database, and the hand-off LEF leaves them open. The GDS
+of release 2.3 holds no M7 or V6 shape in them, and no V7 at all, as a check
+of the merged layout in KLayout showed. Outside
 the columns the LEF obstructs M1 to M7 over the whole block, except for a gap
 of 0.072 um around every pin shape, as on ``qrx`` (integration notes,
 section Hand-off views).
@@ -939,8 +996,9 @@ from y 2.151 um to 116.379 um. One of each lies in every open stretch between
 two columns, 15 of each in all, at the offsets from the column that they have
 on ``qrx``. The east stretch, beyond the last column, is 4.112 um wide and
 holds no strap. The table gives the columns and the strap centres (x in um).
-It was printed by ``scripts/integration_layout.tcl``, which gives 1,024 of
-3,072 tracks (33.33%) in the columns.
+It was printed by ``scripts/integration_layout.tcl`` from the release 2.3
+layout, which gives 1,024 of 3,072 tracks (33.33%) in the columns, and it is
+the table of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -1069,24 +1127,24 @@ down to the landing points on the straps. The figures are those of the
      - block share
      - left to the SoC
    * - ``VDD``
-     - 0.98% (6.87 mV)
-     - 0.97% (6.81 mV)
+     - 0.97% (6.80 mV)
+     - 0.97% (6.76 mV)
      - 1.0%
      - 2.0% (14.0 mV at 0.7 V)
    * - ``VSS``
-     - 1.08% (7.54 mV)
-     - 1.02% (7.11 mV)
+     - 1.05% (7.38 mV)
+     - 1.01% (7.06 mV)
      - 1.1%
      - 1.9% (13.3 mV at 0.7 V)
 
-The worst ``VDD`` point is at the kernel memory of tone 1 (x 179.7 um,
-y 19.1 um), in the south-east, at both grades. The worst ``VSS`` point at
-1.2 GHz is at a sample register under the first reserved column (x 5.0 um,
-y 49.7 um), west of the first ``VSS`` strap, and at 1.1 GHz it is at the
-kernel memory of tone 1. Note that the block's own sign-off holds its drop to
-the whole 3%, so the share above is the figure of this layout and is not
-enforced by the block's checks. The drops rest on the estimated power and
-are estimates for that reason.
+The worst ``VDD`` point is at the kernel memory of tone 1 (x 179.7 um, y
+19.1 um), in the south-east, at both grades. The worst ``VSS`` point at
+1.2 GHz is at a ``clk_smp`` tree buffer under the first reserved column (x
+4.2 um, y 52.4 um), west of the first ``VSS`` strap, and at 1.1 GHz it is at
+the kernel memory of tone 1. Note that the block's own sign-off holds its drop
+to the whole 3%, so the share above is the figure of this layout and is not
+enforced by the block's checks. The drops rest on the estimated power and are
+estimates for that reason.
 
 Hand-off views
 --------------
@@ -1114,7 +1172,15 @@ exceptions (integration notes, section Hand-off views).
      - macro ``qrx3``, 196.608 x 118.530 um, with the signal pins of section
        Pins, the supply pins on the M7 straps, and obstructions on M1 to M7
        over the whole block except the 16 reserved M7 columns and a gap of
-       0.072 um around every pin shape on M4, M5 and M7
+       0.072 um around every pin shape on M4, M5 and M7. In the GDS of
+       release 2.3, read in KLayout, metal that does not touch a pin's own
+       wire lies 0.024 um from two pins, where the LEF shows the gap open:
+       a short M4 wire within 0.2 um of the east die edge north of the
+       ``res_integral[63]`` pin, and a short M5 wire within 0.2 um of the
+       north die edge east of the ``ahb_hwdata[1]`` pin. A top-level wire or
+       via that lands on one of these pins must not reach beyond the pin
+       shape on that side. Other metal lies exactly 0.072 um from 6 more
+       pins
    * - netlist
      - ``qrx3.v``
      - the final Verilog netlist of top ``qrx3`` with the scan chains
@@ -1146,28 +1212,31 @@ The hand-off LEF is checked as it is written, and fails on any pin shape
 that has an obstruction of its layer on it or within its gap. The LEF of
 ``qrx3`` was written by ``scripts/handoff_lef.tcl`` in the ``make signoff``
 of the clean clone (``build/qrx3/lef/qrx3.lef``), and the hand-off run
-copied it. The make run's log was not kept, and the script, run again on the
-clone's final database into a scratch folder, wrote the same file byte for
-byte and printed its check, which passed::
+copied it. Its check, in the log of the make run, passed::
 
    16 of 16 M7 columns open
    231 signal and 30 supply pin shapes, 0 covered by an obstruction on their layer, 0 with an obstruction inside the spacing gap
 
-The check reads the LEF alone. No SoC run has been made with this view.
-The footprint check of ``qrx`` (``make check-footprint``) compares with the
-LEF record of release 1.2 and refuses ``qrx3``, which has no earlier release.
+The check reads the LEF alone, so it does not see the two wires described
+with the LEF above. No SoC run has been made with this view. ``make
+BLOCK=qrx3 check-footprint`` compares the LEF with the record of the
+release 2.1 LEF and passed::
 
-The checks below are those of ``make BLOCK=qrx3 block-handoff`` in the
-clean clone, with the tables in ``build/qrx3/handoff_check`` and
-``build/qrx3/checks/1200/views``. The same scripts, run before it on the
-clone's outputs into a scratch folder, wrote every constraint file and view
-and every table of these checks byte for byte as the make run did. Each
-hand-off constraint file, read alone in a fresh session with the netlist, the
-parasitics and the libraries of the sign-off runs, gave the slack of its
-grade's sign-off run at every one of 33,841 functional and 34,150 shift
-endpoints within 0.001 ps, and each shift file did so against both runs
-(``scripts/compare_handoff_sdc.tcl``, as ``make check-handoff-sdc`` runs
-it).
+   PASS: build/qrx3/lef/qrx3.lef has the footprint of tests/cases/footprint/release_2.1_qrx3.json: 196.608 x 118.530 um, 233 pins with 261 shapes, 16 open M7 columns, 13 obstruction layers
+
+The LEF is the file of release 2.1 byte for byte, with the sha256 that the
+record holds (``7cc1104b...``), so the SoC places release 2.3 of ``qrx3``
+in the slot of release 2.1 without a change to its floorplan. The memory
+places were not compared with the earlier bases.
+
+The checks below are those of ``make BLOCK=qrx3 handoff`` in the clean clone,
+with the tables in ``build/qrx3/handoff_check`` and
+``build/qrx3/checks/1200/views``. Each hand-off constraint file, read alone in
+a fresh session with the netlist, the parasitics and the libraries of the
+sign-off runs, gave the slack of its grade's sign-off run at every one of
+33,997 functional and 34,306 shift endpoints within 0.009 ps, and each shift
+file did so against both runs (``scripts/compare_handoff_sdc.tcl``, as
+``make check-handoff-sdc`` runs it).
 
 Every port arc of the four Liberty views was compared with flat timing of the
 final netlist under the 1.2 GHz hand-off constraints (``scripts/port_timing.tcl``
@@ -1177,9 +1246,9 @@ same comparison of the functional views under the 1.1 GHz hand-off
 constraints gave every margin to 0.01 ps as at 1.2 GHz.
 The table gives the least and the largest margin of each kind of arc on the
 pessimistic side, in ps. The least margin is on the input hold of
-``shot_label[0]`` in shift mode at SS, and the largest on the least
-clock-to-output of ``ahb_hrdata[2]``. ``ahb_htrans[0]`` reaches no register,
-so neither flat timing nor the views time it, and the 32 arcs of the
+``ahb_hwdata[1]`` in shift mode at SS, and the largest on the input hold of
+``ahb_haddr[3]`` in functional mode at SS. ``ahb_htrans[0]`` reaches no
+register, so neither flat timing nor the views time it, and the 32 arcs of the
 functional views on ``scan_out`` have no flat path, because the functional
 constraints make them false paths.
 
@@ -1197,36 +1266,36 @@ constraints make them false paths.
    * - functional
      - SS
      - 78, 113
-     - 3.47 to 13.30
-     - 1.74 to 4.52
-     - 3.34 to 4.60
-     - 3.49 to 18.03
+     - 3.34 to 10.76
+     - 2.68 to 19.83
+     - 3.49 to 15.70
+     - 3.25 to 9.02
    * - functional
      - FF
      - 78, 113
-     - 3.67 to 8.80
-     - 2.73 to 4.33
-     - 3.89 to 4.48
-     - 3.62 to 11.69
+     - 3.50 to 6.94
+     - 3.47 to 12.57
+     - 4.00 to 11.40
+     - 3.43 to 8.64
    * - shift
      - SS
      - 94, 129
-     - 3.84 to 13.45
-     - 1.34 to 4.38
-     - 2.90 to 4.45
-     - 3.86 to 18.21
+     - 3.80 to 11.27
+     - 1.73 to 18.88
+     - 2.81 to 14.53
+     - 3.80 to 9.58
    * - shift
      - FF
      - 94, 129
-     - 3.87 to 8.83
-     - 2.55 to 4.29
-     - 3.69 to 4.42
-     - 3.79 to 11.73
+     - 3.90 to 7.34
+     - 2.91 to 12.01
+     - 3.69 to 10.77
+     - 3.82 to 9.05
 
-Read back together (``scripts/check_views.tcl``), the four views have the
-same 244 pins, and in each of the 516 clock-to-output tables of each mode the
-FF delay lies below the SS one. The make run keeps no log of this step, and
-these figures are those of the scratch run on the same four files.
+Read back together (``scripts/check_views.tcl``, the last step of the
+hand-off run, whose output was kept), the four views have the same 244 pins,
+and in each of the 516 clock-to-output tables of each mode the FF delay lies
+below the SS one.
 
 Differences from ``qrx``
 ------------------------
@@ -1234,9 +1303,9 @@ Differences from ``qrx``
 ``qrx3`` is a block of its own, with its own outline, LEF and views, so an
 SoC that moves a feedline from ``qrx`` to ``qrx3`` changes its floorplan
 there. Software tells the blocks apart by ``ID`` (section Ports and
-registers). The table gives what differs for the SoC between the layouts
-of releases 2.1 (``qrx3``) and 2.0 (``qrx``), with the four-tone figures of
-its integration notes.
+registers). The table gives what differs for the SoC between the release 2.3
+layouts of the two blocks, with the four-tone figures of its integration
+notes.
 
 .. list-table::
    :header-rows: 1
@@ -1263,28 +1332,28 @@ its integration notes.
      - 16, 15 and 75
      - M7 reservation and supply
    * - mean clock arrival at SS, ``clk_smp``, ``hclk`` and ``scan_clk``
-     - 305.5, 223.0 and 347.0 ps
-     - 259.1, 178.6 and 297.0 ps
+     - 278.1, 247.5 and 277.6 ps
+     - 254.2, 241.1 and 250.5 ps
      - Clock arrival
    * - mean clock arrival at FF, the same clocks
-     - 185.7, 130.9 and 204.3 ps
-     - 154.9, 102.1 and 177.4 ps
+     - 166.9, 150.3 and 166.1 ps
+     - 151.8, 150.6 and 149.0 ps
      - Clock arrival
    * - worst setup slack at SS, inputs and outputs on ``clk_smp``, 1.2 GHz
-     - 197.8 and 164.6 ps
-     - 203.0 and 173.9 ps
+     - 189.4 and 194.0 ps
+     - 204.7 and 141.6 ps
      - Port timing
    * - power at the workload, TT (estimate)
-     - 44.62 mW at 1.2 GHz, 42.89 mW at 1.1 GHz
-     - 33.24 mW at 1.2 GHz, 31.96 mW at 1.1 GHz
+     - 44.82 mW at 1.2 GHz, 43.07 mW at 1.1 GHz
+     - 33.46 mW at 1.2 GHz, 32.17 mW at 1.1 GHz
      - Power
    * - block share of the IR drop, ``VDD`` and ``VSS``
-     - 1.0% and 1.0%
+     - 1.0% and 1.1%
      - 1.0% and 1.1%
      - IR drop
    * - flip-flops in the scan chains, longest chain
-     - 10,665, 732
-     - 8,093, 547
+     - 10,725, 740
+     - 8,169, 555
      - Scan
    * - hand-off folder
      - ``build/handoff/``
@@ -1301,42 +1370,53 @@ test program change only in the result widths and in the chain table.
 Spare cells and metal-only changes
 ----------------------------------
 
-The base layers of release 2.2 hold 60 clusters of spare cells, planned
-after global placement where the registers of each clock are: 29 clusters on
-``clk_smp``, 11 on ``clk_half``, 16 on ``clk_qtr`` and 4 on ``hclk``. Each
-cluster serves one clock and holds the 22 cells of a ``qrx`` cluster, which
-are four scan flip-flops on the cluster's own clock gate, SLVT logic gates
-(two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, two AO22 for
-multiplexers, two inverters and two buffers), two hold buffers and the
-cluster's tie cells. The 1,320 spare cells are 2.8% of the 47,401 placed
-cells, and the scan input of every one of the 240 spare flip-flops is driven
-from its chain in the final DEF. The Specification chapter, section Spare
-cells, gives the mix, the cluster names and how a change uses the spares.
+The base layers of release 2.3 hold 59 clusters of spare cells, planned
+after global placement where the registers of each clock are: 28 clusters on
+``clk_smp``, 11 on ``clk_half``, 15 on ``clk_qtr`` and 5 on ``hclk``, by the
+clock in their names. Each cluster serves one clock and holds the 22 cells
+of a ``qrx`` cluster, which are four scan flip-flops on the cluster's own
+clock gate, SLVT logic gates (two NAND2, two NOR2, an AOI22, an OAI22, an
+XOR2, two AO22 for multiplexers, two inverters and two buffers), two hold
+buffers and the cluster's tie cells. The 1,298 spare cells are 2.8% of the
+45,764 placed cells of the 1.2 GHz sign-off run, and the 236 spare
+flip-flops are in the scan chains (section Scan). The clusters and spare
+cells were counted in the final DEF of the recorded run. The Specification
+chapter, section Spare cells, gives the mix, the cluster names and how a
+change uses the spares.
 
-The figures of this section come from ``make spare-coverage BLOCK=qrx3`` on
-the release 2.2 base, against its 1.2 GHz sign-off, in the clean-clone
-record run of release 2.2 (README, section Status): the flow of 6967c78 on 8
-threads, with the final DEF whose sha256 ``tools/base_layout_qrx3.txt``
-records (``0deb70a8...``). Its sign-off with ``signoff/qrx3_1200.toml`` into
-``build/signoff/qrx3_1200`` ended in SIGNOFF PASS with 28 checks passed, and
-the placed cell count is that run's. The clusters and spare cells were
-counted in the same final DEF. The release 2.1 column gives the same
-script's figures on the release 2.1 layout against its recorded 1.2 GHz
-sign-off.
+The figures of the tables were printed on the release 2.3 base of the
+clean-clone record run of 0733da1, against its 1.2 GHz sign-off in
+``build/signoff/qrx3_1200``, by ``scripts/spare_coverage.tcl`` as of
+43b080c, which stops the trace of a clock pin at the root gate of its
+synchronous clock (integration notes, section Spare cells and metal-only
+changes). The command is the one that ``make spare-coverage BLOCK=qrx3``
+runs, with the clone's final DEF and sign-off folder and a scratch folder
+for the output (``<clone>`` is the clone of 0733da1)::
+
+   QRX_BLOCK=qrx3 SPARE_DEF=<clone>/build/flow/results/asap7/qrx3/eco/6_final.def \
+     SPARE_SIGNOFF=<clone>/build/signoff/qrx3_1200 SPARE_DIR=/tmp/sc_qrx3 \
+     openroad -threads 4 -exit scripts/spare_coverage.tcl
+
+It read the DEF whose sha256 is ``276b88a4...``, counted the 59 clusters
+under the clocks in their names and ended in PASS. Its timing session agreed
+with the endpoint table of the sign-off run to 0.001 ps on the 7,939
+register D pins that it compared. The release 2.1 column gives the script's
+figures of that time on the release 2.1 layout, against its recorded 1.2 GHz
+sign-off and with the earlier floors of 117 ps and 56.2 ps.
 
 A metal-only change of the form that the trials used, two logic spares in a
-register's D path and the register's output tapped into a spare flip-flop,
-can be promised, as on ``qrx``, to a register that lies within 18 um of a
-cluster of its own clock, whose D path has at least the floor of its
-driver's class (117 ps from an ordinary driver, 215 ps behind a full adder's
-sum output or from a class that no trial measured), and whose worst path
-through its output has at least 56.2 ps. Every floor is setup slack at SS in
-functional mode at 1.2 GHz, on the parasitics of the base's sign-off, and is
-the worst cost that the trials on both blocks measured for its class plus
-the 10 ps that a changed path must keep. A change through a register that
-the rule does not cover must take its spares from a nearer cluster or put
-its logic where the path has the slack, and its timing is then checked on
-its own (Specification chapter, section Spare cells, Rule for a change).
+register's D path and the register's output tapped into a spare flip-flop, can
+be promised, as on ``qrx``, to a register that lies within 18 um of a cluster
+of its own clock, whose D path has at least the floor of its driver's class
+(119.5 ps from an ordinary driver, 215 ps behind a full adder's sum output or
+from a class that no trial measured), and whose worst path through its output
+has at least 72.6 ps. Every floor is setup slack at SS in functional mode at
+1.2 GHz, on the parasitics of the base's sign-off, and is the worst cost that
+the trials on both blocks measured for its class plus the 10 ps that a changed
+path must keep. A change through a register that the rule does not cover must
+take its spares from a nearer cluster or put its logic where the path has the
+slack, and its timing is then checked on its own (Specification chapter,
+section Spare cells, Rule for a change).
 
 The table gives the registers of each clock, those within 18 um of a cluster
 of their own clock and those that the rule covers. Clock gates, spares and
@@ -1351,48 +1431,50 @@ macros are not counted as registers.
      - registers
      - within reach
      - covered by the rule
-     - covered, release 2.1 base
+     - covered, release 2.1 base, earlier floors
    * - ``clk_smp``
-     - 29
+     - 28
      - 3,979
-     - 3,970 (99.8%)
-     - 3,083 (77.5%)
+     - 3,972 (99.8%)
+     - 2,642 (66.4%)
      - 2,442 (61.4%)
    * - ``clk_half``
      - 11
      - 1,065
-     - 1,058 (99.3%)
-     - 1,049 (98.5%)
+     - 1,063 (99.8%)
+     - 1,060 (99.5%)
      - 791 (74.3%)
    * - ``clk_qtr``
-     - 16
+     - 15
      - 2,379
-     - 2,378 (100.0%)
-     - 2,378 (100.0%)
+     - 2,379 (100.0%)
+     - 2,379 (100.0%)
      - 2,283 (96.0%)
    * - ``hclk``
-     - 4
+     - 5
      - 521
-     - 521 (100.0%)
-     - 520 (99.8%)
+     - 517 (99.2%)
+     - 516 (99.0%)
      - 469 (90.0%)
    * - all
-     - 60
+     - 59
      - 7,944
-     - 7,927 (99.8%)
-     - 7,030 (88.5%)
+     - 7,931 (99.8%)
+     - 6,597 (83.0%)
      - 5,985 (75.3%)
 
-Of the 7,944 registers, 914 can't take a change of that form. Most of them
+Of the 7,944 registers, 1,347 can't take a change of that form. Most of them
 are ``clk_smp`` registers of the tone slices whose D path has less setup
-slack at 833 ps than its floor. Of the 804 registers under their D floor,
-244 are behind a full adder's sum output and 10 behind a carry output. The
-five registers with an untimed D have their D input tied, so sign-off's
-endpoint table has no row for it. The table gives the registers that the
-rule does not cover by unit, summed over the tones, with the first cause of
-each register in the order of the columns. The other units are summed in one
-row: the statistics units (16), window control
-(12), the sample input (4) and the reset synchronizers (2).
+slack at 833 ps than its floor. Of the 918 registers under their D floor,
+316 are behind a full adder's sum output and 20 behind a carry output. The
+output floor stops more registers than on ``qrx``. The worst path through
+the output has less than 72.6 ps on 462 registers, 411 of them with no other
+cause, against 75 on ``qrx``. The five registers with an untimed D have their D input tied,
+so sign-off's endpoint table has no row for it. The table gives the
+registers that the rule does not cover by unit, summed over the tones, with
+the first cause of each register in the order of the columns. The other
+units are summed in one row: the sample input (43), window control (16), the
+core link (6), the statistics units (5) and the reset synchronizers (2).
 
 .. list-table::
    :header-rows: 1
@@ -1409,68 +1491,70 @@ row: the statistics units (16), window control
    * - live integrator, 3
      - ``clk_smp``
      - 1,353
-     - 311
-     - 9
+     - 542
+     - 5
      - 0
-     - 277
-     - 25
+     - 323
+     - 214
    * - mixer, 12
      - ``clk_smp``
      - 864
-     - 264
+     - 376
      - 0
      - 0
-     - 245
-     - 19
+     - 311
+     - 65
    * - boxcar, 3
      - ``clk_smp``
      - 420
-     - 168
+     - 135
      - 0
      - 0
-     - 163
-     - 5
+     - 134
+     - 1
    * - NCO, 3
      - ``clk_smp``
      - 591
-     - 136
+     - 222
      - 0
      - 0
-     - 101
-     - 35
+     - 135
+     - 87
    * - kernel solver with its dividers, 3
      - ``clk_qtr``
      - 2,379
-     - 1
-     - 1
+     - 0
+     - 0
      - 0
      - 0
      - 0
    * - other units
      - several
      - 2,337
-     - 34
-     - 7
+     - 72
+     - 8
      - 5
-     - 18
-     - 4
+     - 15
+     - 44
    * - all
      - 
      - 7,944
-     - 914
-     - 17
+     - 1,347
+     - 13
      - 5
-     - 804
-     - 88
+     - 918
+     - 411
 
 A fix in the register interface or the core link, the likeliest place for a
 functional change, can be taken from spares. The rule covers all 237
-registers of the AHB slave and all 547 of the core link and its
-synchronizers. In the oscillators, mixers, boxcars and integrators it covers
-2,349 of 3,228 registers (72.8%). ``make spare-coverage BLOCK=qrx3`` writes
-a row for every register to ``build/qrx3/checks/spares/registers.tsv``, with
-its nearest cluster of its clock, its slacks, its driver class, its floors
-and its causes, and a change is planned from those rows.
+registers of the AHB slave and 541 of the 547 of the core link and its
+synchronizers. The six others are ``read_data`` and ``readback`` registers
+of the core link, 18.7 to 30.4 um from the nearest cluster of their clock. In the oscillators,
+mixers, boxcars and integrators the rule covers 1,953 of 3,228 registers
+(60.5%). ``make spare-coverage BLOCK=qrx3`` writes a row for every register
+to ``build/qrx3/checks/spares/registers.tsv``, with its nearest cluster of
+its clock, its slacks, its driver class, its floors and its causes, and a
+change is planned from those rows.
 
 Releases
 --------
@@ -1494,6 +1578,11 @@ release 2.0.
      - spare clusters planned for each clock, on a new base with the
        footprint of the earlier releases, signed off at 1.2 and 1.1 GHz; the
        other integration figures have not been printed again on it
+   * - 2.3
+     - not yet released
+     - the three synchronous clocks from one root through three clock gates
+       of one cell, on a new base with the LEF of release 2.1, signed off at
+       1.2 and 1.1 GHz, with new mean clock arrivals (section Clock arrival)
 
 Not run
 -------
@@ -1503,8 +1592,12 @@ No SoC-level placement, routing or timing run has been made with the views of
 against the block's own layout and flat timing. The IR drop is static, with
 ideal supplies at the feed points, and no dynamic drop was analysed. The
 capture cycle of scan (``scan_mode`` 1, ``scan_en`` 0) is not a signed-off
-mode, as on ``qrx``. On the release 2.2 base, only the spare coverage of
-section Spare cells and metal-only changes was taken for this chapter.
+mode, as on ``qrx``. On the release 2.2 base only the spare coverage was
+taken for this chapter, and it has been replaced by that of the release 2.3
+base. The mean clock arrivals of the release 2.2 base were never taken, so
+the change of the mean arrival is given against release 2.1. The worst
+``clk_smp`` port paths of the release 2.3 layout were not looked up by
+register.
 
 Estimates
 ---------

@@ -887,6 +887,550 @@ of each run, in the order ``qrx_1200``, ``qrx``, ``qrx3_1200``, ``qrx3``:
    figures: bench_window_cycles=2048 bench_decision_cycles=13 bench_refresh_cycles=2339 synth_cells=42411 die_area_um2=23304 core_area_um2=21980 cell_area_um2=7192.7 wire_length_um=2.7365e+05 power_mw=32.352 period_ns=0.909 setup_slack_ns=0.10049 hold_slack_ns=0.006163 timed_endpoints=34298 exceptions=16 excepted_endpoints=708 max_delays_ns=5.159
    SIGNOFF PASS qrx3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Release 2.3 bases
+-----------------
+
+Release 2.3 builds both blocks again, with the three synchronous clocks
+leaving one root through three clock gates. The counts and trials below ran
+in a clean clone at e80c640. Its record run (``make signoff
+SIGNOFF_FLAGS=--record`` at 0733da1, eight threads) built and signed off both
+bases and ended with exit 0, and the clone was then brought to e80c640, which
+changes no flow setting or hook. ``record-base`` wrote the same records as
+36992e0 (final DEF sha256 ``982fe187...`` for ``qrx`` and ``276b88a4...`` for
+``qrx3``, eight threads). The coverage and path sessions, the draws and the
+metal-only stage ran on four threads, and the trial sign-offs with ``-j 4``,
+one at a time.
+
+The rule is that of release 2.2 with the floors of release 2.3 (flow
+settings ``QRX_SPARE_FLOOR_*`` and ``QRX_SPARE_TAP_COST``): 119.5 ps from an
+ordinary driver, 215 ps behind a sum output or from a class that no trial
+measured, 72.6 ps through the output, and the tap cost of 62.6 ps added to
+the D floor of a register whose output loops back to its own D. The draw now
+also passes over a register that lies one register stage before or after a
+register drawn before it. Per block, the commands were:
+
+.. code-block:: text
+
+   make -f tools/flow.mk BLOCK=qrx record-base
+   make BLOCK=qrx spare-coverage
+   make -f tools/flow.mk BLOCK=qrx full-reach-changes MASK_CORES=4 MASK_DRAW=full
+   make -f tools/flow.mk BLOCK=qrx flow-mask MASK_CHANGES=build/eco/trial/full_reach.changes MASK_CORES=4
+   signoff run build/trial/qrx_1200_trial.toml --only slack,electrical -j 4 --out build/signoff/trial
+   make -f tools/flow.mk BLOCK=qrx full-reach-paths MASK_CORES=4 MASK_DRAW=full
+
+then the same with ``MASK_DRAW=floor``, and both again with ``BLOCK=qrx3``.
+The draws took their registers from the corrected coverage table below
+(``MASK_REGISTERS`` set to it).
+
+Two scripts of e80c640 misread the new clock unit, so the figures below come
+from copies of them with the fault mended. Neither copy is in the tree.
+
+* ``scripts/spare_coverage.tcl`` followed every clock pin through all clock
+  gates to the root mux, which carries only ``clk_smp`` in functional mode.
+  It gave every ``clk_half`` and ``clk_qtr`` register and cluster to
+  ``clk_smp`` (on ``qrx``: 65 clusters as 60 ``clk_smp`` and 5 ``hclk``,
+  10,474 of 10,476 registers within reach, 9,200 covered), and the full draw
+  stopped on the first divided-clock register it met::
+
+     full reach: u_core/g_tone[3].u_tone/u_calib/u_solver/u_divider_q/remainder[42]$_DFF_P_ is on clk_qtr in the layout, on clk_smp in build/checks/spares/registers.tsv
+
+  The copy stops at a clock gate whose output carries a generated clock. On
+  the same inputs, the script of 43b080c, which stops at the three root gates,
+  writes a register table and summary identical to the copy's on both bases.
+  A floor draw on ``qrx`` from the faulty table (five ``clk_smp``
+  registers, which are paths 3 to 7 of the floor draw below) passed the
+  slack and electrical checks and was set aside.
+* ``full-reach-paths`` times functional mode in the router's timer with the
+  platform's libraries. Their clock gate arcs carry a when condition, and
+  the ``clk_smp`` root gate now has its enable tied high, as the spare gates
+  have. Every ``clk_smp`` register and every spare flip-flop was therefore
+  unclocked in that session. In the make target's report of the ``qrx``
+  full draw, the five ``clk_smp`` paths and every spare flip-flop had no
+  functional slack (``-``). The copy reads sign-off's own copies of the
+  libraries from the trial's sign-off folder, as
+  ``scripts/spare_coverage.tcl`` does. At every changed D pin its setup slack
+  lies within 0.05 ps of the trial sign-off's endpoint table. Shift mode is
+  timed by the make target as it stands.
+
+Coverage
+~~~~~~~~
+
+.. list-table:: Registers by clock on the release 2.3 bases (``scripts/spare_coverage.tcl`` with the root gate fix)
+   :header-rows: 1
+
+   * - base
+     - clock
+     - clusters
+     - within 18 um
+     - farthest (um)
+     - under D floor
+     - under output floor
+     - covered by the rule
+   * - ``qrx``
+     - ``clk_smp``
+     - 27
+     - 5,198 of 5,223 (99.5%)
+     - 43.2
+     - 1,194
+     - 75
+     - 3,935 (75.3%)
+   * - ``qrx``
+     - ``clk_half``
+     - 15
+     - 1,416 of 1,420 (99.7%)
+     - 21.2
+     - 4
+     - 0
+     - 1,408 (99.2%)
+   * - ``qrx``
+     - ``clk_qtr``
+     - 18
+     - 3,172 of 3,172 (100.0%)
+     - 17.6
+     - 0
+     - 0
+     - 3,172 (100.0%)
+   * - ``qrx``
+     - ``hclk``
+     - 5
+     - 661 of 661 (100.0%)
+     - 16.1
+     - 0
+     - 0
+     - 660 (99.8%)
+   * - ``qrx3``
+     - ``clk_smp``
+     - 28
+     - 3,972 of 3,979 (99.8%)
+     - 23.1
+     - 918
+     - 462
+     - 2,642 (66.4%)
+   * - ``qrx3``
+     - ``clk_half``
+     - 11
+     - 1,063 of 1,065 (99.8%)
+     - 26.1
+     - 0
+     - 0
+     - 1,060 (99.5%)
+   * - ``qrx3``
+     - ``clk_qtr``
+     - 15
+     - 2,379 of 2,379 (100.0%)
+     - 16.6
+     - 0
+     - 0
+     - 2,379 (100.0%)
+   * - ``qrx3``
+     - ``hclk``
+     - 5
+     - 517 of 521 (99.2%)
+     - 30.4
+     - 0
+     - 0
+     - 516 (99.0%)
+
+Every clock of both blocks has at least 95% of its registers within reach
+of a cluster of its own clock. The farthest registers are tone 0
+``u_integrator/bin_i[4]`` (``clk_smp``), tone 1 ``u_stats/read_power[5]``
+(``clk_half``), tone 0 ``u_solver/magnitude_or[7]`` (``clk_qtr``) and
+``u_core_link/read_hold[1]`` (``hclk``) on ``qrx``, and tone 2
+``u_integrator/bin_i[12]``, tone 0 ``u_stats/read_sum[17]``, tone 2
+``u_solver/shadow_threshold[38]`` and ``u_core_link/read_data[15]`` on
+``qrx3``.
+
+The rule covers 87.6% of the 10,476 registers of ``qrx`` (29 beyond reach, 6
+with an untimed D, 1,198 under their D floor, 68 more under the output floor)
+and 83.0% of the 7,944 of ``qrx3`` (13, 5, 918 and 411), against 88.1% and
+88.5% on the release 2.2 bases. As before, nearly all registers left out are
+``clk_smp`` registers of the integrators, boxcars, mixers and oscillators
+under their D floor. The output floor rose from 56.2 to 72.6 ps, and on
+``qrx3`` it now takes 411 registers first (88 on the 2.2 base), 265 of its 462
+in the integrators.
+
+Trials
+~~~~~~
+
+Each trial applied the draw's change list to its base with the metal-only
+stage, and sign-off's slack and electrical checks ran on the result at
+1.2 GHz. All four passed them (SIGNOFF PARTIAL, 2 of 2 checks run, the
+others not run by choice). The tables give setup at SS in functional mode in
+ps: D base from the base sign-off's endpoint table, D trial and the worst
+path through the register's output, its tap included, from the router's
+timer on the trial sign-off's parasitics. The worst changed or tapped path
+is the lowest of the changed D paths, the paths into the spare flip-flops
+and the paths through the tapped outputs. Hold is taken at FF on the same pins.
+
+.. list-table:: Trials on the release 2.3 bases, sign-off at 1.2 GHz
+   :header-rows: 1
+
+   * - draw
+     - paths
+     - setup SS, whole layout
+     - hold FF, whole layout
+     - worst changed or tapped path, setup SS
+     - worst changed or tapped path, hold FF, func / shift
+   * - ``qrx`` full
+     - 8
+     - +29.31 ps
+     - +5.26 ps
+     - +41.8 ps (path 8, output)
+     - 26.4 / 26.7 ps
+   * - ``qrx`` floor
+     - 7
+     - +29.31 ps
+     - +5.31 ps
+     - +30.9 ps (path 3, D)
+     - 33.5 / 33.5 ps
+   * - ``qrx3`` full
+     - 8
+     - +26.71 ps
+     - +6.19 ps
+     - +74.1 ps (path 6, output)
+     - 28.0 / 24.2 ps
+   * - ``qrx3`` floor
+     - 5
+     - +26.72 ps
+     - +6.19 ps
+     - +30.6 ps (path 2, D)
+     - 29.0 / 29.0 ps
+
+Every changed and tapped path kept more than +10 ps of setup at SS and
+833 ps and more than +4 ps of hold at FF in both modes. The whole-layout
+setup is that of the bases (+29.31 and +26.71 ps). The lowest hold of the
+``qrx`` full draw, +5.26 ps against +5.31 ps on the base, is the scan hop from
+``spare_02_11_flop2`` to tone 2 ``u_solver/kstat_saturated[3]``, which the
+change does not touch.
+
+.. list-table:: Full draw on ``qrx``
+   :header-rows: 1
+
+   * - path
+     - clock
+     - register
+     - driver class (D floor)
+     - distance (um)
+     - D base
+     - D trial
+     - worst through the output, trial
+   * - 1
+     - ``hclk``
+     - ``u_core_link/read_hold[1]``
+     - ordinary (119.5)
+     - 16.1
+     - 1,735.5
+     - 1,632.9
+     - 173.3
+   * - 2
+     - ``clk_half``
+     - tone 2 ``u_stats/held_q[15]``
+     - ordinary (119.5)
+     - 16.5
+     - 472.3
+     - 401.4
+     - 544.4
+   * - 3
+     - ``clk_qtr``
+     - tone 0 ``u_solver/magnitude_or[7]``
+     - ordinary (119.5)
+     - 17.6
+     - 1,128.0
+     - 1,024.6
+     - 2,778.4
+   * - 4
+     - ``clk_smp``
+     - tone 0 ``u_integrator/kernel_word[21]``
+     - ordinary (119.5)
+     - 17.6
+     - 450.3
+     - 367.9
+     - 61.9
+   * - 5
+     - ``clk_smp``
+     - tone 0 ``u_integrator/kernel_word[16]``
+     - ordinary (119.5)
+     - 17.5
+     - 369.4
+     - 276.0
+     - 70.0
+   * - 6
+     - ``clk_smp``
+     - tone 3 ``u_integrator/kr_addr[1]``
+     - ordinary (119.5)
+     - 16.9
+     - 530.1
+     - 460.3
+     - 121.4
+   * - 7
+     - ``clk_smp``
+     - tone 3 ``u_integrator/bin_index[4]``
+     - ordinary (119.5)
+     - 16.8
+     - 552.4
+     - 465.3
+     - 459.4
+   * - 8
+     - ``clk_smp``
+     - tone 0 ``u_integrator/bin_q[10]``
+     - ordinary (119.5)
+     - 16.3
+     - 644.7
+     - 559.3
+     - 41.8
+
+The round trips through the spares cost 69.8 to 103.4 ps (paths 6 and 3).
+Counted from the output slack of the coverage table, the taps cost the worst
+path through each output 9.7 to 48.2 ps (paths 5 and 1). Path 8, whose
+output had 73.6 ps in the base, 1 ps above the output floor, kept +41.8 ps.
+Paths 2 and 6 took their spares far along their D nets (101.1 and 117.0 um
+of D net after the change), as path 4 of the release 2.2 draw did, and kept
+over 400 ps. Five registers were passed over because a net of theirs is
+driven by a port, macro or tie or uses a layer above M6 (tone 1
+``u_stats/read_power[27]`` and ``[19]``, ``u_integrator/kr_addr[6]`` of
+tones 2 and 3, and ``u_window_ctrl/use_scale[18]``).
+
+.. list-table:: Floor draw on ``qrx``
+   :header-rows: 1
+
+   * - path
+     - clock
+     - register
+     - driver class (D floor)
+     - distance (um)
+     - D base
+     - D trial
+     - worst through the output, trial
+   * - 1
+     - ``clk_half``
+     - tone 1 ``u_stats/square_q[27]``
+     - sum (215)
+     - 12.2
+     - 217.0
+     - 42.1
+     - 665.7
+   * - 2
+     - ``clk_qtr``
+     - tone 0 ``u_solver/zero_address[4]``
+     - ordinary (119.5)
+     - 7.7
+     - 135.5
+     - 66.4
+     - 2,854.4
+   * - 3
+     - ``clk_smp``
+     - tone 2 ``u_mix_s1/product[18]``
+     - ordinary (119.5)
+     - 15.8
+     - 125.5
+     - 30.9
+     - 216.6
+   * - 4
+     - ``clk_smp``
+     - tone 0 ``u_mix_c1/part1[13]``
+     - ordinary (119.5)
+     - 15.7
+     - 120.0
+     - 40.8
+     - 219.9
+   * - 5
+     - ``clk_smp``
+     - tone 3 ``u_boxcar/sum_q[15]``
+     - ordinary (119.5)
+     - 15.7
+     - 139.3
+     - 50.6
+     - 136.7
+   * - 6
+     - ``clk_smp``
+     - tone 3 ``u_boxcar/pair_q[24]``
+     - carry (215)
+     - 15.5
+     - 223.4
+     - 125.4
+     - 351.6
+   * - 7
+     - ``clk_smp``
+     - tone 0 ``u_boxcar/bin_i[12]``
+     - ordinary (119.5)
+     - 15.1
+     - 119.7
+     - 44.7
+     - 565.5
+
+The floor draw on ``qrx`` took one register of each divided clock (of 5
+``clk_half`` and 11 ``clk_qtr`` registers in the band) and five ``clk_smp``
+registers of 225 in the band. ``hclk`` had no register in the band and is
+reported, not drawn from. Every changed path kept at least +30.9 ps. The
+round trips cost 69.1 to 94.6 ps from ordinary drivers, 98.0 ps behind the
+carry output of path 6, the first trial of that class, and 174.9 ps behind
+the sum output of path 1. The output of path 2 loops back to its own D, whose
+worst path through the output now ends there with 2,854.4 ps.
+
+.. list-table:: Full draw on ``qrx3``
+   :header-rows: 1
+
+   * - path
+     - clock
+     - register
+     - driver class (D floor)
+     - distance (um)
+     - D base
+     - D trial
+     - worst through the output, trial
+   * - 1
+     - ``hclk``
+     - ``u_core_link/read_data[12]``
+     - ordinary (119.5)
+     - 15.9
+     - 666.9
+     - 589.6
+     - 934.8
+   * - 2
+     - ``clk_half``
+     - tone 1 ``u_stats/sum_write_data[18]``
+     - ordinary (119.5)
+     - 16.9
+     - 644.1
+     - 557.1
+     - 1,281.8
+   * - 3
+     - ``clk_qtr``
+     - tone 2 ``u_solver/shadow_threshold[38]``
+     - ordinary (119.5)
+     - 16.6
+     - 3,040.7
+     - 2,937.6
+     - 581.3
+   * - 4
+     - ``clk_smp``
+     - ``u_core_link/readback[27]``
+     - ordinary (119.5)
+     - 17.9
+     - 168.5
+     - 88.3
+     - 611.2
+   * - 5
+     - ``clk_smp``
+     - ``u_core_link/readback[6]``
+     - ordinary (119.5)
+     - 17.2
+     - 162.8
+     - 88.7
+     - 618.5
+   * - 6
+     - ``clk_smp``
+     - tone 2 ``u_integrator/kernel_word[19]``
+     - ordinary (119.5)
+     - 16.9
+     - 372.0
+     - 290.7
+     - 74.1
+   * - 7
+     - ``clk_smp``
+     - tone 0 ``u_integrator/window_integral[3]``
+     - ordinary (119.5)
+     - 16.5
+     - 605.0
+     - 536.7
+     - 521.4
+   * - 8
+     - ``clk_smp``
+     - ``u_window_ctrl/tag_half``
+     - ordinary (119.5)
+     - 15.4
+     - 601.8
+     - 516.1
+     - 363.9
+
+On the full draw of ``qrx3`` the round trips cost 68.3 to 103.1 ps (paths 7
+and 3), and the taps 5.2 to 43.2 ps on the paths that the outputs already
+had. On paths 4 and 5 (``u_core_link/readback[27]`` and ``[6]``) the worst
+path through the output after the tap is the new one into the spare
+flip-flop, with 611.2 and 618.5 ps. Two registers were passed over for their
+nets (``u_core_link/read_data[21]`` and tone 1 ``u_integrator/res_valid``).
+
+.. list-table:: Floor draw on ``qrx3``
+   :header-rows: 1
+
+   * - path
+     - clock
+     - register
+     - driver class (D floor)
+     - distance (um)
+     - D base
+     - D trial
+     - worst through the output, trial
+   * - 1
+     - ``clk_smp``
+     - ``u_window_ctrl/st_refused_count[8]``
+     - ordinary (119.5)
+     - 14.0
+     - 120.1
+     - 39.4
+     - 197.2
+   * - 2
+     - ``clk_smp``
+     - tone 1 ``u_nco/sin1_magnitude[5]``
+     - ordinary (119.5)
+     - 13.9
+     - 120.5
+     - 30.6
+     - 340.3
+   * - 3
+     - ``clk_smp``
+     - tone 1 ``u_integrator/window_sum[7]``
+     - ordinary (119.5)
+     - 13.5
+     - 131.4
+     - 69.7
+     - 69.9
+   * - 4
+     - ``clk_smp``
+     - tone 0 ``u_nco/sin0_magnitude[3]``
+     - ordinary (119.5)
+     - 13.5
+     - 125.9
+     - 43.0
+     - 297.3
+   * - 5
+     - ``clk_smp``
+     - tone 1 ``u_integrator/product_sum[13]``
+     - sum (215)
+     - 13.3
+     - 233.6
+     - 43.4
+     - 95.3
+
+The floor draw on ``qrx3`` took five ``clk_smp`` registers of 184 in the
+band. ``hclk``, ``clk_half`` and ``clk_qtr`` had no register in the band.
+The round trips cost 61.7 to 89.9 ps from ordinary drivers and 190.2 ps
+behind the sum output of path 5. The output of path 1 loops back to its own D,
+and its worst path through the output now ends there with 197.2 ps (263.1 ps
+in the base).
+
+The two weaknesses of the release 2.2 trials did not recur:
+
+* No round trip exceeded the cost from which its floor is derived. The
+  dearest from an ordinary driver cost 103.4 ps (``qrx``) and 103.1 ps
+  (``qrx3``) against 109.5 ps, and the two behind a sum output 174.9 and
+  190.2 ps against 205 ps. The dearest tap on a path that the output
+  already had cost 48.2 ps, against 62.6 ps.
+* No path carried two changes. The exclusion passed over no register in any
+  of the four draws, after searching 220, 271, 88 and 204 registers one
+  stage away from the 8, 7, 8 and 5 drawn. No changed D path starts at
+  another drawn register, and no worst path through a tapped output ends at
+  one. Two pairs of tapped outputs have their worst paths into one register:
+  paths 5 and 8 of the ``qrx`` full draw (tone 0
+  ``u_integrator/kernel_word[16]`` and ``bin_q[10]``) into tone 0
+  ``u_integrator/part_q0[20]``, with +70.0 and +41.8 ps, and paths 5 and 6
+  of the ``qrx`` floor draw (tone 3 ``u_boxcar/sum_q[15]`` and
+  ``pair_q[24]``) into tone 3 ``u_boxcar/sum_q[27]``, with +136.7 and
+  +351.6 ps. Each of those paths carries one tap, and the exclusion does not
+  look at loads that two drawn registers share. ``make check-spare-draw-cases`` passed its
+  four cases, among them the release 2.2 pair ``window_sum[20]`` and
+  ``window_sum[22]``.
+
 Failed or not run
 -----------------
 
@@ -903,3 +1447,13 @@ Failed or not run
 * The hold-cell and insertion attempts ran once each; the counts moved by up
   to 250 cells between settings, and no setting was repeated with other
   seeds or thread counts.
+* On the release 2.3 bases the trials ran sign-off's slack and electrical
+  checks at 1.2 GHz only. The coverage and the functional path timing came
+  from copies of ``scripts/spare_coverage.tcl`` and
+  ``tests/cases/mask_eco/full_reach_paths.tcl`` (section Release 2.3 bases).
+  ``make spare-coverage`` was not run again from a clone of 43b080c, and
+  ``full-reach-paths`` still leaves ``clk_smp`` and the spare flip-flops
+  untimed in functional mode.
+* The floor draws on the release 2.3 bases drew nothing from ``hclk``
+  (``qrx``) or from ``hclk``, ``clk_half`` and ``clk_qtr`` (``qrx3``), which
+  had no register in the floor band.

@@ -6,6 +6,19 @@
 
 set platform $::env(PLATFORM_DIR)
 set corner $::env(PATHS_CORNER)
+# sign-off's own copies of the libraries where its folder holds them, because the kit's clock
+# gate timing has an enable condition, and with the clk_smp root gate's enable tied high the
+# kit's libraries left every clk_smp register untimed
+set signoff_dir [file dirname [file dirname [file normalize $::env(PATHS_SPEF)]]]
+proc read_signoff_liberty { path } {
+  global signoff_dir
+  set path [file normalize $path]
+  if { [file exists $signoff_dir/liberty$path] } {
+    puts "library from sign-off: $signoff_dir/liberty$path"
+    set path $signoff_dir/liberty$path
+  }
+  read_liberty $path
+}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -19,11 +32,11 @@ foreach vt {RVT LVT SLVT} {
       asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
       asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
       asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
-    read_liberty $platform/lib/NLDM/$library
+    read_signoff_liberty $platform/lib/NLDM/$library
   }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_signoff_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_signoff_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 read_def $::env(PATHS_DEF)
 read_spef $::env(PATHS_SPEF)

@@ -576,3 +576,11 @@ placement, and all figures rest on the typical-only memory views.
      - 0
      - 0
      - 7,095.6
+   * - `Clock roots <clock_roots.rst>`_, ``signoff run --release`` on the four configurations of the release 2.3 bases, same clone at e80c640
+     - SIGNOFF PASS, 29 passed each, record compared
+     - +0.029 / +0.103 / +0.027 / +0.100
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 

@@ -218,6 +218,19 @@ delay cells in front of their gates, six memories on ``qrx`` and two on
      - 699 (603 / 0 / 96)
      - 412 (303 / 92 / 17)
 
+In that clone brought to e80c640, which adds the base records, the record
+rows, the crossing reports, the pictures and ``tb/pending``, ``signoff run
+--release`` ran on each of the four configurations one after the other, and
+all four ended in SIGNOFF PASS with 29 checks passed, the record check
+comparing the figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS qrx_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qrx3_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qrx3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The largest classes left are memory input pins launched from ``clk_half``
 (226 cells on ``qrx``, 165 on ``qrx3``), which ask 50 ps of hold at every
 pin, and the sample inputs into ``clk_smp`` (84 and 71), whose hold the port

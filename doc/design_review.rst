@@ -35,10 +35,12 @@ their plusargs.
        The constraints assume aligned edges, so the solver and statistics
        crossing is timed with 1,818 ps where the silicon has 909 ps.
      - serious
-     - ``clk_half`` toggles every cycle and ``clk_qtr`` toggles only where
-       ``clk_half`` is low, so both rise on one ``clk_smp`` edge.
-     - assertion ``a_divider_aligned`` in all RTL and gate-level runs, the
-       crossing report
+     - ``clk_half`` and ``clk_qtr`` leave the common root of ``clk_smp``
+       through clock gates that a two-bit phase count opens at every second
+       and every fourth edge, so every rising edge of ``clk_qtr`` is one of
+       ``clk_half`` and of ``clk_smp``.
+     - assertion ``a_enables_aligned`` in all RTL runs, the clock unit's
+       bench (``make unit-clock``), the crossing report
    * - R2
      - The core reset stops the divided clocks, so from a random start the
        solver's kernel-ready signal survives the reset and ``irq`` can rise
@@ -100,11 +102,13 @@ their plusargs.
        of that word, at most once per word, which costs at most 128 cycles
        of the refresh.
      - ``test=swap`` (``W`` = 1 back-to-back through a solve, ``irq``
-       rises). The hold itself is covered by the calibration unit bench in
-       ``tests/unit/calib``, which raises the three clocks in one step, so
-       a missing hold reads the kernel model's X. The top-level runs cannot
-       show a collision, because in zero-delay simulation ``clk_qtr`` rises
-       after the ``clk_smp`` registers of the same edge have changed.
+       rises). The three clocks rise in one time step (Units chapter,
+       section Conventions), so the read and the held write meet in that
+       run: the solver of each tone holds one write, and with the hold
+       removed a read gets the kernel model's X and the run fails (RTL runs
+       of ``test=swap`` at 8364286 with the held writes counted, seeds 1 to
+       4, and with the hold removed, seeds 1 to 3). The calibration unit
+       bench in ``tests/unit/calib`` checks the hold on its own.
    * - R8
      - In back-to-back windows the last bin of a window is weighted and
        compared after the boundary, so a swap at the boundary gives it the

@@ -741,11 +741,14 @@ the core reset is asserted, and the three synchronous clocks restart together
 at the 4th ``clk_smp`` edge after the release of ``rst_n``. The
 ``clk_half`` and ``clk_qtr`` domains leave reset at the 9th ``clk_smp`` edge
 after release and the ``clk_smp`` domain at the 14th, so it leaves last. The
-core is ready once the first register copy has arrived, at the 15th
-``clk_smp`` edge after release. Until then shot control is ignored,
-``STATUS.READY`` reads 0 and every other core register access ends with
-ERROR. Core accesses are accepted from the 10th ``hclk`` edge after the later
-of the two releases.
+core is ready at the 15th ``clk_smp`` edge after release, or when the first
+register copy after the reset arrives if that is later. Until then shot
+control is ignored, ``STATUS.READY`` reads 0 and every other core register
+access ends with ERROR. After a core reset, core accesses are accepted from
+the 10th ``hclk`` edge after the later of the two releases. After a fabric
+reset alone the core stays ready, and core accesses are answered from the
+first cycle after release, with the wait states that the Interface chapter,
+section Resets, gives.
 
 A core reset alone keeps the register file and copies it to the core again.
 A fabric reset alone returns the registers to their reset values while the
@@ -1444,11 +1447,16 @@ which are given for each.
        from the 1.2 GHz constraints and serve both grades (below)
 
 The hand-off SDC files are read with the hand-off netlist and SPEF. The
-sequential libraries must have no ``when`` condition on the clock arc of the
-ICG cells, as in the sign-off run's copies of them. With the kit's own files,
-OpenSTA passes no clock through a clock gate whose SE input is held at 1, so
-in shift mode about three quarters of the endpoint checks are lost (run record
-Stand-alone hand-off constraints).
+sequential libraries must be copies of the kit's with the ``when`` attribute
+removed from the clock arc of the ICG cells, as in the sign-off run's copies
+of them. With the kit's own files, OpenSTA passes no clock through a clock
+gate whose ENA or SE input is held at 1, and prints no message. In
+functional mode the root gate of ``clk_smp``, whose ENA is tied high, then
+passes no clock, and every ``clk_smp`` register is left untimed: the front
+end, the integrators, the window control and the 13-cycle decision path (run
+record Spare coverage, section Release 2.3 bases). In shift mode, where SE
+is held at 1, about three quarters of the endpoint checks are lost as well
+(run record Stand-alone hand-off constraints).
 
 The Liberty views are written from the hand-off constraints of their mode and
 corner, without the driving cell lines. Each setup, hold and clock-to-output

@@ -227,10 +227,11 @@ components and bins ``b < W`` (0 when all are zero), the count of bins
 ``b < W`` in which both weights are zero.
 
 End of the solve. When every tone's kernel half and threshold are written,
-``IRQ.KERNEL`` is set, the calibration ends (its counts clear and its
-settings are released), and labelled shots are taken again. The new
-kernels and thresholds are bound to the first window accepted after that,
-so the window in flight finishes with the old ones. ``refresh_cycles`` is
+the calibration ends (its counts clear and its settings are released) and
+labelled shots are taken again. ``IRQ.KERNEL`` is set within 6 ``hclk``
+cycles after that. The new kernels and thresholds are bound to the first
+window accepted after the calibration ends, so the window in flight
+finishes with the old ones. ``refresh_cycles`` is
 the number of ``clk_qtr`` cycles from the capture of the last sample of the
 last calibration shot to the rise of ``irq`` and is at most 4,096.
 
@@ -282,10 +283,13 @@ unmapped.
      - ``STATUS``
      - RO, core
      - 
-     - [0] ``READY``; [1] ``CAL_ACTIVE``; [2] ``SOLVING``; [3]
-       ``IGNORED`` (sticky); [4] ``REFUSED`` (sticky); [15:8] ground shots
-       taken (saturates at 255); [23:16] excited shots taken (saturates at
-       255); every field reads 0 while the core is not ready
+     - [0] ``READY``; [1] ``CAL_ACTIVE``, 1 from the acceptance of the
+       first calibration shot until the solve ends or the calibration is
+       abandoned; [2] ``SOLVING``, 1 from the acceptance of the ``2N``-th
+       calibration shot until the solve ends; [3] ``IGNORED`` (sticky);
+       [4] ``REFUSED`` (sticky); [15:8] ground shots taken (saturates at
+       255); [23:16] excited shots taken (saturates at 255); every field
+       reads 0 while the core is not ready
    * - 0x00C
      - ``IRQ``
      - W1C
@@ -327,7 +331,11 @@ unmapped.
      - ``THRESH``
      - RO, core
      - 
-     - [31:0] bits 39 to 8 of the live threshold of tone ``t``
+     - [31:0] bits 39 to 8 of the live threshold of tone ``t``. It takes
+       the solve's threshold at the 28th ``clk_smp`` edge after the
+       acceptance of the first window accepted after the solve, which binds
+       the new kernel, and reads the previous one until then, also after
+       ``irq`` has risen
    * - 0x110 + 0x20t
      - ``KSTAT``
      - RO, core
@@ -335,27 +343,33 @@ unmapped.
      - [3:0] significant bits of the largest weight (0 to 15); [15:8]
        saturated bins; [23:16] zero bins; all of the last completed solve
 
-``irq`` is ``IRQ.KERNEL`` and ``CTRL.IRQ_EN``.
+``irq`` is ``IRQ.KERNEL`` and ``CTRL.IRQ_EN``. A write to ``ID`` is ignored
+and ends OKAY without wait states.
 
 Register copy. The register file lives in the ``hclk`` domain. After a write
 to ``CTRL``, ``CAL``, ``FREQ``, ``PHASE`` or ``SCALE``, after ``hresetn``
 and after the core leaves reset, the whole register file is copied to the
 core through a request and acknowledge handshake. A write during a copy is
-kept and copied by the next one. The core uses a copy from the next
-accepted shot on (see Samples and windows).
+kept and copied by the next one. While the core is ready, the copy that
+carries a write reaches the core within 10 ``hclk`` cycles of the end of
+the write's data phase, and the core uses it from the next accepted shot on
+(see Samples and windows).
 
 Core registers. An access marked core reads a value from the core through a
-second handshake, with 4 or 5 wait states, or up to 7 when it directly
-follows another core read. The slave takes the core as ready while the
-core's ready status, which reaches ``hclk`` through a synchronizer, is set.
-It looks at that status when it captures the address phase, and again when
-its own reset ends for a transfer that the reset has held (see Resets).
+second handshake, with 4 or 5 wait states, up to 7 when its address phase
+is in the last cycle of another core read, and up to 6 when it is in the
+cycle after that, whatever transfer comes between. The slave takes the
+core as ready while the core's ready status, which reaches ``hclk`` through
+a synchronizer, is set. It looks at that status when it captures the
+address phase, and again when its own reset ends for a transfer that the
+reset has held (see Resets).
 While the core is not ready, a ``STATUS`` read ends with OKAY at once and
 reads 0 in every field, ``READY`` included. It is answered by the slave
 alone, without wait states and without a core access. Every other core
 access, a ``STATUS`` write included, ends with ERROR at once while the core
-is not ready. A write to a core register is ignored, with OKAY while the
-core is ready. Every other register answers without wait states.
+is not ready. A write to a core register while the core is ready is
+ignored and ends OKAY without wait states. Every other register answers
+without wait states.
 
 Where requests meet
 -------------------
@@ -393,8 +407,8 @@ qubits than tones masks the unused tones in this way.
    * - labelled shot beyond ``N`` for its state, or during a solve
      - refused, counted, flagged, and integrated as live
    * - ``THRESH`` read during a kernel swap
-     - returns the whole threshold before or after the swap; the order is
-       free
+     - returns the whole threshold before or after its change at the 28th
+       edge (``THRESH`` in Registers); the order is free
    * - ``STATUS`` read while the core is not ready
      - OKAY without wait states, reads 0, no core access
    * - any other core access while the core is not ready
@@ -435,12 +449,19 @@ Resets
 ``rst_n`` resets the core (``clk_smp``, ``clk_half`` and ``clk_qtr``
 domains). It must stay low for at least 16 ``clk_smp`` cycles and at least 4
 ``hclk`` cycles. While it is low the divided clocks stop, shot control is ignored,
-``res_valid`` is 0, ``STATUS`` reads 0 and every other core access ends with
-ERROR. It clears the calibration, the counts, the flags and the kernel
-state, so the live kernels read as zero again and ``KSTAT`` reads 0 until the
-next solve ends, and it keeps the register file. The core is ready at the
-15th ``clk_smp`` edge after release, once the first register copy has
-arrived.
+``STATUS`` reads 0 and every other core access ends with ERROR.
+``res_valid`` is 0 from the 3rd ``clk_smp`` edge after ``rst_n`` falls; a
+result due at the 1st or 2nd edge is still given whole. It clears the
+calibration, the counts, the flags and the kernel state, so the live
+kernels read as zero again and ``KSTAT`` reads 0 until the next solve ends,
+and it keeps the register file. The core is ready at the
+15th ``clk_smp`` edge after release, or when the first register copy after
+the reset arrives if that is later. The slave sends that copy while the core
+is still in reset, once it has seen the reset and ``hresetn`` is high, so
+only a late release of ``hresetn`` delays it. That copy can carry the
+register values from before an ``hresetn`` that asserts after it was sent;
+the copy of the reset values then follows with its abandon, as for
+``hresetn`` alone.
 
 The slave sees both edges of ``rst_n`` late, through the synchronizer of
 the core's ready status. The bounds below count rising edges of ``hclk``,
@@ -469,7 +490,10 @@ takes more wait states than a core read. The other core accesses follow the
 same bounds, with ERROR where ``STATUS`` reads 0, so core accesses are
 accepted from edge 10 after release. A release of ``hresetn`` that comes
 later than that of ``rst_n`` delays the first register copy, and the 10
-edges then count from the release of ``hresetn``.
+edges then count from the release of ``hresetn``. The table and the 10
+edges apply when ``rst_n`` has been asserted. After ``hresetn`` alone the
+core stays ready, and core accesses are answered from the first cycle after
+release, with the wait states below.
 
 ``hresetn`` resets the ``hclk`` domain. It must stay low for at least 4
 ``hclk`` cycles. Its release must arrive within the AHB input budget, 1.25 ns
@@ -479,12 +503,16 @@ its path inside the block to 1.25 ns and do not check its hold. It returns
 every register to its reset value, ends a waiting transfer without a
 response, and clears ``IRQ``. The core keeps
 integrating with its last copy until the copy of the reset values arrives,
-which abandons an active calibration. An AHB transfer whose address phase
-is in the first cycle after release is accepted and answered after the
-slave's own reset has ended, with ``ahb_hreadyout`` low in between (3 wait
-states, plus those of a core read). A transfer that ends with ERROR gets its
-two-cycle response at once, during that reset too, and a ``STATUS`` read
-while the core is not ready gets its OKAY at once.
+which abandons an active calibration. The slave's own reset ends at the 3rd
+``hclk`` edge after release. An AHB transfer whose address phase is in the
+1st, 2nd or 3rd cycle after release is accepted and waits for that, with
+``ahb_hreadyout`` low, so it takes 3, 2 or 1 wait states, plus those of a
+core read. A transfer that ends with ERROR gets its two-cycle response at
+once, during that reset too, and a ``STATUS`` read while the core is not
+ready gets its OKAY at once. The setting of ``IRQ.KERNEL`` at the end of a
+solve (within 6 ``hclk`` cycles, see End of the solve) is lost if it falls
+while ``hresetn`` is low or at or before the 3rd edge after release; the
+kernels are still refreshed, and ``STATUS`` shows that the solve ended.
 
 The three-tone block ``qrx3``
 -----------------------------

@@ -423,12 +423,14 @@ high for one ``clk_smp`` high phase (about 455 ps at 1.1 GHz and 417 ps at
 1.2 GHz). Neither a cell's minimum pulse width nor the memories' 157 ps
 minimum period limits that high time.
 
-The enable of the ``clk_smp`` gate is the functional mode (``scan_mode`` =
-0), and the test enable of all three gates is ``scan_mode``. The ``clk_smp``
-gate is thus open in both modes, and no gate pin is tied to a constant. While
-the core reset is asserted the phase count is held at zero and both divided
-enables are off, so the divided clocks stop low, and all three clocks rise
-together at the first edge after its release (section Resets). The
+The enable of the ``clk_smp`` gate is tied high, and the test enable of all
+three gates is ``scan_mode``, so the ``clk_smp`` gate is open in both modes.
+With the kit's sequential Liberty, OpenSTA passes no clock through a gate
+whose enable or test enable is held at 1 (Integration chapter, section
+Hand-off views). While the core reset is asserted the phase count is held at
+zero and both divided enables are off, so the divided clocks stop low, and
+all three clocks rise together at the first edge after its release (section
+Resets). The
 assertion ``a_enables_aligned`` checks in functional mode that the
 ``clk_qtr`` enable never stands without the ``clk_half`` enable. The clock
 unit's own testbench (``make unit-clock``) checks the edges and high times
@@ -663,11 +665,11 @@ alone could not qualify the handshake that carries the copy.
 Core reset alone. The core returns to its reset state, including the
 calibration, the counts, the flags and the kernel state, so the live kernels
 read as zero until the next solve. The register file keeps its values and
-copies them to the core when it leaves reset. Shot control is ignored and
-``res_valid`` stays 0. A core access that is waiting when ``rst_n`` asserts
-ends as the Interface chapter describes. Until the core is ready, a
-``STATUS`` read is answered by the slave alone with 0, and every other core
-access gets an ERROR response.
+copies them to the core when it leaves reset. Shot control is ignored, and
+``res_valid`` ends as the Interface chapter, section Resets, gives. A core
+access that is waiting when ``rst_n`` asserts ends as the Interface chapter
+describes. Until the core is ready, a ``STATUS`` read is answered by the
+slave alone with 0, and every other core access gets an ERROR response.
 
 Fabric reset alone. All registers return to their reset values, a waiting
 transfer ends without a response and ``IRQ`` is cleared. The core keeps

@@ -41,7 +41,7 @@ set_keep_registers
 # hierarchy
 # Logic is optimised across the units and then grouped back into them, which gives the
 # cell count by unit and unit paths in the flat names. The separator / joins flattened
-# levels too, so a leaf pin such as u_clock_reset/u_mux_half/u_cell/Y reads the same here
+# levels too, so a leaf pin such as u_clock_reset/u_gate_half/u_icg/GCLK reads the same here
 # and in the flat netlist that the layout and sign-off see.
 set_keep_hierarchy -all -across
 set_flatten_separator /

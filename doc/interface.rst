@@ -457,8 +457,8 @@ kernels read as zero again and ``KSTAT`` reads 0 until the next solve ends,
 and it keeps the register file. The core is ready at the
 15th ``clk_smp`` edge after release, or when the first register copy after
 the reset arrives if that is later. The slave sends that copy while the core
-is still in reset, once it has seen the reset and ``hresetn`` is high, so
-only a late release of ``hresetn`` delays it. That copy can carry the
+is still in reset, once it has seen the reset and has left its own reset,
+so only a late release of ``hresetn`` delays it. That copy can carry the
 register values from before an ``hresetn`` that asserts after it was sent;
 the copy of the reset values then follows with its abandon, as for
 ``hresetn`` alone.
